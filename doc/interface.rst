@@ -1,0 +1,288 @@
+Fortepiano-LBS interface
+========================
+
+This page lists what a user of the chip sees: the pins, the ring registers,
+and the outcome wherever two requests can meet on one address or resource.
+The behaviour behind them is in :doc:`spec`.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 66
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - -
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low, at least 400 ns with all clocks running
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects scan: reset bypass, soft resets off, scan outputs on las_data[11:0]
+   * - ``scan_en``
+     - in
+     - static
+     - 1 shifts the scan chains; also the test enable of every clock gate
+   * - ``vid_clk``
+     - in
+     - -
+     - pixel clock, up to 40 MHz
+   * - ``vid_data[11:0]``
+     - in
+     - vid_clk, both edges
+     - {R, G[7:4]} launched at the rising edge, {G[3:0], B} at the falling edge; scan inputs in test mode
+   * - ``vid_de``
+     - in
+     - vid_clk, rising
+     - data enable of the pixel launched at this rising edge
+   * - ``vid_hsync``
+     - in
+     - vid_clk, rising
+     - arms the next line start
+   * - ``vid_vsync``
+     - in
+     - vid_clk, rising
+     - ends the line in progress and disarms the line start
+   * - ``las_clk``
+     - out
+     - clk_core / 2
+     - forwarded sample clock, 60 MHz; the driver samples on its rising edge
+   * - ``las_valid``
+     - out
+     - las_clk
+     - 1 for each sample of an enabled active window
+   * - ``las_data[23:0]``
+     - out
+     - las_clk
+     - sample {R, G, B}; 0 when las_valid is 0; bits 11:0 are scan outputs in test mode
+   * - ``ring_clk``
+     - in
+     - -
+     - register ring clock, up to 10 MHz
+   * - ``ring_in``
+     - in
+     - ring_clk, rising
+     - serial data into ring bit 0
+   * - ``ring_load``
+     - in
+     - ring_clk, rising
+     - 1 for one edge: update control, load status
+   * - ``ring_out``
+     - out
+     - ring_clk, rising
+     - ring bit 159, to the next device of the chain
+   * - ``mir_zc``
+     - in
+     - async
+     - mirror position comparator, rises at the centre of the forward sweep
+   * - ``mir_lock``
+     - in
+     - async
+     - mirror driver's amplitude lock; 0 blanks the output and freezes the loop
+
+The pad cells, lead numbers and sides are in ``flow/pinout.csv``: video on
+the west, laser on the east, ring and mirror on the north, system pins on
+the south.
+
+Register ring
+-------------
+
+A frame is 160 bits, sent most significant bit first, so that after 160
+shifts bit 159 holds the first bit sent. Words are numbered from the top of
+the frame: word 0 is bits 159:144. Words 0 to 3 are control (read back as
+written), words 4 to 9 are status (writes are ignored). Control values
+take effect in the core a few clk_core cycles after ring_load, except
+GAIN, PHASE_OFFSET and LOOP_GAINS, which wait for the next sweep start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 10 58
+
+   * - Word
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0
+     - CTRL
+     - 0
+     - 0
+     - OUT_EN: drive samples at the laser pins
+   * -
+     -
+     - 1
+     - 0
+     - LOOP_EN: let residuals update the PI filters
+   * -
+     -
+     - 2
+     - 0
+     - SOFT_RST_VIDEO: hold the video domain and the FIFO in reset
+   * -
+     -
+     - 3
+     - 0
+     - SOFT_RST_CORE: hold the core datapath and the FIFO in reset
+   * -
+     -
+     - 4
+     - 0
+     - MBIST_START: a 0-to-1 change requests the memory test
+   * -
+     -
+     - 7:5
+     - 0
+     - reserved, read back as written
+   * -
+     -
+     - 15:8
+     - 0x01
+     - MIN_PEAK: a third is accepted only if its peak sum is at least MIN_PEAK * 2^20
+   * - 1
+     - GAIN
+     - 15:0
+     - 0xE000
+     - scan law gain, Q7 pixels (448.0)
+   * - 2
+     - LOOP_GAINS
+     - 3:0
+     - 11
+     - KP of the phase filter (shift left)
+   * -
+     -
+     - 7:4
+     - 9
+     - KI of the phase filter
+   * -
+     -
+     - 11:8
+     - 1
+     - KP of the nonlinearity filter
+   * -
+     -
+     - 15:12
+     - 0
+     - KI of the nonlinearity filter
+   * - 3
+     - PHASE_OFFSET
+     - 15:0
+     - 0
+     - signed static phase offset, 2^-20 turn
+   * - 4
+     - COUNTS
+     - 7:0
+     - 0
+     - DROPS: lines dropped with no free slot (saturating)
+   * -
+     -
+     - 15:8
+     - 0
+     - REPEATS: sweeps that repeated a line (saturating)
+   * - 5
+     - STATUS
+     - 7:0
+     - 0
+     - DISCARDS: lines restarted before they were complete (saturating)
+   * -
+     -
+     - 8
+     - 0
+     - LOCKED
+   * -
+     -
+     - 9
+     - 0
+     - MBIST_BUSY
+   * -
+     -
+     - 10
+     - 0
+     - MBIST_DONE
+   * -
+     -
+     - 11
+     - 0
+     - MBIST_PASS
+   * -
+     -
+     - 12
+     - 0
+     - MBIST_REFUSED
+   * -
+     -
+     - 15:13
+     - 0
+     - accepted thirds of the last measured pair (bit 13 = third 0)
+   * - 6
+     - MBIST_FAIL
+     - 9:0
+     - 0
+     - fail flag per SRAM: banks 0 to 7, then profiles 0 and 1
+   * -
+     -
+     - 15:10
+     - 0
+     - zero
+   * - 7
+     - CORR_PHASE
+     - 15:0
+     - 0
+     - applied phase correction, bits 27:12
+   * - 8
+     - CORR_NL
+     - 15:0
+     - 0
+     - applied nonlinearity correction
+   * - 9
+     - RESIDUAL
+     - 15:0
+     - 0
+     - last phase residual, Q8 points, saturated to 16 bits
+
+A status frame returns the values captured at the previous ring_load, so
+two frames are needed to read the result of a change.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Write and read on one line slot
+     - Cannot happen: the writer only writes a slot in the writing state and
+       the reader only reads the displayed slot.
+   * - Line start while a slot is writing
+     - The slot restarts at pixel 0, DISCARDS counts the lost line.
+   * - Line start with no free slot
+     - The line is dropped, DROPS counts it.
+   * - Sweep start with no complete slot
+     - The displayed line repeats and REPEATS counts it; before the first
+       line the sweep is blanked.
+   * - FIFO full
+     - The new word is dropped (not reached at the specified rates).
+   * - FIFO empty
+     - The line store waits; no word is invented.
+   * - ring_load during a status capture
+     - The capture in flight completes first; the new ring_load is served
+       afterwards if the pulses are at least 8 ring_clk cycles apart.
+   * - Ring update of GAIN or PHASE_OFFSET during a window
+     - Applied at the next sweep start.
+   * - MBIST_START while either soft reset is 0
+     - Refused, MBIST_REFUSED set, the datapath is not disturbed.
+   * - Soft reset released during mbist
+     - mbist runs on to its end; the datapath must not be released before
+       MBIST_DONE.
+   * - mir_lock low or mir_zc missing during a window
+     - las_valid falls within 13 clk_core cycles, the loop holds.

@@ -1,0 +1,674 @@
+Fortepiano-LBS specification
+============================
+
+Fortepiano-LBS sits between a host's video output and a three-channel laser
+driver in a head-up display whose mirror resonates near 18 kHz and draws one
+line in each direction. Pixels arrive on the west pads at up to 40 Mpixel/s
+and are held in a four-line store. A position generator locked to the mirror
+maps each output sample onto the line through the sine scan law, and a
+four-tap cubic resampler produces one RGB sample every two core cycles
+(60 Msample/s), which leaves on the east pads with a forwarded 60 MHz clock.
+A correlator compares the luminance gradient of each forward line with the
+reverse line that follows it, and a loop corrects the position generator so
+that the two directions pair up on the screen.
+
+The chip is one flat sign-off level, ``fortepiano``, with the pad ring in
+``fortepiano_chip`` and the logic in ``fortepiano_core``. Ports, ring
+registers and the outcome of colliding requests are listed in
+:doc:`interface`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+.. code-block:: text
+
+   vid_* --> video_in --> pixel_fifo --> line_store (8 x 512x32 SRAM)
+                 vid_clk   |  clk_core        |
+                                              v
+   mir_zc --> position_gen --(strobe)--> tap reads --> resampler --> laser_out --> las_*
+                  ^                                        |
+                  |                                        v
+             loop_filter <------- correlator (2 x 256x32 profile SRAM)
+
+   ring_* <--> reg_ring (ring_clk) <--> control and status (clk_core)
+   mbist: March C- on all ten SRAMs through their BIST ports
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 50 18
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - ``video_in``
+     - vid_clk
+     - DDR capture of 12-bit halves into 24-bit pixels, line start from DE, HSYNC and VSYNC
+     - 800
+   * - ``pixel_fifo``
+     - vid_clk to clk_core
+     - asynchronous FIFO, 16 words of pixel plus line-start flag, Gray pointers
+     - 1,000
+   * - ``line_store``
+     - clk_core
+     - slot states of the four-line ring, write addressing, tap reads, read capture, tap transport
+     - 3,000
+   * - ``position_gen``
+     - clk_core
+     - phase lock to mir_zc, sweep and window sequencing, sine scan law with corrections, grid offset
+     - 4,500
+   * - ``resampler``
+     - clk_core
+     - Catmull-Rom weights, 4 taps x 3 colours, round and clip
+     - 6,000
+   * - ``laser_out``
+     - clk_core
+     - pad flops, las_clk toggle flop, blanking, scan-out muxes
+     - 300
+   * - ``correlator``
+     - clk_core
+     - luminance, gradient points, profile store, LAGS truncated Baugh-Wooley multipliers and sums, holding bank
+     - 12,000 at LAGS = 16
+   * - ``loop_filter``
+     - clk_core
+     - peak pick and acceptance, parabolic interpolation, residuals, two PI filters
+     - 2,000
+   * - ``reg_ring``
+     - ring_clk and clk_core
+     - serial register ring, control shadow and update handshake, status capture
+     - 1,500
+   * - ``mbist``
+     - clk_core
+     - March C- on all ten SRAMs, pass/fail per SRAM
+     - 1,500
+   * - ``resets``
+     - all
+     - reset synchronizers, soft resets, test-mode bypass
+     - 300
+
+The sizing parameter is ``LAGS``, the number of parallel lags in the
+correlator (8 to 24, even). Each lag costs about 650 cells and widens the
+search window by one point. Its value is set after the first synthesis to
+come nearest 32,000 cells and is recorded in `Sizes and margins`_.
+
+Notation
+--------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic (floor) shift right,
+``>>`` a logical shift of a non-negative value, ``trunc(a / b)`` integer
+division rounded toward zero, and ``clamp(x, lo, hi)`` limits x to the range.
+A phase is an unsigned 32-bit number of 2^-32 turn, and ``signed(x)`` reads a
+32-bit phase as two's complement. Q8 means a value in units of 1/256.
+
+Clocks and timing base
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func period
+     - shift period
+   * - ``clk_core``
+     - pad clk_core
+     - 8.333 ns (120 MHz)
+     - 40 ns
+   * - ``las_clk``
+     - port las_clk, clk_core divided by 2 in laser_out
+     - 16.666 ns
+     - 80 ns
+   * - ``vid_clk``
+     - pad vid_clk
+     - 25 ns (40 MHz)
+     - 40 ns
+   * - ``ring_clk``
+     - pad ring_clk
+     - 100 ns (10 MHz)
+     - 40 ns
+
+vid_clk, ring_clk and clk_core are asynchronous to each other. las_clk is a
+toggle flop on clk_core (``las_clk_q``). Every clk_core edge is either an
+edge where las_clk rises (las_clk_q is 0 before it) or one where it falls.
+
+The sample grid follows las_clk. A *sample slot* is a clk_core edge where
+las_clk rises. The position strobe of every sample is registered on a sample
+slot, and the laser pad flops load only on edges where las_clk falls, exactly
+11 clk_core cycles after the sample's strobe. So each sample is driven at the
+pad for one las_clk period, launched by the falling edge and centred on the
+next rising edge, where the laser driver samples it.
+
+Video input
+-----------
+
+The host sends RGB 8:8:8 as two 12-bit halves per vid_clk period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Launched by the host at
+     - Captured by video_in at
+   * - ``vid_data`` = {R[7:0], G[7:4]}, ``vid_de``, ``vid_hsync``, ``vid_vsync``
+     - rising edge of vid_clk
+     - the following falling edge
+   * - ``vid_data`` = {G[3:0], B[7:0]}
+     - falling edge of vid_clk
+     - the following rising edge
+
+Each input is valid from 6.0 ns after its launch edge until 1.0 ns after the
+next edge. A pixel is the first half with the second half that follows it.
+DE, HSYNC and VSYNC are active high and belong to the pixel whose first half
+they travel with.
+
+Line framing in video_in works on whole pixels:
+
+* VSYNC high ends the line in progress and disarms the line start.
+* HSYNC high arms the line start.
+* A pixel with DE high and the line start armed is the first pixel of a new
+  line. It is pushed into the FIFO with its line-start flag set, and disarms
+  the line start.
+* A later pixel with DE high is pushed with the flag clear, until VSYNC ends
+  the line. Pixels with DE high before the first armed line start are not
+  pushed.
+* A pixel with DE low is not pushed.
+
+The host sends 848 active pixels per line. video_in does not count pixels.
+
+Pixel FIFO
+----------
+
+``pixel_fifo`` is an asynchronous FIFO of 16 words of 25 bits (pixel and
+line-start flag), written in the vid_clk domain and read in the clk_core
+domain through Gray-coded 5-bit pointers, each passed through two
+synchronizer flops. The reader pops one word in any clk_core cycle in which
+the FIFO is not empty. A write into a full FIFO is dropped. At 40 Mpixel/s
+and one pop per 8.333 ns the FIFO never fills in operation.
+
+Both sides of the FIFO share one reset, the OR of the video-domain reset and
+the core-domain reset. Its assertion clears both pointers and both pointer
+synchronizers at once (asynchronously), so no word is read after either
+reset begins, and each side leaves reset through its own reset
+synchronizer. Because both sides start from zero, no stale word is replayed
+when one side alone was reset.
+
+Line store
+----------
+
+Pixel x of a line (x = 0 to 847) is stored in bank ``g_bank[2*slot + x%2]``
+at word ``x/2``, with R in bits 23:16, G in 15:8, B in 7:0 and bits 31:24
+written 0. The eight banks are RM_IHPSG13_1P_512x32_c2_bm_bist macros behind
+the wrapper ``sram_512x32``; words 424 to 511 are never used.
+
+Each of the four slots has a state: free, writing, complete or displayed.
+After reset all slots are free.
+
+Writer, for each word popped from the FIFO:
+
+1. A word with the line-start flag set, while a slot is writing, restarts
+   that slot at pixel 0 (the interrupted line is discarded and counted in
+   DISCARDS).
+2. A word with the line-start flag set, while no slot is writing, takes the
+   free slot with the lowest index and writes it from pixel 0. If no slot is
+   free, the line is dropped (counted in DROPS) and every word up to the
+   next line start is ignored.
+3. A word without the flag is written at the next pixel of the writing slot.
+   When pixel 847 has been written the slot becomes complete. Words after
+   pixel 847, and words while no slot is writing, are ignored.
+
+Reader, at each sweep start (see `Position generator`_):
+
+1. If a slot is complete, the oldest complete slot (the one completed first)
+   becomes displayed and the previously displayed slot becomes free.
+2. Otherwise the displayed slot is shown again and REPEATS is incremented.
+   If no slot has been displayed since reset, the sweep is blanked.
+
+The writer never writes a displayed slot and the reader never reads a slot
+that is not displayed, so a write and a read never meet on one bank. DROPS,
+REPEATS and DISCARDS are 8-bit saturating counters, cleared by the core
+reset.
+
+Position generator
+------------------
+
+Phase lock
+~~~~~~~~~~
+
+``mir_zc`` is the mirror position comparator: high while the mirror is on
+the right half of its swing. Its rising edge is the centre of a forward
+sweep and its falling edge the centre of a reverse sweep. It passes through
+two synchronizer flops (``zc1``, ``zc2``) and one more flop (``zc3``). An
+*edge event* is a cycle with zc2 = 1 and zc3 = 0.
+
+The phase accumulator ``phase`` (32 bits) and the increment ``inc`` (32
+bits) are updated on every clk_core edge:
+
+.. code-block:: text
+
+   if edge event:
+       err   = signed(phase)
+       phase = phase + inc - (err >>> 1)
+       inc   = clamp(inc - (err >>> 14), INC_MIN, INC_MAX)
+   else:
+       phase = phase + inc
+
+with ``INC_MIN`` = 0x00092000, ``INC_MAX`` = 0x000A8000 (16.7 to 19.2 kHz)
+and the reset values phase = 0, inc = 0x0009D495 (18.000 kHz). The
+loop halves the phase error at each edge event and corrects the frequency
+with a gain of about 0.4, which settles in about 20 mirror periods from a
+90 degree error.
+
+The lock flag ``locked`` rises after four consecutive edge events with
+``|err| < 2^22`` while the synchronized ``mir_lock`` is high. It falls when
+the synchronized ``mir_lock`` is low, at an edge event with
+``|err| >= 2^24``, or when phase bit 31 has risen twice since the last edge
+event (two missing mir_zc edges). After a fall the four-event count starts
+again.
+
+Sweeps and the active window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep direction is forward while phase[31:30] is 3 or 0 and reverse
+while it is 1 or 2. A sweep starts at each change of direction (the
+turnarounds at -90 and +90 degrees). A *pair* is a forward sweep and the
+reverse sweep that follows it, so a pair starts at the -90 degree turnaround.
+
+The active window is 1,320 samples centred on the sweep centre (phase 0 for
+a forward sweep, 2^31 for a reverse sweep). The half width is
+``half = inc * 1320`` (registered from inc). At each sample slot the
+generator computes ``rel = signed(phase - centre)`` for the current
+direction. Outside a window, the first sample slot with
+``-half <= rel < 0`` opens the window. The window then covers exactly 1,320
+sample slots, including the first. For each window the generator records
+the *start offset* ``f = rel + half`` of its first sample, which lies in
+[0, 2*inc).
+
+Grid offset
+~~~~~~~~~~~
+
+The reverse sample grid is in general a fraction of a sample off the mirror
+image of the forward grid. With the start offsets ``f_fwd`` and ``f_rev`` of
+the forward and reverse windows of one pair, the lag (in Q8 points) at which
+a correctly paired image peaks in the correlator is
+
+.. code-block:: text
+
+   grid_lag = trunc(256 * (2*inc - f_fwd - f_rev) / (8*inc))
+
+which lies in (-64, 64]. It is reported to the loop filter at the end of
+each pair's reverse window, with the value of inc at that time.
+
+Scan law
+~~~~~~~~
+
+For a sample in a window the displayed phase is
+
+.. code-block:: text
+
+   theta = phase + sign_extend(CORR_PHASE) + (PHASE_OFFSET << 12)
+
+where CORR_PHASE is the applied phase correction (28-bit signed) and
+PHASE_OFFSET the ring register (16-bit signed). The sine comes from a
+quarter-wave table ``SIN[i] = round(32767 * sin(pi * i / 512))`` for
+i = 0 to 256, with ``SIN[257] = 32767``:
+
+.. code-block:: text
+
+   q   = theta[31:30]
+   u   = theta[29:14]
+   v   = (q == 1 or q == 3) ? 65536 - u : u
+   i   = v >> 8          # 0 to 256
+   f   = v & 255
+   mag = SIN[i] + (((SIN[i+1] - SIN[i]) * f) >> 8)
+   s   = (q >= 2) ? -mag : mag          # Q15
+
+The position in Q8 pixels is
+
+.. code-block:: text
+
+   t   = ((s * s) >>> 15) - 16384
+   p   = 108416 + ((s * GAIN) >>> 14) + dir * ((t * CORR_NL) >>> 15)
+   pc  = clamp(p, 0, 847 * 256)
+   idx = pc >> 8
+   frac = pc & 255
+
+with ``dir`` = +1 in a forward sweep and -1 in a reverse one, GAIN the ring
+register (unsigned, Q7 pixels per unit of s) and CORR_NL the applied
+nonlinearity correction (16-bit signed, Q8 pixels). The constant 108416 is
+pixel 423.5 in Q8. The position strobe presents ``idx`` and ``frac`` in a
+register, with the window's direction and first/last flags.
+
+When corrections change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+GAIN and PHASE_OFFSET, written through the ring, take effect at the next
+sweep start. The loop filter's outputs take effect two pairs after the pair
+they were measured on: at each pair start the generator loads the applied
+corrections from a held copy, and loads the held copy from the loop
+filter's current outputs. An estimate from pair n, which is complete before
+pair n+1 starts, is therefore applied from the start of pair n+2.
+
+Read path and resampler
+-----------------------
+
+The four taps of a sample are the pixels ``idx-1``, ``idx``, ``idx+1`` and
+``idx+2``, each clamped to 0 to 847. A clamped tap takes the value of the
+edge pixel, and no SRAM word outside the line is read. The taps are read in
+two cycles from the two banks of the displayed slot: first the pair
+(idx-1, idx), then the pair (idx+1, idx+2), each pair one even and one odd
+pixel.
+
+Catmull-Rom weights in Q12 from ``T = frac``:
+
+.. code-block:: text
+
+   T2 = T * T
+   T3 = (T2 * T) >> 8
+   W0 = (-T3 + 2*T2 - 256*T) >>> 5
+   W1 = (3*T3 - 5*T2 + 131072) >>> 5
+   W2 = (-3*T3 + 4*T2 + 256*T) >>> 5
+   W3 = (T3 - T2) >>> 5
+
+For each colour c with tap values P0 to P3 (8 bits),
+
+.. code-block:: text
+
+   acc = W0*P0 + W1*P1 + W2*P2 + W3*P3
+   out = clamp((acc + 2048) >>> 12, 0, 255)
+
+and the sample is {R, G, B} = bits 23:16, 15:8, 7:0.
+
+Pipeline from the strobe to the pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - position strobe (idx, frac, flags registered)
+   * - 1
+     - address of the first tap pair registered at the two banks
+   * - 2
+     - first pair read, captured in flops at the SRAM pins
+   * - 3
+     - second pair read and captured, first pair to the resampler
+   * - 4
+     - second pair at the resampler, weights ready
+   * - 5, 6
+     - twelve multiplies
+   * - 7
+     - four-product sums per colour
+   * - 8
+     - round and clip, resampler output register
+   * - 9
+     - transport across the east SRAM column
+   * - 10
+     - register beside the pad flops
+   * - 11
+     - laser pad flop, loaded on the edge where las_clk falls
+
+Laser output
+------------
+
+``las_valid`` is high for every sample of a window while the output is
+enabled: CTRL.OUT_EN is 1, ``locked`` is 1 at the sample's strobe, and the
+sweep is not blanked. Otherwise ``las_valid`` and ``las_data`` are 0.
+Because the lock flag is taken at each strobe, loss of lock (mir_lock low or
+two missing mir_zc edges) blanks the output within 13 clk_core cycles of the
+lock flag falling. After relock the output resumes at the next window,
+which always begins after a turnaround.
+
+``las_clk`` toggles on every clk_core edge outside reset. The pad flops of
+las_data and las_valid load only on edges where las_clk falls. In test mode
+``las_data[11:0]`` carry the twelve scan outputs.
+
+The laser group uses a synchronous reset from the core reset. An edge in
+reset drives las_clk_q to 0, so a high phase of las_clk that had begun
+ends one full clk_core period after it rose and no runt pulse leaves the
+chip. The data flops are cleared on every edge in reset. After the core
+reset ends, las_clk rises on the first edge.
+
+Correlator
+----------
+
+Points
+~~~~~~
+
+The correlator takes every output sample of a window while ``locked`` is 1,
+whether or not the output is enabled (a blanked sweep gives samples of 0).
+For each sample the luminance is
+
+.. code-block:: text
+
+   Y = (77*R + 150*G + 29*B + 128) >> 8        # 0 to 255
+
+and each group of four samples (numbered 4n to 4n+3 from the window start)
+gives the gradient point n (n = 0 to 329):
+
+.. code-block:: text
+
+   forward:  point = ((Y[4n+2] + Y[4n+3]) - (Y[4n] + Y[4n+1])) * 64
+   reverse:  point = ((Y[4n] + Y[4n+1]) - (Y[4n+2] + Y[4n+3])) * 64
+
+The reverse point is negated because the reverse sweep runs right to left.
+Points are 16-bit signed (at most +-32,640). Reverse point n in time order
+lies at the forward position ``k = 329 - n``.
+
+Profile store
+~~~~~~~~~~~~~
+
+The forward points of pair m are written to profile bank ``g_profile[m % 2]``
+(RM_IHPSG13_1P_256x32_c2_bm_bist behind ``sram_256x32``), point 2w in bits
+15:0 and point 2w+1 in bits 31:16 of word w (w = 0 to 164). During the
+reverse window of the same pair the bank is read back. A forward window that
+was not complete while ``locked`` marks the bank invalid, and the reverse
+sweep of that pair gives no residual.
+
+Truncated products
+~~~~~~~~~~~~~~~~~~
+
+Each product is a 16 x 16 signed Baugh-Wooley product with the partial
+products of the six lowest columns dropped, as in the approximate
+Baugh-Wooley multiplier of "Approximate Computing Circuits for Embedded
+Tactile Data Processing" (Electronics, 2022), Section 5.1.2, whose
+approximate part here is left out entirely rather than added
+approximately. For inputs a and b the product is exactly
+
+.. code-block:: text
+
+   D = sum of a[i]*b[j]*2^(i+j) over i + j < 6       # 0 to 321
+   mul(a, b) = (a*b - D) / 64                         # exact, 26-bit signed
+
+since every kept partial product, including the inverted sign terms and the
+constants of the Baugh-Wooley form, lies in column 6 or above. With points
+of at most 32,640, ``|mul| < 2^24`` and the sum of 110 terms stays below
+1.9 * 10^9, inside a 32-bit signed accumulator, which therefore never wraps.
+
+Lags and thirds
+~~~~~~~~~~~~~~~
+
+Lag l (l = 0 to LAGS-1) has the offset ``d = l - LAGS/2`` points. The line is
+cut into thirds by forward position: third t holds k = 110t to 110t+109.
+For each third and lag
+
+.. code-block:: text
+
+   S[t][l] = sum over k in third t of mul(R(k), F(k + d))
+
+where R(k) is the reverse point at position k, F(j) the stored forward point
+j, and F(j) = 0 for j outside 0 to 329. Reverse points arrive with k falling,
+so third 2 completes first, then third 1, then third 0. Each reverse point is
+multiplied by all LAGS forward points at once. At the end of each third the
+LAGS sums are copied into a holding bank and the accumulators clear, so the
+loop filter reads all three thirds of the pair.
+
+A correctly paired image peaks at ``d = grid_lag / 256`` (see
+`Grid offset`_).
+
+Loop filter
+-----------
+
+Peak pick
+~~~~~~~~~
+
+For each third, ``l*`` is the lowest lag with the largest S (signed). The
+third is *accepted* only if all of these hold:
+
+* ``1 <= l* <= LAGS-2`` (the peak is inside the search window),
+* ``S[l*] > S[l*+1]`` (it is a strict peak; ``S[l*] > S[l*-1]`` holds since
+  l* is the first maximum),
+* ``S[l*] >= MIN_PEAK * 2^20``.
+
+A black or featureless third has equal sums and is never accepted. The
+interpolated lag of an accepted third, in Q8 points, is
+
+.. code-block:: text
+
+   a = S[l*-1], b = S[l*], c = S[l*+1]
+   L = (l* - LAGS/2) * 256 + trunc(128 * (c - a) / (2*b - a - c))
+
+where the fraction lies in (-128, 128).
+
+Residuals and PI filters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the thirds' lags L0, L1, L2:
+
+* phase residual ``rp = L1 - grid_lag``, valid if third 1 is accepted;
+* nonlinearity residual ``rn = ((L0 + L2) >>> 1) - L1``, valid if all three
+  are accepted.
+
+A residual is also invalid when CTRL.LOOP_EN is 0, when ``locked`` fell at
+any time during the pair, or when the pair's profile bank is invalid (the
+first pair after a reset, after mbist or after relock). Each filter
+updates once per pair on its valid residual r and holds otherwise:
+
+.. code-block:: text
+
+   integ = sat(integ + (r <<< KI))
+   out   = sat(integ + (r <<< KP))
+
+with KP and KI from LOOP_GAINS and ``sat`` saturating to 28-bit signed for
+the phase filter (output CORR_PHASE) and 16-bit signed for the
+nonlinearity filter (output CORR_NL). Both filters and their outputs reset
+to 0. The update is done before the next pair starts, and the outputs apply
+from the pair after that (`When corrections change`_).
+
+A positive phase correction moves forward content right and reverse content
+left, which lowers the measured lag, so the positive gains above close a
+negative feedback loop. A PHASE_OFFSET written through the ring shifts both
+directions' content the same way and is cancelled by the loop.
+
+Register ring
+-------------
+
+The ring is a 160-bit shift register in the ring_clk domain, daisy-chained
+with the laser driver. On each rising edge of ring_clk with ring_load low it
+shifts one bit in from ``ring_in`` at bit 0, and ``ring_out`` is bit 159.
+On a rising edge with ring_load high it does not shift: bits 159:96 are
+copied into the control shadow, bits 95:0 are loaded with the status copy,
+and the update toggle flips.
+
+The core side sees the toggle through two synchronizer flops. On each flip
+it copies the control shadow into the core's control registers (the shadow
+is stable for the whole frame that follows), captures the status words into
+a hold register and flips the status toggle back. The ring side copies the
+hold register into its status copy when it sees that toggle flip. So a frame
+returns the status captured at the previous ring_load. ring_load pulses
+must be at least 8 ring_clk cycles apart. The control registers, the shadow
+and the status path are reset only by rst_n.
+
+The register map is in :doc:`interface`.
+
+Memory BIST
+-----------
+
+A rising edge of CTRL.MBIST_START starts the test only while CTRL.SOFT_RST_VIDEO
+and CTRL.SOFT_RST_CORE are both 1. Otherwise the request is refused and
+MBIST_REFUSED is set until the next accepted start. The test runs March C-
+on all ten SRAMs at once through their BIST ports, with word backgrounds of
+all zeros and all ones:
+
+.. code-block:: text
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+over addresses 0 to 511 (the profile banks take part for addresses 0 to
+255). MBIST_BUSY is 1 while it runs, then MBIST_DONE rises with
+MBIST_FAIL[9:0] (banks 0 to 7, profiles 0 and 1) and MBIST_PASS (no fail).
+A_MEN and A_BIST_MEN are held low for one cycle on each side of every change
+of A_BIST_EN, as the macro requires. The test leaves the memories' contents
+undefined, so the soft resets are released only after MBIST_DONE, and the
+loop then waits for a complete pair.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low. Each domain has a reset
+synchronizer that asserts at once and releases after two edges of its own
+clock. The ring's control bits add two soft resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps running
+   * - rst_n
+     - everything
+     - nothing
+   * - SOFT_RST_VIDEO
+     - video_in, both sides of pixel_fifo
+     - clk_core datapath, ring, mbist
+   * - SOFT_RST_CORE
+     - position_gen, line_store, resampler, laser_out, correlator, loop_filter, both sides of pixel_fifo
+     - video_in, ring, mbist
+
+What the ports do while their logic is in reset: las_clk stops low (after
+at most one full high phase), las_valid and las_data are 0, ring_out is 0
+under rst_n and keeps shifting under the soft resets, and every input is
+ignored. A reset of one domain alone leaves the other domains running.
+After a video-only reset the line store discards the interrupted line at
+the next line start. After a core-only reset all slots are free and the
+video stream is picked up at the next line start.
+
+Minimum lengths: rst_n must be held low for at least 400 ns with all
+clocks running (four ring_clk periods, which covers two edges of every
+clock and the FIFO's pointer synchronizers). A soft reset bit must stay set
+for at least 2 us, which any ring frame satisfies.
+
+In test mode (``test_mode`` = 1) rst_n goes straight to every flop and the
+soft resets are gated off, so that shifting the synchronizer and
+soft-reset flops cannot reset a domain in the middle of a shift.
+
+Scan
+----
+
+Every flop is scanned. There are twelve chains: chain 0 in the vid_clk
+domain, chain 1 in the ring_clk domain and chains 2 to 11 in clk_core.
+Chain i has its scan input on ``vid_data[i]`` and its output on
+``las_data[i]`` while test_mode is 1. Falling-edge flops lead their chain,
+and no chain ends on a synchronizer's first stage. Clock gates are
+sg13g2_slgcp_1 with the test enable on scan_en. In shift mode each domain
+is shifted by its own clock pin at 25 MHz.
+
+Sizes and margins
+-----------------
+
+One sweep at 18 kHz lasts 120 MHz / 36 kHz = 3,333 clk_core cycles or
+1,667 samples, of which the active window takes the central 1,320. The
+window's half width is 0.198 turn, where sin(2 pi 0.198) = 0.947, so the
+default GAIN of 448.0 pixels (0xE000 in Q7) maps the window's edges to
+pixels -0.7 and 847.7, just past the ends of the line.
+
+The LAGS value, the cell count, the die outline and the timing budgets are
+filled in from the first synthesis and placement, with the run that gave
+each figure.
