@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and again later from the requirements alone. Each row below is a fault that
+could be shown with a concrete case, the fix that went into
+:doc:`spec`, and the bench run or layout check that covers it. Bench runs
+are named by their ``+test=`` argument (``tb/fortepiano_tb.sv``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A host 0.1% faster than the sweeps gains a line every 28 ms. With a
+       read in every cycle the write has no slot, so the FIFO overflows or
+       the line tears; a slower host lets the reader enter a half-written
+       slot.
+     - serious
+     - Slot states free, writing, complete and displayed. A line with no
+       free slot is dropped, a sweep with no complete slot repeats the last
+       line, and both are counted.
+     - ``host_fast``, ``host_slow`` (vid_clk stopped for several lines)
+   * - 2
+     - One set of lag accumulators was cleared at each third's end, so only
+       the last third reached the loop.
+     - serious
+     - The sums of each third are copied into a holding bank that the loop
+       filter reads during the next third.
+     - ``thirds``
+   * - 3
+     - mir_zc was read both as a direction signal and as the sweep centre,
+       833 samples apart.
+     - serious
+     - mir_zc is the position comparator. Direction, sweep starts and the
+       window come from the phase accumulator only.
+     - ``lock`` (90 degree initial error)
+   * - 4
+     - The reverse sample grid sits a fraction of a sample off the mirror
+       image of the forward grid, so a paired image gave a residual and the
+       loop moved the lines apart.
+     - serious
+     - position_gen reports grid_lag for each pair and the loop subtracts
+       it.
+     - ``paired`` (several mirror frequencies)
+   * - 5
+     - Taps at pixels 0 and 846 to 847 read words that were never written.
+     - minor
+     - Taps are clamped to pixels 0 to 847 by taking the edge pixel.
+     - ``workload`` (line ends against the model)
+   * - 6
+     - mbist could start while a line was shown, breaking the macro's rule
+       around A_BIST_EN and sending March data to the laser.
+     - serious
+     - mbist starts only while both soft resets hold the datapath,
+       otherwise it is refused and reported. Enables are held low around
+       A_BIST_EN changes. The loop waits for a complete pair afterwards.
+     - ``mbist`` (mid-sweep request, planted fault)
+   * - 7
+     - Reset synchronizers and soft-reset bits on the chains reset a domain
+       in the middle of a shift.
+     - serious
+     - In test mode rst_n goes straight to every domain and the soft resets
+       are gated off.
+     - scan shift simulation through every chain
+   * - 8
+     - Products up to 2^30 wrapped the 32-bit accumulator after three
+       full-scale edges, and the peak pick chose a wrong lag.
+     - serious
+     - The truncated Baugh-Wooley product drops the six lowest columns, so
+       110 full-scale terms stay below 2^31.
+     - ``thirds`` (full-scale edges in every third)
+   * - 9
+     - A reset just after las_clk rose left a runt pulse and moved
+       las_valid inside the driver's hold window.
+     - minor
+     - The laser group resets synchronously, so las_clk falls one full
+       period after it rose and then stays low.
+     - ``resets`` (reset in each las_clk phase, pulse-width assertion)
+   * - 10
+     - A core-only soft reset left the FIFO filling, and the line store took
+       mid-line pixels as a line start.
+     - minor
+     - Either reset clears both FIFO sides; each word carries a line-start
+       flag.
+     - ``resets`` (core soft reset in mid-line)
+   * - 11
+     - With the spare cycle used the pad flop loaded 12 cycles after the
+       strobe, and the pin was reached after 12.55 cycles.
+     - serious
+     - The sample phase follows the las_clk toggle flop, so the pad flop
+       loads 11 cycles after the strobe.
+     - ``workload`` (FIGURE latency_cycles, sample phase assertion)
+   * - 12
+     - The input pad's slow falling arc delays vid_clk's falling edge, so
+       video hold at the falling-edge flops fails at the slow corner.
+     - minor
+     - Hold is budgeted at both corners and the data inputs get hold delay.
+     - sign-off hold at both corners, board timing report
+   * - 13
+     - 52% counted over the core less the macros is not the tools' figure
+       and left the channel near 75% after repair.
+     - minor
+     - Utilization is cells plus macros over the core.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Black lines give equal lag sums. A first-maximum search returns the
+       end lag, the interpolation divides 0 by 0, and the PI filters
+       integrate a false residual on every pair.
+     - serious
+     - A third is accepted only with an interior peak, strictly above its
+       neighbour and at least MIN_PEAK * 2^20. Otherwise the filters hold.
+     - ``black``
+   * - 15
+     - A video-only reset cleared the write pointer to 0 while the read
+       pointer stayed at 5, so the reader replayed 27 stale words and a
+       stale line-start flag.
+     - serious
+     - One shared FIFO reset clears both pointers and both synchronizers at
+       assertion.
+     - ``resets`` (video soft reset in mid-line)
+   * - 16
+     - When the mirror stops, the accumulator keeps running and the laser
+       draws the whole image onto a still beam.
+     - serious
+     - Loss of mir_lock or two missing mir_zc edges clear the lock flag,
+       which blanks the output within 13 cycles and freezes the loop.
+     - ``lock`` (mir_lock loss, stopped mir_zc)
+   * - 17
+     - "{R, G[7:4]} on the rising edge" reads as a launch edge or a capture
+       edge, and the two readings swap the halves of adjacent pixels.
+     - serious
+     - The spec states launch and capture edges for each half and for DE,
+       HSYNC and VSYNC.
+     - ``workload`` (host drives per the spec's table)
+   * - 18
+     - A video-only reset in mid-line left the slot in the writing state;
+       three such resets left one slot for everything.
+     - serious
+     - A line start while a slot is writing restarts that slot at pixel 0
+       and counts the lost line in DISCARDS.
+     - ``resets`` (video soft reset in mid-line, repeated)
