@@ -1,0 +1,125 @@
+# Fortepiano-LBS: synthesis and layout
+#
+# Each step has a key, the hash of its own inputs and of the key of the step
+# before it. A key file is rewritten only when its hash changes, so a step is
+# redone when the content of an input changes and never for a date alone.
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+DESIGN_JSON ?= design.json
+SDC         ?= constraints/func.sdc
+
+FLOW_BUILD := build/flow
+KEYS       := $(FLOW_BUILD)/keys
+NETLIST    := $(FLOW_BUILD)/synth/fortepiano_chip.v
+ORFS_WORK  := $(abspath $(FLOW_BUILD)/orfs)
+RESULTS    := $(ORFS_WORK)/results/ihp-sg13g2/fortepiano/base
+PLACED_DEF := $(FLOW_BUILD)/fortepiano_placed.def
+TIMING     := $(FLOW_BUILD)/place_timing.rpt
+PICTURE    := $(FLOW_BUILD)/fortepiano_placed.png
+
+SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+.PHONY: all synth floorplan place picture times clean-flow FORCE
+all: place picture
+
+include tools/tools.mk
+
+# Writes the hash of the output of the given commands into a key file, and
+# replaces the file only when the hash differs
+define write_key
+@mkdir -p $(KEYS)
+@{ $(2); } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
+endef
+
+# Synthesis
+$(KEYS)/synth.key: FORCE
+	$(call write_key,$@,sha256sum $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+$(KEYS)/netlist.key: $(NETLIST) FORCE
+	$(call write_key,$@,sha256sum $(NETLIST) $(SDC_FILES))
+
+synth: $(NETLIST)
+
+# The stock flow, on this design's configuration
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=8 \
+  FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(SDC)) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Key of a step: step, step before, inputs of its own
+define key
+$(KEYS)/$(1).key: $(KEYS)/$(2).key FORCE
+	$$(call write_key,$$@,cat $(KEYS)/$(2).key; sha256sum $(3))
+endef
+
+# Layout step of the stock flow, which leaves its database in $(RESULTS):
+# step, step before, inputs of its own, copies that later steps read
+define stage
+$(call key,$(1),$(2),$(3))
+$(KEYS)/$(1).done: $(KEYS)/$(1).key $(if $(filter netlist,$(2)),,$(KEYS)/$(2).done)
+	+$$(ORFS) do-$(1) $(4)
+	@touch $$@
+endef
+
+LAYOUT_COMMON = flow/config.mk tools/tools.mk
+
+$(eval $(call stage,1_synth,netlist,$(LAYOUT_COMMON)))
+$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/pad_ring.tcl flow/pinout.csv flow/tracks.tcl flow/fastroute.tcl))
+$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl))
+$(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro))
+$(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/pdn_check.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn))
+$(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io))
+$(eval $(call stage,3_3_place_gp,3_2_place_iop))
+
+# The netlist and constraints enter the stock flow as its synthesis results.
+# The constraints are sourced from their own folder, since they source files
+# beside them.
+$(RESULTS)/1_2_yosys.v: $(KEYS)/netlist.key
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(SDC))' > $(RESULTS)/1_2_yosys.sdc
+$(KEYS)/1_synth.done: $(RESULTS)/1_2_yosys.v
+
+floorplan: $(KEYS)/2_4_floorplan_pdn.done
+	@sed -n '/^Floorplan derivation/,/utilization/p' $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/2_1_floorplan.log
+
+place: $(KEYS)/3_3_place_gp.done $(PLACED_DEF) $(TIMING)
+	@grep -E 'GPL-10(14|18|19)' $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/3_3_place_gp.log
+
+# Run time and memory of each layout step
+times:
+	@$(FLOW_HOME)/util/genElapsedTime.py -d $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base 2>&1 | grep -v "^No elapsed"
+
+# Placed design as DEF, and its timing at the slow corner
+$(eval $(call key,write_def,3_3_place_gp,flow/write_def.tcl))
+$(PLACED_DEF): $(KEYS)/write_def.key | $(KEYS)/3_3_place_gp.done
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_9_write_def \
+	  PLACED_DEF=$(abspath $@) > /dev/null
+
+$(eval $(call key,timing,3_3_place_gp,flow/report_timing.tcl))
+$(TIMING): $(KEYS)/timing.key | $(KEYS)/3_3_place_gp.done
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_9_report_timing \
+	  TIMING_REPORT=$(abspath $@) > /dev/null
+	@sed -n '1,3p' $@
+
+# Picture of the placed chip, drawn by OpenROAD from the DEF. A palette of
+# 32 colours keeps the file near 100 KB.
+picture: $(PICTURE)
+$(eval $(call key,picture,write_def,flow/picture.tcl))
+$(PICTURE): $(KEYS)/picture.key $(PLACED_DEF)
+	+QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_9_picture OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui \
+	  PLACED_DEF=$(abspath $(PLACED_DEF)) PICTURE_FILE=$(abspath $(@:.png=_full.png)) > /dev/null
+	convert $(@:.png=_full.png) -colors 32 $@
+	@ls -l $@
+
+clean-flow:
+	rm -rf $(KEYS) $(ORFS_WORK) $(FLOW_BUILD)/synth $(PLACED_DEF) $(TIMING) $(PICTURE) $(PICTURE:.png=_full.png)
+
+FORCE:

@@ -1,0 +1,50 @@
+# Layout of the Fortepiano-LBS chip, flat, on the ihp-sg13g2 platform
+
+export DESIGN_NICKNAME = fortepiano
+export DESIGN_NAME     = fortepiano_chip
+export PLATFORM        = ihp-sg13g2
+
+# Netlist and constraints come from the top-level Makefile
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE            = $(FLOW_SDC)
+
+# Macros: line-store and profile SRAMs. Pads take the kit's timing views,
+# as sign-off does.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IO_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+SRAMS    = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# Corners: slow for setup, fast for hold, with pads and SRAMs in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Pads must never be used as buffers by repair
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# Floorplan: die and core from the pad ring, then the pads in lead order
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export FOOTPRINT_TCL     = $(DESIGN_DIR)/pad_ring.tcl
+export MAKE_TRACKS       = $(DESIGN_DIR)/tracks.tcl
+export FASTROUTE_TCL     = $(DESIGN_DIR)/fastroute.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Macros and power grid
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 20 20
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(DESIGN_DIR)/pdn_check.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
