@@ -11,7 +11,8 @@ export FLOW_HOME PDK_ROOT
 DESIGN_JSON ?= design.json
 SDC         ?= constraints/func.sdc
 
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
+NUM_CORES  ?= 8
 KEYS       := $(FLOW_BUILD)/keys
 NETLIST    := $(FLOW_BUILD)/synth/fortepiano_chip.v
 ORFS_WORK  := $(abspath $(FLOW_BUILD)/orfs)
@@ -47,7 +48,7 @@ synth: $(NETLIST)
 
 # The stock flow, on this design's configuration
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=8 \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
   FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(SDC)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -69,13 +70,22 @@ endef
 LAYOUT_COMMON = flow/config.mk tools/tools.mk
 
 $(eval $(call stage,1_synth,netlist,$(LAYOUT_COMMON)))
-$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/pad_ring.tcl flow/pinout.csv flow/tracks.tcl flow/fastroute.tcl))
+$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/pad_ring.tcl flow/pinout.csv flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl))
 $(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/pdn_check.tcl,do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn))
+$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop))
+$(eval $(call stage,3_4_place_resized,3_3_place_gp,tools/repair_parts.tcl))
+$(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/post_cts.tcl flow/corner_slack.tcl,do-4_cts))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/antennas.tcl))
+$(eval $(call stage,5_2_route,5_1_grt,flow/fill_cells.tcl))
+$(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
+$(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call stage,6_report,6_1_fill))
+$(eval $(call stage,gds,6_report))
 
 # The netlist and constraints enter the stock flow as its synthesis results.
 # The constraints are sourced from their own folder, since they source files
