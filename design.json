@@ -5,6 +5,7 @@
     "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/scan_tie.sv",
     "rtl/resets.sv",

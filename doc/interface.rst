@@ -101,7 +101,7 @@ shifts bit 159 holds the first bit sent. Words are numbered from the top of
 the frame: word 0 is bits 159:144. Words 0 to 3 are control (read back as
 written), words 4 to 9 are status (writes are ignored). Control values
 take effect in the core a few clk_core cycles after ring_load, except
-GAIN, PHASE_OFFSET and LOOP_GAINS, which wait for the next sweep start.
+GAIN and PHASE_OFFSET, which wait for the next sweep start.
 
 .. list-table::
    :header-rows: 1

@@ -228,7 +228,8 @@ Reader, at each sweep start (see `Position generator`_):
 1. If a slot is complete, the oldest complete slot (the one completed first)
    becomes displayed and the previously displayed slot becomes free.
 2. Otherwise the displayed slot is shown again and REPEATS is incremented.
-   If no slot has been displayed since reset, the sweep is blanked.
+   If no slot has been displayed since reset, the sweep is blanked, which
+   REPEATS does not count.
 
 The writer never writes a displayed slot and the reader never reads a slot
 that is not displayed, so a write and a read never meet on one bank. DROPS,
@@ -265,12 +266,16 @@ loop halves the phase error at each edge event and corrects the frequency
 with a gain of about 0.4, which settles in about 20 mirror periods from a
 90 degree error.
 
-The lock flag ``locked`` rises after four consecutive edge events with
-``|err| < 2^22`` while the synchronized ``mir_lock`` is high. It falls when
-the synchronized ``mir_lock`` is low, at an edge event with
-``|err| >= 2^24``, or when phase bit 31 has risen twice since the last edge
-event (two missing mir_zc edges). After a fall the four-event count starts
-again.
+The lock flag ``locked`` rises at the fourth consecutive edge event with
+``|err| < 2^22`` while the synchronized ``mir_lock`` (two synchronizer flops)
+is high. The count of good events clears at an event with
+``|err| >= 2^22``, in any cycle with the synchronized mir_lock low, and when
+the flag falls. The flag falls when the synchronized ``mir_lock`` is low, at
+an edge event with ``|err| >= 2^24``, or when phase bit 31 has risen twice
+since the last edge event, which is 1.5 mirror periods after the last
+rising edge of mir_zc (one whole mir_zc period missing). The flags, the
+count and zc1 to zc3 reset to 0, and ``half`` to ``1320 * inc`` of the
+reset value, so mir_zc high at the end of reset gives one edge event.
 
 Sweeps and the active window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,8 +307,11 @@ a correctly paired image peaks in the correlator is
 
    grid_lag = trunc(256 * (2*inc - f_fwd - f_rev) / (8*inc))
 
-which lies in (-64, 64]. It is reported to the loop filter at the end of
-each pair's reverse window, with the value of inc at that time.
+which lies in (-64, 64] once the phase is locked; during acquisition a
+phase jump can push a start offset past 2*inc, so the value is limited to
+-64 to 64. It is reported to the loop filter at the end of
+each pair's reverse window, with the value of inc at the window's last
+sample, and only for a pair whose two windows were both complete.
 
 Scan law
 ~~~~~~~~
@@ -339,17 +347,27 @@ The position in Q8 pixels is
    idx = pc >> 8
    frac = pc & 255
 
-with ``dir`` = +1 in a forward sweep and -1 in a reverse one, GAIN the ring
-register (unsigned, Q7 pixels per unit of s) and CORR_NL the applied
-nonlinearity correction (16-bit signed, Q8 pixels). The constant 108416 is
-pixel 423.5 in Q8. The position strobe presents ``idx`` and ``frac`` in a
-register, with the window's direction and first/last flags.
+with ``dir`` = +1 for a sample of a forward window and -1 for a reverse
+one (each window keeps the direction it opened with), GAIN the ring register
+(unsigned, Q7 pixels per unit of s) and CORR_NL the applied nonlinearity
+correction (16-bit signed, Q8 pixels). The constant 108416 is pixel 423.5
+in Q8.
+
+The scan law runs in a pipeline. At each sample slot the generator takes
+phase, half, the window state and the copies of GAIN, PHASE_OFFSET,
+CORR_PHASE and CORR_NL as they are before that edge. The position strobe
+register loads the resulting sample (``idx``, ``frac``, direction,
+first/last flags and lock bit) three sample slots, six clk_core cycles,
+later. The strobe is 1 for the one cycle after that load. sweep_start and
+pair_start are registered with phase, so they are 1 in the first cycle of
+the new sweep, and the copies of the ring registers and corrections load on
+that same edge.
 
 When corrections change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 GAIN and PHASE_OFFSET, written through the ring, take effect at the next
-sweep start. The loop filter's outputs take effect two pairs after the pair
+sweep start. LOOP_GAINS is read at each filter update. The loop filter's outputs take effect two pairs after the pair
 they were measured on: at each pair start the generator loads the applied
 corrections from a held copy, and loads the held copy from the loop
 filter's current outputs. An estimate from pair n, which is complete before
@@ -419,12 +437,13 @@ Laser output
 ------------
 
 ``las_valid`` is high for every sample of a window while the output is
-enabled: CTRL.OUT_EN is 1, ``locked`` is 1 at the sample's strobe, and the
-sweep is not blanked. Otherwise ``las_valid`` and ``las_data`` are 0.
-Because the lock flag is taken at each strobe, loss of lock (mir_lock low or
-two missing mir_zc edges) blanks the output within 13 clk_core cycles of the
-lock flag falling. After relock the output resumes at the next window,
-which always begins after a turnaround.
+enabled: CTRL.OUT_EN is 1, the sample's lock bit is 1, and the sweep is not
+blanked. Otherwise ``las_valid`` and ``las_data`` are 0. A sample's lock bit
+is 1 when ``locked`` is 1 both at its own strobe and at the first strobe of
+its window. So loss of lock (mir_lock low or a missing mir_zc period)
+blanks the output within 13 clk_core cycles of the lock flag falling, and
+after relock, which happens at an edge event in the middle of a forward
+window, the output resumes at the next window.
 
 ``las_clk`` toggles on every clk_core edge outside reset. The pad flops of
 las_data and las_valid load only on edges where las_clk falls. In test mode
@@ -444,22 +463,23 @@ Points
 
 The correlator takes every output sample of a window while ``locked`` is 1,
 whether or not the output is enabled (a blanked sweep gives samples of 0).
-For each sample the luminance is
+For each sample the luminance is kept at full precision,
 
 .. code-block:: text
 
-   Y = (77*R + 150*G + 29*B + 128) >> 8        # 0 to 255
+   Y = 77*R + 150*G + 29*B                     # 0 to 65,280
 
 and each group of four samples (numbered 4n to 4n+3 from the window start)
 gives the gradient point n (n = 0 to 329):
 
 .. code-block:: text
 
-   forward:  point = ((Y[4n+2] + Y[4n+3]) - (Y[4n] + Y[4n+1])) * 64
-   reverse:  point = ((Y[4n] + Y[4n+1]) - (Y[4n+2] + Y[4n+3])) * 64
+   forward:  point = ((Y[4n+2] + Y[4n+3]) - (Y[4n] + Y[4n+1])) >>> 2
+   reverse:  point = ((Y[4n] + Y[4n+1]) - (Y[4n+2] + Y[4n+3])) >>> 2
 
 The reverse point is negated because the reverse sweep runs right to left.
-Points are 16-bit signed (at most +-32,640). Reverse point n in time order
+Points are 16-bit signed (at most +-32,640) and use all their bits, so the
+products below are real 16 x 16 products. Reverse point n in time order
 lies at the forward position ``k = 329 - n``.
 
 Profile store
@@ -546,9 +566,12 @@ With the thirds' lags L0, L1, L2:
 * nonlinearity residual ``rn = ((L0 + L2) >>> 1) - L1``, valid if all three
   are accepted.
 
-A residual is also invalid when CTRL.LOOP_EN is 0, when ``locked`` fell at
-any time during the pair, or when the pair's profile bank is invalid (the
-first pair after a reset, after mbist or after relock). Each filter
+A residual is also invalid when CTRL.LOOP_EN is 0, when ``locked`` was 0 in
+any cycle from the pair start to the last strobe of its reverse window, or
+when the pair's profile bank is invalid (the first pair after a reset,
+after mbist or after relock). The accepted-thirds status updates on every
+pair whose two windows were complete while locked, whatever LOOP_EN;
+RESIDUAL updates with each valid phase residual. Each filter
 updates once per pair on its valid residual r and holds otherwise:
 
 .. code-block:: text

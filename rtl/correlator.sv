@@ -8,7 +8,7 @@
 // a holding bank that the loop filter reads by lag.
 
 module correlator #(
-  parameter int LAGS = 16  // even, 8 to 24
+  parameter int LAGS = 8  // even, 8 to 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -100,12 +100,12 @@ module correlator #(
   // Luminance
   logic [15:0] luma_sum;
   logic        y_take;
-  logic [7:0]  y_luma;
+  logic [15:0] y_luma;
   logic [10:0] y_index;
   logic        y_dir;
 
   assign luma_sum = 16'd77 * 16'(in_rgb[23:16]) + 16'd150 * 16'(in_rgb[15:8])
-                  + 16'd29 * 16'(in_rgb[7:0]) + 16'd128;
+                  + 16'd29 * 16'(in_rgb[7:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,21 +115,22 @@ module correlator #(
       y_dir <= 1'b0;
     end else begin
       y_take <= take;
-      y_luma <= 8'(luma_sum >> 8);
+      y_luma <= luma_sum;
       y_index <= sample_index;
       y_dir <= in_dir;
     end
   end
 
   // Gradient points
-  // A point is kept as its value / 64, because its six low bits are always 0.
-  logic signed [9:0] luma_term;
-  logic signed [9:0] group_sum;
-  logic signed [9:0] group_next;
-  logic              point_valid;
-  logic signed [9:0] point_value;
-  logic [8:0]        point_index;
-  logic              point_forward;
+  // The group sum of four luminances lies within +-130,560, and the floor
+  // shift by two leaves a point within +-32,640.
+  logic signed [17:0] luma_term;
+  logic signed [17:0] group_sum;
+  logic signed [17:0] group_next;
+  logic               point_valid;
+  logic signed [15:0] point_value;
+  logic [8:0]         point_index;
+  logic               point_forward;
 
   assign luma_term = (y_index[1] == y_dir) ? $signed({2'b00, y_luma}) : -$signed({2'b00, y_luma});
   assign group_next = (y_index[1:0] == 2'd0) ? luma_term : group_sum + luma_term;
@@ -147,7 +148,7 @@ module correlator #(
         group_sum <= group_next;
       end
       if (y_take && y_index[1:0] == 2'd3) begin
-        point_value <= group_next;
+        point_value <= 16'(group_next >>> 2);
         point_index <= y_index[10:2];
         point_forward <= y_dir;
       end
@@ -156,10 +157,10 @@ module correlator #(
 
   // Pair bank and validity
   // The bank alternates at every pair start, so the first pair after reset uses bank 0.
-  logic       bank;
-  logic       write_start;
-  logic       last_write;
-  logic [9:0] even_value;
+  logic        bank;
+  logic        write_start;
+  logic        last_write;
+  logic [15:0] even_value;
 
   assign write_start = point_valid & point_forward & point_index[0];
   assign last_write = write_start & (point_index == 9'(LAST_POINT));
@@ -196,9 +197,9 @@ module correlator #(
   logic              fetch_in_line;
   logic              read_start;
   logic              shift;
-  logic [9:0]        shift_value;
+  logic [15:0]       shift_value;
   logic              issue;
-  logic [19:0]       capture [2];
+  logic [31:0]       capture [2];
 
   assign fetch_busy = fetch_credit != '0;
   assign fetch_in_line = fetch_index >= 10'sd0 && fetch_index <= LAST_FETCH;
@@ -208,7 +209,7 @@ module correlator #(
   always_comb begin
     shift_value = '0;
     if (fetch_in_line) begin
-      shift_value = fetch_index[0] ? capture[bank][19:10] : capture[bank][9:0];
+      shift_value = fetch_index[0] ? capture[bank][31:16] : capture[bank][15:0];
     end
   end
 
@@ -239,7 +240,7 @@ module correlator #(
   end
 
   // Profile banks
-  // Read data go straight into flops at the pins, which keep the bits in use.
+  // Read data go straight into flops at the pins.
   logic [1:0]  mem_men;
   logic        mem_wen;
   logic        mem_ren;
@@ -247,7 +248,7 @@ module correlator #(
   logic [31:0] mem_din;
   logic [31:0] mem_dout [2];
 
-  assign mem_din = {point_value, 6'd0, even_value, 6'd0};
+  assign mem_din = {point_value, even_value};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,7 +293,7 @@ module correlator #(
       if (!rst_n) begin
         capture[b] <= '0;
       end else begin
-        capture[b] <= {mem_dout[b][31:22], mem_dout[b][15:6]};
+        capture[b] <= mem_dout[b];
       end
     end
   end
@@ -400,15 +401,15 @@ module correlator #(
   );
 
   // Lags
-  // Lag l holds F(k + l - LAGS/2) while reverse point k is multiplied. Both
-  // operands are multiples of 64, so every product and sum is one as well. The
-  // sums keep bits 31:6 only, and the product registers have no reset, so that
-  // synthesis can drop the bits that the zero operand bits hold constant.
-  logic [9:0]  window [LAGS];
+  // Lag l holds F(k + l - LAGS/2) while reverse point k is multiplied. The
+  // product is kept in carry-save form for one cycle, and the accumulator adds
+  // both rows, so the array and the carry-propagate add each get a cycle. The
+  // product registers need no reset, because only issued products are summed.
+  logic [15:0] window [LAGS];
   logic [31:0] product_sum [LAGS];
   logic [31:0] product_carry [LAGS];
-  logic [25:0] lag_sum [LAGS];
-  logic [25:0] hold [LAGS];
+  logic [31:0] lag_sum [LAGS];
+  logic [31:0] hold [LAGS];
 
   for (genvar l = 0; l < LAGS; l++) begin : g_lag
     logic [31:0] array_sum;
@@ -433,8 +434,8 @@ module correlator #(
     end
 
     bw_mul_trunc u_mul (
-      .a({window[l], 6'd0}),
-      .b({point_value, 6'd0}),
+      .a(window[l]),
+      .b(point_value),
       .sum(array_sum),
       .carry(array_carry)
     );
@@ -450,7 +451,7 @@ module correlator #(
       end else if (sum_clear) begin
         lag_sum[l] <= '0;
       end else begin
-        lag_sum[l] <= lag_sum[l] + product_sum[l][31:6] + product_carry[l][31:6];
+        lag_sum[l] <= lag_sum[l] + product_sum[l] + product_carry[l];
       end
     end
 
@@ -464,7 +465,7 @@ module correlator #(
   end
 
   // Holding bank read, one cycle after the address
-  logic [25:0] hold_pick;
+  logic [31:0] hold_pick;
 
   always_comb begin
     hold_pick = '0;
@@ -479,7 +480,7 @@ module correlator #(
     if (!rst_n) begin
       hold_data <= '0;
     end else begin
-      hold_data <= {hold_pick, 6'd0};
+      hold_data <= hold_pick;
     end
   end
 

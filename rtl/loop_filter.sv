@@ -8,7 +8,7 @@
 // on the data, so the lag sums of a pair that is not measured steer nothing.
 
 module loop_filter #(
-  parameter int LAGS = 16
+  parameter int LAGS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -20,7 +20,14 @@ module reset_sync (
     end
   end
 
-  // Both flops sit on a scan chain, so in test mode the reset goes around them
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Both flops sit on a scan chain, so in test mode the reset goes around them.
+  // The bypass is a kept cell, because synthesis would otherwise merge it into
+  // an AND with rst_n_in and let the raw reset reach the domain's flops.
+  reset_mux u_bypass (
+    .sync_rst_n(stage2),
+    .rst_n_in(rst_n_in),
+    .test_mode(test_mode),
+    .rst_n_out(rst_n_out)
+  );
 
 endmodule

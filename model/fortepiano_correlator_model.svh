@@ -1,0 +1,134 @@
+// Correlator and loop filter per pair: points, lag sums, peaks, residuals, PI filters
+
+class fortepiano_correlator_model;
+
+  // Profiles by forward position
+  int forward_points[POINTS];
+  int reverse_points[POINTS];
+  bit forward_valid;
+  bit reverse_complete;
+
+  // Window being taken
+  bit window_forward;
+  bit window_ok;
+  int window_taken;
+  int group[4];
+
+  // Filters and status
+  pi_t phase_filter;
+  pi_t nl_filter;
+  logic [27:0] corr_phase;
+  logic [15:0] corr_nl;
+  bit [2:0] accepted_status;
+  logic [15:0] residual_status;
+
+  function new();
+    reset();
+  endfunction
+
+  function void reset();
+    foreach (forward_points[k]) forward_points[k] = 0;
+    foreach (reverse_points[k]) reverse_points[k] = 0;
+    forward_valid = 0;
+    reverse_complete = 0;
+    window_forward = 0;
+    window_ok = 0;
+    window_taken = 0;
+    group = '{0, 0, 0, 0};
+    phase_filter = '{integ: 0, out: 0};
+    nl_filter = '{integ: 0, out: 0};
+    corr_phase = 0;
+    corr_nl = 0;
+    accepted_status = 0;
+    residual_status = 0;
+  endfunction
+
+  // Samples taken while not locked are lost, so their window cannot be used
+  function void add_sample(logic [23:0] rgb, bit forward, bit first, bit last, bit lock);
+    int n;
+    int point;
+
+    if (first) begin
+      window_forward = forward;
+      window_ok = 1;
+      window_taken = 0;
+      if (forward)
+        forward_valid = 0;
+      else
+        reverse_complete = 0;
+    end
+    if (!lock) begin
+      window_ok = 0;
+    end else begin
+      group[window_taken % 4] = luma(rgb);
+      if (window_taken % 4 == 3 && window_ok) begin
+        n = window_taken / 4;
+        point = gradient_point(group[0], group[1], group[2], group[3], window_forward);
+        if (window_forward)
+          forward_points[n] = point;
+        else
+          reverse_points[POINTS - 1 - n] = point;
+      end
+      window_taken++;
+    end
+
+    if (last) begin
+      if (window_forward)
+        forward_valid = window_ok && window_taken == WINDOW_SAMPLES;
+      else
+        reverse_complete = window_ok && window_taken == WINDOW_SAMPLES;
+    end
+  endfunction
+
+  function pair_result_t finish_pair(int grid, bit grid_valid, bit lock_fell, bit loop_en,
+                                     int min_peak, logic [15:0] loop_gains);
+    pair_result_t r;
+    sums_t sums;
+    longint third[LAGS];
+    peak_t peak;
+
+    r.measured = forward_valid && reverse_complete && grid_valid && !lock_fell;
+    r.accepted = 0;
+    r.rp = 0;
+    r.rn = 0;
+    foreach (r.lstar[t]) begin
+      r.lstar[t] = 0;
+      r.lag[t] = 0;
+    end
+    foreach (r.s[t, l]) r.s[t][l] = 0;
+
+    if (r.measured) begin
+      sums = lag_sums(reverse_points, forward_points);
+      r.s = sums.s;
+      for (int t = 0; t < 3; t++) begin
+        for (int l = 0; l < LAGS; l++) third[l] = sums.s[t][l];
+        peak = peak_pick(third, min_peak);
+        r.accepted[t] = peak.accepted;
+        r.lstar[t] = peak.lstar;
+        r.lag[t] = peak.lag;
+      end
+      r.rp = r.lag[1] - grid;
+      r.rn = ((r.lag[0] + r.lag[2]) >>> 1) - r.lag[1];
+      accepted_status = r.accepted;
+    end
+
+    // Residuals and filters
+    r.rp_valid = r.measured && loop_en && r.accepted[1];
+    r.rn_valid = r.measured && loop_en && (&r.accepted);
+    if (r.rp_valid) begin
+      phase_filter = pi_update(phase_filter, r.rp, int'(loop_gains[3:0]), int'(loop_gains[7:4]), 28);
+      residual_status = 16'(saturate(r.rp, 16));
+    end
+    if (r.rn_valid)
+      nl_filter = pi_update(nl_filter, r.rn, int'(loop_gains[11:8]), int'(loop_gains[15:12]), 16);
+    corr_phase = 28'(phase_filter.out);
+    corr_nl = 16'(nl_filter.out);
+    r.corr_phase = corr_phase;
+    r.corr_nl = corr_nl;
+
+    forward_valid = 0;
+    reverse_complete = 0;
+    return r;
+  endfunction
+
+endclass
