@@ -28,6 +28,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 all: place picture
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Writes the hash of the output of the given commands into a key file, and
 # replaces the file only when the hash differs

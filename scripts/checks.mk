@@ -1,0 +1,124 @@
+# The project's own sign-off checks, for what the sign-off command does not measure
+
+PYTHON_EXE ?= python3
+CHECKS_OUT ?= build/checks
+CHECK_NETLIST ?= build/flow/synth/fortepiano_chip.v
+CHECK_PLACED_DEF ?= build/flow/fortepiano_placed.def
+FINAL_DEF ?= build/flow/final/fortepiano_chip.def
+FINAL_GDS ?= build/flow/final/fortepiano_chip.gds
+FINAL_SPEF ?= build/flow/final/fortepiano_chip.spef
+
+# The routed layout once it is written, with its tree and parasitics, and the
+# placed one until then
+CHECK_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_PLACED_DEF))
+CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree $(if $(wildcard $(FINAL_SPEF)),--spef $(FINAL_SPEF)))
+CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
+
+CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-bond-list \
+  check-board-timing reset-sim
+FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
+  fail-case-bond-list fail-case-board-timing fail-case-reset-sim
+
+.PHONY: checks checks-fail-cases $(CHECKS) $(FAIL_CASES)
+.NOTPARALLEL: checks checks-fail-cases
+
+# Every check runs, and the target fails if any of them failed
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+check-laser-skew:
+	scripts/check_laser_skew $(CHECK_TIMING) $(CHECK_DEF)
+
+check-utilization:
+	scripts/check_utilization $(CHECK_NETLIST) $(CHECK_DEF)
+
+check-tm2-spacing:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_TOP_LAYOUT)
+
+check-clock-slew:
+	scripts/check_clock_slew $(CHECK_TIMING) $(CHECK_DEF)
+
+check-bond-list:
+	scripts/check_bond_list $(CHECK_DEF) flow/pinout.csv $(CHECKS_OUT)/bond_list.csv
+
+check-board-timing:
+	scripts/check_board_timing $(CHECK_TIMING) $(CHECK_DEF)
+
+# Bad cases
+# Each check must fail on its own bad case, with the FAIL line that the case
+# is about. A case that changes nothing in its input fails too.
+CASES_OUT = $(CHECKS_OUT)/cases
+
+# Case input by sed: case, input, output
+define derive_case
+@mkdir -p $(dir $(3))
+sed -f $(1) $(2) > $(3)
+@if cmp -s $(2) $(3); then echo "FAIL  $(1) changes nothing in $(2)"; exit 1; fi
+endef
+
+# Expected failure: name, expected FAIL line, command
+define expect_failure
+@mkdir -p $(CASES_OUT)
+@if $(3) > $(CASES_OUT)/$(1).txt 2>&1; then \
+  echo "FAIL  $(1): the check passed its bad case, see $(CASES_OUT)/$(1).txt"; exit 1; \
+fi
+@if ! grep -E '$(2)' $(CASES_OUT)/$(1).txt; then \
+  echo "FAIL  $(1): the check failed, but not on its case"; tail -n 5 $(CASES_OUT)/$(1).txt; exit 1; \
+fi
+@echo "PASS  $(1): fails on its bad case"
+endef
+
+checks-fail-cases:
+	@failed=""; \
+	for case in $(FAIL_CASES); do \
+	  echo "=== $$case"; \
+	  $(MAKE) --no-print-directory $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad cases not caught:$$failed"; exit 1; fi; \
+	echo "checks-fail-cases: every check failed on its bad case"
+
+fail-case-laser-skew:
+	$(call derive_case,tests/cases/laser_skew/las_valid_4ma.sed,$(CHECK_DEF),$(CASES_OUT)/laser_skew.def)
+	$(call expect_failure,laser_skew,^FAIL  slow/las_valid: ,\
+	  scripts/check_laser_skew --out $(CASES_OUT)/laser_skew $(CHECK_TIMING) $(CASES_OUT)/laser_skew.def)
+
+fail-case-utilization:
+	$(call derive_case,tests/cases/utilization/short_core.sed,$(CHECK_DEF),$(CASES_OUT)/utilization.def)
+	$(call expect_failure,utilization,^FAIL  utilization/starting: ,\
+	  scripts/check_utilization $(CHECK_NETLIST) $(CASES_OUT)/utilization.def $(CASES_OUT)/utilization/utilization.log)
+
+# The DEF case also writes its TopMetal2 as a GDS, so that both readers are seen to fail
+fail-case-tm2-spacing:
+	$(call expect_failure,tm2_spacing,^FAIL  TM2.bR: ,\
+	  $(PYTHON_EXE) scripts/check_tm2_spacing.py tests/cases/tm2_spacing/close_straps.def \
+	    --markers $(CASES_OUT)/tm2_spacing/markers.txt --save-gds $(CASES_OUT)/tm2_spacing/close_straps.gds)
+	$(call expect_failure,tm2_spacing_gds,^FAIL  TM2.bR: ,\
+	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CASES_OUT)/tm2_spacing/close_straps.gds \
+	    --markers $(CASES_OUT)/tm2_spacing/markers_gds.txt)
+
+fail-case-clock-slew:
+	$(call expect_failure,clock_slew,^FAIL  func/slow/clk_core: ,\
+	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew --extra-sdc tests/cases/clock_slew/tight_limit.sdc \
+	    $(CHECK_TIMING) $(CHECK_DEF))
+
+fail-case-bond-list:
+	$(call derive_case,tests/cases/bond_list/swapped_pads.sed,$(CHECK_DEF),$(CASES_OUT)/bond_list.def)
+	$(call expect_failure,bond_list,^FAIL  lead/51: ,\
+	  scripts/check_bond_list $(CASES_OUT)/bond_list.def flow/pinout.csv $(CASES_OUT)/bond_list/bond_list.csv)
+
+fail-case-board-timing:
+	$(call derive_case,tests/cases/board_timing/las_data5_4ma.sed,$(CHECK_DEF),$(CASES_OUT)/board_timing.def)
+	$(call expect_failure,board_timing,^FAIL  slow/las_data\[5\] setup ,\
+	  scripts/check_board_timing --out $(CASES_OUT)/board_timing $(CHECK_TIMING) $(CASES_OUT)/board_timing.def)
+
+fail-case-reset-sim:
+	$(call derive_case,tests/cases/reset_sim/las_valid_open.sed,$(CHECK_NETLIST),$(CASES_OUT)/reset_sim.v)
+	$(call expect_failure,reset_sim,^FAIL  las_valid: ,\
+	  $(MAKE) --no-print-directory reset-sim RESET_SIM_NETLIST=$(CASES_OUT)/reset_sim.v \
+	    RESET_SIM_LOG=$(CASES_OUT)/reset_sim/reset_sim.log)
