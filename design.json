@@ -39,7 +39,7 @@
     "inc": ["model"],
     "data": [],
     "plusargs": ["+test=workload", "+test=resets", "+test=soft_resets", "+test=host_fast", "+test=host_slow",
-                 "+test=thirds", "+test=lock", "+test=paired", "+test=mbist", "+test=loop"],
+                 "+test=thirds", "+test=lock", "+test=paired", "+test=mbist", "+test=mbist +fault_bank=5", "+test=loop"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

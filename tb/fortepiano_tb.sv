@@ -1,0 +1,1763 @@
+// Fortepiano-LBS chip testbench, checked against the reference model
+
+`timescale 1ns/1ps
+
+module fortepiano_tb;
+
+  import fortepiano_model_pkg::*;
+
+  // Pins
+  logic        clk_core;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  wire         vid_clk;
+  wire  [11:0] vid_data;
+  wire         vid_de;
+  wire         vid_hsync;
+  wire         vid_vsync;
+  wire         las_clk;
+  wire         las_valid;
+  wire  [23:0] las_data;
+  wire         ring_clk;
+  wire         ring_in;
+  wire         ring_load;
+  wire         ring_out;
+  wire         mir_zc;
+  wire         mir_lock;
+
+  fortepiano_chip dut (
+    .clk_core (clk_core),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .scan_en  (scan_en),
+    .vid_clk  (vid_clk),
+    .vid_data (vid_data),
+    .vid_de   (vid_de),
+    .vid_hsync(vid_hsync),
+    .vid_vsync(vid_vsync),
+    .las_clk  (las_clk),
+    .las_valid(las_valid),
+    .las_data (las_data),
+    .ring_clk (ring_clk),
+    .ring_in  (ring_in),
+    .ring_load(ring_load),
+    .ring_out (ring_out),
+    .mir_zc   (mir_zc),
+    .mir_lock (mir_lock)
+  );
+
+  video_host host (
+    .vid_clk  (vid_clk),
+    .vid_data (vid_data),
+    .vid_de   (vid_de),
+    .vid_hsync(vid_hsync),
+    .vid_vsync(vid_vsync)
+  );
+
+  mirror_driver mirror (
+    .clk_core(clk_core),
+    .mir_zc  (mir_zc),
+    .mir_lock(mir_lock)
+  );
+
+  ring_master ring (
+    .ring_clk (ring_clk),
+    .ring_in  (ring_in),
+    .ring_load(ring_load),
+    .ring_out (ring_out)
+  );
+
+  bit  monitor_armed = 0;
+  real period_ns = 0.0;
+
+  laser_monitor laser (
+    .clk_core (clk_core),
+    .armed    (monitor_armed),
+    .period_ns(period_ns),
+    .las_clk  (las_clk),
+    .las_valid(las_valid),
+    .las_data (las_data)
+  );
+
+  // ------------------------------------------------------------------
+  // Constants
+
+  localparam int      HISTORY = 64;
+  localparam int      ERROR_LIMIT = 5;
+  localparam int      PAIRED_BOUND_Q8 = 32;
+  localparam logic [15:0] PHASE_STEP = 16'h0600;
+  localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
+  localparam int      CONTROL_DELAY_CYCLES = 8;
+  localparam int      SNAPSHOT_DELAY_CYCLES = 16;
+  localparam int      STATUS_SETTLE_CYCLES = 64;
+  localparam int      BLANK_BOUND_CYCLES = 13;
+  localparam realtime VIDEO_LATENCY_NS = 600.0;
+  localparam realtime VIDEO_NOMINAL_NS = 300.0;
+  localparam realtime RESET_MARGIN_NS = 400.0;
+  localparam realtime VIDEO_PERIOD_NS = 25.0;
+
+  localparam int PATTERN_WORKLOAD = 0;
+  localparam int PATTERN_PAIRED = 1;
+  localparam int PATTERN_FULL_SCALE = 2;
+  localparam int PATTERN_BLACK = 3;
+  localparam int RAMP_PIXELS = 6;
+
+  localparam int LAND_NOW = 0;
+  localparam int LAND_SWEEP = 1;
+  localparam int LAND_MID_LINE = 2;
+
+  // Status fields, in the order of the ring's status words
+  localparam int F_DROPS = 0;
+  localparam int F_REPEATS = 1;
+  localparam int F_DISCARDS = 2;
+  localparam int F_LOCKED = 3;
+  localparam int F_BUSY = 4;
+  localparam int F_DONE = 5;
+  localparam int F_PASS = 6;
+  localparam int F_REFUSED = 7;
+  localparam int F_ACCEPTED = 8;
+  localparam int F_FAIL = 9;
+  localparam int F_CORR_PHASE = 10;
+  localparam int F_CORR_NL = 11;
+  localparam int F_RESIDUAL = 12;
+  localparam int FIELDS = 13;
+
+  // ------------------------------------------------------------------
+  // Run settings
+
+  string test_name;
+  int    seed;
+  int    fault_bank;
+  int    fault_profile;
+  int    timeout_us;
+
+  // ------------------------------------------------------------------
+  // Bookkeeping
+
+  int      error_count;
+  int      windows_checked;
+  int      samples_checked;
+  int      valid_samples;
+  int      status_reads;
+  int      pairs_finished;
+  int      pairs_measured;
+  int      accepted_thirds_seen;
+  bit      finished;
+  bit      verbose;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count == ERROR_LIMIT)
+      $display("BENCH ERROR: stopping after %0d errors", ERROR_LIMIT);
+  endfunction
+
+  function automatic int signed_word(int value);
+    return int'($signed(16'(value)));
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f us] %s", $realtime / 1000.0, message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core clock on absolute times, so 8.333 ns does not round to 8.334
+
+  realtime core_next_edge;
+  realtime last_posedge;
+
+  initial begin
+    clk_core = 0;
+    last_posedge = 0;
+    wait (period_ns > 0.0);
+    core_next_edge = period_ns / 2.0;
+    forever begin
+      #(core_next_edge - $realtime);
+      clk_core = ~clk_core;
+      core_next_edge = core_next_edge + period_ns / 2.0;
+    end
+  end
+
+  always @(posedge clk_core)
+    last_posedge = $realtime;
+
+  // ------------------------------------------------------------------
+  // Reference models and the state the bench keeps beside them
+
+  fortepiano_position_model   position;
+  fortepiano_correlator_model correlator;
+  fortepiano_line_store_model store;
+
+  position_step_t step_now;
+  sweep_start_t   sweep_now;
+  bit             core_running;
+  bit             reset_acted;
+  bit             reset_expected;
+  longint         tick;
+  bit             las_before;
+  bit             mirror_restart;
+  real            mirror_restart_turn;
+  int             sweeps_seen;
+  longint         locked_since_tick;
+
+  // Control words as written and as the core holds them
+  logic [15:0] control_word [4];
+  logic [15:0] core_control [4];
+  logic [15:0] pending_control [4];
+  bit          pending_valid;
+  realtime     pending_time;
+
+  function automatic bit core_out_en();
+    return core_control[0][0];
+  endfunction
+
+  function automatic bit core_loop_en();
+    return core_control[0][1];
+  endfunction
+
+  function automatic int core_min_peak();
+    return int'(core_control[0][15:8]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Lines sent by the host
+
+  logic [23:0] sent_lines [HISTORY][LINE_PIXELS];
+  int          next_line_id;
+  int          video_pattern;
+  int          edge_positions [$];
+
+  typedef struct {
+    realtime arrival;
+    bit      complete;
+    int      line_id;
+    realtime hsync_launch;
+    realtime first_launch;
+    realtime last_launch;
+  } video_event_t;
+
+  video_event_t video_events [$];
+
+  typedef struct {
+    realtime from_time;
+    realtime to_time;
+  } interval_t;
+
+  interval_t video_resets [$];
+  interval_t hazards [$];
+
+  // Fixed pseudo-random texture, the same on every line so that lines still pair
+  function automatic logic [7:0] texture(int x, int plane);
+    logic [31:0] hash;
+    hash = 32'(x * 32'h9E3779B1 + plane * 32'h7F4A7C15);
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B3C6D;
+    return hash[23:16];
+  endfunction
+
+  function automatic logic [23:0] pixel_value(int pattern, int line_id, int x);
+    logic [7:0] red;
+    logic [7:0] green;
+    logic [7:0] blue;
+    bit         high;
+    int         ramp;
+    high = 0;
+    ramp = 0;
+    foreach (edge_positions[n]) begin
+      if (x >= edge_positions[n]) high = ~high;
+      if (x >= edge_positions[n] && x < edge_positions[n] + RAMP_PIXELS)
+        ramp = high ? x - edge_positions[n] : RAMP_PIXELS - (x - edge_positions[n]);
+      else if (x >= edge_positions[n] + RAMP_PIXELS)
+        ramp = high ? RAMP_PIXELS : 0;
+    end
+    case (pattern)
+      PATTERN_WORKLOAD: begin
+        red = ((x / 37) % 2 == 1) ? 8'd190 + texture(x, 1) % 64 : 8'd8 + texture(x, 1) % 64;
+        green = texture(x, 2);
+        blue = 8'(line_id);
+      end
+      PATTERN_PAIRED: begin
+        red = 8'(20 + 215 * ramp / RAMP_PIXELS);
+        green = red;
+        blue = 8'(line_id);
+      end
+      PATTERN_FULL_SCALE: begin
+        red = high ? 8'd255 : 8'd0;
+        green = red;
+        blue = red;
+      end
+      default: begin
+        red = 0;
+        green = 0;
+        blue = 0;
+      end
+    endcase
+    return {red, green, blue};
+  endfunction
+
+  // Edges at least 24 pixels apart, in every third of the line
+  task automatic make_edges();
+    int x;
+    edge_positions.delete();
+    x = 12 + $urandom_range(0, 11);
+    while (x < LINE_PIXELS - 12) begin
+      edge_positions.push_back(x);
+      x += 24 + $urandom_range(0, 40);
+    end
+  endtask
+
+  function automatic logic [23:0] expected_sample(int line_id, int idx, int frac);
+    logic [23:0] taps [4];
+    for (int k = 0; k < 4; k++)
+      taps[k] = sent_lines[line_id % HISTORY][tap_pixel(idx, k)];
+    return resample(taps, frac);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sweep starts predicted from the model's phase and increment
+
+  function automatic int predicted_sweep_starts(output realtime starts [4]);
+    longint p;
+    longint i;
+    longint first;
+    real    spacing;
+    if (!core_running)
+      return 0;
+    p = longint'(step_now.phase);
+    i = longint'(step_now.inc);
+    first = -1;
+    foreach (starts[n])
+      starts[n] = 0;
+    for (int b = 0; b < 2; b++) begin
+      longint boundary;
+      longint distance;
+      longint cycles;
+      boundary = (b == 0) ? 64'h4000_0000 : 64'hC000_0000;
+      distance = (boundary - p) & 64'hFFFF_FFFF;
+      if (distance == 0)
+        distance = 64'h1_0000_0000;
+      cycles = (distance + i - 1) / i;
+      if (first < 0 || cycles < first)
+        first = cycles;
+    end
+    spacing = 2147483648.0 / real'(i);
+    for (int n = 0; n < 4; n++)
+      starts[n] = last_posedge + (real'(first) + n * spacing) * period_ns;
+    return 4;
+  endfunction
+
+  // A video event at the line store in [from, to] must keep clear of sweep starts,
+  // of the landing of status frames after them, and of resets
+  function automatic bit video_time_safe(realtime from_time, realtime to_time);
+    realtime starts [4];
+    int      count;
+    count = predicted_sweep_starts(starts);
+    for (int n = 0; n < count; n++)
+      if (from_time <= starts[n] + 260.0 * period_ns && to_time >= starts[n] - 12.0 * period_ns)
+        return 0;
+    return hazard_free(from_time, to_time);
+  endfunction
+
+  function automatic bit hazard_free(realtime from_time, realtime to_time);
+    foreach (hazards[n])
+      if (from_time <= hazards[n].to_time && to_time >= hazards[n].from_time)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit in_video_reset(realtime from_time, realtime to_time);
+    foreach (video_resets[n])
+      if (from_time <= video_resets[n].to_time + RESET_MARGIN_NS &&
+          to_time >= video_resets[n].from_time - RESET_MARGIN_NS)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void add_hazard(realtime from_time, realtime to_time);
+    interval_t span;
+    span.from_time = from_time;
+    span.to_time = to_time;
+    hazards.push_back(span);
+    while (hazards.size() > 16)
+      void'(hazards.pop_front());
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Video stream
+
+  bit      video_enabled;
+  int      line_total;
+  int      line_hsync;
+  int      line_back_porch;
+  int      vsync_every;
+  realtime video_stop_ns;
+  bit      video_resync;
+  realtime current_first_launch;
+  realtime current_last_launch;
+  int      lines_sent;
+  int      guard_delays;
+
+  task automatic video_stream();
+    forever begin
+      int      extra;
+      int      line_id;
+      realtime now;
+      realtime video_period;
+      realtime hsync_launch;
+      realtime first_launch;
+      realtime last_launch;
+      int      hsync_cycles;
+      int      back_cycles;
+      int      lead;
+      bit      resync;
+      bit      vsync_line;
+
+      wait (video_enabled);
+      if (video_stop_ns > 0) begin
+        realtime duration;
+        duration = video_stop_ns;
+        video_stop_ns = 0;
+        note($sformatf("vid_clk stopped for %0.1f us", duration / 1000.0));
+        host.stop(duration);
+      end
+
+      // Plan the line, adding blanking until its events keep clear of the hazards
+      @(posedge vid_clk);
+      resync = video_resync;
+      video_resync = 0;
+      hsync_cycles = resync ? 1 : line_hsync;
+      back_cycles = resync ? 0 : line_back_porch;
+      video_period = 2.0 * host.half_period();
+      vsync_line = !resync && vsync_every > 0 && next_line_id % vsync_every == 0;
+      extra = 0;
+      for (int attempt = 0; attempt < 40 && !resync; attempt++) begin
+        lead = extra + (vsync_line ? 2 : 0);
+        now = $realtime;
+        hsync_launch = now + (lead + 1) * video_period;
+        first_launch = now + (lead + hsync_cycles + back_cycles + 1) * video_period;
+        last_launch = first_launch + (LINE_PIXELS - 1) * video_period;
+        if (video_time_safe(first_launch, first_launch + VIDEO_LATENCY_NS) &&
+            video_time_safe(last_launch, last_launch + VIDEO_LATENCY_NS) &&
+            hazard_free(hsync_launch - RESET_MARGIN_NS, hsync_launch))
+          break;
+        extra += 48;
+        guard_delays++;
+        if (verbose)
+          note($sformatf("line %0d held back, first pixel at %0.3f us", next_line_id, first_launch / 1000.0));
+      end
+      lead = extra + (vsync_line ? 2 : 0);
+      now = $realtime;
+      hsync_launch = now + (lead + 1) * video_period;
+      first_launch = now + (lead + hsync_cycles + back_cycles + 1) * video_period;
+      last_launch = first_launch + (LINE_PIXELS - 1) * video_period;
+      if (resync)
+        note("line started in the first vid_clk cycles after the reset");
+
+      line_id = next_line_id;
+      next_line_id++;
+      for (int x = 0; x < LINE_PIXELS; x++)
+        sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
+      begin
+        video_event_t start_event;
+        video_event_t end_event;
+        start_event.arrival = first_launch + VIDEO_NOMINAL_NS;
+        start_event.complete = 0;
+        start_event.line_id = line_id;
+        start_event.hsync_launch = hsync_launch;
+        start_event.first_launch = first_launch;
+        start_event.last_launch = last_launch;
+        end_event = start_event;
+        end_event.arrival = last_launch + VIDEO_NOMINAL_NS;
+        end_event.complete = 1;
+        video_events.push_back(start_event);
+        video_events.push_back(end_event);
+      end
+      current_first_launch = first_launch;
+      current_last_launch = last_launch;
+
+      // The current posedge is spent, so the first launch lands one period later
+      begin
+        bit aborted;
+        aborted = 0;
+        for (int n = 0; n < line_total + lead - 1 && !aborted; n++) begin
+          int x;
+          x = n - (lead + hsync_cycles + back_cycles);
+          if (video_resync) begin
+            aborted = 1;
+            video_events = video_events.find(e) with (e.line_id != line_id);
+          end else if (x >= 0 && x < LINE_PIXELS) begin
+            host.launch(sent_lines[line_id % HISTORY][x], 1, 0, 0);
+          end else begin
+            host.launch(24'h0, 0, n >= lead && n < lead + hsync_cycles, vsync_line && n >= extra && n < lead);
+          end
+        end
+        if (!aborted)
+          lines_sent++;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Status kept per field, with the value it had just before its last change
+
+  int     status_now [FIELDS];
+  int     status_before [FIELDS];
+  longint status_changed [FIELDS];
+  bit     status_dont_care [FIELDS];
+
+  typedef struct {
+    int value [FIELDS];
+    int alternate [FIELDS];
+    bit dont_care [FIELDS];
+  } snapshot_t;
+
+  typedef struct {
+    logic [63:0] control;
+    snapshot_t   snapshot;
+    bit          snapshot_taken;
+    realtime     load_time;
+  } load_record_t;
+
+  load_record_t loads [$];
+  bit           snapshot_pending;
+  realtime      snapshot_time;
+
+  // Memory test as seen from the ring
+  typedef enum int {MBIST_IDLE, MBIST_RUNNING, MBIST_FINISHED} mbist_state_e;
+
+  mbist_state_e mbist_state;
+  bit           mbist_refused;
+  bit           mbist_pass;
+  logic [9:0]   mbist_fail;
+  logic [9:0]   mbist_fail_expected;
+  longint       mbist_start_tick;
+
+  function automatic void set_status(int field, int value);
+    if (status_now[field] != value) begin
+      status_before[field] = status_now[field];
+      status_now[field] = value;
+      status_changed[field] = tick;
+    end
+  endfunction
+
+  function automatic void update_status();
+    set_status(F_DROPS, core_running ? store.drops : 0);
+    set_status(F_REPEATS, core_running ? store.repeats : 0);
+    set_status(F_DISCARDS, core_running ? store.discards : 0);
+    set_status(F_LOCKED, core_running ? int'(step_now.locked) : 0);
+    set_status(F_ACCEPTED, core_running ? int'(correlator.accepted_status) : 0);
+    set_status(F_CORR_PHASE, core_running ? int'(step_now.corr_phase_applied[27:12]) : 0);
+    set_status(F_CORR_NL, core_running ? int'(step_now.corr_nl_applied) : 0);
+    set_status(F_RESIDUAL, core_running ? int'(correlator.residual_status) : 0);
+    set_status(F_BUSY, mbist_state == MBIST_RUNNING);
+    set_status(F_DONE, mbist_state == MBIST_FINISHED);
+    set_status(F_PASS, (mbist_state == MBIST_FINISHED) ? int'(mbist_pass) : 0);
+    set_status(F_REFUSED, int'(mbist_refused));
+    set_status(F_FAIL, (mbist_state == MBIST_FINISHED) ? int'(mbist_fail) : 0);
+    foreach (status_dont_care[n])
+      status_dont_care[n] = 0;
+    if (mbist_state == MBIST_RUNNING) begin
+      status_dont_care[F_BUSY] = 1;
+      status_dont_care[F_DONE] = 1;
+      status_dont_care[F_PASS] = 1;
+      status_dont_care[F_FAIL] = 1;
+    end
+  endfunction
+
+  function automatic snapshot_t take_snapshot();
+    snapshot_t s;
+    for (int f = 0; f < FIELDS; f++) begin
+      s.value[f] = status_now[f];
+      s.alternate[f] = (tick - status_changed[f] <= STATUS_SETTLE_CYCLES) ? status_before[f] : status_now[f];
+      s.dont_care[f] = status_dont_care[f];
+    end
+    return s;
+  endfunction
+
+  function automatic snapshot_t zero_snapshot();
+    snapshot_t s;
+    for (int f = 0; f < FIELDS; f++) begin
+      s.value[f] = 0;
+      s.alternate[f] = 0;
+      s.dont_care[f] = 0;
+    end
+    return s;
+  endfunction
+
+  function automatic string field_name(int f);
+    case (f)
+      F_DROPS: return "DROPS";
+      F_REPEATS: return "REPEATS";
+      F_DISCARDS: return "DISCARDS";
+      F_LOCKED: return "LOCKED";
+      F_BUSY: return "MBIST_BUSY";
+      F_DONE: return "MBIST_DONE";
+      F_PASS: return "MBIST_PASS";
+      F_REFUSED: return "MBIST_REFUSED";
+      F_ACCEPTED: return "accepted thirds";
+      F_FAIL: return "MBIST_FAIL";
+      F_CORR_PHASE: return "CORR_PHASE";
+      F_CORR_NL: return "CORR_NL";
+      default: return "RESIDUAL";
+    endcase
+  endfunction
+
+  // Status words as they leave the ring
+  logic [15:0] read_words [10];
+  int          read_fields [FIELDS];
+
+  function automatic void decode_readback(logic [159:0] image);
+    for (int w = 0; w < 10; w++)
+      read_words[w] = image[159 - 16 * w -: 16];
+    read_fields[F_DROPS] = int'(read_words[4][7:0]);
+    read_fields[F_REPEATS] = int'(read_words[4][15:8]);
+    read_fields[F_DISCARDS] = int'(read_words[5][7:0]);
+    read_fields[F_LOCKED] = int'(read_words[5][8]);
+    read_fields[F_BUSY] = int'(read_words[5][9]);
+    read_fields[F_DONE] = int'(read_words[5][10]);
+    read_fields[F_PASS] = int'(read_words[5][11]);
+    read_fields[F_REFUSED] = int'(read_words[5][12]);
+    read_fields[F_ACCEPTED] = int'(read_words[5][15:13]);
+    read_fields[F_FAIL] = int'(read_words[6][9:0]);
+    read_fields[F_CORR_PHASE] = int'(read_words[7]);
+    read_fields[F_CORR_NL] = int'(read_words[8]);
+    read_fields[F_RESIDUAL] = int'(read_words[9]);
+  endfunction
+
+  // Last status read, for the tests' own checks
+  int   last_status [FIELDS];
+  bit   last_status_valid;
+  event status_read_done;
+
+  task automatic readback_checker();
+    forever begin
+      @(ring.readback_done);
+      if (loads.size() == 0)
+        continue;
+      decode_readback(ring.readback);
+
+      // Control words come back from the frame of this load
+      for (int w = 0; w < 4; w++)
+        if (read_words[w] !== loads[loads.size() - 1].control[63 - 16 * w -: 16])
+          fail($sformatf("ring readback word %0d is %04h, written %04h", w, read_words[w],
+                         loads[loads.size() - 1].control[63 - 16 * w -: 16]));
+
+      // Status words were captured at the load before
+      if (loads.size() >= 2 && loads[loads.size() - 2].snapshot_taken) begin
+        snapshot_t s;
+        s = loads[loads.size() - 2].snapshot;
+        for (int f = 0; f < FIELDS; f++) begin
+          if (s.dont_care[f])
+            continue;
+          if (read_fields[f] != s.value[f] && read_fields[f] != s.alternate[f])
+            fail($sformatf("status %s read %0d (0x%0h), model %0d (0x%0h) at the ring_load of %0.3f us",
+                           field_name(f), read_fields[f], read_fields[f], s.value[f], s.value[f],
+                           loads[loads.size() - 2].load_time / 1000.0));
+        end
+        status_reads++;
+        if (verbose)
+          note($sformatf("status read: %04h %04h %04h %04h %04h %04h", read_words[4], read_words[5],
+                         read_words[6], read_words[7], read_words[8], read_words[9]));
+        last_status = read_fields;
+        last_status_valid = 1;
+        ->status_read_done;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring frames
+
+  bit          ring_busy;
+  logic [63:0] frame_control;
+  int          landing_offset;
+
+  function automatic logic [63:0] control_image();
+    return {control_word[0], control_word[1], control_word[2], control_word[3]};
+  endfunction
+
+  function automatic bit landing_ok(int mode, realtime load_time);
+    realtime starts [4];
+    int      count;
+    case (mode)
+      LAND_SWEEP: begin
+        count = predicted_sweep_starts(starts);
+        if (count == 0)
+          return 1;
+        for (int n = 0; n < count; n++)
+          if (load_time >= starts[n] + (landing_offset - 40) * period_ns &&
+              load_time <= starts[n] + (landing_offset + 40) * period_ns)
+            return 1;
+        return 0;
+      end
+      LAND_MID_LINE:
+        return load_time >= current_first_launch + 2000.0 && load_time <= current_last_launch - 2000.0;
+      default:
+        return 1;
+    endcase
+  endfunction
+
+  // Shift the control words into the ring; the frame lands where mode asks
+  task automatic ring_frame(input int mode = LAND_SWEEP, input bit reset_change = 0);
+    realtime load_time;
+    wait (!ring_busy);
+    ring_busy = 1;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      @(negedge ring_clk);
+      load_time = ring.load_time_from_here();
+      if (landing_ok(mode, load_time))
+        break;
+    end
+    if (reset_change) begin
+      add_hazard(load_time - 300.0, load_time + RESET_MARGIN_NS + CONTROL_DELAY_CYCLES * period_ns);
+      add_hazard(load_time + 1600.0 * period_ns, load_time + 1780.0 * period_ns);
+    end
+    frame_control = control_image();
+    ring.shift_frame(frame_control);
+    ring_busy = 0;
+  endtask
+
+  // Frame whose first bit is shifted on the first ring_clk edge after the ring's reset ends
+  task automatic ring_frame_after_reset();
+    wait (!ring_busy);
+    ring_busy = 1;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    frame_control = control_image();
+    ring.shift_frame(frame_control);
+    ring_busy = 0;
+  endtask
+
+  // Edges from the rise of rst_n until ones shifted in from the first edge reach ring_out.
+  // The ring leaves reset after two edges of ring_clk, so the third is the first shift
+  // and ring_out rises after edge 162.
+  task automatic ring_release_edges(output int edges);
+    wait (!ring_busy);
+    ring_busy = 1;
+    edges = 0;
+    ring.ring_in = 1;
+    while (edges < 200) begin
+      @(posedge ring_clk);
+      edges++;
+      @(negedge ring_clk);
+      if (ring_out === 1'b1)
+        break;
+    end
+    ring.ring_in = 0;
+    ring_busy = 0;
+  endtask
+
+  // Load edges seen by the design
+  always @(posedge ring_clk) begin
+    if (ring_load && rst_n) begin
+      load_record_t record;
+      record.control = frame_control;
+      record.snapshot_taken = 0;
+      record.load_time = $realtime;
+      loads.push_back(record);
+      while (loads.size() > 4)
+        void'(loads.pop_front());
+      if (frame_control[51] && !core_control[0][3])
+        reset_expected = 1;
+      pending_control[0] = frame_control[63:48];
+      pending_control[1] = frame_control[47:32];
+      pending_control[2] = frame_control[31:16];
+      pending_control[3] = frame_control[15:0];
+      pending_valid = 1;
+      pending_time = $realtime + CONTROL_DELAY_CYCLES * period_ns;
+      snapshot_pending = 1;
+      snapshot_time = $realtime + SNAPSHOT_DELAY_CYCLES * period_ns;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Control values reaching the core
+
+  function automatic void apply_control();
+    logic [15:0] previous [4];
+    previous = core_control;
+    core_control = pending_control;
+    pending_valid = 0;
+
+    if (core_running && (previous[1] != core_control[1] || previous[2] != core_control[2] ||
+                         previous[3] != core_control[3]))
+      position.set_controls(core_control[1], core_control[3], core_control[2]);
+
+    // Soft resets
+    if (!previous[0][3] && core_control[0][3]) begin
+      reset_expected = 1;
+      note("SOFT_RST_CORE set");
+    end
+    if (previous[0][3] && !core_control[0][3])
+      note("SOFT_RST_CORE cleared");
+    if (!previous[0][2] && core_control[0][2]) begin
+      interval_t span;
+      span.from_time = $realtime;
+      span.to_time = 1.0e18;
+      video_resets.push_back(span);
+      note("SOFT_RST_VIDEO set");
+    end
+    if (previous[0][2] && !core_control[0][2] && video_resets.size() > 0) begin
+      video_resets[video_resets.size() - 1].to_time = $realtime + 3.0 * VIDEO_PERIOD_NS;
+      note("SOFT_RST_VIDEO cleared");
+    end
+
+    // Memory test request on a 0-to-1 change
+    if (!previous[0][4] && core_control[0][4]) begin
+      if (core_control[0][2] && core_control[0][3] && mbist_state != MBIST_RUNNING) begin
+        mbist_state = MBIST_RUNNING;
+        mbist_refused = 0;
+        mbist_start_tick = tick;
+        note("memory test started");
+      end else if (!(core_control[0][2] && core_control[0][3])) begin
+        mbist_refused = 1;
+        note("memory test request refused");
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset from the rst_n pin
+
+  task automatic chip_reset(input realtime low_time = 400.0);
+    interval_t span;
+    rst_n = 0;
+    reset_expected = 1;
+    ring.abandon_readback();
+    loads.delete();
+    span.from_time = $realtime;
+    span.to_time = $realtime + low_time + 3.0 * VIDEO_PERIOD_NS;
+    video_resets.push_back(span);
+    control_word = '{16'h0100, GAIN_RESET, LOOP_GAINS_RESET, PHASE_OFFSET_RESET};
+    core_control = control_word;
+    pending_valid = 0;
+    mbist_state = MBIST_IDLE;
+    mbist_refused = 0;
+    mbist_pass = 0;
+    mbist_fail = 0;
+    add_hazard($realtime + low_time - RESET_MARGIN_NS, $realtime + low_time + 60.0);
+    add_hazard($realtime + low_time + 1600.0 * period_ns, $realtime + low_time + 1760.0 * period_ns);
+    #(low_time);
+    rst_n = 1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Per-edge checks, at the falling edge after each rising edge of clk_core
+
+  typedef struct {
+    longint      cycle;
+    bit          valid;
+    logic [23:0] data;
+    int          window;
+    int          sample;
+    int          idx;
+    int          frac;
+    int          line_id;
+    bit          forward;
+    bit          first;
+    bit          last;
+  } pad_sample_t;
+
+  pad_sample_t pad_queue [$];
+
+  // Window being received at the pads
+  int      window_expected_valid;
+  int      window_seen_valid;
+  longint  window_first_strobe;
+  longint  window_first_valid;
+  realtime window_first_time;
+  realtime window_last_time;
+  int      window_errors;
+  int      worst_latency;
+  real     lowest_rate;
+  int      full_windows;
+
+  longint  lock_fall_cycle;
+
+  function automatic void start_models();
+    position.reset();
+    correlator.reset();
+    store.reset();
+    position.set_controls(core_control[1], core_control[3], core_control[2]);
+    pad_queue.delete();
+    sweep_now.blank = 1;
+    sweep_now.repeat_line = 0;
+    sweep_now.slot = -1;
+    sweep_now.line_id = -1;
+    core_running = 1;
+    reset_expected = 0;
+    lock_fall_cycle = -1;
+    if (mirror_restart)
+      mirror.start(mirror_restart_turn);
+    note("core out of reset, models started");
+  endfunction
+
+  function automatic void apply_video_events();
+    while (video_events.size() > 0 && video_events[0].arrival <= last_posedge) begin
+      video_event_t e;
+      e = video_events.pop_front();
+      if (!core_running)
+        continue;
+      if (!e.complete) begin
+        if (!in_video_reset(e.hsync_launch, e.first_launch))
+          store.line_start(e.line_id);
+      end else begin
+        if (!in_video_reset(e.hsync_launch, e.last_launch))
+          store.pixels(LINE_PIXELS - 1);
+      end
+    end
+  endfunction
+
+  function automatic void strobe(position_step_t s);
+    pad_sample_t wanted;
+    logic [23:0] rgb;
+    bit          blank;
+
+    blank = sweep_now.blank;
+    rgb = blank ? 24'h0 : expected_sample(sweep_now.line_id, s.smp.idx, s.smp.frac);
+
+    wanted.cycle = s.cycle + PAD_DELAY_CYCLES;
+    wanted.valid = core_out_en() && s.smp.lock && !blank;
+    wanted.data = wanted.valid ? rgb : 24'h0;
+    wanted.window = s.smp.window;
+    wanted.sample = s.smp.sample;
+    wanted.idx = s.smp.idx;
+    wanted.frac = s.smp.frac;
+    wanted.line_id = blank ? -1 : sweep_now.line_id;
+    wanted.forward = s.smp.forward;
+    wanted.first = s.smp.first;
+    wanted.last = s.smp.last;
+    pad_queue.push_back(wanted);
+
+    if (s.smp.first) begin
+      window_first_strobe = s.cycle;
+      window_expected_valid = 0;
+      window_seen_valid = 0;
+      window_first_valid = -1;
+      window_errors = 0;
+    end
+    if (wanted.valid)
+      window_expected_valid++;
+
+    correlator.add_sample(rgb, s.smp.forward, s.smp.first, s.smp.last, s.smp.lock);
+    if (s.smp.last && !s.smp.forward) begin
+      pair_result_t result;
+      result = correlator.finish_pair(s.smp.grid_lag, s.smp.grid_valid, s.smp.pair_lock_fell,
+                                      core_loop_en(), core_min_peak(), s.loop_gains);
+      position.set_loop_outputs(result.corr_phase, result.corr_nl);
+      pairs_finished++;
+      if (result.measured)
+        pairs_measured++;
+      accepted_thirds_seen += int'(result.accepted[0]) + int'(result.accepted[1]) + int'(result.accepted[2]);
+      pair_finished(result, s.smp.grid_lag);
+    end
+  endfunction
+
+  // Which sent line, if any, gives the observed sample
+  function automatic int line_matching(int idx, int frac, logic [23:0] data);
+    for (int back = 0; back < 12 && back < next_line_id; back++) begin
+      int id;
+      id = next_line_id - 1 - back;
+      if (expected_sample(id, idx, frac) == data)
+        return id;
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_pads(bit las_fell);
+    longint cycle;
+    cycle = step_now.cycle;
+    while (pad_queue.size() > 0 && pad_queue[0].cycle < cycle) begin
+      fail($sformatf("sample %0d of window %0d was not presented on cycle %0d",
+                     pad_queue[0].sample, pad_queue[0].window, pad_queue[0].cycle));
+      void'(pad_queue.pop_front());
+    end
+    if (pad_queue.size() > 0 && pad_queue[0].cycle == cycle) begin
+      pad_sample_t wanted;
+      wanted = pad_queue.pop_front();
+      if (!las_fell)
+        fail($sformatf("sample %0d of window %0d is due on cycle %0d, where las_clk does not fall",
+                       wanted.sample, wanted.window, cycle));
+      samples_checked++;
+      if (las_valid !== wanted.valid || las_data !== wanted.data) begin
+        if (!(reset_expected && las_valid === 1'b0 && las_data === 24'h0)) begin
+          int shown;
+          shown = line_matching(wanted.idx, wanted.frac, las_data);
+          window_errors++;
+          fail($sformatf("window %0d (%s) sample %0d, cycle %0d: las_valid %0b las_data %06h, expected %0b %06h (line %0d, idx %0d, frac %0d; data matches line %0d)",
+                         wanted.window, wanted.forward ? "forward" : "reverse", wanted.sample, cycle,
+                         las_valid, las_data, wanted.valid, wanted.data, wanted.line_id, wanted.idx,
+                         wanted.frac, shown));
+        end
+      end
+      if (las_valid === 1'b1) begin
+        valid_samples++;
+        if (window_first_valid < 0) begin
+          window_first_valid = cycle;
+          window_first_time = last_posedge;
+        end
+        window_last_time = last_posedge;
+        window_seen_valid++;
+      end
+      if (wanted.last) begin
+        windows_checked++;
+        if (window_first_valid >= 0 && window_expected_valid > 0 &&
+            window_first_valid - window_first_strobe > worst_latency)
+          worst_latency = int'(window_first_valid - window_first_strobe);
+        if (window_seen_valid == WINDOW_SAMPLES && window_errors == 0) begin
+          real rate;
+          rate = 1000.0 * (WINDOW_SAMPLES - 1) / (window_last_time - window_first_time);
+          if (full_windows == 0 || rate < lowest_rate)
+            lowest_rate = rate;
+          full_windows++;
+        end
+      end
+    end else if (las_fell && (las_valid !== 1'b0 || las_data !== 24'h0)) begin
+      fail($sformatf("las_valid %0b las_data %06h outside a window sample on cycle %0d",
+                     las_valid, las_data, cycle));
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    bit las_now;
+    bit las_fell;
+    las_now = las_clk;
+    las_fell = las_before && !las_now;
+    tick++;
+
+    if (pending_valid && $realtime >= pending_time)
+      apply_control();
+
+    // Reset seen at the pins: las_clk held low over an edge
+    if (!las_before && !las_now) begin
+      if (!reset_acted)
+        note("reset has acted on the laser pins");
+      reset_acted = 1;
+      monitor_armed = 1;
+      if (core_running) begin
+        if (!reset_expected)
+          fail("las_clk stopped without a reset");
+        core_running = 0;
+        reset_expected = 0;
+        pad_queue.delete();
+        if (mirror_restart)
+          mirror.park();
+        note("core in reset");
+      end
+    end
+
+    if (reset_acted && !core_running && (las_valid !== 1'b0 || las_data !== 24'h0) &&
+        tick > 2 && !las_now)
+      fail($sformatf("las_valid %0b las_data %06h while the core is in reset", las_valid, las_data));
+
+    if (reset_acted && !core_running && !las_before && las_now)
+      start_models();
+
+    if (core_running) begin
+      if (las_now == las_before && !reset_expected)
+        fail("las_clk did not toggle on an edge outside reset");
+      apply_video_events();
+      step_now = position.step(mirror.zc_at_edge, mirror.lock_at_edge);
+      if (step_now.slot != las_now && !reset_expected)
+        fail($sformatf("las_clk is %0b on cycle %0d, where the model has %s", las_now, step_now.cycle,
+                       step_now.slot ? "a sample slot" : "no sample slot"));
+      if (step_now.sweep_start) begin
+        sweep_now = store.sweep_start();
+        sweeps_seen++;
+      end
+      if (verbose && step_now.edge_event)
+        note($sformatf("edge event: phase before %0d, inc %05h, locked %0b", $signed(step_now.phase - step_now.inc),
+                       step_now.inc, step_now.locked));
+      if (step_now.strobe)
+        strobe(step_now);
+      if (step_now.locked && locked_since_tick < 0)
+        locked_since_tick = tick;
+      if (!step_now.locked) begin
+        if (locked_since_tick >= 0)
+          lock_fall_cycle = step_now.cycle;
+        locked_since_tick = -1;
+      end
+      check_pads(las_fell);
+
+      // Independent bound: nothing valid later than 13 cycles after the lock flag fell
+      if (lock_fall_cycle >= 0 && las_valid === 1'b1 &&
+          step_now.cycle > lock_fall_cycle + BLANK_BOUND_CYCLES && !step_now.locked)
+        fail($sformatf("las_valid is 1 %0d cycles after the lock flag fell",
+                       step_now.cycle - lock_fall_cycle));
+    end else begin
+      video_events = video_events.find(e) with (e.arrival > last_posedge);
+    end
+
+    update_status();
+    if (snapshot_pending && $realtime >= snapshot_time && loads.size() > 0) begin
+      loads[loads.size() - 1].snapshot = take_snapshot();
+      loads[loads.size() - 1].snapshot_taken = 1;
+      snapshot_pending = 0;
+    end
+
+    las_before = las_now;
+    if (error_count >= ERROR_LIMIT && !finished)
+      finish_run();
+  end
+
+  // rst_n clears the ring's status copy, so the first frame after it returns zeros
+  always @(posedge rst_n) begin
+    load_record_t record;
+    record.control = '0;
+    record.snapshot = zero_snapshot();
+    record.snapshot_taken = 1;
+    record.load_time = $realtime;
+    loads.delete();
+    loads.push_back(record);
+  end
+
+  // ------------------------------------------------------------------
+  // Pair results, kept for the tests
+
+  typedef struct {
+    pair_result_t result;
+    int           grid_lag;
+    longint       cycle;
+  } pair_record_t;
+
+  pair_record_t pair_log [$];
+  event         pair_done;
+
+  function automatic void pair_finished(pair_result_t result, int grid);
+    pair_record_t record;
+    record.result = result;
+    record.grid_lag = grid;
+    record.cycle = step_now.cycle;
+    pair_log.push_back(record);
+    if (pair_log.size() > 64)
+      void'(pair_log.pop_front());
+    if (verbose)
+      note($sformatf("pair: measured %0b accepted %03b lags %0d %0d %0d grid %0d rp %0d%s rn %0d%s corr %0d %0d",
+                     result.measured, result.accepted, result.lag[0], result.lag[1], result.lag[2], grid,
+                     result.rp, result.rp_valid ? "" : "(held)", result.rn, result.rn_valid ? "" : "(held)",
+                     $signed(result.corr_phase), $signed(result.corr_nl)));
+    ->pair_done;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Test steps
+
+  task automatic wait_core_running(input int limit_us = 20);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while (!core_running && $realtime < limit)
+      @(negedge clk_core);
+    if (!core_running) begin
+      fail("the core did not leave reset");
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_locked(input int limit_periods = 8);
+    realtime limit;
+    limit = $realtime + limit_periods * 55555.6;
+    while (!(core_running && step_now.locked) && $realtime < limit)
+      @(negedge clk_core);
+    if (!(core_running && step_now.locked)) begin
+      fail($sformatf("no lock within %0d mirror periods", limit_periods));
+      finish_run();
+    end else begin
+      note("locked");
+    end
+  endtask
+
+  task automatic wait_pairs(input int count);
+    int      target;
+    realtime limit;
+    target = pairs_finished + count;
+    limit = $realtime + count * 70000.0;
+    while (pairs_finished < target && $realtime < limit)
+      @(negedge clk_core);
+    if (pairs_finished < target) begin
+      fail($sformatf("%0d pairs did not finish within %0.0f us", count, count * 70.0));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_sweeps(input int count);
+    int target;
+    target = sweeps_seen + count;
+    while (sweeps_seen < target)
+      @(negedge clk_core);
+  endtask
+
+  // A frame that repeats the control words, for its status readback
+  task automatic poll_status(input int count = 1);
+    repeat (count)
+      ring_frame(LAND_SWEEP);
+  endtask
+
+  // Status captured after everything before this call, as read two frames later
+  task automatic read_status();
+    ring_frame(LAND_SWEEP);
+    ring_frame(LAND_SWEEP);
+    @(status_read_done);
+  endtask
+
+  task automatic configure(input bit out_en, input bit loop_en, input int mode = LAND_SWEEP);
+    control_word[0][0] = out_en;
+    control_word[0][1] = loop_en;
+    ring_frame(mode);
+  endtask
+
+  // Reset, first frame, and the video stream
+  task automatic bring_up(input int pattern, input bit out_en = 1, input bit loop_en = 1);
+    video_pattern = pattern;
+    chip_reset(400.0);
+    wait_core_running();
+    control_word[0][0] = out_en;
+    control_word[0][1] = loop_en;
+    video_enabled = 1;
+    ring_frame(LAND_NOW);
+  endtask
+
+  task automatic soft_reset(input bit video, input bit core, input bit hold_for_mbist = 0);
+    control_word[0][2] = video;
+    control_word[0][3] = core;
+    ring_frame(LAND_MID_LINE, 1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    bring_up(PATTERN_WORKLOAD);
+    wait_locked();
+    for (int n = 0; n < 4; n++) begin
+      poll_status();
+      wait_pairs(1);
+    end
+    poll_status(2);
+    if (full_windows < 4)
+      fail($sformatf("only %0d windows had all 1,320 samples valid", full_windows));
+    $display("FIGURE sample_rate_msps %0.3f", lowest_rate);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+  endtask
+
+  task automatic run_resets();
+    bring_up(PATTERN_WORKLOAD);
+    wait_locked();
+    wait_pairs(1);
+    poll_status();
+
+    // rst_n at the minimum length in each phase of las_clk, during the control transfer
+    // that follows a ring_load, with lines and a window in flight
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      realtime offset;
+      landing_offset = 1500;
+      fork
+        ring_frame(LAND_SWEEP);
+      join_none
+      @(posedge ring_clk iff ring_load === 1'b1);
+      repeat (pulse + 1)
+        @(posedge clk_core);
+      if (pulse % 2 == 1)
+        @(posedge clk_core);
+      offset = (pulse < 3) ? 0.25 * period_ns : 0.75 * period_ns;
+      #(offset);
+      note($sformatf("rst_n pulse %0d, las_clk %0b", pulse, las_clk));
+      chip_reset(400.0);
+
+      // First accesses after the reset ends
+      video_resync = 1;
+      control_word[0][0] = 1;
+      control_word[0][1] = 1;
+      if (pulse == 0) begin
+        int edges;
+        ring_release_edges(edges);
+        note($sformatf("ring_out rose after ring_clk edge %0d from the rise of rst_n", edges));
+        if (edges != 162)
+          fail($sformatf("ones shifted into the ring from the first edge after rst_n reached ring_out after edge %0d, not 162 (two edges in reset)", edges));
+      end
+      ring_frame_after_reset();
+      landing_offset = 150;
+      poll_status();
+      if (pulse < 5)
+        wait_sweeps(1);
+    end
+    wait_locked();
+    for (int n = 0; n < 2; n++) begin
+      poll_status();
+      wait_pairs(1);
+    end
+    poll_status(2);
+    if (full_windows < 3)
+      fail($sformatf("only %0d windows had all 1,320 samples valid", full_windows));
+  endtask
+
+  task automatic run_soft_resets();
+    bring_up(PATTERN_WORKLOAD);
+    wait_locked();
+    wait_pairs(1);
+    poll_status();
+
+    // Video domain alone, in mid-line
+    soft_reset(1, 0);
+    soft_reset(0, 0);
+    wait_pairs(1);
+    poll_status(2);
+    if (store.discards == 0)
+      fail("the interrupted line was not counted as discarded");
+
+    // Core domain alone, in mid-line
+    soft_reset(0, 1);
+    soft_reset(0, 0);
+    wait_locked();
+    wait_pairs(1);
+    poll_status(2);
+
+    // Both together
+    soft_reset(1, 1);
+    soft_reset(0, 0);
+    wait_locked();
+    wait_pairs(1);
+    poll_status(2);
+    if (full_windows < 4)
+      fail($sformatf("only %0d windows had all 1,320 samples valid", full_windows));
+  endtask
+
+  task automatic run_host_rate(input bit fast);
+    video_pattern = PATTERN_WORKLOAD;
+    if (fast) begin
+      line_total = 880;
+      line_hsync = 8;
+      line_back_porch = 16;
+    end else begin
+      host.ppm = 2000.0;
+    end
+    bring_up(PATTERN_WORKLOAD);
+    wait_locked();
+    if (fast) begin
+      // Lines at the full pixel rate fill the store until lines are dropped
+      realtime limit;
+      limit = $realtime + 600000.0;
+      while (store.drops < 2 && $realtime < limit)
+        @(negedge clk_core);
+      line_total = 1109;
+      line_hsync = 16;
+      line_back_porch = 96;
+    end
+    poll_status();
+    wait_pairs(1);
+
+    // Output disabled for a pair: samples go on inside the chip, the pins stay at 0
+    configure(0, 1);
+    wait_pairs(1);
+    configure(1, 1);
+
+    // A narrower scan, taken at the next sweep start
+    if (fast) begin
+      control_word[1] = 16'hC800;
+      poll_status();
+      wait_pairs(1);
+    end
+
+    // vid_clk stopped for four line periods
+    video_stop_ns = 4 * 27777.8;
+    wait_pairs(2);
+    poll_status(2);
+    wait_pairs(1);
+    poll_status(2);
+    if (fast && store.drops == 0)
+      fail("no line was dropped");
+    if (store.repeats == 0)
+      fail("no sweep repeated a line");
+  endtask
+
+  task automatic run_thirds();
+    longint largest;
+    make_edges();
+    bring_up(PATTERN_FULL_SCALE);
+    wait_locked();
+    for (int n = 0; n < 3; n++) begin
+      poll_status();
+      wait_pairs(1);
+    end
+
+    // Other filter gains, then no loop updates, then a threshold above every peak
+    control_word[2] = 16'h2378;
+    poll_status();
+    wait_pairs(1);
+    configure(1, 0);
+    wait_pairs(1);
+    poll_status();
+    control_word[0][15:8] = 8'hFF;
+    configure(1, 1);
+    wait_pairs(2);
+    poll_status(2);
+
+    largest = 0;
+    foreach (pair_log[n])
+      foreach (pair_log[n].result.s[t, l])
+        if (pair_log[n].result.s[t][l] > largest)
+          largest = pair_log[n].result.s[t][l];
+    note($sformatf("largest lag sum %0d (2^%0.2f)", largest, $ln(real'(largest)) / $ln(2.0)));
+    if (accepted_thirds_seen < 6)
+      fail($sformatf("only %0d thirds were accepted", accepted_thirds_seen));
+  endtask
+
+  task automatic run_lock();
+    int residual_before;
+    make_edges();
+    mirror_restart_turn = 0.25;
+    bring_up(PATTERN_PAIRED);
+    mirror_restart_turn = 0.0;
+    mirror_restart = 0;
+    wait_locked(40);
+    wait_pairs(2);
+    poll_status();
+
+    // mir_lock low for a mirror period; the residual holds until a whole pair
+    // has been measured after relock
+    read_status();
+    residual_before = last_status[F_RESIDUAL];
+    landing_offset = 1500;
+    mirror.set_lock(0);
+    note("mir_lock low");
+    poll_status();
+    #(40000.0);
+    mirror.set_lock(1);
+    note("mir_lock high");
+    landing_offset = 150;
+    wait_locked();
+    read_status();
+    if (last_status[F_RESIDUAL] != residual_before)
+      fail($sformatf("RESIDUAL moved from %04h to %04h while the lock was lost", residual_before,
+                     last_status[F_RESIDUAL]));
+    wait_pairs(1);
+
+    // mir_zc missing for one and a half periods
+    mirror.hold(1);
+    note("mir_zc held");
+    #(90000.0);
+    mirror.hold(0);
+    note("mir_zc running");
+    landing_offset = 150;
+    wait_locked();
+    wait_pairs(2);
+    poll_status(2);
+  endtask
+
+  // A correctly paired image gives a residual within an eighth of a point (half a sample)
+  // once the loop has settled, whatever the grid offset of the pair
+  task automatic run_paired();
+    real frequencies [3] = '{18000.0, 17996.4, 18009.0};
+    int  largest;
+    int  bounded;
+    make_edges();
+    bring_up(PATTERN_PAIRED);
+    wait_locked();
+    largest = 0;
+    bounded = 0;
+    foreach (frequencies[n]) begin
+      mirror.set_frequency(frequencies[n]);
+      note($sformatf("mirror at %0.1f Hz", frequencies[n]));
+      wait_locked();
+      wait_pairs(2);
+      for (int m = 0; m < 3; m++) begin
+        poll_status();
+        wait_pairs(1);
+        if (pair_log[pair_log.size() - 1].result.rp_valid) begin
+          int residual;
+          residual = pair_log[pair_log.size() - 1].result.rp;
+          bounded++;
+          if (residual < 0)
+            residual = -residual;
+          if (residual > largest)
+            largest = residual;
+          if (residual > PAIRED_BOUND_Q8)
+            fail($sformatf("phase residual %0d Q8 at %0.1f Hz, grid lag %0d", pair_log[pair_log.size() - 1].result.rp,
+                           frequencies[n], pair_log[pair_log.size() - 1].grid_lag));
+        end
+      end
+    end
+    poll_status(2);
+    note($sformatf("largest settled phase residual %0d Q8 over %0d pairs", largest, bounded));
+    if (bounded < 6)
+      fail($sformatf("only %0d settled pairs gave a phase residual", bounded));
+  endtask
+
+  task automatic run_mbist();
+    bring_up(PATTERN_WORKLOAD);
+    wait_locked();
+    wait_pairs(1);
+
+    // Request in mid-sweep with the datapath running: refused, nothing disturbed
+    landing_offset = 1500;
+    control_word[0][4] = 1;
+    ring_frame(LAND_SWEEP);
+    control_word[0][4] = 0;
+    landing_offset = 150;
+    read_status();
+    if (!last_status_valid || last_status[F_REFUSED] != 1)
+      fail("MBIST_REFUSED was not read as 1 after a request in mid-sweep");
+    wait_pairs(1);
+
+    // Accepted with both soft resets held
+    soft_reset(1, 1);
+    control_word[0][4] = 1;
+    ring_frame(LAND_NOW);
+    begin
+      realtime limit;
+      limit = $realtime + 400000.0;
+      do begin
+        ring_frame(LAND_NOW);
+        @(status_read_done);
+      end while (!(last_status[F_DONE] == 1 && last_status[F_BUSY] == 0) && $realtime < limit);
+      if (last_status[F_DONE] != 1) begin
+        fail("MBIST_DONE did not rise");
+      end else begin
+        note($sformatf("memory test done: pass %0d fail %03h", last_status[F_PASS], last_status[F_FAIL]));
+        if (last_status[F_FAIL] != int'(mbist_fail_expected) ||
+            last_status[F_PASS] != int'(mbist_fail_expected == 0))
+          fail($sformatf("MBIST_FAIL %03h MBIST_PASS %0d, expected %03h %0d", last_status[F_FAIL],
+                         last_status[F_PASS], mbist_fail_expected, mbist_fail_expected == 0));
+        mbist_state = MBIST_FINISHED;
+        mbist_pass = (last_status[F_PASS] == 1);
+        mbist_fail = 10'(last_status[F_FAIL]);
+        if (tick - mbist_start_tick > 40000)
+          fail($sformatf("the memory test took %0d cycles", tick - mbist_start_tick));
+      end
+    end
+
+    // Release after MBIST_DONE; the display starts again from empty slots
+    control_word[0][4] = 0;
+    soft_reset(0, 0);
+    wait_locked();
+    wait_pairs(2);
+    poll_status(2);
+  endtask
+
+  task automatic run_loop();
+    make_edges();
+    bring_up(PATTERN_PAIRED);
+    wait_locked();
+    wait_pairs(1);
+
+    // A static phase offset, cancelled by the loop through CORR_PHASE. The step
+    // puts the peak near the low end of the search window, and its removal later
+    // moves it to the other side.
+    begin
+      int first_residual;
+      int last_residual;
+      int corr_offset;
+      int corr_back;
+      control_word[2] = LOOP_GAINS_FAST;
+      control_word[3] = PHASE_STEP;
+      poll_status();
+      wait_pairs(2);
+      read_status();
+      first_residual = signed_word(last_status[F_RESIDUAL]);
+      for (int n = 0; n < 7; n++) begin
+        wait_pairs(1);
+        poll_status();
+      end
+      read_status();
+      last_residual = signed_word(last_status[F_RESIDUAL]);
+      corr_offset = signed_word(last_status[F_CORR_PHASE]);
+      note($sformatf("PHASE_OFFSET %04h: residual %0d, then %0d; CORR_PHASE %0d (x 2^12)", PHASE_STEP,
+                     first_residual, last_residual, corr_offset));
+      if (!(corr_offset < 0 && 2 * (last_residual < 0 ? -last_residual : last_residual) <
+            (first_residual < 0 ? -first_residual : first_residual)))
+        fail($sformatf("the loop did not converge on PHASE_OFFSET %04h: residual %0d then %0d, CORR_PHASE %0d",
+                       PHASE_STEP, first_residual, last_residual, corr_offset));
+
+      control_word[3] = 16'h0000;
+      poll_status();
+      for (int n = 0; n < 5; n++) begin
+        wait_pairs(1);
+        poll_status();
+      end
+      read_status();
+      corr_back = signed_word(last_status[F_CORR_PHASE]);
+      note($sformatf("PHASE_OFFSET 0000 again: CORR_PHASE %0d (x 2^12)", corr_back));
+      if (corr_back <= corr_offset)
+        fail($sformatf("CORR_PHASE did not move back after the offset was removed (%0d, then %0d)", corr_offset,
+                       corr_back));
+    end
+
+    // Black lines leave the corrections where they are, once the last lines with
+    // content have left the store and their estimate has been applied (n+2)
+    video_pattern = PATTERN_BLACK;
+    for (int n = 0; n < 5; n++) begin
+      wait_pairs(1);
+      poll_status();
+    end
+    begin
+      int phase_before;
+      int nl_before;
+      poll_status();
+      phase_before = last_status[F_CORR_PHASE];
+      nl_before = last_status[F_CORR_NL];
+      for (int n = 0; n < 3; n++) begin
+        wait_pairs(1);
+        poll_status();
+        if (last_status[F_ACCEPTED] != 0)
+          fail($sformatf("a third of a black line was accepted (%03b)", last_status[F_ACCEPTED]));
+      end
+      poll_status();
+      if (last_status[F_CORR_PHASE] != phase_before || last_status[F_CORR_NL] != nl_before)
+        fail($sformatf("black lines moved CORR_PHASE %04h -> %04h, CORR_NL %04h -> %04h", phase_before,
+                       last_status[F_CORR_PHASE], nl_before, last_status[F_CORR_NL]));
+    end
+    poll_status(2);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run selection
+
+  task automatic finish_run();
+    finished = 1;
+    $display("checked: %0d windows, %0d samples (%0d valid), %0d status reads, %0d pairs (%0d measured)",
+             windows_checked, samples_checked, valid_samples, status_reads, pairs_finished, pairs_measured);
+    $display("lines sent %0d, drops %0d, repeats %0d, discards %0d, guard delays %0d",
+             lines_sent, store.drops, store.repeats, store.discards, guard_delays);
+    if (error_count == 0 && samples_checked == 0)
+      fail("no sample was checked");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    // Inputs and bench state before any edge
+    rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    monitor_armed = 0;
+    period_ns = 0.0;
+    error_count = 0;
+    windows_checked = 0;
+    samples_checked = 0;
+    valid_samples = 0;
+    status_reads = 0;
+    pairs_finished = 0;
+    pairs_measured = 0;
+    accepted_thirds_seen = 0;
+    finished = 0;
+    core_running = 0;
+    reset_acted = 0;
+    reset_expected = 1;
+    tick = 0;
+    las_before = 0;
+    mirror_restart = 1;
+    mirror_restart_turn = 0.0;
+    sweeps_seen = 0;
+    locked_since_tick = -1;
+    lock_fall_cycle = -1;
+    control_word = '{16'h0100, GAIN_RESET, LOOP_GAINS_RESET, PHASE_OFFSET_RESET};
+    core_control = control_word;
+    pending_control = control_word;
+    pending_valid = 0;
+    next_line_id = 0;
+    video_pattern = PATTERN_WORKLOAD;
+    video_enabled = 0;
+    line_total = 1111;
+    line_hsync = 16;
+    line_back_porch = 96;
+    vsync_every = 8;
+    video_stop_ns = 0;
+    video_resync = 0;
+    current_first_launch = 0;
+    current_last_launch = 0;
+    lines_sent = 0;
+    guard_delays = 0;
+    ring_busy = 0;
+    frame_control = '0;
+    landing_offset = 150;
+    snapshot_pending = 0;
+    mbist_state = MBIST_IDLE;
+    mbist_refused = 0;
+    mbist_pass = 0;
+    mbist_fail = 0;
+    last_status_valid = 0;
+    window_expected_valid = 0;
+    window_seen_valid = 0;
+    window_first_strobe = 0;
+    window_first_valid = -1;
+    window_errors = 0;
+    worst_latency = 0;
+    lowest_rate = 0.0;
+    full_windows = 0;
+    verbose = 0;
+    foreach (status_now[f]) begin
+      status_now[f] = 0;
+      status_before[f] = 0;
+      status_changed[f] = 0;
+      status_dont_care[f] = 0;
+    end
+    position = new();
+    correlator = new();
+    store = new();
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("fault_bank=%d", fault_bank))
+      fault_bank = -1;
+    if (!$value$plusargs("fault_profile=%d", fault_profile))
+      fault_profile = -1;
+    if (!$value$plusargs("timeout_us=%d", timeout_us))
+      case (test_name)
+        "lock": timeout_us = 3500;
+        "resets", "soft_resets", "loop": timeout_us = 2000;
+        default: timeout_us = 1500;
+      endcase
+    verbose = $test$plusargs("verbose");
+    mbist_fail_expected = 0;
+    if (fault_bank >= 0)
+      mbist_fail_expected[fault_bank] = 1;
+    if (fault_profile >= 0)
+      mbist_fail_expected[8 + fault_profile] = 1;
+    void'($urandom(seed));
+    mirror.period_ns = period_ns;
+    host.start_offset_ns = 3.0 + $urandom_range(0, 2000) / 100.0;
+    ring.start_offset_ns = 11.0 + $urandom_range(0, 8000) / 100.0;
+    host.go = 1;
+    ring.go = 1;
+    make_edges();
+    $display("test %s, clk_core period %0.3f ns, seed %0d", test_name, period_ns, seed);
+
+    fork
+      video_stream();
+      readback_checker();
+      watchdog();
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "soft_resets": run_soft_resets();
+      "host_fast": run_host_rate(1);
+      "host_slow": run_host_rate(0);
+      "thirds": run_thirds();
+      "lock": run_lock();
+      "paired": run_paired();
+      "mbist": run_mbist();
+      "loop": run_loop();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  task automatic watchdog();
+    #(timeout_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, timeout_us));
+    finish_run();
+  endtask
+
+endmodule
