@@ -180,6 +180,9 @@ Line framing in video_in works on whole pixels:
   pushed.
 * A pixel with DE low is not pushed.
 
+The three are applied in that order on one pixel, so an HSYNC on a pixel
+with DE high makes that pixel a line start.
+
 The host sends 848 active pixels per line. video_in does not count pixels.
 
 Pixel FIFO
@@ -437,7 +440,8 @@ Laser output
 ------------
 
 ``las_valid`` is high for every sample of a window while the output is
-enabled: CTRL.OUT_EN is 1, the sample's lock bit is 1, and the sweep is not
+enabled: CTRL.OUT_EN is 1 when the sample leaves the resampler (eight
+cycles after its strobe), the sample's lock bit is 1, and the sweep is not
 blanked. Otherwise ``las_valid`` and ``las_data`` are 0. A sample's lock bit
 is 1 when ``locked`` is 1 both at its own strobe and at the first strobe of
 its window. So loss of lock (mir_lock low or a missing mir_zc period)
@@ -627,6 +631,11 @@ all zeros and all ones:
 over addresses 0 to 511 (the profile banks take part for addresses 0 to
 255). MBIST_BUSY is 1 while it runs, then MBIST_DONE rises with
 MBIST_FAIL[9:0] (banks 0 to 7, profiles 0 and 1) and MBIST_PASS (no fail).
+An accepted start clears MBIST_DONE, MBIST_PASS, MBIST_FAIL and
+MBIST_REFUSED. A start while a test runs is ignored, or refused if a soft
+reset is 0. Because all control bits of one frame reach the core in the
+same cycle, a start written in the frame that sets both soft resets is
+accepted.
 A_MEN and A_BIST_MEN are held low for one cycle on each side of every change
 of A_BIST_EN, as the macro requires. The test leaves the memories' contents
 undefined, so the soft resets are released only after MBIST_DONE, and the
