@@ -51,6 +51,8 @@ module loop_filter #(
   // Pair conditions
   // Loop gains follow the ring at sweep starts, the lock must hold for the whole pair.
   logic        lock_held;
+  logic [2:0]  lock_history;
+  logic        lock_at_last;
   logic        grid_seen;
   logic [15:0] grid_value;
   logic [15:0] gains;
@@ -58,6 +60,8 @@ module loop_filter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_held <= 1'b0;
+      lock_history <= '0;
+      lock_at_last <= 1'b0;
       grid_seen <= 1'b0;
       grid_value <= '0;
       gains <= '0;
@@ -66,6 +70,14 @@ module loop_filter #(
         lock_held <= locked;
       end else if (!locked) begin
         lock_held <= 1'b0;
+      end
+      // grid_valid comes three cycles after the reverse window's last strobe,
+      // and only the lock up to that strobe counts
+      lock_history <= {lock_history[1:0], lock_held};
+      if (pair_start) begin
+        lock_at_last <= 1'b0;
+      end else if (grid_valid) begin
+        lock_at_last <= lock_history[2];
       end
       if (pair_start) begin
         grid_seen <= 1'b0;
@@ -250,7 +262,7 @@ module loop_filter #(
 
   assign outer_mean = (third_lag[0] + third_lag[2]) >>> 1;
   assign phase_error = third_lag[1] - $signed(grid_value);
-  assign measured = pair_valid & lock_held & grid_seen;
+  assign measured = pair_valid & lock_at_last & grid_seen;
 
   // |L| < 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, so
   // RESIDUAL needs no saturation of its own.

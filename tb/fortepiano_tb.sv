@@ -69,11 +69,13 @@ module fortepiano_tb;
   );
 
   bit  monitor_armed = 0;
+  bit  pins_unjudged = 0;
   real period_ns = 0.0;
 
   laser_monitor laser (
     .clk_core (clk_core),
     .armed    (monitor_armed),
+    .test_mode(test_mode),
     .period_ns(period_ns),
     .las_clk  (las_clk),
     .las_valid(las_valid),
@@ -86,6 +88,8 @@ module fortepiano_tb;
   localparam int      HISTORY = 64;
   localparam int      ERROR_LIMIT = 5;
   localparam int      PAIRED_BOUND_Q8 = 32;
+  localparam longint  PHASE_LIMIT = (64'sd1 <<< 27) - 1;
+  localparam int      PHASE_BASE = -1536;
   localparam logic [15:0] PHASE_STEP = 16'h0600;
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
@@ -96,16 +100,26 @@ module fortepiano_tb;
   localparam realtime VIDEO_NOMINAL_NS = 300.0;
   localparam realtime RESET_MARGIN_NS = 400.0;
   localparam realtime VIDEO_PERIOD_NS = 25.0;
+  localparam realtime SCAN_FLUSH_NS = 100000.0;
+  localparam int      SCAN_CHECK_CYCLES = 600;
 
   localparam int PATTERN_WORKLOAD = 0;
   localparam int PATTERN_PAIRED = 1;
   localparam int PATTERN_FULL_SCALE = 2;
   localparam int PATTERN_BLACK = 3;
+  localparam int PATTERN_SMOOTH = 4;
   localparam int RAMP_PIXELS = 6;
 
   localparam int LAND_NOW = 0;
   localparam int LAND_SWEEP = 1;
   localparam int LAND_MID_LINE = 2;
+  localparam int LAND_PAIR_END = 3;
+  localparam int LAND_MID_REVERSE = 4;
+
+  // Loads around the end of a pair's reverse window, which lies about 340 cycles before the
+  // pair start, so that status captures also fall while the loop filter works
+  localparam int PAIR_END_OFFSETS [8] = '{-352, -340, -328, -316, -304, -292, -280, -268};
+  localparam realtime PAIR_END_CLEARANCE_NS = 1500.0;
 
   // Status fields, in the order of the ring's status words
   localparam int F_DROPS = 0;
@@ -130,6 +144,9 @@ module fortepiano_tb;
   int    seed;
   int    fault_bank;
   int    fault_profile;
+  int    fault_profile_address;
+  int    fault_profile_bit;
+  int    fault_profile_value;
   int    timeout_us;
 
   // ------------------------------------------------------------------
@@ -160,6 +177,11 @@ module fortepiano_tb;
 
   function automatic void note(string message);
     $display("[%0.3f us] %s", $realtime / 1000.0, message);
+  endfunction
+
+  // In test mode las_data[11:0] carry the scan outputs, so only bits 23:12 are compared
+  function automatic logic [23:0] judged(logic [23:0] data);
+    return test_mode ? {data[23:12], 12'h000} : data;
   endfunction
 
   // ------------------------------------------------------------------
@@ -198,6 +220,10 @@ module fortepiano_tb;
   longint         tick;
   bit             las_before;
   bit             mirror_restart;
+  bit             mirror_early;
+  bit             mirror_started;
+  int             pair_number;
+  int             core_reset_pair;
   real            mirror_restart_turn;
   int             sweeps_seen;
   longint         locked_since_tick;
@@ -233,10 +259,32 @@ module fortepiano_tb;
     realtime arrival;
     bit      complete;
     int      line_id;
+    int      count;
     realtime hsync_launch;
     realtime first_launch;
     realtime last_launch;
   } video_event_t;
+
+  // Lines other than the usual one. A burst sends count pixels that each carry HSYNC and
+  // DE, so each starts a line. A short line stops DE after count pixels. A cut line raises
+  // VSYNC on pixel count and keeps DE high to the end of the line. A disarmed line raises
+  // VSYNC on the pixel before its first, after HSYNC.
+  typedef enum int {LINE_FULL, LINE_BURST, LINE_SHORT, LINE_CUT, LINE_DISARMED} line_kind_e;
+
+  // A plan may wait for the slot states it needs when its first pixel reaches the store:
+  // every slot taken and none writing, or one slot writing
+  typedef enum int {NEED_NOTHING, NEED_STORE_FULL, NEED_SLOT_WRITING, NEED_ONLY_FREE} line_need_e;
+
+  // NEED_ONLY_FREE waits until the given slot is the only free one, none writing
+  typedef struct {
+    line_kind_e kind;
+    int         count;
+    line_need_e need;
+    int         slot;
+  } line_plan_t;
+
+  line_plan_t line_plans [$];
+  event       plan_taken;
 
   video_event_t video_events [$];
 
@@ -280,6 +328,11 @@ module fortepiano_tb;
       end
       PATTERN_PAIRED: begin
         red = 8'(20 + 215 * ramp / RAMP_PIXELS);
+        green = red;
+        blue = 8'(line_id);
+      end
+      PATTERN_SMOOTH: begin
+        red = 8'(128 + 110.0 * $sin(6.2831853 * x / 90.0) + 15.0 * $sin(6.2831853 * x / 23.0));
         green = red;
         blue = 8'(line_id);
       end
@@ -387,6 +440,65 @@ module fortepiano_tb;
   // ------------------------------------------------------------------
   // Video stream
 
+  // Slot states once the video events on their way have reached the store
+  function automatic fortepiano_line_store_model predicted_store();
+    fortepiano_line_store_model probe;
+    probe = new store;
+    foreach (video_events[n])
+      if (!video_events[n].complete)
+        repeat (video_events[n].count)
+          probe.line_start(video_events[n].line_id);
+      else
+        probe.pixels(video_events[n].count - 1);
+    return probe;
+  endfunction
+
+  // A burst that needs a full store goes out only if no sweep start can free a slot before
+  // it ends, and is cut short to fit.
+  localparam int BURST_LEAD = 4;
+  localparam int BURST_SHORTEST = 40;
+
+  function automatic bit store_full(fortepiano_line_store_model probe);
+    if (probe.writing_slot >= 0)
+      return 0;
+    foreach (probe.state[n])
+      if (probe.state[n] == SLOT_FREE)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit plan_ready(inout line_plan_t plan, input realtime video_period);
+    fortepiano_line_store_model probe;
+    int      count;
+    if (plan.need == NEED_NOTHING)
+      return 1;
+    if (!core_running)
+      return 0;
+    probe = predicted_store();
+    if (plan.need == NEED_ONLY_FREE) begin
+      if (probe.writing_slot >= 0)
+        return 0;
+      foreach (probe.state[n])
+        if ((probe.state[n] == SLOT_FREE) != (n == plan.slot))
+          return 0;
+      // The next line start must come before a sweep start can free a second slot
+      return video_time_safe($realtime, $realtime + (line_hsync + line_back_porch + plan.count + BURST_LEAD + 40) *
+                                        video_period + VIDEO_LATENCY_NS);
+    end
+    if (plan.need == NEED_STORE_FULL && !store_full(probe))
+      return 0;
+    // A writing slot stays so over sweep starts, so that burst may wait for one to pass
+    if (plan.need == NEED_SLOT_WRITING)
+      return probe.writing_slot >= 0;
+    for (count = plan.count; count >= BURST_SHORTEST; count -= 20)
+      if (video_time_safe($realtime, $realtime + (BURST_LEAD + count) * video_period + VIDEO_LATENCY_NS))
+        break;
+    if (count < BURST_SHORTEST)
+      return 0;
+    plan.count = count;
+    return 1;
+  endfunction
+
   bit      video_enabled;
   int      line_total;
   int      line_hsync;
@@ -413,6 +525,9 @@ module fortepiano_tb;
       int      lead;
       bit      resync;
       bit      vsync_line;
+      line_plan_t plan;
+      int      pushed;
+      bit      align;
 
       wait (video_enabled);
       if (video_stop_ns > 0) begin
@@ -427,18 +542,55 @@ module fortepiano_tb;
       @(posedge vid_clk);
       resync = video_resync;
       video_resync = 0;
-      hsync_cycles = resync ? 1 : line_hsync;
-      back_cycles = resync ? 0 : line_back_porch;
+      plan.kind = LINE_FULL;
+      plan.count = LINE_PIXELS;
+      plan.need = NEED_NOTHING;
+      align = 0;
+      if (!resync && line_plans.size() > 0) begin
+        plan = line_plans.pop_front();
+        if (plan_ready(plan, 2.0 * host.half_period())) begin
+          ->plan_taken;
+        end else begin
+          // Until the store is in the needed state, full lines fill it and short lines drain
+          // it. A full store with no time left for a burst gets its next line after the sweep
+          // start, which leaves the store full for as long as possible before the one after.
+          line_plans.push_front(plan);
+          align = plan.need == NEED_STORE_FULL && store_full(predicted_store());
+          plan.kind = (plan.need == NEED_SLOT_WRITING) ? LINE_SHORT : LINE_FULL;
+          plan.count = (plan.kind == LINE_FULL) ? LINE_PIXELS : 200;
+          plan.need = NEED_NOTHING;
+        end
+      end
+      pushed = (plan.kind == LINE_FULL || plan.kind == LINE_BURST) ? LINE_PIXELS :
+               (plan.kind == LINE_DISARMED) ? 0 : plan.count;
+      hsync_cycles = (resync || plan.kind == LINE_BURST) ? 1 : line_hsync;
+      back_cycles = (resync || plan.kind == LINE_BURST) ? 0 : line_back_porch;
       video_period = 2.0 * host.half_period();
-      vsync_line = !resync && vsync_every > 0 && next_line_id % vsync_every == 0;
+      vsync_line = !resync && plan.kind != LINE_BURST && vsync_every > 0 && next_line_id % vsync_every == 0;
       extra = 0;
+      if (align) begin
+        realtime starts [4];
+        realtime from_time;
+        if (predicted_sweep_starts(starts) > 0 &&
+            starts[0] - $realtime < (line_total + 2) * video_period + VIDEO_LATENCY_NS) begin
+          from_time = starts[0] + 262.0 * period_ns;
+          extra = int'($ceil((from_time - $realtime) / video_period)) - (hsync_cycles + back_cycles + 1);
+          if (extra < 0)
+            extra = 0;
+        end
+      end
       for (int attempt = 0; attempt < 40 && !resync; attempt++) begin
         lead = extra + (vsync_line ? 2 : 0);
         now = $realtime;
         hsync_launch = now + (lead + 1) * video_period;
         first_launch = now + (lead + hsync_cycles + back_cycles + 1) * video_period;
         last_launch = first_launch + (LINE_PIXELS - 1) * video_period;
-        if (video_time_safe(first_launch, first_launch + VIDEO_LATENCY_NS) &&
+        // The line starts of a burst must all meet the same slot states
+        if (plan.kind == LINE_BURST && video_time_safe(first_launch, first_launch + plan.count * video_period +
+                                                       VIDEO_LATENCY_NS) &&
+            hazard_free(hsync_launch - RESET_MARGIN_NS, hsync_launch))
+          break;
+        if (plan.kind != LINE_BURST && video_time_safe(first_launch, first_launch + VIDEO_LATENCY_NS) &&
             video_time_safe(last_launch, last_launch + VIDEO_LATENCY_NS) &&
             hazard_free(hsync_launch - RESET_MARGIN_NS, hsync_launch))
           break;
@@ -459,20 +611,26 @@ module fortepiano_tb;
       next_line_id++;
       for (int x = 0; x < LINE_PIXELS; x++)
         sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
-      begin
+      if (plan.kind != LINE_FULL)
+        note($sformatf("line %0d: %s of %0d pixels", line_id, plan.kind.name(), plan.count));
+      if (pushed > 0) begin
         video_event_t start_event;
         video_event_t end_event;
         start_event.arrival = first_launch + VIDEO_NOMINAL_NS;
         start_event.complete = 0;
         start_event.line_id = line_id;
+        start_event.count = (plan.kind == LINE_BURST) ? plan.count : 1;
         start_event.hsync_launch = hsync_launch;
         start_event.first_launch = first_launch;
-        start_event.last_launch = last_launch;
+        start_event.last_launch = (plan.kind == LINE_FULL) ? last_launch :
+                                  first_launch + (plan.count - 1) * video_period;
         end_event = start_event;
-        end_event.arrival = last_launch + VIDEO_NOMINAL_NS;
+        end_event.arrival = start_event.last_launch + VIDEO_NOMINAL_NS;
         end_event.complete = 1;
+        end_event.count = (plan.kind == LINE_BURST) ? 1 : pushed;
         video_events.push_back(start_event);
-        video_events.push_back(end_event);
+        if (plan.kind != LINE_BURST)
+          video_events.push_back(end_event);
       end
       current_first_launch = first_launch;
       current_last_launch = last_launch;
@@ -480,15 +638,26 @@ module fortepiano_tb;
       // The current posedge is spent, so the first launch lands one period later
       begin
         bit aborted;
+        int length;
         aborted = 0;
-        for (int n = 0; n < line_total + lead - 1 && !aborted; n++) begin
+        length = (plan.kind == LINE_BURST) ? hsync_cycles + back_cycles + plan.count + 2 :
+                 (plan.need == NEED_ONLY_FREE) ? hsync_cycles + back_cycles + plan.count + 8 : line_total;
+        for (int n = 0; n < length + lead - 1 && !aborted; n++) begin
           int x;
           x = n - (lead + hsync_cycles + back_cycles);
           if (video_resync) begin
             aborted = 1;
             video_events = video_events.find(e) with (e.line_id != line_id);
+          end else if (plan.kind == LINE_BURST && x >= 0 && x < plan.count) begin
+            host.launch(sent_lines[line_id % HISTORY][x], 1, 1, 0);
+          end else if (plan.kind == LINE_BURST && x >= 0) begin
+            host.launch(24'h0, 0, 0, 0);
+          end else if (plan.kind == LINE_SHORT && x >= plan.count) begin
+            host.launch(24'h0, 0, 0, 0);
+          end else if (plan.kind == LINE_DISARMED && x == -1) begin
+            host.launch(24'h0, 0, 0, 1);
           end else if (x >= 0 && x < LINE_PIXELS) begin
-            host.launch(sent_lines[line_id % HISTORY][x], 1, 0, 0);
+            host.launch(sent_lines[line_id % HISTORY][x], 1, 0, plan.kind == LINE_CUT && x == plan.count);
           end else begin
             host.launch(24'h0, 0, n >= lead && n < lead + hsync_cycles, vsync_line && n >= extra && n < lead);
           end
@@ -634,7 +803,7 @@ module fortepiano_tb;
   task automatic readback_checker();
     forever begin
       @(ring.readback_done);
-      if (loads.size() == 0)
+      if (loads.size() == 0 || pins_unjudged)
         continue;
       decode_readback(ring.readback);
 
@@ -678,10 +847,38 @@ module fortepiano_tb;
     return {control_word[0], control_word[1], control_word[2], control_word[3]};
   endfunction
 
+  // Next pair start, where the phase passes -90 degrees
+  function automatic realtime predicted_pair_start();
+    longint distance;
+    distance = (64'hC000_0000 - longint'(step_now.phase)) & 64'hFFFF_FFFF;
+    if (distance == 0)
+      distance = 64'h1_0000_0000;
+    return last_posedge + real'((distance + longint'(step_now.inc) - 1) / longint'(step_now.inc)) * period_ns;
+  endfunction
+
   function automatic bit landing_ok(int mode, realtime load_time);
     realtime starts [4];
     int      count;
     case (mode)
+      LAND_PAIR_END: begin
+        realtime pair_start;
+        realtime pair_period;
+        if (!core_running)
+          return 1;
+        pair_start = predicted_pair_start();
+        pair_period = 4294967296.0 / real'(step_now.inc) * period_ns;
+        if (pair_start - load_time > pair_period / 2.0)
+          pair_start -= pair_period;
+        if (load_time < pair_start + (landing_offset - 6) * period_ns ||
+            load_time > pair_start + (landing_offset + 6) * period_ns)
+          return 0;
+        // The counters must not move while the status is captured
+        foreach (video_events[n])
+          if (video_events[n].arrival > load_time - PAIR_END_CLEARANCE_NS &&
+              video_events[n].arrival < load_time + PAIR_END_CLEARANCE_NS)
+            return 0;
+        return 1;
+      end
       LAND_SWEEP: begin
         count = predicted_sweep_starts(starts);
         if (count == 0)
@@ -694,6 +891,17 @@ module fortepiano_tb;
       end
       LAND_MID_LINE:
         return load_time >= current_first_launch + 2000.0 && load_time <= current_last_launch - 2000.0;
+      LAND_MID_REVERSE: begin
+        longint      cycles;
+        logic [31:0] phase_then;
+        longint      rel;
+        if (!core_running || !(load_time >= current_first_launch + 2000.0 && load_time <= current_last_launch - 2000.0))
+          return 0;
+        cycles = longint'((load_time - last_posedge) / period_ns);
+        phase_then = 32'(longint'(step_now.phase) + cycles * longint'(step_now.inc));
+        rel = longint'($signed(phase_then - 32'h8000_0000));
+        return (rel < 0 ? -rel : rel) < longint'(step_now.inc) * 1000;
+      end
       default:
         return 1;
     endcase
@@ -714,6 +922,8 @@ module fortepiano_tb;
       add_hazard(load_time - 300.0, load_time + RESET_MARGIN_NS + CONTROL_DELAY_CYCLES * period_ns);
       add_hazard(load_time + 1600.0 * period_ns, load_time + 1780.0 * period_ns);
     end
+    if (mode == LAND_PAIR_END)
+      add_hazard(load_time - PAIR_END_CLEARANCE_NS, load_time + PAIR_END_CLEARANCE_NS);
     frame_control = control_image();
     ring.shift_frame(frame_control);
     ring_busy = 0;
@@ -760,7 +970,7 @@ module fortepiano_tb;
       loads.push_back(record);
       while (loads.size() > 4)
         void'(loads.pop_front());
-      if (frame_control[51] && !core_control[0][3])
+      if (frame_control[51] && !core_control[0][3] && !test_mode)
         reset_expected = 1;
       pending_control[0] = frame_control[63:48];
       pending_control[1] = frame_control[47:32];
@@ -786,9 +996,15 @@ module fortepiano_tb;
                          previous[3] != core_control[3]))
       position.set_controls(core_control[1], core_control[3], core_control[2]);
 
-    // Soft resets
+    // Soft resets, which test mode gates off
+    if (test_mode) begin
+      if (previous[0][3:2] != core_control[0][3:2])
+        note($sformatf("soft reset bits %02b in test mode, no reset expected", core_control[0][3:2]));
+      return;
+    end
     if (!previous[0][3] && core_control[0][3]) begin
       reset_expected = 1;
+      core_reset_pair = pair_number;
       note("SOFT_RST_CORE set");
     end
     if (previous[0][3] && !core_control[0][3])
@@ -825,11 +1041,16 @@ module fortepiano_tb;
   task automatic chip_reset(input realtime low_time = 400.0);
     interval_t span;
     rst_n = 0;
+    bench_state_pkg::chip_reset_active = 1;
     reset_expected = 1;
     ring.abandon_readback();
     loads.delete();
     span.from_time = $realtime;
     span.to_time = $realtime + low_time + 3.0 * VIDEO_PERIOD_NS;
+    // rst_n also clears a soft video reset that was still set
+    foreach (video_resets[n])
+      if (video_resets[n].to_time > span.to_time)
+        video_resets[n].to_time = span.to_time;
     video_resets.push_back(span);
     control_word = '{16'h0100, GAIN_RESET, LOOP_GAINS_RESET, PHASE_OFFSET_RESET};
     core_control = control_word;
@@ -842,6 +1063,19 @@ module fortepiano_tb;
     add_hazard($realtime + low_time + 1600.0 * period_ns, $realtime + low_time + 1760.0 * period_ns);
     #(low_time);
     rst_n = 1;
+
+    // mir_zc high at the end of the reset gives the first edge event
+    if (mirror_early && mirror_restart) begin
+      mirror.start(0.0);
+      mirror_started = 1;
+    end
+    fork
+      begin
+        repeat (4)
+          @(posedge clk_core);
+        bench_state_pkg::chip_reset_active = 0;
+      end
+    join_none
   endtask
 
   // ------------------------------------------------------------------
@@ -890,8 +1124,10 @@ module fortepiano_tb;
     core_running = 1;
     reset_expected = 0;
     lock_fall_cycle = -1;
-    if (mirror_restart)
+    pair_number = -1;
+    if (mirror_restart && !mirror_started)
       mirror.start(mirror_restart_turn);
+    mirror_started = 0;
     note("core out of reset, models started");
   endfunction
 
@@ -903,10 +1139,11 @@ module fortepiano_tb;
         continue;
       if (!e.complete) begin
         if (!in_video_reset(e.hsync_launch, e.first_launch))
-          store.line_start(e.line_id);
+          repeat (e.count)
+            store.line_start(e.line_id);
       end else begin
         if (!in_video_reset(e.hsync_launch, e.last_launch))
-          store.pixels(LINE_PIXELS - 1);
+          store.pixels(e.count - 1);
       end
     end
   endfunction
@@ -945,6 +1182,7 @@ module fortepiano_tb;
     correlator.add_sample(rgb, s.smp.forward, s.smp.first, s.smp.last, s.smp.lock);
     if (s.smp.last && !s.smp.forward) begin
       pair_result_t result;
+      plant_profile_fault();
       result = correlator.finish_pair(s.smp.grid_lag, s.smp.grid_valid, s.smp.pair_lock_fell,
                                       core_loop_en(), core_min_peak(), s.loop_gains);
       position.set_loop_outputs(result.corr_phase, result.corr_nl);
@@ -954,6 +1192,21 @@ module fortepiano_tb;
       accepted_thirds_seen += int'(result.accepted[0]) + int'(result.accepted[1]) + int'(result.accepted[2]);
       pair_finished(result, s.smp.grid_lag);
     end
+  endfunction
+
+  // A stuck bit planted in a profile SRAM's model corrupts the forward point stored there,
+  // for the pairs whose forward points go to that SRAM (pair m to profile m % 2, counting
+  // from the first pair start after the core reset)
+  function automatic void plant_profile_fault();
+    int          point;
+    logic [15:0] stored;
+    if (fault_profile < 0 || 2 * fault_profile_address + 1 >= POINTS || pair_number < 0 ||
+        pair_number % 2 != fault_profile)
+      return;
+    point = 2 * fault_profile_address + fault_profile_bit / 16;
+    stored = 16'(correlator.forward_points[point]);
+    stored[fault_profile_bit % 16] = 1'(fault_profile_value);
+    correlator.forward_points[point] = int'($signed(stored));
   endfunction
 
   // Which sent line, if any, gives the observed sample
@@ -982,8 +1235,8 @@ module fortepiano_tb;
         fail($sformatf("sample %0d of window %0d is due on cycle %0d, where las_clk does not fall",
                        wanted.sample, wanted.window, cycle));
       samples_checked++;
-      if (las_valid !== wanted.valid || las_data !== wanted.data) begin
-        if (!(reset_expected && las_valid === 1'b0 && las_data === 24'h0)) begin
+      if (las_valid !== wanted.valid || judged(las_data) !== judged(wanted.data)) begin
+        if (!(reset_expected && las_valid === 1'b0 && judged(las_data) === 24'h0)) begin
           int shown;
           shown = line_matching(wanted.idx, wanted.frac, las_data);
           window_errors++;
@@ -1015,13 +1268,13 @@ module fortepiano_tb;
           full_windows++;
         end
       end
-    end else if (las_fell && (las_valid !== 1'b0 || las_data !== 24'h0)) begin
+    end else if (las_fell && (las_valid !== 1'b0 || judged(las_data) !== 24'h0)) begin
       fail($sformatf("las_valid %0b las_data %06h outside a window sample on cycle %0d",
                      las_valid, las_data, cycle));
     end
   endfunction
 
-  always @(negedge clk_core) begin
+  task automatic edge_checks();
     bit las_now;
     bit las_fell;
     las_now = las_clk;
@@ -1049,7 +1302,7 @@ module fortepiano_tb;
       end
     end
 
-    if (reset_acted && !core_running && (las_valid !== 1'b0 || las_data !== 24'h0) &&
+    if (reset_acted && !core_running && (las_valid !== 1'b0 || judged(las_data) !== 24'h0) &&
         tick > 2 && !las_now)
       fail($sformatf("las_valid %0b las_data %06h while the core is in reset", las_valid, las_data));
 
@@ -1068,6 +1321,8 @@ module fortepiano_tb;
         sweep_now = store.sweep_start();
         sweeps_seen++;
       end
+      if (step_now.pair_start)
+        pair_number++;
       if (verbose && step_now.edge_event)
         note($sformatf("edge event: phase before %0d, inc %05h, locked %0b", $signed(step_now.phase - step_now.inc),
                        step_now.inc, step_now.locked));
@@ -1099,6 +1354,13 @@ module fortepiano_tb;
     end
 
     las_before = las_now;
+  endtask
+
+  always @(negedge clk_core) begin
+    if (pins_unjudged)
+      las_before = las_clk;
+    else
+      edge_checks();
     if (error_count >= ERROR_LIMIT && !finished)
       finish_run();
   end
@@ -1112,6 +1374,50 @@ module fortepiano_tb;
     record.load_time = $realtime;
     loads.delete();
     loads.push_back(record);
+  end
+
+  // rst_n at the laser pins. Its synchronizer asserts at once, so the first clk_core edge
+  // after rst_n falls already holds las_clk low and clears the data. On release las_clk
+  // first rises on the third edge (two in the synchronizer), or on the first in test mode,
+  // where rst_n reaches every flop directly.
+  realtime rst_fall_time;
+  realtime rst_rise_time;
+  bit      rst_fall_check;
+  bit      release_count_on;
+  int      release_edges;
+  int      release_expected;
+
+  always @(negedge rst_n) begin
+    rst_fall_check = reset_acted && !pins_unjudged;
+    rst_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    release_count_on = reset_acted && !pins_unjudged;
+    release_expected = test_mode ? 1 : 3;
+    release_edges = 0;
+    rst_rise_time = $realtime;
+  end
+
+  always @(negedge clk_core) begin
+    if (rst_fall_check && last_posedge > rst_fall_time) begin
+      rst_fall_check = 0;
+      if (las_clk !== 1'b0 || las_valid !== 1'b0 || judged(las_data) !== 24'h0)
+        fail($sformatf("first clk_core edge after rst_n fell left las_clk %0b las_valid %0b las_data %06h",
+                       las_clk, las_valid, las_data));
+    end
+    if (release_count_on && last_posedge > rst_rise_time) begin
+      release_edges++;
+      if (las_clk === 1'b1 || release_edges > 8) begin
+        release_count_on = 0;
+        if (release_edges != release_expected && test_mode)
+          fail($sformatf("las_clk first rose on clk_core edge %0d after rst_n rose in test mode, not %0d",
+                         release_edges, release_expected));
+        else if (release_edges != release_expected)
+          fail($sformatf("las_clk first rose on clk_core edge %0d after rst_n rose, not %0d", release_edges,
+                         release_expected));
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -1195,6 +1501,19 @@ module fortepiano_tb;
       ring_frame(LAND_SWEEP);
   endtask
 
+  // One pair, with a status capture near its end; the load offsets take turns
+  int pair_end_polls;
+
+  task automatic poll_pair_end();
+    int target;
+    target = pairs_finished + 1;
+    landing_offset = PAIR_END_OFFSETS[pair_end_polls % $size(PAIR_END_OFFSETS)];
+    pair_end_polls++;
+    ring_frame(LAND_PAIR_END);
+    landing_offset = 150;
+    wait_pairs(target - pairs_finished);
+  endtask
+
   // Status captured after everything before this call, as read two frames later
   task automatic read_status();
     ring_frame(LAND_SWEEP);
@@ -1231,10 +1550,8 @@ module fortepiano_tb;
   task automatic run_workload();
     bring_up(PATTERN_WORKLOAD);
     wait_locked();
-    for (int n = 0; n < 4; n++) begin
-      poll_status();
-      wait_pairs(1);
-    end
+    for (int n = 0; n < 4; n++)
+      poll_pair_end();
     poll_status(2);
     if (full_windows < 4)
       fail($sformatf("only %0d windows had all 1,320 samples valid", full_windows));
@@ -1263,8 +1580,13 @@ module fortepiano_tb;
         @(posedge clk_core);
       offset = (pulse < 3) ? 0.25 * period_ns : 0.75 * period_ns;
       #(offset);
-      note($sformatf("rst_n pulse %0d, las_clk %0b", pulse, las_clk));
+      if (pulse % 2 == 1)
+        note($sformatf("rst_n pulse %0d, las_clk %0b, mir_zc high at the release", pulse, las_clk));
+      else
+        note($sformatf("rst_n pulse %0d, las_clk %0b", pulse, las_clk));
+      mirror_early = pulse % 2 == 1;
       chip_reset(400.0);
+      mirror_early = 0;
 
       // First accesses after the reset ends
       video_resync = 1;
@@ -1291,6 +1613,72 @@ module fortepiano_tb;
     poll_status(2);
     if (full_windows < 3)
       fail($sformatf("only %0d windows had all 1,320 samples valid", full_windows));
+    run_test_mode();
+  endtask
+
+  // Test mode from the pins: the scan outputs replace las_data[11:0], the soft resets are
+  // gated off and rst_n reaches every flop directly. The run ends in a scan shift, after
+  // which the core holds whatever the chains shifted in.
+  task automatic run_test_mode();
+    int edges;
+    int wrong;
+
+    // las_data[11:0] switch over at once, so change modes on an edge that left las_clk low
+    @(negedge clk_core iff las_clk === 1'b0);
+    test_mode = 1;
+    note("test mode on");
+
+    // rst_n released with no synchronizer: the ring shifts from the first ring_clk edge, and
+    // every core unit starts on the edge where las_clk first rises, which the sample
+    // positions check once the lock is back
+    @(negedge clk_core);
+    #(0.25 * period_ns);
+    note("rst_n pulse in test mode");
+    chip_reset(400.0);
+    ring_release_edges(edges);
+    note($sformatf("ring_out rose after ring_clk edge %0d from the rise of rst_n", edges));
+    if (edges != 160)
+      fail($sformatf("in test mode, ones shifted into the ring from the first edge after rst_n reached ring_out after edge %0d, not 160", edges));
+    wait_core_running();
+    control_word[0][0] = 1;
+    control_word[0][1] = 1;
+    ring_frame(LAND_NOW);
+    wait_locked();
+    wait_pairs(2);
+
+    // Both soft resets in mid-line, which must reset nothing
+    soft_reset(1, 1);
+    wait_pairs(1);
+    read_status();
+    if (last_status[F_LOCKED] != 1)
+      fail("the lock was lost after soft resets were written in test mode");
+    soft_reset(0, 0);
+    poll_pair_end();
+    poll_status(2);
+
+    // Zeros shifted in on vid_data[11:0] reach las_data[11:0] once every chain has been
+    // passed. Nothing else at the pins is judged from here on.
+    wait (!ring_busy);
+    ring.abandon_readback();
+    @(negedge clk_core iff las_clk === 1'b0);
+    pins_unjudged = 1;
+    monitor_armed = 0;
+    bench_state_pkg::scan_shifting = 1;
+    host.scan_zero = 1;
+    scan_en = 1;
+    note("scan shift with zeros");
+    #(SCAN_FLUSH_NS);
+    wrong = 0;
+    repeat (SCAN_CHECK_CYCLES) begin
+      @(negedge clk_core);
+      if (las_data[11:0] !== 12'h000) begin
+        if (wrong == 0)
+          fail($sformatf("scan outputs las_data[11:0] = %03h after %0.0f us of shifting zeros", las_data[11:0],
+                         SCAN_FLUSH_NS / 1000.0));
+        wrong++;
+      end
+    end
+    note($sformatf("scan outputs checked on %0d edges", SCAN_CHECK_CYCLES));
   endtask
 
   task automatic run_soft_resets();
@@ -1307,11 +1695,14 @@ module fortepiano_tb;
     if (store.discards == 0)
       fail("the interrupted line was not counted as discarded");
 
-    // Core domain alone, in mid-line
-    soft_reset(0, 1);
+    // Core domain alone, in mid-line and while a reverse window reads the profile, and
+    // the first measured pairs after it
+    control_word[0][3] = 1;
+    ring_frame(LAND_MID_REVERSE, 1);
     soft_reset(0, 0);
     wait_locked();
-    wait_pairs(1);
+    wait_pairs(2);
+    poll_pair_end();
     poll_status(2);
 
     // Both together
@@ -1341,9 +1732,32 @@ module fortepiano_tb;
       limit = $realtime + 600000.0;
       while (store.drops < 2 && $realtime < limit)
         @(negedge clk_core);
+
+      // Each slot in turn takes a short line while the others are all taken, and the next
+      // line start restarts it rather than being dropped
+      for (int slot = 0; slot < 4; slot++)
+        line_plans.push_back('{LINE_SHORT, 100, NEED_ONLY_FREE, slot});
+      for (int slot = 0; slot < 4; slot++)
+        @(plan_taken);
+      wait_pairs(1);
+      read_status();
+
+      // With every slot taken, each line start of a burst is dropped, and DROPS saturates
+      limit = $realtime + 400000.0;
+      while (store.drops < 255 && $realtime < limit) begin
+        line_plans.push_back('{LINE_BURST, 300, NEED_STORE_FULL, 0});
+        @(plan_taken);
+        #(2000.0);
+      end
       line_total = 1109;
       line_hsync = 16;
       line_back_porch = 96;
+    end else begin
+      // VSYNC in mid-line ends the line, so its slot is restarted by the next line start.
+      // A VSYNC after HSYNC disarms the line start, so that line is never written.
+      line_plans.push_back('{LINE_CUT, 423, NEED_NOTHING, 0});
+      line_plans.push_back('{LINE_FULL, LINE_PIXELS, NEED_NOTHING, 0});
+      line_plans.push_back('{LINE_DISARMED, 0, NEED_NOTHING, 0});
     end
     poll_status();
     wait_pairs(1);
@@ -1364,10 +1778,20 @@ module fortepiano_tb;
     video_stop_ns = 4 * 27777.8;
     wait_pairs(2);
     poll_status(2);
+
+    // A burst while a short line holds a slot restarts that slot at each line start,
+    // which saturates DISCARDS
+    if (fast) begin
+      line_plans.push_back('{LINE_BURST, 300, NEED_SLOT_WRITING, 0});
+    end
     wait_pairs(1);
     poll_status(2);
-    if (fast && store.drops == 0)
-      fail("no line was dropped");
+    if (fast && store.drops != 255)
+      fail($sformatf("DROPS is %0d in the model, where the bursts should have saturated it", store.drops));
+    if (fast && store.discards != 255)
+      fail($sformatf("DISCARDS is %0d in the model, where the bursts should have saturated it", store.discards));
+    if (!fast && store.discards == 0)
+      fail("the line cut by VSYNC was not counted as discarded");
     if (store.repeats == 0)
       fail("no sweep repeated a line");
   endtask
@@ -1377,10 +1801,8 @@ module fortepiano_tb;
     make_edges();
     bring_up(PATTERN_FULL_SCALE);
     wait_locked();
-    for (int n = 0; n < 3; n++) begin
-      poll_status();
-      wait_pairs(1);
-    end
+    for (int n = 0; n < 3; n++)
+      poll_pair_end();
 
     // Other filter gains, then no loop updates, then a threshold above every peak
     control_word[2] = 16'h2378;
@@ -1389,6 +1811,17 @@ module fortepiano_tb;
     configure(1, 0);
     wait_pairs(1);
     poll_status();
+
+    // The largest gains saturate the nonlinearity filter on its first residual. Its
+    // correction then pulls the directions apart, so no third is accepted after that
+    // and the filters hold at their limits.
+    control_word[2] = 16'hFFFF;
+    configure(1, 1);
+    wait_pairs(3);
+    poll_status(2);
+    if (correlator.nl_filter.out != 32767 && correlator.nl_filter.out != -32768)
+      fail($sformatf("the nonlinearity filter did not saturate (%0d)", correlator.nl_filter.out));
+
     control_word[0][15:8] = 8'hFF;
     configure(1, 1);
     wait_pairs(2);
@@ -1444,6 +1877,20 @@ module fortepiano_tb;
     wait_locked();
     wait_pairs(2);
     poll_status(2);
+
+    // mir_lock falls in the cycles after the last strobe of a measured pair. The pair was
+    // locked up to that strobe, so its residual counts and the loop takes it.
+    wait_pairs(1);
+    mirror.set_lock(0);
+    note("mir_lock low right after the last strobe of a reverse window");
+    if (!pair_log[pair_log.size() - 1].result.rp_valid)
+      fail("the pair before the loss of mir_lock gave no phase residual, so the case was not set up");
+    read_status();
+    mirror.set_lock(1);
+    note("mir_lock high");
+    wait_locked();
+    wait_pairs(2);
+    poll_status(2);
   endtask
 
   // A correctly paired image gives a residual within an eighth of a point (half a sample)
@@ -1463,8 +1910,7 @@ module fortepiano_tb;
       wait_locked();
       wait_pairs(2);
       for (int m = 0; m < 3; m++) begin
-        poll_status();
-        wait_pairs(1);
+        poll_pair_end();
         if (pair_log[pair_log.size() - 1].result.rp_valid) begin
           int residual;
           residual = pair_log[pair_log.size() - 1].result.rp;
@@ -1501,6 +1947,29 @@ module fortepiano_tb;
       fail("MBIST_REFUSED was not read as 1 after a request in mid-sweep");
     wait_pairs(1);
 
+    // rst_n in the middle of a memory test ends it, and the status reads idle after it
+    if (fault_bank < 0 && fault_profile < 0) begin
+      soft_reset(1, 1);
+      control_word[0][4] = 1;
+      ring_frame(LAND_NOW);
+      #(30000.0);
+      if (mbist_state != MBIST_RUNNING)
+        fail("the memory test that rst_n should interrupt was not running");
+      @(negedge clk_core);
+      #(0.25 * period_ns);
+      note("rst_n pulse during the memory test");
+      chip_reset(400.0);
+      wait_core_running();
+      control_word[0][0] = 1;
+      control_word[0][1] = 1;
+      ring_frame(LAND_NOW);
+      read_status();
+      if (last_status[F_BUSY] != 0)
+        fail("MBIST_BUSY still read 1 after rst_n");
+      wait_locked();
+      wait_pairs(1);
+    end
+
     // Accepted with both soft resets held
     soft_reset(1, 1);
     control_word[0][4] = 1;
@@ -1534,6 +2003,31 @@ module fortepiano_tb;
     wait_locked();
     wait_pairs(2);
     poll_status(2);
+
+    // With a stuck bit in a profile SRAM, the measured pairs show which SRAM each pair used.
+    // A second core reset, at the other parity of the pair count, must start the
+    // alternation again from profile 0.
+    if (fault_profile >= 0) begin
+      int parity;
+      poll_pair_end();
+      poll_pair_end();
+      parity = core_reset_pair % 2;
+      do
+        @(negedge clk_core);
+      while (!(step_now.pair_start && pair_number % 2 != parity));
+      control_word[0][3] = 1;
+      ring_frame(LAND_NOW, 1);
+      #((CONTROL_DELAY_CYCLES + 2) * period_ns);
+      if (core_reset_pair % 2 == parity)
+        fail($sformatf("the second core reset landed in pair %0d, of the same parity as the first", core_reset_pair));
+      control_word[0][3] = 0;
+      ring_frame(LAND_NOW, 1);
+      wait_locked();
+      wait_pairs(2);
+      poll_pair_end();
+      poll_pair_end();
+      poll_status(2);
+    end
   endtask
 
   task automatic run_loop();
@@ -1556,10 +2050,8 @@ module fortepiano_tb;
       wait_pairs(2);
       read_status();
       first_residual = signed_word(last_status[F_RESIDUAL]);
-      for (int n = 0; n < 7; n++) begin
-        wait_pairs(1);
-        poll_status();
-      end
+      for (int n = 0; n < 7; n++)
+        poll_pair_end();
       read_status();
       last_residual = signed_word(last_status[F_RESIDUAL]);
       corr_offset = signed_word(last_status[F_CORR_PHASE]);
@@ -1572,10 +2064,8 @@ module fortepiano_tb;
 
       control_word[3] = 16'h0000;
       poll_status();
-      for (int n = 0; n < 5; n++) begin
-        wait_pairs(1);
-        poll_status();
-      end
+      for (int n = 0; n < 5; n++)
+        poll_pair_end();
       read_status();
       corr_back = signed_word(last_status[F_CORR_PHASE]);
       note($sformatf("PHASE_OFFSET 0000 again: CORR_PHASE %0d (x 2^12)", corr_back));
@@ -1608,6 +2098,57 @@ module fortepiano_tb;
         fail($sformatf("black lines moved CORR_PHASE %04h -> %04h, CORR_NL %04h -> %04h", phase_before,
                        last_status[F_CORR_PHASE], nl_before, last_status[F_CORR_NL]));
     end
+    poll_status(2);
+  endtask
+
+  // Smooth content gives broad correlation peaks, so that the interpolated lags of the
+  // thirds follow every lag sum closely. PHASE_OFFSET steps the peak across the search
+  // window while the loop, at zero gains, barely moves. Each sum then serves as the peak
+  // and as both of its neighbours, and RESIDUAL and CORR_NL carry the results out.
+  task automatic run_lags();
+    bit peaks [LAGS];
+    bring_up(PATTERN_SMOOTH);
+    control_word[0][15:8] = 8'h00;
+    control_word[2] = 16'h0000;
+    configure(1, 1);
+    wait_locked();
+    for (int offset = -2560; offset <= 2560; offset += 512) begin
+      control_word[3] = 16'(offset);
+      poll_pair_end();
+      poll_pair_end();
+    end
+    poll_status(2);
+
+    foreach (peaks[l])
+      peaks[l] = 0;
+    foreach (pair_log[n])
+      for (int t = 0; t < 3; t++)
+        if (pair_log[n].result.accepted[t])
+          peaks[pair_log[n].result.lstar[t]] = 1;
+    for (int l = 1; l < LAGS - 1; l++)
+      if (!peaks[l])
+        fail($sformatf("no accepted third peaked at lag %0d", l));
+
+    // The phase filter at its largest gains, with PHASE_OFFSET written against the
+    // correction that the next pair applies, so that the content stays put and the same
+    // residual is added until the filter saturates
+    control_word[2] = 16'h00FF;
+    control_word[3] = 16'(PHASE_BASE);
+    poll_status();
+    for (int n = 0; n < 14 && correlator.phase_filter.out != PHASE_LIMIT; n++) begin
+      longint offset;
+      @(negedge clk_core iff step_now.pair_start);
+      offset = PHASE_BASE - (longint'($signed(position.corr_phase_held)) >>> 12);
+      control_word[3] = 16'(clamp(offset, -32768, 32767));
+      repeat (1000)
+        @(negedge clk_core);
+      landing_offset = 1500;
+      ring_frame(LAND_SWEEP);
+      landing_offset = 150;
+    end
+    if (correlator.phase_filter.out != PHASE_LIMIT)
+      fail($sformatf("the phase filter did not saturate (%0d)", correlator.phase_filter.out));
+    wait_pairs(3);
     poll_status(2);
   endtask
 
@@ -1652,6 +2193,17 @@ module fortepiano_tb;
     las_before = 0;
     mirror_restart = 1;
     mirror_restart_turn = 0.0;
+    mirror_early = 0;
+    mirror_started = 0;
+    pair_number = -1;
+    core_reset_pair = 0;
+    pair_end_polls = 0;
+    rst_fall_check = 0;
+    release_count_on = 0;
+    release_edges = 0;
+    release_expected = 3;
+    rst_fall_time = 0;
+    rst_rise_time = 0;
     sweeps_seen = 0;
     locked_since_tick = -1;
     lock_fall_cycle = -1;
@@ -1711,10 +2263,18 @@ module fortepiano_tb;
       fault_bank = -1;
     if (!$value$plusargs("fault_profile=%d", fault_profile))
       fault_profile = -1;
+    if (!$value$plusargs("fault_profile_address=%d", fault_profile_address))
+      fault_profile_address = 200;
+    if (!$value$plusargs("fault_profile_bit=%d", fault_profile_bit))
+      fault_profile_bit = 5;
+    if (!$value$plusargs("fault_profile_value=%d", fault_profile_value))
+      fault_profile_value = 1;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       case (test_name)
         "lock": timeout_us = 3500;
-        "resets", "soft_resets", "loop": timeout_us = 2000;
+        "resets": timeout_us = 2500;
+        "soft_resets", "loop", "mbist": timeout_us = 2000;
+        "lags": timeout_us = 3000;
         default: timeout_us = 1500;
       endcase
     verbose = $test$plusargs("verbose");
@@ -1749,6 +2309,7 @@ module fortepiano_tb;
       "paired": run_paired();
       "mbist": run_mbist();
       "loop": run_loop();
+      "lags": run_lags();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

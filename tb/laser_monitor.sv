@@ -3,6 +3,7 @@
 module laser_monitor (
   input  logic        clk_core,
   input  logic        armed,
+  input  logic        test_mode,
   input  real         period_ns,
   input  wire         las_clk,
   input  wire         las_valid,
@@ -30,16 +31,19 @@ module laser_monitor (
     seen_change = armed;
   end
 
+  // In test mode las_data[11:0] carry the scan outputs, which follow their own flops
+  wire [23:0] data_judged = test_mode ? {las_data[23:12], 12'h000} : las_data;
+
   // Sampled one edge later: a change at an edge must leave las_clk low after it,
   // which is an edge where las_clk falls or one in reset with las_clk held low
   a_data_on_falling_edge: assert property (
     @(posedge clk_core) disable iff (!armed)
-      $changed({las_valid, las_data}) |-> !las_clk
+      $changed({las_valid, data_judged}) |-> !las_clk
   ) else $error("las_data or las_valid changed on an edge that left las_clk high");
 
   a_data_zero_when_invalid: assert property (
     @(posedge clk_core) disable iff (!armed)
-      !las_valid |-> las_data == 24'h0
+      !las_valid |-> data_judged == 24'h0
   ) else $error("las_data is not 0 while las_valid is 0");
 
 endmodule

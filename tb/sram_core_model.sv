@@ -70,9 +70,16 @@ module sram_core_model #(
     data_out = 32'h0;
     if ($value$plusargs(PLUSARG, selected))
       fault_on = selected >= 0 && selected == instance_number(path, GROUP);
-    void'($value$plusargs("fault_address=%d", fault_address));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    void'($value$plusargs("fault_value=%d", fault_value));
+    // A profile's fault has its own place, so that a run can plant one in a bank as well
+    if (GROUP == "g_profile") begin
+      void'($value$plusargs("fault_profile_address=%d", fault_address));
+      void'($value$plusargs("fault_profile_bit=%d", fault_bit));
+      void'($value$plusargs("fault_profile_value=%d", fault_value));
+    end else begin
+      void'($value$plusargs("fault_address=%d", fault_address));
+      void'($value$plusargs("fault_bit=%d", fault_bit));
+      void'($value$plusargs("fault_value=%d", fault_value));
+    end
     for (int i = 0; i < WORDS; i++)
       memory[i] = $urandom;
     if (fault_on) begin
@@ -104,7 +111,8 @@ module sram_core_model #(
     // No access on the edges on either side of an A_BIST_EN change; the first
     // edges are skipped because the design may start from any state before its reset
     access = (men && (wen || ren)) || (bist_men && (bist_wen || bist_ren));
-    if (edges > 8 && bist_en != enable_prev && (access || access_prev))
+    if (edges > 8 && !bench_state_pkg::scan_shifting && !bench_state_pkg::chip_reset_active &&
+        bist_en != enable_prev && (access || access_prev))
       $error("SRAM model %s: access within one cycle of an A_BIST_EN change", path);
     enable_prev = bist_en;
     access_prev = access;

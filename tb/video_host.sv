@@ -13,6 +13,7 @@ module video_host (
   real      ppm = 0.0;
   real      start_offset_ns = 3.0;
   bit       go = 0;
+  bit       scan_zero = 0;
 
   bit       running;
   realtime  next_edge;
@@ -60,26 +61,45 @@ module video_host (
   // interface allows the inputs to change, so a capture on the wrong edge is seen.
   always @(posedge vid_clk) begin
     #1.0;
-    vid_data = 12'($urandom);
-    vid_de = 1'($urandom);
-    vid_hsync = 1'($urandom);
-    vid_vsync = 1'($urandom);
+    if (!scan_zero)
+      drive_junk();
     #5.0;
     vid_data = pixel[23:12];
     vid_de = de;
     vid_hsync = hsync;
     vid_vsync = vsync;
+    if (scan_zero)
+      drive_zero();
   end
 
   always @(negedge vid_clk) begin
     #1.0;
+    if (!scan_zero)
+      drive_junk();
+    #5.0;
+    vid_data = pixel[11:0];
+    if (scan_zero)
+      drive_zero();
+  end
+
+  function automatic void drive_junk();
     vid_data = 12'($urandom);
     vid_de = 1'($urandom);
     vid_hsync = 1'($urandom);
     vid_vsync = 1'($urandom);
-    #5.0;
-    vid_data = pixel[11:0];
-  end
+  endfunction
+
+  // Zeros on every input, as scan-in data while the chains shift
+  function automatic void drive_zero();
+    vid_data = 12'h000;
+    vid_de = 0;
+    vid_hsync = 0;
+    vid_vsync = 0;
+  endfunction
+
+  always @(scan_zero)
+    if (scan_zero)
+      drive_zero();
 
   // One pixel period with the given content, launched at the next rising edge
   task automatic launch(input logic [23:0] value, input logic data_enable, input logic horizontal,
