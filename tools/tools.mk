@@ -6,6 +6,10 @@ LAYPNR  := /usr/local/bin/laypnr
 # The stock layout flow runs on laypnr, which takes OpenROAD's scripts
 export OPENROAD_EXE := $(LAYPNR)
 
+# laypnr's own repair settings, kept in the database from the first repair
+# after global placement on
+export PRE_RESIZE_TCL := $(CURDIR)/tools/repair_parts.tcl
+
 # Synthesis at the slow corner, from the RTL files of design.json
 $(NETLIST): $(KEYS)/synth.key
 	@mkdir -p $(dir $@)
@@ -13,3 +17,54 @@ $(NETLIST): $(KEYS)/synth.key
 	  > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 	@grep -E '^Note: \[FLOW-040\]' $(FLOW_BUILD)/synth/synth.log
 	@cat $(FLOW_BUILD)/synth/counts.rpt
+
+# Equivalence of a layout stage's netlist with the RTL: the final one, or
+# that of an earlier stage (make equivalence EQUIV_STAGE=3_3_place_gp)
+EQUIV_STAGE   ?= 6_final
+EQUIV_DIR     := $(FLOW_BUILD)/equivalence
+EQUIV_NETLIST := $(FLOW_BUILD)/netlists/$(EQUIV_STAGE).v
+
+.PHONY: equivalence
+equivalence: $(KEYS)/$(if $(filter 6_final,$(EQUIV_STAGE)),6_report,$(EQUIV_STAGE)).done
+	@mkdir -p $(dir $(EQUIV_NETLIST))
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=9_write_netlist \
+	  NETLIST_STAGE=$(EQUIV_STAGE) STAGE_NETLIST=$(abspath $(EQUIV_NETLIST)) > /dev/null
+	tclsh tools/equivalence.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) $(RTL_FILES)
+
+# Scan shift simulation in poppy of a layout stage's netlist, against the
+# stitch report (make scan-sim SCAN_STAGE=6_final for the final one). Every
+# sed script of tests/cases/scan edits a copy that must fail.
+SCAN_STAGE   ?= 3_3_place_gp
+SCAN_DIR     := $(FLOW_BUILD)/scan_sim
+SCAN_NETLIST := $(FLOW_BUILD)/netlists/$(SCAN_STAGE).v
+SCAN_CHAINS   = $(ORFS_WORK)/reports/ihp-sg13g2/fortepiano/base/scan_chains.rpt
+
+.PHONY: scan-sim scan-sim-cases
+scan-sim: $(KEYS)/$(if $(filter 6_final,$(SCAN_STAGE)),6_report,$(SCAN_STAGE)).done
+	@mkdir -p $(dir $(SCAN_NETLIST))
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=9_write_netlist \
+	  NETLIST_STAGE=$(SCAN_STAGE) STAGE_NETLIST=$(abspath $(SCAN_NETLIST)) > /dev/null
+	python3 tools/scan_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_DIR)/good
+
+scan-sim-cases: scan-sim
+	@for case in tests/cases/scan/*.sed; do \
+	  python3 tools/scan_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --work $(SCAN_DIR)/$$(basename $$case .sed) --edit $$case > $(SCAN_DIR)/$$(basename $$case .sed).log; \
+	  if grep -q '^scan-sim: FAIL: chains' $(SCAN_DIR)/$$(basename $$case .sed).log; then \
+	    echo "$$case: fails as it must"; grep -v ' pass$$' $(SCAN_DIR)/$$(basename $$case .sed).log | grep '^ *[0-9]'; \
+	  else echo "$$case: not caught"; exit 1; fi; \
+	done
+
+# Four-state reset simulation of the synthesized netlist
+.PHONY: reset-sim
+reset-sim: ; tools/reset_sim $(or $(RESET_SIM_NETLIST),$(NETLIST)) $(RESET_SIM_LOG)
+
+# The check on a netlist with one gate changed, which must fail
+.PHONY: equivalence-bad-case
+equivalence-bad-case:
+	@test -f $(EQUIV_NETLIST) || { echo "$(EQUIV_NETLIST) missing: run make equivalence first"; exit 1; }
+	sed -f tests/cases/equivalence/nand_to_nor.sed $(EQUIV_NETLIST) > $(EQUIV_NETLIST:.v=_bad.v)
+	cmp -s $(EQUIV_NETLIST) $(EQUIV_NETLIST:.v=_bad.v) && { echo "the case changed nothing"; exit 1; } || true
+	if tclsh tools/equivalence.tcl $(EQUIV_NETLIST:.v=_bad.v) $(EQUIV_DIR)_bad $(RTL_FILES); then \
+	  echo "equivalence passed a changed netlist"; exit 1; fi
+	@echo "equivalence failed the changed netlist, as it must"
