@@ -24,7 +24,7 @@ PICTURE    := $(FLOW_BUILD)/fortepiano_placed.png
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place picture times clean-flow FORCE
+.PHONY: all synth floorplan place route final gds picture times clean-flow FORCE
 all: place picture
 
 include tools/tools.mk
@@ -88,6 +88,27 @@ $(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
 $(eval $(call stage,6_report,6_1_fill))
 $(eval $(call stage,gds,6_report))
 
+# Hold ECO on the routed database, and its GDS, in a flow variant of their own
+ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/fortepiano/eco
+ECO_LOG     := $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/eco/7_1_eco_hold.log
+
+.PHONY: eco
+eco: $(KEYS)/eco_hold.done
+	@grep -E '^(Hold ECO|Slack by corner)|^  (slow|typ|fast) ' $(ECO_LOG)
+
+$(eval $(call key,eco_hold,6_report,flow/eco_hold.tcl))
+$(KEYS)/eco_hold.done: $(KEYS)/eco_hold.key $(KEYS)/6_report.done
+	rm -f $(ECO_RESULTS)/6_final.*
+	+$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_1_eco_hold \
+	  ROUTED_RESULTS=$(RESULTS) > /dev/null
+	@grep -E '^Hold ECO' $(ECO_LOG)
+	@touch $@
+
+$(eval $(call key,eco_gds,eco_hold,flow/config.mk))
+$(KEYS)/eco_gds.done: $(KEYS)/eco_gds.key $(KEYS)/eco_hold.done
+	+$(ORFS) FLOW_VARIANT=eco do-gds
+	@touch $@
+
 # The netlist and constraints enter the stock flow as its synthesis results.
 # The constraints are sourced from their own folder, since they source files
 # beside them.
@@ -100,21 +121,21 @@ $(KEYS)/1_synth.done: $(RESULTS)/1_2_yosys.v
 floorplan: $(KEYS)/2_4_floorplan_pdn.done
 	@sed -n '/^Floorplan derivation/,/utilization/p' $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/2_1_floorplan.log
 
-place: $(KEYS)/3_3_place_gp.done $(PLACED_DEF) $(TIMING)
-	@grep -E 'GPL-10(14|18|19)' $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/3_3_place_gp.log
+place: $(KEYS)/3_5_place_dp.done $(PLACED_DEF) $(TIMING)
+	@grep -E 'GPL-10(14|18|19)' $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/3_3_place_gp.log; head -3 $(TIMING)
 
 # Run time and memory of each layout step
 times:
 	@$(FLOW_HOME)/util/genElapsedTime.py -d $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base 2>&1 | grep -v "^No elapsed"
 
 # Placed design as DEF, and its timing at the slow corner
-$(eval $(call key,write_def,3_3_place_gp,flow/write_def.tcl))
-$(PLACED_DEF): $(KEYS)/write_def.key | $(KEYS)/3_3_place_gp.done
+$(eval $(call key,write_def,3_5_place_dp,flow/write_def.tcl))
+$(PLACED_DEF): $(KEYS)/write_def.key | $(KEYS)/3_5_place_dp.done
 	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_9_write_def \
 	  PLACED_DEF=$(abspath $@) > /dev/null
 
-$(eval $(call key,timing,3_3_place_gp,flow/report_timing.tcl))
-$(TIMING): $(KEYS)/timing.key | $(KEYS)/3_3_place_gp.done
+$(eval $(call key,timing,3_5_place_dp,flow/report_timing.tcl))
+$(TIMING): $(KEYS)/timing.key | $(KEYS)/3_5_place_dp.done
 	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_9_report_timing \
 	  TIMING_REPORT=$(abspath $@) > /dev/null
 	@sed -n '1,3p' $@
@@ -130,7 +151,57 @@ $(PICTURE): $(KEYS)/picture.key $(PLACED_DEF)
 	convert $(@:.png=_full.png) -colors 32 $@
 	@ls -l $@
 
+# Routed design, timing and power report, and the routed picture
+route: $(KEYS)/5_3_fillcell.done
+	@grep -E 'Number of violations|Slack by corner|^  (slow|fast) ' \
+	  $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/4_1_cts.log \
+	  $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/5_1_grt.log \
+	  $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/5_2_route.log | tail -n 12
+
+# Sign-off files: the routed DEF, and the merged GDS (cells, pads, bond
+# pads and SRAMs) with the kit's seal ring and metal fill and then
+# front-end fill added to its top cell
+FINAL_DIR   := $(FLOW_BUILD)/final
+FINAL_DEF   := $(FINAL_DIR)/fortepiano_chip.def
+FINAL_GDS   := $(FINAL_DIR)/fortepiano_chip.gds
+GDS_WORK    := $(FLOW_BUILD)/gds
+ROUTED_PICTURE := $(FLOW_BUILD)/fortepiano_routed.png
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_KIT  = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PICTURE)
+gds: $(FINAL_GDS)
+
+$(eval $(call key,final_def,eco_hold,flow/def_names.py))
+$(FINAL_DEF): $(KEYS)/final_def.key | $(KEYS)/eco_hold.done
+	@mkdir -p $(FINAL_DIR)
+	python3 flow/def_names.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $@
+
+# The seal ring's PCell takes its width up the die and its length across
+$(eval $(call key,final_gds,eco_gds,flow/finish_gds.py))
+$(FINAL_GDS): $(KEYS)/final_gds.key | $(KEYS)/eco_gds.done
+	@mkdir -p $(FINAL_DIR) $(GDS_WORK)
+	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(ECO_RESULTS)/6_final.def); \
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$2 -rd height=$$1 \
+	  -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(abspath $(GDS_WORK))/sealed.gds \
+	  > $(GDS_WORK)/sealring.log 2>&1
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$(abspath $(GDS_WORK))/filled.gds $(abspath $(GDS_WORK))/sealed.gds \
+	  > $(GDS_WORK)/filler.log 2>&1
+	python3 flow/finish_gds.py $(GDS_WORK)/filled.gds $@
+	@ls -l $@
+
+# Picture of the routed chip
+$(eval $(call key,routed_picture,eco_hold,flow/routed_picture.tcl))
+$(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
+	+QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_picture.tcl \
+	  RUN_LOG_NAME_STEM=6_9_picture OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui \
+	  ROUTED_DEF=$(abspath $(FINAL_DEF)) PICTURE_FILE=$(abspath $(@:.png=_full.png)) > /dev/null
+	convert $(@:.png=_full.png) -colors 32 $@
+	@ls -l $@
+
 clean-flow:
 	rm -rf $(KEYS) $(ORFS_WORK) $(FLOW_BUILD)/synth $(PLACED_DEF) $(TIMING) $(PICTURE) $(PICTURE:.png=_full.png)
+	rm -rf $(FINAL_DIR) $(GDS_WORK) $(ROUTED_PICTURE) $(ROUTED_PICTURE:.png=_full.png)
 
 FORCE:

@@ -39,6 +39,9 @@ export MAKE_TRACKS       = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL     = $(DESIGN_DIR)/fastroute.tcl
 export DONT_BUFFER_PORTS = 1
 
+# Scan flops in place of the plain ones, ahead of the power grid
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+
 # Macros and power grid
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 20 20
@@ -48,3 +51,29 @@ export POST_PDN_TCL        = $(DESIGN_DIR)/pdn_check.tcl
 # Placement
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains stitched on a first placement, and the scan enable's tree
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# Clock tree. The kit's fanout limit of 8 holds on clock nets too, so
+# clusters of sinks stay at 8.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+
+# Repair at both corners. The SRAMs' data and address inputs need hold
+# margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing on Metal2 to Metal5, antennas after global routing
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/fill_cells.tcl
+
+# Fill cells go in ahead of detailed routing, by the hook above. The stock
+# fill step after routing is left empty, or it would fill the gaps that the
+# hook keeps beside the macros.
+export ROW_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export FILL_CELLS     =

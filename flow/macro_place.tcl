@@ -25,6 +25,16 @@ proc place_sram {inst x y orientation halo} {
 
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+  # The halo alone does not keep the detailed placer out, so a hard
+  # placement blockage covers it too
+  lassign $halo halo_x halo_y
+  set margin_x [expr {round($halo_x * $dbu)}]
+  set margin_y [expr {round($halo_y * $dbu)}]
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]
+
   set placed_x [expr {[$box xMin] / double($dbu)}]
   set placed_y [expr {[$box yMin] / double($dbu)}]
   if {abs($placed_x - $x) > 0.001 || abs($placed_y - $y) > 0.001} {

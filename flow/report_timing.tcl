@@ -2,7 +2,7 @@
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

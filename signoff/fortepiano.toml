@@ -2,10 +2,14 @@
 include = "signoff/fortepiano.limits.toml"
 design = "design.json"
 
+# The flow's build folder; another one by -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/fortepiano_chip.v"
-def = "build/flow/final/fortepiano_chip.def"
-gds = "build/flow/final/fortepiano_chip.gds"
+synth = "$build/synth/fortepiano_chip.v"
+def = "$build/final/fortepiano_chip.def"
+gds = "$build/final/fortepiano_chip.gds"
 
 # The kit's views, with the pad ring's cells, which the placed DEF names
 [platform]
@@ -130,5 +134,6 @@ reason = "while shifting, every flop takes its scan input, so the video capture'
 # Scan, stitched after the first global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
+ports = ["vid_data*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the stitcher drives each chain's scan output net, tied low by u_core.g_scan[i].u_tail in the RTL, from the chain's last flop; with test_mode low that net reaches no port"
+reason = "scan flops replace the plain ones after the floorplan, and the stitcher drives each chain's scan output net, tied low by u_core.g_scan[i].u_tail in the RTL, from the chain's last flop; with test_mode low that net reaches no port, so las_data stays compared. The stitcher also wires vid_data[11:0] to the first flop of each chain"

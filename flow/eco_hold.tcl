@@ -1,0 +1,150 @@
+# Hold ECO on the routed chip: delay cells before the loads that miss hold
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set routed $::env(ROUTED_RESULTS)
+set results $::env(RESULTS_DIR)
+set corners {slow typ fast}
+
+# Libraries at the slow, typical and fast corners. The typical views are
+# named after the slow ones that the flow reads.
+set typ_libs [string map {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C slow_1p08V_125C typ_1p20V_25C} \
+  $::env(SLOW_LIB_FILES)]
+define_corners {*}$corners
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $typ_libs { read_liberty -corner typ $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+# Routed design, constraints behind the tree, extracted wires
+read_db $routed/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $corners { read_spef -corner $corner $routed/6_final.spef }
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set eco_cell sg13g2_dlygate4sd1_1
+
+# Ends that miss the hold margin at any corner, with the worst slack of each.
+# Paths from input ports are left out. The extraction puts the bond pads'
+# metal (1.6 to 1.9 pF) on the port nets, which the sign-off's timing leaves
+# out, so the slack of these paths here is not the one that counts.
+proc hold_misses {corners margin} {
+  set misses [dict create]
+  foreach corner $corners {
+    foreach end [sta::find_timing_paths -path_delay min -corner $corner \
+                   -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      if {[get_property [get_property $end startpoint] is_port]} continue
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+        dict set misses $pin $slack
+      }
+    }
+  }
+  return $misses
+}
+
+# Worst slack of the paths from registers and macros, by corner
+proc report_slack {label corners} {
+  puts "Slack by corner, paths from registers: $label"
+  foreach corner $corners {
+    set line [format "  %-5s" $corner]
+    foreach {side name} {max setup min hold} {
+      set worst ""
+      foreach end [sta::find_timing_paths -path_delay $side -corner $corner \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        if {[get_property [get_property $end startpoint] is_port]} continue
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      append line [format "   %s WNS %7.3f" $name $worst]
+    }
+    puts $line
+  }
+}
+
+report_slack "routed" $corners
+
+set block [ord::get_db_block]
+set inserted {}
+set touched_nets {}
+set padded_pins {}
+
+global_route -start_incremental
+remove_fillers
+
+# One delay cell adds about 0.1 ns at the fast corner and 0.3 ns at the
+# slow one. An end that still misses after a round gets another.
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [hold_misses $corners $hold_margin]
+  puts "Hold ECO round $round: [dict size $misses] ends under $hold_margin ns"
+  if {[dict size $misses] == 0} break
+  dict for {name slack} $misses {
+    set pin [get_pins $name]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    lappend touched_nets [$net getName]
+    set cell [insert_buffer -buffer_cell $eco_cell -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    lappend inserted [get_full_name $cell]
+    lappend padded_pins $name
+    puts [format "  %-60s %7.3f ns  %s" $name $slack [get_full_name $cell]]
+  }
+}
+set misses [hold_misses $corners $hold_margin]
+if {[dict size $misses] > 0} {
+  puts "Hold ECO: [dict size $misses] ends still under $hold_margin ns after the last round"
+}
+
+if {[llength $inserted] > 0} {
+  # Only the new cells are legalised; every other cell stays where it is
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $inserted} continue
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {inst placement} $status { $inst setPlacementStatus $placement }
+  check_placement
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # The old wires of the nets that lost a load are taken out and routed again
+  foreach name [lsort -unique $touched_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+} else {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+
+puts "Hold ECO: [llength $inserted] cells of $eco_cell inserted"
+
+# Extraction of the changed layout, and its timing at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+foreach corner $corners { read_spef -corner $corner $results/6_final.spef }
+report_slack "after the ECO" $corners
+foreach name [lsort -unique $padded_pins] {
+  puts [format "  %-60s hold %7.3f  setup %7.3f" $name \
+    [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+}
+
+# Database, DEF without routing obstructions, and the netlist
+write_db $results/6_final.odb
+file copy -force $routed/6_final.sdc $results/6_final.sdc
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $results/6_final.v
