@@ -438,7 +438,7 @@ proc reaches_pin {nets target_inst target_pin} {
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net depth
-    if {[dict exists $seen $net] || $depth > 6} {
+    if {[dict exists $seen $net] || $depth > 24} {
       continue
     }
     dict set seen $net 1
