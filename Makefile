@@ -200,6 +200,18 @@ $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	convert $(@:.png=_full.png) -colors 32 $@
 	@ls -l $@
 
+# Sign-off of the chip from its final layout, then the project's own checks.
+# The command's verdict is printed; the own checks run whatever it says, and
+# the target fails if either failed.
+SIGNOFF_OUT ?= build/signoff/fortepiano
+.PHONY: signoff
+signoff: final equivalence
+	signoff run signoff/fortepiano.toml -D build=$(FLOW_BUILD) -j 6 --out $(SIGNOFF_OUT); \
+	  verdict=$$?; \
+	  $(MAKE) --no-print-directory checks scan-sim reset-sim FLOW_BUILD=$(FLOW_BUILD) SCAN_STAGE=6_final; \
+	  own=$$?; \
+	  test $$verdict -eq 0 -a $$own -eq 0
+
 clean-flow:
 	rm -rf $(KEYS) $(ORFS_WORK) $(FLOW_BUILD)/synth $(PLACED_DEF) $(TIMING) $(PICTURE) $(PICTURE:.png=_full.png)
 	rm -rf $(FINAL_DIR) $(GDS_WORK) $(ROUTED_PICTURE) $(ROUTED_PICTURE:.png=_full.png)
