@@ -54,3 +54,15 @@ set_input_delay -clock ring_clk -max 45.0 [get_ports {ring_in ring_load}]
 set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_in ring_load}]
 set_output_delay -clock ring_clk -max 45.0 [get_ports ring_out]
 set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
+
+# Scan inputs
+# scan_en is 0 in this mode, so no scan data input is captured, but the
+# kit's scan flops put no condition on that arc and the timer would take the
+# tester's scan-in from vid_data into the clk_core chains (through their
+# delay cells, added when the chains are stitched) as a crossing. These
+# paths are timed in shift mode. Before stitching the cells do not exist and
+# nothing is cut.
+set scan_in_delays [get_pins -quiet scan_in_delay_*/X]
+if {[llength $scan_in_delays] > 0} {
+  set_false_path -from [get_ports {vid_data[*]}] -through $scan_in_delays
+}

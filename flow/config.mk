@@ -70,10 +70,5 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/antennas.tcl
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/fill_cells.tcl
-
-# Fill cells go in ahead of detailed routing, by the hook above. The stock
-# fill step after routing is left empty, or it would fill the gaps that the
-# hook keeps beside the macros.
-export ROW_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export FILL_CELLS     =

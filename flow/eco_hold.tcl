@@ -1,4 +1,4 @@
-# Hold ECO on the routed chip: delay cells before the loads that miss hold
+# Hold ECO on the routed chip, with delay cells before the loads that miss hold
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set routed $::env(ROUTED_RESULTS)
@@ -73,6 +73,22 @@ set inserted {}
 set touched_nets {}
 set padded_pins {}
 
+# Fill cells are taken out for the edits and put back after them, all but
+# those in the way of a new cell. Filling the rows anew would also fill the
+# gaps that the fill step leaves beside the macros on purpose.
+set fillers {}
+proc place_fill {block master name x y orient} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
 global_route -start_incremental
 remove_fillers
 
@@ -108,9 +124,68 @@ if {[llength $inserted] > 0} {
   }
   detailed_placement
   dict for {inst placement} $status { $inst setPlacementStatus $placement }
-  check_placement
 
-  filler_placement $::env(FILL_CELLS)
+  # Fill put back, and the gaps beside the new cells filled, widest cell
+  # first, with the fill cell of each width that the rows use most
+  set new_boxes [lmap name $inserted { [$block findInst $name] getBBox }]
+  set gaps [dict create]
+  foreach filler $fillers {
+    lassign $filler name master x y orient
+    set x_end [expr {$x + [$master getWidth]}]
+    set y_end [expr {$y + [$master getHeight]}]
+    set blocked 0
+    foreach box $new_boxes {
+      if {$x < [$box xMax] && $x_end > [$box xMin] && $y < [$box yMax] && $y_end > [$box yMin]} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      dict lappend gaps [list $y $orient] [list $x $x_end]
+      continue
+    }
+    place_fill $block $master $name $x $y $orient
+  }
+  set uses [dict create]
+  foreach filler $fillers { dict incr uses [lindex $filler 1] }
+  set by_width [dict create]
+  dict for {master count} $uses {
+    set width [$master getWidth]
+    if {![dict exists $by_width $width] || $count > [dict get $uses [dict get $by_width $width]]} {
+      dict set by_width $width $master
+    }
+  }
+  set fill_masters [lmap width [lsort -integer -decreasing [dict keys $by_width]] { dict get $by_width $width }]
+  set count 0
+  dict for {row spans} $gaps {
+    lassign $row y orient
+    set used {}
+    foreach box $new_boxes {
+      if {[$box yMin] == $y} { lappend used [list [$box xMin] [$box xMax]] }
+    }
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x x_end
+      while {$x < $x_end} {
+        set taken ""
+        foreach cell $used {
+          if {$x >= [lindex $cell 0] && $x < [lindex $cell 1]} { set taken [lindex $cell 1] }
+        }
+        if {$taken ne ""} {
+          set x $taken
+          continue
+        }
+        set next $x_end
+        foreach cell $used {
+          if {[lindex $cell 0] > $x && [lindex $cell 0] < $next} { set next [lindex $cell 0] }
+        }
+        foreach master $fill_masters {
+          if {$x + [$master getWidth] <= $next} break
+        }
+        place_fill $block $master eco_fill_[incr count] $x $y $orient
+        set x [expr {$x + [$master getWidth]}]
+      }
+    }
+  }
   check_placement
   global_connect
 
@@ -124,7 +199,10 @@ if {[llength $inserted] > 0} {
   check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 } else {
   global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
+  foreach filler $fillers {
+    lassign $filler name master x y orient
+    place_fill $block $master $name $x $y $orient
+  }
 }
 global_connect
 

@@ -1,35 +1,41 @@
 # Fill cells ahead of detailed routing
 
-# Decap cells break the kit's Metal1 spacing rule (M1.b) beside some
-# neighbours, so the rows are filled with plain fill cells only. These
-# carry Activ and GatPoly too (about 36% each), which the density rules need.
-filler_placement $::env(ROW_FILL_CELLS)
-
-# Fill cells that abut an SRAM bring their n-well within 1.8 um of the
+# A fill cell that abuts an SRAM brings its n-well within 1.8 um of the
 # SRAM's own, which the kit's NW.b1 forbids between wells of different
-# nets, so none is kept within 3 um of a macro.
+# nets. A placement blockage 3 um around each macro keeps every later fill
+# step out too.
 set block [ord::get_db_block]
 set clearance [expr {3 * [$block getDbUnitsPerMicron]}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macros [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
   }
 }
-set removed 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::env(ROW_FILL_CELLS) [[$inst getMaster] getName]] < 0} continue
-  set box [$inst getBBox]
-  foreach macro $macros {
-    lassign $macro x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
+
+# Between two macros side by side, such as the profile banks, the halos
+# leave a strip under a micron wide, whose one-site fill cells break the
+# kit's minimum pSD area (pSD.k). Gaps under 50 um are blocked whole, and
+# over the 20 um halos beyond the macros' ends.
+set narrow [expr {50 * [$block getDbUnitsPerMicron]}]
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach first $macros {
+  lassign $first ax0 ay0 ax1 ay1
+  foreach second $macros {
+    lassign $second bx0 by0 bx1 by1
+    set bottom [expr {max($ay0, $by0)}]
+    set top [expr {min($ay1, $by1)}]
+    if {$bx0 > $ax1 && $bx0 - $ax1 < $narrow && $top > $bottom} {
+      odb::dbBlockage_create $block $ax1 [expr {$bottom - $reach}] $bx0 [expr {$top + $reach}]
     }
   }
 }
-puts "Fill cells removed beside the macros: $removed"
+
+# Decap cells break the kit's Metal1 spacing rule (M1.b) beside some
+# neighbours, so the rows are filled with plain fill cells only. These
+# carry Activ and GatPoly too (about 36% each), which the density rules need.
+filler_placement $::env(FILL_CELLS)
 check_placement

@@ -193,6 +193,22 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   }
 
   set previous [[$scan_in findITerm p2c] getNet]
+
+  # A clk_core chain's first flop is clocked after the whole tree while its
+  # scan input comes straight from the pad, so shift hold at the slow corner
+  # missed by up to 0.42 ns there. One delay cell of about 0.55 ns there
+  # (0.24 ns fast) sits before the first flop.
+  if {$chain >= 2} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_in_delay_$chain]
+    [$delay findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_in_$chain]
+    [$delay findITerm X] connect $previous
+    set head [$block findInst [lindex $order 0 2]]
+    lassign [$head getLocation] head_x head_y
+    $delay setLocation $head_x $head_y
+    $delay setPlacementStatus PLACED
+  }
+
   set wire 0
   lassign [$scan_in getLocation] x y
   set position 0
@@ -289,4 +305,7 @@ set ::scan_enable_buffers 0
 set root [enable_tree $block $loads $depth]
 [lindex $root 2] connect $scan_enable
 set_dont_touch [get_cells scan_enable_buffer_*]
+
+# The delay cells before the clk_core chains are no repair buffers either
+set_dont_touch [get_cells scan_in_delay_*]
 puts "scan: $total flops in 12 chains, scan_en to [llength $loads] pins through $::scan_enable_buffers buffers"
