@@ -1,0 +1,6 @@
+run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,note
+place-1,8429d75,global placement,-0.491,-0.522,,0.0994,,582625,LAGS 16 narrow points; no scan; mbist result paths
+place-2,032d66b,global placement,0.075,0,,,,867753,LAGS 16; scan swapped and stitched (placement area)
+rel-1,d9f5205,route (no fill or seal ring),0.184,0,-0.188,0,0,674759,LAGS 8 full-precision points; sign-off timing only; the hold misses came from unescaped DEF names (see full-1)
+full-1,9ee4188,final GDS with seal ring and fill,0.184,0,-0.188,0,253,674759,whole sign-off; 11132 register nets unannotated (DEF names) since fixed; density; NW.b1; bond-pad terminals above Metal5
+rel3,15740bf,sign-off (GDS with fill),0.070,0,-0.424,0,52,680409,hold miss in shift mode at clk_core chain heads; top_layer counts bond pads
