@@ -701,6 +701,46 @@ window's half width is 0.198 turn, where sin(2 pi 0.198) = 0.947, so the
 default GAIN of 448.0 pixels (0xE000 in Q7) maps the window's edges to
 pixels -0.7 and 847.7, just past the ends of the line.
 
-The LAGS value, the cell count, the die outline and the timing budgets are
-filled in from the first synthesis and placement, with the run that gave
-each figure.
+LAGS
+~~~~
+
+With the points at full precision each lag costs about 1,775 cells (its
+16 x 16 truncated product, its accumulator and its holding-bank word). The
+chip synthesized to 51,963 cells at LAGS = 16 and to 37,765 at LAGS = 8, the
+lowest value the plan accepts (``make synth``, commit 5a57b21). LAGS = 8
+comes nearest the planned 32,000 cells, so it is the default. The search
+window is then -4 to +3 points, and an interior peak (lags 1 to 6) can be
+accepted between -3 and +2 points, or -12 to +8 samples.
+
+Die outline
+~~~~~~~~~~~
+
+The die height is set by the 26 east pads: 26 x 80 um plus two 180 um
+corners make 2,440 um of pad ring, and a 70 um bond pad and a 70 um seal-ring
+offset on each side make 2,720 um. The core starts 35 um inside the pads, on
+the 0.48 x 0.42 um routing grid, at (355.20, 355.32) um, and holds 531 rows of
+3.78 um, 2,007.18 um. The frozen netlist has 552,329 um2 of standard cells and
+the ten SRAMs 736,736 um2, so 52% starting utilization asks for
+(552,329 + 736,736) / 0.52 = 2,478,971 um2 of core, 1,235.05 um wide. The width
+is rounded up to 1,249.60 um so that the twelve north and south pads sit on
+an even 110 um pitch, which gives 51.4%. The die is 1,960 x 2,720 um
+(5,331,200 um2) and the core 1,249.60 x 2,007.18 um (2,508,147 um2). These
+figures are printed by the floorplan step (run rel5, commit 7714032).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The SRAM read leaves about 1.2 ns for the wire to the capture flops at the
+slow corner (8.333 - 6.41 x 1.05 - 0.25 - 0.19), so the capture flops sit at
+the pins with no logic in front. The laser data may reach the pad at most
+8.333 - 7.5 - 0.25 = 0.58 ns after las_clk falls, so the 26 pad flops share
+one ungated clock branch with the toggle flop. At the slow corner the video
+input pad's falling arc (0.75 ns against 0.16 ns rising) delays vid_clk's
+falling edge, so hold at the falling-edge capture flops is worst there.
+
+Flat timing
+~~~~~~~~~~~
+
+The chip is one level with no hardened partition, so the sign-off's flat
+timing of the whole layout is the level's own timing, and no separate flat
+run across a hierarchy is needed.
