@@ -57,12 +57,13 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 
 # Scan inputs
 # scan_en is 0 in this mode, so no scan data input is captured, but the
-# kit's scan flops put no condition on that arc and the timer would take the
-# tester's scan-in from vid_data into the clk_core chains (through their
-# delay cells, added when the chains are stitched) as a crossing. These
-# paths are timed in shift mode. Before stitching the cells do not exist and
-# nothing is cut.
+# kit's scan flops put no condition on that arc and the timer takes the
+# tester's scan-in from vid_data into the clk_core chains, through their
+# delay cells added when the chains are stitched, as a crossing. These paths
+# are timed in shift mode; here they keep a bound of two core periods in
+# place of the crossing's one, which their delay cell would exceed. Before
+# stitching the cells do not exist and nothing is set.
 set scan_in_delays [get_pins -quiet scan_in_delay_*/X]
 if {[llength $scan_in_delays] > 0} {
-  set_false_path -from [get_ports {vid_data[*]}] -through $scan_in_delays
+  set_max_delay 16.666 -ignore_clock_latency -from [get_ports {vid_data[*]}] -through $scan_in_delays
 }

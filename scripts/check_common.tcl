@@ -97,7 +97,15 @@ proc read_timing {{after_sdc ""}} {
   }
   uplevel #0 $after_sdc
 
+  # {corner} is the flow's corner name (slow, fast); the sign-off's files
+  # carry the kit's full corner name after it (slow_1p08V_125C.spef)
   set spef [string map [list "{corner}" $corner] $::env(CHECK_SPEF)]
+  if {$spef ne "" && ![file exists $spef]} {
+    set named [glob -nocomplain [string map [list "{corner}" "${corner}_*"] $::env(CHECK_SPEF)]]
+    if {[llength $named] == 1} {
+      set spef [lindex $named 0]
+    }
+  }
   if {$spef ne ""} {
     require_files [list $spef]
     read_spef $spef

@@ -2,16 +2,18 @@
 
 PYTHON_EXE ?= python3
 CHECKS_OUT ?= build/checks
-CHECK_NETLIST ?= build/flow/synth/fortepiano_chip.v
-CHECK_PLACED_DEF ?= build/flow/fortepiano_placed.def
+CHECK_NETLIST ?= $(FLOW_BUILD)/synth/fortepiano_chip.v
+CHECK_PLACED_DEF ?= $(FLOW_BUILD)/fortepiano_placed.def
 FINAL_DEF ?= build/flow/final/fortepiano_chip.def
 FINAL_GDS ?= build/flow/final/fortepiano_chip.gds
-FINAL_SPEF ?= build/flow/final/fortepiano_chip.spef
+# Parasitics as the sign-off extracted them, one file a corner
+SIGNOFF_OUT ?= build/signoff/fortepiano
+FINAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/{corner}.spef
 
 # The routed layout once it is written, with its tree and parasitics, and the
 # placed one until then
 CHECK_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_PLACED_DEF))
-CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree $(if $(wildcard $(FINAL_SPEF)),--spef $(FINAL_SPEF)))
+CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree --spef $(FINAL_SPEF))
 CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
 
 CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-bond-list \
