@@ -1288,8 +1288,11 @@ module fortepiano_tb;
     if (!las_before && !las_now) begin
       if (!reset_acted)
         note("reset has acted on the laser pins");
+      // The assertions sample the pins before this edge, which from a random
+      // start may still hold the start state, so they are armed one edge later
+      if (reset_acted)
+        monitor_armed = 1;
       reset_acted = 1;
-      monitor_armed = 1;
       if (core_running) begin
         if (!reset_expected)
           fail("las_clk stopped without a reset");
