@@ -70,5 +70,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/antennas.tcl
+export DECAP_CELLS           = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/fill_cells.tcl

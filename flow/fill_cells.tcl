@@ -34,8 +34,10 @@ foreach first $macros {
   }
 }
 
-# Decap cells break the kit's Metal1 spacing rule (M1.b) beside some
-# neighbours, so the rows are filled with plain fill cells only. These
-# carry Activ and GatPoly too (about 36% each), which the density rules need.
-filler_placement $::env(FILL_CELLS)
+# Rows are filled with decap cells first, because plain fill cells (about
+# 36% Activ and GatPoly) left the die at 32.6% Activ and 12.7% GatPoly against
+# the kit's global minima of 35% and 15%, the pads covering half the die with
+# little of either. Placed ahead of detailed routing, decap cells keep
+# Metal1 spacing (M1.b) clean; the gaps narrower than a decap cell take fill.
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 check_placement
