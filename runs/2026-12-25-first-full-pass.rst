@@ -48,7 +48,13 @@ DRC. The kit's metal fill left the 800 um windows over the channel under
 densities, and small pSD shapes appear near (980, 2230). The first full
 pass before the macro halos became placement blockages had 223 NW.b1
 markers where fill cells abutted the SRAMs; with the halos kept clear they
-are gone.
+are gone. The pSD shapes were single-site fill cells in the 0.8 um strip
+that the two profile banks' halos leave between them. With gaps under
+50 um between macros blocked whole, a DRC run on the next layout
+(``--only drc,parasitics,slack,electrical``, build/flow) found no pSD.k or
+NW.b1 marker, and 34 markers in six rules: AFil.g, GFil.g and M2Fil.h to
+M5Fil.h (8 windows each). That layout measured 32.6% Activ and 12.7%
+GatPoly over the die, against minima of 35% and 15%.
 
 Earlier attempts
 ----------------
