@@ -4,5 +4,5 @@ place-2,032d66b,global placement,0.075,0,,,,867753,LAGS 16; scan swapped and sti
 rel-1,d9f5205,route (no fill or seal ring),0.184,0,-0.188,0,0,674759,LAGS 8 full-precision points; sign-off timing only; the hold misses came from unescaped DEF names (see full-1)
 full-1,9ee4188,final GDS with seal ring and fill,0.184,0,-0.188,0,253,674759,whole sign-off; 11132 register nets unannotated (DEF names) since fixed; density; NW.b1; bond-pad terminals above Metal5
 rel3,15740bf,sign-off (GDS with fill),0.070,0,-0.424,0,52,680409,hold miss in shift mode at clk_core chain heads; top_layer counts bond pads
-rel5,7714032,sign-off timing (GDS with fill),0.162,0,0.062,0,not run,677230,scan-in delay cells; func scan-in paths bounded at two periods (timing re-run with commit 0c078eb SDC)
+rel5,7714032,sign-off timing (GDS with fill),0.162,0,0.062,0,not run,,scan-in delay cells; func scan-in paths bounded at two periods (timing re-run with commit 0c078eb SDC)
 rel6,0f44687,whole sign-off (GDS with seal ring and fill),0.162,0,0.062,0,34,677230,27 checks pass; open: top_layer (bond pads) and six density rules; laser skew 1.069 ns slow (own check)
