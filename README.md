@@ -74,6 +74,29 @@ about 1,775 cells a lag against the plan's 650. The hand-off LEF and
 Liberty of the chip are not built; the Makefile builds the GDS, the final
 DEF and netlist, and the sign-off writes the parasitics of each corner.
 
+## Known weaknesses
+
+These were found by the bench, the units' own trial runs or by reasoning,
+and are not fixed:
+
+* A bouncing mir_zc gives rapid edge events that can satisfy the
+  four-event lock rule; in a unit trial the lock flag rose during a bounce
+  and fell about 1,700 cycles later. A minimum spacing of counted events
+  would stop it.
+* At LAGS = 8 the search window is about +-3 points. After a PHASE_OFFSET
+  step of 0x0A00 no third is accepted again and the loop does not recover;
+  with the default gains a 0x0600 step settles slowly (-672 to -419 Q8 in 9
+  pairs).
+* With sharp-edged content the correlation peak is about one point wide
+  and the measured lag does not follow the grid offset, so RESIDUAL swings
+  by up to +-42 (Q8) from pair to pair; the paired-image run uses smooth
+  content.
+* The bench never lets a line complete exactly at a sweep start, and the
+  first access after a soft reset is checked only approximately, since the
+  release cycle cannot be seen at the pins.
+* Two mutants survive: an inverted clock on the status-hold clock gate (no
+  effect at zero delay) and the loop filter's grid_seen flag.
+
 ## Building
 
 The tools needed are the machine's `signoff` command (the project's
