@@ -140,16 +140,23 @@ $(TIMING): $(KEYS)/timing.key | $(KEYS)/3_5_place_dp.done
 	  TIMING_REPORT=$(abspath $@) > /dev/null
 	@sed -n '1,3p' $@
 
-# Picture of the placed chip, drawn by OpenROAD from the DEF. A palette of
-# 32 colours keeps the file near 100 KB.
+# Picture of a DEF, drawn by OpenROAD: DEF, log name, width in pixels,
+# signal wires shown (1) or not (0). A palette of 32 colours keeps the file
+# near 100 KB.
+define draw_picture
+	+QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=$(2) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui \
+	  PICTURE_DEF=$(abspath $(1)) PICTURE_WIDTH=$(3) PICTURE_WIRES=$(4) \
+	  PICTURE_FILE=$(abspath $(@:.png=_full.png)) > /dev/null
+	convert $(@:.png=_full.png) -colors 32 $@
+	@ls -l $@
+endef
+
+# Picture of the placed chip
 picture: $(PICTURE)
 $(eval $(call key,picture,write_def,flow/picture.tcl))
 $(PICTURE): $(KEYS)/picture.key $(PLACED_DEF)
-	+QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
-	  RUN_LOG_NAME_STEM=3_9_picture OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui \
-	  PLACED_DEF=$(abspath $(PLACED_DEF)) PICTURE_FILE=$(abspath $(@:.png=_full.png)) > /dev/null
-	convert $(@:.png=_full.png) -colors 32 $@
-	@ls -l $@
+	$(call draw_picture,$(PLACED_DEF),3_9_picture,800,0)
 
 # Routed design, timing and power report, and the routed picture
 route: $(KEYS)/5_3_fillcell.done
@@ -192,13 +199,9 @@ $(FINAL_GDS): $(KEYS)/final_gds.key | $(KEYS)/eco_gds.done
 	@ls -l $@
 
 # Picture of the routed chip
-$(eval $(call key,routed_picture,eco_hold,flow/routed_picture.tcl))
+$(eval $(call key,routed_picture,eco_hold,flow/picture.tcl))
 $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
-	+QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_picture.tcl \
-	  RUN_LOG_NAME_STEM=6_9_picture OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui \
-	  ROUTED_DEF=$(abspath $(FINAL_DEF)) PICTURE_FILE=$(abspath $(@:.png=_full.png)) > /dev/null
-	convert $(@:.png=_full.png) -colors 32 $@
-	@ls -l $@
+	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
 # Sign-off of the chip from its final layout, then the project's own checks.
 # The command's verdict is printed; the own checks run whatever it says, and
