@@ -112,3 +112,9 @@ min = 60.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Die outline, fixed at RTL freeze: height from the 26 east pads, core
+# width from 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5331200
