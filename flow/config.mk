@@ -55,6 +55,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Scan chains stitched on a first placement, and the scan enable's tree
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
+# The las_clk toggle flop beside its pad, its pad net kept from repair
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/laser_clock.tcl
+
 # Clock tree. The kit's fanout limit of 8 holds on clock nets too, so
 # clusters of sinks stay at 8.
 export CTS_CLUSTER_SIZE       = 8

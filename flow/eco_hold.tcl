@@ -92,6 +92,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 remove_fillers
 
+# Places before the edits. Inserting a cell can push a neighbour aside by a
+# site or two, into the room of a fill cell that was taken out.
+set origin [dict create]
+foreach inst [$block getInsts] {
+  dict set origin [$inst getName] [$inst getLocation]
+}
+
 # One delay cell adds about 0.1 ns at the fast corner and 0.3 ns at the
 # slow one. An end that still misses after a round gets another.
 for {set round 1} {$round <= 3} {incr round} {
@@ -128,6 +135,18 @@ if {[llength $inserted] > 0} {
   # Fill put back, and the gaps beside the new cells filled, widest cell
   # first, with the fill cell of each width that the rows use most
   set new_boxes [lmap name $inserted { [$block findInst $name] getBBox }]
+  set pushed 0
+  dict for {name location} $origin {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] eq $location} continue
+    lappend new_boxes [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched_nets [$net getName] }
+    }
+    incr pushed
+  }
+  puts "Hold ECO: $pushed cells pushed aside by the new ones, their nets routed again"
   set gaps [dict create]
   foreach filler $fillers {
     lassign $filler name master x y orient

@@ -6,3 +6,4 @@ full-1,9ee4188,final GDS with seal ring and fill,0.184,0,-0.188,0,253,674759,who
 rel3,15740bf,sign-off (GDS with fill),0.070,0,-0.424,0,52,680409,hold miss in shift mode at clk_core chain heads; top_layer counts bond pads
 rel5,7714032,sign-off timing (GDS with fill),0.162,0,0.062,0,not run,,scan-in delay cells; func scan-in paths bounded at two periods (timing re-run with commit 0c078eb SDC)
 rel6,0f44687,whole sign-off (GDS with seal ring and fill),0.162,0,0.062,0,34,677230,27 checks pass; open: top_layer (bond pads) and six density rules; laser skew 1.069 ns slow (own check)
+lsk,d590a23,sign-off timing (GDS with fill),0.171,0,0.016,0,not run,,las_clk toggle flop at its pad with one delay cell; laser skew 0.372 ns slow and 0.267 ns fast
