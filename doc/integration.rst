@@ -47,6 +47,78 @@ the layout's netlist. The shift constraints are ``constraints/shift.sdc``.
 Memory test runs on chip through the register ring (CTRL.MBIST_START with
 both soft resets set) and reports a fail flag for each of the ten SRAMs.
 
+Pairing loop capture range and recovery
+---------------------------------------
+
+The pairing loop holds the forward and reverse lines together only while
+their misalignment stays inside its capture range, -3.25 to +2.25 points
+(about +0x07FD to -0x0587 in PHASE_OFFSET at 18 kHz), as derived in the
+specification's section on the capture range. A larger jump, from a
+PHASE_OFFSET write or a sudden change in the mirror's drive delay, moves the
+correlation peak out of the search window. The loop then holds its last
+correction and does not come back by itself.
+
+The host sees the loss in the status words of the ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Field
+     - In operation
+     - After a loss of correlation
+   * - 5, STATUS
+     - bit 8, LOCKED
+     - 1
+     - 1, since the phase lock is not affected
+   * - 5, STATUS
+     - bits 15:13, accepted thirds
+     - 111, or at least bit 14 (third 1) set
+     - 000
+   * - 7, CORR_PHASE
+     - 15:0
+     - follows the loop
+     - holds
+   * - 9, RESIDUAL
+     - 15:0
+     - small, within +-64 once settled
+     - holds its last value
+
+The accepted-thirds field is written once per pair, shortly after the end of
+the pair's reverse window, for every pair whose two windows were complete
+while locked. That is once per mirror period (55.6 us at 18 kHz) for as long
+as LOCKED reads 1. A status frame returns the values captured at the previous
+ring_load, so a reading is one to two frames old, and the host should poll
+at least once a pair. The field carries no pair count, so two readings stand
+for two pairs only if they are a mirror period apart with LOCKED at 1.
+
+Black or featureless lines also read 000 and hold the correction, which is
+harmless, because the loop resumes when detail returns. So the host treats
+000 as a loss only while the displayed lines have detail in their middle
+third, and only after bit 14 has stayed clear for three pairs running with
+LOCKED at 1. This skips the pair in which a write takes effect, which can
+see half a step.
+
+To recover, we keep the pairing value ``CORR_PHASE + PHASE_OFFSET`` (both
+in 2^-20 turn) from the last reading with bit 14 set and RESIDUAL within
++-64. CORR_PHASE holds during the loss, so writing ``PHASE_OFFSET = pairing
+value - CORR_PHASE`` puts the lines back where they paired. The next pairs
+are accepted and the loop trims the rest.
+
+Where no pairing value is known (the first start after rst_n) or the
+restore does not bring bit 14 back, the host searches. It writes
+PHASE_OFFSET = P0 + j * 0x0800 for j = 0, +1, -1, +2, -2 and so on, from the
+value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5 points at
+16.7 kHz, less than the 5.5 points that the range spans, so one value of the
+search always falls inside it. Each value is held for three pairs, because
+it takes effect at the next sweep start, the first pair wholly at the new
+value ends one to two pairs later, and its status comes back in the second
+frame after that. The search stops at the first value that sets bit 14.
+The loop then settles within 60 pairs at the reset gains, or within 16 pairs
+with LOOP_GAINS = 0x01BB, which the host can set for the recovery and restore
+afterwards. LOOP_EN may stay 1 throughout, since no filter moves while no
+third is accepted.
+
 Hand-off views
 --------------
 

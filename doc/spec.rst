@@ -594,6 +594,103 @@ left, which lowers the measured lag, so the positive gains above close a
 negative feedback loop. A PHASE_OFFSET written through the ring shifts both
 directions' content the same way and is cancelled by the loop.
 
+Capture range
+~~~~~~~~~~~~~
+
+The loop corrects only a misalignment that the correlator sees as an
+interior peak. The lags span d = -4 to +3 points and an accepted peak lies at
+l* = 1 to 6, so a third is accepted while its true lag lies between -3.5 and
++2.5 points: the peak pick lands on the nearest whole lag and the
+interpolation adds the fraction. A correctly paired image peaks at
+``grid_lag``, within a quarter point of zero, so the misalignment ``m`` that
+the loop is sure to see, counted from the paired position, is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Low end
+     - High end
+   * - points
+     - -3.25
+     - +2.25
+   * - samples
+     - -13
+     - +9
+   * - PHASE_OFFSET step at 18 kHz
+     - +2045 (0x07FD)
+     - -1415 (-0x0587)
+
+Between 3.25 and 3.75 points below, or 2.25 and 2.75 points above,
+acceptance depends on the pair's grid_lag. Further out the main peak is
+never accepted.
+
+PHASE_OFFSET counts 2^12 phase units, and it moves the forward content one
+way on the sample grid and the reverse content the other. The two lines
+then part by twice the offset, and a point spans four samples of ``2*inc``,
+so a step P from a settled loop moves the measured lag by
+
+.. code-block:: text
+
+   m = -P * 2^13 / (8 * inc) = -P * 1024 / inc      # points
+
+A point is 629 PHASE_OFFSET units at 18 kHz, 584 at 16.7 kHz and 672 at
+19.2 kHz. The sign is that of a phase correction: a positive step lowers the
+lag. The pair in which a new value takes effect may have its two sweeps at
+different offsets and see half the step, so pairs after a step are counted
+from the first one whose two sweeps both use the new value.
+
+Inside the range, take ``r_n`` as the phase residual of pair n and ``c_n``
+as the phase filter output after it. The output applies from pair n+2 and
+moves the lag by ``-64 * c / inc`` in Q8, so
+
+.. code-block:: text
+
+   r_n = m - (64 / inc) * c_(n-2)
+   c_n = I_n + 2^KP * r_n,   I_n = I_(n-1) + 2^KI * r_n
+
+With ``a = 2^(KP+6) / inc`` and ``b = 2^(KI+6) / inc`` the characteristic
+polynomial is ``z^3 - z^2 + (a + b) z - a``. At the reset gains (KP = 11,
+KI = 9, a = 0.203, b = 0.051) its roots are 0.956 and a complex pair of
+magnitude 0.461, so after a short transient the residual shrinks by 4.4% a
+pair and halves in 15 pairs. From m = -3.25 points it is within a quarter
+point after 54 pairs. With KI = 11 (LOOP_GAINS = 0x01BB) the roots are 0.808
+and 0.502 and it takes 12 pairs. The measured lag also scatters from pair to
+pair with the content (up to about 0.2 point with the ramp edges of the
+paired-image case), which the following bound covers: after a step that
+leaves the misalignment inside the range, RESIDUAL must stay within +-64
+(a quarter point) from the 60th pair on at the reset gains, and from the
+16th pair on at LOOP_GAINS = 0x01BB.
+
+Outside the range every third peaks at lag 0 or LAGS-1 and none is
+accepted. Each measured pair then writes 000 into the accepted-thirds field,
+no residual is valid, and CORR_PHASE, CORR_NL and RESIDUAL hold their values.
+The lock is not affected. Because the correction does not move, the loop
+never recovers by itself, and the host must re-seed PHASE_OFFSET
+(:doc:`integration`).
+
+Examples, at 18 kHz from a loop settled at PHASE_OFFSET = 0, with content
+that has detail in every third:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHASE_OFFSET step
+     - Lag after the step
+     - Outcome
+   * - +0x0700
+     - -2.85 points
+     - just inside: accepted 111, the loop settles as above
+   * - +0x0A00
+     - -4.07 points
+     - just outside: accepted 000 from the first pair at the new value, CORR_PHASE holds
+   * - -0x0500
+     - +2.03 points
+     - just inside on the high side: accepted 111, the loop settles
+   * - -0x0700
+     - +2.85 points
+     - just outside on the high side: accepted 000, CORR_PHASE holds
+
 Register ring
 -------------
 
