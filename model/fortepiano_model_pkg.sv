@@ -66,6 +66,7 @@ package fortepiano_model_pkg;
   localparam longint LOCK_ERR_GOOD = 64'd1 << 22;
   localparam longint LOCK_ERR_LOST = 64'd1 << 24;
   localparam int LOCK_EVENTS = 4;
+  localparam int ZC_LOW_MIN = 1024;
 
   // Ring reset values
   localparam logic [15:0] GAIN_RESET = 16'hE000;

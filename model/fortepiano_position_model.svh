@@ -5,7 +5,7 @@ class fortepiano_position_model;
   // Synchronizers and lock
   bit zc1;
   bit zc2;
-  bit zc3;
+  int low_cycles;
   bit lock1;
   bit lock2;
   logic [31:0] phase;
@@ -67,7 +67,7 @@ class fortepiano_position_model;
   function void reset();
     zc1 = 0;
     zc2 = 0;
-    zc3 = 0;
+    low_cycles = 0;
     lock1 = 0;
     lock2 = 0;
     phase = 0;
@@ -142,7 +142,7 @@ class fortepiano_position_model;
 
     cycle++;
     slot = slot_next;
-    edge_event = zc2 && !zc3;
+    edge_event = zc2 && low_cycles >= ZC_LOW_MIN;
     err = longint'($signed(phase));
     magnitude = (err < 0) ? -err : err;
 
@@ -225,7 +225,7 @@ class fortepiano_position_model;
     locked = locked_next;
     good_events = good_next;
     bit31_rises = rises_next;
-    zc3 = zc2;
+    low_cycles = zc2 ? 0 : ((low_cycles >= ZC_LOW_MIN) ? ZC_LOW_MIN : low_cycles + 1);
     zc2 = zc1;
     zc1 = mir_zc;
     lock2 = lock1;

@@ -1,6 +1,7 @@
 // Position generator
 //
-// A 32-bit phase accumulator is locked to the rising edges of mir_zc and sets
+// A 32-bit phase accumulator is locked to the rising edges of mir_zc that
+// follow a long low run, so that a bouncing comparator adds no edge, and it sets
 // the sweep direction, the sweep and pair starts and the 1,320-sample active
 // windows. Every sample slot feeds its phase into the six-cycle scan law, so
 // the strobe register loaded at a sample slot holds the sample that the
@@ -42,12 +43,13 @@ module position_gen (
   localparam logic [29:0] HALF_RESET = {10'd0, INC_RESET} * WINDOW_SAMPLES;
   localparam logic [10:0] WINDOW_REST = 11'd1319;
   localparam logic [15:0] GAIN_RESET = 16'hE000;
+  localparam logic [10:0] ZC_LOW_MIN = 11'd1024;
 
   // Mirror inputs
-  logic zc2;
-  logic zc3;
-  logic lock_sync;
-  logic edge_event;
+  logic        zc2;
+  logic [10:0] low_cycles;
+  logic        lock_sync;
+  logic        edge_event;
 
   sync_2ff u_sync_zc (
     .clk  (clk),
@@ -63,15 +65,23 @@ module position_gen (
     .q    (lock_sync)
   );
 
+  // Edge qualification
+  //
+  // A rise of zc2 counts only after ZC_LOW_MIN cycles of zc2 low, which is
+  // four times the comparator's bounce and a third of the shortest half
+  // period. The run clears on every high cycle, so a full run also means
+  // that zc2 was low in the cycle before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      zc3 <= 1'b0;
-    end else begin
-      zc3 <= zc2;
+      low_cycles <= 11'd0;
+    end else if (zc2) begin
+      low_cycles <= 11'd0;
+    end else if (low_cycles != ZC_LOW_MIN) begin
+      low_cycles <= low_cycles + 11'd1;
     end
   end
 
-  assign edge_event = zc2 & ~zc3;
+  assign edge_event = zc2 && low_cycles == ZC_LOW_MIN;
 
   // Phase and increment
   logic [31:0] phase;
