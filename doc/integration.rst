@@ -47,6 +47,18 @@ the layout's netlist. The shift constraints are ``constraints/shift.sdc``.
 Memory test runs on chip through the register ring (CTRL.MBIST_START with
 both soft resets set) and reports a fail flag for each of the ten SRAMs.
 
+Mirror sense
+------------
+
+mir_zc comes from the board's mirror position comparator and mir_lock from
+the mirror driver. Both are asynchronous. The comparator may bounce for at
+most 2 us after each crossing, with each level held for at least one
+clk_core period (8.3 ns), and must hold its level at all other times. The
+chip ignores the rises of such a bounce, as the specification's section on
+phase lock derives. A longer bounce, with a low run of 8.5 us or more
+inside it, can give an edge event at a falling crossing. The loop takes it
+as a phase error of half a turn, and the lock falls.
+
 Pairing loop capture range and recovery
 ---------------------------------------
 

@@ -248,8 +248,31 @@ Phase lock
 ``mir_zc`` is the mirror position comparator: high while the mirror is on
 the right half of its swing. Its rising edge is the centre of a forward
 sweep and its falling edge the centre of a reverse sweep. It passes through
-two synchronizer flops (``zc1``, ``zc2``) and one more flop (``zc3``). An
-*edge event* is a cycle with zc2 = 1 and zc3 = 0.
+two synchronizer flops (``zc1``, ``zc2``).
+
+The comparator may bounce. Within 2 us (240 clk_core cycles) after each
+crossing its output can change level any number of times, each level lasting
+at least one clk_core cycle, and outside these intervals it must not change.
+We therefore count only rises that follow a long low run. ``low_cycles``
+counts the consecutive cycles with zc2 = 0, stops at ``ZC_LOW_MIN`` = 1,024
+(8.5 us) and clears in every cycle with zc2 = 1. An *edge event* is a cycle
+with zc2 = 1 and low_cycles = 1,024. Because the count clears on every high
+cycle, zc2 was 0 in the cycle before, so an edge event is always a rising
+edge of zc2 (zc2 = 1 after zc2 = 0).
+
+The value 1,024 comes from the bounce and the shortest half period of the
+mirror, 26.0 us or 3,125 cycles at 19.2 kHz:
+
+* At a rising crossing the first rise follows the whole low half period,
+  less the bounce of the falling crossing before it, so at least
+  3,125 - 240 = 2,885 low cycles, and it counts. The low runs inside the
+  bounce are shorter than 240 cycles, so no later rise counts.
+* At a falling crossing every rise inside the bounce follows a low run
+  shorter than 240 cycles, so none counts.
+
+1,024 is about four times the bounce and a third of the shortest half
+period. The event thus falls on the first rise at each rising crossing, in
+the same cycle as with a clean comparator.
 
 The phase accumulator ``phase`` (32 bits) and the increment ``inc`` (32
 bits) are updated on every clk_core edge:
@@ -264,10 +287,7 @@ bits) are updated on every clk_core edge:
        phase = phase + inc
 
 with ``INC_MIN`` = 0x00092000, ``INC_MAX`` = 0x000A8000 (16.7 to 19.2 kHz)
-and the reset values phase = 0, inc = 0x0009D495 (18.000 kHz). The
-loop halves the phase error at each edge event and corrects the frequency
-with a gain of about 0.4, which settles in about 20 mirror periods from a
-90 degree error.
+and the reset values phase = 0, inc = 0x0009D495 (18.000 kHz).
 
 The lock flag ``locked`` rises at the fourth consecutive edge event with
 ``|err| < 2^22`` while the synchronized ``mir_lock`` (two synchronizer flops)
@@ -277,8 +297,44 @@ the flag falls. The flag falls when the synchronized ``mir_lock`` is low, at
 an edge event with ``|err| >= 2^24``, or when phase bit 31 has risen twice
 since the last edge event, which is 1.5 mirror periods after the last
 rising edge of mir_zc (one whole mir_zc period missing). The flags, the
-count and zc1 to zc3 reset to 0, and ``half`` to ``1320 * inc`` of the
-reset value, so mir_zc high at the end of reset gives one edge event.
+count, zc1, zc2 and low_cycles reset to 0, and ``half`` to ``1320 * inc`` of
+the reset value. The low run is counted from the first edge after reset, so
+the first edge event is the first rise of zc2 after 1,024 cycles with zc2 = 0
+(the two cycles in which the synchronizer still holds its reset value count
+among them). mir_zc high at the end of reset gives no edge event.
+
+Lock time
+~~~~~~~~~
+
+Take a mirror period of T cycles, the error ``e_k`` at edge event k, and
+``x_k = T * (inc - 2^32 / T)``, the frequency error over one period with the
+increment that follows event k. One period later
+
+.. code-block:: text
+
+   e_(k+1) = e_k / 2 + x_k
+   x_k     = x_(k-1) - g * e_k,      g = T / 2^14
+
+where g is 0.44 at 16.7 kHz, 0.41 at 18 kHz and 0.38 at 19.2 kHz. The
+matrix of this step, ``[[1/2 - g, 1], [-g, 1]]``, has the determinant 1/2
+for every g, and its two roots are complex, so both have the magnitude
+1/sqrt(2) and the error halves every two periods. The worst start is an
+error of half a turn (2^31) at the first event, and nine halvings, 18
+periods, bring it under the good-event limit of 2^22. The flag rises three
+events later. The first event comes at most one period plus 1,026 cycles
+after the release of reset (a rise just before the low run is complete,
+plus the synchronizer), which is 1.14 periods at 16.7 kHz.
+
+With mir_lock high and a mirror between 16.7 and 19.2 kHz at any starting
+phase, ``locked`` must therefore rise within 23 mirror periods of the
+first clk_core edge after the core reset ends, which is 1,380 us at
+16.7 kHz and 1,280 us at 18 kHz. The reference model, run from 64 starting
+phases at each of 21 frequencies from 16.71 to 19.21 kHz and from 256
+phases at nine frequencies from 17.0 to 17.8 kHz, locked within 21.8
+periods at worst (1,266 us, at 17.1 kHz). When mir_lock rises while
+the phase is already tracked, the flag rises at the fourth edge event with
+the synchronized mir_lock high, at most four periods and two cycles after
+mir_lock rises (240 us at 16.7 kHz).
 
 Sweeps and the active window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
