@@ -126,7 +126,7 @@ search always falls inside it. Each value is held for three pairs, because
 it takes effect at the next sweep start, the first pair wholly at the new
 value ends one to two pairs later, and its status comes back in the second
 frame after that. The search stops at the first value that sets bit 14.
-The loop then settles within 60 pairs at the reset gains, or within 16 pairs
+The loop then settles within 90 pairs at the reset gains, or within 20 pairs
 with LOOP_GAINS = 0x01BB, which the host can set for the recovery and restore
 afterwards. LOOP_EN may stay 1 throughout, since no filter moves while no
 third is accepted.

@@ -710,13 +710,14 @@ polynomial is ``z^3 - z^2 + (a + b) z - a``. At the reset gains (KP = 11,
 KI = 9, a = 0.203, b = 0.051) its roots are 0.956 and a complex pair of
 magnitude 0.461, so after a short transient the residual shrinks by 4.4% a
 pair and halves in 15 pairs. From m = -3.25 points it is within a quarter
-point after 54 pairs. With KI = 11 (LOOP_GAINS = 0x01BB) the roots are 0.808
-and 0.502 and it takes 12 pairs. The measured lag also scatters from pair to
-pair with the content (up to about 0.2 point with the ramp edges of the
-paired-image case), which the following bound covers: after a step that
-leaves the misalignment inside the range, RESIDUAL must stay within +-64
-(a quarter point) from the 60th pair on at the reset gains, and from the
-16th pair on at LOOP_GAINS = 0x01BB.
+point (64 in RESIDUAL) after 54 pairs, and within 16 after 85 pairs. With
+KI = 11 (LOOP_GAINS = 0x01BB) the roots are 0.808 and 0.502, and the same
+figures are 12 and 18 pairs. The measured lag also scatters from pair to
+pair with the content, by up to 48 in RESIDUAL with the ramp edges of the
+paired-image case. The bound below leaves that much room above the
+decaying part: after a step that leaves the misalignment inside the range,
+RESIDUAL must stay within +-64 from the 90th pair on at the reset gains, and
+from the 20th pair on at LOOP_GAINS = 0x01BB.
 
 Outside the range every third peaks at lag 0 or LAGS-1 and none is
 accepted. Each measured pair then writes 000 into the accepted-thirds field,
