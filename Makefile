@@ -215,6 +215,125 @@ signoff: final equivalence
 	  own=$$?; \
 	  test $$verdict -eq 0 -a $$own -eq 0
 
+# Hand-off views of the chip, from the final layout and the sign-off's
+# parasitics as they stand. Nothing of the flow is rerun, and a missing
+# input fails its view.
+HANDOFF_DIR     ?= $(FLOW_BUILD)/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
+
+# Corners and modes as the sign-off's configuration lists them
+SIGNOFF_CONFIG  := signoff/fortepiano.toml
+signoff_list     = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+  print(" ".join($(1)))' $(SIGNOFF_CONFIG))
+HANDOFF_CORNERS := $(call signoff_list,entry["name"] for entry in config["corner"])
+HANDOFF_MODES   := $(call signoff_list,entry["name"] for entry in config["mode"])
+mode_sdc         = $(call signoff_list,next(entry["sdc"] for entry in config["mode"] if entry["name"] == "$(1)"))
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+$(if $(and $(HANDOFF_CORNERS),$(HANDOFF_MODES)),,$(error no corners or modes could be read from $(SIGNOFF_CONFIG)))
+endif
+HANDOFF_FILL     = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
+HANDOFF_DIE      = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(FINAL_DEF) 2> /dev/null)
+
+# Script in a session of its own: script, log, variables
+HANDOFF_ENV = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) HANDOFF_DEF=$(FINAL_DEF) \
+  HANDOFF_PINOUT=flow/pinout.csv
+HANDOFF_SESSION = $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+define handoff_run
+@mkdir -p $(HANDOFF_LOGS)
+$(HANDOFF_ENV) $(3) $(HANDOFF_SESSION) flow/handoff/$(1) > $(HANDOFF_LOGS)/$(2) 2>&1 \
+  || { tail -n 20 $(HANDOFF_LOGS)/$(2); exit 1; }
+endef
+
+define require
+@test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
+endef
+
+.PHONY: handoff handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
+handoff: handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(SIGNOFF_OUT)/report.json $(FINAL_GDS)
+
+handoff-gds:
+	$(call require,$(FINAL_GDS))
+	@mkdir -p $(HANDOFF_DIR)/gds
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/
+
+handoff-lef:
+	$(call require,$(FINAL_DEF))
+	@mkdir -p $(HANDOFF_DIR)/lef
+	$(call handoff_run,abstract.tcl,lef.log,HANDOFF_LEF=$(HANDOFF_DIR)/lef/fortepiano_chip.lef)
+	$(call handoff_run,abstract_check.tcl,lef_check.log,HANDOFF_LEF=$(HANDOFF_DIR)/lef/fortepiano_chip.lef \
+	  HANDOFF_DIE="$(HANDOFF_DIE)")
+	@grep -E '^(FAIL|PASS  (size|pins|obstructions)|abstract:)' $(HANDOFF_LOGS)/lef_check.log
+
+handoff-netlist:
+	$(call require,$(FINAL_DEF))
+	@mkdir -p $(HANDOFF_DIR)/netlist
+	$(call handoff_run,netlists.tcl,netlist.log,HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/fortepiano_chip.v \
+	  HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/netlist/fortepiano_chip.pg.v HANDOFF_FILL_CELLS="$(HANDOFF_FILL)")
+
+# The flat SDC of each mode, and the committed files it is read from
+define handoff_mode
+.PHONY: handoff-sdc-$(1)
+handoff-sdc: handoff-sdc-$(1)
+handoff-sdc-$(1):
+	$$(call require,$$(FINAL_DEF))
+	@mkdir -p $$(HANDOFF_DIR)/sdc/source
+	cp $$(call mode_sdc,$(1)) constraints/common.sdc $$(HANDOFF_DIR)/sdc/source/
+	$$(call handoff_run,constraints.tcl,sdc_$(1).log,HANDOFF_CORNER=$$(firstword $$(HANDOFF_CORNERS)) \
+	  HANDOFF_SDC="$$(call mode_sdc,$(1))" HANDOFF_SDC_OUT=$$(HANDOFF_DIR)/sdc/fortepiano_chip_$(1).sdc)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+# Each corner's Liberty in a session of its own, read back at the board
+# loads of the functional mode, and its parasitics
+define handoff_corner
+.PHONY: handoff-liberty-$(1) handoff-spef-$(1)
+handoff-liberty: handoff-liberty-$(1)
+handoff-liberty-$(1): handoff-sdc-func
+	$$(call require,$$(SIGNOFF_OUT)/parasitics/$(1).spef)
+	@mkdir -p $$(HANDOFF_DIR)/lib $$(HANDOFF_CHECKS)
+	$$(call handoff_run,timing_model.tcl,lib_$(1).log,HANDOFF_CORNER=$(1) \
+	  HANDOFF_SPEF=$$(SIGNOFF_OUT)/parasitics/$(1).spef HANDOFF_SDC="$$(call mode_sdc,func)" \
+	  HANDOFF_LIBERTY=$$(HANDOFF_DIR)/lib/fortepiano_chip_$(1).lib)
+	$$(call handoff_run,timing_model_check.tcl,lib_check_$(1).log,HANDOFF_CORNER=$(1) \
+	  HANDOFF_LIBERTY=$$(HANDOFF_DIR)/lib/fortepiano_chip_$(1).lib \
+	  HANDOFF_BOARD_SDC=$$(HANDOFF_DIR)/sdc/fortepiano_chip_func.sdc HANDOFF_ARCS=$$(HANDOFF_CHECKS)/arcs_$(1).txt)
+	@grep -E '^(FAIL|timing_model:)' $$(HANDOFF_LOGS)/lib_check_$(1).log
+
+handoff-spef: handoff-spef-$(1)
+handoff-spef-$(1):
+	$$(call require,$$(SIGNOFF_OUT)/parasitics/$(1).spef)
+	@mkdir -p $$(HANDOFF_DIR)/spef
+	cp $$(SIGNOFF_OUT)/parasitics/$(1).spef $$(HANDOFF_DIR)/spef/fortepiano_chip_$(1).spef
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# Bad cases of the read-back checks, each on a copy of a view of the last
+# make handoff, and of the match of the GDS with the sign-off's record
+HANDOFF_CASES := tests/cases/handoff
+.PHONY: handoff-fail-cases
+.NOTPARALLEL: handoff-fail-cases
+handoff-fail-cases:
+	$(call derive_case,$(HANDOFF_CASES)/lef_pin_on_metal5.sed,$(HANDOFF_DIR)/lef/fortepiano_chip.lef,$(CASES_OUT)/lef_pin_on_metal5.lef)
+	$(call expect_failure,handoff_lef_pin,^FAIL  pin/vid_de: a port lies on Metal5,\
+	  $(HANDOFF_ENV) HANDOFF_LEF=$(CASES_OUT)/lef_pin_on_metal5.lef HANDOFF_DIE="$(HANDOFF_DIE)" \
+	    $(HANDOFF_SESSION) flow/handoff/abstract_check.tcl)
+	$(call derive_case,$(HANDOFF_CASES)/lef_obstruction_over_pads.sed,$(HANDOFF_DIR)/lef/fortepiano_chip.lef,\
+	  $(CASES_OUT)/lef_obstruction_over_pads.lef)
+	$(call expect_failure,handoff_lef_obstruction,^FAIL  obstruction/TopMetal2: covers a pin,\
+	  $(HANDOFF_ENV) HANDOFF_LEF=$(CASES_OUT)/lef_obstruction_over_pads.lef HANDOFF_DIE="$(HANDOFF_DIE)" \
+	    $(HANDOFF_SESSION) flow/handoff/abstract_check.tcl)
+	$(call derive_case,$(HANDOFF_CASES)/lib_renamed_port.sed,$(HANDOFF_DIR)/lib/fortepiano_chip_$(firstword $(HANDOFF_CORNERS)).lib,\
+	  $(CASES_OUT)/lib_renamed_port.lib)
+	$(call expect_failure,handoff_lib_port,^FAIL  port/ring_out: is bonded but missing,\
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$(firstword $(HANDOFF_CORNERS)) HANDOFF_LIBERTY=$(CASES_OUT)/lib_renamed_port.lib \
+	    HANDOFF_BOARD_SDC=$(HANDOFF_DIR)/sdc/fortepiano_chip_func.sdc HANDOFF_ARCS=$(CASES_OUT)/lib_renamed_port_arcs.txt \
+	    $(HANDOFF_SESSION) flow/handoff/timing_model_check.tcl)
+	$(call expect_failure,handoff_gds_record,^FAIL  gds: ,\
+	  tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_CASES)/report_other_gds.json $(FINAL_GDS))
+
 clean-flow:
 	rm -rf $(KEYS) $(ORFS_WORK) $(FLOW_BUILD)/synth $(PLACED_DEF) $(TIMING) $(PICTURE) $(PICTURE:.png=_full.png)
 	rm -rf $(FINAL_DIR) $(GDS_WORK) $(ROUTED_PICTURE) $(ROUTED_PICTURE:.png=_full.png)
