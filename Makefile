@@ -310,6 +310,13 @@ handoff-spef-$(1):
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
+# Tables of doc/integration.rst, from the own checks and the sign-off of one
+# run: make checks, then make handoff-notes RUN=NAME
+.PHONY: handoff-notes
+handoff-notes:
+	$(if $(RUN),,$(error name the run that the figures come from, as RUN=NAME))
+	tclsh flow/handoff/notes_tables.tcl $(CHECKS_OUT) $(SIGNOFF_OUT) $(RUN) doc/tables
+
 # Bad cases of the read-back checks, each on a copy of a view of the last
 # make handoff, and of the match of the GDS with the sign-off's record
 HANDOFF_CASES := tests/cases/handoff
