@@ -1,56 +1,313 @@
 Integration notes
 =================
 
-Fortepiano-LBS is delivered as a whole chip with its pad ring, so
-integration here means the package, the board and the test program. The
-behaviour is in :doc:`spec` and the pins and registers in :doc:`interface`.
+Fortepiano-LBS is delivered as a whole chip with its own pad ring, so
+integrating it means the package, the board, the host's video output, the
+laser driver and the test program. The behaviour is in :doc:`spec` and the
+pins and registers in :doc:`interface`. These notes collect what the package
+and board teams and the host's designers need, with the figures that the
+layout measured. Every table names the run it came from. The tables in
+``doc/tables/`` are generated (see `Rebuilding the views`_), so the release
+run's figures replace those of run rel6 with one command.
+
+The figures below are those of run rel6, built from commit 0f44687 and
+signed off with ``signoff run signoff/fortepiano.toml -D build=build/rel6``.
+That run is not signed off (see the README), and the open items that touch
+integration are named where they apply.
 
 Package and bond list
 ---------------------
 
-The 68 pads stand in the inherited lead order of the 76-lead QFN, listed in
-``flow/pinout.csv`` with their pad cells. Leads 1 to 4 and 23 to 26 are not
-connected. ``make check-bond-list`` reads the pad positions from the final
-DEF, numbers them anticlockwise from the top of the west side and writes the
-bond list to ``build/checks/bond_list.csv`` after comparing it with the
-pinout.
+The die is 1,960 x 2,720 um, seal ring included, with 68 pads in the lead
+order of the previous part's 76-lead QFN (``flow/pinout.csv``). Leads 1 to 4
+and 23 to 26 are not connected. Each pad has a 70 x 70 um bond pad on
+TopMetal2 outside it, centred 105 um in from the die edge, and the pad pitch
+is 80 um on the west and east sides and 110 um on the north and south sides.
 
-Supplies are VDD and VSS at leads 14/16, 30/32 and 72/71 (core, 1.2 V) and
-IOVDD/IOVSS at leads 33 to 38 and 65 to 68 (pads, 3.3 V). Each clock pad
-(vid_clk, clk_core) stands between a VDD and a VSS pad.
+Supplies:
+
+* VDD and VSS (core, 1.2 V) at leads 14 and 16, 30 and 32, 72 and 71;
+* IOVDD and IOVSS (pad ring, 3.3 V) at leads 33 to 38 and 65 to 68.
+
+Each clock pad (vid_clk, clk_core) stands between a VDD and a VSS pad. All
+signal pins switch at IOVDD levels.
+
+``make check-bond-list`` reads the pad and bond-pad positions from the final
+DEF, numbers the leads anticlockwise from the top of the west side, and
+compares lead, side, pad cell and signal with the pinout. In run rel6 all 68
+bonded leads matched and the eight no-connect slots were empty. The bond
+list it wrote is:
+
+.. include:: tables/bond_list.inc
+
+Power and supplies
+------------------
+
+The sign-off measures power on the testbench's sustained workload
+(``test=workload``) at the typical corner with the extracted parasitics. Its
+activity comes from a simulation without cell delays, so glitch power is
+left out. The pads take 21.1 mW of the total, and their share grows with
+the board load, since every laser pin drives 8 pF and las_clk toggles at
+60 MHz.
+
+.. include:: tables/power.inc
+
+The static drop stays far inside the specification's 3% per rail. The pad
+ring's own rails were not analysed, and the drop assumes ideal supplies at
+the bond pads, so package and bond-wire resistance come on top. For a
+package model, the drop analysis puts 28.0 mW on VDD at the workload, about
+23 mA at 1.2 V.
 
 Board timing
 ------------
 
 The constraints in ``constraints/func.sdc`` carry the specification's
-budgets at the pins: video inputs 1.0 to 6.0 ns after each vid_clk edge,
-laser outputs -1.5 to 7.5 ns against the forwarded las_clk with 8 pF, ring
-pins 45 ns with 10 pF. ``make check-board-timing`` reports every port's
-margin at the slow and fast corners with the pad cells and loads, and
-``make check-laser-skew`` the data-to-clock skew at the laser pins.
+budgets at the pins. ``make check-board-timing`` replaces the constraints'
+port delays by those budgets and times every pin at the slow and fast
+corners with the pad cells, the routed clock tree, 5% OCV, the sign-off's
+extracted parasitics and the board loads (8 pF on every laser pin, 10 pF on
+ring_out). The board's drivers are modelled as sg13g2_buf_4.
+
+Times count from the launching clock edge, the board's for inputs and the
+chip's for outputs. For an input, the chip's figure is the latest arrival it
+accepts (setup) or the time the data must be held after the capturing edge
+(hold). For an output, it is the time at which the pin settles (setup) or
+first changes (hold). Each row gives the worst pin of its group.
+
+.. include:: tables/board_timing.inc
+
+Every budget is met at both corners. The data-to-clock skew at the laser
+pads misses its 1.0 ns at the slow corner by 69 ps on las_data[12] to
+las_data[18] and las_valid. This is listed in signoff/pending. The cause
+is two small buffers that repair put between the las_clk toggle flop and its
+pad, so las_clk reaches its pad about 0.95 ns after the data. The laser
+setup and hold budgets of the table are still met at both corners.
 
 The laser driver samples las_data and las_valid on the rising edge of
-las_clk; the chip launches them on the falling edge. las_clk stops low
-while the core is in reset and starts on the first clk_core edge after it.
+las_clk, and the chip launches them on the falling edge. las_clk stops low
+while the core is in reset and rises on the first clk_core edge after it.
+
+Operation
+---------
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - clk_core 120 MHz, vid_clk up to 40 MHz, ring_clk up to 10 MHz
+   * - Scan shift
+     - 1
+     - 1
+     - each domain's own clock pin, 25 MHz
+
+test_mode and scan_en are static. They must not change while a clock runs
+in functional mode, because the constraints time them as constants.
+
+Reset and start-up
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - rst_n (pin, active low)
+     - 400 ns, with all clocks running
+     - everything
+   * - SOFT_RST_VIDEO (CTRL bit 2)
+     - 2 us
+     - video_in and both sides of the pixel FIFO
+   * - SOFT_RST_CORE (CTRL bit 3)
+     - 2 us
+     - the core datapath and both sides of the pixel FIFO
+
+rst_n is asserted at once and released in each domain through its own
+synchronizer, two edges of that domain's clock after the pin rises. The
+400 ns cover four ring_clk periods, which is the slowest clock. A soft reset
+lasts at least one ring frame, which is longer than 2 us at any ring_clk of
+10 MHz or below. Inputs are ignored while their logic is in reset.
+
+A typical start-up from power-on:
+
+#. Start clk_core, vid_clk and ring_clk, with test_mode and scan_en low.
+#. Hold rst_n low for at least 400 ns, then release it.
+#. Send a ring frame with GAIN, LOOP_GAINS and PHASE_OFFSET as needed and
+   CTRL = 0x0103 (MIN_PEAK 1, LOOP_EN, OUT_EN).
+#. With the mirror running and mir_lock high, wait for LOCKED in STATUS.
+   The first status frame returns the values
+   captured at the ring_load before it, so two frames are needed to see a
+   change.
+
+las_valid rises at the first window after lock. The loop then corrects the
+scan. An estimate measured on line pair n applies from pair n+2, so the
+residual settles over a few pairs.
+
+Loop
+~~~~
+
+The loop runs only while CTRL.LOOP_EN is 1 and the mirror is locked. Each
+line pair gives at most one phase and one nonlinearity residual, and the
+two PI filters take their gains from LOOP_GAINS (KP 11 and KI 9 for the
+phase by default). RESIDUAL reads back the last phase residual, and bits
+15:13 of STATUS show which thirds of the last pair were accepted. A third
+with a flat or featureless image is never accepted, so a dark screen holds
+the corrections where they are.
 
 Test
 ----
 
-In test mode (test_mode = 1) every flop is on one of twelve chains, shifted
-at 25 MHz by its own domain's clock with scan_en = 1: chain 0 by vid_clk,
-chain 1 by ring_clk and chains 2 to 11 by clk_core. Chain i enters on
-vid_data[i] and leaves on las_data[i]. The chain lengths and the order of
-the flops are in the stitch report (``scan_chains.rpt`` in the flow's
-reports); ``make scan-sim`` shifts random patterns through all chains on
-the layout's netlist. The shift constraints are ``constraints/shift.sdc``.
+Scan
+~~~~
 
-Memory test runs on chip through the register ring (CTRL.MBIST_START with
-both soft resets set) and reports a fail flag for each of the ten SRAMs.
+Every flop is on one of twelve chains. Chain i enters on vid_data[i] and
+leaves on las_data[i] while test_mode is 1. The chain lengths are those of
+the stitch report (``scan_chains.rpt`` among the flow's reports, run rel6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Shift clock
+     - Flops
+   * - 0
+     - vid_clk
+     - 467
+   * - 1
+     - ring_clk
+     - 317
+   * - 2 to 11
+     - clk_core
+     - 409 or 410 each, 4,095 in all
+
+Shift procedure:
+
+#. Set test_mode = 1 and scan_en = 1, and hold rst_n high. In test mode
+   rst_n reaches every flop directly and the soft resets are off, so no
+   domain resets itself during a shift.
+#. Shift 467 cycles at 25 MHz, each chain on its own clock pin. The
+   tester drives vid_data[i] 2 to 10 ns after the shift clock's rising
+   edge, and las_data[i] is valid from 10 ns before the next rising edge
+   until that edge, as ``constraints/shift.sdc`` sets.
+#. Chain 0 begins with 15 falling-edge flops of video_in, so its scan-in bit
+   is taken at the falling edge of vid_clk. Every other chain takes it at the
+   rising edge.
+
+Only the shift mode is timed. Capture (scan_en low in test mode) uses the
+functional paths, which are timed at 120 MHz in the functional mode, but
+with test_mode high the reset bypass and the scan-out multiplexers are in
+their test state and no mode of the sign-off covers that combination.
+``make scan-sim`` shifts random patterns through all twelve chains on the
+final netlist (4,879 flops, run rel6).
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- on all ten SRAMs at once, and is started
+through the register ring:
+
+#. Send a frame with CTRL.SOFT_RST_VIDEO, CTRL.SOFT_RST_CORE and
+   MBIST_START set and MIN_PEAK kept at 1 (CTRL = 0x011C). A start in the
+   frame that sets both soft resets is accepted, because all control bits
+   reach the core in the same cycle. A start while either soft reset is
+   clear is refused and sets MBIST_REFUSED.
+#. Read STATUS until MBIST_DONE is 1. MBIST_BUSY is 1 while the test runs.
+#. MBIST_PASS is 1 when no SRAM failed. Otherwise MBIST_FAIL (word 6) has
+   one bit per SRAM, banks 0 to 7 in bits 7:0 and profiles 0 and 1 in bits
+   8 and 9.
+#. Once MBIST_DONE is 1, send CTRL with MBIST_START and both soft resets
+   clear (0x0103 to resume operation). The test leaves the SRAM contents
+   undefined, so the datapath must stay in reset until MBIST_DONE, and the
+   loop waits for a complete pair after the release.
 
 Hand-off views
 --------------
 
-``make final`` leaves the routed DEF and the GDS with seal ring and fill in
-``build/flow/final/``, and the sign-off writes the final netlist and the
-extracted parasitics of each corner under its output folder. The
-constraints are the committed SDC files.
+``make handoff`` writes the views into ``$(FLOW_BUILD)/handoff/``, from the
+final layout in ``$(FLOW_BUILD)/final/`` and the sign-off's output in
+``$(SIGNOFF_OUT)``. It reruns nothing of the flow, and a missing input fails
+the target. Run rel6's listing is in ``runs/2026-12-25-handoff-rel6.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``gds/fortepiano_chip.gds``
+     - the final GDS with seal ring and fill, checked to be the file whose
+       hash the sign-off recorded
+   * - LEF
+     - ``lef/fortepiano_chip.lef``
+     - die outline, 56 pins with one port for each of the 68 bond pads on
+       TopMetal2, obstructions over the die on Metal1 to TopMetal1 and
+       inside the bond pads on TopMetal2
+   * - Liberty
+     - ``lib/fortepiano_chip_CORNER.lib``
+     - the functional mode at slow_1p08V_125C, typ_1p20V_25C and
+       fast_1p32V_m40C, each written with only its own corner loaded
+   * - Verilog
+     - ``netlist/fortepiano_chip.v``, ``netlist/fortepiano_chip.pg.v``
+     - the final netlist without physical cells, and the LVS netlist with
+       supply pins
+   * - SPEF
+     - ``spef/fortepiano_chip_CORNER.spef``
+     - the sign-off's extraction, one file per corner
+   * - SDC
+     - ``sdc/fortepiano_chip_MODE.sdc``, ``sdc/source/``
+     - each mode of the sign-off written out flat as the sign-off reads it
+       (clock tree built, clocks propagated), beside the committed files
+       with their written reasons
+
+Points to note when using them:
+
+* The LEF is read back in a fresh session and compared with the pinout. Its
+  power pins carry several ports each (VDD 3, VSS 3, IOVDD 5, IOVSS 5).
+* The Liberty arcs include the pad cells. Output arcs are tables over the
+  load, so the board load is applied by the user's tool. They carry the
+  output pads' own Liberty limits (2.6 pF, 1.2 ns), which the board loads of
+  8 and 10 pF exceed. The sign-off holds those pins to the pads' delay tables
+  instead (30 pF for the laser pads, 15 pF for ring_out).
+* Input checks and clock paths in the models include the 5% OCV derate,
+  while clock-to-output arcs hold the corner's delays without it. At the slow
+  corner the model gives 6.80 ns from clk_core to las_data[0] at 8 pF, while
+  the layout with OCV gives 7.14 ns without the board driver.
+* The models leave out exceptions written with ``-through`` or ``-to``. The
+  one that matters at the board is the laser outputs' hold multicycle path,
+  so a user timing the laser interface from the models must apply the
+  ``set_multicycle_path -hold`` of ``constraints/func.sdc`` itself.
+* The LVS netlist keeps every cell with devices (decaps, pad fillers,
+  corners, supply pads) and the bond pads, and leaves out only the row fill
+  cells. The sign-off's LVS passed on run rel6 with a netlist of its own.
+  This one has not been compared with the GDS.
+* The 52 port nets, each from a bond pad to its pad cell, have no
+  parasitics in the SPEF, as in the sign-off's own timing.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, with the tools named in the README, a release run
+(here named rel7) is built, signed off and handed off with:
+
+.. code-block:: text
+
+   make signoff FLOW_BUILD=build/rel7 SIGNOFF_OUT=build/signoff/rel7
+   make handoff FLOW_BUILD=build/rel7 SIGNOFF_OUT=build/signoff/rel7
+   make handoff-notes SIGNOFF_OUT=build/signoff/rel7 RUN=rel7
+
+``make signoff`` builds the layout to GDS, runs the sign-off and then the
+project's own checks, which write the bond list, the board timing tables and
+the laser skew logs into ``build/checks``. ``make handoff-notes`` turns those
+and the sign-off's report into the tables of ``doc/tables/``, which are then
+committed with the run's record. ``make handoff-fail-cases`` shows that each
+read-back check of the views fails on its own bad case.
