@@ -28,7 +28,7 @@ if {$recorded eq "" || $recorded ne [sha256 $copied]} {
   puts "FAIL  gds: $copied is not the GDS that $report_file records"
   exit 1
 }
-puts "PASS  gds: $copied is the GDS the sign-off read ([dict get $report verdict], $report_file)"
+puts "PASS  gds: $copied is the GDS the sign-off read (verdict [dict get $report verdict] in $report_file)"
 
 # One line a view: kind, file, size, corner or mode
 set kinds {gds GDS lef LEF lib Liberty netlist Verilog spef SPEF sdc SDC}
