@@ -70,9 +70,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 
 The cell count is 18% above the plan's estimate at the lowest LAGS the
 specification accepts, because the correlator's 16 x 16 products cost
-about 1,775 cells a lag against the plan's 650. The hand-off LEF and
-Liberty of the chip are not built; the Makefile builds the GDS, the final
-DEF and netlist, and the sign-off writes the parasitics of each corner.
+about 1,775 cells a lag against the plan's 650. `make handoff` builds the
+hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC)
+from the final layout and the sign-off's output, as
+[doc/integration.rst](doc/integration.rst) describes; run rel6's are listed
+in [runs/2026-12-25-handoff-rel6.rst](runs/2026-12-25-handoff-rel6.rst).
 
 ## Known weaknesses
 
@@ -113,6 +115,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make equivalence` | the layout netlist proved equal to the RTL |
 | `make scan-sim`, `make reset-sim`, `make checks` | the project's own checks |
 | `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks |
+| `make handoff` | hand-off views in build/flow/handoff, from the final layout and the sign-off's output |
 | `bash .ci/run` | the CI checks of every landing |
 
 `build/` may be a link to a folder outside the checkout; every result is
