@@ -11,7 +11,7 @@ layout measured. Every table names the run it came from. The tables in
 run's figures replace those of run rel6 with one command.
 
 The figures below are those of run rel6, built from commit 0f44687 and
-signed off with ``signoff run signoff/fortepiano.toml -D build=build/rel6``.
+run through the sign-off with ``signoff run signoff/fortepiano.toml -D build=build/rel6``.
 That run is not signed off (see the README), and the open items that touch
 integration are named where they apply.
 
@@ -26,8 +26,8 @@ is 80 um on the west and east sides and 110 um on the north and south sides.
 
 Supplies:
 
-* VDD and VSS (core, 1.2 V) at leads 14 and 16, 30 and 32, 72 and 71;
-* IOVDD and IOVSS (pad ring, 3.3 V) at leads 33 to 38 and 65 to 68.
+* VDD and VSS (core, 1.2 V) at leads 14 and 16, 30 and 32, 72 and 71
+* IOVDD and IOVSS (pad ring, 3.3 V) at leads 33 to 38 and 65 to 68
 
 Each clock pad (vid_clk, clk_core) stands between a VDD and a VSS pad. All
 signal pins switch at IOVDD levels.
