@@ -163,74 +163,8 @@ phase by default). RESIDUAL reads back the last phase residual, and bits
 with a flat or featureless image is never accepted, so a dark screen holds
 the corrections where they are.
 
-Test
-----
-
-Scan
-~~~~
-
-Every flop is on one of twelve chains. Chain i enters on vid_data[i] and
-leaves on las_data[i] while test_mode is 1. The chain lengths are those of
-the stitch report (``scan_chains.rpt`` among the flow's reports, run rel6):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Shift clock
-     - Flops
-   * - 0
-     - vid_clk
-     - 467
-   * - 1
-     - ring_clk
-     - 317
-   * - 2 to 11
-     - clk_core
-     - 409 or 410 each, 4,095 in all
-
-Shift procedure:
-
-#. Set test_mode = 1 and scan_en = 1, and hold rst_n high. In test mode
-   rst_n reaches every flop directly and the soft resets are off, so no
-   domain resets itself during a shift.
-#. Shift 467 cycles at 25 MHz, each chain on its own clock pin. The
-   tester drives vid_data[i] 2 to 10 ns after the shift clock's rising
-   edge, and las_data[i] is valid from 10 ns before the next rising edge
-   until that edge, as ``constraints/shift.sdc`` sets.
-#. Chain 0 begins with 15 falling-edge flops of video_in, so its scan-in bit
-   is taken at the falling edge of vid_clk. Every other chain takes it at the
-   rising edge.
-
-Only the shift mode is timed. Capture (scan_en low in test mode) uses the
-functional paths, which are timed at 120 MHz in the functional mode, but
-with test_mode high the reset bypass and the scan-out multiplexers are in
-their test state and no mode of the sign-off covers that combination.
-``make scan-sim`` shifts random patterns through all twelve chains on the
-final netlist (4,879 flops, run rel6).
-
-Memory test
-~~~~~~~~~~~
-
-The memory test runs March C- on all ten SRAMs at once, and is started
-through the register ring:
-
-#. Send a frame with CTRL.SOFT_RST_VIDEO, CTRL.SOFT_RST_CORE and
-   MBIST_START set and MIN_PEAK kept at 1 (CTRL = 0x011C). A start in the
-   frame that sets both soft resets is accepted, because all control bits
-   reach the core in the same cycle. A start while either soft reset is
-   clear is refused and sets MBIST_REFUSED.
-#. Read STATUS until MBIST_DONE is 1. MBIST_BUSY is 1 while the test runs.
-#. MBIST_PASS is 1 when no SRAM failed. Otherwise MBIST_FAIL (word 6) has
-   one bit per SRAM, banks 0 to 7 in bits 7:0 and profiles 0 and 1 in bits
-   8 and 9.
-#. Once MBIST_DONE is 1, send CTRL with MBIST_START and both soft resets
-   clear (0x0103 to resume operation). The test leaves the SRAM contents
-   undefined, so the datapath must stay in reset until MBIST_DONE, and the
-   loop waits for a complete pair after the release.
-
 Mirror sense
-------------
+~~~~~~~~~~~~
 
 mir_zc comes from the board's mirror position comparator and mir_lock from
 the mirror driver. Both are asynchronous. The comparator may bounce for at
@@ -242,7 +176,7 @@ inside it, can give an edge event at a falling crossing. The loop takes it
 as a phase error of half a turn, and the lock falls.
 
 Pairing loop capture range and recovery
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pairing loop holds the forward and reverse lines together only while
 their misalignment stays inside its capture range, -3.25 to +2.25 points
@@ -312,6 +246,72 @@ The loop then settles within 90 pairs at the reset gains, or within 20 pairs
 with LOOP_GAINS = 0x01BB, which the host can set for the recovery and restore
 afterwards. LOOP_EN may stay 1 throughout, since no filter moves while no
 third is accepted.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is on one of twelve chains. Chain i enters on vid_data[i] and
+leaves on las_data[i] while test_mode is 1. The chain lengths are those of
+the stitch report (``scan_chains.rpt`` among the flow's reports, run rel6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Shift clock
+     - Flops
+   * - 0
+     - vid_clk
+     - 467
+   * - 1
+     - ring_clk
+     - 317
+   * - 2 to 11
+     - clk_core
+     - 409 or 410 each, 4,095 in all
+
+Shift procedure:
+
+#. Set test_mode = 1 and scan_en = 1, and hold rst_n high. In test mode
+   rst_n reaches every flop directly and the soft resets are off, so no
+   domain resets itself during a shift.
+#. Shift 467 cycles at 25 MHz, each chain on its own clock pin. The
+   tester drives vid_data[i] 2 to 10 ns after the shift clock's rising
+   edge, and las_data[i] is valid from 10 ns before the next rising edge
+   until that edge, as ``constraints/shift.sdc`` sets.
+#. Chain 0 begins with 15 falling-edge flops of video_in, so its scan-in bit
+   is taken at the falling edge of vid_clk. Every other chain takes it at the
+   rising edge.
+
+Only the shift mode is timed. Capture (scan_en low in test mode) uses the
+functional paths, which are timed at 120 MHz in the functional mode, but
+with test_mode high the reset bypass and the scan-out multiplexers are in
+their test state and no mode of the sign-off covers that combination.
+``make scan-sim`` shifts random patterns through all twelve chains on the
+final netlist (4,879 flops, run rel6).
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- on all ten SRAMs at once, and is started
+through the register ring:
+
+#. Send a frame with CTRL.SOFT_RST_VIDEO, CTRL.SOFT_RST_CORE and
+   MBIST_START set and MIN_PEAK kept at 1 (CTRL = 0x011C). A start in the
+   frame that sets both soft resets is accepted, because all control bits
+   reach the core in the same cycle. A start while either soft reset is
+   clear is refused and sets MBIST_REFUSED.
+#. Read STATUS until MBIST_DONE is 1. MBIST_BUSY is 1 while the test runs.
+#. MBIST_PASS is 1 when no SRAM failed. Otherwise MBIST_FAIL (word 6) has
+   one bit per SRAM, banks 0 to 7 in bits 7:0 and profiles 0 and 1 in bits
+   8 and 9.
+#. Once MBIST_DONE is 1, send CTRL with MBIST_START and both soft resets
+   clear (0x0103 to resume operation). The test leaves the SRAM contents
+   undefined, so the datapath must stay in reset until MBIST_DONE, and the
+   loop waits for a complete pair after the release.
 
 Hand-off views
 --------------
