@@ -11,6 +11,13 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 # timed against las_clk.
 create_generated_clock -name las_clk -source [get_ports clk_core] -divide_by 2 [get_ports las_clk]
 
+# Clock-path slew
+# The limit binds at the slow corner, where the tree is built, and keeps the
+# registers' clock pins within 150 ps at the typical corner. The timer holds
+# it on ideal clocks only, so the propagated tree is measured by
+# scripts/check_clock_slew.
+set_max_transition 0.165 -clock_path [all_clocks]
+
 set fastest_period 40.0
 source [file join [file dirname [info script]] common.sdc]
 
