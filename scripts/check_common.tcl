@@ -74,7 +74,11 @@ proc um {value} {
 # until they are read again.
 proc read_timing {{after_sdc ""}} {
   set corner $::env(CHECK_CORNER)
-  set libraries [setting [string toupper $corner]_LIB_FILES]
+  if {[info exists ::env(CHECK_LIBERTY)] && $::env(CHECK_LIBERTY) ne ""} {
+    set libraries $::env(CHECK_LIBERTY)
+  } else {
+    set libraries [setting [string toupper $corner]_LIB_FILES]
+  }
   if {$libraries eq ""} {
     fail_now corner "the flow sets no Liberty files for the $corner corner"
   }

@@ -1,5 +1,5 @@
-# Slew at every pin of the clock trees, against the constraints' limit on
-# clock paths, in one mode at one corner
+# Slew at every pin of the clock trees against the clock-path limit, in one
+# mode at one corner
 
 source [file join [file dirname [info script]] check_common.tcl]
 set item $::env(CHECK_MODE)/$::env(CHECK_CORNER)
@@ -16,12 +16,14 @@ proc set_max_transition {args} {
 }
 read_timing
 
+if {!$clock_tree_built} {
+  fail_now $item "no clock tree in $::env(CHECK_DEF): the limit is held on the built tree only"
+}
 if {[llength $limits] == 0} {
-  note "$item: the constraints of this mode set no slew limit on clock paths"
-  finish
+  fail_now $item "the constraints of this mode set no slew limit on clock paths"
 }
 
-# Limit and transitions of each clock, the tightest where several apply
+# Limit of each clock and transition, the tightest where several apply
 set limit_of {}
 foreach arguments $limits {
   set value ""
@@ -30,9 +32,11 @@ foreach arguments $limits {
   foreach argument $arguments {
     switch -- $argument {
       -clock_path {}
-      -data_path {}
       -rise { set transitions rise }
       -fall { set transitions fall }
+      -data_path {
+        fail_now $item "set_max_transition $arguments names both clock and data paths"
+      }
       default {
         if {$value eq "" && [string is double -strict $argument]} {
           set value $argument
@@ -60,66 +64,132 @@ foreach arguments $limits {
   }
 }
 
-# Pins of the clock networks: buffers, gates, muxes, pads and register clock
-# pins. Pins of cells without a timing view (bond pads) are left out, because
-# the timer has no property for them.
-set slews {}
+# Pins of the clock networks
+# Every pin that a clock reaches through buffers, inverters, gates and muxes,
+# up to the clock pins of registers and SRAMs. The input pads' pins are
+# reported but not judged: the outer one carries the board driver's edge, and
+# the inner one the pad's own, at least 0.208 ns at the slow corner by the
+# kit's Liberty at any load.
+set judged {}
+set pads {}
+set counts [dict create "buffer and inverter" 0 "gate and mux" 0 register 0 SRAM 0]
+set carried {}
 foreach pin [get_pins *] {
-  if {[$pin liberty_port] eq "NULL" || ![get_property $pin is_clock]} {
+  if {[$pin liberty_port] eq "NULL"} {
     continue
   }
-  foreach clock [get_property $pin clocks] {
-    dict lappend slews [get_name $clock] [list [get_full_name $pin] \
-      [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set library_cell [get_lib_cells -of_objects $cell]
+  set name [get_full_name $pin]
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {[string match PAD* [$master getType]]} {
+    lappend pads [list $name [expr {max($rise, $fall)}]]
+    continue
+  }
+
+  if {[$master isBlock]} {
+    set kind SRAM
+  } elseif {[get_property $pin is_register_clock]} {
+    set kind register
+  } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+    set kind "buffer and inverter"
+  } else {
+    set kind "gate and mux"
+  }
+  dict incr counts $kind
+
+  # Worst excess over the limits of the clocks on this pin
+  set worst ""
+  foreach clock $clocks {
+    set clock_name [get_name $clock]
+    dict set carried $clock_name 1
+    if {![dict exists $limit_of $clock_name]} {
+      continue
+    }
+    dict for {transition limit} [dict get $limit_of $clock_name] {
+      set slew [set $transition]
+      set excess [expr {$slew - $limit}]
+      if {$worst eq "" || $excess > [lindex $worst 0]} {
+        set worst [list $excess $slew $transition $limit]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    fail_now $item "$name carries [get_name $clocks], which has no clock-path limit"
+  }
+  lappend judged [list $name [$master getName] {*}$worst]
+}
+
+# A clock generated on an output port, such as the forwarded las_clk, has no
+# network inside the chip: its path to the port is timed as data
+foreach name [dict keys $limit_of] {
+  if {[dict exists $carried $name]} {
+    continue
+  }
+  set outside 1
+  foreach source [get_property [get_clocks $name] sources] {
+    if {![$source is_top_level_port] || [get_property $source direction] ne "output"} {
+      set outside 0
+    }
+  }
+  if {$outside} {
+    note "$item/$name: defined on an output port, with no clock network pins inside the chip"
+  } else {
+    report 0 $item/$name "no clock network pin carries this clock"
   }
 }
 
-dict for {name clock_limits} $limit_of {
-  if {![dict exists $slews $name]} {
-    # A clock generated on an output port, such as a forwarded clock, has no
-    # network inside the chip: its path to the port is timed as data.
-    set outside 1
-    foreach source [get_property [get_clocks $name] sources] {
-      if {![$source is_top_level_port] || [get_property $source direction] ne "output"} {
-        set outside 0
-      }
-    }
-    if {$outside} {
-      note "$item/$name: defined on an output port, with no clock network pins inside the chip"
-    } else {
-      report 0 $item/$name "no clock network pin carries this clock"
-    }
-    continue
-  }
+if {[llength $judged] == 0} {
+  fail_now $item "no clock network pin found, so nothing was measured"
+}
 
-  # Worst limited transition of each pin
-  set pins {}
-  foreach entry [dict get $slews $name] {
-    lassign $entry pin rise fall
-    set worst ""
-    foreach transition [dict keys $clock_limits] {
-      set slew [set $transition]
-      set excess [expr {$slew - [dict get $clock_limits $transition]}]
-      if {$worst eq "" || $excess > $worst} {
-        set worst $excess
-        set worst_slew $slew
-        set worst_transition $transition
-      }
-    }
-    lappend pins [list $pin $worst $worst_slew $worst_transition]
+# Verdict
+# Over the limit, with the driver and fanout of each net
+set judged [lsort -real -decreasing -index 2 $judged]
+set over {}
+set drivers {}
+foreach entry $judged {
+  lassign $entry pin cell excess slew transition limit
+  if {$excess <= 0.0} {
+    break
   }
-  set pins [lsort -real -decreasing -index 1 $pins]
-  set over {}
-  foreach entry $pins {
-    lassign $entry pin excess slew transition
-    if {$excess > 0.0} {
-      lappend over [format "%s %.3f ns %s" $pin $slew $transition]
-    }
+  lappend over [format "%s (%s) %.3f ns %s" $pin $cell $slew $transition]
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_full_name [get_pins -quiet -of_objects $net -filter "direction==output"]]
+  set fanout [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+  if {$driver ne "" && ![dict exists $drivers $driver]} {
+    set driver_cell [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]] getMaster] getName]
+    dict set drivers $driver "$driver ($driver_cell, fanout $fanout)"
   }
-  lassign [lindex $pins 0] pin excess slew transition
-  set limit [tcl::mathfunc::min {*}[dict values $clock_limits]]
-  report [expr {[llength $over] == 0}] $item/$name \
-    [format "%d pins, worst %.3f ns (%s) at %s, limit %.3f ns%s" [llength $pins] $slew $transition $pin $limit \
-      [expr {[llength $over] ? ", [llength $over] over, the worst [join [lrange $over 0 2] {, }]" : ""}]]
+  puts [format "OVER  %s %s %.4f %s limit %.3f net %s driver %s fanout %d" $pin $cell $slew $transition $limit \
+    [get_full_name $net] $driver $fanout]
+}
+set breakdown {}
+dict for {kind count} $counts {
+  lappend breakdown "$count $kind"
+}
+lassign [lindex $judged 0] pin cell excess slew transition limit
+set worst_text [format "worst %.3f ns (%s) at %s (%s), limit %.3f ns" $slew $transition $pin $cell $limit]
+if {[llength $over] == 0} {
+  report 1 $item "[llength $judged] clock pins ([join $breakdown {, }]), $worst_text"
+} else {
+  set next [expr {[llength $over] > 1 ? "; next [join [lrange $over 1 3] {, }]" : ""}]
+  set driven [join [lrange [dict values $drivers] 0 2] {, }]
+  report 0 $item "[llength $over] of [llength $judged] clock pins over the limit, $worst_text$next; nets driven by $driven"
+}
+
+set pads [lsort -real -decreasing -index 1 $pads]
+if {[llength $pads] > 0} {
+  set listed {}
+  foreach entry [lrange $pads 0 3] {
+    lappend listed [format "%s %.3f ns" {*}$entry]
+  }
+  note "$item: [llength $pads] pad pins on clock paths, not judged: [join $listed {, }]"
 }
 finish
