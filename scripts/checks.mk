@@ -16,10 +16,10 @@ CHECK_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_PLACED_DEF))
 CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree --spef $(FINAL_SPEF))
 CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
 
-CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-bond-list \
-  check-board-timing reset-sim
+CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-top-layer \
+  check-bond-list check-board-timing reset-sim
 FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
-  fail-case-bond-list fail-case-board-timing fail-case-reset-sim
+  fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-reset-sim
 
 .PHONY: checks checks-fail-cases $(CHECKS) $(FAIL_CASES)
 .NOTPARALLEL: checks checks-fail-cases
@@ -45,6 +45,10 @@ check-tm2-spacing:
 
 check-clock-slew:
 	scripts/check_clock_slew $(CHECK_TIMING) $(CHECK_DEF)
+
+# On the routed layout only: a placed one has no wiring to judge
+check-top-layer:
+	$(PYTHON_EXE) scripts/check_top_layer.py $(FINAL_DEF)
 
 check-bond-list:
 	scripts/check_bond_list $(CHECK_DEF) flow/pinout.csv $(CHECKS_OUT)/bond_list.csv
@@ -105,9 +109,14 @@ fail-case-tm2-spacing:
 	    --markers $(CASES_OUT)/tm2_spacing/markers_gds.txt)
 
 fail-case-clock-slew:
-	$(call expect_failure,clock_slew,^FAIL  func/slow/clk_core: ,\
-	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew --extra-sdc tests/cases/clock_slew/tight_limit.sdc \
-	    $(CHECK_TIMING) $(CHECK_DEF))
+	$(call derive_case,tests/cases/clock_slew/weak_clock_buffer.sed,$(CHECK_DEF),$(CASES_OUT)/clock_slew.def)
+	$(call expect_failure,clock_slew,^FAIL  func/slow_1p08V_125C: .*; nets driven by .*\(sg13g2_buf_1,\
+	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew $(CHECK_TIMING) $(CASES_OUT)/clock_slew.def)
+
+fail-case-top-layer:
+	$(call derive_case,tests/cases/top_layer/metal3_to_topmetal1.sed,$(FINAL_DEF),$(CASES_OUT)/top_layer.def)
+	$(call expect_failure,top_layer,^FAIL  TopMetal1: 1 wires ,\
+	  $(PYTHON_EXE) scripts/check_top_layer.py $(CASES_OUT)/top_layer.def)
 
 fail-case-bond-list:
 	$(call derive_case,tests/cases/bond_list/swapped_pads.sed,$(CHECK_DEF),$(CASES_OUT)/bond_list.def)
