@@ -110,7 +110,7 @@ fail-case-tm2-spacing:
 
 fail-case-clock-slew:
 	$(call derive_case,tests/cases/clock_slew/weak_clock_buffer.sed,$(CHECK_DEF),$(CASES_OUT)/clock_slew.def)
-	$(call expect_failure,clock_slew,^FAIL  func/slow_1p08V_125C: .*; nets driven by .*\(sg13g2_buf_1,\
+	$(call expect_failure,clock_slew,^FAIL  func/slow_1p08V_125C: .*; nets driven by .* .sg13g2_buf_1. fanout,\
 	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew $(CHECK_TIMING) $(CASES_OUT)/clock_slew.def)
 
 fail-case-top-layer:
