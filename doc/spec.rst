@@ -145,6 +145,28 @@ slot, and the laser pad flops load only on edges where las_clk falls, exactly
 pad for one las_clk period, launched by the falling edge and centred on the
 next rising edge, where the laser driver samples it.
 
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The sign-off holds the registers' clock pins to 150 ps at the typical
+corner, but the tree is built and repaired at the slow corner, so the
+constraints give the slow-corner limit that keeps the typical one. Every
+transition table of the tree's buffers, inverters and clock gate is at least
+1.17 times slower at the slow corner than at the typical one for the same
+input slew and load, and the slow corner's extraction gives the wires 12%
+more capacitance with the same resistance. A pin's slew at the slow corner
+is therefore at least 1.12 times its slew at the typical corner, however
+much of it comes from the wire, and 150 ps x 1.12 = 168 ps. Both modes set
+``set_max_transition 0.165 -clock_path`` on every clock. In practice the
+margin is larger, because the cells dominate: on run rel6 the worst register
+clock pin had 81 ps at the slow corner and 53 ps at the typical one.
+
+The limit holds at every corner, for every pin of the tree from the first
+cell behind each clock pad to the clock pins of the registers and SRAMs.
+The input pads' own pins are left out, because a pad's core-side output is
+at least 208 ps (10% to 90%) at the slow corner into the smallest load of
+its table, and its outer pin carries the board's edge.
+
 Video input
 -----------
 
