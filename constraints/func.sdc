@@ -25,8 +25,9 @@ create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 # The limit binds at the slow corner, where the tree is built, and keeps the
 # registers' clock pins within 150 ps at the typical corner. The timer holds
 # it on ideal clocks only, so the propagated tree is measured by
-# scripts/check_clock_slew.
-set_max_transition 0.165 -clock_path [all_clocks]
+# scripts/check_clock_slew, and the flow sizes the tree against it.
+set clock_path_slew 0.165
+set_max_transition $clock_path_slew -clock_path [all_clocks]
 
 set fastest_period 8.333
 source [file join [file dirname [info script]] common.sdc]
