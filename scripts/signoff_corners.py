@@ -35,7 +35,10 @@ def main():
     args = parser.parse_args()
 
     os.environ.setdefault('PDK_ROOT', '/opt/pdk')
-    config = load(args.config)
+    try:
+        config = load(args.config)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f'{args.config} could not be read: {error}')
     macros = [macro['name'] for macro in config.get('macro', [])]
 
     # Entries of one corner name are merged: the limits give the role, the
