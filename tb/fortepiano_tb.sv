@@ -103,6 +103,12 @@ module fortepiano_tb;
   localparam realtime SCAN_FLUSH_NS = 100000.0;
   localparam int      SCAN_CHECK_CYCLES = 600;
 
+  // mir_zc changes on a falling edge, and the edge event of a rise falls on the third rising
+  // edge after it (two synchronizer flops and zc3)
+  localparam real     EDGE_EVENT_DELAY_CYCLES = 2.5;
+  localparam int      LOCK_BOUND_PERIODS = 40;
+  localparam int      WINDOW_GAP_LIMIT_CYCLES = 5000;
+
   localparam int PATTERN_WORKLOAD = 0;
   localparam int PATTERN_PAIRED = 1;
   localparam int PATTERN_FULL_SCALE = 2;
@@ -1111,6 +1117,21 @@ module fortepiano_tb;
 
   longint  lock_fall_cycle;
 
+  // Windows at the pins, judged without the model: once the first valid sample is seen, every
+  // run of valid samples must be a whole window and the runs must keep coming
+  bit      window_watch;
+  string   window_watch_case;
+  int      valid_run;
+  int      watched_windows;
+  int      watch_errors;
+  longint  watch_last_valid_tick;
+  longint  watch_first_valid_tick;
+  realtime watch_first_valid_time;
+  bit      watch_first_forward;
+  bit      locked_before;
+  realtime core_start_time;
+  bit      pad_forward;
+
   function automatic void start_models();
     position.reset();
     correlator.reset();
@@ -1122,8 +1143,10 @@ module fortepiano_tb;
     sweep_now.slot = -1;
     sweep_now.line_id = -1;
     core_running = 1;
+    core_start_time = last_posedge;
     reset_expected = 0;
     lock_fall_cycle = -1;
+    locked_before = 0;
     pair_number = -1;
     if (mirror_restart && !mirror_started)
       mirror.start(mirror_restart_turn);
@@ -1231,6 +1254,7 @@ module fortepiano_tb;
     if (pad_queue.size() > 0 && pad_queue[0].cycle == cycle) begin
       pad_sample_t wanted;
       wanted = pad_queue.pop_front();
+      pad_forward = wanted.forward;
       if (!las_fell)
         fail($sformatf("sample %0d of window %0d is due on cycle %0d, where las_clk does not fall",
                        wanted.sample, wanted.window, cycle));
@@ -1272,6 +1296,74 @@ module fortepiano_tb;
       fail($sformatf("las_valid %0b las_data %06h outside a window sample on cycle %0d",
                      las_valid, las_data, cycle));
     end
+  endfunction
+
+  function automatic void start_window_watch(string name);
+    window_watch = 1;
+    window_watch_case = name;
+    // A window already at the pins is not judged
+    valid_run = (las_valid === 1'b1) ? -1 : 0;
+    watched_windows = 0;
+    watch_errors = 0;
+    watch_last_valid_tick = -1;
+    watch_first_valid_tick = -1;
+  endfunction
+
+  function automatic void stop_window_watch();
+    window_watch = 0;
+    note($sformatf("%s: %0d whole windows at the pins, %0d faults", window_watch_case, watched_windows,
+                   watch_errors));
+  endfunction
+
+  function automatic void watch_fail(string message);
+    watch_errors++;
+    fail($sformatf("%s: %s", window_watch_case, message));
+  endfunction
+
+  function automatic void watch_windows();
+    if (!window_watch)
+      return;
+    if (valid_run < 0) begin
+      if (las_valid !== 1'b1)
+        valid_run = 0;
+      return;
+    end
+    if (las_valid === 1'b1) begin
+      if (watch_first_valid_tick < 0) begin
+        watch_first_valid_tick = tick;
+        watch_first_valid_time = last_posedge;
+        watch_first_forward = pad_forward;
+      end
+      valid_run++;
+      watch_last_valid_tick = tick;
+      return;
+    end
+    if (valid_run > 0) begin
+      if (valid_run == WINDOW_SAMPLES)
+        watched_windows++;
+      else
+        watch_fail($sformatf("a run of %0d valid samples ended at the pins, not a window of %0d",
+                             valid_run, WINDOW_SAMPLES));
+      valid_run = 0;
+    end
+    if (watch_last_valid_tick >= 0 && tick - watch_last_valid_tick == WINDOW_GAP_LIMIT_CYCLES)
+      watch_fail($sformatf("las_valid has been low for %0d cycles", WINDOW_GAP_LIMIT_CYCLES));
+  endfunction
+
+  // The lock flag rises only at an edge event, and an edge event belongs to a real rise of
+  // mir_zc, never to a bounce after it
+  function automatic void check_lock_rise();
+    real since_rise;
+    if (step_now.locked && !locked_before) begin
+      since_rise = (last_posedge - mirror.last_rise_time) / period_ns;
+      if (!step_now.edge_event || since_rise < EDGE_EVENT_DELAY_CYCLES - 0.2 ||
+          since_rise > EDGE_EVENT_DELAY_CYCLES + 0.2)
+        fail($sformatf("the lock flag rose %0.1f cycles after the last real rise of mir_zc, not at its edge event (%0.1f cycles)",
+                       since_rise, EDGE_EVENT_DELAY_CYCLES));
+      else if (verbose)
+        note("lock flag rose at the edge event of a real crossing");
+    end
+    locked_before = step_now.locked;
   endfunction
 
   task automatic edge_checks();
@@ -1339,6 +1431,9 @@ module fortepiano_tb;
         locked_since_tick = -1;
       end
       check_pads(las_fell);
+      if (las_fell)
+        watch_windows();
+      check_lock_rise();
 
       // Independent bound: nothing valid later than 13 cycles after the lock flag fell
       if (lock_fall_cycle >= 0 && las_valid === 1'b1 &&
@@ -1475,6 +1570,21 @@ module fortepiano_tb;
       finish_run();
     end else begin
       note("locked");
+    end
+  endtask
+
+  function automatic real mirror_period_ns();
+    return 1.0e9 / mirror.frequency_hz;
+  endfunction
+
+  // First valid sample at the pins since the window watch started, by the given time
+  task automatic wait_first_valid(input realtime limit);
+    while (watch_first_valid_tick < 0 && $realtime < limit)
+      @(negedge clk_core);
+    if (watch_first_valid_tick < 0) begin
+      watch_fail($sformatf("no valid sample at the pins %0.1f us after the core reset ended",
+                           (limit - core_start_time) / 1000.0));
+      finish_run();
     end
   endtask
 
@@ -1843,13 +1953,26 @@ module fortepiano_tb;
   task automatic run_lock();
     int residual_before;
     make_edges();
+
+    // A 90 degree initial error, with every crossing bouncing from start-up on. The lock must
+    // rise at a real crossing, which lies in a forward window, so the first valid window at
+    // the pins is a reverse one and every window after it is whole.
+    mirror.set_bounce(1);
+    start_window_watch("bounce from start-up");
     mirror_restart_turn = 0.25;
     bring_up(PATTERN_PAIRED);
     mirror_restart_turn = 0.0;
     mirror_restart = 0;
-    wait_locked(40);
+    wait_locked(LOCK_BOUND_PERIODS);
+    wait_first_valid(core_start_time + (LOCK_BOUND_PERIODS + 1) * mirror_period_ns());
+    note($sformatf("first valid sample %0.1f us after the core reset ended", (watch_first_valid_time - core_start_time) / 1000.0));
+    if (watch_first_forward)
+      watch_fail("the first valid window is a forward one, so the lock rose away from a rising crossing");
     wait_pairs(2);
     poll_status();
+    stop_window_watch();
+    if (watched_windows < 4)
+      fail($sformatf("only %0d whole windows while the mirror bounced from start-up", watched_windows));
 
     // mir_lock low for a mirror period; the residual holds until a whole pair
     // has been measured after relock
@@ -1928,6 +2051,32 @@ module fortepiano_tb;
         end
       end
     end
+
+    // Bounce at every crossing of a locked mirror: the lock stays and so does the pairing
+    mirror.set_frequency(18000.0);
+    wait_locked();
+    wait_pairs(2);
+    start_window_watch("bounce on a locked mirror");
+    mirror.set_bounce(1);
+    note("mir_zc bounces at every crossing");
+    for (int m = 0; m < 3; m++) begin
+      poll_pair_end();
+      if (pair_log[pair_log.size() - 1].result.rp_valid) begin
+        int residual;
+        residual = pair_log[pair_log.size() - 1].result.rp;
+        if (residual < 0)
+          residual = -residual;
+        if (residual > PAIRED_BOUND_Q8)
+          fail($sformatf("phase residual %0d Q8 while mir_zc bounced", pair_log[pair_log.size() - 1].result.rp));
+      end else begin
+        fail("a pair gave no phase residual while mir_zc bounced");
+      end
+    end
+    stop_window_watch();
+    mirror.set_bounce(0);
+    note($sformatf("%0d crossings bounced, %0d extra level changes", mirror.bounced_crossings, mirror.bounce_toggles));
+    if (watched_windows < 5)
+      fail($sformatf("only %0d whole windows while mir_zc bounced", watched_windows));
     poll_status(2);
     note($sformatf("largest settled phase residual %0d Q8 over %0d pairs", largest, bounded));
     if (bounded < 6)
@@ -2210,6 +2359,18 @@ module fortepiano_tb;
     sweeps_seen = 0;
     locked_since_tick = -1;
     lock_fall_cycle = -1;
+    locked_before = 0;
+    window_watch = 0;
+    window_watch_case = "";
+    valid_run = 0;
+    watched_windows = 0;
+    watch_errors = 0;
+    watch_last_valid_tick = -1;
+    watch_first_valid_tick = -1;
+    watch_first_valid_time = 0;
+    watch_first_forward = 0;
+    core_start_time = 0;
+    pad_forward = 0;
     control_word = '{16'h0100, GAIN_RESET, LOOP_GAINS_RESET, PHASE_OFFSET_RESET};
     core_control = control_word;
     pending_control = control_word;
