@@ -90,7 +90,11 @@ module fortepiano_tb;
   localparam int      PAIRED_BOUND_Q8 = 32;
   localparam longint  PHASE_LIMIT = (64'sd1 <<< 27) - 1;
   localparam int      PHASE_BASE = -1536;
-  localparam logic [15:0] PHASE_STEP = 16'h0600;
+  localparam int      CAPTURE_INSIDE_LOW = 32'sh0700;
+  localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00;
+  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0700;
+  localparam int      CAPTURE_SETTLE_PAIRS = 16;
+  localparam int      CAPTURE_BOUND_Q8 = 64;
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
   localparam int      SNAPSHOT_DELAY_CYCLES = 16;
@@ -2182,49 +2186,121 @@ module fortepiano_tb;
     end
   endtask
 
+  // A PHASE_OFFSET step, counted in pairs from the first pair whose two sweeps both use it
+  int step_pair_base;
+
+  // A write landed after a pair's reverse window takes effect at the next pair start, one
+  // landed early in a forward sweep at the reverse sweep start that follows
+  task automatic phase_offset_step(input int step, input bit at_pair_start = 1);
+    logic [15:0] value;
+    value = 16'(int'($signed(control_word[3])) + step);
+    control_word[3] = value;
+    landing_offset = at_pair_start ? -200 : 400;
+    ring_frame(LAND_PAIR_END);
+    landing_offset = 150;
+    do
+      @(negedge clk_core);
+    while (!(core_running && step_now.pair_start && position.phase_offset == value));
+    step_pair_base = pairs_finished;
+    note($sformatf("PHASE_OFFSET %04h (step %0d) in use from this pair", value, step));
+  endtask
+
+  task automatic wait_step_pairs(input int count);
+    if (pairs_finished - step_pair_base < count)
+      wait_pairs(count - (pairs_finished - step_pair_base));
+  endtask
+
+  // Outside the capture range no third is accepted from the first pair at the new value, and
+  // the correction and residual hold, as the host reads them
+  task automatic capture_outside(input int step);
+    int corr_held;
+    int residual_held;
+
+    // Read during pair 2, with the correction of the last pair before the step applied
+    phase_offset_step(step);
+    wait_step_pairs(1);
+    read_status();
+    corr_held = last_status[F_CORR_PHASE];
+    residual_held = last_status[F_RESIDUAL];
+    for (int n = 0; n < 4; n++) begin
+      if (last_status[F_ACCEPTED] != 0 || last_status[F_LOCKED] != 1 ||
+          last_status[F_CORR_PHASE] != corr_held || last_status[F_RESIDUAL] != residual_held)
+        fail($sformatf("step %0d, outside the capture range, pair %0d: accepted %03b LOCKED %0d CORR_PHASE %04h RESIDUAL %04h, expected 000, 1, %04h and %04h held",
+                       step, pairs_finished - step_pair_base, last_status[F_ACCEPTED], last_status[F_LOCKED],
+                       last_status[F_CORR_PHASE], last_status[F_RESIDUAL], corr_held, residual_held));
+      wait_pairs(1);
+      read_status();
+    end
+    note($sformatf("step %0d: accepted 000 and CORR_PHASE held at %04h over pairs 1 to %0d", step, corr_held,
+                   pairs_finished - step_pair_base));
+  endtask
+
+  // Inside the range at LOOP_GAINS_FAST, RESIDUAL must be within a quarter point from the
+  // 16th pair on
+  task automatic capture_inside(input int step);
+    phase_offset_step(step);
+    wait_step_pairs(CAPTURE_SETTLE_PAIRS);
+    for (int n = 0; n < 3; n++) begin
+      read_status();
+      if (last_status[F_ACCEPTED][1] != 1 || signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
+          signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8)
+        fail($sformatf("step %0d, inside the capture range, pair %0d: accepted %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
+                       step, pairs_finished - step_pair_base, last_status[F_ACCEPTED],
+                       signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
+    end
+    note_pairing();
+    note($sformatf("step %0d: RESIDUAL %0d at pair %0d, CORR_PHASE %0d (x 2^12)", step,
+                   signed_word(last_status[F_RESIDUAL]), pairs_finished - step_pair_base,
+                   signed_word(last_status[F_CORR_PHASE])));
+  endtask
+
+  // The host keeps CORR_PHASE + PHASE_OFFSET from its last good reading and, after a loss,
+  // writes PHASE_OFFSET back to that less the CORR_PHASE that now holds
+  int pairing_value;
+
+  task automatic note_pairing();
+    pairing_value = signed_word(last_status[F_CORR_PHASE]) + int'($signed(control_word[3]));
+  endtask
+
+  task automatic restore_pairing();
+    phase_offset_step(pairing_value - signed_word(last_status[F_CORR_PHASE]) - int'($signed(control_word[3])));
+    wait_step_pairs(2);
+    read_status();
+    if (last_status[F_ACCEPTED][1] != 1)
+      fail($sformatf("third 1 was not accepted again after PHASE_OFFSET was restored (%03b)", last_status[F_ACCEPTED]));
+    wait_pairs(2);
+    read_status();
+    note_pairing();
+  endtask
+
   task automatic run_loop();
     make_edges();
     bring_up(PATTERN_PAIRED);
     wait_locked();
-    wait_pairs(1);
+    control_word[2] = LOOP_GAINS_FAST;
+    poll_status();
+    wait_pairs(2);
+    read_status();
+    note_pairing();
 
-    // A static phase offset, cancelled by the loop through CORR_PHASE. The step
-    // puts the peak near the low end of the search window, and its removal later
-    // moves it to the other side.
-    begin
-      int first_residual;
-      int last_residual;
-      int corr_offset;
-      int corr_back;
-      control_word[2] = LOOP_GAINS_FAST;
-      control_word[3] = PHASE_STEP;
-      poll_status();
-      wait_pairs(2);
-      read_status();
-      first_residual = signed_word(last_status[F_RESIDUAL]);
-      for (int n = 0; n < 7; n++)
-        poll_pair_end();
-      read_status();
-      last_residual = signed_word(last_status[F_RESIDUAL]);
-      corr_offset = signed_word(last_status[F_CORR_PHASE]);
-      note($sformatf("PHASE_OFFSET %04h: residual %0d, then %0d; CORR_PHASE %0d (x 2^12)", PHASE_STEP,
-                     first_residual, last_residual, corr_offset));
-      if (!(corr_offset < 0 && 2 * (last_residual < 0 ? -last_residual : last_residual) <
-            (first_residual < 0 ? -first_residual : first_residual)))
-        fail($sformatf("the loop did not converge on PHASE_OFFSET %04h: residual %0d then %0d, CORR_PHASE %0d",
-                       PHASE_STEP, first_residual, last_residual, corr_offset));
+    // Just outside below, the host's recovery, just inside below, and just outside above
+    // from the loop settled there
+    capture_outside(CAPTURE_OUTSIDE_LOW);
+    restore_pairing();
+    capture_inside(CAPTURE_INSIDE_LOW);
+    capture_outside(CAPTURE_OUTSIDE_HIGH);
+    restore_pairing();
 
-      control_word[3] = 16'h0000;
-      poll_status();
-      for (int n = 0; n < 5; n++)
-        poll_pair_end();
+    // The same low step landed so that the pair in which it takes effect sees half of it
+    phase_offset_step(CAPTURE_OUTSIDE_LOW, 0);
+    for (int n = 0; n < 3; n++) begin
+      wait_pairs(1);
       read_status();
-      corr_back = signed_word(last_status[F_CORR_PHASE]);
-      note($sformatf("PHASE_OFFSET 0000 again: CORR_PHASE %0d (x 2^12)", corr_back));
-      if (corr_back <= corr_offset)
-        fail($sformatf("CORR_PHASE did not move back after the offset was removed (%0d, then %0d)", corr_offset,
-                       corr_back));
+      note($sformatf("step %0d from a reverse sweep, pair %0d: accepted %03b RESIDUAL %0d CORR_PHASE %0d", CAPTURE_OUTSIDE_LOW,
+                     pairs_finished - step_pair_base, last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
+                     signed_word(last_status[F_CORR_PHASE])));
     end
+    restore_pairing();
 
     // Black lines leave the corrections where they are, once the last lines with
     // content have left the store and their estimate has been applied (n+2)
@@ -2437,7 +2513,8 @@ module fortepiano_tb;
       case (test_name)
         "lock": timeout_us = 3500;
         "resets": timeout_us = 2500;
-        "soft_resets", "loop", "mbist": timeout_us = 2000;
+        "soft_resets", "mbist": timeout_us = 2000;
+        "loop": timeout_us = 5500;
         "lags": timeout_us = 3000;
         default: timeout_us = 1500;
       endcase
