@@ -125,6 +125,12 @@ module fortepiano_tb;
   localparam int LAND_MID_LINE = 2;
   localparam int LAND_PAIR_END = 3;
   localparam int LAND_MID_REVERSE = 4;
+  localparam int LAND_RELEASE_LINE = 5;
+
+  // Line kept by the store model against the reset intervals, or taken as lost
+  localparam int LINE_JUDGED = 0;
+  localparam int LINE_KEPT = 1;
+  localparam int LINE_LOST = 2;
 
   // Loads around the end of a pair's reverse window, which lies about 340 cycles before the
   // pair start, so that status captures also fall while the loop filter works
@@ -273,6 +279,7 @@ module fortepiano_tb;
     realtime hsync_launch;
     realtime first_launch;
     realtime last_launch;
+    int      forced;
   } video_event_t;
 
   // Lines other than the usual one. A burst sends count pixels that each carry HSYNC and
@@ -455,7 +462,9 @@ module fortepiano_tb;
     fortepiano_line_store_model probe;
     probe = new store;
     foreach (video_events[n])
-      if (!video_events[n].complete)
+      if (video_events[n].forced == LINE_LOST)
+        continue;
+      else if (!video_events[n].complete)
         repeat (video_events[n].count)
           probe.line_start(video_events[n].line_id);
       else
@@ -521,6 +530,54 @@ module fortepiano_tb;
   int      lines_sent;
   int      guard_delays;
 
+  // A line whose first pixel, with HSYNC and DE, is launched on the vid_clk rising edge at
+  // timed_line_time. Lines that would run into it are held back until it has gone.
+  bit      timed_line_requested;
+  realtime timed_line_time;
+  int      timed_line_forced;
+  int      timed_line_id;
+
+  task automatic send_timed_line();
+    int          line_id;
+    realtime     video_period;
+    video_event_t start_event;
+    video_event_t end_event;
+    video_period = 2.0 * host.half_period();
+    line_id = next_line_id;
+    next_line_id++;
+    timed_line_id = line_id;
+    for (int x = 0; x < LINE_PIXELS; x++)
+      sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
+    while ($realtime + 1.5 * video_period < timed_line_time)
+      host.launch(24'h0, 0, 0, 0);
+    start_event.arrival = timed_line_time + VIDEO_NOMINAL_NS;
+    start_event.complete = 0;
+    start_event.line_id = line_id;
+    start_event.count = 1;
+    start_event.hsync_launch = timed_line_time;
+    start_event.first_launch = timed_line_time;
+    start_event.last_launch = timed_line_time + (LINE_PIXELS - 1) * video_period;
+    start_event.forced = timed_line_forced;
+    end_event = start_event;
+    end_event.arrival = start_event.last_launch + VIDEO_NOMINAL_NS;
+    end_event.complete = 1;
+    end_event.count = LINE_PIXELS;
+    video_events.push_back(start_event);
+    video_events.push_back(end_event);
+    for (int x = 0; x < LINE_PIXELS; x++) begin
+      host.launch(sent_lines[line_id % HISTORY][x], 1, x == 0, 0);
+      if (x == 0 && ($realtime - timed_line_time > 0.5 || timed_line_time - $realtime > 0.5))
+        fail($sformatf("the timed line's first pixel went out at %0.3f ns, not at %0.3f ns", $realtime,
+                       timed_line_time));
+    end
+    repeat (line_back_porch)
+      host.launch(24'h0, 0, 0, 0);
+    note($sformatf("line %0d launched from the vid_clk edge at %0.3f us, %s", line_id, timed_line_time / 1000.0,
+                   timed_line_forced == LINE_KEPT ? "to be kept" : "to be lost"));
+    timed_line_time = 0;
+    lines_sent++;
+  endtask
+
   task automatic video_stream();
     forever begin
       int      extra;
@@ -540,6 +597,12 @@ module fortepiano_tb;
       bit      align;
 
       wait (video_enabled);
+      if (timed_line_requested) begin
+        wait (timed_line_time > 0);
+        send_timed_line();
+        timed_line_requested = 0;
+        continue;
+      end
       if (video_stop_ns > 0) begin
         realtime duration;
         duration = video_stop_ns;
@@ -634,6 +697,7 @@ module fortepiano_tb;
         start_event.first_launch = first_launch;
         start_event.last_launch = (plan.kind == LINE_FULL) ? last_launch :
                                   first_launch + (plan.count - 1) * video_period;
+        start_event.forced = LINE_JUDGED;
         end_event = start_event;
         end_event.arrival = start_event.last_launch + VIDEO_NOMINAL_NS;
         end_event.complete = 1;
@@ -866,6 +930,46 @@ module fortepiano_tb;
     return last_posedge + real'((distance + longint'(step_now.inc) - 1) / longint'(step_now.inc)) * period_ns;
   endfunction
 
+  // Release of a soft reset cleared by the ring_load at load_time. The update toggle passes two
+  // synchronizer flops in clk_core and the control registers load on the flip, so on the third
+  // clk_core edge. Each domain's reset synchronizer then releases after two edges of its own
+  // clock: the core runs from the edge after that, where las_clk first rises, and video_in
+  // captures the pixel launched on the second vid_clk rising edge.
+  localparam real NEXT_FRAME_RING_PERIODS = 162.0;
+
+  typedef struct {
+    realtime control_edge;
+    realtime core_first;
+    realtime video_first;
+  } release_t;
+
+  int release_line_offset;
+
+  function automatic realtime core_edge_after(realtime t);
+    longint n;
+    n = longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
+    return period_ns / 2.0 + n * period_ns;
+  endfunction
+
+  function automatic realtime video_edge_after(realtime t);
+    longint n;
+    n = longint'($floor((t - last_vid_rise) / VIDEO_PERIOD_NS)) + 1;
+    return last_vid_rise + n * VIDEO_PERIOD_NS;
+  endfunction
+
+  function automatic release_t release_edges_from(realtime load_time);
+    release_t r;
+    r.control_edge = core_edge_after(load_time) + 2.0 * period_ns;
+    r.core_first = r.control_edge + 3.0 * period_ns;
+    r.video_first = video_edge_after(r.control_edge) + VIDEO_PERIOD_NS;
+    return r;
+  endfunction
+
+  realtime last_vid_rise;
+
+  always @(posedge vid_clk)
+    last_vid_rise = $realtime;
+
   function automatic bit landing_ok(int mode, realtime load_time);
     realtime starts [4];
     int      count;
@@ -901,6 +1005,16 @@ module fortepiano_tb;
       end
       LAND_MID_LINE:
         return load_time >= current_first_launch + 2000.0 && load_time <= current_last_launch - 2000.0;
+      LAND_RELEASE_LINE: begin
+        // The frame that follows this one at once releases the reset, and the timed line
+        // that comes with it must keep clear of sweep starts at both ends
+        realtime first_launch;
+        first_launch = release_edges_from(load_time + NEXT_FRAME_RING_PERIODS * ring.period_ns).video_first +
+                       release_line_offset * VIDEO_PERIOD_NS;
+        return video_time_safe(first_launch, first_launch + VIDEO_LATENCY_NS) &&
+               video_time_safe(first_launch + (LINE_PIXELS - 1) * VIDEO_PERIOD_NS,
+                               first_launch + (LINE_PIXELS - 1) * VIDEO_PERIOD_NS + VIDEO_LATENCY_NS);
+      end
       LAND_MID_REVERSE: begin
         longint      cycles;
         logic [31:0] phase_then;
@@ -917,6 +1031,10 @@ module fortepiano_tb;
     endcase
   endfunction
 
+  realtime planned_load_time;
+  realtime expected_load;
+  realtime expected_core_first;
+
   // Shift the control words into the ring; the frame lands where mode asks
   task automatic ring_frame(input int mode = LAND_SWEEP, input bit reset_change = 0);
     realtime load_time;
@@ -928,6 +1046,7 @@ module fortepiano_tb;
       if (landing_ok(mode, load_time))
         break;
     end
+    planned_load_time = load_time;
     if (reset_change) begin
       add_hazard(load_time - 300.0, load_time + RESET_MARGIN_NS + CONTROL_DELAY_CYCLES * period_ns);
       add_hazard(load_time + 1600.0 * period_ns, load_time + 1780.0 * period_ns);
@@ -1165,11 +1284,11 @@ module fortepiano_tb;
       if (!core_running)
         continue;
       if (!e.complete) begin
-        if (!in_video_reset(e.hsync_launch, e.first_launch))
+        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.first_launch)))
           repeat (e.count)
             store.line_start(e.line_id);
       end else begin
-        if (!in_video_reset(e.hsync_launch, e.last_launch))
+        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.last_launch)))
           store.pixels(e.count - 1);
       end
     end
@@ -1405,8 +1524,13 @@ module fortepiano_tb;
         tick > 2 && !las_now)
       fail($sformatf("las_valid %0b las_data %06h while the core is in reset", las_valid, las_data));
 
-    if (reset_acted && !core_running && !las_before && las_now)
+    if (reset_acted && !core_running && !las_before && las_now) begin
+      if (expected_core_first > 0 && (last_posedge < expected_core_first - 1.0 || last_posedge > expected_core_first + 1.0))
+        fail($sformatf("las_clk first rose %0.1f cycles after the soft reset's clearing ring_load, not %0.1f",
+                       (last_posedge - expected_load) / period_ns, (expected_core_first - expected_load) / period_ns));
+      expected_core_first = 0;
       start_models();
+    end
 
     if (core_running) begin
       if (las_now == las_before && !reset_expected)
@@ -1828,8 +1952,59 @@ module fortepiano_tb;
     wait_locked();
     wait_pairs(1);
     poll_status(2);
+
+    // Each alone and both together at the shortest length, with first-cycle accesses
+    soft_reset_minimum(1, 0, 0);
+    wait_pairs(2);
+    poll_status(2);
+    soft_reset_minimum(1, 0, -1);
+    wait_pairs(2);
+    poll_status(2);
+    soft_reset_minimum(0, 1, 0);
+    wait_locked();
+    wait_pairs(2);
+    poll_status(2);
+    soft_reset_minimum(1, 1, 0);
+    wait_locked();
+    wait_pairs(2);
+    poll_status(2);
     if (full_windows < 4)
       fail($sformatf("only %0d windows had all 1,320 samples valid", full_windows));
+  endtask
+
+  // Soft resets at the shortest length the ring gives, set by one frame and cleared by the
+  // next, with a line start launched on the release edge that the specification gives (kept)
+  // or one vid_clk period before it (lost), and mir_zc rising for the first core edge
+  task automatic soft_reset_minimum(input bit video, input bit core, input int line_offset);
+    release_t r;
+    timed_line_requested = video;
+    release_line_offset = line_offset;
+    control_word[0][2] = video;
+    control_word[0][3] = core;
+    ring_frame(video ? LAND_RELEASE_LINE : LAND_SWEEP, 1);
+    expected_load = planned_load_time + NEXT_FRAME_RING_PERIODS * ring.period_ns;
+    r = release_edges_from(expected_load);
+    if (video) begin
+      timed_line_forced = (line_offset >= 0) ? LINE_KEPT : LINE_LOST;
+      timed_line_time = r.video_first + line_offset * VIDEO_PERIOD_NS;
+    end
+    if (core) begin
+      expected_core_first = r.core_first;
+      fork
+        begin
+          #(r.core_first - period_ns - $realtime);
+          mirror.start(0.0);
+          mirror_started = 1;
+        end
+      join_none
+    end
+    control_word[0][2] = 0;
+    control_word[0][3] = 0;
+    ring_frame(LAND_NOW, 1);
+    if (planned_load_time != expected_load)
+      fail($sformatf("the clearing frame loaded at %0.3f ns, not at %0.3f ns", planned_load_time, expected_load));
+    note($sformatf("soft reset %0b%0b for %0.1f us", core, video, (planned_load_time - expected_load) / 1000.0 +
+                   NEXT_FRAME_RING_PERIODS * ring.period_ns / 1000.0));
   endtask
 
   task automatic run_host_rate(input bit fast);
@@ -2446,6 +2621,15 @@ module fortepiano_tb;
     watch_first_valid_time = 0;
     watch_first_forward = 0;
     core_start_time = 0;
+    timed_line_requested = 0;
+    timed_line_time = 0;
+    timed_line_forced = LINE_JUDGED;
+    timed_line_id = -1;
+    release_line_offset = 0;
+    planned_load_time = 0;
+    expected_load = 0;
+    expected_core_first = 0;
+    last_vid_rise = 0;
     pad_forward = 0;
     control_word = '{16'h0100, GAIN_RESET, LOOP_GAINS_RESET, PHASE_OFFSET_RESET};
     core_control = control_word;
@@ -2513,7 +2697,8 @@ module fortepiano_tb;
       case (test_name)
         "lock": timeout_us = 3500;
         "resets": timeout_us = 2500;
-        "soft_resets", "mbist": timeout_us = 2000;
+        "mbist": timeout_us = 2000;
+        "soft_resets": timeout_us = 3000;
         "loop": timeout_us = 5500;
         "lags": timeout_us = 3000;
         default: timeout_us = 1500;
