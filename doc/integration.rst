@@ -47,6 +47,18 @@ the layout's netlist. The shift constraints are ``constraints/shift.sdc``.
 Memory test runs on chip through the register ring (CTRL.MBIST_START with
 both soft resets set) and reports a fail flag for each of the ten SRAMs.
 
+Mirror sense
+------------
+
+mir_zc comes from the board's mirror position comparator and mir_lock from
+the mirror driver. Both are asynchronous. The comparator may bounce for at
+most 2 us after each crossing, with each level held for at least one
+clk_core period (8.3 ns), and must hold its level at all other times. The
+chip ignores the rises of such a bounce, as the specification's section on
+phase lock derives. A longer bounce, with a low run of 8.5 us or more
+inside it, can give an edge event at a falling crossing. The loop takes it
+as a phase error of half a turn, and the lock falls.
+
 Pairing loop capture range and recovery
 ---------------------------------------
 
@@ -114,7 +126,7 @@ search always falls inside it. Each value is held for three pairs, because
 it takes effect at the next sweep start, the first pair wholly at the new
 value ends one to two pairs later, and its status comes back in the second
 frame after that. The search stops at the first value that sets bit 14.
-The loop then settles within 60 pairs at the reset gains, or within 16 pairs
+The loop then settles within 90 pairs at the reset gains, or within 20 pairs
 with LOOP_GAINS = 0x01BB, which the host can set for the recovery and restore
 afterwards. LOOP_EN may stay 1 throughout, since no filter moves while no
 third is accepted.
