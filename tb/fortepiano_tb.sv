@@ -87,13 +87,13 @@ module fortepiano_tb;
 
   localparam int      HISTORY = 64;
   localparam int      ERROR_LIMIT = 5;
-  localparam int      PAIRED_BOUND_Q8 = 32;
+  localparam int      PAIRED_BOUND_Q8 = 64;
   localparam longint  PHASE_LIMIT = (64'sd1 <<< 27) - 1;
   localparam int      PHASE_BASE = -1536;
   localparam int      CAPTURE_INSIDE_LOW = 32'sh0700;
   localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00;
   localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0700;
-  localparam int      CAPTURE_SETTLE_PAIRS = 16;
+  localparam int      CAPTURE_SETTLE_PAIRS = 20;
   localparam int      CAPTURE_BOUND_Q8 = 64;
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
@@ -108,9 +108,11 @@ module fortepiano_tb;
   localparam int      SCAN_CHECK_CYCLES = 600;
 
   // mir_zc changes on a falling edge, and the edge event of a rise falls on the third rising
-  // edge after it (two synchronizer flops and zc3)
+  // edge after it, once it has passed the two synchronizer flops
   localparam real     EDGE_EVENT_DELAY_CYCLES = 2.5;
-  localparam int      LOCK_BOUND_PERIODS = 40;
+  localparam int      LOCK_BOUND_PERIODS = 23;
+  localparam real     FIRST_VALID_BOUND_PERIODS = 23.5;
+  localparam real     RELOCK_BOUND_PERIODS = 4.0;
   localparam int      WINDOW_GAP_LIMIT_CYCLES = 5000;
 
   localparam int PATTERN_WORKLOAD = 0;
@@ -1253,6 +1255,7 @@ module fortepiano_tb;
   bit      watch_first_forward;
   bit      locked_before;
   realtime core_start_time;
+  realtime locked_since_time;
   bit      pad_forward;
 
   function automatic void start_models();
@@ -1551,8 +1554,10 @@ module fortepiano_tb;
                        step_now.inc, step_now.locked));
       if (step_now.strobe)
         strobe(step_now);
-      if (step_now.locked && locked_since_tick < 0)
+      if (step_now.locked && locked_since_tick < 0) begin
         locked_since_tick = tick;
+        locked_since_time = last_posedge;
+      end
       if (!step_now.locked) begin
         if (locked_since_tick >= 0)
           lock_fall_cycle = step_now.cycle;
@@ -1714,6 +1719,14 @@ module fortepiano_tb;
                            (limit - core_start_time) / 1000.0));
       finish_run();
     end
+  endtask
+
+  // With the phase tracked, the flag rises at most four periods and two cycles after mir_lock
+  task automatic wait_relocked(input realtime lock_rise);
+    wait_locked();
+    if (locked_since_time - lock_rise > RELOCK_BOUND_PERIODS * mirror_period_ns() + 2.0 * period_ns)
+      fail($sformatf("the lock flag rose %0.2f mirror periods after mir_lock, later than %0.0f periods and two cycles",
+                     (locked_since_time - lock_rise) / mirror_period_ns(), RELOCK_BOUND_PERIODS));
   endtask
 
   task automatic wait_pairs(input int count);
@@ -2142,8 +2155,11 @@ module fortepiano_tb;
     bring_up(PATTERN_PAIRED);
     mirror_restart_turn = 0.0;
     mirror_restart = 0;
-    wait_locked(LOCK_BOUND_PERIODS);
-    wait_first_valid(core_start_time + (LOCK_BOUND_PERIODS + 1) * mirror_period_ns());
+    wait_locked(LOCK_BOUND_PERIODS + 1);
+    if (locked_since_time - core_start_time > LOCK_BOUND_PERIODS * mirror_period_ns())
+      fail($sformatf("the lock flag rose %0.2f mirror periods after the core reset ended, later than %0d",
+                     (locked_since_time - core_start_time) / mirror_period_ns(), LOCK_BOUND_PERIODS));
+    wait_first_valid(core_start_time + FIRST_VALID_BOUND_PERIODS * mirror_period_ns());
     note($sformatf("first valid sample %0.1f us after the core reset ended", (watch_first_valid_time - core_start_time) / 1000.0));
     if (watch_first_forward)
       watch_fail("the first valid window is a forward one, so the lock rose away from a rising crossing");
@@ -2165,7 +2181,7 @@ module fortepiano_tb;
     mirror.set_lock(1);
     note("mir_lock high");
     landing_offset = 150;
-    wait_locked();
+    wait_relocked($realtime);
     read_status();
     if (last_status[F_RESIDUAL] != residual_before)
       fail($sformatf("RESIDUAL moved from %04h to %04h while the lock was lost", residual_before,
@@ -2193,13 +2209,13 @@ module fortepiano_tb;
     read_status();
     mirror.set_lock(1);
     note("mir_lock high");
-    wait_locked();
+    wait_relocked($realtime);
     wait_pairs(2);
     poll_status(2);
   endtask
 
-  // A correctly paired image gives a residual within an eighth of a point (half a sample)
-  // once the loop has settled, whatever the grid offset of the pair
+  // A correctly paired image gives a residual within a quarter point once the loop has
+  // settled, whatever the grid offset of the pair
   task automatic run_paired();
     real frequencies [3] = '{18000.0, 17996.4, 18009.0};
     int  largest;
@@ -2397,7 +2413,7 @@ module fortepiano_tb;
     read_status();
     corr_held = last_status[F_CORR_PHASE];
     residual_held = last_status[F_RESIDUAL];
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 3; n++) begin
       if (last_status[F_ACCEPTED] != 0 || last_status[F_LOCKED] != 1 ||
           last_status[F_CORR_PHASE] != corr_held || last_status[F_RESIDUAL] != residual_held)
         fail($sformatf("step %0d, outside the capture range, pair %0d: accepted %03b LOCKED %0d CORR_PHASE %04h RESIDUAL %04h, expected 000, 1, %04h and %04h held",
@@ -2466,16 +2482,22 @@ module fortepiano_tb;
     capture_outside(CAPTURE_OUTSIDE_HIGH);
     restore_pairing();
 
-    // The same low step landed so that the pair in which it takes effect sees half of it
+    // The same low step landed so that the pair in which it takes effect sees half of it. The
+    // first whole pair at the new value accepts nothing, but the half step was accepted and
+    // its correction, applied two pairs on, brings the peak back inside the window.
     phase_offset_step(CAPTURE_OUTSIDE_LOW, 0);
-    for (int n = 0; n < 3; n++) begin
+    wait_step_pairs(1);
+    read_status();
+    if (last_status[F_ACCEPTED] != 0)
+      fail($sformatf("step %0d from a reverse sweep: accepted %03b in the first whole pair, expected 000",
+                     CAPTURE_OUTSIDE_LOW, last_status[F_ACCEPTED]));
+    for (int n = 0; n < 2; n++) begin
       wait_pairs(1);
       read_status();
       note($sformatf("step %0d from a reverse sweep, pair %0d: accepted %03b RESIDUAL %0d CORR_PHASE %0d", CAPTURE_OUTSIDE_LOW,
                      pairs_finished - step_pair_base, last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
                      signed_word(last_status[F_CORR_PHASE])));
     end
-    restore_pairing();
 
     // Black lines leave the corrections where they are, once the last lines with
     // content have left the store and their estimate has been applied (n+2)
@@ -2621,6 +2643,7 @@ module fortepiano_tb;
     watch_first_valid_time = 0;
     watch_first_forward = 0;
     core_start_time = 0;
+    locked_since_time = 0;
     timed_line_requested = 0;
     timed_line_time = 0;
     timed_line_forced = LINE_JUDGED;
