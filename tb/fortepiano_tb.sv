@@ -535,6 +535,8 @@ module fortepiano_tb;
   // A line whose first pixel, with HSYNC and DE, is launched on the vid_clk rising edge at
   // timed_line_time. Lines that would run into it are held back until it has gone.
   bit      timed_line_requested;
+  bit      timed_line_waiting;
+  bit      video_paused;
   realtime timed_line_time;
   int      timed_line_forced;
   int      timed_line_id;
@@ -574,8 +576,10 @@ module fortepiano_tb;
     end
     repeat (line_back_porch)
       host.launch(24'h0, 0, 0, 0);
-    note($sformatf("line %0d launched from the vid_clk edge at %0.3f us, %s", line_id, timed_line_time / 1000.0,
-                   timed_line_forced == LINE_KEPT ? "to be kept" : "to be lost"));
+    if (timed_line_forced == LINE_KEPT)
+      note($sformatf("line %0d launched from the vid_clk edge at %0.3f us, to be kept", line_id, timed_line_time / 1000.0));
+    else if (timed_line_forced == LINE_LOST)
+      note($sformatf("line %0d launched from the vid_clk edge at %0.3f us, to be lost", line_id, timed_line_time / 1000.0));
     timed_line_time = 0;
     lines_sent++;
   endtask
@@ -600,9 +604,15 @@ module fortepiano_tb;
 
       wait (video_enabled);
       if (timed_line_requested) begin
+        timed_line_waiting = 1;
         wait (timed_line_time > 0);
+        timed_line_waiting = 0;
         send_timed_line();
         timed_line_requested = 0;
+        continue;
+      end
+      if (video_paused) begin
+        @(posedge vid_clk);
         continue;
       end
       if (video_stop_ns > 0) begin
@@ -803,6 +813,8 @@ module fortepiano_tb;
     set_status(F_FAIL, (mbist_state == MBIST_FINISHED) ? int'(mbist_fail) : 0);
     foreach (status_dont_care[n])
       status_dont_care[n] = 0;
+    if (doubt_active)
+      status_dont_care[F_REPEATS] = 1;
     if (mbist_state == MBIST_RUNNING) begin
       status_dont_care[F_BUSY] = 1;
       status_dont_care[F_DONE] = 1;
@@ -955,15 +967,17 @@ module fortepiano_tb;
 
   function automatic realtime video_edge_after(realtime t);
     longint n;
-    n = longint'($floor((t - last_vid_rise) / VIDEO_PERIOD_NS)) + 1;
-    return last_vid_rise + n * VIDEO_PERIOD_NS;
+    realtime video_period;
+    video_period = 2.0 * host.half_period();
+    n = longint'($floor((t - last_vid_rise) / video_period)) + 1;
+    return last_vid_rise + n * video_period;
   endfunction
 
   function automatic release_t release_edges_from(realtime load_time);
     release_t r;
     r.control_edge = core_edge_after(load_time) + 2.0 * period_ns;
     r.core_first = r.control_edge + 3.0 * period_ns;
-    r.video_first = video_edge_after(r.control_edge) + VIDEO_PERIOD_NS;
+    r.video_first = video_edge_after(video_edge_after(r.control_edge));
     return r;
   endfunction
 
@@ -1224,6 +1238,10 @@ module fortepiano_tb;
     bit          forward;
     bit          first;
     bit          last;
+    bit          doubtful;
+    bit          alt_valid;
+    logic [23:0] alt_data;
+    int          alt_line_id;
   } pad_sample_t;
 
   pad_sample_t pad_queue [$];
@@ -1270,6 +1288,9 @@ module fortepiano_tb;
     sweep_now.line_id = -1;
     core_running = 1;
     core_start_time = last_posedge;
+    doubt_active = 0;
+    completion_line = -1;
+    held_samples.delete();
     reset_expected = 0;
     lock_fall_cycle = -1;
     locked_before = 0;
@@ -1287,14 +1308,131 @@ module fortepiano_tb;
       if (!core_running)
         continue;
       if (!e.complete) begin
-        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.first_launch)))
+        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.first_launch))) begin
           repeat (e.count)
             store.line_start(e.line_id);
+          if (doubt_active)
+            repeat (e.count)
+              doubt_store.line_start(e.line_id);
+          events_since_completion++;
+        end
       end else begin
-        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.last_launch)))
+        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.last_launch))) begin
+          completion_before = new store;
+          completion_line = e.line_id;
+          completion_count = e.count;
+          completion_arrival = e.arrival;
+          events_since_completion = 0;
           store.pixels(e.count - 1);
+          if (doubt_active && doubt_applied_line != e.line_id)
+            doubt_store.pixels(e.count - 1);
+        end
       end
     end
+  endfunction
+
+  // Sweep start with a line completing so near it that the store may take the line at this
+  // sweep start or only at the next. The bench follows both outcomes until the pins show which.
+  localparam realtime DOUBT_NS = 300.0;
+
+  fortepiano_line_store_model completion_before;
+  int           completion_line;
+  int           completion_count;
+  realtime      completion_arrival;
+  int           events_since_completion;
+
+  bit           doubt_active;
+  fortepiano_line_store_model doubt_store;
+  sweep_start_t doubt_sweep;
+  int           doubt_line;
+  int           doubt_applied_line;
+  realtime      doubt_offset;
+  bit           doubt_primary_shows;
+
+  typedef struct {
+    logic [23:0] rgb;
+    logic [23:0] alt;
+    bit          forward;
+    bit          first;
+    bit          last;
+    bit          lock;
+  } held_sample_t;
+
+  held_sample_t held_samples [$];
+
+  real          edge_offsets [$];
+  bit           edge_shown [$];
+
+  function automatic void start_sweep();
+    doubt_active = 0;
+    if (completion_line >= 0 && events_since_completion == 0 &&
+        last_posedge - completion_arrival <= DOUBT_NS) begin
+      doubt_store = new completion_before;
+      doubt_sweep = doubt_store.sweep_start();
+      doubt_store.pixels(completion_count - 1);
+      doubt_line = completion_line;
+      doubt_applied_line = -1;
+      doubt_offset = completion_arrival - last_posedge;
+      doubt_active = 1;
+    end else begin
+      foreach (video_events[n]) begin
+        if (video_events[n].arrival > last_posedge + DOUBT_NS)
+          break;
+        if (!video_events[n].complete)
+          break;
+        if (video_events[n].forced != LINE_LOST &&
+            (video_events[n].forced == LINE_KEPT || !in_video_reset(video_events[n].hsync_launch,
+                                                                      video_events[n].last_launch))) begin
+          doubt_store = new store;
+          doubt_store.pixels(video_events[n].count - 1);
+          doubt_sweep = doubt_store.sweep_start();
+          doubt_line = video_events[n].line_id;
+          doubt_applied_line = doubt_line;
+          doubt_offset = video_events[n].arrival - last_posedge;
+          doubt_active = 1;
+        end
+        break;
+      end
+    end
+    sweep_now = store.sweep_start();
+    if (doubt_active && doubt_sweep.blank == sweep_now.blank && doubt_sweep.line_id == sweep_now.line_id)
+      doubt_active = 0;
+    if (doubt_active) begin
+      doubt_primary_shows = sweep_now.line_id == doubt_line;
+      held_samples.delete();
+      if (verbose)
+        note($sformatf("line %0d completes %0.1f ns from a sweep start: line %0d or %0d", doubt_line, doubt_offset,
+                       sweep_now.line_id, doubt_sweep.line_id));
+    end
+  endfunction
+
+  // The pins chose one outcome: the bench takes it and feeds the held samples to the correlator
+  function automatic void settle_doubt(bit alternative);
+    if (alternative) begin
+      store = doubt_store;
+      sweep_now = doubt_sweep;
+    end
+    edge_offsets.push_back(doubt_offset / period_ns);
+    edge_shown.push_back(alternative ? !doubt_primary_shows : doubt_primary_shows);
+    if (edge_shown[edge_shown.size() - 1])
+      note($sformatf("line %0d completed %0.2f cycles from a sweep start and was shown at it", doubt_line,
+                     doubt_offset / period_ns));
+    else
+      note($sformatf("line %0d completed %0.2f cycles from a sweep start and was shown from the next", doubt_line,
+                     doubt_offset / period_ns));
+    doubt_active = 0;
+    foreach (pad_queue[n])
+      if (pad_queue[n].doubtful) begin
+        if (alternative) begin
+          pad_queue[n].valid = pad_queue[n].alt_valid;
+          pad_queue[n].data = pad_queue[n].alt_data;
+          pad_queue[n].line_id = pad_queue[n].alt_line_id;
+        end
+        pad_queue[n].doubtful = 0;
+      end
+    foreach (held_samples[n])
+      feed_correlator(alternative ? held_samples[n].alt : held_samples[n].rgb, held_samples[n]);
+    held_samples.delete();
   endfunction
 
   function automatic void strobe(position_step_t s);
@@ -1304,6 +1442,16 @@ module fortepiano_tb;
 
     blank = sweep_now.blank;
     rgb = blank ? 24'h0 : expected_sample(sweep_now.line_id, s.smp.idx, s.smp.frac);
+    wanted.doubtful = doubt_active;
+    wanted.alt_valid = 0;
+    wanted.alt_data = 24'h0;
+    wanted.alt_line_id = -1;
+    if (doubt_active) begin
+      wanted.alt_valid = core_out_en() && s.smp.lock && !doubt_sweep.blank;
+      wanted.alt_data = (wanted.alt_valid && !doubt_sweep.blank) ?
+                        expected_sample(doubt_sweep.line_id, s.smp.idx, s.smp.frac) : 24'h0;
+      wanted.alt_line_id = doubt_sweep.blank ? -1 : doubt_sweep.line_id;
+    end
 
     wanted.cycle = s.cycle + PAD_DELAY_CYCLES;
     wanted.valid = core_out_en() && s.smp.lock && !blank;
@@ -1328,7 +1476,33 @@ module fortepiano_tb;
     if (wanted.valid)
       window_expected_valid++;
 
-    correlator.add_sample(rgb, s.smp.forward, s.smp.first, s.smp.last, s.smp.lock);
+    if (doubt_active) begin
+      held_sample_t held;
+      held.rgb = rgb;
+      held.alt = doubt_sweep.blank ? 24'h0 : expected_sample(doubt_sweep.line_id, s.smp.idx, s.smp.frac);
+      held.forward = s.smp.forward;
+      held.first = s.smp.first;
+      held.last = s.smp.last;
+      held.lock = s.smp.lock;
+      if (s.smp.last) begin
+        held_samples.push_back(held);
+        note("no pin sample told the two outcomes apart within the window, so the first is taken");
+        settle_doubt(0);
+      end else begin
+        held_samples.push_back(held);
+        return;
+      end
+    end else begin
+      correlator.add_sample(rgb, s.smp.forward, s.smp.first, s.smp.last, s.smp.lock);
+    end
+    finish_window(s);
+  endfunction
+
+  function automatic void feed_correlator(logic [23:0] rgb, held_sample_t held);
+    correlator.add_sample(rgb, held.forward, held.first, held.last, held.lock);
+  endfunction
+
+  function automatic void finish_window(position_step_t s);
     if (s.smp.last && !s.smp.forward) begin
       pair_result_t result;
       plant_profile_fault();
@@ -1381,6 +1555,20 @@ module fortepiano_tb;
       pad_sample_t wanted;
       wanted = pad_queue.pop_front();
       pad_forward = wanted.forward;
+      if (wanted.doubtful && doubt_active) begin
+        bit primary_seen;
+        bit alternative_seen;
+        primary_seen = las_valid === wanted.valid && judged(las_data) === judged(wanted.data);
+        alternative_seen = las_valid === wanted.alt_valid && judged(las_data) === judged(wanted.alt_data);
+        if (alternative_seen && !primary_seen) begin
+          settle_doubt(1);
+          wanted.valid = wanted.alt_valid;
+          wanted.data = wanted.alt_data;
+          wanted.line_id = wanted.alt_line_id;
+        end else if (primary_seen && !alternative_seen) begin
+          settle_doubt(0);
+        end
+      end
       if (!las_fell)
         fail($sformatf("sample %0d of window %0d is due on cycle %0d, where las_clk does not fall",
                        wanted.sample, wanted.window, cycle));
@@ -1544,7 +1732,7 @@ module fortepiano_tb;
         fail($sformatf("las_clk is %0b on cycle %0d, where the model has %s", las_now, step_now.cycle,
                        step_now.slot ? "a sample slot" : "no sample slot"));
       if (step_now.sweep_start) begin
-        sweep_now = store.sweep_start();
+        start_sweep();
         sweeps_seen++;
       end
       if (step_now.pair_start)
@@ -2020,6 +2208,74 @@ module fortepiano_tb;
                    NEXT_FRAME_RING_PERIODS * ring.period_ns / 1000.0));
   endtask
 
+  // Lines whose last pixel reaches the store about when a sweep starts. The completion is
+  // stepped across the sweep start, first coarsely and then within the bracket where the
+  // outcome changes, until the two probes either side of it lie less than a cycle apart, so
+  // that one of them completed on the sweep start's own edge.
+  localparam int EDGE_COARSE_PROBES = 8;
+  localparam int EDGE_FINE_PROBES = 8;
+
+  task automatic probe_sweep_edge(input realtime offset_ns);
+    realtime starts [4];
+    realtime first_launch;
+    int      count;
+    int      probes_before;
+    probes_before = edge_offsets.size();
+    timed_line_requested = 1;
+    wait (timed_line_waiting);
+    count = predicted_sweep_starts(starts);
+    for (int n = 0; n < count; n++) begin
+      first_launch = starts[n] + offset_ns - VIDEO_NOMINAL_NS - (LINE_PIXELS - 1) * 2.0 * host.half_period();
+      if (first_launch > $realtime + 2.0 * VIDEO_PERIOD_NS)
+        break;
+    end
+    timed_line_forced = LINE_JUDGED;
+    timed_line_time = video_edge_after(first_launch - host.half_period());
+    wait (timed_line_time == 0);
+    wait_sweeps(1);
+    while (doubt_active)
+      @(negedge clk_core);
+    if (edge_offsets.size() == probes_before)
+      note($sformatf("the line aimed %0.1f ns from a sweep start gave no doubtful sweep start", offset_ns));
+  endtask
+
+  task automatic sweep_edge_lines();
+    real shown_last;
+    real later_first;
+    int  jitter;
+
+    // Only the probe lines are sent, so that no other complete line stands before them
+    video_paused = 1;
+    for (int k = 0; k < EDGE_COARSE_PROBES; k++)
+      probe_sweep_edge(-DOUBT_NS + 25.0 + k * (2.0 * DOUBT_NS - 50.0) / (EDGE_COARSE_PROBES - 1));
+    for (int k = 0; k <= EDGE_FINE_PROBES; k++) begin
+      shown_last = -1.0e9;
+      later_first = 1.0e9;
+      foreach (edge_offsets[n])
+        if (edge_shown[n] && edge_offsets[n] > shown_last)
+          shown_last = edge_offsets[n];
+        else if (!edge_shown[n] && edge_offsets[n] < later_first)
+          later_first = edge_offsets[n];
+      if (later_first - shown_last < 1.0 && later_first - shown_last > -1.0)
+        break;
+      if (k == EDGE_FINE_PROBES || shown_last < -1.0e8 || later_first > 1.0e8)
+        break;
+      jitter = $urandom_range(0, 100);
+      probe_sweep_edge((shown_last + later_first) / 2.0 * period_ns + (jitter - 50) / 10.0);
+    end
+    video_paused = 0;
+    note($sformatf("%0d lines completed near a sweep start: shown at it up to %0.2f cycles, from the next from %0.2f cycles",
+                   edge_offsets.size(), shown_last, later_first));
+    if (shown_last < -1.0e8 || later_first > 1.0e8)
+      fail("the lines near a sweep start did not show both outcomes, so no completion met a sweep start");
+    else if (later_first - shown_last >= 1.0)
+      fail($sformatf("the completions either side of the sweep start are %0.2f cycles apart, not within one",
+                     later_first - shown_last));
+    else if (later_first - shown_last < -1.0)
+      fail($sformatf("a line completing %0.2f cycles from a sweep start was shown only from the next, and one at %0.2f cycles at it",
+                     later_first, shown_last));
+  endtask
+
   task automatic run_host_rate(input bit fast);
     video_pattern = PATTERN_WORKLOAD;
     if (fast) begin
@@ -2063,6 +2319,7 @@ module fortepiano_tb;
       line_plans.push_back('{LINE_CUT, 423, NEED_NOTHING, 0});
       line_plans.push_back('{LINE_FULL, LINE_PIXELS, NEED_NOTHING, 0});
       line_plans.push_back('{LINE_DISARMED, 0, NEED_NOTHING, 0});
+      sweep_edge_lines();
     end
     poll_status();
     wait_pairs(1);
@@ -2644,7 +2901,12 @@ module fortepiano_tb;
     watch_first_forward = 0;
     core_start_time = 0;
     locked_since_time = 0;
+    doubt_active = 0;
+    completion_line = -1;
+    events_since_completion = 0;
     timed_line_requested = 0;
+    timed_line_waiting = 0;
+    video_paused = 0;
     timed_line_time = 0;
     timed_line_forced = LINE_JUDGED;
     timed_line_id = -1;
@@ -2721,6 +2983,7 @@ module fortepiano_tb;
         "lock": timeout_us = 3500;
         "resets": timeout_us = 2500;
         "mbist": timeout_us = 2000;
+        "host_slow": timeout_us = 3000;
         "soft_resets": timeout_us = 3000;
         "loop": timeout_us = 5500;
         "lags": timeout_us = 3000;
