@@ -1048,6 +1048,7 @@ module fortepiano_tb;
   endfunction
 
   realtime planned_load_time;
+  event    frame_planned;
   realtime expected_load;
   realtime expected_core_first;
 
@@ -1063,6 +1064,7 @@ module fortepiano_tb;
         break;
     end
     planned_load_time = load_time;
+    ->frame_planned;
     if (reset_change) begin
       add_hazard(load_time - 300.0, load_time + RESET_MARGIN_NS + CONTROL_DELAY_CYCLES * period_ns);
       add_hazard(load_time + 1600.0 * period_ns, load_time + 1780.0 * period_ns);
@@ -2094,7 +2096,41 @@ module fortepiano_tb;
     read_status();
     if (last_status[F_LOCKED] != 1)
       fail("the lock was lost after soft resets were written in test mode");
-    soft_reset(0, 0);
+
+    // Leaving test mode with both soft resets set resets the core at once. Done a quarter
+    // cycle before the edge where the core captures a frame's status (the third clk_core
+    // edge after its ring_load, as for the control registers), the capture must see the
+    // reset state.
+    begin
+      realtime capture_edge;
+      interval_t span;
+      fork
+        ring_frame(LAND_SWEEP);
+      join_none
+      @(frame_planned);
+      capture_edge = core_edge_after(planned_load_time) + 2.0 * period_ns;
+      #(capture_edge - 0.25 * period_ns - $realtime);
+      reset_expected = 1;
+      span.from_time = $realtime;
+      span.to_time = 1.0e18;
+      video_resets.push_back(span);
+      test_mode = 0;
+      note("test mode off with both soft resets set, a quarter cycle before a status capture");
+      wait (!ring_busy);
+      ring_frame(LAND_SWEEP);
+      @(status_read_done);
+      if (last_status[F_LOCKED] != 0 || last_status[F_REPEATS] != 0 || last_status[F_CORR_PHASE] != 0 ||
+          last_status[F_RESIDUAL] != 0 || last_status[F_ACCEPTED] != 0)
+        fail($sformatf("the status captured just after the core reset asserted reads LOCKED %0d REPEATS %0d accepted %03b CORR_PHASE %04h RESIDUAL %04h, not the reset state",
+                       last_status[F_LOCKED], last_status[F_REPEATS], last_status[F_ACCEPTED],
+                       last_status[F_CORR_PHASE], last_status[F_RESIDUAL]));
+      soft_reset(0, 0);
+      wait_locked();
+      wait_pairs(1);
+      @(negedge clk_core iff las_clk === 1'b0);
+      test_mode = 1;
+      note("test mode on");
+    end
     poll_pair_end();
     poll_status(2);
 
@@ -2981,7 +3017,7 @@ module fortepiano_tb;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       case (test_name)
         "lock": timeout_us = 3500;
-        "resets": timeout_us = 2500;
+        "resets": timeout_us = 3000;
         "mbist": timeout_us = 2000;
         "host_slow": timeout_us = 3000;
         "soft_resets": timeout_us = 3000;
