@@ -161,3 +161,90 @@ Second review
      - A line start while a slot is writing restarts that slot at pixel 0
        and counts the lost line in DISCARDS.
      - ``resets`` (video soft reset in mid-line, repeated)
+
+Closure
+-------
+
+These rows came from the bench and the mutant runs after RTL freeze. Each
+case was first run on the frozen RTL (commit d590a23) and then on the
+design with its fix. A log line is quoted where the frozen design failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A comparator that bounces for up to 2 us after each crossing gave an
+       edge event at every rise. From start-up the lock never rose:
+       ``no lock within 24 mirror periods`` and ``bounce from start-up: no
+       valid sample at the pins 1305.6 us after the core reset ended``. On
+       a locked mirror the first bounced falling crossing took the lock:
+       ``a run of 707 valid samples ended at the pins, not a window of
+       1320`` and ``las_valid has been low for 5000 cycles``.
+     - serious
+     - A rise counts as an edge event only after 1,024 consecutive low
+       cycles of the synchronized sense, and the lock must rise within 23
+       mirror periods of the core reset's end. With the fix the first valid
+       sample came 1,058.6 us (19.1 periods) after the reset, and every
+       window after it was whole.
+     - ``lock`` (bounce at every crossing from start-up, 90 degree error),
+       ``paired`` (bounce on a locked mirror, six whole windows)
+   * - 20
+     - The specification gave no capture range for the pairing loop. After
+       a PHASE_OFFSET step of 0x0A00 no third was accepted again, and
+       neither the loop's behaviour nor what the host could see was
+       stated.
+     - minor
+     - The specification derives the range (-3.25 to +2.25 points) with
+       four example steps and a settling bound, and the integration notes
+       give the host's view and its recovery. The frozen design already
+       behaved as stated for writes that take effect at a pair start.
+     - ``loop``: +0x0A00 and -0x0700 read accepted 000 with LOCKED 1 and
+       CORR_PHASE and RESIDUAL held for eight pairs, and +0x0700 settled
+       to RESIDUAL -1 by pair 24 at LOOP_GAINS 0x01BB
+   * - 21
+     - A write that takes effect at a reverse sweep start gives a pair that
+       sees half the step. For +0x0A00 that pair is accepted, its
+       correction applies two pairs later, and the loop recovers by
+       itself: ``step 2560 from a reverse sweep, pair 4: accepted 111
+       RESIDUAL -792``. The specification's example says accepted 000 and
+       CORR_PHASE holds, whenever the write lands.
+     - minor
+     - Open. The specification's examples hold only for a write that
+       takes effect at a pair start, and the text should say so. The
+       outcome is benign, since the host sees third 1 accepted again.
+     - ``loop`` checks the first whole pair (000) and prints the pairs
+       after it
+   * - 22
+     - The bench kept every line completion clear of the sweep starts, so a
+       line completing on the edge of a sweep start was never seen, and
+       :doc:`interface` gives no outcome for that meeting.
+     - minor
+     - The bench steps the completion of single lines across a sweep start
+       until the two outcomes lie less than a cycle apart, follows both
+       outcomes until the pins show which one the chip took, and requires
+       the outcome to change only once. The interface should state the
+       outcome or that the order is free.
+     - ``host_slow``: shown at the sweep start up to 26.49 cycles after the
+       nominal arrival, from the next one from 27.06 cycles
+   * - 23
+     - The first access after a soft reset was checked only roughly, and no
+       soft reset was tested at the shortest length that the ring can give.
+     - minor
+     - The bench takes the release from the specification: the control
+       registers load on the third clk_core edge after ring_load (two
+       synchronizer flops, then the flip), and each domain's reset
+       synchronizer releases after two edges of its own clock. It checks
+       the first rise of las_clk on the predicted edge, launches a line
+       start on the first vid_clk edge after the release (kept) and one
+       period earlier (lost), and raises mir_zc for the first core edge.
+       Each soft reset alone and both together are set by one frame and
+       cleared by the next, 16.2 us against the specification's 2 us.
+       :doc:`interface` says only "a few clk_core cycles".
+     - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
+       memory test with both soft resets set in ``mbist``
