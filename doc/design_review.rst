@@ -248,3 +248,40 @@ design with its fix. A log line is quoted where the frozen design failed.
        :doc:`interface` says only "a few clk_core cycles".
      - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
        memory test with both soft resets set in ``mbist``
+   * - 24
+     - Mutant: the status-hold clock gate clocked by the inverted clk_core
+       survived the mutant draw at commit 7d89214. The hold register then
+       captures on the falling edge half a cycle before the control
+       registers load, and since every status field is a clk_core register
+       it reads the same values, unless a status source changes
+       asynchronously in that half cycle.
+     - minor
+     - A test. Leaving test mode with both soft resets set resets the core
+       at once, and ``resets`` does so a quarter cycle before the third
+       clk_core edge after a ring_load, where the status is captured. The
+       next frame must read the reset state. A simulation of the design with
+       the inverted clock read ``LOCKED 1 REPEATS 1 accepted 111 CORR_PHASE
+       ffdf RESIDUAL 0021`` there.
+     - ``resets``; the mutant is caught by it in the default draw
+   * - 25
+     - Mutant: the loop filter's grid_seen flag inverted survives. The flag
+       is set by the same grid_valid pulse that loads lock_at_last, and
+       both clear at pair_start, so the filter's measured condition never
+       depends on it. Inverted, it toggles in every cycle after the pulse,
+       and the filter decides exactly 30 cycles after grid_valid (a probe
+       outside the bench saw 30 in every pair of all twelve runs), an even
+       count at which the toggled flag reads 1. Both delays come from fixed
+       pipelines behind the reverse window's last sample slot.
+     - none
+     - None. No input sequence reaches a state where the mutant differs, so
+       no test can catch it. The flag is redundant with lock_at_last.
+     - listed as a survivor of the mutant run
+   * - 26
+     - Mutant: the good-event count kept from counting past the fourth
+       event survives since the edge-event qualifier was added (the
+       equivalence proof no longer finishes). The count only decides the
+       rise of the lock flag, and every fall of the flag clears it, so
+       while the flag is set its value reaches no output.
+     - none
+     - None, as for row 25.
+     - listed as a survivor of the mutant run

@@ -2720,7 +2720,7 @@ module fortepiano_tb;
   endtask
 
   // Inside the range at LOOP_GAINS_FAST, RESIDUAL must be within a quarter point from the
-  // 16th pair on
+  // 20th pair on
   task automatic capture_inside(input int step);
     phase_offset_step(step);
     wait_step_pairs(CAPTURE_SETTLE_PAIRS);
