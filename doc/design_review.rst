@@ -204,7 +204,7 @@ design with its fix. A log line is quoted where the frozen design failed.
        four example steps and a settling bound, and the integration notes
        give the host's view and its recovery. The frozen design already
        behaved as stated for writes that take effect at a pair start.
-     - ``loop``: +0x0A00 and -0x0700 read accepted 000 with LOCKED 1 and
+     - ``loop``: +0x0A00 and -0x0800 read accepted 000 with LOCKED 1 and
        CORR_PHASE and RESIDUAL held for eight pairs, and +0x0700 settled
        to RESIDUAL -1 by pair 24 at LOOP_GAINS 0x01BB
    * - 21
@@ -221,6 +221,18 @@ design with its fix. A log line is quoted where the frozen design failed.
      - ``loop`` checks the first whole pair (000) and prints the pairs
        after it
    * - 22
+     - The specification's high-side example, -0x0700 (+2.85 points), lies
+       0.1 point beyond the band where acceptance depends on grid_lag,
+       which is less than the content's scatter of up to 48 (0.19 point)
+       in RESIDUAL. With the bench's random content of seed 4 a third was
+       accepted after it: ``step -1792, outside the capture range, pair
+       4: accepted 000 LOCKED 1 CORR_PHASE fb87 RESIDUAL 0280``.
+     - minor
+     - Open. The example should move out by the scatter, and the bench
+       takes -0x0800 (+3.26 points), which no third accepted with seeds 1
+       to 8.
+     - ``loop`` (-0x0800)
+   * - 23
      - The bench kept every line completion clear of the sweep starts, so a
        line completing on the edge of a sweep start was never seen, and
        :doc:`interface` gives no outcome for that meeting.
@@ -232,7 +244,7 @@ design with its fix. A log line is quoted where the frozen design failed.
        outcome or that the order is free.
      - ``host_slow``: shown at the sweep start up to 26.49 cycles after the
        nominal arrival, from the next one from 27.06 cycles
-   * - 23
+   * - 24
      - The first access after a soft reset was checked only roughly, and no
        soft reset was tested at the shortest length that the ring can give.
      - minor
@@ -248,7 +260,7 @@ design with its fix. A log line is quoted where the frozen design failed.
        :doc:`interface` says only "a few clk_core cycles".
      - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
        memory test with both soft resets set in ``mbist``
-   * - 24
+   * - 25
      - Mutant: the status-hold clock gate clocked by the inverted clk_core
        survived the mutant draw at commit 7d89214. The hold register then
        captures on the falling edge half a cycle before the control
@@ -263,7 +275,7 @@ design with its fix. A log line is quoted where the frozen design failed.
        the inverted clock read ``LOCKED 1 REPEATS 1 accepted 111 CORR_PHASE
        ffdf RESIDUAL 0021`` there.
      - ``resets``; the mutant is caught by it in the default draw
-   * - 25
+   * - 26
      - Mutant: the loop filter's grid_seen flag inverted survives. The flag
        is set by the same grid_valid pulse that loads lock_at_last, and
        both clear at pair_start, so the filter's measured condition never
@@ -276,12 +288,14 @@ design with its fix. A log line is quoted where the frozen design failed.
      - None. No input sequence reaches a state where the mutant differs, so
        no test can catch it. The flag is redundant with lock_at_last.
      - listed as a survivor of the mutant run
-   * - 26
-     - Mutant: the good-event count kept from counting past the fourth
-       event survives since the edge-event qualifier was added (the
-       equivalence proof no longer finishes). The count only decides the
+   * - 27
+     - Mutant: the good-event count wraps at the fourth event instead of
+       holding there (the condition ``edge_event && good_events == 2'd3``
+       stuck at 0 for the count). It survives since the edge-event
+       qualifier was added, because the equivalence proof no longer
+       finishes. The count only decides the
        rise of the lock flag, and every fall of the flag clears it, so
        while the flag is set its value reaches no output.
      - none
-     - None, as for row 25.
+     - None, as for row 26.
      - listed as a survivor of the mutant run

@@ -92,7 +92,7 @@ module fortepiano_tb;
   localparam int      PHASE_BASE = -1536;
   localparam int      CAPTURE_INSIDE_LOW = 32'sh0700;
   localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00;
-  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0700;
+  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800;
   localparam int      CAPTURE_SETTLE_PAIRS = 20;
   localparam int      CAPTURE_BOUND_Q8 = 64;
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
