@@ -2767,8 +2767,8 @@ module fortepiano_tb;
     read_status();
     note_pairing();
 
-    // Just outside below, the host's recovery, just inside below, and just outside above
-    // from the loop settled there
+    // Just outside below, the host's recovery, just inside below, and beyond the uncertain
+    // band above from the loop settled there
     capture_outside(CAPTURE_OUTSIDE_LOW);
     restore_pairing();
     capture_inside(CAPTURE_INSIDE_LOW);
