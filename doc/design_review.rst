@@ -222,11 +222,12 @@ design with its fix. A log line is quoted where the frozen design failed.
        after it
    * - 22
      - The specification's high-side example, -0x0700 (+2.85 points), lies
-       0.1 point beyond the band where acceptance depends on grid_lag,
-       which is less than the content's scatter of up to 48 (0.19 point)
-       in RESIDUAL. With the bench's random content of seed 4 a third was
-       accepted after it: ``step -1792, outside the capture range, pair
-       4: accepted 000 LOCKED 1 CORR_PHASE fb87 RESIDUAL 0280``.
+       0.1 point beyond the band where acceptance depends on grid_lag. That
+       margin is less than the content's scatter of up to 48 (0.19 point)
+       in RESIDUAL. With the bench's random content of seed 4, RESIDUAL
+       moved from 000f to 0280 after the step, so third 1 of a pair was
+       accepted: ``step -1792, outside the capture range, pair 4: accepted
+       000 LOCKED 1 CORR_PHASE fb87 RESIDUAL 0280``.
      - minor
      - Open. The example should move out by the scatter, and the bench
        takes -0x0800 (+3.26 points), which no third accepted with seeds 1
@@ -242,8 +243,9 @@ design with its fix. A log line is quoted where the frozen design failed.
        outcomes until the pins show which one the chip took, and requires
        the outcome to change only once. The interface should state the
        outcome or that the order is free.
-     - ``host_slow``: shown at the sweep start up to 26.49 cycles after the
-       nominal arrival, from the next one from 27.06 cycles
+     - ``host_slow``: a line whose nominal arrival came up to 26.49 cycles
+       after the sweep start was shown at it, one from 27.06 cycles on only
+       from the next
    * - 24
      - The first access after a soft reset was checked only roughly, and no
        soft reset was tested at the shortest length that the ring can give.
@@ -274,7 +276,8 @@ design with its fix. A log line is quoted where the frozen design failed.
        next frame must read the reset state. A simulation of the design with
        the inverted clock read ``LOCKED 1 REPEATS 1 accepted 111 CORR_PHASE
        ffdf RESIDUAL 0021`` there.
-     - ``resets``; the mutant is caught by it in the default draw
+     - ``resets``, which catches the mutant in the default draw at commit
+       f16f661 (28 of 30 caught, 20 of 20 in control logic)
    * - 26
      - Mutant: the loop filter's grid_seen flag inverted survives. The flag
        is set by the same grid_valid pulse that loads lock_at_last, and
@@ -293,9 +296,9 @@ design with its fix. A log line is quoted where the frozen design failed.
        holding there (the condition ``edge_event && good_events == 2'd3``
        stuck at 0 for the count). It survives since the edge-event
        qualifier was added, because the equivalence proof no longer
-       finishes. The count only decides the
-       rise of the lock flag, and every fall of the flag clears it, so
-       while the flag is set its value reaches no output.
+       finishes. The count only decides the rise of the lock flag, and
+       every fall of the flag clears it, so while the flag is set its value
+       reaches no output.
      - none
      - None, as for row 26.
      - listed as a survivor of the mutant run
