@@ -161,3 +161,144 @@ Second review
      - A line start while a slot is writing restarts that slot at pixel 0
        and counts the lost line in DISCARDS.
      - ``resets`` (video soft reset in mid-line, repeated)
+
+Closure
+-------
+
+These rows came from the bench and the mutant runs after RTL freeze. Each
+case was first run on the frozen RTL (commit d590a23) and then on the
+design with its fix. A log line is quoted where the frozen design failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A comparator that bounces for up to 2 us after each crossing gave an
+       edge event at every rise. From start-up the lock never rose:
+       ``no lock within 24 mirror periods`` and ``bounce from start-up: no
+       valid sample at the pins 1305.6 us after the core reset ended``. On
+       a locked mirror the first bounced falling crossing took the lock:
+       ``a run of 707 valid samples ended at the pins, not a window of
+       1320`` and ``las_valid has been low for 5000 cycles``.
+     - serious
+     - A rise counts as an edge event only after 1,024 consecutive low
+       cycles of the synchronized sense, and the lock must rise within 23
+       mirror periods of the core reset's end. With the fix the first valid
+       sample came 1,058.6 us (19.1 periods) after the reset, and every
+       window after it was whole.
+     - ``lock`` (bounce at every crossing from start-up, 90 degree error),
+       ``paired`` (bounce on a locked mirror, six whole windows)
+   * - 20
+     - The specification gave no capture range for the pairing loop. After
+       a PHASE_OFFSET step of 0x0A00 no third was accepted again, and
+       neither the loop's behaviour nor what the host could see was
+       stated.
+     - minor
+     - The specification derives the range (-3.25 to +2.25 points) with
+       four example steps and a settling bound, and the integration notes
+       give the host's view and its recovery. The frozen design already
+       behaved as stated for writes that take effect at a pair start.
+     - ``loop``: +0x0A00 and -0x0800 read accepted 000 with LOCKED 1 and
+       CORR_PHASE and RESIDUAL held for eight pairs, and +0x0700 settled
+       to RESIDUAL -1 by pair 24 at LOOP_GAINS 0x01BB
+   * - 21
+     - A write that takes effect at a reverse sweep start gives a pair that
+       sees half the step. For +0x0A00 that pair is accepted, its
+       correction applies two pairs later, and the loop recovers by
+       itself: ``step 2560 from a reverse sweep, pair 4: accepted 111
+       RESIDUAL -792``. The specification's example says accepted 000 and
+       CORR_PHASE holds, whenever the write lands.
+     - minor
+     - Open. The specification's examples hold only for a write that
+       takes effect at a pair start, and the text should say so. The
+       outcome is benign, since the host sees third 1 accepted again.
+     - ``loop`` checks the first whole pair (000) and prints the pairs
+       after it
+   * - 22
+     - The specification's high-side example, -0x0700 (+2.85 points), lies
+       0.1 point beyond the band where acceptance depends on grid_lag. That
+       margin is less than the content's scatter of up to 48 (0.19 point)
+       in RESIDUAL. With the bench's random content of seed 4, RESIDUAL
+       moved from 000f to 0280 after the step, so third 1 of a pair was
+       accepted: ``step -1792, outside the capture range, pair 4: accepted
+       000 LOCKED 1 CORR_PHASE fb87 RESIDUAL 0280``.
+     - minor
+     - Open. The example should move out by the scatter, and the bench
+       takes -0x0800 (+3.26 points), which no third accepted with seeds 1
+       to 8.
+     - ``loop`` (-0x0800)
+   * - 23
+     - The bench kept every line completion clear of the sweep starts, so a
+       line completing on the edge of a sweep start was never seen, and
+       :doc:`interface` gives no outcome for that meeting.
+     - minor
+     - The bench steps the completion of single lines across a sweep start
+       until the two outcomes lie less than a cycle apart, follows both
+       outcomes until the pins show which one the chip took, and requires
+       the outcome to change only once. The interface should state the
+       outcome or that the order is free.
+     - ``host_slow``: a line whose nominal arrival came up to 26.49 cycles
+       after the sweep start was shown at it, one from 27.06 cycles on only
+       from the next
+   * - 24
+     - The first access after a soft reset was checked only roughly, and no
+       soft reset was tested at the shortest length that the ring can give.
+     - minor
+     - The bench takes the release from the specification: the control
+       registers load on the third clk_core edge after ring_load (two
+       synchronizer flops, then the flip), and each domain's reset
+       synchronizer releases after two edges of its own clock. It checks
+       the first rise of las_clk on the predicted edge, launches a line
+       start on the first vid_clk edge after the release (kept) and one
+       period earlier (lost), and raises mir_zc for the first core edge.
+       Each soft reset alone and both together are set by one frame and
+       cleared by the next, 16.2 us against the specification's 2 us.
+       :doc:`interface` says only "a few clk_core cycles".
+     - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
+       memory test with both soft resets set in ``mbist``
+   * - 25
+     - Mutant: the status-hold clock gate clocked by the inverted clk_core
+       survived the mutant draw at commit 7d89214. The hold register then
+       captures on the falling edge half a cycle before the control
+       registers load, and since every status field is a clk_core register
+       it reads the same values, unless a status source changes
+       asynchronously in that half cycle.
+     - minor
+     - A test. Leaving test mode with both soft resets set resets the core
+       at once, and ``resets`` does so a quarter cycle before the third
+       clk_core edge after a ring_load, where the status is captured. The
+       next frame must read the reset state. A simulation of the design with
+       the inverted clock read ``LOCKED 1 REPEATS 1 accepted 111 CORR_PHASE
+       ffdf RESIDUAL 0021`` there.
+     - ``resets``, which catches the mutant in the default draw at commit
+       f16f661 (28 of 30 caught, 20 of 20 in control logic)
+   * - 26
+     - Mutant: the loop filter's grid_seen flag inverted survives. The flag
+       is set by the same grid_valid pulse that loads lock_at_last, and
+       both clear at pair_start, so the filter's measured condition never
+       depends on it. Inverted, it toggles in every cycle after the pulse,
+       and the filter decides exactly 30 cycles after grid_valid (a probe
+       outside the bench saw 30 in every pair of all twelve runs), an even
+       count at which the toggled flag reads 1. Both delays come from fixed
+       pipelines behind the reverse window's last sample slot.
+     - none
+     - None. No input sequence reaches a state where the mutant differs, so
+       no test can catch it. The flag is redundant with lock_at_last.
+     - listed as a survivor of the mutant run
+   * - 27
+     - Mutant: the good-event count wraps at the fourth event instead of
+       holding there (the condition ``edge_event && good_events == 2'd3``
+       stuck at 0 for the count). It survives since the edge-event
+       qualifier was added, because the equivalence proof no longer
+       finishes. The count only decides the rise of the lock flag, and
+       every fall of the flag clears it, so while the flag is set its value
+       reaches no output.
+     - none
+     - None, as for row 26.
+     - listed as a survivor of the mutant run

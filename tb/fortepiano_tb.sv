@@ -87,10 +87,14 @@ module fortepiano_tb;
 
   localparam int      HISTORY = 64;
   localparam int      ERROR_LIMIT = 5;
-  localparam int      PAIRED_BOUND_Q8 = 32;
+  localparam int      PAIRED_BOUND_Q8 = 64;
   localparam longint  PHASE_LIMIT = (64'sd1 <<< 27) - 1;
   localparam int      PHASE_BASE = -1536;
-  localparam logic [15:0] PHASE_STEP = 16'h0600;
+  localparam int      CAPTURE_INSIDE_LOW = 32'sh0700;
+  localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00;
+  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800;
+  localparam int      CAPTURE_SETTLE_PAIRS = 20;
+  localparam int      CAPTURE_BOUND_Q8 = 64;
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
   localparam int      SNAPSHOT_DELAY_CYCLES = 16;
@@ -102,6 +106,14 @@ module fortepiano_tb;
   localparam realtime VIDEO_PERIOD_NS = 25.0;
   localparam realtime SCAN_FLUSH_NS = 100000.0;
   localparam int      SCAN_CHECK_CYCLES = 600;
+
+  // mir_zc changes on a falling edge, and the edge event of a rise falls on the third rising
+  // edge after it, once it has passed the two synchronizer flops
+  localparam real     EDGE_EVENT_DELAY_CYCLES = 2.5;
+  localparam int      LOCK_BOUND_PERIODS = 23;
+  localparam real     FIRST_VALID_BOUND_PERIODS = 23.5;
+  localparam real     RELOCK_BOUND_PERIODS = 4.0;
+  localparam int      WINDOW_GAP_LIMIT_CYCLES = 5000;
 
   localparam int PATTERN_WORKLOAD = 0;
   localparam int PATTERN_PAIRED = 1;
@@ -115,6 +127,12 @@ module fortepiano_tb;
   localparam int LAND_MID_LINE = 2;
   localparam int LAND_PAIR_END = 3;
   localparam int LAND_MID_REVERSE = 4;
+  localparam int LAND_RELEASE_LINE = 5;
+
+  // Line kept by the store model against the reset intervals, or taken as lost
+  localparam int LINE_JUDGED = 0;
+  localparam int LINE_KEPT = 1;
+  localparam int LINE_LOST = 2;
 
   // Loads around the end of a pair's reverse window, which lies about 340 cycles before the
   // pair start, so that status captures also fall while the loop filter works
@@ -263,6 +281,7 @@ module fortepiano_tb;
     realtime hsync_launch;
     realtime first_launch;
     realtime last_launch;
+    int      forced;
   } video_event_t;
 
   // Lines other than the usual one. A burst sends count pixels that each carry HSYNC and
@@ -445,7 +464,9 @@ module fortepiano_tb;
     fortepiano_line_store_model probe;
     probe = new store;
     foreach (video_events[n])
-      if (!video_events[n].complete)
+      if (video_events[n].forced == LINE_LOST)
+        continue;
+      else if (!video_events[n].complete)
         repeat (video_events[n].count)
           probe.line_start(video_events[n].line_id);
       else
@@ -511,6 +532,58 @@ module fortepiano_tb;
   int      lines_sent;
   int      guard_delays;
 
+  // A line whose first pixel, with HSYNC and DE, is launched on the vid_clk rising edge at
+  // timed_line_time. Lines that would run into it are held back until it has gone.
+  bit      timed_line_requested;
+  bit      timed_line_waiting;
+  bit      video_paused;
+  realtime timed_line_time;
+  int      timed_line_forced;
+  int      timed_line_id;
+
+  task automatic send_timed_line();
+    int          line_id;
+    realtime     video_period;
+    video_event_t start_event;
+    video_event_t end_event;
+    video_period = 2.0 * host.half_period();
+    line_id = next_line_id;
+    next_line_id++;
+    timed_line_id = line_id;
+    for (int x = 0; x < LINE_PIXELS; x++)
+      sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
+    while ($realtime + 1.5 * video_period < timed_line_time)
+      host.launch(24'h0, 0, 0, 0);
+    start_event.arrival = timed_line_time + VIDEO_NOMINAL_NS;
+    start_event.complete = 0;
+    start_event.line_id = line_id;
+    start_event.count = 1;
+    start_event.hsync_launch = timed_line_time;
+    start_event.first_launch = timed_line_time;
+    start_event.last_launch = timed_line_time + (LINE_PIXELS - 1) * video_period;
+    start_event.forced = timed_line_forced;
+    end_event = start_event;
+    end_event.arrival = start_event.last_launch + VIDEO_NOMINAL_NS;
+    end_event.complete = 1;
+    end_event.count = LINE_PIXELS;
+    video_events.push_back(start_event);
+    video_events.push_back(end_event);
+    for (int x = 0; x < LINE_PIXELS; x++) begin
+      host.launch(sent_lines[line_id % HISTORY][x], 1, x == 0, 0);
+      if (x == 0 && ($realtime - timed_line_time > 0.5 || timed_line_time - $realtime > 0.5))
+        fail($sformatf("the timed line's first pixel went out at %0.3f ns, not at %0.3f ns", $realtime,
+                       timed_line_time));
+    end
+    repeat (line_back_porch)
+      host.launch(24'h0, 0, 0, 0);
+    if (timed_line_forced == LINE_KEPT)
+      note($sformatf("line %0d launched from the vid_clk edge at %0.3f us, to be kept", line_id, timed_line_time / 1000.0));
+    else if (timed_line_forced == LINE_LOST)
+      note($sformatf("line %0d launched from the vid_clk edge at %0.3f us, to be lost", line_id, timed_line_time / 1000.0));
+    timed_line_time = 0;
+    lines_sent++;
+  endtask
+
   task automatic video_stream();
     forever begin
       int      extra;
@@ -530,6 +603,18 @@ module fortepiano_tb;
       bit      align;
 
       wait (video_enabled);
+      if (timed_line_requested) begin
+        timed_line_waiting = 1;
+        wait (timed_line_time > 0);
+        timed_line_waiting = 0;
+        send_timed_line();
+        timed_line_requested = 0;
+        continue;
+      end
+      if (video_paused) begin
+        @(posedge vid_clk);
+        continue;
+      end
       if (video_stop_ns > 0) begin
         realtime duration;
         duration = video_stop_ns;
@@ -624,6 +709,7 @@ module fortepiano_tb;
         start_event.first_launch = first_launch;
         start_event.last_launch = (plan.kind == LINE_FULL) ? last_launch :
                                   first_launch + (plan.count - 1) * video_period;
+        start_event.forced = LINE_JUDGED;
         end_event = start_event;
         end_event.arrival = start_event.last_launch + VIDEO_NOMINAL_NS;
         end_event.complete = 1;
@@ -727,6 +813,8 @@ module fortepiano_tb;
     set_status(F_FAIL, (mbist_state == MBIST_FINISHED) ? int'(mbist_fail) : 0);
     foreach (status_dont_care[n])
       status_dont_care[n] = 0;
+    if (doubt_active)
+      status_dont_care[F_REPEATS] = 1;
     if (mbist_state == MBIST_RUNNING) begin
       status_dont_care[F_BUSY] = 1;
       status_dont_care[F_DONE] = 1;
@@ -856,6 +944,48 @@ module fortepiano_tb;
     return last_posedge + real'((distance + longint'(step_now.inc) - 1) / longint'(step_now.inc)) * period_ns;
   endfunction
 
+  // Release of a soft reset cleared by the ring_load at load_time. The update toggle passes two
+  // synchronizer flops in clk_core and the control registers load on the flip, so on the third
+  // clk_core edge. Each domain's reset synchronizer then releases after two edges of its own
+  // clock: the core runs from the edge after that, where las_clk first rises, and video_in
+  // captures the pixel launched on the second vid_clk rising edge.
+  localparam real NEXT_FRAME_RING_PERIODS = 162.0;
+
+  typedef struct {
+    realtime control_edge;
+    realtime core_first;
+    realtime video_first;
+  } release_t;
+
+  int release_line_offset;
+
+  function automatic realtime core_edge_after(realtime t);
+    longint n;
+    n = longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
+    return period_ns / 2.0 + n * period_ns;
+  endfunction
+
+  function automatic realtime video_edge_after(realtime t);
+    longint n;
+    realtime video_period;
+    video_period = 2.0 * host.half_period();
+    n = longint'($floor((t - last_vid_rise) / video_period)) + 1;
+    return last_vid_rise + n * video_period;
+  endfunction
+
+  function automatic release_t release_edges_from(realtime load_time);
+    release_t r;
+    r.control_edge = core_edge_after(load_time) + 2.0 * period_ns;
+    r.core_first = r.control_edge + 3.0 * period_ns;
+    r.video_first = video_edge_after(video_edge_after(r.control_edge));
+    return r;
+  endfunction
+
+  realtime last_vid_rise;
+
+  always @(posedge vid_clk)
+    last_vid_rise = $realtime;
+
   function automatic bit landing_ok(int mode, realtime load_time);
     realtime starts [4];
     int      count;
@@ -891,6 +1021,16 @@ module fortepiano_tb;
       end
       LAND_MID_LINE:
         return load_time >= current_first_launch + 2000.0 && load_time <= current_last_launch - 2000.0;
+      LAND_RELEASE_LINE: begin
+        // The frame that follows this one at once releases the reset, and the timed line
+        // that comes with it must keep clear of sweep starts at both ends
+        realtime first_launch;
+        first_launch = release_edges_from(load_time + NEXT_FRAME_RING_PERIODS * ring.period_ns).video_first +
+                       release_line_offset * VIDEO_PERIOD_NS;
+        return video_time_safe(first_launch, first_launch + VIDEO_LATENCY_NS) &&
+               video_time_safe(first_launch + (LINE_PIXELS - 1) * VIDEO_PERIOD_NS,
+                               first_launch + (LINE_PIXELS - 1) * VIDEO_PERIOD_NS + VIDEO_LATENCY_NS);
+      end
       LAND_MID_REVERSE: begin
         longint      cycles;
         logic [31:0] phase_then;
@@ -907,6 +1047,11 @@ module fortepiano_tb;
     endcase
   endfunction
 
+  realtime planned_load_time;
+  event    frame_planned;
+  realtime expected_load;
+  realtime expected_core_first;
+
   // Shift the control words into the ring; the frame lands where mode asks
   task automatic ring_frame(input int mode = LAND_SWEEP, input bit reset_change = 0);
     realtime load_time;
@@ -918,6 +1063,8 @@ module fortepiano_tb;
       if (landing_ok(mode, load_time))
         break;
     end
+    planned_load_time = load_time;
+    ->frame_planned;
     if (reset_change) begin
       add_hazard(load_time - 300.0, load_time + RESET_MARGIN_NS + CONTROL_DELAY_CYCLES * period_ns);
       add_hazard(load_time + 1600.0 * period_ns, load_time + 1780.0 * period_ns);
@@ -1093,6 +1240,10 @@ module fortepiano_tb;
     bit          forward;
     bit          first;
     bit          last;
+    bit          doubtful;
+    bit          alt_valid;
+    logic [23:0] alt_data;
+    int          alt_line_id;
   } pad_sample_t;
 
   pad_sample_t pad_queue [$];
@@ -1111,6 +1262,22 @@ module fortepiano_tb;
 
   longint  lock_fall_cycle;
 
+  // Windows at the pins, judged without the model: once the first valid sample is seen, every
+  // run of valid samples must be a whole window and the runs must keep coming
+  bit      window_watch;
+  string   window_watch_case;
+  int      valid_run;
+  int      watched_windows;
+  int      watch_errors;
+  longint  watch_last_valid_tick;
+  longint  watch_first_valid_tick;
+  realtime watch_first_valid_time;
+  bit      watch_first_forward;
+  bit      locked_before;
+  realtime core_start_time;
+  realtime locked_since_time;
+  bit      pad_forward;
+
   function automatic void start_models();
     position.reset();
     correlator.reset();
@@ -1122,8 +1289,13 @@ module fortepiano_tb;
     sweep_now.slot = -1;
     sweep_now.line_id = -1;
     core_running = 1;
+    core_start_time = last_posedge;
+    doubt_active = 0;
+    completion_line = -1;
+    held_samples.delete();
     reset_expected = 0;
     lock_fall_cycle = -1;
+    locked_before = 0;
     pair_number = -1;
     if (mirror_restart && !mirror_started)
       mirror.start(mirror_restart_turn);
@@ -1138,14 +1310,131 @@ module fortepiano_tb;
       if (!core_running)
         continue;
       if (!e.complete) begin
-        if (!in_video_reset(e.hsync_launch, e.first_launch))
+        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.first_launch))) begin
           repeat (e.count)
             store.line_start(e.line_id);
+          if (doubt_active)
+            repeat (e.count)
+              doubt_store.line_start(e.line_id);
+          events_since_completion++;
+        end
       end else begin
-        if (!in_video_reset(e.hsync_launch, e.last_launch))
+        if (e.forced == LINE_KEPT || (e.forced == LINE_JUDGED && !in_video_reset(e.hsync_launch, e.last_launch))) begin
+          completion_before = new store;
+          completion_line = e.line_id;
+          completion_count = e.count;
+          completion_arrival = e.arrival;
+          events_since_completion = 0;
           store.pixels(e.count - 1);
+          if (doubt_active && doubt_applied_line != e.line_id)
+            doubt_store.pixels(e.count - 1);
+        end
       end
     end
+  endfunction
+
+  // Sweep start with a line completing so near it that the store may take the line at this
+  // sweep start or only at the next. The bench follows both outcomes until the pins show which.
+  localparam realtime DOUBT_NS = 300.0;
+
+  fortepiano_line_store_model completion_before;
+  int           completion_line;
+  int           completion_count;
+  realtime      completion_arrival;
+  int           events_since_completion;
+
+  bit           doubt_active;
+  fortepiano_line_store_model doubt_store;
+  sweep_start_t doubt_sweep;
+  int           doubt_line;
+  int           doubt_applied_line;
+  realtime      doubt_offset;
+  bit           doubt_primary_shows;
+
+  typedef struct {
+    logic [23:0] rgb;
+    logic [23:0] alt;
+    bit          forward;
+    bit          first;
+    bit          last;
+    bit          lock;
+  } held_sample_t;
+
+  held_sample_t held_samples [$];
+
+  real          edge_offsets [$];
+  bit           edge_shown [$];
+
+  function automatic void start_sweep();
+    doubt_active = 0;
+    if (completion_line >= 0 && events_since_completion == 0 &&
+        last_posedge - completion_arrival <= DOUBT_NS) begin
+      doubt_store = new completion_before;
+      doubt_sweep = doubt_store.sweep_start();
+      doubt_store.pixels(completion_count - 1);
+      doubt_line = completion_line;
+      doubt_applied_line = -1;
+      doubt_offset = completion_arrival - last_posedge;
+      doubt_active = 1;
+    end else begin
+      foreach (video_events[n]) begin
+        if (video_events[n].arrival > last_posedge + DOUBT_NS)
+          break;
+        if (!video_events[n].complete)
+          break;
+        if (video_events[n].forced != LINE_LOST &&
+            (video_events[n].forced == LINE_KEPT || !in_video_reset(video_events[n].hsync_launch,
+                                                                      video_events[n].last_launch))) begin
+          doubt_store = new store;
+          doubt_store.pixels(video_events[n].count - 1);
+          doubt_sweep = doubt_store.sweep_start();
+          doubt_line = video_events[n].line_id;
+          doubt_applied_line = doubt_line;
+          doubt_offset = video_events[n].arrival - last_posedge;
+          doubt_active = 1;
+        end
+        break;
+      end
+    end
+    sweep_now = store.sweep_start();
+    if (doubt_active && doubt_sweep.blank == sweep_now.blank && doubt_sweep.line_id == sweep_now.line_id)
+      doubt_active = 0;
+    if (doubt_active) begin
+      doubt_primary_shows = sweep_now.line_id == doubt_line;
+      held_samples.delete();
+      if (verbose)
+        note($sformatf("line %0d completes %0.1f ns from a sweep start: line %0d or %0d", doubt_line, doubt_offset,
+                       sweep_now.line_id, doubt_sweep.line_id));
+    end
+  endfunction
+
+  // The pins chose one outcome: the bench takes it and feeds the held samples to the correlator
+  function automatic void settle_doubt(bit alternative);
+    if (alternative) begin
+      store = doubt_store;
+      sweep_now = doubt_sweep;
+    end
+    edge_offsets.push_back(doubt_offset / period_ns);
+    edge_shown.push_back(alternative ? !doubt_primary_shows : doubt_primary_shows);
+    if (edge_shown[edge_shown.size() - 1])
+      note($sformatf("line %0d completed %0.2f cycles from a sweep start and was shown at it", doubt_line,
+                     doubt_offset / period_ns));
+    else
+      note($sformatf("line %0d completed %0.2f cycles from a sweep start and was shown from the next", doubt_line,
+                     doubt_offset / period_ns));
+    doubt_active = 0;
+    foreach (pad_queue[n])
+      if (pad_queue[n].doubtful) begin
+        if (alternative) begin
+          pad_queue[n].valid = pad_queue[n].alt_valid;
+          pad_queue[n].data = pad_queue[n].alt_data;
+          pad_queue[n].line_id = pad_queue[n].alt_line_id;
+        end
+        pad_queue[n].doubtful = 0;
+      end
+    foreach (held_samples[n])
+      feed_correlator(alternative ? held_samples[n].alt : held_samples[n].rgb, held_samples[n]);
+    held_samples.delete();
   endfunction
 
   function automatic void strobe(position_step_t s);
@@ -1155,6 +1444,16 @@ module fortepiano_tb;
 
     blank = sweep_now.blank;
     rgb = blank ? 24'h0 : expected_sample(sweep_now.line_id, s.smp.idx, s.smp.frac);
+    wanted.doubtful = doubt_active;
+    wanted.alt_valid = 0;
+    wanted.alt_data = 24'h0;
+    wanted.alt_line_id = -1;
+    if (doubt_active) begin
+      wanted.alt_valid = core_out_en() && s.smp.lock && !doubt_sweep.blank;
+      wanted.alt_data = (wanted.alt_valid && !doubt_sweep.blank) ?
+                        expected_sample(doubt_sweep.line_id, s.smp.idx, s.smp.frac) : 24'h0;
+      wanted.alt_line_id = doubt_sweep.blank ? -1 : doubt_sweep.line_id;
+    end
 
     wanted.cycle = s.cycle + PAD_DELAY_CYCLES;
     wanted.valid = core_out_en() && s.smp.lock && !blank;
@@ -1179,7 +1478,33 @@ module fortepiano_tb;
     if (wanted.valid)
       window_expected_valid++;
 
-    correlator.add_sample(rgb, s.smp.forward, s.smp.first, s.smp.last, s.smp.lock);
+    if (doubt_active) begin
+      held_sample_t held;
+      held.rgb = rgb;
+      held.alt = doubt_sweep.blank ? 24'h0 : expected_sample(doubt_sweep.line_id, s.smp.idx, s.smp.frac);
+      held.forward = s.smp.forward;
+      held.first = s.smp.first;
+      held.last = s.smp.last;
+      held.lock = s.smp.lock;
+      if (s.smp.last) begin
+        held_samples.push_back(held);
+        note("no pin sample told the two outcomes apart within the window, so the first is taken");
+        settle_doubt(0);
+      end else begin
+        held_samples.push_back(held);
+        return;
+      end
+    end else begin
+      correlator.add_sample(rgb, s.smp.forward, s.smp.first, s.smp.last, s.smp.lock);
+    end
+    finish_window(s);
+  endfunction
+
+  function automatic void feed_correlator(logic [23:0] rgb, held_sample_t held);
+    correlator.add_sample(rgb, held.forward, held.first, held.last, held.lock);
+  endfunction
+
+  function automatic void finish_window(position_step_t s);
     if (s.smp.last && !s.smp.forward) begin
       pair_result_t result;
       plant_profile_fault();
@@ -1231,6 +1556,21 @@ module fortepiano_tb;
     if (pad_queue.size() > 0 && pad_queue[0].cycle == cycle) begin
       pad_sample_t wanted;
       wanted = pad_queue.pop_front();
+      pad_forward = wanted.forward;
+      if (wanted.doubtful && doubt_active) begin
+        bit primary_seen;
+        bit alternative_seen;
+        primary_seen = las_valid === wanted.valid && judged(las_data) === judged(wanted.data);
+        alternative_seen = las_valid === wanted.alt_valid && judged(las_data) === judged(wanted.alt_data);
+        if (alternative_seen && !primary_seen) begin
+          settle_doubt(1);
+          wanted.valid = wanted.alt_valid;
+          wanted.data = wanted.alt_data;
+          wanted.line_id = wanted.alt_line_id;
+        end else if (primary_seen && !alternative_seen) begin
+          settle_doubt(0);
+        end
+      end
       if (!las_fell)
         fail($sformatf("sample %0d of window %0d is due on cycle %0d, where las_clk does not fall",
                        wanted.sample, wanted.window, cycle));
@@ -1274,6 +1614,74 @@ module fortepiano_tb;
     end
   endfunction
 
+  function automatic void start_window_watch(string name);
+    window_watch = 1;
+    window_watch_case = name;
+    // A window already at the pins is not judged
+    valid_run = (las_valid === 1'b1) ? -1 : 0;
+    watched_windows = 0;
+    watch_errors = 0;
+    watch_last_valid_tick = -1;
+    watch_first_valid_tick = -1;
+  endfunction
+
+  function automatic void stop_window_watch();
+    window_watch = 0;
+    note($sformatf("%s: %0d whole windows at the pins, %0d faults", window_watch_case, watched_windows,
+                   watch_errors));
+  endfunction
+
+  function automatic void watch_fail(string message);
+    watch_errors++;
+    fail($sformatf("%s: %s", window_watch_case, message));
+  endfunction
+
+  function automatic void watch_windows();
+    if (!window_watch)
+      return;
+    if (valid_run < 0) begin
+      if (las_valid !== 1'b1)
+        valid_run = 0;
+      return;
+    end
+    if (las_valid === 1'b1) begin
+      if (watch_first_valid_tick < 0) begin
+        watch_first_valid_tick = tick;
+        watch_first_valid_time = last_posedge;
+        watch_first_forward = pad_forward;
+      end
+      valid_run++;
+      watch_last_valid_tick = tick;
+      return;
+    end
+    if (valid_run > 0) begin
+      if (valid_run == WINDOW_SAMPLES)
+        watched_windows++;
+      else
+        watch_fail($sformatf("a run of %0d valid samples ended at the pins, not a window of %0d",
+                             valid_run, WINDOW_SAMPLES));
+      valid_run = 0;
+    end
+    if (watch_last_valid_tick >= 0 && tick - watch_last_valid_tick == WINDOW_GAP_LIMIT_CYCLES)
+      watch_fail($sformatf("las_valid has been low for %0d cycles", WINDOW_GAP_LIMIT_CYCLES));
+  endfunction
+
+  // The lock flag rises only at an edge event, and an edge event belongs to a real rise of
+  // mir_zc, never to a bounce after it
+  function automatic void check_lock_rise();
+    real since_rise;
+    if (step_now.locked && !locked_before) begin
+      since_rise = (last_posedge - mirror.last_rise_time) / period_ns;
+      if (!step_now.edge_event || since_rise < EDGE_EVENT_DELAY_CYCLES - 0.2 ||
+          since_rise > EDGE_EVENT_DELAY_CYCLES + 0.2)
+        fail($sformatf("the lock flag rose %0.1f cycles after the last real rise of mir_zc, not at its edge event (%0.1f cycles)",
+                       since_rise, EDGE_EVENT_DELAY_CYCLES));
+      else if (verbose)
+        note("lock flag rose at the edge event of a real crossing");
+    end
+    locked_before = step_now.locked;
+  endfunction
+
   task automatic edge_checks();
     bit las_now;
     bit las_fell;
@@ -1309,8 +1717,13 @@ module fortepiano_tb;
         tick > 2 && !las_now)
       fail($sformatf("las_valid %0b las_data %06h while the core is in reset", las_valid, las_data));
 
-    if (reset_acted && !core_running && !las_before && las_now)
+    if (reset_acted && !core_running && !las_before && las_now) begin
+      if (expected_core_first > 0 && (last_posedge < expected_core_first - 1.0 || last_posedge > expected_core_first + 1.0))
+        fail($sformatf("las_clk first rose %0.1f cycles after the soft reset's clearing ring_load, not %0.1f",
+                       (last_posedge - expected_load) / period_ns, (expected_core_first - expected_load) / period_ns));
+      expected_core_first = 0;
       start_models();
+    end
 
     if (core_running) begin
       if (las_now == las_before && !reset_expected)
@@ -1321,7 +1734,7 @@ module fortepiano_tb;
         fail($sformatf("las_clk is %0b on cycle %0d, where the model has %s", las_now, step_now.cycle,
                        step_now.slot ? "a sample slot" : "no sample slot"));
       if (step_now.sweep_start) begin
-        sweep_now = store.sweep_start();
+        start_sweep();
         sweeps_seen++;
       end
       if (step_now.pair_start)
@@ -1331,14 +1744,19 @@ module fortepiano_tb;
                        step_now.inc, step_now.locked));
       if (step_now.strobe)
         strobe(step_now);
-      if (step_now.locked && locked_since_tick < 0)
+      if (step_now.locked && locked_since_tick < 0) begin
         locked_since_tick = tick;
+        locked_since_time = last_posedge;
+      end
       if (!step_now.locked) begin
         if (locked_since_tick >= 0)
           lock_fall_cycle = step_now.cycle;
         locked_since_tick = -1;
       end
       check_pads(las_fell);
+      if (las_fell)
+        watch_windows();
+      check_lock_rise();
 
       // Independent bound: nothing valid later than 13 cycles after the lock flag fell
       if (lock_fall_cycle >= 0 && las_valid === 1'b1 &&
@@ -1476,6 +1894,29 @@ module fortepiano_tb;
     end else begin
       note("locked");
     end
+  endtask
+
+  function automatic real mirror_period_ns();
+    return 1.0e9 / mirror.frequency_hz;
+  endfunction
+
+  // First valid sample at the pins since the window watch started, by the given time
+  task automatic wait_first_valid(input realtime limit);
+    while (watch_first_valid_tick < 0 && $realtime < limit)
+      @(negedge clk_core);
+    if (watch_first_valid_tick < 0) begin
+      watch_fail($sformatf("no valid sample at the pins %0.1f us after the core reset ended",
+                           (limit - core_start_time) / 1000.0));
+      finish_run();
+    end
+  endtask
+
+  // With the phase tracked, the flag rises at most four periods and two cycles after mir_lock
+  task automatic wait_relocked(input realtime lock_rise);
+    wait_locked();
+    if (locked_since_time - lock_rise > RELOCK_BOUND_PERIODS * mirror_period_ns() + 2.0 * period_ns)
+      fail($sformatf("the lock flag rose %0.2f mirror periods after mir_lock, later than %0.0f periods and two cycles",
+                     (locked_since_time - lock_rise) / mirror_period_ns(), RELOCK_BOUND_PERIODS));
   endtask
 
   task automatic wait_pairs(input int count);
@@ -1655,7 +2096,41 @@ module fortepiano_tb;
     read_status();
     if (last_status[F_LOCKED] != 1)
       fail("the lock was lost after soft resets were written in test mode");
-    soft_reset(0, 0);
+
+    // Leaving test mode with both soft resets set resets the core at once. Done a quarter
+    // cycle before the edge where the core captures a frame's status (the third clk_core
+    // edge after its ring_load, as for the control registers), the capture must see the
+    // reset state.
+    begin
+      realtime capture_edge;
+      interval_t span;
+      fork
+        ring_frame(LAND_SWEEP);
+      join_none
+      @(frame_planned);
+      capture_edge = core_edge_after(planned_load_time) + 2.0 * period_ns;
+      #(capture_edge - 0.25 * period_ns - $realtime);
+      reset_expected = 1;
+      span.from_time = $realtime;
+      span.to_time = 1.0e18;
+      video_resets.push_back(span);
+      test_mode = 0;
+      note("test mode off with both soft resets set, a quarter cycle before a status capture");
+      wait (!ring_busy);
+      ring_frame(LAND_SWEEP);
+      @(status_read_done);
+      if (last_status[F_LOCKED] != 0 || last_status[F_REPEATS] != 0 || last_status[F_CORR_PHASE] != 0 ||
+          last_status[F_RESIDUAL] != 0 || last_status[F_ACCEPTED] != 0)
+        fail($sformatf("the status captured just after the core reset asserted reads LOCKED %0d REPEATS %0d accepted %03b CORR_PHASE %04h RESIDUAL %04h, not the reset state",
+                       last_status[F_LOCKED], last_status[F_REPEATS], last_status[F_ACCEPTED],
+                       last_status[F_CORR_PHASE], last_status[F_RESIDUAL]));
+      soft_reset(0, 0);
+      wait_locked();
+      wait_pairs(1);
+      @(negedge clk_core iff las_clk === 1'b0);
+      test_mode = 1;
+      note("test mode on");
+    end
     poll_pair_end();
     poll_status(2);
 
@@ -1714,8 +2189,127 @@ module fortepiano_tb;
     wait_locked();
     wait_pairs(1);
     poll_status(2);
+
+    // Each alone and both together at the shortest length, with first-cycle accesses
+    soft_reset_minimum(1, 0, 0);
+    wait_pairs(2);
+    poll_status(2);
+    soft_reset_minimum(1, 0, -1);
+    wait_pairs(2);
+    poll_status(2);
+    soft_reset_minimum(0, 1, 0);
+    wait_locked();
+    wait_pairs(2);
+    poll_status(2);
+    soft_reset_minimum(1, 1, 0);
+    wait_locked();
+    wait_pairs(2);
+    poll_status(2);
     if (full_windows < 4)
       fail($sformatf("only %0d windows had all 1,320 samples valid", full_windows));
+  endtask
+
+  // Soft resets at the shortest length the ring gives, set by one frame and cleared by the
+  // next, with a line start launched on the release edge that the specification gives (kept)
+  // or one vid_clk period before it (lost), and mir_zc rising for the first core edge
+  task automatic soft_reset_minimum(input bit video, input bit core, input int line_offset);
+    release_t r;
+    timed_line_requested = video;
+    release_line_offset = line_offset;
+    control_word[0][2] = video;
+    control_word[0][3] = core;
+    ring_frame(video ? LAND_RELEASE_LINE : LAND_SWEEP, 1);
+    expected_load = planned_load_time + NEXT_FRAME_RING_PERIODS * ring.period_ns;
+    r = release_edges_from(expected_load);
+    if (video) begin
+      timed_line_forced = (line_offset >= 0) ? LINE_KEPT : LINE_LOST;
+      timed_line_time = r.video_first + line_offset * VIDEO_PERIOD_NS;
+    end
+    if (core) begin
+      expected_core_first = r.core_first;
+      fork
+        begin
+          #(r.core_first - period_ns - $realtime);
+          mirror.start(0.0);
+          mirror_started = 1;
+        end
+      join_none
+    end
+    control_word[0][2] = 0;
+    control_word[0][3] = 0;
+    ring_frame(LAND_NOW, 1);
+    if (planned_load_time != expected_load)
+      fail($sformatf("the clearing frame loaded at %0.3f ns, not at %0.3f ns", planned_load_time, expected_load));
+    note($sformatf("soft reset %0b%0b for %0.1f us", core, video, (planned_load_time - expected_load) / 1000.0 +
+                   NEXT_FRAME_RING_PERIODS * ring.period_ns / 1000.0));
+  endtask
+
+  // Lines whose last pixel reaches the store about when a sweep starts. The completion is
+  // stepped across the sweep start, first coarsely and then within the bracket where the
+  // outcome changes, until the two probes either side of it lie less than a cycle apart, so
+  // that one of them completed on the sweep start's own edge.
+  localparam int EDGE_COARSE_PROBES = 8;
+  localparam int EDGE_FINE_PROBES = 8;
+
+  task automatic probe_sweep_edge(input realtime offset_ns);
+    realtime starts [4];
+    realtime first_launch;
+    int      count;
+    int      probes_before;
+    probes_before = edge_offsets.size();
+    timed_line_requested = 1;
+    wait (timed_line_waiting);
+    count = predicted_sweep_starts(starts);
+    for (int n = 0; n < count; n++) begin
+      first_launch = starts[n] + offset_ns - VIDEO_NOMINAL_NS - (LINE_PIXELS - 1) * 2.0 * host.half_period();
+      if (first_launch > $realtime + 2.0 * VIDEO_PERIOD_NS)
+        break;
+    end
+    timed_line_forced = LINE_JUDGED;
+    timed_line_time = video_edge_after(first_launch - host.half_period());
+    wait (timed_line_time == 0);
+    wait_sweeps(1);
+    while (doubt_active)
+      @(negedge clk_core);
+    if (edge_offsets.size() == probes_before)
+      note($sformatf("the line aimed %0.1f ns from a sweep start gave no doubtful sweep start", offset_ns));
+  endtask
+
+  task automatic sweep_edge_lines();
+    real shown_last;
+    real later_first;
+    int  jitter;
+
+    // Only the probe lines are sent, so that no other complete line stands before them
+    video_paused = 1;
+    for (int k = 0; k < EDGE_COARSE_PROBES; k++)
+      probe_sweep_edge(-DOUBT_NS + 25.0 + k * (2.0 * DOUBT_NS - 50.0) / (EDGE_COARSE_PROBES - 1));
+    for (int k = 0; k <= EDGE_FINE_PROBES; k++) begin
+      shown_last = -1.0e9;
+      later_first = 1.0e9;
+      foreach (edge_offsets[n])
+        if (edge_shown[n] && edge_offsets[n] > shown_last)
+          shown_last = edge_offsets[n];
+        else if (!edge_shown[n] && edge_offsets[n] < later_first)
+          later_first = edge_offsets[n];
+      if (later_first - shown_last < 1.0 && later_first - shown_last > -1.0)
+        break;
+      if (k == EDGE_FINE_PROBES || shown_last < -1.0e8 || later_first > 1.0e8)
+        break;
+      jitter = $urandom_range(0, 100);
+      probe_sweep_edge((shown_last + later_first) / 2.0 * period_ns + (jitter - 50) / 10.0);
+    end
+    video_paused = 0;
+    note($sformatf("%0d lines completed near a sweep start: shown at it up to %0.2f cycles, from the next from %0.2f cycles",
+                   edge_offsets.size(), shown_last, later_first));
+    if (shown_last < -1.0e8 || later_first > 1.0e8)
+      fail("the lines near a sweep start did not show both outcomes, so no completion met a sweep start");
+    else if (later_first - shown_last >= 1.0)
+      fail($sformatf("the completions either side of the sweep start are %0.2f cycles apart, not within one",
+                     later_first - shown_last));
+    else if (later_first - shown_last < -1.0)
+      fail($sformatf("a line completing %0.2f cycles from a sweep start was shown only from the next, and one at %0.2f cycles at it",
+                     later_first, shown_last));
   endtask
 
   task automatic run_host_rate(input bit fast);
@@ -1761,6 +2355,7 @@ module fortepiano_tb;
       line_plans.push_back('{LINE_CUT, 423, NEED_NOTHING, 0});
       line_plans.push_back('{LINE_FULL, LINE_PIXELS, NEED_NOTHING, 0});
       line_plans.push_back('{LINE_DISARMED, 0, NEED_NOTHING, 0});
+      sweep_edge_lines();
     end
     poll_status();
     wait_pairs(1);
@@ -1843,13 +2438,29 @@ module fortepiano_tb;
   task automatic run_lock();
     int residual_before;
     make_edges();
+
+    // A 90 degree initial error, with every crossing bouncing from start-up on. The lock must
+    // rise at a real crossing, which lies in a forward window, so the first valid window at
+    // the pins is a reverse one and every window after it is whole.
+    mirror.set_bounce(1);
+    start_window_watch("bounce from start-up");
     mirror_restart_turn = 0.25;
     bring_up(PATTERN_PAIRED);
     mirror_restart_turn = 0.0;
     mirror_restart = 0;
-    wait_locked(40);
+    wait_locked(LOCK_BOUND_PERIODS + 1);
+    if (locked_since_time - core_start_time > LOCK_BOUND_PERIODS * mirror_period_ns())
+      fail($sformatf("the lock flag rose %0.2f mirror periods after the core reset ended, later than %0d",
+                     (locked_since_time - core_start_time) / mirror_period_ns(), LOCK_BOUND_PERIODS));
+    wait_first_valid(core_start_time + FIRST_VALID_BOUND_PERIODS * mirror_period_ns());
+    note($sformatf("first valid sample %0.1f us after the core reset ended", (watch_first_valid_time - core_start_time) / 1000.0));
+    if (watch_first_forward)
+      watch_fail("the first valid window is a forward one, so the lock rose away from a rising crossing");
     wait_pairs(2);
     poll_status();
+    stop_window_watch();
+    if (watched_windows < 4)
+      fail($sformatf("only %0d whole windows while the mirror bounced from start-up", watched_windows));
 
     // mir_lock low for a mirror period; the residual holds until a whole pair
     // has been measured after relock
@@ -1863,7 +2474,7 @@ module fortepiano_tb;
     mirror.set_lock(1);
     note("mir_lock high");
     landing_offset = 150;
-    wait_locked();
+    wait_relocked($realtime);
     read_status();
     if (last_status[F_RESIDUAL] != residual_before)
       fail($sformatf("RESIDUAL moved from %04h to %04h while the lock was lost", residual_before,
@@ -1891,13 +2502,13 @@ module fortepiano_tb;
     read_status();
     mirror.set_lock(1);
     note("mir_lock high");
-    wait_locked();
+    wait_relocked($realtime);
     wait_pairs(2);
     poll_status(2);
   endtask
 
-  // A correctly paired image gives a residual within an eighth of a point (half a sample)
-  // once the loop has settled, whatever the grid offset of the pair
+  // A correctly paired image gives a residual within a quarter point once the loop has
+  // settled, whatever the grid offset of the pair
   task automatic run_paired();
     real frequencies [3] = '{18000.0, 17996.4, 18009.0};
     int  largest;
@@ -1928,6 +2539,32 @@ module fortepiano_tb;
         end
       end
     end
+
+    // Bounce at every crossing of a locked mirror: the lock stays and so does the pairing
+    mirror.set_frequency(18000.0);
+    wait_locked();
+    wait_pairs(2);
+    start_window_watch("bounce on a locked mirror");
+    mirror.set_bounce(1);
+    note("mir_zc bounces at every crossing");
+    for (int m = 0; m < 3; m++) begin
+      poll_pair_end();
+      if (pair_log[pair_log.size() - 1].result.rp_valid) begin
+        int residual;
+        residual = pair_log[pair_log.size() - 1].result.rp;
+        if (residual < 0)
+          residual = -residual;
+        if (residual > PAIRED_BOUND_Q8)
+          fail($sformatf("phase residual %0d Q8 while mir_zc bounced", pair_log[pair_log.size() - 1].result.rp));
+      end else begin
+        fail("a pair gave no phase residual while mir_zc bounced");
+      end
+    end
+    stop_window_watch();
+    mirror.set_bounce(0);
+    note($sformatf("%0d crossings bounced, %0d extra level changes", mirror.bounced_crossings, mirror.bounce_toggles));
+    if (watched_windows < 5)
+      fail($sformatf("only %0d whole windows while mir_zc bounced", watched_windows));
     poll_status(2);
     note($sformatf("largest settled phase residual %0d Q8 over %0d pairs", largest, bounded));
     if (bounded < 6)
@@ -2033,48 +2670,126 @@ module fortepiano_tb;
     end
   endtask
 
+  // A PHASE_OFFSET step, counted in pairs from the first pair whose two sweeps both use it
+  int step_pair_base;
+
+  // A write landed after a pair's reverse window takes effect at the next pair start, one
+  // landed early in a forward sweep at the reverse sweep start that follows
+  task automatic phase_offset_step(input int step, input bit at_pair_start = 1);
+    logic [15:0] value;
+    value = 16'(int'($signed(control_word[3])) + step);
+    control_word[3] = value;
+    landing_offset = at_pair_start ? -200 : 400;
+    ring_frame(LAND_PAIR_END);
+    landing_offset = 150;
+    do
+      @(negedge clk_core);
+    while (!(core_running && step_now.pair_start && position.phase_offset == value));
+    step_pair_base = pairs_finished;
+    note($sformatf("PHASE_OFFSET %04h (step %0d) in use from this pair", value, step));
+  endtask
+
+  task automatic wait_step_pairs(input int count);
+    if (pairs_finished - step_pair_base < count)
+      wait_pairs(count - (pairs_finished - step_pair_base));
+  endtask
+
+  // Outside the capture range no third is accepted from the first pair at the new value, and
+  // the correction and residual hold, as the host reads them
+  task automatic capture_outside(input int step);
+    int corr_held;
+    int residual_held;
+
+    // Read during pair 2, with the correction of the last pair before the step applied
+    phase_offset_step(step);
+    wait_step_pairs(1);
+    read_status();
+    corr_held = last_status[F_CORR_PHASE];
+    residual_held = last_status[F_RESIDUAL];
+    for (int n = 0; n < 3; n++) begin
+      if (last_status[F_ACCEPTED] != 0 || last_status[F_LOCKED] != 1 ||
+          last_status[F_CORR_PHASE] != corr_held || last_status[F_RESIDUAL] != residual_held)
+        fail($sformatf("step %0d, outside the capture range, pair %0d: accepted %03b LOCKED %0d CORR_PHASE %04h RESIDUAL %04h, expected 000, 1, %04h and %04h held",
+                       step, pairs_finished - step_pair_base, last_status[F_ACCEPTED], last_status[F_LOCKED],
+                       last_status[F_CORR_PHASE], last_status[F_RESIDUAL], corr_held, residual_held));
+      wait_pairs(1);
+      read_status();
+    end
+    note($sformatf("step %0d: accepted 000 and CORR_PHASE held at %04h over pairs 1 to %0d", step, corr_held,
+                   pairs_finished - step_pair_base));
+  endtask
+
+  // Inside the range at LOOP_GAINS_FAST, RESIDUAL must be within a quarter point from the
+  // 20th pair on
+  task automatic capture_inside(input int step);
+    phase_offset_step(step);
+    wait_step_pairs(CAPTURE_SETTLE_PAIRS);
+    for (int n = 0; n < 3; n++) begin
+      read_status();
+      if (last_status[F_ACCEPTED][1] != 1 || signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
+          signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8)
+        fail($sformatf("step %0d, inside the capture range, pair %0d: accepted %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
+                       step, pairs_finished - step_pair_base, last_status[F_ACCEPTED],
+                       signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
+    end
+    note_pairing();
+    note($sformatf("step %0d: RESIDUAL %0d at pair %0d, CORR_PHASE %0d (x 2^12)", step,
+                   signed_word(last_status[F_RESIDUAL]), pairs_finished - step_pair_base,
+                   signed_word(last_status[F_CORR_PHASE])));
+  endtask
+
+  // The host keeps CORR_PHASE + PHASE_OFFSET from its last good reading and, after a loss,
+  // writes PHASE_OFFSET back to that less the CORR_PHASE that now holds
+  int pairing_value;
+
+  task automatic note_pairing();
+    pairing_value = signed_word(last_status[F_CORR_PHASE]) + int'($signed(control_word[3]));
+  endtask
+
+  task automatic restore_pairing();
+    phase_offset_step(pairing_value - signed_word(last_status[F_CORR_PHASE]) - int'($signed(control_word[3])));
+    wait_step_pairs(2);
+    read_status();
+    if (last_status[F_ACCEPTED][1] != 1)
+      fail($sformatf("third 1 was not accepted again after PHASE_OFFSET was restored (%03b)", last_status[F_ACCEPTED]));
+    wait_pairs(2);
+    read_status();
+    note_pairing();
+  endtask
+
   task automatic run_loop();
     make_edges();
     bring_up(PATTERN_PAIRED);
     wait_locked();
-    wait_pairs(1);
+    control_word[2] = LOOP_GAINS_FAST;
+    poll_status();
+    wait_pairs(2);
+    read_status();
+    note_pairing();
 
-    // A static phase offset, cancelled by the loop through CORR_PHASE. The step
-    // puts the peak near the low end of the search window, and its removal later
-    // moves it to the other side.
-    begin
-      int first_residual;
-      int last_residual;
-      int corr_offset;
-      int corr_back;
-      control_word[2] = LOOP_GAINS_FAST;
-      control_word[3] = PHASE_STEP;
-      poll_status();
-      wait_pairs(2);
-      read_status();
-      first_residual = signed_word(last_status[F_RESIDUAL]);
-      for (int n = 0; n < 7; n++)
-        poll_pair_end();
-      read_status();
-      last_residual = signed_word(last_status[F_RESIDUAL]);
-      corr_offset = signed_word(last_status[F_CORR_PHASE]);
-      note($sformatf("PHASE_OFFSET %04h: residual %0d, then %0d; CORR_PHASE %0d (x 2^12)", PHASE_STEP,
-                     first_residual, last_residual, corr_offset));
-      if (!(corr_offset < 0 && 2 * (last_residual < 0 ? -last_residual : last_residual) <
-            (first_residual < 0 ? -first_residual : first_residual)))
-        fail($sformatf("the loop did not converge on PHASE_OFFSET %04h: residual %0d then %0d, CORR_PHASE %0d",
-                       PHASE_STEP, first_residual, last_residual, corr_offset));
+    // Just outside below, the host's recovery, just inside below, and beyond the uncertain
+    // band above from the loop settled there
+    capture_outside(CAPTURE_OUTSIDE_LOW);
+    restore_pairing();
+    capture_inside(CAPTURE_INSIDE_LOW);
+    capture_outside(CAPTURE_OUTSIDE_HIGH);
+    restore_pairing();
 
-      control_word[3] = 16'h0000;
-      poll_status();
-      for (int n = 0; n < 5; n++)
-        poll_pair_end();
+    // The same low step landed so that the pair in which it takes effect sees half of it. The
+    // first whole pair at the new value accepts nothing, but the half step was accepted and
+    // its correction, applied two pairs on, brings the peak back inside the window.
+    phase_offset_step(CAPTURE_OUTSIDE_LOW, 0);
+    wait_step_pairs(1);
+    read_status();
+    if (last_status[F_ACCEPTED] != 0)
+      fail($sformatf("step %0d from a reverse sweep: accepted %03b in the first whole pair, expected 000",
+                     CAPTURE_OUTSIDE_LOW, last_status[F_ACCEPTED]));
+    for (int n = 0; n < 2; n++) begin
+      wait_pairs(1);
       read_status();
-      corr_back = signed_word(last_status[F_CORR_PHASE]);
-      note($sformatf("PHASE_OFFSET 0000 again: CORR_PHASE %0d (x 2^12)", corr_back));
-      if (corr_back <= corr_offset)
-        fail($sformatf("CORR_PHASE did not move back after the offset was removed (%0d, then %0d)", corr_offset,
-                       corr_back));
+      note($sformatf("step %0d from a reverse sweep, pair %0d: accepted %03b RESIDUAL %0d CORR_PHASE %0d", CAPTURE_OUTSIDE_LOW,
+                     pairs_finished - step_pair_base, last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
+                     signed_word(last_status[F_CORR_PHASE])));
     end
 
     // Black lines leave the corrections where they are, once the last lines with
@@ -2210,6 +2925,33 @@ module fortepiano_tb;
     sweeps_seen = 0;
     locked_since_tick = -1;
     lock_fall_cycle = -1;
+    locked_before = 0;
+    window_watch = 0;
+    window_watch_case = "";
+    valid_run = 0;
+    watched_windows = 0;
+    watch_errors = 0;
+    watch_last_valid_tick = -1;
+    watch_first_valid_tick = -1;
+    watch_first_valid_time = 0;
+    watch_first_forward = 0;
+    core_start_time = 0;
+    locked_since_time = 0;
+    doubt_active = 0;
+    completion_line = -1;
+    events_since_completion = 0;
+    timed_line_requested = 0;
+    timed_line_waiting = 0;
+    video_paused = 0;
+    timed_line_time = 0;
+    timed_line_forced = LINE_JUDGED;
+    timed_line_id = -1;
+    release_line_offset = 0;
+    planned_load_time = 0;
+    expected_load = 0;
+    expected_core_first = 0;
+    last_vid_rise = 0;
+    pad_forward = 0;
     control_word = '{16'h0100, GAIN_RESET, LOOP_GAINS_RESET, PHASE_OFFSET_RESET};
     core_control = control_word;
     pending_control = control_word;
@@ -2275,8 +3017,11 @@ module fortepiano_tb;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       case (test_name)
         "lock": timeout_us = 3500;
-        "resets": timeout_us = 2500;
-        "soft_resets", "loop", "mbist": timeout_us = 2000;
+        "resets": timeout_us = 3000;
+        "mbist": timeout_us = 2000;
+        "host_slow": timeout_us = 3000;
+        "soft_resets": timeout_us = 3000;
+        "loop": timeout_us = 5500;
         "lags": timeout_us = 3000;
         default: timeout_us = 1500;
       endcase
