@@ -1,4 +1,4 @@
-# Front-end fill, and every added cell flattened into the top cell
+# Front-end and core metal fill, and every added cell flattened into the top cell
 #
 # python3 flow/finish_gds.py IN.gds OUT.gds
 # IN.gds holds the merged layout with the kit's seal ring and metal fill.
@@ -11,6 +11,12 @@ layout = db.Layout()
 layout.read(source)
 top = layout.top_cell()
 micron = int(round(1.0 / layout.dbu))
+grid = 5
+
+
+def um(value):
+    return int(round(value * micron))
+
 
 # The seal ring and the fill go into the top cell as plain shapes, so that
 # the cells of the GDS stay those of the database
@@ -39,37 +45,147 @@ def flatten_into_top(names):
 
 flatten_into_top(lambda name: name == "sealring" or name.endswith("FILL_CELL"))
 
-# Activ and GatPoly fill. The kit's macro for them had not finished after
-# ten minutes on this die, and it also fills inside cell outlines. The free
-# area is cut into slots of 6 x 6 um in a checkerboard of Activ and GatPoly
-# squares of 4.85 um (1.15 um apart), and a slot is kept where it lies
-# 1.5 um clear of every instance and inside the seal ring.
+
+# Tiles of one pattern wherever they fit, copied into the top cell on the
+# 5 nm grid; returns the part of the region that no tile took
+def place_tiles(region, shapes, width, height, pitch_x, pitch_y):
+    tile = layout.create_cell("fill_tile")
+    for layer, box in shapes:
+        tile.shapes(layer).insert(box)
+    tile_index = tile.cell_index()
+    holder = layout.create_cell("fill_holder")
+    remaining = db.Region()
+    holder.fill_region_multi(region, tile.cell_index(), db.Box(0, 0, width, height),
+                             db.Vector(pitch_x, 0), db.Vector(0, pitch_y),
+                             db.Vector(pitch_x - width, pitch_y - height), remaining, db.Box())
+    count = 0
+    for instance in holder.each_inst():
+        for transform in instance.cell_inst.each_trans():
+            offset = transform.disp
+            snapped = db.Vector(offset.x - offset.x % grid, offset.y - offset.y % grid)
+            for layer, box in shapes:
+                top.shapes(layer).insert(box.moved(snapped))
+            count += 1
+    layout.prune_cell(holder.cell_index(), -1)
+    if layout.is_valid_cell_index(tile_index):
+        layout.delete_cell(tile_index)
+    return remaining, count
+
+
+# Cell outlines, vias apart
+routing_layers = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133}
+metal_only = {}
+
+
+def holds_metal_only(index):
+    if index not in metal_only:
+        cell = layout.cell(index)
+        metal_only[index] = all(cell.shapes(layer).is_empty() or layout.get_info(layer).layer in routing_layers
+                                for layer in layout.layer_indexes()) \
+            and all(holds_metal_only(child.cell_index) for child in cell.each_inst())
+    return metal_only[index]
+
+
 outlines = db.Region()
 for instance in top.each_inst():
-    outlines.insert(instance.bbox())
+    if not holds_metal_only(instance.cell_index):
+        outlines.insert(instance.bbox())
 outlines.merge()
-seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0)))
-inside = db.Region(seal.bbox()).sized(-50 * micron)
-free = inside - outlines.sized(int(1.5 * micron))
 
-pitch = 6 * micron
-side = int(4.85 * micron)
-offset = (pitch - side) // 2
-box = free.bbox()
-layers = {0: layout.layer(1, 22), 1: layout.layer(5, 22)}
-for row in range(box.bottom // pitch, box.top // pitch + 1):
-    band = free & db.Region(db.Box(box.left, row * pitch, box.right, (row + 1) * pitch))
-    if band.is_empty():
-        continue
-    slots = db.Region()
-    slots.merged_semantics = False
-    for column in range(box.left // pitch, box.right // pitch + 1):
-        slots.insert(db.Box(column * pitch, row * pitch, (column + 1) * pitch, (row + 1) * pitch))
-    for slot in slots.inside(band).each():
-        corner = slot.bbox().p1
-        kind = (corner.x // pitch + row) % 2
-        top.shapes(layers[kind]).insert(
-            db.Box(corner.x + offset, corner.y + offset, corner.x + offset + side, corner.y + offset + side))
+# The abutting pad cells merge into one ring, whose largest hole is the core
+holes = []
+for polygon in outlines.each():
+    for hole in range(polygon.holes()):
+        holes.append(db.Polygon(list(polygon.each_point_hole(hole))))
+if not holes:
+    sys.exit("finish_gds: the pad cells form no closed ring")
+core = db.Region(max(holes, key=lambda polygon: polygon.area()))
+
+# SRAMs, found by the kit's SRAM marker layer in their bit-cell arrays
+sram_marker = layout.find_layer(25, 0)
+macro_cells = set()
+if sram_marker is not None:
+    macro_cells = {instance.cell_index for instance in top.each_inst()
+                   if not layout.cell(instance.cell_index).bbox_per_layer(sram_marker).empty()}
+macros = db.Region([instance.bbox() for instance in top.each_inst() if instance.cell_index in macro_cells])
+
+# Activ and GatPoly fill
+# The kit's macro for them had not finished after ten minutes on this die,
+# and it also fills inside cell outlines. Each tile is a dummy transistor
+# after the kit's own coarse fill style: Activ 4.6 x 5.0 um crossed by
+# GatPoly 5.0 x 3.6 um, whose ends reach 0.2 um past the Activ (GFil.j asks
+# 0.18 um). The tiles keep 1.5 um (the largest of the kit's front-end fill
+# spacings) from every cell outline and 10 um inside the seal ring, twice its
+# Seal.b spacing. Half the die is pad ring, so the ring between the seal and
+# the bond pads and between the pads and the core carries most of it.
+seal = db.Region(top.shapes(layout.layer(39, 0))).merged()
+inside_seal = db.Region()
+for polygon in seal.each():
+    for hole in range(polygon.holes()):
+        inside_seal.insert(db.Polygon(list(polygon.each_point_hole(hole))))
+if inside_seal.is_empty():
+    sys.exit("finish_gds: no seal ring in the top cell")
+
+front_end = db.Region()
+for layer in [(1, 0), (1, 23), (5, 0), (5, 23), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0),
+              (46, 21)]:
+    index = layout.find_layer(*layer)
+    if index is not None:
+        front_end.insert(top.shapes(index))
+clearance = um(1.5)
+free = inside_seal.sized(-um(10)) - outlines.sized(clearance) - front_end.sized(clearance)
+
+activ_filler = layout.layer(1, 22)
+gatpoly_filler = layout.layer(5, 22)
+tile_shapes = [(activ_filler, db.Box(um(0.2), 0, um(4.8), um(5.0))),
+               (gatpoly_filler, db.Box(0, um(0.7), um(5.0), um(4.3)))]
+_, tiles = place_tiles(free, tile_shapes, um(5.0), um(5.0), um(5.9), um(5.6))
+print(f"finish_gds: {tiles} Activ and GatPoly tiles")
+
+# Metal2 to Metal5 fill in the core
+# The kit's metal fill leaves the routed core near 16%, because between
+# wires mostly its 1 um squares at 2.5 to 3 um pitch fit, and the 800 um
+# windows over the core missed the kit's 25%. Inside the pad ring its fill
+# is replaced by 2 um squares at 3 um pitch and 1 um squares at 1.8 um pitch
+# in what is left. Fill keeps 0.5 um from wires (the kit's MFil.c asks
+# 0.42 um), 1 um from lines wider than 10 um and from the SRAMs on the
+# layers that they use, and stays off Metal*:nofill, NoMetFiller and TRANS.
+core_box = core.bbox()
+search = core_box.enlarged(um(2), um(2))
+blocked = db.Region()
+for layer in [(160, 0), (26, 0)]:
+    index = layout.find_layer(*layer)
+    if index is not None:
+        blocked.insert(db.Region(db.RecursiveShapeIterator(layout, top, index, search, True)))
+blocked = blocked.sized(um(1.0))
+
+for number in (10, 30, 50, 67):
+    filler = layout.layer(number, 22)
+    kit_fill = top.shapes(filler)
+    kit_region = db.Region(kit_fill)
+    replaced = kit_region.inside(core).count()
+    kept = kit_region.not_inside(core)
+    kit_fill.clear()
+    kit_fill.insert(kept)
+
+    drawn = db.Region()
+    for datatype in (0, 2, 23):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes = db.RecursiveShapeIterator(layout, top, index, search, True)
+        if number != 67:
+            shapes.unselect_cells(list(macro_cells))
+        drawn.insert(db.Region(shapes))
+    drawn.merge()
+    wide = drawn.sized(-um(5)).sized(um(5))
+
+    free = core.sized(-um(0.5)) - drawn.sized(um(0.5)) - wide.sized(um(1.0)) - kept.sized(um(0.5)) - blocked
+    if number != 67:
+        free -= macros.sized(um(1.0))
+    remaining, large = place_tiles(free, [(filler, db.Box(0, 0, um(2), um(2)))], um(2), um(2), um(3), um(3))
+    _, small = place_tiles(remaining, [(filler, db.Box(0, 0, um(1), um(1)))], um(1), um(1), um(1.8), um(1.8))
+    print(f"finish_gds: Metal layer {number}, {replaced} kit fill shapes replaced by {large} + {small} squares")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
