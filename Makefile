@@ -166,8 +166,9 @@ route: $(KEYS)/5_3_fillcell.done
 	  $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/base/5_2_route.log | tail -n 12
 
 # Sign-off files: the routed DEF, and the merged GDS (cells, pads, bond
-# pads and SRAMs) with the kit's seal ring and metal fill and then
-# front-end fill added to its top cell
+# pads and SRAMs) with the kit's seal ring and metal fill, then our own
+# front-end fill and a denser Metal2..Metal5 fill inside the pad ring,
+# all in its top cell
 FINAL_DIR   := $(FLOW_BUILD)/final
 FINAL_DEF   := $(FINAL_DIR)/fortepiano_chip.def
 FINAL_GDS   := $(FINAL_DIR)/fortepiano_chip.gds

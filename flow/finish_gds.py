@@ -46,30 +46,55 @@ def flatten_into_top(names):
 flatten_into_top(lambda name: name == "sealring" or name.endswith("FILL_CELL"))
 
 
-# Tiles of one pattern wherever they fit, copied into the top cell on the
-# 5 nm grid; returns the part of the region that no tile took
-def place_tiles(region, shapes, width, height, pitch_x, pitch_y):
+# Tile offsets wherever a footprint fits the region, in passes on one
+# lattice each, shifted by half a pitch from pass to pass. Each pass fills
+# what the earlier ones left, less their gaps. KLayout's own multi-pass and
+# per-polygon fill left tiles 0.32 um apart here.
+def place_tiles(region, footprint, pitch_x, pitch_y):
+    gap_x = pitch_x - footprint.width()
+    gap_y = pitch_y - footprint.height()
+    half_x = pitch_x // 2 - pitch_x // 2 % grid
+    half_y = pitch_y // 2 - pitch_y // 2 % grid
     tile = layout.create_cell("fill_tile")
-    for layer, box in shapes:
-        tile.shapes(layer).insert(box)
-    tile_index = tile.cell_index()
-    holder = layout.create_cell("fill_holder")
-    remaining = db.Region()
-    holder.fill_region_multi(region, tile.cell_index(), db.Box(0, 0, width, height),
-                             db.Vector(pitch_x, 0), db.Vector(0, pitch_y),
-                             db.Vector(pitch_x - width, pitch_y - height), remaining, db.Box())
-    count = 0
-    for instance in holder.each_inst():
-        for transform in instance.cell_inst.each_trans():
-            offset = transform.disp
-            snapped = db.Vector(offset.x - offset.x % grid, offset.y - offset.y % grid)
-            for layer, box in shapes:
-                top.shapes(layer).insert(box.moved(snapped))
-            count += 1
-    layout.prune_cell(holder.cell_index(), -1)
-    if layout.is_valid_cell_index(tile_index):
-        layout.delete_cell(tile_index)
-    return remaining, count
+    offsets = []
+    for origin in (db.Point(0, 0), db.Point(half_x, half_y), db.Point(half_x, 0), db.Point(0, half_y)):
+        holder = layout.create_cell("fill_holder")
+        holder.fill_region(region, tile.cell_index(), footprint, db.Vector(pitch_x, 0), db.Vector(0, pitch_y),
+                           origin, None, db.Vector(), None, db.Box())
+        found = [transform.disp for instance in holder.each_inst() for transform in instance.cell_inst.each_trans()]
+        layout.delete_cell(holder.cell_index())
+        offsets += found
+        if found:
+            region = region - db.Region([footprint.moved(offset) for offset in found]).sized(gap_x, gap_y)
+    layout.delete_cell(tile.cell_index())
+    return offsets
+
+
+# Tiles into the top cell, less any whose shapes break a space rule. Each
+# group is a list of offsets and the shapes of its tile as (layer, box,
+# space) with the kit's space for that fill layer.
+def insert_tiles(groups):
+    crowded = set()
+    for layer in {layer for _, shapes in groups for layer, _, _ in shapes}:
+        placed = db.Region()
+        space = 0
+        for offsets, shapes in groups:
+            for shape_layer, box, shape_space in shapes:
+                if shape_layer == layer:
+                    placed.insert(db.Region([box.moved(offset) for offset in offsets]))
+                    space = max(space, shape_space)
+        markers = placed.space_check(space).polygons(1)
+        crowded |= {polygon.bbox() for polygon in placed.interacting(markers).each()}
+    kept = dropped = 0
+    for offsets, shapes in groups:
+        for offset in offsets:
+            if any(box.moved(offset) in crowded for _, box, _ in shapes):
+                dropped += 1
+                continue
+            for layer, box, _ in shapes:
+                top.shapes(layer).insert(box.moved(offset))
+            kept += 1
+    return kept, dropped
 
 
 # Cell outlines, vias apart
@@ -137,10 +162,11 @@ free = inside_seal.sized(-um(10)) - outlines.sized(clearance) - front_end.sized(
 
 activ_filler = layout.layer(1, 22)
 gatpoly_filler = layout.layer(5, 22)
-tile_shapes = [(activ_filler, db.Box(um(0.2), 0, um(4.8), um(5.0))),
-               (gatpoly_filler, db.Box(0, um(0.7), um(5.0), um(4.3)))]
-_, tiles = place_tiles(free, tile_shapes, um(5.0), um(5.0), um(5.9), um(5.6))
-print(f"finish_gds: {tiles} Activ and GatPoly tiles")
+tile_shapes = [(activ_filler, db.Box(um(0.2), 0, um(4.8), um(5.0)), um(0.42)),
+               (gatpoly_filler, db.Box(0, um(0.7), um(5.0), um(4.3)), um(0.8))]
+offsets = place_tiles(free, db.Box(0, 0, um(5.0), um(5.0)), um(5.9), um(5.6))
+tiles, dropped = insert_tiles([(offsets, tile_shapes)])
+print(f"finish_gds: {tiles} Activ and GatPoly tiles ({dropped} dropped)")
 
 # Metal2 to Metal5 fill in the core
 # The kit's metal fill leaves the routed core near 16%, because between
@@ -183,9 +209,12 @@ for number in (10, 30, 50, 67):
     free = core.sized(-um(0.5)) - drawn.sized(um(0.5)) - wide.sized(um(1.0)) - kept.sized(um(0.5)) - blocked
     if number != 67:
         free -= macros.sized(um(1.0))
-    remaining, large = place_tiles(free, [(filler, db.Box(0, 0, um(2), um(2)))], um(2), um(2), um(3), um(3))
-    _, small = place_tiles(remaining, [(filler, db.Box(0, 0, um(1), um(1)))], um(1), um(1), um(1.8), um(1.8))
-    print(f"finish_gds: Metal layer {number}, {replaced} kit fill shapes replaced by {large} + {small} squares")
+    large = place_tiles(free, db.Box(0, 0, um(2), um(2)), um(3), um(3))
+    left = free - db.Region([db.Box(0, 0, um(2), um(2)).moved(offset) for offset in large]).sized(um(0.5))
+    small = place_tiles(left, db.Box(0, 0, um(1), um(1)), um(1.5), um(1.5))
+    squares, dropped = insert_tiles([(large, [(filler, db.Box(0, 0, um(2), um(2)), um(0.42))]),
+                                     (small, [(filler, db.Box(0, 0, um(1), um(1)), um(0.42))])])
+    print(f"finish_gds: Metal layer {number}, {replaced} kit fill shapes replaced by {squares} squares ({dropped} dropped)")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
