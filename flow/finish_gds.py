@@ -172,7 +172,7 @@ print(f"finish_gds: {tiles} Activ and GatPoly tiles ({dropped} dropped)")
 # The kit's metal fill leaves the routed core near 16%, because between
 # wires mostly its 1 um squares at 2.5 to 3 um pitch fit, and the 800 um
 # windows over the core missed the kit's 25%. Inside the pad ring its fill
-# is replaced by 2 um squares at 3 um pitch and 1 um squares at 1.8 um pitch
+# is replaced by 2 um squares at 3 um pitch and 1 um squares at 1.5 um pitch
 # in what is left. Fill keeps 0.5 um from wires (the kit's MFil.c asks
 # 0.42 um), 1 um from lines wider than 10 um and from the SRAMs on the
 # layers that they use, and stays off Metal*:nofill, NoMetFiller and TRANS.
