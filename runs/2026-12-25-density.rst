@@ -30,9 +30,9 @@ The low metal windows lie over the whole core, not only over the SRAM
 columns. Per 40 um tile (scripts/density_windows.py on rel6), Metal2 to
 Metal5 over the SRAMs were at 30 to 50% (the SRAMs' own Metal2 to Metal4
 are 37 to 48%, and the kit's fill covers Metal5 over them), while the
-routed standard-cell area between the columns was at 8 to 16%: about 6% of
-wires and the kit's fill of 1 um squares at 2.5 to 3 um pitch, the only
-pattern of the kit's fill that fits between wires there.
+routed standard-cell area between the columns was mostly at 6 to 20%: 6 to
+8% of wires and the kit's fill of 1 um squares at 2.5 to 3 um pitch, the
+only pattern of the kit's fill that fits between wires there.
 
 Fix
 ---
