@@ -173,8 +173,13 @@ Both runs read rel6's DEF and netlist with the new GDS
              (the same for GFil.g and M2Fil.h to M5Fil.h)
    lvs_1:  PASS  lvs          24 of 24 items passed, 590 s
 
-The six density rows are gone from signoff/pending, so drc has no failing
-item left. The kit's decks gave no marker outside the black boxes, in the
+With the six density rows taken out of signoff/pending, the same DRC
+passes (build/drc_3):
+
+.. code-block:: text
+
+   drc_3:  PASS  drc          3 of 3 items passed, 1352 s
+ The kit's decks gave no marker outside the black boxes, in the
 main, extra and density rules alike. Inside them the markers are those of
 rel6 and are not counted (M1.b 1,209, Pad.fR 903, NW.b1 12 where two SRAMs
 of a column abut). LVS passes as in rel6, so the fill touches no net.
@@ -187,7 +192,7 @@ with ``-o``) ran the seal ring, the kit's fill and flow/finish_gds.py in
 4 min 12 s, and the top cell of its GDS has the same shapes on every layer
 as build/trial2's. flow/finish_gds.py itself takes 96 s on one thread,
 against 12 s before, and the GDS grows from 130 MB to 175 MB. The DRC took
-1434 s, against 1594 s in rel6.
+1352 to 1434 s, against 1594 s in rel6.
 
 Not checked
 -----------
