@@ -179,7 +179,8 @@ passes (build/drc_3):
 .. code-block:: text
 
    drc_3:  PASS  drc          3 of 3 items passed, 1352 s
- The kit's decks gave no marker outside the black boxes, in the
+
+The kit's decks gave no marker outside the black boxes, in the
 main, extra and density rules alike. Inside them the markers are those of
 rel6 and are not counted (M1.b 1,209, Pad.fR 903, NW.b1 12 where two SRAMs
 of a column abut). LVS passes as in rel6, so the fill touches no net.
