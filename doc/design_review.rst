@@ -215,9 +215,14 @@ design with its fix. A log line is quoted where the frozen design failed.
        RESIDUAL -792``. The specification's example says accepted 000 and
        CORR_PHASE holds, whenever the write lands.
      - minor
-     - Open. The specification's examples hold only for a write that
-       takes effect at a pair start, and the text should say so. The
-       outcome is benign, since the host sees third 1 accepted again.
+     - The specification's capture-range section states that PHASE_OFFSET
+       is copied at every sweep start, so a control load in a forward sweep
+       gives one pair at half the step. It derives the lag after that pair's
+       correction (-3.24 points for +0x0A00 at LOOP_GAINS 0x01BB, -3.55 at
+       the reset gains) and lists both among its examples. The integration
+       notes tell the host to issue ring_load in a reverse sweep and what it
+       reads otherwise. The outcome is benign, since the host sees third 1
+       accepted again.
      - ``loop`` checks the first whole pair (000) and prints the pairs
        after it
    * - 22

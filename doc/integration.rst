@@ -183,8 +183,9 @@ their misalignment stays inside its capture range, -3.25 to +2.25 points
 (about +0x07FD to -0x0587 in PHASE_OFFSET at 18 kHz), as derived in the
 specification's section on the capture range. A larger jump, from a
 PHASE_OFFSET write or a sudden change in the mirror's drive delay, moves the
-correlation peak out of the search window. The loop then holds its last
-correction and does not come back by itself.
+correlation peak out of the search window. When both lines of a pair see
+the jump, the loop then holds its last correction and does not come back by
+itself.
 
 The host sees the loss in the status words of the ring:
 
@@ -224,14 +225,33 @@ Black or featureless lines also read 000 and hold the correction, which is
 harmless, because the loop resumes when detail returns. So the host treats
 000 as a loss only while the displayed lines have detail in their middle
 third, and only after bit 14 has stayed clear for three pairs running with
-LOCKED at 1. This skips the pair in which a write takes effect, which can
-see half a step.
+LOCKED at 1.
+
+PHASE_OFFSET is copied into the scan law at every sweep start, not only at
+pair starts. To have a write take effect at a pair start, so that both lines
+of every pair see the whole step, the host issues ring_load while the mirror
+is in a reverse sweep. That sweep runs from a quarter to three quarters of a
+mirror period after a rising edge of mir_zc (13.9 us to 41.7 us at 18 kHz),
+and the core loads the control registers three clk_core cycles after
+ring_load (:doc:`interface`). A ring_load half a period after the rise, near
+the falling edge of mir_zc, keeps clear of both sweep starts by a quarter
+period. This needs the comparator's output at the host as well.
+
+A write whose ring_load falls in a forward sweep takes effect at the reverse
+sweep start of that pair, and the pair sees half the step. For a step that
+is outside the range but whose half is inside, the host then reads bit 14
+set for the half-step pair and clear for the next one. The half-step pair's
+correction applies from the pair after that, and where it brings the lag
+back inside the range (as the specification's section on the capture range
+derives) bit 14 is set again and the loop recovers by itself. Bit 14 is then
+clear for one pair only, so the three-pair rule above reports no loss.
 
 To recover, we keep the pairing value ``CORR_PHASE + PHASE_OFFSET`` (both
 in 2^-20 turn) from the last reading with bit 14 set and RESIDUAL within
 +-64. CORR_PHASE holds during the loss, so writing ``PHASE_OFFSET = pairing
 value - CORR_PHASE`` puts the lines back where they paired. The next pairs
-are accepted and the loop trims the rest.
+are accepted and the loop trims the rest. CORR_PHASE is read after the loss,
+so the restore also holds when a half-step pair moved it once.
 
 Where no pairing value is known (the first start after rst_n) or the
 restore does not bring bit 14 back, the host searches. It writes
@@ -241,7 +261,9 @@ value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5 points at
 search always falls inside it. Each value is held for three pairs, because
 it takes effect at the next sweep start, the first pair wholly at the new
 value ends one to two pairs later, and its status comes back in the second
-frame after that. The search stops at the first value that sets bit 14.
+frame after that. The search stops at the first value that sets bit 14 in
+the last reading of its three pairs. An earlier reading can come from a pair
+that saw half the step.
 The loop then settles within 90 pairs at the reset gains, or within 20 pairs
 with LOOP_GAINS = 0x01BB, which the host can set for the recovery and restore
 afterwards. LOOP_EN may stay 1 throughout, since no filter moves while no

@@ -714,9 +714,17 @@ so a step P from a settled loop moves the measured lag by
 
 A point is 629 PHASE_OFFSET units at 18 kHz, 584 at 16.7 kHz and 672 at
 19.2 kHz. The sign is that of a phase correction: a positive step lowers the
-lag. The pair in which a new value takes effect may have its two sweeps at
-different offsets and see half the step, so pairs after a step are counted
-from the first one whose two sweeps both use the new value.
+lag.
+
+PHASE_OFFSET is copied into the scan law at every sweep start
+(`When corrections change`_), so the pairs that see a step depend on where
+its control load falls. A load during a reverse sweep takes effect at the
+next pair start, and every pair from then on sees the whole step m. A load
+during a forward sweep takes effect at the reverse sweep start of the same
+pair. That pair draws its forward line at the old value and its reverse line
+at the new one, so the two lines part by the step once instead of twice, and
+the pair sees m/2. Pairs after a step are counted from the first one whose
+two sweeps both use the new value.
 
 Inside the range, take ``r_n`` as the phase residual of pair n and ``c_n``
 as the phase filter output after it. The output applies from pair n+2 and
@@ -742,14 +750,31 @@ RESIDUAL must stay within +-64 from the 90th pair on at the reset gains, and
 from the 20th pair on at LOOP_GAINS = 0x01BB.
 
 Outside the range every third peaks at lag 0 or LAGS-1 and none is
-accepted. Each measured pair then writes 000 into the accepted-thirds field,
-no residual is valid, and CORR_PHASE, CORR_NL and RESIDUAL hold their values.
-The lock is not affected. Because the correction does not move, the loop
-never recovers by itself, and the host must re-seed PHASE_OFFSET
-(:doc:`integration`).
+accepted. After a step that both sweeps of a pair see, each measured pair
+writes 000 into the accepted-thirds field, no residual is valid, and
+CORR_PHASE, CORR_NL and RESIDUAL hold their values. The lock is not affected.
+Because the correction does not move, the loop never recovers by itself, and
+the host must re-seed PHASE_OFFSET (:doc:`integration`).
+
+A step that takes effect in mid-pair can still be recovered when m lies
+outside the range but m/2 inside it. The pair that sees half the step is
+then accepted, and its residual r, about m/2, updates the phase filter once,
+by ``(2^KP + 2^KI) * r``. The next pair sees the whole step and accepts
+nothing, so the filter holds. From the pair after that, two pairs after the
+half-step pair, the update moves the lag by ``-(a + b) * r``, and the pairs
+see
+
+.. code-block:: text
+
+   m' = m - (a + b) * m / 2       # a + b = 0.254 at the reset gains, 0.407 at LOOP_GAINS = 0x01BB
+
+If m' lies inside the range, the thirds are accepted again and the loop
+settles from m' as above, without the host. If m' lies outside, the loop
+holds as after a whole step, with CORR_PHASE moved by that one update.
 
 Examples, at 18 kHz from a loop settled at PHASE_OFFSET = 0, with content
-that has detail in every third:
+that has detail in every third. Unless the row says otherwise, the step
+takes effect at a pair start.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +794,16 @@ that has detail in every third:
    * - -0x0700
      - +2.85 points
      - just outside on the high side: accepted 000, CORR_PHASE holds
+   * - +0x0A00 in mid-pair, LOOP_GAINS = 0x01BB
+     - -2.03 points in the half-step pair, -4.07 in the next, then -3.24
+     - the half-step pair is accepted 111, the next reads 000, then the thirds are accepted again and the loop settles
+   * - +0x0A00 in mid-pair, reset gains
+     - -2.03 points in the half-step pair, -4.07 in the next, then -3.55
+     - the half-step pair is accepted 111, the next reads 000, then acceptance depends on grid_lag
+
+At LOOP_GAINS = 0x01BB the mid-pair step leaves m' only 0.01 point inside
+the range, less than the content's scatter, so with other content the pairs
+after it can read 000 as after a whole step.
 
 Register ring
 -------------
