@@ -234,9 +234,9 @@ design with its fix. A log line is quoted where the frozen design failed.
        accepted: ``step -1792, outside the capture range, pair 4: accepted
        000 LOCKED 1 CORR_PHASE fb87 RESIDUAL 0280``.
      - minor
-     - Open. The example should move out by the scatter, and the bench
-       takes -0x0800 (+3.26 points), which no third accepted with seeds 1
-       to 8.
+     - The specification's example is -0x0800 (+3.26 points), half a point
+       beyond the band, with the scatter given as the reason. The bench
+       takes the same step, which no third accepted with seeds 1 to 8.
      - ``loop`` (-0x0800)
    * - 23
      - The bench kept every line completion clear of the sweep starts, so a

@@ -791,9 +791,9 @@ takes effect at a pair start.
    * - -0x0500
      - +2.03 points
      - just inside on the high side: accepted 111, the loop settles
-   * - -0x0700
-     - +2.85 points
-     - just outside on the high side: accepted 000, CORR_PHASE holds
+   * - -0x0800
+     - +3.26 points
+     - outside on the high side: accepted 000, CORR_PHASE holds
    * - +0x0A00 in mid-pair, LOOP_GAINS = 0x01BB
      - -2.03 points in the half-step pair, -4.07 in the next, then -3.24
      - the half-step pair is accepted 111, the next reads 000, then the thirds are accepted again and the loop settles
@@ -801,8 +801,12 @@ takes effect at a pair start.
      - -2.03 points in the half-step pair, -4.07 in the next, then -3.55
      - the half-step pair is accepted 111, the next reads 000, then acceptance depends on grid_lag
 
-At LOOP_GAINS = 0x01BB the mid-pair step leaves m' only 0.01 point inside
-the range, less than the content's scatter, so with other content the pairs
+The high-side example lies half a point beyond the band where acceptance
+depends on grid_lag, because the content scatters the measured lag by up to
+0.19 point (48 in RESIDUAL). A step of -0x0700 (+2.85 points) would lie only
+0.1 point beyond the band, so some content would still have third 1
+accepted. For the same reason, at LOOP_GAINS = 0x01BB the mid-pair step
+leaves m' only 0.01 point inside the range, and with other content the pairs
 after it can read 000 as after a whole step.
 
 Register ring
