@@ -246,8 +246,11 @@ design with its fix. A log line is quoted where the frozen design failed.
      - The bench steps the completion of single lines across a sweep start
        until the two outcomes lie less than a cycle apart, follows both
        outcomes until the pins show which one the chip took, and requires
-       the outcome to change only once. The interface should state the
-       outcome or that the order is free.
+       the outcome to change only once. :doc:`interface` states the
+       outcome. The store hands over on the edge that ends the sweep's
+       first cycle, so a line whose pixel 847 is written on that edge or
+       later is shown only from the next sweep, and no line is dropped. It
+       also places that write from the video pins.
      - ``host_slow``: a line whose nominal arrival came up to 26.49 cycles
        after the sweep start was shown at it, one from 27.06 cycles on only
        from the next

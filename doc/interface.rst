@@ -270,6 +270,15 @@ Where requests meet
    * - Sweep start with no complete slot
      - The displayed line repeats and REPEATS counts it; before the first
        line the sweep is blanked.
+   * - Line completing at a sweep start
+     - The store hands a line to the display on the clk_core edge that ends
+       the first cycle of the sweep, and it sees the slot states from
+       before that edge. A line whose pixel 847 is written on an earlier
+       edge is shown in the sweep's window if it is the oldest complete
+       line. A line whose pixel 847 is written on that edge or later is
+       shown from the next sweep start, and the sweep that starts shows an
+       older complete line or repeats as above. The line is neither dropped
+       nor discarded.
    * - FIFO full
      - The new word is dropped (not reached at the specified rates).
    * - FIFO empty
@@ -286,3 +295,15 @@ Where requests meet
        MBIST_DONE.
    * - mir_lock low or mir_zc missing during a window
      - las_valid falls within 13 clk_core cycles, the loop holds.
+
+The write of a line's pixel 847 can be placed from the video pins. The
+pixel's first half is launched on a rising edge of vid_clk, the pixel enters
+the FIFO on the second rising edge after that one, and the store writes it
+on the fourth clk_core edge after that FIFO write (two pointer synchronizer
+flops, the FIFO's output register, then the slot update). The sweep's first
+cycle follows the edge on which the phase enters the new direction
+(:doc:`spec`, section on the scan law). The count starts at the first
+clk_core edge after the FIFO write, as the RTL simulates it. In silicon a
+vid_clk edge inside the synchronizer's setup and hold window can be taken
+one clk_core edge later, so a line that completes within a cycle of the
+hand-off can join either sweep.

@@ -248,7 +248,9 @@ Writer, for each word popped from the FIFO:
    When pixel 847 has been written the slot becomes complete. Words after
    pixel 847, and words while no slot is writing, are ignored.
 
-Reader, at each sweep start (see `Position generator`_):
+Reader, at each sweep start (see `Position generator`_), on the clk_core
+edge that ends the first cycle of the sweep and from the slot states before
+that edge:
 
 1. If a slot is complete, the oldest complete slot (the one completed first)
    becomes displayed and the previously displayed slot becomes free.
