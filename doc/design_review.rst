@@ -258,16 +258,18 @@ design with its fix. A log line is quoted where the frozen design failed.
      - The first access after a soft reset was checked only roughly, and no
        soft reset was tested at the shortest length that the ring can give.
      - minor
-     - The bench takes the release from the specification: the control
-       registers load on the third clk_core edge after ring_load (two
-       synchronizer flops, then the flip), and each domain's reset
-       synchronizer releases after two edges of its own clock. It checks
-       the first rise of las_clk on the predicted edge, launches a line
-       start on the first vid_clk edge after the release (kept) and one
-       period earlier (lost), and raises mir_zc for the first core edge.
-       Each soft reset alone and both together are set by one frame and
-       cleared by the next, 16.2 us against the specification's 2 us.
-       :doc:`interface` says only "a few clk_core cycles".
+     - :doc:`interface` gives the release of each soft reset and of both
+       together, counted from the ring_clk edge that loads the clearing
+       frame: the control registers load on the third clk_core edge after
+       it (two synchronizer flops, then the flip), and each domain's reset
+       synchronizer releases after two edges of its own clock, so las_clk
+       first rises on the sixth clk_core edge and video_in first captures
+       the pixel launched on the second vid_clk rising edge. The bench
+       checks the first rise of las_clk on that edge, launches a line start
+       on that vid_clk edge (kept) and one period earlier (lost), and
+       raises mir_zc for the first core edge. Each soft reset alone and
+       both together are set by one frame and cleared by the next, 16.2 us
+       against the specification's 2 us.
      - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
        memory test with both soft resets set in ``mbist``
    * - 25

@@ -99,9 +99,11 @@ Register ring
 A frame is 160 bits, sent most significant bit first, so that after 160
 shifts bit 159 holds the first bit sent. Words are numbered from the top of
 the frame: word 0 is bits 159:144. Words 0 to 3 are control (read back as
-written), words 4 to 9 are status (writes are ignored). Control values
-take effect in the core a few clk_core cycles after ring_load, except
-GAIN and PHASE_OFFSET, which wait for the next sweep start.
+written), words 4 to 9 are status (writes are ignored). The core's control
+registers load on the third clk_core edge after the ring_clk edge with
+ring_load high (two synchronizer flops, then the load), and the status is
+captured on the same edge. Control values act from that edge, except GAIN
+and PHASE_OFFSET, which wait for the next sweep start.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +252,55 @@ GAIN and PHASE_OFFSET, which wait for the next sweep start.
 
 A status frame returns the values captured at the previous ring_load, so
 two frames are needed to read the result of a change.
+
+Soft resets
+-----------
+
+Edges are counted from the ring_clk edge L with ring_load high that loads
+a frame. C1, C2 and so on are the clk_core edges after L, so the control
+registers load on C3, and V1, V2 and so on are the rising edges of vid_clk
+after C3. A frame that sets SOFT_RST_VIDEO or SOFT_RST_CORE puts the logic
+behind the bit in reset just after its C3, asynchronously. laser_out, whose
+reset is synchronous, clears on C4. A frame that clears the bit releases
+the logic as the table gives, since each reset synchronizer releases after
+two edges of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 14 18
+
+   * - Bit cleared
+     - Logic
+     - Released after
+     - First edge out of reset
+   * - SOFT_RST_CORE
+     - position_gen, line_store, resampler, laser_out, correlator, loop_filter, FIFO read side
+     - C5
+     - C6
+   * -
+     - FIFO write side
+     - V2
+     - V3
+   * - SOFT_RST_VIDEO
+     - video_in, FIFO write side
+     - V2
+     - falling edge after V2, then V3
+   * -
+     - FIFO read side
+     - C5
+     - C6
+
+When one frame clears both bits, each part is released as in its own row,
+on the same C5 and V2. The first access after the release is taken by logic
+in its reset state: las_clk rises on C6, a rise of mir_zc before C6 is
+sampled on C6 but gives no edge event, and the first pixel that reaches the
+FIFO is the one whose first half is launched on V2 after SOFT_RST_VIDEO (a
+line start launched on V2 is kept, one on V1 is lost) or on V1 after
+SOFT_RST_CORE alone. The ring and mbist are not reset by either bit.
+
+These are the RTL's counts. In silicon, where L falls inside the setup and
+hold window of a clk_core edge, or C3 inside that of a vid_clk edge, the
+synchronizer can take it one edge of its clock later.
 
 Where requests meet
 -------------------

@@ -892,7 +892,8 @@ video stream is picked up at the next line start.
 Minimum lengths: rst_n must be held low for at least 400 ns with all
 clocks running (four ring_clk periods, which covers two edges of every
 clock and the FIFO's pointer synchronizers). A soft reset bit must stay set
-for at least 2 us, which any ring frame satisfies.
+for at least 2 us, which any ring frame satisfies. The edges on which each
+soft reset acts and releases are listed in :doc:`interface`.
 
 In test mode (``test_mode`` = 1) rst_n goes straight to every flop and the
 soft resets are gated off, so that shifting the synchronizer and
