@@ -232,7 +232,7 @@ pair starts. To have a write take effect at a pair start, so that both lines
 of every pair see the whole step, the host issues ring_load while the mirror
 is in a reverse sweep. That sweep runs from a quarter to three quarters of a
 mirror period after a rising edge of mir_zc (13.9 us to 41.7 us at 18 kHz),
-and the core loads the control registers three clk_core cycles after
+and the core loads the control registers on the third clk_core edge after
 ring_load (:doc:`interface`). A ring_load half a period after the rise, near
 the falling edge of mir_zc, keeps clear of both sweep starts by a quarter
 period. This needs the comparator's output at the host as well.
