@@ -806,7 +806,7 @@ takes effect at a pair start.
 The high-side example lies half a point beyond the band where acceptance
 depends on grid_lag, because the content scatters the measured lag by up to
 0.19 point (48 in RESIDUAL). A step of -0x0700 (+2.85 points) would lie only
-0.1 point beyond the band, so some content would still have third 1
+0.1 point beyond the band, so some content can still have third 1
 accepted. For the same reason, at LOOP_GAINS = 0x01BB the mid-pair step
 leaves m' only 0.01 point inside the range, and with other content the pairs
 after it can read 000 as after a whole step.
