@@ -215,9 +215,14 @@ design with its fix. A log line is quoted where the frozen design failed.
        RESIDUAL -792``. The specification's example says accepted 000 and
        CORR_PHASE holds, whenever the write lands.
      - minor
-     - Open. The specification's examples hold only for a write that
-       takes effect at a pair start, and the text should say so. The
-       outcome is benign, since the host sees third 1 accepted again.
+     - The specification's capture-range section states that PHASE_OFFSET
+       is copied at every sweep start, so a control load in a forward sweep
+       gives one pair at half the step. It derives the lag after that pair's
+       correction (-3.24 points for +0x0A00 at LOOP_GAINS 0x01BB, -3.55 at
+       the reset gains) and lists both among its examples. The integration
+       notes tell the host to issue ring_load in a reverse sweep and what it
+       reads otherwise. The outcome is benign, since the host sees third 1
+       accepted again.
      - ``loop`` checks the first whole pair (000) and prints the pairs
        after it
    * - 22
@@ -229,9 +234,9 @@ design with its fix. A log line is quoted where the frozen design failed.
        accepted: ``step -1792, outside the capture range, pair 4: accepted
        000 LOCKED 1 CORR_PHASE fb87 RESIDUAL 0280``.
      - minor
-     - Open. The example should move out by the scatter, and the bench
-       takes -0x0800 (+3.26 points), which no third accepted with seeds 1
-       to 8.
+     - The specification's example is -0x0800 (+3.26 points), half a point
+       beyond the band, with the scatter given as the reason. The bench
+       takes the same step, which no third accepted with seeds 1 to 8.
      - ``loop`` (-0x0800)
    * - 23
      - The bench kept every line completion clear of the sweep starts, so a
@@ -241,8 +246,11 @@ design with its fix. A log line is quoted where the frozen design failed.
      - The bench steps the completion of single lines across a sweep start
        until the two outcomes lie less than a cycle apart, follows both
        outcomes until the pins show which one the chip took, and requires
-       the outcome to change only once. The interface should state the
-       outcome or that the order is free.
+       the outcome to change only once. :doc:`interface` states the
+       outcome. The store hands over on the edge that ends the sweep's
+       first cycle, so a line whose pixel 847 is written on that edge or
+       later is shown only from the next sweep, and no line is dropped. It
+       also places that write from the video pins.
      - ``host_slow``: a line whose nominal arrival came up to 26.49 cycles
        after the sweep start was shown at it, one from 27.06 cycles on only
        from the next
@@ -250,16 +258,18 @@ design with its fix. A log line is quoted where the frozen design failed.
      - The first access after a soft reset was checked only roughly, and no
        soft reset was tested at the shortest length that the ring can give.
      - minor
-     - The bench takes the release from the specification: the control
-       registers load on the third clk_core edge after ring_load (two
-       synchronizer flops, then the flip), and each domain's reset
-       synchronizer releases after two edges of its own clock. It checks
-       the first rise of las_clk on the predicted edge, launches a line
-       start on the first vid_clk edge after the release (kept) and one
-       period earlier (lost), and raises mir_zc for the first core edge.
-       Each soft reset alone and both together are set by one frame and
-       cleared by the next, 16.2 us against the specification's 2 us.
-       :doc:`interface` says only "a few clk_core cycles".
+     - :doc:`interface` gives the release of each soft reset and of both
+       together, counted from the ring_clk edge that loads the clearing
+       frame: the control registers load on the third clk_core edge after
+       it (two synchronizer flops, then the flip), and each domain's reset
+       synchronizer releases after two edges of its own clock, so las_clk
+       first rises on the sixth clk_core edge and video_in first captures
+       the pixel launched on the second vid_clk rising edge. The bench
+       checks the first rise of las_clk on that edge, launches a line start
+       on that vid_clk edge (kept) and one period earlier (lost), and
+       raises mir_zc for the first core edge. Each soft reset alone and
+       both together are set by one frame and cleared by the next, 16.2 us
+       against the specification's 2 us.
      - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
        memory test with both soft resets set in ``mbist``
    * - 25
