@@ -76,12 +76,14 @@ first changes (hold). Each row gives the worst pin of its group.
 
 .. include:: tables/board_timing.inc
 
-Every budget is met at both corners. The data-to-clock skew at the laser
-pads misses its 1.0 ns at the slow corner by 69 ps on las_data[12] to
-las_data[18] and las_valid. This is listed in signoff/pending. The cause
-is two small buffers that repair put between the las_clk toggle flop and its
-pad, so las_clk reaches its pad about 0.95 ns after the data. The laser
-setup and hold budgets of the table are still met at both corners.
+Every budget is met at both corners. In run rel6 the data-to-clock skew at
+the laser pads missed its 1.0 ns at the slow corner by 69 ps on
+las_data[12] to las_data[18] and las_valid, because repair had put two small
+buffers between the las_clk toggle flop and its pad. The flow now places
+that flop at its pad with one delay cell in front of the pad
+(``flow/laser_clock.tcl``). Run lsk measured 0.372 ns at the slow corner and
+0.267 ns at the fast one, and run rel8 0.371 ns at the slow corner. The
+tables above are still those of rel6.
 
 The laser driver samples las_data and las_valid on the rising edge of
 las_clk, and the chip launches them on the falling edge. las_clk stops low
@@ -319,7 +321,7 @@ Hand-off views
 ``make handoff`` writes the views into ``$(FLOW_BUILD)/handoff/``, from the
 final layout in ``$(FLOW_BUILD)/final/`` and the sign-off's output in
 ``$(SIGNOFF_OUT)``. It reruns nothing of the flow, and a missing input fails
-the target. Run rel6's listing is in ``runs/2026-12-25-handoff-rel6.rst``.
+the target. Run rel6's listing is in the run record "Hand-off views of run rel6".
 
 .. list-table::
    :header-rows: 1
