@@ -37,7 +37,8 @@ What changed against rel3
   Activ and GatPoly rules still fail; with plain fill the die had 32.6%
   Activ and 12.7% GatPoly against 35% and 15%. Half of the die is pad ring,
   so the core's fill cannot make up the whole die's figure. The metal
-  windows that fail lie over the SRAM columns.
+  windows that fail lie over the whole core (see the record "Density
+  closure on the rel6 layout").
 
 The project's own checks on rel6 (``make checks`` with the sign-off's
 parasitics):
@@ -61,5 +62,6 @@ parasitics):
 The laser skew miss comes from two sg13g2_buf_1 that repair put in series
 between the las_clk toggle flop and its pad (rebuffer4316, rebuffer4317),
 while each data flop drives its pad directly; las_clk reaches its pad about
-0.95 ns after the data at the slow corner. The fix, keeping that net out of
-repair or sizing the buffers in the ECO stage, has not been run.
+0.95 ns after the data at the slow corner. The fix, the flop placed at its
+pad with one delay cell and its pad nets kept from repair, followed in run
+lsk (record "Run lsk: las_clk toggle flop beside its pad").

@@ -7,5 +7,5 @@ rel3,15740bf,sign-off (GDS with fill),0.070,0,-0.424,0,52,680409,hold miss in sh
 rel5,7714032,sign-off timing (GDS with fill),0.162,0,0.062,0,not run,,scan-in delay cells; func scan-in paths bounded at two periods (timing re-run with commit 0c078eb SDC)
 rel6,0f44687,whole sign-off (GDS with seal ring and fill),0.162,0,0.062,0,34,677230,27 checks pass; open: top_layer (bond pads) and six density rules; laser skew 1.069 ns slow (own check)
 lsk,d590a23,sign-off timing (GDS with fill),0.171,0,0.016,0,not run,,las_clk toggle flop at its pad with one delay cell; laser skew 0.372 ns slow and 0.267 ns fast
-rel8,022f01c,whole sign-off (GDS with seal ring and fill),0.198,0,0.079,0,see rel8 record,,mirror-sense qualification in the RTL (37,977 cells); bench run paired fails on the new lock timing; laser skew 0.371 ns slow
+rel8,022f01c,whole sign-off (GDS with seal ring and fill),0.198,0,0.079,0,34,678161,six density rules as in rel6; mirror-sense qualification in the RTL (37,977 cells); bench run paired fails on the new lock timing; laser skew 0.371 ns slow
 rel9,b655b7f,sign-off timing and own checks,0.277,0,0.071,0,not run,,clock-path slew limit of 165 ps met (tree sized after CTS); every own check passes
