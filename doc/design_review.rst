@@ -166,8 +166,8 @@ Closure
 -------
 
 These rows came from the bench and the mutant runs after RTL freeze. Each
-case was first run on the frozen RTL (commit d590a23) and then on the
-design with its fix. A log line is quoted where the frozen design failed.
+case was first run on the frozen RTL of commit 7d89214, as checked out at
+commit d590a23, and then on the design with its fix. A log line is quoted where the frozen design failed.
 
 .. list-table::
    :header-rows: 1
