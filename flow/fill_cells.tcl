@@ -34,10 +34,11 @@ foreach first $macros {
   }
 }
 
-# Rows are filled with decap cells first, because plain fill cells (about
-# 36% Activ and GatPoly) left the die at 32.6% Activ and 12.7% GatPoly against
-# the kit's global minima of 35% and 15%, the pads covering half the die with
-# little of either. Placed ahead of detailed routing, decap cells keep
-# Metal1 spacing (M1.b) clean; the gaps narrower than a decap cell take fill.
+# Rows are filled with decap cells first, since they carry more Activ and
+# GatPoly than plain fill cells. The kit's global minima of 35% and 15% are
+# met only by the front-end fill tiles that flow/finish_gds.py adds, because
+# the pads cover half the die with little of either. Placed ahead of detailed
+# routing, decap cells keep Metal1 spacing (M1.b) clean, and the gaps
+# narrower than a decap cell take fill.
 filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 check_placement

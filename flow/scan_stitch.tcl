@@ -196,8 +196,8 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
 
   # A clk_core chain's first flop is clocked after the whole tree while its
   # scan input comes straight from the pad, so shift hold at the slow corner
-  # missed by up to 0.42 ns there. One delay cell of about 0.55 ns there
-  # (0.24 ns fast) sits before the first flop.
+  # missed by up to 0.42 ns in run rel3. One delay cell of about 0.55 ns
+  # there (0.24 ns fast) sits before the first flop.
   if {$chain >= 2} {
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_in_delay_$chain]
     [$delay findITerm A] connect $previous
