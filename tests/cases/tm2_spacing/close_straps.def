@@ -1,5 +1,5 @@
-# Two 10 um TopMetal2 straps 4 um apart over 200 um, and a pair 4 um apart
-# over only 40 um, which the rule allows
+# Two 10 um TopMetal2 straps 4 um apart over 200 um, and a second pair 4 um
+# apart whose 40 um lines are offset end to end, which the rule allows
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
