@@ -13,6 +13,8 @@
 import re
 import sys
 
+if len(sys.argv) != 4:
+    sys.exit("usage: python3 flow/def_names.py NETLIST.v IN.def OUT.def")
 netlist, source, target = sys.argv[1:4]
 
 with open(netlist) as verilog:
