@@ -1,4 +1,4 @@
-// Reference model of the Fortepiano-LBS datapath, read from doc/spec.rst
+// Reference model of the Fortepiano-LBS datapath, from the specification
 //
 // API (compile this file with model/ on the include path; the classes are included below)
 //
