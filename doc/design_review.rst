@@ -22,7 +22,7 @@ First review
    * - 1
      - A host 0.1% faster than the sweeps gains a line every 28 ms. With a
        read in every cycle the write has no slot, so the FIFO overflows or
-       the line tears; a slower host lets the reader enter a half-written
+       the line tears. A slower host lets the reader enter a half-written
        slot.
      - serious
      - Slot states free, writing, complete and displayed. A line with no
@@ -89,7 +89,7 @@ First review
      - A core-only soft reset left the FIFO filling, and the line store took
        mid-line pixels as a line start.
      - minor
-     - Either reset clears both FIFO sides; each word carries a line-start
+     - Either reset clears both FIFO sides, and each word carries a line-start
        flag.
      - ``resets`` (core soft reset in mid-line)
    * - 11
@@ -260,7 +260,7 @@ commit d590a23, and then on the design with its fix. A log line is quoted where 
        Each soft reset alone and both together are set by one frame and
        cleared by the next, 16.2 us against the specification's 2 us.
        :doc:`interface` says only "a few clk_core cycles".
-     - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
+     - ``soft_resets``, with rst_n at 400 ns in ``resets`` and rst_n during a
        memory test with both soft resets set in ``mbist``
    * - 25
      - Mutant: the status-hold clock gate clocked by the inverted clk_core

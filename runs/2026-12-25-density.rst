@@ -41,7 +41,7 @@ Front end. Tiles after the kit's coarse fill style, a dummy transistor of
 Activ:filler 4.6 x 5.0 um crossed by GatPoly:filler 5.0 x 3.6 um (end caps
 of 0.2 um against GFil.j's 0.18 um), at 5.9 x 5.6 um pitch. They are
 placed 1.5 um off every cell outline (standard cells, SRAMs, pads, bond
-pads and corner cells; only the via cells are left out) and 10 um inside
+pads and corner cells, but not the via cells) and 10 um inside
 the seal ring's inner edge, and fill the outer ring, the strip between pads
 and core, and the core's gaps. There are 20,303 tiles.
 
@@ -66,7 +66,7 @@ Squares of different passes were placed 0.32 um apart. Each pass now has
 one lattice with a fixed origin, shifted by half a pitch from pass to pass,
 and fills only what the earlier passes left less their gaps. A last space
 check per fill layer would drop any tile that still breaks the kit's
-spacing; on rel6 it drops none.
+spacing. On rel6 it drops none.
 
 Results
 -------

@@ -41,13 +41,13 @@ Top layer. The 52 nets are the chip's ports: their pins are the kit's bond
 pads, which are TopMetal2. Signal routing uses Metal2 to Metal5 only (no
 TopMetal wire length in the routing figures). The locked limit
 ``top_layer = "Metal5"`` counts the bond-pad pins, so it misstates the
-requirement for a pad-ring chip; the item is listed in signoff/pending.
+requirement for a pad-ring chip. The item is listed in signoff/pending.
 
 DRC. The kit's metal fill left the 800 um windows over the channel under
 25%, the front-end fill does not reach the global Activ and GatPoly
 densities, and small pSD shapes appear near (980, 2230). The first full
 pass before the macro halos became placement blockages had 223 NW.b1
-markers where fill cells abutted the SRAMs; with the halos kept clear they
+markers where fill cells abutted the SRAMs. With the halos kept clear they
 are gone. The pSD shapes were single-site fill cells in the 0.8 um strip
 that the two profile banks' halos leave between them. With gaps under
 50 um between macros blocked whole, a DRC run on the next layout
@@ -61,7 +61,7 @@ Earlier attempts
 
 The first whole run (build/flow, RTL of 02:53) failed parasitics on 11,132
 nets, because the routed DEF wrote names with bare brackets that the timer
-could not match to the SPEF; hold then appeared to miss at the SRAM pins
+could not match to the SPEF, and hold then appeared to miss at the SRAM pins
 by 0.19 ns. With the DEF's names escaped (flow/def_names.py) those misses
 were gone, and the ECO adds ten delay cells for margin.
 

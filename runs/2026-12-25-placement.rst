@@ -39,7 +39,7 @@ placement (+0.020 ns), routed with no violation and signed off setup at
 
 The remaining misses are hold at the SRAMs' address pins, whose hold time
 is about 0.85 ns at the slow corner, at every corner. The flow's hold
-margin of 0.1 ns does not cover them; they are left to an ECO on the routed
+margin of 0.1 ns does not cover them, so they are left to an ECO on the routed
 database.
 
 .. list-table::

@@ -27,14 +27,14 @@ What changed against rel3
 * The delay cells before the clk_core chains' first flops cleared the
   shift-mode hold miss (-0.424 ns before, +0.062 ns worst hold now, in
   every mode and corner). In func mode those scan-in paths keep a bound of
-  two core periods; a false path there had failed the constrained check
+  two core periods. A false path there had failed the constrained check
   (``crossings/func: vid_clk to clk_core: no bound on the paths to ...SCD``
   in run rel5).
 * A gate-level run from random start state 3 failed at the first edge,
-  because the bench's pin assertions sampled the start state; they are now
+  because the bench's pin assertions sampled the start state. They are now
   armed one edge after reset has acted, and all 24 gate-level items pass.
 * Decap cells now fill the rows ahead of plain fill cells. The global
-  Activ and GatPoly rules still fail; with plain fill the die had 32.6%
+  Activ and GatPoly rules still fail. With plain fill the die had 32.6%
   Activ and 12.7% GatPoly against 35% and 15%. Half of the die is pad ring,
   so the core's fill cannot make up the whole die's figure. The metal
   windows that fail lie over the whole core (see the record "Density
@@ -61,7 +61,7 @@ parasitics):
 
 The laser skew miss comes from two sg13g2_buf_1 that repair put in series
 between the las_clk toggle flop and its pad (rebuffer4316, rebuffer4317),
-while each data flop drives its pad directly; las_clk reaches its pad about
+while each data flop drives its pad directly, so las_clk reaches its pad about
 0.95 ns after the data at the slow corner. The fix, the flop placed at its
 pad with one delay cell and its pad nets kept from repair, followed in run
 lsk (record "Run lsk: las_clk toggle flop beside its pad").
