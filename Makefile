@@ -167,7 +167,7 @@ route: $(KEYS)/5_3_fillcell.done
 
 # Sign-off files: the routed DEF, and the merged GDS (cells, pads, bond
 # pads and SRAMs) with the kit's seal ring and metal fill, then our own
-# front-end fill and a denser Metal2..Metal5 fill inside the pad ring,
+# front-end fill and a denser Metal2 to Metal5 fill inside the pad ring,
 # all in its top cell
 FINAL_DIR   := $(FLOW_BUILD)/final
 FINAL_DEF   := $(FINAL_DIR)/fortepiano_chip.def
@@ -205,7 +205,7 @@ $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
 # Sign-off of the chip from its final layout, then the project's own checks.
-# The command's verdict is printed; the own checks run whatever it says, and
+# The command's verdict is printed, the own checks run whatever it says, and
 # the target fails if either failed.
 SIGNOFF_OUT ?= build/signoff/fortepiano
 .PHONY: signoff
