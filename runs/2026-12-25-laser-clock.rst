@@ -4,7 +4,8 @@ Run lsk: las_clk toggle flop beside its pad
 Run ``lsk`` rebuilt the flow of commit d590a23 (RTL of commit 7d89214) with
 ``flow/laser_clock.tcl`` after global placement and the fixed fill put-back
 in ``flow/eco_hold.tcl``, then ran the sign-off's timing group
-(``signoff run ... --only timing``) and ``make check-laser-skew`` on its
+(``signoff run signoff/fortepiano.toml -D build=build/lsk --only timing
+--out build/signoff/lsk_timing``) and ``make check-laser-skew`` on its
 parasitics.
 
 Cause
