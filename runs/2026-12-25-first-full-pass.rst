@@ -59,10 +59,10 @@ GatPoly over the die, against minima of 35% and 15%.
 Earlier attempts
 ----------------
 
-The first whole run (build/flow, RTL of 02:53) failed parasitics on 11,132
-nets, because the routed DEF wrote names with bare brackets that the timer
-could not match to the SPEF, and hold then appeared to miss at the SRAM pins
-by 0.19 ns. With the DEF's names escaped (flow/def_names.py) those misses
+The first whole run (full-1, commit 9ee4188, in build/flow) failed
+parasitics on 11,132 nets, because the routed DEF wrote names with bare
+brackets that the timer could not match to the SPEF, and hold then appeared
+to miss at the SRAM pins by 0.19 ns. With the DEF's names escaped (flow/def_names.py) those misses
 were gone, and the ECO adds ten delay cells for margin.
 
 .. list-table::
