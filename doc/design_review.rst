@@ -22,7 +22,7 @@ First review
    * - 1
      - A host 0.1% faster than the sweeps gains a line every 28 ms. With a
        read in every cycle the write has no slot, so the FIFO overflows or
-       the line tears; a slower host lets the reader enter a half-written
+       the line tears. A slower host lets the reader enter a half-written
        slot.
      - serious
      - Slot states free, writing, complete and displayed. A line with no
@@ -89,7 +89,7 @@ First review
      - A core-only soft reset left the FIFO filling, and the line store took
        mid-line pixels as a line start.
      - minor
-     - Either reset clears both FIFO sides; each word carries a line-start
+     - Either reset clears both FIFO sides, and each word carries a line-start
        flag.
      - ``resets`` (core soft reset in mid-line)
    * - 11
@@ -166,8 +166,8 @@ Closure
 -------
 
 These rows came from the bench and the mutant runs after RTL freeze. Each
-case was first run on the frozen RTL (commit d590a23) and then on the
-design with its fix. A log line is quoted where the frozen design failed.
+case was first run on the frozen RTL of commit 7d89214, as checked out at
+commit d590a23, and then on the design with its fix. A log line is quoted where the frozen design failed.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ design with its fix. A log line is quoted where the frozen design failed.
        raises mir_zc for the first core edge. Each soft reset alone and
        both together are set by one frame and cleared by the next, 16.2 us
        against the specification's 2 us.
-     - ``soft_resets``; rst_n at 400 ns in ``resets``, and rst_n during a
+     - ``soft_resets``, with rst_n at 400 ns in ``resets`` and rst_n during a
        memory test with both soft resets set in ``mbist``
    * - 25
      - Mutant: the status-hold clock gate clocked by the inverted clk_core
