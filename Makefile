@@ -212,7 +212,7 @@ SIGNOFF_OUT ?= build/signoff/fortepiano
 signoff: final equivalence
 	signoff run signoff/fortepiano.toml -D build=$(FLOW_BUILD) -j 6 --out $(SIGNOFF_OUT); \
 	  verdict=$$?; \
-	  $(MAKE) --no-print-directory checks scan-sim reset-sim FLOW_BUILD=$(FLOW_BUILD) SCAN_STAGE=6_final; \
+	  $(MAKE) --no-print-directory checks scan-sim FLOW_BUILD=$(FLOW_BUILD) SCAN_STAGE=6_final; \
 	  own=$$?; \
 	  test $$verdict -eq 0 -a $$own -eq 0
 

@@ -17,10 +17,6 @@ The chip is one flat sign-off level, ``fortepiano``, with the pad ring in
 registers and the outcome of colliding requests are listed in
 :doc:`interface`.
 
-.. contents::
-   :local:
-   :depth: 1
-
 Data flow
 ---------
 
@@ -94,7 +90,8 @@ Units
      - 300
 
 The sizing parameter is ``LAGS``, the number of parallel lags in the
-correlator (8 to 24, even). Each lag costs about 650 cells and widens the
+correlator (8 to 24, even). The plan estimated about 650 cells a lag, and
+the first synthesis measured about 1,775 (see `LAGS`_). Each lag widens the
 search window by one point. Its value is set after the first synthesis to
 come nearest 32,000 cells and is recorded in `Sizes and margins`_.
 
@@ -925,10 +922,11 @@ LAGS
 With the points at full precision each lag costs about 1,775 cells (its
 16 x 16 truncated product, its accumulator and its holding-bank word). The
 chip synthesized to 51,963 cells at LAGS = 16 and to 37,765 at LAGS = 8, the
-lowest value the plan accepts (``make synth``, commit 5a57b21). LAGS = 8
+lowest value of its range (``make synth``, commit 5a57b21). LAGS = 8
 comes nearest the planned 32,000 cells, so it is the default. The search
-window is then -4 to +3 points, and an interior peak (lags 1 to 6) can be
-accepted between -3 and +2 points, or -12 to +8 samples.
+window is then -4 to +3 points, and an interior peak (lags 1 to 6) is
+accepted for a misalignment of -3.25 to +2.25 points, or -13 to +9 samples,
+as `Capture range`_ derives.
 
 Die outline
 ~~~~~~~~~~~
