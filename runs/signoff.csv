@@ -1,17 +1,17 @@
 name,figure,value
 fortepiano,bench_latency_cycles,11
 fortepiano,bench_sample_rate_msps,60.002
-fortepiano,cell_area_um2,677232
+fortepiano,cell_area_um2,669958
 fortepiano,core_area_um2,2.50785e+06
 fortepiano,die_area_um2,5.3312e+06
-fortepiano,excepted_endpoints,6751
+fortepiano,excepted_endpoints,6775
 fortepiano,exceptions,16
-fortepiano,hold_slack_ns,0.062126
+fortepiano,hold_slack_ns,0.071348
 fortepiano,max_delays_ns,64.999
 fortepiano,multicycles,1
 fortepiano,period_ns,8.333
-fortepiano,power_mw,49.1378
-fortepiano,setup_slack_ns,0.162481
-fortepiano,synth_cells,37763
-fortepiano,timed_endpoints,26657
-fortepiano,wire_length_um,1.87987e+06
+fortepiano,power_mw,46.462
+fortepiano,setup_slack_ns,0.277345
+fortepiano,synth_cells,37951
+fortepiano,timed_endpoints,26719
+fortepiano,wire_length_um,1.88182e+06
