@@ -9,3 +9,5 @@ rel6,0f44687,whole sign-off (GDS with seal ring and fill),0.162,0,0.062,0,34,677
 lsk,d590a23,sign-off timing (GDS with fill),0.171,0,0.016,0,not run,,las_clk toggle flop at its pad with one delay cell; laser skew 0.372 ns slow and 0.267 ns fast
 rel8,022f01c,whole sign-off (GDS with seal ring and fill),0.198,0,0.079,0,34,678161,six density rules as in rel6; mirror-sense qualification in the RTL (37,977 cells); bench run paired fails on the new lock timing; laser skew 0.371 ns slow
 rel9,b655b7f,sign-off timing and own checks,0.277,0,0.071,0,not run,,clock-path slew limit of 165 ps met (tree sized after CTS); every own check passes
+density,10b3aae,sign-off drc and lvs on rel6's routing with the new fill,,,,,0,,own Activ and GatPoly tiles and denser Metal2 to Metal5 fill (drc_3); global Activ 40.1% and GatPoly 18.2%
+rel10,ca2a3de,whole sign-off (GDS with seal ring and fill),0.277,0,0.071,0,0,669958,SIGNOFF OPEN with only the top-layer row; every own check passes; recorded in runs/signoff.csv

@@ -11,93 +11,100 @@ QFN, ten SRAMs and about 38,000 standard cells.
 
 ![Routed chip](runs/fortepiano_routed.png)
 
-The design is **not signed off**. The table gives the targets of the
-specification against what was measured. Unless the last column says
-otherwise, the figures come from run `rel6`, built from commit 0f44687: the
-flow rebuilt from a clean build folder, then one whole sign-off run
-(`signoff run signoff/fortepiano.toml -D build=build/rel6 --record`),
-recorded in [runs/signoff.csv](runs/signoff.csv) and described in
-[runs/](runs/).
+This is release 1.0 of the chip. It is **not signed off**: the sign-off
+command ends at SIGNOFF OPEN, with every check passed but one item that the
+command cannot judge on a pad-ring chip (the top layer of signal nets, see
+below), and every own check passes. The table gives the targets of the
+specification against what was measured. The figures come from run
+`release`: `make signoff` from a clean checkout of commit @COMMIT@, whose
+sign-off verdict and own checks are recorded in
+[runs/2026-12-25-release.rst](runs/2026-12-25-release.rst), with the
+sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) and the
+other runs in [runs/](runs/).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Sample rate | at least 60 Msample/s | 60.002 | rel6 bench |
-| Strobe to pad flop | at most 11 cycles | 11 | rel6 bench |
-| Bench, gate-level runs | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | rel6 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | commit 7d89214 (`func2`) |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | commit 7d89214 (`func2`) |
-| Setup, func and shift, three corners | slack >= 0 | +0.162 ns | rel6 |
-| Hold, func and shift, three corners | slack >= 0 | +0.062 ns | rel6 |
-| Router violations, antennas | none | 0, none | rel6 |
-| Equivalence, RTL check, LVS | pass | pass (RTL check: 154 of 16,226 points on random cycles) | rel6 |
-| Static IR drop | at most 3% per rail | 0.33% (3.99 mV) | rel6 |
-| DRC (kit deck, density on) | no marker | 34 markers in six density rules (AFil.g, GFil.g, M2Fil.h to M5Fil.h) | rel6 |
-| Top layer of signal nets | Metal5 | 52 bond-pad pins on TopMetal2, wiring on Metal2 to Metal5 | rel6, pending |
-| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 1.069 ns slow, 0.413 ns fast | `make checks`, rel6 |
-| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.551 ns slow, 0.715 ns fast | `make checks`, rel6 |
-| Scan shift through every chain | every chain | 12 chains, 4,879 flops, pass | `make scan-sim`, rel6 |
-| Four-state reset | no control output unknown | 27 outputs known | `make reset-sim`, rel6 |
-| TopMetal2 spacing, bond list | rule kept, pinout matched | pass, 68 leads matched | `make checks`, rel6 |
-| Utilization at the start | 52% (cells plus macros over core) | 51.4% on the frozen netlist, 56.4% routed | floorplan step, rel6 |
-| Die | from the east pads and 52% | 1,960 x 2,720 um (5,331,200 um2) | floorplan step, rel6 |
-| Cells (estimate) | about 32,000 | 37,765 at LAGS = 8 | `make synth`, commit 5a57b21 |
-| Power at the workload | none stated | 49.1 mW | rel6 |
+| Sample rate | at least 60 Msample/s | 60.002 | sign-off bench |
+| Strobe to pad flop | at most 11 cycles | 11 | sign-off bench |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each | sign-off bench, gatesim |
+| Coverage | 90% lines and branches | 99.93% lines, 99.85% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | sign-off mutants |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.277 ns (func, slow) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.071 ns (func, fast) | sign-off slack |
+| Router violations, antennas | none | 0, none | sign-off routing, antenna |
+| Equivalence, RTL check, LVS | pass | pass | sign-off equiv, rtl, lvs |
+| DRC, kit deck with density | no marker | 0 | sign-off drc |
+| Static IR drop | at most 3% per rail | 0.32% (3.8 mV) | sign-off ir |
+| Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
+| Clock-path slew, every tree pin, both modes | at most 0.165 ns (SDC) | 0.142 ns slow, 0.093 typical, 0.065 fast | own check |
+| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.371 ns slow, 0.237 ns fast | own check |
+| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.690 ns slow, 0.803 ns fast | own check |
+| Scan shift through every chain | every chain | 12 chains, 4,889 flops | own check |
+| Four-state reset | no control output unknown | 27 outputs known | own check |
+| TopMetal2 spacing, bond list | rule kept, pinout matched | pass, 68 leads matched | own checks |
+| Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
+| Utilization | 52% at the start | 51.4% at the floorplan, 56.1% routed | floorplan step, sign-off |
+| Cells (estimate) | about 32,000 | 37,951 at LAGS = 8 | sign-off size |
+| Power at the workload | none stated | 46.5 mW (19.7 mW in the pads) | sign-off power |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the
-reference model, the full-size RTL, the testbench with twelve runs, the
+Closed: the specification, interface, design review and integration notes
+(doc/), the reference model, the RTL, the testbench with twelve runs, the
 coverage and mutant bars, constraints for both modes, the floorplan on the
-inherited pinout, scan with twelve chains and its shift simulation, the
-clock tree, routing with no violation, the hold ECO, seal ring and fill,
-timing in both modes at every corner, equivalence, the RTL check, LVS,
-power and IR drop, and the board timing, bond list and TopMetal2 checks.
-The RTL is frozen at commit 7d89214; from then on CI also runs coverage
-and mutants, and an RTL change needs a reason from a report, a review or a
-failing test.
+inherited pinout, scan with twelve chains, the clock tree within its
+clock-path limit, routing with no violation, the hold ECO, seal ring and
+density fill, timing in both modes at every corner, equivalence, the RTL
+check, LVS, DRC, power and IR drop, the board timing, laser skew, bond list
+and TopMetal2 checks, and the hand-off views (`make handoff`).
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Open, in [signoff/pending](signoff/pending):
 
-* The top-layer item. The specification's locked limit `top_layer =
-  "Metal5"` counts the 52 bond-pad pins, which the kit's bond pads put on
-  TopMetal2, so it misstates the requirement for a pad-ring chip.
-* Laser data-to-clock skew, 1.069 ns against 1.0 ns at the slow corner:
-  repair put two small buffers between the las_clk toggle flop and its pad.
-* DRC: 34 markers in six density rules. The global Activ and GatPoly
-  densities stay under the kit's 35% and 15%, because half the die is pad
-  ring; plain fill cells and then decap cells in the rows were tried. Eight
-  800 um windows over the SRAM columns stay under 25% on Metal2 to Metal5.
+* The sign-off's top-layer item. It counts the layers of the design's port
+  nets, and the chip's ports are its 52 signal bond pads, which the kit
+  draws on TopMetal2. The specification's Metal5 is its limit for signal
+  wiring, so the own check `make check-top-layer`
+  (scripts/check_top_layer.py) stands in for the item: no wire or via of a
+  signal or clock net lies above Metal5 in the routed layout. It passes in
+  run `release` and is seen to fail on its case in tests/cases/top_layer.
 
-The cell count is 18% above the plan's estimate at the lowest LAGS the
-specification accepts, because the correlator's 16 x 16 products cost
-about 1,775 cells a lag against the plan's 650. `make handoff` builds the
-hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC)
-from the final layout and the sign-off's output, as
-[doc/integration.rst](doc/integration.rst) describes; run rel6's are listed
-in [runs/2026-12-25-handoff-rel6.rst](runs/2026-12-25-handoff-rel6.rst).
+The RTL was frozen at commit 7d89214 and changed once since, for the mirror
+sense's bounce (design review row 19). The cell count is 19% above the
+plan's estimate at the lowest LAGS that the specification accepts, because
+the correlator's 16 x 16 products cost about 1,775 cells a lag against the
+plan's 650.
 
 ## Known weaknesses
 
-These were found by the bench, the units' own trial runs or by reasoning,
-and are not fixed:
+These were found by the bench, trial runs or reasoning, and are not fixed:
 
-* A bouncing mir_zc gives rapid edge events that can satisfy the
-  four-event lock rule; in a unit trial the lock flag rose during a bounce
-  and fell about 1,700 cycles later. A minimum spacing of counted events
-  would stop it.
-* At LAGS = 8 the search window is about +-3 points. After a PHASE_OFFSET
-  step of 0x0A00 no third is accepted again and the loop does not recover;
-  with the default gains a 0x0600 step settles slowly (-672 to -419 Q8 in 9
-  pairs).
-* With sharp-edged content the correlation peak is about one point wide
-  and the measured lag does not follow the grid offset, so RESIDUAL swings
-  by up to +-42 (Q8) from pair to pair; the paired-image run uses smooth
-  content.
-* The bench never lets a line complete exactly at a sweep start, and the
-  first access after a soft reset is checked only approximately, since the
-  release cycle cannot be seen at the pins.
-* Two mutants survive: an inverted clock on the status-hold clock gate (no
-  effect at zero delay) and the loop filter's grid_seen flag.
+* Two mutants survive, and both are taken to be equivalent by reasoning
+  (design review rows 26 and 27): the loop filter's grid_seen flag and the
+  wrap of the good-event count. The equivalence proof of the second no
+  longer finishes since the edge-event rule changed.
+* A PHASE_OFFSET step that takes effect in the middle of a pair is seen as
+  half a step by that pair. At LOOP_GAINS = 0x01BB a +0x0A00 step written
+  so then lands only 0.01 point inside the capture range; the bench checks
+  the first whole pair only, and the reset-gain case is derived, not
+  simulated.
+* With sharp-edged content RESIDUAL scatters by up to 48 (Q8) from pair to
+  pair, which the specification now states; the paired-image run uses
+  smooth content.
+* The soft-reset release edges in doc/interface.rst are the RTL's counts.
+  A clock crossing can take one edge more in silicon.
+* The sign-off extracts the wiring from the DEF, which holds no fill, so
+  the coupling of the metal fill (0.5 um from wires) is not in the timing.
+* The sign-off's timing does not apply `set_max_transition -clock_path` to
+  propagated clocks, so only the own clock-slew check holds that limit. It
+  leaves out the clock pads' pins (their own Liberty puts their core side
+  at 0.18 ns or more at the slow corner) and the las_clk path behind the
+  toggle flop, which is a generated clock's source path.
+* The hand-off Liberty views leave out the 5% OCV on output arcs and the
+  exceptions given with -through or -to; the integration notes say which.
+* The hold ECO leaves out paths from input ports, whose extracted bond-pad
+  metal the sign-off's timing does not count. The scan-in hold in shift
+  mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
+  corner in run `release`, 0.016 ns in run lsk).
 
 ## Building
 
@@ -114,7 +121,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make final` | routed database, hold ECO, GDS with seal ring and fill, routed picture |
 | `make equivalence` | the layout netlist proved equal to the RTL |
 | `make scan-sim`, `make reset-sim`, `make checks` | the project's own checks |
-| `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks |
+| `make signoff` | every level to GDS (from a clean build folder when FLOW_BUILD is new), then the sign-off command and the own checks |
 | `make handoff` | hand-off views in build/flow/handoff, from the final layout and the sign-off's output |
 | `bash .ci/run` | the CI checks of every landing |
 
