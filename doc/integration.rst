@@ -7,13 +7,14 @@ laser driver and the test program. The behaviour is in :doc:`spec` and the
 pins and registers in :doc:`interface`. These notes collect what the package
 and board teams and the host's designers need, with the figures that the
 layout measured. Every table names the run it came from. The tables in
-``doc/tables/`` are generated (see `Rebuilding the views`_), so the release
-run's figures replace those of run rel6 with one command.
+``doc/tables/`` are generated (see `Rebuilding the views`_), so a later
+run's figures replace them with one command.
 
-The figures below are those of run rel6, built from commit 0f44687 and
-run through the sign-off with ``signoff run signoff/fortepiano.toml -D build=build/rel6``.
-That run is not signed off (see the README), and the open items that touch
-integration are named where they apply.
+The figures below are those of release 1.0, run ``release``: ``make
+signoff`` from a clean checkout of commit 775073b, which ends at SIGNOFF
+OPEN with one item open (the top layer of signal nets, which the own
+top-layer check stands in for, see the README) and every own check passed.
+The chip is therefore not signed off.
 
 Package and bond list
 ---------------------
@@ -34,7 +35,7 @@ signal pins switch at IOVDD levels.
 
 ``make check-bond-list`` reads the pad and bond-pad positions from the final
 DEF, numbers the leads anticlockwise from the top of the west side, and
-compares lead, side, pad cell and signal with the pinout. In run rel6 all 68
+compares lead, side, pad cell and signal with the pinout. In run release all 68
 bonded leads matched and the eight no-connect slots were empty. The bond
 list it wrote is:
 
@@ -46,7 +47,7 @@ Power and supplies
 The sign-off measures power on the testbench's sustained workload
 (``test=workload``) at the typical corner with the extracted parasitics. Its
 activity comes from a simulation without cell delays, so glitch power is
-left out. The pads take 21.1 mW of the total, and their share grows with
+left out. The pads take 19.7 mW of the total, and their share grows with
 the board load, since every laser pin drives 8 pF and las_clk toggles at
 60 MHz.
 
@@ -55,8 +56,8 @@ the board load, since every laser pin drives 8 pF and las_clk toggles at
 The static drop stays far inside the specification's 3% per rail. The pad
 ring's own rails were not analysed, and the drop assumes ideal supplies at
 the bond pads, so package and bond-wire resistance come on top. For a
-package model, the drop analysis puts 28.0 mW on VDD at the workload, about
-23 mA at 1.2 V.
+package model, the drop analysis puts 26.8 mW on VDD at the workload, about
+22 mA at 1.2 V.
 
 Board timing
 ------------
@@ -76,14 +77,12 @@ first changes (hold). Each row gives the worst pin of its group.
 
 .. include:: tables/board_timing.inc
 
-Every budget is met at both corners. In run rel6 the data-to-clock skew at
-the laser pads missed its 1.0 ns at the slow corner by 69 ps on
-las_data[12] to las_data[18] and las_valid, because repair had put two small
-buffers between the las_clk toggle flop and its pad. The flow now places
-that flop at its pad with one delay cell in front of the pad
-(``flow/laser_clock.tcl``). Run lsk measured 0.372 ns at the slow corner and
-0.267 ns at the fast one, and run rel8 0.371 ns at the slow corner. The
-tables above are still those of rel6.
+Every budget is met at both corners, and the data-to-clock skew at the
+laser pads stays within its 1.0 ns. The flow places the las_clk toggle flop
+at its pad among the data flops, with one delay cell in front of the pad
+(``flow/laser_clock.tcl``), so that las_clk leaves the chip with the data.
+Before that (run rel6) repair had put two small buffers between the flop
+and its pad, and the skew reached 1.069 ns at the slow corner.
 
 The laser driver samples las_data and las_valid on the rising edge of
 las_clk, and the chip launches them on the falling edge. las_clk stops low
@@ -279,7 +278,7 @@ Scan
 
 Every flop is on one of twelve chains. Chain i enters on vid_data[i] and
 leaves on las_data[i] while test_mode is 1. The chain lengths are those of
-the stitch report (``scan_chains.rpt`` among the flow's reports, run rel6):
+the stitch report (``scan_chains.rpt`` among the flow's reports, run release):
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +294,7 @@ the stitch report (``scan_chains.rpt`` among the flow's reports, run rel6):
      - 317
    * - 2 to 11
      - clk_core
-     - 409 or 410 each, 4,095 in all
+     - 410 or 411 each, 4,105 in all
 
 Shift procedure:
 
@@ -315,7 +314,7 @@ functional paths, which are timed at 120 MHz in the functional mode, but
 with test_mode high the reset bypass and the scan-out multiplexers are in
 their test state and no mode of the sign-off covers that combination.
 ``make scan-sim`` shifts random patterns through all twelve chains on the
-final netlist (4,879 flops, run rel6).
+final netlist (4,889 flops, run release).
 
 Memory test
 ~~~~~~~~~~~
@@ -343,7 +342,7 @@ Hand-off views
 ``make handoff`` writes the views into ``$(FLOW_BUILD)/handoff/``, from the
 final layout in ``$(FLOW_BUILD)/final/`` and the sign-off's output in
 ``$(SIGNOFF_OUT)``. It reruns nothing of the flow, and a missing input fails
-the target. Run rel6's listing is in the run record "Hand-off views of run rel6".
+the target. The listing of release 1.0 is in the run record "Release 1.0".
 
 .. list-table::
    :header-rows: 1
@@ -388,15 +387,16 @@ Points to note when using them:
   instead (30 pF for the laser pads, 15 pF for ring_out).
 * Input checks and clock paths in the models include the 5% OCV derate,
   while clock-to-output arcs hold the corner's delays without it. At the slow
-  corner the model gives 6.80 ns from clk_core to las_data[0] at 8 pF, while
-  the layout with OCV gives 7.14 ns without the board driver.
+  corner of release 1.0 the model gives 6.31 ns from clk_core to
+  las_data[0] at 8 pF (rising), while the layout with OCV gives 6.94 ns
+  (``make check-laser-skew``).
 * The models leave out exceptions written with ``-through`` or ``-to``. The
   one that matters at the board is the laser outputs' hold multicycle path,
   so a user timing the laser interface from the models must apply the
   ``set_multicycle_path -hold`` of ``constraints/func.sdc`` itself.
 * The LVS netlist keeps every cell with devices (decaps, pad fillers,
   corners, supply pads) and the bond pads, and leaves out only the row fill
-  cells. The sign-off's LVS passed on run rel6 with a netlist of its own.
+  cells. The sign-off's LVS passed on run release with a netlist of its own.
   This one has not been compared with the GDS.
 * The 52 port nets, each from a bond pad to its pad cell, have no
   parasitics in the SPEF, as in the sign-off's own timing.
