@@ -16,7 +16,7 @@ command ends at SIGNOFF OPEN, with every check passed but one item that the
 command cannot judge on a pad-ring chip (the top layer of signal nets, see
 below), and every own check passes. The table gives the targets of the
 specification against what was measured. The figures come from run
-`release`: `make signoff` from a clean checkout of commit @COMMIT@, whose
+`release`: `make signoff` from a clean checkout of commit 775073b, whose
 sign-off verdict and own checks are recorded in
 [runs/2026-12-25-release.rst](runs/2026-12-25-release.rst), with the
 sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) and the
@@ -43,7 +43,7 @@ other runs in [runs/](runs/).
 | Four-state reset | no control output unknown | 27 outputs known | own check |
 | TopMetal2 spacing, bond list | rule kept, pinout matched | pass, 68 leads matched | own checks |
 | Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
-| Utilization | 52% at the start | 51.4% at the floorplan, 56.1% routed | floorplan step, sign-off |
+| Utilization | 52% at the start | 51.5% at the floorplan, 56.1% routed | floorplan step, sign-off |
 | Cells (estimate) | about 32,000 | 37,951 at LAGS = 8 | sign-off size |
 | Power at the workload | none stated | 46.5 mW (19.7 mW in the pads) | sign-off power |
 
