@@ -79,7 +79,21 @@ and 6.69 ns to las_clk (rising at the pins).
 Release bars
 ------------
 
-@RELEASE@
+``signoff run signoff/fortepiano.toml --release -j 8`` on the same build,
+where an open item fails:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 382 s
+           fail top_layer: 52 nets above Metal5: clk_core on TopMetal2 at 815.000 105.000 um, ...
+   PASS  drc          3 of 3 items passed, 870 s
+   PASS  lvs          24 of 24 items passed, 1369 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fortepiano (not signed off): 29 passed; failed: routing;
+            not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the one open item fails, as it must, and every
+other check passes with the same figures as the sign-off run above.
 
 Not run or not checked
 ----------------------

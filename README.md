@@ -14,8 +14,10 @@ QFN, ten SRAMs and about 38,000 standard cells.
 This is release 1.0 of the chip. It is **not signed off**: the sign-off
 command ends at SIGNOFF OPEN, with every check passed but one item that the
 command cannot judge on a pad-ring chip (the top layer of signal nets, see
-below), and every own check passes. The table gives the targets of the
-specification against what was measured. The figures come from run
+below), and every own check passes. Under the release bars
+(`signoff run --release`) that item fails and the verdict is SIGNOFF FAIL.
+The table gives the targets of the specification against what was
+measured. The figures come from run
 `release`: `make signoff` from a clean checkout of commit 775073b, whose
 sign-off verdict and own checks are recorded in
 [runs/2026-12-25-release.rst](runs/2026-12-25-release.rst), with the
