@@ -35,7 +35,6 @@ set toggle_flop [$toggle_output getInst]
 set pad_net [$toggle_output getNet]
 set old_net [$pad_input getNet]
 $pad_input disconnect
-$pad_input connect $pad_net
 
 # Buffers that drove only the pad go
 while {$old_net ne $pad_net && [llength [$old_net getITerms]] == 1} {
@@ -51,7 +50,7 @@ set fanout_buffer [odb::dbInst_create $block $fanout_master las_clk_fanout]
 set fanout_net [odb::dbNet_create $block las_clk_fanout_net]
 set moved 0
 foreach iterm [$pad_net getITerms] {
-  if {$iterm eq $pad_input || $iterm eq $toggle_output} continue
+  if {$iterm eq $toggle_output} continue
   $iterm disconnect
   $iterm connect $fanout_net
   incr moved
@@ -67,7 +66,6 @@ foreach iterm [$pad_net getITerms] {
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
 set delay_cell [odb::dbInst_create $block $delay_master las_clk_delay]
 set delay_net [odb::dbNet_create $block las_clk_pad]
-$pad_input disconnect
 $pad_input connect $delay_net
 [$delay_cell findITerm A] connect $pad_net
 [$delay_cell findITerm X] connect $delay_net
@@ -77,8 +75,9 @@ global_connect
 # the nearest free site
 set core [$block getCoreArea]
 set pad_box [$pad getBBox]
-set row_height 3780
-set site_width 480
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
 set pad_centre [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
 set flop_y [expr {[$core yMin] + (($pad_centre - [$core yMin]) / $row_height) * $row_height}]
 set flop_width [[$toggle_flop getMaster] getWidth]
