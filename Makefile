@@ -29,6 +29,7 @@ all: place picture
 
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Writes the hash of the output of the given commands into a key file, and
 # replaces the file only when the hash differs
