@@ -16,3 +16,10 @@ eco-sources:
 	done
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# The patched RTL, synthesized as 1.0's was
+ECO_NETLIST := $(ECO_BUILD)/synth/fortepiano_chip.v
+
+.PHONY: eco1-synth
+eco1-synth: eco-sources
+	+$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD) DESIGN_JSON=eco/design.json
