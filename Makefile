@@ -29,7 +29,6 @@ all: place picture
 
 include tools/tools.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # Writes the hash of the output of the given commands into a key file, and
 # replaces the file only when the hash differs
@@ -186,18 +185,22 @@ $(FINAL_DEF): $(KEYS)/final_def.key | $(KEYS)/eco_hold.done
 	@mkdir -p $(FINAL_DIR)
 	python3 flow/def_names.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $@
 
-# The seal ring's PCell takes its width up the die and its length across
+# The seal ring's PCell takes its width up the die and its length across:
+# results folder of the flow variant, work folder; writes the target
+define finish_gds
+	@mkdir -p $(dir $@) $(2)
+	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(1)/6_final.def); \
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$2 -rd height=$$1 \
+	  -rd input=$(1)/6_final.gds -rd output=$(abspath $(2))/sealed.gds \
+	  > $(2)/sealring.log 2>&1
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$(abspath $(2))/filled.gds $(abspath $(2))/sealed.gds \
+	  > $(2)/filler.log 2>&1
+	python3 flow/finish_gds.py $(2)/filled.gds $@
+endef
 $(eval $(call key,final_gds,eco_gds,flow/finish_gds.py))
 $(FINAL_GDS): $(KEYS)/final_gds.key | $(KEYS)/eco_gds.done
-	@mkdir -p $(FINAL_DIR) $(GDS_WORK)
-	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(ECO_RESULTS)/6_final.def); \
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$2 -rd height=$$1 \
-	  -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(abspath $(GDS_WORK))/sealed.gds \
-	  > $(GDS_WORK)/sealring.log 2>&1
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$(abspath $(GDS_WORK))/filled.gds $(abspath $(GDS_WORK))/sealed.gds \
-	  > $(GDS_WORK)/filler.log 2>&1
-	python3 flow/finish_gds.py $(GDS_WORK)/filled.gds $@
+	$(call finish_gds,$(ECO_RESULTS),$(GDS_WORK))
 	@ls -l $@
 
 # Picture of the routed chip
@@ -346,5 +349,8 @@ handoff-fail-cases:
 clean-flow:
 	rm -rf $(KEYS) $(ORFS_WORK) $(FLOW_BUILD)/synth $(PLACED_DEF) $(TIMING) $(PICTURE) $(PICTURE:.png=_full.png)
 	rm -rf $(FINAL_DIR) $(GDS_WORK) $(ROUTED_PICTURE) $(ROUTED_PICTURE:.png=_full.png)
+
+# Release 1.1, on this database
+include eco/eco.mk
 
 FORCE:
