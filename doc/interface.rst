@@ -1,8 +1,9 @@
 Fortepiano-LBS interface
 ========================
 
-This page lists what a user of the chip sees: the pins, the ring registers,
-and the outcome wherever two requests can meet on one address or resource.
+This page lists what a user of release 1.1 of the chip sees: the pins, the
+ring registers, and the outcome wherever two requests can meet on one
+address or resource.
 The behaviour behind them is in :doc:`spec`.
 
 Pins
@@ -102,8 +103,9 @@ the frame: word 0 is bits 159:144. Words 0 to 3 are control (read back as
 written), words 4 to 9 are status (writes are ignored). The core's control
 registers load on the third clk_core edge after the ring_clk edge with
 ring_load high (two synchronizer flops, then the load), and the status is
-captured on the same edge. Control values act from that edge, except GAIN
-and PHASE_OFFSET, which wait for the next sweep start.
+captured on the same edge. The CTRL bits act from that edge. GAIN,
+PHASE_OFFSET and LOOP_GAINS act through copies that load later, as given
+in `Load points`_.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +255,51 @@ and PHASE_OFFSET, which wait for the next sweep start.
 A status frame returns the values captured at the previous ring_load, so
 two frames are needed to read the result of a change.
 
+Load points
+~~~~~~~~~~~
+
+A control value reaches the logic at one of three clk_core edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Load point
+     - Edge
+     - What loads
+   * - Control load
+     - third edge after the ring_clk edge with ring_load high
+     - the control registers (words 0 to 3), whose CTRL bits act from this
+       edge
+   * - Sweep start
+     - the edge that ends the first cycle of each sweep, forward and
+       reverse (the edge on which the line store hands over a line)
+     - the loop filter's copy of LOOP_GAINS, which both PI filters use
+   * - Pair start
+     - the edge on which the phase enters a forward sweep (the edge that
+       sets pair_start)
+     - the position generator's copies of GAIN and PHASE_OFFSET, which the
+       scan law uses for both sweeps of the pair
+
+A copy takes the control register's value from before its edge. A control
+load therefore reaches a copy at the first load point of that copy that
+comes strictly after it. A control load on the very edge of a load point is
+taken at the next one, half a mirror period later for LOOP_GAINS and a whole
+period later for GAIN and PHASE_OFFSET. Both sweeps of every pair are drawn
+with one GAIN and one PHASE_OFFSET, and a write of them takes effect at most
+one mirror period after its control load.
+
+A pair's filter update falls in its reverse sweep, after the reverse window,
+so it uses the LOOP_GAINS copied at the start of that reverse sweep. A
+control load of LOOP_GAINS before that load point is used for the pair's
+update, and one after it only from the next pair's update on.
+
+After a core reset (rst_n or SOFT_RST_CORE) the copies hold GAIN 0xE000,
+PHASE_OFFSET 0 and LOOP_GAINS 0 until their first load point, whatever the
+control registers hold. This cannot be seen at the pins, because no sample
+is driven and no filter updates before the lock, which takes at least three
+mirror periods.
+
 Soft resets
 -----------
 
@@ -337,8 +384,13 @@ Where requests meet
    * - ring_load during a status capture
      - The capture in flight completes first; the new ring_load is served
        afterwards if the pulses are at least 8 ring_clk cycles apart.
-   * - Ring update of GAIN or PHASE_OFFSET during a window
-     - Applied at the next sweep start.
+   * - Ring update of GAIN or PHASE_OFFSET in either sweep
+     - Applied at the first pair start after the control load, to both
+       sweeps of that pair. A control load on the pair-start edge itself is
+       applied at the next pair start.
+   * - Ring update of LOOP_GAINS during a filter update
+     - The update in progress keeps the gains copied at its sweep start.
+       The new gains are copied at the next sweep start.
    * - MBIST_START while either soft reset is 0
      - Refused, MBIST_REFUSED set, the datapath is not disturbed.
    * - Soft reset released during mbist
@@ -358,3 +410,19 @@ clk_core edge after the FIFO write, as the RTL simulates it. In silicon a
 vid_clk edge inside the synchronizer's setup and hold window can be taken
 one clk_core edge later, so a line that completes within a cycle of the
 hand-off can join either sweep.
+
+Changes from release 1.0
+------------------------
+
+In release 1.0 the copies of GAIN and PHASE_OFFSET loaded at every sweep
+start. A control load during a forward sweep then reached the reverse sweep
+of the same pair, and that pair was drawn with two values. In release 1.1
+they load at pair starts only, as `Load points`_ gives.
+
+The loop filter's copy of LOOP_GAINS loads at every sweep start in both
+releases. Release 1.0's documents had LOOP_GAINS act from the control load
+and be read at each filter update. That is wrong for a control load early
+in a reverse sweep, because the pair's update then still uses the old gains.
+
+The pins, the register map, the reset values, the soft-reset timing and
+every other outcome above are unchanged.
