@@ -15,7 +15,8 @@ that the two directions pair up on the screen.
 The chip is one flat sign-off level, ``fortepiano``, with the pad ring in
 ``fortepiano_chip`` and the logic in ``fortepiano_core``. Ports, ring
 registers and the outcome of colliding requests are listed in
-:doc:`interface`.
+:doc:`interface`. This is release 1.1, which differs from release 1.0 in
+when GAIN and PHASE_OFFSET take effect (`Changes from release 1.0`_).
 
 Data flow
 ---------
@@ -440,18 +441,25 @@ register loads the resulting sample (``idx``, ``frac``, direction,
 first/last flags and lock bit) three sample slots, six clk_core cycles,
 later. The strobe is 1 for the one cycle after that load. sweep_start and
 pair_start are registered with phase, so they are 1 in the first cycle of
-the new sweep, and the copies of the ring registers and corrections load on
-that same edge.
+the new sweep. The copies of GAIN, PHASE_OFFSET and the corrections load on
+the edge that sets pair_start, so a window's samples always use the copies
+of the pair it belongs to.
 
 When corrections change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-GAIN and PHASE_OFFSET, written through the ring, take effect at the next
-sweep start. LOOP_GAINS is read at each filter update. The loop filter's outputs take effect two pairs after the pair
-they were measured on: at each pair start the generator loads the applied
-corrections from a held copy, and loads the held copy from the loop
-filter's current outputs. An estimate from pair n, which is complete before
-pair n+1 starts, is therefore applied from the start of pair n+2.
+GAIN and PHASE_OFFSET, written through the ring, take effect at the first
+pair start after their control load, so both sweeps of a pair are always
+drawn with one value of each. The loop filter takes LOOP_GAINS from a copy
+that loads at every sweep start. The edges of these load points, and what
+happens when a control load falls on one of them, are given in the
+interface's table of load points (:doc:`interface`).
+
+The loop filter's outputs take effect two pairs after the pair they were
+measured on. At each pair start the generator loads the applied corrections
+from a held copy, and loads the held copy from the loop filter's current
+outputs. An estimate from pair n, which is complete before pair n+1 starts,
+is therefore applied from the start of pair n+2.
 
 Read path and resampler
 -----------------------
@@ -660,11 +668,13 @@ updates once per pair on its valid residual r and holds otherwise:
    integ = sat(integ + (r <<< KI))
    out   = sat(integ + (r <<< KP))
 
-with KP and KI from LOOP_GAINS and ``sat`` saturating to 28-bit signed for
-the phase filter (output CORR_PHASE) and 16-bit signed for the
-nonlinearity filter (output CORR_NL). Both filters and their outputs reset
-to 0. The update is done before the next pair starts, and the outputs apply
-from the pair after that (`When corrections change`_).
+with KP and KI from the filter's copy of LOOP_GAINS and ``sat`` saturating
+to 28-bit signed for the phase filter (output CORR_PHASE) and 16-bit signed
+for the nonlinearity filter (output CORR_NL). Both filters and their outputs
+reset to 0. The update comes after the pair's reverse window and is done
+before the next pair starts, so it uses the gains copied at the start of the
+reverse sweep. The outputs apply from the pair after that
+(`When corrections change`_).
 
 A positive phase correction moves forward content right and reverse content
 left, which lowers the measured lag, so the positive gains above close a
@@ -715,15 +725,11 @@ A point is 629 PHASE_OFFSET units at 18 kHz, 584 at 16.7 kHz and 672 at
 19.2 kHz. The sign is that of a phase correction: a positive step lowers the
 lag.
 
-PHASE_OFFSET is copied into the scan law at every sweep start
-(`When corrections change`_), so the pairs that see a step depend on where
-its control load falls. A load during a reverse sweep takes effect at the
-next pair start, and every pair from then on sees the whole step m. A load
-during a forward sweep takes effect at the reverse sweep start of the same
-pair. That pair draws its forward line at the old value and its reverse line
-at the new one, so the two lines part by the step once instead of twice, and
-the pair sees m/2. Pairs after a step are counted from the first one whose
-two sweeps both use the new value.
+PHASE_OFFSET is copied into the scan law at pair starts only
+(`When corrections change`_). Wherever its control load falls, the step
+takes effect at the next pair start, and every pair from then on sees the
+whole step m with both its lines. Pairs after a step are counted from that
+first pair at the new value.
 
 Inside the range, take ``r_n`` as the phase residual of pair n and ``c_n``
 as the phase filter output after it. The output applies from pair n+2 and
@@ -749,31 +755,14 @@ RESIDUAL must stay within +-64 from the 90th pair on at the reset gains, and
 from the 20th pair on at LOOP_GAINS = 0x01BB.
 
 Outside the range every third peaks at lag 0 or LAGS-1 and none is
-accepted. After a step that both sweeps of a pair see, each measured pair
+accepted. From the first pair at the new value on, each measured pair
 writes 000 into the accepted-thirds field, no residual is valid, and
 CORR_PHASE, CORR_NL and RESIDUAL hold their values. The lock is not affected.
 Because the correction does not move, the loop never recovers by itself, and
 the host must re-seed PHASE_OFFSET (:doc:`integration`).
 
-A step that takes effect in mid-pair can still be recovered when m lies
-outside the range but m/2 inside it. The pair that sees half the step is
-then accepted, and its residual r, about m/2, updates the phase filter once,
-by ``(2^KP + 2^KI) * r``. The next pair sees the whole step and accepts
-nothing, so the filter holds. From the pair after that, two pairs after the
-half-step pair, the update moves the lag by ``-(a + b) * r``, and the pairs
-see
-
-.. code-block:: text
-
-   m' = m - (a + b) * m / 2       # a + b = 0.254 at the reset gains, 0.407 at LOOP_GAINS = 0x01BB
-
-If m' lies inside the range, the thirds are accepted again and the loop
-settles from m' as above, without the host. If m' lies outside, the loop
-holds as after a whole step, with CORR_PHASE moved by that one update.
-
 Examples, at 18 kHz from a loop settled at PHASE_OFFSET = 0, with content
-that has detail in every third. Unless the row says otherwise, the step
-takes effect at a pair start.
+that has detail in every third:
 
 .. list-table::
    :header-rows: 1
@@ -793,20 +782,12 @@ takes effect at a pair start.
    * - -0x0800
      - +3.26 points
      - outside on the high side: accepted 000, CORR_PHASE holds
-   * - +0x0A00 in mid-pair, LOOP_GAINS = 0x01BB
-     - -2.03 points in the half-step pair, -4.07 in the next, then -3.24
-     - the half-step pair is accepted 111, the next reads 000, then the thirds are accepted again and the loop settles
-   * - +0x0A00 in mid-pair, reset gains
-     - -2.03 points in the half-step pair, -4.07 in the next, then -3.55
-     - the half-step pair is accepted 111, the next reads 000, then acceptance depends on grid_lag
 
 The high-side example lies half a point beyond the band where acceptance
 depends on grid_lag, because the content scatters the measured lag by up to
 0.19 point (48 in RESIDUAL). A step of -0x0700 (+2.85 points) would lie only
 0.1 point beyond the band, so some content can still have third 1
-accepted. For the same reason, at LOOP_GAINS = 0x01BB the mid-pair step
-leaves m' only 0.01 point inside the range, and with other content the pairs
-after it can read 000 as after a whole step.
+accepted.
 
 Register ring
 -------------
@@ -827,7 +808,8 @@ returns the status captured at the previous ring_load. ring_load pulses
 must be at least 8 ring_clk cycles apart. The control registers, the shadow
 and the status path are reset only by rst_n.
 
-The register map is in :doc:`interface`.
+The register map and the load points of the control values are in
+:doc:`interface`.
 
 Memory BIST
 -----------
@@ -960,3 +942,29 @@ Flat timing
 The chip is one level with no hardened partition, so the sign-off's flat
 timing of the whole layout is the level's own timing, and no separate flat
 run across a hierarchy is needed.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes one load enable. In release 1.0 the position generator
+copied GAIN and PHASE_OFFSET at every sweep start, so a control load during
+a forward sweep reached the reverse line of the same pair. That pair was
+drawn with two values, and a PHASE_OFFSET step reached it as half a step.
+Release 1.0's capture range therefore had a pair that saw m/2, from which
+the loop could recover by itself. To give every pair the whole step, the
+host had to time its ring_load to a reverse sweep from the mirror
+comparator's output. In release 1.1 the
+copies load at pair starts, on the edge on which the applied corrections
+already load. Both lines of every pair use one GAIN and one PHASE_OFFSET,
+and a write takes effect at most one mirror period after its control load.
+
+The sweep starts, the line store's hand-over, the loop filter's copy of
+LOOP_GAINS at every sweep start, the 11 cycles from strobe to pad flop and
+the sample rate are as in release 1.0. Release 1.0's documents did not give
+the LOOP_GAINS copy, which now stands in the interface's table of load
+points.
+
+The RTL of release 1.0 stays frozen, and the change is a patch
+(``eco/rtl.patch``) applied to a copy of it. The layout of release 1.1 is
+an ECO on release 1.0's routed database, recorded in
+``runs/2026-12-25-eco1.rst``.
