@@ -14,7 +14,8 @@ The figures below are those of release 1.0, run ``release``: ``make
 signoff`` from a clean checkout of commit 775073b, which ends at SIGNOFF
 OPEN with one item open (the top layer of signal nets, which the own
 top-layer check stands in for, see the README) and every own check passed.
-The chip is therefore not signed off.
+The chip is therefore not signed off. Release 1.1 changes when the GAIN
+and PHASE_OFFSET that the host writes take effect (`Ring writes`_).
 
 Package and bond list
 ---------------------
@@ -153,16 +154,33 @@ las_valid rises at the first window after lock. The loop then corrects the
 scan. An estimate measured on line pair n applies from pair n+2, so the
 residual settles over a few pairs.
 
+Ring writes
+~~~~~~~~~~~
+
+The host may send a frame at any time. Every frame loads all four control
+words on the third clk_core edge after its ring_load, so a frame that only
+polls the status carries the control values in use. The CTRL bits act from
+that edge. GAIN and PHASE_OFFSET reach the scan law at the next pair start,
+at most one mirror period later (55.6 us at 18 kHz, 59.9 us at 16.7 kHz),
+and both lines of every pair are drawn with one value of each. LOOP_GAINS
+reaches the filters at the next sweep start, at most half a period later.
+The host therefore needs no timing to the mirror's sweeps and no copy of the
+comparator's output. The load points are tabled in :doc:`interface`.
+
+Release 1.0 copied GAIN and PHASE_OFFSET at every sweep start. For a step to
+reach whole pairs there, the host had to issue ring_load during a reverse
+sweep, timed from mir_zc.
+
 Loop
 ~~~~
 
 The loop runs only while CTRL.LOOP_EN is 1 and the mirror is locked. Each
 line pair gives at most one phase and one nonlinearity residual, and the
-two PI filters take their gains from LOOP_GAINS (KP 11 and KI 9 for the
-phase by default). RESIDUAL reads back the last phase residual, and bits
-15:13 of STATUS show which thirds of the last pair were accepted. A third
-with a flat or featureless image is never accepted, so a dark screen holds
-the corrections where they are.
+two PI filters take their gains from a copy of LOOP_GAINS made at each
+sweep start (KP 11 and KI 9 for the phase by default). RESIDUAL reads back
+the last phase residual, and bits 15:13 of STATUS show which thirds of the
+last pair were accepted. A third with a flat or featureless image is never
+accepted, so a dark screen holds the corrections where they are.
 
 Mirror sense
 ~~~~~~~~~~~~
@@ -184,9 +202,10 @@ their misalignment stays inside its capture range, -3.25 to +2.25 points
 (about +0x07FD to -0x0587 in PHASE_OFFSET at 18 kHz), as derived in the
 specification's section on the capture range. A larger jump, from a
 PHASE_OFFSET write or a sudden change in the mirror's drive delay, moves the
-correlation peak out of the search window. When both lines of a pair see
-the jump, the loop then holds its last correction and does not come back by
-itself.
+correlation peak out of the search window. From the first pair that sees the
+whole jump, the loop holds its last correction and does not come back by
+itself. A PHASE_OFFSET write always reaches whole pairs, so that is the
+first pair at the new value.
 
 The host sees the loss in the status words of the ring:
 
@@ -228,47 +247,60 @@ harmless, because the loop resumes when detail returns. So the host treats
 third, and only after bit 14 has stayed clear for three pairs running with
 LOCKED at 1.
 
-PHASE_OFFSET is copied into the scan law at every sweep start, not only at
-pair starts. To have a write take effect at a pair start, so that both lines
-of every pair see the whole step, the host issues ring_load while the mirror
-is in a reverse sweep. That sweep runs from a quarter to three quarters of a
-mirror period after a rising edge of mir_zc (13.9 us to 41.7 us at 18 kHz),
-and the core loads the control registers on the third clk_core edge after
-ring_load (:doc:`interface`). A ring_load half a period after the rise, near
-the falling edge of mir_zc, keeps clear of both sweep starts by a quarter
-period. This needs the comparator's output at the host as well.
-
-A write whose ring_load falls in a forward sweep takes effect at the reverse
-sweep start of that pair, and the pair sees half the step. For a step that
-is outside the range but whose half is inside, the host then reads bit 14
-set for the half-step pair and clear for the next one. The half-step pair's
-correction applies from the pair after that, and where it brings the lag
-back inside the range (as the specification's section on the capture range
-derives) bit 14 is set again and the loop recovers by itself. Bit 14 is then
-clear for one pair only, so the three-pair rule above reports no loss.
-
 To recover, we keep the pairing value ``CORR_PHASE + PHASE_OFFSET`` (both
 in 2^-20 turn) from the last reading with bit 14 set and RESIDUAL within
 +-64. CORR_PHASE holds during the loss, so writing ``PHASE_OFFSET = pairing
 value - CORR_PHASE`` puts the lines back where they paired. The next pairs
-are accepted and the loop trims the rest. CORR_PHASE is read after the loss,
-so the restore also holds when a half-step pair moved it once.
+are accepted and the loop trims the rest.
 
 Where no pairing value is known (the first start after rst_n) or the
 restore does not bring bit 14 back, the host searches. It writes
 PHASE_OFFSET = P0 + j * 0x0800 for j = 0, +1, -1, +2, -2 and so on, from the
 value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5 points at
 16.7 kHz, less than the 5.5 points that the range spans, so one value of the
-search always falls inside it. Each value is held for three pairs, because
-it takes effect at the next sweep start, the first pair wholly at the new
-value ends one to two pairs later, and its status comes back in the second
-frame after that. The search stops at the first value that sets bit 14 in
-the last reading of its three pairs. An earlier reading can come from a pair
-that saw half the step.
-The loop then settles within 90 pairs at the reset gains, or within 20 pairs
-with LOOP_GAINS = 0x01BB, which the host can set for the recovery and restore
-afterwards. LOOP_EN may stay 1 throughout, since no filter moves while no
-third is accepted.
+search always falls inside it. Each value is held for four mirror periods T,
+counted from the ring_load that writes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Interval
+     - Length
+     - Reason
+   * - Write to the next pair start
+     - up to T
+     - the copy of PHASE_OFFSET loads at the first pair start after the
+       control load
+   * - First pair at the new value
+     - T
+     - its accepted thirds are written after its reverse window, before the
+       next pair starts
+   * - Loop latency
+     - 2T
+     - a correction applies two pairs after the pair it was measured on
+   * - Hold per value
+     - 4T
+     - 222 us at 18 kHz, 240 us at 16.7 kHz
+
+The first two periods are enough for a value well inside or well outside
+the range. The last two serve a value near an end of the range, where
+acceptance depends on grid_lag and the content. If the first pair at such a
+value is accepted, its correction moves the lag inward by about a quarter of
+the residual at the reset gains (0.4 of it at LOOP_GAINS = 0x01BB), so the
+pairs from the second after it are accepted as well.
+
+The host judges each value by the status captured at the first ring_load
+that comes at least 4T after the one that wrote it, and reads it in the
+frame after that (16.1 us at 10 MHz). It stops at the first value whose
+reading has bit 14 set. Readings taken earlier in the hold can come from
+pairs at the previous value. Polling every frame, a value takes about
+0.25 ms at 18 kHz, and a search out to j = +-2 about 1.3 ms.
+
+The loop then settles within 90 pairs at the reset gains, or within 20
+pairs with LOOP_GAINS = 0x01BB, which the host can set for the recovery and
+restore afterwards. LOOP_EN may stay 1 throughout, since no filter moves
+while no third is accepted.
 
 Test
 ----
