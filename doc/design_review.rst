@@ -312,3 +312,68 @@ commit d590a23, and then on the design with its fix. A log line is quoted where 
      - none
      - None, as for row 26.
      - listed as a survivor of the mutant run
+
+Release 1.1
+-----------
+
+The change of release 1.1, which loads the copies of GAIN and PHASE_OFFSET
+at pair starts, was reviewed in the same way against the requirements, the
+plan of the ECO, and release 1.0's documents, RTL, final netlist and timing
+reports. Its bench runs are those of the testbench as patched in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan took the copies' load enable to be one net to reconnect. In
+       release 1.0's final netlist it is a buffer tree of both polarities,
+       and one of its buffers (net7420) also drives the D input of the
+       sweep_start register. Moving that net to the pair-start condition
+       halves sweep_start, so the line store hands over one line per mirror
+       period and DROPS counts every second line. Moving only the true
+       polarity leaves the complement on the sweep start, and at a reverse
+       sweep start some copy bits load 0 (gain_copy[12], offset_copy[5],
+       offset_copy[10] and offset_copy[15:12]).
+     - serious
+     - The ECO is a written list of pin moves. sweep_start keeps its net,
+       the select pins of both polarities move, and the edited netlist is
+       proved equal to the patched RTL before routing.
+     - ``runs/2026-12-25-eco1.rst`` (equivalence of the edited netlist
+       with the resynthesized patched RTL before routing), and the
+       sign-off of fortepiano_eco1 in ``runs/2026-12-25-release-1.1.rst``
+       (equiv, and bench and gatesim, which run ``host_fast``,
+       ``host_slow`` and ``workload`` with the other runs on the patched
+       RTL and the ECO netlist)
+   * - E2
+     - The pair-start net and its complement already carry eight loads
+       each, the kit's default maximum fanout, and the pair-start tree has
+       only six free loads of the true polarity, while at least eight pins
+       must move. A plain move fails the sign-off's fanout check, and the
+       plan's fallback started only on a setup miss.
+     - serious
+     - The pin moves borrow the spare loads of the pair-start tree's
+       buffers and hang the old tree's buffers beneath it, so every net
+       keeps at most eight loads. The fallback (cells added on free sites,
+       no start cell moved) also starts on a fanout or slew miss.
+     - ``runs/2026-12-25-eco1.rst`` (fanout, slew and slack of the enable
+       path before and after the ECO), and the electrical and slack checks
+       of fortepiano_eco1 in ``runs/2026-12-25-release-1.1.rst``
+   * - E3
+     - LOOP_GAINS is copied into the loop filter at every sweep start in
+       the RTL and the model, while :doc:`interface` had it act from the
+       control load and :doc:`spec` had it read at each filter update. A
+       LOOP_GAINS write whose control load falls early in a reverse sweep
+       is used one pair later than the documents said.
+     - minor
+     - :doc:`interface` gives the three load points of the control
+       registers (control load, sweep start, pair start) in one table, and
+       :doc:`spec` refers to it.
+     - ``loop_gains_load`` (a LOOP_GAINS write in each sweep, checked
+       against the model) and ``pair_load`` (GAIN and PHASE_OFFSET loads
+       around a pair start), in ``runs/2026-12-25-eco1-bench.rst``
