@@ -26,7 +26,9 @@ Sign-off
    SIGNOFF OPEN fortepiano (not signed off): 29 passed; open: routing;
             not applicable: frozen, rebuilt, levels, faults
 
-Every check but one passed. The open item is the top-layer count of the
+Every check but one passed. The rtl check passed, and its note says that
+455 of its 16,268 compare points, the correlator's luma products, are not
+proved and rest on 20,000 random cycles. The open item is the top-layer count of the
 port nets, whose 52 nets are the bond pads on TopMetal2; its pending row
 starts with 'tool:' and the own top-layer check stands in for it. The
 record check found the run's main figures within 2% of those that run

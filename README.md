@@ -34,7 +34,7 @@ other runs in [runs/](runs/).
 | Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.277 ns (func, slow) | sign-off slack |
 | Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.071 ns (func, fast) | sign-off slack |
 | Router violations, antennas | none | 0, none | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | pass | sign-off equiv, rtl, lvs |
+| Equivalence, RTL check, LVS | pass | pass (455 of the RTL check's 16,268 compare points, the correlator's luma products, rest on 20,000 random cycles) | sign-off equiv, rtl, lvs |
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
 | Static IR drop | at most 3% per rail | 0.32% (3.8 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
@@ -103,6 +103,11 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   toggle flop, which is a generated clock's source path.
 * The hand-off Liberty views leave out the 5% OCV on output arcs and the
   exceptions given with -through or -to; the integration notes say which.
+* The datapath reset reaches its registers through a serial chain of about
+  twenty buffers from the repair step, 5.8 ns of buffers after
+  u_core.u_resets.u_reset_datapath.stage2. It passes at 120 MHz, with a
+  recovery slack of +1.87 ns at the slow corner, but it is not a planned
+  reset tree. Release 1.1 is a metal-only change and leaves it as it is.
 * The hold ECO leaves out paths from input ports, whose extracted bond-pad
   metal the sign-off's timing does not count. The scan-in hold in shift
   mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
