@@ -71,3 +71,9 @@ Figures
 Only the timing group and the skew check were run on lsk. Its hold figure
 comes from a scan-in path from an input port, which the hold ECO leaves out,
 and it changes with the placement of the chain heads: 0.297 ns at rel6.
+
+``flow/eco_hold.tcl`` reads one SPEF for all three corners, the routed
+database's before its edits and its own single extraction after them. Its
+fast-corner hold is therefore judged on the same parasitics as the slow
+corner, and the slack that it prints there is not the sign-off's. The ECO 1
+stage of release 1.1 reads the parasitics of each corner.
