@@ -320,6 +320,8 @@ The change of release 1.1, which loads the copies of GAIN and PHASE_OFFSET
 at pair starts, was reviewed in the same way against the requirements, the
 plan of the ECO, and release 1.0's documents, RTL, final netlist and timing
 reports. Its bench runs are those of the testbench as patched in ``eco/``.
+Release 1.1 has no pair that sees half a PHASE_OFFSET step, so the case of
+row 21 no longer arises and the specification no longer derives it.
 
 .. list-table::
    :header-rows: 1

@@ -168,7 +168,7 @@ The host therefore needs no timing to the mirror's sweeps and no copy of the
 comparator's output. The load points are tabled in :doc:`interface`.
 
 Release 1.0 copied GAIN and PHASE_OFFSET at every sweep start. For a step to
-reach whole pairs there, the host had to issue ring_load during a reverse
+reach whole pairs there, the host had to send ring_load during a reverse
 sweep, timed from mir_zc.
 
 Loop
