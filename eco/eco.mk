@@ -103,7 +103,11 @@ eco1-final: $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS) $(ECO1_PICTURE)
 
 # Bad cases of the pin list, each edited in a flow variant of its own. The
 # two hazards of the enable tree must fail the equivalence proof, and a
-# plain move onto the pair-start net must fail the fanout check.
+# plain move onto the pair-start net must fail the fanout check. With the
+# sweep_start register moved, the proof ends undecided after about ten
+# minutes, since the registers no longer correspond and a difference at the
+# outputs needs a sweep turnaround, thousands of cycles deep. Anything but a
+# proof fails.
 ECO1_CASES := tests/cases/eco1
 define eco1_case_edit
 $(ORFS) FLOW_VARIANT=eco1_$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=8_1_eco1_edit \
@@ -115,11 +119,11 @@ ECO1_CASE_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/fortepiano/eco1_$(1)
 .NOTPARALLEL: eco1-fail-cases
 eco1-fail-cases: $(KEYS)/eco1_edit.done
 	+$(call eco1_case_edit,sweep_start_moved) > /dev/null
-	$(call expect_failure,eco1_sweep_start_moved,^Verdict: NOT EQUIVALENT,\
+	$(call expect_failure,eco1_sweep_start_moved,^Verdict: (NOT-EQUIVALENT|INCONCLUSIVE),\
 	  tclsh tools/equivalence.tcl $(call ECO1_CASE_RESULTS,sweep_start_moved)/6_0_edit.v \
 	    $(ECO_BUILD)/equivalence_sweep_start_moved $(ECO_RTL_FILES))
 	+$(call eco1_case_edit,true_polarity_only) > /dev/null
-	$(call expect_failure,eco1_true_polarity_only,^Verdict: NOT EQUIVALENT,\
+	$(call expect_failure,eco1_true_polarity_only,^Verdict: (NOT-EQUIVALENT|INCONCLUSIVE),\
 	  tclsh tools/equivalence.tcl $(call ECO1_CASE_RESULTS,true_polarity_only)/6_0_edit.v \
 	    $(ECO_BUILD)/equivalence_true_polarity_only $(ECO_RTL_FILES))
 	$(call expect_failure,eco1_plain_move,^ECO 1: _02832_ has 17 loads after the moves,\

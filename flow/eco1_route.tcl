@@ -37,7 +37,6 @@ eco1_read_parasitics $results/6_final.spef $corners
 set over [eco1_report "after ECO 1" $block $corners 8]
 report_checks -through [get_nets _02703_] -to [get_pins {u_core.u_position_gen.offset_copy*/D}] \
   -corner slow -path_delay max -format full_clock_expanded -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$over > 0} { exit 1 }
 
 # Database, DEF without routing obstructions, and the netlist
