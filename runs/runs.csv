@@ -12,3 +12,4 @@ rel9,b655b7f,sign-off timing and own checks,0.277,0,0.071,0,not run,,clock-path 
 density,10b3aae,sign-off drc and lvs on rel6's routing with the new fill,,,,,0,,own Activ and GatPoly tiles and denser Metal2 to Metal5 fill (drc_3); global Activ 40.1% and GatPoly 18.2%
 rel10,ca2a3de,whole sign-off (GDS with seal ring and fill),0.277,0,0.071,0,0,669958,SIGNOFF OPEN with only the top-layer row; every own check passes; recorded in runs/signoff.csv
 release,775073b,make signoff from a clean checkout (GDS with seal ring and fill),0.277,0,0.071,0,0,669958,release 1.0: SIGNOFF OPEN with only the top-layer row (tool); every own check passes; hand-off views built
+eco1a,1a6a0f7,ECO 1 on 1.0's routed database and its sign-off (1.0 model and bench),0.277,0,0.071,0,0,669958,17 pin moves over 6 nets; frozen and goals pass (0 cells changed; 6 nets rerouted); bench fails until the 1.1 model and bench
