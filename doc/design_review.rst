@@ -316,10 +316,10 @@ commit d590a23, and then on the design with its fix. A log line is quoted where 
 Release 1.1
 -----------
 
-The change of release 1.1, which loads the copies of GAIN and PHASE_OFFSET
-at pair starts, was reviewed in the same way against the requirements, the
-plan of the ECO, and release 1.0's documents, RTL, final netlist and timing
-reports. Its bench runs are those of the testbench as patched in ``eco/``.
+These rows concern the change of release 1.1, which loads the copies of
+GAIN and PHASE_OFFSET at pair starts, and the ECO that makes it on release
+1.0's routed database. Their bench runs are those of the testbench as
+patched in ``eco/``.
 Release 1.1 has no pair that sees half a PHASE_OFFSET step, so the case of
 row 21 no longer arises and the specification no longer derives it.
 
@@ -347,7 +347,9 @@ row 21 no longer arises and the specification no longer derives it.
        the select pins of both polarities move, and the edited netlist is
        proved equal to the patched RTL before routing.
      - ``runs/2026-12-25-eco1.rst`` (equivalence of the edited netlist
-       with the resynthesized patched RTL before routing), and the
+       with the patched RTL before routing, and the bad cases
+       sweep_start_moved and true_polarity_only of ``make
+       eco1-fail-cases``, which it does not pass), and the
        sign-off of fortepiano_eco1 in ``runs/2026-12-25-release-1.1.rst``
        (equiv, and bench and gatesim, which run ``host_fast``,
        ``host_slow`` and ``workload`` with the other runs on the patched
@@ -355,8 +357,8 @@ row 21 no longer arises and the specification no longer derives it.
    * - E2
      - The pair-start net and its complement already carry eight loads
        each, the kit's default maximum fanout, and the pair-start tree has
-       only six free loads of the true polarity, while at least eight pins
-       must move. A plain move fails the sign-off's fanout check, and the
+       only four free loads of the true polarity (two each on net7422 and
+       net6123), while at least eight pins must move. A plain move fails the sign-off's fanout check, and the
        plan's fallback started only on a setup miss.
      - serious
      - The pin moves borrow the spare loads of the pair-start tree's
@@ -364,7 +366,8 @@ row 21 no longer arises and the specification no longer derives it.
        keeps at most eight loads. The fallback (cells added on free sites,
        no start cell moved) also starts on a fanout or slew miss.
      - ``runs/2026-12-25-eco1.rst`` (fanout, slew and slack of the enable
-       path before and after the ECO), and the electrical and slack checks
+       path before and after the ECO, and the bad case plain_move, which
+       stops the edit stage at 17 loads), and the electrical and slack checks
        of fortepiano_eco1 in ``runs/2026-12-25-release-1.1.rst``
    * - E3
      - LOOP_GAINS is copied into the loop filter at every sweep start in
