@@ -67,10 +67,10 @@
       "+test=host_slow",
       "+test=thirds",
       "+test=lock",
-      "+test=paired",
+      "+test=paired +then=pair_load",
       "+test=mbist",
       "+test=mbist +fault_bank=5 +fault_profile=0 +fault_profile_address=82 +fault_profile_bit=15",
-      "+test=loop",
+      "+test=loop +then=loop_gains_load",
       "+test=lags"
     ],
     "timescale": "1ns/1ps"
