@@ -581,7 +581,7 @@
    // ------------------------------------------------------------------
    // Run selection
  
-@@ -2883,11 +3255,45 @@
+@@ -2883,11 +3255,47 @@
        fail("no sample was checked");
      if (error_count == 0)
        $display("BENCH PASS");
@@ -599,8 +599,10 @@
 +      "mbist": return 2000;
 +      "host_slow": return 3000;
 +      "soft_resets": return 3000;
-+      "loop": return 5500;
++      "loop": return 6500;
 +      "lags": return 3000;
++      "pair_load": return 2500;
++      "loop_gains_load": return 2500;
 +      default: return 1500;
 +    endcase
 +  endfunction
@@ -627,7 +629,7 @@
    initial begin
      // Inputs and bench state before any edge
      rst_n = 0;
-@@ -2924,6 +3330,10 @@
+@@ -2924,6 +3332,10 @@
      rst_rise_time = 0;
      sweeps_seen = 0;
      locked_since_tick = -1;
@@ -638,7 +640,7 @@
      lock_fall_cycle = -1;
      locked_before = 0;
      window_watch = 0;
-@@ -2955,6 +3365,7 @@
+@@ -2955,6 +3367,7 @@
      control_word = '{16'h0100, GAIN_RESET, LOOP_GAINS_RESET, PHASE_OFFSET_RESET};
      core_control = control_word;
      pending_control = control_word;
@@ -646,7 +648,7 @@
      pending_valid = 0;
      next_line_id = 0;
      video_pattern = PATTERN_WORKLOAD;
-@@ -3014,17 +3425,12 @@
+@@ -3014,17 +3427,12 @@
        fault_profile_bit = 5;
      if (!$value$plusargs("fault_profile_value=%d", fault_profile_value))
        fault_profile_value = 1;
@@ -669,7 +671,7 @@
      verbose = $test$plusargs("verbose");
      mbist_fail_expected = 0;
      if (fault_bank >= 0)
-@@ -3038,7 +3444,10 @@
+@@ -3038,7 +3446,10 @@
      host.go = 1;
      ring.go = 1;
      make_edges();
@@ -681,7 +683,7 @@
  
      fork
        video_stream();
-@@ -3046,20 +3455,12 @@
+@@ -3046,20 +3457,12 @@
        watchdog();
      join_none
  
