@@ -683,7 +683,7 @@
  
      fork
        video_stream();
-@@ -3046,20 +3457,12 @@
+@@ -3046,20 +3457,13 @@
        watchdog();
      join_none
  
@@ -701,11 +701,12 @@
 -      "lags": run_lags();
 -      default: fail({"unknown test ", test_name});
 -    endcase
-+    // A second test starts again from rst_n, so that two tests can share one run
-+    run_test(test_name);
-+    if (then_name != "") begin
-+      note($sformatf("%s done, %s follows", test_name, then_name));
-+      run_test(then_name);
++    // A second test starts again from rst_n, so that two tests can share one run. Both go
++    // through one call, which the bench's compilers expand once.
++    for (int n = 0; n < ((then_name != "") ? 2 : 1); n++) begin
++      if (n == 1)
++        note($sformatf("%s done, %s follows", test_name, then_name));
++      run_test((n == 0) ? test_name : then_name);
 +    end
      finish_run();
    end
