@@ -67,12 +67,12 @@
 +    return next;
 +  endfunction
 +
-+  // A frame whose control load falls exactly on the given number of clk_core edges after a
-+  // sweep boundary. It starts so that it would load half a ring period to two periods early,
-+  // and four periods before its ring_load one ring_clk half period is stretched by what is
-+  // left. The estimate at the start can be a few cycles off across an edge event, but by the
-+  // stretch the boundary is either past or predicted exactly. The ring_load edge then lies half
-+  // a clk_core period from the edges either side, so the synchronizer cannot take it late.
++  // A frame whose control load falls the given number of clk_core edges after a sweep
++  // boundary. It starts where it would load half a ring period to two periods early, and four
++  // periods before its ring_load one half period of ring_clk is stretched by the rest. The
++  // boundary estimated at the start can be a few cycles off when an edge event comes first,
++  // but by the stretch it is either past or predicted exactly. The ring_load edge lies half a
++  // clk_core period from the core edges either side, so no simulator can take it one edge late.
 +  realtime placed_control_edge;
 +
 +  task automatic ring_frame_placed(input int boundary, input int cycles);
@@ -184,8 +184,8 @@
      return -1;
    endfunction
  
-+  // GAIN and PHASE_OFFSET as the pins show them. Every valid sample is matched against each
-+  // pair of values written in the run, so that each window keeps the writes that explain all
++  // GAIN and PHASE_OFFSET as the pins show them. Every valid sample is matched against the
++  // values of each write in the run, so that each window keeps the writes that explain all of
 +  // its samples. Both windows of a pair must show exactly the write whose control load came
 +  // last before the pair's start edge.
 +  typedef struct {
