@@ -35,16 +35,22 @@ equivalence: $(KEYS)/$(if $(filter 6_final,$(EQUIV_STAGE)),6_report,$(EQUIV_STAG
 # stitch report (make scan-sim SCAN_STAGE=6_final for the final one). Every
 # sed script of tests/cases/scan edits a copy that must fail.
 SCAN_STAGE   ?= 3_3_place_gp
-SCAN_DIR     := $(FLOW_BUILD)/scan_sim
+SCAN_DIR     ?= $(FLOW_BUILD)/scan_sim
 SCAN_NETLIST := $(FLOW_BUILD)/netlists/$(SCAN_STAGE).v
 SCAN_CHAINS   = $(ORFS_WORK)/reports/ihp-sg13g2/fortepiano/base/scan_chains.rpt
 
-.PHONY: scan-sim scan-sim-cases
+.PHONY: scan-sim scan-sim-cases scan-sim-netlist
 scan-sim: $(KEYS)/$(if $(filter 6_final,$(SCAN_STAGE)),6_report,$(SCAN_STAGE)).done
 	@mkdir -p $(dir $(SCAN_NETLIST))
 	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=9_write_netlist \
 	  NETLIST_STAGE=$(SCAN_STAGE) STAGE_NETLIST=$(abspath $(SCAN_NETLIST)) > /dev/null
 	python3 tools/scan_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_DIR)/good
+
+# The same on a netlist written by another step, such as the ECO's final
+# one, which keeps 1.0's chains: make scan-sim-netlist FINAL_NETLIST=FILE
+scan-sim-netlist:
+	@test -s "$(FINAL_NETLIST)" || { echo "scan-sim: FAIL: netlist '$(FINAL_NETLIST)' is missing or empty"; exit 1; }
+	python3 tools/scan_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_DIR)/good
 
 scan-sim-cases: scan-sim
 	@for case in tests/cases/scan/*.sed; do \
