@@ -90,12 +90,16 @@ proc box_area {box} {
   return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
+# Fill and decap cells (CORE SPACER) are left out: routing adds them, so the
+# routed layout is judged on the same cells as the placed one
 set macros {}
 set cells {}
 set pads {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  } elseif {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master isCore]} {
     lappend cells $inst
