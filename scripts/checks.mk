@@ -17,12 +17,12 @@ CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree --spef $(FINAL_SPEF))
 CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
 
 CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-top-layer \
-  check-bond-list check-board-timing reset-sim
+  check-bond-list check-board-timing check-floorplan reset-sim
 FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
-  fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-reset-sim
+  fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim
 
-.PHONY: checks checks-fail-cases $(CHECKS) $(FAIL_CASES)
-.NOTPARALLEL: checks checks-fail-cases
+.PHONY: checks checks-fail-cases layout-checks $(CHECKS) $(FAIL_CASES)
+.NOTPARALLEL: checks checks-fail-cases layout-checks
 
 # Every check runs, and the target fails if any of them failed
 checks:
@@ -35,16 +35,16 @@ checks:
 	echo "checks: all passed"
 
 check-laser-skew:
-	scripts/check_laser_skew $(CHECK_TIMING) $(CHECK_DEF)
+	scripts/check_laser_skew --out $(CHECKS_OUT)/laser_skew $(CHECK_TIMING) $(CHECK_DEF)
 
 check-utilization:
-	scripts/check_utilization $(CHECK_NETLIST) $(CHECK_DEF)
+	scripts/check_utilization $(CHECK_NETLIST) $(CHECK_DEF) $(CHECKS_OUT)/utilization/utilization.log
 
 check-tm2-spacing:
-	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_TOP_LAYOUT)
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_TOP_LAYOUT) --markers $(CHECKS_OUT)/tm2_spacing/markers.txt
 
 check-clock-slew:
-	scripts/check_clock_slew $(CHECK_TIMING) $(CHECK_DEF)
+	scripts/check_clock_slew --out $(CHECKS_OUT)/clock_slew $(CHECK_TIMING) $(CHECK_DEF)
 
 # On the routed layout only: a placed one has no wiring to judge
 check-top-layer:
@@ -54,7 +54,31 @@ check-bond-list:
 	scripts/check_bond_list $(CHECK_DEF) flow/pinout.csv $(CHECKS_OUT)/bond_list.csv
 
 check-board-timing:
-	scripts/check_board_timing $(CHECK_TIMING) $(CHECK_DEF)
+	scripts/check_board_timing --out $(CHECKS_OUT)/board_timing $(CHECK_TIMING) $(CHECK_DEF)
+
+check-floorplan:
+	scripts/check_floorplan $(CHECK_DEF)
+
+# Own checks of one layout, each headed by the layout it judges. LAYOUT names
+# it, and FINAL_DEF, FINAL_GDS, FINAL_NETLIST, SIGNOFF_OUT and CHECKS_OUT
+# point at its files. Scan shift and reset are simulated on its final
+# netlist. Every check runs, and the target fails if any of them failed.
+LAYOUT ?= release 1.0
+FINAL_NETLIST ?= $(FLOW_BUILD)/netlists/6_final.v
+LAYOUT_CHECKS = scan-sim-netlist $(CHECKS)
+
+layout-checks:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=""; \
+	for check in $(LAYOUT_CHECKS); do \
+	  echo "=== $$check on $(LAYOUT): $(FINAL_DEF)"; \
+	  $(MAKE) --no-print-directory $$check SCAN_DIR=$(CHECKS_OUT)/scan_sim RESET_SIM_NETLIST=$(FINAL_NETLIST) \
+	    RESET_SIM_LOG=$(CHECKS_OUT)/reset_sim/reset_sim.log || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; else echo "own checks passed"; fi \
+	  > $(CHECKS_OUT)/verdict.txt; \
+	echo "$(LAYOUT): $$(cat $(CHECKS_OUT)/verdict.txt)"; \
+	test -z "$$failed"
 
 # Bad cases
 # Each check must fail on its own bad case, with the FAIL line that the case
@@ -117,6 +141,12 @@ fail-case-top-layer:
 	$(call derive_case,tests/cases/top_layer/metal3_to_topmetal1.sed,$(FINAL_DEF),$(CASES_OUT)/top_layer.def)
 	$(call expect_failure,top_layer,^FAIL  TopMetal1: 1 wires ,\
 	  $(PYTHON_EXE) scripts/check_top_layer.py $(CASES_OUT)/top_layer.def)
+
+# Fill and decap cells are not counted, so the routed DEF's utilization must
+# still rise over the bar when its core is cut
+fail-case-floorplan:
+	$(call derive_case,tests/cases/utilization/short_core.sed,$(CHECK_DEF),$(CASES_OUT)/floorplan.def)
+	$(call expect_failure,floorplan,^FAIL  utilization: ,scripts/check_floorplan $(CASES_OUT)/floorplan.def)
 
 fail-case-bond-list:
 	$(call derive_case,tests/cases/bond_list/swapped_pads.sed,$(CHECK_DEF),$(CASES_OUT)/bond_list.def)
