@@ -205,28 +205,86 @@ $(eval $(call key,routed_picture,eco_hold,flow/picture.tcl))
 $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
-# Sign-off of the chip from its final layout, then the project's own checks.
-# The command's verdict is printed, the own checks run whatever it says, and
-# the target fails if either failed.
-SIGNOFF_OUT ?= build/signoff/fortepiano
-.PHONY: signoff
-signoff: final equivalence
-	signoff run signoff/fortepiano.toml -D build=$(FLOW_BUILD) -j 6 --out $(SIGNOFF_OUT); \
-	  verdict=$$?; \
-	  $(MAKE) --no-print-directory checks scan-sim FLOW_BUILD=$(FLOW_BUILD) SCAN_STAGE=6_final; \
-	  own=$$?; \
-	  test $$verdict -eq 0 -a $$own -eq 0
+# ECO 1's layout, which make eco1-final writes from 1.0's routed database
+ECO1_FINAL_DIR     ?= $(FLOW_BUILD)/final_eco1
+ECO1_FINAL_DEF     ?= $(ECO1_FINAL_DIR)/fortepiano_chip.def
+ECO1_FINAL_GDS     ?= $(ECO1_FINAL_DIR)/fortepiano_chip.gds
+ECO1_FINAL_NETLIST ?= $(FLOW_BUILD)/netlists/eco1_final.v
+
+# Sign-off of release 1.0 from its final layout, then of release 1.1 from
+# ECO 1's, each followed by the own checks of that layout. The two sign-offs
+# run one after the other, never side by side, for memory. Both verdicts are
+# printed at the end, and the target fails if either release failed.
+SIGNOFF_JOBS     ?= 6
+SIGNOFF_OUT      ?= build/signoff/fortepiano
+ECO1_SIGNOFF_OUT ?= build/signoff/fortepiano_eco1
+ECO1_CHECKS_OUT  ?= build/checks_eco1
+
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	echo; \
+	cat $(SIGNOFF_OUT).verdict 2> /dev/null || echo "release 1.0: stopped before its sign-off"; \
+	cat $(ECO1_SIGNOFF_OUT).verdict 2> /dev/null || echo "release 1.1: stopped before its sign-off"; \
+	exit $$status
+
+# Sign-off and own checks of one release: release, configuration, output
+# folder, then the variables of make layout-checks. The own checks run
+# whatever the sign-off says, and the verdict line is kept beside the output
+# folder, which every sign-off empties.
+define signoff_release
+@rm -f $(3).verdict $(5)/verdict.txt
+signoff run $(2) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(3); \
+  signoff=$$?; \
+  $(MAKE) --no-print-directory layout-checks LAYOUT="release $(1)" SIGNOFF_OUT=$(3) $(4); \
+  own=$$?; \
+  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
+    $(3)/report.json 2> /dev/null || echo "no sign-off report"); \
+  echo "release $(1), $(2): $$verdict, $$(cat $(5)/verdict.txt)" | tee $(3).verdict; \
+  test $$signoff -eq 0 -a $$own -eq 0
+endef
+
+# make equivalence writes the final netlist that the scan and reset
+# simulations read
+signoff-1.0: final equivalence
+	$(call signoff_release,1.0,signoff/fortepiano.toml,$(SIGNOFF_OUT),\
+	  FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v CHECKS_OUT=$(CHECKS_OUT),$(CHECKS_OUT))
+
+# The frozen check compares the ECO's layout with 1.0's final DEF
+signoff-1.1: eco1-synth eco1-final $(FINAL_DEF)
+	$(call signoff_release,1.1,signoff/fortepiano_eco1.toml,$(ECO1_SIGNOFF_OUT),\
+	  FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_GDS=$(ECO1_FINAL_GDS) FINAL_NETLIST=$(ECO1_FINAL_NETLIST) \
+	  CHECK_NETLIST=$(ECO_NETLIST) CHECKS_OUT=$(ECO1_CHECKS_OUT),$(ECO1_CHECKS_OUT))
 
 # Hand-off views of the chip, from the final layout and the sign-off's
 # parasitics as they stand. Nothing of the flow is rerun, and a missing
-# input fails its view.
+# input fails its view. The views are release 1.1's, from ECO 1's layout,
+# unless RELEASE=1.0 asks for those of 1.0.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 HANDOFF_DIR     ?= $(FLOW_BUILD)/handoff
+HANDOFF_DEF     := $(FINAL_DEF)
+HANDOFF_GDS     := $(FINAL_GDS)
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
+HANDOFF_OWN     := $(CHECKS_OUT)
+SIGNOFF_CONFIG  := signoff/fortepiano.toml
+else ifeq ($(RELEASE),1.1)
+HANDOFF_DIR     ?= $(FLOW_BUILD)/handoff_eco1
+HANDOFF_DEF     := $(ECO1_FINAL_DEF)
+HANDOFF_GDS     := $(ECO1_FINAL_GDS)
+HANDOFF_SIGNOFF := $(ECO1_SIGNOFF_OUT)
+HANDOFF_OWN     := $(ECO1_CHECKS_OUT)
+SIGNOFF_CONFIG  := signoff/fortepiano_eco1.toml
+else
+$(error RELEASE is 1.0 or 1.1, not '$(RELEASE)')
+endif
 HANDOFF_THREADS ?= 2
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 
 # Corners and modes as the sign-off's configuration lists them
-SIGNOFF_CONFIG  := signoff/fortepiano.toml
 signoff_list     = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
   print(" ".join($(1)))' $(SIGNOFF_CONFIG))
 HANDOFF_CORNERS := $(call signoff_list,entry["name"] for entry in config["corner"])
@@ -236,10 +294,10 @@ ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
 $(if $(and $(HANDOFF_CORNERS),$(HANDOFF_MODES)),,$(error no corners or modes could be read from $(SIGNOFF_CONFIG)))
 endif
 HANDOFF_FILL     = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
-HANDOFF_DIE      = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(FINAL_DEF) 2> /dev/null)
+HANDOFF_DIE      = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(HANDOFF_DEF) 2> /dev/null)
 
 # Script in a session of its own: script, log, variables
-HANDOFF_ENV = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) HANDOFF_DEF=$(FINAL_DEF) \
+HANDOFF_ENV = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) HANDOFF_DEF=$(HANDOFF_DEF) \
   HANDOFF_PINOUT=flow/pinout.csv
 HANDOFF_SESSION = $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 define handoff_run
@@ -254,15 +312,15 @@ endef
 
 .PHONY: handoff handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
 handoff: handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
-	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(SIGNOFF_OUT)/report.json $(FINAL_GDS)
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_GDS)
 
 handoff-gds:
-	$(call require,$(FINAL_GDS))
+	$(call require,$(HANDOFF_GDS))
 	@mkdir -p $(HANDOFF_DIR)/gds
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/gds/
 
 handoff-lef:
-	$(call require,$(FINAL_DEF))
+	$(call require,$(HANDOFF_DEF))
 	@mkdir -p $(HANDOFF_DIR)/lef
 	$(call handoff_run,abstract.tcl,lef.log,HANDOFF_LEF=$(HANDOFF_DIR)/lef/fortepiano_chip.lef)
 	$(call handoff_run,abstract_check.tcl,lef_check.log,HANDOFF_LEF=$(HANDOFF_DIR)/lef/fortepiano_chip.lef \
@@ -270,7 +328,7 @@ handoff-lef:
 	@grep -E '^(FAIL|PASS  (size|pins|obstructions)|abstract:)' $(HANDOFF_LOGS)/lef_check.log
 
 handoff-netlist:
-	$(call require,$(FINAL_DEF))
+	$(call require,$(HANDOFF_DEF))
 	@mkdir -p $(HANDOFF_DIR)/netlist
 	$(call handoff_run,netlists.tcl,netlist.log,HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/fortepiano_chip.v \
 	  HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/netlist/fortepiano_chip.pg.v HANDOFF_FILL_CELLS="$(HANDOFF_FILL)")
@@ -280,7 +338,7 @@ define handoff_mode
 .PHONY: handoff-sdc-$(1)
 handoff-sdc: handoff-sdc-$(1)
 handoff-sdc-$(1):
-	$$(call require,$$(FINAL_DEF))
+	$$(call require,$$(HANDOFF_DEF))
 	@mkdir -p $$(HANDOFF_DIR)/sdc/source
 	cp $$(call mode_sdc,$(1)) constraints/common.sdc $$(HANDOFF_DIR)/sdc/source/
 	$$(call handoff_run,constraints.tcl,sdc_$(1).log,HANDOFF_CORNER=$$(firstword $$(HANDOFF_CORNERS)) \
@@ -294,10 +352,10 @@ define handoff_corner
 .PHONY: handoff-liberty-$(1) handoff-spef-$(1)
 handoff-liberty: handoff-liberty-$(1)
 handoff-liberty-$(1): handoff-sdc-func
-	$$(call require,$$(SIGNOFF_OUT)/parasitics/$(1).spef)
+	$$(call require,$$(HANDOFF_SIGNOFF)/parasitics/$(1).spef)
 	@mkdir -p $$(HANDOFF_DIR)/lib $$(HANDOFF_CHECKS)
 	$$(call handoff_run,timing_model.tcl,lib_$(1).log,HANDOFF_CORNER=$(1) \
-	  HANDOFF_SPEF=$$(SIGNOFF_OUT)/parasitics/$(1).spef HANDOFF_SDC="$$(call mode_sdc,func)" \
+	  HANDOFF_SPEF=$$(HANDOFF_SIGNOFF)/parasitics/$(1).spef HANDOFF_SDC="$$(call mode_sdc,func)" \
 	  HANDOFF_LIBERTY=$$(HANDOFF_DIR)/lib/fortepiano_chip_$(1).lib)
 	$$(call handoff_run,timing_model_check.tcl,lib_check_$(1).log,HANDOFF_CORNER=$(1) \
 	  HANDOFF_LIBERTY=$$(HANDOFF_DIR)/lib/fortepiano_chip_$(1).lib \
@@ -306,18 +364,18 @@ handoff-liberty-$(1): handoff-sdc-func
 
 handoff-spef: handoff-spef-$(1)
 handoff-spef-$(1):
-	$$(call require,$$(SIGNOFF_OUT)/parasitics/$(1).spef)
+	$$(call require,$$(HANDOFF_SIGNOFF)/parasitics/$(1).spef)
 	@mkdir -p $$(HANDOFF_DIR)/spef
-	cp $$(SIGNOFF_OUT)/parasitics/$(1).spef $$(HANDOFF_DIR)/spef/fortepiano_chip_$(1).spef
+	cp $$(HANDOFF_SIGNOFF)/parasitics/$(1).spef $$(HANDOFF_DIR)/spef/fortepiano_chip_$(1).spef
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 # Tables of doc/integration.rst, from the own checks and the sign-off of one
-# run: make checks, then make handoff-notes RUN=NAME
+# run of the release: make signoff, then make handoff-notes RUN=NAME
 .PHONY: handoff-notes
 handoff-notes:
 	$(if $(RUN),,$(error name the run that the figures come from, as RUN=NAME))
-	tclsh flow/handoff/notes_tables.tcl $(CHECKS_OUT) $(SIGNOFF_OUT) $(RUN) doc/tables
+	tclsh flow/handoff/notes_tables.tcl $(HANDOFF_OWN) $(HANDOFF_SIGNOFF) $(RUN) doc/tables
 
 # Bad cases of the read-back checks, each on a copy of a view of the last
 # make handoff, and of the match of the GDS with the sign-off's record
@@ -341,7 +399,7 @@ handoff-fail-cases:
 	    HANDOFF_BOARD_SDC=$(HANDOFF_DIR)/sdc/fortepiano_chip_func.sdc HANDOFF_ARCS=$(CASES_OUT)/lib_renamed_port_arcs.txt \
 	    $(HANDOFF_SESSION) flow/handoff/timing_model_check.tcl)
 	$(call expect_failure,handoff_gds_record,^FAIL  gds: ,\
-	  tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_CASES)/report_other_gds.json $(FINAL_GDS))
+	  tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_CASES)/report_other_gds.json $(HANDOFF_GDS))
 
 clean-flow:
 	rm -rf $(KEYS) $(ORFS_WORK) $(FLOW_BUILD)/synth $(PLACED_DEF) $(TIMING) $(PICTURE) $(PICTURE:.png=_full.png)
