@@ -123,12 +123,22 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make final` | routed database, hold ECO, GDS with seal ring and fill, routed picture |
 | `make equivalence` | the layout netlist proved equal to the RTL |
 | `make scan-sim`, `make reset-sim`, `make checks` | the project's own checks |
-| `make signoff` | every level to GDS (from a clean build folder when FLOW_BUILD is new), then the sign-off command and the own checks |
-| `make handoff` | hand-off views in build/flow/handoff, from the final layout and the sign-off's output |
+| `make layout-checks` | every own check of one final layout, with the scan shift and reset simulated on its final netlist |
+| `make signoff` | release 1.0 to GDS (from a clean build folder when FLOW_BUILD is new) with the sign-off command and the own checks, then release 1.1 (`make eco1-final`) likewise, and both verdicts |
+| `make signoff-1.0`, `make signoff-1.1` | the same for one release |
+| `make handoff` | hand-off views of release 1.1 in build/flow/handoff_eco1, from ECO 1's layout and its sign-off's output (`RELEASE=1.0`: those of 1.0 in build/flow/handoff) |
 | `bash .ci/run` | the CI checks of every landing |
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from committed files.
+
+Release 1.1 is ECO 1, a metal-only change on 1.0's routed database, and has
+a sign-off configuration of its own, `signoff/fortepiano_eco1.toml`. It
+reads the patched design (`eco/design.json`), compares the ECO's layout with
+1.0's final DEF under `[frozen]`, and allows no cell to be added, removed,
+resized or moved. Its output goes to build/signoff/fortepiano_eco1 and its
+own checks to build/checks_eco1, beside 1.0's build/signoff/fortepiano and
+build/checks.
 
 ## Layout of the repository
 
