@@ -15,3 +15,19 @@ fortepiano,setup_slack_ns,0.277345
 fortepiano,synth_cells,37951
 fortepiano,timed_endpoints,26719
 fortepiano,wire_length_um,1.88182e+06
+fortepiano_eco1,bench_latency_cycles,11
+fortepiano_eco1,bench_sample_rate_msps,60.002
+fortepiano_eco1,cell_area_um2,669958
+fortepiano_eco1,core_area_um2,2.50785e+06
+fortepiano_eco1,die_area_um2,5.3312e+06
+fortepiano_eco1,excepted_endpoints,6775
+fortepiano_eco1,exceptions,16
+fortepiano_eco1,hold_slack_ns,0.071348
+fortepiano_eco1,max_delays_ns,64.999
+fortepiano_eco1,multicycles,1
+fortepiano_eco1,period_ns,8.333
+fortepiano_eco1,power_mw,46.4624
+fortepiano_eco1,setup_slack_ns,0.277344
+fortepiano_eco1,synth_cells,37871
+fortepiano_eco1,timed_endpoints,26719
+fortepiano_eco1,wire_length_um,1.88241e+06
