@@ -104,10 +104,9 @@ eco1-final: $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS) $(ECO1_PICTURE)
 # Bad cases of the pin list, each edited in a flow variant of its own. The
 # two hazards of the enable tree must fail the equivalence proof, and a
 # plain move onto the pair-start net must fail the fanout check. With the
-# sweep_start register moved, the proof ends undecided after about ten
-# minutes, since the registers no longer correspond and a difference at the
-# outputs needs a sweep turnaround, thousands of cycles deep. Anything but a
-# proof fails.
+# sweep_start register moved, a difference at the outputs needs a sweep
+# turnaround thousands of cycles deep, and the search has ended both with
+# one and undecided. Anything but a proof fails.
 ECO1_CASES := tests/cases/eco1
 define eco1_case_edit
 $(ORFS) FLOW_VARIANT=eco1_$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=8_1_eco1_edit \

@@ -198,7 +198,9 @@ in flow variants of their own:
      - Result
    * - sweep_start_moved
      - E1: the buffer of the sweep_start register moves too
-     - equivalence undecided after 10 minutes (exit 2): no register correspondence
+     - first run: undecided after 10 minutes (exit 2), no register
+       correspondence; second run: ``Verdict: NOT-EQUIVALENT (exit 1)``,
+       a difference at frame 5242 with the sweep_start register as suspect
    * - true_polarity_only
      - E1: true selects move, the complement stays
      - ``Verdict: NOT-EQUIVALENT (exit 1)``
@@ -206,8 +208,15 @@ in flow variants of their own:
      - E2: every load onto the pair-start net
      - ``ECO 1: _02832_ has 17 loads after the moves``, stage stopped
 
-The first case does not end in a counterexample: with the sweep_start
-register moved, a difference at the outputs needs a sweep turnaround
-thousands of cycles deep, and the proof stops without one. The check takes
-anything but a proof as a failure, so the case fails, but it shows no
-trace.
+With the sweep_start register moved, a difference at the outputs needs a
+sweep turnaround thousands of cycles deep. The first run of that case
+stopped without one, which the check takes as a failure like any outcome
+but a proof. The second run, with the expected line widened to both
+verdicts, found the difference 5,242 cycles in, at a line-store address,
+and named the sweep_start register. The second run of all three cases
+(``make eco1-fail-cases FLOW_BUILD=build/mend``) ended with
+each case failing on its own line::
+
+   PASS  eco1_sweep_start_moved: fails on its bad case
+   PASS  eco1_true_polarity_only: fails on its bad case
+   PASS  eco1_plain_move: fails on its bad case
