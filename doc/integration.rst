@@ -10,12 +10,15 @@ layout measured. Every table names the run it came from. The tables in
 ``doc/tables/`` are generated (see `Rebuilding the views`_), so a later
 run's figures replace them with one command.
 
-The figures below are those of release 1.0, run ``release``: ``make
-signoff`` from a clean checkout of commit 775073b, which ends at SIGNOFF
-OPEN with one item open (the top layer of signal nets, which the own
-top-layer check stands in for, see the README) and every own check passed.
-The chip is therefore not signed off. Release 1.1 changes when the GAIN
-and PHASE_OFFSET that the host writes take effect (`Ring writes`_).
+The figures below are those of release 1.1, run ``release-1.1``: ``make
+signoff`` from a clean checkout of commit 8fb02a1, which ends for both
+releases at SIGNOFF OPEN with one item open (the top layer of signal nets,
+which the own top-layer check stands in for, see the README) and every own
+check passed on both layouts. The chip is therefore not signed off.
+Release 1.1 is a metal-only change of 1.0's layout that moves the load of
+GAIN and PHASE_OFFSET to the pair start (`Ring writes`_), so the bond
+list, board timing, laser skew, power and IR drop are those of 1.0 (run
+``release``, commit 775073b) within a picosecond.
 
 Package and bond list
 ---------------------
@@ -36,7 +39,7 @@ signal pins switch at IOVDD levels.
 
 ``make check-bond-list`` reads the pad and bond-pad positions from the final
 DEF, numbers the leads anticlockwise from the top of the west side, and
-compares lead, side, pad cell and signal with the pinout. In run release all 68
+compares lead, side, pad cell and signal with the pinout. In run release-1.1 all 68
 bonded leads matched and the eight no-connect slots were empty. The bond
 list it wrote is:
 
@@ -310,7 +313,7 @@ Scan
 
 Every flop is on one of twelve chains. Chain i enters on vid_data[i] and
 leaves on las_data[i] while test_mode is 1. The chain lengths are those of
-the stitch report (``scan_chains.rpt`` among the flow's reports, run release):
+the stitch report (``scan_chains.rpt`` among the flow's reports, run release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +349,7 @@ functional paths, which are timed at 120 MHz in the functional mode, but
 with test_mode high the reset bypass and the scan-out multiplexers are in
 their test state and no mode of the sign-off covers that combination.
 ``make scan-sim`` shifts random patterns through all twelve chains on the
-final netlist (4,889 flops, run release).
+final netlist (4,889 flops, run release-1.1, on both layouts).
 
 Memory test
 ~~~~~~~~~~~
@@ -371,10 +374,13 @@ through the register ring:
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``$(FLOW_BUILD)/handoff/``, from the
-final layout in ``$(FLOW_BUILD)/final/`` and the sign-off's output in
-``$(SIGNOFF_OUT)``. It reruns nothing of the flow, and a missing input fails
-the target. The listing of release 1.0 is in the run record "Release 1.0".
+``make handoff`` writes the views of release 1.1 into
+``$(FLOW_BUILD)/handoff_eco1/``, from ECO 1's final layout in
+``$(FLOW_BUILD)/final_eco1/`` and its sign-off's output in
+``build/signoff/fortepiano_eco1``. ``make handoff RELEASE=1.0`` writes those
+of release 1.0 into ``$(FLOW_BUILD)/handoff/`` from 1.0's layout. It reruns
+nothing of the flow, and a missing input fails the target. The listings are
+in the run records "Release 1.0" and "Release 1.1".
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +434,7 @@ Points to note when using them:
   ``set_multicycle_path -hold`` of ``constraints/func.sdc`` itself.
 * The LVS netlist keeps every cell with devices (decaps, pad fillers,
   corners, supply pads) and the bond pads, and leaves out only the row fill
-  cells. The sign-off's LVS passed on run release with a netlist of its own.
+  cells. The sign-off's LVS passed on runs release and release-1.1 with a netlist of its own.
   This one has not been compared with the GDS.
 * The 52 port nets, each from a bond pad to its pad cell, have no
   parasitics in the SPEF, as in the sign-off's own timing.

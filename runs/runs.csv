@@ -14,3 +14,4 @@ rel10,ca2a3de,whole sign-off (GDS with seal ring and fill),0.277,0,0.071,0,0,669
 release,775073b,make signoff from a clean checkout (GDS with seal ring and fill),0.277,0,0.071,0,0,669958,release 1.0: SIGNOFF OPEN with only the top-layer row (tool); every own check passes; hand-off views built
 eco1a,1a6a0f7,ECO 1 on 1.0's routed database and its sign-off (1.0 model and bench),0.277,0,0.071,0,0,669958,17 pin moves over 6 nets; frozen and goals pass (0 cells changed; 6 nets rerouted); bench fails until the 1.1 model and bench
 eco1b,5279b28,whole sign-off of ECO 1's layout with the 1.1 bench (--record),0.277,0,0.071,0,0,669958,fortepiano_eco1 SIGNOFF OPEN with only the top-layer row; frozen 11 of 11; goals 8 of 8; gatesim 24 of 24; recorded in runs/signoff.csv
+release-1.1,8fb02a1,make signoff from a clean checkout: release 1.0 and ECO 1 (GDS with seal ring and fill each),0.277,0,0.071,0,0,669958,release 1.1: fortepiano_eco1 SIGNOFF OPEN with only the top-layer row (tool); 1.0 likewise; every own check passes on both layouts; hand-off views of both built

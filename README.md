@@ -9,20 +9,51 @@ scan from the correlation of each forward line with the reverse line that
 follows it. The core runs at 120 MHz; the chip has 68 pads in a 76-lead
 QFN, ten SRAMs and about 38,000 standard cells.
 
-![Routed chip](runs/fortepiano_routed.png)
+![Routed chip, release 1.1](runs/fortepiano_eco1_routed.png)
 
-This is release 1.0 of the chip. It is **not signed off**: the sign-off
-command ends at SIGNOFF OPEN, with every check passed but one item that the
-command cannot judge on a pad-ring chip (the top layer of signal nets, see
-below), and every own check passes. Under the release bars
-(`signoff run --release`) that item fails and the verdict is SIGNOFF FAIL.
-The table gives the targets of the specification against what was
-measured. The figures come from run
-`release`: `make signoff` from a clean checkout of commit 775073b, whose
-sign-off verdict and own checks are recorded in
-[runs/2026-12-25-release.rst](runs/2026-12-25-release.rst), with the
-sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) and the
-other runs in [runs/](runs/).
+This is release 1.1 of the chip. It is **not signed off**: its sign-off
+(`signoff/fortepiano_eco1.toml`) ends at SIGNOFF OPEN, with every check
+passed but the one item that the command cannot judge on a pad-ring chip
+(the top layer of signal nets, see below), and every own check passes on
+its layout. Under the release bars (`signoff run --release`) that item
+fails and the verdict is SIGNOFF FAIL. The figures below come from run
+`release-1.1`: `make signoff` from a clean checkout of commit 8fb02a1, recorded
+in [runs/2026-12-25-release-1.1.rst](runs/2026-12-25-release-1.1.rst), with
+the sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) and
+the other runs in [runs/](runs/).
+
+## What changed from release 1.0
+
+In 1.0 the scan law copied GAIN and PHASE_OFFSET at every sweep start, so a
+ring write that took effect in a forward sweep reached only the reverse line
+of that pair, the pair saw half a step, and the host had to time its writes
+to the reverse sweep. In 1.1 both copies load only at a pair start, so both
+lines of every pair are drawn with one GAIN and one PHASE_OFFSET and a write
+acts at most one mirror period later. Nothing else changed. The documents
+in doc/ describe 1.1 and give the load point of every control register
+(doc/interface.rst, "Load points").
+
+The change is ECO 1, made on 1.0's routed database as a metal-only change.
+The frozen RTL, model and bench of 1.0 stay as they are; the change to
+each is a patch in eco/, which `make eco-sources` applies to a copy. The
+ECO stage (`make eco1`) moves 17 select pins of the copies' muxes from the
+sweep-start condition's buffer tree to the pair-start condition's, by the
+list in flow/eco1_pins.tcl, proves the edited netlist equal to the patched
+RTL before any routing, and routes the six touched nets again on Metal2 to
+Metal5. The GDS is finished as 1.0's. The record of the stage is
+[runs/2026-12-25-eco1.rst](runs/2026-12-25-eco1.rst).
+
+| ECO figure | Target | Measured | Check |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off frozen, goals |
+| Nets rerouted | at most the 6 nets of the pin list | 6 | sign-off frozen, goals |
+| Ports, clock tree, placement, base layers and fill, pins, outline, TopMetal1 and 2 | unchanged | unchanged (11 of 11) | sign-off frozen |
+| Edited netlist against the patched RTL, before routing | proved | proved | make eco1-equiv |
+| Copies' enable, setup slack at the slow corner | slack >= 0 | +1.735 ns (1.0: +2.004) | ECO stage report |
+| Copies' enable, hold slack at the fast corner | slack >= 0 | +0.229 ns (1.0: +0.229) | ECO stage report |
+| Loads on every net of both enable trees | at most 8 | at most 8; worst slew 0.369 ns | ECO stage report |
+
+## Targets
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -43,11 +74,16 @@ other runs in [runs/](runs/).
 | Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.690 ns slow, 0.803 ns fast | own check |
 | Scan shift through every chain | every chain | 12 chains, 4,889 flops | own check |
 | Four-state reset | no control output unknown | 27 outputs known | own check |
-| TopMetal2 spacing, bond list | rule kept, pinout matched | pass, 68 leads matched | own checks |
+| TopMetal2 spacing, bond list, floorplan | rule kept, pinout matched, settings held | pass, 68 leads matched, pass | own checks |
 | Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
 | Utilization | 52% at the start | 51.5% at the floorplan, 56.1% routed | floorplan step, sign-off |
-| Cells (estimate) | about 32,000 | 37,951 at LAGS = 8 | sign-off size |
+| Cells (estimate) | about 32,000 | 37,871 synthesized from the 1.1 RTL (1.0: 37,951) at LAGS = 8 | sign-off size |
 | Power at the workload | none stated | 46.5 mW (19.7 mW in the pads) | sign-off power |
+
+Release 1.0 is still built and signed off by the same `make signoff`,
+which first rebuilds 1.0 to GDS and runs its sign-off and own checks, and
+then makes the ECO on that database. In run `release-1.1` its verdict is
+SIGNOFF OPEN with the same one item open, and every own check passes on its layout, as in run `release` of commit 775073b.
 
 ## What is closed and what is open
 
@@ -58,37 +94,46 @@ inherited pinout, scan with twelve chains, the clock tree within its
 clock-path limit, routing with no violation, the hold ECO, seal ring and
 density fill, timing in both modes at every corner, equivalence, the RTL
 check, LVS, DRC, power and IR drop, the board timing, laser skew, bond list
-and TopMetal2 checks, and the hand-off views (`make handoff`).
+and TopMetal2 checks, the hand-off views (`make handoff`), and for 1.1 the
+pair-start load as a metal-only ECO with its own sign-off.
 
-Open, in [signoff/pending](signoff/pending):
+Open, in [signoff/pending](signoff/pending), for both releases:
 
 * The sign-off's top-layer item. It counts the layers of the design's port
   nets, and the chip's ports are its 52 signal bond pads, which the kit
   draws on TopMetal2. The specification's Metal5 is its limit for signal
   wiring, so the own check `make check-top-layer`
   (scripts/check_top_layer.py) stands in for the item: no wire or via of a
-  signal or clock net lies above Metal5 in the routed layout. It passes in
-  run `release` and is seen to fail on its case in tests/cases/top_layer.
+  signal or clock net lies above Metal5 in the routed layout. It passes on
+  both layouts in run `release-1.1` and is seen to fail on its case in
+  tests/cases/top_layer.
 
-The RTL was frozen at commit 7d89214 and changed once since, for the mirror
-sense's bounce (design review row 19). The cell count is 19% above the
-plan's estimate at the lowest LAGS that the specification accepts, because
-the correlator's 16 x 16 products cost about 1,775 cells a lag against the
-plan's 650.
+The RTL was frozen at commit 7d89214 and changed once before 1.0, for the
+mirror sense's bounce (design review row 19); 1.1's change is a patch in
+eco/. The cell count is 18 to 19% above the plan's estimate at the lowest
+LAGS that the specification accepts, because the correlator's 16 x 16
+products cost about 1,775 cells a lag against the plan's 650.
 
 ## Known weaknesses
 
 These were found by the bench, trial runs or reasoning, and are not fixed:
 
-* Two mutants survive, and both are taken to be equivalent by reasoning
-  (design review rows 26 and 27): the loop filter's grid_seen flag and the
-  wrap of the good-event count. The equivalence proof of the second no
-  longer finishes since the edge-event rule changed.
-* A PHASE_OFFSET step that takes effect in the middle of a pair is seen as
-  half a step by that pair. At LOOP_GAINS = 0x01BB a +0x0A00 step written
-  so then lands only 0.01 point inside the capture range; the bench checks
-  the first whole pair only, and the reset-gain case is derived, not
-  simulated.
+* Two mutants survive in both releases, and both are taken to be
+  equivalent by reasoning (design review rows 26 and 27): the loop filter's
+  grid_seen flag and the wrap of the good-event count. The equivalence
+  proof of the second no longer finishes since the edge-event rule changed.
+* The bench's host_slow run fails in the project's simulator (tools/README.rst), on
+  1.0's and 1.1's RTL with their own benches, while it passes in Verilator,
+  which the sign-off uses: its search for the sweep edges stops 1.15 cycles
+  apart where Verilator comes within one cycle. It is not yet mended.
+* The search of the ECO's proof is not the same from run to run. One bad
+  case (the sweep_start register moved with the copies' enable) ended
+  undecided in its first run and with a difference 5,242 cycles deep in its
+  second. The check counts both as failures, but a wrong edit whose
+  difference lies deeper may only be seen as undecided.
+* The ECO stage's own timing reads one extraction of its layout, scaled
+  by corner as the sign-off scales its own; the sign-off's slack check on
+  the ECO's layout is the figure that counts, and it passed.
 * With sharp-edged content RESIDUAL scatters by up to 48 (Q8) from pair to
   pair, which the specification now states; the paired-image run uses
   smooth content.
@@ -131,6 +176,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make layout-checks` | every own check of one final layout, with the scan shift and reset simulated on its final netlist |
 | `make signoff` | release 1.0 to GDS (from a clean build folder when FLOW_BUILD is new) with the sign-off command and the own checks, then release 1.1 (`make eco1-final`) likewise, and both verdicts |
 | `make signoff-1.0`, `make signoff-1.1` | the same for one release |
+| `make eco-sources`, `make eco1-synth` | the frozen RTL, model and bench patched by eco/*.patch in build/eco1/src, and the patched RTL synthesized |
+| `make eco1`, `make eco1-final` | ECO 1 on 1.0's routed database: pin moves, proof of the edited netlist, routing of the touched nets, then its DEF, GDS and picture |
+| `make eco1-fail-cases` | the wrong pin lists of tests/cases/eco1, each of which must fail the proof or the fanout check |
 | `make handoff` | hand-off views of release 1.1 in build/flow/handoff_eco1, from ECO 1's layout and its sign-off's output (`RELEASE=1.0`: those of 1.0 in build/flow/handoff) |
 | `bash .ci/run` | the CI checks of every landing |
 
@@ -152,6 +200,7 @@ build/checks.
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | reference model |
+| eco/ | release 1.1: patches of the frozen RTL, model and bench, the patched design's design.json, make rules |
 | tb/ | testbench |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, pads, macros, power grid, scan, clock tree, routing, ECO and GDS scripts |
