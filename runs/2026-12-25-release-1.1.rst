@@ -158,6 +158,15 @@ other check passes as in the sign-off run above. The release bars of 1.0
 were not run again on this build; their last run is in the record
 "Release 1.0".
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit 21273ca with an empty HOME, which
+holds the CI scripts of this release: 10 passed, 0 failed, in 15.7 minutes.
+Its ECO step applies the patches and runs ECO 1's lock, design, bench and
+coverage; ECO 1's mutants run only in ``make signoff``, since they took CI
+to 22.6 minutes in a trial.
+
 Not run or not checked
 ----------------------
 
