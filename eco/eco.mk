@@ -72,11 +72,9 @@ eco1: $(KEYS)/eco1_route.done
 	@sed -n '/^ECO 1 report: after/,/^Startpoint/p' $(ECO1_LOGS)/8_2_eco1_route.log | grep -v '^Startpoint'
 
 # GDS of the ECO's database, finished as 1.0's (seal ring, fill)
-ECO1_FINAL_DIR     := $(FLOW_BUILD)/final_eco1
-ECO1_FINAL_DEF     := $(ECO1_FINAL_DIR)/fortepiano_chip.def
-ECO1_FINAL_GDS     := $(ECO1_FINAL_DIR)/fortepiano_chip.gds
-ECO1_FINAL_NETLIST := $(FLOW_BUILD)/netlists/eco1_final.v
-ECO1_PICTURE       := $(FLOW_BUILD)/fortepiano_eco1_routed.png
+# ECO1_FINAL_DEF, _GDS and _NETLIST are set in the Makefile, ahead of the
+# sign-off and hand-off rules that read them
+ECO1_PICTURE := $(FLOW_BUILD)/fortepiano_eco1_routed.png
 
 $(eval $(call key,eco1_gds,eco1_route,flow/config.mk))
 $(KEYS)/eco1_gds.done: $(KEYS)/eco1_gds.key $(KEYS)/eco1_route.done

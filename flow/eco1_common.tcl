@@ -18,6 +18,16 @@ proc eco1_read_libraries {corners} {
   foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 }
 
+# 1.0's routed database with the libraries of every corner and the
+# constraints behind the tree
+proc eco1_read_design {routed corners} {
+  eco1_read_libraries $corners
+  read_db $routed/6_final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
 # Parasitics of each corner from one extraction. The sign-off scales the
 # extracted capacitance by corner through the C_UNIT line of its SPEF, so
 # each corner's copy takes the C_UNIT of the sign-off's own file of that

@@ -5,12 +5,7 @@ source $::env(DESIGN_DIR)/eco1_common.tcl
 
 set routed $::env(ROUTED_RESULTS)
 set corners {slow typ fast}
-eco1_read_libraries $corners
-
-read_db $routed/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+eco1_read_design $routed $corners
 file mkdir $::env(RESULTS_DIR)
 file copy -force $routed/6_final.spef $::env(RESULTS_DIR)/6_0_before.spef
 eco1_read_parasitics $::env(RESULTS_DIR)/6_0_before.spef $corners
@@ -23,9 +18,6 @@ report_checks -through [get_nets _02700_] -to [get_pins {u_core.u_position_gen.o
 # The moves, the edited netlist, and the fanout of both trees after them
 set touched [eco1_apply_moves $block]
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/6_0_edit.v
-set list [open $::env(RESULTS_DIR)/6_0_touched_nets.txt w]
-puts $list [join $touched \n]
-close $list
 set over 0
 foreach name [concat [eco1_tree_nets $block _02700_] [eco1_tree_nets $block _02832_]] {
   set loads [eco1_loads [$block findNet $name]]

@@ -7,12 +7,7 @@ source $::env(DESIGN_DIR)/eco1_common.tcl
 set routed $::env(ROUTED_RESULTS)
 set results $::env(RESULTS_DIR)
 set corners {slow typ fast}
-eco1_read_libraries $corners
-
-read_db $routed/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+eco1_read_design $routed $corners
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
