@@ -208,81 +208,35 @@ $(eval $(call key,routed_picture,eco_hold,flow/picture.tcl))
 $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
-# ECO 1's layout, which make eco1-final writes from 1.0's routed database
-ECO1_FINAL_DIR     ?= $(FLOW_BUILD)/final_eco1
-ECO1_FINAL_DEF     ?= $(ECO1_FINAL_DIR)/fortepiano_chip.def
-ECO1_FINAL_GDS     ?= $(ECO1_FINAL_DIR)/fortepiano_chip.gds
-ECO1_FINAL_NETLIST ?= $(FLOW_BUILD)/netlists/eco1_final.v
+# Sign-off of the final layout, followed by the own checks of that layout.
+# The own checks run whatever the sign-off says, and the verdict line is
+# kept beside the output folder, which every sign-off empties. make
+# equivalence writes the final netlist that the scan and reset simulations
+# read.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT  ?= build/signoff/fortepiano
 
-# Sign-off of release 1.0 from its final layout, then of release 1.1 from
-# ECO 1's, each followed by the own checks of that layout. The two sign-offs
-# run one after the other, never side by side, for memory. Both verdicts are
-# printed at the end, and the target fails if either release failed.
-SIGNOFF_JOBS     ?= 6
-SIGNOFF_OUT      ?= build/signoff/fortepiano
-ECO1_SIGNOFF_OUT ?= build/signoff/fortepiano_eco1
-ECO1_CHECKS_OUT  ?= build/checks_eco1
-
-.PHONY: signoff signoff-1.0 signoff-1.1
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	echo; \
-	cat $(SIGNOFF_OUT).verdict 2> /dev/null || echo "release 1.0: stopped before its sign-off"; \
-	cat $(ECO1_SIGNOFF_OUT).verdict 2> /dev/null || echo "release 1.1: stopped before its sign-off"; \
-	exit $$status
-
-# Sign-off and own checks of one release: release, configuration, output
-# folder, then the variables of make layout-checks. The own checks run
-# whatever the sign-off says, and the verdict line is kept beside the output
-# folder, which every sign-off empties.
-define signoff_release
-@rm -f $(3).verdict $(5)/verdict.txt
-signoff run $(2) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(3); \
-  signoff=$$?; \
-  $(MAKE) --no-print-directory layout-checks LAYOUT="release $(1)" SIGNOFF_OUT=$(3) $(4); \
-  own=$$?; \
-  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
-    $(3)/report.json 2> /dev/null || echo "no sign-off report"); \
-  echo "release $(1), $(2): $$verdict, $$(cat $(5)/verdict.txt)" | tee $(3).verdict; \
-  test $$signoff -eq 0 -a $$own -eq 0
-endef
-
-# make equivalence writes the final netlist that the scan and reset
-# simulations read
-signoff-1.0: final equivalence
-	$(call signoff_release,1.0,signoff/fortepiano.toml,$(SIGNOFF_OUT),\
-	  FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v CHECKS_OUT=$(CHECKS_OUT),$(CHECKS_OUT))
-
-# The frozen check compares the ECO's layout with 1.0's final DEF
-signoff-1.1: eco1-synth eco1-final $(FINAL_DEF)
-	$(call signoff_release,1.1,signoff/fortepiano_eco1.toml,$(ECO1_SIGNOFF_OUT),\
-	  FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_GDS=$(ECO1_FINAL_GDS) FINAL_NETLIST=$(ECO1_FINAL_NETLIST) \
-	  CHECK_NETLIST=$(ECO_NETLIST) CHECKS_OUT=$(ECO1_CHECKS_OUT),$(ECO1_CHECKS_OUT))
+.PHONY: signoff
+signoff: final equivalence
+	@rm -f $(SIGNOFF_OUT).verdict $(CHECKS_OUT)/verdict.txt
+	signoff run signoff/fortepiano.toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	  signoff=$$?; \
+	  $(MAKE) --no-print-directory layout-checks FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v; \
+	  own=$$?; \
+	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
+	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \
+	  echo "signoff/fortepiano.toml: $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt)" | tee $(SIGNOFF_OUT).verdict; \
+	  test $$signoff -eq 0 -a $$own -eq 0
 
 # Hand-off views of the chip, from the final layout and the sign-off's
 # parasitics as they stand. Nothing of the flow is rerun, and a missing
-# input fails its view. The views are release 1.1's, from ECO 1's layout,
-# unless RELEASE=1.0 asks for those of 1.0.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# input fails its view.
 HANDOFF_DIR     ?= $(FLOW_BUILD)/handoff
 HANDOFF_DEF     := $(FINAL_DEF)
 HANDOFF_GDS     := $(FINAL_GDS)
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
 HANDOFF_OWN     := $(CHECKS_OUT)
 SIGNOFF_CONFIG  := signoff/fortepiano.toml
-else ifeq ($(RELEASE),1.1)
-HANDOFF_DIR     ?= $(FLOW_BUILD)/handoff_eco1
-HANDOFF_DEF     := $(ECO1_FINAL_DEF)
-HANDOFF_GDS     := $(ECO1_FINAL_GDS)
-HANDOFF_SIGNOFF := $(ECO1_SIGNOFF_OUT)
-HANDOFF_OWN     := $(ECO1_CHECKS_OUT)
-SIGNOFF_CONFIG  := signoff/fortepiano_eco1.toml
-else
-$(error RELEASE is 1.0 or 1.1, not '$(RELEASE)')
-endif
 HANDOFF_THREADS ?= 2
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
@@ -407,8 +361,5 @@ handoff-fail-cases:
 clean-flow:
 	rm -rf $(KEYS) $(ORFS_WORK) $(FLOW_BUILD)/synth $(PLACED_DEF) $(TIMING) $(PICTURE) $(PICTURE:.png=_full.png)
 	rm -rf $(FINAL_DIR) $(GDS_WORK) $(ROUTED_PICTURE) $(ROUTED_PICTURE:.png=_full.png)
-
-# Release 1.1, on this database
-include eco/eco.mk
 
 FORCE:

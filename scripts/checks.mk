@@ -63,7 +63,7 @@ check-floorplan:
 # it, and FINAL_DEF, FINAL_GDS, FINAL_NETLIST, SIGNOFF_OUT and CHECKS_OUT
 # point at its files. Scan shift and reset are simulated on its final
 # netlist. Every check runs, and the target fails if any of them failed.
-LAYOUT ?= release 1.0
+LAYOUT ?= the final layout
 FINAL_NETLIST ?= $(FLOW_BUILD)/netlists/6_final.v
 LAYOUT_CHECKS = scan-sim-netlist $(CHECKS)
 
