@@ -19,14 +19,18 @@
 //
 //   fortepiano_position_model, cycle-exact per clk_core rising edge:
 //     reset()                                  core reset state; the next edge is a sample slot
-//     set_controls(gain, phase_offset, loop_gains)   taken at the next sweep start
+//     set_controls(gain, phase_offset, loop_gains)   at the control load, after that edge's step
+//       GAIN and PHASE_OFFSET are copied at the next pair start, LOOP_GAINS at the edge that
+//       ends the first cycle of the next sweep. Both copies take the request from before their
+//       edge, so a request made at the edge of a load point waits for the next one.
 //     reset_controls()                         control values back to reset (rst_n only)
 //     set_loop_outputs(corr_phase, corr_nl)    held at the next pair start, applied at the one after
 //     step(mir_zc, mir_lock) -> position_step_t
 //       Call once per edge from the first edge after the core reset ends (las_clk rises there),
 //       with mir_zc and mir_lock as sampled at that edge. Fields are the state after the edge.
 //       strobe = 1 when a window sample's strobe register loads at this edge, with the sample
-//       in smp (idx, frac, forward, first, last, lock, window, sample, theta, start_offset).
+//       in smp (idx, frac, forward, first, last, lock, window, sample, theta, start_offset, and
+//       the gain, phase_offset and corr_nl that its scan law used).
 //       The pad flops load that sample PAD_DELAY_CYCLES edges later. On the last strobe of a
 //       pair's reverse window smp.grid_valid, smp.grid_lag and smp.pair_lock_fell are set.
 //
@@ -112,6 +116,9 @@ package fortepiano_model_pkg;
     int idx;
     int frac;
     logic [31:0] theta;
+    logic [15:0] gain;
+    logic [15:0] phase_offset;
+    logic [15:0] corr_nl;
     longint start_offset;
     bit grid_valid;
     int grid_lag;

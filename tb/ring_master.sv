@@ -12,6 +12,10 @@ module ring_master (
   real          start_offset_ns = 37.0;
   bit           go = 0;
 
+  // Added once to the half period that starts at the next edge, to place a ring_load between
+  // two clk_core edges
+  real          stretch_ns = 0.0;
+
   realtime      next_edge;
 
   // Readback of the 160 bits that follow each ring_load
@@ -20,6 +24,9 @@ module ring_master (
   logic [159:0] shift_image;
   logic [159:0] readback;
   event         readback_done;
+
+  // Four and a half ring_clk periods before the ring_load of a frame
+  event         frame_tail;
 
   initial begin
     ring_clk = 0;
@@ -37,7 +44,8 @@ module ring_master (
     forever begin
       #(next_edge - $realtime);
       ring_clk = ~ring_clk;
-      next_edge = next_edge + period_ns / 2.0;
+      next_edge = next_edge + period_ns / 2.0 + stretch_ns;
+      stretch_ns = 0.0;
     end
   end
 
@@ -70,6 +78,8 @@ module ring_master (
   task automatic shift_frame(input logic [63:0] control);
     for (int bit_index = 159; bit_index >= 0; bit_index--) begin
       ring_in = (bit_index >= 96) ? control[bit_index - 96] : 1'b0;
+      if (bit_index == 3)
+        ->frame_tail;
       @(negedge ring_clk);
     end
     ring_in = 0;
