@@ -74,3 +74,13 @@ equivalence-bad-case:
 	if tclsh tools/equivalence.tcl $(EQUIV_NETLIST:.v=_bad.v) $(EQUIV_DIR)_bad $(RTL_FILES); then \
 	  echo "equivalence passed a changed netlist"; exit 1; fi
 	@echo "equivalence failed the changed netlist, as it must"
+
+# Clock gates of the power groups held open in the RTL, against the
+# synthesized netlist with its gates. GATING_PATTERNS lists the gate cells,
+# as in the reference netlist.
+GATING_PATTERNS ?= u_core.u_loop_filter.* u_core.u_mbist.* u_core.u_resampler.u_phase_* u_core.u_position_gen.*
+GATING_DIR      := $(FLOW_BUILD)/gating_proof
+
+.PHONY: gating-proof
+gating-proof: $(NETLIST)
+	tclsh tools/gating_proof.tcl $(GATING_DIR) $(NETLIST) '$(GATING_PATTERNS)' $(RTL_FILES)
