@@ -137,3 +137,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["vid_data*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the stitcher drives each chain's scan output net, tied low by u_core.g_scan[i].u_tail in the RTL, from the chain's last flop; with test_mode low that net reaches no port, so las_data stays compared. The stitcher also wires vid_data[11:0] to the first flop of each chain"
+
+# Core power on the workload run, typical corner. The pads' share is set by
+# the board loads and is left out.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 21.4
