@@ -11,7 +11,10 @@ QFN, ten SRAMs and about 38,000 standard cells.
 
 ![Routed chip, release 1.1](runs/fortepiano_eco1_routed.png)
 
-This is release 1.1 of the chip. It is **not signed off**: its sign-off
+Main is on its way to release 2.0, a low-power respin from RTL with 1.1's
+function (see "Releases" below); it has no sign-off of its own yet, and the
+figures of this page are still release 1.1's, from its commit. Release 1.1
+is **not signed off**: its sign-off
 (`signoff/fortepiano_eco1.toml`) ends at SIGNOFF OPEN, with every check
 passed but the one item that the command cannot judge on a pad-ring chip
 (the top layer of signal nets, see below), and every own check passes on
@@ -174,24 +177,25 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make equivalence` | the layout netlist proved equal to the RTL |
 | `make scan-sim`, `make reset-sim`, `make checks` | the project's own checks |
 | `make layout-checks` | every own check of one final layout, with the scan shift and reset simulated on its final netlist |
-| `make signoff` | release 1.0 to GDS (from a clean build folder when FLOW_BUILD is new) with the sign-off command and the own checks, then release 1.1 (`make eco1-final`) likewise, and both verdicts |
-| `make signoff-1.0`, `make signoff-1.1` | the same for one release |
-| `make eco-sources`, `make eco1-synth` | the frozen RTL, model and bench patched by eco/*.patch in build/eco1/src, and the patched RTL synthesized |
-| `make eco1`, `make eco1-final` | ECO 1 on 1.0's routed database: pin moves, proof of the edited netlist, routing of the touched nets, then its DEF, GDS and picture |
-| `make eco1-fail-cases` | the wrong pin lists of tests/cases/eco1, each of which must fail the proof or the fanout check |
-| `make handoff` | hand-off views of release 1.1 in build/flow/handoff_eco1, from ECO 1's layout and its sign-off's output (`RELEASE=1.0`: those of 1.0 in build/flow/handoff) |
+| `make signoff` | the chip to GDS (from a clean build folder when FLOW_BUILD is new), the sign-off command and the own checks, and the verdict |
+| `make handoff` | hand-off views in build/flow/handoff, from the final layout and the sign-off's output |
+| `make gating-proof` | the RTL with the power groups' clock gates held open, proved equal to the synthesized netlist |
 | `bash .ci/run` | the CI checks of every landing |
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from committed files.
 
-Release 1.1 is ECO 1, a metal-only change on 1.0's routed database, and has
-a sign-off configuration of its own, `signoff/fortepiano_eco1.toml`. It
-reads the patched design (`eco/design.json`), compares the ECO's layout with
-1.0's final DEF under `[frozen]`, and allows no cell to be added, removed,
-resized or moved. Its output goes to build/signoff/fortepiano_eco1 and its
-own checks to build/checks_eco1, beside 1.0's build/signoff/fortepiano and
-build/checks.
+## Releases
+
+| Release | Commit | Configuration | Verdict | Run | Rebuild |
+|---|---|---|---|---|---|
+| 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
+| 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
+| 2.0 (low-power respin) | main | `signoff/fortepiano.toml` | not yet run | none yet | `make signoff` |
+
+Release 1.1's ECO machinery (eco/, flow/eco1_*.tcl, `signoff/fortepiano_eco1.toml`
+and its limits, tests/cases/eco1) stays at commit 2250b14. On main, ECO 1 is
+folded into rtl/, model/ and tb/.
 
 ## Layout of the repository
 
@@ -200,7 +204,6 @@ build/checks.
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | reference model |
-| eco/ | release 1.1: patches of the frozen RTL, model and bench, the patched design's design.json, make rules |
 | tb/ | testbench |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, pads, macros, power grid, scan, clock tree, routing, ECO and GDS scripts |
