@@ -84,3 +84,18 @@ GATING_DIR      := $(FLOW_BUILD)/gating_proof
 .PHONY: gating-proof
 gating-proof: $(NETLIST)
 	tclsh tools/gating_proof.tcl $(GATING_DIR) $(NETLIST) '$(GATING_PATTERNS)' $(RTL_FILES)
+
+# Bench runs of design.json in poppy, four-state, as a second simulator beside
+# the sign-off's (make bench-sim BENCH_SIM_RUN=host_slow SEED=3 for one run)
+BENCH_SIM_DIR ?= build/checks/bench_sim
+BENCH_SIM_RUN ?=
+
+.PHONY: bench-sim bench-sim-case
+bench-sim: ; tools/bench_sim $(BENCH_SIM_DIR) $(BENCH_SIM_RUN)
+
+# The workload run on an RTL copy with one output bit stuck, which must fail
+bench-sim-case:
+	@if tools/bench_sim --edit rtl/laser_out.sv tests/cases/bench_sim/laser_blue_bit0_low.sed \
+	    $(BENCH_SIM_DIR)_case test=workload; then \
+	  echo "bench-sim passed an RTL copy with a stuck output bit"; exit 1; fi
+	@echo "bench-sim failed the RTL copy with a stuck output bit, as it must"
