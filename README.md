@@ -122,10 +122,20 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   equivalent by reasoning (design review rows 26 and 27): the loop filter's
   grid_seen flag and the wrap of the good-event count. The equivalence
   proof of the second no longer finishes since the edge-event rule changed.
-* The bench's host_slow run fails in the project's simulator (tools/README.rst), on
-  1.0's and 1.1's RTL with their own benches, while it passes in Verilator,
-  which the sign-off uses: its search for the sweep edges stops 1.15 cycles
-  apart where Verilator comes within one cycle. It is not yet mended.
+* The bench's host_slow run passes or fails with its random draws, not with
+  the RTL (run `host-slow`). Its search for the sweep edge
+  (tb/fortepiano_tb.sv, lines 2528 to 2563) launches each probe line on the
+  first vid_clk rising edge after its aim (line 2519), so a probe lands up
+  to 1.5 clk_core cycles from where it aims. The last bracket then closes
+  below one cycle only if a probe happens to land inside it, and after
+  eight fine probes (line 2502) line 2557 fails. The vid_clk and ring_clk
+  start offsets (lines 3442 to 3445) and the probe jitter (line 2549) come
+  from `$urandom`, whose values differ between simulators for the same
+  seed. Over seeds 1 to 40 the run failed 6 times in Verilator and 9 times
+  in the project's simulator (tools/README.rst). Seed 1, which the
+  sign-off uses, fails only in the latter, on 1.0 and 1.1 alike. In every
+  run the chip showed a line at a sweep start up to 26.98 cycles after it
+  and only from the next one from 26.99 cycles on. The bench is locked.
 * The search of the ECO's proof is not the same from run to run. One bad
   case (the sweep_start register moved with the copies' enable) ended
   undecided in its first run and with a difference 5,242 cycles deep in its
