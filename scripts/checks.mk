@@ -19,7 +19,8 @@ CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
 CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-top-layer \
   check-bond-list check-board-timing check-floorplan reset-sim
 FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
-  fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim
+  fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim \
+  fail-case-power
 
 .PHONY: checks checks-fail-cases layout-checks $(CHECKS) $(FAIL_CASES)
 .NOTPARALLEL: checks checks-fail-cases layout-checks
@@ -163,3 +164,58 @@ fail-case-reset-sim:
 	$(call expect_failure,reset_sim,^FAIL  las_valid: ,\
 	  $(MAKE) --no-print-directory reset-sim RESET_SIM_NETLIST=$(CASES_OUT)/reset_sim.v \
 	    RESET_SIM_LOG=$(CASES_OUT)/reset_sim/reset_sim.log)
+
+# Power record
+# The sign-off's instance report and activity of one layout, by class, unit
+# and register group, into the generated part of the record OUT. RUN names
+# the run. The layout is that of SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF.
+PDK_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_LIB)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(PDK_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PDK_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+POWER_GROUPS ?= $(CHECKS_OUT)/power/groups.tsv
+
+# Gating of these units is planned already. The las_clk toggle flop and the
+# laser pad flops stay on the free clock.
+POWER_PLANNED_UNITS ?= loop_filter position_gen resampler mbist
+POWER_KEEP_FREE ?= laser_out.las_data_q[*] laser_out.las_valid_q laser_out.las_clk_q
+
+POWER_ARGUMENTS = --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --liberty $(POWER_LIBERTY) \
+  --planned-unit $(POWER_PLANNED_UNITS) --keep-free $(foreach pattern,$(POWER_KEEP_FREE),'$(pattern)')
+
+.PHONY: power-record
+power-record:
+	$(if $(RUN),,$(error name the run that the figures come from, as RUN=NAME))
+	$(if $(OUT),,$(error name the record to write, as OUT=FILE))
+	@mkdir -p $(dir $(POWER_GROUPS))
+	$(PYTHON_EXE) scripts/power_record.py --signoff $(SIGNOFF_OUT) $(POWER_ARGUMENTS) \
+	  --run $(RUN) --out $(OUT) --groups $(POWER_GROUPS)
+
+# Sign-off inputs of a bad case, linked to the real ones but for the file
+# that the case derives: folder, derived file
+define power_case_inputs
+@rm -rf $(1)
+@mkdir -p $(1)/power $(1)/activity
+@for file in report.json power/mode.sdc power/instances.tsv activity/activity.tcl; do \
+  if [ "$$file" != "$(2)" ]; then ln -s $(abspath $(SIGNOFF_OUT))/$$file $(1)/$$file; fi; \
+done
+endef
+
+POWER_CASES = $(CASES_OUT)/power
+
+fail-case-power:
+	$(call power_case_inputs,$(POWER_CASES)/sums,power/instances.tsv)
+	$(call derive_case,tests/cases/power/flop_at_1mw.sed,$(SIGNOFF_OUT)/power/instances.tsv,$(POWER_CASES)/sums/power/instances.tsv)
+	$(call expect_failure,power_sums,^  sequential_power_mw: sequential instances add up to ,\
+	  $(PYTHON_EXE) scripts/power_record.py --signoff $(POWER_CASES)/sums $(POWER_ARGUMENTS) \
+	    --run bad-case --out $(POWER_CASES)/sums/record.rst)
+	$(call power_case_inputs,$(POWER_CASES)/activity,activity/activity.tcl)
+	$(call derive_case,tests/cases/power/clock_rate_cut.sed,$(SIGNOFF_OUT)/activity/activity.tcl,$(POWER_CASES)/activity/activity/activity.tcl)
+	$(call expect_failure,power_activity,^FAIL  power record: .*activity.tcl:[0-9]+: unparsed line ,\
+	  $(PYTHON_EXE) scripts/power_record.py --signoff $(POWER_CASES)/activity $(POWER_ARGUMENTS) \
+	    --run bad-case --out $(POWER_CASES)/activity/record.rst)
+	$(call power_case_inputs,$(POWER_CASES)/missing,report.json)
+	$(call expect_failure,power_missing,^FAIL  power record: sign-off report .* is missing,\
+	  $(PYTHON_EXE) scripts/power_record.py --signoff $(POWER_CASES)/missing $(POWER_ARGUMENTS) \
+	    --run bad-case --out $(POWER_CASES)/missing/record.rst)
