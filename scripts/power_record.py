@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import textwrap
 from collections import Counter, defaultdict
 
 CLASSES = [
@@ -934,14 +935,18 @@ def generated_part(result, arguments):
                   if key[0] not in arguments.planned_unit and not keep_free(key, arguments)
                   and saving_mw(group, result, arguments.idle_uw) * 1e3 >= arguments.candidate_uw]
     saving = sum(saving_mw(group, result, arguments.idle_uw) for _, group in candidates)
+    left_out = f", leaving out {', '.join(arguments.keep_free)}" if arguments.keep_free else ""
     out.append(f"Groups outside {', '.join(arguments.planned_unit)} whose idle edges take at least "
-               f"{arguments.candidate_uw} uW, {mw(saving)} mW in all, "
-               "with the groups that must stay on the free clock left out:")
+               f"{arguments.candidate_uw:g} uW, {mw(saving)} mW in all{left_out}:")
     out.append("")
     out.append(group_table(candidates, result, arguments))
     out.append("")
     out.append(".. End of the generated part.")
-    return "\n".join(out) + "\n", ranked
+    lines = []
+    for line in out:
+        prose = line and not line.startswith(("..", "=", "-")) and "  " not in line
+        lines.extend(textwrap.wrap(line, 78) if prose and len(line) > 78 else [line])
+    return "\n".join(lines) + "\n", ranked
 
 
 def keep_free(key, arguments):

@@ -179,6 +179,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make eco-sources`, `make eco1-synth` | the frozen RTL, model and bench patched by eco/*.patch in build/eco1/src, and the patched RTL synthesized |
 | `make eco1`, `make eco1-final` | ECO 1 on 1.0's routed database: pin moves, proof of the edited netlist, routing of the touched nets, then its DEF, GDS and picture |
 | `make eco1-fail-cases` | the wrong pin lists of tests/cases/eco1, each of which must fail the proof or the fanout check |
+| `make power-record RUN=NAME OUT=FILE` | power of the layout named by SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF by class, unit and register group, into the generated part of the record FILE (`make fail-case-power`: its bad inputs) |
 | `make handoff` | hand-off views of release 1.1 in build/flow/handoff_eco1, from ECO 1's layout and its sign-off's output (`RELEASE=1.0`: those of 1.0 in build/flow/handoff) |
 | `bash .ci/run` | the CI checks of every landing |
 
