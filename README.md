@@ -190,6 +190,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make signoff` | the chip to GDS (from a clean build folder when FLOW_BUILD is new), the sign-off command and the own checks, and the verdict |
 | `make handoff` | hand-off views in build/flow/handoff, from the final layout and the sign-off's output |
 | `make gating-proof` | the RTL with the power groups' clock gates held open, proved equal to the synthesized netlist |
+| `make power-record RUN=NAME OUT=FILE` | power of the layout named by SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF by class, unit and register group, into the generated part of the record FILE (`make fail-case-power`: its bad inputs) |
 | `bash .ci/run` | the CI checks of every landing |
 
 `build/` may be a link to a folder outside the checkout; every result is
