@@ -305,6 +305,7 @@ module fortepiano_core (
   loop_filter u_loop_filter (
     .clk(clk_core),
     .rst_n(rst_dp_n),
+    .scan_en(scan_en),
     .third_done(third_done),
     .third_index(third_index),
     .pair_valid(pair_valid),

@@ -6,12 +6,15 @@
 // pair, the residuals update the phase and nonlinearity PI filters in turn
 // through one shared shifter, adder and saturator. The sequence never depends
 // on the data, so the lag sums of a pair that is not measured steer nothing.
+// The sequencer and datapath run on a clock gated off while the state is IDLE
+// and no third is done, and the pair conditions stay on the free clock.
 
 module loop_filter #(
   parameter int LAGS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        third_done,
   input  logic [1:0]  third_index,
@@ -50,6 +53,7 @@ module loop_filter #(
 
   // Pair conditions
   // Loop gains follow the ring at sweep starts, the lock must hold for the whole pair.
+  // These load at pair and sweep starts outside any update, so they stay on the free clock.
   logic        lock_held;
   logic [2:0]  lock_history;
   logic        lock_at_last;
@@ -102,7 +106,22 @@ module loop_filter #(
   assign divide_done = state == DIVIDE && step == 5'(DIVIDE_STEPS + 1);
   assign filter_done = state == FILTER && step == 5'd19;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Datapath clock
+  logic datapath_enable;
+  logic datapath_clk;
+
+  assign datapath_enable = state != IDLE || third_done;
+
+  clock_gate u_gate_datapath (
+    .clk(clk),
+    .en(datapath_enable),
+    .scan_en(scan_en),
+    .gclk(datapath_clk)
+  );
+
+  // step and hold_addr are zeroed on the way into IDLE, so that IDLE loads
+  // nothing until a third is done and the gate can stay closed.
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
@@ -115,8 +134,6 @@ module loop_filter #(
             state <= SCAN;
             third <= third_index;
           end
-          step <= '0;
-          hold_addr <= '0;
         end
         SCAN: begin
           if (scan_done) begin
@@ -131,6 +148,7 @@ module loop_filter #(
           if (divide_done) begin
             state <= (third == 2'd0) ? FILTER : IDLE;
             step <= '0;
+            hold_addr <= '0;
           end else begin
             step <= step + 5'd1;
           end
@@ -138,8 +156,10 @@ module loop_filter #(
         default: begin
           if (filter_done) begin
             state <= IDLE;
+            step <= '0;
+          end else begin
+            step <= step + 5'd1;
           end
-          step <= step + 5'd1;
         end
       endcase
     end
@@ -158,7 +178,7 @@ module loop_filter #(
 
   assign sample = $signed(hold_data);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous <= '0;
       peak <= '0;
@@ -203,7 +223,7 @@ module loop_filter #(
                       && 34'(peak) >= min_level;
   assign trial = {remainder, 1'b0} - {1'b0, divisor};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       accept <= 1'b0;
       negative <= 1'b0;
@@ -237,17 +257,25 @@ module loop_filter #(
   assign fraction = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
   assign lag_value = $signed({3'b000, peak_lag, 8'd0}) - 16'sd256 * 16'(LAGS / 2) + 16'(fraction);
 
+  // third_accept clears at every pair start, also in IDLE, so it stays on the
+  // free clock. A pair start also keeps third_lag from loading.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      third_lag[0] <= '0;
-      third_lag[1] <= '0;
-      third_lag[2] <= '0;
       third_accept <= '0;
     end else if (pair_start) begin
       third_accept <= '0;
     end else if (divide_done && third != 2'd3) begin
-      third_lag[third] <= lag_value;
       third_accept[third] <= accept;
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      third_lag[0] <= '0;
+      third_lag[1] <= '0;
+      third_lag[2] <= '0;
+    end else if (divide_done && third != 2'd3 && !pair_start) begin
+      third_lag[third] <= lag_value;
     end
   end
 
@@ -266,7 +294,7 @@ module loop_filter #(
 
   // |L| < 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, so
   // RESIDUAL needs no saturation of its own.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_valid <= 1'b0;
       nl_valid <= 1'b0;
@@ -331,7 +359,7 @@ module loop_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       pi_term <= '0;
       pi_total <= '0;
@@ -345,7 +373,7 @@ module loop_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_integ <= '0;
       nl_integ <= '0;
@@ -366,5 +394,13 @@ module loop_filter #(
       end
     end
   end
+
+  // Checks
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  a_idle_cleared: assert property (@(posedge clk) disable iff (in_reset) state == IDLE |-> (step == 5'd0 && hold_addr == 5'd0));
+  a_datapath_clock: assert property (@(posedge datapath_clk) disable iff (in_reset) datapath_enable || scan_en);
 
 endmodule
