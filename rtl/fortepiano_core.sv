@@ -361,6 +361,7 @@ module fortepiano_core (
   mbist u_mbist (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .mbist_start(mbist_start),
     .soft_rst_video(soft_rst_video),
     .soft_rst_core(soft_rst_core),

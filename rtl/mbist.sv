@@ -3,10 +3,13 @@
 // and is refused otherwise. We switch the BIST port in and out with an idle cycle on each side
 // of the change of bist_en. Each read is reduced per SRAM in the cycle after it and checked
 // against its background in the next, and the profile banks take part for addresses 0 to 255.
+// All but the read reduction run on a clock gated off while no test runs and mbist_start is
+// unchanged, so the edge detector and the refusal flag still see every change of the request.
 
 module mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_start,
   input  logic         soft_rst_video,
   input  logic         soft_rst_core,
@@ -59,6 +62,23 @@ module mbist (
   assign both_held = soft_rst_video & soft_rst_core;
   assign accept = start_edge & both_held & (state == IDLE);
   assign refuse = start_edge & ~both_held;
+
+  // Engine clock
+  logic running;
+  logic start_change;
+  logic march_enable;
+  logic march_clk;
+
+  assign running = state != IDLE;
+  assign start_change = mbist_start != start_previous;
+  assign march_enable = running | start_change;
+
+  clock_gate u_gate_march (
+    .clk(clk),
+    .en(march_enable),
+    .scan_en(scan_en),
+    .gclk(march_clk)
+  );
 
   // March sequencing
   logic two_operations;
@@ -121,7 +141,7 @@ module mbist (
   assign access_next = state_next == MARCH;
   assign write_next = element_next == 3'd0 || second_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= '0;
@@ -136,18 +156,22 @@ module mbist (
       bist_ren <= 1'b0;
       write_ones <= 1'b0;
     end else begin
-      state <= state_next;
-      element <= element_next;
-      second <= second_next;
-      address <= address_next;
-      start_previous <= mbist_start;
-      bist_en <= state_next == ENTER_HOLD || state_next == MARCH || state_next == LEAVE_HOLD;
-      bist_hold <= state_next != IDLE && state_next != MARCH;
-      bist_men <= access_next;
-      bist_men_prof <= access_next & ~address_next[8];
-      bist_wen <= access_next & write_next;
-      bist_ren <= access_next & ~write_next;
-      write_ones <= element_next[0];
+      if (start_change) begin
+        start_previous <= mbist_start;
+      end
+      if (running || accept) begin
+        state <= state_next;
+        element <= element_next;
+        second <= second_next;
+        address <= address_next;
+        bist_en <= state_next == ENTER_HOLD || state_next == MARCH || state_next == LEAVE_HOLD;
+        bist_hold <= state_next != IDLE && state_next != MARCH;
+        bist_men <= access_next;
+        bist_men_prof <= access_next & ~address_next[8];
+        bist_wen <= access_next & write_next;
+        bist_ren <= access_next & ~write_next;
+        write_ones <= element_next[0];
+      end
     end
   end
 
@@ -185,7 +209,7 @@ module mbist (
   logic [9:0] mismatch;
   logic [9:0] fail_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
       read_profile <= 1'b0;
@@ -193,7 +217,7 @@ module mbist (
       check <= 1'b0;
       check_profile <= 1'b0;
       expect_ones <= 1'b0;
-    end else begin
+    end else if (running) begin
       read_done <= bist_ren;
       read_profile <= bist_men_prof & bist_ren;
       read_ones <= ~write_ones;
@@ -207,7 +231,7 @@ module mbist (
   assign fail_next = mbist_fail | ({10{check}} & {{2{check_profile}}, 8'hFF} & mismatch);
 
   // Results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_busy <= 1'b0;
       mbist_done <= 1'b0;
@@ -221,14 +245,29 @@ module mbist (
       mbist_refused <= 1'b0;
       mbist_fail <= '0;
     end else begin
-      mbist_refused <= mbist_refused | refuse;
-      mbist_fail <= fail_next;
-      if (state == LEAVE_IDLE) begin
-        mbist_busy <= 1'b0;
-        mbist_done <= 1'b1;
-        mbist_pass <= fail_next == '0;
+      if (refuse) begin
+        mbist_refused <= 1'b1;
+      end
+      if (running) begin
+        mbist_fail <= fail_next;
+        if (state == LEAVE_IDLE) begin
+          mbist_busy <= 1'b0;
+          mbist_done <= 1'b1;
+          mbist_pass <= fail_next == '0;
+        end
       end
     end
   end
+
+  // Checks
+  // Outside a test the gated registers hold what a free clock would load into them again.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  a_idle_at_rest: assert property (@(posedge clk) disable iff (in_reset) state == IDLE |-> (!bist_en && !bist_hold && !bist_men && !bist_men_prof && !bist_wen && !bist_ren && !read_done && !read_profile && !check && !check_profile && write_ones == element[0]));
+  a_start_followed: assert property (@(posedge clk) disable iff (in_reset) 1'b1 |=> start_previous == $past(mbist_start));
+  a_refusal_kept: assert property (@(posedge clk) disable iff (in_reset) refuse |=> mbist_refused);
+  a_march_clock: assert property (@(posedge march_clk) disable iff (in_reset) march_enable || scan_en);
 
 endmodule
