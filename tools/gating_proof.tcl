@@ -94,6 +94,10 @@ close $pads
 
 # Job. Registers are paired one to one and compared from any state. The
 # gates' test enable is held off with scan_en, as in the functional mode.
+set threads 4
+if {[info exists ::env(GATING_THREADS)]} {
+  set threads $::env(GATING_THREADS)
+}
 set quoted {}
 foreach library $libraries {
   if {![string match *sg13g2_io_* $library]} {
@@ -114,7 +118,7 @@ puts $job "coarse_cells: true"
 puts $job "clock: \['clk_core', 'vid_clk', 'ring_clk'\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0, test_mode: 0}"
-puts $job "threads: 4"
+puts $job "threads: $threads"
 puts $job "budget_wall_s: 1800"
 puts $job "report_json: 'report.json'"
 puts $job "log_file: 'eqcheck.log'"

@@ -80,7 +80,61 @@ equivalence-bad-case:
 # as in the reference netlist.
 GATING_PATTERNS ?= u_core.u_loop_filter.* u_core.u_mbist.* u_core.u_resampler.u_phase_* u_core.u_position_gen.*
 GATING_DIR      := $(FLOW_BUILD)/gating_proof
+GATING_THREADS  ?= 4
 
 .PHONY: gating-proof
 gating-proof: $(NETLIST)
-	tclsh tools/gating_proof.tcl $(GATING_DIR) $(NETLIST) '$(GATING_PATTERNS)' $(RTL_FILES)
+	GATING_THREADS=$(GATING_THREADS) tclsh tools/gating_proof.tcl $(GATING_DIR) $(NETLIST) '$(GATING_PATTERNS)' $(RTL_FILES)
+
+# The gating proof on a copy of the RTL edited by each sed script of
+# tests/cases/gating, synthesized apart, which must fail
+GATING_CASES_DIR := $(FLOW_BUILD)/gating_cases
+
+.PHONY: gating-proof-bad-case
+gating-proof-bad-case:
+	@for case in tests/cases/gating/*.sed; do \
+	  work=$(GATING_CASES_DIR)/$$(basename $$case .sed); \
+	  rm -rf $$work; mkdir -p $$work/rtl $$work/synth; copies=""; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    sed -f $$case $$file > $$work/rtl/$$(basename $$file); \
+	    cmp -s $$file $$work/rtl/$$(basename $$file) || changed=$$((changed + 1)); \
+	    copies="$$copies $$work/rtl/$$(basename $$file)"; \
+	  done; \
+	  if [ $$changed -eq 0 ]; then echo "$$case: changes no RTL file"; exit 1; fi; \
+	  $(GATESYN) tools/synth.tcl $$work/synth/fortepiano_chip.v $$work/synth $(SDC) $$copies \
+	    > $$work/synth/synth.log 2>&1 || { echo "$$case: synthesis failed, see $$work/synth/synth.log"; exit 1; }; \
+	  if GATING_THREADS=$(GATING_THREADS) tclsh tools/gating_proof.tcl $$work/proof $$work/synth/fortepiano_chip.v \
+	      '$(GATING_PATTERNS)' $$copies > $$work/proof.log 2>&1; then \
+	    echo "$$case: the proof passed, but must fail"; exit 1; fi; \
+	  grep -h 'Verdict:\|gating_proof:' $$work/proof.log | cut -c1-200; \
+	  echo "$$case: the proof fails, as it must"; \
+	done
+
+# Unit benches of the gated units, on the RTL, in Poppy
+UNIT_DIR ?= build/unit
+
+.PHONY: unit-benches gate-check-cases
+unit-benches:
+	@mkdir -p $(UNIT_DIR)
+	tools/sim_rtl $(UNIT_DIR)/mbist_requests mbist_requests_tb --bench tests/bench/mbist_requests_tb.sv \
+	  > $(UNIT_DIR)/mbist_requests.log 2>&1 || { tail -n 20 $(UNIT_DIR)/mbist_requests.log; exit 1; }
+	@grep -E '^mbist_requests: [0-9]+ passed, 0 failed$$' $(UNIT_DIR)/mbist_requests.log
+
+# Every run on a "# fails:" line of each case of tests/cases/gate_checks must
+# fail on a copy of the RTL edited by the case, with the text before "in" in
+# its log: an assertion of a gate or a failed check of a unit bench
+gate-check-cases:
+	@mkdir -p $(UNIT_DIR)/cases
+	@for case in tests/cases/gate_checks/*.sed; do \
+	  name=$$(basename $$case .sed); number=0; \
+	  runs=$$(sed -n 's/^# fails: //p' $$case); \
+	  if [ -z "$$runs" ]; then echo "$$case: no run"; exit 1; fi; \
+	  printf '%s\n' "$$runs" | while read -r expect in top words; do \
+	    number=$$((number + 1)); log=$(UNIT_DIR)/cases/$$name.$$number.log; \
+	    if tools/sim_rtl $(UNIT_DIR)/cases/$$name $$top $$words --edit $$case > $$log 2>&1; then \
+	      echo "$$case: $$top $$words passed, but must fail"; exit 1; \
+	    elif grep -q -- "$$expect" $$log; then \
+	      echo "$$case: $$top $$words fails on $$expect, as it must"; \
+	    else echo "$$case: $$top $$words failed without $$expect, see $$log"; exit 1; fi; \
+	  done || exit 1; \
+	done
