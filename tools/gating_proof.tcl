@@ -4,10 +4,12 @@
 # tclsh tools/gating_proof.tcl WORK_DIR NETLIST PATTERNS RTL_FILES..
 #
 # PATTERNS is a list of glob patterns on the gate cells' instance names, as
-# in the reference netlist (u_core.u_loop_filter.u_gate_*.u_cell). Registers
-# are paired one to one and the netlist's clock gates are read as enables. A
-# pass shows that each gated register, clocked on every edge, would keep its
-# value on every edge at which its gate is closed, from any state.
+# in the reference netlist (u_core.u_loop_filter.u_gate_*.u_cell). The
+# netlist's clock gates are read as enables, and the comparison is eqcheck's
+# mode replace, with registers matched by the prover: every power-up of the
+# gated netlist must act as one of the open RTL at the ports and SRAM pins.
+# A gate that blocks a load which the RTL would make shows as a difference
+# or, where the prover finds no relation, as no answer; only a proof passes.
 
 lassign $argv work_dir netlist patterns
 set rtl_files [lrange $argv 3 end]
@@ -92,8 +94,8 @@ foreach cell {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVs
 }
 close $pads
 
-# Job. Registers are paired one to one and compared from any state. The
-# gates' test enable is held off with scan_en, as in the functional mode.
+# Job. The gates' test enable is held off with scan_en, as in the
+# functional mode.
 set threads 4
 if {[info exists ::env(GATING_THREADS)]} {
   set threads $::env(GATING_THREADS)
