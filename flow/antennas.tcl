@@ -9,3 +9,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 source $::env(DESIGN_DIR)/corner_slack.tcl
 report_corner_slack "global route"
+source $::env(DESIGN_DIR)/reset_nets.tcl
+report_reset_networks "global route" $::env(CORNERS)

@@ -58,6 +58,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # The las_clk toggle flop beside its pad, its pad net kept from repair
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/laser_clock.tcl
 
+# Reset trees from the sinks' places, ahead of the clock tree, at the
+# kit's fanout limit
+export PRE_CTS_TCL       = $(DESIGN_DIR)/reset_tree.tcl
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_SLEW   = 0.25
+
 # Clock tree. The kit's fanout limit of 8 holds on clock nets too, so
 # clusters of sinks stay at 8.
 export CTS_CLUSTER_SIZE       = 8

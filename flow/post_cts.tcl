@@ -78,3 +78,5 @@ estimate_parasitics -placement
 
 source $::env(DESIGN_DIR)/corner_slack.tcl
 report_corner_slack "clock tree, after repair"
+source $::env(DESIGN_DIR)/reset_nets.tcl
+report_reset_networks "clock tree, after repair" $::env(CORNERS)
