@@ -14,12 +14,50 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $typ_libs { read_liberty -corner typ $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
+# Parasitics of each corner from an extraction of its own, written to a
+# SPEF of that corner and read for it alone. ECO_CORNER_RC gives each
+# corner its rules and the scale on capacitance that the sign-off gives it.
+# The scale goes into the SPEF's C_UNIT, as in the sign-off's files.
+proc read_corner_parasitics {stage} {
+  set read {}
+  foreach {corner rules scale} $::env(ECO_CORNER_RC) {
+    if {$corner ni $::corners} continue
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    set spef $::env(RESULTS_DIR)/7_${stage}_$corner.spef
+    write_spef $spef
+
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text line value unit]} {
+      utl::error FLW 20 "Hold ECO: no C_UNIT line in $spef"
+    }
+    set index [string first $line $text]
+    set text [string replace $text $index [expr {$index + [string length $line] - 1}] \
+      "*C_UNIT [expr {$value * $scale}] $unit"]
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+
+    read_spef -corner $corner $spef
+    puts "Parasitics of $corner: extracted with [file tail $rules], capacitance times $scale,\
+      read from [file tail $spef] for $corner alone"
+    lappend read $corner
+  }
+  foreach corner $::corners {
+    if {$corner ni $read} {
+      utl::error FLW 21 "Hold ECO: ECO_CORNER_RC gives no extraction for the $corner corner"
+    }
+  }
+}
+
 # Routed design, constraints behind the tree, extracted wires
 read_db $routed/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $corners { read_spef -corner $corner $routed/6_final.spef }
+read_corner_parasitics routed
 
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -67,6 +105,8 @@ proc report_slack {label corners} {
 }
 
 report_slack "routed" $corners
+source $::env(DESIGN_DIR)/reset_nets.tcl
+report_reset_networks "routed" $corners
 
 set block [ord::get_db_block]
 set inserted {}
@@ -231,8 +271,9 @@ puts "Hold ECO: [llength $inserted] cells of $eco_cell inserted"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
-foreach corner $corners { read_spef -corner $corner $results/6_final.spef }
+read_corner_parasitics final
 report_slack "after the ECO" $corners
+report_reset_networks "after the ECO" $corners
 foreach name [lsort -unique $padded_pins] {
   puts [format "  %-60s hold %7.3f  setup %7.3f" $name \
     [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
