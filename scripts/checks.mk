@@ -132,10 +132,18 @@ fail-case-tm2-spacing:
 	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CASES_OUT)/tm2_spacing/close_straps.gds \
 	    --markers $(CASES_OUT)/tm2_spacing/markers_gds.txt)
 
+# The SDC cases stop the clock at every clock gate, or slow every edge that
+# a gate drives, so the pins behind the gates must be found by structure
 fail-case-clock-slew:
 	$(call derive_case,tests/cases/clock_slew/weak_clock_buffer.sed,$(CHECK_DEF),$(CASES_OUT)/clock_slew.def)
 	$(call expect_failure,clock_slew,^FAIL  func/slow_1p08V_125C: .*; nets driven by .* .sg13g2_buf_1. fanout,\
 	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew $(CHECK_TIMING) $(CASES_OUT)/clock_slew.def)
+	$(call expect_failure,clock_slew_gates_stopped,^FAIL  func/slow_1p08V_125C/network: [0-9]+ of [0-9]+ pins .* carry no clock,\
+	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew_gates_stopped $(CHECK_TIMING) \
+	    --extra-sdc tests/cases/clock_slew/gates_pass_no_clock.sdc $(CHECK_DEF))
+	$(call expect_failure,clock_slew_behind_gates,^FAIL  func/slow_1p08V_125C: [0-9]+ of [0-9]+ clock pins over the limit .[1-9][0-9]* behind,\
+	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew_behind_gates $(CHECK_TIMING) \
+	    --extra-sdc tests/cases/clock_slew/slow_behind_gates.sdc $(CHECK_DEF))
 
 fail-case-top-layer:
 	$(call derive_case,tests/cases/top_layer/metal3_to_topmetal1.sed,$(FINAL_DEF),$(CASES_OUT)/top_layer.def)

@@ -149,10 +149,95 @@ if {[llength $judged] == 0} {
   fail_now $item "no clock network pin found, so nothing was measured"
 }
 
+# Clock networks by structure
+# Each clock is traced from its sources through every cell that is no
+# register or macro (pads, buffers, inverters, clock gates, muxes) to the
+# clock pins, stopping only where case analysis holds a pin constant. Every
+# pin so found must be among the pins judged above, so that a branch which
+# the timer does not carry a clock into, such as one below a clock gate,
+# fails the check instead of dropping out of it. A pin below a cell other
+# than a buffer, inverter or pad counts as behind a gate.
+set judged_names [dict create]
+foreach entry $judged {
+  dict set judged_names [lindex $entry 0] 1
+}
+set register_cells [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+proc fanout_pins {net} {
+  if {$net eq ""} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction==input"]
+}
+set traced [dict create]
+set waiting {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[$source is_top_level_port]} {
+      set net [get_nets -quiet [get_full_name $source]]
+    } else {
+      dict set traced [get_full_name $source] 0
+      set net [get_nets -quiet -of_objects $source]
+    }
+    foreach pin [fanout_pins $net] { lappend waiting [list $pin 0] }
+  }
+}
+set gates [dict create]
+for {set next 0} {$next < [llength $waiting]} {incr next} {
+  lassign [lindex $waiting $next] pin behind
+  set name [get_full_name $pin]
+  if {[dict exists $traced $name] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+  if {[$pin liberty_port] eq "NULL"} continue
+  set cell [get_cells -of_objects $pin]
+  set cell_name [get_full_name $cell]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  if {[get_property $pin is_register_clock] || [$master isBlock]} {
+    dict set traced $name $behind
+    continue
+  }
+  if {[dict exists $register_cells $cell_name]} continue
+  dict set traced $name $behind
+  set library_cell [get_lib_cells -of_objects $cell]
+  set gate [expr {![string match PAD* [$master getType]] &&
+                  ![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter]}]
+  if {$gate} {
+    dict set gates $cell_name 1
+  }
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    if {[sta::pin_sim_logic_value $output] in {0 1}} continue
+    dict set traced [get_full_name $output] [expr {$behind || $gate}]
+    foreach load [fanout_pins [get_nets -quiet -of_objects $output]] { lappend waiting [list $load [expr {$behind || $gate}]] }
+  }
+}
+set pad_names [dict create]
+foreach entry $pads {
+  dict set pad_names [lindex $entry 0] 1
+}
+set unjudged {}
+set behind_gates 0
+set network_pins 0
+dict for {name behind} $traced {
+  if {[dict exists $pad_names $name]} continue
+  incr network_pins
+  if {![dict exists $judged_names $name]} {
+    lappend unjudged $name
+  } elseif {$behind} {
+    incr behind_gates
+  }
+}
+if {[llength $unjudged] > 0} {
+  report 0 $item/network "[llength $unjudged] of $network_pins pins on the clock networks carry no clock\
+    in the timer, so their slew is not measured: [join [lrange [lsort $unjudged] 0 3] {, }]"
+}
+set gate_text [format "%d of them behind %d clock gates and muxes" $behind_gates [dict size $gates]]
+
 # Verdict
 # Over the limit, with the driver and fanout of each net
 set judged [lsort -real -decreasing -index 2 $judged]
 set over {}
+set over_behind 0
 set drivers {}
 foreach entry $judged {
   lassign $entry pin cell excess slew transition limit
@@ -160,6 +245,9 @@ foreach entry $judged {
     break
   }
   lappend over [format "%s (%s) %.3f ns %s" $pin $cell $slew $transition]
+  if {[dict exists $traced $pin] && [dict get $traced $pin]} {
+    incr over_behind
+  }
   set net [get_nets -of_objects [get_pins $pin]]
   set driver [get_full_name [get_pins -quiet -of_objects $net -filter "direction==output"]]
   set fanout [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
@@ -177,11 +265,12 @@ dict for {kind count} $counts {
 lassign [lindex $judged 0] pin cell excess slew transition limit
 set worst_text [format "worst %.3f ns (%s) at %s (%s), limit %.3f ns" $slew $transition $pin $cell $limit]
 if {[llength $over] == 0} {
-  report 1 $item "[llength $judged] clock pins ([join $breakdown {, }]), $worst_text"
+  report 1 $item "[llength $judged] clock pins ([join $breakdown {, }]), $gate_text, $worst_text"
 } else {
   set next [expr {[llength $over] > 1 ? "; next [join [lrange $over 1 3] {, }]" : ""}]
   set driven [join [lrange [dict values $drivers] 0 2] {, }]
-  report 0 $item "[llength $over] of [llength $judged] clock pins over the limit, $worst_text$next; nets driven by $driven"
+  report 0 $item "[llength $over] of [llength $judged] clock pins over the limit ($over_behind behind clock gates),\
+    $worst_text$next; nets driven by $driven"
 }
 
 set pads [lsort -real -decreasing -index 1 $pads]
