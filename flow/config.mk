@@ -75,10 +75,10 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 # margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Hold ECO at the slow, typical and fast corners, each with an extraction
-# of its own: corner, rules, scale on capacitance. The scales are those of
-# the sign-off's parasitics (max RC slow, min RC fast).
-export ECO_CORNER_RC = slow $(RCX_RULES) 1.12 typ $(RCX_RULES) 1.0 fast $(RCX_RULES) 0.88
+# Extraction of each corner for the hold ECO and the fill analysis:
+# corner, rules, scale on capacitance. The scales are those of the
+# sign-off's parasitics (max RC slow, min RC fast).
+export CORNER_RC = slow $(RCX_RULES) 1.12 typ $(RCX_RULES) 1.0 fast $(RCX_RULES) 0.88
 
 # Routing on Metal2 to Metal5, antennas after global routing
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl

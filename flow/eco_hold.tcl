@@ -15,31 +15,15 @@ foreach lib $typ_libs { read_liberty -corner typ $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
 # Parasitics of each corner from an extraction of its own, written to a
-# SPEF of that corner and read for it alone. ECO_CORNER_RC gives each
-# corner its rules and the scale on capacitance that the sign-off gives it.
-# The scale goes into the SPEF's C_UNIT, as in the sign-off's files.
+# SPEF of that corner and read for it alone. CORNER_RC gives each corner
+# its rules and the scale on capacitance that the sign-off gives it.
+source $::env(DESIGN_DIR)/corner_rc.tcl
 proc read_corner_parasitics {stage} {
   set read {}
-  foreach {corner rules scale} $::env(ECO_CORNER_RC) {
+  foreach {corner rules scale} $::env(CORNER_RC) {
     if {$corner ni $::corners} continue
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
     set spef $::env(RESULTS_DIR)/7_${stage}_$corner.spef
-    write_spef $spef
-
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text line value unit]} {
-      utl::error FLW 20 "Hold ECO: no C_UNIT line in $spef"
-    }
-    set index [string first $line $text]
-    set text [string replace $text $index [expr {$index + [string length $line] - 1}] \
-      "*C_UNIT [expr {$value * $scale}] $unit"]
-    set channel [open $spef w]
-    puts -nonewline $channel $text
-    close $channel
-
+    write_corner_spef $rules $scale $spef
     read_spef -corner $corner $spef
     puts "Parasitics of $corner: extracted with [file tail $rules], capacitance times $scale,\
       read from [file tail $spef] for $corner alone"
@@ -47,7 +31,7 @@ proc read_corner_parasitics {stage} {
   }
   foreach corner $::corners {
     if {$corner ni $read} {
-      utl::error FLW 21 "Hold ECO: ECO_CORNER_RC gives no extraction for the $corner corner"
+      utl::error FLW 21 "Hold ECO: CORNER_RC gives no extraction for the $corner corner"
     }
   }
 }

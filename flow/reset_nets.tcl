@@ -70,9 +70,8 @@ proc reset_network {root} {
   set depth 0
   set held [$root isDoNotTouch]
   set waiting [list [list $root 0 0]]
-  while {[llength $waiting] > 0} {
-    set waiting [lassign $waiting entry]
-    lassign $entry net parity level
+  for {set next 0} {$next < [llength $waiting]} {incr next} {
+    lassign [lindex $waiting $next] net parity level
     set depth [expr {max($depth, $level)}]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
