@@ -17,9 +17,10 @@ CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree --spef $(FINAL_SPEF))
 CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
 
 CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-top-layer \
-  check-bond-list check-board-timing check-floorplan reset-sim
+  check-bond-list check-board-timing check-floorplan reset-sim check-fill-timing
 FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
-  fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim
+  fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim \
+  fail-case-fill-timing
 
 .PHONY: checks checks-fail-cases layout-checks $(CHECKS) $(FAIL_CASES)
 .NOTPARALLEL: checks checks-fail-cases layout-checks
@@ -58,6 +59,18 @@ check-board-timing:
 
 check-floorplan:
 	scripts/check_floorplan $(CHECK_DEF)
+
+# Setup and hold of the final layout with the GDS's metal fill in the
+# extraction and without it, beside the sign-off's slack check, which
+# extracts the DEF alone. The sign-off's extraction leaves DEF fill out, so
+# the layout tool extracts here.
+FILL_TIMING_OUT ?= $(CHECKS_OUT)/fill_timing
+FILL_TIMING = CHECK_TOOL=$(OPENROAD_EXE) scripts/check_fill_timing
+
+.PHONY: fill-timing
+fill-timing: check-fill-timing
+check-fill-timing:
+	$(FILL_TIMING) --out $(FILL_TIMING_OUT) $(FINAL_DEF) $(FINAL_GDS)
 
 # Own checks of one layout, each headed by the layout it judges. LAYOUT names
 # it, and FINAL_DEF, FINAL_GDS, FINAL_NETLIST, SIGNOFF_OUT and CHECKS_OUT
@@ -171,3 +184,24 @@ fail-case-reset-sim:
 	$(call expect_failure,reset_sim,^FAIL  las_valid: ,\
 	  $(MAKE) --no-print-directory reset-sim RESET_SIM_NETLIST=$(CASES_OUT)/reset_sim.v \
 	    RESET_SIM_LOG=$(CASES_OUT)/reset_sim/reset_sim.log)
+
+# Cases on the fill that the last make fill-timing wrote into the DEF, on
+# the flow's GDS before its fill, and with the sign-off's extraction
+FILL_CASES_OUT = $(CASES_OUT)/fill_timing
+fail-case-fill-timing:
+	$(call derive_case,tests/cases/fill_timing/no_fill.sed,$(FILL_TIMING_OUT)/filled.def,$(FILL_CASES_OUT)/no_fill.def)
+	$(call expect_failure,fill_timing_no_fill,^FAIL  fill: .* holds no fill$$,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/no_fill --filled-def $(FILL_CASES_OUT)/no_fill.def $(FINAL_DEF) $(FINAL_GDS))
+	$(call derive_case,tests/cases/fill_timing/fill_on_unknown_layer.sed,$(FILL_TIMING_OUT)/filled.def,\
+	  $(FILL_CASES_OUT)/unknown_layer.def)
+	$(call expect_failure,fill_timing_unknown_layer,^FAIL  def: .* could not be read,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/unknown_layer --filled-def $(FILL_CASES_OUT)/unknown_layer.def \
+	    $(FINAL_DEF) $(FINAL_GDS))
+	$(call derive_case,tests/cases/fill_timing/fill_on_gatpoly.sed,$(FILL_TIMING_OUT)/filled.def,$(FILL_CASES_OUT)/gatpoly.def)
+	$(call expect_failure,fill_timing_gatpoly,^FAIL  fill/[A-Za-z0-9_]+: the extraction failed,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/gatpoly --filled-def $(FILL_CASES_OUT)/gatpoly.def $(FINAL_DEF) $(FINAL_GDS))
+	$(call expect_failure,fill_timing_unfilled_gds,^FAIL  fill: .* holds no metal fill,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/unfilled_gds $(FINAL_DEF) $(ECO_RESULTS)/6_final.gds)
+	$(call expect_failure,fill_timing_signoff_extraction,^FAIL  extraction/[A-Za-z0-9_]+: the fill changed no capacitance,\
+	  CHECK_TOOL=openroad scripts/check_fill_timing --out $(FILL_CASES_OUT)/signoff_extraction \
+	    --filled-def $(FILL_TIMING_OUT)/filled.def $(FINAL_DEF) $(FINAL_GDS))

@@ -1,0 +1,2 @@
+# The fill section taken out, as from a GDS that was never filled
+/^FILLS /,/^END FILLS/d
