@@ -10,6 +10,7 @@ read_timing
 proc worst_slacks {} {
   set worst [dict create setup "" hold "" recovery "" removal ""]
   set ::worst_ends {}
+  set ::end_slacks {}
   foreach side {max min} {
     foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
       set role [$end check_role]
@@ -17,6 +18,7 @@ proc worst_slacks {} {
         set role [expr {$side eq "max" ? "setup" : "hold"}]
       }
       set slack [get_property $end slack]
+      dict set ::end_slacks $role [get_full_name [get_property $end endpoint]] $slack
       if {[dict get $worst $role] eq "" || $slack < [dict get $worst $role]} {
         dict set worst $role $slack
         dict set ::worst_ends $role [get_full_name [get_property $end endpoint]]
@@ -33,11 +35,27 @@ proc worst_slacks {} {
 
 set without [worst_slacks]
 set ends_without $::worst_ends
+set slacks_without $::end_slacks
 require_files [list $::env(FILL_SPEF)]
 read_spef $::env(FILL_SPEF)
 note "$item: fill parasitics read from $::env(FILL_SPEF)"
 set with [worst_slacks]
 set ends_with $::worst_ends
+
+# Largest loss of slack at any one end
+dict for {role ends} $::end_slacks {
+  set loss ""
+  dict for {end slack} $ends {
+    if {![dict exists $slacks_without $role $end]} continue
+    set change [expr {[dict get $slacks_without $role $end] - $slack}]
+    if {$loss eq "" || $change > [lindex $loss 0]} {
+      set loss [list $change $end $slack]
+    }
+  }
+  if {$loss ne ""} {
+    note [format "%s: largest %s loss from the fill %.4f ns at %s, %.4f ns left" $item $role {*}$loss]
+  }
+}
 
 foreach role {setup hold recovery removal} {
   if {[dict get $without $role] eq ""} continue
