@@ -15,3 +15,5 @@ release,775073b,make signoff from a clean checkout (GDS with seal ring and fill)
 eco1a,1a6a0f7,ECO 1 on 1.0's routed database and its sign-off (1.0 model and bench),0.277,0,0.071,0,0,669958,17 pin moves over 6 nets; frozen and goals pass (0 cells changed; 6 nets rerouted); bench fails until the 1.1 model and bench
 eco1b,5279b28,whole sign-off of ECO 1's layout with the 1.1 bench (--record),0.277,0,0.071,0,0,669958,fortepiano_eco1 SIGNOFF OPEN with only the top-layer row; frozen 11 of 11; goals 8 of 8; gatesim 24 of 24; recorded in runs/signoff.csv
 release-1.1,8fb02a1,make signoff from a clean checkout: release 1.0 and ECO 1 (GDS with seal ring and fill each),0.277,0,0.071,0,0,669958,release 1.1: fortepiano_eco1 SIGNOFF OPEN with only the top-layer row (tool); 1.0 likewise; every own check passes on both layouts; hand-off views of both built
+flowfix-base,1046875,final GDS with seal ring and fill (sign-off slack only),0.220,0,0.071,,0,,2.0 RTL on the flow of 1.0; datapath reset 17 stages with recovery +2.224 ns slow
+flowfix,ab939b8,final GDS with seal ring and fill (sign-off timing and layout groups),0.304,0,0.098,,0,674930,planned reset trees (datapath 4 stages; recovery +5.854 ns slow); hold ECO on per-corner parasitics (52 cells); with the GDS fill extracted, setup 14 ps less at slow and hold 8 ps more at fast
