@@ -140,7 +140,10 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
 * The soft-reset release edges in doc/interface.rst are the RTL's counts.
   A clock crossing can take one edge more in silicon.
 * The sign-off extracts the wiring from the DEF, which holds no fill, so
-  the coupling of the metal fill (0.5 um from wires) is not in the timing.
+  the metal fill (0.5 um from wires) is not in its timing. `make
+  fill-timing` times the final layout with the GDS's fill in the
+  extraction beside it: on run `flowfix` the fill takes 14 ps of setup at
+  the slow corner and adds 8 ps of hold at the fast one.
 * The sign-off's timing does not apply `set_max_transition -clock_path` to
   propagated clocks, so only the own clock-slew check holds that limit. It
   leaves out the clock pads' pins (their own Liberty puts their core side
@@ -148,12 +151,13 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   toggle flop, which is a generated clock's source path.
 * The hand-off Liberty views leave out the 5% OCV on output arcs and the
   exceptions given with -through or -to; the integration notes say which.
-* The datapath reset reaches its registers through a serial chain of about
-  twenty buffers from the repair step, 5.8 ns of buffers after
-  u_core.u_resets.u_reset_datapath.stage2. It passes at 120 MHz, with a
-  recovery slack of +1.87 ns at the slow corner, but it is not a planned
-  reset tree. Release 1.1 is a metal-only change and leaves it as it is.
-* The hold ECO leaves out paths from input ports, whose extracted bond-pad
+* In releases 1.0 and 1.1 the datapath reset reaches its registers through
+  a chain of 22 buffers from the repair step (recovery +1.87 ns at the slow
+  corner). The flow now builds every reset network as a planned tree before
+  the clock tree (flow/reset_tree.tcl): on run `flowfix` the datapath reset
+  has 4 stages and recovery +5.85 ns.
+* The hold ECO times each corner with that corner's own extraction. It
+  leaves out paths from input ports, whose extracted bond-pad
   metal the sign-off's timing does not count. The scan-in hold in shift
   mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
   corner in run `release`, 0.016 ns in run lsk).
@@ -174,6 +178,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make equivalence` | the layout netlist proved equal to the RTL |
 | `make scan-sim`, `make reset-sim`, `make checks` | the project's own checks |
 | `make layout-checks` | every own check of one final layout, with the scan shift and reset simulated on its final netlist |
+| `make fill-timing` | setup and hold of the final layout in both modes at every corner, with the GDS's metal fill in the extraction and without it |
 | `make signoff` | release 1.0 to GDS (from a clean build folder when FLOW_BUILD is new) with the sign-off command and the own checks, then release 1.1 (`make eco1-final`) likewise, and both verdicts |
 | `make signoff-1.0`, `make signoff-1.1` | the same for one release |
 | `make eco-sources`, `make eco1-synth` | the frozen RTL, model and bench patched by eco/*.patch in build/eco1/src, and the patched RTL synthesized |
