@@ -49,7 +49,7 @@ Figures
 -------
 
 Insertion delay is taken from the output of the synchronizer's bypass mux
-to the reset pins, earliest to latest, in a laypnr session on the final
+to the reset pins, earliest to latest, in a session of the layout tool on the final
 database with the sign-off's parasitics of each corner (the report of
 ``flow/reset_nets.tcl``). Recovery and removal are the sign-off's worst on
 paths from ``u_reset_datapath.stage2`` (``signoff run --only slack``, mode
