@@ -80,8 +80,8 @@ $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/laser_clock.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,tools/repair_parts.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/post_cts.tcl flow/corner_slack.tcl,do-4_cts))
-$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/antennas.tcl))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/reset_tree.tcl flow/reset_nets.tcl flow/post_cts.tcl flow/corner_slack.tcl,do-4_cts))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/antennas.tcl flow/reset_nets.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,flow/fill_cells.tcl))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
@@ -94,14 +94,14 @@ ECO_LOG     := $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/eco/7_1_eco_hold.log
 
 .PHONY: eco
 eco: $(KEYS)/eco_hold.done
-	@grep -E '^(Hold ECO|Slack by corner)|^  (slow|typ|fast) ' $(ECO_LOG)
+	@grep -E '^(Hold ECO|Slack by corner|Parasitics of)|^  (slow|typ|fast) ' $(ECO_LOG)
 
-$(eval $(call key,eco_hold,6_report,flow/eco_hold.tcl))
+$(eval $(call key,eco_hold,6_report,flow/eco_hold.tcl flow/corner_rc.tcl flow/reset_nets.tcl))
 $(KEYS)/eco_hold.done: $(KEYS)/eco_hold.key $(KEYS)/6_report.done
 	rm -f $(ECO_RESULTS)/6_final.*
 	+$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_1_eco_hold \
 	  ROUTED_RESULTS=$(RESULTS) > /dev/null
-	@grep -E '^Hold ECO' $(ECO_LOG)
+	@grep -E '^(Hold ECO|Parasitics of)' $(ECO_LOG)
 	@touch $@
 
 $(eval $(call key,eco_gds,eco_hold,flow/config.mk))

@@ -58,6 +58,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # The las_clk toggle flop beside its pad, its pad net kept from repair
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/laser_clock.tcl
 
+# Reset trees from the sinks' places, ahead of the clock tree, at the
+# kit's fanout limit
+export PRE_CTS_TCL       = $(DESIGN_DIR)/reset_tree.tcl
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_SLEW   = 0.25
+
 # Clock tree. The kit's fanout limit of 8 holds on clock nets too, so
 # clusters of sinks stay at 8.
 export CTS_CLUSTER_SIZE       = 8
@@ -68,6 +74,11 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 # Repair at both corners. The SRAMs' data and address inputs need hold
 # margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Extraction of each corner for the hold ECO and the fill analysis:
+# corner, rules, scale on capacitance. The scales are those of the
+# sign-off's parasitics (max RC slow, min RC fast).
+export CORNER_RC = slow $(RCX_RULES) 1.12 typ $(RCX_RULES) 1.0 fast $(RCX_RULES) 0.88
 
 # Routing on Metal2 to Metal5, antennas after global routing
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl

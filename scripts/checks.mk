@@ -17,10 +17,10 @@ CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree --spef $(FINAL_SPEF))
 CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
 
 CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-top-layer \
-  check-bond-list check-board-timing check-floorplan reset-sim
+  check-bond-list check-board-timing check-floorplan reset-sim check-fill-timing
 FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
   fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim \
-  fail-case-power
+  fail-case-power fail-case-fill-timing
 
 .PHONY: checks checks-fail-cases layout-checks $(CHECKS) $(FAIL_CASES)
 .NOTPARALLEL: checks checks-fail-cases layout-checks
@@ -59,6 +59,18 @@ check-board-timing:
 
 check-floorplan:
 	scripts/check_floorplan $(CHECK_DEF)
+
+# Setup and hold of the final layout with the GDS's metal fill in the
+# extraction and without it, beside the sign-off's slack check, which
+# extracts the DEF alone. The sign-off's extraction leaves DEF fill out, so
+# the layout tool extracts here.
+FILL_TIMING_OUT ?= $(CHECKS_OUT)/fill_timing
+FILL_TIMING = CHECK_TOOL=$(OPENROAD_EXE) scripts/check_fill_timing
+
+.PHONY: fill-timing
+fill-timing: check-fill-timing
+check-fill-timing:
+	$(FILL_TIMING) --out $(FILL_TIMING_OUT) $(FINAL_DEF) $(FINAL_GDS)
 
 # Own checks of one layout, each headed by the layout it judges. LAYOUT names
 # it, and FINAL_DEF, FINAL_GDS, FINAL_NETLIST, SIGNOFF_OUT and CHECKS_OUT
@@ -133,10 +145,18 @@ fail-case-tm2-spacing:
 	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CASES_OUT)/tm2_spacing/close_straps.gds \
 	    --markers $(CASES_OUT)/tm2_spacing/markers_gds.txt)
 
+# The SDC cases stop the clock at every clock gate, or slow every edge that
+# a gate drives, so the pins behind the gates must be found by structure
 fail-case-clock-slew:
 	$(call derive_case,tests/cases/clock_slew/weak_clock_buffer.sed,$(CHECK_DEF),$(CASES_OUT)/clock_slew.def)
 	$(call expect_failure,clock_slew,^FAIL  func/slow_1p08V_125C: .*; nets driven by .* .sg13g2_buf_1. fanout,\
 	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew $(CHECK_TIMING) $(CASES_OUT)/clock_slew.def)
+	$(call expect_failure,clock_slew_gates_stopped,^FAIL  func/slow_1p08V_125C/network: [0-9]+ of [0-9]+ pins .* carry no clock,\
+	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew_gates_stopped $(CHECK_TIMING) \
+	    --extra-sdc tests/cases/clock_slew/gates_pass_no_clock.sdc $(CHECK_DEF))
+	$(call expect_failure,clock_slew_behind_gates,^FAIL  func/slow_1p08V_125C: [0-9]+ of [0-9]+ clock pins over the limit .[1-9][0-9]* behind,\
+	  scripts/check_clock_slew --out $(CASES_OUT)/clock_slew_behind_gates $(CHECK_TIMING) \
+	    --extra-sdc tests/cases/clock_slew/slow_behind_gates.sdc $(CHECK_DEF))
 
 fail-case-top-layer:
 	$(call derive_case,tests/cases/top_layer/metal3_to_topmetal1.sed,$(FINAL_DEF),$(CASES_OUT)/top_layer.def)
@@ -219,3 +239,24 @@ fail-case-power:
 	$(call expect_failure,power_missing,^FAIL  power record: sign-off report .* is missing,\
 	  $(PYTHON_EXE) scripts/power_record.py --signoff $(POWER_CASES)/missing $(POWER_ARGUMENTS) \
 	    --run bad-case --out $(POWER_CASES)/missing/record.rst)
+
+# Cases on the fill that the last make fill-timing wrote into the DEF, on
+# the flow's GDS before its fill, and with the sign-off's extraction
+FILL_CASES_OUT = $(CASES_OUT)/fill_timing
+fail-case-fill-timing:
+	$(call derive_case,tests/cases/fill_timing/no_fill.sed,$(FILL_TIMING_OUT)/filled.def,$(FILL_CASES_OUT)/no_fill.def)
+	$(call expect_failure,fill_timing_no_fill,^FAIL  fill: .* holds no fill$$,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/no_fill --filled-def $(FILL_CASES_OUT)/no_fill.def $(FINAL_DEF) $(FINAL_GDS))
+	$(call derive_case,tests/cases/fill_timing/fill_on_unknown_layer.sed,$(FILL_TIMING_OUT)/filled.def,\
+	  $(FILL_CASES_OUT)/unknown_layer.def)
+	$(call expect_failure,fill_timing_unknown_layer,^FAIL  def: .* could not be read,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/unknown_layer --filled-def $(FILL_CASES_OUT)/unknown_layer.def \
+	    $(FINAL_DEF) $(FINAL_GDS))
+	$(call derive_case,tests/cases/fill_timing/fill_on_gatpoly.sed,$(FILL_TIMING_OUT)/filled.def,$(FILL_CASES_OUT)/gatpoly.def)
+	$(call expect_failure,fill_timing_gatpoly,^FAIL  fill/[A-Za-z0-9_]+: the extraction failed,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/gatpoly --filled-def $(FILL_CASES_OUT)/gatpoly.def $(FINAL_DEF) $(FINAL_GDS))
+	$(call expect_failure,fill_timing_unfilled_gds,^FAIL  fill: .* holds no metal fill,\
+	  $(FILL_TIMING) --out $(FILL_CASES_OUT)/unfilled_gds $(FINAL_DEF) $(ECO_RESULTS)/6_final.gds)
+	$(call expect_failure,fill_timing_signoff_extraction,^FAIL  extraction/[A-Za-z0-9_]+: the fill changed no capacitance,\
+	  CHECK_TOOL=openroad scripts/check_fill_timing --out $(FILL_CASES_OUT)/signoff_extraction \
+	    --filled-def $(FILL_TIMING_OUT)/filled.def $(FINAL_DEF) $(FINAL_GDS))
