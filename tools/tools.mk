@@ -18,16 +18,18 @@ $(NETLIST): $(KEYS)/synth.key
 	@grep -E '^Note: \[FLOW-040\]' $(FLOW_BUILD)/synth/synth.log
 	@cat $(FLOW_BUILD)/synth/counts.rpt
 
-# Equivalence of a layout stage's netlist with the RTL: the final one, or
-# that of an earlier stage (make equivalence EQUIV_STAGE=3_3_place_gp)
+# Equivalence of a layout stage's netlist with the RTL: the final one, which
+# is the hold ECO's, or that of an earlier stage (make equivalence
+# EQUIV_STAGE=3_3_place_gp)
 EQUIV_STAGE   ?= 6_final
 EQUIV_DIR     := $(FLOW_BUILD)/equivalence
 EQUIV_NETLIST := $(FLOW_BUILD)/netlists/$(EQUIV_STAGE).v
 
 .PHONY: equivalence
-equivalence: $(KEYS)/$(if $(filter 6_final,$(EQUIV_STAGE)),6_report,$(EQUIV_STAGE)).done
+equivalence: $(KEYS)/$(if $(filter 6_final,$(EQUIV_STAGE)),eco_hold,$(EQUIV_STAGE)).done
 	@mkdir -p $(dir $(EQUIV_NETLIST))
 	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=9_write_netlist \
+	  $(if $(filter 6_final,$(EQUIV_STAGE)),FLOW_VARIANT=eco) \
 	  NETLIST_STAGE=$(EQUIV_STAGE) STAGE_NETLIST=$(abspath $(EQUIV_NETLIST)) > /dev/null
 	tclsh tools/equivalence.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) $(RTL_FILES)
 
