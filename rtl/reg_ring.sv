@@ -141,7 +141,16 @@ module reg_ring (
   assign update_flip = update_synced ^ update_seen;
 
   // The shadow is stable from the update toggle until the next ring_load
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic control_clk;
+
+  clock_gate u_gate_control (
+    .clk(clk),
+    .en(update_flip),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= CONTROL_RESET;
     end else if (update_flip) begin
@@ -175,5 +184,12 @@ module reg_ring (
   assign gain = control[47:32];
   assign loop_gains = control[31:16];
   assign phase_offset = control[15:0];
+
+  // Checks
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  a_control_phase: assert property (@(posedge clk) disable iff (in_reset) !update_flip |=> $stable(control));
 
 endmodule
