@@ -45,23 +45,38 @@ module correlator #(
   localparam logic signed [9:0] FIRST_FETCH = 10'(LAST_POINT + LAGS / 2 - 1);
 
   // Sample input registers
+  // The fields are read only while in_valid is high, so they load on the sample phase alone.
   logic        in_valid;
   logic [23:0] in_rgb;
   logic        in_dir;
   logic        in_first;
   logic        in_last;
   logic        in_lock;
+  logic        input_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+    end else begin
+      in_valid <= smp_valid;
+    end
+  end
+
+  clock_gate u_gate_input (
+    .clk(clk),
+    .en(smp_valid),
+    .scan_en(scan_en),
+    .gclk(input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_rgb <= '0;
       in_dir <= 1'b0;
       in_first <= 1'b0;
       in_last <= 1'b0;
       in_lock <= 1'b0;
-    end else begin
-      in_valid <= smp_valid;
+    end else if (smp_valid) begin
       in_rgb <= smp_rgb;
       in_dir <= smp_dir;
       in_first <= smp_first;
@@ -483,5 +498,13 @@ module correlator #(
       hold_data <= hold_pick;
     end
   end
+
+  // Checks
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  a_input_phase: assert property (@(posedge clk) disable iff (in_reset) !smp_valid |=> $stable({in_rgb, in_dir, in_first, in_last, in_lock}));
+  a_input_current: assert property (@(posedge clk) disable iff (in_reset) in_valid |-> {in_rgb, in_dir, in_first, in_last, in_lock} == $past({smp_rgb, smp_dir, smp_first, smp_last, smp_lock}));
 
 endmodule
