@@ -87,23 +87,35 @@ module correlator #(
 
   // Window tracking
   // An unlocked sample closes the window for good, so its last point never comes.
+  // The window registers and the luminance stage load only on samples that open or continue
+  // a window. The luminance stage is read only under y_take, which needs such a sample.
   logic        window_open;
   logic [10:0] sample_count;
+  logic        window_step;
   logic        take;
   logic [10:0] sample_index;
+  logic        luma_clk;
 
-  assign take = in_valid & in_lock & (in_first | window_open);
+  assign window_step = in_valid & (in_first | window_open);
+  assign take = window_step & in_lock;
   assign sample_index = in_first ? 11'd0 : sample_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_luma (
+    .clk(clk),
+    .en(window_step),
+    .scan_en(scan_en),
+    .gclk(luma_clk)
+  );
+
+  always_ff @(posedge luma_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
       sample_count <= '0;
-    end else if (in_valid) begin
+    end else if (window_step) begin
       if (in_first) begin
         window_open <= in_lock & ~in_last;
         sample_count <= 11'd1;
-      end else if (window_open) begin
+      end else begin
         if (!in_lock || in_last || sample_count == 11'(WINDOW_SAMPLES - 1)) begin
           window_open <= 1'b0;
         end
@@ -125,11 +137,17 @@ module correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y_take <= 1'b0;
+    end else begin
+      y_take <= take;
+    end
+  end
+
+  always_ff @(posedge luma_clk or negedge rst_n) begin
+    if (!rst_n) begin
       y_luma <= '0;
       y_index <= '0;
       y_dir <= 1'b0;
-    end else begin
-      y_take <= take;
+    end else if (window_step) begin
       y_luma <= luma_sum;
       y_index <= sample_index;
       y_dir <= in_dir;
@@ -506,5 +524,7 @@ module correlator #(
 
   a_input_phase: assert property (@(posedge clk) disable iff (in_reset) !smp_valid |=> $stable({in_rgb, in_dir, in_first, in_last, in_lock}));
   a_input_current: assert property (@(posedge clk) disable iff (in_reset) in_valid |-> {in_rgb, in_dir, in_first, in_last, in_lock} == $past({smp_rgb, smp_dir, smp_first, smp_last, smp_lock}));
+  a_luma_phase: assert property (@(posedge clk) disable iff (in_reset) !window_step |=> $stable({window_open, sample_count, y_luma, y_index, y_dir}));
+  a_luma_current: assert property (@(posedge clk) disable iff (in_reset) y_take |-> {y_luma, y_index, y_dir} == $past({luma_sum, sample_index, in_dir}));
 
 endmodule
