@@ -164,23 +164,35 @@ module correlator #(
   logic signed [15:0] point_value;
   logic [8:0]         point_index;
   logic               point_forward;
+  logic               point_clk;
 
   assign luma_term = (y_index[1] == y_dir) ? $signed({2'b00, y_luma}) : -$signed({2'b00, y_luma});
   assign group_next = (y_index[1:0] == 2'd0) ? luma_term : group_sum + luma_term;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_sum <= '0;
       point_valid <= 1'b0;
+    end else begin
+      point_valid <= y_take & (y_index[1:0] == 2'd3);
+    end
+  end
+
+  clock_gate u_gate_point (
+    .clk(clk),
+    .en(y_take),
+    .scan_en(scan_en),
+    .gclk(point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_sum <= '0;
       point_value <= '0;
       point_index <= '0;
       point_forward <= 1'b0;
-    end else begin
-      point_valid <= y_take & (y_index[1:0] == 2'd3);
-      if (y_take) begin
-        group_sum <= group_next;
-      end
-      if (y_take && y_index[1:0] == 2'd3) begin
+    end else if (y_take) begin
+      group_sum <= group_next;
+      if (y_index[1:0] == 2'd3) begin
         point_value <= 16'(group_next >>> 2);
         point_index <= y_index[10:2];
         point_forward <= y_dir;
@@ -526,5 +538,7 @@ module correlator #(
   a_input_current: assert property (@(posedge clk) disable iff (in_reset) in_valid |-> {in_rgb, in_dir, in_first, in_last, in_lock} == $past({smp_rgb, smp_dir, smp_first, smp_last, smp_lock}));
   a_luma_phase: assert property (@(posedge clk) disable iff (in_reset) !window_step |=> $stable({window_open, sample_count, y_luma, y_index, y_dir}));
   a_luma_current: assert property (@(posedge clk) disable iff (in_reset) y_take |-> {y_luma, y_index, y_dir} == $past({luma_sum, sample_index, in_dir}));
+  a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({group_sum, point_value, point_index, point_forward}));
+  a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_index, point_forward} == $past({16'(group_next >>> 2), y_index[10:2], y_dir}));
 
 endmodule
