@@ -205,16 +205,18 @@ module correlator #(
   logic        bank;
   logic        write_start;
   logic        last_write;
+  logic        even_load;
   logic [15:0] even_value;
+  logic        even_clk;
 
   assign write_start = point_valid & point_forward & point_index[0];
   assign last_write = write_start & (point_index == 9'(LAST_POINT));
+  assign even_load = point_valid & point_forward & ~point_index[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank <= 1'b1;
       pair_valid <= 1'b0;
-      even_value <= '0;
     end else begin
       if (pair_start) begin
         bank <= ~bank;
@@ -224,9 +226,21 @@ module correlator #(
       end else if (last_write) begin
         pair_valid <= 1'b1;
       end
-      if (point_valid && point_forward && !point_index[0]) begin
-        even_value <= point_value;
-      end
+    end
+  end
+
+  clock_gate u_gate_even (
+    .clk(clk),
+    .en(even_load),
+    .scan_en(scan_en),
+    .gclk(even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_value <= '0;
+    end else if (even_load) begin
+      even_value <= point_value;
     end
   end
 
@@ -540,5 +554,6 @@ module correlator #(
   a_luma_current: assert property (@(posedge clk) disable iff (in_reset) y_take |-> {y_luma, y_index, y_dir} == $past({luma_sum, sample_index, in_dir}));
   a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({group_sum, point_value, point_index, point_forward}));
   a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_index, point_forward} == $past({16'(group_next >>> 2), y_index[10:2], y_dir}));
+  a_even_phase: assert property (@(posedge clk) disable iff (in_reset) !even_load |=> $stable(even_value));
 
 endmodule
