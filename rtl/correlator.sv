@@ -253,6 +253,8 @@ module correlator #(
   logic [4:0]        fetch_credit;
   logic [1:0]        fetch_step;
   logic              fetch_busy;
+  logic              fetch_active;
+  logic              fetch_clk;
   logic              fetch_in_line;
   logic              read_start;
   logic              shift;
@@ -265,6 +267,17 @@ module correlator #(
   assign read_start = fetch_busy & (fetch_step == 2'd0) & fetch_in_line & ~write_start;
   assign shift = fetch_busy & (((fetch_step == 2'd0) & ~fetch_in_line) | (fetch_step == 2'd3));
 
+  // Every load of the fetch registers and of mem_addr needs a point, a waiting issue,
+  // fetch credit or a read in progress.
+  assign fetch_active = point_valid | issue_wait | fetch_busy | (fetch_step != 2'd0);
+
+  clock_gate u_gate_fetch (
+    .clk(clk),
+    .en(fetch_active),
+    .scan_en(scan_en),
+    .gclk(fetch_clk)
+  );
+
   always_comb begin
     shift_value = '0;
     if (fetch_in_line) begin
@@ -272,7 +285,7 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index <= '0;
       fetch_credit <= '0;
@@ -314,17 +327,21 @@ module correlator #(
       mem_men <= '0;
       mem_wen <= 1'b0;
       mem_ren <= 1'b0;
-      mem_addr <= '0;
     end else begin
       mem_men[0] <= (write_start | read_start) & ~bank;
       mem_men[1] <= (write_start | read_start) & bank;
       mem_wen <= write_start;
       mem_ren <= read_start;
-      if (write_start) begin
-        mem_addr <= point_index[8:1];
-      end else if (read_start) begin
-        mem_addr <= fetch_index[8:1];
-      end
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else if (write_start) begin
+      mem_addr <= point_index[8:1];
+    end else if (read_start) begin
+      mem_addr <= fetch_index[8:1];
     end
   end
 
@@ -555,5 +572,6 @@ module correlator #(
   a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({group_sum, point_value, point_index, point_forward}));
   a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_index, point_forward} == $past({16'(group_next >>> 2), y_index[10:2], y_dir}));
   a_even_phase: assert property (@(posedge clk) disable iff (in_reset) !even_load |=> $stable(even_value));
+  a_fetch_phase: assert property (@(posedge clk) disable iff (in_reset) !fetch_active |=> $stable({fetch_index, fetch_credit, fetch_step, mem_addr}));
 
 endmodule
