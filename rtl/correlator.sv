@@ -541,7 +541,13 @@ module correlator #(
   end
 
   // Holding bank read, one cycle after the address
+  // The loop filter reads hold_data only in its scan. The scan addresses word 0 in the cycle
+  // after third_done, then counts hold_addr up from 0, so the read register loads only in
+  // that cycle and while hold_addr is not 0.
   logic [31:0] hold_pick;
+  logic        third_done_q;
+  logic        hold_read;
+  logic        hold_data_clk;
 
   always_comb begin
     hold_pick = '0;
@@ -554,8 +560,25 @@ module correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_data <= '0;
+      third_done_q <= 1'b0;
     end else begin
+      third_done_q <= third_done;
+    end
+  end
+
+  assign hold_read = third_done_q | (hold_addr != 5'd0);
+
+  clock_gate u_gate_hold_data (
+    .clk(clk),
+    .en(hold_read),
+    .scan_en(scan_en),
+    .gclk(hold_data_clk)
+  );
+
+  always_ff @(posedge hold_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_data <= '0;
+    end else if (hold_read) begin
       hold_data <= hold_pick;
     end
   end
@@ -573,5 +596,7 @@ module correlator #(
   a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_index, point_forward} == $past({16'(group_next >>> 2), y_index[10:2], y_dir}));
   a_even_phase: assert property (@(posedge clk) disable iff (in_reset) !even_load |=> $stable(even_value));
   a_fetch_phase: assert property (@(posedge clk) disable iff (in_reset) !fetch_active |=> $stable({fetch_index, fetch_credit, fetch_step, mem_addr}));
+  a_hold_data_phase: assert property (@(posedge clk) disable iff (in_reset) !hold_read |=> $stable(hold_data));
+  a_hold_data_current: assert property (@(posedge clk) disable iff (in_reset) hold_addr != 5'd0 |-> hold_data == $past(hold_pick));
 
 endmodule
