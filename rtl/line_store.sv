@@ -122,7 +122,22 @@ module line_store (
   assign write_slot = take_slot ? lowest_free_slot : writing_slot;
   assign write_x = line_start ? 10'd0 : write_pixel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Writer and slot clock
+  // The writer acts only on a FIFO word and the reader only at a sweep start, so the slot
+  // states, the write registers and the pixel count load on nothing else.
+  logic slot_event;
+  logic write_clk;
+
+  assign slot_event = fifo_valid | sweep_start;
+
+  clock_gate u_gate_write (
+    .clk(clk),
+    .en(slot_event),
+    .scan_en(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pixel <= 10'd0;
     end else if (restart_line || take_slot) begin
@@ -171,11 +186,11 @@ module line_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state <= {4{SLOT_FREE}};
       complete_order <= '0;
-    end else begin
+    end else if (slot_event) begin
       slot_state <= slot_next;
       complete_order <= complete_order_next;
     end
@@ -210,9 +225,12 @@ module line_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_addr_q <= write_x[9:1];
-    write_data_q <= fifo_data[23:0];
+  // The address and data are used only with a bank write, which needs a FIFO word
+  always_ff @(posedge write_clk) begin
+    if (fifo_valid) begin
+      write_addr_q <= write_x[9:1];
+      write_data_q <= fifo_data[23:0];
+    end
   end
 
   // First tap pair (idx-1, idx), addressed straight from the strobe register
@@ -431,5 +449,7 @@ module line_store (
   a_no_bank_conflict: assert property (@(posedge clk) disable iff (in_reset) (write_bank_q & read_bank) == 8'd0);
   a_one_writing: assert property (@(posedge clk) disable iff (in_reset) $onehot0(is_writing));
   a_one_displayed: assert property (@(posedge clk) disable iff (in_reset) $onehot0(is_displayed));
+  a_write_phase: assert property (@(posedge clk) disable iff (in_reset) !slot_event |=> $stable({write_pixel, write_addr_q, write_data_q, slot_state, complete_order}));
+  a_write_current: assert property (@(posedge clk) disable iff (in_reset) write_bank_q != 8'd0 |-> {write_addr_q, write_data_q} == $past({write_x[9:1], fifo_data[23:0]}));
 
 endmodule
