@@ -197,12 +197,25 @@ module line_store (
   end
 
   // Status counters, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A drop or a discard needs a line start from the FIFO, and a repeat a sweep start.
+  logic count_event;
+  logic count_clk;
+
+  assign count_event = (fifo_valid & line_start) | sweep_start;
+
+  clock_gate u_gate_count (
+    .clk(clk),
+    .en(count_event),
+    .scan_en(scan_en),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= 8'd0;
       repeats <= 8'd0;
       discards <= 8'd0;
-    end else begin
+    end else if (count_event) begin
       if (drop_line && drops != 8'hFF)
         drops <= drops + 8'd1;
       if (repeat_line && repeats != 8'hFF)
@@ -451,5 +464,6 @@ module line_store (
   a_one_displayed: assert property (@(posedge clk) disable iff (in_reset) $onehot0(is_displayed));
   a_write_phase: assert property (@(posedge clk) disable iff (in_reset) !slot_event |=> $stable({write_pixel, write_addr_q, write_data_q, slot_state, complete_order}));
   a_write_current: assert property (@(posedge clk) disable iff (in_reset) write_bank_q != 8'd0 |-> {write_addr_q, write_data_q} == $past({write_x[9:1], fifo_data[23:0]}));
+  a_count_phase: assert property (@(posedge clk) disable iff (in_reset) !count_event |=> $stable({drops, repeats, discards}));
 
 endmodule
