@@ -1,0 +1,3 @@
+# gates: u_core.u_line_store.u_gate_write.*
+# The writer's gate stays shut at a sweep start, where the reader hands over a slot
+s/\.en(slot_event)/.en(fifo_valid)/
