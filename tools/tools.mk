@@ -84,3 +84,67 @@ GATING_DIR      := $(FLOW_BUILD)/gating_proof
 .PHONY: gating-proof
 gating-proof: $(NETLIST)
 	tclsh tools/gating_proof.tcl $(GATING_DIR) $(NETLIST) '$(GATING_PATTERNS)' $(RTL_FILES)
+
+# Gates of the correlator, the line store and the ring's control register
+GATING_PATTERNS += u_core.u_correlator.u_gate_input.* u_core.u_correlator.u_gate_luma.* \
+  u_core.u_correlator.u_gate_point.* u_core.u_correlator.u_gate_even.* \
+  u_core.u_correlator.u_gate_fetch.* u_core.u_correlator.u_gate_hold_data.* \
+  u_core.u_line_store.u_gate_write.* u_core.u_line_store.u_gate_count.* \
+  u_core.u_reg_ring.u_gate_control.*
+
+# The proof on a copy of the RTL that each sed script of tests/cases/gating
+# edits, with the gates that its '# gates:' line names. Every case drops a
+# load condition from a gate's enable, so eqcheck must refuse it.
+GATING_CASES_DIR := $(FLOW_BUILD)/gating_cases
+
+.PHONY: gating-proof-bad-case
+gating-proof-bad-case:
+	@for case in tests/cases/gating/*.sed; do \
+	  name=$$(basename $$case .sed); work=$(abspath $(GATING_CASES_DIR))/$$name; \
+	  gates=$$(sed -n 's/^# gates: //p' $$case); \
+	  test -n "$$gates" || { echo "$$case: no '# gates:' line"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/rtl $$work/synth; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    sed -f $$case $$file > $$work/$$file; cmp -s $$file $$work/$$file || changed=$$((changed + 1)); \
+	  done; \
+	  test $$changed -gt 0 || { echo "$$case: changes no RTL file"; exit 1; }; \
+	  $(GATESYN) tools/synth.tcl $$work/synth/fortepiano_chip.v $$work/synth $(SDC) $(addprefix $$work/,$(RTL_FILES)) \
+	    > $$work/synth/synth.log 2>&1 || { echo "$$case: synthesis failed, see $$work/synth/synth.log"; exit 1; }; \
+	  if tclsh tools/gating_proof.tcl $$work/proof $$work/synth/fortepiano_chip.v "$$gates" \
+	       $(addprefix $$work/,$(RTL_FILES)) > $$work/proof.log 2>&1; then \
+	    echo "$$case: the proof passed"; exit 1; \
+	  fi; \
+	  grep -q 'eqcheck exited with' $$work/proof.log || { echo "$$case: the proof did not run"; tail -n 5 $$work/proof.log; exit 1; }; \
+	  echo "$$case: refused, as it must be"; grep -hE 'Verdict:|diagnosis: suspect' $$work/proof/run.log | sed 's/.*\] //'; \
+	done
+
+# Assertions on the gated stages, in the simulator: each sed script of
+# tests/cases/gate_assertions edits a copy of the RTL, and the bench run of
+# its '# run:' line must pass on the RTL and fail on the copy with the
+# assertion of its '# assertion:' line
+GATE_ASSERTION_DIR := $(FLOW_BUILD)/gate_assertions
+KIT_MODELS         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_FILES         = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v $(wildcard model/*.sv) $(wildcard tb/*.sv)
+POPPY_BENCH         = poppy sim --timescale 1ns/1ps -nospecify --top fortepiano_tb --threads 3 --build-threads 3 --seed 1 -Imodel
+
+.PHONY: gate-assertion-cases
+gate-assertion-cases:
+	@for case in tests/cases/gate_assertions/*.sed; do \
+	  name=$$(basename $$case .sed); work=$(GATE_ASSERTION_DIR)/$$name; \
+	  run=$$(sed -n 's/^# run: //p' $$case); assertion=$$(sed -n 's/^# assertion: //p' $$case); \
+	  test -n "$$run" -a -n "$$assertion" || { echo "$$case: no '# run:' or '# assertion:' line"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/rtl; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    sed -f $$case $$file > $$work/$$file; cmp -s $$file $$work/$$file || changed=$$((changed + 1)); \
+	  done; \
+	  test $$changed -gt 0 || { echo "$$case: changes no RTL file"; exit 1; }; \
+	  $(POPPY_BENCH) $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=8.333 > $$work/rtl.log 2>&1 \
+	    || { echo "$$case: $$run fails on the RTL, see $$work/rtl.log"; exit 1; }; \
+	  if grep -q 'assertion failed' $$work/rtl.log; then echo "$$case: an assertion fails on the RTL"; exit 1; fi; \
+	  if $(POPPY_BENCH) $(addprefix $$work/,$(RTL_FILES)) $(BENCH_FILES) $$run +period_ns=8.333 > $$work/edited.log 2>&1; then \
+	    echo "$$case: $$run passes on the edited RTL"; exit 1; \
+	  fi; \
+	  grep -q "Scope: .*\.$$assertion\$$" $$work/edited.log || { echo "$$case: $$assertion did not fail"; tail -n 5 $$work/edited.log; exit 1; }; \
+	  echo "$$case: $$assertion fails, as it must; $$(grep -c "Scope: .*\.$$assertion\$$" $$work/edited.log) times"; \
+	done
