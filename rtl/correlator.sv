@@ -45,23 +45,38 @@ module correlator #(
   localparam logic signed [9:0] FIRST_FETCH = 10'(LAST_POINT + LAGS / 2 - 1);
 
   // Sample input registers
+  // The fields are read only while in_valid is high, so they load on the sample phase alone.
   logic        in_valid;
   logic [23:0] in_rgb;
   logic        in_dir;
   logic        in_first;
   logic        in_last;
   logic        in_lock;
+  logic        input_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+    end else begin
+      in_valid <= smp_valid;
+    end
+  end
+
+  clock_gate u_gate_input (
+    .clk(clk),
+    .en(smp_valid),
+    .scan_en(scan_en),
+    .gclk(input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_rgb <= '0;
       in_dir <= 1'b0;
       in_first <= 1'b0;
       in_last <= 1'b0;
       in_lock <= 1'b0;
-    end else begin
-      in_valid <= smp_valid;
+    end else if (smp_valid) begin
       in_rgb <= smp_rgb;
       in_dir <= smp_dir;
       in_first <= smp_first;
@@ -72,23 +87,35 @@ module correlator #(
 
   // Window tracking
   // An unlocked sample closes the window for good, so its last point never comes.
+  // The window registers and the luminance stage load only on samples that open or continue
+  // a window. The luminance stage is read only under y_take, which needs such a sample.
   logic        window_open;
   logic [10:0] sample_count;
+  logic        window_step;
   logic        take;
   logic [10:0] sample_index;
+  logic        luma_clk;
 
-  assign take = in_valid & in_lock & (in_first | window_open);
+  assign window_step = in_valid & (in_first | window_open);
+  assign take = window_step & in_lock;
   assign sample_index = in_first ? 11'd0 : sample_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_luma (
+    .clk(clk),
+    .en(window_step),
+    .scan_en(scan_en),
+    .gclk(luma_clk)
+  );
+
+  always_ff @(posedge luma_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
       sample_count <= '0;
-    end else if (in_valid) begin
+    end else if (window_step) begin
       if (in_first) begin
         window_open <= in_lock & ~in_last;
         sample_count <= 11'd1;
-      end else if (window_open) begin
+      end else begin
         if (!in_lock || in_last || sample_count == 11'(WINDOW_SAMPLES - 1)) begin
           window_open <= 1'b0;
         end
@@ -110,11 +137,17 @@ module correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y_take <= 1'b0;
+    end else begin
+      y_take <= take;
+    end
+  end
+
+  always_ff @(posedge luma_clk or negedge rst_n) begin
+    if (!rst_n) begin
       y_luma <= '0;
       y_index <= '0;
       y_dir <= 1'b0;
-    end else begin
-      y_take <= take;
+    end else if (window_step) begin
       y_luma <= luma_sum;
       y_index <= sample_index;
       y_dir <= in_dir;
@@ -131,23 +164,35 @@ module correlator #(
   logic signed [15:0] point_value;
   logic [8:0]         point_index;
   logic               point_forward;
+  logic               point_clk;
 
   assign luma_term = (y_index[1] == y_dir) ? $signed({2'b00, y_luma}) : -$signed({2'b00, y_luma});
   assign group_next = (y_index[1:0] == 2'd0) ? luma_term : group_sum + luma_term;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_sum <= '0;
       point_valid <= 1'b0;
+    end else begin
+      point_valid <= y_take & (y_index[1:0] == 2'd3);
+    end
+  end
+
+  clock_gate u_gate_point (
+    .clk(clk),
+    .en(y_take),
+    .scan_en(scan_en),
+    .gclk(point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_sum <= '0;
       point_value <= '0;
       point_index <= '0;
       point_forward <= 1'b0;
-    end else begin
-      point_valid <= y_take & (y_index[1:0] == 2'd3);
-      if (y_take) begin
-        group_sum <= group_next;
-      end
-      if (y_take && y_index[1:0] == 2'd3) begin
+    end else if (y_take) begin
+      group_sum <= group_next;
+      if (y_index[1:0] == 2'd3) begin
         point_value <= 16'(group_next >>> 2);
         point_index <= y_index[10:2];
         point_forward <= y_dir;
@@ -160,16 +205,18 @@ module correlator #(
   logic        bank;
   logic        write_start;
   logic        last_write;
+  logic        even_load;
   logic [15:0] even_value;
+  logic        even_clk;
 
   assign write_start = point_valid & point_forward & point_index[0];
   assign last_write = write_start & (point_index == 9'(LAST_POINT));
+  assign even_load = point_valid & point_forward & ~point_index[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank <= 1'b1;
       pair_valid <= 1'b0;
-      even_value <= '0;
     end else begin
       if (pair_start) begin
         bank <= ~bank;
@@ -179,9 +226,21 @@ module correlator #(
       end else if (last_write) begin
         pair_valid <= 1'b1;
       end
-      if (point_valid && point_forward && !point_index[0]) begin
-        even_value <= point_value;
-      end
+    end
+  end
+
+  clock_gate u_gate_even (
+    .clk(clk),
+    .en(even_load),
+    .scan_en(scan_en),
+    .gclk(even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_value <= '0;
+    end else if (even_load) begin
+      even_value <= point_value;
     end
   end
 
@@ -194,6 +253,8 @@ module correlator #(
   logic [4:0]        fetch_credit;
   logic [1:0]        fetch_step;
   logic              fetch_busy;
+  logic              fetch_active;
+  logic              fetch_clk;
   logic              fetch_in_line;
   logic              read_start;
   logic              shift;
@@ -206,6 +267,17 @@ module correlator #(
   assign read_start = fetch_busy & (fetch_step == 2'd0) & fetch_in_line & ~write_start;
   assign shift = fetch_busy & (((fetch_step == 2'd0) & ~fetch_in_line) | (fetch_step == 2'd3));
 
+  // Every load of the fetch registers and of mem_addr needs a point, a waiting issue,
+  // fetch credit or a read in progress.
+  assign fetch_active = point_valid | issue_wait | fetch_busy | (fetch_step != 2'd0);
+
+  clock_gate u_gate_fetch (
+    .clk(clk),
+    .en(fetch_active),
+    .scan_en(scan_en),
+    .gclk(fetch_clk)
+  );
+
   always_comb begin
     shift_value = '0;
     if (fetch_in_line) begin
@@ -213,7 +285,7 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index <= '0;
       fetch_credit <= '0;
@@ -255,17 +327,21 @@ module correlator #(
       mem_men <= '0;
       mem_wen <= 1'b0;
       mem_ren <= 1'b0;
-      mem_addr <= '0;
     end else begin
       mem_men[0] <= (write_start | read_start) & ~bank;
       mem_men[1] <= (write_start | read_start) & bank;
       mem_wen <= write_start;
       mem_ren <= read_start;
-      if (write_start) begin
-        mem_addr <= point_index[8:1];
-      end else if (read_start) begin
-        mem_addr <= fetch_index[8:1];
-      end
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else if (write_start) begin
+      mem_addr <= point_index[8:1];
+    end else if (read_start) begin
+      mem_addr <= fetch_index[8:1];
     end
   end
 
@@ -465,7 +541,13 @@ module correlator #(
   end
 
   // Holding bank read, one cycle after the address
+  // The loop filter reads hold_data only in its scan. The scan addresses word 0 in the cycle
+  // after third_done, then counts hold_addr up from 0, so the read register loads only in
+  // that cycle and while hold_addr is not 0.
   logic [31:0] hold_pick;
+  logic        third_done_q;
+  logic        hold_read;
+  logic        hold_data_clk;
 
   always_comb begin
     hold_pick = '0;
@@ -478,10 +560,43 @@ module correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_data <= '0;
+      third_done_q <= 1'b0;
     end else begin
+      third_done_q <= third_done;
+    end
+  end
+
+  assign hold_read = third_done_q | (hold_addr != 5'd0);
+
+  clock_gate u_gate_hold_data (
+    .clk(clk),
+    .en(hold_read),
+    .scan_en(scan_en),
+    .gclk(hold_data_clk)
+  );
+
+  always_ff @(posedge hold_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_data <= '0;
+    end else if (hold_read) begin
       hold_data <= hold_pick;
     end
   end
+
+  // Checks
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  a_input_phase: assert property (@(posedge clk) disable iff (in_reset) !smp_valid |=> $stable({in_rgb, in_dir, in_first, in_last, in_lock}));
+  a_input_current: assert property (@(posedge clk) disable iff (in_reset) in_valid |-> {in_rgb, in_dir, in_first, in_last, in_lock} == $past({smp_rgb, smp_dir, smp_first, smp_last, smp_lock}));
+  a_luma_phase: assert property (@(posedge clk) disable iff (in_reset) !window_step |=> $stable({window_open, sample_count, y_luma, y_index, y_dir}));
+  a_luma_current: assert property (@(posedge clk) disable iff (in_reset) y_take |-> {y_luma, y_index, y_dir} == $past({luma_sum, sample_index, in_dir}));
+  a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({group_sum, point_value, point_index, point_forward}));
+  a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_index, point_forward} == $past({16'(group_next >>> 2), y_index[10:2], y_dir}));
+  a_even_phase: assert property (@(posedge clk) disable iff (in_reset) !even_load |=> $stable(even_value));
+  a_fetch_phase: assert property (@(posedge clk) disable iff (in_reset) !fetch_active |=> $stable({fetch_index, fetch_credit, fetch_step, mem_addr}));
+  a_hold_data_phase: assert property (@(posedge clk) disable iff (in_reset) !hold_read |=> $stable(hold_data));
+  a_hold_data_current: assert property (@(posedge clk) disable iff (in_reset) hold_addr != 5'd0 |-> hold_data == $past(hold_pick));
 
 endmodule

@@ -103,28 +103,37 @@ bench-sim-case:
 	  echo "bench-sim passed an RTL copy with a stuck output bit"; exit 1; fi
 	@echo "bench-sim failed the RTL copy with a stuck output bit, as it must"
 
-# The gating proof on a copy of the RTL edited by each sed script of
-# tests/cases/gating, synthesized apart, which must fail
+# Gates of the correlator, the line store and the ring's control register
+GATING_PATTERNS += u_core.u_correlator.u_gate_input.* u_core.u_correlator.u_gate_luma.* \
+  u_core.u_correlator.u_gate_point.* u_core.u_correlator.u_gate_even.* \
+  u_core.u_correlator.u_gate_fetch.* u_core.u_correlator.u_gate_hold_data.* \
+  u_core.u_line_store.u_gate_write.* u_core.u_line_store.u_gate_count.* \
+  u_core.u_reg_ring.u_gate_control.*
+
+# The proof on a copy of the RTL that each sed script of tests/cases/gating
+# edits, with the gates that its '# gates:' line names. Every case drops a
+# load condition from a gate's enable, so eqcheck must refuse it.
 GATING_CASES_DIR := $(FLOW_BUILD)/gating_cases
 
 .PHONY: gating-proof-bad-case
 gating-proof-bad-case:
 	@for case in tests/cases/gating/*.sed; do \
-	  work=$(GATING_CASES_DIR)/$$(basename $$case .sed); \
-	  rm -rf $$work; mkdir -p $$work/rtl $$work/synth; copies=""; changed=0; \
+	  name=$$(basename $$case .sed); work=$(abspath $(GATING_CASES_DIR))/$$name; \
+	  gates=$$(sed -n 's/^# gates: //p' $$case); \
+	  test -n "$$gates" || { echo "$$case: no '# gates:' line"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/rtl $$work/synth; changed=0; \
 	  for file in $(RTL_FILES); do \
-	    sed -f $$case $$file > $$work/rtl/$$(basename $$file); \
-	    cmp -s $$file $$work/rtl/$$(basename $$file) || changed=$$((changed + 1)); \
-	    copies="$$copies $$work/rtl/$$(basename $$file)"; \
+	    sed -f $$case $$file > $$work/$$file; cmp -s $$file $$work/$$file || changed=$$((changed + 1)); \
 	  done; \
-	  if [ $$changed -eq 0 ]; then echo "$$case: changes no RTL file"; exit 1; fi; \
-	  $(GATESYN) tools/synth.tcl $$work/synth/fortepiano_chip.v $$work/synth $(SDC) $$copies \
+	  test $$changed -gt 0 || { echo "$$case: changes no RTL file"; exit 1; }; \
+	  $(GATESYN) tools/synth.tcl $$work/synth/fortepiano_chip.v $$work/synth $(SDC) $(addprefix $$work/,$(RTL_FILES)) \
 	    > $$work/synth/synth.log 2>&1 || { echo "$$case: synthesis failed, see $$work/synth/synth.log"; exit 1; }; \
-	  if GATING_THREADS=$(GATING_THREADS) tclsh tools/gating_proof.tcl $$work/proof $$work/synth/fortepiano_chip.v \
-	      '$(GATING_PATTERNS)' $$copies > $$work/proof.log 2>&1; then \
-	    echo "$$case: the proof passed, but must fail"; exit 1; fi; \
-	  grep -h 'Verdict:\|gating_proof:' $$work/proof.log | cut -c1-200; \
-	  echo "$$case: the proof fails, as it must"; \
+	  if GATING_THREADS=$(GATING_THREADS) tclsh tools/gating_proof.tcl $$work/proof $$work/synth/fortepiano_chip.v "$$gates" \
+	       $(addprefix $$work/,$(RTL_FILES)) > $$work/proof.log 2>&1; then \
+	    echo "$$case: the proof passed"; exit 1; \
+	  fi; \
+	  grep -q 'eqcheck exited with' $$work/proof.log || { echo "$$case: the proof did not run"; tail -n 5 $$work/proof.log; exit 1; }; \
+	  echo "$$case: refused, as it must be"; grep -hE 'Verdict:|diagnosis: suspect' $$work/proof/run.log | sed 's/.*\] //'; \
 	done
 
 # Unit benches of the gated units, on the RTL, in Poppy
@@ -154,4 +163,35 @@ gate-check-cases:
 	      echo "$$case: $$top $$words fails on $$expect, as it must"; \
 	    else echo "$$case: $$top $$words failed without $$expect, see $$log"; exit 1; fi; \
 	  done || exit 1; \
+	done
+
+# Assertions on the gated stages, in the simulator: each sed script of
+# tests/cases/gate_assertions edits a copy of the RTL, and the bench run of
+# its '# run:' line must pass on the RTL and fail on the copy with the
+# assertion of its '# assertion:' line
+GATE_ASSERTION_DIR := $(FLOW_BUILD)/gate_assertions
+KIT_MODELS         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_FILES         = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v $(wildcard model/*.sv) $(wildcard tb/*.sv)
+POPPY_BENCH         = poppy sim --timescale 1ns/1ps -nospecify --top fortepiano_tb --threads 3 --build-threads 3 --seed 1 -Imodel
+
+.PHONY: gate-assertion-cases
+gate-assertion-cases:
+	@for case in tests/cases/gate_assertions/*.sed; do \
+	  name=$$(basename $$case .sed); work=$(GATE_ASSERTION_DIR)/$$name; \
+	  run=$$(sed -n 's/^# run: //p' $$case); assertion=$$(sed -n 's/^# assertion: //p' $$case); \
+	  test -n "$$run" -a -n "$$assertion" || { echo "$$case: no '# run:' or '# assertion:' line"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/rtl; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    sed -f $$case $$file > $$work/$$file; cmp -s $$file $$work/$$file || changed=$$((changed + 1)); \
+	  done; \
+	  test $$changed -gt 0 || { echo "$$case: changes no RTL file"; exit 1; }; \
+	  $(POPPY_BENCH) $(RTL_FILES) $(BENCH_FILES) $$run +period_ns=8.333 > $$work/rtl.log 2>&1 \
+	    || { echo "$$case: $$run fails on the RTL, see $$work/rtl.log"; exit 1; }; \
+	  if grep -q 'assertion failed' $$work/rtl.log; then echo "$$case: an assertion fails on the RTL"; exit 1; fi; \
+	  if $(POPPY_BENCH) $(addprefix $$work/,$(RTL_FILES)) $(BENCH_FILES) $$run +period_ns=8.333 > $$work/edited.log 2>&1; then \
+	    echo "$$case: $$run passes on the edited RTL"; exit 1; \
+	  fi; \
+	  grep -q "Scope: .*\.$$assertion\$$" $$work/edited.log || { echo "$$case: $$assertion did not fail"; tail -n 5 $$work/edited.log; exit 1; }; \
+	  echo "$$case: $$assertion fails, as it must; $$(grep -c "Scope: .*\.$$assertion\$$" $$work/edited.log) times"; \
 	done

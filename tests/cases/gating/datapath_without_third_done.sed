@@ -1,2 +1,3 @@
+# gates: u_core.u_loop_filter.u_gate_datapath.*
 # The loop filter's gate stays closed in the cycle that third_done leaves IDLE
 s/assign datapath_enable = state != IDLE || third_done;/assign datapath_enable = state != IDLE;/
