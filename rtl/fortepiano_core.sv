@@ -214,6 +214,7 @@ module fortepiano_core (
   position_gen u_position_gen (
     .clk(clk_core),
     .rst_n(rst_dp_n),
+    .scan_en(scan_en),
     .mir_zc(mir_zc),
     .mir_lock(mir_lock),
     .las_phase(las_phase),

@@ -12,6 +12,7 @@
 module position_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mir_zc,
   input  logic        mir_lock,
   input  logic        las_phase,
@@ -224,6 +225,41 @@ module position_gen (
     end
   end
 
+  // Slot ahead
+  //
+  // las_phase of the previous cycle says whether the coming edge is a sample
+  // slot, because las_clk toggles on every edge. The phase gates and the
+  // multiplier turn use this flop to keep the long las_phase net off their
+  // paths. It equals slot in every cycle after a reset, since both resets
+  // release together.
+  logic coming_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coming_slot <= 1'b1;
+    end else begin
+      coming_slot <= las_phase;
+    end
+  end
+
+  // Phase clocks of the scan law and the strobe register
+  logic slot_clk;
+  logic between_slots_clk;
+
+  clock_gate u_gate_slot (
+    .clk    (clk),
+    .en     (coming_slot),
+    .scan_en(scan_en),
+    .gclk   (slot_clk)
+  );
+
+  clock_gate u_gate_between_slots (
+    .clk    (clk),
+    .en     (~coming_slot),
+    .scan_en(scan_en),
+    .gclk   (between_slots_clk)
+  );
+
   // Active window
   //
   // rel = signed(phase - centre) is phase[30:0] read as 31-bit two's
@@ -357,23 +393,25 @@ module position_gen (
   logic [17:0] law_position;
 
   scan_law u_scan_law (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .phase       (phase),
-    .corr_phase  (corr_phase_applied),
-    .phase_offset(offset_copy),
-    .gain        (gain_copy),
-    .corr_nl     (corr_nl_applied),
-    .las_phase   (las_phase),
-    .in_valid    (window_sample),
-    .in_first    (window_open),
-    .in_last     (window_end),
-    .in_forward  (sample_forward),
-    .out_valid   (law_valid),
-    .out_first   (law_first),
-    .out_last    (law_last),
-    .out_forward (law_forward),
-    .position    (law_position)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .phase            (phase),
+    .corr_phase       (corr_phase_applied),
+    .phase_offset     (offset_copy),
+    .gain             (gain_copy),
+    .corr_nl          (corr_nl_applied),
+    .slot_clk         (slot_clk),
+    .between_slots_clk(between_slots_clk),
+    .coming_slot      (coming_slot),
+    .in_valid         (window_sample),
+    .in_first         (window_open),
+    .in_last          (window_end),
+    .in_forward       (sample_forward),
+    .out_valid        (law_valid),
+    .out_first        (law_first),
+    .out_last         (law_last),
+    .out_forward      (law_forward),
+    .position         (law_position)
   );
 
   // Position strobe register
@@ -381,11 +419,20 @@ module position_gen (
   // It loads on sample slots only and holds zeros outside a window. strobe
   // itself is a one-cycle pulse in the cycle after the slot. A sample's lock
   // bit needs the lock flag at its own strobe and at its window's first one.
+  // The fields behind the slot gate test coming_slot, the gate's enable, in
+  // place of slot.
   logic window_lock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe <= 1'b0;
+    end else begin
+      strobe <= slot && law_valid;
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       idx <= 10'd0;
       frac <= 8'd0;
       s_dir <= 1'b0;
@@ -394,11 +441,10 @@ module position_gen (
       s_lock <= 1'b0;
       window_lock <= 1'b0;
     end else begin
-      strobe <= slot && law_valid;
-      if (slot && law_valid && law_first) begin
+      if (coming_slot && law_valid && law_first) begin
         window_lock <= locked;
       end
-      if (slot) begin
+      if (coming_slot) begin
         s_dir <= law_valid && law_forward;
         s_first <= law_valid && law_first;
         s_last <= law_valid && law_last;
@@ -413,5 +459,13 @@ module position_gen (
       end
     end
   end
+
+  // Checks
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  a_slot_phase: assert property (@(posedge clk) disable iff (in_reset) coming_slot |-> slot);
+  a_between_slots_phase: assert property (@(posedge clk) disable iff (in_reset) !coming_slot |-> !slot);
 
 endmodule

@@ -14,7 +14,9 @@ module scan_law (
   input  logic [15:0] phase_offset,
   input  logic [15:0] gain,
   input  logic [15:0] corr_nl,
-  input  logic        las_phase,
+  input  logic        slot_clk,
+  input  logic        between_slots_clk,
+  input  logic        coming_slot,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic        in_last,
@@ -67,21 +69,6 @@ module scan_law (
   assign out_last = flags[STAGES - 1][1];
   assign out_forward = flags[STAGES - 1][0];
 
-  // Slot ahead
-  //
-  // las_phase of the previous cycle says whether the coming edge is a sample
-  // slot, because las_clk toggles on every edge. We use it for the multiplier
-  // turn to keep the long las_phase net off the multiplier path.
-  logic coming_slot;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coming_slot <= 1'b1;
-    end else begin
-      coming_slot <= las_phase;
-    end
-  end
-
   // Stage 1: displayed phase
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] theta;
@@ -92,10 +79,10 @@ module scan_law (
     theta = phase + {{4{corr_phase[27]}}, corr_phase} + {{4{phase_offset[15]}}, phase_offset, 12'd0};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       theta_top <= 18'd0;
-    end else begin
+    end else if (coming_slot) begin
       theta_top <= theta[31:14];
     end
   end
@@ -123,13 +110,13 @@ module scan_law (
     .slope(table_slope)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge between_slots_clk or negedge rst_n) begin
     if (!rst_n) begin
       sine <= 15'd0;
       slope <= 8'd0;
       fine <= 8'd0;
       negative_2 <= 1'b0;
-    end else begin
+    end else if (!coming_slot) begin
       sine <= table_sine;
       slope <= table_slope;
       fine <= folded[7:0];
@@ -146,7 +133,7 @@ module scan_law (
 
   assign step_product = slope * fine;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= 15'd0;
       negative_3 <= 1'b0;
@@ -159,7 +146,8 @@ module scan_law (
   // Stages 4 and 5: square, then gain product, on one multiplier
   //
   // We keep bits 30:14 of each product and whether bits 13:0 were nonzero,
-  // which is all that the square's top and the gain term's floor need.
+  // which is all that the square's top and the gain term's floor need. These
+  // registers load on both phases, so they stay on the free clock.
   logic [15:0] multiplier_operand;
   logic [30:0] shared_product;
   logic [16:0] product_top;
@@ -179,10 +167,16 @@ module scan_law (
     if (!rst_n) begin
       product_top <= 17'd0;
       product_sticky <= 1'b0;
-      negative_4 <= 1'b0;
     end else begin
       product_top <= shared_product[30:14];
       product_sticky <= shared_product[13:0] != 14'd0;
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      negative_4 <= 1'b0;
+    end else if (coming_slot) begin
       negative_4 <= negative_3;
     end
   end
@@ -190,10 +184,10 @@ module scan_law (
   // Stage 5: quadratic term t from the square
   logic signed [15:0] quadratic;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       quadratic <= 16'sd0;
-    end else begin
+    end else if (coming_slot) begin
       quadratic <= {~product_top[15], ~product_top[15], product_top[14:1]};
     end
   end
@@ -213,11 +207,11 @@ module scan_law (
     nl_full = quadratic * nl_factor;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge between_slots_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_term <= 18'sd0;
       nl_term <= 17'sd0;
-    end else begin
+    end else if (!coming_slot) begin
       if (negative_4) begin
         gain_term <= -gain_rounded;
       end else begin
