@@ -299,13 +299,44 @@ module position_gen (
     end
   end
 
+  // Window half width
+  //
+  // half follows inc one edge later, and inc changes only in reset and on
+  // edge events, so half loads only on the edge after one. inc_loaded is set
+  // in reset to keep the gate open there: a simulation whose reset is low from
+  // time 0 sees no reset edge, and half then takes its reset value on the
+  // clock edges in reset.
+  logic inc_loaded;
+  logic half_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      inc_loaded <= 1'b1;
+    end else begin
+      inc_loaded <= edge_event;
+    end
+  end
+
+  clock_gate u_gate_half (
+    .clk    (clk),
+    .en     (inc_loaded),
+    .scan_en(scan_en),
+    .gclk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
       half <= HALF_RESET;
+    end else if (inc_loaded) begin
+      half <= {10'd0, inc} * WINDOW_SAMPLES;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_left <= 11'd0;
       window_forward <= 1'b0;
     end else begin
-      half <= {10'd0, inc} * WINDOW_SAMPLES;
       if (window_open) begin
         window_left <= WINDOW_REST;
         window_forward <= phase_forward;
@@ -467,5 +498,6 @@ module position_gen (
 
   a_slot_phase: assert property (@(posedge clk) disable iff (in_reset) coming_slot |-> slot);
   a_between_slots_phase: assert property (@(posedge clk) disable iff (in_reset) !coming_slot |-> !slot);
+  a_half_current: assert property (@(posedge clk) disable iff (in_reset) !inc_loaded |-> half == {10'd0, inc} * WINDOW_SAMPLES);
 
 endmodule
