@@ -243,19 +243,24 @@ module position_gen (
   end
 
   // Phase clocks of the scan law and the strobe register
+  logic slot_enable;
+  logic between_slots_enable;
   logic slot_clk;
   logic between_slots_clk;
 
+  assign slot_enable = coming_slot;
+  assign between_slots_enable = ~coming_slot;
+
   clock_gate u_gate_slot (
     .clk    (clk),
-    .en     (coming_slot),
+    .en     (slot_enable),
     .scan_en(scan_en),
     .gclk   (slot_clk)
   );
 
   clock_gate u_gate_between_slots (
     .clk    (clk),
-    .en     (~coming_slot),
+    .en     (between_slots_enable),
     .scan_en(scan_en),
     .gclk   (between_slots_clk)
   );
@@ -496,8 +501,8 @@ module position_gen (
 
   assign in_reset = ~rst_n;
 
-  a_slot_phase: assert property (@(posedge clk) disable iff (in_reset) coming_slot |-> slot);
-  a_between_slots_phase: assert property (@(posedge clk) disable iff (in_reset) !coming_slot |-> !slot);
+  a_slot_phase: assert property (@(posedge clk) disable iff (in_reset) slot_enable |-> slot);
+  a_between_slots_phase: assert property (@(posedge clk) disable iff (in_reset) between_slots_enable |-> !slot);
   a_half_current: assert property (@(posedge clk) disable iff (in_reset) !inc_loaded |-> half == {10'd0, inc} * WINDOW_SAMPLES);
 
 endmodule

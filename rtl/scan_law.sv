@@ -110,6 +110,9 @@ module scan_law (
     .slope(table_slope)
   );
 
+  // The gate between slots is closed in reset, where coming_slot is set, so a
+  // simulation whose reset is low from time 0 leaves this stage and stage 6
+  // unknown until the second edge after reset. No sample is valid by then.
   always_ff @(posedge between_slots_clk or negedge rst_n) begin
     if (!rst_n) begin
       sine <= 15'd0;
