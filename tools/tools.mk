@@ -80,7 +80,7 @@ equivalence-bad-case:
 # Clock gates of the power groups held open in the RTL, against the
 # synthesized netlist with its gates. GATING_PATTERNS lists the gate cells,
 # as in the reference netlist.
-GATING_PATTERNS ?= u_core.u_loop_filter.* u_core.u_mbist.* u_core.u_resampler.u_phase_* u_core.u_position_gen.*
+GATING_PATTERNS ?= u_core.u_loop_filter.* u_core.u_mbist.* u_core.u_resampler.u_gate_* u_core.u_position_gen.u_gate_*
 GATING_DIR      := $(FLOW_BUILD)/gating_proof
 GATING_THREADS  ?= 4
 
@@ -194,4 +194,42 @@ gate-assertion-cases:
 	  fi; \
 	  grep -q "Scope: .*\.$$assertion\$$" $$work/edited.log || { echo "$$case: $$assertion did not fail"; tail -n 5 $$work/edited.log; exit 1; }; \
 	  echo "$$case: $$assertion fails, as it must; $$(grep -c "Scope: .*\.$$assertion\$$" $$work/edited.log) times"; \
+	done
+
+# Phase assertions of the gates in poppy, on the bench's workload run. Each
+# sed script of tests/cases/phase_assertions changes a gate in a copy of the
+# RTL and names, on a line "# expect: NAME", the assertion that must fail
+# there; the unchanged RTL must pass first.
+PHASE_DIR    := $(FLOW_BUILD)/phase_assertions
+PHASE_KIT_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+PADS_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog
+PHASE_BENCH_FILES   = $(shell python3 -c 'import glob, json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
+  print(" ".join(name for pattern in bench["files"] for name in sorted(glob.glob(pattern))))' $(DESIGN_JSON))
+PHASE_BENCH_PERIOD  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+PHASE_POPPY_BENCH   = poppy sim -v $(PHASE_KIT_VERILOG)/sg13g2_stdcell.v -v $(PHASE_KIT_VERILOG)/sg13g2_udp.v \
+  -v $(PADS_VERILOG)/sg13g2_io.v -Imodel --timescale 1ns/1ps --top fortepiano_tb --threads 3 \
+  +test=workload +period_ns=$(PHASE_BENCH_PERIOD)
+
+.PHONY: phase-assertion-cases
+phase-assertion-cases:
+	@mkdir -p $(PHASE_DIR)
+	@$(PHASE_POPPY_BENCH) $(RTL_FILES) $(PHASE_BENCH_FILES) > $(PHASE_DIR)/unchanged.log 2>&1 \
+	  || { echo "the unchanged RTL fails, see $(PHASE_DIR)/unchanged.log"; exit 1; }
+	@echo "unchanged RTL: $$(tail -n 2 $(PHASE_DIR)/unchanged.log | grep BENCH)"
+	@for case in tests/cases/phase_assertions/*.sed; do \
+	  work=$(PHASE_DIR)/$$(basename $$case .sed); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expected" || { echo "$$case: no expected assertion"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/rtl; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    sed -f $$case $$file > $$work/$$file; cmp -s $$file $$work/$$file || changed=1; \
+	  done; \
+	  test $$changed = 1 || { echo "$$case: changed nothing"; exit 1; }; \
+	  if $(PHASE_POPPY_BENCH) $(addprefix $$work/,$(RTL_FILES)) $(PHASE_BENCH_FILES) > $$work/run.log 2>&1; then \
+	    echo "$$case: the run passed"; exit 1; \
+	  fi; \
+	  grep -q "Scope: .*\.$$expected$$" $$work/run.log || { echo "$$case: $$expected did not fail, see $$work/run.log"; exit 1; }; \
+	  echo "$$case: $$expected fails $$(grep -c "Scope: .*\.$$expected$$" $$work/run.log) times," \
+	    "other assertions $$(grep "Scope: " $$work/run.log | grep -vc "\.$$expected$$")," \
+	    "bench $$(grep -o 'BENCH [A-Z]*' $$work/run.log | tail -n 1)"; \
 	done
