@@ -15,8 +15,10 @@ that the two directions pair up on the screen.
 The chip is one flat sign-off level, ``fortepiano``, with the pad ring in
 ``fortepiano_chip`` and the logic in ``fortepiano_core``. Ports, ring
 registers and the outcome of colliding requests are listed in
-:doc:`interface`. This is release 1.1, which differs from release 1.0 in
-when GAIN and PHASE_OFFSET take effect (`Changes from release 1.0`_).
+:doc:`interface`. This is release 2.0, a low-power respin with the function
+and pins of release 1.1. It puts far more of the registers behind clock
+gates (`Clock gates`_, `Power`_), and its other changes are listed in
+`Changes from release 1.1`_.
 
 Data flow
 ---------
@@ -164,6 +166,229 @@ cell behind each clock pad to the clock pins of the registers and SRAMs.
 The input pads' own pins are left out, because a pad's core-side output is
 at least 208 ps (10% to 90%) at the slow corner into the smallest load of
 its table, and its outer pin carries the board's edge.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the wrapper ``clock_gate`` around sg13g2_slgcp_1, with
+its test enable on scan_en, so a scan shift opens all of them. A gate may
+only cover registers that load on no edge where its enable is low, because a
+shut gate must never stop a change. For each group this follows from the
+load conditions in the RTL, as the tables give, and not from the unit's
+duty. The enable of each new gate is a flop or a small decode of flops, so
+its path is short and the gate can sit at the root of its group's subtree. The clock tree is
+built below the gates, so the buffers behind a shut gate stop as well.
+
+Release 2.0 has 47 gates in front of 3,708 of its 4,891 flops (at
+LAGS = 8). The 16 gates that are new in 2.0 come first, with their instance
+names below ``u_core``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 30 28
+
+   * - Gate
+     - Enable
+     - Registers behind it (flops)
+     - Why they load only while it is open
+   * - ``u_resampler.u_gate_odd_stages``
+     - ``tap_strobe``, ``in_flight[3]``, ``in_flight[5]`` or
+       ``in_flight[7]``
+     - flags_cycle2, 4 and 6, the output flags, t_cycle2,
+       t_squared_cycle2, the four weights, pair_lo, pair_hi, and each
+       colour's product0 to product3 and clipped (384)
+     - Each stage loads only at the end of its own cycle of the sample (1,
+       3, 5 or 7), under that cycle's flag, and the enable is the OR of
+       those flags.
+   * - ``u_resampler.u_gate_even_stages``
+     - ``in_flight[2]``, ``in_flight[4]`` or ``in_flight[6]``
+     - flags_cycle3, 5 and 7, t_cycle3, t_squared_cycle3, t_cubed_cycle3,
+       the cycle-5 weights, and each colour's p0_high to p3_high, p0_low
+       to p3_low and sum (356)
+     - As for the odd stages, in cycles 2, 4 and 6. Samples are two
+       cycles apart, so no stage of one gate loads on an edge of the other.
+   * - ``u_position_gen.u_gate_slot``
+     - ``coming_slot``
+     - theta_top, magnitude, negative_3, negative_4, quadratic, and the
+       strobe register's idx, frac, s_dir, s_first, s_last, s_lock and
+       window_lock (74)
+     - They load only on sample slots, under coming_slot, which equals
+       slot in every cycle after reset.
+   * - ``u_position_gen.u_gate_between_slots``
+     - not ``coming_slot``
+     - sine, slope, fine, negative_2, gain_term, nl_term (67)
+     - They load only on the edges between sample slots.
+   * - ``u_position_gen.u_gate_half``
+     - ``inc_loaded``
+     - half (30)
+     - half is loaded from inc, which changes only in reset and at an edge
+       event. inc_loaded is set on the edge after each edge event and in
+       reset.
+   * - ``u_loop_filter.u_gate_datapath``
+     - ``state`` not IDLE, or ``third_done``
+     - state, step, third, hold_addr, the peak search, the divider,
+       third_lag, the residuals, the PI terms and integrators, CORR_PHASE,
+       CORR_NL, ACCEPTED and RESIDUAL (481)
+     - Nothing loads in IDLE until a third is done. step and hold_addr are
+       zeroed on the way into IDLE, not in it.
+   * - ``u_mbist.u_gate_march``
+     - ``state`` not IDLE, or ``mbist_start`` differs from
+       ``start_previous``
+     - state, element, second, address, start_previous, the BIST port
+       registers, the read check, MBIST_BUSY, MBIST_DONE, MBIST_PASS,
+       MBIST_REFUSED and MBIST_FAIL (44)
+     - start_previous loads only on a change of the request, and every
+       request, accepted or refused, is such a change. The engine loads
+       only in a test or on an accepted start, the read check and
+       MBIST_FAIL only in a test.
+   * - ``u_correlator.u_gate_input``
+     - ``smp_valid``
+     - in_rgb, in_dir, in_first, in_last, in_lock (28)
+     - They load only with a sample, and are read only while in_valid is
+       high in the cycle after.
+   * - ``u_correlator.u_gate_luma``
+     - ``window_step``: ``in_valid`` with ``in_first`` or ``window_open``
+     - window_open, sample_count, y_luma, y_index, y_dir (40)
+     - They load only on a sample that opens or continues a window, and
+       y_take, which reads the luminance stage, needs such a sample.
+   * - ``u_correlator.u_gate_point``
+     - ``y_take``
+     - group_sum, point_value, point_index, point_forward (44)
+     - y_take is their load condition.
+   * - ``u_correlator.u_gate_even``
+     - ``point_valid``, ``point_forward`` and ``point_index[0]`` low
+     - even_value (16)
+     - The enable is its load condition.
+   * - ``u_correlator.u_gate_fetch``
+     - ``point_valid``, ``issue_wait``, fetch credit left, or
+       ``fetch_step`` not 0
+     - fetch_index, fetch_credit, fetch_step, mem_addr (25)
+     - Every load needs a point, a waiting issue, credit or a read step.
+   * - ``u_correlator.u_gate_hold_data``
+     - ``third_done_q``, or ``hold_addr`` not 0
+     - hold_data (32)
+     - The loop filter reads it only in its scan, which addresses word 0
+       in the cycle after third_done and then counts hold_addr up from 0.
+   * - ``u_line_store.u_gate_write``
+     - ``fifo_valid`` or ``sweep_start``
+     - write_pixel, write_addr_q, write_data_q, slot_state,
+       complete_order (59)
+     - The writer acts only on a FIFO word and the reader only at a sweep
+       start. The write address and data load only with a FIFO word.
+   * - ``u_line_store.u_gate_count``
+     - a FIFO word with the line-start flag, or ``sweep_start``
+     - DROPS, REPEATS, DISCARDS (24)
+     - A drop or a discard needs a line start and a repeat a sweep start.
+   * - ``u_reg_ring.u_gate_control``
+     - ``update_flip``
+     - the control registers (61)
+     - They load only when the synchronized update toggle flips.
+
+The other 31 gates come from release 1.1, except its single datapath gate
+of the resampler, which the two phase gates replace. Their registers have no
+load condition of their own, so the gate's enable is their load enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Gate
+     - Enable
+     - Registers behind it (flops)
+   * - ``u_pixel_fifo.g_word[i].u_gate``, 16 on vid_clk
+     - a push into word i
+     - word i (25 each)
+   * - ``u_reg_ring.u_gate_shadow``, on ring_clk
+     - ``ring_load``
+     - the control shadow (61)
+   * - ``u_reg_ring.u_gate_hold``
+     - ``update_flip``
+     - the status hold register (90)
+   * - ``u_line_store.g_bank[n].u_capture_gate``, 8
+     - a read of bank n in the cycle before (``access_slot_q``)
+     - bank n's capture flops (24 each)
+   * - ``u_line_store.u_transport_gate``
+     - ``capture_valid_q``
+     - tap_lo, tap_hi (48)
+   * - ``u_correlator.u_gate_window``
+     - ``shift``
+     - the lag window (16 x LAGS)
+   * - ``u_correlator.u_gate_product``
+     - ``issue``
+     - the carry-save products (64 x LAGS)
+   * - ``u_correlator.u_gate_sum``
+     - ``sum_enable`` or ``sum_clear``
+     - the lag sums (32 x LAGS)
+   * - ``u_correlator.u_gate_hold``
+     - ``copy_enable``
+     - the holding bank (32 x LAGS)
+
+Some registers stay on the free clock although they hold their value for
+many cycles, because they must see edges that no gate of their unit would
+pass, or because a gate would cost timing margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Registers (flops)
+     - Why they stay on the free clock
+   * - loop filter: lock_held, lock_history, lock_at_last, grid_seen,
+       grid_value, gains (38) and third_accept (3)
+     - They load at pair and sweep starts, when no update runs and the
+       datapath gate is shut. Behind it lock_held would stay 0 after
+       reset, so no pair would ever be measured, and LOOP_GAINS would
+       never reach the filters.
+   * - mbist: any_one, all_one (20)
+     - They reduce the SRAM outputs on every edge and are the chip's worst
+       internal setup ends (about +0.31 ns at the slow corner in release
+       1.1). On the free clock they can share the SRAMs' clock leaves, and
+       the long clock path they share with the SRAM pins is credited
+       against the OCV derate (about 0.25 ns). Behind a gate near the root
+       that credit would fall to about 0.1 ns.
+   * - scan law: product_top, product_sticky (18)
+     - The shared multiplier takes the square on one phase and the gain
+       product on the other, so they load on every edge.
+   * - scan law: flags, gain_delay, nl_delay (168)
+     - Delay lines that shift on every edge.
+   * - position_gen: phase (32)
+     - The accumulator adds inc on every edge.
+   * - laser_out: las_clk_q, las_valid_q, las_data_q (26)
+     - The toggle flop and the 25 pad flops share one balanced, ungated
+       branch, because the laser data must reach the pads within
+       0.58 ns of las_clk falling (`Timing budgets`_).
+   * - SRAM clock pins, and the correlator's capture flops at the profile
+       banks' pins (64)
+     - The SRAM read leaves about 1.2 ns for the wire at the slow corner,
+       so the clock pins and the capture flops are balanced against each
+       other. The line store's capture flops keep the gates that they had
+       in release 1.1.
+
+The flops of the enables themselves (in_flight, coming_slot, inc_loaded,
+third_done_q, y_take and the like), the synchronizers and the FIFO pointers
+also stay on the free clock. A few groups that load seldom were not gated in
+this release: the copies of GAIN, PHASE_OFFSET and the corrections, inc,
+the start offsets and the grid divider in position_gen, and the transport
+and staging registers of laser_out, which reset synchronously, so that a
+gate in front of them would have to stay open in reset.
+
+Gated registers keep their resets. rst_n and both soft resets reach them
+asynchronously through the reset synchronizers, so a shut gate does not
+delay a reset. Note that a
+simulation whose rst_n is low from time 0 has no reset edge, and a gated
+register then takes its reset value only on a clock edge in reset. For this
+reason u_gate_half is held open in reset (inc_loaded resets to 1), so that
+half is known from the first edge. u_gate_between_slots is shut in reset
+(coming_slot resets to 1), so the scan law's stages 2 and 6 stay unknown in
+such a simulation until the second edge after reset, before any sample is
+valid.
+
+Assertions in the RTL watch each gate of 2.0 in every simulation: that its
+registers hold while it is shut (``a_write_phase``, ``a_point_phase`` and
+the like), that it opens only on its phase of the sample
+(``a_odd_stages_phase``, ``a_even_stages_phase``, ``a_slot_phase``,
+``a_between_slots_phase``), or that its gated clock pulses only with its
+enable (``a_datapath_clock``, ``a_march_clock``). Synthesis drops them.
 
 Video input
 -----------
@@ -889,6 +1114,158 @@ and no chain ends on a synchronizer's first stage. Clock gates are
 sg13g2_slgcp_1 with the test enable on scan_en. In shift mode each domain
 is shifted by its own clock pin at 25 MHz.
 
+Power
+-----
+
+Release 2.0 must take at most 21.4 mW in the core on the testbench's
+sustained workload (``test=workload``), as the sign-off measures it at the
+typical corner with the extracted parasitics. The core's figure is the
+chip's power less the pads'. Release 1.1 took 26.78 mW there, so 5.38 mW,
+about a fifth, has to go. The pads took 19.68 mW more, which the board
+loads set (8 pF on every laser pin, with las_clk at 60 MHz), so they are
+left out of the target. The target stands as a goal in the chip's sign-off
+configuration. The activity comes from a simulation without cell delays, so
+glitch power is not counted.
+
+The sign-off puts each instance into one class: SRAMs, pads, the clock
+network (tree buffers, inverters and clock gates), registers, and logic for
+the rest. Release 1.1's figures are those of the run record "Power of
+release 1.1". The figures of release 2.0 come from the sign-off of the
+release run, in the generated table that follows.
+
++---------------+----------------------+---------------------------+
+| Class         | Release 1.1 (mW)     | Release 2.0               |
++===============+======================+===========================+
+| Registers     | 14.44                | From the release run's    |
++---------------+----------------------+ sign-off, in the table    |
+| Clock network | 5.47                 | below. The core is the    |
++---------------+----------------------+ whole chip less the pads. |
+| Logic         | 4.55                 |                           |
++---------------+----------------------+                           |
+| SRAMs         | 2.33                 |                           |
++---------------+----------------------+                           |
+| Core          | 26.78                |                           |
++---------------+----------------------+                           |
+| Pads          | 19.68                |                           |
++---------------+----------------------+                           |
+| Chip          | 46.46                |                           |
++---------------+----------------------+---------------------------+
+
+.. include:: tables/power.inc
+
+By unit, release 1.1 spent its power as below. Total counts the unit's
+registers, logic, SRAMs, its own clock subtrees and its share of the shared
+tree buffers. The last column is the register power that the gates of 2.0
+are expected to save, at 36 fJ for every flop clock edge that a gate stops
+(4.3 uW for a flop clocked at 120 MHz), from each gate's duty on the
+workload. For the resampler it is half of the edges that its single gate
+passed in 1.1 (77% of cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops (1.1)
+     - Gates, 1.1 / 2.0
+     - Flops gated in 2.0
+     - Total, 1.1 (mW)
+     - Registers, 1.1 (mW)
+     - Expected saving (mW)
+   * - resampler
+     - 747
+     - 1 / 2
+     - 740
+     - 6.90
+     - 3.97
+     - 1.23
+   * - position_gen
+     - 681
+     - 0 / 3
+     - 171
+     - 6.06
+     - 3.56
+     - 0.43
+   * - line_store
+     - 384
+     - 9 / 11
+     - 323
+     - 4.68
+     - 1.25
+     - 0.29
+   * - loop_filter
+     - 522
+     - 0 / 1
+     - 481
+     - 3.16
+     - 2.26
+     - 2.05
+   * - correlator
+     - 1,422
+     - 4 / 10
+     - 1,337
+     - 2.95
+     - 1.54
+     - 0.66
+   * - laser_out
+     - 76
+     - 0 / 0
+     - 0
+     - 0.89
+     - 0.45
+     - 0
+   * - pixel_fifo
+     - 466
+     - 16 / 16
+     - 400
+     - 0.67
+     - 0.43
+     - 0
+   * - reg_ring
+     - 470
+     - 2 / 3
+     - 212
+     - 0.62
+     - 0.44
+     - 0.26
+   * - mbist
+     - 64
+     - 0 / 1
+     - 44
+     - 0.47
+     - 0.33
+     - 0.19
+   * - video_in
+     - 43
+     - 0 / 0
+     - 0
+     - 0.30
+     - 0.15
+     - 0
+   * - resets
+     - 14
+     - 0 / 0
+     - 0
+     - 0.08
+     - 0.05
+     - 0
+   * - core
+     - 4,889
+     - 32 / 47
+     - 3,708
+     - 26.78
+     - 14.44
+     - 5.11
+
+Release 2.0 adds two flops, third_done_q in the correlator and inc_loaded
+in the position generator. The register savings alone come to about
+5.1 mW, some 0.3 mW short of the 5.38 mW needed, so the target rests on the
+clock buffers that stop below the gates as well, less the gates' own power.
+For scale, in release 1.1 the own clock subtrees of the loop filter, the
+resampler and the position generator took 0.52, 0.92 and 0.69 mW. The
+margin is small, and only the release run shows whether the target is met.
+``make power-record`` on the release run's sign-off gives the same split by
+unit and register group for release 2.0.
+
 Sizes and margins
 -----------------
 
@@ -931,7 +1308,7 @@ Timing budgets
 The SRAM read leaves about 1.2 ns for the wire to the capture flops at the
 slow corner (8.333 - 6.41 x 1.05 - 0.25 - 0.19), so the capture flops sit at
 the pins with no logic in front. The laser data may reach the pad at most
-8.333 - 7.5 - 0.25 = 0.58 ns after las_clk falls, so the 26 pad flops share
+8.333 - 7.5 - 0.25 = 0.58 ns after las_clk falls, so the 25 pad flops share
 one ungated clock branch with the toggle flop. At the slow corner the video
 input pad's falling arc (0.75 ns against 0.16 ns rising) delays vid_clk's
 falling edge, so hold at the falling-edge capture flops is worst there.
@@ -943,28 +1320,62 @@ The chip is one level with no hardened partition, so the sign-off's flat
 timing of the whole layout is the level's own timing, and no separate flat
 run across a hierarchy is needed.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 changes one load enable. In release 1.0 the position generator
+Release 2.0 is built again from RTL by the full flow, with the function,
+pins, register map, timing at the pins, die, pads and SRAMs of release 1.1.
+The testbench and reference model of 1.1 stay as they are, and 2.0 must
+pass them unchanged, sample rate and latency included. The changes lie
+inside the chip:
+
+* Clock gates. Sixteen gates are new, and the resampler's single datapath
+  gate is split into one per phase (`Clock gates`_). Registers that loaded
+  an unchanged value on every edge now load only under their own condition.
+  Two of them hold different values than in 1.1 without any effect at the
+  pins. hold_addr returns to 0 at the end of the divide step, where 1.1 held
+  the last scan address through the filter update, so the correlator's
+  hold_data holds lag 0's sum there. The correlator's input fields no
+  longer follow the resampler's output between samples.
+* Reset trees. Every reset network with more loads than the fanout limit
+  of 8 is built as a planned buffer tree from its synchronizer before the
+  clock tree, and the repairs leave it alone. In 1.1 the datapath reset
+  ran through a chain of 22 repair buffers and reached its last pins
+  5.2 ns after the synchronizer at the slow corner, with +1.87 ns of
+  recovery slack. Its 2,194 pins need a tree of four stages at a fanout
+  of 8.
+* Hold ECO. The hold ECO extracts the routed layout once for each corner,
+  with the capacitance scale that the sign-off gives that corner (1.12 at
+  slow, 1.0 typical, 0.88 fast), and times each corner on its own
+  extraction. Release 1.1 used one extraction for all corners, so at the
+  fast corner it timed 14% more capacitance than the sign-off and saw hold
+  slack that was not there.
+* Timing with metal fill. The sign-off extracts the final DEF, which holds
+  no fill, because the metal fill goes into the GDS alone. ``make
+  fill-timing`` writes the GDS's fill into a copy of the DEF, times both
+  modes at every corner with and without it, and fails on a negative slack
+  with fill. On release 1.1's layout the fill cost the worst setup at most
+  1 ps and added 8 to 24 ps of hold.
+
+Earlier releases
+----------------
+
+Release 1.1 changed one load enable. In release 1.0 the position generator
 copied GAIN and PHASE_OFFSET at every sweep start, so a control load during
 a forward sweep reached the reverse line of the same pair. That pair was
-drawn with two values, and a PHASE_OFFSET step reached it as half a step.
-Release 1.0's capture range therefore had a pair that saw m/2, from which
-the loop could recover by itself. To give every pair the whole step, the
-host had to time its ring_load to a reverse sweep from the mirror
-comparator's output. In release 1.1 the
-copies load at pair starts, on the edge on which the applied corrections
-already load. Both lines of every pair use one GAIN and one PHASE_OFFSET,
-and a write takes effect at most one mirror period after its control load.
+drawn with two values, and a PHASE_OFFSET step reached it as half a step,
+from which the loop could recover by itself. To give every pair the whole
+step, the host had to time its ring_load to a reverse sweep from the mirror
+comparator's output. Since release 1.1 the copies load at pair starts, on
+the edge on which the applied corrections already load, so both lines of
+every pair use one GAIN and one PHASE_OFFSET, and a write takes effect at
+most one mirror period after its control load. The sweep starts, the line
+store's hand-over, the loop filter's copy of LOOP_GAINS at every sweep
+start, the 11 cycles from strobe to pad flop and the sample rate are as in
+release 1.0. Release 1.0's documents did not give the LOOP_GAINS copy,
+which stands in the interface's table of load points since 1.1.
 
-The sweep starts, the line store's hand-over, the loop filter's copy of
-LOOP_GAINS at every sweep start, the 11 cycles from strobe to pad flop and
-the sample rate are as in release 1.0. Release 1.0's documents did not give
-the LOOP_GAINS copy, which now stands in the interface's table of load
-points.
-
-The RTL of release 1.0 stays frozen, and the change is a patch
-(``eco/rtl.patch``) applied to a copy of it. The layout of release 1.1 is
-an ECO on release 1.0's routed database, recorded in
-``runs/2026-12-25-eco1.rst``.
+Release 1.1 was made as a metal-only ECO on release 1.0's routed database,
+with the RTL change as a patch on a copy of 1.0's frozen RTL. Both releases
+are rebuilt from commit 2250b14, which holds that patch and the ECO's
+scripts. Release 2.0 has the change in its RTL.
