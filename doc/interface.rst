@@ -1,9 +1,9 @@
 Fortepiano-LBS interface
 ========================
 
-This page lists what a user of release 1.1 of the chip sees: the pins, the
+This page lists what a user of release 2.0 of the chip sees: the pins, the
 ring registers, and the outcome wherever two requests can meet on one
-address or resource.
+address or resource. Release 2.0 changes nothing here from release 1.1.
 The behaviour behind them is in :doc:`spec`.
 
 Pins
@@ -393,6 +393,10 @@ Where requests meet
        The new gains are copied at the next sweep start.
    * - MBIST_START while either soft reset is 0
      - Refused, MBIST_REFUSED set, the datapath is not disturbed.
+   * - MBIST_START left at 1 in the frames after a refusal
+     - No new request, since only a change from 0 to 1 is one. The host
+       writes MBIST_START = 0 and then 1 again once both soft resets are
+       set, and that request is accepted.
    * - Soft reset released during mbist
      - mbist runs on to its end; the datapath must not be released before
        MBIST_DONE.
@@ -411,18 +415,21 @@ vid_clk edge inside the synchronizer's setup and hold window can be taken
 one clk_core edge later, so a line that completes within a cycle of the
 hand-off can join either sweep.
 
-Changes from release 1.0
+Changes between releases
 ------------------------
+
+Release 2.0 gates the clocks of more registers to save power, and nothing
+on this page changes with it: the pins, the register map, the reset
+values, the load points, the soft-reset timing and every outcome above are
+those of release 1.1.
 
 In release 1.0 the copies of GAIN and PHASE_OFFSET loaded at every sweep
 start. A control load during a forward sweep then reached the reverse sweep
-of the same pair, and that pair was drawn with two values. In release 1.1
+of the same pair, and that pair was drawn with two values. Since release 1.1
 they load at pair starts only, as `Load points`_ gives.
 
-The loop filter's copy of LOOP_GAINS loads at every sweep start in both
-releases. Release 1.0's documents had LOOP_GAINS act from the control load
-and be read at each filter update. That is wrong for a control load early
-in a reverse sweep, because the pair's update then still uses the old gains.
-
-The pins, the register map, the reset values, the soft-reset timing and
-every other outcome above are unchanged.
+The loop filter's copy of LOOP_GAINS has loaded at every sweep start in
+every release. Release 1.0's documents had LOOP_GAINS act from the control
+load and be read at each filter update. That is wrong for a control load
+early in a reverse sweep, because the pair's update then still uses the old
+gains.

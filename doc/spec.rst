@@ -16,7 +16,7 @@ The chip is one flat sign-off level, ``fortepiano``, with the pad ring in
 ``fortepiano_chip`` and the logic in ``fortepiano_core``. Ports, ring
 registers and the outcome of colliding requests are listed in
 :doc:`interface`. This is release 2.0, a low-power respin with the function
-and pins of release 1.1. It puts far more of the registers behind clock
+and pins of release 1.1. It puts more of the registers behind clock
 gates (`Clock gates`_, `Power`_), and its other changes are listed in
 `Changes from release 1.1`_.
 
