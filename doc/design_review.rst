@@ -382,3 +382,104 @@ row 21 no longer arises and the specification no longer derives it.
      - ``loop_gains_load`` (a LOOP_GAINS write in each sweep, checked
        against the model) and ``pair_load`` (GAIN and PHASE_OFFSET loads
        around a pair start), in ``runs/2026-12-25-eco1-bench.rst``
+
+Release 2.0
+-----------
+
+These rows concern the low-power respin, which puts the registers of the
+loop filter, the memory BIST, the resampler and the scan law behind further
+clock gates (:doc:`spec`, section on clock gates). Their bench runs are
+those of release 1.1's testbench, which 2.0 must pass unchanged. Where a row
+names the release run, its figure comes from the full sign-off of 2.0 and
+stands in that run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A loop filter gated off outside its update also stops lock_held,
+       lock_history, lock_at_last, grid_seen, grid_value and gains, which
+       load at pair and sweep starts while no update runs. After reset
+       lock_held stays 0, so no pair is ever measured, CORR_PHASE, CORR_NL,
+       ACCEPTED and RESIDUAL never move, and LOOP_GAINS never reaches the
+       filters.
+     - serious
+     - The sequencer and datapath (481 flops) are behind u_gate_datapath,
+       open while the state is not IDLE or a third is done. The
+       pair-condition registers (38 flops, 0.17 mW in release 1.1) and
+       third_accept stay on the free clock.
+     - ``loop``, ``lock`` (mir_lock falling right after the last strobe of
+       a measured pair), ``thirds`` and ``paired`` on the RTL, and on the
+       final netlist in the release run; ``make gating-proof``, which must
+       refuse the case datapath_without_third_done; a_idle_cleared and
+       a_datapath_clock, each seen to fail on its case in ``make
+       gate-check-cases``
+   * - P2
+     - A March engine gated off outside a test never sets MBIST_REFUSED on
+       a request in mid-sweep. A gate opened only on a rising request lets
+       a refused request load start_previous = 1. The host's following
+       START = 0 is then not seen, the next START = 1 is no edge, and
+       MBIST_DONE never rises.
+     - serious
+     - u_gate_march is open while a test runs or mbist_start differs from
+       start_previous, so start_previous follows every change of the
+       request and a refused request still sets MBIST_REFUSED.
+     - ``mbist`` (refused in mid-sweep, then accepted) on the RTL, and on
+       the final netlist in the release run; the unit bench
+       ``tests/bench/mbist_requests_tb.sv`` of two refusals, then two
+       accepted tests (``make unit-benches``), which fails on the cases
+       that open the gate on rising requests only or only during a test
+       (``make gate-check-cases``); a_start_followed and a_refusal_kept;
+       ``make gating-proof``
+   * - P3
+     - One sample-rate gate per unit breaks pipelines whose stages load on
+       alternate phases. In the resampler t_cycle3, the cycle-5 weights,
+       p*_high, p*_low and sum keep their reset values. In the scan law the
+       shared multiplier's product_top loads on both phases, so quadratic
+       takes the previous sample's gain product once CORR_NL is not 0, and
+       the delay lines shift on every edge.
+     - serious
+     - One gate per phase, enabled from the flops that mark it:
+       u_gate_odd_stages and u_gate_even_stages in the resampler (tap_strobe
+       and in_flight), u_gate_slot and u_gate_between_slots in the position
+       generator (coming_slot). The shared multiplier's registers, the delay
+       lines and the phase accumulator stay on the free clock.
+     - the whole bench on the RTL, and on the final netlist in the release
+       run; an assertion on each phase gate and a_half_current, of which
+       a_odd_stages_phase, a_slot_phase and a_half_current are seen to fail
+       on their cases in ``make phase-assertion-cases``; ``make
+       gating-proof``, which must refuse the case even_enable_without_cycle4
+   * - P4
+     - The plan's basis was wrong. An idle flop clocked on every edge takes
+       about 4.3 uW, not 2.6 uW, only 1,883 flops are clocked on every
+       edge, and the resampler's gate already opens on 77% of cycles. With
+       the measured figures the planned groups save about 3.8 mW of
+       register power and about 1.0 mW in their clock buffers, short of the
+       5.38 mW that the target needs.
+     - minor
+     - The measured figures replace the plan's, every gated group is listed
+       with its expected saving, and further groups are gated (six in the
+       correlator, two in the line store, the ring's control register and
+       the window half width). The target of 21.4 mW is kept.
+     - the run record "Power of release 1.1" and the same record made with
+       ``make power-record`` on the release run, by class, unit and
+       register group; the sign-off's goal on core power in the release run
+   * - P5
+     - mbist's any_one and all_one are the chip's worst setup ends (+0.277
+       ns at all_one[7] at the slow corner in release 1.1) and share bank
+       7's clock leaf, whose common path gives 0.246 ns of reconvergence
+       credit. Behind a March gate near the root the credit falls to about
+       0.105 ns, which takes about 0.14 ns off the slack before any new
+       skew.
+     - minor
+     - The reduction flops stay off the March gate, on the free clock
+       beside the SRAM pins, so they can keep sharing the SRAMs' clock
+       leaves.
+     - the sign-off's setup report at the slow corner on the 20 reduction
+       ends with their common clock point, in the release run
