@@ -6,19 +6,17 @@ integrating it means the package, the board, the host's video output, the
 laser driver and the test program. The behaviour is in :doc:`spec` and the
 pins and registers in :doc:`interface`. These notes collect what the package
 and board teams and the host's designers need, with the figures that the
-layout measured. Every table names the run it came from. The tables in
-``doc/tables/`` are generated (see `Rebuilding the views`_), so a later
-run's figures replace them with one command.
+layout measured.
 
-The figures below are those of release 1.1, run ``release-1.1``: ``make
-signoff`` from a clean checkout of commit 8fb02a1, which ends for both
-releases at SIGNOFF OPEN with one item open (the top layer of signal nets,
-which the own top-layer check stands in for, see the README) and every own
-check passed on both layouts. The chip is therefore not signed off.
-Release 1.1 is a metal-only change of 1.0's layout that moves the load of
-GAIN and PHASE_OFFSET to the pair start (`Ring writes`_), so the bond
-list, board timing, laser skew, power and IR drop are those of 1.0 (run
-``release``, commit 775073b) within a picosecond.
+Release 2.0 has the function, pins, die and pad ring of release 1.1, and
+puts more of its registers behind clock gates to lower the core's power
+(:doc:`spec`, section on power). Nothing that the board or the host sees
+changes with it. The tables of the bond list, the board timing and the
+power come from the release run. ``make handoff-notes RUN=NAME`` writes
+them into ``doc/tables/`` from that run's own checks and sign-off, with the
+run's name in the first line of each file (`Rebuilding the views`_). They are
+never edited by hand, because the next run of the command overwrites them.
+The README gives the sign-off's verdict for each release.
 
 Package and bond list
 ---------------------
@@ -39,9 +37,8 @@ signal pins switch at IOVDD levels.
 
 ``make check-bond-list`` reads the pad and bond-pad positions from the final
 DEF, numbers the leads anticlockwise from the top of the west side, and
-compares lead, side, pad cell and signal with the pinout. In run release-1.1 all 68
-bonded leads matched and the eight no-connect slots were empty. The bond
-list it wrote is:
+compares lead, side, pad cell and signal with the pinout, and fails on any
+lead that differs. The bond list it wrote is:
 
 .. include:: tables/bond_list.inc
 
@@ -51,17 +48,21 @@ Power and supplies
 The sign-off measures power on the testbench's sustained workload
 (``test=workload``) at the typical corner with the extracted parasitics. Its
 activity comes from a simulation without cell delays, so glitch power is
-left out. The pads take 19.7 mW of the total, and their share grows with
-the board load, since every laser pin drives 8 pF and las_clk toggles at
-60 MHz.
+left out. In release 2.0 the clock gates stop the registers of the loop
+filter and the memory BIST between their short bursts of work, and clock
+each stage of the resampler and the scan law only on its own phase of the
+sample. The core's target is 21.4 mW at the workload, against 26.8 mW in
+release 1.1. The pads took 19.7 mW more in release 1.1, and their share
+grows with the board load, since every laser pin drives 8 pF and las_clk
+toggles at 60 MHz.
 
 .. include:: tables/power.inc
 
-The static drop stays far inside the specification's 3% per rail. The pad
-ring's own rails were not analysed, and the drop assumes ideal supplies at
-the bond pads, so package and bond-wire resistance come on top. For a
-package model, the drop analysis puts 26.8 mW on VDD at the workload, about
-22 mA at 1.2 V.
+The sign-off holds the static drop within the specification's 3% per rail.
+The pad ring's own rails are not analysed, and the drop assumes ideal
+supplies at the bond pads, so package and bond-wire resistance come on top.
+For a package model, the current on VDD is the whole chip's power less the
+pads', over 1.2 V: 22 mA in release 1.1, and about 18 mA at the target.
 
 Board timing
 ------------
@@ -81,8 +82,9 @@ first changes (hold). Each row gives the worst pin of its group.
 
 .. include:: tables/board_timing.inc
 
-Every budget is met at both corners, and the data-to-clock skew at the
-laser pads stays within its 1.0 ns. The flow places the las_clk toggle flop
+The check fails on a pin that misses its budget at either corner, and
+``make check-laser-skew`` fails where the data-to-clock skew at the laser
+pads exceeds 1.0 ns. The flow places the las_clk toggle flop
 at its pad among the data flops, with one delay cell in front of the pad
 (``flow/laser_clock.tcl``), so that las_clk leaves the chip with the data.
 Before that (run rel6) repair had put two small buffers between the flop
@@ -312,8 +314,11 @@ Scan
 ~~~~
 
 Every flop is on one of twelve chains. Chain i enters on vid_data[i] and
-leaves on las_data[i] while test_mode is 1. The chain lengths are those of
-the stitch report (``scan_chains.rpt`` among the flow's reports, run release-1.1):
+leaves on las_data[i] while test_mode is 1. The stitch report
+(``scan_chains.rpt`` among the flow's reports) gives each chain's length.
+Release 2.0 has two flops more than release 1.1, both in clk_core, and the
+stitcher shares the clk_core flops out over chains 2 to 11 in ten groups of
+equal count:
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +334,7 @@ the stitch report (``scan_chains.rpt`` among the flow's reports, run release-1.1
      - 317
    * - 2 to 11
      - clk_core
-     - 410 or 411 each, 4,105 in all
+     - 410 or 411 each, 4,107 in all
 
 Shift procedure:
 
@@ -349,7 +354,7 @@ functional paths, which are timed at 120 MHz in the functional mode, but
 with test_mode high the reset bypass and the scan-out multiplexers are in
 their test state and no mode of the sign-off covers that combination.
 ``make scan-sim`` shifts random patterns through all twelve chains on the
-final netlist (4,889 flops, run release-1.1, on both layouts).
+final netlist, 4,891 flops in release 2.0.
 
 Memory test
 ~~~~~~~~~~~
@@ -371,16 +376,18 @@ through the register ring:
    undefined, so the datapath must stay in reset until MBIST_DONE, and the
    loop waits for a complete pair after the release.
 
+Only a change of MBIST_START from 0 to 1 is a request. After a refusal the
+host must send a frame with MBIST_START clear before it asks again.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into
-``$(FLOW_BUILD)/handoff_eco1/``, from ECO 1's final layout in
-``$(FLOW_BUILD)/final_eco1/`` and its sign-off's output in
-``build/signoff/fortepiano_eco1``. ``make handoff RELEASE=1.0`` writes those
-of release 1.0 into ``$(FLOW_BUILD)/handoff/`` from 1.0's layout. It reruns
-nothing of the flow, and a missing input fails the target. The listings are
-in the run records "Release 1.0" and "Release 1.1".
+``make handoff`` writes the views into ``$(FLOW_BUILD)/handoff/``, from the
+final layout in ``$(FLOW_BUILD)/final/`` and the sign-off's output in
+``build/signoff/fortepiano``. It reruns nothing of the flow, and a missing
+input fails the target. The views of releases 1.0 and 1.1 are built from
+commit 2250b14, and their listings are in the run records "Release 1.0" and
+"Release 1.1".
 
 .. list-table::
    :header-rows: 1
@@ -434,22 +441,22 @@ Points to note when using them:
   ``set_multicycle_path -hold`` of ``constraints/func.sdc`` itself.
 * The LVS netlist keeps every cell with devices (decaps, pad fillers,
   corners, supply pads) and the bond pads, and leaves out only the row fill
-  cells. The sign-off's LVS passed on runs release and release-1.1 with a netlist of its own.
-  This one has not been compared with the GDS.
+  cells. The sign-off's LVS compares the GDS with a netlist of its own,
+  and this one has not been compared with the GDS.
 * The 52 port nets, each from a bond pad to its pad cell, have no
   parasitics in the SPEF, as in the sign-off's own timing.
 
 Rebuilding the views
 --------------------
 
-From a clean checkout, with the tools named in the README, a release run
-(here named rel7) is built, signed off and handed off with:
+From a clean checkout, with the tools named in the README, the release run
+(NAME below) is built, signed off and handed off with:
 
 .. code-block:: text
 
-   make signoff FLOW_BUILD=build/rel7 SIGNOFF_OUT=build/signoff/rel7
-   make handoff FLOW_BUILD=build/rel7 SIGNOFF_OUT=build/signoff/rel7
-   make handoff-notes SIGNOFF_OUT=build/signoff/rel7 RUN=rel7
+   make signoff FLOW_BUILD=build/NAME SIGNOFF_OUT=build/signoff/NAME
+   make handoff FLOW_BUILD=build/NAME SIGNOFF_OUT=build/signoff/NAME
+   make handoff-notes SIGNOFF_OUT=build/signoff/NAME RUN=NAME
 
 ``make signoff`` builds the layout to GDS, runs the sign-off and then the
 project's own checks, which write the bond list, the board timing tables and
