@@ -323,9 +323,8 @@ load condition of their own, so the gate's enable is their load enable:
      - ``copy_enable``
      - the holding bank (32 x LAGS)
 
-Some registers stay on the free clock although they hold their value for
-many cycles, because they must see edges that no gate of their unit would
-pass, or because a gate would cost timing margin:
+These registers stay on the free clock, because they load on edges that no
+gate of their unit would pass, or because a gate would cost timing margin:
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +334,9 @@ pass, or because a gate would cost timing margin:
      - Why they stay on the free clock
    * - loop filter: lock_held, lock_history, lock_at_last, grid_seen,
        grid_value, gains (38) and third_accept (3)
-     - They load at pair and sweep starts, when no update runs and the
-       datapath gate is shut. Behind it lock_held would stay 0 after
+     - They follow the lock in every cycle and load at pair starts, sweep
+       starts and the arrival of grid_lag, mostly while no update runs and
+       the datapath gate is shut. Behind it lock_held would stay 0 after
        reset, so no pair would ever be measured, and LOOP_GAINS would
        never reach the filters.
    * - mbist: any_one, all_one (20)
@@ -374,14 +374,13 @@ gate in front of them would have to stay open in reset.
 
 Gated registers keep their resets. rst_n and both soft resets reach them
 asynchronously through the reset synchronizers, so a shut gate does not
-delay a reset. Note that a
-simulation whose rst_n is low from time 0 has no reset edge, and a gated
-register then takes its reset value only on a clock edge in reset. For this
-reason u_gate_half is held open in reset (inc_loaded resets to 1), so that
-half is known from the first edge. u_gate_between_slots is shut in reset
-(coming_slot resets to 1), so the scan law's stages 2 and 6 stay unknown in
-such a simulation until the second edge after reset, before any sample is
-valid.
+delay a reset. Note that a simulation whose rst_n is low from time 0 has
+no reset edge, and a gated register then takes its reset value only on a
+clock edge in reset. For this reason u_gate_half is held open in reset
+(inc_loaded resets to 1), so that half is known from the first edge.
+u_gate_between_slots is shut in reset (coming_slot resets to 1), so the
+scan law's stages 2 and 6 stay unknown in such a simulation until the
+second edge after reset, before any sample is valid.
 
 Assertions in the RTL watch each gate of 2.0 in every simulation: that its
 registers hold while it is shut (``a_write_phase``, ``a_point_phase`` and
@@ -1137,9 +1136,9 @@ release run, in the generated table that follows.
 | Class         | Release 1.1 (mW)     | Release 2.0               |
 +===============+======================+===========================+
 | Registers     | 14.44                | From the release run's    |
-+---------------+----------------------+ sign-off, in the table    |
-| Clock network | 5.47                 | below. The core is the    |
-+---------------+----------------------+ whole chip less the pads. |
++---------------+----------------------+ sign-off, in the          |
+| Clock network | 5.47                 | generated table below.    |
++---------------+----------------------+                           |
 | Logic         | 4.55                 |                           |
 +---------------+----------------------+                           |
 | SRAMs         | 2.33                 |                           |
