@@ -386,9 +386,9 @@ row 21 no longer arises and the specification no longer derives it.
 Release 2.0
 -----------
 
-These rows concern the low-power respin, which puts the registers of the
-loop filter, the memory BIST, the resampler and the scan law behind further
-clock gates (:doc:`spec`, section on clock gates). Their bench runs are
+These rows concern the low-power respin, which puts more registers behind
+clock gates, the loop filter, the memory BIST, the resampler and the scan
+law among them (:doc:`spec`, section on clock gates). Their bench runs are
 those of release 1.1's testbench, which 2.0 must pass unchanged. Where a row
 names the release run, its figure comes from the full sign-off of 2.0 and
 stands in that run's record.
