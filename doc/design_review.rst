@@ -416,10 +416,10 @@ stands in that run's record.
        third_accept stay on the free clock.
      - ``loop``, ``lock`` (mir_lock falling right after the last strobe of
        a measured pair), ``thirds`` and ``paired`` on the RTL, and on the
-       final netlist in the release run; ``make gating-proof``, which must
-       refuse the case datapath_without_third_done; a_idle_cleared and
+       final netlist in the release run. ``make gating-proof``, which must
+       refuse the case datapath_without_third_done. a_idle_cleared and
        a_datapath_clock, each seen to fail on its case in ``make
-       gate-check-cases``
+       gate-check-cases``.
    * - P2
      - A March engine gated off outside a test never sets MBIST_REFUSED on
        a request in mid-sweep. A gate opened only on a rising request lets
@@ -431,12 +431,12 @@ stands in that run's record.
        start_previous, so start_previous follows every change of the
        request and a refused request still sets MBIST_REFUSED.
      - ``mbist`` (refused in mid-sweep, then accepted) on the RTL, and on
-       the final netlist in the release run; the unit bench
+       the final netlist in the release run. The unit bench
        ``tests/bench/mbist_requests_tb.sv`` of two refusals, then two
        accepted tests (``make unit-benches``), which fails on the cases
        that open the gate on rising requests only or only during a test
-       (``make gate-check-cases``); a_start_followed and a_refusal_kept;
-       ``make gating-proof``
+       (``make gate-check-cases``). a_start_followed, a_refusal_kept and
+       ``make gating-proof``.
    * - P3
      - One sample-rate gate per unit breaks pipelines whose stages load on
        alternate phases. In the resampler t_cycle3, the cycle-5 weights,
@@ -450,11 +450,12 @@ stands in that run's record.
        and in_flight), u_gate_slot and u_gate_between_slots in the position
        generator (coming_slot). The shared multiplier's registers, the delay
        lines and the phase accumulator stay on the free clock.
-     - the whole bench on the RTL, and on the final netlist in the release
-       run; an assertion on each phase gate and a_half_current, of which
+     - The whole bench on the RTL, and on the final netlist in the release
+       run. An assertion on each phase gate and a_half_current, of which
        a_odd_stages_phase, a_slot_phase and a_half_current are seen to fail
-       on their cases in ``make phase-assertion-cases``; ``make
-       gating-proof``, which must refuse the case even_enable_without_cycle4
+       on their cases in ``make phase-assertion-cases``. ``make
+       gating-proof``, which must refuse the case
+       even_enable_without_cycle4.
    * - P4
      - The plan's basis was wrong. An idle flop clocked on every edge takes
        about 4.3 uW, not 2.6 uW, only 1,883 flops are clocked on every
@@ -467,9 +468,10 @@ stands in that run's record.
        with its expected saving, and further groups are gated (six in the
        correlator, two in the line store, the ring's control register and
        the window half width). The target of 21.4 mW is kept.
-     - the run record "Power of release 1.1" and the same record made with
+     - The run record "Power of release 1.1" and the same record made with
        ``make power-record`` on the release run, by class, unit and
-       register group; the sign-off's goal on core power in the release run
+       register group, and the sign-off's goal on core power in the release
+       run.
    * - P5
      - mbist's any_one and all_one are the chip's worst setup ends (+0.277
        ns at all_one[7] at the slow corner in release 1.1) and share bank
@@ -481,5 +483,5 @@ stands in that run's record.
      - The reduction flops stay off the March gate, on the free clock
        beside the SRAM pins, so they can keep sharing the SRAMs' clock
        leaves.
-     - the sign-off's setup report at the slow corner on the 20 reduction
-       ends with their common clock point, in the release run
+     - The sign-off's setup report at the slow corner on the 20 reduction
+       ends with their common clock point, in the release run.
