@@ -66,6 +66,16 @@ set width_at_target [expr {$core_area / $core_height}]
 set side_pads [expr {max($leads(north), $leads(south))}]
 set side_length [expr {$width_at_target + 2 * ($core_x - $ring_offset - $corner_size)}]
 set side_pitch [expr {2 * int(ceil($side_length / $side_pads / 2))}]
+
+# The die outline was fixed at the first release's RTL freeze (110 um pitch,
+# 1,960 um wide), and later releases keep it. The derivation above stays as
+# a check: a netlist whose 52% core would need a wider pitch than the frozen
+# one by more than one pitch step stops the floorplan.
+set frozen_pitch 110
+if {$side_pitch > $frozen_pitch + 2} {
+  error "floorplan: the netlist needs a $side_pitch um pad pitch at 52% utilization, the frozen outline has $frozen_pitch um"
+}
+set side_pitch $frozen_pitch
 set die_width [expr {$side_pads * $side_pitch + 2 * ($corner_size + $ring_offset)}]
 set core_width [expr {$die_width - 2 * $core_x}]
 
