@@ -233,3 +233,22 @@ phase-assertion-cases:
 	    "other assertions $$(grep "Scope: " $$work/run.log | grep -vc "\.$$expected$$")," \
 	    "bench $$(grep -o 'BENCH [A-Z]*' $$work/run.log | tail -n 1)"; \
 	done
+
+# Surviving mutants argued equivalent: each sed script of tests/cases/mutants
+# edits a copy of the RTL as the sign-off's mutant did, and the synthesized
+# netlist of the unchanged RTL must be proved equal to that copy
+MUTANT_DIR := $(FLOW_BUILD)/mutant_equivalence
+
+.PHONY: mutant-equivalence
+mutant-equivalence: $(NETLIST)
+	@for case in tests/cases/mutants/*.sed; do \
+	  work=$(abspath $(MUTANT_DIR))/$$(basename $$case .sed); \
+	  rm -rf $$work; mkdir -p $$work/rtl; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    sed -f $$case $$file > $$work/$$file; cmp -s $$file $$work/$$file || changed=$$((changed + 1)); \
+	  done; \
+	  test $$changed -eq 1 || { echo "$$case: changes $$changed RTL files, not one"; exit 1; }; \
+	  tclsh tools/equivalence.tcl $(NETLIST) $$work/proof $(addprefix $$work/,$(RTL_FILES)) \
+	    || { echo "$$case: not proved equivalent"; exit 1; }; \
+	  echo "$$case: proved equivalent"; \
+	done
