@@ -19,3 +19,4 @@ flowfix-base,1046875,final GDS with seal ring and fill (sign-off slack only),0.2
 flowfix,ab939b8,final GDS with seal ring and fill (sign-off timing and layout groups),0.304,0,0.098,,0,674930,planned reset trees (datapath 4 stages; recovery +5.854 ns slow); hold ECO on per-corner parasitics (52 cells); with the GDS fill extracted, setup 14 ps less at slow and hold 8 ps more at fast
 int1,8c8c392,make signoff of main with every new gate (GDS with seal ring and fill),0.216,0,0.091,,0,689361,2.0 RTL: core power 19.693 mW; SIGNOFF FAIL on the die-area goal (the floorplan had widened the die to 1984 um for the larger netlist) and on the record; every own check passes
 int2,bd2f30d,whole sign-off of main with the die frozen at 1960 x 2720 um (--record),0.181,0,0.082,,0,692326,2.0: SIGNOFF OPEN with only the top-layer row; core power 19.782 mW; goals 4 of 4; recorded in runs/signoff.csv
+release-2.0,c8e37ed,make signoff from a clean checkout (GDS with seal ring and fill),0.181,0,0.082,,0,692326,release 2.0: SIGNOFF OPEN with only the top-layer row (tool); core power 19.782 mW (goal 21.4); every own check passes but the fill timing (func slow setup -0.027 ns with fill); hand-off views built

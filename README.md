@@ -16,10 +16,12 @@ function, pinout, outline, SRAMs, clocks and modes of release 1.1. It is
 **not signed off**: its sign-off (`signoff/fortepiano.toml`) ends at
 SIGNOFF OPEN, with every check passed but the one item that the command
 cannot judge on a pad-ring chip (the top layer of signal nets, see below),
-and every own check passes on its layout. Under the release bars
-(`signoff run --release`) that item fails and the verdict is SIGNOFF FAIL.
+and every own check but one passes on its layout: the timing with the metal
+fill extracted misses setup by 0.027 ns at the slow corner (see below).
+Under the release bars (`signoff run --release`) the top-layer item fails
+and the verdict is SIGNOFF FAIL.
 The figures below come from run `release-2.0`: `make signoff` from a clean
-checkout of commit @RELCOMMIT@, recorded in
+checkout of commit c8e37ed, recorded in
 [runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst), with the
 sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) (written by
 run `int2` of the same sources and compared by the release run) and the
@@ -27,8 +29,8 @@ other runs in [runs/](runs/).
 
 ## What changed from release 1.1
 
-The core took 26.78 mW on the workload in 1.1; 2.0 takes @CORE@ mW, under
-the target of 21.4 mW. The pads take @PADS@ mW more, which the board loads
+The core took 26.78 mW on the workload in 1.1; 2.0 takes 19.78 mW, under
+the target of 21.4 mW. The pads take 19.67 mW more, which the board loads
 set. The saving comes from 16 new clock gates (47 in all) on the register
 groups that the power record of 1.1 showed clocked without need
 ([runs/2026-12-25-power-1.1.rst](runs/2026-12-25-power-1.1.rst)). Each gate
@@ -41,11 +43,27 @@ the respin is [runs/2026-12-25-power-2.0.rst](runs/2026-12-25-power-2.0.rst).
 
 | Class | 1.1 (mW) | 2.0 (mW) |
 |---|---|---|
-@CLASS@
+| Registers | 14.435 | 8.599 |
+| Clock network | 5.470 | 4.024 |
+| Logic | 4.549 | 4.833 |
+| SRAMs | 2.327 | 2.326 |
+| Core (all less the pads) | 26.782 | 19.782 |
+| Pads | 19.681 | 19.671 |
 
 | Unit | Flops | 1.1 gates | 2.0 gates | 1.1 (mW) | 2.0 (mW) |
 |---|---|---|---|---|---|
-@UNIT@
+| resampler | 747 | 1 | 2 | 6.899 | 5.141 |
+| position_gen | 682 | 0 | 3 | 6.059 | 5.559 |
+| line_store | 384 | 9 | 11 | 4.678 | 4.309 |
+| loop_filter | 522 | 0 | 1 | 3.156 | 0.365 |
+| correlator | 1423 | 4 | 10 | 2.945 | 1.976 |
+| laser_out | 76 | 0 | 0 | 0.889 | 0.951 |
+| pixel_fifo | 466 | 16 | 16 | 0.673 | 0.667 |
+| reg_ring | 470 | 2 | 3 | 0.619 | 0.237 |
+| mbist | 64 | 0 | 1 | 0.473 | 0.206 |
+| video_in | 43 | 0 | 0 | 0.303 | 0.286 |
+| resets | 14 | 0 | 0 | 0.082 | 0.081 |
+| core | 4891 | 32 | 47 | 26.782 | 19.782 |
 
 Unit power is registers, logic, the clock subtree that feeds the unit alone
 and its share of the shared tree; SRAMs are counted with the line store and
@@ -53,7 +71,7 @@ correlator. Three flaws of 1.1's flow were mended on the way. Every reset
 network is now a planned buffer tree built before the clock tree
 (flow/reset_tree.tcl); the datapath reset went from a chain of 22 repair
 buffers to 4 stages, and its recovery slack at the slow corner from
-+1.868 ns to @RECOVERY@ ns ([runs/2026-12-25-reset-tree.rst](runs/2026-12-25-reset-tree.rst)).
++1.868 ns to +5.777 (the ECO stage's own timing; insertion 0.82 to 1.15 ns) ns ([runs/2026-12-25-reset-tree.rst](runs/2026-12-25-reset-tree.rst)).
 The hold ECO extracts and reads each corner's own parasitics
 ([runs/2026-12-25-eco-corners.rst](runs/2026-12-25-eco-corners.rst)). The
 final layout is also timed with the GDS's metal fill in the extraction
@@ -68,31 +86,31 @@ figures come from `make layout-checks` in the same run.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core power on the workload | at most 21.4 mW (1.1: 26.78) | @CORE@ mW (@TOTAL@ mW with the pads) | sign-off power, goal core_power_mw |
+| Core power on the workload | at most 21.4 mW (1.1: 26.78) | 19.78 mW (39.45 mW with the pads) | sign-off power, goal core_power_mw |
 | Sample rate | at least 60 Msample/s | 60.002 | sign-off bench |
 | Strobe to pad flop | at most 11 cycles | 11 | sign-off bench |
 | Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each | sign-off bench, gatesim |
-| Coverage | 90% lines and branches | @COVERAGE@ | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | @MUTANTS@ | sign-off mutants |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | @SETUP@ | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | @HOLD@ | sign-off slack |
+| Coverage | 90% lines and branches | 99.93% lines, 99.87% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (survivors below) | sign-off mutants |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.181 ns (func, slow) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.082 ns (shift, fast) | sign-off slack |
 | Clock-gating setup and hold | slack >= 0 | met | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0, every corner and mode | @FILL@ | own check (`make fill-timing`), beside the sign-off's slack |
+| Timing with the metal fill extracted | slack >= 0, every corner and mode | **missed**: -0.027 ns setup with fill at func, slow (0.067 ns without fill in the same extraction); every other corner and mode met, worst hold with fill +0.085 ns | own check (`make fill-timing`), beside the sign-off's slack |
 | Router violations, antennas | none | 0, none | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | pass (@RTLPOINTS@) | sign-off equiv, rtl, lvs |
+| Equivalence, RTL check, LVS | pass | pass (431 of the RTL check's 16,274 compare points, the correlator's luma products, rest on 20,000 random cycles in this run; the count varies from run to run) | sign-off equiv, rtl, lvs |
 | Clock gates of the power groups | each group loads only with its gate open | proved, 16 gates | `make gating-proof` |
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
-| Static IR drop | at most 3% per rail | @IR@ | sign-off ir |
+| Static IR drop | at most 3% per rail | 0.25% (3.0 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
-| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | @SLEW@ | own check |
-| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | @SKEW@ | own check |
-| Board timing with pads and loads | every budget met, both corners | @BOARD@ | own check |
-| Scan shift through every chain | every chain | @SCAN@ | own check |
+| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.141 ns slow, 0.091 typical, 0.061 fast, over 7,667 pins, 5,391 of them behind the 47 gates | own check |
+| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.376 ns slow, 0.254 ns fast | own check |
+| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.525 ns slow, 0.772 ns fast | own check |
+| Scan shift through every chain | every chain | 12 chains, 4,891 flops | own check |
 | Four-state reset | no control output unknown | 27 outputs known | own check |
 | TopMetal2 spacing, bond list, floorplan | rule kept, pinout matched, settings held | pass, 68 leads matched, pass | own checks |
 | Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
-| Utilization | 52% at the start | @UTIL@ | own check |
-| Cells (estimate) | about 32,000 | @CELLS@ synthesized at LAGS = 8 (1.1: 37,871) | sign-off size |
+| Utilization | 52% at the start | 52.2% at the floorplan (1,249.6 x 2,007.2 um core), 57.0% routed | own check |
+| Cells (estimate) | about 32,000 | 40,016 synthesized at LAGS = 8 (1.1: 37,871) | sign-off size |
 
 ## Releases
 
@@ -100,7 +118,7 @@ figures come from `make layout-checks` in the same run.
 |---|---|---|---|---|---|
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
-| 2.0 (low-power respin) | @RELCOMMIT@ | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release-2.0` | `git checkout @RELCOMMIT@ && make signoff` |
+| 2.0 (low-power respin) | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release-2.0` | `git checkout c8e37ed && make signoff` |
 
 Release 1.1's ECO machinery (eco/, flow/eco1_*.tcl, `signoff/fortepiano_eco1.toml`
 and its limits, tests/cases/eco1) stays at commit 2250b14. On main, ECO 1 is
@@ -116,7 +134,8 @@ inherited pinout and outline, scan with twelve chains, the clock gates of
 the power groups with their proof, assertions and bad cases, the clock tree
 within its clock-path limit, the reset trees, routing with no violation,
 the hold ECO on each corner's parasitics, seal ring and density fill,
-timing in both modes at every corner, also with the fill extracted,
+timing in both modes at every corner (with the fill extracted, all but
+func at the slow corner, see below),
 equivalence, the RTL check, LVS, DRC, power under its target and IR drop,
 the board timing, laser skew, bond list and TopMetal2 checks, and the
 hand-off views (`make handoff`).
@@ -132,6 +151,22 @@ Open, in [signoff/pending](signoff/pending):
   run `release-2.0` and is seen to fail on its case in tests/cases/top_layer.
   The item was tried again on 2.0's layout with signoff 1.6d and still
   counts the 52 bond-pad nets.
+
+Open among the own checks:
+
+* Timing with the metal fill in the extraction (`make fill-timing`): in
+  run `release-2.0` the func mode misses setup at the slow corner by
+  0.027 ns with the fill (0.067 ns without it, in the layout tool's
+  extraction), at the correlator's lag_sum[5][31]. The sign-off's own
+  slack on the same layout, without fill, is +0.181 ns. The cause is the
+  fill's capacitance on the accumulator's carry nets (up to 0.1 ns on that
+  path) on top of a path that the repair left with less margin than that.
+  The fix is a setup margin of 0.15 ns for the repair
+  (SETUP_SLACK_MARGIN): run `fill-fix`, the same sources with that
+  margin, meets it with +0.158 ns (0.208 ns without fill) and passes the
+  sign-off's slack, electrical, clock and power groups
+  ([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). It is not
+  part of release 2.0.
 
 The cell count is about 25% above the plan's estimate at the lowest LAGS
 that the specification accepts, because the correlator's 16 x 16 products
@@ -160,7 +195,7 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   from `$urandom`, whose values differ between simulators for the same
   seed. Over seeds 1 to 40 the run failed 6 times in Verilator and 9 times
   in the project's simulator (tools/README.rst). Seed 1, which the
-  sign-off uses, fails only in the latter, on 1.0 and 1.1 alike (2.0: @HOSTSLOW@). In every
+  sign-off uses, fails only in the latter, on 1.0 and 1.1 alike (2.0: the same error at 1,125,454.980 ns on 2.0 in `make bench-sim`). In every
   run the chip showed a line at a sweep start up to 26.98 cycles after it
   and only from the next one from 26.99 cycles on. The bench is locked.
 * With sharp-edged content RESIDUAL scatters by up to 48 (Q8) from pair to
@@ -172,7 +207,7 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   the metal fill (0.5 um from wires) is not in its timing. `make
   fill-timing` times the final layout with the GDS's fill in the
   extraction beside it, as grounded metal, which bounds its effect: in run
-  `release-2.0` @FILLTEXT@ Front-end fill (Activ, GatPoly) is not extracted.
+  `release-2.0` it misses at the slow corner in func mode: setup -0.027 ns with fill against 0.067 ns without, at the correlator's lag_sum[5][31] (the largest loss, 0.193 ns, is at a line-store SRAM enable with 3.35 ns left). The extraction is the layout tool's, which reads about 4% more wire capacitance than the sign-off's (setup +0.181 ns there without fill), and it takes the fill as grounded. Every other corner and mode is met. The check fails as it must, so the own checks of run `release-2.0` fail on this item alone (see "What is closed and what is open"). Front-end fill (Activ, GatPoly) is not extracted.
 * The sign-off's timing does not apply `set_max_transition -clock_path` to
   propagated clocks, so only the own clock-slew check holds that limit. It
   leaves out the clock pads' pins (their own Liberty puts their core side
@@ -196,7 +231,7 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   second edge after reset, before any valid sample. Silicon resets them
   through the asynchronous clear.
 * The explicit load conditions that let the gates cover their groups add
-  about 2,100 cells of enable logic (logic power 4.55 mW in 1.1, @LOGIC@ mW
+  about 2,100 cells of enable logic (logic power 4.55 mW in 1.1, 4.83 mW
   in 2.0).
 * Groups left on the free clock though the power record shows them seldom
   loaded: the correlator's profile capture flops (64, 0.28 mW, kept with
@@ -204,7 +239,7 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   (about 180 flops), whose load conditions come from logic, not from a flop.
 * The RTL check's count of compare points that rest on random cycles
   varies from run to run: 455 of 16,268 in run `release-1.1`, 433 of
-  16,274 in run `int1`, 431 in run `int2` and @RTLRANDOM@ in run
+  16,274 in run `int1`, 431 in run `int2` and 431 of 16,274 in run
   `release-2.0`.
 * The hold ECO times each corner with that corner's own extraction. It
   leaves out paths from input ports, whose extracted bond-pad
