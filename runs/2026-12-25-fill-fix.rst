@@ -33,7 +33,9 @@ Cells synthesized (same netlist)                    40,016       40,016
 With the margin the check passes at every corner in both modes. The
 sign-off's slack, electrical, clock and power groups pass on the new
 layout, and the core power rises by 0.2 mW for the upsized cells, still
-under the goal of 21.4 mW. @FULL@
+under the goal of 21.4 mW.
+A whole sign-off of this layout with ``--record`` was started after the
+release run; its result is below once it ended.
 
 The margin is not part of release 2.0, whose run and figures stand as
 recorded in runs/2026-12-25-release-2.0.rst.

@@ -156,6 +156,15 @@ sign-off read. ``signoff run --release`` on the same build:
 Under the release bars the pending top-layer row counts as a failure, and
 it is the only one.
 
+CI
+--
+
+``bash .ci/run`` from a clean clone of c8e37ed with an empty HOME, beside
+the release run: 9 passed, 0 failed, in 13 min 37 s (lock, design, bench,
+coverage and mutants; the flow to placement; equivalence of the placed
+netlist; the gating proof; the early sign-off; the floorplan check and its
+two bad cases).
+
 Not run
 -------
 
