@@ -75,6 +75,12 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 # margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
+# Setup margin of the repair. The metal fill, which the sign-off's
+# extraction leaves out, cost 0.095 ns at the slow corner on a correlator
+# accumulator that the repair had left at zero margin. A margin of 0.15 ns
+# took the routed utilization over the floorplan check's 57%.
+export SETUP_SLACK_MARGIN = 0.10
+
 # Extraction of each corner for the hold ECO and the fill analysis:
 # corner, rules, scale on capacitance. The scales are those of the
 # sign-off's parasitics (max RC slow, min RC fast).
