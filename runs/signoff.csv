@@ -1,21 +1,21 @@
 name,figure,value
 fortepiano,bench_latency_cycles,11
 fortepiano,bench_sample_rate_msps,60.002
-fortepiano,cell_area_um2,692326
+fortepiano,cell_area_um2,692440
 fortepiano,core_area_um2,2.50785e+06
-fortepiano,core_power_mw,19.7823
+fortepiano,core_power_mw,19.8223
 fortepiano,die_area_um2,5.3312e+06
 fortepiano,excepted_endpoints,6779
 fortepiano,exceptions,16
-fortepiano,hold_slack_ns,0.081664
+fortepiano,hold_slack_ns,0.088974
 fortepiano,max_delays_ns,64.999
 fortepiano,multicycles,1
 fortepiano,period_ns,8.333
-fortepiano,power_mw,39.4529
-fortepiano,setup_slack_ns,0.181381
+fortepiano,power_mw,39.5008
+fortepiano,setup_slack_ns,0.200545
 fortepiano,synth_cells,40016
 fortepiano,timed_endpoints,26769
-fortepiano,wire_length_um,1.99588e+06
+fortepiano,wire_length_um,1.96158e+06
 fortepiano_eco1,bench_latency_cycles,11
 fortepiano_eco1,bench_sample_rate_msps,60.002
 fortepiano_eco1,cell_area_um2,669958
