@@ -37,5 +37,33 @@ under the goal of 21.4 mW.
 A whole sign-off of this layout with ``--record`` was started after the
 release run; its result is below once it ended.
 
+The own layout checks of this layout (``make layout-checks`` with the
+hold ECO's netlist, after ``make equivalence``, which passed) pass but one:
+the floorplan check's utilization of the routed layout is 57.1% against its
+limit of 57% (52% within 5 points), where release 2.0 had 57.0%. The
+upsized cells took 3,000 um2 more. So this margin mends the fill timing and
+breaks the floorplan check by 0.1 point, and it did not go into main.
+
+Run ``fill-fix-10`` is the same with ``SETUP_SLACK_MARGIN=0.10``. The
+fill costs the worst path 2 ps there, and the routed utilization stays at
+57.0%:
+
+==================================================  ===========  ===========
+Figure                                              fill-fix     fill-fix-10
+==================================================  ===========  ===========
+Fill timing, func slow setup, no fill / fill (ns)   0.208/0.158  0.208/0.206
+Fill timing, func fast hold, no fill / fill (ns)    0.092/0.095  0.088/0.088
+Fill timing, shift slow hold, no fill / fill (ns)   0.312/0.335  0.285/0.275
+Floorplan check, routed utilization                 57.1% (fail) 57.0% (pass)
+==================================================  ===========  ===========
+
+Run ``fill-fix-10`` then went on as a whole sign-off with ``--record``
+(27 passed, only the top-layer row open; lock not applicable in the
+checkout it ran from), ``make equivalence`` (EQUIVALENT) and ``make
+layout-checks`` (every own check passed): core power 19.822 mW, setup
++0.201 ns, hold +0.089 ns. Its figures are those of runs/signoff.csv. The
+margin is in flow/config.mk from commit 4a448ff; no run from a clean
+checkout of it has been made.
+
 The margin is not part of release 2.0, whose run and figures stand as
 recorded in runs/2026-12-25-release-2.0.rst.

@@ -20,6 +20,15 @@ and every own check but one passes on its layout: the timing with the metal
 fill extracted misses setup by 0.027 ns at the slow corner (see below).
 Under the release bars (`signoff run --release`) the top-layer item fails
 and the verdict is SIGNOFF FAIL.
+
+Main has one change since the release: the repair keeps 0.10 ns of setup
+margin (`SETUP_SLACK_MARGIN` in flow/config.mk, commit 4a448ff), which
+mends that miss. Run `fill-fix-10`, a whole sign-off (`--record`) and every
+own check of main's sources built with that margin, gives SIGNOFF OPEN with
+only the top-layer row and every own check passing, with 19.822 mW in the
+core, setup +0.201 ns and hold +0.089 ns
+([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). It was
+not made from a clean checkout, and no release has been cut from it.
 The figures below come from run `release-2.0`: `make signoff` from a clean
 checkout of commit c8e37ed, recorded in
 [runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst), with the
@@ -119,6 +128,7 @@ figures come from `make layout-checks` in the same run.
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
 | 2.0 (low-power respin) | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release-2.0` | `git checkout c8e37ed && make signoff` |
+| main (2.0 with the setup margin) | 4a448ff and later | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), not from a clean checkout | `fill-fix-10` | `make signoff` |
 
 Release 1.1's ECO machinery (eco/, flow/eco1_*.tcl, `signoff/fortepiano_eco1.toml`
 and its limits, tests/cases/eco1) stays at commit 2250b14. On main, ECO 1 is
@@ -154,19 +164,17 @@ Open, in [signoff/pending](signoff/pending):
 
 Open among the own checks:
 
-* Timing with the metal fill in the extraction (`make fill-timing`): in
-  run `release-2.0` the func mode misses setup at the slow corner by
-  0.027 ns with the fill (0.067 ns without it, in the layout tool's
-  extraction), at the correlator's lag_sum[5][31]. The sign-off's own
-  slack on the same layout, without fill, is +0.181 ns. The cause is the
-  fill's capacitance on the accumulator's carry nets (up to 0.1 ns on that
-  path) on top of a path that the repair left with less margin than that.
-  The fix is a setup margin of 0.15 ns for the repair
-  (SETUP_SLACK_MARGIN): run `fill-fix`, the same sources with that
-  margin, meets it with +0.158 ns (0.208 ns without fill) and passes the
-  sign-off's slack, electrical, clock and power groups
-  ([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). It is not
-  part of release 2.0.
+* Timing with the metal fill in the extraction (`make fill-timing`), in
+  release 2.0 only: run `release-2.0` misses setup in func mode at the
+  slow corner by 0.027 ns with the fill (0.067 ns without it, in the
+  layout tool's extraction), at the correlator's lag_sum[5][31]. The
+  sign-off's own slack on the same layout, without fill, is +0.181 ns. The
+  cause is the fill's capacitance on the accumulator's carry nets (0.095 ns
+  on that path) on a path that the repair had left at zero margin by its
+  own estimate. A repair margin of 0.15 ns mended it but took the routed
+  utilization to 57.1%, over the floorplan check's 57%; 0.10 ns mends it
+  (+0.206 ns with fill) with 57.0%, and main now carries that margin (run
+  `fill-fix-10`).
 
 The cell count is about 25% above the plan's estimate at the lowest LAGS
 that the specification accepts, because the correlator's 16 x 16 products
@@ -203,6 +211,8 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   smooth content.
 * The soft-reset release edges in doc/interface.rst are the RTL's counts.
   A clock crossing can take one edge more in silicon.
+* The routed utilization sits at the floorplan check's limit (57.0% of
+  57%), so any further upsizing of the repair would break it.
 * The sign-off extracts the wiring from the DEF, which holds no fill, so
   the metal fill (0.5 um from wires) is not in its timing. `make
   fill-timing` times the final layout with the GDS's fill in the
