@@ -14,8 +14,8 @@ own estimate.
 Run ``fill-fix`` is ``make final NUM_CORES=4 SETUP_SLACK_MARGIN=0.15`` in
 a build folder of its own, on the sources of commit c8e37ed (release 2.0),
 followed by ``make check-fill-timing`` and ``signoff run --only
-slack,power,electrical,clocks``. The margin is the same setting that
-commit 4b2881e puts into flow/config.mk. Nothing else changed.
+slack,power,electrical,clocks``, and later a whole sign-off.
+The margin was given on make's command line; nothing else changed.
 
 ==================================================  ===========  ==========
 Figure                                              release-2.0  fill-fix
