@@ -29,12 +29,14 @@ only the top-layer row and every own check passing, with 19.822 mW in the
 core, setup +0.201 ns and hold +0.089 ns
 ([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). It was
 not made from a clean checkout, and no release has been cut from it.
+
 The figures below come from run `release-2.0`: `make signoff` from a clean
 checkout of commit c8e37ed, recorded in
 [runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst), with the
-sign-off's main figures in [runs/signoff.csv](runs/signoff.csv) (written by
-run `int2` of the same sources and compared by the release run) and the
-other runs in [runs/](runs/).
+sign-off's main figures of each run in [runs/runs.csv](runs/runs.csv) (the
+release run's record check compared those that run `int2` of the same
+sources wrote into runs/signoff.csv, which now holds run `fill-fix-10`'s)
+and the other runs in [runs/](runs/).
 
 ## What changed from release 1.1
 
