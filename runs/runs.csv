@@ -17,6 +17,7 @@ eco1b,5279b28,whole sign-off of ECO 1's layout with the 1.1 bench (--record),0.2
 release-1.1,8fb02a1,make signoff from a clean checkout: release 1.0 and ECO 1 (GDS with seal ring and fill each),0.277,0,0.071,0,0,669958,release 1.1: fortepiano_eco1 SIGNOFF OPEN with only the top-layer row (tool); 1.0 likewise; every own check passes on both layouts; hand-off views of both built
 flowfix-base,1046875,final GDS with seal ring and fill (sign-off slack only),0.220,0,0.071,,0,,2.0 RTL on the flow of 1.0; datapath reset 17 stages with recovery +2.224 ns slow
 flowfix,ab939b8,final GDS with seal ring and fill (sign-off timing and layout groups),0.304,0,0.098,,0,674930,planned reset trees (datapath 4 stages; recovery +5.854 ns slow); hold ECO on per-corner parasitics (52 cells); with the GDS fill extracted, setup 14 ps less at slow and hold 8 ps more at fast
+trial1,10d7d2e,final GDS with the loop filter and BIST gates; sign-off power check only,,,,,0,,core power 24.035 mW (1.1: 26.782); the two gates saved 2.75 mW
 int1,8c8c392,make signoff of main with every new gate (GDS with seal ring and fill),0.216,0,0.091,,0,689361,2.0 RTL: core power 19.693 mW; SIGNOFF FAIL on the die-area goal (the floorplan had widened the die to 1984 um for the larger netlist) and on the record; every own check passes
 int2,bd2f30d,whole sign-off of main with the die frozen at 1960 x 2720 um (--record),0.181,0,0.082,,0,692326,2.0: SIGNOFF OPEN with only the top-layer row; core power 19.782 mW; goals 4 of 4; recorded in runs/signoff.csv
 release-2.0,c8e37ed,make signoff from a clean checkout (GDS with seal ring and fill),0.181,0,0.082,,0,692326,release 2.0: SIGNOFF OPEN with only the top-layer row (tool); core power 19.782 mW (goal 21.4); every own check passes but the fill timing (func slow setup -0.027 ns with fill); hand-off views built
