@@ -16,22 +16,7 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 
-# Groups of at most one fanout each, by halving the set of points across
-# its longer side, with the number of groups split in proportion
-proc reset_clusters {points count} {
-  if {$count <= 1} {
-    return [list $points]
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set first [expr {$count / 2}]
-  set split [expr {round(double([llength $sorted]) * $first / $count)}]
-  return [concat [reset_clusters [lrange $sorted 0 $split-1] $first] \
-    [reset_clusters [lrange $sorted $split end] [expr {$count - $first}]]]
-}
+source $::env(DESIGN_DIR)/split_evenly.tcl
 
 # Repeater of a given family and size at a point inside the core, driving
 # its own new net
@@ -113,7 +98,7 @@ dict for {name count} [reset_roots] {
     set level 0
     while {[llength $points] > $fanout || $level == 0} {
       incr level
-      set groups [reset_clusters $points [expr {int(ceil(double([llength $points]) / $fanout))}]]
+      set groups [split_evenly $points [expr {int(ceil(double([llength $points]) / $fanout))}]]
       set next {}
       set number 0
       foreach group $groups {
