@@ -20,7 +20,7 @@ CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew c
   check-bond-list check-board-timing check-floorplan reset-sim check-fill-timing
 FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
   fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim \
-  fail-case-power fail-case-fill-timing
+  fail-case-power fail-case-fill-timing fail-case-reduction-paths
 
 .PHONY: checks checks-fail-cases layout-checks $(CHECKS) $(FAIL_CASES)
 .NOTPARALLEL: checks checks-fail-cases layout-checks
@@ -71,6 +71,19 @@ FILL_TIMING = CHECK_TOOL=$(OPENROAD_EXE) scripts/check_fill_timing
 fill-timing: check-fill-timing
 check-fill-timing:
 	$(FILL_TIMING) --out $(FILL_TIMING_OUT) $(FINAL_DEF) $(FINAL_GDS)
+
+# Setup paths into mbist's reduction flops in func mode at the slow corner,
+# each with the common clock point of its launch and capture clock paths
+# (design review, row P5). It reads the sign-off's parasitics and its timing
+# table, whose slack each path must equal. A record of the sign-off's
+# timing, run beside the own checks of make signoff, not among them.
+REDUCTION_OUT ?= $(CHECKS_OUT)/reduction_paths
+REDUCTION_STA = $(firstword $(wildcard $(SIGNOFF_OUT)/timing/func/slow_*/sta.tsv))
+REDUCTION_PATHS = scripts/check_reduction_paths --sta "$(REDUCTION_STA)"
+
+.PHONY: reduction-paths
+reduction-paths:
+	$(REDUCTION_PATHS) --out $(REDUCTION_OUT) --tree --spef $(FINAL_SPEF) $(FINAL_DEF)
 
 # Own checks of one layout, each headed by the layout it judges. LAYOUT names
 # it, and FINAL_DEF, FINAL_GDS, FINAL_NETLIST, SIGNOFF_OUT and CHECKS_OUT
@@ -260,3 +273,16 @@ fail-case-fill-timing:
 	$(call expect_failure,fill_timing_signoff_extraction,^FAIL  extraction/[A-Za-z0-9_]+: the fill changed no capacitance,\
 	  CHECK_TOOL=openroad scripts/check_fill_timing --out $(FILL_CASES_OUT)/signoff_extraction \
 	    --filled-def $(FILL_TIMING_OUT)/filled.def $(FINAL_DEF) $(FINAL_GDS))
+
+# Flops behind the March gate in place of the reduction flops; the typical
+# corner's parasitics under the slow corner's Liberty; no sign-off table
+REDUCTION_CASES_OUT = $(CASES_OUT)/reduction_paths
+fail-case-reduction-paths:
+	$(call expect_failure,reduction_paths_march_gate,^FAIL  slow/.*: the clock paths pass clock gates,\
+	  $(REDUCTION_PATHS) $$(cat tests/cases/reduction_paths/behind_march_gate.args) \
+	    --out $(REDUCTION_CASES_OUT)/march_gate --tree --spef $(FINAL_SPEF) $(FINAL_DEF))
+	$(call expect_failure,reduction_paths_typical_spef,^FAIL  slow/.*differs from the sign-off.s,\
+	  $(REDUCTION_PATHS) --out $(REDUCTION_CASES_OUT)/typical_spef --tree \
+	    --spef "$(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/typ_*.spef))" $(FINAL_DEF))
+	$(call expect_failure,reduction_paths_no_table,^FAIL  sta: no sign-off timing table given,\
+	  scripts/check_reduction_paths --sta "" --out $(REDUCTION_CASES_OUT)/no_table --tree --spef $(FINAL_SPEF) $(FINAL_DEF))
