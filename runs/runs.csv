@@ -23,3 +23,4 @@ int2,bd2f30d,whole sign-off of main with the die frozen at 1960 x 2720 um (--rec
 release-2.0,c8e37ed,make signoff from a clean checkout (GDS with seal ring and fill),0.181,0,0.082,,0,692326,release 2.0: SIGNOFF OPEN with only the top-layer row (tool); core power 19.782 mW (goal 21.4); every own check passes but the fill timing (func slow setup -0.027 ns with fill); hand-off views built
 fill-fix,c8e37ed,final GDS with SETUP_SLACK_MARGIN=0.15 on the command line; fill timing and whole sign-off,0.261,0,0.094,,0,,fill timing met (func slow +0.158 ns with fill); floorplan check fails at 57.1% routed utilization
 fill-fix-10,4a448ff,final GDS with SETUP_SLACK_MARGIN=0.10; whole sign-off (--record) and every own check,0.201,0,0.089,,0,,SIGNOFF OPEN with only the top-layer row; every own check passes (fill timing func slow +0.206 ns with fill; utilization 57.0%); core power 19.822 mW
+release-2.0b,e591cc0,make signoff from a clean checkout (GDS with seal ring and fill),0.201,0,0.089,,0,692440,release 2.0: SIGNOFF OPEN with only the top-layer row (tool); core power 19.822 mW (goal 21.4); every own check passes (fill timing func slow +0.206 ns with fill); hand-off views built
