@@ -482,6 +482,17 @@ stands in that run's record.
      - minor
      - The reduction flops stay off the March gate, on the free clock
        beside the SRAM pins, so they can keep sharing the SRAMs' clock
-       leaves.
-     - The sign-off's setup report at the slow corner on the 20 reduction
-       ends with their common clock point, in the release run.
+       leaves. The tree builder did not put them on those leaves: in run
+       release-2.0b none of the 20 shares its SRAM's leaf, and the common
+       clock point lies 2 to 9 cells above the SRAM's clock pin and 2 to 11
+       above the flop's, with 0.154 to 0.247 ns of credit. Setup there is
+       met by +0.364 ns or more (all_one[1]); the chip's worst setup is the
+       laser output budget (+0.201 ns at las_data[2]).
+     - ``make reduction-paths`` (scripts/check_reduction_paths) on the
+       release run: for each of the 20 ends, the worst setup path at the
+       slow corner in func mode, its common clock point and credit, a
+       start at an SRAM, no clock gate on either clock path, and a slack
+       equal to the sign-off's. It fails on the March engine's address
+       flops, on the typical corner's parasitics and with no sign-off table
+       (``make fail-case-reduction-paths``). Run release-2.0b: 20 of 20
+       passed (runs/2026-12-26-release-2.0b.rst).

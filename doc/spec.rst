@@ -340,12 +340,12 @@ gate of their unit would pass, or because a gate would cost timing margin:
        reset, so no pair would ever be measured, and LOOP_GAINS would
        never reach the filters.
    * - mbist: any_one, all_one (20)
-     - They reduce the SRAM outputs on every edge and hold the chip's worst
-       setup end (+0.277 ns at the slow corner in release 1.1). On the free
-       clock they can share the SRAMs' clock leaves, and the long clock
-       path they share with the SRAM pins is credited against the OCV
-       derate (about 0.25 ns). Behind a gate near the root that credit
-       would fall to about 0.1 ns.
+     - They reduce the SRAM outputs on every edge and held the chip's worst
+       internal setup end (+0.277 ns at the slow corner in release 1.1). On
+       the free clock the clock path they share with the SRAM pins is
+       credited against the OCV derate (0.154 to 0.247 ns in release 2.0,
+       with the common point 2 to 11 cells above the pins). Behind a gate
+       near the root that credit would fall to about 0.1 ns.
    * - scan law: product_top, product_sticky (18)
      - The shared multiplier takes the square on one phase and the gain
        product on the other, so they load on every edge.

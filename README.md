@@ -9,39 +9,33 @@ scan from the correlation of each forward line with the reverse line that
 follows it. The core runs at 120 MHz; the chip has 68 pads in a 76-lead
 QFN, ten SRAMs and about 40,000 standard cells.
 
-![Routed chip, release 2.0](runs/fortepiano_routed.png)
+![Routed chip, release 2.0, run release-2.0b](runs/fortepiano_routed.png)
 
 This is release 2.0 of the chip, a low-power respin from RTL with the
 function, pinout, outline, SRAMs, clocks and modes of release 1.1. It is
 **not signed off**: its sign-off (`signoff/fortepiano.toml`) ends at
 SIGNOFF OPEN, with every check passed but the one item that the command
 cannot judge on a pad-ring chip (the top layer of signal nets, see below),
-and every own check but one passes on its layout: the timing with the metal
-fill extracted misses setup by 0.027 ns at the slow corner (see below).
-Under the release bars (`signoff run --release`) the top-layer item fails
-and the verdict is SIGNOFF FAIL.
+and every own check passes on its layout. Under the release bars (`signoff
+run --release`) the top-layer item fails and the verdict is SIGNOFF FAIL.
 
-Main has one change since the release: the repair keeps 0.10 ns of setup
-margin (`SETUP_SLACK_MARGIN` in flow/config.mk, commit 4a448ff), which
-mends that miss. Run `fill-fix-10`, a whole sign-off (`--record`) and every
-own check of main's sources built with that margin, gives SIGNOFF OPEN with
-only the top-layer row and every own check passing, with 19.822 mW in the
-core, setup +0.201 ns and hold +0.089 ns
-([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). It was
-not made from a clean checkout, and no release has been cut from it.
-
-The figures below come from run `release-2.0`: `make signoff` from a clean
-checkout of commit c8e37ed, recorded in
-[runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst), with the
-sign-off's main figures of each run in [runs/runs.csv](runs/runs.csv) (the
-release run's record check compared those that run `int2` of the same
-sources wrote into runs/signoff.csv, which now holds run `fill-fix-10`'s)
-and the other runs in [runs/](runs/).
+The figures below come from run `release-2.0b`: `make signoff` from a clean
+checkout of commit e591cc0, recorded in
+[runs/2026-12-26-release-2.0b.rst](runs/2026-12-26-release-2.0b.rst), with
+the sign-off's main figures of each run in [runs/runs.csv](runs/runs.csv)
+(the release run's record check compared those of run `fill-fix-10` in
+runs/signoff.csv) and the other runs in [runs/](runs/). The first release
+run, `release-2.0` from commit c8e37ed, missed one own check, the timing
+with the metal fill extracted, by 0.027 ns; the repair's 0.10 ns setup
+margin (`SETUP_SLACK_MARGIN` in flow/config.mk, commit 4a448ff) mended it
+([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). Later
+commits than e591cc0 change records and docs and add `make
+reduction-paths`; the layout's inputs are e591cc0's.
 
 ## What changed from release 1.1
 
-The core took 26.78 mW on the workload in 1.1; 2.0 takes 19.78 mW, under
-the target of 21.4 mW. The pads take 19.67 mW more, which the board loads
+The core took 26.78 mW on the workload in 1.1; 2.0 takes 19.82 mW, under
+the target of 21.4 mW. The pads take 19.68 mW more, which the board loads
 set. The saving comes from 16 new clock gates (47 in all) on the register
 groups that the power record of 1.1 showed clocked without need
 ([runs/2026-12-25-power-1.1.rst](runs/2026-12-25-power-1.1.rst)). Each gate
@@ -50,31 +44,32 @@ enable comes from flops, and each group's registers load only when that
 enable is high, which `make gating-proof` proves against the synthesized
 netlist for every new gate. The groups, enables and the registers that stay
 on the free clock are in doc/spec.rst ("Clock gates"). The breakdown after
-the respin is [runs/2026-12-25-power-2.0.rst](runs/2026-12-25-power-2.0.rst).
+the respin, from run `release-2.0b`, is
+[runs/2026-12-26-power-2.0.rst](runs/2026-12-26-power-2.0.rst).
 
 | Class | 1.1 (mW) | 2.0 (mW) |
 |---|---|---|
-| Registers | 14.435 | 8.599 |
-| Clock network | 5.470 | 4.024 |
-| Logic | 4.549 | 4.833 |
+| Registers | 14.435 | 8.598 |
+| Clock network | 5.470 | 4.041 |
+| Logic | 4.549 | 4.857 |
 | SRAMs | 2.327 | 2.326 |
-| Core (all less the pads) | 26.782 | 19.782 |
-| Pads | 19.681 | 19.671 |
+| Core (all less the pads) | 26.782 | 19.822 |
+| Pads | 19.681 | 19.679 |
 
 | Unit | Flops | 1.1 gates | 2.0 gates | 1.1 (mW) | 2.0 (mW) |
 |---|---|---|---|---|---|
-| resampler | 747 | 1 | 2 | 6.899 | 5.141 |
-| position_gen | 682 | 0 | 3 | 6.059 | 5.559 |
-| line_store | 384 | 9 | 11 | 4.678 | 4.309 |
-| loop_filter | 522 | 0 | 1 | 3.156 | 0.365 |
-| correlator | 1423 | 4 | 10 | 2.945 | 1.976 |
-| laser_out | 76 | 0 | 0 | 0.889 | 0.951 |
-| pixel_fifo | 466 | 16 | 16 | 0.673 | 0.667 |
-| reg_ring | 470 | 2 | 3 | 0.619 | 0.237 |
-| mbist | 64 | 0 | 1 | 0.473 | 0.206 |
-| video_in | 43 | 0 | 0 | 0.303 | 0.286 |
-| resets | 14 | 0 | 0 | 0.082 | 0.081 |
-| core | 4891 | 32 | 47 | 26.782 | 19.782 |
+| resampler | 747 | 1 | 2 | 6.899 | 5.117 |
+| position_gen | 682 | 0 | 3 | 6.059 | 5.624 |
+| line_store | 384 | 9 | 11 | 4.678 | 4.338 |
+| loop_filter | 522 | 0 | 1 | 3.156 | 0.364 |
+| correlator | 1423 | 4 | 10 | 2.945 | 1.910 |
+| laser_out | 76 | 0 | 0 | 0.889 | 0.918 |
+| pixel_fifo | 466 | 16 | 16 | 0.673 | 0.673 |
+| reg_ring | 470 | 2 | 3 | 0.619 | 0.269 |
+| mbist | 64 | 0 | 1 | 0.473 | 0.202 |
+| video_in | 43 | 0 | 0 | 0.303 | 0.332 |
+| resets | 14 | 0 | 0 | 0.082 | 0.072 |
+| core | 4891 | 32 | 47 | 26.782 | 19.822 |
 
 Unit power is registers, logic, the clock subtree that feeds the unit alone
 and its share of the shared tree; SRAMs are counted with the line store and
@@ -82,7 +77,9 @@ correlator. Three flaws of 1.1's flow were mended on the way. Every reset
 network is now a planned buffer tree built before the clock tree
 (flow/reset_tree.tcl); the datapath reset went from a chain of 22 repair
 buffers to 4 stages, and its recovery slack at the slow corner from
-+1.868 ns to +5.777 (the ECO stage's own timing; insertion 0.82 to 1.15 ns) ns ([runs/2026-12-25-reset-tree.rst](runs/2026-12-25-reset-tree.rst)).
++1.868 ns to +5.742 ns in the sign-off's timing of run `release-2.0b`
+(removal +1.513 ns; [runs/2026-12-25-reset-tree.rst](runs/2026-12-25-reset-tree.rst)
+has the insertion delays and the figures before and after).
 The hold ECO extracts and reads each corner's own parasitics
 ([runs/2026-12-25-eco-corners.rst](runs/2026-12-25-eco-corners.rst)). The
 final layout is also timed with the GDS's metal fill in the extraction
@@ -92,30 +89,32 @@ the routed one before the ECO's delay cells.
 
 ## Targets
 
-The sign-off's figures are its own, from run `release-2.0`; the own checks'
-figures come from `make layout-checks` in the same run.
+The sign-off's figures are its own, from run `release-2.0b` (commit
+e591cc0); the own checks' figures come from `make layout-checks` in the
+same run, and the reduction ends' from `make reduction-paths` on its build.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core power on the workload | at most 21.4 mW (1.1: 26.78) | 19.78 mW (39.45 mW with the pads) | sign-off power, goal core_power_mw |
+| Core power on the workload | at most 21.4 mW (1.1: 26.78) | 19.82 mW (39.50 mW with the pads) | sign-off power, goal core_power_mw |
 | Sample rate | at least 60 Msample/s | 60.002 | sign-off bench |
 | Strobe to pad flop | at most 11 cycles | 11 | sign-off bench |
 | Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each | sign-off bench, gatesim |
 | Coverage | 90% lines and branches | 99.93% lines, 99.87% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (survivors below) | sign-off mutants |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.181 ns (func, slow) | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.082 ns (shift, fast) | sign-off slack |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.201 ns (func, slow, at the las_data[2] output budget) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.089 ns (func, fast) | sign-off slack |
 | Clock-gating setup and hold | slack >= 0 | met | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0, every corner and mode | **missed**: -0.027 ns setup with fill at func, slow (0.067 ns without fill in the same extraction); every other corner and mode met, worst hold with fill +0.085 ns | own check (`make fill-timing`), beside the sign-off's slack |
+| Timing with the metal fill extracted | slack >= 0, every corner and mode | met: worst setup with fill +0.206 ns (func, slow; 0.208 ns without fill in the same extraction), worst hold with fill +0.088 ns (fast) | own check (`make fill-timing`), beside the sign-off's slack |
 | Router violations, antennas | none | 0, none | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | pass (431 of the RTL check's 16,274 compare points, the correlator's luma products, rest on 20,000 random cycles in this run; the count varies from run to run) | sign-off equiv, rtl, lvs |
+| Equivalence, RTL check, LVS | pass | pass (430 of the RTL check's 16,274 compare points, the correlator's luma products, rest on 20,000 random cycles in this run; the count varies from run to run) | sign-off equiv, rtl, lvs |
 | Clock gates of the power groups | each group loads only with its gate open | proved, 16 gates | `make gating-proof` |
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
-| Static IR drop | at most 3% per rail | 0.25% (3.0 mV) | sign-off ir |
+| Static IR drop | at most 3% per rail | 0.30% (3.6 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
-| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.141 ns slow, 0.091 typical, 0.061 fast, over 7,667 pins, 5,391 of them behind the 47 gates | own check |
-| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.376 ns slow, 0.254 ns fast | own check |
-| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.525 ns slow, 0.772 ns fast | own check |
+| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.135 ns slow, 0.086 typical, 0.060 fast, over 7,497 pins, 5,407 of them behind the 47 gates | own check |
+| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.314 ns slow, 0.272 ns fast | own check |
+| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.554 ns slow, 0.752 ns fast | own check |
+| mbist reduction ends (design review P5) | off every clock gate, setup met, common clock point given | 20 of 20; worst +0.364 ns (all_one[1]); credit 0.154 to 0.247 ns, none on its SRAM's leaf | own record (`make reduction-paths`) |
 | Scan shift through every chain | every chain | 12 chains, 4,891 flops | own check |
 | Four-state reset | no control output unknown | 27 outputs known | own check |
 | TopMetal2 spacing, bond list, floorplan | rule kept, pinout matched, settings held | pass, 68 leads matched, pass | own checks |
@@ -129,8 +128,8 @@ figures come from `make layout-checks` in the same run.
 |---|---|---|---|---|---|
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
-| 2.0 (low-power respin) | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release-2.0` | `git checkout c8e37ed && make signoff` |
-| main (2.0 with the setup margin) | 4a448ff and later | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), not from a clean checkout | `fill-fix-10` | `make signoff` |
+| 2.0 (low-power respin) | e591cc0 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.0b` | `git checkout e591cc0 && make signoff` |
+| 2.0, first candidate | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row); own fill-timing check missed by 0.027 ns, superseded by e591cc0 | `release-2.0` | `git checkout c8e37ed && make signoff` |
 
 Release 1.1's ECO machinery (eco/, flow/eco1_*.tcl, `signoff/fortepiano_eco1.toml`
 and its limits, tests/cases/eco1) stays at commit 2250b14. On main, ECO 1 is
@@ -146,8 +145,7 @@ inherited pinout and outline, scan with twelve chains, the clock gates of
 the power groups with their proof, assertions and bad cases, the clock tree
 within its clock-path limit, the reset trees, routing with no violation,
 the hold ECO on each corner's parasitics, seal ring and density fill,
-timing in both modes at every corner (with the fill extracted, all but
-func at the slow corner, see below),
+timing in both modes at every corner (with the fill extracted too),
 equivalence, the RTL check, LVS, DRC, power under its target and IR drop,
 the board timing, laser skew, bond list and TopMetal2 checks, and the
 hand-off views (`make handoff`).
@@ -160,23 +158,18 @@ Open, in [signoff/pending](signoff/pending):
   wiring, so the own check `make check-top-layer`
   (scripts/check_top_layer.py) stands in for the item: no wire or via of a
   signal or clock net lies above Metal5 in the routed layout. It passes in
-  run `release-2.0` and is seen to fail on its case in tests/cases/top_layer.
-  The item was tried again on 2.0's layout with signoff 1.6d and still
-  counts the 52 bond-pad nets.
+  run `release-2.0b` and is seen to fail on its case in tests/cases/top_layer.
+  The item was tried again on 2.0's layout with signoff 1.6d (runs
+  `release-2.0`, `fill-fix-10` and `release-2.0b`) and still counts the 52
+  bond-pad nets.
 
-Open among the own checks:
-
-* Timing with the metal fill in the extraction (`make fill-timing`), in
-  release 2.0 only: run `release-2.0` misses setup in func mode at the
-  slow corner by 0.027 ns with the fill (0.067 ns without it, in the
-  layout tool's extraction), at the correlator's lag_sum[5][31]. The
-  sign-off's own slack on the same layout, without fill, is +0.181 ns. The
-  cause is the fill's capacitance on the accumulator's carry nets (0.095 ns
-  on that path) on a path that the repair had left at zero margin by its
-  own estimate. A repair margin of 0.15 ns mended it but took the routed
-  utilization to 57.1%, over the floorplan check's 57%; 0.10 ns mends it
-  (+0.206 ns with fill) with 57.0%, and main now carries that margin (run
-  `fill-fix-10`).
+No own check is open in run `release-2.0b`. The first release run,
+`release-2.0` (commit c8e37ed), missed setup with the metal fill extracted
+by 0.027 ns at the slow corner, at the correlator's lag_sum[5][31], on a
+path that the repair had left at zero margin by its own estimate. A repair
+margin of 0.15 ns mended it but took the routed utilization to 57.1%, over
+the floorplan check's 57%; 0.10 ns mends it with 57.0%, and e591cc0 carries
+that margin (runs `fill-fix-10` and `release-2.0b`).
 
 The cell count is about 25% above the plan's estimate at the lowest LAGS
 that the specification accepts, because the correlator's 16 x 16 products
@@ -187,7 +180,8 @@ conditions add about 2,100 cells of enable logic.
 
 These were found by the bench, trial runs or reasoning, and are not fixed:
 
-* Two mutants survive the locked bench in run `release-2.0`. Mutant 28
+* Two mutants survive the locked bench in runs `release-2.0` and
+  `release-2.0b`. Mutant 28
   inverts the loop filter's grid_seen flag and is taken to be equivalent by
   reasoning (design review row 26), as in 1.0 and 1.1. Mutant 92 holds
   coming_slot at 1 as the load condition of the scan law's negative_4,
@@ -218,8 +212,14 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
 * The sign-off extracts the wiring from the DEF, which holds no fill, so
   the metal fill (0.5 um from wires) is not in its timing. `make
   fill-timing` times the final layout with the GDS's fill in the
-  extraction beside it, as grounded metal, which bounds its effect: in run
-  `release-2.0` it misses at the slow corner in func mode: setup -0.027 ns with fill against 0.067 ns without, at the correlator's lag_sum[5][31] (the largest loss, 0.193 ns, is at a line-store SRAM enable with 3.35 ns left). The extraction is the layout tool's, which reads about 4% more wire capacitance than the sign-off's (setup +0.181 ns there without fill), and it takes the fill as grounded. Every other corner and mode is met. The check fails as it must, so the own checks of run `release-2.0` fail on this item alone (see "What is closed and what is open"). Front-end fill (Activ, GatPoly) is not extracted.
+  extraction beside it, as grounded metal, which bounds its effect. In run
+  `release-2.0b` every corner and mode is met with fill (worst setup
+  +0.206 ns, func at the slow corner; the largest loss, 0.205 ns, at a
+  laser pad flop with over 35 ns left in shift mode). The extraction is the
+  layout tool's, which reads about 4% more wire capacitance than the
+  sign-off's, and it takes the fill as grounded. In run `release-2.0`,
+  before the repair's setup margin, it missed by 0.027 ns.
+  Front-end fill (Activ, GatPoly) is not extracted.
 * The sign-off's timing does not apply `set_max_transition -clock_path` to
   propagated clocks, so only the own clock-slew check holds that limit. It
   leaves out the clock pads' pins (their own Liberty puts their core side
@@ -243,16 +243,21 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   second edge after reset, before any valid sample. Silicon resets them
   through the asynchronous clear.
 * The explicit load conditions that let the gates cover their groups add
-  about 2,100 cells of enable logic (logic power 4.55 mW in 1.1, 4.83 mW
-  in 2.0).
+  about 2,100 cells of enable logic (logic power 4.55 mW in 1.1, 4.86 mW
+  in 2.0, run `release-2.0b`).
 * Groups left on the free clock though the power record shows them seldom
-  loaded: the correlator's profile capture flops (64, 0.28 mW, kept with
-  the SRAM leaves), and position_gen's pair-start copies and grid divider
+  loaded: the correlator's profile capture flops (64, 0.28 mW, kept on
+  the free clock beside the SRAM pins), and position_gen's pair-start copies and grid divider
   (about 180 flops), whose load conditions come from logic, not from a flop.
 * The RTL check's count of compare points that rest on random cycles
   varies from run to run: 455 of 16,268 in run `release-1.1`, 433 of
-  16,274 in run `int1`, 431 in run `int2` and 431 of 16,274 in run
-  `release-2.0`.
+  16,274 in run `int1`, 431 in run `int2`, 431 of 16,274 in run
+  `release-2.0` and 430 of 16,274 in run `release-2.0b`.
+* mbist's 20 reduction flops stay on the free clock, but the clock tree
+  builder does not put them on their SRAMs' leaves, as the design review's
+  row P5 meant: in run `release-2.0b` their common clock points lie 2 to 11
+  cells above the pins, for 0.154 to 0.247 ns of credit (`make
+  reduction-paths`). Setup there is still met by +0.364 ns or more.
 * The hold ECO times each corner with that corner's own extraction. It
   leaves out paths from input ports, whose extracted bond-pad
   metal the sign-off's timing does not count. The scan-in hold in shift
@@ -280,6 +285,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make gating-proof` | the RTL with the power groups' clock gates held open, proved equal to the synthesized netlist |
 | `make power-record RUN=NAME OUT=FILE` | power of the layout named by SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF by class, unit and register group, into the generated part of the record FILE (`make fail-case-power`: its bad inputs) |
 | `make fill-timing` | setup and hold of the final layout in both modes at every corner, with the GDS's metal fill in the extraction and without it |
+| `make reduction-paths` | setup into mbist's reduction flops at the slow corner with each path's common clock point and credit, against the sign-off's slack (`make fail-case-reduction-paths`: its bad cases) |
 | `make gating-proof-bad-case`, `make phase-assertion-cases`, `make gate-assertion-cases`, `make unit-benches`, `make gate-check-cases` | the gates' bad cases, each of which must fail, and the BIST request bench |
 | `make mutant-equivalence` | each surviving mutant of tests/cases/mutants proved equal to the unchanged netlist |
 | `make bench-sim` | the bench runs in the project's simulator, beside the sign-off's |
