@@ -14,6 +14,7 @@ proc names {objects} {
   }
   return $result
 }
+
 set corner $::env(CHECK_CORNER)
 read_timing
 
@@ -51,7 +52,6 @@ if {[dict size $signoff_slack] == 0} {
   fail_now $corner "$signoff_sta holds no setup slack"
 }
 
-
 # Cells whose pins follow the given pin on a clock path, the clock pin's own left out
 proc stages_after {pins common} {
   set cells {}
@@ -64,6 +64,7 @@ proc stages_after {pins common} {
   return [llength $cells]
 }
 
+# The kit's clock gates, sg13g2_lgcp and sg13g2_slgcp
 proc is_clock_gate {pin} {
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell eq ""} {
