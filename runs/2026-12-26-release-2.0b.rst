@@ -198,7 +198,9 @@ CI
 
 ``bash .ci/run`` from a clean clone of e591cc0 with an empty HOME and an
 environment holding only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE, beside
-the release run: 9 passed, 0 failed, in 14 min 50 s.
+the release run: 9 passed, 0 failed, in 14 min 50 s. The same from a clean
+clone of 3183197 (this record's checks added, the layout's inputs
+unchanged): 9 passed, 0 failed, in 14 min 31 s.
 
 Not run
 -------
