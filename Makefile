@@ -8,10 +8,20 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# Level: fortepiano (release 2.0, LAGS = 8, design.json) or its derivative
+# fortepiano_lags16 (LAGS = 16, designs/fortepiano_lags16.json), each with
+# its sign-off configuration signoff/LEVEL.toml and a build folder of its own
+LEVEL ?= fortepiano
+ifeq ($(LEVEL),fortepiano)
 DESIGN_JSON ?= design.json
+FLOW_BUILD  ?= build/flow
+else
+DESIGN_JSON ?= designs/$(LEVEL).json
+FLOW_BUILD  ?= build/$(LEVEL)
+endif
 SDC         ?= constraints/func.sdc
+export LEVEL
 
-FLOW_BUILD ?= build/flow
 NUM_CORES  ?= 8
 KEYS       := $(FLOW_BUILD)/keys
 NETLIST    := $(FLOW_BUILD)/synth/fortepiano_chip.v
@@ -23,6 +33,11 @@ PICTURE    := $(FLOW_BUILD)/fortepiano_placed.png
 
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+# The level's defines (FORTEPIANO_LAGS), as NAME=VALUE words, for every tool
+# that reads the RTL
+RTL_DEFINES := $(shell python3 -c 'import json, sys; \
+  print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
+export RTL_DEFINES
 
 .PHONY: all synth floorplan place route final gds picture times clean-flow FORCE
 all: place picture

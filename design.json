@@ -27,6 +27,7 @@
     "rtl/fortepiano_chip.sv"
   ],
   "inc": [],
+  "defines": {"FORTEPIANO_LAGS": "8"},
   "clocks": [
     {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
     {"port": "vid_clk", "period_ns": 25.0, "target_ns": 25.0},
@@ -37,6 +38,7 @@
     "top": "fortepiano_tb",
     "files": ["model/*.sv", "tb/*.sv"],
     "inc": ["model"],
+    "defines": {"FORTEPIANO_LAGS": "8"},
     "data": [],
     "plusargs": ["+test=workload", "+test=resets", "+test=soft_resets", "+test=host_fast", "+test=host_slow",
                  "+test=thirds", "+test=lock", "+test=paired +then=pair_load", "+test=mbist",

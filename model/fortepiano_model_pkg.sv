@@ -46,10 +46,14 @@
 //     sweep_start() -> sweep_start_t: blank, repeat_line, slot, line_id of the displayed line
 //     drops, repeats, discards, displayed_slot, displayed_line, state[4], slot_line[4]
 
+`ifndef FORTEPIANO_LAGS
+`define FORTEPIANO_LAGS 8  // lags of the correlator, set by each level's design description
+`endif
+
 package fortepiano_model_pkg;
 
   // Sizes
-  localparam int LAGS = 8;
+  localparam int LAGS = `FORTEPIANO_LAGS;
   localparam int LINE_PIXELS = 848;
   localparam int WINDOW_SAMPLES = 1320;
   localparam int POINTS = 330;

@@ -7,8 +7,12 @@
 // products are summed per third of the line, and each third's sums are copied to
 // a holding bank that the loop filter reads by lag.
 
+`ifndef FORTEPIANO_LAGS
+`define FORTEPIANO_LAGS 8  // lags of the correlator, set by each level's design description
+`endif
+
 module correlator #(
-  parameter int LAGS = 8  // even, 8 to 24
+  parameter int LAGS = `FORTEPIANO_LAGS  // even, 8 to 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

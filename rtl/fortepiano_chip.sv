@@ -1,6 +1,12 @@
 // Fortepiano-LBS chip: pad ring around the core, in the inherited lead order
 
-module fortepiano_chip (
+`ifndef FORTEPIANO_LAGS
+`define FORTEPIANO_LAGS 8  // lags of the correlator, set by each level's design description
+`endif
+
+module fortepiano_chip #(
+  parameter int LAGS = `FORTEPIANO_LAGS  // even, 8 to 24
+) (
   input  wire        clk_core,
   input  wire        rst_n,
   input  wire        test_mode,
@@ -41,7 +47,9 @@ module fortepiano_chip (
   wire mir_zc_core;
   wire mir_lock_core;
 
-  fortepiano_core u_core (
+  fortepiano_core #(
+    .LAGS(LAGS)
+  ) u_core (
     .clk_core(clk_core_core),
     .rst_n(rst_n_core),
     .test_mode(test_mode_core),

@@ -1,6 +1,12 @@
 // Fortepiano-LBS core, the units with their resets and the scan-out placeholders
 
-module fortepiano_core (
+`ifndef FORTEPIANO_LAGS
+`define FORTEPIANO_LAGS 8  // lags of the correlator, set by each level's design description
+`endif
+
+module fortepiano_core #(
+  parameter int LAGS = `FORTEPIANO_LAGS  // even, 8 to 24
+) (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -277,7 +283,9 @@ module fortepiano_core (
     .las_phase(las_phase)
   );
 
-  correlator u_correlator (
+  correlator #(
+    .LAGS(LAGS)
+  ) u_correlator (
     .clk(clk_core),
     .rst_n(rst_dp_n),
     .scan_en(scan_en),
@@ -303,7 +311,9 @@ module fortepiano_core (
     .prof_dout(prof_dout)
   );
 
-  loop_filter u_loop_filter (
+  loop_filter #(
+    .LAGS(LAGS)
+  ) u_loop_filter (
     .clk(clk_core),
     .rst_n(rst_dp_n),
     .scan_en(scan_en),

@@ -9,8 +9,12 @@
 // The sequencer and datapath run on a clock gated off while the state is IDLE
 // and no third is done, and the pair conditions stay on the free clock.
 
+`ifndef FORTEPIANO_LAGS
+`define FORTEPIANO_LAGS 8  // lags of the correlator, set by each level's design description
+`endif
+
 module loop_filter #(
-  parameter int LAGS = 8
+  parameter int LAGS = `FORTEPIANO_LAGS  // even, 8 to 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
