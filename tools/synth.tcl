@@ -36,7 +36,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top fortepiano_chip {*}$rtl_files
+# The level's defines (FORTEPIANO_LAGS), NAME=VALUE words in RTL_DEFINES
+set defines {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+  lappend defines -define $define
+}
+read_rtl -top fortepiano_chip {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize
