@@ -87,7 +87,7 @@ LAYOUT_COMMON = flow/config.mk tools/tools.mk
 
 $(eval $(call stage,1_synth,netlist,$(LAYOUT_COMMON)))
 $(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/pad_ring.tcl flow/pinout.csv flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl))
-$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl))
+$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/lag_region.tcl))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/pdn_check.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl flow/split_evenly.tcl))
@@ -154,6 +154,16 @@ $(TIMING): $(KEYS)/timing.key | $(KEYS)/3_5_place_dp.done
 	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_9_report_timing \
 	  TIMING_REPORT=$(abspath $@) > /dev/null
 	@sed -n '1,3p' $@
+
+# Placed timing of the lag array (point broadcast, lag sums, holding-bank read)
+LAG_PATHS := $(FLOW_BUILD)/lag_paths.rpt
+.PHONY: lag-paths
+lag-paths: $(LAG_PATHS)
+	@cat $<
+$(eval $(call key,lag_paths,3_5_place_dp,flow/lag_paths.tcl))
+$(LAG_PATHS): $(KEYS)/lag_paths.key | $(KEYS)/3_5_place_dp.done
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lag_paths.tcl RUN_LOG_NAME_STEM=3_9_lag_paths \
+	  LAG_PATHS_REPORT=$(abspath $@) > /dev/null
 
 # Picture of a DEF, drawn by OpenROAD: DEF, log name, width in pixels,
 # signal wires shown (1) or not (0). A palette of 32 colours keeps the file

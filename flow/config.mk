@@ -32,6 +32,17 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Pads must never be used as buffers by repair
 export DONT_USE_CELLS += sg13g2_IOPad*
 
+# Frozen pitch of the north and south pads of each level (LEVEL from the
+# top-level Makefile): release 2.0's outline, and none yet for the 16-lag
+# derivative, whose pitch the floorplan derives
+ifeq ($(LEVEL),fortepiano_lags16)
+export FROZEN_PAD_PITCH =
+export LAG_REGION_DENSITY = 0.70
+export LAG_REGION_SPAN    = profile
+else
+export FROZEN_PAD_PITCH = 110
+endif
+
 # Floorplan: die and core from the pad ring, then the pads in lead order
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL     = $(DESIGN_DIR)/pad_ring.tcl

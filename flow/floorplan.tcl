@@ -67,15 +67,19 @@ set side_pads [expr {max($leads(north), $leads(south))}]
 set side_length [expr {$width_at_target + 2 * ($core_x - $ring_offset - $corner_size)}]
 set side_pitch [expr {2 * int(ceil($side_length / $side_pads / 2))}]
 
-# The die outline was fixed at the first release's RTL freeze (110 um pitch,
-# 1,960 um wide), and later releases keep it. The derivation above stays as
-# a check: a netlist whose 52% core would need a wider pitch than the frozen
-# one by more than one pitch step stops the floorplan.
-set frozen_pitch 110
-if {$side_pitch > $frozen_pitch + 2} {
-  error "floorplan: the netlist needs a $side_pitch um pad pitch at 52% utilization, the frozen outline has $frozen_pitch um"
+# Each level freezes its pitch (FROZEN_PAD_PITCH) once its outline has been
+# tried at placement: release 2.0 keeps the first release's 110 um. The
+# derivation above stays as a check, and a netlist whose 52% core would need
+# a wider pitch than the frozen one by more than one pitch step stops the
+# floorplan. With no frozen pitch the derived one is taken.
+set derived_pitch $side_pitch
+set frozen_pitch [expr {[info exists ::env(FROZEN_PAD_PITCH)] ? $::env(FROZEN_PAD_PITCH) : ""}]
+if {$frozen_pitch ne ""} {
+  if {$side_pitch > $frozen_pitch + 2} {
+    error "floorplan: the netlist needs a $side_pitch um pad pitch at 52% utilization, the frozen outline has $frozen_pitch um"
+  }
+  set side_pitch $frozen_pitch
 }
-set side_pitch $frozen_pitch
 set die_width [expr {$side_pads * $side_pitch + 2 * ($corner_size + $ring_offset)}]
 set core_width [expr {$die_width - 2 * $core_x}]
 
@@ -91,7 +95,8 @@ puts [format "  cell area         %.0f um2" $cell_area]
 puts [format "  macro area        %.0f um2" $macro_area]
 puts [format "  core area         (%.0f + %.0f) / %.2f = %.0f um2" $cell_area $macro_area $utilization $core_area]
 puts [format "  core width        %.0f / %.2f = %.2f um at the target" $core_area $core_height $width_at_target]
-puts [format "  north/south pitch %d pads at %d um" $side_pads $side_pitch]
+puts [format "  north/south pitch %d pads at %d um (derived %d um, frozen %s)" $side_pads $side_pitch \
+  $derived_pitch [expr {$frozen_pitch eq "" ? "none" : "$frozen_pitch um"}]]
 puts [format "  die               %.2f x %.2f um" $die_width $die_height]
 puts [format "  core              %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
