@@ -87,7 +87,7 @@ LAYOUT_COMMON = flow/config.mk tools/tools.mk
 
 $(eval $(call stage,1_synth,netlist,$(LAYOUT_COMMON)))
 $(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/pad_ring.tcl flow/pinout.csv flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl))
-$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/lag_region.tcl))
+$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/pdn_check.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl flow/split_evenly.tcl))

@@ -33,12 +33,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Frozen pitch of the north and south pads of each level (LEVEL from the
-# top-level Makefile): release 2.0's outline, and none yet for the 16-lag
-# derivative, whose pitch the floorplan derives
+# top-level Makefile): release 2.0's outline, and the 16-lag derivative's
+# from its first netlist at 52%
 ifeq ($(LEVEL),fortepiano_lags16)
-export FROZEN_PAD_PITCH =
-export LAG_REGION_DENSITY = 0.70
-export LAG_REGION_SPAN    = profile
+export FROZEN_PAD_PITCH = 126
 else
 export FROZEN_PAD_PITCH = 110
 endif

@@ -70,23 +70,4 @@ foreach {group pattern} {
     $x_low $x_high $y_low $y_high]
 }
 
-# Fan-out of the point register and its placed spread
-puts $report ""
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-  if {![string match "u_core.u_correlator.point_value*" [$net getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] ok x y
-    if {$ok} {
-      lappend xs [expr {$x / double($dbu)}]
-      lappend ys [expr {$y / double($dbu)}]
-    }
-  }
-  puts $report [format "%-40s loads %4d  box %.0f x %.0f um" [$net getName] [expr {[llength $xs] - 1}] \
-    [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
 close $report

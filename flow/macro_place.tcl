@@ -105,8 +105,3 @@ foreach inst [$block getInsts] {
 if {$profiles != 2} {
   utl::error FLW 924 "$profiles profile banks found, 2 expected"
 }
-
-# The derivative's lag array keeps to a region of its own
-if {[info exists ::env(LAG_REGION_DENSITY)] && $::env(LAG_REGION_DENSITY) ne ""} {
-  source $::env(DESIGN_DIR)/lag_region.tcl
-}

@@ -137,3 +137,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["vid_data*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the stitcher drives each chain's scan output net, tied low by u_core.g_scan[i].u_tail in the RTL, from the chain's last flop; with test_mode low that net reaches no port, so las_data stays compared. The stitcher also wires vid_data[11:0] to the first flop of each chain"
+
+# Die outline, frozen after the trial placement: height from the 26 east
+# pads, core width from 52% starting utilization of the first netlist at
+# LAGS = 16, on the next even north/south pad pitch (126 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5853440
