@@ -11,16 +11,21 @@ export FLOW_HOME PDK_ROOT
 # Level: fortepiano (release 2.0, LAGS = 8, design.json) or its derivative
 # fortepiano_lags16 (LAGS = 16, designs/fortepiano_lags16.json), each with
 # its sign-off configuration signoff/LEVEL.toml and a build folder of its own
-LEVEL ?= fortepiano
+LEVEL  ?= fortepiano
+LEVELS ?= fortepiano fortepiano_lags16
 ifeq ($(LEVEL),fortepiano)
 DESIGN_JSON ?= design.json
 FLOW_BUILD  ?= build/flow
+CHECKS_OUT  ?= build/checks
 else
 DESIGN_JSON ?= designs/$(LEVEL).json
 FLOW_BUILD  ?= build/$(LEVEL)
+CHECKS_OUT  ?= $(FLOW_BUILD)/checks
 endif
-SDC         ?= constraints/func.sdc
-export LEVEL
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT    ?= build/signoff/$(LEVEL)
+SDC            ?= constraints/func.sdc
+export LEVEL SIGNOFF_CONFIG
 
 NUM_CORES  ?= 8
 KEYS       := $(FLOW_BUILD)/keys
@@ -233,25 +238,37 @@ $(eval $(call key,routed_picture,eco_hold,flow/picture.tcl))
 $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
-# Sign-off of the final layout, followed by the own checks of that layout.
-# The own checks run whatever the sign-off says, and the verdict line is
-# kept beside the output folder, which every sign-off empties. make
-# equivalence writes the final netlist that the scan and reset simulations
-# read.
+# Sign-off of each level's final layout, followed by the own checks of that
+# layout, the gating proof of its netlist and the reduction paths. The own
+# checks run whatever the sign-off says, and the verdict line is kept beside
+# the output folder, which every sign-off empties. make equivalence writes
+# the final netlist that the scan and reset simulations read. make signoff
+# runs every level of LEVELS, one after the other.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_OUT  ?= build/signoff/fortepiano
 
-.PHONY: signoff
-signoff: final equivalence
+.PHONY: signoff signoff-level
+signoff:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	for level in $(LEVELS); do cat build/signoff/$$level.verdict 2> /dev/null || echo "$$level: no verdict"; done; \
+	test -z "$$failed"
+
+signoff-level: final equivalence
 	@rm -f $(SIGNOFF_OUT).verdict $(CHECKS_OUT)/verdict.txt
-	signoff run signoff/fortepiano.toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
 	  signoff=$$?; \
 	  $(MAKE) --no-print-directory layout-checks FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v; \
 	  own=$$?; \
+	  $(MAKE) --no-print-directory gating-proof reduction-paths > $(CHECKS_OUT)/proof_paths.log 2>&1; \
+	  proof=$$?; \
+	  grep -E '^(PASS|FAIL|gating proof|reduction paths)' $(CHECKS_OUT)/proof_paths.log | tail -n 4; \
 	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \
-	  echo "signoff/fortepiano.toml: $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt)" | tee $(SIGNOFF_OUT).verdict; \
-	  test $$signoff -eq 0 -a $$own -eq 0
+	  proofs=$$(test $$proof -eq 0 && echo "gating proof and reduction paths passed" || echo "gating proof or reduction paths failed"); \
+	  echo "$(SIGNOFF_CONFIG): $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt), $$proofs" | tee $(SIGNOFF_OUT).verdict; \
+	  test $$signoff -eq 0 -a $$own -eq 0 -a $$proof -eq 0
 
 # Hand-off views of the chip, from the final layout and the sign-off's
 # parasitics as they stand. Nothing of the flow is rerun, and a missing
@@ -261,7 +278,6 @@ HANDOFF_DEF     := $(FINAL_DEF)
 HANDOFF_GDS     := $(FINAL_GDS)
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
 HANDOFF_OWN     := $(CHECKS_OUT)
-SIGNOFF_CONFIG  := signoff/fortepiano.toml
 HANDOFF_THREADS ?= 2
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks

@@ -1,13 +1,11 @@
 # The project's own sign-off checks, for what the sign-off command does not measure
 
 PYTHON_EXE ?= python3
-CHECKS_OUT ?= build/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/synth/fortepiano_chip.v
 CHECK_PLACED_DEF ?= $(FLOW_BUILD)/fortepiano_placed.def
 FINAL_DEF ?= build/flow/final/fortepiano_chip.def
 FINAL_GDS ?= build/flow/final/fortepiano_chip.gds
 # Parasitics as the sign-off extracted them, one file a corner
-SIGNOFF_OUT ?= build/signoff/fortepiano
 FINAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/{corner}.spef
 
 # The routed layout once it is written, with its tree and parasitics, and the
@@ -49,7 +47,7 @@ check-clock-slew:
 
 # On the routed layout only: a placed one has no wiring to judge
 check-top-layer:
-	$(PYTHON_EXE) scripts/check_top_layer.py $(FINAL_DEF)
+	$(PYTHON_EXE) scripts/check_top_layer.py --config $(SIGNOFF_CONFIG) $(FINAL_DEF)
 
 check-bond-list:
 	scripts/check_bond_list $(CHECK_DEF) flow/pinout.csv $(CHECKS_OUT)/bond_list.csv
