@@ -26,6 +26,9 @@ set ref_command [list gatesyn ref --top fortepiano_chip -o $work_dir/in/ref.v \
 foreach library $libraries {
   lappend ref_command --lib $library
 }
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+  lappend ref_command -D $define
+}
 if {[catch {exec {*}$ref_command {*}$rtl_files >& $work_dir/ref.log}]} {
   puts stderr "equivalence: the reference was not written, see $work_dir/ref.log"
   exit 1

@@ -94,7 +94,7 @@ BENCH_SIM_DIR ?= build/checks/bench_sim
 BENCH_SIM_RUN ?=
 
 .PHONY: bench-sim bench-sim-case
-bench-sim: ; tools/bench_sim $(BENCH_SIM_DIR) $(BENCH_SIM_RUN)
+bench-sim: ; DESIGN_JSON=$(DESIGN_JSON) tools/bench_sim $(BENCH_SIM_DIR) $(BENCH_SIM_RUN)
 
 # The workload run on an RTL copy with one output bit stuck, which must fail
 bench-sim-case:
@@ -173,7 +173,8 @@ GATE_ASSERTION_DIR := $(FLOW_BUILD)/gate_assertions
 KIT_MODELS         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_FILES         = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v $(wildcard model/*.sv) $(wildcard tb/*.sv)
-POPPY_BENCH         = poppy sim --timescale 1ns/1ps -nospecify --top fortepiano_tb --threads 3 --build-threads 3 --seed 1 -Imodel
+POPPY_BENCH         = poppy sim --timescale 1ns/1ps -nospecify --top fortepiano_tb --threads 3 --build-threads 3 --seed 1 -Imodel \
+  $(addprefix +define+,$(RTL_DEFINES))
 
 .PHONY: gate-assertion-cases
 gate-assertion-cases:
@@ -207,7 +208,7 @@ PHASE_BENCH_FILES   = $(shell python3 -c 'import glob, json, sys; bench = json.l
   print(" ".join(name for pattern in bench["files"] for name in sorted(glob.glob(pattern))))' $(DESIGN_JSON))
 PHASE_BENCH_PERIOD  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
 PHASE_POPPY_BENCH   = poppy sim -v $(PHASE_KIT_VERILOG)/sg13g2_stdcell.v -v $(PHASE_KIT_VERILOG)/sg13g2_udp.v \
-  -v $(PADS_VERILOG)/sg13g2_io.v -Imodel --timescale 1ns/1ps --top fortepiano_tb --threads 3 \
+  -v $(PADS_VERILOG)/sg13g2_io.v -Imodel $(addprefix +define+,$(RTL_DEFINES)) --timescale 1ns/1ps --top fortepiano_tb --threads 3 \
   +test=workload +period_ns=$(PHASE_BENCH_PERIOD)
 
 .PHONY: phase-assertion-cases
