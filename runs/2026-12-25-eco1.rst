@@ -30,8 +30,8 @@ value. The nine true loads of the old root move onto ``_02703_``, and the
 eight complement loads that hung on ``_02703_`` move to the spare loads of
 ``_02885_``, ``_02899_`` and ``_02845_``. The rest of both trees is unchanged.
 
-The edit stage writes the netlist before any routing, and eqcheck proved
-it equal to the patched RTL (``make eco1-equiv``)::
+The edit stage writes the netlist before any routing, and the equivalence
+checker proved it equal to the patched RTL (``make eco1-equiv``)::
 
    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
    assuming inputs held at constants: scan_en=0, test_mode=0

@@ -230,8 +230,8 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
 * The reset trees are kept from the later repairs, so a recovery or
   removal miss on them would have to be mended by hand; none occurred.
 * The gating proof passes only with a proof, but its bad cases (an enable
-  without one of its load conditions) end with no answer from eqcheck
-  (exit 2, after 7 to 8 minutes) rather than with a counterexample. Every
+  without one of its load conditions) end with no answer from the
+  equivalence checker (exit 2, after 7 to 8 minutes) rather than with a counterexample. Every
   gate also has an assertion that its clock pulses only on its phase or
   load, run in the locked bench's RTL runs, and each kind was seen to fail
   on an edited copy (make phase-assertion-cases, make gate-assertion-cases,
