@@ -171,10 +171,10 @@ $(LAG_PATHS): $(KEYS)/lag_paths.key | $(KEYS)/3_5_place_dp.done
 	  LAG_PATHS_REPORT=$(abspath $@) > /dev/null
 
 # Picture of a DEF, drawn by OpenROAD: DEF, log name, width in pixels,
-# signal wires shown (1) or not (0). A palette of 32 colours keeps the file
-# near 100 KB.
+# signal wires shown (1) or not (0), and the script if not flow/picture.tcl.
+# A palette of 32 colours keeps the file near 100 KB.
 define draw_picture
-	+QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	+QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(5),flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=$(2) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui \
 	  PICTURE_DEF=$(abspath $(1)) PICTURE_WIDTH=$(3) PICTURE_WIRES=$(4) \
 	  PICTURE_FILE=$(abspath $(@:.png=_full.png)) > /dev/null
@@ -187,6 +187,19 @@ picture: $(PICTURE)
 $(eval $(call key,picture,write_def,flow/picture.tcl))
 $(PICTURE): $(KEYS)/picture.key $(PLACED_DEF)
 	$(call draw_picture,$(PLACED_DEF),3_9_picture,800,0)
+
+# The placed chip with the lag array's registers in colour, and its
+# congestion map
+UNIT_PICTURE       := $(FLOW_BUILD)/fortepiano_lag_array.png
+CONGESTION_PICTURE := $(FLOW_BUILD)/fortepiano_congestion.png
+.PHONY: placed-pictures
+placed-pictures: $(UNIT_PICTURE) $(CONGESTION_PICTURE)
+$(eval $(call key,unit_picture,write_def,flow/unit_picture.tcl))
+$(UNIT_PICTURE): $(KEYS)/unit_picture.key $(PLACED_DEF)
+	$(call draw_picture,$(PLACED_DEF),3_9_unit_picture,800,0,flow/unit_picture.tcl)
+$(eval $(call key,congestion_picture,write_def,flow/congestion_picture.tcl flow/fastroute.tcl))
+$(CONGESTION_PICTURE): $(KEYS)/congestion_picture.key $(PLACED_DEF)
+	$(call draw_picture,$(PLACED_DEF),3_9_congestion_picture,600,0,flow/congestion_picture.tcl)
 
 # Routed design, timing and power report, and the routed picture
 route: $(KEYS)/5_3_fillcell.done
@@ -261,9 +274,9 @@ signoff-level: final equivalence
 	  signoff=$$?; \
 	  $(MAKE) --no-print-directory layout-checks FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v; \
 	  own=$$?; \
-	  $(MAKE) --no-print-directory gating-proof reduction-paths > $(CHECKS_OUT)/proof_paths.log 2>&1; \
+	  $(MAKE) -k --no-print-directory gating-proof reduction-paths > $(CHECKS_OUT)/proof_paths.log 2>&1; \
 	  proof=$$?; \
-	  grep -E '^(PASS|FAIL|gating proof|reduction paths)' $(CHECKS_OUT)/proof_paths.log | tail -n 4; \
+	  grep -E '^(gating_proof: |Verdict: |reduction_paths: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
 	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \
 	  proofs=$$(test $$proof -eq 0 && echo "gating proof and reduction paths passed" || echo "gating proof or reduction paths failed"); \
@@ -308,8 +321,13 @@ define require
 @test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
 endef
 
-.PHONY: handoff handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
-handoff: handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
+# make handoff builds the views of every level of LEVELS, each in its build
+# folder; make handoff-level those of LEVEL
+.PHONY: handoff handoff-level handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
+handoff:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; done
+
+handoff-level: handoff-gds handoff-lef handoff-sdc handoff-liberty handoff-netlist handoff-spef
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_GDS)
 
 handoff-gds:
@@ -369,11 +387,14 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 # Tables of doc/integration.rst, from the own checks and the sign-off of one
-# run of the release: make signoff, then make handoff-notes RUN=NAME
+# run of the release: make signoff, then make handoff-notes RUN=NAME, once
+# for each level (LEVEL=...); the derivative's go into doc/tables/LEVEL
+HANDOFF_TABLES = $(if $(filter fortepiano,$(LEVEL)),doc/tables,doc/tables/$(LEVEL))
 .PHONY: handoff-notes
 handoff-notes:
 	$(if $(RUN),,$(error name the run that the figures come from, as RUN=NAME))
-	tclsh flow/handoff/notes_tables.tcl $(HANDOFF_OWN) $(HANDOFF_SIGNOFF) $(RUN) doc/tables
+	@mkdir -p $(HANDOFF_TABLES)
+	tclsh flow/handoff/notes_tables.tcl $(HANDOFF_OWN) $(HANDOFF_SIGNOFF) $(RUN) $(HANDOFF_TABLES)
 
 # Bad cases of the read-back checks, each on a copy of a view of the last
 # make handoff, and of the match of the GDS with the sign-off's record

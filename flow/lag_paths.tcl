@@ -1,5 +1,6 @@
 # Placed timing of the lag array at the slow corner: the point broadcast into
-# the products, the lag sums' add with wrap, and the holding-bank read
+# the products, the lag sums' add with wrap, and the holding-bank read, with
+# the loop filter and the line store's tap transport beside them
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
@@ -26,6 +27,7 @@ foreach {group pattern} {
   hold             u_core.u_correlator.hold\[*/D
   holding_read     u_core.u_correlator.hold_data*/D
   loop_filter      u_core.u_loop_filter.*/D
+  tap_transport    u_core.u_resampler.pair_*/D
 } {
   lassign [worst_into $pattern] slack start end
   puts $report [format "%-18s %8.3f  %s -> %s" $group $slack $start $end]
