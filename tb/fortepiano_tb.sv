@@ -90,11 +90,18 @@ module fortepiano_tb;
   localparam int      PAIRED_BOUND_Q8 = 64;
   localparam longint  PHASE_LIMIT = (64'sd1 <<< 27) - 1;
   localparam int      PHASE_BASE = -1536;
-  localparam int      CAPTURE_INSIDE_LOW = 32'sh0700;
-  localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00;
-  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800;
   localparam int      CAPTURE_SETTLE_PAIRS = 20;
   localparam int      CAPTURE_BOUND_Q8 = 64;
+
+  // Capture steps at 18 kHz, where a point is 629 PHASE_OFFSET units. Both ends of the
+  // capture range move out by one point for every two lags above 8, so each step keeps the
+  // distance from its end that it has at 8 lags.
+  localparam int      POINT_UNITS = 629;
+  localparam int      RANGE_SHIFT = POINT_UNITS * (LAGS / 2 - 4);
+  localparam int      CAPTURE_INSIDE_LOW = 32'sh0700 + RANGE_SHIFT;    // 0.40 point inside the low end
+  localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00 + RANGE_SHIFT;   // 0.32 point below the uncertain band
+  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800 - RANGE_SHIFT; // 0.51 point above the uncertain band
+
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
   localparam int      SNAPSHOT_DELAY_CYCLES = 16;
