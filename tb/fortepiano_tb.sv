@@ -90,8 +90,9 @@ module fortepiano_tb;
   localparam int      PAIRED_BOUND_Q8 = 64;
   localparam longint  PHASE_LIMIT = (64'sd1 <<< 27) - 1;
   localparam int      PHASE_BASE = -1536;
-  localparam int      CAPTURE_SETTLE_PAIRS = 20;
   localparam int      CAPTURE_BOUND_Q8 = 64;
+  localparam int      DECAY_BOUND_Q8 = 16;
+  localparam int      SETTLE_PAIRS_LEAST = 20;
 
   // Capture steps at 18 kHz, where a point is 629 PHASE_OFFSET units. Both ends of the
   // capture range move out by one point for every two lags above 8, so each step keeps the
@@ -2946,6 +2947,34 @@ module fortepiano_tb;
     note($sformatf("PHASE_OFFSET %04h (step %0d) in use from this pair", value, step));
   endtask
 
+  // Pairs after a step to the low end of the capture range, the largest inside it, until the
+  // decaying residual stays within DECAY_BOUND_Q8. The residual of pair n is the step less the
+  // lag that the correction of pair n-2 moves, at 18 kHz, and each valid residual updates the
+  // phase filter as in the model. The 20 pairs that 2.0 checks from are kept as the least,
+  // where the recurrence gives 19 at 8 lags.
+  function automatic int settling_pairs(logic [15:0] gains);
+    longint step_q8;
+    longint residual;
+    longint applied;
+    longint held;
+    pi_t    filter;
+    int     last_outside;
+    step_q8 = -(256 * (LAGS / 2) - 192);
+    filter = '{integ: 0, out: 0};
+    applied = 0;
+    held = 0;
+    last_outside = 0;
+    for (int n = 1; n <= 400; n++) begin
+      residual = (step_q8 * longint'(INC_RESET) - 64 * applied) / longint'(INC_RESET);
+      if (residual > DECAY_BOUND_Q8 || residual < -DECAY_BOUND_Q8)
+        last_outside = n;
+      filter = pi_update(filter, int'(residual), int'(gains[3:0]), int'(gains[7:4]), 28);
+      applied = held;
+      held = filter.out;
+    end
+    return (last_outside + 1 > SETTLE_PAIRS_LEAST) ? last_outside + 1 : SETTLE_PAIRS_LEAST;
+  endfunction
+
   task automatic wait_step_pairs(input int count);
     if (pairs_finished - step_pair_base < count)
       wait_pairs(count - (pairs_finished - step_pair_base));
@@ -2984,11 +3013,11 @@ module fortepiano_tb;
                    pairs_finished - step_pair_base));
   endtask
 
-  // Inside the range at LOOP_GAINS_FAST, RESIDUAL must be within a quarter point from the
-  // 20th pair on
+  // Inside the range at LOOP_GAINS_FAST, RESIDUAL must be within a quarter point once the
+  // loop has settled
   task automatic capture_inside(input int step);
     phase_offset_step(step);
-    wait_step_pairs(CAPTURE_SETTLE_PAIRS);
+    wait_step_pairs(settling_pairs(LOOP_GAINS_FAST));
     for (int n = 0; n < 3; n++) begin
       read_status();
       if (last_status[F_ACCEPTED][1] != 1 || signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
@@ -3027,6 +3056,8 @@ module fortepiano_tb;
     bring_up(PATTERN_PAIRED);
     wait_locked();
     control_word[2] = LOOP_GAINS_FAST;
+    note($sformatf("%0d lags: RESIDUAL checked from pair %0d after a step inside the capture range", LAGS,
+                   settling_pairs(LOOP_GAINS_FAST)));
     poll_status();
     wait_pairs(2);
     read_status();
