@@ -100,6 +100,7 @@ module fortepiano_tb;
   localparam int      POINT_UNITS = 629;
   localparam int      RANGE_SHIFT = POINT_UNITS * (LAGS / 2 - 4);
   localparam int      CAPTURE_INSIDE_LOW = 32'sh0700 + RANGE_SHIFT;    // 0.40 point inside the low end
+  localparam int      CAPTURE_INSIDE_HIGH = -32'sh0500 - RANGE_SHIFT;  // 0.22 point inside the high end
   localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00 + RANGE_SHIFT;   // 0.32 point below the uncertain band
   localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800 - RANGE_SHIFT; // 0.51 point above the uncertain band
 
@@ -3063,11 +3064,12 @@ module fortepiano_tb;
     read_status();
     note_pairing();
 
-    // Just outside below, the host's recovery, just inside below, and beyond the uncertain
-    // band above from the loop settled there
+    // Just outside below, the host's recovery, just inside below, then just inside above and
+    // beyond the uncertain band above, each from the loop settled at the step before
     capture_outside(CAPTURE_OUTSIDE_LOW);
     restore_pairing();
     capture_inside(CAPTURE_INSIDE_LOW);
+    capture_inside(CAPTURE_INSIDE_HIGH);
     capture_outside(CAPTURE_OUTSIDE_HIGH);
     restore_pairing();
 
@@ -3307,7 +3309,7 @@ module fortepiano_tb;
       "mbist": return 2000;
       "host_slow": return 3000;
       "soft_resets": return 3000;
-      "loop": return 6500;
+      "loop": return 5000 + 120 * (settling_pairs(LOOP_GAINS_FAST) + 4);
       "lags": return 3000;
       "pair_load": return 2500;
       "loop_gains_load": return 2500;
