@@ -104,6 +104,11 @@ module fortepiano_tb;
   localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00 + RANGE_SHIFT;   // 0.32 point below the uncertain band
   localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800 - RANGE_SHIFT; // 0.51 point above the uncertain band
 
+  // PHASE_OFFSET sweep of the lags run over LAGS/2 points either way, rounded out to its
+  // steps of 512, so that the peak crosses every lag of the window
+  localparam int      LAG_SWEEP_LIMIT = 512 * ((POINT_UNITS * (LAGS / 2) + 511) / 512);
+  localparam int      LAG_SWEEP_STEPS = 2 * LAG_SWEEP_LIMIT / 512 + 1;
+
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
   localparam int      SNAPSHOT_DELAY_CYCLES = 16;
@@ -3116,7 +3121,7 @@ module fortepiano_tb;
     control_word[2] = 16'h0000;
     configure(1, 1);
     wait_locked();
-    for (int offset = -2560; offset <= 2560; offset += 512) begin
+    for (int offset = -LAG_SWEEP_LIMIT; offset <= LAG_SWEEP_LIMIT; offset += 512) begin
       control_word[3] = 16'(offset);
       poll_pair_end();
       poll_pair_end();
@@ -3310,7 +3315,7 @@ module fortepiano_tb;
       "host_slow": return 3000;
       "soft_resets": return 3000;
       "loop": return 5000 + 120 * (settling_pairs(LOOP_GAINS_FAST) + 4);
-      "lags": return 3000;
+      "lags": return 1680 + 120 * LAG_SWEEP_STEPS;
       "pair_load": return 2500;
       "loop_gains_load": return 2500;
       default: return 1500;
