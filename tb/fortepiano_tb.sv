@@ -109,6 +109,11 @@ module fortepiano_tb;
   localparam int      LAG_SWEEP_LIMIT = 512 * ((POINT_UNITS * (LAGS / 2) + 511) / 512);
   localparam int      LAG_SWEEP_STEPS = 2 * LAG_SWEEP_LIMIT / 512 + 1;
 
+  // Grating whose period at the line centre spans PERIODIC_POINTS, with GAIN at reset and the
+  // mirror at 18 kHz
+  localparam int      PERIODIC_POINTS = LAGS / 2 - 1;
+  localparam real     CENTRE_PIXELS_PER_POINT = 3.378;
+
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
   localparam int      SNAPSHOT_DELAY_CYCLES = 16;
@@ -134,6 +139,7 @@ module fortepiano_tb;
   localparam int PATTERN_FULL_SCALE = 2;
   localparam int PATTERN_BLACK = 3;
   localparam int PATTERN_SMOOTH = 4;
+  localparam int PATTERN_PERIODIC = 5;
   localparam int RAMP_PIXELS = 6;
 
   localparam int LAND_NOW = 0;
@@ -381,6 +387,11 @@ module fortepiano_tb;
       end
       PATTERN_SMOOTH: begin
         red = 8'(128 + 110.0 * $sin(6.2831853 * x / 90.0) + 15.0 * $sin(6.2831853 * x / 23.0));
+        green = red;
+        blue = 8'(line_id);
+      end
+      PATTERN_PERIODIC: begin
+        red = 8'(128 + 100.0 * $sin(6.2831853 * x / (PERIODIC_POINTS * CENTRE_PIXELS_PER_POINT)));
         green = red;
         blue = 8'(line_id);
       end
@@ -3161,6 +3172,88 @@ module fortepiano_tb;
     poll_status(2);
   endtask
 
+  // Periodic content gives lag sums with peaks one period apart, so with a period shorter than
+  // the window the peak pick sees more than one, of about equal height. With the loop at zero
+  // gains the true lag follows PHASE_OFFSET alone. Two periods below the paired position the
+  // true peak is beyond the window, where content without a period leaves every third
+  // unaccepted, and an alias inside it is accepted instead. The loop is then closed from there,
+  // and where it settles depends on the content, so that part is compared with the model only.
+  task automatic run_periodic();
+    int period_units;
+    int period_q8;
+    int residual;
+    int periods;
+    bring_up(PATTERN_PERIODIC);
+    control_word[2] = 16'h0000;
+    wait_locked();
+    poll_status();
+    wait_pairs(2);
+    read_status();
+    if (last_status[F_ACCEPTED][1] != 1 || signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
+        signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8)
+      fail($sformatf("paired grating: accepted %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
+                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
+    note_pairing();
+    check_second_peak();
+
+    // Two periods below: third 1 accepted on an alias one or two periods above the true lag
+    period_units = PERIODIC_POINTS * POINT_UNITS;
+    period_q8 = PERIODIC_POINTS * 256;
+    phase_offset_step(2 * period_units);
+    wait_step_pairs(2);
+    read_status();
+    residual = signed_word(last_status[F_RESIDUAL]) + 2 * period_q8;
+    periods = (residual + period_q8 / 2) / period_q8;
+    if (last_status[F_ACCEPTED][1] != 1 || periods < 1 || periods > 2 || residual - periods * period_q8 > 128 ||
+        residual - periods * period_q8 < -128)
+      fail($sformatf("grating two periods below the paired position: accepted %03b RESIDUAL %0d, expected third 1 accepted on an alias one or two periods (%0d Q8) above the true lag",
+                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), period_q8));
+    else
+      note($sformatf("grating two periods below the paired position: accepted %03b RESIDUAL %0d, alias %0d periods above the true lag",
+                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), periods));
+
+    // Loop closed on the alias
+    control_word[2] = LOOP_GAINS_FAST;
+    poll_status();
+    wait_pairs(settling_pairs(LOOP_GAINS_FAST));
+    read_status();
+    note($sformatf("loop closed on the grating: after %0d pairs accepted %03b RESIDUAL %0d CORR_NL %0d, pairing off by %0d units (%0.2f periods)",
+                   settling_pairs(LOOP_GAINS_FAST), last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
+                   signed_word(last_status[F_CORR_NL]), pairing_error(), real'(pairing_error()) / period_units));
+    poll_status(2);
+  endtask
+
+  // PHASE_OFFSET units between the pairing now and the one noted while paired
+  function automatic int pairing_error();
+    return signed_word(last_status[F_CORR_PHASE]) + int'($signed(control_word[3])) - pairing_value;
+  endfunction
+
+  // Third 1 of the last measured pair must show an alias of at least three quarters of its peak,
+  // or the grating shows nothing
+  function automatic void check_second_peak();
+    for (int n = pair_log.size() - 1; n >= 0; n--) begin
+      longint peak;
+      longint alias_sum;
+      int     lstar;
+      if (!pair_log[n].result.measured)
+        continue;
+      lstar = pair_log[n].result.lstar[1];
+      peak = pair_log[n].result.s[1][lstar];
+      alias_sum = 0;
+      if (lstar - PERIODIC_POINTS >= 0)
+        alias_sum = pair_log[n].result.s[1][lstar - PERIODIC_POINTS];
+      if (lstar + PERIODIC_POINTS < LAGS && pair_log[n].result.s[1][lstar + PERIODIC_POINTS] > alias_sum)
+        alias_sum = pair_log[n].result.s[1][lstar + PERIODIC_POINTS];
+      note($sformatf("paired grating: third 1 peaks at lag %0d, alias %0d%% of the peak", lstar,
+                     int'(100 * alias_sum / peak)));
+      if (4 * alias_sum < 3 * peak)
+        fail($sformatf("the grating's alias in third 1 is %0d%% of the peak at lag %0d, so the case shows no second peak",
+                       int'(100 * alias_sum / peak), lstar));
+      return;
+    end
+    fail("no measured pair in the pair log");
+  endfunction
+
   // GAIN and PHASE_OFFSET written with their control loads in mid forward sweep, in mid
   // reverse sweep, one edge before, on and one edge after a pair start, and one edge before a
   // reverse sweep start. Each write must be in use from the first pair start strictly after
@@ -3318,6 +3411,7 @@ module fortepiano_tb;
       "lags": return 1680 + 120 * LAG_SWEEP_STEPS;
       "pair_load": return 2500;
       "loop_gains_load": return 2500;
+      "periodic": return 1200 + 120 * settling_pairs(LOOP_GAINS_FAST);
       default: return 1500;
     endcase
   endfunction
@@ -3337,6 +3431,7 @@ module fortepiano_tb;
       "lags": run_lags();
       "pair_load": run_pair_load();
       "loop_gains_load": run_loop_gains_load();
+      "periodic": run_periodic();
       default: fail({"unknown test ", name});
     endcase
   endtask
