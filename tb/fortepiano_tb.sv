@@ -90,11 +90,30 @@ module fortepiano_tb;
   localparam int      PAIRED_BOUND_Q8 = 64;
   localparam longint  PHASE_LIMIT = (64'sd1 <<< 27) - 1;
   localparam int      PHASE_BASE = -1536;
-  localparam int      CAPTURE_INSIDE_LOW = 32'sh0700;
-  localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00;
-  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800;
-  localparam int      CAPTURE_SETTLE_PAIRS = 20;
   localparam int      CAPTURE_BOUND_Q8 = 64;
+  localparam int      DECAY_BOUND_Q8 = 16;
+  localparam int      SETTLE_PAIRS_LEAST = 20;
+
+  // Capture steps at 18 kHz, where a point is 629 PHASE_OFFSET units. Both ends of the
+  // capture range move out by one point for every two lags above 8, so each step keeps the
+  // distance from its end that it has at 8 lags.
+  localparam int      POINT_UNITS = 629;
+  localparam int      RANGE_SHIFT = POINT_UNITS * (LAGS / 2 - 4);
+  localparam int      CAPTURE_INSIDE_LOW = 32'sh0700 + RANGE_SHIFT;    // 0.40 point inside the low end
+  localparam int      CAPTURE_INSIDE_HIGH = -32'sh0500 - RANGE_SHIFT;  // 0.22 point inside the high end
+  localparam int      CAPTURE_OUTSIDE_LOW = 32'sh0A00 + RANGE_SHIFT;   // 0.32 point below the uncertain band
+  localparam int      CAPTURE_OUTSIDE_HIGH = -32'sh0800 - RANGE_SHIFT; // 0.51 point above the uncertain band
+
+  // PHASE_OFFSET sweep of the lags run over LAGS/2 points either way, rounded out to its
+  // steps of 512, so that the peak crosses every lag of the window
+  localparam int      LAG_SWEEP_LIMIT = 512 * ((POINT_UNITS * (LAGS / 2) + 511) / 512);
+  localparam int      LAG_SWEEP_STEPS = 2 * LAG_SWEEP_LIMIT / 512 + 1;
+
+  // Grating whose period at the line centre spans PERIODIC_POINTS, with GAIN at reset and the
+  // mirror at 18 kHz
+  localparam int      PERIODIC_POINTS = LAGS / 2 - 1;
+  localparam real     CENTRE_PIXELS_PER_POINT = 3.378;
+
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
   localparam int      SNAPSHOT_DELAY_CYCLES = 16;
@@ -120,6 +139,7 @@ module fortepiano_tb;
   localparam int PATTERN_FULL_SCALE = 2;
   localparam int PATTERN_BLACK = 3;
   localparam int PATTERN_SMOOTH = 4;
+  localparam int PATTERN_PERIODIC = 5;
   localparam int RAMP_PIXELS = 6;
 
   localparam int LAND_NOW = 0;
@@ -367,6 +387,11 @@ module fortepiano_tb;
       end
       PATTERN_SMOOTH: begin
         red = 8'(128 + 110.0 * $sin(6.2831853 * x / 90.0) + 15.0 * $sin(6.2831853 * x / 23.0));
+        green = red;
+        blue = 8'(line_id);
+      end
+      PATTERN_PERIODIC: begin
+        red = 8'(128 + 100.0 * $sin(6.2831853 * x / (PERIODIC_POINTS * CENTRE_PIXELS_PER_POINT)));
         green = red;
         blue = 8'(line_id);
       end
@@ -2939,6 +2964,34 @@ module fortepiano_tb;
     note($sformatf("PHASE_OFFSET %04h (step %0d) in use from this pair", value, step));
   endtask
 
+  // Pairs after a step to the low end of the capture range, the largest inside it, until the
+  // decaying residual stays within DECAY_BOUND_Q8. The residual of pair n is the step less the
+  // lag that the correction of pair n-2 moves, at 18 kHz, and each valid residual updates the
+  // phase filter as in the model. The 20 pairs that 2.0 checks from are kept as the least,
+  // where the recurrence gives 19 at 8 lags.
+  function automatic int settling_pairs(logic [15:0] gains);
+    longint step_q8;
+    longint residual;
+    longint applied;
+    longint held;
+    pi_t    filter;
+    int     last_outside;
+    step_q8 = -(256 * (LAGS / 2) - 192);
+    filter = '{integ: 0, out: 0};
+    applied = 0;
+    held = 0;
+    last_outside = 0;
+    for (int n = 1; n <= 400; n++) begin
+      residual = (step_q8 * longint'(INC_RESET) - 64 * applied) / longint'(INC_RESET);
+      if (residual > DECAY_BOUND_Q8 || residual < -DECAY_BOUND_Q8)
+        last_outside = n;
+      filter = pi_update(filter, int'(residual), int'(gains[3:0]), int'(gains[7:4]), 28);
+      applied = held;
+      held = filter.out;
+    end
+    return (last_outside + 1 > SETTLE_PAIRS_LEAST) ? last_outside + 1 : SETTLE_PAIRS_LEAST;
+  endfunction
+
   task automatic wait_step_pairs(input int count);
     if (pairs_finished - step_pair_base < count)
       wait_pairs(count - (pairs_finished - step_pair_base));
@@ -2977,11 +3030,11 @@ module fortepiano_tb;
                    pairs_finished - step_pair_base));
   endtask
 
-  // Inside the range at LOOP_GAINS_FAST, RESIDUAL must be within a quarter point from the
-  // 20th pair on
+  // Inside the range at LOOP_GAINS_FAST, RESIDUAL must be within a quarter point once the
+  // loop has settled
   task automatic capture_inside(input int step);
     phase_offset_step(step);
-    wait_step_pairs(CAPTURE_SETTLE_PAIRS);
+    wait_step_pairs(settling_pairs(LOOP_GAINS_FAST));
     for (int n = 0; n < 3; n++) begin
       read_status();
       if (last_status[F_ACCEPTED][1] != 1 || signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
@@ -3020,16 +3073,19 @@ module fortepiano_tb;
     bring_up(PATTERN_PAIRED);
     wait_locked();
     control_word[2] = LOOP_GAINS_FAST;
+    note($sformatf("%0d lags: RESIDUAL checked from pair %0d after a step inside the capture range", LAGS,
+                   settling_pairs(LOOP_GAINS_FAST)));
     poll_status();
     wait_pairs(2);
     read_status();
     note_pairing();
 
-    // Just outside below, the host's recovery, just inside below, and beyond the uncertain
-    // band above from the loop settled there
+    // Just outside below, the host's recovery, just inside below, then just inside above and
+    // beyond the uncertain band above, each from the loop settled at the step before
     capture_outside(CAPTURE_OUTSIDE_LOW);
     restore_pairing();
     capture_inside(CAPTURE_INSIDE_LOW);
+    capture_inside(CAPTURE_INSIDE_HIGH);
     capture_outside(CAPTURE_OUTSIDE_HIGH);
     restore_pairing();
 
@@ -3076,7 +3132,7 @@ module fortepiano_tb;
     control_word[2] = 16'h0000;
     configure(1, 1);
     wait_locked();
-    for (int offset = -2560; offset <= 2560; offset += 512) begin
+    for (int offset = -LAG_SWEEP_LIMIT; offset <= LAG_SWEEP_LIMIT; offset += 512) begin
       control_word[3] = 16'(offset);
       poll_pair_end();
       poll_pair_end();
@@ -3115,6 +3171,88 @@ module fortepiano_tb;
     wait_pairs(3);
     poll_status(2);
   endtask
+
+  // Periodic content gives lag sums with peaks one period apart, so with a period shorter than
+  // the window the peak pick sees more than one, of about equal height. With the loop at zero
+  // gains the true lag follows PHASE_OFFSET alone. Two periods below the paired position the
+  // true peak is beyond the window, where content without a period leaves every third
+  // unaccepted, and an alias inside it is accepted instead. The loop is then closed from there,
+  // and where it settles depends on the content, so that part is compared with the model only.
+  task automatic run_periodic();
+    int period_units;
+    int period_q8;
+    int residual;
+    int periods;
+    bring_up(PATTERN_PERIODIC);
+    control_word[2] = 16'h0000;
+    wait_locked();
+    poll_status();
+    wait_pairs(2);
+    read_status();
+    if (last_status[F_ACCEPTED][1] != 1 || signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
+        signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8)
+      fail($sformatf("paired grating: accepted %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
+                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
+    note_pairing();
+    check_second_peak();
+
+    // Two periods below: third 1 accepted on an alias one or two periods above the true lag
+    period_units = PERIODIC_POINTS * POINT_UNITS;
+    period_q8 = PERIODIC_POINTS * 256;
+    phase_offset_step(2 * period_units);
+    wait_step_pairs(2);
+    read_status();
+    residual = signed_word(last_status[F_RESIDUAL]) + 2 * period_q8;
+    periods = (residual + period_q8 / 2) / period_q8;
+    if (last_status[F_ACCEPTED][1] != 1 || periods < 1 || periods > 2 || residual - periods * period_q8 > 128 ||
+        residual - periods * period_q8 < -128)
+      fail($sformatf("grating two periods below the paired position: accepted %03b RESIDUAL %0d, expected third 1 accepted on an alias one or two periods (%0d Q8) above the true lag",
+                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), period_q8));
+    else
+      note($sformatf("grating two periods below the paired position: accepted %03b RESIDUAL %0d, alias %0d periods above the true lag",
+                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), periods));
+
+    // Loop closed on the alias
+    control_word[2] = LOOP_GAINS_FAST;
+    poll_status();
+    wait_pairs(settling_pairs(LOOP_GAINS_FAST));
+    read_status();
+    note($sformatf("loop closed on the grating: after %0d pairs accepted %03b RESIDUAL %0d CORR_NL %0d, pairing off by %0d units (%0.2f periods)",
+                   settling_pairs(LOOP_GAINS_FAST), last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
+                   signed_word(last_status[F_CORR_NL]), pairing_error(), real'(pairing_error()) / period_units));
+    poll_status(2);
+  endtask
+
+  // PHASE_OFFSET units between the pairing now and the one noted while paired
+  function automatic int pairing_error();
+    return signed_word(last_status[F_CORR_PHASE]) + int'($signed(control_word[3])) - pairing_value;
+  endfunction
+
+  // Third 1 of the last measured pair must show an alias of at least three quarters of its peak,
+  // or the grating shows nothing
+  function automatic void check_second_peak();
+    for (int n = pair_log.size() - 1; n >= 0; n--) begin
+      longint peak;
+      longint alias_sum;
+      int     lstar;
+      if (!pair_log[n].result.measured)
+        continue;
+      lstar = pair_log[n].result.lstar[1];
+      peak = pair_log[n].result.s[1][lstar];
+      alias_sum = 0;
+      if (lstar - PERIODIC_POINTS >= 0)
+        alias_sum = pair_log[n].result.s[1][lstar - PERIODIC_POINTS];
+      if (lstar + PERIODIC_POINTS < LAGS && pair_log[n].result.s[1][lstar + PERIODIC_POINTS] > alias_sum)
+        alias_sum = pair_log[n].result.s[1][lstar + PERIODIC_POINTS];
+      note($sformatf("paired grating: third 1 peaks at lag %0d, alias %0d%% of the peak", lstar,
+                     int'(100 * alias_sum / peak)));
+      if (4 * alias_sum < 3 * peak)
+        fail($sformatf("the grating's alias in third 1 is %0d%% of the peak at lag %0d, so the case shows no second peak",
+                       int'(100 * alias_sum / peak), lstar));
+      return;
+    end
+    fail("no measured pair in the pair log");
+  endfunction
 
   // GAIN and PHASE_OFFSET written with their control loads in mid forward sweep, in mid
   // reverse sweep, one edge before, on and one edge after a pair start, and one edge before a
@@ -3269,10 +3407,11 @@ module fortepiano_tb;
       "mbist": return 2000;
       "host_slow": return 3000;
       "soft_resets": return 3000;
-      "loop": return 6500;
-      "lags": return 3000;
+      "loop": return 5000 + 120 * (settling_pairs(LOOP_GAINS_FAST) + 4);
+      "lags": return 1680 + 120 * LAG_SWEEP_STEPS;
       "pair_load": return 2500;
       "loop_gains_load": return 2500;
+      "periodic": return 1200 + 120 * settling_pairs(LOOP_GAINS_FAST);
       default: return 1500;
     endcase
   endfunction
@@ -3292,6 +3431,7 @@ module fortepiano_tb;
       "lags": run_lags();
       "pair_load": run_pair_load();
       "loop_gains_load": run_loop_gains_load();
+      "periodic": run_periodic();
       default: fail({"unknown test ", name});
     endcase
   endtask
