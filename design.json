@@ -41,7 +41,7 @@
     "defines": {"FORTEPIANO_LAGS": "8"},
     "data": [],
     "plusargs": ["+test=workload", "+test=resets", "+test=soft_resets", "+test=host_fast", "+test=host_slow",
-                 "+test=thirds", "+test=lock", "+test=paired +then=pair_load", "+test=mbist",
+                 "+test=thirds +then=periodic", "+test=lock", "+test=paired +then=pair_load", "+test=mbist",
                  "+test=mbist +fault_bank=5 +fault_profile=0 +fault_profile_address=82 +fault_profile_bit=15", "+test=loop +then=loop_gains_load", "+test=lags"],
     "timescale": "1ns/1ps"
   },
