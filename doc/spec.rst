@@ -12,13 +12,54 @@ A correlator compares the luminance gradient of each forward line with the
 reverse line that follows it, and a loop corrects the position generator so
 that the two directions pair up on the screen.
 
-The chip is one flat sign-off level, ``fortepiano``, with the pad ring in
-``fortepiano_chip`` and the logic in ``fortepiano_core``. Ports, ring
-registers and the outcome of colliding requests are listed in
-:doc:`interface`. This is release 2.0, a low-power respin with the function
-and pins of release 1.1. It puts more of the registers behind clock
-gates (`Clock gates`_, `Power`_), and its other changes are listed in
-`Changes from release 1.1`_.
+The pad ring is in ``fortepiano_chip`` and the logic in
+``fortepiano_core``. Ports, ring registers and the outcome of colliding
+requests are listed in :doc:`interface`. This is release 2.0, a low-power
+respin with the function and pins of release 1.1. It puts more of the
+registers behind clock gates (`Clock gates`_, `Power`_), and its other
+changes are listed in `Changes from release 1.1`_.
+
+Products
+--------
+
+One RTL gives two products, which differ only in ``LAGS``, the number of
+parallel lags in the correlator. Release 2.0 at LAGS = 8 is the main
+product. The derivative ``fortepiano_lags16`` runs the planned 16 lags,
+for mirrors with more phase drift and hosts that step PHASE_OFFSET further
+than 2.0 can follow. Each product is one flat sign-off level with its own
+design description, sign-off configuration and build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - LAGS
+     - Design description
+     - Sign-off configuration
+   * - ``fortepiano`` (release 2.0)
+     - 8
+     - ``design.json``
+     - ``signoff/fortepiano.toml``
+   * - ``fortepiano_lags16``
+     - 16
+     - ``designs/fortepiano_lags16.json``
+     - ``signoff/fortepiano_lags16.toml``
+
+The define ``FORTEPIANO_LAGS`` in each design description, for the design
+and for the testbench, sets the default of LAGS in ``fortepiano_chip``,
+``fortepiano_core``, ``correlator`` and ``loop_filter`` and the LAGS
+constant of the reference model's package. The define is needed because
+the sign-off's testbench does not override parameters and a package takes
+none. The flow's targets build release 2.0 unless they are given
+``LEVEL=fortepiano_lags16``, and ``make signoff`` builds and signs off
+both levels.
+
+The pinout, package, SRAMs, clocks, modes, board budgets, register map,
+reset values and load points are the same in both. A host sees the
+derivative only in a wider capture range and in the number of pairs that
+the loop takes to settle after a step (`Capture range`_). Inside the chip
+the correlator and the die grow (`LAGS`_, `Die outline`_). Where a figure
+of this document depends on LAGS, it is given for both products.
 
 Data flow
 ---------
@@ -95,8 +136,9 @@ Units
 The sizing parameter is ``LAGS``, the number of parallel lags in the
 correlator (8 to 24, even). The plan estimated about 650 cells a lag, and
 the first synthesis measured about 1,775 (see `LAGS`_). Each lag widens the
-search window by one point. Its value is set after the first synthesis to
-come nearest 32,000 cells and is recorded in `Sizes and margins`_.
+search window by one point. Release 2.0 takes the value that comes nearest
+32,000 cells and the derivative the planned 16, as `Sizes and margins`_
+records.
 
 Notation
 --------
@@ -180,8 +222,11 @@ its path is short and the gate can sit at the root of its group's subtree. The c
 built below the gates, so the buffers behind a shut gate stop as well.
 
 Release 2.0 has 47 gates in front of 3,708 of its 4,891 flops (at
-LAGS = 8). The 16 gates that are new in 2.0 come first, with their instance
-names below ``u_core``:
+LAGS = 8). The derivative has the same gates in front of 4,860 of its 6,043
+flops, because its 1,152 added flops are all lag registers (144 a lag)
+behind the correlator's window, product, sum and holding gates. The 16
+gates that are new in 2.0 come first, with their instance names below
+``u_core``:
 
 .. list-table::
    :header-rows: 1
@@ -843,6 +888,14 @@ multiplied by all LAGS forward points at once. At the end of each third the
 LAGS sums are copied into a holding bank and the accumulators clear, so the
 loop filter reads all three thirds of the pair.
 
+The offsets run from -4 to +3 points at LAGS = 8 and from -8 to +7 points at
+LAGS = 16. The loop filter reads a third's sums from the holding bank while
+the next third accumulates, which takes 110 points, about 880 cycles. At 16
+lags it reads 16 sums instead of 8 and still finishes long before that.
+hold_addr and the loop filter's step counter have five bits in both
+products, and the interpolated lag L (`Peak pick`_) stays within -2,175 to
++1,919 in Q8 at 16 lags, so RESIDUAL and the PI filters keep their widths.
+
 A correctly paired image peaks at ``d = grid_lag / 256`` (see
 `Grid offset`_).
 
@@ -909,30 +962,40 @@ Capture range
 ~~~~~~~~~~~~~
 
 The loop corrects only a misalignment that the correlator sees as an
-interior peak. The lags span d = -4 to +3 points and an accepted peak lies at
-l* = 1 to 6, so a third is accepted while its true lag lies between -3.5 and
-+2.5 points: the peak pick lands on the nearest whole lag and the
-interpolation adds the fraction. A correctly paired image peaks at
-``grid_lag``, within a quarter point of zero, so the misalignment ``m`` that
-the loop is sure to see, counted from the paired position, is
+interior peak. The lags span d = -LAGS/2 to LAGS/2 - 1 points and an
+accepted peak lies at l* = 1 to LAGS-2, so a third is accepted while its
+true lag lies between -(LAGS/2 - 0.5) and +(LAGS/2 - 1.5) points: the peak
+pick lands on the nearest whole lag and the interpolation adds the
+fraction. A correctly paired image peaks at ``grid_lag``, within a quarter
+point of zero, so the misalignment ``m`` that the loop is sure to see,
+counted from the paired position, is
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Low end
-     - High end
+     - LAGS = 8, low end
+     - LAGS = 8, high end
+     - LAGS = 16, low end
+     - LAGS = 16, high end
    * - points
      - -3.25
      - +2.25
+     - -7.25
+     - +6.25
    * - samples
      - -13
      - +9
+     - -29
+     - +25
    * - PHASE_OFFSET step at 18 kHz
      - +2045 (0x07FD)
      - -1415 (-0x0587)
+     - +4561 (0x11D1)
+     - -3932 (-0x0F5C)
 
-Between 3.25 and 3.75 points below, or 2.25 and 2.75 points above,
+Within half a point beyond either end (3.25 to 3.75 points below and 2.25
+to 2.75 points above at 8 lags, 7.25 to 7.75 and 6.25 to 6.75 at 16),
 acceptance depends on the pair's grid_lag. Further out the main peak is
 never accepted.
 
@@ -953,7 +1016,7 @@ PHASE_OFFSET is copied into the scan law at pair starts only
 (`When corrections change`_). Wherever its control load falls, the step
 takes effect at the next pair start, and every pair from then on sees the
 whole step m with both its lines. Pairs after a step are counted from that
-first pair at the new value.
+first pair at the new value, which is pair 1.
 
 Inside the range, take ``r_n`` as the phase residual of pair n and ``c_n``
 as the phase filter output after it. The output applies from pair n+2 and
@@ -968,15 +1031,65 @@ With ``a = 2^(KP+6) / inc`` and ``b = 2^(KI+6) / inc`` the characteristic
 polynomial is ``z^3 - z^2 + (a + b) z - a``. At the reset gains (KP = 11,
 KI = 9, a = 0.203, b = 0.051) its roots are 0.956 and a complex pair of
 magnitude 0.461, so after a short transient the residual shrinks by 4.4% a
-pair and halves in 15 pairs. From m = -3.25 points it is within a quarter
-point (64 in RESIDUAL) after 54 pairs, and within 16 after 85 pairs. With
-KI = 11 (LOOP_GAINS = 0x01BB) the roots are 0.808 and 0.502, and the same
-figures are 12 and 18 pairs. The measured lag also scatters from pair to
-pair with the content, by up to 48 in RESIDUAL with the ramp edges of the
-paired-image case. The bound below leaves that much room above the
-decaying part: after a step that leaves the misalignment inside the range,
-RESIDUAL must stay within +-64 from the 90th pair on at the reset gains, and
-from the 20th pair on at LOOP_GAINS = 0x01BB.
+pair and halves in 15 pairs. With KI = 11 (LOOP_GAINS = 0x01BB) the roots
+are 0.808 and 0.502. The loop is the same in both products, but the largest
+step inside the range is not, so the derivative takes longer to settle.
+From the low end of each range the recurrence gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product, step
+     - LOOP_GAINS
+     - Residual within 64 from pair
+     - Residual within 16 from pair
+   * - LAGS = 8, -3.25 points
+     - reset (KP 11, KI 9)
+     - 55
+     - 86
+   * -
+     - 0x01BB
+     - 13
+     - 19
+   * - LAGS = 16, -7.25 points
+     - reset (KP 11, KI 9)
+     - 73
+     - 104 (105 in real arithmetic)
+   * -
+     - 0x01BB
+     - 17
+     - 23
+
+A step toward the high end settles sooner. From +2.25 points the residual
+is within 16 from pair 18 at LOOP_GAINS = 0x01BB and from pair 77 at the
+reset gains, and from +6.25 points from pairs 22 and 100.
+
+The measured lag also scatters from pair to pair with the content, by up to
+48 in RESIDUAL with the ramp edges of the paired-image case. The bound
+leaves that much room above 16 of decaying residual. After a step that
+leaves the misalignment inside the range, RESIDUAL must stay within +-64
+from the pair given below on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - At LOOP_GAINS = 0x01BB
+     - At the reset gains
+   * - Release 2.0 (LAGS = 8)
+     - pair 20
+     - pair 90
+   * - fortepiano_lags16 (LAGS = 16)
+     - pair 23
+     - pair 105
+
+Release 2.0's pairs 20 and 90 do not hold for the derivative. From -7.25
+points the decaying residual is still -28 at pair 20 at LOOP_GAINS =
+0x01BB and -30 at pair 90 at the reset gains, so with 48 of scatter on
+top RESIDUAL can pass 64. The testbench checks the bound at LOOP_GAINS =
+0x01BB from the pair that the recurrence gives for its LAGS, but not before
+pair 20, so it checks from pair 20 at 8 lags and pair 23 at 16. It has no
+settling check at the reset gains in either product.
 
 Outside the range every third peaks at lag 0 or LAGS-1 and none is
 accepted. From the first pair at the new value on, each measured pair
@@ -986,32 +1099,65 @@ Because the correction does not move, the loop never recovers by itself, and
 the host must re-seed PHASE_OFFSET (:doc:`integration`).
 
 Examples, at 18 kHz from a loop settled at PHASE_OFFSET = 0, with content
-that has detail in every third:
+that has detail in every third. Each 16-lag step is the 8-lag step moved
+out by four points (2,516 units), so it keeps its distance from its end of
+the range:
 
 .. list-table::
    :header-rows: 1
 
-   * - PHASE_OFFSET step
-     - Lag after the step
+   * - Step, LAGS = 8
+     - Lag after it
+     - Step, LAGS = 16
+     - Lag after it
      - Outcome
    * - +0x0700
      - -2.85 points
+     - +4308 (0x10D4)
+     - -6.85 points
      - just inside: accepted 111, the loop settles as above
    * - +0x0A00
      - -4.07 points
+     - +5076 (0x13D4)
+     - -8.07 points
      - just outside: accepted 000 from the first pair at the new value, CORR_PHASE holds
    * - -0x0500
      - +2.03 points
+     - -3796 (-0x0ED4)
+     - +6.03 points
      - just inside on the high side: accepted 111, the loop settles
    * - -0x0800
      - +3.26 points
+     - -4564 (-0x11D4)
+     - +7.25 points
      - outside on the high side: accepted 000, CORR_PHASE holds
 
-The high-side example lies half a point beyond the band where acceptance
-depends on grid_lag, because the content scatters the measured lag by up to
-0.19 point (48 in RESIDUAL). A step of -0x0700 (+2.85 points) would lie only
-0.1 point beyond the band, so some content can still have third 1
-accepted.
+The high-side outside example lies half a point beyond the band where
+acceptance depends on grid_lag, because the content scatters the measured
+lag by up to 0.19 point (48 in RESIDUAL). At 8 lags a step of -0x0700
+(+2.85 points) would lie only 0.1 point beyond the band, so some content
+can still have third 1 accepted.
+
+Content that repeats within the window can pair on an alias. A period
+shorter than the window gives lag sums with peaks one period apart, and
+the acceptance rules (MIN_PEAK, the first maximum, the strict neighbour
+test) cannot exclude a false lock on one of them. The testbench's periodic
+case (``+test=thirds +then=periodic``) shows it with a grating whose period
+at the line centre is LAGS/2 - 1 points (3 at 8 lags, 7 at 16). Paired,
+the true peak wins in third 1, and the alias one period away reads 88% of
+the peak at 8 lags and 99% at 16. Two periods below the paired position
+the true peak lies outside the window, where content without a period
+would have no third accepted, and third 1 is accepted on the alias one
+period above instead (RESIDUAL -674 at 8 lags, -1751 at 16). With the loop
+closed from there, the outcome depends on the content. The loop can carry
+the lag beyond the window and read accepted 000, or keep hunting between
+aliases. In the outer thirds the mirror moves slower, so a period spans
+more points and other aliases are picked there, which swings CORR_NL. The
+wider window of the derivative makes the alias nearly as strong as the
+true peak. No outcome is specified for such content, so the testbench
+checks the paired and two-period readings and compares the closed loop
+with the reference model only. What a host can do about it is in
+:doc:`integration`.
 
 Register ring
 -------------
@@ -1125,6 +1271,10 @@ loads set (8 pF on every laser pin, with las_clk at 60 MHz), so they are
 left out of the target. The target stands as a goal in the chip's sign-off
 configuration. The activity comes from a simulation without cell delays, so
 glitch power is not counted.
+
+The derivative has no power target. Its core took 20.73 mW on the same
+workload in its first layout (run lags16-1), 0.91 mW more than release
+2.0's, and is recorded without a limit (`First layout of the derivative`_).
 
 The sign-off puts each instance into one class: SRAMs, pads, the clock
 network (tree buffers, inverters and clock gates), registers, and logic for
@@ -1281,10 +1431,43 @@ With the points at full precision each lag costs about 1,775 cells (its
 16 x 16 truncated product, its accumulator and its holding-bank word). The
 chip synthesized to 51,963 cells at LAGS = 16 and to 37,765 at LAGS = 8, the
 lowest value of its range (``make synth``, commit 5a57b21). LAGS = 8
-comes nearest the planned 32,000 cells, so it is the default. The search
-window is then -4 to +3 points, and an interior peak (lags 1 to 6) is
-accepted for a misalignment of -3.25 to +2.25 points, or -13 to +9 samples,
-as `Capture range`_ derives.
+comes nearest the planned 32,000 cells, so release 2.0 uses it. Its search
+window is -4 to +3 points, and an interior peak (lags 1 to 6) is accepted
+for a misalignment of -3.25 to +2.25 points, or -13 to +9 samples, as
+`Capture range`_ derives. The derivative runs the planned 16 lags, for a
+window of -8 to +7 points and a capture range of -7.25 to +6.25 points.
+
+The first netlists of the two products (``make synth``, commit 3ff13f5)
+were counted by unit with ``scripts/unit_cells.py``, which gives each logic
+cell the unit of the nearest register that it feeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LAGS = 8
+     - LAGS = 16
+   * - Standard cells
+     - 39,964
+     - 54,199
+   * - Correlator
+     - 15,530 (38.9%)
+     - 29,689 (54.8%)
+   * - Rest of the chip
+     - 24,434
+     - 24,510
+   * - Flops
+     - 4,891
+     - 6,043
+   * - Cell ceiling of the sign-off
+     - 64,000
+     - 108,400
+
+The eight added lags cost 14,159 cells, 1,770 a lag, and 1,152 flops (16
+window, 64 product, 32 sum and 32 holding bits a lag), and the rest of
+the chip grows by 76 cells. This confirms the derivative's planned size of
+about 54,200 cells, with the correlator about 55% of them. Each ceiling is
+twice the planned size of its product.
 
 Die outline
 ~~~~~~~~~~~
@@ -1293,13 +1476,103 @@ The die height is set by the 26 east pads: 26 x 80 um plus two 180 um
 corners make 2,440 um of pad ring, and a 70 um bond pad and a 70 um seal-ring
 offset on each side make 2,720 um. The core starts 35 um inside the pads, on
 the 0.48 x 0.42 um routing grid, at (355.20, 355.32) um, and holds 531 rows of
-3.78 um, 2,007.18 um. The frozen netlist has 552,329 um2 of standard cells and
+3.78 um, 2,007.18 um. Across, the same corners, bond pads and offsets
+make the die 640 um wider than twelve north and south pad pitches, and the
+core is 710.40 um narrower than the die.
+
+For release 2.0 the frozen netlist has 552,329 um2 of standard cells and
 the ten SRAMs 736,736 um2, so 52% starting utilization asks for
 (552,329 + 736,736) / 0.52 = 2,478,971 um2 of core, 1,235.05 um wide. The width
 is rounded up to 1,249.60 um so that the twelve north and south pads sit on
 an even 110 um pitch, which gives 51.4%. The die is 1,960 x 2,720 um
 (5,331,200 um2) and the core 1,249.60 x 2,007.18 um (2,508,147 um2). These
 figures are printed by the floorplan step (run rel5, commit 7714032).
+
+The derivative keeps the height, since its east side has the same 26 pads.
+The floorplan step counts 755,505 um2 of standard cells in its first
+netlist, so 52% asks for (755,505 + 736,736) / 0.52 = 2,869,695 um2 of
+core, 1,429.71 um wide. A 124 um pitch would leave only 1,417.60 um, so the
+pads sit on the next even pitch, 126 um. The die is 2,152 x 2,720 um
+(5,853,440 um2) and the core 1,441.60 x 2,007.18 um (2,893,551 um2), at
+51.6% (commit 43c183c). The pitch is a setting of each level, frozen at
+110 um and 126 um, and each die area stands as a goal in its level's
+sign-off configuration (at most 5,331,200 um2 and 5,853,440 um2).
+
+The 650 um channel between the SRAM columns is the same in both products,
+because the macro placement fixes it and centres the columns. The
+derivative's 192 um of added core width therefore goes to the strips
+outside the columns, and the tap transport across the channel keeps its
+timing. The lag array needs more room than the north band has beside the
+profile SRAMs. It stands in the north band and the top of the channel,
+with the point register at its middle and the holding bank on the side
+toward the loop filter, and it also takes the upper parts of the outer
+strips, so the point broadcast spans about 1,200 um. The timing-driven
+placement puts it there without a region. A placement region for the
+array was tried and removed, because it pushed the correlator's front end,
+mbist and the loop filter away from the SRAMs and the array, added 23% of
+wire length and cost up to 1.6 ns of slack. Placed slack at the slow
+corner (``make lag-paths``, commit 0966e96):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - LAGS = 8
+     - LAGS = 16
+   * - Point broadcast into the products
+     - +0.905 ns
+     - +1.065 ns
+   * - Lag sums' add with wrap
+     - -0.902 ns
+     - +0.064 ns
+   * - Holding-bank read
+     - +3.654 ns
+     - +2.773 ns
+   * - Tap transport into the resampler
+     - +4.848 ns
+     - +4.865 ns
+
+The lag sums of release 2.0 end at -0.902 ns at placement and are met
+after the clock tree's repair.
+
+First layout of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first layout (run lags16-1, the layout of commit 0966e96)
+passed every own check and every layout group of the sign-off but its
+top-layer item, which stays open as in release 2.0. The figures below stand
+until the release run of both levels replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run release-2.0b)
+     - fortepiano_lags16 (run lags16-1)
+   * - Worst setup slack
+     - +0.201 ns (func, slow)
+     - +0.236 ns (func, slow)
+   * - Worst hold slack
+     - +0.089 ns (func, fast)
+     - +0.081 ns (shift, fast)
+   * - Static IR drop, worst rail
+     - 0.30% (3.6 mV)
+     - 0.26% (3.06 mV)
+   * - Routed utilization
+     - 57.0%
+     - 56.6%
+   * - Placed cells
+     - 45,681
+     - 61,303
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - Core power on the workload
+     - 19.82 mW
+     - 20.73 mW
+   * - Chip power on the workload
+     - 39.50 mW
+     - 40.40 mW
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1315,9 +1588,9 @@ falling edge, so hold at the falling-edge capture flops is worst there.
 Flat timing
 ~~~~~~~~~~~
 
-The chip is one level with no hardened partition, so the sign-off's flat
-timing of the whole layout is the level's own timing, and no separate flat
-run across a hierarchy is needed.
+Each product is one level with no hardened partition, so the sign-off's
+flat timing of the whole layout is the level's own timing, and no separate
+flat run across a hierarchy is needed.
 
 Changes from release 1.1
 ------------------------
