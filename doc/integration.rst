@@ -11,21 +11,38 @@ layout measured.
 Release 2.0 has the function, pins, die and pad ring of release 1.1, and
 puts more of its registers behind clock gates to lower the core's power
 (:doc:`spec`, section on power). Nothing that the board or the host sees
-changes with it. The tables of the bond list, the board timing and the
-power come from the release run. ``make handoff-notes RUN=NAME`` writes
-them into ``doc/tables/`` from that run's own checks and sign-off, with the
-run's name in the first line of each file (`Rebuilding the views`_). They are
-never edited by hand, because the next run of the command overwrites them.
+changes with it.
+
+Release 2.0 comes as two products from one RTL. The main product runs 8
+lags in the correlator. The derivative fortepiano_lags16 runs 16, which
+widens the misalignment that the pairing loop can follow and the die
+(:doc:`spec`, section on products). Both have the same pinout, package,
+SRAMs, clocks, modes, board budgets and register map, so these notes hold
+for both. The derivative differs in its die and north and south pad pitch,
+in what the loop captures, in its scan chains and in its generated tables,
+and the sections below give its figures there.
+
+The tables of the bond list, the board timing and the power come from the
+release run. ``make handoff-notes RUN=NAME`` writes them into
+``doc/tables/`` from that run's own checks and sign-off, with the run's
+name in the first line of each file, and with ``LEVEL=fortepiano_lags16``
+into ``doc/tables/fortepiano_lags16/`` for the derivative (`Rebuilding the
+views`_). They are never edited by hand, because the next run of the
+command overwrites them. The derivative's tables come from its first
+layout (run lags16-1) until the release run of both levels replaces them.
 The README gives the sign-off's verdict for each release.
 
 Package and bond list
 ---------------------
 
-The die is 1,960 x 2,720 um, seal ring included, with 68 pads in the lead
-order of the previous part's 76-lead QFN (``flow/pinout.csv``). Leads 1 to 4
-and 23 to 26 are not connected. Each pad has a 70 x 70 um bond pad on
-TopMetal2 outside it, centred 105 um in from the die edge, and the pad pitch
-is 80 um on the west and east sides and 110 um on the north and south sides.
+The die, seal ring included, is 1,960 x 2,720 um in release 2.0 and
+2,152 x 2,720 um in the derivative. Both have 68 pads in the lead order of
+the previous part's 76-lead QFN (``flow/pinout.csv``). Leads 1 to 4 and 23
+to 26 are not connected. Each pad has a 70 x 70 um bond pad on TopMetal2
+outside it, centred 105 um in from the die edge. The pad pitch is 80 um on
+the west and east sides in both products, and on the north and south sides
+110 um in release 2.0 and 126 um in the derivative, whose die is 192 um
+wider.
 
 Supplies:
 
@@ -41,6 +58,9 @@ compares lead, side, pad cell and signal with the pinout, and fails on any
 lead that differs. The bond list it wrote is:
 
 .. include:: tables/bond_list.inc
+
+The derivative's bond list, from the same check on its own layout (run
+lags16-1), is the same lead for lead.
 
 Power and supplies
 ------------------
@@ -58,11 +78,17 @@ toggles at 60 MHz.
 
 .. include:: tables/power.inc
 
+The derivative has no power target. With twice the lags its core takes
+about 1 mW more, as its first layout measured it:
+
+.. include:: tables/fortepiano_lags16/power.inc
+
 The sign-off holds the static drop within the specification's 3% per rail.
 The pad ring's own rails are not analysed, and the drop assumes ideal
 supplies at the bond pads, so package and bond-wire resistance come on top.
 For a package model, the current on VDD is the whole chip's power less the
-pads', over 1.2 V: 22 mA in release 1.1, and about 18 mA at the target.
+pads', over 1.2 V: 22 mA in release 1.1, about 18 mA at the target, and
+17.3 mA in the derivative's first layout.
 
 Board timing
 ------------
@@ -81,6 +107,10 @@ accepts (setup) or the time the data must be held after the capturing edge
 first changes (hold). Each row gives the worst pin of its group.
 
 .. include:: tables/board_timing.inc
+
+The derivative is held to the same budgets, and its first layout gives:
+
+.. include:: tables/fortepiano_lags16/board_timing.inc
 
 The check fails on a pin that misses its budget at either corner, and
 ``make check-laser-skew`` fails where the data-to-clock skew at the laser
@@ -203,9 +233,23 @@ Pairing loop capture range and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pairing loop holds the forward and reverse lines together only while
-their misalignment stays inside its capture range, -3.25 to +2.25 points
-(about +0x07FD to -0x0587 in PHASE_OFFSET at 18 kHz), as derived in the
-specification's section on the capture range. A larger jump, from a
+their misalignment stays inside its capture range, as derived in the
+specification's section on the capture range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Capture range
+     - PHASE_OFFSET at 18 kHz
+   * - Release 2.0 (LAGS = 8)
+     - -3.25 to +2.25 points
+     - about +0x07FD to -0x0587
+   * - fortepiano_lags16 (LAGS = 16)
+     - -7.25 to +6.25 points
+     - about +0x11D1 to -0x0F5C
+
+A larger jump, from a
 PHASE_OFFSET write or a sudden change in the mirror's drive delay, moves the
 correlation peak out of the search window. From the first pair that sees the
 whole jump, the loop holds its last correction and does not come back by
@@ -262,8 +306,10 @@ Where no pairing value is known (the first start after rst_n) or the
 restore does not bring bit 14 back, the host searches. It writes
 PHASE_OFFSET = P0 + j * 0x0800 for j = 0, +1, -1, +2, -2 and so on, from the
 value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5 points at
-16.7 kHz, less than the 5.5 points that the range spans, so one value of the
-search always falls inside it. Each value is held for four mirror periods T,
+16.7 kHz, less than the 5.5 points that the range of release 2.0 spans, so
+one value of the search always falls inside it. The same search serves the
+derivative, whose range spans 13.5 points and holds three or four of its
+values. Each value is held for four mirror periods T,
 counted from the ring_load that writes it:
 
 .. list-table::
@@ -302,10 +348,43 @@ reading has bit 14 set. Readings taken earlier in the hold can come from
 pairs at the previous value. Polling every frame, a value takes about
 0.25 ms at 18 kHz, and a search out to j = +-2 about 1.3 ms.
 
-The loop then settles within 90 pairs at the reset gains, or within 20
-pairs with LOOP_GAINS = 0x01BB, which the host can set for the recovery and
-restore afterwards. LOOP_EN may stay 1 throughout, since no filter moves
-while no third is accepted.
+The loop then settles, with RESIDUAL within +-64, from the 90th pair at
+the reset gains or the 20th with LOOP_GAINS = 0x01BB in release 2.0. In
+the derivative, whose steps inside the range reach 7.25 points, the same
+holds from the 105th and the 23rd pair. The host can set 0x01BB for the
+recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout,
+since no filter moves while no third is accepted.
+
+Periodic content
+~~~~~~~~~~~~~~~~
+
+The pairing loop assumes content whose correlation has one clear peak in
+the search window, which spans 8 points in release 2.0 and 16 in the
+derivative. Content that repeats with a shorter period, such as regular
+bars or a grating across the middle of the line, gives peaks one period
+apart, and the chip can pair on an alias. Nothing in the acceptance rules
+prevents it, so what follows is guidance from the testbench's grating
+case, not a guarantee.
+
+* While the lines are paired, the true peak wins. The alias one period
+  away comes close, at 88% of the peak in release 2.0 and 99% in the
+  derivative, where the two are hard to tell apart.
+* After a step that takes the true peak out of the window, third 1 can be
+  accepted on an alias instead of reading 000. RESIDUAL then reads about a
+  period off, -674 in release 2.0 and -1751 in the derivative for a
+  grating of 3 and 7 points two periods below the paired position.
+* With the loop closed on an alias, the outcome depends on the content.
+  The loop can carry the lines beyond the window, where the accepted
+  thirds read 000, or hunt between aliases. The outer thirds take other
+  aliases than the middle one, so CORR_NL swings.
+
+A host that shows such content should therefore watch RESIDUAL and CORR_NL
+as well as bit 14. A jump of RESIDUAL by about a period, or CORR_NL
+swinging from pair to pair, is handled like a loss of correlation. The
+host writes PHASE_OFFSET back to its pairing value as above, and re-seeds
+it by the search if that does not hold. It keeps the pairing value only
+from readings with RESIDUAL within +-64 and CORR_NL steady, and where it
+can, it takes it while the lines show content without a short period.
 
 Test
 ----
@@ -318,30 +397,36 @@ leaves on las_data[i] while test_mode is 1. The stitch report
 (``scan_chains.rpt`` among the flow's reports) gives each chain's length.
 Release 2.0 has two flops more than release 1.1, both in clk_core, and the
 stitcher shares the clk_core flops out over chains 2 to 11 in ten groups of
-equal count:
+equal count. The derivative's 1,152 added flops are all lag registers in
+clk_core, so only chains 2 to 11 grow (run lags16-1):
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Shift clock
-     - Flops
+     - Flops, release 2.0
+     - Flops, fortepiano_lags16
    * - 0
      - vid_clk
+     - 467
      - 467
    * - 1
      - ring_clk
      - 317
+     - 317
    * - 2 to 11
      - clk_core
      - 410 or 411 each, 4,107 in all
+     - 525 or 526 each, 5,259 in all
 
 Shift procedure:
 
 #. Set test_mode = 1 and scan_en = 1, and hold rst_n high. In test mode
    rst_n reaches every flop directly and the soft resets are off, so no
    domain resets itself during a shift.
-#. Shift 467 cycles at 25 MHz, each chain on its own clock pin. The
+#. Shift as many cycles as the longest chain has flops (467 in release 2.0,
+   526 in the derivative) at 25 MHz, each chain on its own clock pin. The
    tester drives vid_data[i] 2 to 10 ns after the shift clock's rising
    edge, and las_data[i] is valid from 10 ns before the next rising edge
    until that edge, as ``constraints/shift.sdc`` sets.
@@ -354,7 +439,7 @@ functional paths, which are timed at 120 MHz in the functional mode, but
 with test_mode high the reset bypass and the scan-out multiplexers are in
 their test state and no mode of the sign-off covers that combination.
 ``make scan-sim`` shifts random patterns through all twelve chains on the
-final netlist, 4,891 flops in release 2.0.
+final netlist, 4,891 flops in release 2.0 and 6,043 in the derivative.
 
 Memory test
 ~~~~~~~~~~~
@@ -382,12 +467,15 @@ host must send a frame with MBIST_START clear before it asks again.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``$(FLOW_BUILD)/handoff/``, from the
-final layout in ``$(FLOW_BUILD)/final/`` and the sign-off's output in
-``build/signoff/fortepiano``. It reruns nothing of the flow, and a missing
-input fails the target. The views of releases 1.0 and 1.1 are built from
-commit 2250b14, and their listings are in the run records "Release 1.0" and
-"Release 1.1".
+``make handoff`` writes the views of each level into
+``$(FLOW_BUILD)/handoff/``, from the final layout in ``$(FLOW_BUILD)/final/``
+and the sign-off's output in ``build/signoff/LEVEL``. The level's folder is
+``build/flow`` for release 2.0 and ``build/fortepiano_lags16`` for the
+derivative. It reruns nothing of the flow, and a missing input fails the
+target. Both products have the same views under the same names, with the
+derivative's wider outline in its LEF. The views of releases 1.0 and 1.1
+are built from commit 2250b14, and their listings are in the run records
+"Release 1.0" and "Release 1.1".
 
 .. list-table::
    :header-rows: 1
@@ -450,17 +538,27 @@ Rebuilding the views
 --------------------
 
 From a clean checkout, with the tools named in the README, the release run
-(NAME below) is built, signed off and handed off with:
+(NAME below) builds, signs off and hands off both levels with:
 
 .. code-block:: text
 
-   make signoff FLOW_BUILD=build/NAME SIGNOFF_OUT=build/signoff/NAME
-   make handoff FLOW_BUILD=build/NAME SIGNOFF_OUT=build/signoff/NAME
-   make handoff-notes SIGNOFF_OUT=build/signoff/NAME RUN=NAME
+   make signoff
+   make handoff
+   make handoff-notes LEVEL=fortepiano RUN=NAME
+   make handoff-notes LEVEL=fortepiano_lags16 RUN=NAME
 
-``make signoff`` builds the layout to GDS, runs the sign-off and then the
-project's own checks, which write the bond list, the board timing tables and
-the laser skew logs into ``build/checks``. ``make handoff-notes`` turns those
-and the sign-off's report into the tables of ``doc/tables/``, which are then
-committed with the run's record. ``make handoff-fail-cases`` shows that each
-read-back check of the views fails on its own bad case.
+``make signoff`` builds each level's layout to GDS in the level's folder,
+runs its sign-off into ``build/signoff/LEVEL`` and then the project's own
+checks, which write the bond list, the board timing tables and the laser
+skew logs into ``build/checks`` for release 2.0 and
+``build/fortepiano_lags16/checks`` for the derivative. ``make
+handoff-notes`` turns those and the sign-off's report into the tables of
+``doc/tables/`` and ``doc/tables/fortepiano_lags16/``, which are then
+committed with the run's record. ``make signoff`` and ``make handoff`` run
+every level, so they must not be given FLOW_BUILD or SIGNOFF_OUT, which
+would send both levels into one folder. To keep a run's build apart, each
+level is run on its own with its folders, for example ``make signoff-level
+LEVEL=fortepiano_lags16 FLOW_BUILD=build/NAME SIGNOFF_OUT=build/signoff/NAME``,
+and the same settings are given to ``make handoff-level`` and ``make
+handoff-notes``. ``make handoff-fail-cases`` shows that each read-back
+check of the views fails on its own bad case.

@@ -4,7 +4,10 @@ Fortepiano-LBS interface
 This page lists what a user of release 2.0 of the chip sees: the pins, the
 ring registers, and the outcome wherever two requests can meet on one
 address or resource. Release 2.0 changes nothing here from release 1.1.
-The behaviour behind them is in :doc:`spec`.
+It holds for both products of the release, the chip at LAGS = 8 and the
+derivative fortepiano_lags16 at LAGS = 16, which differ here only in what the
+pairing loop can follow (`Products`_). The behaviour behind them is in
+:doc:`spec`.
 
 Pins
 ----
@@ -414,6 +417,50 @@ clk_core edge after the FIFO write, as the RTL simulates it. In silicon a
 vid_clk edge inside the synchronizer's setup and hold window can be taken
 one clk_core edge later, so a line that completes within a cycle of the
 hand-off can join either sweep.
+
+Products
+--------
+
+The derivative fortepiano_lags16 is the chip with 16 lags in the correlator
+instead of 8 (:doc:`spec`, section on products). Its pins, pad cells, lead
+numbers, register map, reset values, load points, soft-reset timing and
+every outcome above are those of release 2.0, and so are the timing
+budgets at the pins. RESIDUAL, CORR_PHASE and CORR_NL keep their widths.
+The host sees the wider search window in the misalignment that the loop
+captures and in the pairs that it takes to settle after a step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Seen by the host
+     - Release 2.0 (LAGS = 8)
+     - fortepiano_lags16 (LAGS = 16)
+   * - Capture range, from the paired position
+     - -3.25 to +2.25 points (-13 to +9 samples)
+     - -7.25 to +6.25 points (-29 to +25 samples)
+   * - Largest PHASE_OFFSET steps captured from a settled loop, at 18 kHz
+     - +2045 (0x07FD) and -1415 (-0x0587)
+     - +4561 (0x11D1) and -3932 (-0x0F5C)
+   * - RESIDUAL within +-64 after a step inside the range, at LOOP_GAINS =
+       0x01BB
+     - from the 20th pair at the new value
+     - from the 23rd pair
+   * - The same at the reset gains
+     - from the 90th pair
+     - from the 105th pair
+
+The specification derives these figures in its section on the capture
+range. Outside the range both products read accepted thirds 000 and hold
+CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET.
+
+Content that repeats with a period shorter than the search window (8
+points in release 2.0, 16 in the derivative) can be accepted on an alias
+one period from the true lag. The host then sees RESIDUAL jump by about a
+period or CORR_NL swing from pair to pair, while the accepted-thirds field
+can still read third 1 accepted. The wider window of the derivative makes
+such an alias nearly as strong as the true peak. What the host can do is
+in :doc:`integration`.
 
 Changes between releases
 ------------------------
