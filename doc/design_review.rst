@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and again later from the requirements alone. Each row below is a fault that
-could be shown with a concrete case, the fix that went into
-:doc:`spec`, and the bench run or layout check that covers it. Bench runs
-are named by their ``+test=`` argument (``tb/fortepiano_tb.sv``).
+and again later from the requirements alone. The derivative at 16 lags had
+a review of its own. Each row below is a fault that could be shown with a
+concrete case, the fix that went into :doc:`spec`, and the bench run or
+layout check that covers it. Bench runs are named by their ``+test=``
+argument (``tb/fortepiano_tb.sv``).
 
 First review
 ------------
@@ -496,3 +497,139 @@ stands in that run's record.
        flops, on the typical corner's parasitics and with no sign-off table
        (``make fail-case-reduction-paths``). Run release-2.0b: 20 of 20
        passed (runs/2026-12-26-release-2.0b.rst).
+
+Derivative fortepiano_lags16
+----------------------------
+
+These rows come from the review of the plan for the derivative, the chip at
+LAGS = 16 beside release 2.0 (:doc:`spec`, section on products). Run
+lags16-1 is the derivative's first layout, and its figures stand in
+``runs/2026-12-26-lags16-layout.rst``. Where a row names the release run of
+both levels, its figure comes from the full sign-off of each level and will
+stand in that run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - LAGS set only by the synthesis script never reaches the sign-off.
+       design.json had no define, the sign-off's testbench does not
+       override parameters, correlator and loop_filter default to 8 and the
+       core passes neither, and the model's LAGS is a package constant. The
+       derivative's design, bench, coverage, mutant and RTL checks would
+       run the 8-lag RTL and model against a 16-lag netlist with 1,152 more
+       registers, and the lags run would fail on that netlist.
+     - serious
+     - Each level's design description carries the define FORTEPIANO_LAGS
+       for the design and the bench. It sets the default of LAGS in
+       fortepiano_chip, fortepiano_core, correlator and loop_filter and the
+       LAGS constant of the model's package. At 8 the netlist and the
+       rebuilt final DEF came out byte-identical to run release-2.0b's.
+     - The design and bench checks of both levels, with all twelve runs
+       passing at 8 and 16 lags. The derivative's rtl and equiv checks in
+       run lags16-1. Its gatesim, with the lags run on the 16-lag netlist,
+       in the release run of both levels.
+   * - L2
+     - The lags run swept PHASE_OFFSET over +-2,560 (about +-4.07 points),
+       so at 16 lags the peak landed only on lags 4 to 12, and the check
+       that every lag 1 to 14 is an accepted peak would fail on lags 1, 2,
+       3, 13 and 14 in every run.
+     - serious
+     - The sweep comes from LAGS. It runs LAGS/2 points either way, rounded
+       out to its grid of 512, in steps of 512: +-2,560 (11 offsets) at 8
+       lags as before, and +-5,120 (21 offsets) at 16. Every lag 1 to
+       LAGS-2 must be an accepted peak, and the run's time limit follows
+       the sweep.
+     - ``lags`` at both LAGS in the bench check of each level, and on the
+       final netlists in the release run of both levels
+   * - L3
+     - The settling bound (RESIDUAL within +-64 from pair 20 at LOOP_GAINS
+       = 0x01BB, from pair 90 at the reset gains) was derived for steps up
+       to 3.25 points. From -7.25 points the decaying residual is still -28
+       at pair 20 (0x01BB) and -30 at pair 90 (reset gains). With 48 of
+       content scatter the capture-inside case can then read about 75 and
+       fail, and the integration notes' settling statement is false beyond
+       about 4 points.
+     - serious
+     - :doc:`spec` derives the settling pairs of each product from the
+       loop's recurrence for the largest step inside its range. RESIDUAL
+       must be within +-64 from pair 20 at 0x01BB and pair 90 at the reset
+       gains at 8 lags, and from pairs 23 and 105 at 16. :doc:`interface`
+       and :doc:`integration` give both products' figures. The testbench
+       takes its pair from LAGS, the first from which the recurrence keeps
+       the residual within 16 at 0x01BB, with 2.0's 20 as the least (20 at
+       8 lags, 23 at 16). Its capture steps also come from LAGS, each at
+       its 8-lag distance from its end of the range (4308, 5076 and -4564
+       at 16 lags), and a step just inside the high end is added (-0x0500
+       at 8 lags, -3796 at 16).
+     - ``loop`` at both LAGS, with steps just inside and just outside both
+       ends, in the bench check of each level, and on the final netlists in
+       the release run of both levels. The testbench has no settling check
+       at the reset gains at either LAGS.
+   * - L4
+     - The floorplan step could not make the derivative's outline. The
+       frozen pitch of 110 um was written in flow/floorplan.tcl, which
+       would stop when the netlist needs a 126 um pitch. At the plan's 124 um
+       pitch and 52.2% start, 2.0's growth from synthesis to route (+20.9%)
+       gives 57.7% routed, over the floorplan check's 57%.
+     - serious
+     - The frozen pitch is a setting of each level, 110 um for release 2.0
+       and 126 um for the derivative. The derivative's outline is 52%
+       rounded up to the next even pitch, 2,152 x 2,720 um at 51.6%. It was
+       tried at placement and then frozen as the goal die_area_um2 at most
+       5,853,440 um2 in its sign-off configuration. The floorplan check
+       keeps its window.
+     - The floorplan check of each level at placement and on the routed
+       layout: 56.6% routed in run lags16-1, inside the 57%. The
+       derivative's die goal, met in run lags16-1, and both again in the
+       release run of both levels.
+   * - L5
+     - The plan put the correlator at about 40% of the derivative's cells,
+       but the 16 lags alone are about 28,400 of about 54,200 cells, so
+       about 55%.
+     - minor
+     - Figure corrected. The planned size of about 54,200 cells, with the
+       correlator about 55% of them, is confirmed.
+     - First synthesis at 16 lags (commit 3ff13f5), counted by unit with
+       scripts/unit_cells.py: 29,689 of 54,199 standard cells (54.8%), 1,770
+       cells a lag
+   * - L6
+     - The plan expected the wider die to lengthen the tap transport, but
+       macro placement fixes the channel at 650 um and centres the SRAM
+       columns, so the added width goes to the strips outside them.
+     - minor
+     - Plan corrected. The channel stays at 650 um, and the 192 um of added
+       core width goes to the outer strips.
+     - Placed slack of the tap transport into the resampler at the slow
+       corner (``make lag-paths``): +4.865 ns at 16 lags against +4.848 ns
+       at 8
+   * - L7
+     - The north band beside the profile SRAMs has about 0.33 mm2 free at a
+       1,420 um core, and the 16-lag array needs about 0.43 mm2 placed, so
+       it cannot sit in the band alone.
+     - minor
+     - The plan puts the lag array in the north band and the top of the
+       channel, compact around the point register, with the holding bank
+       toward the loop filter. The timing-driven placement does this by
+       itself, with the point register at the array's middle, and also
+       uses the upper parts of the outer strips. A placement region for the
+       array was tried and removed, because it cost 23% of wire length and
+       up to 1.6 ns of slack.
+     - The derivative's placement picture and congestion map (``make
+       placed-pictures LEVEL=fortepiano_lags16``) and its placed lag paths
+       at the slow corner (``make lag-paths``): point broadcast +1.065 ns,
+       lag sums +0.064 ns, holding-bank read +2.773 ns. Run lags16-1 routed
+       it with +0.236 ns of setup slack.
+
+The review could not show whether periodic content gives false peaks in
+the 16-lag window. The testbench's periodic case (``thirds`` followed by
+``periodic``) shows that it can at both LAGS, with the alias at 88% of the
+true peak at 8 lags and 99% at 16. No fix is made, since the acceptance
+rules cannot tell such peaks apart. :doc:`spec`, in its section on the
+capture range, and :doc:`integration` say what a host can expect and do.
