@@ -32,3 +32,19 @@ fortepiano_eco1,setup_slack_ns,0.277344
 fortepiano_eco1,synth_cells,37871
 fortepiano_eco1,timed_endpoints,26719
 fortepiano_eco1,wire_length_um,1.88241e+06
+fortepiano_lags16,bench_latency_cycles,11
+fortepiano_lags16,bench_sample_rate_msps,60.002
+fortepiano_lags16,cell_area_um2,900931
+fortepiano_lags16,core_area_um2,2.89323e+06
+fortepiano_lags16,die_area_um2,5.85344e+06
+fortepiano_lags16,excepted_endpoints,8063
+fortepiano_lags16,exceptions,16
+fortepiano_lags16,hold_slack_ns,0.081058
+fortepiano_lags16,max_delays_ns,64.999
+fortepiano_lags16,multicycles,1
+fortepiano_lags16,period_ns,8.333
+fortepiano_lags16,power_mw,40.4001
+fortepiano_lags16,setup_slack_ns,0.236004
+fortepiano_lags16,synth_cells,54251
+fortepiano_lags16,timed_endpoints,32387
+fortepiano_lags16,wire_length_um,2.68346e+06
