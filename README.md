@@ -9,6 +9,16 @@ scan from the correlation of each forward line with the reverse line that
 follows it. The core runs at 120 MHz; the chip has 68 pads in a 76-lead
 QFN, ten SRAMs and about 40,000 standard cells.
 
+One RTL gives two products. Release 2.0 runs the correlator at 8 lags and
+is the main product. The derivative `fortepiano_lags16` is the same chip at
+the planned 16 lags, with a capture range of -7.25 to +6.25 points against
+2.0's -3.25 to +2.25, on a wider die (2,152 x 2,720 um against 1,960 x
+2,720 um) with about 54,000 standard cells. The define `FORTEPIANO_LAGS` in
+each level's design description (design.json and
+designs/fortepiano_lags16.json) sets LAGS for the design, the bench and the
+model; pins, package, SRAMs, clocks, modes, board budgets and registers
+are the same ([doc/spec.rst](doc/spec.rst), "Products").
+
 ![Routed chip, release 2.0, run release-2.0b](runs/fortepiano_routed.png)
 
 This is release 2.0 of the chip, a low-power respin from RTL with the
@@ -122,6 +132,40 @@ same run, and the reduction ends' from `make reduction-paths` on its build.
 | Utilization | 52% at the start | 52.2% at the floorplan (1,249.6 x 2,007.2 um core), 57.0% routed | own check |
 | Cells (estimate) | about 32,000 | 40,016 synthesized at LAGS = 8 (1.1: 37,871) | sign-off size |
 
+## The derivative fortepiano_lags16
+
+The derivative is signed off as a level of its own
+(`signoff/fortepiano_lags16.toml`, with its locked limits and a cell ceiling
+of 108,400). Its outline comes from its first netlist at 52% starting
+utilization on the next even north/south pad pitch, 126 um, and is frozen
+as the goal die_area_um2. The free timing-driven placement keeps the lag
+array in the north band and the top of the channel, with the point register
+at its middle; two placement regions for the array were tried and dropped
+([runs/2026-12-26-lags16-layout.rst](runs/2026-12-26-lags16-layout.rst),
+with the placement picture and the congestion map). There is no power
+target for the derivative, and its power is recorded.
+
+The figures below come from the whole sign-off of run `lags16-2` (commit
+54d0d9c, on the layout of run `lags16-1`, commit 0966e96) and the own
+checks of run `lags16-1` on the same layout.
+
+| Target | Specification | Measured | Check |
+|---|---|---|---|
+| Capture range | -7.25 to +6.25 points (LAGS = 16) | both ends stepped to inside and outside, every lag 1 to 14 an accepted peak, settling from pair 23 at LOOP_GAINS = 0x01BB | sign-off bench (loop and lags runs), gatesim |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each, the periodic case among them | sign-off bench, gatesim |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.93% lines, 99.87% branches; 29 of 30, 19 of 20 (the same two survivors as 2.0) | sign-off coverage, mutants |
+| Cells | at most 108,400 (locked) | 54,251 synthesized (51,832 logic cells), 61,303 placed | sign-off size |
+| Die | 5,853,440 um2 (goal) | 2,152 x 2,720 um | sign-off goals |
+| Utilization | 52% at the start, within 5 points | 51.6% at the floorplan, 56.6% routed | own check |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.236 ns (func, slow) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.081 ns (shift, fast) | sign-off slack |
+| Timing with the metal fill extracted | slack >= 0 | met: worst setup with fill +0.108 ns (func, slow; 0.171 ns without fill), worst hold with fill +0.086 ns (fast) | own check |
+| Core power on the workload | recorded, no target | 20.73 mW (40.40 mW with the pads; 2.0: 19.82 mW) | sign-off power ([record](runs/2026-12-26-power-lags16.rst)) |
+| Static IR drop | at most 3% per rail | 0.26% (3.1 mV) | sign-off ir |
+| DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (443 of 19,730 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
+| Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,043 flops in 12 chains; clock-path slew 0.142 ns slow; laser skew at most 0.382 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
+| Gating proof, mbist reduction ends | proved; 20 of 20 off every gate | proved, 16 gates; 20 of 20, worst +0.268 ns, credit 0.166 to 0.296 ns, none on its SRAM's leaf | `make gating-proof reduction-paths LEVEL=fortepiano_lags16` |
+
 ## Releases
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
@@ -129,7 +173,12 @@ same run, and the reduction ends' from `make reduction-paths` on its build.
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
 | 2.0 (low-power respin) | e591cc0 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.0b` | `git checkout e591cc0 && make signoff` |
+| Derivative fortepiano_lags16 (LAGS = 16) | RELEASE_COMMIT | `signoff/fortepiano_lags16.toml` | RELEASE16_VERDICT | `RELEASE16_RUN` | `git checkout RELEASE_COMMIT && make signoff` (both levels) |
 | 2.0, first candidate | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row); own fill-timing check missed by 0.027 ns, superseded by e591cc0 | `release-2.0` | `git checkout c8e37ed && make signoff` |
+
+From commit RELEASE_COMMIT on, `make signoff` builds and signs off both
+levels, 2.0 first; 2.0's layout there is byte-identical to run
+`release-2.0b`'s.
 
 Release 1.1's ECO machinery (eco/, flow/eco1_*.tcl, `signoff/fortepiano_eco1.toml`
 and its limits, tests/cases/eco1) stays at commit 2250b14. On main, ECO 1 is
@@ -148,11 +197,15 @@ the hold ECO on each corner's parasitics, seal ring and density fill,
 timing in both modes at every corner (with the fill extracted too),
 equivalence, the RTL check, LVS, DRC, power under its target and IR drop,
 the board timing, laser skew, bond list and TopMetal2 checks, and the
-hand-off views (`make handoff`).
+hand-off views (`make handoff`). For the derivative fortepiano_lags16 the
+same holds on its own outline, with its bench figures taken from LAGS; it
+has no power target.
 
 Open, in [signoff/pending](signoff/pending):
 
-* The sign-off's top-layer item. It counts the layers of the design's port
+* The sign-off's top-layer item, at both levels (rows
+  `fortepiano:routing:top_layer` and `fortepiano_lags16:routing:top_layer`).
+  It counts the layers of the design's port
   nets, and the chip's ports are its 52 signal bond pads, which the kit
   draws on TopMetal2. The specification's Metal5 is its limit for signal
   wiring, so the own check `make check-top-layer`
@@ -199,9 +252,12 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   from `$urandom`, whose values differ between simulators for the same
   seed. Over seeds 1 to 40 the run failed 6 times in Verilator and 9 times
   in the project's simulator (tools/README.rst). Seed 1, which the
-  sign-off uses, fails only in the latter, on 1.0 and 1.1 alike (2.0: the same error at 1,125,454.980 ns on 2.0 in `make bench-sim`). In every
+  sign-off uses, fails only in the latter, on 1.0 and 1.1 alike (2.0: the
+  same error at 1,125,454.980 ns on 2.0 in `make bench-sim`). In every
   run the chip showed a line at a sweep start up to 26.98 cycles after it
-  and only from the next one from 26.99 cycles on. The bench is locked.
+  and only from the next one from 26.99 cycles on. The bench was locked
+  until the derivative needed its LAGS figures, and this probe is not
+  mended.
 * With sharp-edged content RESIDUAL scatters by up to 48 (Q8) from pair to
   pair, which the specification now states; the paired-image run uses
   smooth content.
@@ -264,6 +320,29 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
   corner in run `release`, 0.016 ns in run lsk).
 
+* Content that repeats within the correlator's window can pair on an
+  alias. The acceptance rules (min_peak, the first maximum, the
+  neighbour test) do not exclude it, and at 16 lags the alias one period
+  away reads 99% of the true peak (88% at 8). The bench's periodic case
+  shows third 1 accepted on the alias two periods below the paired
+  position, and the loop closed from there ends beyond the window or keeps
+  hunting; that part is compared with the model only
+  ([doc/spec.rst](doc/spec.rst), "Capture range", and the integration
+  notes' guidance for the host).
+* The bench checks settling after a capture step only at LOOP_GAINS =
+  0x01BB (from pair 20 at 8 lags, 23 at 16). The bounds at the reset gains
+  (from pair 90 at 8 lags, about 105 at 16) are derived from the loop's
+  recurrence in the specification and are not run.
+* At 16 lags the lag array also takes the upper parts of the strips
+  outside the SRAM columns, so the point broadcast spans about 1,200 um;
+  its placed slack is +1.07 ns. A placement region that held the array to
+  the north band and the channel's top cost 23% wire length and up to
+  1.6 ns and was dropped.
+* The derivative's global route ends with one gcell edge one track over
+  the flow's reduced Metal2 capacity, with free tracks left on it; the
+  detailed router finished with no violation. Release 2.0's global route
+  ends the same way with five.
+
 ## Building
 
 The tools needed are the machine's `signoff` command (the project's
@@ -280,8 +359,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make equivalence` | the layout netlist proved equal to the RTL |
 | `make scan-sim`, `make reset-sim`, `make checks` | the project's own checks |
 | `make layout-checks` | every own check of one final layout, with the scan shift and reset simulated on its final netlist |
-| `make signoff` | the chip to GDS (from a clean build folder when FLOW_BUILD is new), the sign-off command and the own checks, and the verdict |
-| `make handoff` | hand-off views in build/flow/handoff, from the final layout and the sign-off's output |
+| `make ... LEVEL=fortepiano_lags16` | the same target for the derivative, in build/fortepiano_lags16 |
+| `make signoff` | both levels to GDS, each with the sign-off command, its own checks, the gating proof and the reduction paths, and the verdict of each (`make signoff-level LEVEL=...` for one) |
+| `make handoff` | hand-off views of both levels in build/flow/handoff and build/fortepiano_lags16/handoff, from the final layouts and the sign-off's output |
+| `make lag-paths`, `make placed-pictures` | the placed lag array's paths and position, its picture and the congestion map |
 | `make gating-proof` | the RTL with the power groups' clock gates held open, proved equal to the synthesized netlist |
 | `make power-record RUN=NAME OUT=FILE` | power of the layout named by SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF by class, unit and register group, into the generated part of the record FILE (`make fail-case-power`: its bad inputs) |
 | `make fill-timing` | setup and hold of the final layout in both modes at every corner, with the GDS's metal fill in the extraction and without it |
@@ -301,7 +382,8 @@ rebuilt from committed files.
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | reference model |
-| tb/ | testbench (release 1.1's, locked) |
+| tb/ | testbench, with its LAGS-dependent figures taken from the model's LAGS |
+| designs/ | the derivative's design description |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, pads, macros, power grid, scan, reset trees, clock tree, routing, hold ECO and GDS scripts |
 | tools/ | everything that names the team's tools |
