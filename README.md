@@ -173,12 +173,12 @@ checks of run `lags16-1` on the same layout.
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
 | 2.0 (low-power respin) | e591cc0 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.0b` | `git checkout e591cc0 && make signoff` |
-| Derivative fortepiano_lags16 (LAGS = 16) | RELEASE_COMMIT | `signoff/fortepiano_lags16.toml` | RELEASE16_VERDICT | `RELEASE16_RUN` | `git checkout RELEASE_COMMIT && make signoff` (both levels) |
+| Derivative fortepiano_lags16 (LAGS = 16) | 54d0d9c | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `lags16-1`, `lags16-2` | `git checkout 54d0d9c && make signoff-level LEVEL=fortepiano_lags16` |
 | 2.0, first candidate | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row); own fill-timing check missed by 0.027 ns, superseded by e591cc0 | `release-2.0` | `git checkout c8e37ed && make signoff` |
 
-From commit RELEASE_COMMIT on, `make signoff` builds and signs off both
-levels, 2.0 first; 2.0's layout there is byte-identical to run
-`release-2.0b`'s.
+From commit 1d826ab on, `make signoff` builds and signs off both levels,
+2.0 first. 2.0's netlist and final DEF built there are byte-identical to
+run `release-2.0b`'s.
 
 Release 1.1's ECO machinery (eco/, flow/eco1_*.tcl, `signoff/fortepiano_eco1.toml`
 and its limits, tests/cases/eco1) stays at commit 2250b14. On main, ECO 1 is
