@@ -504,9 +504,9 @@ Derivative fortepiano_lags16
 These rows come from the review of the plan for the derivative, the chip at
 LAGS = 16 beside release 2.0 (:doc:`spec`, section on products). Run
 lags16-1 is the derivative's first layout, and its figures stand in
-``runs/2026-12-26-lags16-layout.rst``. Where a row names the release run of
-both levels, its figure comes from the full sign-off of each level and will
-stand in that run's record.
+``runs/2026-12-26-lags16-layout.rst``. Run release-lags16 is the release
+run of both levels (``make signoff`` from a clean checkout of commit
+ac6d486), recorded in ``runs/2026-12-26-release-lags16.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +534,7 @@ stand in that run's record.
      - The design and bench checks of both levels, with all twelve runs
        passing at 8 and 16 lags. The derivative's rtl and equiv checks in
        run lags16-1. Its gatesim, with the lags run on the 16-lag netlist,
-       in the release run of both levels.
+       in run release-lags16.
    * - L2
      - The lags run swept PHASE_OFFSET over +-2,560 (about +-4.07 points),
        so at 16 lags the peak landed only on lags 4 to 12, and the check
@@ -547,7 +547,7 @@ stand in that run's record.
        LAGS-2 must be an accepted peak, and the run's time limit follows
        the sweep.
      - ``lags`` at both LAGS in the bench check of each level, and on the
-       final netlists in the release run of both levels
+       final netlists in run release-lags16
    * - L3
      - The settling bound (RESIDUAL within +-64 from pair 20 at LOOP_GAINS
        = 0x01BB, from pair 90 at the reset gains) was derived for steps up
@@ -570,7 +570,7 @@ stand in that run's record.
        at 8 lags, -3796 at 16).
      - ``loop`` at both LAGS, with steps just inside and just outside both
        ends, in the bench check of each level, and on the final netlists in
-       the release run of both levels. The testbench has no settling check
+       run release-lags16. The testbench has no settling check
        at the reset gains at either LAGS.
    * - L4
      - The floorplan step could not make the derivative's outline. The
@@ -587,8 +587,8 @@ stand in that run's record.
        keeps its window.
      - The floorplan check of each level at placement and on the routed
        layout: 56.6% routed in run lags16-1, inside the 57%. The
-       derivative's die goal, met in run lags16-1, and both again in the
-       release run of both levels.
+       derivative's die goal, met in run lags16-1, and both again in run
+       release-lags16.
    * - L5
      - The plan put the correlator at about 40% of the derivative's cells,
        but the 16 lags alone are about 28,400 of about 54,200 cells, so

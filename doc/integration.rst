@@ -28,8 +28,8 @@ release run. ``make handoff-notes RUN=NAME`` writes them into
 name in the first line of each file, and with ``LEVEL=fortepiano_lags16``
 into ``doc/tables/fortepiano_lags16/`` for the derivative (`Rebuilding the
 views`_). They are never edited by hand, because the next run of the
-command overwrites them. The derivative's tables come from its first
-layout (run lags16-1) until the release run of both levels replaces them.
+command overwrites them. The derivative's tables come from run
+release-lags16, the release run of both levels.
 The README gives the sign-off's verdict for each release.
 
 Package and bond list

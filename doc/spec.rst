@@ -1540,8 +1540,9 @@ First layout of the derivative
 
 The derivative's first layout (run lags16-1, the layout of commit 0966e96)
 passed every own check and every layout group of the sign-off but its
-top-layer item, which stays open as in release 2.0. The figures below stand
-until the release run of both levels replaces them.
+top-layer item, which stays open as in release 2.0. Run release-lags16,
+the release run of both levels, rebuilt the same layout byte for byte and
+gave the same figures in its whole sign-off.
 
 .. list-table::
    :header-rows: 1

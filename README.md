@@ -39,8 +39,10 @@ run, `release-2.0` from commit c8e37ed, missed one own check, the timing
 with the metal fill extracted, by 0.027 ns; the repair's 0.10 ns setup
 margin (`SETUP_SLACK_MARGIN` in flow/config.mk, commit 4a448ff) mended it
 ([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). Later
-commits than e591cc0 change records and docs and add `make
-reduction-paths`; the layout's inputs are e591cc0's.
+commits than e591cc0 change records and docs, add `make
+reduction-paths` and the derivative; the release run of both levels,
+`release-lags16` (commit ac6d486), rebuilt 2.0's netlist and final DEF
+byte-identical and gave the same figures.
 
 ## What changed from release 1.1
 
@@ -145,9 +147,12 @@ at its middle; two placement regions for the array were tried and dropped
 with the placement picture and the congestion map). There is no power
 target for the derivative, and its power is recorded.
 
-The figures below come from the whole sign-off of run `lags16-2` (commit
-54d0d9c, on the layout of run `lags16-1`, commit 0966e96) and the own
-checks of run `lags16-1` on the same layout.
+The figures below come from the release run `release-lags16`: `make
+signoff` from a clean checkout of commit ac6d486, which built and signed
+off both levels
+([runs/2026-12-26-release-lags16.rst](runs/2026-12-26-release-lags16.rst)).
+Its record check compared run `lags16-2`'s figures in runs/signoff.csv,
+and its final DEF is byte-identical to run `lags16-1`'s.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -173,12 +178,15 @@ checks of run `lags16-1` on the same layout.
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
 | 2.0 (low-power respin) | e591cc0 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.0b` | `git checkout e591cc0 && make signoff` |
-| Derivative fortepiano_lags16 (LAGS = 16) | 54d0d9c | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `lags16-1`, `lags16-2` | `git checkout 54d0d9c && make signoff-level LEVEL=fortepiano_lags16` |
+| Derivative fortepiano_lags16 (LAGS = 16) | ac6d486 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-lags16` | `git checkout ac6d486 && make signoff` (both levels) |
 | 2.0, first candidate | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row); own fill-timing check missed by 0.027 ns, superseded by e591cc0 | `release-2.0` | `git checkout c8e37ed && make signoff` |
 
 From commit 1d826ab on, `make signoff` builds and signs off both levels,
-2.0 first. 2.0's netlist and final DEF built there are byte-identical to
-run `release-2.0b`'s.
+2.0 first. In run `release-lags16` (commit ac6d486) 2.0's synthesized
+netlist and final DEF came out byte-identical to run `release-2.0b`'s,
+and its sign-off ended at SIGNOFF OPEN with only the top-layer row, with
+every own check passed and its record check (run `fill-fix-10`'s
+figures) met.
 
 Release 1.1's ECO machinery (eco/, flow/eco1_*.tcl, `signoff/fortepiano_eco1.toml`
 and its limits, tests/cases/eco1) stays at commit 2250b14. On main, ECO 1 is
