@@ -97,6 +97,10 @@ RTL check, points on random cycles        430 of 16,274         443 of 19,730
 The derivative's power by unit and class is runs/2026-12-26-power-lags16.rst
 (from run lags16-2, whose layout is this run's).
 
+.. image:: fortepiano_lags16_routed.png
+
+The derivative's routed layout (``make final LEVEL=fortepiano_lags16``).
+
 Own checks of the derivative
 ----------------------------
 

@@ -136,6 +136,8 @@ same run, and the reduction ends' from `make reduction-paths` on its build.
 
 ## The derivative fortepiano_lags16
 
+![Routed derivative fortepiano_lags16, run release-lags16](runs/fortepiano_lags16_routed.png)
+
 The derivative is signed off as a level of its own
 (`signoff/fortepiano_lags16.toml`, with its locked limits and a cell ceiling
 of 108,400). Its outline comes from its first netlist at 52% starting
