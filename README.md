@@ -221,18 +221,25 @@ Open, in [signoff/pending](signoff/pending):
   wiring, so the own check `make check-top-layer`
   (scripts/check_top_layer.py) stands in for the item: no wire or via of a
   signal or clock net lies above Metal5 in the routed layout. It passes in
-  run `release-2.0b` and is seen to fail on its case in tests/cases/top_layer.
-  The item was tried again on 2.0's layout with signoff 1.6d (runs
-  `release-2.0`, `fill-fix-10` and `release-2.0b`) and still counts the 52
-  bond-pad nets.
+  runs `release-2.0b` and `release-lags16` (both levels) and is seen to
+  fail on its case in tests/cases/top_layer. The item was tried again with
+  signoff 1.6d on 2.0's layout (runs `release-2.0`, `fill-fix-10`,
+  `release-2.0b` and `release-lags16`) and on the derivative's (runs
+  `lags16-2` and `release-lags16`), and still counts the 52 bond-pad nets.
+  It is the one limit that misstates the requirements, in both levels'
+  locked limits.
 
-No own check is open in run `release-2.0b`. The first release run,
+No own check is open in run `release-2.0b`, nor at either level in run
+`release-lags16`. The first release run,
 `release-2.0` (commit c8e37ed), missed setup with the metal fill extracted
 by 0.027 ns at the slow corner, at the correlator's lag_sum[5][31], on a
 path that the repair had left at zero margin by its own estimate. A repair
 margin of 0.15 ns mended it but took the routed utilization to 57.1%, over
 the floorplan check's 57%; 0.10 ns mends it with 57.0%, and e591cc0 carries
 that margin (runs `fill-fix-10` and `release-2.0b`).
+
+The derivative's 54,251 synthesized cells match the plan's estimate of
+about 54,200 at 16 lags, with the correlator at 55% of them.
 
 The cell count is about 25% above the plan's estimate at the lowest LAGS
 that the specification accepts, because the correlator's 16 x 16 products
