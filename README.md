@@ -257,7 +257,10 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   coming_slot at 1 as the load condition of the scan law's negative_4,
   whose clock is the slot gate's, enabled by coming_slot; `make
   mutant-equivalence` proves it equal to the unchanged netlist
-  (tests/cases/mutants).
+  (tests/cases/mutants), at 16 lags too (`make mutant-equivalence
+  LEVEL=fortepiano_lags16` on the derivative's synthesized netlist, which
+  run `release-lags16` rebuilt). The derivative's mutant run in
+  `release-lags16` leaves the same two (numbered 29 and 92 there).
 * The bench's host_slow run passes or fails with its random draws, not with
   the RTL (run `host-slow`). Its search for the sweep edge
   (tb/fortepiano_tb.sv, lines 2528 to 2563) launches each probe line on the
