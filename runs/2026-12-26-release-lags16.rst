@@ -133,4 +133,55 @@ product register of the lag array (product_sum[11][2]) with 1.66 ns left.
 Hand-off and release bars
 -------------------------
 
-LAGS16_HANDOFF
+``make handoff-level`` built each level's views in the release checkout
+(``make handoff`` runs the same for both). Every view was read back: the
+abstract (59 of 59 at each level; the derivative's 2,152 x 2,720 um with
+its 56 pins on 68 ports), the Liberty of each corner in a session of its
+own (10 of 10 at each corner of each level), and the GDS, which is the one
+each sign-off read. ``make handoff-notes LEVEL=fortepiano_lags16
+RUN=release-lags16`` wrote the derivative's integration tables, and ``make
+power-record LEVEL=fortepiano_lags16 RUN=release-lags16`` its power record;
+both give the same figures as run lags16-2. 2.0's tables and power record
+stay those of run release-2.0b, whose figures this run repeats.
+
+``make checks-fail-cases LEVEL=fortepiano_lags16`` ran every own check's
+bad cases on the derivative's layout, and each failed on its case. In the
+project's working build an earlier attempt had missed one case, the fill
+timing on the flow's GDS before fill, because a rerun of the hold ECO
+there had removed that GDS; the release build has it.
+
+``make mutant-equivalence LEVEL=fortepiano_lags16`` proved mutant 92 equal
+to the derivative's synthesized netlist (the same netlist as this run's),
+from the project's checkout.
+
+``signoff run --release`` on each level, once, in the release checkout:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fortepiano (not signed off): 28 passed; failed: routing;
+            not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL fortepiano_lags16 (not signed off): 28 passed; failed: routing;
+            not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars the pending rows do not count, so the top-layer
+item fails at each level, and nothing else does.
+
+CI
+--
+
+``bash .ci/run`` from a clean clone with an empty HOME and an environment
+holding only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE. It now has 13 steps:
+2.0's nine, then the derivative's lock, design and bench, its flow through
+global placement, ``signoff run --early`` on its placed DEF and its
+floorplan check. From commit 41542a5, beside the derivative's whole
+sign-off (run lags16-2): 13 passed, 0 failed, in 19 min 35 s. From commit
+8c05ac4, beside both ``--release`` runs: 13 passed, 0 failed, in 21 min
+48 s. The derivative's four steps took 277 to 288 s of it.
+
+Not run
+-------
+
+The host_slow run was not run in the project's simulator in this run (the
+known bench error). The bench has no settling check at the reset gains at
+either LAGS, so the specification's 90 and about 105 pairs are derived
+from the loop's recurrence and not run.

@@ -171,6 +171,7 @@ and its final DEF is byte-identical to run `lags16-1`'s.
 | Static IR drop | at most 3% per rail | 0.26% (3.1 mV) | sign-off ir |
 | DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (443 of 19,730 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
 | Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,043 flops in 12 chains; clock-path slew 0.142 ns slow; laser skew at most 0.382 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone, as 2.0 | sign-off |
 | Gating proof, mbist reduction ends | proved; 20 of 20 off every gate | proved, 16 gates; 20 of 20, worst +0.268 ns, credit 0.166 to 0.296 ns, none on its SRAM's leaf | `make gating-proof reduction-paths LEVEL=fortepiano_lags16` |
 
 ## Releases
