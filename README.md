@@ -28,6 +28,9 @@ SIGNOFF OPEN, with every check passed but the one item that the command
 cannot judge on a pad-ring chip (the top layer of signal nets, see below),
 and every own check passes on its layout. Under the release bars (`signoff
 run --release`) the top-layer item fails and the verdict is SIGNOFF FAIL.
+The derivative stands the same way: SIGNOFF OPEN on the same one item in
+run `release-lags16`, every own check passed, and SIGNOFF FAIL on that item
+alone under the release bars.
 
 The figures below come from run `release-2.0b`: `make signoff` from a clean
 checkout of commit e591cc0, recorded in
