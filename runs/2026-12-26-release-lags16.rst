@@ -176,7 +176,12 @@ global placement, ``signoff run --early`` on its placed DEF and its
 floorplan check. From commit 41542a5, beside the derivative's whole
 sign-off (run lags16-2): 13 passed, 0 failed, in 19 min 35 s. From commit
 8c05ac4, beside both ``--release`` runs: 13 passed, 0 failed, in 21 min
-48 s. The derivative's four steps took 277 to 288 s of it.
+48 s. From commit 2572318 (records and documents only after 8c05ac4),
+alone on the machine: 13 passed, 0 failed, in 20 min 3 s, of which the
+2.0 sign-off step (lock, design, bench, coverage, mutants) took 807 s and
+the derivative's four steps 252 s. The periodic case and the added loop
+step lengthen each mutant's bench, so the 2.0 step grew from 721 s in
+release 2.0's CI.
 
 Not run
 -------
