@@ -184,7 +184,7 @@ endef
 
 # Picture of the placed chip
 picture: $(PICTURE)
-$(eval $(call key,picture,write_def,flow/picture.tcl))
+$(eval $(call key,picture,write_def,flow/picture.tcl flow/die_picture.tcl))
 $(PICTURE): $(KEYS)/picture.key $(PLACED_DEF)
 	$(call draw_picture,$(PLACED_DEF),3_9_picture,800,0)
 
@@ -194,10 +194,10 @@ UNIT_PICTURE       := $(FLOW_BUILD)/fortepiano_lag_array.png
 CONGESTION_PICTURE := $(FLOW_BUILD)/fortepiano_congestion.png
 .PHONY: placed-pictures
 placed-pictures: $(UNIT_PICTURE) $(CONGESTION_PICTURE)
-$(eval $(call key,unit_picture,write_def,flow/unit_picture.tcl))
+$(eval $(call key,unit_picture,write_def,flow/unit_picture.tcl flow/die_picture.tcl))
 $(UNIT_PICTURE): $(KEYS)/unit_picture.key $(PLACED_DEF)
 	$(call draw_picture,$(PLACED_DEF),3_9_unit_picture,800,0,flow/unit_picture.tcl)
-$(eval $(call key,congestion_picture,write_def,flow/congestion_picture.tcl flow/fastroute.tcl))
+$(eval $(call key,congestion_picture,write_def,flow/congestion_picture.tcl flow/die_picture.tcl flow/fastroute.tcl))
 $(CONGESTION_PICTURE): $(KEYS)/congestion_picture.key $(PLACED_DEF)
 	$(call draw_picture,$(PLACED_DEF),3_9_congestion_picture,600,0,flow/congestion_picture.tcl)
 
@@ -247,7 +247,7 @@ $(FINAL_GDS): $(KEYS)/final_gds.key | $(KEYS)/eco_gds.done
 	@ls -l $@
 
 # Picture of the routed chip
-$(eval $(call key,routed_picture,eco_hold,flow/picture.tcl))
+$(eval $(call key,routed_picture,eco_hold,flow/picture.tcl flow/die_picture.tcl))
 $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 

@@ -1,10 +1,8 @@
 # Picture of a placed DEF with the lag array's registers in colour: window
 # and products, lag sums, holding bank and its read register, point
 # register, loop filter
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
+source $::env(DESIGN_DIR)/die_picture.tcl
+read_picture_def
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
@@ -23,9 +21,5 @@ foreach patterns $groups group {0 1 2 3 4} {
 }
 gui::clear_selections
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+save_die_image
 exit
