@@ -27,3 +27,6 @@ release-2.0b,e591cc0,make signoff from a clean checkout (GDS with seal ring and 
 lags16-1,0966e96,"derivative (LAGS 16) final GDS; sign-off of the layout groups, every own check, gating proof and reduction paths",0.236,0,0.081,1 edge one track over the reduced Metal2 capacity,0,900931,placed cells 61303; utilization 56.6%; IR 0.26%; core power 20.73 mW; top-layer row open (tool); every own check passes
 lags16-2,54d0d9c,"derivative (LAGS 16) whole sign-off with --record on lags16-1's layout",0.236,0,0.081,,0,900931,SIGNOFF OPEN with only the top-layer row (tool); bench 12 runs at 16 lags on RTL and both netlists; coverage 99.93/99.87%; mutants 29/30 and 19/20; RTL check 443 of 19730 points on random cycles
 release-lags16,ac6d486,make signoff from a clean checkout: both levels to GDS with seal ring and fill,0.236,0,0.081,,0,900931,derivative fortepiano_lags16: SIGNOFF OPEN with only the top-layer row (tool); every own check passes; core power 20.732 mW; DEF byte-identical to lags16-1. Release 2.0 in the same run: netlist and DEF byte-identical to release-2.0b; SIGNOFF OPEN with only the top-layer row; setup +0.201 ns; hold +0.089 ns; core 19.822 mW
+lags16-place,43c183c,"derivative (LAGS 16) global placement, free timing-driven, derived 126 um pitch",-0.072,-0.185,,0.0987,,755322,kept: lag array in the north band and the channel's top with the point register at its middle; HPWL 2322 mm; lag sums +0.064 ns; holding read +2.773 ns
+lags16-region-core,43c183c,"derivative global placement with the lag array in a region (north band across the core and the channel's top, LAG_REGION_SPAN core)",-0.979,-3.984,,0.0970,,755322,dropped: HPWL 2871 mm (+23%); mbist reduction ends -0.98 ns; lag sums -0.190 ns
+lags16-region-profile,43c183c,"derivative global placement with the lag array in a region (north band between the profile banks and the channel's top, LAG_REGION_SPAN profile)",-1.603,-8.097,,,,755322,dropped: HPWL 2850 mm; holding-bank read -1.603 ns
