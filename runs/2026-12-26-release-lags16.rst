@@ -181,7 +181,8 @@ alone on the machine: 13 passed, 0 failed, in 20 min 3 s, of which the
 2.0 sign-off step (lock, design, bench, coverage, mutants) took 807 s and
 the derivative's four steps 252 s. The periodic case and the added loop
 step lengthen each mutant's bench, so the 2.0 step grew from 721 s in
-release 2.0's CI.
+release 2.0's CI. From commit d548b41 (the shared picture file and records
+after 2572318), alone on the machine: 13 passed, 0 failed, in 19 min 54 s.
 
 Not run
 -------
