@@ -58,6 +58,12 @@ check-board-timing:
 check-floorplan:
 	scripts/check_floorplan $(CHECK_DEF)
 
+# Standard-cell growth from the synthesized netlist to the final layout, by
+# class; a report, not a check
+.PHONY: growth-classes
+growth-classes:
+	$(PYTHON_EXE) scripts/growth_classes.py $(CHECK_NETLIST) $(FINAL_DEF) --placed $(CHECK_PLACED_DEF)
+
 # Setup and hold of the final layout with the GDS's metal fill in the
 # extraction and without it, beside the sign-off's slack check, which
 # extracts the DEF alone. The sign-off's extraction leaves DEF fill out, so
