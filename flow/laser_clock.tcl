@@ -23,20 +23,29 @@ proc net_driver {net} {
   return NULL
 }
 
-# Synthesis may leave buffers between the flop and the pad
+# Synthesis and the placement's repair may leave buffers or pairs of
+# inverters between the flop and the pad
 set toggle_output [net_driver [$pad_input getNet]]
-while {$toggle_output ne "NULL" && [string match sg13g2_buf_* [[[$toggle_output getInst] getMaster] getName]]} {
+set inversions 0
+while {$toggle_output ne "NULL" && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$toggle_output getInst] getMaster] getName] -> kind]} {
+  if {$kind eq "inv"} {
+    incr inversions
+  }
   set toggle_output [net_driver [[[$toggle_output getInst] findITerm A] getNet]]
 }
 if {$toggle_output eq "NULL" || ![string match *u_laser_out.las_clk_q* [[$toggle_output getInst] getName]]} {
-  utl::error FLW 2 "laser clock: the las_clk pad is not driven by the toggle flop"
+  set reached [expr {$toggle_output eq "NULL" ? "no cell" : "[[$toggle_output getInst] getName] ([[[$toggle_output getInst] getMaster] getName])"}]
+  utl::error FLW 2 "laser clock: the las_clk pad is not driven by the toggle flop but by $reached"
+}
+if {$inversions % 2 != 0} {
+  utl::error FLW 3 "laser clock: $inversions inverters stand between the toggle flop and the las_clk pad"
 }
 set toggle_flop [$toggle_output getInst]
 set pad_net [$toggle_output getNet]
 set old_net [$pad_input getNet]
 $pad_input disconnect
 
-# Buffers that drove only the pad go
+# Repeaters that drove only the pad go
 while {$old_net ne $pad_net && [llength [$old_net getITerms]] == 1} {
   set buffer [[net_driver $old_net] getInst]
   set old_net [[$buffer findITerm A] getNet]
