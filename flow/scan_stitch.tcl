@@ -241,7 +241,10 @@ close $report
 # The port is under case analysis in the flow's constraints, so repair
 # leaves its net alone. It gets a tree of buffers instead, each driving at
 # most eight pins as Liberty's fanout limit asks, and placed at the middle of
-# its loads. The buffers are kept from the flow's buffer removal.
+# its loads. The buffers are kept from the flow's buffer removal. Both modes
+# hold scan_en constant, so no path through the tree is timed and only the
+# kit's limits on slew and load bind: the leaves are the smallest buffer,
+# with larger ones from the second level up.
 proc enable_tree {block loads depth} {
   if {$depth > 0} {
     set count [expr {int(ceil([llength $loads] / double(8 ** $depth)))}]
@@ -249,7 +252,7 @@ proc enable_tree {block loads depth} {
       enable_tree $block $group [expr {$depth - 1}]
     }]
   }
-  set cell [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4} $depth]
+  set cell [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} $depth]
   if {$cell eq ""} {
     set cell sg13g2_buf_8
   }
