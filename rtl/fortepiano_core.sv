@@ -43,6 +43,7 @@ module fortepiano_core #(
   logic        soft_rst_core;
   logic        mbist_start;
   logic [7:0]  min_peak;
+  logic [2:0]  ambiguity;
   logic [15:0] gain;
   logic [15:0] loop_gains;
   logic [15:0] phase_offset;
@@ -122,6 +123,7 @@ module fortepiano_core #(
   logic [27:0] corr_phase;
   logic [15:0] corr_nl;
   logic [2:0]  accepted;
+  logic [2:0]  ambiguous;
   logic [15:0] residual;
 
   // Position outputs that no unit reads
@@ -328,11 +330,13 @@ module fortepiano_core #(
     .locked(locked),
     .loop_en(loop_en),
     .min_peak(min_peak),
+    .ambiguity(ambiguity),
     .loop_gains(loop_gains),
     .hold_addr(hold_addr),
     .corr_phase(corr_phase),
     .corr_nl(corr_nl),
     .accepted(accepted),
+    .ambiguous(ambiguous),
     .residual(residual)
   );
 
@@ -351,6 +355,7 @@ module fortepiano_core #(
     .soft_rst_core(soft_rst_core),
     .mbist_start(mbist_start),
     .min_peak(min_peak),
+    .ambiguity(ambiguity),
     .gain(gain),
     .loop_gains(loop_gains),
     .phase_offset(phase_offset),
@@ -363,6 +368,7 @@ module fortepiano_core #(
     .mbist_pass(mbist_pass),
     .mbist_refused(mbist_refused),
     .accepted(accepted),
+    .ambiguous(ambiguous),
     .mbist_fail(mbist_fail),
     .corr_phase_applied(corr_phase_applied[27:12]),
     .corr_nl_applied(corr_nl_applied),

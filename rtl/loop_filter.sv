@@ -1,8 +1,10 @@
 // Peak pick, interpolation and PI filters of the pairing loop
 //
 // At each third's end we read its LAGS sums from the correlator's holding bank,
-// find the first maximum with its neighbours and test it for acceptance, then
-// interpolate the lag with a seven-step divider. After third 0, the last of a
+// find the first maximum with its neighbours and test it for acceptance, and in
+// the same pass keep the largest other local maximum for the ambiguity rule. The
+// seven-step divider then runs twice, once for the ratio of the second local
+// maximum to the peak and once to interpolate the lag. After third 0, the last of a
 // pair, the residuals update the phase and nonlinearity PI filters in turn
 // through one shared shifter, adder and saturator. The sequence never depends
 // on the data, so the lag sums of a pair that is not measured steer nothing.
@@ -34,15 +36,24 @@ module loop_filter #(
 
   input  logic        loop_en,
   input  logic [7:0]  min_peak,
+  input  logic [2:0]  ambiguity,
   input  logic [15:0] loop_gains,
 
   output logic [27:0] corr_phase,
   output logic [15:0] corr_nl,
   output logic [2:0]  accepted,
+  output logic [2:0]  ambiguous,
   output logic [15:0] residual
 );
 
   localparam int DIVIDE_STEPS = 7;
+
+  // DIVIDE runs the ratio division from step 1 and the lag fraction from step 9
+  localparam int RATIO_STEP = 1;
+  localparam int FRACTION_STEP = RATIO_STEP + DIVIDE_STEPS + 1;
+  localparam logic [4:0] RATIO_LOAD = 5'(RATIO_STEP);
+  localparam logic [4:0] FRACTION_LOAD = 5'(FRACTION_STEP);
+  localparam logic [4:0] DIVIDE_END = 5'(FRACTION_STEP + DIVIDE_STEPS + 1);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -56,14 +67,18 @@ module loop_filter #(
   logic [1:0] third;
 
   // Pair conditions
-  // Loop gains follow the ring at sweep starts, the lock must hold for the whole pair.
-  // These load at pair and sweep starts outside any update, so they stay on the free clock.
+  // Loop gains, MIN_PEAK and AMBIGUITY follow the ring at sweep starts, so that
+  // every third of a pair is decided with the values of its reverse sweep start.
+  // The lock must hold for the whole pair. These load at pair and sweep starts
+  // outside any update, so they stay on the free clock.
   logic        lock_held;
   logic [2:0]  lock_history;
   logic        lock_at_last;
   logic        grid_seen;
   logic [15:0] grid_value;
   logic [15:0] gains;
+  logic [7:0]  peak_floor;
+  logic [2:0]  ratio_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,6 +88,8 @@ module loop_filter #(
       grid_seen <= 1'b0;
       grid_value <= '0;
       gains <= '0;
+      peak_floor <= '0;
+      ratio_code <= '0;
     end else begin
       if (pair_start) begin
         lock_held <= locked;
@@ -97,6 +114,8 @@ module loop_filter #(
       end
       if (sweep_start) begin
         gains <= loop_gains;
+        peak_floor <= min_peak;
+        ratio_code <= ambiguity;
       end
     end
   end
@@ -107,7 +126,7 @@ module loop_filter #(
   logic filter_done;
 
   assign scan_done = state == SCAN && step == 5'(LAGS);
-  assign divide_done = state == DIVIDE && step == 5'(DIVIDE_STEPS + 1);
+  assign divide_done = state == DIVIDE && step == DIVIDE_END;
   assign filter_done = state == FILTER && step == 5'd19;
 
   // Datapath clock
@@ -204,44 +223,119 @@ module loop_filter #(
     end
   end
 
-  // Acceptance and divider
-  // The fraction is trunc(128 * (c - a) / (2b - a - c)) with |c - a| < 2b - a - c
-  // for an accepted peak, so seven quotient bits cover it.
+  // Secondary peak
+  // A sum not below either neighbour is a local maximum, and an end lag has one
+  // neighbour. Lag step - 2 is judged when S[step - 1] arrives, and the last lag
+  // at DIVIDE's first step. The largest local maximum other than the running
+  // peak is kept in the divider's remainder, which the ratio division then
+  // starts from. A peak that is overtaken from two or more lags away was itself
+  // a local maximum, so it moves into the remainder then. On an accepted third
+  // neither neighbour of l* is a local maximum, so the remainder ends as the
+  // largest sum at least two lags from l* that is one.
+  localparam logic signed [31:0] LOWEST = 32'sh8000_0000;
+
+  logic signed [31:0] second;
+  logic signed [31:0] demoted;
+  logic [4:0]         local_lag;
+  logic               rising;
+  logic               local_peak;
+  logic               overtaken;
+  logic               promote;
+
+  assign local_peak = (state == SCAN && step >= 5'd2) ? rising && previous >= sample
+                    : state == DIVIDE && step == 5'd0 && rising;
+  assign local_lag = (state == SCAN) ? step - 5'd2 : 5'(LAGS - 1);
+  assign overtaken = state == SCAN && step >= 5'd2 && sample > peak && peak_lag + 5'd3 <= step;
+  assign demoted = overtaken ? peak : previous;
+  assign promote = overtaken ? peak > second : local_peak && local_lag != peak_lag && previous > second;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rising <= 1'b0;
+    end else if (state == SCAN) begin
+      rising <= step == 5'd1 || sample >= previous;
+    end
+  end
+
+  // Acceptance, ambiguity and divider
+  // The ratio division gives floor(128 * second / peak), saturated at 127, for
+  // 0 <= second <= peak, so a third is ambiguous exactly when
+  // 128 * second >= floor * peak. A negative second never is. The fraction is
+  // trunc(128 * (c - a) / (2b - a - c)) with |c - a| < 2b - a - c for an
+  // accepted peak, so seven quotient bits cover it.
   logic signed [32:0] spread;
   logic signed [32:0] spread_back;
   logic signed [34:0] curvature;
   logic signed [33:0] min_level;
+  logic [6:0]         ratio_floor;
   logic               accept_now;
   logic               accept;
+  logic               second_negative;
+  logic               ambiguous_now;
+  logic               ambiguous_flag;
   logic               negative;
+  logic               dividing;
   logic [34:0]        remainder;
   logic [34:0]        divisor;
   logic [6:0]         quotient;
   logic [35:0]        trial;
 
+  always_comb begin
+    case (ratio_code)
+      3'd1: ratio_floor = 7'd64;
+      3'd2: ratio_floor = 7'd80;
+      3'd3: ratio_floor = 7'd96;
+      3'd4: ratio_floor = 7'd104;
+      3'd5: ratio_floor = 7'd112;
+      3'd6: ratio_floor = 7'd120;
+      3'd7: ratio_floor = 7'd124;
+      default: ratio_floor = 7'd0;
+    endcase
+  end
+
+  assign second = $signed(remainder[31:0]);
   assign spread = 33'(right) - 33'(left);
   assign spread_back = 33'(left) - 33'(right);
   assign curvature = 35'(peak) + 35'(peak) - 35'(left) - 35'(right);
-  assign min_level = $signed({6'd0, min_peak, 20'd0});
+  assign min_level = $signed({6'd0, peak_floor, 20'd0});
   assign accept_now = peak_lag >= 5'd1 && peak_lag <= 5'(LAGS - 2) && peak > right
                       && 34'(peak) >= min_level;
+  assign ambiguous_now = ratio_code != 3'd0 && !second_negative && quotient >= ratio_floor;
+  assign dividing = (step > RATIO_LOAD && step < FRACTION_LOAD) || (step > FRACTION_LOAD && step < DIVIDE_END);
   assign trial = {remainder, 1'b0} - {1'b0, divisor};
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       accept <= 1'b0;
+      second_negative <= 1'b0;
+      ambiguous_flag <= 1'b0;
       negative <= 1'b0;
       remainder <= '0;
       divisor <= '0;
       quotient <= '0;
+    end else if (state == SCAN) begin
+      if (step == 5'd0) begin
+        remainder <= {3'd0, LOWEST};
+      end else if (promote) begin
+        remainder <= {3'd0, demoted};
+      end
     end else if (state == DIVIDE) begin
       if (step == 5'd0) begin
         accept <= accept_now;
+        if (promote) begin
+          remainder <= {3'd0, demoted};
+        end
+      end else if (step == RATIO_LOAD) begin
+        second_negative <= second[31];
+        divisor <= {3'd0, peak};
+        quotient <= '0;
+      end else if (step == FRACTION_LOAD) begin
+        ambiguous_flag <= ambiguous_now;
         negative <= spread < 0;
         remainder <= 35'(spread < 0 ? spread_back : spread);
         divisor <= curvature;
         quotient <= '0;
-      end else if (step <= 5'(DIVIDE_STEPS)) begin
+      end else if (dividing) begin
         if (!trial[35]) begin
           remainder <= trial[34:0];
         end else begin
@@ -257,6 +351,7 @@ module loop_filter #(
   logic signed [7:0]  fraction;
   logic signed [15:0] third_lag [3];
   logic [2:0]         third_accept;
+  logic [2:0]         third_ambiguous;
 
   assign fraction = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
   assign lag_value = $signed({3'b000, peak_lag, 8'd0}) - 16'sd256 * 16'(LAGS / 2) + 16'(fraction);
@@ -266,10 +361,13 @@ module loop_filter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       third_accept <= '0;
+      third_ambiguous <= '0;
     end else if (pair_start) begin
       third_accept <= '0;
+      third_ambiguous <= '0;
     end else if (divide_done && third != 2'd3) begin
-      third_accept[third] <= accept;
+      third_accept[third] <= accept && !ambiguous_flag;
+      third_ambiguous[third] <= accept && ambiguous_flag;
     end
   end
 
@@ -305,6 +403,7 @@ module loop_filter #(
       phase_residual <= '0;
       nl_residual <= '0;
       accepted <= '0;
+      ambiguous <= '0;
       residual <= '0;
     end else if (state == FILTER && step == 5'd0) begin
       phase_valid <= measured & loop_en & third_accept[1];
@@ -313,6 +412,7 @@ module loop_filter #(
       nl_residual <= outer_mean - third_lag[1];
       if (measured) begin
         accepted <= third_accept;
+        ambiguous <= third_ambiguous;
       end
       if (measured && loop_en && third_accept[1]) begin
         residual <= phase_error;
@@ -406,5 +506,10 @@ module loop_filter #(
 
   a_idle_cleared: assert property (@(posedge clk) disable iff (in_reset) state == IDLE |-> (step == 5'd0 && hold_addr == 5'd0));
   a_datapath_clock: assert property (@(posedge datapath_clk) disable iff (in_reset) datapath_enable || scan_en);
+  a_second_below_peak: assert property (@(posedge clk) disable iff (in_reset)
+    state == DIVIDE && step == RATIO_LOAD |-> second <= peak);
+  a_ratio_remainder: assert property (@(posedge clk) disable iff (in_reset)
+    state == DIVIDE && step > RATIO_LOAD && step <= FRACTION_LOAD && !second_negative |-> remainder <= divisor);
+  a_ambiguous_not_accepted: assert property (@(posedge clk) disable iff (in_reset) (third_accept & third_ambiguous) == 3'd0);
 
 endmodule

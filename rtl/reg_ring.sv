@@ -19,6 +19,7 @@ module reg_ring (
   output logic        soft_rst_core,
   output logic        mbist_start,
   output logic [7:0]  min_peak,
+  output logic [2:0]  ambiguity,
   output logic [15:0] gain,
   output logic [15:0] loop_gains,
   output logic [15:0] phase_offset,
@@ -31,19 +32,20 @@ module reg_ring (
   input  logic        mbist_pass,
   input  logic        mbist_refused,
   input  logic [2:0]  accepted,
+  input  logic [2:0]  ambiguous,
   input  logic [9:0]  mbist_fail,
   input  logic [27:12] corr_phase_applied,
   input  logic [15:0] corr_nl_applied,
   input  logic [15:0] residual
 );
 
-  // Control fields, CTRL[15:8] and CTRL[4:0] followed by GAIN, LOOP_GAINS and PHASE_OFFSET
-  localparam int CONTROL_BITS = 61;
+  // Control fields, CTRL followed by GAIN, LOOP_GAINS and PHASE_OFFSET
+  localparam int CONTROL_BITS = 64;
 
-  // Status fields, COUNTS, STATUS, MBIST_FAIL[9:0], CORR_PHASE, CORR_NL and RESIDUAL
-  localparam int STATUS_BITS = 90;
+  // Status fields, COUNTS, STATUS, word 6 without its zero bits 12:10, CORR_PHASE, CORR_NL and RESIDUAL
+  localparam int STATUS_BITS = 93;
 
-  localparam logic [CONTROL_BITS-1:0] CONTROL_RESET = {8'h01, 5'b00000, 16'hE000, 16'h019B, 16'h0000};
+  localparam logic [CONTROL_BITS-1:0] CONTROL_RESET = {8'h01, 3'b000, 5'b00000, 16'hE000, 16'h019B, 16'h0000};
 
   logic [159:0] ring;
   logic [CONTROL_BITS-1:0] shadow;
@@ -66,7 +68,7 @@ module reg_ring (
       ring <= '0;
       update_toggle <= 1'b0;
     end else if (ring_load) begin
-      ring[95:0] <= {status_copy[89:58], 6'd0, status_copy[57:0]};
+      ring[95:0] <= {status_copy[92:58], 3'd0, status_copy[57:0]};
       update_toggle <= ~update_toggle;
     end else begin
       ring <= {ring[158:0], ring_in};
@@ -85,7 +87,7 @@ module reg_ring (
     if (!ring_rst_n) begin
       shadow <= '0;
     end else begin
-      shadow <= {ring[159:152], ring[148:144], ring[143:96]};
+      shadow <= ring[159:96];
     end
   end
 
@@ -171,11 +173,12 @@ module reg_ring (
       status_hold <= '0;
     end else begin
       status_hold <= {repeats, drops, accepted, mbist_refused, mbist_pass, mbist_done, mbist_busy,
-                      locked, discards, mbist_fail, corr_phase_applied, corr_nl_applied, residual};
+                      locked, discards, ambiguous, mbist_fail, corr_phase_applied, corr_nl_applied, residual};
     end
   end
 
-  assign min_peak = control[60:53];
+  assign min_peak = control[63:56];
+  assign ambiguity = control[55:53];
   assign mbist_start = control[52];
   assign soft_rst_core = control[51];
   assign soft_rst_video = control[50];

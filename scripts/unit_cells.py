@@ -6,10 +6,15 @@ A register, clock gate or SRAM belongs to the unit in its name
 that it feeds, found by a breadth-first search back from every register's
 inputs, so a cell that feeds several units counts once, with the nearest.
 Cells that reach no register (port logic, ties) count under "chip".
+Areas come from the kit's slow standard-cell Liberty.
 """
 import collections
+import os
 import re
 import sys
+
+LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 
 OUTPUTS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
 INSTANCE = re.compile(r"^\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\($")
@@ -28,7 +33,17 @@ def nets_of(text):
     return [net.strip() for net in text.split(",") if net.strip()]
 
 
+def cell_areas():
+    text = open(LIBERTY).read()
+    areas = {m.group(1): float(m.group(2))
+             for m in re.finditer(r'cell\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)', text)}
+    if not areas:
+        sys.exit(f"unit_cells: no cell area read from {LIBERTY}")
+    return areas
+
+
 def main(netlist):
+    areas = cell_areas()
     cells = {}
     current = None
     for line in open(netlist):
@@ -72,17 +87,21 @@ def main(netlist):
 
     count = collections.Counter()
     registers = collections.Counter()
+    area = collections.Counter()
     for name, cell in cells.items():
         if cell["cell"].startswith(("RM_", "sg13g2_IOPad", "sg13g2_Corner")):
             continue
+        if cell["cell"] not in areas:
+            sys.exit(f"unit_cells: {cell['cell']} has no area in {LIBERTY}")
         count[unit.get(name, "chip")] += 1
+        area[unit.get(name, "chip")] += areas[cell["cell"]]
         if re.match(r"sg13g2_s?dfrbp", cell["cell"]):
             registers[unit.get(name, "chip")] += 1
     total = sum(count.values())
-    print(f"{'unit':<14}{'cells':>8}{'share':>8}{'flops':>8}")
+    print(f"{'unit':<14}{'cells':>8}{'share':>8}{'flops':>8}{'um2':>10}")
     for name, number in count.most_common():
-        print(f"{name:<14}{number:>8}{100.0 * number / total:>7.1f}%{registers[name]:>8}")
-    print(f"{'all':<14}{total:>8}{100.0:>7.1f}%{sum(registers.values()):>8}")
+        print(f"{name:<14}{number:>8}{100.0 * number / total:>7.1f}%{registers[name]:>8}{area[name]:>10.0f}")
+    print(f"{'all':<14}{total:>8}{100.0:>7.1f}%{sum(registers.values()):>8}{sum(area.values()):>10.0f}")
 
 
 if __name__ == "__main__":
