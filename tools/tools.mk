@@ -136,7 +136,8 @@ gating-proof-bad-case:
 	  echo "$$case: refused, as it must be"; grep -hE 'Verdict:|diagnosis: suspect' $$work/proof/run.log | sed 's/.*\] //'; \
 	done
 
-# Unit benches of the gated units, on the RTL, in Poppy
+# Unit benches of the gated units and of the loop filter's peak pick at 8,
+# 16 and 24 lags, on the RTL, in Poppy
 UNIT_DIR ?= build/unit
 
 .PHONY: unit-benches gate-check-cases
@@ -145,6 +146,9 @@ unit-benches:
 	tools/sim_rtl $(UNIT_DIR)/mbist_requests mbist_requests_tb --bench tests/bench/mbist_requests_tb.sv \
 	  > $(UNIT_DIR)/mbist_requests.log 2>&1 || { tail -n 20 $(UNIT_DIR)/mbist_requests.log; exit 1; }
 	@grep -E '^mbist_requests: [0-9]+ passed, 0 failed$$' $(UNIT_DIR)/mbist_requests.log
+	tools/sim_rtl $(UNIT_DIR)/loop_filter loop_filter_tb --bench tests/bench/loop_filter_tb.sv \
+	  > $(UNIT_DIR)/loop_filter.log 2>&1 || { tail -n 20 $(UNIT_DIR)/loop_filter.log; exit 1; }
+	@grep -E '^loop_filter: [0-9]+ passed, 0 failed$$' $(UNIT_DIR)/loop_filter.log
 
 # Every run on a "# fails:" line of each case of tests/cases/gate_checks must
 # fail on a copy of the RTL edited by the case, with the text before "in" in
