@@ -282,13 +282,13 @@ module loop_filter #(
 
   always_comb begin
     case (ratio_code)
-      3'd1: ratio_floor = 7'd64;
-      3'd2: ratio_floor = 7'd80;
-      3'd3: ratio_floor = 7'd96;
-      3'd4: ratio_floor = 7'd104;
-      3'd5: ratio_floor = 7'd112;
-      3'd6: ratio_floor = 7'd120;
-      3'd7: ratio_floor = 7'd124;
+      3'd1: ratio_floor = 7'd32;
+      3'd2: ratio_floor = 7'd48;
+      3'd3: ratio_floor = 7'd64;
+      3'd4: ratio_floor = 7'd80;
+      3'd5: ratio_floor = 7'd96;
+      3'd6: ratio_floor = 7'd112;
+      3'd7: ratio_floor = 7'd127;
       default: ratio_floor = 7'd0;
     endcase
   end

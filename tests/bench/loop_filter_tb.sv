@@ -28,13 +28,13 @@ module loop_filter_tb;
   // Ratio floors of the AMBIGUITY codes, as doc/interface.rst gives them
   function automatic int ratio_floor(int code);
     case (code)
-      1: return 64;
-      2: return 80;
-      3: return 96;
-      4: return 104;
-      5: return 112;
-      6: return 120;
-      7: return 124;
+      1: return 32;
+      2: return 48;
+      3: return 64;
+      4: return 80;
+      5: return 96;
+      6: return 112;
+      7: return 127;
       default: return 0;
     endcase
   endfunction
