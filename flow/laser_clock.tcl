@@ -23,13 +23,31 @@ proc net_driver {net} {
   return NULL
 }
 
-# Synthesis may leave buffers between the flop and the pad
+# Synthesis may leave buffers between the flop and the pad, and the placer's
+# timing repair buffers with inverter pairs too
+proc driver_behind {iterm} {
+  return [net_driver [[[$iterm getInst] findITerm A] getNet]]
+}
+
+proc master_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
 set toggle_output [net_driver [$pad_input getNet]]
-while {$toggle_output ne "NULL" && [string match sg13g2_buf_* [[[$toggle_output getInst] getMaster] getName]]} {
-  set toggle_output [net_driver [[[$toggle_output getInst] findITerm A] getNet]]
+while {$toggle_output ne "NULL"} {
+  if {[string match sg13g2_buf_* [master_of $toggle_output]]} {
+    set toggle_output [driver_behind $toggle_output]
+  } elseif {[string match sg13g2_inv_* [master_of $toggle_output]]
+            && [driver_behind $toggle_output] ne "NULL"
+            && [string match sg13g2_inv_* [master_of [driver_behind $toggle_output]]]} {
+    set toggle_output [driver_behind [driver_behind $toggle_output]]
+  } else {
+    break
+  }
 }
 if {$toggle_output eq "NULL" || ![string match *u_laser_out.las_clk_q* [[$toggle_output getInst] getName]]} {
-  utl::error FLW 2 "laser clock: the las_clk pad is not driven by the toggle flop"
+  set found [expr {$toggle_output eq "NULL" ? "no driver" : "[[$toggle_output getInst] getName] ([[[$toggle_output getInst] getMaster] getName])"}]
+  utl::error FLW 2 "laser clock: the las_clk pad is not driven by the toggle flop but by $found"
 }
 set toggle_flop [$toggle_output getInst]
 set pad_net [$toggle_output getNet]
