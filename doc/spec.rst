@@ -14,20 +14,26 @@ that the two directions pair up on the screen.
 
 The pad ring is in ``fortepiano_chip`` and the logic in
 ``fortepiano_core``. Ports, ring registers and the outcome of colliding
-requests are listed in :doc:`interface`. This is release 2.0, a low-power
-respin with the function and pins of release 1.1. It puts more of the
-registers behind clock gates (`Clock gates`_, `Power`_), and its other
-changes are listed in `Changes from release 1.1`_.
+requests are listed in :doc:`interface`. This is release 2.1. It keeps the
+pairing of content that repeats within the correlator's window, which
+release 2.0 could lose to an alias, by calling such a third ambiguous
+(`Ambiguous thirds`_), and it adds one control field and one status field
+for this. Everything else is as in release 2.0, the low-power respin with
+the function and pins of release 1.1, which put more of the registers
+behind clock gates (`Clock gates`_, `Power`_). The changes are listed in
+`Changes from release 2.0`_ and `Changes from release 1.1`_.
 
 Products
 --------
 
 One RTL gives two products, which differ only in ``LAGS``, the number of
-parallel lags in the correlator. Release 2.0 at LAGS = 8 is the main
+parallel lags in the correlator. The chip at LAGS = 8 is the main
 product. The derivative ``fortepiano_lags16`` runs the planned 16 lags,
 for mirrors with more phase drift and hosts that step PHASE_OFFSET further
-than 2.0 can follow. Each product is one flat sign-off level with its own
-design description, sign-off configuration and build folder:
+than the main product can follow. Each product is one flat sign-off level
+with its own design description, sign-off configuration and build folder.
+Release 2.1 is a release of both levels, each rebuilt on the outline that
+was frozen for it in release 2.0 and the derivative:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +42,7 @@ design description, sign-off configuration and build folder:
      - LAGS
      - Design description
      - Sign-off configuration
-   * - ``fortepiano`` (release 2.0)
+   * - ``fortepiano``
      - 8
      - ``design.json``
      - ``signoff/fortepiano.toml``
@@ -50,7 +56,7 @@ and for the testbench, sets the default of LAGS in ``fortepiano_chip``,
 ``fortepiano_core``, ``correlator`` and ``loop_filter`` and the LAGS
 constant of the reference model's package. The define is needed because
 the sign-off's testbench does not override parameters and a package takes
-none. The flow's targets build release 2.0 unless they are given
+none. The flow's targets build the 8-lag level unless they are given
 ``LEVEL=fortepiano_lags16``, and ``make signoff`` builds and signs off
 both levels.
 
@@ -224,9 +230,11 @@ built below the gates, so the buffers behind a shut gate stop as well.
 Release 2.0 has 47 gates in front of 3,708 of its 4,891 flops (at
 LAGS = 8). The derivative has the same gates in front of 4,860 of its 6,043
 flops, because its 1,152 added flops are all lag registers (144 a lag)
-behind the correlator's window, product, sum and holding gates. The 16
-gates that are new in 2.0 come first, with their instance names below
-``u_core``:
+behind the correlator's window, product, sum and holding gates. Release
+2.1 adds no gate. Its RTL has 32 flops more than 2.0's at either LAGS, 20
+in the loop filter and 12 in the ring, and 15 of them load behind the gates
+that their units already had, as the counts below give. The 16 gates that
+are new in 2.0 come first, with their instance names below ``u_core``:
 
 .. list-table::
    :header-rows: 1
@@ -271,9 +279,10 @@ gates that are new in 2.0 come first, with their instance names below
        reset.
    * - ``u_loop_filter.u_gate_datapath``
      - ``state`` not IDLE, or ``third_done``
-     - state, step, third, hold_addr, the peak search, the divider,
-       third_lag, the residuals, the PI terms and integrators, CORR_PHASE,
-       CORR_NL, ACCEPTED and RESIDUAL (481)
+     - state, step, third, hold_addr, the peak search with its rising
+       flag, the divider with the ratio's sign and verdict, third_lag, the
+       residuals, the PI terms and integrators, CORR_PHASE, CORR_NL,
+       ACCEPTED, AMBIGUOUS and RESIDUAL (487)
      - Nothing loads in IDLE until a third is done. step and hold_addr are
        zeroed on the way into IDLE, not in it.
    * - ``u_mbist.u_gate_march``
@@ -326,7 +335,7 @@ gates that are new in 2.0 come first, with their instance names below
      - A drop or a discard needs a line start and a repeat a sweep start.
    * - ``u_reg_ring.u_gate_control``
      - ``update_flip``
-     - the control registers (61)
+     - the control registers (64)
      - They load only when the synchronized update toggle flips.
 
 The other 31 gates come from release 1.1, except its single datapath gate
@@ -345,10 +354,10 @@ load condition of their own, so the gate's enable is their load enable:
      - word i (25 each)
    * - ``u_reg_ring.u_gate_shadow``, on ring_clk
      - ``ring_load``
-     - the control shadow (61)
+     - the control shadow (64)
    * - ``u_reg_ring.u_gate_hold``
      - ``update_flip``
-     - the status hold register (90)
+     - the status hold register (93)
    * - ``u_line_store.g_bank[n].u_capture_gate``, 8
      - a read of bank n in the cycle before (``access_slot_q``)
      - bank n's capture flops (24 each)
@@ -378,7 +387,8 @@ gate of their unit would pass, or because a gate would cost timing margin:
    * - Registers (flops)
      - Why they stay on the free clock
    * - loop filter: lock_held, lock_history, lock_at_last, grid_seen,
-       grid_value, gains (38) and third_accept (3)
+       grid_value and the copies gains, peak_floor and ratio_code (49),
+       third_accept and third_ambiguous (6)
      - They follow the lock in every cycle and load at pair starts, sweep
        starts and the arrival of grid_lag, mostly while no update runs and
        the datapath gate is shut. Behind it lock_held would stay 0 after
@@ -719,8 +729,11 @@ When corrections change
 
 GAIN and PHASE_OFFSET, written through the ring, take effect at the first
 pair start after their control load, so both sweeps of a pair are always
-drawn with one value of each. The loop filter takes LOOP_GAINS from a copy
-that loads at every sweep start. The edges of these load points, and what
+drawn with one value of each. The loop filter takes LOOP_GAINS, MIN_PEAK
+and AMBIGUITY from copies that load at every sweep start. It decides the
+thirds of a pair and updates its filters in the pair's reverse sweep with
+the copies of that sweep's start, so a write that lands between the thirds
+of a pair acts from the next pair. The edges of these load points, and what
 happens when a control load falls on one of them, are given in the
 interface's table of load points (:doc:`interface`).
 
@@ -906,15 +919,21 @@ Peak pick
 ~~~~~~~~~
 
 For each third, ``l*`` is the lowest lag with the largest S (signed). The
-third is *accepted* only if all of these hold:
+third passes the peak rules only if all of these hold:
 
 * ``1 <= l* <= LAGS-2`` (the peak is inside the search window),
 * ``S[l*] > S[l*+1]`` (it is a strict peak; ``S[l*] > S[l*-1]`` holds since
   l* is the first maximum),
 * ``S[l*] >= MIN_PEAK * 2^20``.
 
-A black or featureless third has equal sums and is never accepted. The
-interpolated lag of an accepted third, in Q8 points, is
+A third is *accepted* when it passes the peak rules and is not ambiguous
+(`Ambiguous thirds`_). These are release 2.0's three rules, and with
+AMBIGUITY = 0 a third is accepted exactly when it passes them. A black or
+featureless third has equal sums and is never accepted. MIN_PEAK and
+AMBIGUITY are the loop filter's copies, which load at every sweep start
+(`When corrections change`_), so all three thirds of a pair are decided
+with the values of its reverse sweep start. The interpolated lag of an
+accepted third, in Q8 points, is
 
 .. code-block:: text
 
@@ -922,6 +941,149 @@ interpolated lag of an accepted third, in Q8 points, is
    L = (l* - LAGS/2) * 256 + trunc(128 * (c - a) / (2*b - a - c))
 
 where the fraction lies in (-128, 128).
+
+Ambiguous thirds
+~~~~~~~~~~~~~~~~
+
+Content that repeats within the search window, such as evenly spaced bars,
+dashed lines or text at a steady pitch, gives lag sums with peaks one
+period apart. The peak rules cannot tell the true peak from such an alias,
+so a third could be accepted a whole period or more from the pairing and
+the loop would walk the lines apart or hunt between aliases. A third whose
+second peak comes too close to its first is therefore called ambiguous and
+is not accepted.
+
+Ambiguity is judged only on a third that passes the peak rules, so
+``S[l*] >= MIN_PEAK * 2^20``, which is positive for MIN_PEAK >= 1. A
+*secondary peak* is a lag l with ``|l - l*| >= 2`` whose sum is not below
+either neighbour inside the window. An end lag (0 or LAGS-1) is compared
+with its one neighbour. S2 is the largest sum of a secondary peak. With
+CTRL.AMBIGUITY = c, from 1 to 7, the third is ambiguous when
+
+.. code-block:: text
+
+   128 * S2 >= N[c] * S[l*]
+
+that is ``S2 >= (N[c] / 128) * S[l*]``, evaluated exactly for either sign
+of S2. The values N[c] are given with the field in :doc:`interface`. A
+negative S2, or a third without a secondary peak, is never ambiguous, and
+with AMBIGUITY = 0 no third is.
+
+The thirds of every measured pair fall into three kinds, which the status
+words report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Third
+     - Accepted (word 5)
+     - Ambiguous (word 6)
+   * - passes the peak rules, not ambiguous
+     - 1
+     - 0
+   * - passes the peak rules, ambiguous
+     - 0
+     - 1
+   * - fails a peak rule (black, featureless, peak at an end lag or below
+       MIN_PEAK * 2^20)
+     - 0
+     - 0
+
+A black or featureless third has equal sums and l* = 0, so it fails the
+peak rules and is neither accepted nor ambiguous. The host can therefore
+tell a pairing that is held on periodic content from one that is lost. The
+neighbour test keeps smooth content accepted. Its broad main lobe can have
+sums well above N[c]/128 of the peak two or three lags out, but they fall
+away from l*, so none of them is a secondary peak. Two thirds at 8 lags,
+with their sums in units of 2^20, show the difference:
+
+.. code-block:: text
+
+   lag            0    1    2    3    4    5    6    7
+   periodic      10   60   20   15  100   30    5   70    l* = 4, peaks at 1 and 7, S2 = 70
+   smooth        20   50   80  100   90   70   40   10    l* = 3, no secondary peak
+
+The periodic third is ambiguous at every code with ``N[c] <= 89``, since
+128 * 70 = 8,960. In the smooth third lag 5 holds 70% of the peak, but it
+lies below lag 4, so the third is accepted at every code.
+
+An ambiguous third 1 makes the phase residual invalid, and an ambiguous
+outer third the nonlinearity residual (`Residuals and PI filters`_). The
+PI filters and CORR_PHASE then hold, and the image keeps the pairing that
+it had until the content changes. When the content stops being periodic,
+its thirds are accepted again and the loop resumes from the held
+correction, settling as after any other step. A misalignment that arose
+while the pairing was held, from a PHASE_OFFSET step for example, is
+then seen like any other step, and one beyond the capture range is a loss
+(`Capture range`_).
+
+The rule sees an alias only while two aliases lie in the window. For l*
+from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2 points, 4 at 8
+lags and 8 at 16, because an alias then lies one period below l* or one
+period above it inside the window. A grating of a longer period that is
+misaligned by one period shows a single clean peak in the window and is
+accepted on that alias, as in release 2.0. At 8 lags a grating of 5 points
+one period off (a PHASE_OFFSET step of about +3,145 at 18 kHz) has its
+true peak at d = -5, outside the window, and its alias at l* = 4, so the
+loop holds the lines 5 points apart. The integration notes keep release
+2.0's guidance to the host for such content (:doc:`integration`).
+
+Ratio codes
+~~~~~~~~~~~
+
+The ratios N[c]/128 and the recommended code were chosen from S2 / S[l*]
+as the reference model measured it in the testbench, over every accepted
+third of every bench content (workload images, paired, thirds, the lags
+sweep at every lag, sharp-edged content) and over gratings of every period
+from 2 to LAGS/2 points, paired and misaligned by one and two periods, at
+both LAGS. The recommended ratio must lie above the largest ratio of
+ordinary content, so that such content stays accepted, and below the
+smallest ratio of any grating that it must hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Content
+     - LAGS = 8
+     - LAGS = 16
+   * - Ordinary content, largest S2 / S[l*]
+     - [RATIO_ORDINARY_8]
+     - [RATIO_ORDINARY_16]
+   * - Grating of 2 points, smallest S2 / S[l*]
+     - [RATIO_P2_8]
+     - [RATIO_P2_16]
+   * - Grating of 3 points
+     - [RATIO_P3_8]
+     - [RATIO_P3_16]
+   * - Grating of 4 points
+     - [RATIO_P4_8]
+     - [RATIO_P4_16]
+   * - Grating of 5 points
+     - beyond LAGS/2
+     - [RATIO_P5_16]
+   * - Grating of 6 points
+     - beyond LAGS/2
+     - [RATIO_P6_16]
+   * - Grating of 7 points
+     - beyond LAGS/2
+     - [RATIO_P7_16]
+   * - Grating of 8 points
+     - beyond LAGS/2
+     - [RATIO_P8_16]
+   * - Recommended code and its ratio N[c]/128
+     - [CODE_RECOMMENDED], [RATIO_RECOMMENDED]
+     - [CODE_RECOMMENDED], [RATIO_RECOMMENDED]
+   * - Margin below, to ordinary content
+     - [MARGIN_BELOW_8]
+     - [MARGIN_BELOW_16]
+   * - Margin above, to the nearest grating
+     - [MARGIN_ABOVE_8]
+     - [MARGIN_ABOVE_16]
+
+[RATIO_TABLE_SOURCE: the generated tables, their generator and the
+testbench runs that made them, from the measurement.]
 
 Residuals and PI filters
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,9 +1097,11 @@ With the thirds' lags L0, L1, L2:
 A residual is also invalid when CTRL.LOOP_EN is 0, when ``locked`` was 0 in
 any cycle from the pair start to the last strobe of its reverse window, or
 when the pair's profile bank is invalid (the first pair after a reset,
-after mbist or after relock). The accepted-thirds status updates on every
-pair whose two windows were complete while locked, whatever LOOP_EN;
-RESIDUAL updates with each valid phase residual. Each filter
+after mbist or after relock). An ambiguous third is not accepted, so it
+makes its residuals invalid too. The accepted-thirds and ambiguous-thirds
+status update on every pair whose two windows were complete while locked,
+whatever LOOP_EN. RESIDUAL updates with each valid phase residual. Each
+filter
 updates once per pair on its valid residual r and holds otherwise:
 
 .. code-block:: text
@@ -957,6 +1121,46 @@ A positive phase correction moves forward content right and reverse content
 left, which lowers the measured lag, so the positive gains above close a
 negative feedback loop. A PHASE_OFFSET written through the ring shifts both
 directions' content the same way and is cancelled by the loop.
+
+Update sequence
+~~~~~~~~~~~~~~~
+
+The loop filter decides each third in one pass over the holding bank, as
+in release 2.0, and its sequencer does not depend on the data. SCAN reads
+the LAGS sums in lag order and keeps the first maximum with its
+neighbours. In the same pass it keeps the largest local maximum other than
+the running peak in the divider's remainder. A running peak that is
+overtaken from two or more lags away was itself a local maximum, so it
+moves into the remainder at that point. Neither neighbour of an accepted
+peak can be a local maximum, so the remainder ends as S2. DIVIDE then runs
+the divider twice. The ratio division gives ``floor(128 * S2 / S[l*])``,
+saturating at 127, which is compared with N[c], and the second division
+gives the lag fraction as in release 2.0. The sign of S2 is handled
+separately and the magnitudes go through the divider's 36-bit trial
+subtractor, so the compare is exact over the whole signed range of the
+sums. After third 0 FILTER updates the two PI filters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycles, release 2.1
+     - Cycles, release 2.0
+   * - SCAN, every third
+     - LAGS + 1
+     - LAGS + 1
+   * - DIVIDE, every third
+     - 18
+     - 9
+   * - FILTER, after third 0
+     - 20
+     - 20
+
+At 24 lags a third takes 43 cycles and the last third with its filter
+update 63, far less than the 880 cycles of a third, so the update still
+ends long before the next pair starts. The step counter keeps its five
+bits, since it counts to at most 24 in SCAN (at 24 lags) and 17 in
+DIVIDE, and the sequence holds at any even LAGS from 8 to 24.
 
 Capture range
 ~~~~~~~~~~~~~
@@ -1138,25 +1342,24 @@ lag by up to 0.19 point (48 in RESIDUAL). At 8 lags a step of -0x0700
 (+2.85 points) would lie only 0.1 point beyond the band, so some content
 can still have third 1 accepted.
 
-Content that repeats within the window can pair on an alias. A period
-shorter than the window gives lag sums with peaks one period apart, and
-the acceptance rules (MIN_PEAK, the first maximum, the strict neighbour
-test) cannot exclude a false lock on one of them. The testbench's periodic
+Content that repeats within the window can pair on an alias, which the
+ambiguity rule holds off (`Ambiguous thirds`_). The testbench's periodic
 case (``+test=thirds +then=periodic``) shows it with a grating whose period
 at the line centre is LAGS/2 - 1 points (3 at 8 lags, 7 at 16). Paired,
 the true peak wins in third 1, and the alias one period away reads 88% of
 the peak at 8 lags and 99% at 16. Two periods below the paired position
 the true peak lies outside the window, where content without a period
-would have no third accepted, and third 1 is accepted on the alias one
-period above instead (RESIDUAL -674 at 8 lags, -1751 at 16). With the loop
-closed from there, the outcome depends on the content. The loop can carry
-the lag beyond the window and read accepted 000, or keep hunting between
-aliases. In the outer thirds the mirror moves slower, so a period spans
-more points and other aliases are picked there, which swings CORR_NL. The
-wider window of the derivative makes the alias nearly as strong as the
-true peak. No outcome is specified for such content, so the testbench
-checks the paired and two-period readings and compares the closed loop
-with the reference model only. What a host can do about it is in
+would have no third accepted. With AMBIGUITY = 0, as in release 2.0, third
+1 is then accepted on the alias one period above instead (RESIDUAL -674 at
+8 lags, -1751 at 16). With the loop closed from there the loop can carry
+the lag beyond the window, where it reads accepted 000, or keep hunting
+between aliases, and in the outer thirds, where the mirror moves slower
+and a period spans more points, other aliases are picked and CORR_NL
+swings. At the recommended AMBIGUITY third 1 reads ambiguous in both
+positions, CORR_PHASE holds with the loop closed, and the loop resumes
+and settles from the paired position once the content is no longer
+periodic. The testbench checks these outcomes at both LAGS, and the 2.0
+readings at AMBIGUITY = 0. What a host does with the status is in
 :doc:`integration`.
 
 Register ring
@@ -1270,7 +1473,8 @@ about a fifth, has to go. The pads took 19.68 mW more, which the board
 loads set (8 pF on every laser pin, with las_clk at 60 MHz), so they are
 left out of the target. The target stands as a goal in the chip's sign-off
 configuration. The activity comes from a simulation without cell delays, so
-glitch power is not counted.
+glitch power is not counted. Release 2.1 keeps the target at 8 lags, and
+the figures below are those of release 2.0.
 
 The derivative has no power target. Its core took 20.73 mW on the same
 workload in its first layout (run lags16-1), 0.91 mW more than release
@@ -1469,6 +1673,46 @@ the chip grows by 76 cells. This confirms the derivative's planned size of
 about 54,200 cells, with the correlator about 55% of them. Each ceiling is
 twice the planned size of its product.
 
+Release 2.1 adds the ambiguity rule to the loop filter and a control and a
+status field to the ring. Its first netlists (``make synth``, commit
+1a1919b) were counted with the same script, which now gives the area by
+unit as well. That commit had placeholder ratio floors in the loop filter,
+and their values do not change the size of the logic materially:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LAGS = 8, release 2.0
+     - LAGS = 8, release 2.1
+     - LAGS = 16, commit ac6d486
+     - LAGS = 16, release 2.1
+   * - Standard cells
+     - 39,964
+     - 40,568
+     - 54,199
+     - 54,763
+   * - Standard-cell area
+     - 572,802 um2
+     - 578,966 um2
+     - 755,322 um2
+     - 762,000 um2
+   * - Loop filter
+     - 3,478 cells, 52,787 um2
+     - 3,912 cells, 57,430 um2
+     - not counted
+     - 3,999 cells, 58,223 um2
+   * - reg_ring
+     - 1,157 cells, 29,549 um2
+     - 1,176 cells, 30,351 um2
+     - not counted
+     - not counted
+
+The rule costs 604 cells and 6,164 um2 at 8 lags, of which the loop filter
+takes 434 cells and 4,643 um2, and 564 cells and 6,678 um2 at 16 lags. The
+ratio compare reuses the divider's trial subtractor rather than a wide
+compare of its own.
+
 Die outline
 ~~~~~~~~~~~
 
@@ -1497,6 +1741,10 @@ pads sit on the next even pitch, 126 um. The die is 2,152 x 2,720 um
 51.6% (commit 43c183c). The pitch is a setting of each level, frozen at
 110 um and 126 um, and each die area stands as a goal in its level's
 sign-off configuration (at most 5,331,200 um2 and 5,853,440 um2).
+
+Release 2.1 keeps both outlines. The 6,164 um2 and 6,678 um2 that its
+first netlists add raise the starting utilization by about 0.25 points on
+the 8-lag core and 0.23 points on the 16-lag core.
 
 The 650 um channel between the SRAM columns is the same in both products,
 because the macro placement fixes it and centres the columns. The
@@ -1592,6 +1840,30 @@ Flat timing
 Each product is one level with no hardened partition, so the sign-off's
 flat timing of the whole layout is the level's own timing, and no separate
 flat run across a hierarchy is needed.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 changes the peak pick and what the host sees of it. Both
+levels are built from one RTL on their frozen outlines, with the pins,
+SRAMs, clocks, modes, board budgets and limits of release 2.0.
+
+* Ambiguity rule. A third that passes the peak rules is not accepted when
+  its largest secondary peak reaches N[c]/128 of its peak, with the code c
+  from CTRL.AMBIGUITY (`Ambiguous thirds`_). AMBIGUITY = 0, its reset
+  value, turns the rule off, so a host of release 2.0, which writes zeros
+  in CTRL bits 7:5, sees 2.0's acceptance exactly.
+* Status. Word 6 bits 15:13 report the ambiguous thirds of the last
+  measured pair beside the accepted thirds in word 5 (:doc:`interface`).
+* Load point of MIN_PEAK. In release 2.0 the loop filter read MIN_PEAK
+  from the control register at each third, while the reference model took
+  one value a pair, so a write between thirds could decide the thirds of
+  one pair with two values. MIN_PEAK and AMBIGUITY are now copied at every
+  sweep start with LOOP_GAINS, and the chip and the model agree on such a
+  write.
+* Loop filter timing. DIVIDE takes 18 cycles per third instead of 9
+  (`Update sequence`_), with no effect at the pins.
+* Size. The rule adds about 600 cells (`LAGS`_).
 
 Changes from release 1.1
 ------------------------
