@@ -1,13 +1,14 @@
 Fortepiano-LBS interface
 ========================
 
-This page lists what a user of release 2.0 of the chip sees: the pins, the
+This page lists what a user of release 2.1 of the chip sees: the pins, the
 ring registers, and the outcome wherever two requests can meet on one
-address or resource. Release 2.0 changes nothing here from release 1.1.
-It holds for both products of the release, the chip at LAGS = 8 and the
-derivative fortepiano_lags16 at LAGS = 16, which differ here only in what the
-pairing loop can follow (`Products`_). The behaviour behind them is in
-:doc:`spec`.
+address or resource. Release 2.1 adds the control field AMBIGUITY and the
+ambiguous thirds in word 6, and moves the load point of MIN_PEAK
+(`Changes between releases`_). It holds for both products of the release,
+the chip at LAGS = 8 and the derivative fortepiano_lags16 at LAGS = 16,
+which differ here only in what the pairing loop can follow (`Products`_).
+The behaviour behind them is in :doc:`spec`.
 
 Pins
 ----
@@ -106,9 +107,9 @@ the frame: word 0 is bits 159:144. Words 0 to 3 are control (read back as
 written), words 4 to 9 are status (writes are ignored). The core's control
 registers load on the third clk_core edge after the ring_clk edge with
 ring_load high (two synchronizer flops, then the load), and the status is
-captured on the same edge. The CTRL bits act from that edge. GAIN,
-PHASE_OFFSET and LOOP_GAINS act through copies that load later, as given
-in `Load points`_.
+captured on the same edge. The CTRL bits act from that edge, except
+MIN_PEAK and AMBIGUITY. These and GAIN, PHASE_OFFSET and LOOP_GAINS act
+through copies that load later, as given in `Load points`_.
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +149,13 @@ in `Load points`_.
      -
      - 7:5
      - 0
-     - reserved, read back as written
+     - AMBIGUITY: 0 turns the ambiguity rule off, 1 to 7 select the ratio
+       N/128 of `Ambiguity codes`_
    * -
      -
      - 15:8
      - 0x01
-     - MIN_PEAK: a third is accepted only if its peak sum is at least MIN_PEAK * 2^20
+     - MIN_PEAK: a third passes the peak rules only if its peak sum is at least MIN_PEAK * 2^20
    * - 1
      - GAIN
      - 15:0
@@ -228,17 +230,24 @@ in `Load points`_.
      -
      - 15:13
      - 0
-     - accepted thirds of the last measured pair (bit 13 = third 0)
+     - ACCEPTED: thirds of the last measured pair that passed the peak
+       rules and are not ambiguous (bit 13 = third 0)
    * - 6
-     - MBIST_FAIL
+     - STATUS2
      - 9:0
      - 0
-     - fail flag per SRAM: banks 0 to 7, then profiles 0 and 1
+     - MBIST_FAIL: fail flag per SRAM, banks 0 to 7, then profiles 0 and 1
    * -
      -
-     - 15:10
+     - 12:10
      - 0
      - zero
+   * -
+     -
+     - 15:13
+     - 0
+     - AMBIGUOUS: ambiguous thirds of the last measured pair (bit 13 =
+       third 0), loaded on the same pairs as ACCEPTED
    * - 7
      - CORR_PHASE
      - 15:0
@@ -257,6 +266,62 @@ in `Load points`_.
 
 A status frame returns the values captured at the previous ring_load, so
 two frames are needed to read the result of a change.
+
+Ambiguity codes
+~~~~~~~~~~~~~~~
+
+With AMBIGUITY = c from 1 to 7, a third that passes the peak rules is
+ambiguous, and not accepted, when its largest secondary peak S2 reaches
+N[c]/128 of its peak sum S[l*], that is when ``128 * S2 >= N[c] * S[l*]``
+(:doc:`spec`, section on ambiguous thirds). A host of release 2.0 writes
+zeros in bits 7:5, and AMBIGUITY = 0 gives it the acceptance of release 2.0
+exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - Code
+     - N[c]
+     - Ratio N[c]/128
+     - Use
+   * - 0
+     - none
+     - rule off
+     - reset value, release 2.0's acceptance
+   * - 1
+     - [N1]
+     - [R1]
+     - [USE1]
+   * - 2
+     - [N2]
+     - [R2]
+     - [USE2]
+   * - 3
+     - [N3]
+     - [R3]
+     - [USE3]
+   * - 4
+     - [N4]
+     - [R4]
+     - [USE4]
+   * - 5
+     - [N5]
+     - [R5]
+     - [USE5]
+   * - 6
+     - [N6]
+     - [R6]
+     - [USE6]
+   * - 7
+     - [N7]
+     - [R7]
+     - [USE7]
+
+A host of release 2.1 writes the recommended code, [CODE_RECOMMENDED], which
+lies above every ratio that ordinary content gave and below every ratio of
+a grating with a period of 2 to LAGS/2 points, at both LAGS (:doc:`spec`,
+section on ratio codes).
 
 Load points
 ~~~~~~~~~~~
@@ -277,7 +342,8 @@ A control value reaches the logic at one of three clk_core edges:
    * - Sweep start
      - the edge that ends the first cycle of each sweep, forward and
        reverse (the edge on which the line store hands over a line)
-     - the loop filter's copy of LOOP_GAINS, which both PI filters use
+     - the loop filter's copies of LOOP_GAINS, which both PI filters use,
+       and of MIN_PEAK and AMBIGUITY, with which it decides every third
    * - Pair start
      - the edge on which the phase enters a forward sweep (the edge that
        sets pair_start)
@@ -287,8 +353,8 @@ A control value reaches the logic at one of three clk_core edges:
 A copy takes the control register's value from before its edge. A control
 load therefore reaches a copy at the first load point of that copy that
 comes strictly after it. A control load on the very edge of a load point is
-taken at the next one, half a mirror period later for LOOP_GAINS and a whole
-period later for GAIN and PHASE_OFFSET. Both sweeps of every pair are drawn
+taken at the next one, half a mirror period later for LOOP_GAINS, MIN_PEAK
+and AMBIGUITY and a whole period later for GAIN and PHASE_OFFSET. Both sweeps of every pair are drawn
 with one GAIN and one PHASE_OFFSET, and a write of them takes effect at most
 one mirror period after its control load.
 
@@ -297,11 +363,24 @@ so it uses the LOOP_GAINS copied at the start of that reverse sweep. A
 control load of LOOP_GAINS before that load point is used for the pair's
 update, and one after it only from the next pair's update on.
 
+The three thirds of a pair are decided in its reverse sweep, third 2 about
+880 clk_core cycles into the reverse window, third 1 about 1,760 cycles in
+and third 0 just after the window ends. Every third of a pair is therefore
+decided with the MIN_PEAK and AMBIGUITY copied at the start of that
+reverse sweep. A control load of either before that load
+point acts on the pair, and one after it, between the pair's thirds
+included, acts from the next pair. In release 2.0 the loop filter read
+MIN_PEAK from the control register at each third, so a write between
+thirds acted on the remaining thirds of the same pair. The reference model
+takes one value a pair, and the copy makes the chip agree with it on such
+a write.
+
 After a core reset (rst_n or SOFT_RST_CORE) the copies hold GAIN 0xE000,
-PHASE_OFFSET 0 and LOOP_GAINS 0 until their first load point, whatever the
-control registers hold. This cannot be seen at the pins, because no sample
-is driven and no filter updates before the lock, which takes at least three
-mirror periods.
+PHASE_OFFSET 0, LOOP_GAINS 0, MIN_PEAK 0 and AMBIGUITY 0 until their first
+load point, whatever the control registers hold. This cannot be seen at the
+pins, because no sample is driven, no third is decided and no filter
+updates before the lock, which takes at least three mirror periods, and
+the first sweep start after it loads the copies.
 
 Soft resets
 -----------
@@ -394,6 +473,9 @@ Where requests meet
    * - Ring update of LOOP_GAINS during a filter update
      - The update in progress keeps the gains copied at its sweep start.
        The new gains are copied at the next sweep start.
+   * - Ring update of MIN_PEAK or AMBIGUITY between the thirds of a pair
+     - The pair's remaining thirds are decided with the values copied at
+       its reverse sweep start. The new values act from the next pair.
    * - MBIST_START while either soft reset is 0
      - Refused, MBIST_REFUSED set, the datapath is not disturbed.
    * - MBIST_START left at 1 in the frames after a refusal
@@ -424,8 +506,9 @@ Products
 The derivative fortepiano_lags16 is the chip with 16 lags in the correlator
 instead of 8 (:doc:`spec`, section on products). Its pins, pad cells, lead
 numbers, register map, reset values, load points, soft-reset timing and
-every outcome above are those of release 2.0, and so are the timing
-budgets at the pins. RESIDUAL, CORR_PHASE and CORR_NL keep their widths.
+every outcome above are those of the chip at 8 lags, and so are the timing
+budgets at the pins. RESIDUAL, CORR_PHASE and CORR_NL keep their widths,
+and the ambiguity codes and the recommended code are the same in both.
 The host sees the wider search window in the misalignment that the loop
 captures and in the pairs that it takes to settle after a step:
 
@@ -434,7 +517,7 @@ captures and in the pairs that it takes to settle after a step:
    :widths: 40 30 30
 
    * - Seen by the host
-     - Release 2.0 (LAGS = 8)
+     - fortepiano (LAGS = 8)
      - fortepiano_lags16 (LAGS = 16)
    * - Capture range, from the paired position
      - -3.25 to +2.25 points (-13 to +9 samples)
@@ -455,20 +538,39 @@ range. Outside the range both products read accepted thirds 000 and hold
 CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET.
 
 Content that repeats with a period shorter than the search window (8
-points in release 2.0, 16 in the derivative) can be accepted on an alias
-one period from the true lag. The host then sees RESIDUAL jump by about a
-period or CORR_NL swing from pair to pair, while the accepted-thirds field
-can still read third 1 accepted. The wider window of the derivative makes
-such an alias nearly as strong as the true peak. What the host can do is
-in :doc:`integration`.
+points at LAGS = 8, 16 in the derivative) gives peaks one period apart.
+With the recommended AMBIGUITY, a third of such content with a period of
+2 to LAGS/2 points (4 and 8) reads ambiguous and not accepted, and the
+loop holds the pairing. A period above LAGS/2 misaligned by one period
+shows one peak in the window and is accepted on that alias in both
+products, and at AMBIGUITY = 0 any periodic content can be accepted on an
+alias as in release 2.0. The host then sees
+RESIDUAL jump by about a period or CORR_NL swing from pair to pair, while
+the accepted-thirds field can still read third 1 accepted. The wider
+window of the derivative makes such an alias nearly as strong as the true
+peak. What the host can do is in :doc:`integration`.
 
 Changes between releases
 ------------------------
 
+Release 2.1 changes three things on this page, and the pins, the other
+fields, the reset values, the soft-reset timing and the other outcomes are
+those of release 2.0:
+
+* CTRL bits 7:5, reserved and read back as written in release 2.0, are
+  AMBIGUITY. Its reset value 0 keeps release 2.0's acceptance, so a 2.0
+  host that writes zeros there sees the chip as before.
+* Word 6 bits 15:13, which read zero in release 2.0, give the ambiguous
+  thirds. ACCEPTED in word 5 now counts a third only if it passed the peak
+  rules and is not ambiguous, which at AMBIGUITY = 0 is 2.0's meaning.
+* MIN_PEAK acts through the loop filter's copy, loaded at sweep starts,
+  where release 2.0 read the control register at each third (`Load
+  points`_).
+
 Release 2.0 gates the clocks of more registers to save power, and nothing
-on this page changes with it: the pins, the register map, the reset
-values, the load points, the soft-reset timing and every outcome above are
-those of release 1.1.
+on this page changed with it: the pins, the register map, the reset
+values, the load points, the soft-reset timing and every outcome above
+were those of release 1.1.
 
 In release 1.0 the copies of GAIN and PHASE_OFFSET loaded at every sweep
 start. A control load during a forward sweep then reached the reverse sweep
