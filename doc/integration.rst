@@ -8,12 +8,16 @@ pins and registers in :doc:`interface`. These notes collect what the package
 and board teams and the host's designers need, with the figures that the
 layout measured.
 
-Release 2.0 has the function, pins, die and pad ring of release 1.1, and
-puts more of its registers behind clock gates to lower the core's power
-(:doc:`spec`, section on power). Nothing that the board or the host sees
-changes with it.
+Release 2.1 has the pins, die and pad ring of release 2.0, and nothing
+that the board sees changes with it. It adds a rule to the pairing loop
+that holds the pairing on content that repeats within the search window,
+and the host enables it with one control field and reads it in one status
+field (`Periodic content`_). A host of release 2.0 that leaves the field at
+zero sees the chip as before. Release 2.0 had the function, pins, die and
+pad ring of release 1.1, and put more of its registers behind clock gates
+to lower the core's power (:doc:`spec`, section on power).
 
-Release 2.0 comes as two products from one RTL. The main product runs 8
+Release 2.1 comes as two products from one RTL. The main product runs 8
 lags in the correlator. The derivative fortepiano_lags16 runs 16, which
 widens the misalignment that the pairing loop can follow and the die
 (:doc:`spec`, section on products). Both have the same pinout, package,
@@ -35,13 +39,13 @@ The README gives the sign-off's verdict for each release.
 Package and bond list
 ---------------------
 
-The die, seal ring included, is 1,960 x 2,720 um in release 2.0 and
+The die, seal ring included, is 1,960 x 2,720 um in the main product and
 2,152 x 2,720 um in the derivative. Both have 68 pads in the lead order of
 the previous part's 76-lead QFN (``flow/pinout.csv``). Leads 1 to 4 and 23
 to 26 are not connected. Each pad has a 70 x 70 um bond pad on TopMetal2
 outside it, centred 105 um in from the die edge. The pad pitch is 80 um on
 the west and east sides in both products, and on the north and south sides
-110 um in release 2.0 and 126 um in the derivative, whose die is 192 um
+110 um in the main product and 126 um in the derivative, whose die is 192 um
 wider.
 
 Supplies:
@@ -179,7 +183,9 @@ A typical start-up from power-on:
 #. Start clk_core, vid_clk and ring_clk, with test_mode and scan_en low.
 #. Hold rst_n low for at least 400 ns, then release it.
 #. Send a ring frame with GAIN, LOOP_GAINS and PHASE_OFFSET as needed and
-   CTRL = 0x0103 (MIN_PEAK 1, LOOP_EN, OUT_EN).
+   CTRL = [CTRL_RECOMMENDED] (MIN_PEAK 1, AMBIGUITY at the recommended code
+   [CODE_RECOMMENDED], LOOP_EN, OUT_EN). A host of release 2.0 writes
+   0x0103, which leaves AMBIGUITY at 0.
 #. With the mirror running and mir_lock high, wait for LOCKED in STATUS.
    The first status frame returns the values
    captured at the ring_load before it, so two frames are needed to see a
@@ -213,9 +219,12 @@ The loop runs only while CTRL.LOOP_EN is 1 and the mirror is locked. Each
 line pair gives at most one phase and one nonlinearity residual, and the
 two PI filters take their gains from a copy of LOOP_GAINS made at each
 sweep start (KP 11 and KI 9 for the phase by default). RESIDUAL reads back
-the last phase residual, and bits 15:13 of STATUS show which thirds of the
-last pair were accepted. A third with a flat or featureless image is never
-accepted, so a dark screen holds the corrections where they are.
+the last phase residual, bits 15:13 of STATUS (word 5) show which thirds of
+the last pair were accepted and bits 15:13 of word 6 which were ambiguous.
+A third with a flat or featureless image is neither accepted nor
+ambiguous, so a dark screen holds the corrections where they are. MIN_PEAK
+and AMBIGUITY are copied at sweep starts as LOOP_GAINS is, so a write of
+them acts on whole pairs.
 
 Mirror sense
 ~~~~~~~~~~~~
@@ -242,7 +251,7 @@ specification's section on the capture range:
    * - Product
      - Capture range
      - PHASE_OFFSET at 18 kHz
-   * - Release 2.0 (LAGS = 8)
+   * - fortepiano (LAGS = 8)
      - -3.25 to +2.25 points
      - about +0x07FD to -0x0587
    * - fortepiano_lags16 (LAGS = 16)
@@ -273,6 +282,10 @@ The host sees the loss in the status words of the ring:
      - bits 15:13, accepted thirds
      - 111, or at least bit 14 (third 1) set
      - 000
+   * - 6, STATUS2
+     - bits 15:13, ambiguous thirds
+     - 000, or bit 14 set while the pairing is held on periodic content
+     - 000
    * - 7, CORR_PHASE
      - 15:0
      - follows the loop
@@ -282,9 +295,9 @@ The host sees the loss in the status words of the ring:
      - small, within +-64 once settled
      - holds its last value
 
-The accepted-thirds field is written once per pair, shortly after the end of
-the pair's reverse window, for every pair whose two windows were complete
-while locked. That is once per mirror period (55.6 us at 18 kHz) for as long
+The accepted-thirds and ambiguous-thirds fields are written once per pair,
+shortly after the end of the pair's reverse window, for every pair whose two
+windows were complete while locked. That is once per mirror period (55.6 us at 18 kHz) for as long
 as LOCKED reads 1. A status frame returns the values captured at the previous
 ring_load, so a reading is one to two frames old, and the host should poll
 at least once a pair. The field carries no pair count, so two readings stand
@@ -294,7 +307,12 @@ Black or featureless lines also read 000 and hold the correction, which is
 harmless, because the loop resumes when detail returns. So the host treats
 000 as a loss only while the displayed lines have detail in their middle
 third, and only after bit 14 has stayed clear for three pairs running with
-LOCKED at 1.
+LOCKED at 1. A host of release 2.1, with the ambiguity rule enabled, also
+requires third 1 not to be ambiguous (bit 14 of word 6 clear) in those
+three pairs. While third 1 reads ambiguous the pairing is held on periodic
+content, and the host neither restores PHASE_OFFSET nor searches
+(`Periodic content`_). A host of release 2.0, at AMBIGUITY = 0, never sees
+an ambiguous third, and its rule is unchanged.
 
 To recover, we keep the pairing value ``CORR_PHASE + PHASE_OFFSET`` (both
 in 2^-20 turn) from the last reading with bit 14 set and RESIDUAL within
@@ -306,7 +324,7 @@ Where no pairing value is known (the first start after rst_n) or the
 restore does not bring bit 14 back, the host searches. It writes
 PHASE_OFFSET = P0 + j * 0x0800 for j = 0, +1, -1, +2, -2 and so on, from the
 value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5 points at
-16.7 kHz, less than the 5.5 points that the range of release 2.0 spans, so
+16.7 kHz, less than the 5.5 points that the range of the main product spans, so
 one value of the search always falls inside it. The same search serves the
 derivative, whose range spans 13.5 points and holds three or four of its
 values. Each value is held for four mirror periods T,
@@ -349,7 +367,7 @@ pairs at the previous value. Polling every frame, a value takes about
 0.25 ms at 18 kHz, and a search out to j = +-2 about 1.3 ms.
 
 The loop then settles, with RESIDUAL within +-64, from the 90th pair at
-the reset gains or the 20th with LOOP_GAINS = 0x01BB in release 2.0. In
+the reset gains or the 20th with LOOP_GAINS = 0x01BB in the main product. In
 the derivative, whose steps inside the range reach 7.25 points, the same
 holds from the 105th and the 23rd pair. The host can set 0x01BB for the
 recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout,
@@ -359,19 +377,50 @@ Periodic content
 ~~~~~~~~~~~~~~~~
 
 The pairing loop assumes content whose correlation has one clear peak in
-the search window, which spans 8 points in release 2.0 and 16 in the
+the search window, which spans 8 points in the main product and 16 in the
 derivative. Content that repeats with a shorter period, such as regular
 bars or a grating across the middle of the line, gives peaks one period
-apart, and the chip can pair on an alias. Nothing in the acceptance rules
-prevents it, so what follows is guidance from the testbench's grating
-case, not a guarantee.
+apart, and the loop could pair on an alias. With AMBIGUITY at the
+recommended code [CODE_RECOMMENDED], the chip holds such content instead:
+
+* A third whose largest secondary peak comes within the code's ratio of
+  its peak reads ambiguous in word 6 and is not accepted. An ambiguous
+  third 1 holds CORR_PHASE, so the lines keep the pairing that they had.
+* The rule sees every period from 2 to LAGS/2 points, 2 to 4 points in the
+  main product and 2 to 8 in the derivative, because two of its peaks
+  then lie in the window wherever the lines stand.
+* When the content stops being periodic, its thirds are accepted again and
+  the loop resumes from the held correction.
+
+A host of release 2.1 therefore works as follows, in both products:
+
+#. It enables the rule with the recommended code, CTRL =
+   [CTRL_RECOMMENDED] with MIN_PEAK 1, LOOP_EN and OUT_EN.
+#. It counts a loss only while bit 14 of word 5 is clear and third 1 is
+   not ambiguous (bit 14 of word 6 clear), for three pairs running with
+   LOCKED at 1, and then recovers as above.
+#. While third 1 reads ambiguous it does nothing. The pairing is held, and
+   the host neither restores PHASE_OFFSET nor searches. Such readings never
+   have bit 14 of word 5 set, so they never give a pairing value.
+#. A search value at which third 1 reads ambiguous gives no verdict, so the
+   host holds that value until third 1 reads accepted, which ends the
+   search, or clear in both words, which moves it on.
+
+Longer periods lie outside what the rule sees: 5 to 7 points in the main
+product and 9 to 15 in the derivative. A grating of such a period that is
+misaligned by one period shows a single clean peak in the window and is
+accepted on it, as in release 2.0. In the main product a 5-point grating
+one period off (a PHASE_OFFSET step of about +3,145 at 18 kHz) is accepted
+5 points from the pairing. For these periods, and for every period at
+AMBIGUITY = 0, the guidance of release 2.0 stays. It comes from the
+testbench's grating case at AMBIGUITY = 0 and is not a guarantee:
 
 * While the lines are paired, the true peak wins. The alias one period
-  away comes close, at 88% of the peak in release 2.0 and 99% in the
+  away comes close, at 88% of the peak in the main product and 99% in the
   derivative, where the two are hard to tell apart.
 * After a step that takes the true peak out of the window, third 1 can be
   accepted on an alias instead of reading 000. RESIDUAL then reads about a
-  period off, -674 in release 2.0 and -1751 in the derivative for a
+  period off, -674 in the main product and -1751 in the derivative for a
   grating of 3 and 7 points two periods below the paired position.
 * With the loop closed on an alias, the outcome depends on the content.
   The loop can carry the lines beyond the window, where the accepted
@@ -420,16 +469,26 @@ clk_core, so only chains 2 to 11 grow (run lags16-1):
      - 410 or 411 each, 4,107 in all
      - 525 or 526 each, 5,259 in all
 
+Release 2.1 adds 32 flops to the RTL at either LAGS, 6 on ring_clk (the
+ring's control shadow and status copy) and 26 on clk_core (the loop filter
+and the ring's control and hold registers). By the RTL, chain 1 then has
+323 flops, and chains 2 to 11 share 4,133 at 8 lags (413 or 414 each) and
+5,285 in the derivative (528 or 529 each). Chain 0 stays the longest at 8
+lags, and the derivative's longest chain grows to 529. The stitch report of
+the release run of 2.1 ([RUN_21]) gives the lengths that the tester must
+use.
+
 Shift procedure:
 
 #. Set test_mode = 1 and scan_en = 1, and hold rst_n high. In test mode
    rst_n reaches every flop directly and the soft resets are off, so no
    domain resets itself during a shift.
-#. Shift as many cycles as the longest chain has flops (467 in release 2.0,
-   526 in the derivative) at 25 MHz, each chain on its own clock pin. The
-   tester drives vid_data[i] 2 to 10 ns after the shift clock's rising
-   edge, and las_data[i] is valid from 10 ns before the next rising edge
-   until that edge, as ``constraints/shift.sdc`` sets.
+#. Shift as many cycles as the longest chain has flops (467 at 8 lags, 526
+   in the derivative of release 2.0, 529 in that of 2.1) at 25 MHz, each
+   chain on its own clock pin. The tester drives vid_data[i] 2 to 10 ns
+   after the shift clock's rising edge, and las_data[i] is valid from 10 ns
+   before the next rising edge until that edge, as ``constraints/shift.sdc``
+   sets.
 #. Chain 0 begins with 15 falling-edge flops of video_in, so its scan-in bit
    is taken at the falling edge of vid_clk. Every other chain takes it at the
    rising edge.
@@ -457,7 +516,8 @@ through the register ring:
    one bit per SRAM, banks 0 to 7 in bits 7:0 and profiles 0 and 1 in bits
    8 and 9.
 #. Once MBIST_DONE is 1, send CTRL with MBIST_START and both soft resets
-   clear (0x0103 to resume operation). The test leaves the SRAM contents
+   clear (the operating value, [CTRL_RECOMMENDED] or 0x0103 for a host
+   of release 2.0, to resume operation). The test leaves the SRAM contents
    undefined, so the datapath must stay in reset until MBIST_DONE, and the
    loop waits for a complete pair after the release.
 
@@ -470,7 +530,7 @@ Hand-off views
 ``make handoff`` writes the views of each level into
 ``$(FLOW_BUILD)/handoff/``, from the final layout in ``$(FLOW_BUILD)/final/``
 and the sign-off's output in ``build/signoff/LEVEL``. The level's folder is
-``build/flow`` for release 2.0 and ``build/fortepiano_lags16`` for the
+``build/flow`` for the main product and ``build/fortepiano_lags16`` for the
 derivative. It reruns nothing of the flow, and a missing input fails the
 target. Both products have the same views under the same names, with the
 derivative's wider outline in its LEF. The views of releases 1.0 and 1.1
@@ -550,7 +610,7 @@ From a clean checkout, with the tools named in the README, the release run
 ``make signoff`` builds each level's layout to GDS in the level's folder,
 runs its sign-off into ``build/signoff/LEVEL`` and then the project's own
 checks, which write the bond list, the board timing tables and the laser
-skew logs into ``build/checks`` for release 2.0 and
+skew logs into ``build/checks`` for the main product and
 ``build/fortepiano_lags16/checks`` for the derivative. ``make
 handoff-notes`` turns those and the sign-off's report into the tables of
 ``doc/tables/`` and ``doc/tables/fortepiano_lags16/``, which are then
