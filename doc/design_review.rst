@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and again later from the requirements alone. The derivative at 16 lags had
-a review of its own. Each row below is a fault that could be shown with a
+and again later from the requirements alone. The derivative at 16 lags and
+the ambiguity rule of release 2.1 had reviews of their own. Each row below is a fault that could be shown with a
 concrete case, the fix that went into :doc:`spec`, and the bench run or
 layout check that covers it. Bench runs are named by their ``+test=``
 argument (``tb/fortepiano_tb.sv``).
@@ -630,6 +630,113 @@ ac6d486), recorded in ``runs/2026-12-26-release-lags16.rst``.
 The review could not show whether periodic content gives false peaks in
 the 16-lag window. The testbench's periodic case (``thirds`` followed by
 ``periodic``) shows that it can at both LAGS, with the alias at 88% of the
-true peak at 8 lags and 99% at 16. No fix is made, since the acceptance
-rules cannot tell such peaks apart. :doc:`spec`, in its section on the
-capture range, and :doc:`integration` say what a host can expect and do.
+true peak at 8 lags and 99% at 16. The acceptance rules of release 2.0
+cannot tell such peaks apart, and release 2.1 adds the ambiguity rule for
+them (rows A1 to A5).
+
+Release 2.1
+-----------
+
+These rows concern the ambiguity rule of release 2.1, which holds the
+pairing on content that repeats within the search window (:doc:`spec`,
+section on ambiguous thirds). Both levels are built from the same RTL. The
+periodic case is ``thirds`` followed by ``periodic`` (``+test=thirds
++then=periodic``), run at both LAGS in the bench check of each level. The
+loop filter's unit bench ``tests/bench/loop_filter_tb.sv`` runs three loop
+filters, at 8, 16 and 24 lags, against the rule over the whole array
+(``make unit-benches``), and each of its bad cases in
+``tests/cases/gate_checks`` must make it fail (``make gate-check-cases``).
+Run [RUN_21] is the release run of 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With code 0 meaning the rule on at a default ratio, a host of release
+       2.0, which writes CTRL = 0x0103, sees third 1 ambiguous on a paired
+       grating. Bit 14 stays clear for three pairs, which release 2.0's
+       integration notes call a loss. The host restores PHASE_OFFSET, which
+       does nothing since CORR_PHASE is held, and then searches in steps of
+       0x0800, where a grating of 3 points still shows two peaks, so the
+       image jumps at every step of the search or stops on an alias.
+     - serious
+     - AMBIGUITY = 0, the reset value, turns the rule off and gives release
+       2.0's acceptance exactly. A host of release 2.1 enables the rule with
+       the recommended code and counts a loss only while third 1 is neither
+       accepted nor ambiguous.
+     - The periodic case at both LAGS: with AMBIGUITY = 0 the readings of
+       release 2.0 come back, the alias accepted two periods away. The host
+       procedures of both releases in :doc:`integration`.
+   * - A2
+     - A black line has every sum 0, so l* = 0 and S2 = 0 reaches any ratio
+       of S[l*] = 0. A dark screen would read ambiguous 111, and a real loss
+       with l* at an end lag could read ambiguous too, so the host could not
+       tell a held pairing from a lost one. S2 can also be negative, and
+       S2 - R * S[l*] spans about -3.8e9 to +1.9e9, beyond a 32-bit signed
+       compare.
+     - serious
+     - Ambiguity is judged only on a third that passes the peak rules, so
+       S[l*] >= MIN_PEAK * 2^20 > 0. A negative S2, or no secondary peak,
+       is never ambiguous. The loop filter takes the sign of S2 apart and
+       divides the magnitudes with its 36-bit trial subtractor, so the
+       compare is exact over the sums' whole signed range.
+     - The periodic case at both LAGS: a black third is neither accepted
+       nor ambiguous. The unit bench, whose random thirds include negative
+       sums, and its case second_from_zero (the secondary peak started
+       from 0), which it must fail on a_second_below_peak. The RTL against
+       the reference model in every bench run.
+   * - A3
+     - A grating of LAGS/2 + 1 to LAGS - 1 points misaligned by one period
+       (at 8 lags 5 points, a step of +3,145) has its true peak at d = -5,
+       outside the window, and one alias at l* = 4, with lag 0 at about 0.3
+       of it. The third is accepted on the alias and the loop holds the
+       lines 5 points apart. A table of ratios that stopped at LAGS/2 - 1
+       points would not show the limit.
+     - serious
+     - :doc:`spec` states that the rule sees aliases for periods of 2 to
+       LAGS/2 points, and its ratio table includes LAGS/2. :doc:`integration`
+       keeps release 2.0's guidance to the host for longer periods.
+     - The periodic case at both LAGS: a grating of LAGS/2 + 1 points one
+       period off is recorded as accepted on its alias, the stated limit.
+   * - A4
+     - A change of AMBIGUITY between thirds that acts from the next third
+       does not match the reference model bit for bit, because the model
+       takes one control value a pair, while the loop filter decides third
+       2 about 880 cycles and third 1 about 1,760 cycles into the reverse
+       window. MIN_PEAK had the same hidden mismatch in release 2.0, which
+       the bench never saw because it never wrote MIN_PEAK in mid-pair.
+     - serious
+     - The loop filter copies AMBIGUITY and MIN_PEAK at every sweep start
+       with LOOP_GAINS, so every third of a pair is decided with the values
+       of its reverse sweep start and a write between thirds acts from the
+       next pair. The load-point table of :doc:`interface` gives it.
+     - The periodic case at both LAGS: a write of AMBIGUITY and one of
+       MIN_PEAK between thirds each act from the next pair, with the RTL
+       and the model equal bit for bit. The unit bench's case
+       ambiguity_every_cycle (the copy loaded on every edge), which it
+       must fail.
+   * - A5
+     - A second pass over the holding bank to find S2 overflows the loop
+       filter's 5-bit step counter (33 steps at 16 lags, 49 at 24, where
+       scan_done compares the step with LAGS), and the restarted read at
+       address 0 takes a stale S[0], because hold_data loads only in the
+       cycle after third_done or while hold_addr is not 0.
+     - serious
+     - One pass, as in release 2.0. The scan keeps the largest local
+       maximum other than the running peak in the divider's remainder,
+       with a flag for a rising run, and a running peak overtaken from two
+       or more lags away moves there. The divider then runs the ratio
+       division and the lag fraction in turn, so DIVIDE takes 18 cycles and
+       the step counter reaches at most 24 in SCAN and 17 in DIVIDE.
+     - The unit bench at 8, 16 and 24 lags and its cases
+       shoulder_not_peak, ratio_divisor_off and ambiguous_still_accepted,
+       which it must fail. The RTL against the model at 8 and 16 lags in
+       the bench. ``make gating-proof`` of the loop filter's gate.
+       [RUN_21: the release run of 2.1, with the bench on the final
+       netlists of both levels.]
