@@ -1018,10 +1018,10 @@ while the pairing was held, from a PHASE_OFFSET step for example, is
 then seen like any other step, and one beyond the capture range is a loss
 (`Capture range`_).
 
-The rule sees an alias only while two aliases lie in the window. For l*
-from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2 points, 4 at 8
-lags and 8 at 16, because an alias then lies one period below l* or one
-period above it inside the window. A grating of a longer period that is
+The rule sees an alias only while two peaks of the pattern lie in the
+window. For l* from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2
+points, 4 at 8 lags and 8 at 16, because another peak then lies one period
+below l* or one period above it inside the window. A grating of a longer period that is
 misaligned by one period shows a single clean peak in the window and is
 accepted on that alias, as in release 2.0. At 8 lags a grating of 5 points
 one period off (a PHASE_OFFSET step of about +3,145 at 18 kHz) has its
@@ -1101,8 +1101,7 @@ after mbist or after relock). An ambiguous third is not accepted, so it
 makes its residuals invalid too. The accepted-thirds and ambiguous-thirds
 status update on every pair whose two windows were complete while locked,
 whatever LOOP_EN. RESIDUAL updates with each valid phase residual. Each
-filter
-updates once per pair on its valid residual r and holds otherwise:
+filter updates once per pair on its valid residual r and holds otherwise:
 
 .. code-block:: text
 
