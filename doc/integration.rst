@@ -45,8 +45,8 @@ the previous part's 76-lead QFN (``flow/pinout.csv``). Leads 1 to 4 and 23
 to 26 are not connected. Each pad has a 70 x 70 um bond pad on TopMetal2
 outside it, centred 105 um in from the die edge. The pad pitch is 80 um on
 the west and east sides in both products, and on the north and south sides
-110 um in the main product and 126 um in the derivative, whose die is 192 um
-wider.
+110 um in the main product and 126 um in the derivative, whose die is
+192 um wider.
 
 Supplies:
 
@@ -220,7 +220,8 @@ line pair gives at most one phase and one nonlinearity residual, and the
 two PI filters take their gains from a copy of LOOP_GAINS made at each
 sweep start (KP 11 and KI 9 for the phase by default). RESIDUAL reads back
 the last phase residual, bits 15:13 of STATUS (word 5) show which thirds of
-the last pair were accepted and bits 15:13 of word 6 which were ambiguous.
+the last pair were accepted, and bits 15:13 of STATUS2 (word 6) which were
+ambiguous.
 A third with a flat or featureless image is neither accepted nor
 ambiguous, so a dark screen holds the corrections where they are. MIN_PEAK
 and AMBIGUITY are copied at sweep starts as LOOP_GAINS is, so a write of
@@ -297,22 +298,21 @@ The host sees the loss in the status words of the ring:
 
 The accepted-thirds and ambiguous-thirds fields are written once per pair,
 shortly after the end of the pair's reverse window, for every pair whose two
-windows were complete while locked. That is once per mirror period (55.6 us at 18 kHz) for as long
-as LOCKED reads 1. A status frame returns the values captured at the previous
-ring_load, so a reading is one to two frames old, and the host should poll
-at least once a pair. The field carries no pair count, so two readings stand
-for two pairs only if they are a mirror period apart with LOCKED at 1.
+windows were complete while locked. That is once per mirror period (55.6
+us at 18 kHz) for as long as LOCKED reads 1. A status frame returns the
+values captured at the previous ring_load, so a reading is one to two
+frames old, and the host should poll at least once a pair. The fields carry
+no pair count, so two readings stand for two pairs only if they are a
+mirror period apart with LOCKED at 1.
 
 Black or featureless lines also read 000 and hold the correction, which is
 harmless, because the loop resumes when detail returns. So the host treats
 000 as a loss only while the displayed lines have detail in their middle
 third, and only after bit 14 has stayed clear for three pairs running with
-LOCKED at 1. A host of release 2.1, with the ambiguity rule enabled, also
-requires third 1 not to be ambiguous (bit 14 of word 6 clear) in those
-three pairs. While third 1 reads ambiguous the pairing is held on periodic
-content, and the host neither restores PHASE_OFFSET nor searches
-(`Periodic content`_). A host of release 2.0, at AMBIGUITY = 0, never sees
-an ambiguous third, and its rule is unchanged.
+LOCKED at 1. A host of release 2.1 that enables the ambiguity rule also
+requires third 1 not to be ambiguous in those pairs, and does nothing
+while it is (`Periodic content`_). A host of release 2.0, at AMBIGUITY = 0,
+never sees an ambiguous third, and its rule is unchanged.
 
 To recover, we keep the pairing value ``CORR_PHASE + PHASE_OFFSET`` (both
 in 2^-20 turn) from the last reading with bit 14 set and RESIDUAL within
@@ -322,12 +322,12 @@ are accepted and the loop trims the rest.
 
 Where no pairing value is known (the first start after rst_n) or the
 restore does not bring bit 14 back, the host searches. It writes
-PHASE_OFFSET = P0 + j * 0x0800 for j = 0, +1, -1, +2, -2 and so on, from the
-value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5 points at
-16.7 kHz, less than the 5.5 points that the range of the main product spans, so
-one value of the search always falls inside it. The same search serves the
-derivative, whose range spans 13.5 points and holds three or four of its
-values. Each value is held for four mirror periods T,
+PHASE_OFFSET = P0 + j * 0x0800 for j = 0, +1, -1, +2, -2 and so on, from
+the value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5
+points at 16.7 kHz, less than the 5.5 points that the range of the main
+product spans, so one value of the search always falls inside it. The same
+search serves the derivative, whose range spans 13.5 points and holds three
+or four of its values. Each value is held for four mirror periods T,
 counted from the ring_load that writes it:
 
 .. list-table::
@@ -367,8 +367,8 @@ pairs at the previous value. Polling every frame, a value takes about
 0.25 ms at 18 kHz, and a search out to j = +-2 about 1.3 ms.
 
 The loop then settles, with RESIDUAL within +-64, from the 90th pair at
-the reset gains or the 20th with LOOP_GAINS = 0x01BB in the main product. In
-the derivative, whose steps inside the range reach 7.25 points, the same
+the reset gains or the 20th with LOOP_GAINS = 0x01BB in the main product.
+In the derivative, whose steps inside the range reach 7.25 points, the same
 holds from the 105th and the 23rd pair. The host can set 0x01BB for the
 recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout,
 since no filter moves while no third is accepted.
@@ -383,8 +383,8 @@ bars or a grating across the middle of the line, gives peaks one period
 apart, and the loop could pair on an alias. With AMBIGUITY at the
 recommended code [CODE_RECOMMENDED], the chip holds such content instead:
 
-* A third whose largest secondary peak comes within the code's ratio of
-  its peak reads ambiguous in word 6 and is not accepted. An ambiguous
+* A third whose largest secondary peak reaches the code's ratio of its
+  peak reads ambiguous in word 6 and is not accepted. An ambiguous
   third 1 holds CORR_PHASE, so the lines keep the pairing that they had.
 * The rule sees every period from 2 to LAGS/2 points, 2 to 4 points in the
   main product and 2 to 8 in the derivative, because two of its peaks

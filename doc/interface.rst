@@ -155,7 +155,8 @@ through copies that load later, as given in `Load points`_.
      -
      - 15:8
      - 0x01
-     - MIN_PEAK: a third passes the peak rules only if its peak sum is at least MIN_PEAK * 2^20
+     - MIN_PEAK: a third passes the peak rules only if its peak sum is at
+       least MIN_PEAK * 2^20
    * - 1
      - GAIN
      - 15:0
@@ -354,9 +355,10 @@ A copy takes the control register's value from before its edge. A control
 load therefore reaches a copy at the first load point of that copy that
 comes strictly after it. A control load on the very edge of a load point is
 taken at the next one, half a mirror period later for LOOP_GAINS, MIN_PEAK
-and AMBIGUITY and a whole period later for GAIN and PHASE_OFFSET. Both sweeps of every pair are drawn
-with one GAIN and one PHASE_OFFSET, and a write of them takes effect at most
-one mirror period after its control load.
+and AMBIGUITY and a whole period later for GAIN and PHASE_OFFSET. Both
+sweeps of every pair are drawn with one GAIN and one PHASE_OFFSET, and a
+write of them takes effect at most one mirror period after its control
+load.
 
 A pair's filter update falls in its reverse sweep, after the reverse window,
 so it uses the LOOP_GAINS copied at the start of that reverse sweep. A
@@ -367,9 +369,9 @@ The three thirds of a pair are decided in its reverse sweep, third 2 about
 880 clk_core cycles into the reverse window, third 1 about 1,760 cycles in
 and third 0 just after the window ends. Every third of a pair is therefore
 decided with the MIN_PEAK and AMBIGUITY copied at the start of that
-reverse sweep. A control load of either before that load
-point acts on the pair, and one after it, between the pair's thirds
-included, acts from the next pair. In release 2.0 the loop filter read
+reverse sweep. A control load of either before that load point acts on
+the pair, and one after it, between the pair's thirds included, acts from
+the next pair. In release 2.0 the loop filter read
 MIN_PEAK from the control register at each third, so a write between
 thirds acted on the remaining thirds of the same pair. The reference model
 takes one value a pair, and the copy makes the chip agree with it on such
@@ -539,16 +541,17 @@ CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET.
 
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.
-With the recommended AMBIGUITY, a third of such content with a period of
-2 to LAGS/2 points (4 and 8) reads ambiguous and not accepted, and the
-loop holds the pairing. A period above LAGS/2 misaligned by one period
-shows one peak in the window and is accepted on that alias in both
-products, and at AMBIGUITY = 0 any periodic content can be accepted on an
-alias as in release 2.0. The host then sees
-RESIDUAL jump by about a period or CORR_NL swing from pair to pair, while
-the accepted-thirds field can still read third 1 accepted. The wider
-window of the derivative makes such an alias nearly as strong as the true
-peak. What the host can do is in :doc:`integration`.
+With the recommended AMBIGUITY, a third whose second peak reaches the
+code's ratio, as that of every grating of 2 to LAGS/2 points (4 and 8)
+does in the testbench, reads ambiguous and not accepted, and the loop
+holds the pairing. A period above LAGS/2 misaligned by one period shows
+one peak in the window and is accepted on that alias in both products,
+and at AMBIGUITY = 0 any periodic content can be accepted on an alias as
+in release 2.0. The host then sees RESIDUAL jump by about a period or
+CORR_NL swing from pair to pair, while the accepted-thirds field can
+still read third 1 accepted. The wider window of the derivative makes
+such an alias nearly as strong as the true peak. What the host can do is
+in :doc:`integration`.
 
 Changes between releases
 ------------------------

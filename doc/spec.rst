@@ -1021,13 +1021,14 @@ then seen like any other step, and one beyond the capture range is a loss
 The rule sees an alias only while two peaks of the pattern lie in the
 window. For l* from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2
 points, 4 at 8 lags and 8 at 16, because another peak then lies one period
-below l* or one period above it inside the window. A grating of a longer period that is
-misaligned by one period shows a single clean peak in the window and is
-accepted on that alias, as in release 2.0. At 8 lags a grating of 5 points
-one period off (a PHASE_OFFSET step of about +3,145 at 18 kHz) has its
-true peak at d = -5, outside the window, and its alias at l* = 4, so the
-loop holds the lines 5 points apart. The integration notes keep release
-2.0's guidance to the host for such content (:doc:`integration`).
+below l* or one period above it inside the window. A grating of a longer
+period that is misaligned by one period shows a single clean peak in the
+window and is accepted on that alias, as in release 2.0. At 8 lags a
+grating of 5 points one period off (a PHASE_OFFSET step of about +3,145 at
+18 kHz) has its true peak at d = -5, outside the window, and its alias at
+l* = 4, so the loop holds the lines 5 points apart. The integration notes
+keep release 2.0's guidance to the host for such content
+(:doc:`integration`).
 
 Ratio codes
 ~~~~~~~~~~~
