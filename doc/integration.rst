@@ -183,9 +183,9 @@ A typical start-up from power-on:
 #. Start clk_core, vid_clk and ring_clk, with test_mode and scan_en low.
 #. Hold rst_n low for at least 400 ns, then release it.
 #. Send a ring frame with GAIN, LOOP_GAINS and PHASE_OFFSET as needed and
-   CTRL = [CTRL_RECOMMENDED] (MIN_PEAK 1, AMBIGUITY at the recommended code
-   [CODE_RECOMMENDED], LOOP_EN, OUT_EN). A host of release 2.0 writes
-   0x0103, which leaves AMBIGUITY at 0.
+   CTRL = 0x0143 (MIN_PEAK 1, AMBIGUITY at the recommended code 2,
+   LOOP_EN, OUT_EN). A host of release 2.0 writes 0x0103, which leaves
+   AMBIGUITY at 0.
 #. With the mirror running and mir_lock high, wait for LOCKED in STATUS.
    The first status frame returns the values
    captured at the ring_load before it, so two frames are needed to see a
@@ -381,7 +381,8 @@ the search window, which spans 8 points in the main product and 16 in the
 derivative. Content that repeats with a shorter period, such as regular
 bars or a grating across the middle of the line, gives peaks one period
 apart, and the loop could pair on an alias. With AMBIGUITY at the
-recommended code [CODE_RECOMMENDED], the chip holds such content instead:
+recommended code 2 (a ratio of 0.375), the chip holds such content
+instead:
 
 * A third whose largest secondary peak reaches the code's ratio of its
   peak reads ambiguous in word 6 and is not accepted. An ambiguous
@@ -394,8 +395,8 @@ recommended code [CODE_RECOMMENDED], the chip holds such content instead:
 
 A host of release 2.1 therefore works as follows, in both products:
 
-#. It enables the rule with the recommended code, CTRL =
-   [CTRL_RECOMMENDED] with MIN_PEAK 1, LOOP_EN and OUT_EN.
+#. It enables the rule with the recommended code, CTRL = 0x0143 with
+   MIN_PEAK 1, LOOP_EN and OUT_EN.
 #. It counts a loss only while bit 14 of word 5 is clear and third 1 is
    not ambiguous (bit 14 of word 6 clear), for three pairs running with
    LOCKED at 1, and then recovers as above.
@@ -405,6 +406,11 @@ A host of release 2.1 therefore works as follows, in both products:
 #. A search value at which third 1 reads ambiguous gives no verdict, so the
    host holds that value until third 1 reads accepted, which ends the
    search, or clear in both words, which moves it on.
+
+Ordinary content can also read a third ambiguous, in the pair right after a
+write of GAIN or PHASE_OFFSET, where the testbench measured ratios above
+0.375. That holds the loop for one pair, is no loss and needs nothing from
+the host.
 
 Longer periods lie outside what the rule sees: 5 to 7 points in the main
 product and 9 to 15 in the derivative. A grating of such a period that is
@@ -516,8 +522,8 @@ through the register ring:
    one bit per SRAM, banks 0 to 7 in bits 7:0 and profiles 0 and 1 in bits
    8 and 9.
 #. Once MBIST_DONE is 1, send CTRL with MBIST_START and both soft resets
-   clear (the operating value, [CTRL_RECOMMENDED] or 0x0103 for a host
-   of release 2.0, to resume operation). The test leaves the SRAM contents
+   clear (the operating value, 0x0143, or 0x0103 for a host of release
+   2.0, to resume operation). The test leaves the SRAM contents
    undefined, so the datapath must stay in reset until MBIST_DONE, and the
    loop waits for a complete pair after the release.
 

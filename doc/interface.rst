@@ -280,49 +280,52 @@ exactly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 20 54
+   :widths: 10 10 16 64
 
    * - Code
      - N[c]
      - Ratio N[c]/128
-     - Use
+     - Note
    * - 0
      - none
      - rule off
      - reset value, release 2.0's acceptance
    * - 1
-     - [N1]
-     - [R1]
-     - [USE1]
+     - 32
+     - 0.25
+     - below the ratios of ordinary content in a settled loop (up to 0.30
+       at 8 lags and 0.31 at 16), so it holds some of it
    * - 2
-     - [N2]
-     - [R2]
-     - [USE2]
+     - 48
+     - 0.375
+     - recommended
    * - 3
-     - [N3]
-     - [R3]
-     - [USE3]
+     - 64
+     - 0.5
+     - above the smallest ratio of third 1 on a grating at 8 lags (0.43)
    * - 4
-     - [N4]
-     - [R4]
-     - [USE4]
+     - 80
+     - 0.625
+     - as code 3
    * - 5
-     - [N5]
-     - [R5]
-     - [USE5]
+     - 96
+     - 0.75
+     - above the smallest ratio of third 1 on a grating at both LAGS (0.43
+       at 8 lags, 0.74 at 16)
    * - 6
-     - [N6]
-     - [R6]
-     - [USE6]
+     - 112
+     - 0.875
+     - as code 5
    * - 7
-     - [N7]
-     - [R7]
-     - [USE7]
+     - 127
+     - 0.992
+     - near ties only
 
-A host of release 2.1 writes the recommended code, [CODE_RECOMMENDED], which
-lies above every ratio that ordinary content gave and below every ratio of
-a grating with a period of 2 to LAGS/2 points, at both LAGS (:doc:`spec`,
-section on ratio codes).
+A host of release 2.1 writes the recommended code 2, whose ratio lies above
+the ratios of ordinary content in a settled loop and below those of third 1
+on every grating of 2 to LAGS/2 points, at both LAGS (:doc:`spec`, section
+on ratio codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes CTRL =
+0x0143.
 
 Load points
 ~~~~~~~~~~~
@@ -542,7 +545,7 @@ CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET.
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.
 With the recommended AMBIGUITY, a third whose second peak reaches the
-code's ratio, as that of every grating of 2 to LAGS/2 points (4 and 8)
+code's ratio, as third 1 of every grating of 2 to LAGS/2 points (4 and 8)
 does in the testbench, reads ambiguous and not accepted, and the loop
 holds the pairing. A period above LAGS/2 misaligned by one period shows
 one peak in the window and is accepted on that alias in both products,

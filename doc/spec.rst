@@ -1004,9 +1004,10 @@ with their sums in units of 2^20, show the difference:
    periodic      10   60   20   15  100   30    5   70    l* = 4, peaks at 1 and 7, S2 = 70
    smooth        20   50   80  100   90   70   40   10    l* = 3, no secondary peak
 
-The periodic third is ambiguous at every code with ``N[c] <= 89``, since
-128 * 70 = 8,960. In the smooth third lag 5 holds 70% of the peak, but it
-lies below lag 4, so the third is accepted at every code.
+Since 128 * 70 = 8,960, the periodic third is ambiguous at every code with
+``N[c] <= 89``, codes 1 to 4 and the recommended code 2 among them. In the
+smooth third lag 5 holds 70% of the peak, but it lies below lag 4, so the
+third is accepted at every code.
 
 An ambiguous third 1 makes the phase residual invalid, and an ambiguous
 outer third the nonlinearity residual (`Residuals and PI filters`_). The
@@ -1033,58 +1034,57 @@ keep release 2.0's guidance to the host for such content
 Ratio codes
 ~~~~~~~~~~~
 
-The ratios N[c]/128 and the recommended code were chosen from S2 / S[l*]
-as the reference model measured it in the testbench, over every accepted
-third of every bench content (workload images, paired, thirds, the lags
-sweep at every lag, sharp-edged content) and over gratings of every period
+The seven codes and their N[c] are tabled with the field in
+:doc:`interface`, and code 2 (N = 48, a ratio of 0.375) is recommended. The
+ratios were chosen from S2 / S[l*] as the reference model measured it in
+the testbench, over every third of every bench content that passed the peak
+rules (workload images, paired, thirds, the lags sweep at every lag,
+sharp-edged content and the other runs) and over gratings of every period
 from 2 to LAGS/2 points, paired and misaligned by one and two periods, at
-both LAGS. The recommended ratio must lie above the largest ratio of
-ordinary content, so that such content stays accepted, and below the
-smallest ratio of any grating that it must hold:
+both LAGS.
+
+The choice rests on third 1, because it alone decides the phase residual,
+and an ambiguous third 1 also makes the nonlinearity residual invalid. The
+recommended ratio lies above every ratio of ordinary content in a settled
+loop and below every ratio of third 1 on a grating:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Content
+   * - Figure
      - LAGS = 8
      - LAGS = 16
-   * - Ordinary content, largest S2 / S[l*]
-     - [RATIO_ORDINARY_8]
-     - [RATIO_ORDINARY_16]
-   * - Grating of 2 points, smallest S2 / S[l*]
-     - [RATIO_P2_8]
-     - [RATIO_P2_16]
-   * - Grating of 3 points
-     - [RATIO_P3_8]
-     - [RATIO_P3_16]
-   * - Grating of 4 points
-     - [RATIO_P4_8]
-     - [RATIO_P4_16]
-   * - Grating of 5 points
-     - beyond LAGS/2
-     - [RATIO_P5_16]
-   * - Grating of 6 points
-     - beyond LAGS/2
-     - [RATIO_P6_16]
-   * - Grating of 7 points
-     - beyond LAGS/2
-     - [RATIO_P7_16]
-   * - Grating of 8 points
-     - beyond LAGS/2
-     - [RATIO_P8_16]
-   * - Recommended code and its ratio N[c]/128
-     - [CODE_RECOMMENDED], [RATIO_RECOMMENDED]
-     - [CODE_RECOMMENDED], [RATIO_RECOMMENDED]
+   * - Ordinary content in a settled loop, largest S2 / S[l*]
+     - 0.3014 (lags run, smooth content)
+     - 0.3120 (lags run)
+   * - Third 1 of gratings of 2 to LAGS/2 points, smallest S2 / S[l*]
+     - 0.4258 (period 2)
+     - 0.7380 (period 3)
+   * - Recommended ratio, code 2
+     - 0.375
+     - 0.375
    * - Margin below, to ordinary content
-     - [MARGIN_BELOW_8]
-     - [MARGIN_BELOW_16]
-   * - Margin above, to the nearest grating
-     - [MARGIN_ABOVE_8]
-     - [MARGIN_ABOVE_16]
+     - 0.074
+     - 0.063
+   * - Margin above, to third 1 of the gratings
+     - 0.051
+     - 0.363
 
-[RATIO_TABLE_SOURCE: the generated tables, their generator and the
-testbench runs that made them, from the measurement.]
+Over every third the two sets overlap. An outer third of a grating can read
+below 0.375 and be accepted, but with third 1 ambiguous no residual of that
+pair is valid, so the pairing still holds. Ordinary thirds read above 0.375
+in the pairs right after a write of GAIN or PHASE_OFFSET (the testbench's
+pair_load case, after paired) and, at 16 lags, in one full-scale third
+after the nonlinearity filter had saturated. At the recommended code such a
+third is held for its pair instead of accepted. The largest ratio of an
+ordinary third with ``S[l*] >= 2 * 10^7`` was 0.4041 ([RATIO_0.4041_SOURCE:
+test, LAGS, pair and category, from the generated table]). A false
+ambiguous third costs the loop one pair, while a false accept on a grating
+walks the pairing, which the viewer sees, so the code is set low enough to
+hold third 1 of every grating at the cost of those few ordinary thirds. The
+generated tables ([RATIO_TABLE_PATH]) give every period at both LAGS and
+every ordinary third above 0.375.
 
 Residuals and PI filters
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1345,22 +1345,21 @@ can still have third 1 accepted.
 Content that repeats within the window can pair on an alias, which the
 ambiguity rule holds off (`Ambiguous thirds`_). The testbench's periodic
 case (``+test=thirds +then=periodic``) shows it with a grating whose period
-at the line centre is LAGS/2 - 1 points (3 at 8 lags, 7 at 16). Paired,
-the true peak wins in third 1, and the alias one period away reads 88% of
-the peak at 8 lags and 99% at 16. Two periods below the paired position
-the true peak lies outside the window, where content without a period
-would have no third accepted. With AMBIGUITY = 0, as in release 2.0, third
-1 is then accepted on the alias one period above instead (RESIDUAL -674 at
-8 lags, -1751 at 16). With the loop closed from there the loop can carry
-the lag beyond the window, where it reads accepted 000, or keep hunting
-between aliases, and in the outer thirds, where the mirror moves slower
-and a period spans more points, other aliases are picked and CORR_NL
-swings. At the recommended AMBIGUITY third 1 reads ambiguous in both
-positions, CORR_PHASE holds with the loop closed, and the loop resumes
-and settles from the paired position once the content is no longer
-periodic. The testbench checks these outcomes at both LAGS, and the 2.0
-readings at AMBIGUITY = 0. What a host does with the status is in
-:doc:`integration`.
+at the line centre is LAGS/2 - 1 points (3 at 8 lags, 7 at 16). Paired, the
+true peak wins in third 1, and the alias one period away reads 88% of the
+peak at 8 lags and 99% at 16. Two periods below the paired position the
+true peak lies outside the window, where content without a period would
+have no third accepted. With AMBIGUITY = 0, as in release 2.0, third 1 is
+then accepted on the alias one period above instead (RESIDUAL -674 at 8
+lags, -1751 at 16). With the loop closed from there the loop can carry the
+lag beyond the window, where it reads accepted 000, or keep hunting between
+aliases, and in the outer thirds, where the mirror moves slower and a
+period spans more points, other aliases are picked and CORR_NL swings. At
+the recommended AMBIGUITY (code 2) third 1 reads ambiguous in both
+positions, CORR_PHASE holds with the loop closed, and the loop resumes and
+settles from the paired position once the content is no longer periodic.
+The testbench checks these outcomes at both LAGS, and the 2.0 readings at
+AMBIGUITY = 0. What a host does with the status is in :doc:`integration`.
 
 Register ring
 -------------
