@@ -670,8 +670,8 @@ Run [RUN_21] is the release run of 2.1.
        2.0's acceptance exactly. A host of release 2.1 enables the rule with
        the recommended code and counts a loss only while third 1 is neither
        accepted nor ambiguous.
-     - The periodic case at both LAGS: with AMBIGUITY = 0 the readings of
-       release 2.0 come back, the alias accepted two periods away. The host
+     - The periodic case at both LAGS, in which AMBIGUITY = 0 gives back
+       the readings of release 2.0, the alias accepted two periods away. The host
        procedures of both releases in :doc:`integration`.
    * - A2
      - A black line has every sum 0, so l* = 0 and S2 = 0 reaches any ratio
@@ -686,8 +686,8 @@ Run [RUN_21] is the release run of 2.1.
        is never ambiguous. The loop filter takes the sign of S2 apart and
        divides the magnitudes with its 36-bit trial subtractor, so the
        compare is exact over the sums' whole signed range.
-     - The periodic case at both LAGS: a black third is neither accepted
-       nor ambiguous. The unit bench, whose random thirds include negative
+     - The periodic case at both LAGS, in which a black third is neither
+       accepted nor ambiguous. The unit bench, whose random thirds include negative
        sums, and its case second_from_zero (the secondary peak started
        from 0), which it must fail on a_second_below_peak. The RTL against
        the reference model in every bench run.
@@ -702,8 +702,9 @@ Run [RUN_21] is the release run of 2.1.
      - :doc:`spec` states that the rule sees aliases for periods of 2 to
        LAGS/2 points, and its ratio table includes LAGS/2. :doc:`integration`
        keeps release 2.0's guidance to the host for longer periods.
-     - The periodic case at both LAGS: a grating of LAGS/2 + 1 points one
-       period off is recorded as accepted on its alias, the stated limit.
+     - The periodic case at both LAGS, which records a grating of LAGS/2
+       + 1 points one period off as accepted on its alias, the stated
+       limit.
    * - A4
      - A change of AMBIGUITY between thirds that acts from the next third
        does not match the reference model bit for bit, because the model
@@ -716,9 +717,9 @@ Run [RUN_21] is the release run of 2.1.
        with LOOP_GAINS, so every third of a pair is decided with the values
        of its reverse sweep start and a write between thirds acts from the
        next pair. The load-point table of :doc:`interface` gives it.
-     - The periodic case at both LAGS: a write of AMBIGUITY and one of
-       MIN_PEAK between thirds each act from the next pair, with the RTL
-       and the model equal bit for bit. The unit bench's case
+     - The periodic case at both LAGS, in which a write of AMBIGUITY and
+       one of MIN_PEAK between thirds each act from the next pair, with the
+       RTL and the model equal bit for bit. The unit bench's case
        ambiguity_every_cycle (the copy loaded on every edge), which it
        must fail.
    * - A5

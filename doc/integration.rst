@@ -412,8 +412,8 @@ write of GAIN or PHASE_OFFSET, where the testbench measured ratios above
 0.375. That holds the loop for one pair, is no loss and needs nothing from
 the host.
 
-Longer periods lie outside what the rule sees: 5 to 7 points in the main
-product and 9 to 15 in the derivative. A grating of such a period that is
+Longer periods, 5 to 7 points in the main product and 9 to 15 in the
+derivative, lie outside what the rule sees. A grating of such a period that is
 misaligned by one period shows a single clean peak in the window and is
 accepted on it, as in release 2.0. In the main product a 5-point grating
 one period off (a PHASE_OFFSET step of about +3,145 at 18 kHz) is accepted
