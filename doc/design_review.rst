@@ -671,8 +671,8 @@ Run [RUN_21] is the release run of 2.1.
        the recommended code and counts a loss only while third 1 is neither
        accepted nor ambiguous.
      - The periodic case at both LAGS, in which AMBIGUITY = 0 gives back
-       the readings of release 2.0, the alias accepted two periods away. The host
-       procedures of both releases in :doc:`integration`.
+       the readings of release 2.0, the alias accepted two periods away.
+       The host procedures of both releases in :doc:`integration`.
    * - A2
      - A black line has every sum 0, so l* = 0 and S2 = 0 reaches any ratio
        of S[l*] = 0. A dark screen would read ambiguous 111, and a real loss
@@ -687,8 +687,8 @@ Run [RUN_21] is the release run of 2.1.
        divides the magnitudes with its 36-bit trial subtractor, so the
        compare is exact over the sums' whole signed range.
      - The periodic case at both LAGS, in which a black third is neither
-       accepted nor ambiguous. The unit bench, whose random thirds include negative
-       sums, and its case second_from_zero (the secondary peak started
+       accepted nor ambiguous. The unit bench, whose random thirds include
+       negative sums, and its case second_from_zero (the secondary peak started
        from 0), which it must fail on a_second_below_peak. The RTL against
        the reference model in every bench run.
    * - A3
