@@ -23,29 +23,38 @@ proc net_driver {net} {
   return NULL
 }
 
-# Synthesis and the placement's repair may leave buffers or pairs of
-# inverters between the flop and the pad
+# Synthesis may leave buffers between the flop and the pad, and the placer's
+# timing repair buffers with inverter pairs too
+proc driver_behind {iterm} {
+  return [net_driver [[[$iterm getInst] findITerm A] getNet]]
+}
+
+proc master_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
 set toggle_output [net_driver [$pad_input getNet]]
-set inversions 0
-while {$toggle_output ne "NULL" && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$toggle_output getInst] getMaster] getName] -> kind]} {
-  if {$kind eq "inv"} {
-    incr inversions
+while {$toggle_output ne "NULL"} {
+  if {[string match sg13g2_buf_* [master_of $toggle_output]]} {
+    set toggle_output [driver_behind $toggle_output]
+  } elseif {[string match sg13g2_inv_* [master_of $toggle_output]]
+            && [driver_behind $toggle_output] ne "NULL"
+            && [string match sg13g2_inv_* [master_of [driver_behind $toggle_output]]]} {
+    set toggle_output [driver_behind [driver_behind $toggle_output]]
+  } else {
+    break
   }
-  set toggle_output [net_driver [[[$toggle_output getInst] findITerm A] getNet]]
 }
 if {$toggle_output eq "NULL" || ![string match *u_laser_out.las_clk_q* [[$toggle_output getInst] getName]]} {
-  set reached [expr {$toggle_output eq "NULL" ? "no cell" : "[[$toggle_output getInst] getName] ([[[$toggle_output getInst] getMaster] getName])"}]
-  utl::error FLW 2 "laser clock: the las_clk pad is not driven by the toggle flop but by $reached"
-}
-if {$inversions % 2 != 0} {
-  utl::error FLW 3 "laser clock: $inversions inverters stand between the toggle flop and the las_clk pad"
+  set found [expr {$toggle_output eq "NULL" ? "no driver" : "[[$toggle_output getInst] getName] ([[[$toggle_output getInst] getMaster] getName])"}]
+  utl::error FLW 2 "laser clock: the las_clk pad is not driven by the toggle flop but by $found"
 }
 set toggle_flop [$toggle_output getInst]
 set pad_net [$toggle_output getNet]
 set old_net [$pad_input getNet]
 $pad_input disconnect
 
-# Repeaters that drove only the pad go
+# Buffers that drove only the pad go
 while {$old_net ne $pad_net && [llength [$old_net getITerms]] == 1} {
   set buffer [[net_driver $old_net] getInst]
   set old_net [[$buffer findITerm A] getNet]
