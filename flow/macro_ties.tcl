@@ -2,13 +2,12 @@
 
 # The floorplan's tie repair gives every tied pin a tie cell of its own.
 # The repair after placement merges nearby ties but leaves the pins of
-# blocks alone, and the clock tree step splits such ties again, so each SRAM
-# kept about 70 ties of one load (write and BIST masks, delay select), 714
-# cells in all. A tie may drive as many pins as the kit's fanout limit of 8,
-# so after the tree and its repair the tied pins of each SRAM are grouped by
-# their constant and their place along the pin edge, and each group keeps
-# the tie nearest its middle. The repair on the global routes would split
-# them again, and the flow leaves it out (SKIP_INCREMENTAL_REPAIR).
+# blocks alone, and the clock tree step and every later repair split such
+# ties again, so each SRAM kept about 70 ties of one load (write and BIST
+# masks, delay select), 714 cells in all. A tie may drive as many pins as
+# the kit's fanout limit of 8, so after the last repair, on the global
+# routes, the tied pins of each SRAM are grouped by their constant and their
+# place along the pin edge, and each group keeps the tie nearest its middle.
 source $::env(DESIGN_DIR)/split_evenly.tcl
 
 set fanout 8

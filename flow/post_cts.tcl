@@ -72,9 +72,6 @@ foreach entry $left {
 
 repair_timing_helper
 
-# Shared ties at the SRAMs
-source $::env(DESIGN_DIR)/macro_ties.tcl
-
 detailed_placement
 check_placement
 estimate_parasitics -placement
