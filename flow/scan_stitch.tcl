@@ -276,12 +276,31 @@ proc enable_tree {block loads depth} {
   return [list $x $y [$buffer findITerm A]]
 }
 
+# The floorplan's timing repair, which runs before anything is placed, put
+# an inverter tree on the clock gates' test enables, and its leaves drove
+# gates up to 1,500 um apart (2.85 ns of slew at the slow corner once the
+# repair on the global routes was left out). Repeaters on the net are
+# therefore taken out, and every load beyond them joins the tree.
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set loads {}
-foreach pin [$scan_enable getITerms] {
-  if {[$pin isInputSignal]} {
-    lassign [[$pin getInst] getLocation] x y
-    lappend loads [list $x $y $pin]
+set repeaters {}
+set waiting [list [list $scan_enable 0]]
+while {[llength $waiting] > 0} {
+  set waiting [lassign $waiting entry]
+  lassign $entry net inverted
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      lappend repeaters $inst
+      lappend waiting [list [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet] \
+        [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+    } elseif {$inverted} {
+      error "scan: [$inst getName] takes scan_en through an odd number of inverters"
+    } else {
+      lassign [$inst getLocation] x y
+      lappend loads [list $x $y $pin]
+    }
   }
 }
 set depth 0
@@ -291,8 +310,14 @@ while {8 ** ($depth + 1) < [llength $loads]} {
 set ::scan_enable_buffers 0
 set root [enable_tree $block $loads $depth]
 [lindex $root 2] connect $scan_enable
+foreach inst $repeaters {
+  set net [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
 set_dont_touch [get_cells scan_enable_buffer_*]
 
 # The delay cells before the clk_core chains are no repair buffers either
 set_dont_touch [get_cells scan_in_delay_*]
-puts "scan: $total flops in 12 chains, scan_en to [llength $loads] pins through $::scan_enable_buffers buffers"
+puts "scan: $total flops in 12 chains, scan_en to [llength $loads] pins through $::scan_enable_buffers buffers,\
+  [llength $repeaters] earlier repeaters removed"
