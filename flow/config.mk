@@ -74,11 +74,13 @@ export RESET_TREE_FANOUT = 8
 export RESET_TREE_SLEW   = 0.25
 
 # Clock tree. The kit's fanout limit of 8 holds on clock nets too, so
-# clusters of sinks stay at 8. No distance between buffers is given: the
-# tree builder buffers long clock wires by itself, and with 160 um it took
-# the core clock's tree to 24 levels and 1,019 buffers, with 555 ps of skew
-# (10 levels, 726 buffers and 266 ps without it).
+# clusters of sinks stay at 8. Without the distance between buffers the core
+# clock's tree had 10 levels in place of 24 and 300 fewer buffers, but it
+# clocked the laser data flops up to 0.5 ns after the las_clk toggle flop,
+# which cut the laser outputs' setup at 16 lags from +0.139 to +0.057 ns
+# after routing, for at most 900 um2 less area.
 export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 160
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 
