@@ -181,16 +181,21 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   # A clk_core chain's first flop is clocked after the whole tree while its
   # scan input comes straight from the pad, so shift hold at the slow corner
   # missed by up to 0.42 ns in run rel3. One delay cell of about 0.55 ns
-  # there (0.24 ns fast) sits before the first flop.
+  # (0.24 ns fast) served until a 2.1 layout began chain 3 at a line-store
+  # capture flop behind its bank's clock gate, clocked 3.12 ns after the
+  # pad, where shift hold missed by 0.032 ns. Two cells in series stand
+  # before the first flop.
   if {$chain >= 2} {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_in_delay_$chain]
-    [$delay findITerm A] connect $previous
-    set previous [odb::dbNet_create $block scan_in_$chain]
-    [$delay findITerm X] connect $previous
     set head [$block findInst [lindex $order 0 2]]
     lassign [$head getLocation] head_x head_y
-    $delay setLocation $head_x $head_y
-    $delay setPlacementStatus PLACED
+    foreach name [list scan_in_delay_$chain scan_in_delay_${chain}_1] {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+      [$delay findITerm A] connect $previous
+      set previous [odb::dbNet_create $block [string map {scan_in_delay scan_in} $name]]
+      [$delay findITerm X] connect $previous
+      $delay setLocation $head_x $head_y
+      $delay setPlacementStatus PLACED
+    }
   }
 
   set wire 0

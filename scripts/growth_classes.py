@@ -17,7 +17,7 @@ import sys
 # Classes in the order of the table, with the name patterns of new cells
 NEW_CELLS = [
     ("scan enable tree", r"scan_enable_buffer_\d+$"),
-    ("scan-in delay cells", r"scan_in_delay_\d+$"),
+    ("scan-in delay cells", r"scan_in_delay_\d+(_\d+)?$"),
     ("clock tree", r"clkbuf_"),
     ("clock-path slew buffers", r"clkslew_\d+$"),
     ("laser clock cells", r"las_clk_(fanout|delay)$"),
