@@ -1,12 +1,14 @@
-# Hold repair and antenna diodes on the global routes
+# Timing repair and antenna diodes on the global routes
 
-# Hold on the global routes
-# The flow's own repair at this step is left out (SKIP_INCREMENTAL_REPAIR),
-# so hold alone is repaired here. The hold ECO after routing leaves out the
-# paths from input ports, and without this the video inputs' capture flops
-# kept -0.029 ns at the slow corner.
+# Timing repair on the global routes
+# The flow's own repair at this step is left out (SKIP_INCREMENTAL_REPAIR)
+# for its design repair, so its timing repair runs here with the flow's
+# margins. Without it an SRAM read into mbist kept 0.076 ns of setup on the
+# global routes, and the video inputs' capture flops -0.029 ns of hold at
+# the slow corner after routing, whose paths from input ports the hold ECO
+# leaves out.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing_helper
 
 # Shared ties at the SRAMs, after the last repair
 source $::env(DESIGN_DIR)/macro_ties.tcl
