@@ -1,14 +1,15 @@
-# Timing repair and antenna diodes on the global routes
+# Hold repair and antenna diodes on the global routes
 
-# Timing repair on the global routes
-# The flow's own repair at this step is left out (SKIP_INCREMENTAL_REPAIR)
-# for its design repair, so its timing repair runs here with the flow's
-# margins. Without it an SRAM read into mbist kept 0.076 ns of setup on the
-# global routes, and the video inputs' capture flops -0.029 ns of hold at
-# the slow corner after routing, whose paths from input ports the hold ECO
-# leaves out.
+# Hold on the global routes
+# The flow's own repair at this step is left out (SKIP_INCREMENTAL_REPAIR),
+# so hold alone is repaired here, without taking setup under its margin.
+# The hold ECO after routing leaves out the paths from input ports, and
+# without this the video inputs' capture flops kept -0.029 ns at the slow
+# corner. A setup repair here as well, with the repair settings of
+# tools/repair_parts.tcl, took the worst setup at 16 lags to +0.039 ns
+# after routing.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Shared ties at the SRAMs, after the last repair
 source $::env(DESIGN_DIR)/macro_ties.tcl

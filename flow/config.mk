@@ -99,10 +99,10 @@ export SETUP_SLACK_MARGIN = 0.10
 # sign-off's parasitics (max RC slow, min RC fast).
 export CORNER_RC = slow $(RCX_RULES) 1.12 typ $(RCX_RULES) 1.0 fast $(RCX_RULES) 0.88
 
-# No design repair on the global routes. It split about 400 nets of seven
-# or eight loads that met every limit (fanout 8 of 8, slew 0.25 of 2.5 ns).
-# The flow's switch leaves out its timing repair there too, which
-# flow/antennas.tcl runs instead.
+# No design or setup repair on the global routes. The design repair split
+# about 400 nets of seven or eight loads that met every limit (fanout 8 of
+# 8, slew 0.25 of 2.5 ns). Hold alone is repaired there (flow/antennas.tcl),
+# and again after routing by the hold ECO, on each corner's own extraction.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing on Metal2 to Metal5, antennas after global routing
