@@ -30,3 +30,28 @@ release-lags16,ac6d486,make signoff from a clean checkout: both levels to GDS wi
 lags16-place,43c183c,"derivative (LAGS 16) global placement, free timing-driven, derived 126 um pitch",-0.072,-0.185,,0.0987,,755322,kept: lag array in the north band and the channel's top with the point register at its middle; HPWL 2322 mm; lag sums +0.064 ns; holding read +2.773 ns
 lags16-region-core,43c183c,"derivative global placement with the lag array in a region (north band across the core and the channel's top, LAG_REGION_SPAN core)",-0.979,-3.984,,0.0970,,755322,dropped: HPWL 2871 mm (+23%); mbist reduction ends -0.98 ns; lag sums -0.190 ns
 lags16-region-profile,43c183c,"derivative global placement with the lag array in a region (north band between the profile banks and the channel's top, LAG_REGION_SPAN profile)",-1.603,-8.097,,,,755322,dropped: HPWL 2850 mm; holding-bank read -1.603 ns
+growth-base,c555c36,final DEF after the hold ECO (no GDS),0.192,0,0.101,5 edges over the reduced capacity,0,692440,"2.0 rebuilt for the growth count, DEF byte-identical to release-2.0b; routed utilization 56.99%; growth +20.86% (scripts/growth_classes.py); flow's figures after the ECO"
+t1,c555c36,final DEF,0.167,0,0.084,1 edge,0,690142,"CTS_BUF_DISTANCE empty on make's command line; clk_core tree 10 levels, 838 buffers, 238 ps skew; 56.90%"
+t2,c6e9c73,final DEF,0.204,0,0.096,5 edges,0,689100,no repair on the global routes; 56.85%; 54 hold ECO cells
+t3,c555c36,final DEF,0.225,0,0.101,4 edges,0,693525,"dropped: c555c36 with the SRAM ties shared after resizing (not committed), split again by the clock tree step (616 added); 57.03%"
+t3b,700641a,final DEF,0.201,0,0.101,2 edges,0,684658,"SRAM ties shared after the tree's repair, 714 pins on 98 ties; 56.68%"
+t3c,3ba3eef,final DEF,0.225,0,0.100,1 edge,0,691785,"dropped: 3ba3eef with the repair on the global routes, which split the shared ties again; 56.96%"
+t4,3ba3eef,final DEF,0.224,0,0.087,0,0,683151,scan enable leaves sg13g2_buf_1; 56.62%
+t5,e037805,final DEF,0.253,0,0.087,0,0,682167,clock tree without a distance between buffers; 56.58%; taken back in 9633039
+t6a,c85734d,final DEF,0.190,0,0.098,3 edges,0,679767,setup repair gives slack beyond the margin back as area; 56.48%
+t6b,c85734d,final DEF,0.195,0,0.084,1 edge,0,680438,dropped: slack spending from global placement on; 124 hold ECO cells; 56.51%
+t6c,c85734d,final DEF,0.183,0,0.100,2 edges,0,680569,c85734d with CTS_BUF_DISTANCE=160; 56.51%
+before-2.1,035d8d8,final DEF,0.226,0,0.100,8 edges,0,698635,"2.1 RTL on 2.0's flow, LAGS 8: routed utilization 57.24%, floorplan check would fail by 5896 um2. LAGS 16 in the same run: 56.89%, 909198 um2, setup 0.221, hold 0.100"
+g21-1,91b7ea7,final GDS,0.180,0,0.091,4 edges,0,686498,"2.1 LAGS 8: 56.75%; make fill-timing failed hold -0.029 ns (slow, func, vid_data[6] to first_half[6]). LAGS 16: 56.39%, 894717 um2, setup 0.158"
+t7,91b7ea7,final GDS,0.184,0,0.101,,0,690700,"2.1 LAGS 8, 91b7ea7 with a hold repair on the global routes and the ties shared before it (not committed): ties split again; 56.92%; fill timing met"
+g21-2,7cc6fec,final GDS; sign-off parasitics slack clocks electrical power ir,0.205,0,0.094,4 edges,0,686128,"2.1 LAGS 8: 56.74%; sign-off electrical failed 9 clock-gate SCE pins at 2.85 ns slew; core power 19.75 mW; sign-off figures. LAGS 16: 56.41%, 895343 um2, fill timing met"
+g21-3,2e9c76d,final GDS; sign-off parasitics slack clocks electrical power ir,0.144,0,0.095,3 edges,0,686400,"2.1 LAGS 8: 56.75%, the six groups passed, core 19.46 mW. LAGS 16: 56.42%, groups passed, setup +0.052 ns at the las_data[2] output budget; sign-off figures"
+t9,2e9c76d,final DEF,0.115,0,0.099,,0,686573,"2.1 LAGS 8 without slack spending: 56.75%. LAGS 16 (t9l): 56.52%, setup 0.061"
+t10,2e9c76d,final DEF,0.217,0,0.098,2 edges,0,687300,"2.1 LAGS 8 with CTS_BUF_DISTANCE=160: 56.78%, layout of 9633039. LAGS 16 (t10l): 56.40%, setup 0.139"
+g21-4,9633039,final GDS; sign-off parasitics slack clocks electrical power ir,0.235,0,-0.032,2 edges,0,687300,"2.1 LAGS 8: sign-off slack failed shift hold at the slow corner, vid_data[3] to chain 3's first flop (a line-store capture flop behind its gate); sign-off figures"
+g21-6,c048556,final GDS,0.153,0,0.100,,0,688510,"2.1 LAGS 8 with a full timing repair on the global routes: 56.83%. LAGS 16: 56.46%, setup 0.039 (lag_sum[4][30])"
+t11,c048556,final DEF,0.167,0,0.102,,0,691203,2.1 LAGS 8 without slack spending: 56.94%. LAGS 16 (t11l): 56.70%
+t12,c048556,final DEF,0.104,0,0.102,,0,688151,"2.1 LAGS 8 without slack spending on the global routes: 56.82%. LAGS 16 (t12l): 56.53%, setup 0.139"
+g21-final,200285d,final GDS; sign-off parasitics slack clocks electrical power ir; own checks; equivalence,0.079,0,0.093,5 edges,0,685642,"2.1 LAGS 8: routed utilization 56.72% (floorplan check passed, 7097 um2 left); the six groups passed; core power 19.80 mW; every own check passed; fill timing +0.096 ns with fill; sign-off figures"
+g21-final-lags16,200285d,final GDS; sign-off parasitics slack clocks electrical power ir; own checks; equivalence,0.167,0,0.081,6 edges,0,896422,"2.1 LAGS 16: routed utilization 56.45% (floorplan check passed, 15982 um2 left); the six groups passed; core power 21.09 mW; every own check passed; fill timing +0.106 ns with fill; sign-off figures"
+growth-20,200285d,final DEF,0.179,0,0.100,5 edges,0,680102,"200285d's flow on 2.0's RTL: 56.50%, growth +18.70% (20.86% at growth-base)"
