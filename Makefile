@@ -252,8 +252,8 @@ $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
 # Sign-off of each level's final layout, followed by the own checks of that
-# layout, the gating proof of its netlist and the reduction paths. The own
-# checks run whatever the sign-off says, and the verdict line is kept beside
+# layout, the gating proof of its netlist, the reduction paths and the unit
+# benches. The own checks run whatever the sign-off says, and the verdict line is kept beside
 # the output folder, which every sign-off empties. make equivalence writes
 # the final netlist that the scan and reset simulations read. make signoff
 # runs every level of LEVELS, one after the other.
@@ -274,12 +274,14 @@ signoff-level: final equivalence
 	  signoff=$$?; \
 	  $(MAKE) --no-print-directory layout-checks FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v; \
 	  own=$$?; \
-	  $(MAKE) -k --no-print-directory gating-proof reduction-paths > $(CHECKS_OUT)/proof_paths.log 2>&1; \
+	  $(MAKE) -k --no-print-directory gating-proof reduction-paths unit-benches UNIT_DIR=$(FLOW_BUILD)/unit \
+	    > $(CHECKS_OUT)/proof_paths.log 2>&1; \
 	  proof=$$?; \
-	  grep -E '^(gating_proof: |Verdict: |reduction_paths: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
+	  grep -E '^(gating_proof: |Verdict: |reduction_paths: |mbist_requests: |loop_filter: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
 	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \
-	  proofs=$$(test $$proof -eq 0 && echo "gating proof and reduction paths passed" || echo "gating proof or reduction paths failed"); \
+	  proofs=$$(test $$proof -eq 0 && echo "gating proof, reduction paths and unit benches passed" \
+	    || echo "gating proof, reduction paths or unit benches failed"); \
 	  echo "$(SIGNOFF_CONFIG): $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt), $$proofs" | tee $(SIGNOFF_OUT).verdict; \
 	  test $$signoff -eq 0 -a $$own -eq 0 -a $$proof -eq 0
 
