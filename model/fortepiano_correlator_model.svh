@@ -20,6 +20,7 @@ class fortepiano_correlator_model;
   logic [27:0] corr_phase;
   logic [15:0] corr_nl;
   bit [2:0] accepted_status;
+  bit [2:0] ambiguous_status;
   logic [15:0] residual_status;
 
   function new();
@@ -40,6 +41,7 @@ class fortepiano_correlator_model;
     corr_phase = 0;
     corr_nl = 0;
     accepted_status = 0;
+    ambiguous_status = 0;
     residual_status = 0;
   endfunction
 
@@ -81,19 +83,23 @@ class fortepiano_correlator_model;
   endfunction
 
   function pair_result_t finish_pair(int grid, bit grid_valid, bit lock_fell, bit loop_en,
-                                     int min_peak, logic [15:0] loop_gains);
+                                     int min_peak, int ambiguity, logic [15:0] loop_gains);
     pair_result_t r;
     sums_t sums;
     longint third[LAGS];
     peak_t peak;
 
     r.measured = forward_valid && reverse_complete && grid_valid && !lock_fell;
+    r.passed = 0;
     r.accepted = 0;
+    r.ambiguous = 0;
+    r.second_found = 0;
     r.rp = 0;
     r.rn = 0;
     foreach (r.lstar[t]) begin
       r.lstar[t] = 0;
       r.lag[t] = 0;
+      r.second[t] = 0;
     end
     foreach (r.s[t, l]) r.s[t][l] = 0;
 
@@ -102,14 +108,19 @@ class fortepiano_correlator_model;
       r.s = sums.s;
       for (int t = 0; t < 3; t++) begin
         for (int l = 0; l < LAGS; l++) third[l] = sums.s[t][l];
-        peak = peak_pick(third, min_peak);
+        peak = peak_pick(third, min_peak, ambiguity);
+        r.passed[t] = peak.passed;
         r.accepted[t] = peak.accepted;
+        r.ambiguous[t] = peak.ambiguous;
+        r.second_found[t] = peak.second_found;
+        r.second[t] = peak.second;
         r.lstar[t] = peak.lstar;
         r.lag[t] = peak.lag;
       end
       r.rp = r.lag[1] - grid;
       r.rn = ((r.lag[0] + r.lag[2]) >>> 1) - r.lag[1];
       accepted_status = r.accepted;
+      ambiguous_status = r.ambiguous;
     end
 
     // Residuals and filters

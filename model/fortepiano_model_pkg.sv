@@ -13,16 +13,18 @@
 //     luma(rgb), gradient_point(y0..y3, fwd)   luminance and gradient point
 //     mul(a, b), mul_dropped(a, b)             truncated product (a*b - D)/64 and D
 //     lag_sums(r, f)                           sums_t: S[3][LAGS], r and f by forward position
-//     peak_pick(s, min_peak)                   peak_t: accepted, lstar, lag (Q8)
+//     peak_pick(s, min_peak, ambiguity)        peak_t: passed, accepted, ambiguous, lstar, lag (Q8),
+//                                              second_found and second (S2)
 //     grid_lag(inc, f_fwd, f_rev)              grid offset in Q8 points
 //     saturate(x, bits), pi_update(state, r, kp, ki, bits)
 //
 //   fortepiano_position_model, cycle-exact per clk_core rising edge:
 //     reset()                                  core reset state; the next edge is a sample slot
-//     set_controls(gain, phase_offset, loop_gains)   at the control load, after that edge's step
-//       GAIN and PHASE_OFFSET are copied at the next pair start, LOOP_GAINS at the edge that
-//       ends the first cycle of the next sweep. Both copies take the request from before their
-//       edge, so a request made at the edge of a load point waits for the next one.
+//     set_controls(gain, phase_offset, loop_gains, min_peak, ambiguity)
+//       at the control load, after that edge's step. GAIN and PHASE_OFFSET are copied at the
+//       next pair start, LOOP_GAINS, MIN_PEAK and AMBIGUITY at the edge that ends the first
+//       cycle of the next sweep. Every copy takes the request from before its edge, so a
+//       request made at the edge of a load point waits for the next one.
 //     reset_controls()                         control values back to reset (rst_n only)
 //     set_loop_outputs(corr_phase, corr_nl)    held at the next pair start, applied at the one after
 //     step(mir_zc, mir_lock) -> position_step_t
@@ -37,9 +39,10 @@
 //   fortepiano_correlator_model, per pair:
 //     reset()
 //     add_sample(rgb, forward, first, last, lock)   every window sample, in order
-//     finish_pair(grid_lag, grid_valid, lock_fell, loop_en, min_peak, loop_gains) -> pair_result_t
-//       after the reverse window's last sample; updates the PI filters and the status fields
-//       accepted_status, residual_status, corr_phase, corr_nl
+//     finish_pair(grid_lag, grid_valid, lock_fell, loop_en, min_peak, ambiguity, loop_gains)
+//       -> pair_result_t, after the reverse window's last sample, with the filter's copies of
+//       that sample's step; updates the PI filters and the status fields accepted_status,
+//       ambiguous_status, residual_status, corr_phase, corr_nl
 //
 //   fortepiano_line_store_model, slot policy at line granularity:
 //     reset(), line_start(line_id), pixels(count), line(line_id, pixel_count)
@@ -81,6 +84,10 @@ package fortepiano_model_pkg;
   localparam logic [15:0] LOOP_GAINS_RESET = 16'h019B;
   localparam logic [15:0] PHASE_OFFSET_RESET = 16'h0000;
   localparam int MIN_PEAK_RESET = 1;
+  localparam int AMBIGUITY_RESET = 0;
+
+  // Ambiguity ratio N/128 for each AMBIGUITY code
+  localparam int AMBIGUITY_N [1:7] = '{64, 80, 96, 104, 112, 120, 124};
 
   typedef struct {
     int s;
@@ -100,7 +107,11 @@ package fortepiano_model_pkg;
   } sums_t;
 
   typedef struct {
+    bit passed;
     bit accepted;
+    bit ambiguous;
+    bit second_found;
+    longint second;
     int lstar;
     int lag;
   } peak_t;
@@ -140,6 +151,8 @@ package fortepiano_model_pkg;
     logic [31:0] phase;
     logic [31:0] inc;
     logic [15:0] loop_gains;
+    logic [7:0]  min_peak;
+    logic [2:0]  ambiguity;
     logic [27:0] corr_phase_applied;
     logic [15:0] corr_nl_applied;
     bit strobe;
@@ -149,7 +162,11 @@ package fortepiano_model_pkg;
   typedef struct {
     bit measured;
     longint s[3][LAGS];
+    bit [2:0] passed;
     bit [2:0] accepted;
+    bit [2:0] ambiguous;
+    bit [2:0] second_found;
+    longint second[3];
     int lstar[3];
     int lag[3];
     int rp;
@@ -330,7 +347,14 @@ package fortepiano_model_pkg;
   endfunction
 
   // Peak pick and interpolation
-  function automatic peak_t peak_pick(longint s[LAGS], int min_peak);
+  function automatic bit secondary_peak(longint s[LAGS], int lstar, int l);
+    if (l - lstar < 2 && lstar - l < 2) return 0;
+    if (l > 0 && s[l] < s[l - 1]) return 0;
+    if (l < LAGS - 1 && s[l] < s[l + 1]) return 0;
+    return 1;
+  endfunction
+
+  function automatic peak_t peak_pick(longint s[LAGS], int min_peak, int ambiguity);
     peak_t r;
     longint a;
     longint b;
@@ -338,11 +362,30 @@ package fortepiano_model_pkg;
     r.lstar = 0;
     for (int l = 1; l < LAGS; l++)
       if (s[l] > s[r.lstar]) r.lstar = l;
+
+    // Largest secondary peak
+    r.second_found = 0;
+    r.second = 0;
+    for (int l = 0; l < LAGS; l++)
+      if (secondary_peak(s, r.lstar, l) && (!r.second_found || s[l] > r.second)) begin
+        r.second_found = 1;
+        r.second = s[l];
+      end
+
+    r.passed = 0;
     r.accepted = 0;
+    r.ambiguous = 0;
     r.lag = 0;
     if (r.lstar < 1 || r.lstar > LAGS - 2) return r;
     if (!(s[r.lstar] > s[r.lstar + 1])) return r;
     if (s[r.lstar] < longint'(min_peak) * (64'sd1 <<< 20)) return r;
+    r.passed = 1;
+    if (ambiguity != 0 && r.second_found &&
+        128 * r.second >= longint'(AMBIGUITY_N[ambiguity]) * s[r.lstar]) begin
+      r.ambiguous = 1;
+      return r;
+    end
+
     a = s[r.lstar - 1];
     b = s[r.lstar];
     c = s[r.lstar + 1];

@@ -20,14 +20,18 @@ class fortepiano_position_model;
   bit slot_next;
   longint cycle;
 
-  // Ring values, the scan law's copies taken at pair start and the filter's copy of LOOP_GAINS
-  // taken one edge after each sweep start
+  // Ring values, the scan law's copies taken at pair start and the filter's copies of
+  // LOOP_GAINS, MIN_PEAK and AMBIGUITY taken one edge after each sweep start
   logic [15:0] gain_request;
   logic [15:0] phase_offset_request;
   logic [15:0] loop_gains_request;
+  logic [7:0]  min_peak_request;
+  logic [2:0]  ambiguity_request;
   logic [15:0] gain;
   logic [15:0] phase_offset;
   logic [15:0] loop_gains;
+  logic [7:0]  min_peak;
+  logic [2:0]  ambiguity;
   bit sweep_started;
 
   // Corrections: filter output, held copy, applied copy
@@ -62,6 +66,8 @@ class fortepiano_position_model;
     gain_request = GAIN_RESET;
     phase_offset_request = PHASE_OFFSET_RESET;
     loop_gains_request = LOOP_GAINS_RESET;
+    min_peak_request = 8'(MIN_PEAK_RESET);
+    ambiguity_request = 3'(AMBIGUITY_RESET);
     reset();
   endfunction
 
@@ -85,6 +91,8 @@ class fortepiano_position_model;
     gain = GAIN_RESET;
     phase_offset = PHASE_OFFSET_RESET;
     loop_gains = 0;
+    min_peak = 0;
+    ambiguity = 0;
     sweep_started = 0;
     corr_phase_out = 0;
     corr_nl_out = 0;
@@ -112,13 +120,18 @@ class fortepiano_position_model;
     gain_request = GAIN_RESET;
     phase_offset_request = PHASE_OFFSET_RESET;
     loop_gains_request = LOOP_GAINS_RESET;
+    min_peak_request = 8'(MIN_PEAK_RESET);
+    ambiguity_request = 3'(AMBIGUITY_RESET);
   endfunction
 
   function void set_controls(logic [15:0] new_gain, logic [15:0] new_phase_offset,
-                             logic [15:0] new_loop_gains);
+                             logic [15:0] new_loop_gains, logic [7:0] new_min_peak,
+                             logic [2:0] new_ambiguity);
     gain_request = new_gain;
     phase_offset_request = new_phase_offset;
     loop_gains_request = new_loop_gains;
+    min_peak_request = new_min_peak;
+    ambiguity_request = new_ambiguity;
   endfunction
 
   function void set_loop_outputs(logic [27:0] corr_phase, logic [15:0] corr_nl);
@@ -147,9 +160,12 @@ class fortepiano_position_model;
     cycle++;
     slot = slot_next;
 
-    // The filter's copy loads on the edge after a turnaround
-    if (sweep_started)
+    // The filter's copies load on the edge after a turnaround
+    if (sweep_started) begin
       loop_gains = loop_gains_request;
+      min_peak = min_peak_request;
+      ambiguity = ambiguity_request;
+    end
 
     edge_event = zc2 && low_cycles >= ZC_LOW_MIN;
     err = longint'($signed(phase));
@@ -247,6 +263,8 @@ class fortepiano_position_model;
     r.phase = phase;
     r.inc = inc;
     r.loop_gains = loop_gains;
+    r.min_peak = min_peak;
+    r.ambiguity = ambiguity;
     r.corr_phase_applied = corr_phase_applied;
     r.corr_nl_applied = corr_nl_applied;
     return r;
