@@ -109,10 +109,15 @@ module fortepiano_tb;
   localparam int      LAG_SWEEP_LIMIT = 512 * ((POINT_UNITS * (LAGS / 2) + 511) / 512);
   localparam int      LAG_SWEEP_STEPS = 2 * LAG_SWEEP_LIMIT / 512 + 1;
 
-  // Grating whose period at the line centre spans PERIODIC_POINTS, with GAIN at reset and the
-  // mirror at 18 kHz
+  // Grating whose period at the line centre spans grating_points (LAGS/2 - 1 unless given),
+  // with GAIN at reset and the mirror at 18 kHz
   localparam int      PERIODIC_POINTS = LAGS / 2 - 1;
   localparam real     CENTRE_PIXELS_PER_POINT = 3.378;
+
+  // Scan angle per point at 18 kHz, and the forward point at the line centre, for placing
+  // bars at the centre of each third
+  localparam real     POINT_RADIANS = 6.2831853 * 8.0 * INC_RESET / 4294967296.0;
+  localparam real     CENTRE_POINT = 164.625;
 
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
@@ -140,6 +145,7 @@ module fortepiano_tb;
   localparam int PATTERN_BLACK = 3;
   localparam int PATTERN_SMOOTH = 4;
   localparam int PATTERN_PERIODIC = 5;
+  localparam int PATTERN_BARS = 6;
   localparam int RAMP_PIXELS = 6;
 
   localparam int LAND_NOW = 0;
@@ -173,7 +179,8 @@ module fortepiano_tb;
   localparam int F_CORR_PHASE = 10;
   localparam int F_CORR_NL = 11;
   localparam int F_RESIDUAL = 12;
-  localparam int FIELDS = 13;
+  localparam int F_AMBIGUOUS = 13;
+  localparam int FIELDS = 14;
 
   // ------------------------------------------------------------------
   // Run settings
@@ -187,6 +194,10 @@ module fortepiano_tb;
   int    fault_profile_bit;
   int    fault_profile_value;
   int    timeout_us;
+  int    grating_points;
+  int    bar_count;
+  bit    ratio_log;
+  string current_test;
 
   // ------------------------------------------------------------------
   // Bookkeeping
@@ -296,14 +307,11 @@ module fortepiano_tb;
     return core_control[0][1];
   endfunction
 
-  function automatic int core_min_peak();
-    return int'(core_control[0][15:8]);
-  endfunction
-
   // ------------------------------------------------------------------
   // Lines sent by the host
 
   logic [23:0] sent_lines [HISTORY][LINE_PIXELS];
+  int          sent_patterns [HISTORY];
   int          next_line_id;
   int          video_pattern;
   int          edge_positions [$];
@@ -391,7 +399,12 @@ module fortepiano_tb;
         blue = 8'(line_id);
       end
       PATTERN_PERIODIC: begin
-        red = 8'(128 + 100.0 * $sin(6.2831853 * x / (PERIODIC_POINTS * CENTRE_PIXELS_PER_POINT)));
+        red = 8'(128 + 100.0 * $sin(6.2831853 * x / (grating_points * CENTRE_PIXELS_PER_POINT)));
+        green = red;
+        blue = 8'(line_id);
+      end
+      PATTERN_BARS: begin
+        red = 8'(bars_level(x));
         green = red;
         blue = 8'(line_id);
       end
@@ -407,6 +420,25 @@ module fortepiano_tb;
       end
     endcase
     return {red, green, blue};
+  endfunction
+
+  // bar_count raised-cosine bars, grating_points apart in the points of each third's centre,
+  // on a flat ground around each third's centre. Their lag sums have a secondary peak of
+  // about (bar_count - 1) / bar_count of the peak.
+  function automatic real bars_level(int x);
+    for (int t = 0; t < 3; t++) begin
+      real angle;
+      real centre;
+      real spacing;
+      real u;
+      angle = POINT_RADIANS * (110.0 * t + 54.5 - CENTRE_POINT);
+      centre = 423.5 + 448.0 * $sin(angle);
+      spacing = grating_points * CENTRE_PIXELS_PER_POINT * $cos(angle);
+      u = (x - centre) / spacing + bar_count / 2.0;
+      if (u >= 0.0 && u < bar_count)
+        return 40.0 + 90.0 * (1.0 - $cos(6.2831853 * u));
+    end
+    return 40.0;
   endfunction
 
   // Edges at least 24 pixels apart, in every third of the line
@@ -590,6 +622,7 @@ module fortepiano_tb;
     line_id = next_line_id;
     next_line_id++;
     timed_line_id = line_id;
+    sent_patterns[line_id % HISTORY] = video_pattern;
     for (int x = 0; x < LINE_PIXELS; x++)
       sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
     while ($realtime + 1.5 * video_period < timed_line_time)
@@ -734,6 +767,7 @@ module fortepiano_tb;
 
       line_id = next_line_id;
       next_line_id++;
+      sent_patterns[line_id % HISTORY] = video_pattern;
       for (int x = 0; x < LINE_PIXELS; x++)
         sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
       if (plan.kind != LINE_FULL)
@@ -843,6 +877,7 @@ module fortepiano_tb;
     set_status(F_DISCARDS, core_running ? store.discards : 0);
     set_status(F_LOCKED, core_running ? int'(step_now.locked) : 0);
     set_status(F_ACCEPTED, core_running ? int'(correlator.accepted_status) : 0);
+    set_status(F_AMBIGUOUS, core_running ? int'(correlator.ambiguous_status) : 0);
     set_status(F_CORR_PHASE, core_running ? int'(step_now.corr_phase_applied[27:12]) : 0);
     set_status(F_CORR_NL, core_running ? int'(step_now.corr_nl_applied) : 0);
     set_status(F_RESIDUAL, core_running ? int'(correlator.residual_status) : 0);
@@ -894,6 +929,7 @@ module fortepiano_tb;
       F_PASS: return "MBIST_PASS";
       F_REFUSED: return "MBIST_REFUSED";
       F_ACCEPTED: return "accepted thirds";
+      F_AMBIGUOUS: return "ambiguous thirds";
       F_FAIL: return "MBIST_FAIL";
       F_CORR_PHASE: return "CORR_PHASE";
       F_CORR_NL: return "CORR_NL";
@@ -918,6 +954,7 @@ module fortepiano_tb;
     read_fields[F_REFUSED] = int'(read_words[5][12]);
     read_fields[F_ACCEPTED] = int'(read_words[5][15:13]);
     read_fields[F_FAIL] = int'(read_words[6][9:0]);
+    read_fields[F_AMBIGUOUS] = int'(read_words[6][15:13]);
     read_fields[F_CORR_PHASE] = int'(read_words[7]);
     read_fields[F_CORR_NL] = int'(read_words[8]);
     read_fields[F_RESIDUAL] = int'(read_words[9]);
@@ -940,6 +977,9 @@ module fortepiano_tb;
         if (read_words[w] !== loads[loads.size() - 1].control[63 - 16 * w -: 16])
           fail($sformatf("ring readback word %0d is %04h, written %04h", w, read_words[w],
                          loads[loads.size() - 1].control[63 - 16 * w -: 16]));
+
+      if (read_words[6][12:10] != 3'b000)
+        fail($sformatf("status word 6 bits 12:10 read %03b, expected zero", read_words[6][12:10]));
 
       // Status words were captured at the load before
       if (loads.size() >= 2 && loads[loads.size() - 2].snapshot_taken) begin
@@ -1404,7 +1444,8 @@ module fortepiano_tb;
     position.reset();
     correlator.reset();
     store.reset();
-    position.set_controls(model_control[1], model_control[3], model_control[2]);
+    position.set_controls(model_control[1], model_control[3], model_control[2], model_control[0][15:8],
+                          model_control[0][7:5]);
     pad_queue.delete();
     sweep_now.blank = 1;
     sweep_now.repeat_line = 0;
@@ -1565,6 +1606,14 @@ module fortepiano_tb;
     bit          blank;
 
     blank = sweep_now.blank;
+    if (s.smp.forward && s.smp.sample % 4 == 0)
+      forward_positions[s.smp.sample / 4] = 256 * s.smp.idx + s.smp.frac;
+    if (s.smp.first) begin
+      if (s.smp.forward)
+        forward_pattern = blank ? PATTERN_BLACK : sent_patterns[sweep_now.line_id % HISTORY];
+      else
+        reverse_pattern = blank ? PATTERN_BLACK : sent_patterns[sweep_now.line_id % HISTORY];
+    end
     rgb = blank ? 24'h0 : expected_sample(sweep_now.line_id, s.smp.idx, s.smp.frac);
     wanted.doubtful = doubt_active;
     wanted.alt_valid = 0;
@@ -1625,6 +1674,84 @@ module fortepiano_tb;
     finish_window(s);
   endfunction
 
+  // Ratio log: one line for each third that passes the three rules of 2.0, with the sums, the
+  // secondary peak S2 and, for periodic content, the period in the points of that third
+  int forward_positions [POINTS];
+  int forward_pattern;
+  int reverse_pattern;
+
+  function automatic string pattern_name(int pattern);
+    case (pattern)
+      PATTERN_WORKLOAD: return "workload";
+      PATTERN_PAIRED: return "paired";
+      PATTERN_FULL_SCALE: return "full_scale";
+      PATTERN_BLACK: return "black";
+      PATTERN_SMOOTH: return "smooth";
+      PATTERN_PERIODIC: return $sformatf("grating:%0d", grating_points);
+      default: return $sformatf("bars:%0d:%0d", bar_count, grating_points);
+    endcase
+  endfunction
+
+  // Period in the points of third t. A bar group is laid out in those points, and the grating's
+  // period in pixels is fixed, so its period in points follows the pitch of the forward
+  // positions over the middle of the third.
+  function automatic real third_period(int t);
+    real pitch;
+    pitch = real'(forward_positions[110 * t + 100] - forward_positions[110 * t + 10]) / (90.0 * 256.0);
+    if (forward_pattern == PATTERN_BARS)
+      return real'(grating_points);
+    if (pitch <= 0.0)
+      return 0.0;
+    return grating_points * CENTRE_PIXELS_PER_POINT / pitch;
+  endfunction
+
+  // The true lag, in Q8 points, follows from the grid offset, PHASE_OFFSET and the applied
+  // phase correction as in doc/spec.rst (Capture range), since every line carries the same
+  // content. The nonlinearity correction is left out.
+  function automatic void log_ratios(pair_result_t result, position_step_t s);
+    longint true_lag;
+    if (!result.measured)
+      return;
+    true_lag = longint'(s.smp.grid_lag) -
+               (64 * (longint'($signed(position.phase_offset)) * 4096 + longint'($signed(s.corr_phase_applied)))) /
+               longint'(s.inc);
+    for (int t = 0; t < 3; t++) begin
+      string  line;
+      string  content;
+      int     lstar;
+      longint a;
+      longint b;
+      longint c;
+      if (!result.passed[t])
+        continue;
+      lstar = result.lstar[t];
+      a = result.s[t][lstar - 1];
+      b = result.s[t][lstar];
+      c = result.s[t][lstar + 1];
+      content = pattern_name(forward_pattern);
+      if (reverse_pattern != forward_pattern)
+        content = {content, "/", pattern_name(reverse_pattern)};
+      line = $sformatf("RATIO test=%s lags=%0d content=%s pair=%0d offset=%0d third=%0d lstar=%0d lag=%0d peak=%0d",
+                       current_test, LAGS, content, pair_number, int'($signed(position.phase_offset)), t, lstar,
+                       (lstar - LAGS / 2) * 256 + int'((128 * (c - a)) / (2 * b - a - c)), b);
+      line = {line, $sformatf(" true_lag=%0d", true_lag)};
+      if (!result.second_found[t])
+        line = {line, " second=none ratio=none"};
+      else if (b > 0)
+        line = {line, $sformatf(" second=%0d ratio=%0.5f", result.second[t], real'(result.second[t]) / real'(b))};
+      else
+        line = {line, $sformatf(" second=%0d ratio=none", result.second[t])};
+      if (forward_pattern == PATTERN_PERIODIC || forward_pattern == PATTERN_BARS)
+        line = {line, $sformatf(" period=%0.3f", third_period(t))};
+      else
+        line = {line, " period=none"};
+      line = {line, $sformatf(" sums=%0d", result.s[t][0])};
+      for (int l = 1; l < LAGS; l++)
+        line = {line, $sformatf(",%0d", result.s[t][l])};
+      $display("%s", line);
+    end
+  endfunction
+
   function automatic void feed_correlator(logic [23:0] rgb, held_sample_t held);
     correlator.add_sample(rgb, held.forward, held.first, held.last, held.lock);
   endfunction
@@ -1634,12 +1761,14 @@ module fortepiano_tb;
       pair_result_t result;
       plant_profile_fault();
       result = correlator.finish_pair(s.smp.grid_lag, s.smp.grid_valid, s.smp.pair_lock_fell,
-                                      core_loop_en(), core_min_peak(), s.loop_gains);
+                                      core_loop_en(), int'(s.min_peak), int'(s.ambiguity), s.loop_gains);
       position.set_loop_outputs(result.corr_phase, result.corr_nl);
       pairs_finished++;
       if (result.measured)
         pairs_measured++;
       accepted_thirds_seen += int'(result.accepted[0]) + int'(result.accepted[1]) + int'(result.accepted[2]);
+      if (ratio_log)
+        log_ratios(result, s);
       pair_finished(result, s.smp.grid_lag);
     end
   endfunction
@@ -2031,7 +2160,8 @@ module fortepiano_tb;
     while (control_loads.size() > 0 && control_loads[0].edge_time < last_posedge + 1.0) begin
       model_control = control_loads[0].words;
       void'(control_loads.pop_front());
-      position.set_controls(model_control[1], model_control[3], model_control[2]);
+      position.set_controls(model_control[1], model_control[3], model_control[2], model_control[0][15:8],
+                          model_control[0][7:5]);
     end
 
     update_status();
@@ -3197,8 +3327,8 @@ module fortepiano_tb;
     check_second_peak();
 
     // Two periods below: third 1 accepted on an alias one or two periods above the true lag
-    period_units = PERIODIC_POINTS * POINT_UNITS;
-    period_q8 = PERIODIC_POINTS * 256;
+    period_units = grating_points * POINT_UNITS;
+    period_q8 = grating_points * 256;
     phase_offset_step(2 * period_units);
     wait_step_pairs(2);
     read_status();
@@ -3223,6 +3353,29 @@ module fortepiano_tb;
     poll_status(2);
   endtask
 
+  // A grating, or a group of bars, at zero gains while PHASE_OFFSET steps the true lag across
+  // the window and two periods beyond either end, so that the ratio log sees the thirds paired
+  // and one and two periods off
+  function automatic int grating_sweep_limit();
+    int limit;
+    limit = 512 * ((POINT_UNITS * (LAGS / 2 + 2 * grating_points) + 511) / 512);
+    return (limit > 32256) ? 32256 : limit;
+  endfunction
+
+  task automatic run_grating();
+    bring_up((bar_count > 0) ? PATTERN_BARS : PATTERN_PERIODIC);
+    control_word[2] = 16'h0000;
+    configure(1, 1);
+    wait_locked();
+    for (int offset = -grating_sweep_limit(); offset <= grating_sweep_limit(); offset += 512) begin
+      control_word[3] = 16'(offset);
+      poll_pair_end();
+      poll_pair_end();
+    end
+    poll_status(2);
+    note($sformatf("%s swept over PHASE_OFFSET +-%0d", pattern_name(video_pattern), grating_sweep_limit()));
+  endtask
+
   // PHASE_OFFSET units between the pairing now and the one noted while paired
   function automatic int pairing_error();
     return signed_word(last_status[F_CORR_PHASE]) + int'($signed(control_word[3])) - pairing_value;
@@ -3240,10 +3393,10 @@ module fortepiano_tb;
       lstar = pair_log[n].result.lstar[1];
       peak = pair_log[n].result.s[1][lstar];
       alias_sum = 0;
-      if (lstar - PERIODIC_POINTS >= 0)
-        alias_sum = pair_log[n].result.s[1][lstar - PERIODIC_POINTS];
-      if (lstar + PERIODIC_POINTS < LAGS && pair_log[n].result.s[1][lstar + PERIODIC_POINTS] > alias_sum)
-        alias_sum = pair_log[n].result.s[1][lstar + PERIODIC_POINTS];
+      if (lstar - grating_points >= 0)
+        alias_sum = pair_log[n].result.s[1][lstar - grating_points];
+      if (lstar + grating_points < LAGS && pair_log[n].result.s[1][lstar + grating_points] > alias_sum)
+        alias_sum = pair_log[n].result.s[1][lstar + grating_points];
       note($sformatf("paired grating: third 1 peaks at lag %0d, alias %0d%% of the peak", lstar,
                      int'(100 * alias_sum / peak)));
       if (4 * alias_sum < 3 * peak)
@@ -3412,11 +3565,13 @@ module fortepiano_tb;
       "pair_load": return 2500;
       "loop_gains_load": return 2500;
       "periodic": return 1200 + 120 * settling_pairs(LOOP_GAINS_FAST);
+      "grating": return 1680 + 120 * (2 * grating_sweep_limit() / 512 + 1);
       default: return 1500;
     endcase
   endfunction
 
   task automatic run_test(string name);
+    current_test = name;
     case (name)
       "workload": run_workload();
       "resets": run_resets();
@@ -3432,6 +3587,7 @@ module fortepiano_tb;
       "pair_load": run_pair_load();
       "loop_gains_load": run_loop_gains_load();
       "periodic": run_periodic();
+      "grating": run_grating();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -3569,6 +3725,11 @@ module fortepiano_tb;
       fault_profile_value = 1;
     if (!$value$plusargs("then=%s", then_name))
       then_name = "";
+    if (!$value$plusargs("grating_period=%d", grating_points))
+      grating_points = PERIODIC_POINTS;
+    if (!$value$plusargs("bars=%d", bar_count))
+      bar_count = 0;
+    ratio_log = $test$plusargs("ratio_log");
     if (!$value$plusargs("pair_load_case=%d", pair_load_case))
       pair_load_case = -1;
     if (!$value$plusargs("timeout_us=%d", timeout_us))

@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+"""Ratio tables of the ambiguity rule from the bench's ratio logs (+ratio_log)."""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+PERIODIC = ("grating", "bars")
+
+
+def read_logs(folder, partial):
+    """RATIO lines of every run log in folder, each with the run it came from."""
+    thirds = []
+    failed = []
+    logs = sorted(glob.glob(os.path.join(folder, "run.*.log")))
+    if not logs:
+        sys.exit(f"ratio_table: no run logs in {folder}")
+    for path in logs:
+        run = os.path.basename(path)[len("run."):-len(".log")]
+        text = open(path).read()
+        if not re.search(r"^BENCH PASS$", text, re.M):
+            if not partial:
+                sys.exit(f"ratio_table: {path} does not end in BENCH PASS")
+            failed.append(run)
+        for line in text.splitlines():
+            if not line.startswith("RATIO "):
+                continue
+            fields = dict(item.split("=", 1) for item in line.split()[1:])
+            fields["run"] = run
+            fields["sums"] = [int(value) for value in fields["sums"].split(",")]
+            for key in ("lags", "pair", "offset", "third", "lstar", "lag", "true_lag", "peak"):
+                fields[key] = int(fields[key])
+            fields["ratio"] = 0.0 if fields["ratio"] == "none" else float(fields["ratio"])
+            fields["period"] = None if fields["period"] == "none" else float(fields["period"])
+            thirds.append(fields)
+    return logs, thirds, failed
+
+
+def kind(content):
+    parts = content.split("/")
+    periodic = [part for part in parts if part.split(":")[0] in PERIODIC]
+    if not periodic:
+        return "ordinary"
+    if len(parts) > 1:
+        return "transition"
+    return parts[0].split(":")[0]
+
+
+def peaks_in_window(third):
+    """Peaks of a periodic third whose nearest lag lies in the window, from its true lag."""
+    lags = third["lags"]
+    period = third["period"]
+    if not period:
+        return 0
+    centre = lags / 2 + third["true_lag"] / 256
+    if third["content"].startswith("bars:"):
+        reach = int(third["content"].split(":")[1]) - 1
+    else:
+        reach = int(lags / period) + 2
+    return sum(1 for k in range(-reach, reach + 1) if -0.5 <= centre + k * period < lags - 0.5)
+
+
+def aliases_in_window(third):
+    return peaks_in_window(third) >= 2
+
+
+def where(third):
+    return f"{third['run']}, pair {third['pair']}, third {third['third']}"
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    out = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        out.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    out.append(rule)
+    return out
+
+
+def level_section(lags, folder, logs, thirds, failed):
+    out = []
+    title = f"LAGS = {lags}"
+    out += [title, "-" * len(title), ""]
+    out.append(f"From {len(logs)} runs in {folder}, {len(thirds)} thirds that pass the three rules of 2.0.")
+    if failed:
+        out.append(f"Runs that failed, counted up to their failure: {', '.join(failed)}.")
+    out.append("")
+
+    # Ordinary content, by run
+    ordinary = [third for third in thirds if kind(third["content"]) == "ordinary"]
+    if not ordinary:
+        sys.exit(f"ratio_table: no ordinary content at LAGS = {lags}")
+    rows = []
+    for run in sorted({third["run"] for third in ordinary}):
+        own = [third for third in ordinary if third["run"] == run]
+        top = max(own, key=lambda third: third["ratio"])
+        middle = [third for third in own if third["third"] == 1]
+        middle_top = f"{max(third['ratio'] for third in middle):.4f}" if middle else "none"
+        rows.append([run, len(own), sum(1 for third in own if third["second"] != "none"),
+                     f"{top['ratio']:.4f}", f"{top['content']}, pair {top['pair']}, third {top['third']}",
+                     f"{top['peak'] / 1e6:.1f}", middle_top])
+    out += ["Ordinary content, largest S2 / S[l*] of each run, with the peak sum S[l*] of that third "
+            "and the largest ratio in third 1:", ""]
+    out += table(["Run", "Thirds", "With S2", "Largest ratio", "Where", "S[l*] (1e6)", "Third 1"], rows)
+    out.append("")
+    ratios = sorted(third["ratio"] for third in ordinary)
+    out.append(f"Ordinary thirds: {len(ratios)}, ratio at the 95th percentile {percentile(ratios, 95):.4f}, "
+               f"at the 99th {percentile(ratios, 99):.4f}.")
+    out.append("")
+    ordinary_top = max(ordinary, key=lambda third: third["ratio"])
+    ordinary_middle = max((third for third in ordinary if third["third"] == 1), key=lambda third: third["ratio"])
+
+    # Gratings, by period
+    gratings = [third for third in thirds if kind(third["content"]) == "grating"]
+    rows = []
+    grating_low = None
+    grating_middle = None
+    for points in sorted({int(third["content"].split(":")[1]) for third in gratings}):
+        own = [third for third in gratings if int(third["content"].split(":")[1]) == points]
+        row = [points, len(own)]
+        for position in ((1,), (0, 2)):
+            seen = [third for third in own if aliases_in_window(third) and third["third"] in position]
+            if seen:
+                low = min(seen, key=lambda third: third["ratio"])
+                row += [len(seen), f"{low['ratio']:.4f}", f"{low['run']}, pair {low['pair']}, third {low['third']}"]
+                if points <= lags // 2 and (grating_low is None or low["ratio"] < grating_low["ratio"]):
+                    grating_low = low
+                if points <= lags // 2 and position == (1,) and \
+                        (grating_middle is None or low["ratio"] < grating_middle["ratio"]):
+                    grating_middle = low
+            else:
+                row += [0, "none", ""]
+        single = [third for third in own if peaks_in_window(third) == 1]
+        row += [len(single), f"{max(third['ratio'] for third in single):.4f}" if single else "none"]
+        rows.append(row)
+    out += ["Gratings, by period at the line centre in points. The peaks of a third lie at its true lag "
+            "and whole periods of that third from it, and two aliases lie in the window when two of "
+            "them have their nearest lag in 0 to LAGS-1. The period of an outer third is its mean over "
+            "the third, and it runs from about 1.1 to 3 times the centre's period across the third, so "
+            "its aliases are smeared.", ""]
+    out += table(["Period", "Thirds", "Third 1, two aliases", "Smallest ratio", "Where",
+                  "Outer, two aliases", "Smallest ratio", "Where", "One peak only",
+                  "Largest ratio, one peak"], rows)
+    out.append("")
+
+    # Bar groups
+    bars = [third for third in thirds if kind(third["content"]) == "bars"]
+    rows = []
+    for content in sorted({third["content"] for third in bars}):
+        own = [third for third in bars if third["content"] == content and aliases_in_window(third)]
+        middle = [third for third in own if third["third"] == 1]
+        _, count, spacing = content.split(":")
+        cells = [count, spacing, len(own)]
+        for group in (middle, own):
+            if group:
+                cells.append(f"{min(t['ratio'] for t in group):.4f} to {max(t['ratio'] for t in group):.4f}")
+            else:
+                cells.append("none")
+        rows.append(cells)
+    if rows:
+        out += ["Groups of evenly spaced bars, with two of the group's peaks (at the true lag and whole "
+                "spacings from it, up to one less than the bars) in the window:", ""]
+        out += table(["Bars", "Spacing", "Thirds", "Ratio, third 1", "Ratio, every third"], rows)
+        out.append("")
+
+    transition = [third for third in thirds if kind(third["content"]) == "transition"]
+    if transition:
+        top = max(transition, key=lambda third: third["ratio"])
+        out.append(f"Pairs whose forward and reverse lines differ in content, one of them periodic, are left "
+                   f"out of both groups ({len(transition)} thirds, largest ratio {top['ratio']:.4f} in "
+                   f"{where(top)}).")
+        out.append("")
+
+    # Margins
+    figures = {}
+    for name, high, low in (("every third", ordinary_top, grating_low),
+                            ("third 1", ordinary_middle, grating_middle)):
+        out.append(f"{name.capitalize()}: largest ordinary ratio {high['ratio']:.4f} ({high['content']}, "
+                   f"{where(high)}).")
+        if low is None:
+            out.append(f"No grating of period 2 to {lags // 2} showed two aliases in the window.")
+            out.append("")
+            continue
+        out.append(f"{name.capitalize()}: smallest grating ratio, periods 2 to {lags // 2}, "
+                   f"{low['ratio']:.4f} ({low['content']}, {where(low)}).")
+        low_n = math.floor(128 * high["ratio"]) + 1
+        high_n = math.floor(128 * low["ratio"])
+        text = f"Margin {low['ratio'] - high['ratio']:.4f}"
+        if low_n <= high_n:
+            text += f", so N from {low_n} to {high_n} (R = N/128) separates the two groups."
+        else:
+            text += ", so no N separates the two groups."
+        out += [text, ""]
+        figures[name] = (high["ratio"], low["ratio"])
+    return out, figures
+
+
+def percentile(values, share):
+    return values[min(len(values) - 1, int(len(values) * share / 100))]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folders", nargs="+", help="folders of run logs, one per level")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--command", default="", help="the command that made the logs, for the header")
+    parser.add_argument("--partial", action="store_true", help="count failed runs up to their failure")
+    arguments = parser.parse_args()
+
+    out = [".. Generated by scripts/ratio_table.py from the bench's ratio logs; do not edit.", ""]
+    out += ["Ambiguity ratios", "================", ""]
+    if arguments.command:
+        out += [f"Logs made by ``{arguments.command}``.", ""]
+    out += ["Each third that passes the three rules of 2.0 is listed by the bench with its largest "
+            "secondary-peak sum S2 (doc/spec.rst, Peak pick). A third without S2 counts as ratio 0.", ""]
+    summary = []
+    for folder in arguments.folders:
+        logs, thirds, failed = read_logs(folder, arguments.partial)
+        levels = {third["lags"] for third in thirds}
+        if len(levels) != 1:
+            sys.exit(f"ratio_table: {folder} holds LAGS {sorted(levels)}")
+        lags = levels.pop()
+        section, figures = level_section(lags, folder, logs, thirds, failed)
+        out += section
+        summary.append((lags, figures))
+    out += ["Both levels", "-----------", ""]
+    for name in ("every third", "third 1"):
+        pairs = [figures[name] for _, figures in summary if name in figures]
+        if len(pairs) != len(summary):
+            continue
+        ordinary = max(pair[0] for pair in pairs)
+        grating = min(pair[1] for pair in pairs)
+        out.append(f"{name.capitalize()}: largest ordinary ratio {ordinary:.4f}, smallest grating ratio "
+                   f"{grating:.4f}, margin {grating - ordinary:.4f}.")
+        out.append("")
+    with open(arguments.out, "w") as f:
+        f.write("\n".join(out).rstrip() + "\n")
+
+
+if __name__ == "__main__":
+    main()
