@@ -283,6 +283,23 @@ signoff-level: final equivalence
 	  echo "$(SIGNOFF_CONFIG): $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt), $$proofs" | tee $(SIGNOFF_OUT).verdict; \
 	  test $$signoff -eq 0 -a $$own -eq 0 -a $$proof -eq 0
 
+# Ratio tables of the ambiguity rule, from the bench's ratio log (+ratio_log) on
+# every bench run, gratings of every period and groups of bars, at both levels.
+# The bench binaries come from the sign-off's bench check on the RTL.
+RATIO_JOBS ?= 4
+RATIO_DIR  ?= build/ratio
+
+.PHONY: ratio-table
+ratio-table:
+	signoff run signoff/fortepiano.toml -D build=build/flow --only bench -j $(RATIO_JOBS) --out $(RATIO_DIR)/bench8
+	signoff run signoff/fortepiano_lags16.toml -D build=build/fortepiano_lags16 --only bench -j $(RATIO_JOBS) \
+	  --out $(RATIO_DIR)/bench16
+	scripts/ratio_runs design.json $(RATIO_DIR)/bench8/bench/obj/bench $(RATIO_DIR)/logs8 $(RATIO_JOBS)
+	scripts/ratio_runs designs/fortepiano_lags16.json $(RATIO_DIR)/bench16/bench/obj/bench $(RATIO_DIR)/logs16 \
+	  $(RATIO_JOBS)
+	python3 scripts/ratio_table.py $(RATIO_DIR)/logs8 $(RATIO_DIR)/logs16 --out runs/ratio_table.rst \
+	  --command "make ratio-table"
+
 # Hand-off views of the chip, from the final layout and the sign-off's
 # parasitics as they stand. Nothing of the flow is rerun, and a missing
 # input fails its view.
