@@ -87,7 +87,7 @@ package fortepiano_model_pkg;
   localparam int AMBIGUITY_RESET = 0;
 
   // Ambiguity ratio N/128 for each AMBIGUITY code
-  localparam int AMBIGUITY_N [1:7] = '{64, 80, 96, 104, 112, 120, 124};
+  localparam int AMBIGUITY_N [1:7] = '{32, 48, 64, 80, 96, 112, 127};
 
   typedef struct {
     int s;
