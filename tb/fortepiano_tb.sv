@@ -196,6 +196,7 @@ module fortepiano_tb;
   int    timeout_us;
   int    grating_points;
   int    bar_count;
+  int    bar_last_percent;
   bit    ratio_log;
   string current_test;
 
@@ -312,6 +313,16 @@ module fortepiano_tb;
 
   logic [23:0] sent_lines [HISTORY][LINE_PIXELS];
   int          sent_patterns [HISTORY];
+
+  // For the ratio log: forward positions and line contents of the pair, and the last pair
+  // start at which the scan law's copies of GAIN or PHASE_OFFSET changed
+  int          forward_positions [POINTS];
+  int          forward_pattern;
+  int          reverse_pattern;
+  logic [15:0] scan_gain = GAIN_RESET;
+  logic [15:0] scan_phase_offset = PHASE_OFFSET_RESET;
+  int          scan_change_pair = -1;
+
   int          next_line_id;
   int          video_pattern;
   int          edge_positions [$];
@@ -424,7 +435,8 @@ module fortepiano_tb;
 
   // bar_count raised-cosine bars, grating_points apart in the points of each third's centre,
   // on a flat ground around each third's centre. Their lag sums have a secondary peak of
-  // about (bar_count - 1) / bar_count of the peak.
+  // about (bar_count - 1) / bar_count of the peak. With two bars and the last one at a share w
+  // of the first one's height, the ratio is about w / (1 + w^2).
   function automatic real bars_level(int x);
     for (int t = 0; t < 3; t++) begin
       real angle;
@@ -435,8 +447,10 @@ module fortepiano_tb;
       centre = 423.5 + 448.0 * $sin(angle);
       spacing = grating_points * CENTRE_PIXELS_PER_POINT * $cos(angle);
       u = (x - centre) / spacing + bar_count / 2.0;
-      if (u >= 0.0 && u < bar_count)
+      if (u >= 0.0 && u < bar_count - 1)
         return 40.0 + 90.0 * (1.0 - $cos(6.2831853 * u));
+      if (u >= bar_count - 1 && u < bar_count)
+        return 40.0 + 0.9 * bar_last_percent * (1.0 - $cos(6.2831853 * u));
     end
     return 40.0;
   endfunction
@@ -610,6 +624,7 @@ module fortepiano_tb;
   bit      timed_line_waiting;
   bit      video_paused;
   realtime timed_line_time;
+  bit      timed_line_exact;
   int      timed_line_forced;
   int      timed_line_id;
 
@@ -625,8 +640,15 @@ module fortepiano_tb;
     sent_patterns[line_id % HISTORY] = video_pattern;
     for (int x = 0; x < LINE_PIXELS; x++)
       sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
-    while ($realtime + 1.5 * video_period < timed_line_time)
-      host.launch(24'h0, 0, 0, 0);
+    // An exact line may start off the vid_clk grid, which one stretched low phase reaches
+    if (timed_line_exact) begin
+      while ($realtime + 3.5 * video_period < timed_line_time)
+        host.launch(24'h0, 0, 0, 0);
+      host.align(timed_line_time);
+    end else begin
+      while ($realtime + 1.5 * video_period < timed_line_time)
+        host.launch(24'h0, 0, 0, 0);
+    end
     start_event.arrival = timed_line_time + VIDEO_NOMINAL_NS;
     start_event.complete = 0;
     start_event.line_id = line_id;
@@ -654,6 +676,7 @@ module fortepiano_tb;
     else if (timed_line_forced == LINE_LOST)
       note($sformatf("line %0d launched from the vid_clk edge at %0.3f us, to be lost", line_id, timed_line_time / 1000.0));
     timed_line_time = 0;
+    timed_line_exact = 0;
     lines_sent++;
   endtask
 
@@ -1460,6 +1483,9 @@ module fortepiano_tb;
     lock_fall_cycle = -1;
     locked_before = 0;
     pair_number = -1;
+    scan_change_pair = -1;
+    scan_gain = GAIN_RESET;
+    scan_phase_offset = PHASE_OFFSET_RESET;
     if (mirror_restart && !mirror_started)
       mirror.start(mirror_restart_turn);
     mirror_started = 0;
@@ -1676,10 +1702,6 @@ module fortepiano_tb;
 
   // Ratio log: one line for each third that passes the three rules of 2.0, with the sums, the
   // secondary peak S2 and, for periodic content, the period in the points of that third
-  int forward_positions [POINTS];
-  int forward_pattern;
-  int reverse_pattern;
-
   function automatic string pattern_name(int pattern);
     case (pattern)
       PATTERN_WORKLOAD: return "workload";
@@ -1688,7 +1710,8 @@ module fortepiano_tb;
       PATTERN_BLACK: return "black";
       PATTERN_SMOOTH: return "smooth";
       PATTERN_PERIODIC: return $sformatf("grating:%0d", grating_points);
-      default: return $sformatf("bars:%0d:%0d", bar_count, grating_points);
+      default: return (bar_last_percent == 100) ? $sformatf("bars:%0d:%0d", bar_count, grating_points) :
+                      $sformatf("bars:%0d:%0d:%0d", bar_count, grating_points, bar_last_percent);
     endcase
   endfunction
 
@@ -1734,7 +1757,8 @@ module fortepiano_tb;
       line = $sformatf("RATIO test=%s lags=%0d content=%s pair=%0d offset=%0d third=%0d lstar=%0d lag=%0d peak=%0d",
                        current_test, LAGS, content, pair_number, int'($signed(position.phase_offset)), t, lstar,
                        (lstar - LAGS / 2) * 256 + int'((128 * (c - a)) / (2 * b - a - c)), b);
-      line = {line, $sformatf(" true_lag=%0d", true_lag)};
+      line = {line, $sformatf(" true_lag=%0d since_write=%0d", true_lag,
+                              (scan_change_pair < 0) ? -1 : pair_number - scan_change_pair)};
       if (!result.second_found[t])
         line = {line, " second=none ratio=none"};
       else if (b > 0)
@@ -2127,6 +2151,10 @@ module fortepiano_tb;
       if (step_now.pair_start) begin
         pair_number++;
         pair_start_times[pair_number] = last_posedge;
+        if (position.gain != scan_gain || position.phase_offset != scan_phase_offset)
+          scan_change_pair = pair_number;
+        scan_gain = position.gain;
+        scan_phase_offset = position.phase_offset;
       end
       if (verbose && step_now.edge_event)
         note($sformatf("edge event: phase before %0d, inc %05h, locked %0b", $signed(step_now.phase - step_now.inc),
@@ -2656,34 +2684,48 @@ module fortepiano_tb;
   localparam int EDGE_COARSE_PROBES = 8;
   localparam int EDGE_FINE_PROBES = 8;
 
+  // Sweep starts fall on the edges where the phase passes a quarter turn, counted here on the
+  // present increment, which the probe's few sweeps leave all but unchanged
+  function automatic realtime exact_sweep_start(int n);
+    longint distance;
+    distance = (64'h4000_0000 - longint'(step_now.phase)) & 64'h7FFF_FFFF;
+    if (distance == 0)
+      distance = 64'h8000_0000;
+    distance += n * 64'h8000_0000;
+    return last_posedge + real'((distance + longint'(step_now.inc) - 1) / longint'(step_now.inc)) * period_ns;
+  endfunction
+
+  // The probe's first pixel goes out exactly where its last one reaches the store offset_ns
+  // after a sweep start, so the offset that a probe shows is the one it aimed at
   task automatic probe_sweep_edge(input realtime offset_ns);
-    realtime starts [4];
     realtime first_launch;
-    int      count;
     int      probes_before;
     probes_before = edge_offsets.size();
     timed_line_requested = 1;
     wait (timed_line_waiting);
-    count = predicted_sweep_starts(starts);
-    for (int n = 0; n < count; n++) begin
-      first_launch = starts[n] + offset_ns - VIDEO_NOMINAL_NS - (LINE_PIXELS - 1) * 2.0 * host.half_period();
-      if (first_launch > $realtime + 2.0 * VIDEO_PERIOD_NS)
+    for (int n = 0; n < 4; n++) begin
+      first_launch = exact_sweep_start(n) + offset_ns - VIDEO_NOMINAL_NS -
+                     (LINE_PIXELS - 1) * 2.0 * host.half_period();
+      if (first_launch > $realtime + 4.0 * VIDEO_PERIOD_NS)
         break;
     end
     timed_line_forced = LINE_JUDGED;
-    timed_line_time = video_edge_after(first_launch - host.half_period());
+    timed_line_exact = 1;
+    timed_line_time = first_launch;
     wait (timed_line_time == 0);
     wait_sweeps(1);
     while (doubt_active)
       @(negedge clk_core);
     if (edge_offsets.size() == probes_before)
       note($sformatf("the line aimed %0.1f ns from a sweep start gave no doubtful sweep start", offset_ns));
+    else if (verbose)
+      note($sformatf("probe aimed at %0.2f cycles, completed %0.2f cycles from the sweep start", offset_ns / period_ns,
+                     edge_offsets[edge_offsets.size() - 1]));
   endtask
 
   task automatic sweep_edge_lines();
     real shown_last;
     real later_first;
-    int  jitter;
 
     // Only the probe lines are sent, so that no other complete line stands before them
     video_paused = 1;
@@ -2701,8 +2743,7 @@ module fortepiano_tb;
         break;
       if (k == EDGE_FINE_PROBES || shown_last < -1.0e8 || later_first > 1.0e8)
         break;
-      jitter = $urandom_range(0, 100);
-      probe_sweep_edge((shown_last + later_first) / 2.0 * period_ns + (jitter - 50) / 10.0);
+      probe_sweep_edge((shown_last + later_first) / 2.0 * period_ns);
     end
     video_paused = 0;
     note($sformatf("%0d lines completed near a sweep start: shown at it up to %0.2f cycles, from the next from %0.2f cycles",
@@ -3179,6 +3220,56 @@ module fortepiano_tb;
                    signed_word(last_status[F_CORR_PHASE])));
   endtask
 
+  // Settling after the step just inside the low end at the reset gains, checked on every pair
+  // from the pair that the recurrence gives, but not before pair 90, the bound of release 2.0.
+  // It takes over 100 pairs, so it stays out of the sign-off's runs.
+  localparam int SETTLE_RESET_LEAST = 90;
+  localparam int SETTLE_RESET_CHECKED = 10;
+
+  function automatic int settle_reset_pairs();
+    return (settling_pairs(LOOP_GAINS_RESET) > SETTLE_RESET_LEAST) ? settling_pairs(LOOP_GAINS_RESET) :
+           SETTLE_RESET_LEAST;
+  endfunction
+
+  task automatic run_settle_reset();
+    int last_over_bound;
+    int last_over_decay;
+    int residual;
+    make_edges();
+    bring_up(PATTERN_PAIRED);
+    wait_locked();
+    poll_status();
+    wait_pairs(2);
+    read_status();
+    note($sformatf("%0d lags, reset gains %04h: RESIDUAL checked from pair %0d after the step %0d", LAGS,
+                   LOOP_GAINS_RESET, settle_reset_pairs(), CAPTURE_INSIDE_LOW));
+
+    // Every pair read, so the chip's RESIDUAL is compared with the model's on each one
+    phase_offset_step(CAPTURE_INSIDE_LOW);
+    last_over_bound = 0;
+    last_over_decay = 0;
+    while (pairs_finished - step_pair_base < settle_reset_pairs() + SETTLE_RESET_CHECKED) begin
+      wait_pairs(1);
+      poll_status();
+      residual = signed_word(correlator.residual_status);
+      if (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)
+        last_over_bound = pairs_finished - step_pair_base;
+      if (residual > DECAY_BOUND_Q8 || residual < -DECAY_BOUND_Q8)
+        last_over_decay = pairs_finished - step_pair_base;
+      // The status just read was captured at the frame before, up to a pair earlier
+      if (pairs_finished - step_pair_base > settle_reset_pairs() &&
+          (last_status[F_ACCEPTED][1] != 1 || signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
+           signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8))
+        fail($sformatf("reset gains, pair %0d after the step: accepted %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
+                       pairs_finished - step_pair_base, last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
+                       CAPTURE_BOUND_Q8));
+    end
+    poll_status(2);
+    note($sformatf("reset gains: RESIDUAL within +-%0d from pair %0d and within +-%0d from pair %0d, over %0d pairs",
+                   CAPTURE_BOUND_Q8, last_over_bound + 1, DECAY_BOUND_Q8, last_over_decay + 1,
+                   pairs_finished - step_pair_base));
+  endtask
+
   // The host keeps CORR_PHASE + PHASE_OFFSET from its last good reading and, after a loss,
   // writes PHASE_OFFSET back to that less the CORR_PHASE that now holds
   int pairing_value;
@@ -3306,13 +3397,38 @@ module fortepiano_tb;
   // the window the peak pick sees more than one, of about equal height. With the loop at zero
   // gains the true lag follows PHASE_OFFSET alone. Two periods below the paired position the
   // true peak is beyond the window, where content without a period leaves every third
-  // unaccepted, and an alias inside it is accepted instead. The loop is then closed from there,
-  // and where it settles depends on the content, so that part is compared with the model only.
+  // unaccepted. With AMBIGUITY at 0, as in release 2.0, an alias inside it is accepted instead.
+  // At the recommended code third 1 is ambiguous there and when paired, so the corrections hold
+  // with the loop closed, and the loop resumes once the content is no longer periodic.
+  localparam int AMBIGUITY_RECOMMENDED = 2;
+
+  // Between the decisions of third 2 and third 1: the middle of the reverse sweep, about 440
+  // cycles after third 2 completes and 440 before third 1 does
+  localparam int REVERSE_MIDDLE_CYCLES = 1667;
+  localparam int THIRD_CYCLES = 880;
+
+  // Two bars whose lag sums put S2 / S[l*] of third 1 just below and just above the ratio of
+  // the recommended code, by the height of the second bar
+  localparam int BAR_BELOW_PERCENT = 40;
+  localparam int BAR_ABOVE_PERCENT = 58;
+  localparam real EDGE_RATIO_BAND = 0.1;
+  localparam int  LIMIT_PAIRS = 6;
+  localparam int  PAIRED_READS = 4;
+
   task automatic run_periodic();
     int period_units;
     int period_q8;
     int residual;
     int periods;
+    int corr_held;
+    int residual_held;
+    int pairing_held;
+    period_units = grating_points * POINT_UNITS;
+    period_q8 = grating_points * 256;
+
+    // Release 2.0's readings at AMBIGUITY 0: paired, third 1 accepted on the true peak, the
+    // alias nearly as high. Two periods below, third 1 accepted on an alias one or two periods
+    // above the true lag.
     bring_up(PATTERN_PERIODIC);
     control_word[2] = 16'h0000;
     wait_locked();
@@ -3325,10 +3441,6 @@ module fortepiano_tb;
                      last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
     note_pairing();
     check_second_peak();
-
-    // Two periods below: third 1 accepted on an alias one or two periods above the true lag
-    period_units = grating_points * POINT_UNITS;
-    period_q8 = grating_points * 256;
     phase_offset_step(2 * period_units);
     wait_step_pairs(2);
     read_status();
@@ -3342,15 +3454,265 @@ module fortepiano_tb;
       note($sformatf("grating two periods below the paired position: accepted %03b RESIDUAL %0d, alias %0d periods above the true lag",
                      last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), periods));
 
-    // Loop closed on the alias
+    // The aliases of the outer thirds moved CORR_NL, so the chip is reset before the readings at
+    // the recommended code. Paired, third 1 is ambiguous.
+    bring_up(PATTERN_PERIODIC);
+    control_word[0][7:5] = 3'(AMBIGUITY_RECOMMENDED);
+    control_word[2] = 16'h0000;
+    wait_locked();
+    poll_status();
+    wait_pairs(2);
+    held_reads("paired grating", PAIRED_READS);
+    note_pairing();
+
+    // Two periods below, where the true peak is beyond the window: ambiguous again
+    phase_offset_step(2 * period_units);
+    wait_step_pairs(2);
+    read_status();
+    check_third_one("grating two periods below the paired position", 0, 1);
+
+    // Loop closed there: CORR_PHASE, RESIDUAL and the pairing hold for the settling count of
+    // pairs, each pair read
     control_word[2] = LOOP_GAINS_FAST;
     poll_status();
-    wait_pairs(settling_pairs(LOOP_GAINS_FAST));
+    wait_pairs(2);
     read_status();
-    note($sformatf("loop closed on the grating: after %0d pairs accepted %03b RESIDUAL %0d CORR_NL %0d, pairing off by %0d units (%0.2f periods)",
-                   settling_pairs(LOOP_GAINS_FAST), last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
-                   signed_word(last_status[F_CORR_NL]), pairing_error(), real'(pairing_error()) / period_units));
+    corr_held = last_status[F_CORR_PHASE];
+    residual_held = last_status[F_RESIDUAL];
+    pairing_held = pairing_error();
+    for (int n = 0; n < settling_pairs(LOOP_GAINS_FAST); n++) begin
+      wait_pairs(1);
+      poll_status();
+      if (last_status[F_ACCEPTED][1] != 0 || last_status[F_AMBIGUOUS][1] != 1 ||
+          last_status[F_CORR_PHASE] != corr_held || last_status[F_RESIDUAL] != residual_held ||
+          pairing_error() != pairing_held)
+        fail($sformatf("loop closed on the grating two periods below, pair %0d: accepted %03b ambiguous %03b CORR_PHASE %04h RESIDUAL %0d, expected third 1 ambiguous, CORR_PHASE %04h and RESIDUAL %0d held",
+                       n + 1, last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], last_status[F_CORR_PHASE],
+                       signed_word(last_status[F_RESIDUAL]), corr_held, signed_word(residual_held)));
+    end
+    note($sformatf("loop closed on the grating: third 1 ambiguous, CORR_PHASE held at %04h over %0d pairs, pairing off by %0d units (%0.2f periods)",
+                   corr_held, settling_pairs(LOOP_GAINS_FAST), pairing_error(), real'(pairing_error()) / period_units));
+
+    // Back at the paired position, then content without a period: the loop resumes from the
+    // held correction and settles
+    restore_pairing_quietly();
+    wait_pairs(1);
+    held_reads("paired grating, loop closed", PAIRED_READS);
+    residual_held = last_status[F_RESIDUAL];
+    make_edges();
+    video_pattern = PATTERN_PAIRED;
+    wait_pairs(settling_pairs(LOOP_GAINS_FAST));
+    for (int n = 0; n < 3; n++) begin
+      read_status();
+      if (last_status[F_ACCEPTED][1] != 1 || last_status[F_AMBIGUOUS] != 0 ||
+          signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 || signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8)
+        fail($sformatf("non-periodic content after the held grating: accepted %03b ambiguous %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
+                       last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
+    end
+    if (last_status[F_RESIDUAL] == residual_held)
+      fail($sformatf("non-periodic content after the held grating: RESIDUAL still %0d, so the loop did not resume",
+                     signed_word(residual_held)));
+    note($sformatf("non-periodic content: loop resumed, RESIDUAL %0d after %0d pairs", signed_word(last_status[F_RESIDUAL]),
+                   settling_pairs(LOOP_GAINS_FAST)));
+    note_pairing();
+
+    // Two equal bars, whose third 1 is ambiguous at the recommended code and passes the peak
+    // rules in every pair. Writes of AMBIGUITY and MIN_PEAK between the thirds of a pair act
+    // from the next pair.
+    bar_count = 2;
+    video_pattern = PATTERN_BARS;
+    wait_pairs(3);
+    read_status();
+    check_third_one("two equal bars", 0, 1);
+    write_between_thirds("AMBIGUITY 0", 0, control_word[0][15:8], 2'b01, 2'b10);
+    write_between_thirds("MIN_PEAK 0xFF", 0, 8'hFF, 2'b10, 2'b00);
+    control_word[0][15:8] = 8'h01;
+    set_ambiguity(AMBIGUITY_RECOMMENDED);
+    check_third_one("two equal bars, MIN_PEAK back at 1", 0, 1);
+
+    // Edge contents either side of the recommended ratio, and a black line
+    edge_content("two bars, second at just below", BAR_BELOW_PERCENT, 0);
+    edge_content("two bars, second at just above", BAR_ABOVE_PERCENT, 1);
+    video_pattern = PATTERN_BLACK;
+    wait_pairs(3);
+    for (int n = 0; n < 2; n++) begin
+      read_status();
+      if (last_status[F_ACCEPTED] != 0 || last_status[F_AMBIGUOUS] != 0)
+        fail($sformatf("black line at AMBIGUITY %0d: accepted %03b ambiguous %03b, expected neither",
+                       AMBIGUITY_RECOMMENDED, last_status[F_ACCEPTED], last_status[F_AMBIGUOUS]));
+    end
+
+    // The stated limit: a grating of LAGS/2 + 1 points one period off has its true peak about a
+    // lag beyond the window and its alias inside, at the paired lag, so third 1 can be accepted
+    // on the alias. The true peak's flank at the end lag can also read as a secondary peak, and
+    // the pair then holds. Every read must show one of the two, and the pairing must stay one
+    // period off, so the loop neither walks nor loses the lines. The counts are recorded.
+    grating_points = LAGS / 2 + 1;
+    video_pattern = PATTERN_PERIODIC;
+    wait_pairs(3);
+    phase_offset_step(grating_points * POINT_UNITS);
+    wait_step_pairs(2);
+    begin
+      int on_alias;
+      int held;
+      int neither;
+      on_alias = 0;
+      held = 0;
+      neither = 0;
+      for (int n = 0; n < LIMIT_PAIRS; n++) begin
+        wait_pairs(1);
+        poll_status();
+        if (last_status[F_ACCEPTED][1] == 1 && signed_word(last_status[F_RESIDUAL]) <= 2 * CAPTURE_BOUND_Q8 &&
+            signed_word(last_status[F_RESIDUAL]) >= -2 * CAPTURE_BOUND_Q8)
+          on_alias++;
+        else if (last_status[F_AMBIGUOUS][1] == 1)
+          held++;
+        else if (last_status[F_ACCEPTED][1] == 0)
+          neither++;
+        else
+          fail($sformatf("grating of %0d points one period off, read %0d: accepted %03b RESIDUAL %0d, third 1 accepted away from its alias (RESIDUAL beyond +-%0d)",
+                         grating_points, n + 1, last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]),
+                         2 * CAPTURE_BOUND_Q8));
+      end
+      if (pairing_error() - grating_points * POINT_UNITS > POINT_UNITS ||
+          pairing_error() - grating_points * POINT_UNITS < -POINT_UNITS)
+        fail($sformatf("grating of %0d points one period off: pairing off by %0d units, not within a point of one period (%0d)",
+                       grating_points, pairing_error(), grating_points * POINT_UNITS));
+      note($sformatf("grating of %0d points one period off (the stated limit): third 1 accepted on its alias in %0d of %0d reads, ambiguous in %0d, neither in %0d, pairing off by %0d units",
+                     grating_points, on_alias, LIMIT_PAIRS, held, neither, pairing_error()));
+    end
+
+    grating_points = PERIODIC_POINTS;
     poll_status(2);
+  endtask
+
+  // PHASE_OFFSET back to the pairing noted last, against the CORR_PHASE that holds
+  task automatic restore_pairing_quietly();
+    phase_offset_step(pairing_value - signed_word(last_status[F_CORR_PHASE]) - int'($signed(control_word[3])));
+    wait_step_pairs(1);
+    read_status();
+  endtask
+
+  // AMBIGUITY written at a sweep start, in use from the pair after the next, read there
+  task automatic set_ambiguity(input int code);
+    control_word[0][7:5] = 3'(code);
+    poll_status();
+    wait_pairs(2);
+    read_status();
+  endtask
+
+  // Reads of a paired grating at the recommended code. Third 1 must never be accepted, and must
+  // read ambiguous in at least one read. Its aliases one period either side are nearly as high
+  // as the true peak, so the largest sum can fall on the end lag, where the third fails the
+  // peak rules and reads neither accepted nor ambiguous. Those reads are counted.
+  task automatic held_reads(input string what, input int count);
+    int held;
+    int neither;
+    held = 0;
+    neither = 0;
+    for (int n = 0; n < count; n++) begin
+      if (n > 0)
+        wait_pairs(1);
+      read_status();
+      if (last_status[F_ACCEPTED][1] != 0)
+        fail($sformatf("%s at AMBIGUITY %0d, read %0d: accepted %03b ambiguous %03b, expected third 1 not accepted",
+                       what, int'(control_word[0][7:5]), n + 1, last_status[F_ACCEPTED], last_status[F_AMBIGUOUS]));
+      else if (last_status[F_AMBIGUOUS][1] == 1)
+        held++;
+      else
+        neither++;
+    end
+    if (held == 0)
+      fail($sformatf("%s at AMBIGUITY %0d: third 1 ambiguous in none of %0d reads", what, int'(control_word[0][7:5]),
+                     count));
+    note($sformatf("%s at AMBIGUITY %0d: third 1 ambiguous in %0d of %0d reads, failing the peak rules in %0d",
+                   what, int'(control_word[0][7:5]), held, count, neither));
+  endtask
+
+  // Third 1 of the last status read, accepted and ambiguous as expected
+  function automatic void check_third_one(string what, bit accepted, bit ambiguous);
+    if (last_status[F_ACCEPTED][1] != accepted || last_status[F_AMBIGUOUS][1] != ambiguous)
+      fail($sformatf("%s at AMBIGUITY %0d: accepted %03b ambiguous %03b, expected third 1 %s", what,
+                     int'(control_word[0][7:5]), last_status[F_ACCEPTED], last_status[F_AMBIGUOUS],
+                     ambiguous ? "ambiguous and not accepted" : (accepted ? "accepted" : "neither accepted nor ambiguous")));
+    else
+      note($sformatf("%s at AMBIGUITY %0d: accepted %03b ambiguous %03b", what, int'(control_word[0][7:5]),
+                     last_status[F_ACCEPTED], last_status[F_AMBIGUOUS]));
+  endfunction
+
+  // A write of AMBIGUITY and MIN_PEAK whose control load falls in the middle of a reverse sweep,
+  // after third 2 is decided and before third 1 is. Third 1 of that pair keeps the old values
+  // (old_third, as accepted and ambiguous bits) and of the next pair takes the new ones
+  // (new_third), in the status read between the two pairs and after them, and in the model's pairs.
+  task automatic write_between_thirds(input string what, input int new_code, input logic [7:0] new_min_peak,
+                                      input bit [1:0] old_third, input bit [1:0] new_third);
+    int     write_pair;
+    longint load_cycle;
+    bit     found;
+    control_word[0][7:5] = 3'(new_code);
+    control_word[0][15:8] = new_min_peak;
+    ring_frame_placed(BOUNDARY_REVERSE, REVERSE_MIDDLE_CYCLES);
+    while (last_posedge < placed_control_edge - 1.0)
+      @(negedge clk_core);
+    write_pair = pair_number;
+    load_cycle = step_now.cycle;
+    read_status();
+    if ({last_status[F_ACCEPTED][1], last_status[F_AMBIGUOUS][1]} != old_third)
+      fail($sformatf("%s between thirds: the pair of the write read accepted %03b ambiguous %03b, expected third 1 with the old values (accepted %0b ambiguous %0b)",
+                     what, last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], old_third[1], old_third[0]));
+    wait_pairs(1);
+    read_status();
+    if ({last_status[F_ACCEPTED][1], last_status[F_AMBIGUOUS][1]} != new_third)
+      fail($sformatf("%s between thirds: the next pair read accepted %03b ambiguous %03b, expected third 1 with the new values (accepted %0b ambiguous %0b)",
+                     what, last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], new_third[1], new_third[0]));
+
+    // The model's pairs, and where the load fell in the write's pair. Pair numbers restart at
+    // each core reset, so the log is searched from its end.
+    found = 0;
+    for (int n = pair_log.size() - 1; n >= 0 && !found; n--)
+      if (pair_log[n].pair == write_pair) begin
+        longint to_end;
+        found = 1;
+        to_end = pair_log[n].cycle - load_cycle;
+        if (to_end <= THIRD_CYCLES + 100 || to_end >= 2 * THIRD_CYCLES - 100)
+          fail($sformatf("%s: the control load fell %0d cycles before the reverse window's end, not between the ends of thirds 2 and 1",
+                         what, to_end));
+        if ({pair_log[n].result.accepted[1], pair_log[n].result.ambiguous[1]} != old_third)
+          fail($sformatf("%s: the model decided third 1 of the write's pair %0d as accepted %0b ambiguous %0b",
+                         what, write_pair, pair_log[n].result.accepted[1], pair_log[n].result.ambiguous[1]));
+        if (n + 1 < pair_log.size() &&
+            {pair_log[n + 1].result.accepted[1], pair_log[n + 1].result.ambiguous[1]} != new_third)
+          fail($sformatf("%s: the model decided third 1 of pair %0d as accepted %0b ambiguous %0b", what,
+                         pair_log[n + 1].pair, pair_log[n + 1].result.accepted[1], pair_log[n + 1].result.ambiguous[1]));
+        note($sformatf("%s: control load %0d cycles before the end of pair %0d's reverse window, in use from pair %0d",
+                       what, to_end, write_pair, write_pair + 1));
+      end
+    if (!found)
+      fail($sformatf("%s: pair %0d of the write is not in the pair log", what, write_pair));
+  endtask
+
+  // Two bars at the paired position: S2 / S[l*] of third 1 within EDGE_RATIO_BAND below or above
+  // the recommended ratio in the model's last measured pair, and the status to match
+  task automatic edge_content(input string what, input int percent, input bit above);
+    real ratio;
+    real bound;
+    bar_last_percent = percent;
+    video_pattern = PATTERN_BARS;
+    wait_pairs(3);
+    read_status();
+    ratio = -1.0;
+    for (int n = pair_log.size() - 1; n >= 0; n--)
+      if (pair_log[n].result.measured) begin
+        if (pair_log[n].result.passed[1] && pair_log[n].result.second_found[1])
+          ratio = real'(pair_log[n].result.second[1]) / real'(pair_log[n].result.s[1][pair_log[n].result.lstar[1]]);
+        break;
+      end
+    bound = AMBIGUITY_N[AMBIGUITY_RECOMMENDED] / 128.0;
+    if (above ? (ratio < bound || ratio > bound + EDGE_RATIO_BAND) : (ratio >= bound || ratio < bound - EDGE_RATIO_BAND))
+      fail($sformatf("%s (%0d%%): third 1 reads S2 / S[l*] = %0.4f, not within %0.2f %s %0.4f, so the case shows nothing",
+                     what, percent, ratio, EDGE_RATIO_BAND, above ? "above" : "below", bound));
+    check_third_one($sformatf("%s (%0d%%, ratio %0.4f)", what, percent, ratio), !above, above);
+    bar_last_percent = 100;
   endtask
 
   // A grating, or a group of bars, at zero gains while PHASE_OFFSET steps the true lag across
@@ -3564,8 +3926,9 @@ module fortepiano_tb;
       "lags": return 1680 + 120 * LAG_SWEEP_STEPS;
       "pair_load": return 2500;
       "loop_gains_load": return 2500;
-      "periodic": return 1200 + 120 * settling_pairs(LOOP_GAINS_FAST);
+      "periodic": return 6000 + 240 * settling_pairs(LOOP_GAINS_FAST);
       "grating": return 1680 + 120 * (2 * grating_sweep_limit() / 512 + 1);
+      "settle_reset": return 1500 + 70 * (settle_reset_pairs() + SETTLE_RESET_CHECKED);
       default: return 1500;
     endcase
   endfunction
@@ -3588,6 +3951,7 @@ module fortepiano_tb;
       "loop_gains_load": run_loop_gains_load();
       "periodic": run_periodic();
       "grating": run_grating();
+      "settle_reset": run_settle_reset();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -3653,6 +4017,7 @@ module fortepiano_tb;
     video_paused = 0;
     timed_line_time = 0;
     timed_line_forced = LINE_JUDGED;
+    timed_line_exact = 0;
     timed_line_id = -1;
     release_line_offset = 0;
     planned_load_time = 0;
@@ -3729,6 +4094,8 @@ module fortepiano_tb;
       grating_points = PERIODIC_POINTS;
     if (!$value$plusargs("bars=%d", bar_count))
       bar_count = 0;
+    if (!$value$plusargs("bar_last=%d", bar_last_percent))
+      bar_last_percent = 100;
     ratio_log = $test$plusargs("ratio_log");
     if (!$value$plusargs("pair_load_case=%d", pair_load_case))
       pair_load_case = -1;

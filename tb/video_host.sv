@@ -111,6 +111,18 @@ module video_host (
     vsync = vertical;
   endtask
 
+  // One low phase stretched, so that the next rising edge falls exactly at rise_time. The
+  // clock only notices a stop that outlasts the half period it is in, so the stretch starts on
+  // the falling edge that leaves more than one and at most three half periods to go.
+  task automatic align(input realtime rise_time);
+    do
+      @(negedge vid_clk);
+    while ($realtime + 4.0 * half_period() < rise_time);
+    running = 0;
+    #(rise_time - half_period() - $realtime);
+    running = 1;
+  endtask
+
   task automatic stop(input realtime duration);
     @(negedge vid_clk);
     running = 0;
