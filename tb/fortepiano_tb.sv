@@ -3414,6 +3414,7 @@ module fortepiano_tb;
   localparam real EDGE_RATIO_BAND = 0.1;
   localparam int  LIMIT_PAIRS = 6;
   localparam int  PAIRED_READS = 4;
+  localparam int  RESUME_PAIRS = 4;
 
   task automatic run_periodic();
     int period_units;
@@ -3493,27 +3494,28 @@ module fortepiano_tb;
     note($sformatf("loop closed on the grating: third 1 ambiguous, CORR_PHASE held at %04h over %0d pairs, pairing off by %0d units (%0.2f periods)",
                    corr_held, settling_pairs(LOOP_GAINS_FAST), pairing_error(), real'(pairing_error()) / period_units));
 
-    // Back at the paired position, then content without a period: the loop resumes from the
-    // held correction and settles
+    // Back at the paired position, then smooth content: the loop resumes from the held
+    // correction. The smooth content's broad main lobe has sums above the recommended ratio two
+    // lags out, which the neighbour test keeps from being secondary peaks. There is no step to
+    // settle from the paired position, so the bound holds once the new lines fill the store.
     restore_pairing_quietly();
     wait_pairs(1);
     held_reads("paired grating, loop closed", PAIRED_READS);
     residual_held = last_status[F_RESIDUAL];
-    make_edges();
-    video_pattern = PATTERN_PAIRED;
-    wait_pairs(settling_pairs(LOOP_GAINS_FAST));
+    video_pattern = PATTERN_SMOOTH;
+    wait_pairs(RESUME_PAIRS);
     for (int n = 0; n < 3; n++) begin
       read_status();
       if (last_status[F_ACCEPTED][1] != 1 || last_status[F_AMBIGUOUS] != 0 ||
           signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 || signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8)
-        fail($sformatf("non-periodic content after the held grating: accepted %03b ambiguous %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
+        fail($sformatf("smooth content after the held grating: accepted %03b ambiguous %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
                        last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
     end
     if (last_status[F_RESIDUAL] == residual_held)
-      fail($sformatf("non-periodic content after the held grating: RESIDUAL still %0d, so the loop did not resume",
+      fail($sformatf("smooth content after the held grating: RESIDUAL still %0d, so the loop did not resume",
                      signed_word(residual_held)));
-    note($sformatf("non-periodic content: loop resumed, RESIDUAL %0d after %0d pairs", signed_word(last_status[F_RESIDUAL]),
-                   settling_pairs(LOOP_GAINS_FAST)));
+    note($sformatf("smooth content: loop resumed, RESIDUAL %0d within +-%0d in 3 reads from pair %0d",
+                   signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8, RESUME_PAIRS));
     note_pairing();
 
     // Two equal bars, whose third 1 is ambiguous at the recommended code and passes the peak
