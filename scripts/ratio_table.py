@@ -31,7 +31,8 @@ def read_logs(folder, partial):
             fields = dict(item.split("=", 1) for item in line.split()[1:])
             fields["run"] = run
             fields["sums"] = [int(value) for value in fields["sums"].split(",")]
-            for key in ("lags", "pair", "offset", "third", "lstar", "lag", "true_lag", "since_write", "peak"):
+            for key in ("lags", "pair", "offset", "third", "lstar", "lag", "true_lag", "since_write", "corr_nl",
+                        "peak"):
                 fields[key] = int(fields[key])
             fields["ratio"] = 0.0 if fields["ratio"] == "none" else float(fields["ratio"])
             fields["period"] = None if fields["period"] == "none" else float(fields["period"])
@@ -69,10 +70,16 @@ def aliases_in_window(third):
 
 def category(third, medians):
     """Why an ordinary third reads a high ratio: a write of GAIN or PHASE_OFFSET in use from its
-    pair or one of the two before, a peak below a quarter of its run's median, or neither."""
-    if 0 <= third["since_write"] <= 2:
-        return f"transient, {third['since_write']} pairs after a write"
-    if third["peak"] < medians[third["run"]] / 4:
+    pair or one of the two before, CORR_NL at its limit, a peak below a quarter of the median of
+    its run and content, or none of these."""
+    since = third["since_write"]
+    if since == 0:
+        return "transient, first pair at a new GAIN or PHASE_OFFSET"
+    if 0 < since <= 2:
+        return f"transient, {since} pair{'s' if since > 1 else ''} after a new GAIN or PHASE_OFFSET"
+    if abs(third["corr_nl"]) >= 32767:
+        return "CORR_NL saturated"
+    if third["peak"] < medians[(third["run"], third["content"])] / 4:
         return "weak peak"
     return "other"
 
@@ -126,19 +133,20 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
 
     # Every ordinary third above the recommended ratio
     medians = {}
-    for run in {third["run"] for third in ordinary}:
-        peaks = sorted(third["peak"] for third in ordinary if third["run"] == run)
-        medians[run] = peaks[len(peaks) // 2]
+    for key in {(third["run"], third["content"]) for third in ordinary}:
+        peaks = sorted(third["peak"] for third in ordinary if (third["run"], third["content"]) == key)
+        medians[key] = peaks[len(peaks) // 2]
     high = sorted((third for third in ordinary if third["ratio"] >= threshold), key=lambda third: -third["ratio"])
-    rows = [[third["run"], third["pair"], third["third"], f"{third['peak'] / 1e6:.1f}",
-             f"{medians[third['run']] / 1e6:.1f}", f"{third['ratio']:.4f}", category(third, medians)]
+    rows = [[third["run"], third["content"], third["pair"], third["third"], f"{third['peak'] / 1e6:.1f}",
+             f"{medians[(third['run'], third['content'])] / 1e6:.1f}", f"{third['ratio']:.4f}",
+             category(third, medians)]
             for third in high]
     out += [f"Ordinary thirds at or above the recommended ratio {threshold}, with S[l*] and the median "
-            "S[l*] of the run's ordinary thirds. A transient third is in the first pair at a new GAIN "
-            "or PHASE_OFFSET or one of the two after it, and a weak peak is below a quarter of the "
-            "run's median:", ""]
+            "S[l*] of the thirds of the same run and content. A transient third is in the first pair "
+            "at a new GAIN or PHASE_OFFSET or one of the two after it, and a weak peak is below a "
+            "quarter of that median:", ""]
     if rows:
-        out += table(["Run", "Pair", "Third", "S[l*] (1e6)", "Median (1e6)", "Ratio", "Category"], rows)
+        out += table(["Run", "Content", "Pair", "Third", "S[l*] (1e6)", "Median (1e6)", "Ratio", "Category"], rows)
     else:
         out.append("None.")
     out.append("")

@@ -313,12 +313,16 @@ module fortepiano_tb;
 
   logic [23:0] sent_lines [HISTORY][LINE_PIXELS];
   int          sent_patterns [HISTORY];
+  string       sent_contents [HISTORY];
+  int          sent_points [HISTORY];
 
   // For the ratio log: forward positions and line contents of the pair, and the last pair
   // start at which the scan law's copies of GAIN or PHASE_OFFSET changed
   int          forward_positions [POINTS];
   int          forward_pattern;
-  int          reverse_pattern;
+  string       forward_content;
+  string       reverse_content;
+  int          forward_points;
   logic [15:0] scan_gain = GAIN_RESET;
   logic [15:0] scan_phase_offset = PHASE_OFFSET_RESET;
   int          scan_change_pair = -1;
@@ -638,6 +642,8 @@ module fortepiano_tb;
     next_line_id++;
     timed_line_id = line_id;
     sent_patterns[line_id % HISTORY] = video_pattern;
+    sent_contents[line_id % HISTORY] = pattern_name(video_pattern);
+    sent_points[line_id % HISTORY] = grating_points;
     for (int x = 0; x < LINE_PIXELS; x++)
       sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
     // An exact line may start off the vid_clk grid, which one stretched low phase reaches
@@ -791,6 +797,8 @@ module fortepiano_tb;
       line_id = next_line_id;
       next_line_id++;
       sent_patterns[line_id % HISTORY] = video_pattern;
+      sent_contents[line_id % HISTORY] = pattern_name(video_pattern);
+      sent_points[line_id % HISTORY] = grating_points;
       for (int x = 0; x < LINE_PIXELS; x++)
         sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
       if (plan.kind != LINE_FULL)
@@ -1635,10 +1643,13 @@ module fortepiano_tb;
     if (s.smp.forward && s.smp.sample % 4 == 0)
       forward_positions[s.smp.sample / 4] = 256 * s.smp.idx + s.smp.frac;
     if (s.smp.first) begin
-      if (s.smp.forward)
+      if (s.smp.forward) begin
         forward_pattern = blank ? PATTERN_BLACK : sent_patterns[sweep_now.line_id % HISTORY];
-      else
-        reverse_pattern = blank ? PATTERN_BLACK : sent_patterns[sweep_now.line_id % HISTORY];
+        forward_content = blank ? "black" : sent_contents[sweep_now.line_id % HISTORY];
+        forward_points = blank ? 0 : sent_points[sweep_now.line_id % HISTORY];
+      end else begin
+        reverse_content = blank ? "black" : sent_contents[sweep_now.line_id % HISTORY];
+      end
     end
     rgb = blank ? 24'h0 : expected_sample(sweep_now.line_id, s.smp.idx, s.smp.frac);
     wanted.doubtful = doubt_active;
@@ -1722,10 +1733,10 @@ module fortepiano_tb;
     real pitch;
     pitch = real'(forward_positions[110 * t + 100] - forward_positions[110 * t + 10]) / (90.0 * 256.0);
     if (forward_pattern == PATTERN_BARS)
-      return real'(grating_points);
+      return real'(forward_points);
     if (pitch <= 0.0)
       return 0.0;
-    return grating_points * CENTRE_PIXELS_PER_POINT / pitch;
+    return forward_points * CENTRE_PIXELS_PER_POINT / pitch;
   endfunction
 
   // The true lag, in Q8 points, follows from the grid offset, PHASE_OFFSET and the applied
@@ -1751,14 +1762,15 @@ module fortepiano_tb;
       a = result.s[t][lstar - 1];
       b = result.s[t][lstar];
       c = result.s[t][lstar + 1];
-      content = pattern_name(forward_pattern);
-      if (reverse_pattern != forward_pattern)
-        content = {content, "/", pattern_name(reverse_pattern)};
+      content = forward_content;
+      if (reverse_content != forward_content)
+        content = {content, "/", reverse_content};
       line = $sformatf("RATIO test=%s lags=%0d content=%s pair=%0d offset=%0d third=%0d lstar=%0d lag=%0d peak=%0d",
                        current_test, LAGS, content, pair_number, int'($signed(position.phase_offset)), t, lstar,
                        (lstar - LAGS / 2) * 256 + int'((128 * (c - a)) / (2 * b - a - c)), b);
-      line = {line, $sformatf(" true_lag=%0d since_write=%0d", true_lag,
-                              (scan_change_pair < 0) ? -1 : pair_number - scan_change_pair)};
+      line = {line, $sformatf(" true_lag=%0d since_write=%0d corr_nl=%0d", true_lag,
+                              (scan_change_pair < 0) ? -1 : pair_number - scan_change_pair,
+                              int'($signed(s.smp.corr_nl)))};
       if (!result.second_found[t])
         line = {line, " second=none ratio=none"};
       else if (b > 0)
