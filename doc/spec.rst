@@ -1027,9 +1027,17 @@ period that is misaligned by one period shows a single clean peak in the
 window and is accepted on that alias, as in release 2.0. At 8 lags a
 grating of 5 points one period off (a PHASE_OFFSET step of about +3,145 at
 18 kHz) has its true peak at d = -5, outside the window, and its alias at
-l* = 4, so the loop holds the lines 5 points apart. The integration notes
-keep release 2.0's guidance to the host for such content
+l* = 4, so the loop holds the lines 5 points apart. In the testbench, six
+reads of such a grating at 8 lags gave 3 thirds 1 accepted on the alias, 2
+ambiguous and 1 neither, and at 16 lags 0, 5 and 1. No read was accepted
+elsewhere, and the pairing stayed one period off in every case. The
+integration notes keep release 2.0's guidance to the host for such content
 (:doc:`integration`).
+
+A paired grating can also fail the peak rules. At 8 lags a 3-point grating
+has its aliases at 97% to 99% of the peak, and in 2 of 4 reads the alias at
+an end lag was the largest sum, so third 1 was neither accepted nor
+ambiguous. A host that sees this for three pairs takes it for a loss.
 
 Ratio codes
 ~~~~~~~~~~~
@@ -1075,16 +1083,18 @@ Over every third the two sets overlap. An outer third of a grating can read
 below 0.375 and be accepted, but with third 1 ambiguous no residual of that
 pair is valid, so the pairing still holds. Ordinary thirds read above 0.375
 in the pairs right after a write of GAIN or PHASE_OFFSET (the testbench's
-pair_load case, after paired) and, at 16 lags, in one full-scale third
-after the nonlinearity filter had saturated. At the recommended code such a
-third is held for its pair instead of accepted. The largest ratio of an
-ordinary third with ``S[l*] >= 2 * 10^7`` was 0.4041 ([RATIO_0.4041_SOURCE:
-test, LAGS, pair and category, from the generated table]). A false
-ambiguous third costs the loop one pair, while a false accept on a grating
-walks the pairing, which the viewer sees, so the code is set low enough to
-hold third 1 of every grating at the cost of those few ordinary thirds. The
-generated tables ([RATIO_TABLE_PATH]) give every period at both LAGS and
-every ordinary third above 0.375.
+pair_load case, after paired: 7 thirds at 8 lags, 26 at 16) and, at 16
+lags, in two full-scale thirds after the nonlinearity filter had saturated
+(0.7639 and 0.4185). At the recommended code such a third is held for its
+pair instead of accepted. The largest ratio of an ordinary third with
+``S[l*] >= 2 * 10^7`` was 0.4041, at both LAGS, in third 0 of the first pair
+at GAIN 0xE600 and PHASE_OFFSET 0xFF00 in pair_load, a transient of the
+same kind. A false ambiguous third costs the loop one pair, while a false
+accept on a grating walks the pairing, which the viewer sees, so the code
+is set low enough to hold third 1 of every grating at the cost of those few
+ordinary thirds. The generated table, runs/ratio_table.rst (``make
+ratio-table``, scripts/ratio_table.py over the testbench's ratio log), gives
+every period at both LAGS and every ordinary third above 0.375.
 
 Residuals and PI filters
 ~~~~~~~~~~~~~~~~~~~~~~~~
