@@ -30,3 +30,4 @@ release-lags16,ac6d486,make signoff from a clean checkout: both levels to GDS wi
 lags16-place,43c183c,"derivative (LAGS 16) global placement, free timing-driven, derived 126 um pitch",-0.072,-0.185,,0.0987,,755322,kept: lag array in the north band and the channel's top with the point register at its middle; HPWL 2322 mm; lag sums +0.064 ns; holding read +2.773 ns
 lags16-region-core,43c183c,"derivative global placement with the lag array in a region (north band across the core and the channel's top, LAG_REGION_SPAN core)",-0.979,-3.984,,0.0970,,755322,dropped: HPWL 2871 mm (+23%); mbist reduction ends -0.98 ns; lag sums -0.190 ns
 lags16-region-profile,43c183c,"derivative global placement with the lag array in a region (north band between the profile banks and the channel's top, LAG_REGION_SPAN profile)",-1.603,-8.097,,,,755322,dropped: HPWL 2850 mm; holding-bank read -1.603 ns
+int21,1b34953,"both levels to GDS, whole sign-off with --record, own checks, gating proof, reduction paths, unit benches",0.079,0,0.093,,0,685642,"release 2.1 at 8 lags: SIGNOFF OPEN with only the top-layer row (tool); every own check passes (fill timing: setup +0.085 ns without fill, +0.096 ns with it, func slow); routed 56.7%; core power 19.796 mW; IR 0.25%. Derivative at 16 lags: SIGNOFF OPEN with only the top-layer row; setup +0.167 ns; hold +0.081 ns; routed 56.4%; core power 21.092 mW; own checks pass"
