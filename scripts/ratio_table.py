@@ -150,6 +150,14 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
     else:
         out.append("None.")
     out.append("")
+    settled = [third for third in ordinary if category(third, medians) in ("weak peak", "other")]
+    if settled:
+        top = max(settled, key=lambda third: third["ratio"])
+        out.append(f"Largest ratio of an ordinary third that is neither transient nor with CORR_NL saturated: "
+                   f"{top['ratio']:.4f} ({top['content']}, {where(top)}), {threshold - top['ratio']:.4f} below "
+                   f"the recommended ratio. The lags run steps PHASE_OFFSET every two pairs, so its thirds "
+                   f"count as transient; its largest ratio is in the table of runs above.")
+        out.append("")
     strong = [third for third in ordinary if third["peak"] >= 20e6]
     if strong:
         top = max(strong, key=lambda third: third["ratio"])
@@ -222,6 +230,11 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
         out.append("")
 
     # Margins
+    if grating_middle is not None:
+        out.append(f"Smallest ratio of third 1 on a grating of period 2 to {lags // 2}: "
+                   f"{grating_middle['ratio']:.4f}, {grating_middle['ratio'] - threshold:.4f} above the "
+                   f"recommended ratio.")
+        out.append("")
     figures = {}
     for name, high, low in (("every third", ordinary_top, grating_low),
                             ("third 1", ordinary_middle, grating_middle)):
