@@ -101,7 +101,7 @@ $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/laser_clock.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,tools/repair_parts.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
 $(eval $(call stage,4_1_cts,3_5_place_dp,flow/reset_tree.tcl flow/split_evenly.tcl flow/reset_nets.tcl flow/post_cts.tcl flow/corner_slack.tcl,do-4_cts))
-$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/antennas.tcl flow/reset_nets.tcl))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/antennas.tcl flow/macro_ties.tcl flow/split_evenly.tcl flow/reset_nets.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,flow/fill_cells.tcl))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
@@ -252,8 +252,8 @@ $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
 # Sign-off of each level's final layout, followed by the own checks of that
-# layout, the gating proof of its netlist and the reduction paths. The own
-# checks run whatever the sign-off says, and the verdict line is kept beside
+# layout, the gating proof of its netlist, the reduction paths and the unit
+# benches. The own checks run whatever the sign-off says, and the verdict line is kept beside
 # the output folder, which every sign-off empties. make equivalence writes
 # the final netlist that the scan and reset simulations read. make signoff
 # runs every level of LEVELS, one after the other.
@@ -274,12 +274,14 @@ signoff-level: final equivalence
 	  signoff=$$?; \
 	  $(MAKE) --no-print-directory layout-checks FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v; \
 	  own=$$?; \
-	  $(MAKE) -k --no-print-directory gating-proof reduction-paths > $(CHECKS_OUT)/proof_paths.log 2>&1; \
+	  $(MAKE) -k --no-print-directory gating-proof reduction-paths unit-benches UNIT_DIR=$(FLOW_BUILD)/unit \
+	    > $(CHECKS_OUT)/proof_paths.log 2>&1; \
 	  proof=$$?; \
-	  grep -E '^(gating_proof: |Verdict: |reduction_paths: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
+	  grep -E '^(gating_proof: |Verdict: |reduction_paths: |mbist_requests: |loop_filter: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
 	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \
-	  proofs=$$(test $$proof -eq 0 && echo "gating proof and reduction paths passed" || echo "gating proof or reduction paths failed"); \
+	  proofs=$$(test $$proof -eq 0 && echo "gating proof, reduction paths and unit benches passed" \
+	    || echo "gating proof, reduction paths or unit benches failed"); \
 	  echo "$(SIGNOFF_CONFIG): $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt), $$proofs" | tee $(SIGNOFF_OUT).verdict; \
 	  test $$signoff -eq 0 -a $$own -eq 0 -a $$proof -eq 0
 

@@ -74,7 +74,11 @@ export RESET_TREE_FANOUT = 8
 export RESET_TREE_SLEW   = 0.25
 
 # Clock tree. The kit's fanout limit of 8 holds on clock nets too, so
-# clusters of sinks stay at 8.
+# clusters of sinks stay at 8. Without the distance between buffers the core
+# clock's tree had 10 levels in place of 24 and 300 fewer buffers, but it
+# clocked the laser data flops up to 0.5 ns after the las_clk toggle flop,
+# which cut the laser outputs' setup at 16 lags from +0.139 to +0.057 ns
+# after routing, for at most 900 um2 less area.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 160
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -94,6 +98,13 @@ export SETUP_SLACK_MARGIN = 0.10
 # corner, rules, scale on capacitance. The scales are those of the
 # sign-off's parasitics (max RC slow, min RC fast).
 export CORNER_RC = slow $(RCX_RULES) 1.12 typ $(RCX_RULES) 1.0 fast $(RCX_RULES) 0.88
+
+# No design or setup repair on the global routes. The design repair split
+# about 400 nets of seven or eight loads that met every limit (fanout 8 of
+# 8, slew 0.25 of 2.5 ns), and the setup repair found nothing to mend. Hold
+# alone is repaired there (flow/antennas.tcl), and again after routing by
+# the hold ECO, on each corner's own extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing on Metal2 to Metal5, antennas after global routing
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl

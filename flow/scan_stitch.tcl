@@ -181,16 +181,21 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   # A clk_core chain's first flop is clocked after the whole tree while its
   # scan input comes straight from the pad, so shift hold at the slow corner
   # missed by up to 0.42 ns in run rel3. One delay cell of about 0.55 ns
-  # there (0.24 ns fast) sits before the first flop.
+  # (0.24 ns fast) served until a 2.1 layout began chain 3 at a line-store
+  # capture flop behind its bank's clock gate, clocked 3.12 ns after the
+  # pad, where shift hold missed by 0.032 ns. Two cells in series stand
+  # before the first flop.
   if {$chain >= 2} {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_in_delay_$chain]
-    [$delay findITerm A] connect $previous
-    set previous [odb::dbNet_create $block scan_in_$chain]
-    [$delay findITerm X] connect $previous
     set head [$block findInst [lindex $order 0 2]]
     lassign [$head getLocation] head_x head_y
-    $delay setLocation $head_x $head_y
-    $delay setPlacementStatus PLACED
+    foreach name [list scan_in_delay_$chain scan_in_delay_${chain}_1] {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+      [$delay findITerm A] connect $previous
+      set previous [odb::dbNet_create $block [string map {scan_in_delay scan_in} $name]]
+      [$delay findITerm X] connect $previous
+      $delay setLocation $head_x $head_y
+      $delay setPlacementStatus PLACED
+    }
   }
 
   set wire 0
@@ -241,7 +246,10 @@ close $report
 # The port is under case analysis in the flow's constraints, so repair
 # leaves its net alone. It gets a tree of buffers instead, each driving at
 # most eight pins as Liberty's fanout limit asks, and placed at the middle of
-# its loads. The buffers are kept from the flow's buffer removal.
+# its loads. The buffers are kept from the flow's buffer removal. Both modes
+# hold scan_en constant, so no path through the tree is timed and only the
+# kit's limits on slew and load bind: the leaves are the smallest buffer,
+# with larger ones from the second level up.
 proc enable_tree {block loads depth} {
   if {$depth > 0} {
     set count [expr {int(ceil([llength $loads] / double(8 ** $depth)))}]
@@ -249,7 +257,7 @@ proc enable_tree {block loads depth} {
       enable_tree $block $group [expr {$depth - 1}]
     }]
   }
-  set cell [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4} $depth]
+  set cell [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} $depth]
   if {$cell eq ""} {
     set cell sg13g2_buf_8
   }
@@ -273,12 +281,31 @@ proc enable_tree {block loads depth} {
   return [list $x $y [$buffer findITerm A]]
 }
 
+# The floorplan's timing repair, which runs before anything is placed, put
+# an inverter tree on the clock gates' test enables, and its leaves drove
+# gates up to 1,500 um apart (2.85 ns of slew at the slow corner once the
+# repair on the global routes was left out). Repeaters on the net are
+# therefore taken out, and every load beyond them joins the tree.
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set loads {}
-foreach pin [$scan_enable getITerms] {
-  if {[$pin isInputSignal]} {
-    lassign [[$pin getInst] getLocation] x y
-    lappend loads [list $x $y $pin]
+set repeaters {}
+set waiting [list [list $scan_enable 0]]
+while {[llength $waiting] > 0} {
+  set waiting [lassign $waiting entry]
+  lassign $entry net inverted
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      lappend repeaters $inst
+      lappend waiting [list [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet] \
+        [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+    } elseif {$inverted} {
+      error "scan: [$inst getName] takes scan_en through an odd number of inverters"
+    } else {
+      lassign [$inst getLocation] x y
+      lappend loads [list $x $y $pin]
+    }
   }
 }
 set depth 0
@@ -288,8 +315,14 @@ while {8 ** ($depth + 1) < [llength $loads]} {
 set ::scan_enable_buffers 0
 set root [enable_tree $block $loads $depth]
 [lindex $root 2] connect $scan_enable
+foreach inst $repeaters {
+  set net [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
 set_dont_touch [get_cells scan_enable_buffer_*]
 
 # The delay cells before the clk_core chains are no repair buffers either
 set_dont_touch [get_cells scan_in_delay_*]
-puts "scan: $total flops in 12 chains, scan_en to [llength $loads] pins through $::scan_enable_buffers buffers"
+puts "scan: $total flops in 12 chains, scan_en to [llength $loads] pins through $::scan_enable_buffers buffers,\
+  [llength $repeaters] earlier repeaters removed"
