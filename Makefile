@@ -252,8 +252,8 @@ $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)
 	$(call draw_picture,$(FINAL_DEF),6_9_picture,900,1)
 
 # Sign-off of each level's final layout, followed by the own checks of that
-# layout, the gating proof of its netlist and the reduction paths. The own
-# checks run whatever the sign-off says, and the verdict line is kept beside
+# layout, the gating proof of its netlist, the reduction paths and the unit
+# benches. The own checks run whatever the sign-off says, and the verdict line is kept beside
 # the output folder, which every sign-off empties. make equivalence writes
 # the final netlist that the scan and reset simulations read. make signoff
 # runs every level of LEVELS, one after the other.
@@ -274,14 +274,33 @@ signoff-level: final equivalence
 	  signoff=$$?; \
 	  $(MAKE) --no-print-directory layout-checks FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v; \
 	  own=$$?; \
-	  $(MAKE) -k --no-print-directory gating-proof reduction-paths > $(CHECKS_OUT)/proof_paths.log 2>&1; \
+	  $(MAKE) -k --no-print-directory gating-proof reduction-paths unit-benches UNIT_DIR=$(FLOW_BUILD)/unit \
+	    > $(CHECKS_OUT)/proof_paths.log 2>&1; \
 	  proof=$$?; \
-	  grep -E '^(gating_proof: |Verdict: |reduction_paths: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
+	  grep -E '^(gating_proof: |Verdict: |reduction_paths: |mbist_requests: |loop_filter: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
 	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \
-	  proofs=$$(test $$proof -eq 0 && echo "gating proof and reduction paths passed" || echo "gating proof or reduction paths failed"); \
+	  proofs=$$(test $$proof -eq 0 && echo "gating proof, reduction paths and unit benches passed" \
+	    || echo "gating proof, reduction paths or unit benches failed"); \
 	  echo "$(SIGNOFF_CONFIG): $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt), $$proofs" | tee $(SIGNOFF_OUT).verdict; \
 	  test $$signoff -eq 0 -a $$own -eq 0 -a $$proof -eq 0
+
+# Ratio tables of the ambiguity rule, from the bench's ratio log (+ratio_log) on
+# every bench run, gratings of every period and groups of bars, at both levels.
+# The bench binaries come from the sign-off's bench check on the RTL.
+RATIO_JOBS ?= 4
+RATIO_DIR  ?= build/ratio
+
+.PHONY: ratio-table
+ratio-table:
+	signoff run signoff/fortepiano.toml -D build=build/flow --only bench -j $(RATIO_JOBS) --out $(RATIO_DIR)/bench8
+	signoff run signoff/fortepiano_lags16.toml -D build=build/fortepiano_lags16 --only bench -j $(RATIO_JOBS) \
+	  --out $(RATIO_DIR)/bench16
+	scripts/ratio_runs design.json $(RATIO_DIR)/bench8/bench/obj/bench $(RATIO_DIR)/logs8 $(RATIO_JOBS)
+	scripts/ratio_runs designs/fortepiano_lags16.json $(RATIO_DIR)/bench16/bench/obj/bench $(RATIO_DIR)/logs16 \
+	  $(RATIO_JOBS)
+	python3 scripts/ratio_table.py $(RATIO_DIR)/logs8 $(RATIO_DIR)/logs16 --out runs/ratio_table.rst \
+	  --command "make ratio-table"
 
 # Hand-off views of the chip, from the final layout and the sign-off's
 # parasitics as they stand. Nothing of the flow is rerun, and a missing
