@@ -344,11 +344,12 @@ the core takes 21.09 mW against 20.73 mW in run ``release-lags16``.
 Not run or open
 ---------------
 
-* The whole sign-off was not run on either level; the lead runs it. Only
-  the parasitics, slack, clocks, electrical, power and ir groups ran, with
-  the own checks, the equivalence and the fill timing. DRC, LVS,
-  antennas, the bench on the netlists, the RTL check and the record check
-  are unchecked on these layouts.
+* On g21-final itself only the parasitics, slack, clocks, electrical,
+  power and ir groups of the sign-off ran, with the own checks, the
+  equivalence and the fill timing. Run ``int21`` (commit 1b34953, whose
+  flow is 8573877's) ran the whole sign-off of both levels with the same
+  cell area, slack and power figures as g21-final, and ended at SIGNOFF
+  OPEN with only the top-layer row at each level (runs/runs.csv).
 * The worst setup at 8 lags is +0.079 ns in the sign-off (+0.085 ns in the
   flow and the fill timing), on the SRAM read from g_bank[3] into mbist's
   all_one[3], below the 0.10 ns margin after routing. The repair reaches
