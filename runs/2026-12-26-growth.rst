@@ -65,18 +65,17 @@ area that no limit asked for:
 
 * The design repair on the global routes split 395 nets of seven or eight
   loads with one buffer each, 3,148 um2. Before it each of them met its
-  limits, and the repair reported two capacitance violations alone, both
-  on the clock gates' test enables (below)::
+  limits, as on this net in a session on the same global routes::
 
     Pin rebuffer6281/X   max fanout 8     fanout 8     Slack 0 (MET)
     Pin _37340_/B2 ^     max slew   2.51  slew   0.25  Slack 2.25 (MET)
-    [INFO RSZ-0036] Found 2 capacitance violations.
-    [INFO RSZ-0038] Inserted 395 buffers in 395 nets.
+
+  The repair itself found two capacitance violations alone, both on the
+  clock gates' test enables (below).
 
 * The setup repair behind the clock tree mended 10 ends, the worst at
   -0.980 ns (the correlator's lag_sum[5][29]), and upsized 827 cells and
-  rebuilt 225 cones on the way, most of them on paths that met, as its
-  report says. Resizing itself is small in area (+577 and -419 um2), so
+  rebuilt 225 cones on the way, by its report mostly on paths that met. Resizing itself is small in area (+577 and -419 um2), so
   upsizing does not follow the setup margin; the margin shows in buffers
   and rebuilt logic instead. Synthesis upsizes little: its netlist holds
   about 300 logic cells of size 2 besides its buffers.
@@ -86,9 +85,8 @@ gives every tied pin a tie of its own. The repair after placement merges
 the flops' ties up to 8 loads but leaves the pins of blocks alone, so the
 SRAMs kept 714 ties of one load each (write masks, BIST masks, A_DLY).
 Shared after resizing they were split again by the clock tree step (trial
-t3), and shared after the tree, by the repair on the global routes (t3c)::
-
-  [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 616, moved 0, removed 0 buffers behind them.
+t3, 616 ties added back), and shared after the tree, by the repair on the
+global routes (t3c).
 
 The scan enable tree took 733 buffers and 7,183 um2 with sg13g2_buf_2 at
 its 640 leaves. scan_en is constant in both modes, so the tree is never
@@ -101,7 +99,8 @@ out the sign-off's electrical check failed nine SCE pins at 2.85 ns of
 slew (2.507 allowed, commit 7cc6fec).
 
 The clock tree took 1,227 cells and 15,894 um2. 160 um between buffers
-took clk_core to 24 levels, 1,019 buffers and 555 ps of skew. Without the
+took clk_core to 24 levels, 1,019 buffers and 555 ps of skew in the tree
+builder's own report. Without the
 distance it had 10 levels, 726 buffers and 266 ps (trial t5) for about
 1,000 um2 less, but it clocked the laser data flops up to 0.5 ns after
 the las_clk toggle flop, and at 16 lags the sign-off's setup fell to
@@ -159,8 +158,8 @@ its reason:
 * 2e9c76d: the scan enable tree takes out the repeaters that earlier steps
   put on scan_en, so that the clock gates' test enables join its leaf
   clusters (4,970 pins through 733 buffers at 8 lags).
-* c85734d (tools/): laypnr's setup repair gives slack beyond the margin
-  back as area and power. SETUP_SLACK_MARGIN stays at 0.10 ns.
+* c85734d (tools/): the layout tool's setup repair gives slack beyond the
+  margin back as area and power. SETUP_SLACK_MARGIN stays at 0.10 ns.
 * 8573877: two scan-in delay cells before each clk_core chain's first
   flop. On commit 9633039 chain 3 began at a line-store capture flop
   behind its bank's clock gate, clocked 3.12 ns after the pad at the slow
