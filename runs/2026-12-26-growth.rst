@@ -75,10 +75,11 @@ area that no limit asked for:
 
 * The setup repair behind the clock tree mended 10 ends, the worst at
   -0.980 ns (the correlator's lag_sum[5][29]), and upsized 827 cells and
-  rebuilt 225 cones on the way, by its report mostly on paths that met. Resizing itself is small in area (+577 and -419 um2), so
-  upsizing does not follow the setup margin; the margin shows in buffers
-  and rebuilt logic instead. Synthesis upsizes little: its netlist holds
-  about 300 logic cells of size 2 besides its buffers.
+  rebuilt 225 cones on the way, by its report mostly on paths that met.
+  Resizing itself is small in area (+577 and -419 um2), so upsizing does
+  not follow the setup margin; the margin shows in buffers and rebuilt
+  logic instead. Synthesis upsizes little: its netlist holds about 300
+  logic cells of size 2 besides its buffers.
 
 The tie cells took 1,093 cells and 7,933 um2. The floorplan's tie repair
 gives every tied pin a tie of its own. The repair after placement merges
@@ -100,12 +101,11 @@ slew (2.507 allowed, commit 7cc6fec).
 
 The clock tree took 1,227 cells and 15,894 um2. 160 um between buffers
 took clk_core to 24 levels, 1,019 buffers and 555 ps of skew in the tree
-builder's own report. Without the
-distance it had 10 levels, 726 buffers and 266 ps (trial t5) for about
-1,000 um2 less, but it clocked the laser data flops up to 0.5 ns after
-the las_clk toggle flop, and at 16 lags the sign-off's setup fell to
-+0.052 ns at the las_data[2] output budget (commit 2e9c76d). The distance
-stays (trials t10 and t10l).
+builder's own report. Without the distance it had 10 levels, 726 buffers
+and 266 ps (trial t5) for about 1,000 um2 less, but it clocked the laser
+data flops up to 0.5 ns after the las_clk toggle flop, and at 16 lags the
+sign-off's setup fell to +0.052 ns at the las_data[2] output budget
+(commit 2e9c76d). The distance stays (trials t10 and t10l).
 
 The reset trees (419 cells, 4,365 um2) are planned trees of fanout 8 near
 the least count their loads need, sized to 0.25 ns of slew, and stay. The
