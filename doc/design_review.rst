@@ -646,7 +646,8 @@ loop filter's unit bench ``tests/bench/loop_filter_tb.sv`` runs three loop
 filters, at 8, 16 and 24 lags, against the rule over the whole array
 (``make unit-benches``), and each of its bad cases in
 ``tests/cases/gate_checks`` must make it fail (``make gate-check-cases``).
-Run [RUN_21] is the release run of 2.1.
+Run ``release-2.1`` is the release run of 2.1, ``make signoff`` of both
+levels from a clean checkout of commit d7c5422.
 
 .. list-table::
    :header-rows: 1
@@ -739,5 +740,5 @@ Run [RUN_21] is the release run of 2.1.
        shoulder_not_peak, ratio_divisor_off and ambiguous_still_accepted,
        which it must fail. The RTL against the model at 8 and 16 lags in
        the bench. ``make gating-proof`` of the loop filter's gate.
-       [RUN_21: the release run of 2.1, with the bench on the final
-       netlists of both levels.]
+       Run ``release-2.1``, with the bench on the final netlists of both
+       levels.

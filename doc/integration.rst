@@ -480,9 +480,10 @@ ring's control shadow and status copy) and 26 on clk_core (the loop filter
 and the ring's control and hold registers). By the RTL, chain 1 then has
 323 flops, and chains 2 to 11 share 4,133 at 8 lags (413 or 414 each) and
 5,285 in the derivative (528 or 529 each). Chain 0 stays the longest at 8
-lags, and the derivative's longest chain grows to 529. The stitch report of
-the release run of 2.1 ([RUN_21]) gives the lengths that the tester must
-use.
+lags, and the derivative's longest chain grows to 529. The stitch reports
+of run ``release-2.1`` gave these lengths: at 8 lags 413 or 414 flops in
+each clk_core chain, 4,133 in all, and at 16 lags 528 or 529, 5,285 in
+all.
 
 Shift procedure:
 
