@@ -703,9 +703,12 @@ levels from a clean checkout of commit d7c5422.
      - :doc:`spec` states that the rule sees aliases for periods of 2 to
        LAGS/2 points, and its ratio table includes LAGS/2. :doc:`integration`
        keeps release 2.0's guidance to the host for longer periods.
-     - The periodic case at both LAGS, which records a grating of LAGS/2
-       + 1 points one period off as accepted on its alias, the stated
-       limit.
+     - The periodic case at both LAGS, which reads a grating of LAGS/2
+       + 1 points one period off six times and fails if a third 1 is
+       accepted anywhere but on the alias or the pairing moves. At 8 lags
+       3 reads were accepted on the alias, 2 ambiguous and 1 neither, at 16
+       lags 0, 5 and 1, and the pairing stayed one period off. The ratio
+       table (runs/ratio_table.rst) includes the period LAGS/2.
    * - A4
      - A change of AMBIGUITY between thirds that acts from the next third
        does not match the reference model bit for bit, because the model
