@@ -9,45 +9,107 @@ scan from the correlation of each forward line with the reverse line that
 follows it. The core runs at 120 MHz; the chip has 68 pads in a 76-lead
 QFN, ten SRAMs and about 40,000 standard cells.
 
-One RTL gives two products. Release 2.0 runs the correlator at 8 lags and
-is the main product. The derivative `fortepiano_lags16` is the same chip at
-the planned 16 lags, with a capture range of -7.25 to +6.25 points against
-2.0's -3.25 to +2.25, on a wider die (2,152 x 2,720 um against 1,960 x
-2,720 um) with about 54,000 standard cells. The define `FORTEPIANO_LAGS` in
-each level's design description (design.json and
-designs/fortepiano_lags16.json) sets LAGS for the design, the bench and the
-model; pins, package, SRAMs, clocks, modes, board budgets and registers
-are the same ([doc/spec.rst](doc/spec.rst), "Products").
+One RTL gives two products at release 2.1. The main product runs the
+correlator at 8 lags (level `fortepiano`). The derivative
+`fortepiano_lags16` is the same chip at the planned 16 lags, with a capture
+range of -7.25 to +6.25 points against -3.25 to +2.25, on a wider die
+(2,152 x 2,720 um against 1,960 x 2,720 um) with about 54,700 standard
+cells. The define `FORTEPIANO_LAGS` in each level's design description
+(design.json and designs/fortepiano_lags16.json) sets LAGS for the design,
+the bench and the model; pins, package, SRAMs, clocks, modes, board
+budgets and registers are the same ([doc/spec.rst](doc/spec.rst),
+"Products").
 
-![Routed chip, release 2.0, run release-2.0b](runs/fortepiano_routed.png)
+![Routed chip, release 2.1 at 8 lags, run release-2.1](runs/fortepiano_routed.png)
 
-This is release 2.0 of the chip, a low-power respin from RTL with the
-function, pinout, outline, SRAMs, clocks and modes of release 1.1. It is
-**not signed off**: its sign-off (`signoff/fortepiano.toml`) ends at
-SIGNOFF OPEN, with every check passed but the one item that the command
-cannot judge on a pad-ring chip (the top layer of signal nets, see below),
-and every own check passes on its layout. Under the release bars (`signoff
-run --release`) the top-layer item fails and the verdict is SIGNOFF FAIL.
-The derivative stands the same way: SIGNOFF OPEN on the same one item in
-run `release-lags16`, every own check passed, and SIGNOFF FAIL on that item
-alone under the release bars.
+Release 2.1 holds periodic content as ambiguous. Both levels were rebuilt
+on their frozen outlines and signed off together. Neither is **signed
+off**: each sign-off (`signoff/fortepiano.toml`,
+`signoff/fortepiano_lags16.toml`) ends at SIGNOFF OPEN, with every check
+passed but the one item that the command cannot judge on a pad-ring chip
+(the top layer of signal nets, see below), and every own check passes on
+each layout. Under the release bars (`signoff run --release`) the
+top-layer item fails and the verdict is SIGNOFF FAIL.
 
-The figures below come from run `release-2.0b`: `make signoff` from a clean
-checkout of commit e591cc0, recorded in
-[runs/2026-12-26-release-2.0b.rst](runs/2026-12-26-release-2.0b.rst), with
-the sign-off's main figures of each run in [runs/runs.csv](runs/runs.csv)
-(the release run's record check compared those of run `fill-fix-10` in
-runs/signoff.csv) and the other runs in [runs/](runs/). The first release
-run, `release-2.0` from commit c8e37ed, missed one own check, the timing
-with the metal fill extracted, by 0.027 ns; the repair's 0.10 ns setup
-margin (`SETUP_SLACK_MARGIN` in flow/config.mk, commit 4a448ff) mended it
-([runs/2026-12-25-fill-fix.rst](runs/2026-12-25-fill-fix.rst)). Later
-commits than e591cc0 change records and docs, add `make
-reduction-paths` and the derivative; the release run of both levels,
-`release-lags16` (commit ac6d486), rebuilt 2.0's netlist and final DEF
-byte-identical and gave the same figures.
+The figures below come from run `release-2.1`: `make signoff` from a clean
+checkout of commit d7c5422, which built and signed off both levels,
+recorded in [runs/2026-12-26-release-2.1.rst](runs/2026-12-26-release-2.1.rst).
+Its record check compared the figures of run `int21` (commit 1b34953, the
+same sources) in runs/signoff.csv. The sign-off's main figures of each run
+are in [runs/runs.csv](runs/runs.csv) and the other records in
+[runs/](runs/). Later commits than d7c5422 change records, documents, a
+mutant case and CI's job count, and one flow setting: commit 200285d lets
+the hold repair on the global routes keep the setup margin. With it, `make
+final` at the head of main rebuilt the final DEFs of both levels byte-identical
+to run `release-2.1`'s.
 
-## What changed from release 1.1
+## What changed from release 2.0
+
+Content that repeats within the correlator's window (evenly spaced bars,
+dashed lines, text at a steady pitch) gives lag sums with peaks one period
+apart. Release 2.0 accepted such an alias: two periods from the paired
+position third 1 was accepted one period off, and the closed loop walked
+the pairing by whole periods or hunted. Release 2.1 calls a third
+*ambiguous* when the largest local maximum at least two lags from its
+peak reaches a set ratio of the peak, and does not accept it, so the
+residuals are invalid, the filters and CORR_PHASE hold, and the pairing
+stays until the content changes ([doc/spec.rst](doc/spec.rst), "Ambiguous
+thirds").
+
+* The ratio is set by AMBIGUITY in CTRL bits 7:5. Code 0 turns the rule
+  off and gives 2.0's acceptance exactly, so a 2.0 host is unchanged. Codes
+  1 to 7 give R = 0.25 to 0.875 in eighths and 127/128; code 2
+  (R = 0.375) is recommended. The ambiguous thirds of the last measured
+  pair are in word 6 bits 15:13 ([doc/interface.rst](doc/interface.rst)).
+* The ratios come from measurement, not a guess: the model's S2 / S[l*]
+  over every accepted third of every bench content and over gratings of
+  period 2 to LAGS/2 at both LAGS ([runs/ratio_table.rst](runs/ratio_table.rst),
+  `make ratio-table`). The two sets overlap when every third counts
+  (transient pairs right after a GAIN or PHASE_OFFSET write reach 0.99),
+  so the code was chosen for the product on third 1 of settled content:
+  ordinary content reaches 0.30 (8 lags) and 0.31 (16), third 1 of a
+  grating falls to 0.43 (8 lags, period 2) and 0.74 (16).
+* MIN_PEAK and AMBIGUITY are copied with the loop filter's copy of
+  LOOP_GAINS at sweep starts, so every third of a pair is decided with the
+  values of its reverse sweep start. In 2.0 the loop filter read MIN_PEAK
+  at each third, which the model, taking one value a pair, did not follow.
+* The loop filter finds the secondary peak in its one pass over the
+  holding bank, in the divider's remainder, and runs its seven-step divider
+  twice: the ratio, then the lag fraction (DIVIDE 9 to 18 cycles). It works
+  at every LAGS from 8 to 24, which the unit bench tests/bench/loop_filter_tb.sv
+  shows against the rule over the whole array (`make unit-benches`, now
+  part of `make signoff` and CI). The rule adds 519 cells and 4,983 um2 at
+  the first synthesis at 8 lags (loop filter 3,900 cells against 3,478).
+* The bench's periodic case now checks the specified outcome at both LAGS
+  at code 2, with edge cases (bars just below and above the ratio, a
+  black third, writes of AMBIGUITY and MIN_PEAK between thirds, a grating
+  of LAGS/2 + 1 points one period off), and 2.0's readings at code 0.
+  host_slow no longer rests on random draws (160 of 160 runs over seeds 1
+  to 40 in both simulators at both LAGS,
+  [runs/2026-12-26-host-slow.rst](runs/2026-12-26-host-slow.rst)), and the
+  settling at the reset gains was run once per level.
+* Release 2.0 routed at 56.98% against the floorplan check's 57%. The
+  repair's growth was counted by class and cut at its causes
+  ([runs/2026-12-26-growth.rst](runs/2026-12-26-growth.rst)): no design
+  repair on the global routes, where it split about 400 nets that met every
+  limit; the SRAMs' ties shared after the last repair; the scan enable tree
+  on smaller buffers and over the clock gates' test enables; slack beyond
+  the setup margin given back as area. The setup margin that mended the
+  fill timing stays. 2.1 routes at 56.7% at 8 lags with the rule in
+  (685,642 um2 of cells against 2.0's 692,440) and at 56.4% at 16 lags.
+* CI has 14 steps, the unit benches added, and its two bench sign-off
+  steps take eight jobs, since every mutant's bench grew with the new
+  cases. From a clean clone of commit 3f02cc6 with an empty HOME, beside
+  the release run: 14 passed, 0 failed, in 20 min 26 s (the 8-lag
+  sign-off step 665 s). At four jobs, from commit d7c5422 beside the same
+  run, it took 30 min 38 s (that step 1,288 s).
+* Two flow faults found on the way were mended: the laser clock hook now
+  walks back through inverter pairs that the placer's repair can put in
+  front of the las_clk pad, and each clk_core scan chain starts behind two
+  scan-in delay cells, since one chain began at a flop behind a clock gate
+  and missed shift hold.
+
+## Release 2.0: what changed from release 1.1
 
 The core took 26.78 mW on the workload in 1.1; 2.0 takes 19.82 mW, under
 the target of 21.4 mW. The pads take 19.68 mW more, which the board loads
@@ -104,91 +166,94 @@ the routed one before the ECO's delay cells.
 
 ## Targets
 
-The sign-off's figures are its own, from run `release-2.0b` (commit
-e591cc0); the own checks' figures come from `make layout-checks` in the
-same run, and the reduction ends' from `make reduction-paths` on its build.
+Release 2.1 at 8 lags (level `fortepiano`). The sign-off's figures are its
+own, from run `release-2.1` (commit d7c5422); the own checks' figures come
+from `make layout-checks` and the reduction ends' from `make
+reduction-paths` in the same run. 2.0's figures (run `release-2.0b`) are
+given where they moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core power on the workload | at most 21.4 mW (1.1: 26.78) | 19.82 mW (39.50 mW with the pads) | sign-off power, goal core_power_mw |
+| Core power on the workload | at most 21.4 mW | 19.80 mW (39.46 mW with the pads; 2.0: 19.82) | sign-off power, goal core_power_mw ([record](runs/2026-12-26-power-2.1.rst)) |
 | Sample rate | at least 60 Msample/s | 60.002 | sign-off bench |
 | Strobe to pad flop | at most 11 cycles | 11 | sign-off bench |
-| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each | sign-off bench, gatesim |
-| Coverage | 90% lines and branches | 99.93% lines, 99.87% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (survivors below) | sign-off mutants |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.201 ns (func, slow, at the las_data[2] output budget) | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.089 ns (func, fast) | sign-off slack |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each, the periodic case with the ambiguity rule among them | sign-off bench, gatesim |
+| Ambiguity rule at 8, 16 and 24 lags | as specified | 1,200 of 1,200 random pairs against the rule over the whole array | own unit bench (`make unit-benches`) |
+| Coverage | 90% lines and branches | 99.53% lines, 99.11% branches (2.0: 99.93%, 99.87%) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (survivor 92, below) | sign-off mutants |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.079 ns (func, slow, an SRAM read into mbist's all_one[3]) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.093 ns (shift, fast) | sign-off slack |
 | Clock-gating setup and hold | slack >= 0 | met | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0, every corner and mode | met: worst setup with fill +0.206 ns (func, slow; 0.208 ns without fill in the same extraction), worst hold with fill +0.088 ns (fast) | own check (`make fill-timing`), beside the sign-off's slack |
+| Timing with the metal fill extracted | slack >= 0, every corner and mode | met: worst setup +0.096 ns with fill (func, slow; +0.085 ns without fill in the same extraction), worst hold +0.091 ns (fast) | own check (`make fill-timing`), beside the sign-off's slack |
 | Router violations, antennas | none | 0, none | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | pass (430 of the RTL check's 16,274 compare points, the correlator's luma products, rest on 20,000 random cycles in this run; the count varies from run to run) | sign-off equiv, rtl, lvs |
-| Clock gates of the power groups | each group loads only with its gate open | proved, 16 gates | `make gating-proof` |
+| Equivalence, RTL check, LVS | pass | pass (430 of the RTL check's 16,370 compare points, the correlator's luma products, rest on 20,000 random cycles) | sign-off equiv, rtl, lvs |
+| Clock gates of the power groups | each group loads only with its gate open | proved, 16 gates, the loop filter's with the rule | `make gating-proof` |
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
-| Static IR drop | at most 3% per rail | 0.30% (3.6 mV) | sign-off ir |
+| Static IR drop | at most 3% per rail | 0.25% (3.0 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
-| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.135 ns slow, 0.086 typical, 0.060 fast, over 7,497 pins, 5,407 of them behind the 47 gates | own check |
-| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.314 ns slow, 0.272 ns fast | own check |
-| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.554 ns slow, 0.752 ns fast | own check |
-| mbist reduction ends (design review P5) | off every clock gate, setup met, common clock point given | 20 of 20; worst +0.364 ns (all_one[1]); credit 0.154 to 0.247 ns, none on its SRAM's leaf | own record (`make reduction-paths`) |
-| Scan shift through every chain | every chain | 12 chains, 4,891 flops | own check |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone | sign-off |
+| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.150 ns slow, 0.091 typical, 0.061 fast, over 7,529 pins, 5,310 of them behind the 47 gates | own check |
+| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.421 ns slow, 0.284 ns fast | own check |
+| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.749 ns slow, 0.841 ns fast | own check |
+| mbist reduction ends (design review P5) | off every clock gate, setup met, common clock point given | 20 of 20; worst +0.079 ns (all_one[3]) | own record (`make reduction-paths`) |
+| Scan shift through every chain | every chain | 12 chains, 4,923 flops | own check |
 | Four-state reset | no control output unknown | 27 outputs known | own check |
 | TopMetal2 spacing, bond list, floorplan | rule kept, pinout matched, settings held | pass, 68 leads matched, pass | own checks |
 | Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
-| Utilization | 52% at the start | 52.2% at the floorplan (1,249.6 x 2,007.2 um core), 57.0% routed | own check |
-| Cells (estimate) | about 32,000 | 40,016 synthesized at LAGS = 8 (1.1: 37,871) | sign-off size |
+| Utilization | 52% at the start, within 5 points | 52.4% at the floorplan, 56.7% routed (2.0: 57.0%) | own check |
+| Cells (estimate) | about 32,000 | 40,535 synthesized at LAGS = 8 (2.0: 40,016) | sign-off size |
 
 ## The derivative fortepiano_lags16
 
-![Routed derivative fortepiano_lags16, run release-lags16](runs/fortepiano_lags16_routed.png)
+![Routed derivative fortepiano_lags16, release 2.1, run release-2.1](runs/fortepiano_lags16_routed.png)
 
 The derivative is signed off as a level of its own
 (`signoff/fortepiano_lags16.toml`, with its locked limits and a cell ceiling
-of 108,400). Its outline comes from its first netlist at 52% starting
+of 108,400). Its outline came from its first netlist at 52% starting
 utilization on the next even north/south pad pitch, 126 um, and is frozen
-as the goal die_area_um2. The free timing-driven placement keeps the lag
-array in the north band and the top of the channel, with the point register
-at its middle; two placement regions for the array were tried and dropped
-([runs/2026-12-26-lags16-layout.rst](runs/2026-12-26-lags16-layout.rst),
-with the placement picture and the congestion map). There is no power
-target for the derivative, and its power is recorded.
+as the goal die_area_um2; release 2.1 keeps it. The free timing-driven
+placement keeps the lag array in the north band and the top of the
+channel ([runs/2026-12-26-lags16-layout.rst](runs/2026-12-26-lags16-layout.rst)).
+There is no power target for the derivative, and its power is recorded.
 
-The figures below come from the release run `release-lags16`: `make
-signoff` from a clean checkout of commit ac6d486, which built and signed
-off both levels
-([runs/2026-12-26-release-lags16.rst](runs/2026-12-26-release-lags16.rst)).
-Its record check compared run `lags16-2`'s figures in runs/signoff.csv,
-and its final DEF is byte-identical to run `lags16-1`'s.
+The figures below come from the release run `release-2.1` (commit
+d7c5422), which built and signed off both levels
+([runs/2026-12-26-release-2.1.rst](runs/2026-12-26-release-2.1.rst)); the
+derivative at ac6d486 (run `release-lags16`) is given where it moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Capture range | -7.25 to +6.25 points (LAGS = 16) | both ends stepped to inside and outside, every lag 1 to 14 an accepted peak, settling from pair 23 at LOOP_GAINS = 0x01BB | sign-off bench (loop and lags runs), gatesim |
-| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each, the periodic case among them | sign-off bench, gatesim |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.93% lines, 99.87% branches; 29 of 30, 19 of 20 (the same two survivors as 2.0) | sign-off coverage, mutants |
-| Cells | at most 108,400 (locked) | 54,251 synthesized (51,832 logic cells), 61,303 placed | sign-off size |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each, the periodic case with the ambiguity rule among them | sign-off bench, gatesim |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.53% lines, 99.11% branches; 29 of 30, 19 of 20 (survivors 6 and 92, below) | sign-off coverage, mutants |
+| Cells | at most 108,400 (locked) | 54,792 synthesized (52,434 logic cells), 60,527 placed (ac6d486: 54,251 and 61,303) | sign-off size |
 | Die | 5,853,440 um2 (goal) | 2,152 x 2,720 um | sign-off goals |
-| Utilization | 52% at the start, within 5 points | 51.6% at the floorplan, 56.6% routed | own check |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.236 ns (func, slow) | sign-off slack |
+| Utilization | 52% at the start, within 5 points | 51.8% at the floorplan, 56.4% routed (ac6d486: 56.6%) | own check |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.167 ns (func, slow) | sign-off slack |
 | Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.081 ns (shift, fast) | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0 | met: worst setup with fill +0.108 ns (func, slow; 0.171 ns without fill), worst hold with fill +0.086 ns (fast) | own check |
-| Core power on the workload | recorded, no target | 20.73 mW (40.40 mW with the pads; 2.0: 19.82 mW) | sign-off power ([record](runs/2026-12-26-power-lags16.rst)) |
-| Static IR drop | at most 3% per rail | 0.26% (3.1 mV) | sign-off ir |
-| DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (443 of 19,730 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
-| Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,043 flops in 12 chains; clock-path slew 0.142 ns slow; laser skew at most 0.382 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
-| Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone, as 2.0 | sign-off |
-| Gating proof, mbist reduction ends | proved; 20 of 20 off every gate | proved, 16 gates; 20 of 20, worst +0.268 ns, credit 0.166 to 0.296 ns, none on its SRAM's leaf | `make gating-proof reduction-paths LEVEL=fortepiano_lags16` |
+| Timing with the metal fill extracted | slack >= 0 | met: worst setup +0.106 ns with fill (func, slow; +0.139 ns without fill), worst hold +0.085 ns (fast) | own check |
+| Core power on the workload | recorded, no target | 21.09 mW (40.77 mW with the pads; ac6d486: 20.73 mW) | sign-off power ([record](runs/2026-12-26-power-2.1-lags16.rst)) |
+| Static IR drop | at most 3% per rail | 0.27% (3.2 mV) | sign-off ir |
+| DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (447 of 19,826 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
+| Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,075 flops in 12 chains; clock-path slew 0.138 ns slow; laser skew at most 0.356 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
+| Release bars (`signoff run --release`) | nothing open | run at the time of this writing; see the release record | sign-off |
+| Gating proof, mbist reduction ends, unit benches | proved; 20 of 20 off every gate; pass | proved, 16 gates; 20 of 20, worst +0.167 ns; 1,200 of 1,200 | `make gating-proof reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
+| 2.1, main product (LAGS = 8) | d7c5422 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | `git checkout d7c5422 && make signoff` (both levels) |
+| 2.1, derivative fortepiano_lags16 (LAGS = 16) | d7c5422 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | the same `make signoff` |
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
 | 2.0 (low-power respin) | e591cc0 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.0b` | `git checkout e591cc0 && make signoff` |
 | Derivative fortepiano_lags16 (LAGS = 16) | ac6d486 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-lags16` | `git checkout ac6d486 && make signoff` (both levels) |
 | 2.0, first candidate | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row); own fill-timing check missed by 0.027 ns, superseded by e591cc0 | `release-2.0` | `git checkout c8e37ed && make signoff` |
 
-From commit 1d826ab on, `make signoff` builds and signs off both levels,
-2.0 first. In run `release-lags16` (commit ac6d486) 2.0's synthesized
+Releases 2.0 (e591cc0) and the derivative (ac6d486) stay buildable from
+their commits, with the rebuild commands above. From commit 1d826ab on,
+`make signoff` builds and signs off both levels, the 8-lag level first. In run `release-lags16` (commit ac6d486) 2.0's synthesized
 netlist and final DEF came out byte-identical to run `release-2.0b`'s,
 and its sign-off ended at SIGNOFF OPEN with only the top-layer row, with
 every own check passed and its record check (run `fill-fix-10`'s
@@ -202,18 +267,20 @@ passes them unchanged.
 ## What is closed and what is open
 
 Closed: the specification, interface, design review and integration notes
-(doc/), the reference model, the RTL, the testbench with twelve runs, the
-coverage and mutant bars, constraints for both modes, the floorplan on the
-inherited pinout and outline, scan with twelve chains, the clock gates of
-the power groups with their proof, assertions and bad cases, the clock tree
-within its clock-path limit, the reset trees, routing with no violation,
-the hold ECO on each corner's parasitics, seal ring and density fill,
-timing in both modes at every corner (with the fill extracted too),
-equivalence, the RTL check, LVS, DRC, power under its target and IR drop,
-the board timing, laser skew, bond list and TopMetal2 checks, and the
-hand-off views (`make handoff`). For the derivative fortepiano_lags16 the
-same holds on its own outline, with its bench figures taken from LAGS; it
-has no power target.
+(doc/), the reference model, the RTL with the ambiguity rule of 2.1, the
+testbench with twelve runs and the loop filter's unit bench, the ratio
+table from which the AMBIGUITY codes were chosen, the coverage and mutant
+bars, constraints for both modes, the floorplan on the frozen pinout and
+outline, scan with twelve chains, the clock gates of the power groups with
+their proof, assertions and bad cases, the clock tree within its
+clock-path limit, the reset trees, the repair's growth cut so that 2.1
+routes within the floorplan check, routing with no violation, the hold ECO
+on each corner's parasitics, seal ring and density fill, timing in both
+modes at every corner (with the fill extracted too), equivalence, the RTL
+check, LVS, DRC, power under its target and IR drop, the board timing,
+laser skew, bond list and TopMetal2 checks, and the hand-off views (`make
+handoff`). For the derivative fortepiano_lags16 the same holds on its own
+outline, with its bench figures taken from LAGS; it has no power target.
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -225,70 +292,61 @@ Open, in [signoff/pending](signoff/pending):
   wiring, so the own check `make check-top-layer`
   (scripts/check_top_layer.py) stands in for the item: no wire or via of a
   signal or clock net lies above Metal5 in the routed layout. It passes in
-  runs `release-2.0b` and `release-lags16` (both levels) and is seen to
-  fail on its case in tests/cases/top_layer. The item was tried again with
-  signoff 1.6d on 2.0's layout (runs `release-2.0`, `fill-fix-10`,
-  `release-2.0b` and `release-lags16`) and on the derivative's (runs
-  `lags16-2` and `release-lags16`), and still counts the 52 bond-pad nets.
+  runs `release-2.0b`, `release-lags16`, `int21` and `release-2.1` (both
+  levels) and is seen to fail on its case in tests/cases/top_layer. The
+  item was tried again with signoff 1.6d on every layout since 2.0 (runs
+  `release-2.0`, `fill-fix-10`, `release-2.0b`, `lags16-2` and
+  `release-lags16`, and 2.1's in runs `int21` and `release-2.1`), and it
+  still counts the 52 bond-pad nets.
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
 
-No own check is open in run `release-2.0b`, nor at either level in run
-`release-lags16`. The first release run,
-`release-2.0` (commit c8e37ed), missed setup with the metal fill extracted
-by 0.027 ns at the slow corner, at the correlator's lag_sum[5][31], on a
-path that the repair had left at zero margin by its own estimate. A repair
-margin of 0.15 ns mended it but took the routed utilization to 57.1%, over
-the floorplan check's 57%; 0.10 ns mends it with 57.0%, and e591cc0 carries
-that margin (runs `fill-fix-10` and `release-2.0b`).
+No own check is open at either level in run `release-2.1`, nor in runs
+`release-2.0b` and `release-lags16` before it.
 
-The derivative's 54,251 synthesized cells match the plan's estimate of
-about 54,200 at 16 lags, with the correlator at 55% of them.
-
-The cell count is about 25% above the plan's estimate at the lowest LAGS
-that the specification accepts, because the correlator's 16 x 16 products
-cost about 1,775 cells a lag against the plan's 650, and 2.0's explicit load
-conditions add about 2,100 cells of enable logic.
+The first synthesis of 2.1 at 16 lags has 54,740 standard cells (the
+sign-off counts 54,792), against the derivative's 54,199 at ac6d486; the
+plan's estimate was about 54,200 before the rule. The cell count at 8 lags
+is about 27% above the plan's estimate, because the correlator's 16 x 16
+products cost about 1,775 cells a lag against the plan's 650, and 2.0's
+explicit load conditions add about 2,100 cells of enable logic.
 
 ## Known weaknesses
 
 These were found by the bench, trial runs or reasoning, and are not fixed:
 
-* Two mutants survive the locked bench in runs `release-2.0` and
-  `release-2.0b`. Mutant 28
-  inverts the loop filter's grid_seen flag and is taken to be equivalent by
-  reasoning (design review row 26), as in 1.0 and 1.1. Mutant 92 holds
-  coming_slot at 1 as the load condition of the scan law's negative_4,
-  whose clock is the slot gate's, enabled by coming_slot; `make
+* Mutants that survive in run `release-2.1`: at 8 lags only mutant 92,
+  which holds coming_slot at 1 as the load condition of the scan law's
+  negative_4, whose clock is the slot gate's, enabled by coming_slot; `make
   mutant-equivalence` proves it equal to the unchanged netlist
-  (tests/cases/mutants), at 16 lags too (`make mutant-equivalence
-  LEVEL=fortepiano_lags16` on the derivative's synthesized netlist, which
-  run `release-lags16` rebuilt). The derivative's mutant run in
-  `release-lags16` leaves the same two (numbered 29 and 92 there).
-* The bench's host_slow run passes or fails with its random draws, not with
-  the RTL (run `host-slow`). Its search for the sweep edge
-  (tb/fortepiano_tb.sv, lines 2528 to 2563) launches each probe line on the
-  first vid_clk rising edge after its aim (line 2519), so a probe lands up
-  to 1.5 clk_core cycles from where it aims. The last bracket then closes
-  below one cycle only if a probe happens to land inside it, and after
-  eight fine probes (line 2502) line 2557 fails. The vid_clk and ring_clk
-  start offsets (lines 3442 to 3445) and the probe jitter (line 2549) come
-  from `$urandom`, whose values differ between simulators for the same
-  seed. Over seeds 1 to 40 the run failed 6 times in Verilator and 9 times
-  in the project's simulator (tools/README.rst). Seed 1, which the
-  sign-off uses, fails only in the latter, on 1.0 and 1.1 alike (2.0: the
-  same error at 1,125,454.980 ns on 2.0 in `make bench-sim`). In every
-  run the chip showed a line at a sweep start up to 26.98 cycles after it
-  and only from the next one from 26.99 cycles on. The bench was locked
-  until the derivative needed its LAGS figures, and this probe is not
-  mended.
+  (tests/cases/mutants). At 16 lags mutant 92 and mutant 6, which sticks
+  the lock condition `edge_event && good_events == 2'd3` at 0 in the logic
+  of good_events alone, so that good_events counts on past 3 once locked
+  is set. Only a lock fall clears locked, and it clears good_events too, so
+  the count is never seen while locked. `make mutant-equivalence LEVEL=fortepiano_lags16` proves it equal to the unchanged netlist (tests/cases/mutants/survivor_6_good_events.sed, on run `int21`'s netlist, which `release-2.1` rebuilt). The mutant set is
+  drawn afresh when the RTL changes: 2.0's survivor 28 (grid_seen
+  inverted) is no longer drawn.
+* The host_slow run's search for the sweep edge rested on random draws in
+  2.0 (it failed 6 times in Verilator and 9 times in the project's
+  simulator over seeds 1 to 40). Each probe line now starts exactly where
+  it aims, by one stretched vid_clk low phase, and the fine probes have no
+  random jitter: over seeds 1 to 40 the run passed 160 of 160 times in both
+  simulators at both LAGS, with the same 13 probes and bracket (26.83 to
+  27.48 cycles) every time
+  ([runs/2026-12-26-host-slow.rst](runs/2026-12-26-host-slow.rst)). A probe
+  can still land one cycle late when a mirror edge corrects the phase just
+  before the sweep start (4 of the 13); the eight fine probes absorb it.
 * With sharp-edged content RESIDUAL scatters by up to 48 (Q8) from pair to
   pair, which the specification now states; the paired-image run uses
   smooth content.
 * The soft-reset release edges in doc/interface.rst are the RTL's counts.
   A clock crossing can take one edge more in silicon.
-* The routed utilization sits at the floorplan check's limit (57.0% of
-  57%), so any further upsizing of the repair would break it.
+* The routed utilization is 56.7% at 8 lags and 56.4% at 16 against the
+  floorplan check's 57%, which leaves about 7,000 and 17,000 um2 of cells.
+  The hold repairs still pad more than the sign-off needs: on 2.0's layout
+  171 of the 207 hold cells' paths keep 0.05 ns of hold without the cell
+  ([runs/2026-12-26-growth.rst](runs/2026-12-26-growth.rst)); this was not
+  cut.
 * The sign-off extracts the wiring from the DEF, which holds no fill, so
   the metal fill (0.5 um from wires) is not in its timing. `make
   fill-timing` times the final layout with the GDS's fill in the
@@ -344,19 +402,38 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
   corner in run `release`, 0.016 ns in run lsk).
 
-* Content that repeats within the correlator's window can pair on an
-  alias. The acceptance rules (min_peak, the first maximum, the
-  neighbour test) do not exclude it, and at 16 lags the alias one period
-  away reads 99% of the true peak (88% at 8). The bench's periodic case
-  shows third 1 accepted on the alias two periods below the paired
-  position, and the loop closed from there ends beyond the window or keeps
-  hunting; that part is compared with the model only
-  ([doc/spec.rst](doc/spec.rst), "Capture range", and the integration
-  notes' guidance for the host).
-* The bench checks settling after a capture step only at LOOP_GAINS =
-  0x01BB (from pair 20 at 8 lags, 23 at 16). The bounds at the reset gains
-  (from pair 90 at 8 lags, about 105 at 16) are derived from the loop's
-  recurrence in the specification and are not run.
+* The ambiguity rule sees an alias only for periods of 2 to LAGS/2 points.
+  A grating of a longer period misaligned by one period shows one clean
+  peak and can be accepted on its alias, as in 2.0: at LAGS/2 + 1 points
+  one period off, six reads gave 3 accepted, 2 ambiguous and 1 neither at
+  8 lags and 0, 5 and 1 at 16, and the pairing stayed one period off. The
+  integration notes keep 2.0's guidance to the host for such content.
+* A paired 3-point grating at 8 lags has its aliases at 97% to 99% of the
+  peak, and in 2 of 4 reads the alias at an end lag was the largest sum,
+  so third 1 failed the peak rules and read neither accepted nor ambiguous.
+  A 2.1 host takes three such pairs for a loss.
+* The AMBIGUITY codes rest on third 1 of settled content, and the sets
+  overlap when every third counts. At code 2 the margin to third 1 of a
+  period-2 grating at 8 lags is 0.051 (0.4258 against 0.375). Thirds of the
+  pairs right after a GAIN or PHASE_OFFSET write (up to 0.99) and two
+  full-scale thirds at 16 lags with CORR_NL saturated read ambiguous and
+  hold the loop for their pair. The outer thirds of a grating, which the
+  sine scan chirps, read 0.14 to 0.34 and are accepted; with third 1
+  ambiguous no residual of their pair is valid.
+* The chip bench runs the rule at codes 0 and 2 only; the other codes'
+  floors are checked by the loop filter's unit bench alone. Coverage fell
+  from 99.93% to 99.53% of lines and from 99.87% to 99.11% of branches.
+* The settling after a capture step at the reset gains was run once per
+  level on the RTL (`+test=settle_reset`, Verilator, seed 1), outside the
+  sign-off's runs and CI: from the step just inside the low end, RESIDUAL
+  stayed within +-64 from pair 54 at 8 lags (checked from pair 90) and
+  from pair 72 at 16 (checked from 104), and within +-16 from pairs 99 and
+  114 ([runs/2026-12-26-host-slow.rst](runs/2026-12-26-host-slow.rst)).
+* At 8 lags an SRAM read into mbist's all_one[3] is the worst setup path,
+  +0.079 ns at the slow corner (+0.096 ns with the fill extracted). The
+  repair on the global routes, which would have kept the flow's 0.10 ns
+  margin there, is left out to save area; a trial that ran it cost 2,500
+  um2 and took 16 lags to +0.039 ns elsewhere, and was not taken.
 * At 16 lags the lag array also takes the upper parts of the strips
   outside the SRAM columns, so the point broadcast spans about 1,200 um;
   its placed slack is +1.07 ns. A placement region that held the array to
@@ -391,7 +468,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make power-record RUN=NAME OUT=FILE` | power of the layout named by SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF by class, unit and register group, into the generated part of the record FILE (`make fail-case-power`: its bad inputs) |
 | `make fill-timing` | setup and hold of the final layout in both modes at every corner, with the GDS's metal fill in the extraction and without it |
 | `make reduction-paths` | setup into mbist's reduction flops at the slow corner with each path's common clock point and credit, against the sign-off's slack (`make fail-case-reduction-paths`: its bad cases) |
-| `make gating-proof-bad-case`, `make phase-assertion-cases`, `make gate-assertion-cases`, `make unit-benches`, `make gate-check-cases` | the gates' bad cases, each of which must fail, and the BIST request bench |
+| `make unit-benches` | the unit benches: the loop filter's peak pick with the ambiguity rule at 8, 16 and 24 lags, and the BIST requests |
+| `make gating-proof-bad-case`, `make phase-assertion-cases`, `make gate-assertion-cases`, `make gate-check-cases` | the bad cases of the gates and of the unit benches, each of which must fail |
+| `make ratio-table` | the ratio table of the ambiguity rule (runs/ratio_table.rst) from the bench's ratio log at both LAGS |
+| `make growth-classes` | the standard cells added from synthesis to the final layout, by class |
 | `make mutant-equivalence` | each surviving mutant of tests/cases/mutants proved equal to the unchanged netlist |
 | `make bench-sim` | the bench runs in the project's simulator, beside the sign-off's |
 | `bash .ci/run` | the CI checks of every landing |
@@ -415,4 +495,4 @@ rebuilt from committed files.
 | signoff/ | sign-off configuration, locked limits, pending items |
 | runs/ | run table, records and the layout picture |
 | tests/cases/ | failing inputs of the own checks, and the surviving mutants as RTL edits |
-| tests/bench/ | unit bench of the BIST requests |
+| tests/bench/ | unit benches of the loop filter's peak pick and of the BIST requests |
