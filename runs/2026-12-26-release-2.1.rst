@@ -140,8 +140,12 @@ Release bars and hand-off
    SIGNOFF FAIL fortepiano (not signed off): 28 passed; failed: routing;
             not applicable: lock, frozen, rebuilt, levels, faults
 
-At 8 lags the pending rows do not count under the release bars, so the
-top-layer item fails, and nothing else does (3,045 s). The derivative's --release run was still running when this record was first written; its verdict follows below when it ends.
+   SIGNOFF FAIL fortepiano_lags16 (not signed off): 28 passed; failed: routing;
+            not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars the pending rows do not count, so the top-layer
+item fails at each level, and nothing else does (3,045 s at 8 lags and
+3,437 s at 16, the two side by side).
 
 ``make handoff-level`` built each level's views in the release checkout
 (``make handoff`` runs the same for both). Every view was read back: the

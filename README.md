@@ -236,7 +236,7 @@ derivative at ac6d486 (run `release-lags16`) is given where it moved.
 | Static IR drop | at most 3% per rail | 0.27% (3.2 mV) | sign-off ir |
 | DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (447 of 19,826 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
 | Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,075 flops in 12 chains; clock-path slew 0.138 ns slow; laser skew at most 0.356 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
-| Release bars (`signoff run --release`) | nothing open | run at the time of this writing; see the release record | sign-off |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone, as at 8 lags | sign-off |
 | Gating proof, mbist reduction ends, unit benches | proved; 20 of 20 off every gate; pass | proved, 16 gates; 20 of 20, worst +0.167 ns; 1,200 of 1,200 | `make gating-proof reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
