@@ -169,6 +169,26 @@ this run and the 8-lag ``--release`` run: 14 passed, 0 failed, in 20 min
 26 s, the 8-lag sign-off step 665 s and the derivative's bench step 307 s.
 CI was not run alone on the machine this time.
 
+Runs before this one
+--------------------
+
+* The first synthesis of the rule (commit 1a1919b's first form) put the
+  compare of an overtaken peak in a chain with the secondary peak's compare,
+  and delay-driven mapping made the loop filter 61,866 um2; with the two
+  compares side by side it took 57,430 um2 (scripts/unit_cells.py on
+  synthesis only, no run name).
+* ``rtl21``: 2.1's RTL on release 2.0's flow settings, LEVEL fortepiano,
+  routed at 57.2% and failed the floorplan check's 57% (the growth record's
+  run ``before-2.1`` gives 57.24% from the same sources).
+* ``rtl21-l16``: the same at 16 lags stopped at global placement with
+  FLW-0002, the las_clk pad behind two inverters of the placer's repair;
+  commit 7068d74 mended the hook, and the run then routed at 56.9%.
+* ``int21``: the whole sign-off of both levels with ``--record`` on commit
+  1b34953, whose figures runs/signoff.csv holds (runs.csv row ``int21``).
+  An earlier start of it on commit 9633039 was stopped after the flow,
+  when the growth trials showed a shift hold miss of 0.032 ns at a chain
+  head on that flow (fixed in 8573877); it left no result.
+
 Not run
 -------
 
