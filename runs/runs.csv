@@ -57,4 +57,4 @@ g21-final,200285d,final GDS; sign-off parasitics slack clocks electrical power i
 g21-final-lags16,200285d,final GDS; sign-off parasitics slack clocks electrical power ir; own checks; equivalence,0.167,0,0.081,6 edges,0,896422,"2.1 LAGS 16: routed utilization 56.45% (floorplan check passed, 15982 um2 left); the six groups passed; core power 21.09 mW; every own check passed; fill timing +0.106 ns with fill; sign-off figures"
 growth-20,200285d,final DEF,0.179,0,0.100,5 edges,0,680102,"200285d's flow on 2.0's RTL: 56.50%, growth +18.70% (20.86% at growth-base)"
 release-2.1,d7c5422,make signoff from a clean checkout: both levels to GDS with seal ring and fill,0.079,0,0.093,,0,685642,"release 2.1 at 8 lags: SIGNOFF OPEN with only the top-layer row (tool); every own check passes; record 19 of 19 against int21; netlist and DEF byte-identical to int21; core 19.796 mW. Derivative at 16 lags in the same run: SIGNOFF OPEN with only the top-layer row; record 18 of 18; DEF byte-identical to int21; setup +0.167 ns; hold +0.081 ns; core 21.092 mW. --release: SIGNOFF FAIL on the top-layer item alone"
-rtl21-l16,7068d74^,"derivative (LAGS 16) flow to final on 2.1's first RTL, 2.0's flow settings",,,,,,,"failed at global placement: FLW-0002, the laser clock hook found the las_clk pad behind two inverters (a repair inv_1 and an existing inv_2); mended in 7068d74, after which this run routed at 56.9%"
+rtl21-l16,727f3cf,"derivative (LAGS 16) flow to final on 2.1's first RTL, 2.0's flow settings",,,,,,,"failed at global placement: FLW-0002, the laser clock hook found the las_clk pad behind two inverters (a repair inv_1 and an existing inv_2); mended in 7068d74, after which this run routed at 56.9%"
