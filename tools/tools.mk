@@ -110,31 +110,28 @@ GATING_PATTERNS += u_core.u_correlator.u_gate_input.* u_core.u_correlator.u_gate
   u_core.u_line_store.u_gate_write.* u_core.u_line_store.u_gate_count.* \
   u_core.u_reg_ring.u_gate_control.*
 
-# The proof on a copy of the RTL that each sed script of tests/cases/gating
-# edits, with the gates that its '# gates:' line names. Every case drops a
-# load condition from a gate's enable, so eqcheck must refuse it.
+# The same gates unit by unit: each unit that GATING_PATTERNS names is
+# synthesized alone and its netlist proved equal to a copy with those gates
+# held open, from the unit's reset with its other inputs free and register by
+# register from any common state. Both must pass, and a run with no answer
+# fails.
+GATING_UNITS_DIR := $(FLOW_BUILD)/gating_units
+GATING_JOBS      ?= 1
+
+.PHONY: gating-units
+gating-units:
+	tools/gating_units.py --work $(GATING_UNITS_DIR) --jobs $(GATING_JOBS) --patterns '$(GATING_PATTERNS)' $(RTL_FILES)
+
+# Each sed script of tests/cases/gating drops a load condition from the enable
+# of the gate on its '# gates:' line. Its unit, checked as above, must differ
+# in both runs, in the frames that its '# differs' lines record, and the run
+# from a common state must name a register behind that gate.
 GATING_CASES_DIR := $(FLOW_BUILD)/gating_cases
 
 .PHONY: gating-proof-bad-case
 gating-proof-bad-case:
-	@for case in tests/cases/gating/*.sed; do \
-	  name=$$(basename $$case .sed); work=$(abspath $(GATING_CASES_DIR))/$$name; \
-	  gates=$$(sed -n 's/^# gates: //p' $$case); \
-	  test -n "$$gates" || { echo "$$case: no '# gates:' line"; exit 1; }; \
-	  rm -rf $$work; mkdir -p $$work/rtl $$work/synth; changed=0; \
-	  for file in $(RTL_FILES); do \
-	    sed -f $$case $$file > $$work/$$file; cmp -s $$file $$work/$$file || changed=$$((changed + 1)); \
-	  done; \
-	  test $$changed -gt 0 || { echo "$$case: changes no RTL file"; exit 1; }; \
-	  $(GATESYN) tools/synth.tcl $$work/synth/fortepiano_chip.v $$work/synth $(SDC) $(addprefix $$work/,$(RTL_FILES)) \
-	    > $$work/synth/synth.log 2>&1 || { echo "$$case: synthesis failed, see $$work/synth/synth.log"; exit 1; }; \
-	  if GATING_THREADS=$(GATING_THREADS) tclsh tools/gating_proof.tcl $$work/proof $$work/synth/fortepiano_chip.v "$$gates" \
-	       $(addprefix $$work/,$(RTL_FILES)) > $$work/proof.log 2>&1; then \
-	    echo "$$case: the proof passed"; exit 1; \
-	  fi; \
-	  grep -q 'eqcheck exited with' $$work/proof.log || { echo "$$case: the proof did not run"; tail -n 5 $$work/proof.log; exit 1; }; \
-	  echo "$$case: refused, as it must be"; grep -hE 'Verdict:|diagnosis: suspect' $$work/proof/run.log | sed 's/.*\] //'; \
-	done
+	tools/gating_units.py --work $(GATING_CASES_DIR) --jobs $(GATING_JOBS) \
+	  $(addprefix --case ,$(wildcard tests/cases/gating/*.sed)) $(RTL_FILES)
 
 # Unit benches of the gated units and of the loop filter's peak pick at 8,
 # 16 and 24 lags, on the RTL, in Poppy
