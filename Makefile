@@ -274,14 +274,15 @@ signoff-level: final equivalence
 	  signoff=$$?; \
 	  $(MAKE) --no-print-directory layout-checks FINAL_NETLIST=$(FLOW_BUILD)/netlists/6_final.v; \
 	  own=$$?; \
-	  $(MAKE) -k --no-print-directory gating-proof reduction-paths unit-benches UNIT_DIR=$(FLOW_BUILD)/unit \
-	    > $(CHECKS_OUT)/proof_paths.log 2>&1; \
+	  $(MAKE) -k --no-print-directory gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches \
+	    UNIT_DIR=$(FLOW_BUILD)/unit > $(CHECKS_OUT)/proof_paths.log 2>&1; \
 	  proof=$$?; \
-	  grep -E '^(gating_proof: |Verdict: |reduction_paths: |mbist_requests: |loop_filter: )' $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
+	  grep -E '^(gating_proof: |Verdict: |gating-units: (PASS|FAIL)|reduction_paths: |mbist_requests: |loop_filter: )' \
+	    $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
 	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \
-	  proofs=$$(test $$proof -eq 0 && echo "gating proof, reduction paths and unit benches passed" \
-	    || echo "gating proof, reduction paths or unit benches failed"); \
+	  proofs=$$(test $$proof -eq 0 && echo "gating proofs with their bad cases, reduction paths and unit benches passed" \
+	    || echo "gating proofs, their bad cases, reduction paths or unit benches failed"); \
 	  echo "$(SIGNOFF_CONFIG): $$verdict, $$(cat $(CHECKS_OUT)/verdict.txt), $$proofs" | tee $(SIGNOFF_OUT).verdict; \
 	  test $$signoff -eq 0 -a $$own -eq 0 -a $$proof -eq 0
 

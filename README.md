@@ -461,15 +461,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make scan-sim`, `make reset-sim`, `make checks` | the project's own checks |
 | `make layout-checks` | every own check of one final layout, with the scan shift and reset simulated on its final netlist |
 | `make ... LEVEL=fortepiano_lags16` | the same target for the derivative, in build/fortepiano_lags16 |
-| `make signoff` | both levels to GDS, each with the sign-off command, its own checks, the gating proof and the reduction paths, and the verdict of each (`make signoff-level LEVEL=...` for one) |
+| `make signoff` | both levels to GDS, each with the sign-off command, its own checks, the gating proofs of the chip and of each unit with their bad cases, and the reduction paths, and the verdict of each (`make signoff-level LEVEL=...` for one) |
 | `make handoff` | hand-off views of both levels in build/flow/handoff and build/fortepiano_lags16/handoff, from the final layouts and the sign-off's output |
 | `make lag-paths`, `make placed-pictures` | the placed lag array's paths and position, its picture and the congestion map |
 | `make gating-proof` | the RTL with the power groups' clock gates held open, proved equal to the synthesized netlist |
+| `make gating-units` | each unit with those gates, synthesized alone, proved equal to its copy with the gates held open, from the unit's reset and register by register |
 | `make power-record RUN=NAME OUT=FILE` | power of the layout named by SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF by class, unit and register group, into the generated part of the record FILE (`make fail-case-power`: its bad inputs) |
 | `make fill-timing` | setup and hold of the final layout in both modes at every corner, with the GDS's metal fill in the extraction and without it |
 | `make reduction-paths` | setup into mbist's reduction flops at the slow corner with each path's common clock point and credit, against the sign-off's slack (`make fail-case-reduction-paths`: its bad cases) |
 | `make unit-benches` | the unit benches: the loop filter's peak pick with the ambiguity rule at 8, 16 and 24 lags, and the BIST requests |
-| `make gating-proof-bad-case`, `make phase-assertion-cases`, `make gate-assertion-cases`, `make gate-check-cases` | the bad cases of the gates and of the unit benches, each of which must fail |
+| `make gating-proof-bad-case`, `make phase-assertion-cases`, `make gate-assertion-cases`, `make gate-check-cases` | the bad cases of the gates and of the unit benches, each of which must fail (the gating cases with a counterexample on their unit, in the frames that each case records) |
 | `make ratio-table` | the ratio table of the ambiguity rule (runs/ratio_table.rst) from the bench's ratio log at both LAGS |
 | `make growth-classes` | the standard cells added from synthesis to the final layout, by class |
 | `make mutant-equivalence` | each surviving mutant of tests/cases/mutants proved equal to the unchanged netlist |
