@@ -332,9 +332,14 @@ HANDOFF_ENV = env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PDK_ROOT=$(PDK_
 HANDOFF_SESSION = $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 define handoff_run
 @mkdir -p $(HANDOFF_LOGS)
-$(HANDOFF_ENV) $(3) $(HANDOFF_SESSION) flow/handoff/$(1) > $(HANDOFF_LOGS)/$(2) 2>&1 \
+$(HANDOFF_ENV) $(3) $(or $(4),$(HANDOFF_SESSION)) flow/handoff/$(1) > $(HANDOFF_LOGS)/$(2) 2>&1 \
   || { tail -n 20 $(HANDOFF_LOGS)/$(2); exit 1; }
 endef
+
+# The Liberty views' arcs and the layout timing they are held to come from
+# the sign-off's own timer, whose figures differ from the layout tool's by a
+# few picoseconds at the pads
+HANDOFF_STA = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 define require
 @test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
@@ -381,21 +386,49 @@ handoff-sdc-$(1):
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 
-# Each corner's Liberty in a session of its own, read back at the board
-# loads of the functional mode, and its parasitics
+# Each corner's Liberty views, written with only that corner's libraries
+# loaded: the max view with the late timing and the min view with the early
+# timing. They are read back at the board loads of the functional mode and
+# held to the layout's own timing there, and the parasitics are copied.
+HANDOFF_BOARD_SDC = $(HANDOFF_DIR)/sdc/fortepiano_chip_func.sdc
+handoff_liberty = $(HANDOFF_DIR)/lib/fortepiano_chip_$(1).lib
+handoff_min_liberty = $(HANDOFF_DIR)/lib/fortepiano_chip_$(1)_min.lib
+
+# Liberty views of one corner, from the layout tool's model: corner, max
+# view, min view, the layout tool's model, extra SDC read after the
+# constraints, log name
+HANDOFF_TIMING = HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(1).spef HANDOFF_SDC="$(call mode_sdc,func)" \
+  HANDOFF_BOARD_SDC=$(HANDOFF_BOARD_SDC)
+define handoff_timing_model
+$(call handoff_run,timing_model.tcl,$(6)_model.log,HANDOFF_CORNER=$(1) $(call HANDOFF_TIMING,$(1)) \
+  HANDOFF_RAW_LIBERTY=$(strip $(4)) HANDOFF_EXTRA_SDC=$(strip $(5)))
+$(call handoff_run,timing_views.tcl,$(6).log,HANDOFF_CORNER=$(1) $(call HANDOFF_TIMING,$(1)) \
+  HANDOFF_LIBERTY=$(strip $(2)) HANDOFF_MIN_LIBERTY=$(strip $(3)) \
+  HANDOFF_RAW_LIBERTY=$(strip $(4)) HANDOFF_EXTRA_SDC=$(strip $(5)),$(HANDOFF_STA))
+endef
+
+# Read-back of a corner's views: corner, max view, min view, arcs listing
+define handoff_model_check
+$(HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_LIBERTY=$(strip $(2)) HANDOFF_MIN_LIBERTY=$(strip $(3)) \
+  HANDOFF_BOARD_SDC=$(HANDOFF_BOARD_SDC) HANDOFF_ARCS=$(strip $(4)) \
+  HANDOFF_LAYOUT_ARCS=$(HANDOFF_CHECKS)/layout_arcs_$(1).txt \
+  $(HANDOFF_SESSION) flow/handoff/timing_model_check.tcl
+endef
+
 define handoff_corner
 .PHONY: handoff-liberty-$(1) handoff-spef-$(1)
 handoff-liberty: handoff-liberty-$(1)
 handoff-liberty-$(1): handoff-sdc-func
 	$$(call require,$$(HANDOFF_SIGNOFF)/parasitics/$(1).spef)
 	@mkdir -p $$(HANDOFF_DIR)/lib $$(HANDOFF_CHECKS)
-	$$(call handoff_run,timing_model.tcl,lib_$(1).log,HANDOFF_CORNER=$(1) \
-	  HANDOFF_SPEF=$$(HANDOFF_SIGNOFF)/parasitics/$(1).spef HANDOFF_SDC="$$(call mode_sdc,func)" \
-	  HANDOFF_LIBERTY=$$(HANDOFF_DIR)/lib/fortepiano_chip_$(1).lib)
-	$$(call handoff_run,timing_model_check.tcl,lib_check_$(1).log,HANDOFF_CORNER=$(1) \
-	  HANDOFF_LIBERTY=$$(HANDOFF_DIR)/lib/fortepiano_chip_$(1).lib \
-	  HANDOFF_BOARD_SDC=$$(HANDOFF_DIR)/sdc/fortepiano_chip_func.sdc HANDOFF_ARCS=$$(HANDOFF_CHECKS)/arcs_$(1).txt)
-	@grep -E '^(FAIL|timing_model:)' $$(HANDOFF_LOGS)/lib_check_$(1).log
+	$$(call handoff_timing_model,$(1),$$(call handoff_liberty,$(1)),$$(call handoff_min_liberty,$(1)),\
+	  $$(HANDOFF_CHECKS)/layout_model_$(1).lib,,lib_$(1))
+	$$(call handoff_run,layout_arcs.tcl,layout_arcs_$(1).log,HANDOFF_CORNER=$(1) $$(call HANDOFF_TIMING,$(1)) \
+	  HANDOFF_LAYOUT_ARCS=$$(HANDOFF_CHECKS)/layout_arcs_$(1).txt,$$(HANDOFF_STA))
+	$$(call handoff_model_check,$(1),$$(call handoff_liberty,$(1)),$$(call handoff_min_liberty,$(1)),\
+	  $$(HANDOFF_CHECKS)/arcs_$(1).txt) > $$(HANDOFF_LOGS)/lib_check_$(1).log 2>&1 \
+	  || { grep -E '^(FAIL|timing_model:)' $$(HANDOFF_LOGS)/lib_check_$(1).log; tail -n 5 $$(HANDOFF_LOGS)/lib_check_$(1).log; exit 1; }
+	@grep -E '^(FAIL|NOTE|timing_model:)' $$(HANDOFF_LOGS)/lib_check_$(1).log
 
 handoff-spef: handoff-spef-$(1)
 handoff-spef-$(1):
@@ -418,6 +451,7 @@ handoff-notes:
 # Bad cases of the read-back checks, each on a copy of a view of the last
 # make handoff, and of the match of the GDS with the sign-off's record
 HANDOFF_CASES := tests/cases/handoff
+HANDOFF_CASE_CORNER = $(firstword $(HANDOFF_CORNERS))
 .PHONY: handoff-fail-cases
 .NOTPARALLEL: handoff-fail-cases
 handoff-fail-cases:
@@ -430,12 +464,18 @@ handoff-fail-cases:
 	$(call expect_failure,handoff_lef_obstruction,^FAIL  obstruction/TopMetal2: covers a pin,\
 	  $(HANDOFF_ENV) HANDOFF_LEF=$(CASES_OUT)/lef_obstruction_over_pads.lef HANDOFF_DIE="$(HANDOFF_DIE)" \
 	    $(HANDOFF_SESSION) flow/handoff/abstract_check.tcl)
-	$(call derive_case,$(HANDOFF_CASES)/lib_renamed_port.sed,$(HANDOFF_DIR)/lib/fortepiano_chip_$(firstword $(HANDOFF_CORNERS)).lib,\
+	$(call derive_case,$(HANDOFF_CASES)/lib_renamed_port.sed,$(call handoff_liberty,$(HANDOFF_CASE_CORNER)),\
 	  $(CASES_OUT)/lib_renamed_port.lib)
 	$(call expect_failure,handoff_lib_port,^FAIL  port/ring_out: is bonded but missing,\
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$(firstword $(HANDOFF_CORNERS)) HANDOFF_LIBERTY=$(CASES_OUT)/lib_renamed_port.lib \
-	    HANDOFF_BOARD_SDC=$(HANDOFF_DIR)/sdc/fortepiano_chip_func.sdc HANDOFF_ARCS=$(CASES_OUT)/lib_renamed_port_arcs.txt \
-	    $(HANDOFF_SESSION) flow/handoff/timing_model_check.tcl)
+	  $(call handoff_model_check,$(HANDOFF_CASE_CORNER),$(CASES_OUT)/lib_renamed_port.lib,\
+	    $(call handoff_min_liberty,$(HANDOFF_CASE_CORNER)),$(CASES_OUT)/lib_renamed_port_arcs.txt))
+	@mkdir -p $(CASES_OUT)
+	$(call handoff_timing_model,$(HANDOFF_CASE_CORNER),$(CASES_OUT)/lib_without_derate.lib,\
+	  $(CASES_OUT)/lib_without_derate_min.lib,$(CASES_OUT)/lib_without_derate_layout_model.lib,\
+	  $(HANDOFF_CASES)/lib_without_derate.sdc,lib_without_derate)
+	$(call expect_failure,handoff_lib_derate,^FAIL  max/las_data\[0\]: ,\
+	  $(call handoff_model_check,$(HANDOFF_CASE_CORNER),$(CASES_OUT)/lib_without_derate.lib,\
+	    $(CASES_OUT)/lib_without_derate_min.lib,$(CASES_OUT)/lib_without_derate_arcs.txt))
 	$(call expect_failure,handoff_gds_record,^FAIL  gds: ,\
 	  tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_CASES)/report_other_gds.json $(HANDOFF_GDS))
 

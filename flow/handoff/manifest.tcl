@@ -39,6 +39,11 @@ dict for {folder kind} $kinds {
     set name [file tail $file]
     set scope -
     regexp {^fortepiano_chip_(.+)\.(lib|spef|sdc)$} $name -> scope
+    if {[regexp {^(.+)_min\.lib$} $scope.lib -> corner] && $kind eq "Liberty"} {
+      set scope "$corner, min view"
+    } elseif {$kind eq "Liberty"} {
+      set scope "$scope, max view"
+    }
     if {[string match *.pg.v $name]} {
       set scope "with supply pins"
     }

@@ -1,20 +1,23 @@
-# Read-back of one corner's Liberty model in a fresh session, with a few of
-# its arcs at the board loads
+# Read-back of one corner's Liberty views in a fresh session, as a board's
+# timing reads them (max view for late, min view for early), held to the
+# final layout's timing at the board loads
 
 source [file join [file dirname [info script]] views.tcl]
 set corner $::env(HANDOFF_CORNER)
-set liberty $::env(HANDOFF_LIBERTY)
-require_file $liberty
-if {[catch {read_liberty $liberty} message]} {
-  report 0 liberty "$liberty could not be read: $message"
-  finish timing_model
+set views [list max $::env(HANDOFF_LIBERTY) fortepiano_chip_$corner \
+  min $::env(HANDOFF_MIN_LIBERTY) fortepiano_chip_${corner}_min]
+foreach {view liberty library} $views {
+  require_file $liberty
+  if {[catch {read_liberty -$view $liberty} message]} {
+    report 0 liberty/$view "$liberty could not be read: $message"
+    finish timing_model
+  }
+  if {[llength [get_lib_cells -quiet $library/fortepiano_chip]] == 0} {
+    report 0 liberty/$view "$liberty holds no cell fortepiano_chip in a library $library"
+    finish timing_model
+  }
 }
 set library fortepiano_chip_$corner
-set cell [get_lib_cells -quiet $library/fortepiano_chip]
-if {[llength $cell] == 0} {
-  report 0 liberty "$liberty holds no cell fortepiano_chip in a library $library"
-  finish timing_model
-}
 
 # Ports against the pinout's signals
 set bonded [read_pinout $::env(HANDOFF_PINOUT)]
@@ -66,13 +69,11 @@ link_design fortepiano_board
 
 # Board loads, as the constraints set them
 set sdc_file $::env(HANDOFF_BOARD_SDC)
-require_file $sdc_file
-set loads 0
-foreach line [split [exec grep {^set_load } $sdc_file] \n] {
-  eval $line
-  incr loads
+set loads [board_loads $sdc_file]
+dict for {port load} $loads {
+  set_load $load [get_ports $port]
 }
-report [expr {$loads > 0}] loads "$loads board loads from $sdc_file"
+report [expr {[dict size $loads] > 0}] loads "[dict size $loads] board loads from $sdc_file"
 
 # Arcs of the chip's interfaces: clock to output, and input checks
 set arcs {
@@ -99,5 +100,72 @@ close $channel
 foreach {from to} $arcs {
   set found [regexp -all -line "^$from -> [string map {[ \\[ ] \\]} $to] " $listing]
   report [expr {$found > 0}] arc/$from/$to "$found arc sets"
+}
+
+# Every output against the layout: the max view not below its late timing,
+# the min view not above its early timing, with 5 ps for rounding
+set allowance 0.005
+set layout_file $::env(HANDOFF_LAYOUT_ARCS)
+require_file $layout_file
+set channel [open $layout_file]
+set layout_lines [lrange [split [string trim [read $channel]] \n] 2 end]
+close $channel
+set compared {}
+foreach line $layout_lines {
+  if {![regexp {^(\S+)\s+(\S+)\s+([0-9.]+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line \
+      -> port clock load late_rise late_fall early_rise early_fall]} {
+    report 0 layout "cannot read the line '$line' of $layout_file"
+    continue
+  }
+  if {$clock eq "-"} {
+    continue
+  }
+  if {![dict exists $loads $port] || abs([dict get $loads $port] - $load) > 1e-3} {
+    report 0 load/$port "the layout was timed at $load pF, the board load is [expr {[dict exists $loads $port] ? [dict get $loads $port] : "not set"}]"
+    continue
+  }
+  dict set compared $port $clock
+  if {[catch {get_timing_edges -from [get_pins u_chip/$clock] -to [get_pins u_chip/$port]} edges]
+      || [llength $edges] == 0} {
+    report 0 max/$port "the model has no arc from $clock"
+    report 0 min/$port "the model has no arc from $clock"
+    continue
+  }
+  foreach transition {rise fall} {
+    set model_max($transition) [tcl::mathfunc::max {*}[lmap edge $edges {get_property $edge delay_max_$transition}]]
+    set model_min($transition) [tcl::mathfunc::min {*}[lmap edge $edges {get_property $edge delay_min_$transition}]]
+  }
+  report [expr {$model_max(rise) >= $late_rise - $allowance && $model_max(fall) >= $late_fall - $allowance}] max/$port \
+    [format "%.3f and %.3f ns (rise, fall) from %s at %.1f pF, the layout's late %.3f and %.3f ns" \
+      $model_max(rise) $model_max(fall) $clock $load $late_rise $late_fall]
+  report [expr {$model_min(rise) <= $early_rise + $allowance && $model_min(fall) <= $early_fall + $allowance}] min/$port \
+    [format "%.3f and %.3f ns (rise, fall) from %s at %.1f pF, the layout's early %.3f and %.3f ns" \
+      $model_min(rise) $model_min(fall) $clock $load $early_rise $early_fall]
+  set arc($port) [list $model_max(rise) $model_max(fall) $model_min(rise) $model_min(fall)]
+}
+foreach pin [get_lib_pins $library/fortepiano_chip/*] {
+  set port [get_name $pin]
+  if {[get_property $pin direction] eq "output" && ![dict exists $compared $port]} {
+    if {[catch {get_timing_edges -to [get_pins u_chip/$port]} edges]} {
+      set edges {}
+    }
+    report [expr {[llength $edges] == 0}] max/$port "no clocked path in the layout, [llength $edges] arcs in the model"
+  }
+}
+
+# Laser data-to-clock skew as a board's timing would bound it from the
+# views alone, against las_clk's falling edge: no common clock path is
+# credited, so this is not the chip's skew
+if {[info exists arc(las_clk)]} {
+  lassign $arc(las_clk) -> clock_late -> clock_early
+  set bound 0.0
+  foreach port [array names arc las_*] {
+    if {$port eq "las_clk"} {
+      continue
+    }
+    lassign $arc($port) late_rise late_fall early_rise early_fall
+    set bound [expr {max($bound, max($late_rise, $late_fall) - $clock_early, $clock_late - min($early_rise, $early_fall))}]
+  }
+  puts [format "NOTE  laser skew bounded from the views: %.3f ns" $bound]
 }
 finish timing_model

@@ -87,3 +87,18 @@ proc read_pinout {file} {
   close $channel
   return $bonded
 }
+
+# Board loads of the flat SDC, by port
+proc board_loads {file} {
+  require_file $file
+  set channel [open $file]
+  set loads {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} $line -> load port]
+        || [regexp {^set_load -pin_load ([0-9.]+) \[get_ports ([^\s\{\}]+)\]$} $line -> load port]} {
+      dict set loads $port [format %.4f $load]
+    }
+  }
+  close $channel
+  return $loads
+}
