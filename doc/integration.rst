@@ -118,7 +118,27 @@ The derivative is held to the same budgets, and its first layout gives:
 
 The check fails on a pin that misses its budget at either corner, and
 ``make check-laser-skew`` fails where the data-to-clock skew at the laser
-pads exceeds 1.0 ns. The flow places the las_clk toggle flop
+pads exceeds 1.0 ns. The second table above is that check's result. It
+times las_clk and every data pin at its pad, from the clk_core edge at the
+board driver's input, and compares each pin with las_clk's falling edge,
+on which the data leave. The late timing and the early timing are compared
+each on its own, so the 5% OCV on the clock path that las_clk and the data
+share cancels, as it does in the chip. The window column
+gives the earliest and the latest data change after las_clk's falling edge
+over all 25 pins. For example, at the slow corner of the main product the
+data change from 0.421 ns before to 0.008 ns after las_clk falls, against a
+driver that samples on the rising edge half a laser period (8.333 ns)
+later.
+
+The laser window and skew must be taken from this table, never bounded
+from the Liberty views. A view has no common clock path, so a board tool
+that pairs the late arc of a data pin with the early arc of las_clk, and the
+reverse, counts the OCV of the shared path twice. From the views built on
+the layouts of run release-2.1 such a bound comes to 1.113 ns at the slow
+corner of the main product and 1.066 ns in the derivative, over the 1.0 ns
+limit that the layouts meet with the margins in the table.
+
+The flow places the las_clk toggle flop
 at its pad among the data flops, with one delay cell in front of the pad
 (``flow/laser_clock.tcl``), so that las_clk leaves the chip with the data.
 Before that (run rel6) repair had put two small buffers between the flop
@@ -560,9 +580,11 @@ are built from commit 2250b14, and their listings are in the run records
        TopMetal2, obstructions over the die on Metal1 to TopMetal1 and
        inside the bond pads on TopMetal2
    * - Liberty
-     - ``lib/fortepiano_chip_CORNER.lib``
+     - ``lib/fortepiano_chip_CORNER.lib``, ``lib/fortepiano_chip_CORNER_min.lib``
      - the functional mode at slow_1p08V_125C, typ_1p20V_25C and
-       fast_1p32V_m40C, each written with only its own corner loaded
+       fast_1p32V_m40C, each corner written with only its own libraries
+       loaded: a max view with the late timing and a min view with the
+       early timing
    * - Verilog
      - ``netlist/fortepiano_chip.v``, ``netlist/fortepiano_chip.pg.v``
      - the final netlist without physical cells, and the LVS netlist with
@@ -580,20 +602,39 @@ Points to note when using them:
 
 * The LEF is read back in a fresh session and compared with the pinout. Its
   power pins carry several ports each (VDD 3, VSS 3, IOVDD 5, IOVSS 5).
-* The Liberty arcs include the pad cells. Output arcs are tables over the
-  load, so the board load is applied by the user's tool. They carry the
-  output pads' own Liberty limits (2.6 pF, 1.2 ns), which the board loads of
-  8 and 10 pF exceed. The sign-off holds those pins to the pads' delay tables
-  instead (30 pF for the laser pads, 15 pF for ring_out).
-* Input checks and clock paths in the models include the 5% OCV derate,
-  while clock-to-output arcs hold the corner's delays without it. At the slow
-  corner of release 1.0 the model gives 6.31 ns from clk_core to
-  las_data[0] at 8 pF (rising), while the layout with OCV gives 6.94 ns
-  (``make check-laser-skew``).
-* The models leave out exceptions written with ``-through`` or ``-to``. The
-  one that matters at the board is the laser outputs' hold multicycle path,
-  so a user timing the laser interface from the models must apply the
-  ``set_multicycle_path -hold`` of ``constraints/func.sdc`` itself.
+* Each corner has two Liberty views of one cell, fortepiano_chip, as board
+  timing tools take them for min and max analysis. The max view (library
+  fortepiano_chip_CORNER) serves setup and the late arrival of every
+  output, and the min view (library fortepiano_chip_CORNER_min) serves hold
+  and the early arrival. In PrimeTime the min view is given with
+  ``set_min_library``, and in OpenSTA with ``read_liberty -min`` beside
+  ``read_liberty -max`` for the max view. A tool that reads only the max
+  view times hold on the late arcs, which is optimistic.
+* Clock-to-output arcs are measured on the final layout with the
+  sign-off's parasitics and its 5% OCV: late timing in the max view and
+  early timing in the min view. They count from the edge at the clock pin,
+  so the board adds its own clock driver and trace in front of them. They
+  hold for the edge that the constraints' board driver (sg13g2_buf_4) gives
+  the clock pad, about 0.4 ns of slew at the slow corner, and have no slew
+  axis. Each is a table over the load, with the board load of its pin among
+  the points. The clock tree delays from each clock pin to the registers
+  (min_clock_tree_path and max_clock_tree_path) are measured the same way.
+* ``make handoff`` holds every output of each corner's views to the
+  layout's own timing at the board loads, from the clock pin with the OCV.
+  The max view's arc may not be below the late timing, nor the min view's
+  above the early timing, by more than 5 ps. The input checks (setup and
+  hold of the video and ring inputs), minimum period and pulse width are the
+  layout tool's, with the OCV, and are not compared with the layout.
+* The arcs include the pad cells. The output pins carry the output pads'
+  own Liberty limits (2.6 pF, 1.2 ns), which the board loads of 8 and 10 pF
+  exceed. The sign-off holds those pins to the pads' delay tables instead
+  (30 pF for the laser pads, 15 pF for ring_out).
+* The views must not be used to bound the laser data-to-clock skew (`Board
+  timing`_). They leave out exceptions written with ``-through`` or
+  ``-to``, and the one that matters at the board is the laser outputs' hold
+  multicycle path, which a Liberty view cannot carry. A user timing the
+  laser interface from the views must apply the ``set_multicycle_path
+  -hold`` of ``constraints/func.sdc`` itself.
 * The LVS netlist keeps every cell with devices (decaps, pad fillers,
   corners, supply pads) and the bond pads, and leaves out only the row fill
   cells. The sign-off's LVS compares the GDS with a netlist of its own,

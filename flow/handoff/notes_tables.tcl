@@ -156,19 +156,41 @@ foreach {patterns clock title} $groups {
 set timing_table [simple_table {Interface Check Budget {Chip, slow} {Margin, slow} {Worst pin, slow} \
   {Chip, fast} {Margin, fast} {Worst pin, fast}} $rows]
 
-# Laser data-to-clock skew
+# Laser data-to-clock window and skew at the pads, from the layout's own
+# check: the data's changes after las_clk's falling edge, the late and the
+# early timing each on its own, so that the common clock path cancels
 set rows {}
 foreach corner $corners {
   set log [file join $checks_dir laser_skew $corner.log]
   set text [read_file $log]
   if {![regexp -line {^NOTE  \S+: largest skew ([-0-9.]+) ns over ([0-9]+) pins} $text -> skew pins]
-      || ![regexp -line {limit ([0-9.]+) ns} $text -> limit]} {
+      || ![regexp -line {limit ([0-9.]+) ns} $text -> limit]
+      || ![regexp -line {^NOTE  \S+: las_clk at its pad ([0-9.]+) ns late and ([0-9.]+) ns early \(fall\)} $text \
+        -> clock_late clock_early]} {
     unparsed $log "largest skew"
   }
+  set earliest ""
+  set latest ""
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(PASS|FAIL)  } $line]} {
+      continue
+    }
+    if {![regexp {^(PASS|FAIL)  \S+: skew ([-+0-9.]+) ns late, ([-+0-9.]+) ns early, } $line -> verdict late early]} {
+      unparsed $log $line
+    }
+    set earliest [expr {$earliest eq "" ? $early : min($earliest, $early, $late)}]
+    set latest [expr {$latest eq "" ? $late : max($latest, $late, $early)}]
+    incr count
+  }
+  if {$count != $pins} {
+    unparsed $log "$count pin lines for $pins pins"
+  }
   set failed [regexp -all -line {^FAIL  } $text]
-  lappend rows [list $corner $skew $limit $pins [expr {$failed ? "$failed pins over the limit" : "met"}]]
+  lappend rows [list $corner "$clock_early to $clock_late" [format "%+.3f to %+.3f" $earliest $latest] $skew $limit $pins \
+    [expr {$failed ? "$failed pins over the limit" : "met"}]]
 }
-set skew_table [simple_table {Corner {Largest skew} Limit Pins Result} $rows]
+set skew_table [simple_table {Corner {las_clk falling at its pad} {Data change after it} {Largest skew} Limit Pins Result} $rows]
 write_table board_timing.inc "[file join $checks_dir board_timing] and [file join $checks_dir laser_skew]" \
   "$timing_table\n\n$skew_table"
 

@@ -363,8 +363,11 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   leaves out the clock pads' pins (their own Liberty puts their core side
   at 0.18 ns or more at the slow corner) and the las_clk path behind the
   toggle flop, which is a generated clock's source path.
-* The hand-off Liberty views leave out the 5% OCV on output arcs and the
-  exceptions given with -through or -to; the integration notes say which.
+* The hand-off Liberty views have no common clock path, so a bound of the
+  laser data-to-clock skew taken from them (1.113 ns at the slow corner)
+  overstates the 0.421 ns that the layout's own check measures, and they
+  leave out the exceptions given with -through or -to. The integration
+  notes give the skew from the layout and name the exceptions.
 * The reset trees are kept from the later repairs, so a recovery or
   removal miss on them would have to be mended by hand; none occurred.
 * The gating proof passes only with a proof, but its bad cases (an enable
