@@ -118,10 +118,10 @@ The derivative is held to the same budgets, and its first layout gives:
 
 The check fails on a pin that misses its budget at either corner, and
 ``make check-laser-skew`` fails where the data-to-clock skew at the laser
-pads exceeds 1.0 ns. The second table above is that check's result. It
-times las_clk and every data pin at its pad, from the clk_core edge at the
-board driver's input, and compares each pin with las_clk's falling edge,
-on which the data leave. The late timing and the early timing are compared
+pads exceeds 1.0 ns. The second table of each level above is that
+check's result. It times las_clk and every data pin at its pad, from the
+clk_core edge at the board driver's input, and compares each pin with
+las_clk's falling edge, on which the data leave. The late timing and the early timing are compared
 each on its own, so the 5% OCV on the clock path that las_clk and the data
 share cancels, as it does in the chip. The window column
 gives the earliest and the latest data change after las_clk's falling edge
