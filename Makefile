@@ -477,6 +477,12 @@ handoff-fail-cases:
 	$(call expect_failure,handoff_lib_derate,^FAIL  max/las_data\[0\]: ,\
 	  $(call handoff_model_check,$(HANDOFF_CASE_CORNER),$(CASES_OUT)/lib_without_derate.lib,\
 	    $(CASES_OUT)/lib_without_derate_min.lib,$(CASES_OUT)/lib_without_derate_arcs.txt))
+	$(call derive_case,$(HANDOFF_CASES)/common_without_derate.sed,constraints/common.sdc,$(CASES_OUT)/sdc_without_derate/common.sdc)
+	cp $(call mode_sdc,func) $(CASES_OUT)/sdc_without_derate/
+	$(call expect_failure,handoff_sdc_derate,^constraints: no set_timing_derate,\
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_CASE_CORNER) \
+	    HANDOFF_SDC=$(CASES_OUT)/sdc_without_derate/$(notdir $(call mode_sdc,func)) \
+	    HANDOFF_SDC_OUT=$(CASES_OUT)/sdc_without_derate/flat.sdc $(HANDOFF_SESSION) flow/handoff/constraints.tcl)
 	$(call expect_failure,handoff_gds_record,^FAIL  gds: ,\
 	  tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_CASES)/report_other_gds.json $(HANDOFF_GDS))
 

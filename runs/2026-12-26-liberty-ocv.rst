@@ -259,9 +259,13 @@ Not checked
   covered by them.
 * The comparison is one-sided as specified, so a min view far below the
   early timing would pass.
-* The flat SDC of the hand-off (``sdc/fortepiano_chip_func.sdc``) has no
-  ``set_timing_derate`` lines: the layout tool's ``write_sdc`` leaves them
-  out. The committed constraints beside it in ``sdc/source/`` have them.
-  This was found here and is not mended.
+* The flat SDC of the hand-off (``sdc/fortepiano_chip_func.sdc``) had no
+  ``set_timing_derate`` lines, because ``write_sdc`` leaves them out. Since
+  the next commit, flow/handoff/constraints.tcl appends the derates of the
+  committed constraints (the sourced common.sdc included) and stops when
+  it finds none; ``make handoff-fail-cases`` runs it on a copy of the
+  constraints without them (tests/cases/handoff/common_without_derate.sed),
+  where it fails as it must. Run on 2.1's final DEF at 8 lags, the flat
+  SDC ended with the four derate lines of common.sdc.
 * The figures are from 2.1's layouts. The release run of 2.2 rebuilds the
   views from its own layouts with these scripts.
