@@ -595,8 +595,9 @@ are built from commit 2250b14, and their listings are in the run records
    * - SDC
      - ``sdc/fortepiano_chip_MODE.sdc``, ``sdc/source/``
      - each mode of the sign-off written out flat as the sign-off reads it
-       (clock tree built, clocks propagated), beside the committed files
-       with their written reasons
+       (clock tree built, clocks propagated), with the 5% OCV derates of
+       the committed files appended, beside those files with their
+       written reasons
 
 Points to note when using them:
 
