@@ -6,6 +6,8 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+source $::env(DESIGN_DIR)/reduction_leaves.tcl
+
 estimate_parasitics -placement
 
 # Clock-path slew
