@@ -279,9 +279,19 @@ fail-case-fill-timing:
 	    --filled-def $(FILL_TIMING_OUT)/filled.def $(FINAL_DEF) $(FINAL_GDS))
 
 # Flops behind the March gate in place of the reduction flops; the typical
-# corner's parasitics under the slow corner's Liberty; no sign-off table
+# corner's parasitics under the slow corner's Liberty; no sign-off table;
+# the reduction flops clocked off their SRAM's leaf, as in release 2.1; a
+# reason left empty
 REDUCTION_CASES_OUT = $(CASES_OUT)/reduction_paths
 fail-case-reduction-paths:
+	@mkdir -p $(REDUCTION_CASES_OUT)/off_leaf
+	$(PYTHON_EXE) tests/cases/reduction_paths/off_leaf.py $(FINAL_DEF) $(REDUCTION_CASES_OUT)/off_leaf/fortepiano_chip.def
+	$(call expect_failure,reduction_paths_off_leaf,^FAIL  slow/.*: common point .*not the SRAM.s clock leaf,\
+	  $(REDUCTION_PATHS) --out $(REDUCTION_CASES_OUT)/off_leaf --tree --spef $(FINAL_SPEF) \
+	    $(REDUCTION_CASES_OUT)/off_leaf/fortepiano_chip.def)
+	$(call expect_failure,reduction_paths_empty_reason,^FAIL  reasons: unreadable line,\
+	  $(REDUCTION_PATHS) --reasons tests/cases/reduction_paths/empty_reason.tsv \
+	    --out $(REDUCTION_CASES_OUT)/empty_reason --tree --spef $(FINAL_SPEF) $(FINAL_DEF))
 	$(call expect_failure,reduction_paths_march_gate,^FAIL  slow/.*: the clock paths pass clock gates,\
 	  $(REDUCTION_PATHS) $$(cat tests/cases/reduction_paths/behind_march_gate.args) \
 	    --out $(REDUCTION_CASES_OUT)/march_gate --tree --spef $(FINAL_SPEF) $(FINAL_DEF))

@@ -2,8 +2,11 @@
 # of the func mode, each with the common clock point of its launch and
 # capture clock paths and the reconvergence credit that the timing gives it
 # (design review, row P5). Each flop's worst path must start at an SRAM's
-# data output, neither clock path may pass a clock gate, setup must be met,
-# and the slack must be the sign-off's for the same endpoint.
+# data output, neither clock path may pass a clock gate, the common point
+# must be the output of the leaf that drives the SRAM's clock pin, setup
+# must be met, and the slack must be the sign-off's for the same endpoint.
+# A flop that is listed with a reason in REDUCTION_REASONS (flop, tab,
+# reason) may share less of the tree.
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -73,9 +76,29 @@ proc is_clock_gate {pin} {
   return [string match -nocase *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]
 }
 
+# Flops allowed off their SRAM's leaf, each with its reason
+set reasons {}
+if {[info exists ::env(REDUCTION_REASONS)] && $::env(REDUCTION_REASONS) ne ""} {
+  require_files [list $::env(REDUCTION_REASONS)]
+  set stream [open $::env(REDUCTION_REASONS)]
+  while {[gets $stream line] >= 0} {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || [string trim [lindex $fields 1]] eq ""} {
+      close $stream
+      fail_now reasons "unreadable line in $::env(REDUCTION_REASONS): $line"
+    }
+    dict set reasons [lindex $fields 0] [lindex $fields 1]
+  }
+  close $stream
+}
+
 set table [open $::env(REDUCTION_TABLE) w]
 puts $table [join {endpoint startpoint slack_ns signoff_slack_ns common_point common_arrival_ns \
-  stages_to_launch stages_to_capture launch_latency_ns capture_latency_ns crpr_ns same_leaf} \t]
+  stages_to_launch stages_to_capture launch_latency_ns capture_latency_ns crpr_ns same_leaf \
+  sram_leaf common_is_leaf} \t]
 
 foreach cell [lsort -dictionary [names $cells]] {
   set item "$corner/$cell"
@@ -126,6 +149,15 @@ foreach cell [lsort -dictionary [names $cells]] {
   set launch_leaf [lindex $launch_clock end-1]
   set capture_leaf [lindex $capture end-1]
   set same_leaf [expr {$launch_leaf eq $capture_leaf ? "yes" : "no"}]
+
+  # The output that drives the SRAM's clock pin on the launch path
+  set sram_clock_pin [get_pins -quiet [lindex $launch_clock end]]
+  set sram_leaf ""
+  if {$sram_clock_pin ne ""} {
+    set sram_leaf [get_full_name [get_pins -quiet -of_objects [get_nets -of_objects $sram_clock_pin] \
+      -filter "direction==output"]]
+  }
+  set at_leaf [expr {$sram_leaf ne "" && $common eq $sram_leaf ? "yes" : "no"}]
   set capture_latency [expr {[$end target_clk_delay] * 1e9}]
   # Cells between the common point and each clock pin
   set below_launch [stages_after $launch_clock $common]
@@ -156,7 +188,9 @@ foreach cell [lsort -dictionary [names $cells]] {
   set reference [expr {[dict exists $signoff_slack $d_name] ? [dict get $signoff_slack $d_name] : ""}]
 
   puts $table [join [list $d_name $start_pin [format %.4f $slack] $reference $common $common_arrival \
-    $below_launch $below_capture $launch_latency [format %.4f $capture_latency] $crpr $same_leaf] \t]
+    $below_launch $below_capture $launch_latency [format %.4f $capture_latency] $crpr $same_leaf \
+    $sram_leaf $at_leaf] \t]
+  set reason [expr {[dict exists $reasons $cell] ? [dict get $reasons $cell] : ""}]
 
   if {[llength $gates] > 0} {
     report 0 $item "the clock paths pass clock gates: [join [lsort -unique $gates] {, }]"
@@ -164,6 +198,9 @@ foreach cell [lsort -dictionary [names $cells]] {
     report 0 $item "its worst path starts at $start_pin, which is no SRAM's"
   } elseif {$common eq ""} {
     report 0 $item "the launch and capture clock paths share no pin"
+  } elseif {$at_leaf ne "yes" && $reason eq ""} {
+    report 0 $item "common point $common, not the SRAM's clock leaf [expr {$sram_leaf eq "" ? "(none found)" : $sram_leaf}]\
+      ($below_launch and $below_capture cells to the clock pins), credit $crpr ns"
   } elseif {$crpr eq "" || $launch_latency eq "" || $common_arrival eq ""} {
     report 0 $item "the timing report prints no reconvergence credit or no arrival at the common point"
   } elseif {$reference eq ""} {
@@ -175,7 +212,7 @@ foreach cell [lsort -dictionary [names $cells]] {
   } else {
     report 1 $item "slack [format %.4f $slack] ns from $start_pin, common point $common\
       at $common_arrival ns ($below_launch and $below_capture cells to the clock pins), credit $crpr ns,\
-      same leaf: $same_leaf"
+      [expr {$at_leaf eq "yes" ? "the SRAM's clock leaf" : "off the SRAM's clock leaf: $reason"}]"
   }
 }
 close $table
