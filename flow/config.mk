@@ -88,11 +88,14 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 # margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Setup margin of the repair. The metal fill, which the sign-off's
-# extraction leaves out, cost 0.095 ns at the slow corner on a correlator
-# accumulator that the repair had left at zero margin. A margin of 0.15 ns
-# took the routed utilization over the floorplan check's 57%.
-export SETUP_SLACK_MARGIN = 0.10
+# Setup margin of the repair, which is also the level above which it gives
+# slack back as area. The last setup repair works on the placement's
+# estimate behind the clock tree, so the margin is the sign-off target of
+# 0.10 ns plus what a path loses from that estimate to the sign-off's
+# extraction: at most 0.037 ns on release 2.1's layouts (a line-store read
+# at 16 lags), once the reduction flops' skew is gone. The metal fill, which
+# the sign-off's extraction leaves out, is judged by make fill-timing.
+export SETUP_SLACK_MARGIN = 0.14
 
 # Extraction of each corner for the hold ECO and the fill analysis:
 # corner, rules, scale on capacitance. The scales are those of the
