@@ -281,7 +281,7 @@ fail-case-fill-timing:
 # Flops behind the March gate in place of the reduction flops; the typical
 # corner's parasitics under the slow corner's Liberty; no sign-off table;
 # the reduction flops clocked off their SRAM's leaf, as in release 2.1; a
-# reason left empty
+# reason left empty; a clock-path slew limit that no leaf meets
 REDUCTION_CASES_OUT = $(CASES_OUT)/reduction_paths
 fail-case-reduction-paths:
 	@mkdir -p $(REDUCTION_CASES_OUT)/off_leaf
@@ -292,6 +292,9 @@ fail-case-reduction-paths:
 	$(call expect_failure,reduction_paths_empty_reason,^FAIL  reasons: unreadable line,\
 	  $(REDUCTION_PATHS) --reasons tests/cases/reduction_paths/empty_reason.tsv \
 	    --out $(REDUCTION_CASES_OUT)/empty_reason --tree --spef $(FINAL_SPEF) $(FINAL_DEF))
+	$(call expect_failure,reduction_paths_leaf_slew,^FAIL  slow/.*: slew on the SRAM.s clock leaf,\
+	  $(REDUCTION_PATHS) --extra-sdc tests/cases/reduction_paths/tight_leaf_slew.sdc \
+	    --out $(REDUCTION_CASES_OUT)/leaf_slew --tree --spef $(FINAL_SPEF) $(FINAL_DEF))
 	$(call expect_failure,reduction_paths_march_gate,^FAIL  slow/.*: the clock paths pass clock gates,\
 	  $(REDUCTION_PATHS) $$(cat tests/cases/reduction_paths/behind_march_gate.args) \
 	    --out $(REDUCTION_CASES_OUT)/march_gate --tree --spef $(FINAL_SPEF) $(FINAL_DEF))

@@ -95,10 +95,15 @@ if {[info exists ::env(REDUCTION_REASONS)] && $::env(REDUCTION_REASONS) ne ""} {
   close $stream
 }
 
+if {![info exists ::clock_path_slew]} {
+  fail_now $corner "$::env(CHECK_SDC) sets no clock-path slew limit (clock_path_slew)"
+}
+set leaf_fanout_limit 8
+
 set table [open $::env(REDUCTION_TABLE) w]
 puts $table [join {endpoint startpoint slack_ns signoff_slack_ns common_point common_arrival_ns \
   stages_to_launch stages_to_capture launch_latency_ns capture_latency_ns crpr_ns same_leaf \
-  sram_leaf common_is_leaf} \t]
+  sram_leaf common_is_leaf leaf_fanout leaf_slew_ns} \t]
 
 foreach cell [lsort -dictionary [names $cells]] {
   set item "$corner/$cell"
@@ -158,6 +163,20 @@ foreach cell [lsort -dictionary [names $cells]] {
       -filter "direction==output"]]
   }
   set at_leaf [expr {$sram_leaf ne "" && $common eq $sram_leaf ? "yes" : "no"}]
+
+  # Loads and worst slew on the SRAM's clock leaf, against the kit's fanout
+  # limit and the constraints' clock-path slew
+  set leaf_fanout ""
+  set leaf_slew ""
+  if {$sram_clock_pin ne ""} {
+    set leaf_loads [get_pins -quiet -of_objects [get_nets -of_objects $sram_clock_pin] -filter "direction==input"]
+    set leaf_fanout [llength $leaf_loads]
+    set leaf_slew 0.0
+    foreach load $leaf_loads {
+      set leaf_slew [expr {max($leaf_slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    set leaf_slew [format %.4f $leaf_slew]
+  }
   set capture_latency [expr {[$end target_clk_delay] * 1e9}]
   # Cells between the common point and each clock pin
   set below_launch [stages_after $launch_clock $common]
@@ -189,7 +208,7 @@ foreach cell [lsort -dictionary [names $cells]] {
 
   puts $table [join [list $d_name $start_pin [format %.4f $slack] $reference $common $common_arrival \
     $below_launch $below_capture $launch_latency [format %.4f $capture_latency] $crpr $same_leaf \
-    $sram_leaf $at_leaf] \t]
+    $sram_leaf $at_leaf $leaf_fanout $leaf_slew] \t]
   set reason [expr {[dict exists $reasons $cell] ? [dict get $reasons $cell] : ""}]
 
   if {[llength $gates] > 0} {
@@ -201,6 +220,11 @@ foreach cell [lsort -dictionary [names $cells]] {
   } elseif {$at_leaf ne "yes" && $reason eq ""} {
     report 0 $item "common point $common, not the SRAM's clock leaf [expr {$sram_leaf eq "" ? "(none found)" : $sram_leaf}]\
       ($below_launch and $below_capture cells to the clock pins), credit $crpr ns"
+  } elseif {$leaf_fanout eq "" || $leaf_fanout > $leaf_fanout_limit} {
+    report 0 $item "the SRAM's clock leaf drives [expr {$leaf_fanout eq "" ? "no" : $leaf_fanout}] loads,\
+      over the kit's $leaf_fanout_limit"
+  } elseif {$leaf_slew > $::clock_path_slew} {
+    report 0 $item "slew on the SRAM's clock leaf $leaf_slew ns, over the clock-path limit $::clock_path_slew ns"
   } elseif {$crpr eq "" || $launch_latency eq "" || $common_arrival eq ""} {
     report 0 $item "the timing report prints no reconvergence credit or no arrival at the common point"
   } elseif {$reference eq ""} {
@@ -212,7 +236,8 @@ foreach cell [lsort -dictionary [names $cells]] {
   } else {
     report 1 $item "slack [format %.4f $slack] ns from $start_pin, common point $common\
       at $common_arrival ns ($below_launch and $below_capture cells to the clock pins), credit $crpr ns,\
-      [expr {$at_leaf eq "yes" ? "the SRAM's clock leaf" : "off the SRAM's clock leaf: $reason"}]"
+      [expr {$at_leaf eq "yes" ? "the SRAM's clock leaf" : "off the SRAM's clock leaf: $reason"}]\
+      ($leaf_fanout loads, slew $leaf_slew ns)"
   }
 }
 close $table
