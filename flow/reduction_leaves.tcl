@@ -9,6 +9,36 @@
 set block [ord::get_db_block]
 set leaf_fanout_limit 8
 
+# The flops are also put beside the clock pin, just outside the macro's
+# halo, and legalised by the detailed placement after the repair. Placed
+# where the placer left them, the profile SRAMs' flops sat 550 um from
+# their pins, and that wire took the leaf to 0.207 ns of slew after routing.
+set micron [$block getDbUnitsPerMicron]
+# 20 um of halo (MACRO_PLACE_HALO in flow/config.mk, which the clock tree
+# step does not get) and 4 um more
+set halo [expr {round(24 * $micron)}]
+set spread [expr {round(12 * $micron)}]
+proc place_beside {flop sram pin offset halo} {
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$sram getBBox]
+  set edges [list \
+    [expr {$x - [$box xMin]}] left \
+    [expr {[$box xMax] - $x}] right \
+    [expr {$y - [$box yMin]}] bottom \
+    [expr {[$box yMax] - $y}] top]
+  set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+  switch $edge {
+    left   { set x [expr {[$box xMin] - $halo - [[$flop getMaster] getWidth]}]; incr y $offset }
+    right  { set x [expr {[$box xMax] + $halo}]; incr y $offset }
+    bottom { set y [expr {[$box yMin] - $halo - [[$flop getMaster] getHeight]}]; incr x $offset }
+    top    { set y [expr {[$box yMax] + $halo}]; incr x $offset }
+  }
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+}
+
 set srams {}
 for {set n 0} {$n < 8} {incr n} {
   lappend srams $n "u_core.u_line_store.g_bank\\\[$n\\\].u_ram.u_macro"
@@ -54,7 +84,10 @@ foreach {n name} $srams {
   if {![dict exists $flops $n] || [llength [dict get $flops $n]] != 2} {
     utl::error FLW 32 "Reduction leaves: SRAM $n has no pair of reduction flops"
   }
+  set offset [expr {-$spread}]
   foreach flop [dict get $flops $n] {
+    place_beside $flop $sram [$sram findITerm A_CLK] $offset $halo
+    set offset [expr {$offset + 2 * $spread}]
     set clock_pin [$flop findITerm CLK]
     set old [$clock_pin getNet]
     if {$old eq $leaf} {
@@ -100,4 +133,5 @@ while {[llength $emptied] > 0} {
   }
   set emptied $next
 }
-puts "Reduction leaves: $moved flops moved onto their SRAM's leaf, $removed clock buffers left without loads removed"
+puts "Reduction leaves: $moved flops moved onto their SRAM's leaf and beside its clock pin,\
+  $removed clock buffers left without loads removed"
