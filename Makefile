@@ -246,6 +246,24 @@ $(FINAL_GDS): $(KEYS)/final_gds.key | $(KEYS)/eco_gds.done
 	$(call finish_gds,$(ECO_RESULTS),$(GDS_WORK))
 	@ls -l $@
 
+# Setup slack lost from the last repair's estimate behind the clock tree to
+# the global routes and the sign-off's slack (func mode, slow corner), for
+# the ends under SETUP_LOSS_BELOW ns in the sign-off
+SETUP_LOSS_DIR   ?= $(FLOW_BUILD)/setup_loss
+SETUP_LOSS_BELOW ?= 0.35
+.PHONY: setup-loss
+setup-loss: | $(KEYS)/5_1_grt.done
+	@mkdir -p $(SETUP_LOSS_DIR)
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=9_stage_slack_cts \
+	  STAGE_DB=$(RESULTS)/4_cts.odb STAGE_PARASITICS=placement STAGE_SLACK_MAX=1.0 \
+	  STAGE_SLACK_TABLE=$(abspath $(SETUP_LOSS_DIR))/cts.tsv > /dev/null
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=9_stage_slack_grt \
+	  STAGE_DB=$(RESULTS)/5_1_grt.odb STAGE_PARASITICS=global_routing STAGE_SLACK_MAX=1.0 \
+	  STAGE_SLACK_TABLE=$(abspath $(SETUP_LOSS_DIR))/grt.tsv > /dev/null
+	$(PYTHON_EXE) scripts/setup_loss.py --estimate $(SETUP_LOSS_DIR)/cts.tsv --global-route $(SETUP_LOSS_DIR)/grt.tsv \
+	  --signoff "$(firstword $(wildcard $(SIGNOFF_OUT)/timing/func/slow_*/sta.tsv))" --below $(SETUP_LOSS_BELOW) \
+	  | tee $(SETUP_LOSS_DIR)/setup_loss.txt
+
 # Picture of the routed chip
 $(eval $(call key,routed_picture,eco_hold,flow/picture.tcl flow/die_picture.tcl))
 $(ROUTED_PICTURE): $(KEYS)/routed_picture.key $(FINAL_DEF)

@@ -2,6 +2,7 @@
 """Setup slack lost from the repair's estimate to the global routes and the sign-off."""
 import argparse
 import csv
+import os
 import statistics
 import sys
 
@@ -17,7 +18,7 @@ def read_signoff(path):
     with open(path) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] == ["slack", "max", "setup"]:
+            if fields[:2] == ["slack", "max"] and fields[2] in ("setup", "output setup"):
                 value = float(fields[4])
                 slack[fields[5]] = min(value, slack.get(fields[5], value))
     return slack
@@ -31,6 +32,8 @@ parser.add_argument("--below", type=float, default=0.30, help="ends whose sign-o
 parser.add_argument("--list", type=int, default=25, help="ends listed, worst sign-off slack first")
 args = parser.parse_args()
 
+if not os.path.isfile(args.signoff):
+    sys.exit(f"setup_loss: FAIL: no sign-off timing table '{args.signoff}'")
 estimate = read_stage(args.estimate)
 routed = read_stage(args.global_route)
 signoff = read_signoff(args.signoff)
