@@ -58,3 +58,6 @@ g21-final-lags16,200285d,final GDS; sign-off parasitics slack clocks electrical 
 growth-20,200285d,final DEF,0.179,0,0.100,5 edges,0,680102,"200285d's flow on 2.0's RTL: 56.50%, growth +18.70% (20.86% at growth-base)"
 release-2.1,d7c5422,make signoff from a clean checkout: both levels to GDS with seal ring and fill,0.079,0,0.093,,0,685642,"release 2.1 at 8 lags: SIGNOFF OPEN with only the top-layer row (tool); every own check passes; record 19 of 19 against int21; netlist and DEF byte-identical to int21; core 19.796 mW. Derivative at 16 lags in the same run: SIGNOFF OPEN with only the top-layer row; record 18 of 18; DEF byte-identical to int21; setup +0.167 ns; hold +0.081 ns; core 21.092 mW. --release: SIGNOFF FAIL on the top-layer item alone"
 rtl21-l16,727f3cf,"derivative (LAGS 16) flow to final on 2.1's first RTL, 2.0's flow settings",,,,,,,"failed at global placement: FLW-0002, the laser clock hook found the las_clk pad behind two inverters (a repair inv_1 and an existing inv_2); mended in 7068d74, after which this run routed at 56.9%"
+l22-a,3550275,final GDS; sign-off slack,0.214,0,0.096,,0,688171,"mbist's reduction flops on their SRAM's clock leaf after the tree, margin 0.10: 8 lags 56.82%, worst setup +0.214 ns (laser output), all_one[3] +0.288 ns (2.1: +0.079); 16 lags +0.172 ns, hold +0.079 ns, 56.52% (898623 um2); reduction paths 20 of 20 at the leaf"
+l22-b,017ed7f,final GDS; whole sign-off of both levels; own checks,0.104,0,0.082,,0,687121,"l22-a and SETUP_SLACK_MARGIN 0.14 (target plus the measured loss): 8 lags +0.104 ns at las_data[23], 56.78%; 16 lags +0.217 ns, 56.58%; clock-path slew and reduction paths failed on the profile SRAMs' leaf (0.207 and 0.169 ns against 0.165) with their flops 550 um away; record failed at 8 lags (layout changed)"
+l22-c,b1dd92f,final GDS; sign-off slack clocks electrical; reduction paths; clock slew,0.180,0,0.084,,0,689075,"l22-b with each reduction flop placed beside its SRAM's clock pin: 8 lags 56.85%, clock-pin slew at most 0.135 ns; 16 lags +0.153 ns, hold +0.093 ns, 56.59% (900541 um2), slew 0.136 ns; reduction paths 20 of 20 at both"

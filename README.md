@@ -391,11 +391,12 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   varies from run to run: 455 of 16,268 in run `release-1.1`, 433 of
   16,274 in run `int1`, 431 in run `int2`, 431 of 16,274 in run
   `release-2.0` and 430 of 16,274 in run `release-2.0b`.
-* mbist's 20 reduction flops stay on the free clock, but the clock tree
-  builder does not put them on their SRAMs' leaves, as the design review's
-  row P5 meant: in run `release-2.0b` their common clock points lie 2 to 11
-  cells above the pins, for 0.154 to 0.247 ns of credit (`make
-  reduction-paths`). Setup there is still met by +0.364 ns or more.
+* mbist's 20 reduction flops sit on the clock leaf of their own SRAM
+  (flow/reduction_leaves.tcl), and they arrive with it. The tree builder
+  clocks the SRAMs' leaves ahead of the registers, most of all the profile
+  SRAMs', so clk_core's registers spread over 0.71 ns at 8 lags and 0.74 ns
+  at 16 (0.35 and 0.16 ns at 2.1), and the tree was not balanced again
+  around the moved flops ([runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst)).
 * The hold ECO times each corner with that corner's own extraction. It
   leaves out paths from input ports, whose extracted bond-pad
   metal the sign-off's timing does not count. The scan-in hold in shift
@@ -429,11 +430,11 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   stayed within +-64 from pair 54 at 8 lags (checked from pair 90) and
   from pair 72 at 16 (checked from 104), and within +-16 from pairs 99 and
   114 ([runs/2026-12-26-host-slow.rst](runs/2026-12-26-host-slow.rst)).
-* At 8 lags an SRAM read into mbist's all_one[3] is the worst setup path,
-  +0.079 ns at the slow corner (+0.096 ns with the fill extracted). The
-  repair on the global routes, which would have kept the flow's 0.10 ns
-  margin there, is left out to save area; a trial that ran it cost 2,500
-  um2 and took 16 lags to +0.039 ns elsewhere, and was not taken.
+* The laser outputs lose about 0.1 ns of setup from the last repair's
+  estimate to the sign-off, on the forwarded las_clk's side, and the
+  repair's margin of 0.14 ns does not cover it. Their sign-off slack
+  follows the clock tree: +0.185 ns at 8 lags in run `l22-c`, +0.104 ns in
+  the trial before it.
 * At 16 lags the lag array also takes the upper parts of the strips
   outside the SRAM columns, so the point broadcast spans about 1,200 um;
   its placed slack is +1.07 ns. A placement region that held the array to
@@ -467,7 +468,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make gating-proof` | the RTL with the power groups' clock gates held open, proved equal to the synthesized netlist |
 | `make power-record RUN=NAME OUT=FILE` | power of the layout named by SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF by class, unit and register group, into the generated part of the record FILE (`make fail-case-power`: its bad inputs) |
 | `make fill-timing` | setup and hold of the final layout in both modes at every corner, with the GDS's metal fill in the extraction and without it |
-| `make reduction-paths` | setup into mbist's reduction flops at the slow corner with each path's common clock point and credit, against the sign-off's slack (`make fail-case-reduction-paths`: its bad cases) |
+| `make reduction-paths` | setup into mbist's reduction flops at the slow corner with each path's common clock point and credit, against the sign-off's slack; the common point must be the leaf that drives the SRAM's clock pin, within the fanout and clock-path slew limits (`make fail-case-reduction-paths`: its bad cases) |
+| `make setup-loss` | setup slack of every end on the tree step's and the global routes' databases with the flow's estimates, and its loss to the sign-off's slack |
 | `make unit-benches` | the unit benches: the loop filter's peak pick with the ambiguity rule at 8, 16 and 24 lags, and the BIST requests |
 | `make gating-proof-bad-case`, `make phase-assertion-cases`, `make gate-assertion-cases`, `make gate-check-cases` | the bad cases of the gates and of the unit benches, each of which must fail |
 | `make ratio-table` | the ratio table of the ambiguity rule (runs/ratio_table.rst) from the bench's ratio log at both LAGS |
