@@ -100,7 +100,7 @@ $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/laser_clock.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,tools/repair_parts.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/reset_tree.tcl flow/split_evenly.tcl flow/reset_nets.tcl flow/post_cts.tcl flow/corner_slack.tcl,do-4_cts))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/reset_tree.tcl flow/split_evenly.tcl flow/reset_nets.tcl flow/post_cts.tcl flow/reduction_leaves.tcl flow/corner_slack.tcl,do-4_cts))
 $(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/antennas.tcl flow/macro_ties.tcl flow/split_evenly.tcl flow/reset_nets.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,flow/fill_cells.tcl))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
@@ -245,6 +245,24 @@ $(eval $(call key,final_gds,eco_gds,flow/finish_gds.py))
 $(FINAL_GDS): $(KEYS)/final_gds.key | $(KEYS)/eco_gds.done
 	$(call finish_gds,$(ECO_RESULTS),$(GDS_WORK))
 	@ls -l $@
+
+# Setup slack lost from the last repair's estimate behind the clock tree to
+# the global routes and the sign-off's slack (func mode, slow corner), for
+# the ends under SETUP_LOSS_BELOW ns in the sign-off
+SETUP_LOSS_DIR   ?= $(FLOW_BUILD)/setup_loss
+SETUP_LOSS_BELOW ?= 0.35
+.PHONY: setup-loss
+setup-loss: | $(KEYS)/5_1_grt.done
+	@mkdir -p $(SETUP_LOSS_DIR)
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=9_stage_slack_cts \
+	  STAGE_DB=$(RESULTS)/4_cts.odb STAGE_PARASITICS=placement STAGE_SLACK_MAX=1.0 \
+	  STAGE_SLACK_TABLE=$(abspath $(SETUP_LOSS_DIR))/cts.tsv > /dev/null
+	+$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=9_stage_slack_grt \
+	  STAGE_DB=$(RESULTS)/5_1_grt.odb STAGE_PARASITICS=global_routing STAGE_SLACK_MAX=1.0 \
+	  STAGE_SLACK_TABLE=$(abspath $(SETUP_LOSS_DIR))/grt.tsv > /dev/null
+	$(PYTHON_EXE) scripts/setup_loss.py --estimate $(SETUP_LOSS_DIR)/cts.tsv --global-route $(SETUP_LOSS_DIR)/grt.tsv \
+	  --signoff "$(firstword $(wildcard $(SIGNOFF_OUT)/timing/func/slow_*/sta.tsv))" --below $(SETUP_LOSS_BELOW) \
+	  | tee $(SETUP_LOSS_DIR)/setup_loss.txt
 
 # Picture of the routed chip
 $(eval $(call key,routed_picture,eco_hold,flow/picture.tcl flow/die_picture.tcl))
