@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 and again later from the requirements alone. The derivative at 16 lags and
-the ambiguity rule of release 2.1 had reviews of their own. Each row below is a fault that could be shown with a
+the ambiguity rule of release 2.1 had reviews of their own, as had the
+margins and views of release 2.2. Each row below is a fault that could be shown with a
 concrete case, the fix that went into :doc:`spec`, and the bench run or
 layout check that covers it. Bench runs are named by their ``+test=``
 argument (``tb/fortepiano_tb.sv``).
@@ -417,8 +418,9 @@ stands in that run's record.
        third_accept stay on the free clock.
      - ``loop``, ``lock`` (mir_lock falling right after the last strobe of
        a measured pair), ``thirds`` and ``paired`` on the RTL, and on the
-       final netlist in the release run. ``make gating-proof``, which must
-       refuse the case datapath_without_third_done. a_idle_cleared and
+       final netlist in the release run. ``make gating-proof``, and ``make
+       gating-proof-bad-case``, in which the case datapath_without_third_done
+       ends with a counterexample on the loop filter (row M5). a_idle_cleared and
        a_datapath_clock, each seen to fail on its case in ``make
        gate-check-cases``.
    * - P2
@@ -455,8 +457,9 @@ stands in that run's record.
        run. An assertion on each phase gate and a_half_current, of which
        a_odd_stages_phase, a_slot_phase and a_half_current are seen to fail
        on their cases in ``make phase-assertion-cases``. ``make
-       gating-proof``, which must refuse the case
-       even_enable_without_cycle4.
+       gating-proof``, and ``make gating-proof-bad-case``, in which the case
+       even_enable_without_cycle4 ends with a counterexample on the
+       resampler (row M5).
    * - P4
      - The plan's basis was wrong. An idle flop clocked on every edge takes
        about 4.3 uW, not 2.6 uW, only 1,883 flops are clocked on every
@@ -496,7 +499,13 @@ stands in that run's record.
        equal to the sign-off's. It fails on the March engine's address
        flops, on the typical corner's parasitics and with no sign-off table
        (``make fail-case-reduction-paths``). Run release-2.0b: 20 of 20
-       passed (runs/2026-12-26-release-2.0b.rst).
+       passed (runs/2026-12-26-release-2.0b.rst). Release 2.2 moves the
+       flops onto the leaf that drives their SRAM's clock pin right after
+       the tree (flow/reduction_leaves.tcl), and the check then also
+       requires that leaf as the common point, within the fanout of 8 and
+       the clock-path slew limit. It failed all 20 on 2.1's layouts, and the
+       leaves were reached, 20 of 20 at both levels, in run l22-c and in
+       the release run ``release-2.2``.
 
 Derivative fortepiano_lags16
 ----------------------------
@@ -745,3 +754,101 @@ levels from a clean checkout of commit d7c5422.
        the bench. ``make gating-proof`` of the loop filter's gate.
        Run ``release-2.1``, with the bench on the final netlists of both
        levels.
+
+Release 2.2
+-----------
+
+These rows come from the review of the plan for release 2.2, which
+restores the setup margin, puts mbist's reduction flops on their SRAMs'
+clock leaves and gives the hand-off Liberty views the sign-off's OCV, on
+release 2.1's RTL at both levels. The bench, the model and the unit
+benches are those of 2.1. Run ``release-2.2`` is the release run of 2.2,
+``make signoff`` of both levels from a clean checkout of commit f7870b5,
+recorded in ``runs/2026-12-26-release-2.2.rst``. The layout runs before it
+are in ``runs/2026-12-26-layout-2.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The sign-off target of +0.10 ns equals the flow's setup margin, and
+       the last setup repair works on the placement's estimate behind the
+       tree and gives slack above that margin back as area. Release 2.1's
+       worst path, bank 3's read into all_one[3], ended at +0.079 ns in the
+       sign-off, and no later step repairs setup. The leaf alone was
+       expected to add only about 0.035 ns there.
+     - serious
+     - The loss from the estimate to the sign-off was measured end by end
+       on 2.1's layouts (``make setup-loss``). all_one[3] had +0.209 ns on
+       the estimate, +0.083 ns on the global routes and +0.079 ns in the
+       sign-off, and its 0.13 ns came from the skew between the SRAM's leaf
+       and the flop's, which the leaf move removes. The other register ends
+       lost at most 0.037 ns, so the margin and give-back level is 0.14 ns.
+       No end is under the target afterwards, so no path needed a fix of
+       its own. The laser outputs lose about 0.1 ns on the forwarded
+       clock's side, which the margin does not cover.
+     - The sign-off's slack of both levels in run ``release-2.2``: +0.180
+       ns at 8 lags and +0.153 ns at 16 (func, slow), and ``make
+       fill-timing`` met at every corner and mode. Growth by class before
+       and after (``make growth-classes``): 3,433 um2 at 8 lags, 4,119 at
+       16, both levels within 57%.
+   * - M2
+     - A late 5% derate on release 1.0's 6.31 ns gives 6.63 ns, still
+       0.31 ns under the layout's 6.94 ns, so the gap is not the derate
+       alone.
+     - serious
+     - The pair was reproduced on 2.1's layout (6.56 against 7.20 ns) and
+       traced: 0.33 ns of late derate that the model writer leaves off every
+       clock-to-output arc, 0.30 ns of board driver delay into clk_core's
+       pad that the layout's figure counts and a Liberty arc from the clock
+       pin does not, and a few picoseconds of pad slew and timer. The max
+       view is written from late-derated and the min view from
+       early-derated timing of the layout, measured at every load point.
+     - The Liberty check in ``make handoff`` at each corner of both
+       levels (runs/2026-12-26-liberty-ocv.rst), and its bad case
+       lib_without_derate, which fails at every output. Run
+       ``release-2.2``'s hand-off.
+   * - M3
+     - A Liberty view has no common clock path, so a board tool that bounds
+       the laser data-to-clock skew from the late and early arcs of
+       las_data and las_clk counts the OCV on about 1.9 ns of shared clock
+       path twice, about 1.08 ns against the 1.0 ns requirement, which the
+       layout meets at 0.42 ns.
+     - serious
+     - :doc:`integration` gives the laser window and skew at each corner
+       from the layout's own check, states that the views must not bound
+       that skew, and keeps the note on the laser outputs' hold multicycle
+       path.
+     - ``make check-laser-skew`` on both levels and the generated table in
+       :doc:`integration` (``make handoff-notes``) of run ``release-2.2``.
+       The bound from the views, printed by the read-back, is 1.113 ns at
+       the slow corner on 2.1's layout at 8 lags.
+   * - M4
+     - A tolerance of 1% lets a 6.88 ns arc pass against 6.94 ns, more than
+       half of the 0.12 ns that the laser budget leaves after OCV.
+     - minor
+     - The comparison is one-sided with a rounding allowance of 5 ps.
+     - The bad case lib_without_derate of ``make handoff-fail-cases``
+       (6.573 ns against the layout's late 6.902 ns at las_data[0]).
+   * - M5
+     - The gating proof compares the whole chip from reset, and a missing
+       third-done condition first acts about 2,900 cycles after lock,
+       beyond any bounded check of 40,500 cells. Its bad cases ended with
+       no answer after 7 to 8 minutes.
+     - minor
+     - Each gated unit is synthesized alone and compared with its copy with
+       the gates held open, from the unit's reset with its inputs free and
+       register by register from a common state. The equivalence checker
+       proves or refutes these without a depth, so the good gates are
+       proved rather than bounded.
+     - ``make gating-units`` and ``make gating-proof-bad-case`` at both
+       levels (runs/2026-12-26-gating-bounded.rst): the three bad cases end
+       with a counterexample in frames 6, 16 and 1,700 from reset and in
+       frame 1 from a common state, and the 16 gates are proved on their
+       seven units.
