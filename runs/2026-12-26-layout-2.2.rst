@@ -555,3 +555,19 @@ Not run: the whole sign-off, ``make layout-checks`` (scan and reset
 simulation, fill timing, the other own checks), the gating proof, the unit
 benches, power and ``make fail-case-reduction-paths``. The hold and area
 cost was not split between the SRAMs' inputs and the repair's other work.
+
+Decision
+~~~~~~~~
+
+Release 2.2 keeps the layout of l22-c, without the balance step. Balancing
+takes the clk_core sinks from 0.71 to 0.25 ns of spread, which no limit of
+the specification binds, and in return it costs 151 and 187 hold cells, up
+to 7,500 um2 of cells (1,681 um2 left under 57% at 8 lags), and 0.065 ns
+of the 8-lag setup margin (+0.115 against +0.180 ns). The early SRAM
+clocks hold the SRAMs' inputs without repair, and the reduction flops
+load from the SRAM's data every cycle, so their early clock costs no
+hold (into D +1.92 ns, above). The tree balanced again around the leaves
+stays open. The step is commit 6669509, which main's history holds as a
+merge without its changes, so ``git checkout 6669509 && make final``
+rebuilds the trial; a release that wants the balanced tree has to take it
+with its hold and area cost.
