@@ -376,3 +376,182 @@ Not done or left open
   sign-off, which the margin does not cover.
 * The hold and area cost of the leaf move and of the margin were not
   separated run by run.
+
+Trial l22-d: the tree balanced again
+------------------------------------
+
+After the move the SRAMs' leaves, and with them the reduction flops, still
+arrived up to 0.67 ns ahead of clk_core's other registers. In trial l22-d
+flow/balance_leaves.tcl runs in the tree step's hook right after
+flow/reduction_leaves.tcl. On the placement's estimate with propagated
+clocks it takes the median arrival of clk_core's registers (the pins on the
+SRAMs' leaves left out), and it puts one sg13g2_buf_1 a round on the input
+of each early leaf's driver, beside the driver, until the leaf arrives
+within half a stage (0.045 ns) of that median. A stage drives one pin, so
+every leaf and every net above it keeps its fanout. The clock-path slew
+pass, the repair and the detailed placement then run as before, and no
+setting changed.
+
+We aim at the median rather than at the earliest register. The registers
+spread over 0.12 ns on the tree's estimate and over 0.27 ns in the final
+layout, so an SRAM that sits at the median on the estimate keeps room on
+both sides once the wires are routed, where one aimed at the earliest
+register would sit on the edge. The SRAMs' read paths to other registers
+can take the later clock: at 8 lags the tightest, bank 6 (+0.31 ns) and
+bank 7 (+0.49 ns), were to lose about 0.08 and 0.23 ns, which leaves them
+well above the repair's margin of 0.14 ns.
+
+Both levels ran ``make final equivalence`` at two threads each, side by
+side, in a build folder seeded with the stages of l22-final, so the flow
+started again at the tree step. Each then ran ``signoff run ... -j 2 --only
+slack,clocks,electrical`` in a folder of its own, the two side by side, ``make reduction-paths``,
+``make check-clock-slew`` and ``make growth-classes``.
+
+The step's own lines at 8 lags::
+
+   Leaf balance: 4113 registers of clk_core arrive 2.912 to 3.028 ns, median 2.979 ns
+   Leaf balance: clkbuf_leaf_4__00385_ (u_core.u_correlator.g_profile[0].u_ram.u_macro,
+     u_core.u_correlator.g_profile[1].u_ram.u_macro) 2.329 to 2.939 ns, 6 stages
+   Leaf balance: 25 sg13g2_buf_1 stages on 9 leaves
+
+At 16 lags the registers arrive 2.697 to 2.822 ns (median 2.750 ns) on the
+estimate, and 35 stages went on 9 leaves. Each level has one SRAM leaf that
+needed none (bank 6) and one leaf shared by two SRAMs (the profile SRAMs at
+8 lags, banks 2 and 4 at 16).
+
+Arrivals
+~~~~~~~~
+
+The arrival of each SRAM's A_CLK in ns (before to after), late, at the slow
+corner in func mode. At the tree step they are the step's own figures on
+the estimate, before the repair, with the stages added in parentheses. In
+the final layout they come from a timing session on the final DEF with the
+sign-off's SPEF, as in the section above (l22-final before, l22-d after):
+
+=========  ==================  ==============  ==================  ==============
+SRAM       Tree step, 8 lags   Final, 8 lags   Tree step, 16 lags  Final, 16 lags
+=========  ==================  ==============  ==================  ==============
+profile 0  2.329 to 2.939 (6)  2.187 to 2.840  2.127 to 2.766 (7)  1.983 to 2.717
+profile 1  (same leaf)         2.192 to 2.845  2.162 to 2.709 (6)  2.036 to 2.613
+bank 0     2.765 to 2.947 (2)  2.602 to 2.783  2.211 to 2.759 (6)  2.073 to 2.662
+bank 1     2.878 to 3.012 (1)  2.768 to 2.879  2.543 to 2.726 (2)  2.358 to 2.527
+bank 2     2.522 to 2.978 (5)  2.357 to 2.832  2.604 to 2.797 (1)  2.500 to 2.686
+bank 3     2.801 to 2.983 (2)  2.655 to 2.834  2.236 to 2.783 (6)  2.135 to 2.768
+bank 4     2.639 to 3.004 (4)  2.462 to 2.870  (bank 2's leaf)     2.493 to 2.681
+bank 5     2.689 to 2.962 (3)  2.560 to 2.855  2.345 to 2.746 (4)  2.271 to 2.691
+bank 6     2.950 (0)           2.773 to 2.770  2.756 (0)           2.619 to 2.628
+bank 7     2.768 to 2.951 (2)  2.624 to 2.817  2.473 to 2.748 (3)  2.359 to 2.649
+=========  ==================  ==============  ==================  ==============
+
+In the final layout the other registers of clk_core arrive 2.663 to 2.920
+ns at 8 lags (median 2.849; l22-final 2.660 to 2.930, median 2.854) and
+2.510 to 2.751 ns at 16 (median 2.649; l22-final 2.531 to 2.762). Every
+SRAM now lies inside the registers' range, but for bank 3 at 16 lags,
+0.017 ns after the latest. In the sign-off's sink table at the slow corner
+clk_core's sinks, the reduction flops included, spread over 0.245 ns at 8
+lags and 0.246 ns at 16 (0.708 and 0.742 ns at l22-final). The sign-off's
+clock_skew_ns, the largest spread of any clock, went from 0.708 to 0.627
+ns at 8 lags and from 0.742 to 0.580 ns at 16, and it is now vid_clk's
+(467 sinks spread over 0.627 and 0.580 ns), a tree that this trial did not
+touch.
+
+The worst setup slack from each SRAM's A_CLK to a register other than its
+reduction flops, in the same session, by level and run (ns):
+
+=========  ==========  ==========  ==========  ==========
+SRAM       8, l22-c    8, l22-d    16, l22-c   16, l22-d
+=========  ==========  ==========  ==========  ==========
+profile 0  +2.844      +2.177      +2.287      +1.557
+profile 1  +2.493      +1.835      +2.399      +1.794
+bank 0     +0.819      +0.690      +0.732      +0.345
+bank 1     +0.560      +0.458      +0.558      +0.457
+bank 2     +1.074      +0.602      +0.846      +0.619
+bank 3     +0.981      +0.713      +0.768      +0.480
+bank 4     +1.145      +0.732      +0.885      +0.623
+bank 5     +0.832      +0.626      +0.876      +0.602
+bank 6     +0.309      +0.417      +0.536      +0.474
+bank 7     +0.488      +0.427      +0.528      +0.449
+=========  ==========  ==========  ==========  ==========
+
+The tightest read path is now bank 0's at 16 lags, +0.345 ns. The paths
+into the reduction flops gained reconvergence credit, since the common
+point now lies below the new stages (at least 0.316 ns at 8 lags and 0.293
+ns at 16, against 0.259 and 0.241 ns).
+
+Timing, area and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The columns are those of the table under Runs:
+
+=====  ====  ========  ======  ======  ========  ========  =======
+Run    LAGS  Estimate  Global  Routed  Sign-off  Hold      Util.
+=====  ====  ========  ======  ======  ========  ========  =======
+l22-c     8    +0.175  +0.158  +0.154    +0.180    +0.084   56.85%
+\        16    +0.115  +0.070  +0.144    +0.153    +0.093   56.59%
+l22-d     8    +0.170  +0.165  +0.110    +0.115    +0.086   56.93%
+\        16    +0.151  +0.152  +0.172    +0.173    +0.088   56.85%
+=====  ====  ========  ======  ======  ========  ========  =======
+
+At 8 lags the worst setup is now a laser output, las_data[21] at +0.115
+ns (+0.240 ns at l22-final). Both clocks arrive where they did (the flop's
+clock pin at 11.165 against 11.153 ns, las_clk's toggle flop at 19.098
+against 19.096 ns), but the flop las_data_q[21] is an sg13g2_sdfrbpq_1 in
+this layout and an _2 at l22-final and in the netlist, so the data reach
+the port 0.126 ns later. The repair gives slack above its margin back as
+area, and the laser outputs lose about 0.1 ns from its estimate to the
+sign-off (above), so it can size such a flop down. Why it did so here and
+not at l22-c was not traced. At 16 lags the worst setup is all_one[7] at
++0.173 ns. The worst hold at 16 lags is now into an SRAM, bank 0's
+A_DIN[4] at +0.088 ns, since a later SRAM clock takes hold margin from the
+paths into it.
+
+The later SRAM clocks cost hold repair. The tree's repair found 201 ends
+under the hold margin at 8 lags and 142 at 16 (127 and 55 at l22-c), and
+the hold cells of the repairs and the ECO rose from 270 to 421 at 8 lags
+and from 357 to 544 at 16. The cells that drive an SRAM pin directly went
+from 27 to 75 and from 34 to 89. ``make growth-classes`` (um2):
+
+=======================  =========  =========  =========  =========
+Class                     l22-c, 8   l22-d, 8  l22-c, 16  l22-d, 16
+=======================  =========  =========  =========  =========
+hold repair                  2,393      4,311      4,211      6,350
+hold ECO                       581        261        377        697
+logic rebuilt by repair      4,534      4,355      4,322     14,196
+synthesis logic removed     -3,063     -2,865     -3,025     -7,755
+other new cells                  0        181          0        254
+layout standard cells      689,075    691,058    900,541    908,078
+=======================  =========  =========  =========  =========
+
+The new stages show as "other new cells" (25 and 35 sg13g2_buf_1), since
+the growth report has no class for them. At 16 lags the repair also
+rebuilt about 9,900 um2 more logic and removed about 4,700 um2 more. It
+started from much the same setup as at l22-c (-0.463 against -0.467 ns,
+26 ends), rebuilt more cones (342 and then 409, against 246) and ended
+higher (+0.151 against +0.115 ns). The trial does not show how much of
+that the later SRAM clocks caused. The
+routed utilization is 56.93% at 8 lags (1,681 um2 left under 57%) and
+56.85% at 16 (4,326 um2).
+
+Checks
+~~~~~~
+
+The sign-off's slack, clocks and electrical checks passed at both levels::
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       22 of 22 items passed
+   figures: period_ns=8.333 setup_slack_ns=0.11484 hold_slack_ns=0.086373   (8 lags)
+   figures: period_ns=8.333 setup_slack_ns=0.17328 hold_slack_ns=0.08765    (16 lags)
+
+``make reduction-paths`` passed 20 of 20 flops at each level, every common
+point the SRAM's leaf, at most 8 loads on a leaf and at most 0.124 ns (8
+lags) and 0.131 ns (16 lags) of slew on it. The worst is all_one[4] at
++0.185 ns at 8 lags and all_one[7] at +0.173 ns at 16. ``make
+check-clock-slew`` passed every mode and corner, with 0.137 ns at most at
+8 lags and 0.136 ns at 16 (func, slow). The final netlists of both levels
+were proved equal to the RTL by ``make equivalence``.
+
+Not run: the whole sign-off, ``make layout-checks`` (scan and reset
+simulation, fill timing, the other own checks), the gating proof, the unit
+benches, power and ``make fail-case-reduction-paths``. The hold and area
+cost was not split between the SRAMs' inputs and the repair's other work.
