@@ -8,6 +8,13 @@ pins and registers in :doc:`interface`. These notes collect what the package
 and board teams and the host's designers need, with the figures that the
 layout measured.
 
+Release 2.2 is release 2.1's RTL with its layout margins restored. For
+the board its hand-off views change: each corner's Liberty comes as a max
+and a min view that carry the sign-off's on-chip variation (`Hand-off
+views`_), and the laser window and skew are given from the layout's own
+check (`Board timing`_). Pins, die, pad ring, function and registers are
+those of release 2.1.
+
 Release 2.1 has the pins, die and pad ring of release 2.0, and nothing
 that the board sees changes with it. It adds a rule to the pairing loop
 that holds the pairing on content that repeats within the search window,
@@ -17,7 +24,7 @@ zero sees the chip as before. Release 2.0 had the function, pins, die and
 pad ring of release 1.1, and put more of its registers behind clock gates
 to lower the core's power (:doc:`spec`, section on power).
 
-Release 2.1 comes as two products from one RTL. The main product runs 8
+Releases 2.1 and 2.2 come as two products from one RTL. The main product runs 8
 lags in the correlator. The derivative fortepiano_lags16 runs 16, which
 widens the misalignment that the pairing loop can follow and the die
 (:doc:`spec`, section on products). Both have the same pinout, package,
@@ -126,7 +133,7 @@ each on its own, so the 5% OCV on the clock path that las_clk and the data
 share cancels, as it does in the chip. The window column
 gives the earliest and the latest data change after las_clk's falling edge
 over all 25 pins. For example, at the slow corner of the main product the
-data change from 0.421 ns before to 0.008 ns after las_clk falls, against a
+data change from 0.329 ns to 0.009 ns before las_clk falls, against a
 driver that samples on the rising edge half a laser period (8.333 ns)
 later.
 
@@ -134,8 +141,8 @@ The laser window and skew must be taken from this table, never bounded
 from the Liberty views. A view has no common clock path, so a board tool
 that pairs the late arc of a data pin with the early arc of las_clk, and the
 reverse, counts the OCV of the shared path twice. From the views built on
-the layouts of run release-2.1 such a bound comes to 1.113 ns at the slow
-corner of the main product and 1.066 ns in the derivative, over the 1.0 ns
+the layouts of run release-2.2 such a bound comes to 1.045 ns at the slow
+corner of the main product and 1.097 ns in the derivative, over the 1.0 ns
 limit that the layouts meet with the margins in the table.
 
 The flow places the las_clk toggle flop

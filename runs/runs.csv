@@ -63,3 +63,4 @@ l22-b,017ed7f,final GDS; whole sign-off of both levels; own checks,0.104,0,0.082
 l22-c,b1dd92f,final GDS; sign-off slack clocks electrical; reduction paths; clock slew,0.180,0,0.084,,0,689075,"l22-b with each reduction flop placed beside its SRAM's clock pin: 8 lags 56.85%, clock-pin slew at most 0.135 ns; 16 lags +0.153 ns, hold +0.093 ns, 56.59% (900541 um2), slew 0.136 ns; reduction paths 20 of 20 at both"
 l22-final,05d155c,"both levels to GDS, whole sign-off with --record; own checks; gating proof, reduction paths, unit benches",0.180,0,0.084,,0,689075,"layout of l22-c: 8 lags SIGNOFF OPEN with only the top-layer row, every own check passed, 56.85%, core 19.80 mW, fill timing +0.153 ns with fill, reduction paths 20 of 20 at their SRAM's leaf (all_one[3] +0.201 ns, 2.1: +0.079). 16 lags: SIGNOFF OPEN with only the top-layer row, own checks passed, setup +0.153 ns, hold +0.093 ns, 56.59%, core 20.87 mW, reduction paths 20 of 20"
 l22-d,6669509,"both levels to GDS; equivalence; sign-off slack clocks electrical; reduction paths; clock slew",0.115,0,0.086,,0,691058,"l22-c with the tree balanced again: each early SRAM leaf delayed by sg13g2_buf_1 stages to the median register (25 at 8 lags, 35 at 16); clk_core sink spread 0.245 ns at 8 lags and 0.246 at 16 (0.708 and 0.742), clock_skew_ns 0.627 and 0.580 (now vid_clk); 8 lags +0.115 ns at las_data[21] (flop sized down), 56.93%; 16 lags +0.173 ns, hold +0.088 ns, 56.85% (908078 um2); hold cells 270 to 421 and 357 to 544; reduction paths 20 of 20"
+release-2.2,f7870b5,make signoff from a clean checkout: both levels to GDS with seal ring and fill,0.180,0,0.084,,0,689075,"release 2.2 at 8 lags: SIGNOFF OPEN with only the top-layer row (tool); every own check passes; record 19 of 19 against l22-final; DEF byte-identical to l22-final, netlist to release-2.1; reduction flops 20 of 20 on their SRAM leaf; core 19.802 mW; 56.85%. Derivative at 16 lags in the same run: SIGNOFF OPEN with only the top-layer row; record 18 of 18; setup +0.153 ns; hold +0.093 ns; core 20.868 mW; 56.59%. --release: SIGNOFF FAIL on the top-layer item alone"

@@ -9,7 +9,7 @@ scan from the correlation of each forward line with the reverse line that
 follows it. The core runs at 120 MHz; the chip has 68 pads in a 76-lead
 QFN, ten SRAMs and about 40,000 standard cells.
 
-One RTL gives two products at release 2.1. The main product runs the
+One RTL gives two products at release 2.2. The main product runs the
 correlator at 8 lags (level `fortepiano`). The derivative
 `fortepiano_lags16` is the same chip at the planned 16 lags, with a capture
 range of -7.25 to +6.25 points against -3.25 to +2.25, on a wider die
@@ -20,30 +20,77 @@ the bench and the model; pins, package, SRAMs, clocks, modes, board
 budgets and registers are the same ([doc/spec.rst](doc/spec.rst),
 "Products").
 
-![Routed chip, release 2.1 at 8 lags, run release-2.1](runs/fortepiano_routed.png)
+![Routed chip, release 2.2 at 8 lags, run release-2.2](runs/fortepiano_routed.png)
 
-Release 2.1 holds periodic content as ambiguous. Both levels were rebuilt
-on their frozen outlines and signed off together. Neither is **signed
-off**: each sign-off (`signoff/fortepiano.toml`,
+Release 2.2 is release 2.1's RTL with its margins restored and its
+hand-off views mended: setup back above the flow's margin, mbist's
+reduction flops on their SRAMs' clock leaves, and Liberty views with the
+sign-off's OCV. Function, bench and model are 2.1's. Both levels were
+rebuilt on their frozen outlines and signed off together. Neither is
+**signed off**: each sign-off (`signoff/fortepiano.toml`,
 `signoff/fortepiano_lags16.toml`) ends at SIGNOFF OPEN, with every check
 passed but the one item that the command cannot judge on a pad-ring chip
 (the top layer of signal nets, see below), and every own check passes on
 each layout. Under the release bars (`signoff run --release`) the
 top-layer item fails and the verdict is SIGNOFF FAIL.
 
-The figures below come from run `release-2.1`: `make signoff` from a clean
-checkout of commit d7c5422, which built and signed off both levels,
-recorded in [runs/2026-12-26-release-2.1.rst](runs/2026-12-26-release-2.1.rst).
-Its record check compared the figures of run `int21` (commit 1b34953, the
-same sources) in runs/signoff.csv. The sign-off's main figures of each run
-are in [runs/runs.csv](runs/runs.csv) and the other records in
-[runs/](runs/). Later commits than d7c5422 change records, documents, a
-mutant case and CI's job count, and one flow setting: commit 200285d lets
-the hold repair on the global routes keep the setup margin. With it, `make
-final` at the head of main rebuilt the final DEFs of both levels byte-identical
-to run `release-2.1`'s.
+The figures below come from run `release-2.2`: `make signoff` from a clean
+checkout of commit f7870b5, which built and signed off both levels,
+recorded in [runs/2026-12-26-release-2.2.rst](runs/2026-12-26-release-2.2.rst).
+Its record check compared the figures of run `l22-final` (the same
+sources) in runs/signoff.csv. The sign-off's main figures of each run are
+in [runs/runs.csv](runs/runs.csv) and the other records in
+[runs/](runs/). Commits after f7870b5 change records and documents only.
 
-## What changed from release 2.0
+## What changed from release 2.1
+
+* mbist's 20 reduction flops (any_one and all_one of each SRAM) are now
+  clocked from the leaf buffer that drives their own SRAM's clock pin, as
+  design review row P5 planned. The tree builder gives the SRAMs' clock
+  pins leaves of their own, so a step right after the tree
+  (flow/reduction_leaves.tcl) moves both flops onto that leaf and places
+  them beside the pin, before the tree's repair. `make reduction-paths`
+  now passes only when the leaf is the common point of launch and
+  capture, within the fanout of 8 and the clock-path slew limit. It
+  failed all 20 flops on 2.1's layouts, and passes 20 of 20 at both
+  levels ([runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst)).
+* Setup is back above the flow's margin. The loss from the last repair's
+  estimate to the sign-off was measured end by end (`make setup-loss`).
+  2.1's worst path, bank 3's read into all_one[3], lost 0.13 ns through
+  the skew between its SRAM's leaf and its flop's, which the leaf removes.
+  Other register ends lost at most 0.037 ns, so the repair's margin and
+  give-back level went from 0.10 to 0.14 ns. Worst setup is +0.180 ns at 8
+  lags (2.1: +0.079) and +0.153 ns at 16 (2.1: +0.167), with every corner
+  and mode met with the fill extracted. No path needed a fix of its own.
+  The changes cost 3,433 um2 of cells at 8 lags and 4,119 at 16, and both
+  levels route within the floorplan check's 57% (56.85% and 56.59%).
+* The hand-off Liberty views carry the sign-off's 5% OCV. Each corner has a
+  max view of late timing (the file name of 2.1) and a min view of early
+  timing (`_min.lib`), with clock-to-output arcs and clock tree delays
+  measured on the final layout at every load point, not scaled from the
+  writer's tables. 2.1's views were 0.32 to 0.38 ns optimistic at the slow
+  corner: the writer left the derate off every output arc (0.33 ns at
+  las_data[0]) and put the plain delays in its early arcs. `make handoff`
+  now holds every output at its board load to the layout's late and early
+  timing with a 5 ps allowance, and fails on a view written without the
+  derate ([runs/2026-12-26-liberty-ocv.rst](runs/2026-12-26-liberty-ocv.rst)).
+  The flat SDC of each mode now carries the derates, which the writer had
+  dropped.
+* The integration notes give the laser data-to-clock window and skew at
+  each corner from the layout's own check, and say that the views must not
+  be used to bound that skew: with no common clock path, a bound from the
+  views comes to 1.045 ns at the slow corner against the layout's 0.329 ns
+  (run `release-2.2`, 8 lags).
+* Each gating-proof bad case now ends with a counterexample on its gated
+  unit, synthesized alone and compared with its copy with the gates held
+  open, from its reset with the inputs free and from a common state
+  (`make gating-units`, `make gating-proof-bad-case`). The 16 gates are
+  proved the same way on their seven units at both levels, in seconds
+  ([runs/2026-12-26-gating-bounded.rst](runs/2026-12-26-gating-bounded.rst)).
+* tb/, model/ and tests/bench/ are held at 2.1's content beside the limits
+  (`signoff lock`).
+
+## Release 2.1: what changed from release 2.0
 
 Content that repeats within the correlator's window (evenly spaced bars,
 dashed lines, text at a steady pitch) gives lag sums with peaks one period
@@ -166,93 +213,95 @@ the routed one before the ECO's delay cells.
 
 ## Targets
 
-Release 2.1 at 8 lags (level `fortepiano`). The sign-off's figures are its
-own, from run `release-2.1` (commit d7c5422); the own checks' figures come
+Release 2.2 at 8 lags (level `fortepiano`). The sign-off's figures are its
+own, from run `release-2.2` (commit f7870b5); the own checks' figures come
 from `make layout-checks` and the reduction ends' from `make
-reduction-paths` in the same run. 2.0's figures (run `release-2.0b`) are
+reduction-paths` in the same run. 2.1's figures (run `release-2.1`) are
 given where they moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core power on the workload | at most 21.4 mW | 19.80 mW (39.46 mW with the pads; 2.0: 19.82) | sign-off power, goal core_power_mw ([record](runs/2026-12-26-power-2.1.rst)) |
+| Core power on the workload | at most 21.4 mW | 19.80 mW (39.47 mW with the pads; 2.1: 19.80) | sign-off power, goal core_power_mw ([record](runs/2026-12-26-power-2.2.rst)) |
 | Sample rate | at least 60 Msample/s | 60.002 | sign-off bench |
 | Strobe to pad flop | at most 11 cycles | 11 | sign-off bench |
 | Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each, the periodic case with the ambiguity rule among them | sign-off bench, gatesim |
 | Ambiguity rule at 8, 16 and 24 lags | as specified | 1,200 of 1,200 random pairs against the rule over the whole array | own unit bench (`make unit-benches`) |
-| Coverage | 90% lines and branches | 99.53% lines, 99.11% branches (2.0: 99.93%, 99.87%) | sign-off coverage |
+| Coverage | 90% lines and branches | 99.53% lines, 99.11% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (survivor 92, below) | sign-off mutants |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.079 ns (func, slow, an SRAM read into mbist's all_one[3]) | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.093 ns (shift, fast) | sign-off slack |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.180 ns (func, slow, an SRAM read into mbist's all_one[7]; 2.1: +0.079 ns at all_one[3]), at least +0.10 ns since 2.2 | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.084 ns (fast; 2.1: +0.093) | sign-off slack |
 | Clock-gating setup and hold | slack >= 0 | met | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0, every corner and mode | met: worst setup +0.096 ns with fill (func, slow; +0.085 ns without fill in the same extraction), worst hold +0.091 ns (fast) | own check (`make fill-timing`), beside the sign-off's slack |
+| Timing with the metal fill extracted | slack >= 0, every corner and mode | met: worst setup +0.153 ns with fill (func, slow; +0.163 ns without fill in the same extraction), worst hold +0.092 ns (fast) | own check (`make fill-timing`), beside the sign-off's slack |
 | Router violations, antennas | none | 0, none | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | pass (430 of the RTL check's 16,370 compare points, the correlator's luma products, rest on 20,000 random cycles) | sign-off equiv, rtl, lvs |
-| Clock gates of the power groups | each group loads only with its gate open | proved, 16 gates, the loop filter's with the rule | `make gating-proof` |
+| Equivalence, RTL check, LVS | pass | pass (437 of the RTL check's 16,370 compare points, the correlator's luma products, rest on 20,000 random cycles) | sign-off equiv, rtl, lvs |
+| Clock gates of the power groups | each group loads only with its gate open | proved, 16 gates, on the chip and on their seven units; the three bad cases end with counterexamples | `make gating-proof`, `make gating-units`, `make gating-proof-bad-case` |
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
-| Static IR drop | at most 3% per rail | 0.25% (3.0 mV) | sign-off ir |
+| Static IR drop | at most 3% per rail | 0.24% (2.9 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
 | Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone | sign-off |
-| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.150 ns slow, 0.091 typical, 0.061 fast, over 7,529 pins, 5,310 of them behind the 47 gates | own check |
-| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.421 ns slow, 0.284 ns fast | own check |
-| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.749 ns slow, 0.841 ns fast | own check |
-| mbist reduction ends (design review P5) | off every clock gate, setup met, common clock point given | 20 of 20; worst +0.079 ns (all_one[3]) | own record (`make reduction-paths`) |
+| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.135 ns slow, 0.087 typical, 0.062 fast, over 7,377 pins, 5,308 of them behind the 47 gates | own check |
+| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.329 ns slow, 0.270 ns fast (2.1: 0.421, 0.284) | own check |
+| Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.541 ns slow, 0.780 ns fast | own check |
+| mbist reduction ends (design review P5) | on their SRAM's clock leaf, off every clock gate, setup met | 20 of 20 on the leaf (2.1: 0 of 20); worst +0.180 ns (all_one[7]) | own record (`make reduction-paths`) |
 | Scan shift through every chain | every chain | 12 chains, 4,923 flops | own check |
 | Four-state reset | no control output unknown | 27 outputs known | own check |
 | TopMetal2 spacing, bond list, floorplan | rule kept, pinout matched, settings held | pass, 68 leads matched, pass | own checks |
 | Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
-| Utilization | 52% at the start, within 5 points | 52.4% at the floorplan, 56.7% routed (2.0: 57.0%) | own check |
-| Cells (estimate) | about 32,000 | 40,535 synthesized at LAGS = 8 (2.0: 40,016) | sign-off size |
+| Utilization | 52% at the start, within 5 points | 52.4% at the floorplan, 56.9% routed (2.1: 56.7%) | own check |
+| Cells (estimate) | about 32,000 | 40,535 synthesized at LAGS = 8 | sign-off size |
 
 ## The derivative fortepiano_lags16
 
-![Routed derivative fortepiano_lags16, release 2.1, run release-2.1](runs/fortepiano_lags16_routed.png)
+![Routed derivative fortepiano_lags16, release 2.2, run release-2.2](runs/fortepiano_lags16_routed.png)
 
 The derivative is signed off as a level of its own
 (`signoff/fortepiano_lags16.toml`, with its locked limits and a cell ceiling
 of 108,400). Its outline came from its first netlist at 52% starting
 utilization on the next even north/south pad pitch, 126 um, and is frozen
-as the goal die_area_um2; release 2.1 keeps it. The free timing-driven
+as the goal die_area_um2; releases 2.1 and 2.2 keep it. The free timing-driven
 placement keeps the lag array in the north band and the top of the
 channel ([runs/2026-12-26-lags16-layout.rst](runs/2026-12-26-lags16-layout.rst)).
 There is no power target for the derivative, and its power is recorded.
 
-The figures below come from the release run `release-2.1` (commit
-d7c5422), which built and signed off both levels
-([runs/2026-12-26-release-2.1.rst](runs/2026-12-26-release-2.1.rst)); the
-derivative at ac6d486 (run `release-lags16`) is given where it moved.
+The figures below come from the release run `release-2.2` (commit
+f7870b5), which built and signed off both levels
+([runs/2026-12-26-release-2.2.rst](runs/2026-12-26-release-2.2.rst)); 2.1
+(run `release-2.1`) is given where it moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Capture range | -7.25 to +6.25 points (LAGS = 16) | both ends stepped to inside and outside, every lag 1 to 14 an accepted peak, settling from pair 23 at LOOP_GAINS = 0x01BB | sign-off bench (loop and lags runs), gatesim |
 | Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs on each, the periodic case with the ambiguity rule among them | sign-off bench, gatesim |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.53% lines, 99.11% branches; 29 of 30, 19 of 20 (survivors 6 and 92, below) | sign-off coverage, mutants |
-| Cells | at most 108,400 (locked) | 54,792 synthesized (52,434 logic cells), 60,527 placed (ac6d486: 54,251 and 61,303) | sign-off size |
+| Cells | at most 108,400 (locked) | 54,792 synthesized (52,434 logic cells), 60,619 placed (2.1: 60,527) | sign-off size |
 | Die | 5,853,440 um2 (goal) | 2,152 x 2,720 um | sign-off goals |
-| Utilization | 52% at the start, within 5 points | 51.8% at the floorplan, 56.4% routed (ac6d486: 56.6%) | own check |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.167 ns (func, slow) | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.081 ns (shift, fast) | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0 | met: worst setup +0.106 ns with fill (func, slow; +0.139 ns without fill), worst hold +0.085 ns (fast) | own check |
-| Core power on the workload | recorded, no target | 21.09 mW (40.77 mW with the pads; ac6d486: 20.73 mW) | sign-off power ([record](runs/2026-12-26-power-2.1-lags16.rst)) |
-| Static IR drop | at most 3% per rail | 0.27% (3.2 mV) | sign-off ir |
-| DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (447 of 19,826 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
-| Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,075 flops in 12 chains; clock-path slew 0.138 ns slow; laser skew at most 0.356 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
+| Utilization | 52% at the start, within 5 points | 51.8% at the floorplan, 56.6% routed (2.1: 56.4%) | own check |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.153 ns (func, slow, an SRAM read into all_one[6]; 2.1: +0.167), at least +0.10 ns since 2.2 | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.093 ns (fast; 2.1: +0.081) | sign-off slack |
+| Timing with the metal fill extracted | slack >= 0 | met: worst setup +0.132 ns with fill (func, slow; +0.141 ns without fill), worst hold +0.091 ns (fast) | own check |
+| Core power on the workload | recorded, no target | 20.87 mW (40.53 mW with the pads; 2.1: 21.09 mW) | sign-off power ([record](runs/2026-12-26-power-2.2-lags16.rst)) |
+| Static IR drop | at most 3% per rail | 0.26% (3.1 mV) | sign-off ir |
+| DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (445 of 19,826 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
+| Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,075 flops in 12 chains; clock-path slew 0.136 ns slow; laser skew at most 0.393 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
 | Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone, as at 8 lags | sign-off |
-| Gating proof, mbist reduction ends, unit benches | proved; 20 of 20 off every gate; pass | proved, 16 gates; 20 of 20, worst +0.167 ns; 1,200 of 1,200 | `make gating-proof reduction-paths unit-benches LEVEL=fortepiano_lags16` |
+| Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | proved, 16 gates on the chip and on their seven units, three bad cases with counterexamples; 20 of 20 on the leaf, worst +0.153 ns; 1,200 of 1,200 | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
+| 2.2, main product (LAGS = 8) | f7870b5 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | `git checkout f7870b5 && make signoff` (both levels) |
+| 2.2, derivative fortepiano_lags16 (LAGS = 16) | f7870b5 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | the same `make signoff` |
 | 2.1, main product (LAGS = 8) | d7c5422 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | `git checkout d7c5422 && make signoff` (both levels) |
-| 2.1, derivative fortepiano_lags16 (LAGS = 16) | d7c5422 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | the same `make signoff` |
+| 2.1, derivative fortepiano_lags16 (LAGS = 16) | d7c5422 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | the same `make signoff` (d7c5422) |
 | 1.0 | db7c248 (built again by 2250b14) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row) | `release`, again in `release-1.1` | `git checkout 2250b14 && make signoff-1.0` |
 | 1.1 (ECO 1, metal only) | 8fb02a1 (same sources in 2250b14) | `signoff/fortepiano_eco1.toml` | SIGNOFF OPEN (only the top-layer row) | `release-1.1` | `git checkout 2250b14 && make signoff` (builds 1.0, then 1.1 on its database) |
 | 2.0 (low-power respin) | e591cc0 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.0b` | `git checkout e591cc0 && make signoff` |
 | Derivative fortepiano_lags16 (LAGS = 16) | ac6d486 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-lags16` | `git checkout ac6d486 && make signoff` (both levels) |
 | 2.0, first candidate | c8e37ed | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row); own fill-timing check missed by 0.027 ns, superseded by e591cc0 | `release-2.0` | `git checkout c8e37ed && make signoff` |
 
-Releases 2.0 (e591cc0) and the derivative (ac6d486) stay buildable from
-their commits, with the rebuild commands above. From commit 1d826ab on,
+Releases 2.1 (d7c5422), 2.0 (e591cc0) and the derivative (ac6d486) stay
+buildable from their commits, with the rebuild commands above. From commit 1d826ab on,
 `make signoff` builds and signs off both levels, the 8-lag level first. In run `release-lags16` (commit ac6d486) 2.0's synthesized
 netlist and final DEF came out byte-identical to run `release-2.0b`'s,
 and its sign-off ended at SIGNOFF OPEN with only the top-layer row, with
@@ -272,14 +321,16 @@ testbench with twelve runs and the loop filter's unit bench, the ratio
 table from which the AMBIGUITY codes were chosen, the coverage and mutant
 bars, constraints for both modes, the floorplan on the frozen pinout and
 outline, scan with twelve chains, the clock gates of the power groups with
-their proof, assertions and bad cases, the clock tree within its
-clock-path limit, the reset trees, the repair's growth cut so that 2.1
+their proof on the chip and on each unit, assertions and bad cases with
+counterexamples, the clock tree within its clock-path limit with mbist's
+reduction flops on their SRAMs' leaves, the reset trees, the repair's growth cut so that 2.1
 routes within the floorplan check, routing with no violation, the hold ECO
 on each corner's parasitics, seal ring and density fill, timing in both
-modes at every corner (with the fill extracted too), equivalence, the RTL
+modes at every corner at least 0.10 ns above setup (with the fill
+extracted too), equivalence, the RTL
 check, LVS, DRC, power under its target and IR drop, the board timing,
 laser skew, bond list and TopMetal2 checks, and the hand-off views (`make
-handoff`). For the derivative fortepiano_lags16 the same holds on its own
+handoff`), with Liberty views held to the layout's timing with OCV. For the derivative fortepiano_lags16 the same holds on its own
 outline, with its bench figures taken from LAGS; it has no power target.
 
 Open, in [signoff/pending](signoff/pending):
@@ -292,17 +343,26 @@ Open, in [signoff/pending](signoff/pending):
   wiring, so the own check `make check-top-layer`
   (scripts/check_top_layer.py) stands in for the item: no wire or via of a
   signal or clock net lies above Metal5 in the routed layout. It passes in
-  runs `release-2.0b`, `release-lags16`, `int21` and `release-2.1` (both
-  levels) and is seen to fail on its case in tests/cases/top_layer. The
+  runs `release-2.0b`, `release-lags16`, `int21`, `release-2.1`,
+  `l22-final` and `release-2.2` (both levels) and is seen to fail on its case in tests/cases/top_layer. The
   item was tried again with signoff 1.6d on every layout since 2.0 (runs
   `release-2.0`, `fill-fix-10`, `release-2.0b`, `lags16-2` and
-  `release-lags16`, and 2.1's in runs `int21` and `release-2.1`), and it
-  still counts the 52 bond-pad nets.
+  `release-lags16`, 2.1's in runs `int21` and `release-2.1`, and 2.2's in
+  runs `l22-final` and `release-2.2`), and it still counts the 52 bond-pad
+  nets.
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
 
-No own check is open at either level in run `release-2.1`, nor in runs
-`release-2.0b` and `release-lags16` before it.
+No own check is open at either level in run `release-2.2`, nor in runs
+`release-2.1`, `release-2.0b` and `release-lags16` before it.
+
+Also open, and not a limit of the specification: the clock tree is not
+balanced again around the SRAM leaves that now carry the reduction flops,
+so clk_core's sinks spread over 0.71 ns at 8 lags and 0.74 ns at 16. Trial
+`l22-d` balanced it (0.25 ns) at a cost of 151 and 187 hold cells, up to
+7,500 um2 and 0.065 ns of the 8-lag setup margin, and was not taken into
+the release ([runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst),
+"Decision").
 
 The first synthesis of 2.1 at 16 lags has 54,740 standard cells (the
 sign-off counts 54,792), against the derivative's 54,199 at ac6d486; the
@@ -315,7 +375,7 @@ explicit load conditions add about 2,100 cells of enable logic.
 
 These were found by the bench, trial runs or reasoning, and are not fixed:
 
-* Mutants that survive in run `release-2.1`: at 8 lags only mutant 92,
+* Mutants that survive in runs `release-2.1` and `release-2.2` (the same RTL and draw): at 8 lags only mutant 92,
   which holds coming_slot at 1 as the load condition of the scan law's
   negative_4, whose clock is the slot gate's, enabled by coming_slot; `make
   mutant-equivalence` proves it equal to the unchanged netlist
@@ -341,8 +401,11 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   smooth content.
 * The soft-reset release edges in doc/interface.rst are the RTL's counts.
   A clock crossing can take one edge more in silicon.
-* The routed utilization is 56.7% at 8 lags and 56.4% at 16 against the
-  floorplan check's 57%, which leaves about 7,000 and 17,000 um2 of cells.
+* The routed utilization is 56.9% at 8 lags and 56.6% at 16 against the
+  floorplan check's 57%, which leaves about 3,700 and 11,900 um2 of cells
+  (2.2's changes took 3,433 and 4,119 um2, mostly hold repair and logic
+  rebuilt by the setup repair at the 0.14 ns margin; the leaf move's and
+  the margin's shares were not separated).
   The hold repairs still pad more than the sign-off needs: on 2.0's layout
   171 of the 207 hold cells' paths keep 0.05 ns of hold without the cell
   ([runs/2026-12-26-growth.rst](runs/2026-12-26-growth.rst)); this was not
@@ -364,19 +427,27 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   at 0.18 ns or more at the slow corner) and the las_clk path behind the
   toggle flop, which is a generated clock's source path.
 * The hand-off Liberty views have no common clock path, so a bound of the
-  laser data-to-clock skew taken from them (1.113 ns at the slow corner)
-  overstates the 0.421 ns that the layout's own check measures, and they
+  laser data-to-clock skew taken from them (1.045 ns at the slow corner,
+  1.097 ns in the derivative) overstates what the layout's own check
+  measures (0.329 and 0.393 ns), and they
   leave out the exceptions given with -through or -to. The integration
-  notes give the skew from the layout and name the exceptions.
+  notes give the skew from the layout and name the exceptions. The views'
+  input checks, minimum period and pulse width are the writer's, with the
+  OCV, and are not compared with the layout; the views have no slew axis
+  and hold for the constraints' board driver; the comparison is one-sided,
+  so a min view far too early would pass
+  ([runs/2026-12-26-liberty-ocv.rst](runs/2026-12-26-liberty-ocv.rst)).
 * The reset trees are kept from the later repairs, so a recovery or
   removal miss on them would have to be mended by hand; none occurred.
-* The gating proof passes only with a proof, but its bad cases (an enable
-  without one of its load conditions) end with no answer from the
-  equivalence checker (exit 2, after 7 to 8 minutes) rather than with a counterexample. Every
-  gate also has an assertion that its clock pulses only on its phase or
-  load, run in the locked bench's RTL runs, and each kind was seen to fail
-  on an edited copy (make phase-assertion-cases, make gate-assertion-cases,
-  make gate-check-cases).
+* The unit-by-unit gating checks cover the 16 gates of the power groups in
+  func mode only (scan_en held at 0), and the register-by-register run has
+  the checker's guard against pulses on clocks and resets turned off. The
+  chip's other 31 gates (the correlator's window, product, sum and hold
+  gates, the ring's shadow and hold gates, the line store's capture and
+  transport gates, the pixel FIFO's gate) are proved by neither run. A bad
+  case's recorded frame is the checker's own, at the compared point, so a
+  new checker version may find another trace and fail the target
+  ([runs/2026-12-26-gating-bounded.rst](runs/2026-12-26-gating-bounded.rst)).
 * A simulator whose reset is low from time 0 sees no reset edge, so a
   register behind a gate that is shut in reset keeps its start value until
   the gate opens. The window half width's gate is held open in reset for
@@ -399,7 +470,10 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   clocks the SRAMs' leaves ahead of the registers, most of all the profile
   SRAMs', so clk_core's registers spread over 0.71 ns at 8 lags and 0.74 ns
   at 16 (0.35 and 0.16 ns at 2.1), and the tree was not balanced again
-  around the moved flops ([runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst)).
+  around the moved flops (trial `l22-d` and its cost above,
+  [runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst)). The
+  flops' hold is safe (+1.92 ns into D at the fast corner), and the scan
+  paths into and out of them keep +0.104 and +0.114 ns at 8 lags.
 * The hold ECO times each corner with that corner's own extraction. It
   leaves out paths from input ports, whose extracted bond-pad
   metal the sign-off's timing does not count. The scan-in hold in shift
