@@ -239,6 +239,7 @@ given where they moved.
 | Static IR drop | at most 3% per rail | 0.24% (2.9 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
 | Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone | sign-off |
+| Hand-off Liberty views against the layout with OCV | max view not below the late timing, min view not above the early, 5 ps allowance | 64 of 64 at each corner (2.1's views were up to 0.38 ns optimistic) | own check in `make handoff` |
 | Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.135 ns slow, 0.087 typical, 0.062 fast, over 7,377 pins, 5,308 of them behind the 47 gates | own check |
 | Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.329 ns slow, 0.270 ns fast (2.1: 0.421, 0.284) | own check |
 | Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.541 ns slow, 0.780 ns fast | own check |
@@ -284,6 +285,7 @@ f7870b5), which built and signed off both levels
 | DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (445 of 19,826 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
 | Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,075 flops in 12 chains; clock-path slew 0.136 ns slow; laser skew at most 0.393 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
 | Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone, as at 8 lags | sign-off |
+| Hand-off Liberty views against the layout with OCV | as at 8 lags | 64 of 64 at each corner | own check in `make handoff LEVEL=fortepiano_lags16` |
 | Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | proved, 16 gates on the chip and on their seven units, three bad cases with counterexamples; 20 of 20 on the leaf, worst +0.153 ns; 1,200 of 1,200 | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
