@@ -285,7 +285,7 @@ f7870b5), which built and signed off both levels
 | DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (445 of 19,826 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
 | Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,075 flops in 12 chains; clock-path slew 0.136 ns slow; laser skew at most 0.393 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
 | Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone, as at 8 lags | sign-off |
-| Hand-off Liberty views against the layout with OCV | as at 8 lags | 64 of 64 at each corner | own check in `make handoff LEVEL=fortepiano_lags16` |
+| Hand-off Liberty views against the layout with OCV | as at 8 lags | 64 of 64 at each corner | own check in `make handoff-level LEVEL=fortepiano_lags16` |
 | Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | proved, 16 gates on the chip and on their seven units, three bad cases with counterexamples; 20 of 20 on the leaf, worst +0.153 ns; 1,200 of 1,200 | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
