@@ -40,7 +40,8 @@ recorded in [runs/2026-12-26-release-2.2.rst](runs/2026-12-26-release-2.2.rst).
 Its record check compared the figures of run `l22-final` (the same
 sources) in runs/signoff.csv. The sign-off's main figures of each run are
 in [runs/runs.csv](runs/runs.csv) and the other records in
-[runs/](runs/). Commits after f7870b5 change records and documents only.
+[runs/](runs/). Commits after f7870b5 change records, documents and CI
+only (d5d9a40 runs the derivative's bench beside the 8-lag flow steps).
 
 ## What changed from release 2.1
 
@@ -89,6 +90,13 @@ in [runs/runs.csv](runs/runs.csv) and the other records in
   ([runs/2026-12-26-gating-bounded.rst](runs/2026-12-26-gating-bounded.rst)).
 * tb/, model/ and tests/bench/ are held at 2.1's content beside the limits
   (`signoff lock`).
+* CI has 17 steps: the unit-by-unit gating checks and their bad cases at
+  both levels are new, and the derivative's bench now runs beside the
+  8-lag flow steps. Alone on the machine, from a clean clone with an empty
+  HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set: 17 passed, 0
+  failed, in 20 min 41 s at commit d5d9a40, and in 21 min 54 s at commit
+  1d03faf with every step in sequence. The 8-lag bench step took 759 s and
+  615 s in the two runs.
 
 ## Release 2.1: what changed from release 2.0
 
