@@ -173,3 +173,21 @@ Not run here
 on 2.2's layouts; the checks are unchanged from 2.1, where they were run.
 The clock tree balanced again around the SRAM leaves is not in this
 release (runs/2026-12-26-layout-2.2.rst, "Decision").
+
+CI
+--
+
+``.ci/run`` from a clean clone with an empty HOME and an environment of
+only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE, each time alone on the
+machine after the release runs:
+
+=========  ===============================================  =====================  ============
+Commit     Steps                                            Result                 Time
+=========  ===============================================  =====================  ============
+1d03faf    17, in sequence                                  17 passed, 0 failed    21 min 54 s
+d5d9a40    17, the derivative's bench beside the flow steps  17 passed, 0 failed    20 min 41 s
+=========  ===============================================  =====================  ============
+
+The 8-lag bench step took 615 s in the first run and 759 s in the second,
+so the second run's saving of the derivative's bench (about 300 s) shows
+only in part. The new gating steps take about 40 s at each level.
