@@ -181,12 +181,12 @@ CI
 only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE, each time alone on the
 machine after the release runs:
 
-=========  ===============================================  =====================  ============
-Commit     Steps                                            Result                 Time
-=========  ===============================================  =====================  ============
-1d03faf    17, in sequence                                  17 passed, 0 failed    21 min 54 s
-d5d9a40    17, the derivative's bench beside the flow steps  17 passed, 0 failed    20 min 41 s
-=========  ===============================================  =====================  ============
+=========  ==================================================  =====================  ============
+Commit     Steps                                               Result                 Time
+=========  ==================================================  =====================  ============
+1d03faf    17, in sequence                                     17 passed, 0 failed    21 min 54 s
+d5d9a40    17, the derivative's bench beside the flow steps    17 passed, 0 failed    20 min 41 s
+=========  ==================================================  =====================  ============
 
 The 8-lag bench step took 615 s in the first run and 759 s in the second,
 so the second run's saving of the derivative's bench (about 300 s) shows
