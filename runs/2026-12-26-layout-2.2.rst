@@ -345,8 +345,9 @@ longer matched (excepted_endpoints 6,863 against 6,867 at l22-b).
             not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The one open item at each level is the top-layer row of signoff/pending,
-as at 2.1. The lock check has no ../shared/lock in the worktree, and the
-record check does not judge a run that records.
+as at 2.1. The lock check is not applicable in this build's checkout,
+which has no lock folder beside it, and the record check does not judge a
+run that records.
 
 ========================================  ====================  ======================
 Figure                                    8 lags                16 lags
