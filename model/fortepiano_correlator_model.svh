@@ -12,7 +12,7 @@ class fortepiano_correlator_model;
   bit window_forward;
   bit window_ok;
   int window_taken;
-  int group[4];
+  int window_luma[WINDOW_SAMPLES];
 
   // Filters and status
   pi_t phase_filter;
@@ -22,6 +22,16 @@ class fortepiano_correlator_model;
   bit [2:0] accepted_status;
   bit [2:0] ambiguous_status;
   logic [15:0] residual_status;
+
+  // Expected residual of the pair, carried from the last accepted third 1
+  bit          anchor_known;
+  bit          anchor_measured;
+  longint      anchor_phase;
+  int          anchor_residual;
+  int          miss_count;
+  longint      phase_now;
+  logic [15:0] offset_last;
+  int          expected;
 
   function new();
     reset();
@@ -35,7 +45,7 @@ class fortepiano_correlator_model;
     window_forward = 0;
     window_ok = 0;
     window_taken = 0;
-    group = '{0, 0, 0, 0};
+    foreach (window_luma[i]) window_luma[i] = 0;
     phase_filter = '{integ: 0, out: 0};
     nl_filter = '{integ: 0, out: 0};
     corr_phase = 0;
@@ -43,6 +53,36 @@ class fortepiano_correlator_model;
     accepted_status = 0;
     ambiguous_status = 0;
     residual_status = 0;
+    anchor_known = 0;
+    anchor_measured = 0;
+    anchor_phase = 0;
+    anchor_residual = 0;
+    miss_count = 0;
+    phase_now = 0;
+    offset_last = 0;
+    expected = 0;
+  endfunction
+
+  // At each pair start, with the phase applied to the pair and inc as they stand
+  // in the pair start's cycle
+  function void start_pair(logic [27:0] corr_applied, logic [15:0] offset, logic [31:0] inc);
+    longint moved;
+    longint size;
+    longint quotient;
+    phase_now = longint'($signed(corr_applied)) + longint'($signed(offset)) * 4096;
+    if (offset != offset_last)
+      anchor_measured = 0;
+    offset_last = offset;
+    moved = phase_now - anchor_phase;
+    size = (moved < 0) ? -moved : moved;
+    quotient = (size * 64) / longint'(inc[19:0]);
+    if (quotient > 65535)
+      quotient = 65535;
+    expected = anchor_residual - int'((moved < 0) ? -quotient : quotient);
+  endfunction
+
+  function bit expect_outside();
+    return anchor_known && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
   endfunction
 
   // Samples taken while not locked are lost, so their window cannot be used
@@ -62,16 +102,18 @@ class fortepiano_correlator_model;
     if (!lock) begin
       window_ok = 0;
     end else begin
-      group[window_taken % 4] = luma(rgb);
-      if (window_taken % 4 == 3 && window_ok) begin
-        n = window_taken / 4;
-        point = gradient_point(group[0], group[1], group[2], group[3], window_forward);
-        if (window_forward)
-          forward_points[n] = point;
-        else
-          reverse_points[POINTS - 1 - n] = point;
-      end
+      if (window_taken < WINDOW_SAMPLES)
+        window_luma[window_taken] = luma(rgb);
       window_taken++;
+      if (window_taken == WINDOW_SAMPLES && window_ok) begin
+        for (n = 0; n < POINTS; n++) begin
+          point = gradient_point(window_luma, n, window_forward);
+          if (window_forward)
+            forward_points[n] = point;
+          else
+            reverse_points[POINTS - 1 - n] = point;
+        end
+      end
     end
 
     if (last) begin
@@ -88,6 +130,7 @@ class fortepiano_correlator_model;
     sums_t sums;
     longint third[LAGS];
     peak_t peak;
+    bit carried;
 
     r.measured = forward_valid && reverse_complete && grid_valid && !lock_fell;
     r.passed = 0;
@@ -117,18 +160,45 @@ class fortepiano_correlator_model;
         r.lstar[t] = peak.lstar;
         r.lag[t] = peak.lag;
       end
+      if (expect_outside()) begin
+        r.accepted = 0;
+        r.ambiguous = 0;
+      end
       r.rp = r.lag[1] - grid;
       r.rn = ((r.lag[0] + r.lag[2]) >>> 1) - r.lag[1];
       accepted_status = r.accepted;
       ambiguous_status = r.ambiguous;
     end
 
-    // Residuals and filters
-    r.rp_valid = r.measured && loop_en && r.accepted[1];
+    // Residuals and filters. An ambiguous third 1 lets the phase filter take the
+    // expected residual while that comes from a measurement and lies beyond +-64.
+    carried = r.measured && anchor_measured && !expect_outside() && r.ambiguous[1] && (expected > 64 || expected < -64);
+    if (!r.accepted[1])
+      r.rp = expected;
+    r.rp_valid = r.measured && loop_en && (r.accepted[1] || carried);
     r.rn_valid = r.measured && loop_en && (&r.accepted);
     if (r.rp_valid) begin
       phase_filter = pi_update(phase_filter, r.rp, int'(loop_gains[3:0]), int'(loop_gains[7:4]), 28);
       residual_status = 16'(saturate(r.rp, 16));
+    end
+
+    // Anchor of the expected residual
+    if (r.measured) begin
+      if (r.accepted[1]) begin
+        anchor_phase = phase_now;
+        anchor_residual = r.lag[1] - grid;
+        anchor_known = 1;
+        anchor_measured = 1;
+        miss_count = 0;
+      end else if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
+        miss_count = 0;
+      end else if (miss_count == 2) begin
+        anchor_known = 0;
+        anchor_measured = 0;
+        miss_count = 0;
+      end else begin
+        miss_count++;
+      end
     end
     if (r.rn_valid)
       nl_filter = pi_update(nl_filter, r.rn, int'(loop_gains[11:8]), int'(loop_gains[15:12]), 16);

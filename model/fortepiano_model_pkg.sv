@@ -10,7 +10,7 @@
 //     catmull_rom(frac)                        weights_t: w[0:3] in Q12
 //     resample(taps, frac)                     RGB sample from four tap pixels
 //     line_sample(line, idx, frac)             RGB sample with the taps taken from a line
-//     luma(rgb), gradient_point(y0..y3, fwd)   luminance and gradient point
+//     luma(rgb), gradient_point(y, n, fwd)     luminance, and point n of a window's lumas
 //     mul(a, b), mul_dropped(a, b)             truncated product (a*b - D)/64 and D
 //     lag_sums(r, f)                           sums_t: S[3][LAGS], r and f by forward position
 //     peak_pick(s, min_peak, ambiguity)        peak_t: passed, accepted, ambiguous, lstar, lag (Q8),
@@ -303,10 +303,20 @@ package fortepiano_model_pkg;
     return 77 * int'(rgb[23:16]) + 150 * int'(rgb[15:8]) + 29 * int'(rgb[7:0]);
   endfunction
 
-  function automatic int gradient_point(int y0, int y1, int y2, int y3, bit forward);
-    int rising;
-    rising = ((y2 + y3) - (y0 + y1)) >>> 2;
-    return forward ? rising : ((y0 + y1) - (y2 + y3)) >>> 2;
+  // Four lumas after the point's centre minus the four before it, with no samples
+  // outside the window
+  function automatic int gradient_point(int y[WINDOW_SAMPLES], int n, bit forward);
+    int right;
+    int left;
+    right = 0;
+    left = 0;
+    for (int j = 2; j <= 5; j++)
+      if (4 * n + j < WINDOW_SAMPLES)
+        right += y[4 * n + j];
+    for (int j = -2; j <= 1; j++)
+      if (4 * n + j >= 0)
+        left += y[4 * n + j];
+    return forward ? (right - left) >>> 3 : (left - right) >>> 3;
   endfunction
 
   // Truncated Baugh-Wooley product

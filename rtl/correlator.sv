@@ -1,7 +1,7 @@
 // Correlator of forward and reverse luminance gradients
 //
-// Each window sample gives a luminance, and each group of four gives a gradient
-// point. Forward points are written two to a word into the pair's profile bank,
+// Each window sample gives a luminance, and every fourth sample completes a
+// gradient point over the eight samples around it. Forward points are written two to a word into the pair's profile bank,
 // and after the last one the lag window is preloaded from that bank. Each reverse
 // point is then multiplied by the LAGS forward points of the window at once, the
 // products are summed per third of the line, and each third's sums are copied to
@@ -159,25 +159,42 @@ module correlator #(
   end
 
   // Gradient points
-  // The group sum of four luminances lies within +-130,560, and the floor
-  // shift by two leaves a point within +-32,640.
-  logic signed [17:0] luma_term;
-  logic signed [17:0] group_sum;
-  logic signed [17:0] group_next;
+  // A point is the sum of four luminances after its centre minus the four
+  // before it, so each point spans eight samples and its neighbours overlap it
+  // by half. A narrow feature then moves a point's weight to its neighbour as the
+  // line shifts, instead of flipping its sign, which kept the lag sums of thin
+  // strokes from peaking where the lines pair. Point n is complete with sample
+  // 4n+5, and point 329 at the window's last sample, with no samples after it.
+  // The half sums of two luminances lie within 130,560, so a point's sum lies
+  // within +-261,120 and the floor shift by three leaves it within +-32,640.
+  logic [16:0]        half_first;
+  logic [16:0]        half_sum;
+  logic [16:0]        half [3];
+  logic               last_sample;
+  logic               point_due;
+  logic signed [18:0] right_sum;
+  logic signed [18:0] left_sum;
+  logic signed [18:0] rising;
+  logic signed [18:0] oriented;
   logic               point_valid;
   logic signed [15:0] point_value;
   logic [8:0]         point_index;
   logic               point_forward;
   logic               point_clk;
 
-  assign luma_term = (y_index[1] == y_dir) ? $signed({2'b00, y_luma}) : -$signed({2'b00, y_luma});
-  assign group_next = (y_index[1:0] == 2'd0) ? luma_term : group_sum + luma_term;
+  assign half_sum = half_first + {1'b0, y_luma};
+  assign last_sample = y_index == 11'(WINDOW_SAMPLES - 1);
+  assign point_due = y_index[0] & ((~y_index[1] & (y_index >= 11'd5)) | last_sample);
+  assign right_sum = last_sample ? 19'(half_sum) : 19'(half_sum) + 19'(half[0]);
+  assign left_sum = last_sample ? 19'(half[0]) + 19'(half[1]) : 19'(half[1]) + 19'(half[2]);
+  assign rising = right_sum - left_sum;
+  assign oriented = y_dir ? rising : -rising;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       point_valid <= 1'b0;
     end else begin
-      point_valid <= y_take & (y_index[1:0] == 2'd3);
+      point_valid <= y_take & point_due;
     end
   end
 
@@ -190,15 +207,29 @@ module correlator #(
 
   always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_sum <= '0;
+      half_first <= '0;
+      half[0] <= '0;
+      half[1] <= '0;
+      half[2] <= '0;
       point_value <= '0;
       point_index <= '0;
       point_forward <= 1'b0;
     end else if (y_take) begin
-      group_sum <= group_next;
-      if (y_index[1:0] == 2'd3) begin
-        point_value <= 16'(group_next >>> 2);
-        point_index <= y_index[10:2];
+      if (y_index == 11'd0) begin
+        half[0] <= '0;
+        half[1] <= '0;
+        half[2] <= '0;
+      end else if (y_index[0]) begin
+        half[0] <= half_sum;
+        half[1] <= half[0];
+        half[2] <= half[1];
+      end
+      if (!y_index[0]) begin
+        half_first <= {1'b0, y_luma};
+      end
+      if (point_due) begin
+        point_value <= 16'(oriented >>> 3);
+        point_index <= last_sample ? y_index[10:2] : y_index[10:2] - 9'd1;
         point_forward <= y_dir;
       end
     end
@@ -596,8 +627,8 @@ module correlator #(
   a_input_current: assert property (@(posedge clk) disable iff (in_reset) in_valid |-> {in_rgb, in_dir, in_first, in_last, in_lock} == $past({smp_rgb, smp_dir, smp_first, smp_last, smp_lock}));
   a_luma_phase: assert property (@(posedge clk) disable iff (in_reset) !window_step |=> $stable({window_open, sample_count, y_luma, y_index, y_dir}));
   a_luma_current: assert property (@(posedge clk) disable iff (in_reset) y_take |-> {y_luma, y_index, y_dir} == $past({luma_sum, sample_index, in_dir}));
-  a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({group_sum, point_value, point_index, point_forward}));
-  a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_index, point_forward} == $past({16'(group_next >>> 2), y_index[10:2], y_dir}));
+  a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({half_first, half[0], half[1], half[2], point_value, point_index, point_forward}));
+  a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_forward} == $past({16'(oriented >>> 3), y_dir}));
   a_even_phase: assert property (@(posedge clk) disable iff (in_reset) !even_load |=> $stable(even_value));
   a_fetch_phase: assert property (@(posedge clk) disable iff (in_reset) !fetch_active |=> $stable({fetch_index, fetch_credit, fetch_step, mem_addr}));
   a_hold_data_phase: assert property (@(posedge clk) disable iff (in_reset) !hold_read |=> $stable(hold_data));

@@ -91,6 +91,8 @@ module fortepiano_core #(
   logic [15:0] grid_lag;
   logic        grid_valid;
   logic [27:0] corr_phase_applied;
+  logic [15:0] offset_applied;
+  logic [19:0] inc_now;
   logic [15:0] corr_nl_applied;
   logic        las_phase;
 
@@ -129,7 +131,7 @@ module fortepiano_core #(
   // Position outputs that no unit reads
   logic unused_position;
 
-  assign unused_position = ^{sweep_dir, corr_phase_applied[11:0]};
+  assign unused_position = sweep_dir;
 
   // Scan-out placeholders
   logic [11:0] scan_out;
@@ -244,7 +246,9 @@ module fortepiano_core #(
     .grid_lag(grid_lag),
     .grid_valid(grid_valid),
     .corr_phase_applied(corr_phase_applied),
-    .corr_nl_applied(corr_nl_applied)
+    .corr_nl_applied(corr_nl_applied),
+    .offset_applied(offset_applied),
+    .inc_now(inc_now)
   );
 
   resampler u_resampler (
@@ -328,6 +332,9 @@ module fortepiano_core #(
     .pair_start(pair_start),
     .sweep_start(sweep_start),
     .locked(locked),
+    .applied_corr(corr_phase_applied),
+    .applied_offset(offset_applied),
+    .inc(inc_now),
     .loop_en(loop_en),
     .min_peak(min_peak),
     .ambiguity(ambiguity),

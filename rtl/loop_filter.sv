@@ -8,6 +8,9 @@
 // pair, the residuals update the phase and nonlinearity PI filters in turn
 // through one shared shifter, adder and saturator. The sequence never depends
 // on the data, so the lag sums of a pair that is not measured steer nothing.
+// After each pair start a second divider carries the residual of the last
+// accepted third 1 to the new pair by the phase applied since, which tells us
+// whether the true peak can lie in the window at all.
 // The sequencer and datapath run on a clock gated off while the state is IDLE
 // and no third is done, and the pair conditions stay on the free clock.
 
@@ -33,6 +36,9 @@ module loop_filter #(
   input  logic        pair_start,
   input  logic        sweep_start,
   input  logic        locked,
+  input  logic [27:0] applied_corr,
+  input  logic [15:0] applied_offset,
+  input  logic [19:0] inc,
 
   input  logic        loop_en,
   input  logic [7:0]  min_peak,
@@ -132,8 +138,9 @@ module loop_filter #(
   // Datapath clock
   logic datapath_enable;
   logic datapath_clk;
+  logic predicting;
 
-  assign datapath_enable = state != IDLE || third_done;
+  assign datapath_enable = state != IDLE || third_done || pair_start || predicting;
 
   clock_gate u_gate_datapath (
     .clk(clk),
@@ -141,6 +148,90 @@ module loop_filter #(
     .scan_en(scan_en),
     .gclk(datapath_clk)
   );
+
+  // Expected residual
+  // The residual of the last accepted third 1 is kept with the phase applied to
+  // its pair, corrections and PHASE_OFFSET alike. A phase p moves the lag by
+  // -64 * p / inc in Q8, so after every pair start we carry the residual to the
+  // new pair:
+  //   expected = anchor_residual - 64 * (phase_now - anchor_phase) / inc
+  // The quotient is found one bit a cycle, saturating at 65,535, long before the
+  // first third of the pair is decided.
+  localparam int PREDICT_END = 17;
+
+  logic [4:0]         predict_step;
+  logic signed [28:0] phase_sum;
+  logic signed [28:0] phase_now;
+  logic [15:0]        offset_last;
+  logic [19:0]        inc_copy;
+  logic signed [28:0] anchor_phase;
+  logic signed [15:0] anchor_residual;
+  logic               anchor_known;
+  logic               anchor_measured;
+  logic [1:0]         miss_count;
+  logic signed [29:0] phase_moved;
+  logic [29:0]        moved_size;
+  logic               moved_back;
+  logic [20:0]        predict_shifted;
+  logic [20:0]        predict_trial;
+  logic [19:0]        predict_rem;
+  logic [15:0]        predict_quotient;
+  logic               predict_full;
+  logic signed [17:0] expected;
+
+  assign phase_sum = 29'($signed(applied_corr)) + $signed({applied_offset[15], applied_offset, 12'd0});
+  assign phase_moved = 30'(phase_now) - 30'(anchor_phase);
+  assign moved_back = phase_moved[29];
+  assign moved_size = moved_back ? 30'(-phase_moved) : phase_moved;
+  assign predict_shifted = {predict_rem, (predict_step >= 5'd11) ? 1'b0 : moved_size[5'd10 - predict_step]};
+  assign predict_trial = predict_shifted - {1'b0, inc_copy};
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predicting <= 1'b0;
+      predict_step <= '0;
+      phase_now <= '0;
+      offset_last <= '0;
+      inc_copy <= '0;
+      predict_rem <= '0;
+      predict_quotient <= '0;
+      predict_full <= 1'b0;
+      expected <= '0;
+    end else if (pair_start) begin
+      predicting <= 1'b1;
+      predict_step <= '0;
+      phase_now <= phase_sum;
+      offset_last <= applied_offset;
+      inc_copy <= inc;
+    end else if (predicting) begin
+      if (predict_step == 5'd0) begin
+        predict_rem <= moved_size[29:10];
+        predict_full <= {1'b0, moved_size[29:10]} >= {1'b0, inc_copy};
+        predict_quotient <= '0;
+      end else if (predict_step < 5'(PREDICT_END)) begin
+        if (!predict_trial[20]) begin
+          predict_rem <= predict_trial[19:0];
+        end else begin
+          predict_rem <= predict_shifted[19:0];
+        end
+        predict_quotient <= {predict_quotient[14:0], ~predict_trial[20]};
+      end else begin
+        predicting <= 1'b0;
+        expected <= 18'(anchor_residual) - (moved_back ? -18'(predict_full ? 16'hffff : predict_quotient)
+                                                        : 18'(predict_full ? 16'hffff : predict_quotient));
+      end
+      predict_step <= predict_step + 5'd1;
+    end
+  end
+
+  // A pair whose expected lag lies more than a quarter point beyond the window
+  // has its true peak outside it, so no third of it is accepted or ambiguous
+  localparam logic signed [17:0] EXPECT_LOW = -18'(LAGS * 128 - 64);
+  localparam logic signed [17:0] EXPECT_HIGH = 18'(LAGS * 128 - 320);
+
+  logic expect_outside;
+
+  assign expect_outside = anchor_known && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
 
   // step and hold_addr are zeroed on the way into IDLE, so that IDLE loads
   // nothing until a third is done and the gate can stay closed.
@@ -366,8 +457,8 @@ module loop_filter #(
       third_accept <= '0;
       third_ambiguous <= '0;
     end else if (divide_done && third != 2'd3) begin
-      third_accept[third] <= accept && !ambiguous_flag;
-      third_ambiguous[third] <= accept && ambiguous_flag;
+      third_accept[third] <= accept && !ambiguous_flag && !expect_outside;
+      third_ambiguous[third] <= accept && ambiguous_flag && !expect_outside;
     end
   end
 
@@ -389,13 +480,27 @@ module loop_filter #(
   logic signed [15:0] nl_residual;
   logic signed [15:0] outer_mean;
   logic signed [15:0] phase_error;
+  logic               carried;
+  logic               phase_taken;
 
   assign outer_mean = (third_lag[0] + third_lag[2]) >>> 1;
   assign phase_error = third_lag[1] - $signed(grid_value);
   assign measured = pair_valid & lock_at_last & grid_seen;
 
-  // |L| < 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, so
-  // RESIDUAL needs no saturation of its own.
+  // An ambiguous third 1 on content that does not change reads ambiguous in every
+  // later pair, so while the expected residual comes from a measurement, with no
+  // PHASE_OFFSET change since, and lies beyond +-64, the phase filter takes it in
+  // place of the held one. A hold then costs the loop no more than that pair.
+  localparam logic signed [17:0] CARRY_HIGH = 18'sd64;
+  localparam logic signed [17:0] CARRY_LOW = -18'sd64;
+
+  assign carried = measured && anchor_measured && !expect_outside && third_ambiguous[1]
+                   && (expected > CARRY_HIGH || expected < CARRY_LOW);
+  assign phase_taken = measured && loop_en && (third_accept[1] || carried);
+
+  // |L| < 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, and an
+  // expected residual inside the window stays within 3,072, so RESIDUAL needs no
+  // saturation of its own.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_valid <= 1'b0;
@@ -406,16 +511,54 @@ module loop_filter #(
       ambiguous <= '0;
       residual <= '0;
     end else if (state == FILTER && step == 5'd0) begin
-      phase_valid <= measured & loop_en & third_accept[1];
+      phase_valid <= phase_taken;
       nl_valid <= measured & loop_en & (&third_accept);
-      phase_residual <= phase_error;
+      phase_residual <= third_accept[1] ? phase_error : 16'(expected);
       nl_residual <= outer_mean - third_lag[1];
       if (measured) begin
         accepted <= third_accept;
         ambiguous <= third_ambiguous;
       end
-      if (measured && loop_en && third_accept[1]) begin
-        residual <= phase_error;
+      if (phase_taken) begin
+        residual <= third_accept[1] ? phase_error : 16'(expected);
+      end
+    end
+  end
+
+  // Anchor of the expected residual
+  // Every measured pair with third 1 accepted moves the anchor. A PHASE_OFFSET
+  // change keeps it but marks it as no longer measured. Three measured pairs
+  // running in which third 1 fails the peak rules where its peak was expected
+  // drop it, so that after a jump the loop filter did not cause (in the mirror's
+  // drive delay, say) the peak is searched for across the whole window again.
+  localparam logic [1:0] MISS_LIMIT = 2'd3;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_phase <= '0;
+      anchor_residual <= '0;
+      anchor_known <= 1'b0;
+      anchor_measured <= 1'b0;
+      miss_count <= '0;
+    end else if (pair_start) begin
+      if (applied_offset != offset_last) begin
+        anchor_measured <= 1'b0;
+      end
+    end else if (state == FILTER && step == 5'd0 && measured) begin
+      if (third_accept[1]) begin
+        anchor_phase <= phase_now;
+        anchor_residual <= phase_error;
+        anchor_known <= 1'b1;
+        anchor_measured <= 1'b1;
+        miss_count <= '0;
+      end else if (third_ambiguous[1] || !anchor_known || expect_outside) begin
+        miss_count <= '0;
+      end else if (miss_count == MISS_LIMIT - 2'd1) begin
+        anchor_known <= 1'b0;
+        anchor_measured <= 1'b0;
+        miss_count <= '0;
+      end else begin
+        miss_count <= miss_count + 2'd1;
       end
     end
   end
@@ -510,6 +653,7 @@ module loop_filter #(
     state == DIVIDE && step == RATIO_LOAD |-> second <= peak);
   a_ratio_remainder: assert property (@(posedge clk) disable iff (in_reset)
     state == DIVIDE && step > RATIO_LOAD && step <= FRACTION_LOAD && !second_negative |-> remainder <= divisor);
+  a_predicted_first: assert property (@(posedge clk) disable iff (in_reset) !(divide_done && predicting));
   a_ambiguous_not_accepted: assert property (@(posedge clk) disable iff (in_reset) (third_accept & third_ambiguous) == 3'd0);
 
 endmodule

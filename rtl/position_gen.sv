@@ -34,7 +34,9 @@ module position_gen (
   output logic [15:0] grid_lag,
   output logic        grid_valid,
   output logic [27:0] corr_phase_applied,
-  output logic [15:0] corr_nl_applied
+  output logic [15:0] corr_nl_applied,
+  output logic [15:0] offset_applied,
+  output logic [19:0] inc_now
 );
 
   localparam logic [19:0] INC_RESET = 20'h9D495;
@@ -224,6 +226,9 @@ module position_gen (
       corr_nl_applied <= corr_nl_held;
     end
   end
+
+  assign offset_applied = offset_copy;
+  assign inc_now = inc;
 
   // Slot ahead
   //

@@ -1,8 +1,10 @@
-// Loop filter's peak pick at 8, 16 and 24 lags against the rule of doc/spec.rst, on random thirds
+// Loop filter's peak pick and expected residual at 8, 16 and 24 lags against the rules of
+// doc/spec.rst, on random thirds and random applied phases
 
 module loop_filter_tb;
 
-  localparam int PAIRS = 400;
+  localparam int PAIRS = 800;
+  localparam int STILL_PAIRS = 400;
   localparam int MAX_LAGS = 24;
 
   logic clk = 1'b0;
@@ -14,6 +16,9 @@ module loop_filter_tb;
   logic grid_valid = 1'b0;
   logic [7:0] min_peak = '0;
   logic [2:0] ambiguity = '0;
+  logic [27:0] applied_corr = '0;
+  logic [15:0] applied_offset = '0;
+  logic [19:0] inc = 20'h9D495;
 
   always #4.1665 clk = ~clk;
 
@@ -40,7 +45,8 @@ module loop_filter_tb;
   endfunction
 
   // The rule over the whole array: 2.0's acceptance, then the largest secondary peak
-  function automatic void expected(int lags, int floor_code, int level, output bit accept, output bit ambiguous);
+  function automatic void expected(int lags, int floor_code, int level, output bit accept, output bit ambiguous,
+                                   output int lag);
     int     lstar;
     bit     found;
     longint s2;
@@ -60,6 +66,56 @@ module loop_filter_tb;
     end
     ambiguous = accept && floor_code != 0 && found && 128 * s2 >= longint'(ratio_floor(floor_code)) * sums[lstar];
     if (ambiguous) accept = 0;
+    lag = 0;
+    if (accept)
+      lag = (lstar - lags / 2) * 256 + int'((128 * (sums[lstar + 1] - sums[lstar - 1])) /
+                                            (2 * sums[lstar] - sums[lstar - 1] - sums[lstar + 1]));
+  endfunction
+
+  // Expected residual of each lane, kept as doc/spec.rst (Expected residual) gives it
+  typedef struct {
+    bit     known;
+    bit     measured;
+    longint phase;
+    int     residual;
+    int     misses;
+    int     expected;
+  } anchor_t;
+
+  anchor_t anchors [3];
+  logic [15:0] offset_last = '0;
+
+  function automatic int carried_residual(anchor_t a, longint phase_now, int inc_value);
+    longint moved;
+    longint quotient;
+    moved = phase_now - a.phase;
+    quotient = (((moved < 0) ? -moved : moved) * 64) / inc_value;
+    if (quotient > 65535)
+      quotient = 65535;
+    return a.residual - int'((moved < 0) ? -quotient : quotient);
+  endfunction
+
+  function automatic bit outside(anchor_t a, int lags);
+    return a.known && (a.expected < -(lags * 128 - 64) || a.expected > lags * 128 - 320);
+  endfunction
+
+  // Applied phase of the next pair: mostly small moves, at times a PHASE_OFFSET step or a
+  // phase anywhere
+  function automatic void next_phase();
+    int kind;
+    kind = $urandom_range(0, 19);
+    inc = 20'($urandom_range(32'h92000, 32'hA8000));
+    if (kind < 12) begin
+      applied_corr = applied_corr + 28'($signed($urandom_range(0, 2000000)) - 1000000);
+    end else if (kind < 16) begin
+      applied_offset = applied_offset + 16'($signed($urandom_range(0, 3000)) - 1500);
+    end else if (kind < 19) begin
+      applied_corr = '0;
+      applied_offset = '0;
+    end else begin
+      applied_corr = 28'($urandom());
+      applied_offset = 16'($urandom());
+    end
   endfunction
 
   // Random sums of one lag: a few levels give ties and plateaus, wide ones both signs
@@ -105,7 +161,10 @@ module loop_filter_tb;
       .pair_start(pair_start),
       .sweep_start(sweep_start),
       .locked(1'b1),
-      .loop_en(1'b0),
+      .applied_corr(applied_corr),
+      .applied_offset(applied_offset),
+      .inc(inc),
+      .loop_en(1'b1),
       .min_peak(min_peak),
       .ambiguity(ambiguity),
       .loop_gains(16'h0000),
@@ -128,11 +187,21 @@ module loop_filter_tb;
   initial begin
     bit want_accept [3][3];
     bit want_ambiguous [3][3];
+    int want_lag [3][3];
     int lane_lags [3];
+    longint phase_now;
+    int outside_pairs;
+    int carried_pairs;
+    int dropped_anchors;
     int code;
     int level;
 
     lane_lags = '{8, 16, 24};
+    outside_pairs = 0;
+    carried_pairs = 0;
+    dropped_anchors = 0;
+    foreach (anchors[lane])
+      anchors[lane] = '{known: 0, measured: 0, phase: 0, residual: 0, misses: 0, expected: 0};
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
@@ -142,6 +211,17 @@ module loop_filter_tb;
       level = (pair % 5 == 0) ? 0 : $urandom_range(0, 2);
       min_peak = 8'(level);
       ambiguity = 3'(code);
+      // The applied phase stands still for the first pairs, so that the peak pick is judged
+      // in full before the expected residual starts to move
+      if (pair >= STILL_PAIRS)
+        next_phase();
+      phase_now = longint'($signed(applied_corr)) + longint'($signed(applied_offset)) * 4096;
+      foreach (anchors[lane]) begin
+        if (applied_offset != offset_last)
+          anchors[lane].measured = 0;
+        anchors[lane].expected = carried_residual(anchors[lane], phase_now, int'(inc));
+      end
+      offset_last = applied_offset;
       pulse(pair_start);
       repeat (4) @(negedge clk);
       pulse(sweep_start);
@@ -179,8 +259,19 @@ module loop_filter_tb;
           for (int l = 0; l < MAX_LAGS; l++)
             sums[l] = ((l % period) == 0 ? 1000000000 : 100000000) - longint'($urandom_range(0, 300)) * 1000000;
         end
-        for (int lane = 0; lane < 3; lane++)
-          expected(lane_lags[lane], code, level, want_accept[lane][third], want_ambiguous[lane][third]);
+        if (third == 1 && (pair / 4) % 10 == 9) begin
+          // A featureless third 1 in four pairs running, which drops the anchor
+          for (int l = 0; l < MAX_LAGS; l++)
+            sums[l] = 5000000;
+        end
+        for (int lane = 0; lane < 3; lane++) begin
+          expected(lane_lags[lane], code, level, want_accept[lane][third], want_ambiguous[lane][third],
+                   want_lag[lane][third]);
+          if (outside(anchors[lane], lane_lags[lane])) begin
+            want_accept[lane][third] = 0;
+            want_ambiguous[lane][third] = 0;
+          end
+        end
         if (third == 0)
           pulse(grid_valid);
         third_index = 2'(third);
@@ -191,15 +282,51 @@ module loop_filter_tb;
       // Status of the pair, after the filter step of third 0
       repeat (30) @(negedge clk);
       for (int lane = 0; lane < 3; lane++) begin
-        logic [2:0] got_accept;
-        logic [2:0] got_ambiguous;
-        logic [2:0] want_a;
-        logic [2:0] want_b;
+        logic [2:0]  got_accept;
+        logic [2:0]  got_ambiguous;
+        logic [15:0] got_residual;
+        logic [2:0]  want_a;
+        logic [2:0]  want_b;
+        bit          carried;
+        bit          out;
         case (lane)
-          0: begin got_accept = lanes[0].accepted; got_ambiguous = lanes[0].ambiguous; end
-          1: begin got_accept = lanes[1].accepted; got_ambiguous = lanes[1].ambiguous; end
-          default: begin got_accept = lanes[2].accepted; got_ambiguous = lanes[2].ambiguous; end
+          0: begin got_accept = lanes[0].accepted; got_ambiguous = lanes[0].ambiguous; got_residual = lanes[0].residual; end
+          1: begin got_accept = lanes[1].accepted; got_ambiguous = lanes[1].ambiguous; got_residual = lanes[1].residual; end
+          default: begin got_accept = lanes[2].accepted; got_ambiguous = lanes[2].ambiguous; got_residual = lanes[2].residual; end
         endcase
+
+        // Residual of the pair, measured or carried, and the anchor after it
+        out = outside(anchors[lane], lane_lags[lane]);
+        outside_pairs += int'(out);
+        carried = anchors[lane].measured && !out && want_ambiguous[lane][1] &&
+                  (anchors[lane].expected > 64 || anchors[lane].expected < -64);
+        carried_pairs += int'(carried);
+        if (want_accept[lane][1] && got_residual !== 16'(want_lag[lane][1])) begin
+          failed++;
+          $display("FAIL  pair %0d, %0d lags: RESIDUAL %0d, expected the measured %0d", pair, lane_lags[lane],
+                   $signed(got_residual), want_lag[lane][1]);
+        end
+        if (carried && got_residual !== 16'(anchors[lane].expected)) begin
+          failed++;
+          $display("FAIL  pair %0d, %0d lags: RESIDUAL %0d, expected the carried %0d", pair, lane_lags[lane],
+                   $signed(got_residual), anchors[lane].expected);
+        end
+        if (want_accept[lane][1]) begin
+          anchors[lane].phase = phase_now;
+          anchors[lane].residual = want_lag[lane][1];
+          anchors[lane].known = 1;
+          anchors[lane].measured = 1;
+          anchors[lane].misses = 0;
+        end else if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
+          anchors[lane].misses = 0;
+        end else if (anchors[lane].misses == 2) begin
+          anchors[lane].known = 0;
+          anchors[lane].measured = 0;
+          anchors[lane].misses = 0;
+          dropped_anchors++;
+        end else begin
+          anchors[lane].misses++;
+        end
         for (int t = 0; t < 3; t++) begin
           want_a[t] = want_accept[lane][t];
           want_b[t] = want_ambiguous[lane][t];
@@ -217,7 +344,13 @@ module loop_filter_tb;
     end
 
     $display("%0d thirds expected accepted and %0d ambiguous", accepted_thirds, ambiguous_thirds);
-    if (accepted_thirds < PAIRS || ambiguous_thirds < PAIRS) begin
+    $display("%0d lane pairs outside the window, %0d with a carried residual, %0d anchors dropped",
+             outside_pairs, carried_pairs, dropped_anchors);
+    if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || dropped_anchors < 10) begin
+      failed++;
+      $display("FAIL  too few pairs outside the window, carried or dropped to judge the expected residual");
+    end
+    if (accepted_thirds < STILL_PAIRS || ambiguous_thirds < STILL_PAIRS) begin
       failed++;
       $display("FAIL  too few accepted or ambiguous thirds to judge the rule");
     end
