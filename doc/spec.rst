@@ -840,13 +840,22 @@ For each sample the luminance is kept at full precision,
 
    Y = 77*R + 150*G + 29*B                     # 0 to 65,280
 
-and each group of four samples (numbered 4n to 4n+3 from the window start)
-gives the gradient point n (n = 0 to 329):
+and the samples (numbered from 0 at the window start) give the gradient
+point n (n = 0 to 329), centred between samples 4n+1 and 4n+2:
 
 .. code-block:: text
 
-   forward:  point = ((Y[4n+2] + Y[4n+3]) - (Y[4n] + Y[4n+1])) >>> 2
-   reverse:  point = ((Y[4n] + Y[4n+1]) - (Y[4n+2] + Y[4n+3])) >>> 2
+   right = Y[4n+2] + Y[4n+3] + Y[4n+4] + Y[4n+5]
+   left  = Y[4n-2] + Y[4n-1] + Y[4n] + Y[4n+1]      # Y = 0 outside the window
+   forward:  point = (right - left) >>> 3
+   reverse:  point = (left - right) >>> 3
+
+Each point spans eight samples and overlaps each neighbour by four. A
+feature narrower than a point, such as a stroke of one to four pixels,
+then moves its weight from one point to the next as the line shifts by a
+fraction of a point, rather than changing the sign of one point, and the
+lag sums keep one peak where the lines pair. Point n is complete with
+sample 4n+5, and point 329 with the window's last sample (1319).
 
 The reverse point is negated because the reverse sweep runs right to left.
 Points are 16-bit signed (at most +-32,640) and use all their bits, so the
@@ -926,9 +935,10 @@ third passes the peak rules only if all of these hold:
   l* is the first maximum),
 * ``S[l*] >= MIN_PEAK * 2^20``.
 
-A third is *accepted* when it passes the peak rules and is not ambiguous
-(`Ambiguous thirds`_). These are release 2.0's three rules, and with
-AMBIGUITY = 0 a third is accepted exactly when it passes them. A black or
+A third is *accepted* when it passes the peak rules, is not ambiguous
+(`Ambiguous thirds`_) and its pair's expected lag does not lie outside the
+window (`Expected residual`_). With AMBIGUITY = 0 a third is accepted when
+it passes the peak rules and its pair is not outside. A black or
 featureless third has equal sums and is never accepted. MIN_PEAK and
 AMBIGUITY are the loop filter's copies, which load at every sweep start
 (`When corrections change`_), so all three thirds of a pair are decided

@@ -27,6 +27,8 @@ class fortepiano_correlator_model;
   bit          anchor_known;
   bit          anchor_measured;
   longint      anchor_phase;
+  int          anchor_nl;
+  int          nl_now;
   int          anchor_residual;
   int          miss_count;
   longint      phase_now;
@@ -56,6 +58,8 @@ class fortepiano_correlator_model;
     anchor_known = 0;
     anchor_measured = 0;
     anchor_phase = 0;
+    anchor_nl = 0;
+    nl_now = 0;
     anchor_residual = 0;
     miss_count = 0;
     phase_now = 0;
@@ -65,11 +69,13 @@ class fortepiano_correlator_model;
 
   // At each pair start, with the phase applied to the pair and inc as they stand
   // in the pair start's cycle
-  function void start_pair(logic [27:0] corr_applied, logic [15:0] offset, logic [31:0] inc);
+  function void start_pair(logic [27:0] corr_applied, logic [15:0] offset, logic [15:0] nl_applied,
+                           logic [31:0] inc);
     longint moved;
     longint size;
     longint quotient;
     phase_now = longint'($signed(corr_applied)) + longint'($signed(offset)) * 4096;
+    nl_now = int'($signed(nl_applied));
     if (offset != offset_last)
       anchor_measured = 0;
     offset_last = offset;
@@ -81,8 +87,13 @@ class fortepiano_correlator_model;
     expected = anchor_residual - int'((moved < 0) ? -quotient : quotient);
   endfunction
 
+  // The anchor serves while the applied CORR_NL stays within 256 of its value there
+  function bit anchor_fresh();
+    return anchor_known && nl_now - anchor_nl <= 256 && nl_now - anchor_nl >= -256;
+  endfunction
+
   function bit expect_outside();
-    return anchor_known && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
+    return anchor_fresh() && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
   endfunction
 
   // Samples taken while not locked are lost, so their window cannot be used
@@ -172,7 +183,7 @@ class fortepiano_correlator_model;
 
     // Residuals and filters. An ambiguous third 1 lets the phase filter take the
     // expected residual while that comes from a measurement and lies beyond +-64.
-    carried = r.measured && anchor_measured && !expect_outside() && r.ambiguous[1] && (expected > 64 || expected < -64);
+    carried = r.measured && anchor_fresh() && anchor_measured && !expect_outside() && r.ambiguous[1] && (expected > 64 || expected < -64);
     if (!r.accepted[1])
       r.rp = expected;
     r.rp_valid = r.measured && loop_en && (r.accepted[1] || carried);
@@ -186,11 +197,12 @@ class fortepiano_correlator_model;
     if (r.measured) begin
       if (r.accepted[1]) begin
         anchor_phase = phase_now;
+        anchor_nl = nl_now;
         anchor_residual = r.lag[1] - grid;
         anchor_known = 1;
         anchor_measured = 1;
         miss_count = 0;
-      end else if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
+      end else if (r.ambiguous[1] || !anchor_fresh() || expect_outside()) begin
         miss_count = 0;
       end else if (miss_count == 2) begin
         anchor_known = 0;

@@ -334,6 +334,7 @@ module fortepiano_core #(
     .locked(locked),
     .applied_corr(corr_phase_applied),
     .applied_offset(offset_applied),
+    .applied_nl(corr_nl_applied),
     .inc(inc_now),
     .loop_en(loop_en),
     .min_peak(min_peak),

@@ -38,6 +38,7 @@ module loop_filter #(
   input  logic        locked,
   input  logic [27:0] applied_corr,
   input  logic [15:0] applied_offset,
+  input  logic [15:0] applied_nl,
   input  logic [19:0] inc,
 
   input  logic        loop_en,
@@ -163,6 +164,10 @@ module loop_filter #(
   logic signed [28:0] phase_sum;
   logic signed [28:0] phase_now;
   logic [15:0]        offset_last;
+  logic signed [15:0] nl_now;
+  logic signed [15:0] anchor_nl;
+  logic signed [16:0] nl_moved;
+  logic               anchor_fresh;
   logic [19:0]        inc_copy;
   logic signed [28:0] anchor_phase;
   logic signed [15:0] anchor_residual;
@@ -191,6 +196,7 @@ module loop_filter #(
       predicting <= 1'b0;
       predict_step <= '0;
       phase_now <= '0;
+      nl_now <= '0;
       offset_last <= '0;
       inc_copy <= '0;
       predict_rem <= '0;
@@ -201,6 +207,7 @@ module loop_filter #(
       predicting <= 1'b1;
       predict_step <= '0;
       phase_now <= phase_sum;
+      nl_now <= applied_nl;
       offset_last <= applied_offset;
       inc_copy <= inc;
     end else if (predicting) begin
@@ -229,9 +236,16 @@ module loop_filter #(
   localparam logic signed [17:0] EXPECT_LOW = -18'(LAGS * 128 - 64);
   localparam logic signed [17:0] EXPECT_HIGH = 18'(LAGS * 128 - 320);
 
+  // CORR_NL moves the middle third's lag too, by an amount that we do not carry,
+  // so the anchor serves only while the applied CORR_NL stays within 256 of its
+  // value at the anchor, a third of a point at the line centre or less.
+  localparam logic signed [16:0] NL_DRIFT = 17'sd256;
+
   logic expect_outside;
 
-  assign expect_outside = anchor_known && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
+  assign nl_moved = 17'(nl_now) - 17'(anchor_nl);
+  assign anchor_fresh = anchor_known && nl_moved <= NL_DRIFT && nl_moved >= -NL_DRIFT;
+  assign expect_outside = anchor_fresh && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
 
   // step and hold_addr are zeroed on the way into IDLE, so that IDLE loads
   // nothing until a third is done and the gate can stay closed.
@@ -494,7 +508,7 @@ module loop_filter #(
   localparam logic signed [17:0] CARRY_HIGH = 18'sd64;
   localparam logic signed [17:0] CARRY_LOW = -18'sd64;
 
-  assign carried = measured && anchor_measured && !expect_outside && third_ambiguous[1]
+  assign carried = measured && anchor_fresh && anchor_measured && !expect_outside && third_ambiguous[1]
                    && (expected > CARRY_HIGH || expected < CARRY_LOW);
   assign phase_taken = measured && loop_en && (third_accept[1] || carried);
 
@@ -531,11 +545,13 @@ module loop_filter #(
   // running in which third 1 fails the peak rules where its peak was expected
   // drop it, so that after a jump the loop filter did not cause (in the mirror's
   // drive delay, say) the peak is searched for across the whole window again.
+  // An anchor that CORR_NL has moved away from (anchor_fresh low) decides nothing.
   localparam logic [1:0] MISS_LIMIT = 2'd3;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       anchor_phase <= '0;
+      anchor_nl <= '0;
       anchor_residual <= '0;
       anchor_known <= 1'b0;
       anchor_measured <= 1'b0;
@@ -547,11 +563,12 @@ module loop_filter #(
     end else if (state == FILTER && step == 5'd0 && measured) begin
       if (third_accept[1]) begin
         anchor_phase <= phase_now;
+        anchor_nl <= nl_now;
         anchor_residual <= phase_error;
         anchor_known <= 1'b1;
         anchor_measured <= 1'b1;
         miss_count <= '0;
-      end else if (third_ambiguous[1] || !anchor_known || expect_outside) begin
+      end else if (third_ambiguous[1] || !anchor_fresh || expect_outside) begin
         miss_count <= '0;
       end else if (miss_count == MISS_LIMIT - 2'd1) begin
         anchor_known <= 1'b0;

@@ -2161,7 +2161,7 @@ module fortepiano_tb;
           reverse_start_edge = last_posedge;
       end
       if (step_now.pair_start) begin
-        correlator.start_pair(step_now.corr_phase_applied, position.phase_offset, step_now.inc);
+        correlator.start_pair(step_now.corr_phase_applied, position.phase_offset, step_now.corr_nl_applied, step_now.inc);
         pair_number++;
         pair_start_times[pair_number] = last_posedge;
         if (position.gain != scan_gain || position.phase_offset != scan_phase_offset)
@@ -3385,7 +3385,13 @@ module fortepiano_tb;
 
     // The phase filter at its largest gains, with PHASE_OFFSET written against the
     // correction that the next pair applies, so that the content stays put and the same
-    // residual is added until the filter saturates
+    // residual is added until the filter saturates. The sweep has moved CORR_NL by
+    // thousands, which shifts the middle third too, so the chip starts again from reset.
+    control_word[3] = 16'(PHASE_BASE);
+    bring_up(PATTERN_SMOOTH);
+    control_word[0][15:8] = 8'h00;
+    configure(1, 1);
+    wait_locked();
     control_word[2] = 16'h00FF;
     control_word[3] = 16'(PHASE_BASE);
     poll_status();
@@ -3440,9 +3446,9 @@ module fortepiano_tb;
     period_units = grating_points * POINT_UNITS;
     period_q8 = grating_points * 256;
 
-    // Release 2.0's readings at AMBIGUITY 0: paired, third 1 accepted on the true peak, the
-    // alias nearly as high. Two periods below, third 1 accepted on an alias one or two periods
-    // above the true lag.
+    // At AMBIGUITY 0: paired, third 1 accepted on the true peak, the alias nearly as high. The
+    // step of two periods carries the expected residual of that accepted third 1 beyond the
+    // window, so no third is accepted or ambiguous there, and RESIDUAL and CORR_PHASE hold.
     bring_up(PATTERN_PERIODIC);
     control_word[2] = 16'h0000;
     wait_locked();
@@ -3455,18 +3461,26 @@ module fortepiano_tb;
                      last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
     note_pairing();
     check_second_peak();
+
+    // The loop is opened for the step, because at these gains the nonlinearity filter follows the
+    // outer thirds' aliases by hundreds a pair, and an anchor from which CORR_NL has moved by more
+    // than 256 decides nothing
+    configure(1, 0);
+    wait_pairs(2);
     phase_offset_step(2 * period_units);
     wait_step_pairs(2);
     read_status();
-    residual = signed_word(last_status[F_RESIDUAL]) + 2 * period_q8;
-    periods = (residual + period_q8 / 2) / period_q8;
-    if (last_status[F_ACCEPTED][1] != 1 || periods < 1 || periods > 2 || residual - periods * period_q8 > 128 ||
-        residual - periods * period_q8 < -128)
-      fail($sformatf("grating two periods below the paired position: accepted %03b RESIDUAL %0d, expected third 1 accepted on an alias one or two periods (%0d Q8) above the true lag",
-                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), period_q8));
+    residual_held = last_status[F_RESIDUAL];
+    corr_held = last_status[F_CORR_PHASE];
+    wait_pairs(2);
+    read_status();
+    if (last_status[F_ACCEPTED] != 0 || last_status[F_AMBIGUOUS] != 0 || last_status[F_RESIDUAL] != residual_held ||
+        last_status[F_CORR_PHASE] != corr_held)
+      fail($sformatf("grating two periods below the paired position: accepted %03b ambiguous %03b RESIDUAL %0d CORR_PHASE %04h, expected 000 in both fields with RESIDUAL %0d and CORR_PHASE %04h held",
+                     last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], signed_word(last_status[F_RESIDUAL]),
+                     last_status[F_CORR_PHASE], signed_word(residual_held), corr_held));
     else
-      note($sformatf("grating two periods below the paired position: accepted %03b RESIDUAL %0d, alias %0d periods above the true lag",
-                     last_status[F_ACCEPTED], signed_word(last_status[F_RESIDUAL]), periods));
+      note("grating two periods below the paired position: accepted 000 and ambiguous 000, RESIDUAL and CORR_PHASE held");
 
     // The aliases of the outer thirds moved CORR_NL, so the chip is reset before the readings at
     // the recommended code. Paired, third 1 is ambiguous.
@@ -3938,7 +3952,7 @@ module fortepiano_tb;
       "host_slow": return 3000;
       "soft_resets": return 3000;
       "loop": return 5000 + 120 * (settling_pairs(LOOP_GAINS_FAST) + 4);
-      "lags": return 1680 + 120 * LAG_SWEEP_STEPS;
+      "lags": return 2300 + 120 * LAG_SWEEP_STEPS;
       "pair_load": return 2500;
       "loop_gains_load": return 2500;
       "periodic": return 6000 + 240 * settling_pairs(LOOP_GAINS_FAST);
