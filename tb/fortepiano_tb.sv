@@ -146,6 +146,7 @@ module fortepiano_tb;
   localparam int PATTERN_SMOOTH = 4;
   localparam int PATTERN_PERIODIC = 5;
   localparam int PATTERN_BARS = 6;
+  localparam int PATTERN_IMAGE = 7;
   localparam int RAMP_PIXELS = 6;
 
   localparam int LAND_NOW = 0;
@@ -382,12 +383,18 @@ module fortepiano_tb;
     return hash[23:16];
   endfunction
 
+  // Line image of PATTERN_IMAGE, filled from a stroke list or a grating
+  logic [23:0] image_line [LINE_PIXELS];
+  string       image_name;
+
   function automatic logic [23:0] pixel_value(int pattern, int line_id, int x);
     logic [7:0] red;
     logic [7:0] green;
     logic [7:0] blue;
     bit         high;
     int         ramp;
+    if (pattern == PATTERN_IMAGE)
+      return image_line[x];
     high = 0;
     ramp = 0;
     foreach (edge_positions[n]) begin
@@ -996,6 +1003,14 @@ module fortepiano_tb;
   bit   last_status_valid;
   event status_read_done;
 
+  // Status reads with the clk_core edge of their capture
+  typedef struct {
+    realtime capture_time;
+    int      fields [FIELDS];
+  } status_entry_t;
+
+  status_entry_t status_log [$];
+
   task automatic readback_checker();
     forever begin
       @(ring.readback_done);
@@ -1030,6 +1045,14 @@ module fortepiano_tb;
                          read_words[6], read_words[7], read_words[8], read_words[9]));
         last_status = read_fields;
         last_status_valid = 1;
+        begin
+          status_entry_t entry;
+          entry.capture_time = core_edge_after(loads[loads.size() - 2].load_time) + 2.0 * period_ns;
+          entry.fields = read_fields;
+          status_log.push_back(entry);
+          while (status_log.size() > 64)
+            void'(status_log.pop_front());
+        end
         ->status_read_done;
       end
     end
@@ -1721,6 +1744,7 @@ module fortepiano_tb;
       PATTERN_BLACK: return "black";
       PATTERN_SMOOTH: return "smooth";
       PATTERN_PERIODIC: return $sformatf("grating:%0d", grating_points);
+      PATTERN_IMAGE: return image_name;
       default: return (bar_last_percent == 100) ? $sformatf("bars:%0d:%0d", bar_count, grating_points) :
                       $sformatf("bars:%0d:%0d:%0d", bar_count, grating_points, bar_last_percent);
     endcase
@@ -2289,6 +2313,10 @@ module fortepiano_tb;
     logic [15:0]  loop_gains;
     pi_t          phase_filter;
     pi_t          nl_filter;
+    int           finish_count;
+    realtime      finish_time;
+    string        forward_content;
+    string        reverse_content;
   } pair_record_t;
 
   pair_record_t pair_log [$];
@@ -2303,6 +2331,10 @@ module fortepiano_tb;
     record.loop_gains = step_now.loop_gains;
     record.phase_filter = correlator.phase_filter;
     record.nl_filter = correlator.nl_filter;
+    record.finish_count = pairs_finished;
+    record.finish_time = last_posedge;
+    record.forward_content = forward_content;
+    record.reverse_content = reverse_content;
     pair_log.push_back(record);
     if (pair_log.size() > 64)
       void'(pair_log.pop_front());
@@ -3910,6 +3942,508 @@ module fortepiano_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Ordinary content, gratings and the band ends, each from a loop settled at PHASE_OFFSET 0
+  // with back-to-back frames, as a host that polls every frame runs it
+
+  localparam logic [15:0] CTRL_RULE_OFF = 16'h0103;
+  localparam logic [15:0] CTRL_RECOMMENDED = 16'h0143;
+  localparam logic [15:0] CTRL_GRATING_OPEN = 16'h0141;
+
+  // PHASE_OFFSET steps at 18 kHz. Inside the range: -2.13 points at 8 lags and -5.26 at 16
+  // on strokes A, -1.83 points on strokes B at 8 lags and -6.73 on strokes C at 16. Outside
+  // it: -5.44 and -9.65 points on strokes D. The grating steps leave the 2-point grating 0.47
+  // point off and the 8-point one a period and 0.46 point off.
+  localparam int STEP_SETTLE_STROKES = (LAGS == 16) ? 32'h0CED : 32'h053C;
+  localparam int STEP_SETTLE_TEXT = (LAGS == 16) ? 32'h108A : 32'h047F;
+  localparam int STEP_LOSS = (LAGS == 16) ? 32'h17B7 : 32'h0D5F;
+  localparam int STEP_GRATING = (LAGS == 16) ? 32'h14C8 : 32'h012A;
+  localparam string STROKES_SETTLE = "A";
+  localparam string STROKES_TEXT = (LAGS == 16) ? "C" : "B";
+  localparam string STROKES_LOSS = "D";
+
+  // Black-and-white grating of 2 points at the line centre at 8 lags and 8 points at 16:
+  // pixel x is white while frac(x / GRATING_PIXELS) < GRATING_WHITE
+  localparam real GRATING_PIXELS = (LAGS == 16) ? 27.0229 : 6.7557;
+  localparam real GRATING_WHITE = (LAGS == 16) ? 0.3290 : 0.6322;
+
+  localparam int SETTLED_PAIRS = 24;
+  localparam int STEP_CHECKED_PAIRS = 11;
+  localparam int LOSS_CHECKED_PAIRS = 21;
+  localparam int GRATING_OPEN_PAIRS = 3;
+  localparam int GRATING_STEP_PAIRS = 7;
+  localparam int GRATING_CLOSED_PAIRS = 10;
+  localparam int BAND_START_TURNS = 3;
+
+  // Mirror turn at the core's first edge in the content and grating cases (+start_turn)
+  real case_start_turn;
+
+  // A pair's status is taken from the first capture this many cycles after its reverse window,
+  // which lies past the next pair start, so CORR_PHASE and CORR_NL there are the outputs of
+  // the pair before it
+  localparam int STATUS_CAPTURE_CYCLES = 600;
+
+  function automatic string stroke_list(string name);
+    case (name)
+      "A": return {"6+3:FFFFFF, 12+2:FFC020, 31+2:FFC020, 63+4:40FF40, 94+1:FFC020, 114+3:40FF40, ",
+                   "123+1:FFC020, 133+1:40FF40, 158+2:FFC020, 169+2:40FF40, 186+3:FFC020, 207+4:40FF40, ",
+                   "221+3:FFC020, 245+3:40FF40, 270+3:40FF40, 290+4:40FF40, 316+4:FFC020, 328+2:FFC020, ",
+                   "357+3:40FF40, 367+2:40FF40, 393+1:FFC020, 398+4:FFFFFF, 413+1:FFFFFF, 419+3:FFC020, ",
+                   "434+4:FFC020, 462+3:FFC020, 495+3:40FF40, 516+1:FFFFFF, 541+3:FFC020, 557+3:FFC020, ",
+                   "567+2:FFFFFF, 597+2:FFC020, 626+3:FFFFFF, 648+4:FFC020, 673+2:FFFFFF, 702+3:40FF40, ",
+                   "709+3:FFC020, 737+2:FFC020, 751+2:40FF40, 767+1:FFC020, 778+4:40FF40, 788+2:40FF40, ",
+                   "809+2:FFC020, 832+3:40FF40"};
+      "B": return {"0+4:40FF40, 32+2:40FF40, 38+2:FFC020, 57+3:FFC020, 87+3:FFFFFF, 114+2:FFFFFF, ",
+                   "134+1:FFFFFF, 156+4:FFC020, 184+1:FFFFFF, 213+3:FFFFFF, 241+1:FFFFFF, 246+1:40FF40, ",
+                   "268+3:40FF40, 278+3:FFC020, 285+3:FFFFFF, 311+1:40FF40, 336+4:FFC020, 370+3:FFC020, ",
+                   "380+4:FFFFFF, 406+1:FFC020, 415+3:FFC020, 436+4:40FF40, 443+4:40FF40, 450+2:40FF40, ",
+                   "469+1:40FF40, 487+1:40FF40, 493+1:40FF40, 500+3:40FF40, 527+4:40FF40, 560+3:40FF40, ",
+                   "566+2:FFFFFF, 588+1:FFFFFF, 607+3:40FF40, 622+1:FFFFFF, 630+2:FFFFFF, 657+3:FFC020, ",
+                   "664+2:FFFFFF, 677+3:40FF40, 703+4:40FF40, 732+4:FFFFFF, 739+2:FFC020, 756+3:FFFFFF, ",
+                   "787+3:FFC020, 808+3:40FF40, 836+4:40FF40"};
+      "C": return {"0+1:FFFFFF, 12+3:FFC020, 41+2:FFFFFF, 64+4:40FF40, 71+1:40FF40, 83+2:FFFFFF, ",
+                   "104+4:FFC020, 133+4:40FF40, 140+4:FFFFFF, 148+4:FFC020, 164+2:FFC020, 179+4:FFFFFF, ",
+                   "191+4:FFFFFF, 199+4:40FF40, 220+3:FFC020, 253+3:FFFFFF, 284+3:FFFFFF, 306+2:FFC020, ",
+                   "338+2:40FF40, 370+4:40FF40, 395+4:FFC020, 412+2:40FF40, 435+3:40FF40, 443+3:40FF40, ",
+                   "457+3:FFFFFF, 481+4:40FF40, 505+2:FFFFFF, 520+3:FFC020, 553+4:FFC020, 580+4:FFC020, ",
+                   "601+1:FFFFFF, 613+1:40FF40, 624+3:40FF40, 657+3:FFFFFF, 671+4:FFFFFF, 685+1:FFC020, ",
+                   "693+4:FFFFFF, 718+4:FFC020, 736+3:FFC020, 744+2:40FF40, 765+1:40FF40, 781+4:FFFFFF, ",
+                   "798+4:FFFFFF, 817+3:FFC020, 838+3:FFFFFF"};
+      "D": return {"0+4:FFFFFF, 14+1:FFFFFF, 31+3:40FF40, 53+1:40FF40, 57+1:FFFFFF, 88+1:FFC020, ",
+                   "113+4:FFFFFF, 147+1:40FF40, 159+2:FFFFFF, 170+4:40FF40, 182+2:FFFFFF, 207+2:FFC020, ",
+                   "220+4:FFFFFF, 251+2:FFFFFF, 281+3:FFC020, 313+2:40FF40, 325+1:FFFFFF, 348+3:FFFFFF, ",
+                   "357+1:40FF40, 388+1:FFC020, 405+2:40FF40, 433+2:40FF40, 440+1:40FF40, 455+1:40FF40, ",
+                   "477+4:FFFFFF, 498+1:40FF40, 529+2:FFC020, 536+2:FFFFFF, 548+4:40FF40, 566+2:40FF40, ",
+                   "574+1:FFFFFF, 597+2:40FF40, 626+1:FFC020, 641+1:FFC020, 664+2:40FF40, 682+2:40FF40, ",
+                   "714+2:FFC020, 741+2:FFFFFF, 764+1:FFC020, 779+2:FFC020, 795+4:FFC020, 809+2:40FF40, ",
+                   "814+3:40FF40, 845+2:FFC020"};
+      default: return "";
+    endcase
+  endfunction
+
+  // Strokes, each first pixel + width : RGB, on a black line
+  function automatic void show_strokes(string name);
+    string       list;
+    string       item;
+    int          start;
+    int          first;
+    int          width;
+    logic [23:0] rgb;
+    int          count;
+    list = stroke_list(name);
+    foreach (image_line[x])
+      image_line[x] = 24'h000000;
+    start = 0;
+    count = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        int plus;
+        int colon;
+        item = list.substr(start, i - 1);
+        start = i + 1;
+        while (item.len() > 0 && item.getc(0) == " ")
+          item = item.substr(1, item.len() - 1);
+        plus = -1;
+        colon = -1;
+        for (int c = 0; c < item.len(); c++)
+          if (item.getc(c) == "+")
+            plus = c;
+          else if (item.getc(c) == ":")
+            colon = c;
+        first = (plus > 0) ? item.substr(0, plus - 1).atoi() : -1;
+        width = (colon > plus + 1) ? item.substr(plus + 1, colon - 1).atoi() : 0;
+        rgb = (colon > 0 && colon == item.len() - 7) ? 24'(item.substr(colon + 1, item.len() - 1).atohex()) : 24'h0;
+        if (plus < 0 || colon < 0 || colon != item.len() - 7 || first < 0 || width < 1 ||
+            first + width > LINE_PIXELS) begin
+          fail($sformatf("stroke list %s: '%s' is not a stroke on the line", name, item));
+          continue;
+        end
+        for (int x = first; x < first + width; x++)
+          image_line[x] = rgb;
+        count++;
+      end
+    if (count == 0)
+      fail($sformatf("stroke list %s is empty", name));
+    image_name = {"strokes:", name};
+    video_pattern = PATTERN_IMAGE;
+    note($sformatf("lines of stroke list %s, %0d strokes", name, count));
+  endfunction
+
+  function automatic void show_grating(real period, real white);
+    foreach (image_line[x]) begin
+      real cycles;
+      cycles = x / period;
+      image_line[x] = (cycles - $floor(cycles) < white) ? 24'hFFFFFF : 24'h000000;
+    end
+    image_name = $sformatf("bw_grating:%0.4f:%0.4f", period, white);
+    video_pattern = PATTERN_IMAGE;
+    note($sformatf("lines of a black-and-white grating of %0.4f pixels, white for %0.4f of it", period, white));
+  endfunction
+
+  // Frames one after the other with the control words as they stand
+  bit frames_streaming;
+
+  task automatic stream_frames();
+    frames_streaming = 1;
+    fork
+      while (frames_streaming)
+        ring_frame(LAND_NOW);
+    join_none
+  endtask
+
+  task automatic stop_frames();
+    frames_streaming = 0;
+    wait (!ring_busy);
+  endtask
+
+  // Status of the pair that finished as the count-th, from the first capture at least
+  // STATUS_CAPTURE_CYCLES after its reverse window
+  task automatic pair_status(input int count, output status_entry_t entry);
+    realtime finished_at;
+    realtime limit;
+    bit      found;
+    if (pairs_finished < count)
+      wait_pairs(count - pairs_finished);
+    finished_at = -1.0;
+    foreach (pair_log[n])
+      if (pair_log[n].finish_count == count)
+        finished_at = pair_log[n].finish_time;
+    entry.capture_time = -1.0;
+    entry.fields = last_status;
+    if (finished_at < 0.0) begin
+      fail($sformatf("pair %0d is not in the pair log", count));
+      return;
+    end
+    found = 0;
+    limit = finished_at + 100000.0;
+    while (!found) begin
+      foreach (status_log[n])
+        if (!found && status_log[n].capture_time >= finished_at + STATUS_CAPTURE_CYCLES * period_ns) begin
+          entry = status_log[n];
+          found = 1;
+        end
+      if (!found && $realtime > limit) begin
+        fail($sformatf("no status was captured in the 100 us after pair %0d", count));
+        return;
+      end
+      if (!found)
+        @(status_read_done);
+    end
+    foreach (pair_log[n])
+      if (pair_log[n].finish_count == count + 1 && pair_log[n].finish_time <= entry.capture_time)
+        fail($sformatf("the status read for pair %0d was captured after the next pair had finished", count));
+  endtask
+
+  function automatic string status_text(status_entry_t entry);
+    return $sformatf("accepted %03b ambiguous %03b RESIDUAL %0d CORR_PHASE %0d CORR_NL %0d",
+                     entry.fields[F_ACCEPTED], entry.fields[F_AMBIGUOUS], signed_word(entry.fields[F_RESIDUAL]),
+                     signed_word(entry.fields[F_CORR_PHASE]), signed_word(entry.fields[F_CORR_NL]));
+  endfunction
+
+  function automatic real step_points(int step);
+    return -real'(step) * 1024.0 / real'(INC_RESET);
+  endfunction
+
+  // rst_n, then frames with the case's CTRL, GAIN 0xE000, LOOP_GAINS_FAST and PHASE_OFFSET 0.
+  // After LOCKED and SETTLED_PAIRS more pairs third 1 must be accepted with RESIDUAL small.
+  task automatic start_case(string what, logic [15:0] ctrl);
+    status_entry_t entry;
+    int            residual;
+    stop_frames();
+    if (LAGS != 8 && LAGS != 16)
+      fail($sformatf("%s: the case has figures for 8 and 16 lags only, not %0d", what, LAGS));
+    line_total = 1111;
+    line_hsync = 8;
+    line_back_porch = 40;
+    vsync_every = 0;
+    mirror_restart_turn = case_start_turn;
+    video_enabled = 0;
+    chip_reset(400.0);
+    control_word = '{ctrl, GAIN_RESET, LOOP_GAINS_FAST, 16'h0000};
+    wait_core_running();
+    mirror_restart_turn = 0.0;
+    stream_frames();
+
+    // Lines only once the sweep starts can be predicted, so that none completes on one
+    wait_locked(LOCK_BOUND_PERIODS + 1);
+    video_enabled = 1;
+    wait_pairs(SETTLED_PAIRS);
+    pair_status(pairs_finished, entry);
+    residual = signed_word(entry.fields[F_RESIDUAL]);
+    if (entry.fields[F_ACCEPTED][1] != 1 || residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)
+      fail($sformatf("%s: not settled at PHASE_OFFSET 0 after LOCKED and %0d pairs (%s), expected third 1 accepted and RESIDUAL within +-%0d",
+                     what, SETTLED_PAIRS, status_text(entry), CAPTURE_BOUND_Q8));
+    else
+      note($sformatf("%s: settled at PHASE_OFFSET 0, %s", what, status_text(entry)));
+  endtask
+
+  // PHASE_OFFSET written once, in the next frame; pairs count from the first at the new value
+  task automatic step_phase_offset(int step);
+    control_word[3] = 16'(step);
+    do
+      @(negedge clk_core);
+    while (!(core_running && step_now.pair_start && position.phase_offset == 16'(step)));
+    step_pair_base = pairs_finished;
+    note($sformatf("PHASE_OFFSET %04h (%0.2f points) in use from this pair", 16'(step), step_points(step)));
+  endtask
+
+  // A step inside the capture range on content without a period: from the pair that the
+  // recurrence gives, RESIDUAL within CAPTURE_BOUND_Q8 on every pair, whatever AMBIGUITY
+  task automatic run_content_step(string strokes, logic [15:0] ctrl, int step);
+    string         what;
+    status_entry_t entry;
+    int            settle_from;
+    int            residual;
+    int            outside;
+    int            worst;
+    int            worst_pair;
+    int            held;
+    settle_from = settling_pairs(LOOP_GAINS_FAST);
+    what = $sformatf("strokes %s at CTRL %04h, step %04h", strokes, ctrl, 16'(step));
+    show_strokes(strokes);
+    start_case(what, ctrl);
+    step_phase_offset(step);
+    outside = 0;
+    worst = 0;
+    worst_pair = 0;
+    held = 0;
+    for (int k = 1; k < settle_from + STEP_CHECKED_PAIRS; k++) begin
+      pair_status(step_pair_base + k, entry);
+      residual = signed_word(entry.fields[F_RESIDUAL]);
+      note($sformatf("pair %0d: %s", k, status_text(entry)));
+      if (entry.fields[F_AMBIGUOUS][1])
+        held++;
+      if (k >= settle_from && (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)) begin
+        outside++;
+        if (residual > worst || -residual > worst) begin
+          worst = (residual < 0) ? -residual : residual;
+          worst_pair = k;
+        end
+      end
+    end
+    if (outside > 0)
+      fail($sformatf("%s (%0.2f points, inside the capture range): RESIDUAL beyond +-%0d in %0d of %0d pairs from pair %0d, up to %0d at pair %0d, where the capture range rule holds it within +-%0d from pair %0d; third 1 read ambiguous in %0d pairs",
+                     what, step_points(step), CAPTURE_BOUND_Q8, outside, STEP_CHECKED_PAIRS, settle_from, worst,
+                     worst_pair, CAPTURE_BOUND_Q8, settle_from, held));
+    if (entry.fields[F_ACCEPTED][1] != 1)
+      fail($sformatf("%s: third 1 not accepted at pair %0d (%s), so the loop has not settled after a step inside the capture range",
+                     what, settle_from + STEP_CHECKED_PAIRS - 1, status_text(entry)));
+    if (outside == 0 && entry.fields[F_ACCEPTED][1] == 1)
+      note($sformatf("%s: RESIDUAL within +-%0d from pair %0d to %0d, third 1 ambiguous in %0d pairs", what,
+                     CAPTURE_BOUND_Q8, settle_from, settle_from + STEP_CHECKED_PAIRS - 1, held));
+  endtask
+
+  // A step beyond the capture range: from the first pair at the new value, 000 in both thirds
+  // fields, and CORR_PHASE, CORR_NL and RESIDUAL held with LOCKED at 1. RESIDUAL holds the last
+  // pair's before the step, and CORR_PHASE and CORR_NL the outputs of that pair, which the
+  // status of pair 1 shows first.
+  task automatic run_loss(logic [15:0] ctrl);
+    string         what;
+    status_entry_t entry;
+    int            residual_held;
+    int            corr_held;
+    int            nl_held;
+    int            thirds_wrong;
+    int            first_thirds_wrong;
+    string         thirds_seen;
+    int            values_wrong;
+    int            first_values_wrong;
+    string         values_seen;
+    what = $sformatf("strokes %s at CTRL %04h, step %04h", STROKES_LOSS, ctrl, 16'(STEP_LOSS));
+    show_strokes(STROKES_LOSS);
+    start_case(what, ctrl);
+    step_phase_offset(STEP_LOSS);
+    pair_status(step_pair_base, entry);
+    residual_held = entry.fields[F_RESIDUAL];
+    thirds_wrong = 0;
+    values_wrong = 0;
+    first_thirds_wrong = 0;
+    first_values_wrong = 0;
+    thirds_seen = "";
+    values_seen = "";
+    for (int k = 1; k <= LOSS_CHECKED_PAIRS; k++) begin
+      pair_status(step_pair_base + k, entry);
+      note($sformatf("pair %0d: %s LOCKED %0d", k, status_text(entry), entry.fields[F_LOCKED]));
+      if (k == 1) begin
+        corr_held = entry.fields[F_CORR_PHASE];
+        nl_held = entry.fields[F_CORR_NL];
+      end
+      if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0) begin
+        thirds_wrong++;
+        if (first_thirds_wrong == 0) begin
+          first_thirds_wrong = k;
+          thirds_seen = status_text(entry);
+        end
+      end
+      if (entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held ||
+          entry.fields[F_CORR_NL] != nl_held || entry.fields[F_LOCKED] != 1) begin
+        values_wrong++;
+        if (first_values_wrong == 0) begin
+          first_values_wrong = k;
+          values_seen = $sformatf("%s LOCKED %0d", status_text(entry), entry.fields[F_LOCKED]);
+        end
+      end
+    end
+    if (thirds_wrong > 0)
+      fail($sformatf("%s (%0.2f points, outside the capture range): accepted or ambiguous thirds not 000 in %0d of %0d pairs, first at pair %0d (%s), where the capture range rule gives 000 in both from the first pair at the new value",
+                     what, step_points(STEP_LOSS), thirds_wrong, LOSS_CHECKED_PAIRS, first_thirds_wrong, thirds_seen));
+    if (values_wrong > 0)
+      fail($sformatf("%s (%0.2f points, outside the capture range): CORR_PHASE, CORR_NL or RESIDUAL moved or the lock fell in %0d of %0d pairs, first at pair %0d (%s), where the capture range rule holds CORR_PHASE %0d, CORR_NL %0d and RESIDUAL %0d with LOCKED 1",
+                     what, step_points(STEP_LOSS), values_wrong, LOSS_CHECKED_PAIRS, first_values_wrong, values_seen,
+                     signed_word(corr_held), signed_word(nl_held), signed_word(residual_held)));
+    if (thirds_wrong == 0 && values_wrong == 0)
+      note($sformatf("%s: 000 in both thirds fields and the outputs held over %0d pairs", what, LOSS_CHECKED_PAIRS));
+  endtask
+
+  // A grating of 2 points at 8 lags or 8 at 16, which the ambiguity rule must see wherever
+  // the lines stand. It replaces the content of a loop settled with the rule off, with the
+  // loop opened and the recommended code set, then PHASE_OFFSET moves it by a fraction of a
+  // point and the loop is closed. In every pair whose two lines carry it, third 1 must read
+  // ambiguous and not accepted, and CORR_PHASE must not move.
+  task automatic run_grating_hold();
+    string         what;
+    status_entry_t entry;
+    int            first;
+    int            count;
+    int            stepped_at;
+    int            closed_from;
+    int            corr_held;
+    int            third_wrong;
+    int            third_accepted;
+    int            first_third_wrong;
+    string         third_seen;
+    int            corr_moves;
+    int            first_corr_move;
+    string         corr_seen;
+    int            checked;
+    what = $sformatf("grating of %0d points at CTRL %04h", (LAGS == 16) ? 8 : 2, CTRL_GRATING_OPEN);
+    show_strokes(STROKES_SETTLE);
+    start_case($sformatf("strokes %s at CTRL %04h", STROKES_SETTLE, CTRL_RULE_OFF), CTRL_RULE_OFF);
+    control_word[0] = CTRL_GRATING_OPEN;
+    show_grating(GRATING_PIXELS, GRATING_WHITE);
+
+    // First pair whose two lines carry the grating
+    first = -1;
+    for (int n = 0; n < 8 && first < 0; n++) begin
+      wait_pairs(1);
+      if (pair_log[pair_log.size() - 1].forward_content == image_name &&
+          pair_log[pair_log.size() - 1].reverse_content == image_name)
+        first = pair_log[pair_log.size() - 1].finish_count;
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: no pair showed the grating on both lines within 8 pairs", what));
+      return;
+    end
+
+    stepped_at = -1;
+    closed_from = -1;
+    third_wrong = 0;
+    third_accepted = 0;
+    first_third_wrong = 0;
+    third_seen = "";
+    corr_moves = 0;
+    first_corr_move = 0;
+    corr_seen = "";
+    checked = 0;
+    count = first;
+    while (closed_from < 0 || count < closed_from + GRATING_CLOSED_PAIRS) begin
+      string stage;
+      pair_status(count, entry);
+      stage = (closed_from >= 0 && count >= closed_from) ? "loop closed" :
+              (stepped_at >= 0 && count > step_pair_base) ? "loop open, stepped" : "loop open";
+      note($sformatf("grating pair %0d (%s): %s", count - first + 1, stage, status_text(entry)));
+      checked++;
+      if (entry.fields[F_ACCEPTED][1] != 0)
+        third_accepted++;
+      if (entry.fields[F_ACCEPTED][1] != 0 || entry.fields[F_AMBIGUOUS][1] != 1) begin
+        third_wrong++;
+        if (first_third_wrong == 0) begin
+          first_third_wrong = count - first + 1;
+          third_seen = $sformatf("%s, %s", stage, status_text(entry));
+        end
+      end
+
+      // The outputs of the pair before the first grating pair can still be the loop's
+      if (count == first + 1)
+        corr_held = entry.fields[F_CORR_PHASE];
+      if (count > first + 1 && entry.fields[F_CORR_PHASE] != corr_held) begin
+        corr_moves++;
+        if (first_corr_move == 0) begin
+          first_corr_move = count - first + 1;
+          corr_seen = $sformatf("%s, %s", stage, status_text(entry));
+        end
+      end
+
+      if (stepped_at < 0 && count == first + GRATING_OPEN_PAIRS - 1) begin
+        step_phase_offset(STEP_GRATING);
+        stepped_at = count;
+      end else if (stepped_at >= 0 && closed_from < 0 && count == step_pair_base + GRATING_STEP_PAIRS) begin
+        control_word[0] = CTRL_RECOMMENDED;
+        while (core_control[0] != CTRL_RECOMMENDED)
+          @(negedge clk_core);
+        closed_from = pairs_finished + 1;
+        note($sformatf("CTRL %04h: the loop is closed from grating pair %0d", CTRL_RECOMMENDED, closed_from - first + 1));
+      end
+      count++;
+    end
+    if (third_wrong > 0)
+      fail($sformatf("%s: third 1 not ambiguous in %0d of %0d grating pairs (accepted in %0d, neither in %0d), first in pair %0d (%s), where a period of 2 to LAGS/2 points must read ambiguous and not accepted wherever the lines stand",
+                     what, third_wrong, checked, third_accepted, third_wrong - third_accepted, first_third_wrong,
+                     third_seen));
+    if (corr_moves > 0)
+      fail($sformatf("%s: CORR_PHASE moved from %0d in %0d grating pairs, first in pair %0d (%s), where an ambiguous third 1 holds the pairing",
+                     what, signed_word(corr_held), corr_moves, first_corr_move, corr_seen));
+    if (third_wrong == 0 && corr_moves == 0)
+      note($sformatf("%s: third 1 ambiguous in all %0d grating pairs, CORR_PHASE held at %0d over %0d closed pairs",
+                     what, checked, signed_word(corr_held), GRATING_CLOSED_PAIRS));
+  endtask
+
+  // locked within LOCK_BOUND_PERIODS of the core's first edge with a mirror at either end of
+  // the band, from rst_n and then from SOFT_RST_CORE, at several starting phases
+  task automatic run_lock_band();
+    real   ends [2] = '{16700.0, 19200.0};
+    real   turns [BAND_START_TURNS] = '{0.0, 0.35, 0.7};
+    int    late;
+    string late_text;
+    make_edges();
+    foreach (ends[e]) begin
+      late = 0;
+      late_text = "";
+      mirror.set_frequency(ends[e]);
+      foreach (turns[t]) begin
+        realtime limit;
+        real     periods;
+        mirror_restart_turn = turns[t];
+        if (e == 0 && t == 0) begin
+          bring_up(PATTERN_PAIRED);
+        end else begin
+          soft_reset(0, 1);
+          soft_reset(0, 0);
+          wait_core_running();
+        end
+        limit = core_start_time + (LOCK_BOUND_PERIODS + 0.5) * mirror_period_ns();
+        while (!(core_running && step_now.locked) && $realtime < limit)
+          @(negedge clk_core);
+        read_status();
+        periods = (locked_since_time - core_start_time) / mirror_period_ns();
+        if (!step_now.locked || last_status[F_LOCKED] != 1) begin
+          late++;
+          late_text = {late_text, $sformatf(" turn %0.2f: LOCKED %0d after %0.1f periods;", turns[t],
+                                            last_status[F_LOCKED], ($realtime - core_start_time) / mirror_period_ns())};
+        end else if (periods > LOCK_BOUND_PERIODS) begin
+          late++;
+          late_text = {late_text, $sformatf(" turn %0.2f: locked after %0.2f periods;", turns[t], periods)};
+        end else begin
+          note($sformatf("mirror at %0.1f Hz from turn %0.2f: locked after %0.2f periods", ends[e], turns[t], periods));
+        end
+      end
+      if (late > 0)
+        fail($sformatf("mirror at %0.1f Hz: locked later than %0d mirror periods after the core reset ended from %0d of %0d starting phases (%s), where the lock time rule bounds it at any phase from 16.7 to 19.2 kHz",
+                       ends[e], LOCK_BOUND_PERIODS, late, BAND_START_TURNS, late_text));
+    end
+    mirror_restart_turn = 0.0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   task automatic finish_run();
@@ -3943,6 +4477,11 @@ module fortepiano_tb;
       "periodic": return 6000 + 240 * settling_pairs(LOOP_GAINS_FAST);
       "grating": return 1680 + 120 * (2 * grating_sweep_limit() / 512 + 1);
       "settle_reset": return 1500 + 70 * (settle_reset_pairs() + SETTLE_RESET_CHECKED);
+      "settle_strokes", "settle_text", "settle_strokes_rule_off":
+        return 1500 + 60 * (SETTLED_PAIRS + settling_pairs(LOOP_GAINS_FAST) + STEP_CHECKED_PAIRS);
+      "loss_rule_off", "loss_rule_on": return 1500 + 60 * (SETTLED_PAIRS + LOSS_CHECKED_PAIRS);
+      "grating_hold": return 1500 + 60 * (SETTLED_PAIRS + 30);
+      "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
       default: return 1500;
     endcase
   endfunction
@@ -3966,6 +4505,13 @@ module fortepiano_tb;
       "periodic": run_periodic();
       "grating": run_grating();
       "settle_reset": run_settle_reset();
+      "settle_strokes": run_content_step(STROKES_SETTLE, CTRL_RECOMMENDED, STEP_SETTLE_STROKES);
+      "settle_text": run_content_step(STROKES_TEXT, CTRL_RULE_OFF, STEP_SETTLE_TEXT);
+      "settle_strokes_rule_off": run_content_step(STROKES_SETTLE, CTRL_RULE_OFF, STEP_SETTLE_STROKES);
+      "loss_rule_off": run_loss(CTRL_RULE_OFF);
+      "loss_rule_on": run_loss(CTRL_RECOMMENDED);
+      "grating_hold": run_grating_hold();
+      "lock_band": run_lock_band();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -4111,6 +4657,8 @@ module fortepiano_tb;
     if (!$value$plusargs("bar_last=%d", bar_last_percent))
       bar_last_percent = 100;
     ratio_log = $test$plusargs("ratio_log");
+    if (!$value$plusargs("start_turn=%f", case_start_turn))
+      case_start_turn = 0.0;
     if (!$value$plusargs("pair_load_case=%d", pair_load_case))
       pair_load_case = -1;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
