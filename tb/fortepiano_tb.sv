@@ -155,6 +155,7 @@ module fortepiano_tb;
   localparam int LAND_PAIR_END = 3;
   localparam int LAND_MID_REVERSE = 4;
   localparam int LAND_RELEASE_LINE = 5;
+  localparam int LAND_CLEAR_OF_UPDATE = 6;
 
   // Line kept by the store model against the reset intervals, or taken as lost
   localparam int LINE_JUDGED = 0;
@@ -1155,6 +1156,21 @@ module fortepiano_tb;
       end
       LAND_MID_LINE:
         return load_time >= current_first_launch + 2000.0 && load_time <= current_last_launch - 2000.0;
+      LAND_CLEAR_OF_UPDATE: begin
+        // The chip writes a pair's status some tens of cycles after the model, so a capture
+        // must not fall between the two
+        realtime pair_period;
+        realtime update;
+        if (!core_running)
+          return 1;
+        pair_period = 4294967296.0 / real'(step_now.inc) * period_ns;
+        update = predicted_pair_start() - WINDOW_END_CYCLES * period_ns;
+        while (update < load_time - pair_period / 2.0)
+          update += pair_period;
+        while (update > load_time + pair_period / 2.0)
+          update -= pair_period;
+        return load_time < update - 64.0 * period_ns || load_time > update + UPDATE_CLEAR_CYCLES * period_ns;
+      end
       LAND_RELEASE_LINE: begin
         // The frame that follows this one at once releases the reset, and the timed line
         // that comes with it must keep clear of sweep starts at both ends
@@ -3974,8 +3990,42 @@ module fortepiano_tb;
   localparam int GRATING_CLOSED_PAIRS = 10;
   localparam int BAND_START_TURNS = 3;
 
-  // Mirror turn at the core's first edge in the content and grating cases (+start_turn)
-  real case_start_turn;
+  // The loop's outcome on marginal content depends on where the sample grid falls, which
+  // follows from the mirror's phase, so each content and grating case runs with the mirror at
+  // turn 0 and at turn 0.1 on the core's first edge (+start_turn runs one turn)
+  localparam int CASE_TURNS = 2;
+
+  real   case_start_turn;
+  real   single_turn;
+  bit    single_turn_given;
+  string case_faults;
+  int    case_fault_count;
+
+  function automatic int case_turn_count();
+    return single_turn_given ? 1 : CASE_TURNS;
+  endfunction
+
+  function automatic real case_turn(int n);
+    if (single_turn_given)
+      return single_turn;
+    return (n == 0) ? 0.0 : 0.1;
+  endfunction
+
+  // Faults of a case are failed once, at its end, so that a test after it still runs
+  function automatic void case_fault(string text);
+    case_fault_count++;
+    case_faults = {case_faults, (case_faults == "") ? "" : "; ", $sformatf("at turn %0.2f %s", case_start_turn, text)};
+    note($sformatf("fault at mirror turn %0.2f: %s", case_start_turn, text));
+  endfunction
+
+  function automatic void case_verdict(string what, string rule);
+    if (case_fault_count > 0)
+      fail($sformatf("%s: %s, but %s", what, rule, case_faults));
+    else
+      note($sformatf("%s: %s, as seen from %0d mirror turns", what, rule, case_turn_count()));
+    case_faults = "";
+    case_fault_count = 0;
+  endfunction
 
   // A pair's status is taken from the first capture this many cycles after its reverse window,
   // which lies past the next pair start, so CORR_PHASE and CORR_NL there are the outputs of
@@ -4079,14 +4129,19 @@ module fortepiano_tb;
     note($sformatf("lines of a black-and-white grating of %0.4f pixels, white for %0.4f of it", period, white));
   endfunction
 
-  // Frames one after the other with the control words as they stand
+  // Frames one after the other with the control words as they stand. The reverse window ends
+  // about WINDOW_END_CYCLES before the pair start, and a frame whose capture would fall in the
+  // pair's status update is held back until it has passed.
+  localparam int WINDOW_END_CYCLES = 347;
+  localparam int UPDATE_CLEAR_CYCLES = 200;
+
   bit frames_streaming;
 
   task automatic stream_frames();
     frames_streaming = 1;
     fork
       while (frames_streaming)
-        ring_frame(LAND_NOW);
+        ring_frame(LAND_CLEAR_OF_UPDATE);
     join_none
   endtask
 
@@ -4170,8 +4225,8 @@ module fortepiano_tb;
     pair_status(pairs_finished, entry);
     residual = signed_word(entry.fields[F_RESIDUAL]);
     if (entry.fields[F_ACCEPTED][1] != 1 || residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)
-      fail($sformatf("%s: not settled at PHASE_OFFSET 0 after LOCKED and %0d pairs (%s), expected third 1 accepted and RESIDUAL within +-%0d",
-                     what, SETTLED_PAIRS, status_text(entry), CAPTURE_BOUND_Q8));
+      case_fault($sformatf("not settled at PHASE_OFFSET 0 after LOCKED and %0d pairs (%s)", SETTLED_PAIRS,
+                           status_text(entry)));
     else
       note($sformatf("%s: settled at PHASE_OFFSET 0, %s", what, status_text(entry)));
   endtask
@@ -4187,49 +4242,54 @@ module fortepiano_tb;
   endtask
 
   // A step inside the capture range on content without a period: from the pair that the
-  // recurrence gives, RESIDUAL within CAPTURE_BOUND_Q8 on every pair, whatever AMBIGUITY
+  // recurrence gives, RESIDUAL within CAPTURE_BOUND_Q8 on every pair, whatever AMBIGUITY, and
+  // third 1 accepted at the last pair checked
   task automatic run_content_step(string strokes, logic [15:0] ctrl, int step);
     string         what;
     status_entry_t entry;
     int            settle_from;
+    int            last_pair;
     int            residual;
     int            outside;
     int            worst;
     int            worst_pair;
     int            held;
     settle_from = settling_pairs(LOOP_GAINS_FAST);
-    what = $sformatf("strokes %s at CTRL %04h, step %04h", strokes, ctrl, 16'(step));
+    last_pair = settle_from + STEP_CHECKED_PAIRS - 1;
+    what = $sformatf("strokes %s at CTRL %04h, step %04h (%0.2f points, inside the capture range)", strokes, ctrl,
+                     16'(step), step_points(step));
     show_strokes(strokes);
-    start_case(what, ctrl);
-    step_phase_offset(step);
-    outside = 0;
-    worst = 0;
-    worst_pair = 0;
-    held = 0;
-    for (int k = 1; k < settle_from + STEP_CHECKED_PAIRS; k++) begin
-      pair_status(step_pair_base + k, entry);
-      residual = signed_word(entry.fields[F_RESIDUAL]);
-      note($sformatf("pair %0d: %s", k, status_text(entry)));
-      if (entry.fields[F_AMBIGUOUS][1])
-        held++;
-      if (k >= settle_from && (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)) begin
-        outside++;
-        if (residual > worst || -residual > worst) begin
-          worst = (residual < 0) ? -residual : residual;
-          worst_pair = k;
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      start_case(what, ctrl);
+      step_phase_offset(step);
+      outside = 0;
+      worst = 0;
+      worst_pair = 0;
+      held = 0;
+      for (int k = 1; k <= last_pair; k++) begin
+        pair_status(step_pair_base + k, entry);
+        residual = signed_word(entry.fields[F_RESIDUAL]);
+        note($sformatf("pair %0d: %s", k, status_text(entry)));
+        if (entry.fields[F_AMBIGUOUS][1])
+          held++;
+        if (k >= settle_from && (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)) begin
+          outside++;
+          if (residual > worst || -residual > worst) begin
+            worst = (residual < 0) ? -residual : residual;
+            worst_pair = k;
+          end
         end
       end
+      if (outside > 0)
+        case_fault($sformatf("RESIDUAL beyond +-%0d in %0d of %0d pairs from pair %0d, up to %0d at pair %0d, third 1 ambiguous in %0d of %0d pairs",
+                             CAPTURE_BOUND_Q8, outside, STEP_CHECKED_PAIRS, settle_from, worst, worst_pair, held,
+                             last_pair));
+      if (entry.fields[F_ACCEPTED][1] != 1)
+        case_fault($sformatf("third 1 not accepted at pair %0d (%s)", last_pair, status_text(entry)));
     end
-    if (outside > 0)
-      fail($sformatf("%s (%0.2f points, inside the capture range): RESIDUAL beyond +-%0d in %0d of %0d pairs from pair %0d, up to %0d at pair %0d, where the capture range rule holds it within +-%0d from pair %0d; third 1 read ambiguous in %0d pairs",
-                     what, step_points(step), CAPTURE_BOUND_Q8, outside, STEP_CHECKED_PAIRS, settle_from, worst,
-                     worst_pair, CAPTURE_BOUND_Q8, settle_from, held));
-    if (entry.fields[F_ACCEPTED][1] != 1)
-      fail($sformatf("%s: third 1 not accepted at pair %0d (%s), so the loop has not settled after a step inside the capture range",
-                     what, settle_from + STEP_CHECKED_PAIRS - 1, status_text(entry)));
-    if (outside == 0 && entry.fields[F_ACCEPTED][1] == 1)
-      note($sformatf("%s: RESIDUAL within +-%0d from pair %0d to %0d, third 1 ambiguous in %0d pairs", what,
-                     CAPTURE_BOUND_Q8, settle_from, settle_from + STEP_CHECKED_PAIRS - 1, held));
+    case_verdict(what, $sformatf("the capture range rule holds RESIDUAL within +-%0d from pair %0d, and the loop has settled with third 1 accepted by pair %0d",
+                                 CAPTURE_BOUND_Q8, settle_from, last_pair));
   endtask
 
   // A step beyond the capture range: from the first pair at the new value, 000 in both thirds
@@ -4248,50 +4308,54 @@ module fortepiano_tb;
     int            values_wrong;
     int            first_values_wrong;
     string         values_seen;
-    what = $sformatf("strokes %s at CTRL %04h, step %04h", STROKES_LOSS, ctrl, 16'(STEP_LOSS));
+    what = $sformatf("strokes %s at CTRL %04h, step %04h (%0.2f points, outside the capture range)", STROKES_LOSS,
+                     ctrl, 16'(STEP_LOSS), step_points(STEP_LOSS));
     show_strokes(STROKES_LOSS);
-    start_case(what, ctrl);
-    step_phase_offset(STEP_LOSS);
-    pair_status(step_pair_base, entry);
-    residual_held = entry.fields[F_RESIDUAL];
-    thirds_wrong = 0;
-    values_wrong = 0;
-    first_thirds_wrong = 0;
-    first_values_wrong = 0;
-    thirds_seen = "";
-    values_seen = "";
-    for (int k = 1; k <= LOSS_CHECKED_PAIRS; k++) begin
-      pair_status(step_pair_base + k, entry);
-      note($sformatf("pair %0d: %s LOCKED %0d", k, status_text(entry), entry.fields[F_LOCKED]));
-      if (k == 1) begin
-        corr_held = entry.fields[F_CORR_PHASE];
-        nl_held = entry.fields[F_CORR_NL];
-      end
-      if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0) begin
-        thirds_wrong++;
-        if (first_thirds_wrong == 0) begin
-          first_thirds_wrong = k;
-          thirds_seen = status_text(entry);
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      start_case(what, ctrl);
+      step_phase_offset(STEP_LOSS);
+      pair_status(step_pair_base, entry);
+      residual_held = entry.fields[F_RESIDUAL];
+      thirds_wrong = 0;
+      values_wrong = 0;
+      first_thirds_wrong = 0;
+      first_values_wrong = 0;
+      thirds_seen = "";
+      values_seen = "";
+      for (int k = 1; k <= LOSS_CHECKED_PAIRS; k++) begin
+        pair_status(step_pair_base + k, entry);
+        note($sformatf("pair %0d: %s LOCKED %0d", k, status_text(entry), entry.fields[F_LOCKED]));
+        if (k == 1) begin
+          corr_held = entry.fields[F_CORR_PHASE];
+          nl_held = entry.fields[F_CORR_NL];
+        end
+        if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0) begin
+          thirds_wrong++;
+          if (first_thirds_wrong == 0) begin
+            first_thirds_wrong = k;
+            thirds_seen = status_text(entry);
+          end
+        end
+        if (entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held ||
+            entry.fields[F_CORR_NL] != nl_held || entry.fields[F_LOCKED] != 1) begin
+          values_wrong++;
+          if (first_values_wrong == 0) begin
+            first_values_wrong = k;
+            values_seen = $sformatf("%s LOCKED %0d", status_text(entry), entry.fields[F_LOCKED]);
+          end
         end
       end
-      if (entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held ||
-          entry.fields[F_CORR_NL] != nl_held || entry.fields[F_LOCKED] != 1) begin
-        values_wrong++;
-        if (first_values_wrong == 0) begin
-          first_values_wrong = k;
-          values_seen = $sformatf("%s LOCKED %0d", status_text(entry), entry.fields[F_LOCKED]);
-        end
-      end
+      if (thirds_wrong > 0)
+        case_fault($sformatf("accepted or ambiguous thirds not 000 in %0d of %0d pairs, first at pair %0d (%s)",
+                             thirds_wrong, LOSS_CHECKED_PAIRS, first_thirds_wrong, thirds_seen));
+      if (values_wrong > 0)
+        case_fault($sformatf("CORR_PHASE %0d, CORR_NL %0d or RESIDUAL %0d not held with LOCKED 1 in %0d of %0d pairs, first at pair %0d (%s)",
+                             signed_word(corr_held), signed_word(nl_held), signed_word(residual_held), values_wrong,
+                             LOSS_CHECKED_PAIRS, first_values_wrong, values_seen));
     end
-    if (thirds_wrong > 0)
-      fail($sformatf("%s (%0.2f points, outside the capture range): accepted or ambiguous thirds not 000 in %0d of %0d pairs, first at pair %0d (%s), where the capture range rule gives 000 in both from the first pair at the new value",
-                     what, step_points(STEP_LOSS), thirds_wrong, LOSS_CHECKED_PAIRS, first_thirds_wrong, thirds_seen));
-    if (values_wrong > 0)
-      fail($sformatf("%s (%0.2f points, outside the capture range): CORR_PHASE, CORR_NL or RESIDUAL moved or the lock fell in %0d of %0d pairs, first at pair %0d (%s), where the capture range rule holds CORR_PHASE %0d, CORR_NL %0d and RESIDUAL %0d with LOCKED 1",
-                     what, step_points(STEP_LOSS), values_wrong, LOSS_CHECKED_PAIRS, first_values_wrong, values_seen,
-                     signed_word(corr_held), signed_word(nl_held), signed_word(residual_held)));
-    if (thirds_wrong == 0 && values_wrong == 0)
-      note($sformatf("%s: 000 in both thirds fields and the outputs held over %0d pairs", what, LOSS_CHECKED_PAIRS));
+    case_verdict(what, $sformatf("the capture range rule gives 000 in the accepted and ambiguous thirds and holds CORR_PHASE, CORR_NL and RESIDUAL from the first pair at the new value (%0d pairs checked)",
+                                 LOSS_CHECKED_PAIRS));
   endtask
 
   // A grating of 2 points at 8 lags or 8 at 16, which the ambiguity rule must see wherever
@@ -4315,86 +4379,90 @@ module fortepiano_tb;
     int            first_corr_move;
     string         corr_seen;
     int            checked;
-    what = $sformatf("grating of %0d points at CTRL %04h", (LAGS == 16) ? 8 : 2, CTRL_GRATING_OPEN);
-    show_strokes(STROKES_SETTLE);
-    start_case($sformatf("strokes %s at CTRL %04h", STROKES_SETTLE, CTRL_RULE_OFF), CTRL_RULE_OFF);
-    control_word[0] = CTRL_GRATING_OPEN;
-    show_grating(GRATING_PIXELS, GRATING_WHITE);
+    what = $sformatf("grating of %0d points at CTRL %04h, step %04h, then CTRL %04h", (LAGS == 16) ? 8 : 2,
+                     CTRL_GRATING_OPEN, 16'(STEP_GRATING), CTRL_RECOMMENDED);
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_SETTLE);
+      start_case($sformatf("strokes %s at CTRL %04h", STROKES_SETTLE, CTRL_RULE_OFF), CTRL_RULE_OFF);
+      control_word[0] = CTRL_GRATING_OPEN;
+      show_grating(GRATING_PIXELS, GRATING_WHITE);
 
-    // First pair whose two lines carry the grating
-    first = -1;
-    for (int n = 0; n < 8 && first < 0; n++) begin
-      wait_pairs(1);
-      if (pair_log[pair_log.size() - 1].forward_content == image_name &&
-          pair_log[pair_log.size() - 1].reverse_content == image_name)
-        first = pair_log[pair_log.size() - 1].finish_count;
-    end
-    if (first < 0) begin
-      fail($sformatf("%s: no pair showed the grating on both lines within 8 pairs", what));
-      return;
-    end
+      // First pair whose two lines carry the grating
+      first = -1;
+      for (int n = 0; n < 8 && first < 0; n++) begin
+        wait_pairs(1);
+        if (pair_log[pair_log.size() - 1].forward_content == image_name &&
+            pair_log[pair_log.size() - 1].reverse_content == image_name)
+          first = pair_log[pair_log.size() - 1].finish_count;
+      end
+      if (first < 0) begin
+        case_fault("no pair showed the grating on both lines within 8 pairs");
+        continue;
+      end
 
-    stepped_at = -1;
-    closed_from = -1;
-    third_wrong = 0;
-    third_accepted = 0;
-    first_third_wrong = 0;
-    third_seen = "";
-    corr_moves = 0;
-    first_corr_move = 0;
-    corr_seen = "";
-    checked = 0;
-    count = first;
-    while (closed_from < 0 || count < closed_from + GRATING_CLOSED_PAIRS) begin
-      string stage;
-      pair_status(count, entry);
-      stage = (closed_from >= 0 && count >= closed_from) ? "loop closed" :
-              (stepped_at >= 0 && count > step_pair_base) ? "loop open, stepped" : "loop open";
-      note($sformatf("grating pair %0d (%s): %s", count - first + 1, stage, status_text(entry)));
-      checked++;
-      if (entry.fields[F_ACCEPTED][1] != 0)
-        third_accepted++;
-      if (entry.fields[F_ACCEPTED][1] != 0 || entry.fields[F_AMBIGUOUS][1] != 1) begin
-        third_wrong++;
-        if (first_third_wrong == 0) begin
-          first_third_wrong = count - first + 1;
-          third_seen = $sformatf("%s, %s", stage, status_text(entry));
+      stepped_at = -1;
+      closed_from = -1;
+      third_wrong = 0;
+      third_accepted = 0;
+      first_third_wrong = 0;
+      third_seen = "";
+      corr_moves = 0;
+      first_corr_move = 0;
+      corr_seen = "";
+      checked = 0;
+      count = first;
+      while (closed_from < 0 || count < closed_from + GRATING_CLOSED_PAIRS) begin
+        string stage;
+        pair_status(count, entry);
+        stage = (closed_from >= 0 && count >= closed_from) ? "loop closed" :
+                (stepped_at >= 0 && count > step_pair_base) ? "loop open, stepped" : "loop open";
+        note($sformatf("grating pair %0d (%s): %s", count - first + 1, stage, status_text(entry)));
+        checked++;
+        if (entry.fields[F_ACCEPTED][1] != 0)
+          third_accepted++;
+        if (entry.fields[F_ACCEPTED][1] != 0 || entry.fields[F_AMBIGUOUS][1] != 1) begin
+          third_wrong++;
+          if (first_third_wrong == 0) begin
+            first_third_wrong = count - first + 1;
+            third_seen = $sformatf("%s, %s", stage, status_text(entry));
+          end
         end
-      end
 
-      // The outputs of the pair before the first grating pair can still be the loop's
-      if (count == first + 1)
-        corr_held = entry.fields[F_CORR_PHASE];
-      if (count > first + 1 && entry.fields[F_CORR_PHASE] != corr_held) begin
-        corr_moves++;
-        if (first_corr_move == 0) begin
-          first_corr_move = count - first + 1;
-          corr_seen = $sformatf("%s, %s", stage, status_text(entry));
+        // The outputs of the pair before the first grating pair can still be the loop's
+        if (count == first + 1)
+          corr_held = entry.fields[F_CORR_PHASE];
+        if (count > first + 1 && entry.fields[F_CORR_PHASE] != corr_held) begin
+          corr_moves++;
+          if (first_corr_move == 0) begin
+            first_corr_move = count - first + 1;
+            corr_seen = $sformatf("%s, %s", stage, status_text(entry));
+          end
         end
-      end
 
-      if (stepped_at < 0 && count == first + GRATING_OPEN_PAIRS - 1) begin
-        step_phase_offset(STEP_GRATING);
-        stepped_at = count;
-      end else if (stepped_at >= 0 && closed_from < 0 && count == step_pair_base + GRATING_STEP_PAIRS) begin
-        control_word[0] = CTRL_RECOMMENDED;
-        while (core_control[0] != CTRL_RECOMMENDED)
-          @(negedge clk_core);
-        closed_from = pairs_finished + 1;
-        note($sformatf("CTRL %04h: the loop is closed from grating pair %0d", CTRL_RECOMMENDED, closed_from - first + 1));
+        if (stepped_at < 0 && count == first + GRATING_OPEN_PAIRS - 1) begin
+          step_phase_offset(STEP_GRATING);
+          stepped_at = count;
+        end else if (stepped_at >= 0 && closed_from < 0 && count == step_pair_base + GRATING_STEP_PAIRS) begin
+          control_word[0] = CTRL_RECOMMENDED;
+          while (core_control[0] != CTRL_RECOMMENDED)
+            @(negedge clk_core);
+          closed_from = pairs_finished + 1;
+          note($sformatf("CTRL %04h: the loop is closed from grating pair %0d", CTRL_RECOMMENDED,
+                         closed_from - first + 1));
+        end
+        count++;
       end
-      count++;
+      if (third_wrong > 0)
+        case_fault($sformatf("third 1 not ambiguous in %0d of %0d grating pairs (accepted in %0d, neither in %0d), first in pair %0d (%s)",
+                             third_wrong, checked, third_accepted, third_wrong - third_accepted, first_third_wrong,
+                             third_seen));
+      if (corr_moves > 0)
+        case_fault($sformatf("CORR_PHASE moved from %0d in %0d grating pairs, first in pair %0d (%s)",
+                             signed_word(corr_held), corr_moves, first_corr_move, corr_seen));
     end
-    if (third_wrong > 0)
-      fail($sformatf("%s: third 1 not ambiguous in %0d of %0d grating pairs (accepted in %0d, neither in %0d), first in pair %0d (%s), where a period of 2 to LAGS/2 points must read ambiguous and not accepted wherever the lines stand",
-                     what, third_wrong, checked, third_accepted, third_wrong - third_accepted, first_third_wrong,
-                     third_seen));
-    if (corr_moves > 0)
-      fail($sformatf("%s: CORR_PHASE moved from %0d in %0d grating pairs, first in pair %0d (%s), where an ambiguous third 1 holds the pairing",
-                     what, signed_word(corr_held), corr_moves, first_corr_move, corr_seen));
-    if (third_wrong == 0 && corr_moves == 0)
-      note($sformatf("%s: third 1 ambiguous in all %0d grating pairs, CORR_PHASE held at %0d over %0d closed pairs",
-                     what, checked, signed_word(corr_held), GRATING_CLOSED_PAIRS));
+    case_verdict(what, $sformatf("a period of 2 to LAGS/2 points reads third 1 ambiguous and not accepted wherever the lines stand, and the loop holds the pairing (%0d pairs closed)",
+                                 GRATING_CLOSED_PAIRS));
   endtask
 
   // locked within LOCK_BOUND_PERIODS of the core's first edge with a mirror at either end of
@@ -4478,9 +4546,11 @@ module fortepiano_tb;
       "grating": return 1680 + 120 * (2 * grating_sweep_limit() / 512 + 1);
       "settle_reset": return 1500 + 70 * (settle_reset_pairs() + SETTLE_RESET_CHECKED);
       "settle_strokes", "settle_text", "settle_strokes_rule_off":
-        return 1500 + 60 * (SETTLED_PAIRS + settling_pairs(LOOP_GAINS_FAST) + STEP_CHECKED_PAIRS);
-      "loss_rule_off", "loss_rule_on": return 1500 + 60 * (SETTLED_PAIRS + LOSS_CHECKED_PAIRS);
-      "grating_hold": return 1500 + 60 * (SETTLED_PAIRS + 30);
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
+                                                       STEP_CHECKED_PAIRS + 2));
+      "loss_rule_off", "loss_rule_on":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + LOSS_CHECKED_PAIRS + 2));
+      "grating_hold": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 32));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
       default: return 1500;
     endcase
@@ -4657,8 +4727,10 @@ module fortepiano_tb;
     if (!$value$plusargs("bar_last=%d", bar_last_percent))
       bar_last_percent = 100;
     ratio_log = $test$plusargs("ratio_log");
-    if (!$value$plusargs("start_turn=%f", case_start_turn))
-      case_start_turn = 0.0;
+    single_turn_given = $value$plusargs("start_turn=%f", single_turn);
+    case_start_turn = 0.0;
+    case_faults = "";
+    case_fault_count = 0;
     if (!$value$plusargs("pair_load_case=%d", pair_load_case))
       pair_load_case = -1;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
