@@ -587,8 +587,21 @@ bits) are updated on every clk_core edge:
    else:
        phase = phase + inc
 
-with ``INC_MIN`` = 0x00092000, ``INC_MAX`` = 0x000A8000 (16.7 to 19.2 kHz)
-and the reset values phase = 0, inc = 0x0009D495 (18.000 kHz).
+with ``INC_MIN`` = 0x00091C00 (16,679.8 Hz), ``INC_MAX`` = 0x000A8000
+(19,226.1 Hz) and the reset values phase = 0, inc = 0x0009D495 (18.000 kHz).
+
+A mirror at f needs ``inc = 2^32 * f / 120 MHz``, which is 597,716
+(0x91ED4) at 16.7 kHz and 687,195 (0xA7C3B) at 19.2 kHz. Both clamps must
+lie outside the band, with some room. While inc sits at a clamp the loop
+cannot remove the frequency error, and the edge error settles at twice the
+phase drift of one period, ``2 * T * (inc - 2^32 / T)`` for a period of T
+cycles. A clamp of 0x92000 (16,708.4 Hz), for example, is 300 units above
+16.7 kHz and holds the error near 2 * 7,186 * 300 = 4.3 * 10^6, which is
+over the good-event limit of 2^22, so a mirror at 16,700.0 Hz never locks.
+We place INC_MIN 0.12% below the band and INC_MAX 0.14% above it. This
+covers a clk_core up to 0.1% away from 120 MHz (a faster clock lowers the
+increment that the band needs, a slower one raises it), and the loop then
+never rests on a clamp inside the band.
 
 The lock flag ``locked`` rises at the fourth consecutive edge event with
 ``|err| < 2^22`` while the synchronized ``mir_lock`` (two synchronizer flops)
@@ -629,10 +642,13 @@ plus the synchronizer), which is 1.14 periods at 16.7 kHz.
 With mir_lock high and a mirror between 16.7 and 19.2 kHz at any starting
 phase, ``locked`` must therefore rise within 23 mirror periods of the
 first clk_core edge after the core reset ends, which is 1,380 us at
-16.7 kHz and 1,280 us at 18 kHz. The reference model, run from 64 starting
-phases at each of 21 frequencies from 16.71 to 19.21 kHz and from 256
-phases at nine frequencies from 17.0 to 17.8 kHz, locked within 21.8
-periods at worst (1,266 us, at 17.1 kHz). When mir_lock rises while
+16.7 kHz and 1,280 us at 18 kHz. With clk_core at exactly 120 MHz and a
+clean mir_zc, the RTL locked within 21.7 periods at worst (at 17.2 to
+17.4 kHz) from 24 starting phases at each of 26 frequencies from 16.7 to
+19.2 kHz, 100 Hz apart. The unit bench of the position generator
+(``position_lock_tb``) repeats this from 16 phases at both ends of the
+band and 0.1% beyond each end (16,683.3 and 19,219.2 Hz), where the latest
+lock comes after 16.5 periods. When mir_lock rises while
 the phase is already tracked, the flag rises at the fourth edge event with
 the synchronized mir_lock high, at most four periods and two cycles after
 mir_lock rises (240 us at 16.7 kHz).

@@ -71,7 +71,7 @@ package fortepiano_model_pkg;
   localparam int STROBE_DELAY_SLOTS = 3;
 
   // Phase lock
-  localparam logic [31:0] INC_MIN = 32'h0009_2000;
+  localparam logic [31:0] INC_MIN = 32'h0009_1C00;
   localparam logic [31:0] INC_MAX = 32'h000A_8000;
   localparam logic [31:0] INC_RESET = 32'h0009_D495;
   localparam longint LOCK_ERR_GOOD = 64'd1 << 22;

@@ -38,7 +38,7 @@ module position_gen (
 );
 
   localparam logic [19:0] INC_RESET = 20'h9D495;
-  localparam logic signed [21:0] INC_MIN = 22'sh092000;
+  localparam logic signed [21:0] INC_MIN = 22'sh091C00;
   localparam logic signed [21:0] INC_MAX = 22'sh0A8000;
   localparam logic [29:0] WINDOW_SAMPLES = 30'd1320;
   localparam logic [29:0] HALF_RESET = {10'd0, INC_RESET} * WINDOW_SAMPLES;
