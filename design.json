@@ -7,6 +7,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/scan_tie.sv",
     "rtl/resets.sv",
     "rtl/video_in.sv",

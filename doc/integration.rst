@@ -201,7 +201,10 @@ Reset and start-up
 
 rst_n is asserted at once and released in each domain through its own
 synchronizer, two edges of that domain's clock after the pin rises. The
-400 ns cover four ring_clk periods, which is the slowest clock. A soft reset
+laser pins are the exception on assertion. The laser group's reset is
+sampled on clk_core, so they keep running for a few edges after the pin
+falls (the edges are given in the interface's Chip reset section). The 400
+ns cover four ring_clk periods, which is the slowest clock. A soft reset
 lasts at least one ring frame, which is longer than 2 us at any ring_clk of
 10 MHz or below. Inputs are ignored while their logic is in reset.
 

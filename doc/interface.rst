@@ -387,6 +387,23 @@ pins, because no sample is driven, no third is decided and no filter
 updates before the lock, which takes at least three mirror periods, and
 the first sweep start after it loads the copies.
 
+Chip reset
+----------
+
+R1, R2 and so on are the clk_core edges after rst_n falls. The laser
+group's reset synchronizer takes the fall on R1 and asserts its output on
+R2, so las_clk, las_valid and las_data keep running up to R2 and take their
+reset values (all 0) on R3. A high phase of las_clk that began on R2 thus
+ends on R3, one full clk_core period later. Every other output and all
+other logic reset at once. After rst_n rises, las_clk first rises on the
+third clk_core edge.
+
+In test mode rst_n reaches the laser group through the synchronizer's
+bypass, so the laser pins reset on R1 and las_clk first rises on the first
+edge after rst_n rises. In silicon, where rst_n falls inside the setup and
+hold window of R1, the synchronizer can take it on R2 and the laser pins
+reset on R4.
+
 Soft resets
 -----------
 
@@ -395,9 +412,9 @@ a frame. C1, C2 and so on are the clk_core edges after L, so the control
 registers load on C3, and V1, V2 and so on are the rising edges of vid_clk
 after C3. A frame that sets SOFT_RST_VIDEO or SOFT_RST_CORE puts the logic
 behind the bit in reset just after its C3, asynchronously. laser_out, whose
-reset is synchronous, clears on C4. A frame that clears the bit releases
-the logic as the table gives, since each reset synchronizer releases after
-two edges of its own clock.
+reset is synchronous and asserts through two flops, clears on C6. A frame
+that clears the bit releases the logic as the table gives, since each reset
+synchronizer releases after two edges of its own clock.
 
 .. list-table::
    :header-rows: 1

@@ -842,6 +842,15 @@ ends one full clk_core period after it rose and no runt pulse leaves the
 chip. The data flops are cleared on every edge in reset. After the core
 reset ends, las_clk rises on the first edge.
 
+Because that reset is synchronous, it must also assert on a clk_core edge.
+Had rst_n reached the D pins of las_clk_q and the pad flops directly, a fall
+of rst_n inside the setup and hold window of an edge could leave las_clk_q
+metastable and put a runt pulse on las_clk. The laser group's reset
+synchronizer therefore samples its source through two flops without an
+asynchronous clear, and its output asserts two clk_core edges after the
+source falls and releases two edges after it rises, on the same edge as
+the datapath's reset.
+
 Correlator
 ----------
 
@@ -1440,7 +1449,9 @@ Resets
 
 ``rst_n`` is asynchronous and active low. Each domain has a reset
 synchronizer that asserts at once and releases after two edges of its own
-clock. The ring's control bits add two soft resets.
+clock. The laser group is the exception: its synchronizer asserts on the
+second clk_core edge after its source falls (see `Laser output`_). The
+ring's control bits add two soft resets.
 
 .. list-table::
    :header-rows: 1
@@ -1461,10 +1472,12 @@ clock. The ring's control bits add two soft resets.
 What the ports do while their logic is in reset: las_clk stops low (after
 at most one full high phase), las_valid and las_data are 0, ring_out is 0
 under rst_n and keeps shifting under the soft resets, and every input is
-ignored. A reset of one domain alone leaves the other domains running.
-After a video-only reset the line store discards the interrupted line at
-the next line start. After a core-only reset all slots are free and the
-video stream is picked up at the next line start.
+ignored. The laser pins take these values a few clk_core edges after rst_n
+falls, on the edges that :doc:`interface` gives. A reset of one domain
+alone leaves the other domains running. After a video-only reset the line
+store discards the interrupted line at the next line start. After a
+core-only reset all slots are free and the video stream is picked up at the
+next line start.
 
 Minimum lengths: rst_n must be held low for at least 400 ns with all
 clocks running (four ring_clk periods, which covers two edges of every

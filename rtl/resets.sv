@@ -1,7 +1,8 @@
 // Reset synchronizers of every domain, with the soft resets and the pixel FIFO's shared reset.
-// Each synchronizer asserts with its source and releases after two edges of its own clock, and
-// the soft resets are gated off in test mode. Both FIFO sides are reset from the OR of the video
-// and the datapath resets, and each side releases through its own synchronizer.
+// Each synchronizer asserts with its source and releases after two edges of its own clock. The
+// laser group's synchronizer asserts on a clk_core edge as well, and the soft resets are gated off in test
+// mode. Both FIFO sides are reset from the OR of the video and the datapath resets, and each side
+// releases through its own synchronizer.
 
 module resets (
   input  logic clk_core,
@@ -59,8 +60,10 @@ module resets (
     .rst_n_out(rst_dp_n)
   );
 
-  // The laser group takes its reset synchronously, so it gets a net of its own
-  reset_sync u_reset_laser (
+  // The laser group takes its reset synchronously. A reset that fell next to a
+  // clk_core edge would reach the D pins of las_clk_q and the pad flops inside
+  // their window, so it is sampled like data and asserts two edges late.
+  reset_sync_clocked u_reset_laser (
     .clk(clk_core),
     .rst_n_in(datapath_source_n),
     .test_mode(test_mode),

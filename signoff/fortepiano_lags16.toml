@@ -110,7 +110,7 @@ reason = "mirror comparator and amplitude lock, outside pins with no clock"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the outside reset, asserted at once and released through a reset synchronizer in each domain"
+reason = "the outside reset, asserted at once and released through a reset synchronizer in each domain, except that the laser group's synchronizer also samples it on clk_core through two flops without a clear, so that its synchronous reset asserts on an edge"
 
 [[crossing]]
 scheme = "reset"
