@@ -18,6 +18,25 @@ $(NETLIST): $(KEYS)/synth.key
 	@grep -E '^Note: \[FLOW-040\]' $(FLOW_BUILD)/synth/synth.log
 	@cat $(FLOW_BUILD)/synth/counts.rpt
 
+# Synthesis of an RTL copy that a bad case's sed script edits, for the
+# checks that read a synthesized netlist (make synth-case SYNTH_CASE=FILE.sed
+# SYNTH_CASE_DIR=DIR writes DIR/fortepiano_chip.v)
+SYNTH_CASE_DIR ?= $(FLOW_BUILD)/synth_case
+.PHONY: synth-case
+synth-case:
+	$(if $(SYNTH_CASE),,$(error name the sed script, as SYNTH_CASE=FILE))
+	@rm -rf $(SYNTH_CASE_DIR)
+	@mkdir -p $(SYNTH_CASE_DIR)/rtl
+	@changed=0; \
+	for file in $(RTL_FILES); do \
+	  sed -f $(SYNTH_CASE) $$file > $(SYNTH_CASE_DIR)/$$file; \
+	  cmp -s $$file $(SYNTH_CASE_DIR)/$$file || changed=$$((changed + 1)); \
+	done; \
+	test $$changed -gt 0 || { echo "FAIL  $(SYNTH_CASE) changes no RTL file"; exit 1; }
+	$(GATESYN) tools/synth.tcl $(SYNTH_CASE_DIR)/fortepiano_chip.v $(SYNTH_CASE_DIR)/reports $(SDC) \
+	  $(addprefix $(SYNTH_CASE_DIR)/,$(RTL_FILES)) > $(SYNTH_CASE_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_CASE_DIR)/synth.log; exit 1; }
+
 # Equivalence of a layout stage's netlist with the RTL: the final one, which
 # is the hold ECO's, or that of an earlier stage (make equivalence
 # EQUIV_STAGE=3_3_place_gp)
@@ -133,8 +152,9 @@ gating-proof-bad-case:
 	tools/gating_units.py --work $(GATING_CASES_DIR) --jobs $(GATING_JOBS) \
 	  $(addprefix --case ,$(wildcard tests/cases/gating/*.sed)) $(RTL_FILES)
 
-# Unit benches of the gated units and of the loop filter's peak pick at 8,
-# 16 and 24 lags, on the RTL, in Poppy
+# Unit benches of the gated units, of the loop filter's peak pick at 8,
+# 16 and 24 lags and of the lock at the ends of the mirror band, on the RTL,
+# in Poppy
 UNIT_DIR ?= build/unit
 
 .PHONY: unit-benches gate-check-cases
@@ -146,6 +166,9 @@ unit-benches:
 	tools/sim_rtl $(UNIT_DIR)/loop_filter loop_filter_tb --bench tests/bench/loop_filter_tb.sv \
 	  > $(UNIT_DIR)/loop_filter.log 2>&1 || { tail -n 20 $(UNIT_DIR)/loop_filter.log; exit 1; }
 	@grep -E '^loop_filter: [0-9]+ passed, 0 failed$$' $(UNIT_DIR)/loop_filter.log
+	tools/sim_rtl $(UNIT_DIR)/position_lock position_lock_tb --bench tests/bench/position_lock_tb.sv \
+	  > $(UNIT_DIR)/position_lock.log 2>&1 || { tail -n 20 $(UNIT_DIR)/position_lock.log; exit 1; }
+	@grep -E '^position_lock: [0-9]+ passed, 0 failed$$' $(UNIT_DIR)/position_lock.log
 
 # Every run on a "# fails:" line of each case of tests/cases/gate_checks must
 # fail on a copy of the RTL edited by the case, with the text before "in" in
