@@ -295,7 +295,7 @@ signoff-level: final equivalence
 	  $(MAKE) -k --no-print-directory gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches \
 	    UNIT_DIR=$(FLOW_BUILD)/unit > $(CHECKS_OUT)/proof_paths.log 2>&1; \
 	  proof=$$?; \
-	  grep -E '^(gating_proof: |Verdict: |gating-units: (PASS|FAIL)|reduction_paths: |mbist_requests: |loop_filter: )' \
+	  grep -E '^(gating_proof: |Verdict: |gating-units: (PASS|FAIL)|reduction_paths: |mbist_requests: |loop_filter: |position_lock: )' \
 	    $(CHECKS_OUT)/proof_paths.log | cut -c1-100; \
 	  verdict=$$(python3 -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/report.json 2> /dev/null || echo "no sign-off report"); \

@@ -15,10 +15,10 @@ CHECK_TIMING = $(if $(wildcard $(FINAL_DEF)),--tree --spef $(FINAL_SPEF))
 CHECK_TOP_LAYOUT = $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(CHECK_DEF))
 
 CHECKS = check-laser-skew check-utilization check-tm2-spacing check-clock-slew check-top-layer \
-  check-bond-list check-board-timing check-floorplan reset-sim check-fill-timing
+  check-bond-list check-board-timing check-floorplan reset-sim check-fill-timing check-laser-reset
 FAIL_CASES = fail-case-laser-skew fail-case-utilization fail-case-tm2-spacing fail-case-clock-slew \
   fail-case-top-layer fail-case-bond-list fail-case-board-timing fail-case-floorplan fail-case-reset-sim \
-  fail-case-power fail-case-fill-timing fail-case-reduction-paths
+  fail-case-power fail-case-fill-timing fail-case-reduction-paths fail-case-laser-reset
 
 .PHONY: checks checks-fail-cases layout-checks $(CHECKS) $(FAIL_CASES)
 .NOTPARALLEL: checks checks-fail-cases layout-checks
@@ -57,6 +57,19 @@ check-board-timing:
 
 check-floorplan:
 	scripts/check_floorplan $(CHECK_DEF)
+
+# rst_n reaches las_clk_q and the laser pad flops only through clk_core flops,
+# in functional mode, on the synthesized netlist
+PDK_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LASER_RESET_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PDK_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+LASER_RESET = $(PYTHON_EXE) scripts/check_laser_reset.py --liberty $(LASER_RESET_LIBERTY) \
+  --hold test_mode=0 --hold scan_en=0
+
+check-laser-reset:
+	$(LASER_RESET) $(CHECK_NETLIST)
 
 # Standard-cell growth from the synthesized netlist to the final layout, by
 # class; a report, not a check
@@ -202,11 +215,17 @@ fail-case-reset-sim:
 	  $(MAKE) --no-print-directory reset-sim RESET_SIM_NETLIST=$(CASES_OUT)/reset_sim.v \
 	    RESET_SIM_LOG=$(CASES_OUT)/reset_sim/reset_sim.log)
 
+# The RTL with the laser group's reset asserting at once, synthesized
+fail-case-laser-reset:
+	$(MAKE) --no-print-directory synth-case SYNTH_CASE=tests/cases/laser_reset/laser_reset_asynchronous.sed \
+	  SYNTH_CASE_DIR=$(CASES_OUT)/laser_reset
+	$(call expect_failure,laser_reset,^FAIL  u_core.u_laser_out.las_clk_q: rst_n reaches the asynchronous pin ,\
+	  $(LASER_RESET) $(CASES_OUT)/laser_reset/fortepiano_chip.v)
+
 # Power record
 # The sign-off's instance report and activity of one layout, by class, unit
 # and register group, into the generated part of the record OUT. RUN names
 # the run. The layout is that of SIGNOFF_OUT, FINAL_NETLIST and FINAL_DEF.
-PDK_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_LIB)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(PDK_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \

@@ -558,7 +558,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make fill-timing` | setup and hold of the final layout in both modes at every corner, with the GDS's metal fill in the extraction and without it |
 | `make reduction-paths` | setup into mbist's reduction flops at the slow corner with each path's common clock point and credit, against the sign-off's slack; the common point must be the leaf that drives the SRAM's clock pin, within the fanout and clock-path slew limits (`make fail-case-reduction-paths`: its bad cases) |
 | `make setup-loss` | setup slack of every end on the tree step's and the global routes' databases with the flow's estimates, and its loss to the sign-off's slack |
-| `make unit-benches` | the unit benches: the loop filter's peak pick with the ambiguity rule at 8, 16 and 24 lags, and the BIST requests |
+| `make unit-benches` | the unit benches: the loop filter's peak pick with the ambiguity rule at 8, 16 and 24 lags, the BIST requests, and the lock at both ends of the mirror band |
+| `make check-laser-reset` | rst_n reaches las_clk_q and the laser pad flops of the synthesized netlist only through clk_core flops, in functional mode (one of `make checks`; `make fail-case-laser-reset`: its bad case, synthesized from an RTL copy) |
 | `make gating-proof-bad-case`, `make phase-assertion-cases`, `make gate-assertion-cases`, `make gate-check-cases` | the bad cases of the gates and of the unit benches, each of which must fail (the gating cases with a counterexample on their unit, in the frames that each case records) |
 | `make ratio-table` | the ratio table of the ambiguity rule (runs/ratio_table.rst) from the bench's ratio log at both LAGS |
 | `make growth-classes` | the standard cells added from synthesis to the final layout, by class |
