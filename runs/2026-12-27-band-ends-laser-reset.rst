@@ -117,11 +117,12 @@ What failed or was not run
 --------------------------
 
 The chip bench still expects the laser pins at their reset values on the
-first clk_core edge after rst_n falls. The sign-off's bench at 8 lags fails
-the runs ``resets``, ``thirds`` then ``periodic`` and ``paired`` then
-``pair_load`` on that check alone (14 of 17 items), and every run in the
-four-state simulator also fails it at power-up. With that check moved to
-the third edge in a copy of the bench, the lock, resets and soft-reset runs
-pass at both levels. The bench must follow the interface's Chip reset
+first clk_core edge after rst_n falls. The sign-off's bench fails the runs
+``resets``, ``thirds`` then ``periodic`` and ``paired`` then ``pair_load``
+on that check alone (14 of 17 items at 8 lags), and at 16 lags also
+``loop`` then ``loop_gains_load`` (13 of 17). Every run in the four-state
+simulator also fails it at power-up. With that check moved to the third
+edge in a copy of the bench, all 12 runs pass at 8 lags in the four-state
+simulator, and the lock, resets and soft-reset runs pass at 16 lags. The bench must follow the interface's Chip reset
 section. Neither the whole sign-off nor the layout's own checks were run on
 the new layouts.
