@@ -112,6 +112,9 @@ after rst_n falls and release on the same edge as before.
    * - Sign-off crossings, 8 lags, routed layout
      - passed in release 2.2
      - 13 of 13, rst_n into ``u_reset_laser.stage1`` under reset/rst_n
+   * - Final netlist at 8 lags: equivalence, reset and scan simulation, ``check-laser-reset``
+     - passed in release 2.2 (no laser reset check)
+     - equivalent, 27 passed, 4,923 flops in 12 chains, 27 of 27
 
 What failed or was not run
 --------------------------
@@ -123,6 +126,7 @@ on that check alone (14 of 17 items at 8 lags), and at 16 lags also
 ``loop`` then ``loop_gains_load`` (13 of 17). Every run in the four-state
 simulator also fails it at power-up. With that check moved to the third
 edge in a copy of the bench, all 12 runs pass at 8 lags in the four-state
-simulator, and the lock, resets and soft-reset runs pass at 16 lags. The bench must follow the interface's Chip reset
-section. Neither the whole sign-off nor the layout's own checks were run on
-the new layouts.
+simulator, and the lock, resets and soft-reset runs pass at 16 lags. The
+bench must follow the interface's Chip reset section. The 16-lag layout was
+placed but not routed, and neither level had the whole sign-off or every
+own layout check.
