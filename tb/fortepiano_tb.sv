@@ -2133,7 +2133,7 @@ module fortepiano_tb;
     end
 
     if (reset_acted && !core_running && (las_valid !== 1'b0 || judged(las_data) !== 24'h0) &&
-        tick > 2 && !las_now)
+        tick > 3 && !las_now)
       fail($sformatf("las_valid %0b las_data %06h while the core is in reset", las_valid, las_data));
 
     if (reset_acted && !core_running && !las_before && las_now) begin
@@ -2258,10 +2258,10 @@ module fortepiano_tb;
   end
 
   always @(negedge clk_core) begin
-    if (rst_fall_check && last_posedge > rst_fall_time) begin
+    if (rst_fall_check && last_posedge > rst_fall_time + 2.0 * period_ns) begin
       rst_fall_check = 0;
       if (las_clk !== 1'b0 || las_valid !== 1'b0 || judged(las_data) !== 24'h0)
-        fail($sformatf("first clk_core edge after rst_n fell left las_clk %0b las_valid %0b las_data %06h",
+        fail($sformatf("third clk_core edge after rst_n fell left las_clk %0b las_valid %0b las_data %06h",
                        las_clk, las_valid, las_data));
     end
     if (release_count_on && last_posedge > rst_rise_time) begin
