@@ -1019,15 +1019,17 @@ Since 128 * 70 = 8,960, the periodic third is ambiguous at every code with
 smooth third lag 5 holds 70% of the peak, but it lies below lag 4, so the
 third is accepted at every code.
 
-An ambiguous third 1 makes the phase residual invalid, and an ambiguous
-outer third the nonlinearity residual (`Residuals and PI filters`_). The
-PI filters and CORR_PHASE then hold, and the image keeps the pairing that
-it had until the content changes. When the content stops being periodic,
-its thirds are accepted again and the loop resumes from the held
-correction, settling as after any other step. A misalignment that arose
-while the pairing was held, from a PHASE_OFFSET step for example, is
-then seen like any other step, and one beyond the capture range is a loss
-(`Capture range`_).
+An ambiguous third 1 leaves the pair without a measured phase residual,
+and an ambiguous outer third the nonlinearity residual invalid
+(`Residuals and PI filters`_). The PI filters and CORR_PHASE then hold, and
+the image keeps the pairing that it had until the content changes, except
+that the phase filter goes on with the expected residual while the loop is
+part-way through a step that it measured (`Expected residual`_). When the
+content stops being periodic, its thirds are accepted again and the loop
+resumes from the held correction, settling as after any other step. A
+misalignment that arose while the pairing was held, from a PHASE_OFFSET
+step for example, is then seen like any other step, and one beyond the
+capture range is a loss (`Capture range`_).
 
 The rule sees an alias only while two peaks of the pattern lie in the
 window. For l* from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2
@@ -1111,7 +1113,8 @@ Residuals and PI filters
 
 With the thirds' lags L0, L1, L2:
 
-* phase residual ``rp = L1 - grid_lag``, valid if third 1 is accepted;
+* phase residual ``rp = L1 - grid_lag``, valid if third 1 is accepted, or
+  the pair's expected residual where that is carried (`Expected residual`_);
 * nonlinearity residual ``rn = ((L0 + L2) >>> 1) - L1``, valid if all three
   are accepted.
 
@@ -1121,7 +1124,8 @@ when the pair's profile bank is invalid (the first pair after a reset,
 after mbist or after relock). An ambiguous third is not accepted, so it
 makes its residuals invalid too. The accepted-thirds and ambiguous-thirds
 status update on every pair whose two windows were complete while locked,
-whatever LOOP_EN. RESIDUAL updates with each valid phase residual. Each
+whatever LOOP_EN. RESIDUAL updates with each valid phase residual, a
+carried one too. Each
 filter updates once per pair on its valid residual r and holds otherwise:
 
 .. code-block:: text
@@ -1141,6 +1145,65 @@ A positive phase correction moves forward content right and reverse content
 left, which lowers the measured lag, so the positive gains above close a
 negative feedback loop. A PHASE_OFFSET written through the ring shifts both
 directions' content the same way and is cancelled by the loop.
+
+Expected residual
+~~~~~~~~~~~~~~~~~
+
+The loop filter also keeps where the lines of each pair should pair, from
+its last measurement and the phase that the chip applied since. Its anchor
+is the phase residual of the last measured pair whose third 1 was
+accepted, with that pair's applied phase and CORR_NL:
+
+.. code-block:: text
+
+   phase = CORR_PHASE applied + PHASE_OFFSET applied * 2^12   # as the pair start loads them
+
+A phase change p moves the lag by ``-64 * p / inc`` in Q8 (`Capture
+range`_), so after every pair start the loop filter carries the anchor to
+the new pair:
+
+.. code-block:: text
+
+   d        = phase - anchor_phase
+   expected = anchor_rp - sign(d) * min(floor(64 * |d| / inc), 65535)
+
+with inc as it stands on the pair start's edge. The quotient comes from a
+divider of its own, one bit a cycle, 18 cycles after the pair start.
+
+CORR_NL shifts the middle third as well (the lines part by
+``CORR_NL / 256`` pixels at the line centre), which the expected residual
+does not carry. The anchor therefore serves only while the applied CORR_NL
+lies within 256 of its value at the anchor, a third of a point at the line
+centre or less. Three measured pairs running in which third 1 fails the
+peak rules while the anchor serves and the pair is not outside drop the
+anchor, and reset clears it. Until a third 1 is accepted again, no pair
+has an expected residual.
+
+Where the anchor serves, the expected residual decides two things:
+
+* Outside. A pair with ``expected < -(LAGS*128 - 64)`` or ``expected >
+  LAGS*128 - 320`` (-960 and +704 at 8 lags, -1,984 and +1,728 at 16) has
+  its true peak more than a quarter point beyond the window, which
+  grid_lag cannot make up. No third of that pair is accepted or
+  ambiguous, whatever its sums, so the pair writes 000 into both status
+  fields, no residual is valid, and CORR_PHASE, CORR_NL and RESIDUAL hold.
+  Detailed content has side lobes in the window that pass the peak rules
+  when its main peak lies outside, so the sums alone cannot tell.
+* Carried residual. When third 1 of a measured pair is ambiguous, the
+  anchor was measured after the last change of PHASE_OFFSET, and
+  ``|expected| > 64``, the phase filter takes the expected residual as the
+  pair's phase residual and RESIDUAL shows it. Content that does not change
+  reads the same ratio in every pair, so a false ambiguous third 1
+  part-way through a step would otherwise hold the loop for good. A third 1
+  that reads ambiguous at the pairing (``|expected| <= 64``) or after a
+  PHASE_OFFSET step is still held.
+
+The loop filter knows only the phase that the chip applies. A jump that it
+does not make, in the mirror's drive delay say, leaves the expected
+residual where it was. A jump beyond the window then shows as third 1
+failing the peak rules, which drops the anchor after three pairs, or as a
+side lobe accepted near the old pairing, which moves the anchor onto it,
+and the peak rules alone decide until the pairing is restored.
 
 Update sequence
 ~~~~~~~~~~~~~~~
@@ -1164,7 +1227,7 @@ sums. After third 0 FILTER updates the two PI filters.
    :header-rows: 1
 
    * - State
-     - Cycles, release 2.1
+     - Cycles, release 2.3
      - Cycles, release 2.0
    * - SCAN, every third
      - LAGS + 1
@@ -1175,6 +1238,9 @@ sums. After third 0 FILTER updates the two PI filters.
    * - FILTER, after third 0
      - 20
      - 20
+   * - Expected residual, after every pair start
+     - 18, beside the sequence
+     - none
 
 At 24 lags a third takes 43 cycles and the last third with its filter
 update 63, far less than the 880 cycles of a third, so the update still
@@ -1220,8 +1286,8 @@ counted from the paired position, is
 
 Within half a point beyond either end (3.25 to 3.75 points below and 2.25
 to 2.75 points above at 8 lags, 7.25 to 7.75 and 6.25 to 6.75 at 16),
-acceptance depends on the pair's grid_lag. Further out the main peak is
-never accepted.
+acceptance depends on the pair's grid_lag. Further out no third is
+accepted where the loop filter has an anchor (`Expected residual`_).
 
 PHASE_OFFSET counts 2^12 phase units, and it moves the forward content one
 way on the sample grid and the reverse content the other. The two lines
@@ -1315,12 +1381,16 @@ top RESIDUAL can pass 64. The testbench checks the bound at LOOP_GAINS =
 pair 20, so it checks from pair 20 at 8 lags and pair 23 at 16. It has no
 settling check at the reset gains in either product.
 
-Outside the range every third peaks at lag 0 or LAGS-1 and none is
-accepted. From the first pair at the new value on, each measured pair
-writes 000 into the accepted-thirds field, no residual is valid, and
-CORR_PHASE, CORR_NL and RESIDUAL hold their values. The lock is not affected.
-Because the correction does not move, the loop never recovers by itself, and
-the host must re-seed PHASE_OFFSET (:doc:`integration`).
+Outside the range, more than a quarter point beyond the window, the pair's
+expected residual is outside (`Expected residual`_). From the first pair at
+the new value on, each measured pair writes 000 into both the
+accepted-thirds and the ambiguous-thirds fields, no residual is valid, and
+CORR_PHASE, CORR_NL and RESIDUAL hold their values, whatever the content
+shows in the window. This needs an anchor that serves, that is a third 1
+accepted before the step with CORR_NL still within 256 of its value then.
+The lock is not affected. Because the correction does not move, the loop
+never recovers by itself, and the host must re-seed PHASE_OFFSET
+(:doc:`integration`).
 
 Examples, at 18 kHz from a loop settled at PHASE_OFFSET = 0, with content
 that has detail in every third. Each 16-lag step is the 8-lag step moved
