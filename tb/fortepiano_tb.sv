@@ -147,6 +147,7 @@ module fortepiano_tb;
   localparam int PATTERN_PERIODIC = 5;
   localparam int PATTERN_BARS = 6;
   localparam int PATTERN_IMAGE = 7;
+  localparam int PATTERN_MIDDLE = 8;
   localparam int RAMP_PIXELS = 6;
 
   localparam int LAND_NOW = 0;
@@ -420,6 +421,13 @@ module fortepiano_tb;
         red = 8'(128 + 110.0 * $sin(6.2831853 * x / 90.0) + 15.0 * $sin(6.2831853 * x / 23.0));
         green = red;
         blue = 8'(line_id);
+      end
+      PATTERN_MIDDLE: begin
+        // The smooth content over pixels 340 to 507 alone, inside the middle third, so that the
+        // outer thirds are black and the nonlinearity filter never updates
+        red = (x >= 340 && x < 508) ? 8'(128 + 110.0 * $sin(6.2831853 * x / 90.0) + 15.0 * $sin(6.2831853 * x / 23.0)) : 8'd0;
+        green = red;
+        blue = 8'd0;
       end
       PATTERN_PERIODIC: begin
         red = 8'(128 + 100.0 * $sin(6.2831853 * x / (grating_points * CENTRE_PIXELS_PER_POINT)));
@@ -1759,6 +1767,7 @@ module fortepiano_tb;
       PATTERN_FULL_SCALE: return "full_scale";
       PATTERN_BLACK: return "black";
       PATTERN_SMOOTH: return "smooth";
+      PATTERN_MIDDLE: return "middle";
       PATTERN_PERIODIC: return $sformatf("grating:%0d", grating_points);
       PATTERN_IMAGE: return image_name;
       default: return (bar_last_percent == 100) ? $sformatf("bars:%0d:%0d", bar_count, grating_points) :
@@ -3433,10 +3442,11 @@ module fortepiano_tb;
 
     // The phase filter at its largest gains, with PHASE_OFFSET written against the
     // correction that the next pair applies, so that the content stays put and the same
-    // residual is added until the filter saturates. The sweep has moved CORR_NL by
-    // thousands, which shifts the middle third too, so the chip starts again from reset.
+    // residual is added until the filter saturates. CORR_NL shifts the middle third too, and
+    // the sweep has moved it by thousands, so the chip starts again from reset, with content in
+    // the middle third alone, which keeps the nonlinearity filter from moving.
     control_word[3] = 16'(PHASE_BASE);
-    bring_up(PATTERN_SMOOTH);
+    bring_up(PATTERN_MIDDLE);
     control_word[0][15:8] = 8'h00;
     configure(1, 1);
     wait_locked();
