@@ -147,6 +147,9 @@ fail-case-laser-skew:
 	$(call derive_case,tests/cases/laser_skew/las_valid_4ma.sed,$(CHECK_DEF),$(CASES_OUT)/laser_skew.def)
 	$(call expect_failure,laser_skew,^FAIL  slow/las_valid: ,\
 	  scripts/check_laser_skew --out $(CASES_OUT)/laser_skew $(CHECK_TIMING) $(CASES_OUT)/laser_skew.def)
+	$(call expect_failure,laser_skew_derate,^FAIL  slow/las_[a-z]+(\[[0-9]+\])?: window -[1-9][0-9]*\.[0-9]+ to ,\
+	  scripts/check_laser_skew --out $(CASES_OUT)/laser_skew_derate $(CHECK_TIMING) \
+	    --extra-sdc tests/cases/laser_skew/derate_10pct.sdc $(CHECK_DEF))
 
 fail-case-utilization:
 	$(call derive_case,tests/cases/utilization/short_core.sed,$(CHECK_DEF),$(CASES_OUT)/utilization.def)
