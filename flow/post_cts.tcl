@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 source $::env(DESIGN_DIR)/reduction_leaves.tcl
+source $::env(DESIGN_DIR)/laser_leaves.tcl
 
 estimate_parasitics -placement
 
