@@ -1,13 +1,13 @@
 # The laser pad flops and the las_clk toggle flop under one root buffer
 
 # The tree builder clusters the 26 flops of the east strip by place, so the
-# strip's north half split from the toggle flop's branch about 1.5 ns above
-# the leaves. las_clk and the data it frames then share only that much of
-# the tree, and the derate of everything below counts in their skew. We give
-# the 26 flops a balanced subtree of their own along the strip: four leaves,
-# two branches and a root in the middle, hung where the toggle flop's branch
-# was three stages above its flops. Everything above the root is then common
-# to clock and data.
+# strip's north half split from the toggle flop's branch more than 1 ns
+# above the flops. las_clk and the data it frames then share only the tree
+# above that point, and the derate of everything below counts in their
+# skew. We give the 26 flops a balanced subtree of their own along the
+# strip: four leaves, two branches and a root in the middle, hung where the
+# toggle flop's branch was three stages above its flops. Everything above
+# the root is then common to clock and data.
 global laser_buffer laser_longest_run
 set block [ord::get_db_block]
 set leaf_fanout_limit 8
