@@ -459,13 +459,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 # Tables of doc/integration.rst, from the own checks and the sign-off of one
 # run of the release: make signoff, then make handoff-notes RUN=NAME, once
-# for each level (LEVEL=...); the derivative's go into doc/tables/LEVEL
+# for each level (LEVEL=...); the derivative's go into doc/tables/LEVEL.
+# NOTES_TABLES names some of them (bond_list board_timing laser_skew power).
 HANDOFF_TABLES = $(if $(filter fortepiano,$(LEVEL)),doc/tables,doc/tables/$(LEVEL))
+NOTES_TABLES ?=
 .PHONY: handoff-notes
 handoff-notes:
 	$(if $(RUN),,$(error name the run that the figures come from, as RUN=NAME))
 	@mkdir -p $(HANDOFF_TABLES)
-	tclsh flow/handoff/notes_tables.tcl $(HANDOFF_OWN) $(HANDOFF_SIGNOFF) $(RUN) $(HANDOFF_TABLES)
+	tclsh flow/handoff/notes_tables.tcl $(HANDOFF_OWN) $(HANDOFF_SIGNOFF) $(RUN) $(HANDOFF_TABLES) $(NOTES_TABLES)
 
 # Bad cases of the read-back checks, each on a copy of a view of the last
 # make handoff, and of the match of the GDS with the sign-off's record

@@ -1,14 +1,24 @@
 # Tables of the integration notes, from the own checks' output and the
 # sign-off's report of one run
 #
-# tclsh flow/handoff/notes_tables.tcl CHECKS_DIR SIGNOFF_DIR RUN TABLES_DIR
+# tclsh flow/handoff/notes_tables.tcl CHECKS_DIR SIGNOFF_DIR RUN TABLES_DIR [TABLE ...]
 
 package require json
 
-lassign $argv checks_dir signoff_dir run tables_dir
+set tables {bond_list board_timing laser_skew power}
+set wanted [lassign $argv checks_dir signoff_dir run tables_dir]
 if {$run eq ""} {
-  puts stderr "usage: notes_tables.tcl CHECKS_DIR SIGNOFF_DIR RUN TABLES_DIR"
+  puts stderr "usage: notes_tables.tcl CHECKS_DIR SIGNOFF_DIR RUN TABLES_DIR \[[join $tables |] ...\]"
   exit 2
+}
+if {$wanted eq ""} {
+  set wanted $tables
+}
+foreach table $wanted {
+  if {$table ni $tables} {
+    puts stderr "notes_tables: no table $table, only [join $tables {, }]"
+    exit 2
+  }
 }
 
 proc read_file {file} {
@@ -65,169 +75,175 @@ proc write_table {name source text} {
 }
 
 # Bond list
-set bond_file [file join $checks_dir bond_list.csv]
-set rows {}
-foreach line [lrange [split [string trim [read_file $bond_file]] \n] 1 end] {
-  set fields [split $line ,]
-  if {[llength $fields] != 9} {
-    unparsed $bond_file $line
+if {"bond_list" in $wanted} {
+  set bond_file [file join $checks_dir bond_list.csv]
+  set rows {}
+  foreach line [lrange [split [string trim [read_file $bond_file]] \n] 1 end] {
+    set fields [split $line ,]
+    if {[llength $fields] != 9} {
+      unparsed $bond_file $line
+    }
+    lassign $fields lead side instance cell signal
+    switch -glob -- $cell {
+      - { set supply - }
+      sg13g2_IOPadVdd - sg13g2_IOPadVss { set supply "core, 1.2 V" }
+      sg13g2_IOPadIOVdd - sg13g2_IOPadIOVss { set supply "pad ring, 3.3 V" }
+      default { set supply "IOVDD, 3.3 V levels" }
+    }
+    lappend rows [list $lead $side [expr {$cell eq "-" ? "-" : $cell}] $signal $supply]
   }
-  lassign $fields lead side instance cell signal
-  switch -glob -- $cell {
-    - { set supply - }
-    sg13g2_IOPadVdd - sg13g2_IOPadVss { set supply "core, 1.2 V" }
-    sg13g2_IOPadIOVdd - sg13g2_IOPadIOVss { set supply "pad ring, 3.3 V" }
-    default { set supply "IOVDD, 3.3 V levels" }
-  }
-  lappend rows [list $lead $side [expr {$cell eq "-" ? "-" : $cell}] $signal $supply]
+  write_table bond_list.inc $bond_file \
+    [simple_table {Lead Side {Pad cell} Signal Supply} $rows]
 }
-write_table bond_list.inc $bond_file \
-  [simple_table {Lead Side {Pad cell} Signal Supply} $rows]
 
 # Board timing: the worst port of each interface and check, at each corner
-set groups {
-  {vid_data* vid_de vid_hsync vid_vsync} {vid_clk rise} "Video, launched on the rising edge"
-  {vid_data* vid_de vid_hsync vid_vsync} {vid_clk fall} "Video, launched on the falling edge"
-  {las_data* las_valid} {las_clk rise} "Laser, sampled on the rising edge"
-  {ring_in ring_load} {ring_clk rise} "Ring inputs"
-  {ring_out} {ring_clk rise} "Ring output"
-  {rst_n mir_zc mir_lock} {asynchronous} "Asynchronous inputs"
-}
-proc group_of {port clock} {
-  foreach {patterns group_clock title} $::groups {
-    foreach pattern $patterns {
-      if {[string match $pattern $port] && $clock eq $group_clock} {
-        return $title
+if {"board_timing" in $wanted} {
+  set groups {
+    {vid_data* vid_de vid_hsync vid_vsync} {vid_clk rise} "Video, launched on the rising edge"
+    {vid_data* vid_de vid_hsync vid_vsync} {vid_clk fall} "Video, launched on the falling edge"
+    {las_data* las_valid} {las_clk rise} "Laser, sampled on the rising edge"
+    {ring_in ring_load} {ring_clk rise} "Ring inputs"
+    {ring_out} {ring_clk rise} "Ring output"
+    {rst_n mir_zc mir_lock} {asynchronous} "Asynchronous inputs"
+  }
+  proc group_of {port clock} {
+    foreach {patterns group_clock title} $::groups {
+      foreach pattern $patterns {
+        if {[string match $pattern $port] && $clock eq $group_clock} {
+          return $title
+        }
+      }
+    }
+    return ""
+  }
+  set corners {slow fast}
+  set worst {}
+  foreach corner $corners {
+    set report [file join $checks_dir board_timing $corner.rpt]
+    foreach line [lrange [split [string trim [read_file $report]] \n] 3 end] {
+      if {![regexp {^(\S+)\s+(setup|hold|bound)\s+(\S+(?: rise| fall)?)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s} $line \
+          -> port check clock budget arrival required margin]} {
+        if {[regexp {^\S+\s+-\s+(constant|clock|supply)} $line]} {
+          continue
+        }
+        unparsed $report $line
+      }
+      set title [group_of $port $clock]
+      if {$title eq ""} {
+        unparsed $report $line
+      }
+
+      # The chip's own figure: for an input the latest (setup) or earliest
+      # (hold) arrival it takes, for an output the time its pin settles or
+      # first changes, each from the launching edge
+      if {$check eq "bound"} {
+        set chip -
+      } elseif {[string match las_* $port] || $port eq "ring_out"} {
+        set chip $arrival
+      } else {
+        set chip [format %.3f [expr {$required - ($arrival - $budget)}]]
+      }
+      set key [list $title $check]
+      if {![dict exists $worst $corner $key] || $margin < [lindex [dict get $worst $corner $key] 1]} {
+        dict set worst $corner $key [list $chip $margin $port $budget]
       }
     }
   }
-  return ""
-}
-set corners {slow fast}
-set worst {}
-foreach corner $corners {
-  set report [file join $checks_dir board_timing $corner.rpt]
-  foreach line [lrange [split [string trim [read_file $report]] \n] 3 end] {
-    if {![regexp {^(\S+)\s+(setup|hold|bound)\s+(\S+(?: rise| fall)?)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s} $line \
-        -> port check clock budget arrival required margin]} {
-      if {[regexp {^\S+\s+-\s+(constant|clock|supply)} $line]} {
+  set rows {}
+  foreach {patterns clock title} $groups {
+    foreach check {setup hold bound} {
+      set key [list $title $check]
+      if {![dict exists $worst slow $key]} {
         continue
       }
-      unparsed $report $line
-    }
-    set title [group_of $port $clock]
-    if {$title eq ""} {
-      unparsed $report $line
-    }
-
-    # The chip's own figure: for an input the latest (setup) or earliest
-    # (hold) arrival it takes, for an output the time its pin settles or
-    # first changes, each from the launching edge
-    if {$check eq "bound"} {
-      set chip -
-    } elseif {[string match las_* $port] || $port eq "ring_out"} {
-      set chip $arrival
-    } else {
-      set chip [format %.3f [expr {$required - ($arrival - $budget)}]]
-    }
-    set key [list $title $check]
-    if {![dict exists $worst $corner $key] || $margin < [lindex [dict get $worst $corner $key] 1]} {
-      dict set worst $corner $key [list $chip $margin $port $budget]
+      if {![dict exists $worst fast $key]} {
+        puts stderr "notes_tables: $title $check is in the slow table but not in the fast one"
+        exit 1
+      }
+      lassign [dict get $worst slow $key] slow_chip slow_margin slow_port budget
+      lassign [dict get $worst fast $key] fast_chip fast_margin fast_port
+      lappend rows [list $title [expr {$check eq "bound" ? "max delay" : $check}] $budget \
+        $slow_chip $slow_margin $slow_port $fast_chip $fast_margin $fast_port]
     }
   }
+  set timing_table [simple_table {Interface Check Budget {Chip, slow} {Margin, slow} {Worst pin, slow} \
+    {Chip, fast} {Margin, fast} {Worst pin, fast}} $rows]
+  write_table board_timing.inc [file join $checks_dir board_timing] $timing_table
 }
-set rows {}
-foreach {patterns clock title} $groups {
-  foreach check {setup hold bound} {
-    set key [list $title $check]
-    if {![dict exists $worst slow $key]} {
-      continue
-    }
-    if {![dict exists $worst fast $key]} {
-      puts stderr "notes_tables: $title $check is in the slow table but not in the fast one"
-      exit 1
-    }
-    lassign [dict get $worst slow $key] slow_chip slow_margin slow_port budget
-    lassign [dict get $worst fast $key] fast_chip fast_margin fast_port
-    lappend rows [list $title [expr {$check eq "bound" ? "max delay" : $check}] $budget \
-      $slow_chip $slow_margin $slow_port $fast_chip $fast_margin $fast_port]
-  }
-}
-set timing_table [simple_table {Interface Check Budget {Chip, slow} {Margin, slow} {Worst pin, slow} \
-  {Chip, fast} {Margin, fast} {Worst pin, fast}} $rows]
 
 # Laser data-to-clock window and skew at the pads, from the layout's own
-# check: the data's changes after las_clk's falling edge, the late and the
-# early timing each on its own, so that the common clock path cancels
-set rows {}
-foreach corner $corners {
-  set log [file join $checks_dir laser_skew $corner.log]
-  set text [read_file $log]
-  if {![regexp -line {^NOTE  \S+: largest skew ([-0-9.]+) ns over ([0-9]+) pins} $text -> skew pins]
-      || ![regexp -line {limit ([0-9.]+) ns} $text -> limit]
-      || ![regexp -line {^NOTE  \S+: las_clk at its pad ([0-9.]+) ns late and ([0-9.]+) ns early \(fall\)} $text \
-        -> clock_late clock_early]} {
-    unparsed $log "largest skew"
-  }
-  set earliest ""
-  set latest ""
-  set count 0
-  foreach line [split $text \n] {
-    if {![regexp {^(PASS|FAIL)  } $line]} {
-      continue
+# check: the data's changes after las_clk's falling edge, late data against
+# the early las_clk and early data against the late one, with the credit of
+# the clock path that both share
+if {"laser_skew" in $wanted} {
+  set rows {}
+  foreach corner {slow fast} {
+    set log [file join $checks_dir laser_skew $corner.log]
+    set text [read_file $log]
+    if {![regexp -line {^NOTE  \S+: data change from ([-+0-9.]+) to ([-+0-9.]+) ns after las_clk falls, largest skew ([0-9.]+) ns over ([0-9]+) pins, least common clock credit ([0-9.]+) ns} \
+          $text -> earliest latest skew pins credit]
+        || ![regexp -line {limit ([0-9.]+) ns} $text -> limit]
+        || ![regexp -line {^NOTE  \S+: las_clk falls at its pad ([0-9.]+) ns early and ([0-9.]+) ns late} $text \
+          -> clock_early clock_late]} {
+      unparsed $log "largest skew"
     }
-    if {![regexp {^(PASS|FAIL)  \S+: skew ([-+0-9.]+) ns late, ([-+0-9.]+) ns early, } $line -> verdict late early]} {
-      unparsed $log $line
+    set count 0
+    foreach line [split $text \n] {
+      if {![regexp {^(PASS|FAIL)  } $line]} {
+        continue
+      }
+      if {![regexp {^(PASS|FAIL)  \S+: window [-+0-9.]+ to [-+0-9.]+ ns, skew [0-9.]+ ns, } $line]} {
+        unparsed $log $line
+      }
+      incr count
     }
-    set earliest [expr {$earliest eq "" ? $early : min($earliest, $early, $late)}]
-    set latest [expr {$latest eq "" ? $late : max($latest, $late, $early)}]
-    incr count
+    if {$count != $pins} {
+      unparsed $log "$count pin lines for $pins pins"
+    }
+    set failed [regexp -all -line {^FAIL  } $text]
+    lappend rows [list $corner "$clock_early to $clock_late" "$earliest to $latest" $credit $skew $limit $pins \
+      [expr {$failed ? "$failed pins over the limit" : "met"}]]
   }
-  if {$count != $pins} {
-    unparsed $log "$count pin lines for $pins pins"
-  }
-  set failed [regexp -all -line {^FAIL  } $text]
-  lappend rows [list $corner "$clock_early to $clock_late" [format "%+.3f to %+.3f" $earliest $latest] $skew $limit $pins \
-    [expr {$failed ? "$failed pins over the limit" : "met"}]]
+  write_table laser_skew.inc [file join $checks_dir laser_skew] \
+    [simple_table {Corner {las_clk falling at its pad} {Data change after it} {Least common clock credit} {Largest skew} Limit Pins Result} $rows]
 }
-set skew_table [simple_table {Corner {las_clk falling at its pad} {Data change after it} {Largest skew} Limit Pins Result} $rows]
-write_table board_timing.inc "[file join $checks_dir board_timing] and [file join $checks_dir laser_skew]" \
-  "$timing_table\n\n$skew_table"
 
 # Power at the workload, and static IR drop per rail
-set report_file [file join $signoff_dir report.json]
-set report [json::json2dict [read_file $report_file]]
-set figures [dict get $report figures]
-set rows {}
-foreach {name label} {
-  power_mw "Whole chip" internal_power_mw "Internal" switching_power_mw "Switching" leakage_power_mw "Leakage"
-  clock_power_mw "Clock network" sequential_power_mw "Registers" combinational_power_mw "Logic"
-  macro_power_mw "SRAMs" pad_power_mw "Pads"
-} {
-  if {![dict exists $figures $name]} {
-    puts stderr "notes_tables: $report_file has no figure $name"
-    exit 1
+if {"power" in $wanted} {
+  set report_file [file join $signoff_dir report.json]
+  set report [json::json2dict [read_file $report_file]]
+  set figures [dict get $report figures]
+  set rows {}
+  foreach {name label} {
+    power_mw "Whole chip" internal_power_mw "Internal" switching_power_mw "Switching" leakage_power_mw "Leakage"
+    clock_power_mw "Clock network" sequential_power_mw "Registers" combinational_power_mw "Logic"
+    macro_power_mw "SRAMs" pad_power_mw "Pads"
+  } {
+    if {![dict exists $figures $name]} {
+      puts stderr "notes_tables: $report_file has no figure $name"
+      exit 1
+    }
+    lappend rows [list $label [format %.2f [dict get $figures $name]]]
   }
-  lappend rows [list $label [format %.2f [dict get $figures $name]]]
+  set power_table [simple_table {Part {Power (mW)}} $rows]
+  set condition ""
+  foreach item [dict get $report checks power items] {
+    if {[dict get $item name] eq "total"} {
+      set condition [dict get $item text]
+    }
+  }
+  set rows {}
+  foreach item [dict get $report checks ir items] {
+    if {![regexp {^drop/(\S+)$} [dict get $item name] -> rail]} {
+      continue
+    }
+    if {![regexp {^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+)} [dict get $item text] -> percent limit millivolts cell]} {
+      unparsed $report_file [dict get $item text]
+    }
+    lappend rows [list $rail $millivolts [format %.2f $percent] $limit $cell]
+  }
+  set drop_table [simple_table {Rail {Worst drop (mV)} {Drop (%)} {Limit (%)} {At cell}} $rows]
+  set notes [join [lmap note [dict get $report checks ir notes] {string toupper $note 0 0}] ". "]
+  write_table power.inc $report_file \
+    "The sign-off measured $condition.\n\n$power_table\n\n$drop_table\n\nFrom the drop analysis: $notes."
 }
-set power_table [simple_table {Part {Power (mW)}} $rows]
-set condition ""
-foreach item [dict get $report checks power items] {
-  if {[dict get $item name] eq "total"} {
-    set condition [dict get $item text]
-  }
-}
-set rows {}
-foreach item [dict get $report checks ir items] {
-  if {![regexp {^drop/(\S+)$} [dict get $item name] -> rail]} {
-    continue
-  }
-  if {![regexp {^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+)} [dict get $item text] -> percent limit millivolts cell]} {
-    unparsed $report_file [dict get $item text]
-  }
-  lappend rows [list $rail $millivolts [format %.2f $percent] $limit $cell]
-}
-set drop_table [simple_table {Rail {Worst drop (mV)} {Drop (%)} {Limit (%)} {At cell}} $rows]
-set notes [join [lmap note [dict get $report checks ir notes] {string toupper $note 0 0}] ". "]
-write_table power.inc $report_file \
-  "The sign-off measured $condition.\n\n$power_table\n\n$drop_table\n\nFrom the drop analysis: $notes."
