@@ -12,7 +12,7 @@ Release 2.2 is release 2.1's RTL with its layout margins restored. For
 the board its hand-off views change: each corner's Liberty comes as a max
 and a min view that carry the sign-off's on-chip variation (`Hand-off
 views`_), and the laser window and skew are given from the layout's own
-check (`Board timing`_). Pins, die, pad ring, function and registers are
+check (`Laser window and skew`_). Pins, die, pad ring, function and registers are
 those of release 2.1.
 
 Release 2.1 has the pins, die and pad ring of release 2.0, and nothing
@@ -33,15 +33,18 @@ for both. The derivative differs in its die and north and south pad pitch,
 in what the loop captures, in its scan chains and in its generated tables,
 and the sections below give its figures there.
 
-The tables of the bond list, the board timing and the power come from the
-release run. ``make handoff-notes RUN=NAME`` writes them into
-``doc/tables/`` from that run's own checks and sign-off, with the run's
-name in the first line of each file, and with ``LEVEL=fortepiano_lags16``
-into ``doc/tables/fortepiano_lags16/`` for the derivative (`Rebuilding the
-views`_). They are never edited by hand, because the next run of the
-command overwrites them. The derivative's tables come from run
-release-lags16, the release run of both levels.
-The README gives the sign-off's verdict for each release.
+The tables of the bond list, the board timing, the laser window and the
+power come from a run of both levels. ``make handoff-notes RUN=NAME``
+writes them into ``doc/tables/`` from that run's own checks and sign-off,
+with the run's name in the first line of each file, and with
+``LEVEL=fortepiano_lags16`` into ``doc/tables/fortepiano_lags16/`` for the
+derivative (`Rebuilding the views`_). ``NOTES_TABLES`` names some of them
+(bond_list, board_timing, laser_skew, power). They are never edited by
+hand, because the next run of the command overwrites them. The bond list
+and power tables come from the release run release-2.2. The board timing
+and laser tables come from run lsk2, which rebuilt both levels with the
+laser flops under their own root buffer and changed nothing else that the
+board sees. The README gives the sign-off's verdict for each release.
 
 Package and bond list
 ---------------------
@@ -123,33 +126,59 @@ The derivative is held to the same budgets, and its first layout gives:
 
 .. include:: tables/fortepiano_lags16/board_timing.inc
 
-The check fails on a pin that misses its budget at either corner, and
-``make check-laser-skew`` fails where the data-to-clock skew at the laser
-pads exceeds 1.0 ns. The second table of each level above is that
-check's result. It times las_clk and every data pin at its pad, from the
-clk_core edge at the board driver's input, and compares each pin with
-las_clk's falling edge, on which the data leave. The late timing and the early timing are compared
-each on its own, so the 5% OCV on the clock path that las_clk and the data
-share cancels, as it does in the chip. The window column
-gives the earliest and the latest data change after las_clk's falling edge
-over all 25 pins. For example, at the slow corner of the main product the
-data change from 0.329 ns to 0.009 ns before las_clk falls, against a
-driver that samples on the rising edge half a laser period (8.333 ns)
-later.
+The check fails on a pin that misses its budget at either corner.
 
-The laser window and skew must be taken from this table, never bounded
-from the Liberty views. A view has no common clock path, so a board tool
-that pairs the late arc of a data pin with the early arc of las_clk, and the
-reverse, counts the OCV of the shared path twice. From the views built on
-the layouts of run release-2.2 such a bound comes to 1.045 ns at the slow
-corner of the main product and 1.097 ns in the derivative, over the 1.0 ns
-limit that the layouts meet with the margins in the table.
+Laser window and skew
+~~~~~~~~~~~~~~~~~~~~~
 
-The flow places the las_clk toggle flop
-at its pad among the data flops, with one delay cell in front of the pad
-(``flow/laser_clock.tcl``), so that las_clk leaves the chip with the data.
-Before that (run rel6) repair had put two small buffers between the flop
-and its pad, and the skew reached 1.069 ns at the slow corner.
+The laser driver sees las_data and las_valid change around las_clk's
+falling edge, on which the chip launches them. ``make check-laser-skew``
+holds every data pin to that edge at its pad, at the slow and fast
+corners, with the same pads, loads, tree, OCV and parasitics as above. The
+latest change is the late data against the early las_clk, and the earliest
+change is the early data against the late las_clk. Only the clock path
+that the toggle flop and the pin's flop truly share is given back, as the
+timer's reconvergence credit, so the 5% OCV counts on everything below it:
+the flops, the test-mode multiplexer of las_data[11:0], the las_clk delay
+cell and both output pads into 8 pF. The skew of a pin is the larger of
+its two changes, and it must stay within 1.0 ns.
+
+.. include:: tables/laser_skew.inc
+
+The derivative gives:
+
+.. include:: tables/fortepiano_lags16/laser_skew.inc
+
+For example, at the slow corner of the main product the data change from
+0.802 ns before las_clk falls to 0.508 ns after it, against a driver that
+samples on the rising edge half a laser period (8.333 ns) later. The credit
+column is the smallest over the 25 pins.
+
+The window is wide because each of the two paths below the common point
+takes about 4.5 ns at the slow corner, most of it in the pad, and each end
+of the window carries 5% of both. The data pins without the multiplexer
+fall about 0.33 ns ahead of las_clk, which passes its delay cell, and they
+rise about 0.3 ns later than they fall. Those pins (las_data[12..23] and
+las_valid) set the early end.
+
+The flow places the las_clk toggle flop at its pad among the data flops,
+with one delay cell in front of the pad (``flow/laser_clock.tcl``), so that
+las_clk leaves the chip with the data. After the clock tree it hangs the
+toggle flop and the 25 pad flops under one root buffer in the middle of the
+east strip (``flow/laser_leaves.tcl``), so that the whole tree above that
+root is common to las_clk and the data. The tree builder alone split the
+strip more than 1 ns above the flops, and the credit of the north pins fell
+to 0.15 ns. The skew then reached 0.959 ns at the slow corner of the main
+product and 1.024 ns in the derivative, over the limit (run lsk2-base,
+release 2.2's sources rebuilt). Release 2.2 and earlier compared late data with the late
+las_clk and early with early, which cancels the OCV of the unshared paths,
+and published 0.329 and 0.393 ns. Those figures must not be used.
+
+A bound on the laser skew must not be taken from the Liberty views either.
+A view has no common clock path, so it leaves out the credit in the
+tables above and overstates the skew by that much. The views built on the
+layouts of run release-2.2 gave 1.045 ns at the slow corner of the main
+product and 1.097 ns in the derivative.
 
 The laser driver samples las_data and las_valid on the rising edge of
 las_clk, and the chip launches them on the falling edge. las_clk stops low
@@ -637,8 +666,8 @@ Points to note when using them:
   own Liberty limits (2.6 pF, 1.2 ns), which the board loads of 8 and 10 pF
   exceed. The sign-off holds those pins to the pads' delay tables instead
   (30 pF for the laser pads, 15 pF for ring_out).
-* The views must not be used to bound the laser data-to-clock skew (`Board
-  timing`_). They leave out exceptions written with ``-through`` or
+* The views must not be used to bound the laser data-to-clock skew (`Laser
+  window and skew`_), since they carry no common clock path. They leave out exceptions written with ``-through`` or
   ``-to``, and the one that matters at the board is the laser outputs' hold
   multicycle path, which a Liberty view cannot carry. A user timing the
   laser interface from the views must apply the ``set_multicycle_path

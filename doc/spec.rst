@@ -1839,9 +1839,29 @@ The SRAM read leaves about 1.2 ns for the wire to the capture flops at the
 slow corner (8.333 - 6.41 x 1.05 - 0.25 - 0.19), so the capture flops sit at
 the pins with no logic in front. The laser data may reach the pad at most
 8.333 - 7.5 - 0.25 = 0.58 ns after las_clk falls, so the 25 pad flops share
-one ungated clock branch with the toggle flop. At the slow corner the video
-input pad's falling arc (0.75 ns against 0.16 ns rising) delays vid_clk's
-falling edge, so hold at the falling-edge capture flops is worst there.
+one ungated clock branch with the toggle flop.
+
+The data-to-clock skew at the laser pads takes the late data against the
+early las_clk, and the early data against the late las_clk, so the OCV
+counts on every cell below the clock point that the two paths share. From
+its flop on, each path takes 4.2 to 4.5 ns at the slow corner (flop, delay
+cell or test-mode multiplexer, and a 30 mA pad into 8 pF), which puts about
+0.44 ns on each end of the window. Every nanosecond of clock tree below the
+shared point on each path adds 0.1 ns more, and a difference between the
+two clock arrivals shifts the window. las_clk's delay cell (0.49 ns) leaves
+the data without the multiplexer falling about 0.33 ns ahead of las_clk,
+and the pad's rising arc is about 0.3 ns slower than its falling one. With
+0.3 ns of tree on each path below a shared root, the window at those pins
+is about -0.80 to +0.50 ns. The tree builder alone split the east strip
+more than 1 ns above the flops, which took the early end to -0.96 ns at 8 lags and
+-1.02 ns at 16, so the flow hangs the toggle flop and the 25 pad flops
+under one root buffer of their own. Shortening the delay cell would centre
+the window, but it takes the same amount from the outputs' setup margin
+(0.22 to 0.29 ns at the slow corner), so it stays.
+
+At the slow corner the video input pad's falling arc (0.75 ns against
+0.16 ns rising) delays vid_clk's falling edge, so hold at the falling-edge
+capture flops is worst there.
 
 Flat timing
 ~~~~~~~~~~~

@@ -43,6 +43,24 @@ in [runs/runs.csv](runs/runs.csv) and the other records in
 [runs/](runs/). Commits after f7870b5 change records, documents and CI
 only (d5d9a40 runs the derivative's bench beside the 8-lag flow steps).
 
+## After release 2.2: laser skew with on-chip variation
+
+The laser data-to-clock skew was measured wrongly up to release 2.2. The
+check compared the late data with the late las_clk and the early with the
+early, so the 5% OCV of the flops, the delay cell, the test-mode
+multiplexer and both pads cancelled, and it read 0.329 ns at 8 lags and
+0.393 ns at 16. `make check-laser-skew` now takes the late data against
+the early las_clk and the reverse, with only the credit of the clock path
+that both share. On release 2.2's layouts that reads 0.959 ns at 8 lags
+and 1.024 ns at 16 at the slow corner, so the derivative of release 2.2
+misses the 1.0 ns limit. The tree builder had split the laser pad flops
+from the toggle flop more than 1 ns above the flops. The flow now hangs the
+toggle flop and the 25 pad flops under one root buffer of their own
+(`flow/laser_leaves.tcl`), and run `lsk2` measured 0.802 ns at 8 lags and
+0.754 ns at 16 with every setup, hold, clock and electrical check met
+([runs/2026-12-27-laser-skew.rst](runs/2026-12-27-laser-skew.rst)). The
+integration notes give the new window.
+
 ## What changed from release 2.1
 
 * mbist's 20 reduction flops (any_one and all_one of each SRAM) are now
@@ -80,8 +98,9 @@ only (d5d9a40 runs the derivative's bench beside the 8-lag flow steps).
 * The integration notes give the laser data-to-clock window and skew at
   each corner from the layout's own check, and say that the views must not
   be used to bound that skew: with no common clock path, a bound from the
-  views comes to 1.045 ns at the slow corner against the layout's 0.329 ns
-  (run `release-2.2`, 8 lags).
+  views comes to 1.045 ns at the slow corner (run `release-2.2`, 8 lags).
+  The layout's figure of 0.329 ns in 2.2 cancelled the OCV and is
+  withdrawn (see above).
 * Each gating-proof bad case now ends with a counterexample on its gated
   unit, synthesized alone and compared with its copy with the gates held
   open, from its reset with the inputs free and from a common state
@@ -249,7 +268,7 @@ given where they moved.
 | Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone | sign-off |
 | Hand-off Liberty views against the layout with OCV | max view not below the late timing, min view not above the early, 5 ps allowance | 64 of 64 at each corner (2.1's views were up to 0.38 ns optimistic) | own check in `make handoff` |
 | Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.135 ns slow, 0.087 typical, 0.062 fast, over 7,377 pins, 5,308 of them behind the 47 gates | own check |
-| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.329 ns slow, 0.270 ns fast (2.1: 0.421, 0.284) | own check |
+| Laser data-to-clock skew at the pads | at most 1.0 ns, both corners | 0.802 ns slow, 0.470 ns fast in run `lsk2`, late against early with the common-path credit only (2.2's layout: 0.959 ns slow, 0.503 ns fast) | own check |
 | Board timing with pads and loads | every budget met, both corners | met; worst video hold margin 0.541 ns slow, 0.780 ns fast | own check |
 | mbist reduction ends (design review P5) | on their SRAM's clock leaf, off every clock gate, setup met | 20 of 20 on the leaf (2.1: 0 of 20); worst +0.180 ns (all_one[7]) | own record (`make reduction-paths`) |
 | Scan shift through every chain | every chain | 12 chains, 4,923 flops | own check |
@@ -291,7 +310,7 @@ f7870b5), which built and signed off both levels
 | Core power on the workload | recorded, no target | 20.87 mW (40.53 mW with the pads; 2.1: 21.09 mW) | sign-off power ([record](runs/2026-12-26-power-2.2-lags16.rst)) |
 | Static IR drop | at most 3% per rail | 0.26% (3.1 mV) | sign-off ir |
 | DRC, LVS, equivalence, RTL check | pass | 0, pass, pass, pass (445 of 19,826 compare points on random cycles) | sign-off drc, lvs, equiv, rtl |
-| Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass (6,075 flops in 12 chains; clock-path slew 0.136 ns slow; laser skew at most 0.393 ns) | `make layout-checks LEVEL=fortepiano_lags16` |
+| Own checks: scan (12 chains), four-state reset, laser skew, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass in release 2.2 (6,075 flops in 12 chains; clock-path slew 0.136 ns slow) but for the laser skew as now measured, 1.024 ns slow on 2.2's layout; 0.754 ns slow and 0.505 ns fast in run `lsk2` | `make layout-checks LEVEL=fortepiano_lags16` |
 | Release bars (`signoff run --release`) | nothing open | SIGNOFF FAIL on the top-layer item alone, as at 8 lags | sign-off |
 | Hand-off Liberty views against the layout with OCV | as at 8 lags | 64 of 64 at each corner | own check in `make handoff-level LEVEL=fortepiano_lags16` |
 | Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | proved, 16 gates on the chip and on their seven units, three bad cases with counterexamples; 20 of 20 on the leaf, worst +0.153 ns; 1,200 of 1,200 | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
@@ -438,8 +457,9 @@ These were found by the bench, trial runs or reasoning, and are not fixed:
   toggle flop, which is a generated clock's source path.
 * The hand-off Liberty views have no common clock path, so a bound of the
   laser data-to-clock skew taken from them (1.045 ns at the slow corner,
-  1.097 ns in the derivative) overstates what the layout's own check
-  measures (0.329 and 0.393 ns), and they
+  1.097 ns in the derivative, on 2.2's layouts) lacks the common-path
+  credit that the layout's own check gives (0.28 ns or more at the slow
+  corner in run `lsk2`), and they
   leave out the exceptions given with -through or -to. The integration
   notes give the skew from the layout and name the exceptions. The views'
   input checks, minimum period and pulse width are the writer's, with the
