@@ -109,16 +109,24 @@ lsk2-base's laser setup, clock slew and utilization are release 2.2's
 (runs/2026-12-26-release-2.2.rst), from the same layouts. Setup at lsk2 is
 an SRAM read into mbist's all_one[7] at 8 lags and all_one[0] at 16, as in
 2.2, and moved with the placement, not with the laser flops. Every
-slack, electrical and clocks item passed at both levels, and the clock
-slew, board timing, floorplan and utilization checks passed on both
-layouts. The laser flops arrive within 0.14 ns of clk_core's mean at the
-slow corner.
+slack, electrical and clocks item passed at both levels. The laser flops
+arrive within 0.14 ns of clk_core's mean at the slow corner.
+
+``make equivalence`` and ``make layout-checks`` then ran on both lsk2
+layouts with the sign-off's parasitics of lsk2. The final netlists are
+equivalent to the RTL, the scan shift passes all 12 chains at both levels,
+the four-state reset knows all 27 outputs, and every own check passed. The
+comment change of commit 7bb5a2f made these targets rebuild the layout from
+the clock tree on, and the DEFs came out byte for byte the same. With the
+metal fill extracted, setup is +0.143 ns at 8 lags and +0.092 ns at 16
+(release 2.2: +0.153 and +0.132 ns), the latter at a correlator lag sum
+(lag_sum[4][31]) that the laser flops do not reach.
 
 Bad cases
 ---------
 
-``make fail-case-laser-skew`` on lsk2's 8-lag layout failed on both
-cases. las_valid_4ma.sed drives las_valid from a 4 mA pad::
+``make fail-case-laser-skew`` failed on both cases at both levels. On
+the 8-lag layout, las_valid_4ma.sed drives las_valid from a 4 mA pad::
 
    FAIL  slow/las_valid: window +2.571 to +4.077 ns, skew 4.077 ns, limit 1.0 ns (common clock credit 0.294 ns)
 
@@ -127,12 +135,14 @@ derate_10pct.sdc doubles the derates. The old measurement passed it at
 
    FAIL  slow/las_data[21]: window -1.269 to +0.974 ns, skew 1.269 ns, limit 1.0 ns (common clock credit 0.533 ns)
 
+At 16 lags the 4 mA pad reads +2.621 to +4.049 ns at las_valid, and the
+doubled derates fail all 25 pins again, up to 1.048 ns.
+
 Not run
 -------
 
-On lsk2 only the sign-off's slack, electrical and clocks groups and the
-own laser skew, board timing, clock-path slew, floorplan and utilization
-checks were run. The whole sign-off, equivalence, the scan and reset
-simulations, fill timing, the reduction paths, the hand-off views and CI
-were not. The bad cases were run at 8 lags only. The lsk2-base figures come
-from new builds of commit 03c83e5, not from the release run itself.
+On lsk2 the sign-off ran only its slack, electrical and clocks groups, so
+its bench, power, IR drop, DRC, LVS, antenna and record checks were not
+run on these layouts. The reduction paths, the hand-off views, their read
+back and CI were not run either. The lsk2-base figures come from new
+builds of commit 03c83e5, not from the release run itself.

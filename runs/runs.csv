@@ -66,4 +66,4 @@ l22-d,6669509,"both levels to GDS; equivalence; sign-off slack clocks electrical
 release-2.2,f7870b5,make signoff from a clean checkout: both levels to GDS with seal ring and fill,0.180,0,0.084,,0,689075,"release 2.2 at 8 lags: SIGNOFF OPEN with only the top-layer row (tool); every own check passes; record 19 of 19 against l22-final; DEF byte-identical to l22-final, netlist to release-2.1; reduction flops 20 of 20 on their SRAM leaf; core 19.802 mW; 56.85%. Derivative at 16 lags in the same run: SIGNOFF OPEN with only the top-layer row; record 18 of 18; setup +0.153 ns; hold +0.093 ns; core 20.868 mW; 56.59%. --release: SIGNOFF FAIL on the top-layer item alone"
 lsk2-base,03c83e5,"final GDS of both levels; sign-off slack electrical; laser skew late against early",0.180,0,0.084,,,689075,"release 2.2's flow rebuilt (8-lag DEF equal to another build of the commit): laser skew with the common-path credit only 0.959 ns slow at 8 lags (las_data[14], credit 0.166 ns) and 1.024 ns at 16 (las_data[21], four pins over 1.0 ns), where the same-edge check read 0.329 and 0.393 ns; 16 lags setup +0.153 ns, hold +0.093 ns"
 lsk2-a,e95141f,"final GDS at 8 lags; sign-off slack electrical clocks; laser skew; clock slew",0.192,0,0.088,,,,"draft of flow/laser_leaves.tcl, not committed: one sg13g2_buf_16 root driving four leaves over a 1.5 mm run; laser skew 0.783 ns slow, 0.476 ns fast; the clock-path slew step put two sg13g2_buf_16 in series behind the root on the placement's estimate and stopped at its round limit"
-lsk2,1d2cbc3,"final GDS of both levels; sign-off slack electrical clocks; laser skew, board timing, clock slew, floorplan, utilization; laser skew bad cases at 8 lags",0.162,0,0.089,,,690352,"laser flops under their own root, two branches and four leaves: laser skew 0.802 ns slow, 0.470 ns fast at 8 lags (credit 0.294 ns) and 0.754, 0.505 ns at 16 (credit 0.280 ns); laser setup margin 0.287 and 0.216 ns; 16 lags setup +0.136 ns, hold +0.088 ns, 901107 um2; 56.9% and 56.6% routed"
+lsk2,1d2cbc3,"final GDS of both levels; sign-off slack electrical clocks; equivalence; every own check (make layout-checks); laser skew bad cases",0.162,0,0.089,,,690352,"laser flops under their own root, two branches and four leaves: laser skew 0.802 ns slow, 0.470 ns fast at 8 lags (credit 0.294 ns) and 0.754, 0.505 ns at 16 (credit 0.280 ns); laser setup margin 0.287 and 0.216 ns; 16 lags setup +0.136 ns, hold +0.088 ns, 901107 um2; 56.9% and 56.6% routed; fill timing +0.143 and +0.092 ns with fill"

@@ -30,9 +30,11 @@ rebuilt on their frozen outlines and signed off together. Neither is
 **signed off**: each sign-off (`signoff/fortepiano.toml`,
 `signoff/fortepiano_lags16.toml`) ends at SIGNOFF OPEN, with every check
 passed but the one item that the command cannot judge on a pad-ring chip
-(the top layer of signal nets, see below), and every own check passes on
-each layout. Under the release bars (`signoff run --release`) the
-top-layer item fails and the verdict is SIGNOFF FAIL.
+(the top layer of signal nets, see below), and every own check passed on
+each layout as the checks stood then. The laser skew check has since been
+corrected, and the derivative of 2.2 fails it (next section). Under the
+release bars (`signoff run --release`) the top-layer item fails and the
+verdict is SIGNOFF FAIL.
 
 The figures below come from run `release-2.2`: `make signoff` from a clean
 checkout of commit f7870b5, which built and signed off both levels,
@@ -40,8 +42,10 @@ recorded in [runs/2026-12-26-release-2.2.rst](runs/2026-12-26-release-2.2.rst).
 Its record check compared the figures of run `l22-final` (the same
 sources) in runs/signoff.csv. The sign-off's main figures of each run are
 in [runs/runs.csv](runs/runs.csv) and the other records in
-[runs/](runs/). Commits after f7870b5 change records, documents and CI
-only (d5d9a40 runs the derivative's bench beside the 8-lag flow steps).
+[runs/](runs/). Commits after f7870b5 up to 03c83e5 change records,
+documents and CI only (d5d9a40 runs the derivative's bench beside the
+8-lag flow steps). Later commits change the laser skew check and the clock
+tree of the laser flops.
 
 ## After release 2.2: laser skew with on-chip variation
 
@@ -57,8 +61,8 @@ misses the 1.0 ns limit. The tree builder had split the laser pad flops
 from the toggle flop more than 1 ns above the flops. The flow now hangs the
 toggle flop and the 25 pad flops under one root buffer of their own
 (`flow/laser_leaves.tcl`), and run `lsk2` measured 0.802 ns at 8 lags and
-0.754 ns at 16 with every setup, hold, clock and electrical check met
-([runs/2026-12-27-laser-skew.rst](runs/2026-12-27-laser-skew.rst)). The
+0.754 ns at 16, with the sign-off's setup, hold, clock and electrical
+checks and every own check passed ([runs/2026-12-27-laser-skew.rst](runs/2026-12-27-laser-skew.rst)). The
 integration notes give the new window.
 
 ## What changed from release 2.1
