@@ -115,7 +115,9 @@ arrive within 0.14 ns of clk_core's mean at the slow corner.
 ``make equivalence`` and ``make layout-checks`` then ran on both lsk2
 layouts with the sign-off's parasitics of lsk2. The final netlists are
 equivalent to the RTL, the scan shift passes all 12 chains at both levels,
-the four-state reset knows all 27 outputs, and every own check passed. The
+the four-state reset knows all 27 outputs, and every own check passed.
+``make reduction-paths`` finds the 20 mbist flops on their SRAM's leaf at
+both levels. The
 comment change of commit 7bb5a2f made these targets rebuild the layout from
 the clock tree on, and the DEFs came out byte for byte the same. With the
 metal fill extracted, setup is +0.143 ns at 8 lags and +0.092 ns at 16
@@ -143,6 +145,6 @@ Not run
 
 On lsk2 the sign-off ran only its slack, electrical and clocks groups, so
 its bench, power, IR drop, DRC, LVS, antenna and record checks were not
-run on these layouts. The reduction paths, the hand-off views, their read
-back and CI were not run either. The lsk2-base figures come from new
+run on these layouts. The hand-off views, their read-back and CI were not
+run either. The lsk2-base figures come from new
 builds of commit 03c83e5, not from the release run itself.
