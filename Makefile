@@ -100,7 +100,7 @@ $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/laser_clock.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,tools/repair_parts.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/reset_tree.tcl flow/split_evenly.tcl flow/reset_nets.tcl flow/post_cts.tcl flow/reduction_leaves.tcl flow/corner_slack.tcl,do-4_cts))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/reset_tree.tcl flow/split_evenly.tcl flow/reset_nets.tcl flow/post_cts.tcl flow/reduction_leaves.tcl flow/laser_leaves.tcl flow/corner_slack.tcl,do-4_cts))
 $(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/antennas.tcl flow/macro_ties.tcl flow/split_evenly.tcl flow/reset_nets.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,flow/fill_cells.tcl))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
@@ -459,13 +459,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 # Tables of doc/integration.rst, from the own checks and the sign-off of one
 # run of the release: make signoff, then make handoff-notes RUN=NAME, once
-# for each level (LEVEL=...); the derivative's go into doc/tables/LEVEL
+# for each level (LEVEL=...); the derivative's go into doc/tables/LEVEL.
+# NOTES_TABLES names some of them (bond_list board_timing laser_skew power).
 HANDOFF_TABLES = $(if $(filter fortepiano,$(LEVEL)),doc/tables,doc/tables/$(LEVEL))
+NOTES_TABLES ?=
 .PHONY: handoff-notes
 handoff-notes:
 	$(if $(RUN),,$(error name the run that the figures come from, as RUN=NAME))
 	@mkdir -p $(HANDOFF_TABLES)
-	tclsh flow/handoff/notes_tables.tcl $(HANDOFF_OWN) $(HANDOFF_SIGNOFF) $(RUN) $(HANDOFF_TABLES)
+	tclsh flow/handoff/notes_tables.tcl $(HANDOFF_OWN) $(HANDOFF_SIGNOFF) $(RUN) $(HANDOFF_TABLES) $(NOTES_TABLES)
 
 # Bad cases of the read-back checks, each on a copy of a view of the last
 # make handoff, and of the match of the GDS with the sign-off's record
