@@ -79,8 +79,8 @@ foreach iterm [$pad_net getITerms] {
 # One delay cell on purpose before the pad. Without it las_clk leaves about
 # 0.3 ns ahead of the data at the slow corner, since the data cross the test
 # mux on their way, and the laser outputs keep only 0.04 ns of their setup
-# budget. With it run lsk measured a skew of 0.37 ns at the slow corner
-# (the specification allows 1.0 ns) and 0.17 ns of setup margin.
+# budget. The skew against the 1.0 ns limit is measured late against early
+# by make check-laser-skew.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
 set delay_cell [odb::dbInst_create $block $delay_master las_clk_delay]
 set delay_net [odb::dbNet_create $block las_clk_pad]
