@@ -27,8 +27,6 @@ class fortepiano_correlator_model;
   bit          anchor_known;
   bit          anchor_measured;
   longint      anchor_phase;
-  int          anchor_nl;
-  int          nl_now;
   int          anchor_residual;
   int          miss_count;
   longint      phase_now;
@@ -58,8 +56,6 @@ class fortepiano_correlator_model;
     anchor_known = 0;
     anchor_measured = 0;
     anchor_phase = 0;
-    anchor_nl = 0;
-    nl_now = 0;
     anchor_residual = 0;
     miss_count = 0;
     phase_now = 0;
@@ -69,70 +65,26 @@ class fortepiano_correlator_model;
 
   // At each pair start, with the phase applied to the pair and inc as they stand
   // in the pair start's cycle
-  function void start_pair(logic [27:0] corr_applied, logic [15:0] offset, logic [15:0] nl_applied,
-                           logic [31:0] inc);
+  function void start_pair(logic [27:0] corr_applied, logic [15:0] offset, logic [31:0] inc);
     longint moved;
     longint size;
+    longint dividend;
     longint quotient;
     phase_now = longint'($signed(corr_applied)) + longint'($signed(offset)) * 4096;
-    nl_now = int'($signed(nl_applied));
     if (offset != offset_last)
       anchor_measured = 0;
     offset_last = offset;
     moved = phase_now - anchor_phase;
     size = (moved < 0) ? -moved : moved;
-    quotient = (size * 64) / longint'(inc[19:0]);
-    if (quotient > 65535)
-      quotient = 65535;
+    dividend = (size >= (64'sd1 <<< 28)) ? (64'sd1 <<< 21) - 1 : size >>> 7;
+    quotient = (dividend <<< 13) / longint'(inc[19:0]);
+    if (quotient > 8191)
+      quotient = 8191;
     expected = anchor_residual - int'((moved < 0) ? -quotient : quotient);
   endfunction
 
-  // The anchor serves while the applied CORR_NL stays within 256 of its value there
-  function bit anchor_fresh();
-    return anchor_known && nl_now - anchor_nl <= 256 && nl_now - anchor_nl >= -256;
-  endfunction
-
   function bit expect_outside();
-    return anchor_fresh() && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
-  endfunction
-
-  // Samples taken while not locked are lost, so their window cannot be used
-  function void add_sample(logic [23:0] rgb, bit forward, bit first, bit last, bit lock);
-    int n;
-    int point;
-
-    if (first) begin
-      window_forward = forward;
-      window_ok = 1;
-      window_taken = 0;
-      if (forward)
-        forward_valid = 0;
-      else
-        reverse_complete = 0;
-    end
-    if (!lock) begin
-      window_ok = 0;
-    end else begin
-      if (window_taken < WINDOW_SAMPLES)
-        window_luma[window_taken] = luma(rgb);
-      window_taken++;
-      if (window_taken == WINDOW_SAMPLES && window_ok) begin
-        for (n = 0; n < POINTS; n++) begin
-          point = gradient_point(window_luma, n, window_forward);
-          if (window_forward)
-            forward_points[n] = point;
-          else
-            reverse_points[POINTS - 1 - n] = point;
-        end
-      end
-    end
-
-    if (last) begin
-      if (window_forward)
-        forward_valid = window_ok && window_taken == WINDOW_SAMPLES;
-      else
-        reverse_complete = window_ok && window_taken == WINDOW_SAMPLES;
-    end
+    return anchor_known && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
   endfunction
 
   function pair_result_t finish_pair(int grid, bit grid_valid, bit lock_fell, bit loop_en,
@@ -183,7 +135,7 @@ class fortepiano_correlator_model;
 
     // Residuals and filters. An ambiguous third 1 lets the phase filter take the
     // expected residual while that comes from a measurement and lies beyond +-64.
-    carried = r.measured && anchor_fresh() && anchor_measured && !expect_outside() && r.ambiguous[1] && (expected > 64 || expected < -64);
+    carried = r.measured && anchor_measured && !expect_outside() && r.ambiguous[1] && (expected > 64 || expected < -64);
     if (!r.accepted[1])
       r.rp = expected;
     r.rp_valid = r.measured && loop_en && (r.accepted[1] || carried);
@@ -197,12 +149,11 @@ class fortepiano_correlator_model;
     if (r.measured) begin
       if (r.accepted[1]) begin
         anchor_phase = phase_now;
-        anchor_nl = nl_now;
         anchor_residual = r.lag[1] - grid;
         anchor_known = 1;
         anchor_measured = 1;
         miss_count = 0;
-      end else if (r.ambiguous[1] || !anchor_fresh() || expect_outside()) begin
+      end else if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
         miss_count = 0;
       end else if (miss_count == 2) begin
         anchor_known = 0;

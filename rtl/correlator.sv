@@ -159,21 +159,20 @@ module correlator #(
   end
 
   // Gradient points
-  // A point is the sum of four luminances after its centre minus the four
-  // before it, so each point spans eight samples and its neighbours overlap it
-  // by half. A narrow feature then moves a point's weight to its neighbour as the
-  // line shifts, instead of flipping its sign, which kept the lag sums of thin
-  // strokes from peaking where the lines pair. Point n is complete with sample
-  // 4n+5, and point 329 at the window's last sample, with no samples after it.
-  // The half sums of two luminances lie within 130,560, so a point's sum lies
-  // within +-261,120 and the floor shift by three leaves it within +-32,640.
-  logic [16:0]        half_first;
-  logic [16:0]        half_sum;
-  logic [16:0]        half [3];
+  // Point n is the sum of the four luminances after its centre minus the four
+  // before it, so it spans eight samples and overlaps each neighbour by half. A
+  // narrow feature then moves its weight to the next point as the line shifts,
+  // instead of changing the sign of one point. With group sums taken over
+  // samples 4m-2 to 4m+1, point n is group n+1 minus group n, complete with
+  // sample 4n+5. The first group and the last one are cut short by the window,
+  // so point 329 comes with the last sample. A group sum lies within 261,120,
+  // and the floor shift by three leaves a point within +-32,640.
+  logic [17:0]        group_sum;
+  logic [17:0]        group_next;
+  logic [17:0]        group_last;
   logic               last_sample;
+  logic               group_end;
   logic               point_due;
-  logic signed [18:0] right_sum;
-  logic signed [18:0] left_sum;
   logic signed [18:0] rising;
   logic signed [18:0] oriented;
   logic               point_valid;
@@ -182,12 +181,11 @@ module correlator #(
   logic               point_forward;
   logic               point_clk;
 
-  assign half_sum = half_first + {1'b0, y_luma};
   assign last_sample = y_index == 11'(WINDOW_SAMPLES - 1);
-  assign point_due = y_index[0] & ((~y_index[1] & (y_index >= 11'd5)) | last_sample);
-  assign right_sum = last_sample ? 19'(half_sum) : 19'(half_sum) + 19'(half[0]);
-  assign left_sum = last_sample ? 19'(half[0]) + 19'(half[1]) : 19'(half[1]) + 19'(half[2]);
-  assign rising = right_sum - left_sum;
+  assign group_next = (y_index[1:0] == 2'd2 || y_index == 11'd0) ? 18'(y_luma) : group_sum + 18'(y_luma);
+  assign group_end = y_index[1:0] == 2'd1 || last_sample;
+  assign point_due = group_end && y_index != 11'd1;
+  assign rising = $signed({1'b0, group_next}) - $signed({1'b0, group_last});
   assign oriented = y_dir ? rising : -rising;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,25 +205,15 @@ module correlator #(
 
   always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_first <= '0;
-      half[0] <= '0;
-      half[1] <= '0;
-      half[2] <= '0;
+      group_sum <= '0;
+      group_last <= '0;
       point_value <= '0;
       point_index <= '0;
       point_forward <= 1'b0;
     end else if (y_take) begin
-      if (y_index == 11'd0) begin
-        half[0] <= '0;
-        half[1] <= '0;
-        half[2] <= '0;
-      end else if (y_index[0]) begin
-        half[0] <= half_sum;
-        half[1] <= half[0];
-        half[2] <= half[1];
-      end
-      if (!y_index[0]) begin
-        half_first <= {1'b0, y_luma};
+      group_sum <= group_next;
+      if (group_end) begin
+        group_last <= group_next;
       end
       if (point_due) begin
         point_value <= 16'(oriented >>> 3);
@@ -627,7 +615,7 @@ module correlator #(
   a_input_current: assert property (@(posedge clk) disable iff (in_reset) in_valid |-> {in_rgb, in_dir, in_first, in_last, in_lock} == $past({smp_rgb, smp_dir, smp_first, smp_last, smp_lock}));
   a_luma_phase: assert property (@(posedge clk) disable iff (in_reset) !window_step |=> $stable({window_open, sample_count, y_luma, y_index, y_dir}));
   a_luma_current: assert property (@(posedge clk) disable iff (in_reset) y_take |-> {y_luma, y_index, y_dir} == $past({luma_sum, sample_index, in_dir}));
-  a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({half_first, half[0], half[1], half[2], point_value, point_index, point_forward}));
+  a_point_phase: assert property (@(posedge clk) disable iff (in_reset) !y_take |=> $stable({group_sum, group_last, point_value, point_index, point_forward}));
   a_point_current: assert property (@(posedge clk) disable iff (in_reset) point_valid |-> {point_value, point_forward} == $past({16'(oriented >>> 3), y_dir}));
   a_even_phase: assert property (@(posedge clk) disable iff (in_reset) !even_load |=> $stable(even_value));
   a_fetch_phase: assert property (@(posedge clk) disable iff (in_reset) !fetch_active |=> $stable({fetch_index, fetch_credit, fetch_step, mem_addr}));

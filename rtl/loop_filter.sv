@@ -8,9 +8,9 @@
 // pair, the residuals update the phase and nonlinearity PI filters in turn
 // through one shared shifter, adder and saturator. The sequence never depends
 // on the data, so the lag sums of a pair that is not measured steer nothing.
-// After each pair start a second divider carries the residual of the last
+// At each pair start the same divider first carries the residual of the last
 // accepted third 1 to the new pair by the phase applied since, which tells us
-// whether the true peak can lie in the window at all.
+// whether the pair's true peak can lie in the window at all.
 // The sequencer and datapath run on a clock gated off while the state is IDLE
 // and no third is done, and the pair conditions stay on the free clock.
 
@@ -38,7 +38,7 @@ module loop_filter #(
   input  logic        locked,
   input  logic [27:0] applied_corr,
   input  logic [15:0] applied_offset,
-  input  logic [15:0] applied_nl,
+  input  logic        offset_stepped,
   input  logic [19:0] inc,
 
   input  logic        loop_en,
@@ -62,11 +62,16 @@ module loop_filter #(
   localparam logic [4:0] FRACTION_LOAD = 5'(FRACTION_STEP);
   localparam logic [4:0] DIVIDE_END = 5'(FRACTION_STEP + DIVIDE_STEPS + 1);
 
-  typedef enum logic [1:0] {
+  // PREDICT divides for 13 quotient bits in steps 1 to 13
+  localparam int PREDICT_STEPS = 13;
+  localparam logic [4:0] PREDICT_END = 5'(PREDICT_STEPS + 1);
+
+  typedef enum logic [2:0] {
     IDLE,
     SCAN,
     DIVIDE,
-    FILTER
+    FILTER,
+    PREDICT
   } state_t;
 
   state_t     state;
@@ -136,12 +141,15 @@ module loop_filter #(
   assign divide_done = state == DIVIDE && step == DIVIDE_END;
   assign filter_done = state == FILTER && step == 5'd19;
 
+  logic predict_done;
+
+  assign predict_done = state == PREDICT && step == PREDICT_END;
+
   // Datapath clock
   logic datapath_enable;
   logic datapath_clk;
-  logic predicting;
 
-  assign datapath_enable = state != IDLE || third_done || pair_start || predicting;
+  assign datapath_enable = state != IDLE || third_done || pair_start;
 
   clock_gate u_gate_datapath (
     .clk(clk),
@@ -149,103 +157,6 @@ module loop_filter #(
     .scan_en(scan_en),
     .gclk(datapath_clk)
   );
-
-  // Expected residual
-  // The residual of the last accepted third 1 is kept with the phase applied to
-  // its pair, corrections and PHASE_OFFSET alike. A phase p moves the lag by
-  // -64 * p / inc in Q8, so after every pair start we carry the residual to the
-  // new pair:
-  //   expected = anchor_residual - 64 * (phase_now - anchor_phase) / inc
-  // The quotient is found one bit a cycle, saturating at 65,535, long before the
-  // first third of the pair is decided.
-  localparam int PREDICT_END = 17;
-
-  logic [4:0]         predict_step;
-  logic signed [28:0] phase_sum;
-  logic signed [28:0] phase_now;
-  logic [15:0]        offset_last;
-  logic signed [15:0] nl_now;
-  logic signed [15:0] anchor_nl;
-  logic signed [16:0] nl_moved;
-  logic               anchor_fresh;
-  logic [19:0]        inc_copy;
-  logic signed [28:0] anchor_phase;
-  logic signed [15:0] anchor_residual;
-  logic               anchor_known;
-  logic               anchor_measured;
-  logic [1:0]         miss_count;
-  logic signed [29:0] phase_moved;
-  logic [29:0]        moved_size;
-  logic               moved_back;
-  logic [20:0]        predict_shifted;
-  logic [20:0]        predict_trial;
-  logic [19:0]        predict_rem;
-  logic [15:0]        predict_quotient;
-  logic               predict_full;
-  logic signed [17:0] expected;
-
-  assign phase_sum = 29'($signed(applied_corr)) + $signed({applied_offset[15], applied_offset, 12'd0});
-  assign phase_moved = 30'(phase_now) - 30'(anchor_phase);
-  assign moved_back = phase_moved[29];
-  assign moved_size = moved_back ? 30'(-phase_moved) : phase_moved;
-  assign predict_shifted = {predict_rem, (predict_step >= 5'd11) ? 1'b0 : moved_size[5'd10 - predict_step]};
-  assign predict_trial = predict_shifted - {1'b0, inc_copy};
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      predicting <= 1'b0;
-      predict_step <= '0;
-      phase_now <= '0;
-      nl_now <= '0;
-      offset_last <= '0;
-      inc_copy <= '0;
-      predict_rem <= '0;
-      predict_quotient <= '0;
-      predict_full <= 1'b0;
-      expected <= '0;
-    end else if (pair_start) begin
-      predicting <= 1'b1;
-      predict_step <= '0;
-      phase_now <= phase_sum;
-      nl_now <= applied_nl;
-      offset_last <= applied_offset;
-      inc_copy <= inc;
-    end else if (predicting) begin
-      if (predict_step == 5'd0) begin
-        predict_rem <= moved_size[29:10];
-        predict_full <= {1'b0, moved_size[29:10]} >= {1'b0, inc_copy};
-        predict_quotient <= '0;
-      end else if (predict_step < 5'(PREDICT_END)) begin
-        if (!predict_trial[20]) begin
-          predict_rem <= predict_trial[19:0];
-        end else begin
-          predict_rem <= predict_shifted[19:0];
-        end
-        predict_quotient <= {predict_quotient[14:0], ~predict_trial[20]};
-      end else begin
-        predicting <= 1'b0;
-        expected <= 18'(anchor_residual) - (moved_back ? -18'(predict_full ? 16'hffff : predict_quotient)
-                                                        : 18'(predict_full ? 16'hffff : predict_quotient));
-      end
-      predict_step <= predict_step + 5'd1;
-    end
-  end
-
-  // A pair whose expected lag lies more than a quarter point beyond the window
-  // has its true peak outside it, so no third of it is accepted or ambiguous
-  localparam logic signed [17:0] EXPECT_LOW = -18'(LAGS * 128 - 64);
-  localparam logic signed [17:0] EXPECT_HIGH = 18'(LAGS * 128 - 320);
-
-  // CORR_NL moves the middle third's lag too, by an amount that we do not carry,
-  // so the anchor serves only while the applied CORR_NL stays within 256 of its
-  // value at the anchor, a third of a point at the line centre or less.
-  localparam logic signed [16:0] NL_DRIFT = 17'sd256;
-
-  logic expect_outside;
-
-  assign nl_moved = 17'(nl_now) - 17'(anchor_nl);
-  assign anchor_fresh = anchor_known && nl_moved <= NL_DRIFT && nl_moved >= -NL_DRIFT;
-  assign expect_outside = anchor_fresh && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
 
   // step and hold_addr are zeroed on the way into IDLE, so that IDLE loads
   // nothing until a third is done and the gate can stay closed.
@@ -258,9 +169,20 @@ module loop_filter #(
     end else begin
       case (state)
         IDLE: begin
-          if (third_done) begin
+          if (pair_start) begin
+            state <= PREDICT;
+            step <= 5'd1;
+          end else if (third_done) begin
             state <= SCAN;
             third <= third_index;
+          end
+        end
+        PREDICT: begin
+          if (predict_done) begin
+            state <= IDLE;
+            step <= '0;
+          end else begin
+            step <= step + 5'd1;
           end
         end
         SCAN: begin
@@ -281,13 +203,17 @@ module loop_filter #(
             step <= step + 5'd1;
           end
         end
-        default: begin
+        FILTER: begin
           if (filter_done) begin
             state <= IDLE;
             step <= '0;
           end else begin
             step <= step + 5'd1;
           end
+        end
+        default: begin
+          state <= IDLE;
+          step <= '0;
         end
       endcase
     end
@@ -362,6 +288,39 @@ module loop_filter #(
     end
   end
 
+  // Expected residual
+  // The residual of the last accepted third 1 is kept with the phase applied to
+  // its pair, corrections and PHASE_OFFSET alike. A phase p moves the lag by
+  // -64 * p / inc in Q8, so at each pair start the divider finds
+  //   q = min(floor(2^13 * min(|d| >> 7, 2^21 - 1) / inc), 8191),  d = phase - anchor_phase
+  // and the pair's expected residual is anchor_residual - sign(d) * q. The
+  // restoring division gives all ones when the dividend reaches inc, and the
+  // 21-bit dividend keeps the remainder within 35 bits for 13 steps.
+  logic signed [28:0] phase_now;
+  logic signed [28:0] anchor_phase;
+  logic signed [15:0] anchor_residual;
+  logic               anchor_known;
+  logic               anchor_measured;
+  logic [1:0]         miss_count;
+  logic signed [29:0] phase_moved;
+  logic [29:0]        moved_size;
+  logic [20:0]        predict_size;
+  logic signed [14:0] expected;
+
+  assign phase_now = 29'($signed(applied_corr)) + $signed({applied_offset[15], applied_offset, 12'd0});
+  assign phase_moved = 30'(phase_now) - 30'(anchor_phase);
+  assign moved_size = phase_moved[29] ? 30'(-phase_moved) : phase_moved;
+  assign predict_size = (moved_size[29:28] != 2'd0) ? 21'h1fffff : moved_size[27:7];
+
+  // A pair whose expected lag lies more than a quarter point beyond the window
+  // has its true peak outside it, so no third of it is accepted or ambiguous
+  localparam logic signed [14:0] EXPECT_LOW = -15'(LAGS * 128 - 64);
+  localparam logic signed [14:0] EXPECT_HIGH = 15'(LAGS * 128 - 320);
+
+  logic expect_outside;
+
+  assign expect_outside = anchor_known && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
+
   // Acceptance, ambiguity and divider
   // The ratio division gives floor(128 * second / peak), saturated at 127, for
   // 0 <= second <= peak, so a third is ambiguous exactly when
@@ -382,7 +341,7 @@ module loop_filter #(
   logic               dividing;
   logic [34:0]        remainder;
   logic [34:0]        divisor;
-  logic [6:0]         quotient;
+  logic [12:0]        quotient;
   logic [35:0]        trial;
 
   always_comb begin
@@ -405,8 +364,9 @@ module loop_filter #(
   assign min_level = $signed({6'd0, peak_floor, 20'd0});
   assign accept_now = peak_lag >= 5'd1 && peak_lag <= 5'(LAGS - 2) && peak > right
                       && 34'(peak) >= min_level;
-  assign ambiguous_now = ratio_code != 3'd0 && !second_negative && quotient >= ratio_floor;
-  assign dividing = (step > RATIO_LOAD && step < FRACTION_LOAD) || (step > FRACTION_LOAD && step < DIVIDE_END);
+  assign ambiguous_now = ratio_code != 3'd0 && !second_negative && quotient[6:0] >= ratio_floor;
+  assign dividing = state == DIVIDE ? (step > RATIO_LOAD && step < FRACTION_LOAD) || (step > FRACTION_LOAD && step < DIVIDE_END)
+                  : state == PREDICT && step < PREDICT_END;
   assign trial = {remainder, 1'b0} - {1'b0, divisor};
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -418,6 +378,17 @@ module loop_filter #(
       remainder <= '0;
       divisor <= '0;
       quotient <= '0;
+    end else if (state == IDLE && pair_start) begin
+      remainder <= {14'd0, predict_size};
+      divisor <= {15'd0, inc};
+      quotient <= '0;
+    end else if (state == PREDICT && dividing) begin
+      if (!trial[35]) begin
+        remainder <= trial[34:0];
+      end else begin
+        remainder <= {remainder[33:0], 1'b0};
+      end
+      quotient <= {quotient[11:0], ~trial[35]};
     end else if (state == SCAN) begin
       if (step == 5'd0) begin
         remainder <= {3'd0, LOWEST};
@@ -446,8 +417,17 @@ module loop_filter #(
         end else begin
           remainder <= {remainder[33:0], 1'b0};
         end
-        quotient <= {quotient[5:0], ~trial[35]};
+        quotient <= {quotient[11:0], ~trial[35]};
       end
+    end
+  end
+
+  // Expected residual of the pair, once the quotient is complete
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= '0;
+    end else if (predict_done) begin
+      expected <= 15'(phase_moved[29] ? anchor_residual + 16'(quotient) : anchor_residual - 16'(quotient));
     end
   end
 
@@ -458,7 +438,7 @@ module loop_filter #(
   logic [2:0]         third_accept;
   logic [2:0]         third_ambiguous;
 
-  assign fraction = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
+  assign fraction = negative ? -$signed({1'b0, quotient[6:0]}) : $signed({1'b0, quotient[6:0]});
   assign lag_value = $signed({3'b000, peak_lag, 8'd0}) - 16'sd256 * 16'(LAGS / 2) + 16'(fraction);
 
   // third_accept clears at every pair start, also in IDLE, so it stays on the
@@ -502,18 +482,19 @@ module loop_filter #(
   assign measured = pair_valid & lock_at_last & grid_seen;
 
   // An ambiguous third 1 on content that does not change reads ambiguous in every
-  // later pair, so while the expected residual comes from a measurement, with no
-  // PHASE_OFFSET change since, and lies beyond +-64, the phase filter takes it in
-  // place of the held one. A hold then costs the loop no more than that pair.
-  localparam logic signed [17:0] CARRY_HIGH = 18'sd64;
-  localparam logic signed [17:0] CARRY_LOW = -18'sd64;
+  // later pair, so while the anchor was measured after the last PHASE_OFFSET
+  // change and the expected residual lies beyond +-64, the phase filter takes the
+  // expected residual in place of the held one. A hold then costs the loop no
+  // more than that pair's measurement.
+  localparam logic signed [14:0] CARRY_HIGH = 15'sd64;
+  localparam logic signed [14:0] CARRY_LOW = -15'sd64;
 
-  assign carried = measured && anchor_fresh && anchor_measured && !expect_outside && third_ambiguous[1]
+  assign carried = measured && anchor_measured && !expect_outside && third_ambiguous[1]
                    && (expected > CARRY_HIGH || expected < CARRY_LOW);
   assign phase_taken = measured && loop_en && (third_accept[1] || carried);
 
-  // |L| < 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, and an
-  // expected residual inside the window stays within 3,072, so RESIDUAL needs no
+  // |L| < 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, and a
+  // carried residual inside the window stays within 3,072, so RESIDUAL needs no
   // saturation of its own.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -543,32 +524,29 @@ module loop_filter #(
   // Every measured pair with third 1 accepted moves the anchor. A PHASE_OFFSET
   // change keeps it but marks it as no longer measured. Three measured pairs
   // running in which third 1 fails the peak rules where its peak was expected
-  // drop it, so that after a jump the loop filter did not cause (in the mirror's
-  // drive delay, say) the peak is searched for across the whole window again.
-  // An anchor that CORR_NL has moved away from (anchor_fresh low) decides nothing.
+  // drop it, so that after a jump the chip did not make (in the mirror's drive
+  // delay, say) the peak is searched for across the whole window again.
   localparam logic [1:0] MISS_LIMIT = 2'd3;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       anchor_phase <= '0;
-      anchor_nl <= '0;
       anchor_residual <= '0;
       anchor_known <= 1'b0;
       anchor_measured <= 1'b0;
       miss_count <= '0;
-    end else if (pair_start) begin
-      if (applied_offset != offset_last) begin
+    end else if (state == IDLE && pair_start) begin
+      if (offset_stepped) begin
         anchor_measured <= 1'b0;
       end
     end else if (state == FILTER && step == 5'd0 && measured) begin
       if (third_accept[1]) begin
         anchor_phase <= phase_now;
-        anchor_nl <= nl_now;
         anchor_residual <= phase_error;
         anchor_known <= 1'b1;
         anchor_measured <= 1'b1;
         miss_count <= '0;
-      end else if (third_ambiguous[1] || !anchor_fresh || expect_outside) begin
+      end else if (third_ambiguous[1] || !anchor_known || expect_outside) begin
         miss_count <= '0;
       end else if (miss_count == MISS_LIMIT - 2'd1) begin
         anchor_known <= 1'b0;
@@ -670,7 +648,8 @@ module loop_filter #(
     state == DIVIDE && step == RATIO_LOAD |-> second <= peak);
   a_ratio_remainder: assert property (@(posedge clk) disable iff (in_reset)
     state == DIVIDE && step > RATIO_LOAD && step <= FRACTION_LOAD && !second_negative |-> remainder <= divisor);
-  a_predicted_first: assert property (@(posedge clk) disable iff (in_reset) !(divide_done && predicting));
+  a_pair_start_idle: assert property (@(posedge clk) disable iff (in_reset) pair_start |-> state == IDLE);
+  a_third_not_predicting: assert property (@(posedge clk) disable iff (in_reset) third_done |-> state != PREDICT);
   a_ambiguous_not_accepted: assert property (@(posedge clk) disable iff (in_reset) (third_accept & third_ambiguous) == 3'd0);
 
 endmodule

@@ -2210,7 +2210,7 @@ module fortepiano_tb;
           reverse_start_edge = last_posedge;
       end
       if (step_now.pair_start) begin
-        correlator.start_pair(step_now.corr_phase_applied, position.phase_offset, step_now.corr_nl_applied, step_now.inc);
+        correlator.start_pair(step_now.corr_phase_applied, position.phase_offset, step_now.inc);
         pair_number++;
         pair_start_times[pair_number] = last_posedge;
         if (position.gain != scan_gain || position.phase_offset != scan_phase_offset)

@@ -18,7 +18,7 @@ module loop_filter_tb;
   logic [2:0] ambiguity = '0;
   logic [27:0] applied_corr = '0;
   logic [15:0] applied_offset = '0;
-  logic [15:0] applied_nl = '0;
+  logic offset_stepped = 1'b0;
   logic [19:0] inc = 20'h9D495;
 
   always #4.1665 clk = ~clk;
@@ -78,7 +78,6 @@ module loop_filter_tb;
     bit     known;
     bit     measured;
     longint phase;
-    int     nl;
     int     residual;
     int     misses;
     int     expected;
@@ -89,22 +88,20 @@ module loop_filter_tb;
 
   function automatic int carried_residual(anchor_t a, longint phase_now, int inc_value);
     longint moved;
+    longint size;
+    longint dividend;
     longint quotient;
     moved = phase_now - a.phase;
-    quotient = (((moved < 0) ? -moved : moved) * 64) / inc_value;
-    if (quotient > 65535)
-      quotient = 65535;
+    size = (moved < 0) ? -moved : moved;
+    dividend = (size >= (64'sd1 <<< 28)) ? (64'sd1 <<< 21) - 1 : size >>> 7;
+    quotient = (dividend <<< 13) / inc_value;
+    if (quotient > 8191)
+      quotient = 8191;
     return a.residual - int'((moved < 0) ? -quotient : quotient);
   endfunction
 
-  function automatic bit fresh(anchor_t a);
-    int moved;
-    moved = int'($signed(applied_nl)) - a.nl;
-    return a.known && moved <= 256 && moved >= -256;
-  endfunction
-
   function automatic bit outside(anchor_t a, int lags);
-    return fresh(a) && (a.expected < -(lags * 128 - 64) || a.expected > lags * 128 - 320);
+    return a.known && (a.expected < -(lags * 128 - 64) || a.expected > lags * 128 - 320);
   endfunction
 
   // Applied phase of the next pair: mostly small moves, at times a PHASE_OFFSET step or a
@@ -113,8 +110,6 @@ module loop_filter_tb;
     int kind;
     kind = $urandom_range(0, 19);
     inc = 20'($urandom_range(32'h92000, 32'hA8000));
-    if ($urandom_range(0, 3) == 0)
-      applied_nl = applied_nl + 16'($signed($urandom_range(0, 400)) - 200);
     if (kind < 12) begin
       applied_corr = applied_corr + 28'($signed($urandom_range(0, 2000000)) - 1000000);
     end else if (kind < 16) begin
@@ -122,7 +117,6 @@ module loop_filter_tb;
     end else if (kind < 19) begin
       applied_corr = '0;
       applied_offset = '0;
-      applied_nl = '0;
     end else begin
       applied_corr = 28'($urandom());
       applied_offset = 16'($urandom());
@@ -174,7 +168,7 @@ module loop_filter_tb;
       .locked(1'b1),
       .applied_corr(applied_corr),
       .applied_offset(applied_offset),
-      .applied_nl(applied_nl),
+      .offset_stepped(offset_stepped),
       .inc(inc),
       .loop_en(1'b1),
       .min_peak(min_peak),
@@ -205,7 +199,6 @@ module loop_filter_tb;
     int outside_pairs;
     int carried_pairs;
     int dropped_anchors;
-    int stale_pairs;
     int code;
     int level;
 
@@ -213,9 +206,8 @@ module loop_filter_tb;
     outside_pairs = 0;
     carried_pairs = 0;
     dropped_anchors = 0;
-    stale_pairs = 0;
     foreach (anchors[lane])
-      anchors[lane] = '{known: 0, measured: 0, phase: 0, nl: 0, residual: 0, misses: 0, expected: 0};
+      anchors[lane] = '{known: 0, measured: 0, phase: 0, residual: 0, misses: 0, expected: 0};
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
@@ -230,8 +222,9 @@ module loop_filter_tb;
       if (pair >= STILL_PAIRS)
         next_phase();
       phase_now = longint'($signed(applied_corr)) + longint'($signed(applied_offset)) * 4096;
+      offset_stepped = applied_offset != offset_last;
       foreach (anchors[lane]) begin
-        if (applied_offset != offset_last)
+        if (offset_stepped)
           anchors[lane].measured = 0;
         anchors[lane].expected = carried_residual(anchors[lane], phase_now, int'(inc));
       end
@@ -239,6 +232,10 @@ module loop_filter_tb;
       pulse(pair_start);
       repeat (4) @(negedge clk);
       pulse(sweep_start);
+
+      // The expected residual takes 15 cycles after the pair start, long before a chip's
+      // first third is done
+      repeat (20) @(negedge clk);
 
       // A value written after the sweep start must wait for the next pair
       min_peak = 8'($urandom_range(0, 255));
@@ -311,9 +308,8 @@ module loop_filter_tb;
 
         // Residual of the pair, measured or carried, and the anchor after it
         out = outside(anchors[lane], lane_lags[lane]);
-        stale_pairs += int'(anchors[lane].known && !fresh(anchors[lane]));
         outside_pairs += int'(out);
-        carried = fresh(anchors[lane]) && anchors[lane].measured && !out && want_ambiguous[lane][1] &&
+        carried = anchors[lane].measured && !out && want_ambiguous[lane][1] &&
                   (anchors[lane].expected > 64 || anchors[lane].expected < -64);
         carried_pairs += int'(carried);
         if (want_accept[lane][1] && got_residual !== 16'(want_lag[lane][1])) begin
@@ -328,12 +324,11 @@ module loop_filter_tb;
         end
         if (want_accept[lane][1]) begin
           anchors[lane].phase = phase_now;
-          anchors[lane].nl = int'($signed(applied_nl));
           anchors[lane].residual = want_lag[lane][1];
           anchors[lane].known = 1;
           anchors[lane].measured = 1;
           anchors[lane].misses = 0;
-        end else if (want_ambiguous[lane][1] || !fresh(anchors[lane]) || out) begin
+        end else if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
           anchors[lane].misses = 0;
         end else if (anchors[lane].misses == 2) begin
           anchors[lane].known = 0;
@@ -360,9 +355,9 @@ module loop_filter_tb;
     end
 
     $display("%0d thirds expected accepted and %0d ambiguous", accepted_thirds, ambiguous_thirds);
-    $display("%0d lane pairs outside the window, %0d with a carried residual, %0d anchors dropped, %0d with CORR_NL moved",
-             outside_pairs, carried_pairs, dropped_anchors, stale_pairs);
-    if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || dropped_anchors < 10 || stale_pairs < 10) begin
+    $display("%0d lane pairs outside the window, %0d with a carried residual, %0d anchors dropped",
+             outside_pairs, carried_pairs, dropped_anchors);
+    if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || dropped_anchors < 10) begin
       failed++;
       $display("FAIL  too few pairs outside the window, carried or dropped to judge the expected residual");
     end
