@@ -1,11 +1,11 @@
 Fortepiano-LBS interface
 ========================
 
-This page lists what a user of release 2.1 of the chip sees: the pins, the
+This page lists what a user of release 2.3 of the chip sees: the pins, the
 ring registers, and the outcome wherever two requests can meet on one
-address or resource. Release 2.1 adds the control field AMBIGUITY and the
-ambiguous thirds in word 6, and moves the load point of MIN_PEAK
-(`Changes between releases`_). It holds for both products of the release,
+address or resource. Release 2.3 changes what the pairing loop reports
+outside its window and on content of thin strokes (`Changes between
+releases`_). It holds for both products of the release,
 the chip at LAGS = 8 and the derivative fortepiano_lags16 at LAGS = 16,
 which differ here only in what the pairing loop can follow (`Products`_).
 The behaviour behind them is in :doc:`spec`.
@@ -232,7 +232,8 @@ through copies that load later, as given in `Load points`_.
      - 15:13
      - 0
      - ACCEPTED: thirds of the last measured pair that passed the peak
-       rules and are not ambiguous (bit 13 = third 0)
+       rules, are not ambiguous and whose pair is not outside the window
+       by its expected residual (bit 13 = third 0)
    * - 6
      - STATUS2
      - 9:0
@@ -263,7 +264,9 @@ through copies that load later, as given in `Load points`_.
      - RESIDUAL
      - 15:0
      - 0
-     - last phase residual, Q8 points, saturated to 16 bits
+     - last phase residual taken by the phase filter, measured or
+       carried (:doc:`spec`, section on the expected residual), Q8 points,
+       saturated to 16 bits
 
 A status frame returns the values captured at the previous ring_load, so
 two frames are needed to read the result of a change.
@@ -556,25 +559,46 @@ captures and in the pairs that it takes to settle after a step:
      - from the 105th pair
 
 The specification derives these figures in its section on the capture
-range. Outside the range both products read accepted thirds 000 and hold
-CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET.
+range. Outside the range, from the first pair at the new value, both
+products read 000 in the accepted and the ambiguous thirds and hold
+CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET,
+provided a third 1 was accepted before the step and CORR_NL has not moved
+by more than 256 since (the loop filter's anchor, :doc:`spec`, section on
+the expected residual).
 
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.
 With the recommended AMBIGUITY, a third whose second peak reaches the
 code's ratio, as third 1 of every grating of 2 to LAGS/2 points (4 and 8)
 does in the testbench, reads ambiguous and not accepted, and the loop
-holds the pairing. A period above LAGS/2 misaligned by one period shows
-one peak in the window and is accepted on that alias in both products,
-and at AMBIGUITY = 0 any periodic content can be accepted on an alias as
-in release 2.0. The host then sees RESIDUAL jump by about a period or
-CORR_NL swing from pair to pair, while the accepted-thirds field can
-still read third 1 accepted. The wider window of the derivative makes
-such an alias nearly as strong as the true peak. What the host can do is
-in :doc:`integration`.
+holds the pairing. A PHASE_OFFSET step that carries such content beyond
+the window reads 000 in both fields instead, as any content does outside
+the range, and the pairing holds as well. Without an anchor that serves, a
+period above LAGS/2 misaligned by one period shows one peak in the window
+and is accepted on that alias in both products, and at AMBIGUITY = 0 any
+periodic content can be accepted on an alias. The host then sees RESIDUAL
+jump by about a period or CORR_NL swing from pair to pair, while the
+accepted-thirds field can still read third 1 accepted. The wider window of
+the derivative makes such an alias nearly as strong as the true peak. What
+the host can do is in :doc:`integration`.
 
 Changes between releases
 ------------------------
+
+Release 2.3 keeps the pins, the register map, the reset values and the load
+points of release 2.1 and changes these outcomes:
+
+* A pair whose expected residual lies outside the window reads 000 in both
+  status fields, whatever its sums, and holds CORR_PHASE, CORR_NL and
+  RESIDUAL. In release 2.1 such a pair could accept a side lobe or an
+  alias, or read it ambiguous.
+* RESIDUAL can show a carried residual, taken by the phase filter in a pair
+  whose third 1 reads ambiguous part-way through a measured step.
+* The lags, and so RESIDUAL and the status fields, come from gradient
+  points of eight samples, so content of thin strokes is accepted where the
+  lines pair.
+* A mirror at 16.7 kHz locks (INC_MIN 0x91C00), and the laser pins reach
+  their reset values on the third clk_core edge after rst_n falls.
 
 Release 2.1 changes three things on this page, and the pins, the other
 fields, the reset values, the soft-reset timing and the other outcomes are

@@ -1176,35 +1176,33 @@ Expected residual
 
 The loop filter also keeps where the lines of each pair should pair, from
 its last measurement and the phase that the chip applied since. Its anchor
-is the phase residual of the last measured pair whose third 1 was
-accepted, with that pair's applied phase and CORR_NL:
+is the phase residual rp of the last measured pair whose third 1 was
+accepted, with that pair's applied phase:
 
 .. code-block:: text
 
    phase = CORR_PHASE applied + PHASE_OFFSET applied * 2^12   # as the pair start loads them
 
 A phase change p moves the lag by ``-64 * p / inc`` in Q8 (`Capture
-range`_), so after every pair start the loop filter carries the anchor to
-the new pair:
+range`_), so at every pair start the loop filter carries the anchor to the
+new pair:
 
 .. code-block:: text
 
    d        = phase - anchor_phase
-   expected = anchor_rp - sign(d) * min(floor(64 * |d| / inc), 65535)
+   n        = min(|d| >>> 7, 2^21 - 1)                 # 2^21 - 1 also when |d| >= 2^28
+   q        = min(floor(2^13 * n / inc), 8191)
+   expected = anchor_rp - sign(d) * q
 
-with inc as it stands on the pair start's edge. The quotient comes from a
-divider of its own, one bit a cycle, 18 cycles after the pair start.
+with inc as it stands in the pair start's cycle. The loop filter's divider
+finds q one bit a cycle in a PREDICT step of 15 cycles right after the
+pair start (`Update sequence`_). The shift by 7 loses at most 0.013 in Q8,
+and q saturates far beyond the window. Three measured pairs running in
+which third 1 fails the peak rules while the anchor stands and the pair is
+not outside drop the anchor, and reset clears it. Until a third 1 is
+accepted again, no pair has an expected residual.
 
-CORR_NL shifts the middle third as well (the lines part by
-``CORR_NL / 256`` pixels at the line centre), which the expected residual
-does not carry. The anchor therefore serves only while the applied CORR_NL
-lies within 256 of its value at the anchor, a third of a point at the line
-centre or less. Three measured pairs running in which third 1 fails the
-peak rules while the anchor serves and the pair is not outside drop the
-anchor, and reset clears it. Until a third 1 is accepted again, no pair
-has an expected residual.
-
-Where the anchor serves, the expected residual decides two things:
+The expected residual decides two things:
 
 * Outside. A pair with ``expected < -(LAGS*128 - 64)`` or ``expected >
   LAGS*128 - 320`` (-960 and +704 at 8 lags, -1,984 and +1,728 at 16) has
@@ -1222,6 +1220,12 @@ Where the anchor serves, the expected residual decides two things:
   part-way through a step would otherwise hold the loop for good. A third 1
   that reads ambiguous at the pairing (``|expected| <= 64``) or after a
   PHASE_OFFSET step is still held.
+
+The expected residual does not carry CORR_NL, which shifts the middle third
+as well (the lines part by ``CORR_NL / 256`` pixels at the line centre).
+CORR_NL changes only on pairs whose three thirds are accepted, and those
+move the anchor, but an update reaches the lines two pairs later, so the
+expected residual can be off by the effect of the last two updates.
 
 The loop filter knows only the phase that the chip applies. A jump that it
 does not make, in the mirror's drive delay say, leaves the expected
@@ -1246,7 +1250,10 @@ saturating at 127, which is compared with N[c], and the second division
 gives the lag fraction as in release 2.0. The sign of S2 is handled
 separately and the magnitudes go through the divider's 36-bit trial
 subtractor, so the compare is exact over the whole signed range of the
-sums. After third 0 FILTER updates the two PI filters.
+sums. After third 0 FILTER updates the two PI filters. At every pair start
+PREDICT runs the same divider for the expected residual (`Expected
+residual`_), 13 quotient bits in 15 cycles, long before the pair's first
+third is done.
 
 .. list-table::
    :header-rows: 1
@@ -1263,15 +1270,15 @@ sums. After third 0 FILTER updates the two PI filters.
    * - FILTER, after third 0
      - 20
      - 20
-   * - Expected residual, after every pair start
-     - 18, beside the sequence
+   * - PREDICT, after every pair start
+     - 15
      - none
 
 At 24 lags a third takes 43 cycles and the last third with its filter
 update 63, far less than the 880 cycles of a third, so the update still
 ends long before the next pair starts. The step counter keeps its five
-bits, since it counts to at most 24 in SCAN (at 24 lags) and 17 in
-DIVIDE, and the sequence holds at any even LAGS from 8 to 24.
+bits, since it counts to at most 24 in SCAN (at 24 lags), 17 in DIVIDE
+and 14 in PREDICT, and the sequence holds at any even LAGS from 8 to 24.
 
 Capture range
 ~~~~~~~~~~~~~
