@@ -8,6 +8,16 @@ pins and registers in :doc:`interface`. These notes collect what the package
 and board teams and the host's designers need, with the figures that the
 layout measured.
 
+Release 2.3 changes the pairing loop and two edges of the chip, with the
+pins, die, pad ring and registers of release 2.2. Gradient points span
+eight samples, so content of thin strokes pairs, and the loop filter
+carries an expected residual from pair to pair, so a step beyond the
+window reads as a loss and a false ambiguous third 1 no longer holds the
+loop part-way through a step (`Periodic content`_). The phase lock reaches
+down to 16.7 kHz, the laser pins reach their reset values on the third
+clk_core edge after rst_n falls, and the laser window is measured late
+against early (`Laser window and skew`_).
+
 Release 2.2 is release 2.1's RTL with its layout margins restored. For
 the board its hand-off views change: each corner's Liberty comes as a max
 and a min view that carry the sign-off's on-chip variation (`Hand-off
@@ -24,7 +34,7 @@ zero sees the chip as before. Release 2.0 had the function, pins, die and
 pad ring of release 1.1, and put more of its registers behind clock gates
 to lower the core's power (:doc:`spec`, section on power).
 
-Releases 2.1 and 2.2 come as two products from one RTL. The main product runs 8
+Releases 2.1 to 2.3 come as two products from one RTL. The main product runs 8
 lags in the correlator. The derivative fortepiano_lags16 runs 16, which
 widens the misalignment that the pairing loop can follow and the die
 (:doc:`spec`, section on products). Both have the same pinout, package,
@@ -166,15 +176,9 @@ with one delay cell in front of the pad (``flow/laser_clock.tcl``), so that
 las_clk leaves the chip with the data. After the clock tree it hangs the
 toggle flop and the 25 pad flops under one root buffer in the middle of the
 east strip (``flow/laser_leaves.tcl``), so that the whole tree above that
-root is common to las_clk and the data. The tree builder alone split the
-strip more than 1 ns above the flops, and the credit of the north pins fell
-to 0.15 ns. The skew then reached 0.959 ns at the slow corner of the main
-product and 1.024 ns in the derivative, over the limit (run lsk2-base,
-release 2.2's sources rebuilt). Release 2.2 and earlier compared late data with the late
-las_clk and early with early, which cancels the OCV of the unshared paths,
-and published 0.329 and 0.393 ns. Those figures must not be used.
+root is common to las_clk and the data and its credit counts for every pin.
 
-A bound on the laser skew must not be taken from the Liberty views either.
+A bound on the laser skew must not be taken from the Liberty views.
 A view has no common clock path, so it leaves out the credit in the
 tables above and overstates the skew by that much. The views built on the
 layouts of run release-2.2 gave 1.045 ns at the slow corner of the main
@@ -451,8 +455,12 @@ instead:
   then lie in the window wherever the lines stand.
 * When the content stops being periodic, its thirds are accepted again and
   the loop resumes from the held correction.
+* A PHASE_OFFSET step that takes such content beyond the window reads 000
+  in both words, as any content does there, once the chip has accepted a
+  third 1 before the step (the specification's expected residual). The
+  host then sees a loss and restores the pairing as above.
 
-A host of release 2.1 therefore works as follows, in both products:
+A host of release 2.1 or later therefore works as follows, in both products:
 
 #. It enables the rule with the recommended code, CTRL = 0x0143 with
    MIN_PEAK 1, LOOP_EN and OUT_EN.
@@ -467,26 +475,28 @@ A host of release 2.1 therefore works as follows, in both products:
    search, or clear in both words, which moves it on.
 
 Ordinary content can also read a third ambiguous, in the pair right after a
-write of GAIN or PHASE_OFFSET, where the testbench measured ratios above
-0.375. That holds the loop for one pair, is no loss and needs nothing from
-the host.
+write of GAIN or PHASE_OFFSET or part-way through a step, where its ratio
+can pass 0.375. Part-way through a step that the chip measured, the phase
+filter goes on with the expected residual, so the loop settles as after any
+other step. This is no loss and needs nothing from the host.
 
 Longer periods, 5 to 7 points in the main product and 9 to 15 in the
 derivative, lie outside what the rule sees. A grating of such a period that is
-misaligned by one period shows a single clean peak in the window and is
-accepted on it, as in release 2.0. In the main product a 5-point grating
-one period off (a PHASE_OFFSET step of about +3,145 at 18 kHz) is accepted
-5 points from the pairing. For these periods, and for every period at
-AMBIGUITY = 0, the guidance of release 2.0 stays. It comes from the
-testbench's grating case at AMBIGUITY = 0 and is not a guarantee:
+misaligned by one period shows a single clean peak in the window. After a
+PHASE_OFFSET step the chip knows that the true peak lies outside and reads
+000, but without an accepted third 1 before the step (after a reset, say),
+or after a jump that the chip did not make, it accepts the alias. In the
+main product a 5-point grating one period off (a PHASE_OFFSET step of about
++3,145 at 18 kHz) is then accepted 5 points from the pairing. For these
+periods, and for every period at AMBIGUITY = 0, this guidance stays. It
+comes from the testbench's grating case and is not a guarantee:
 
 * While the lines are paired, the true peak wins. The alias one period
   away comes close, at 88% of the peak in the main product and 99% in the
   derivative, where the two are hard to tell apart.
-* After a step that takes the true peak out of the window, third 1 can be
-  accepted on an alias instead of reading 000. RESIDUAL then reads about a
-  period off, -674 in the main product and -1751 in the derivative for a
-  grating of 3 and 7 points two periods below the paired position.
+* Where the chip has no expected residual, a step that takes the true peak
+  out of the window can have third 1 accepted on an alias instead of
+  reading 000, with RESIDUAL about a period off.
 * With the loop closed on an alias, the outcome depends on the content.
   The loop can carry the lines beyond the window, where the accepted
   thirds read 000, or hunt between aliases. The outer thirds take other
