@@ -87,6 +87,45 @@ class fortepiano_correlator_model;
     return anchor_known && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
   endfunction
 
+  // Samples taken while not locked are lost, so their window cannot be used
+  function void add_sample(logic [23:0] rgb, bit forward, bit first, bit last, bit lock);
+    int n;
+    int point;
+
+    if (first) begin
+      window_forward = forward;
+      window_ok = 1;
+      window_taken = 0;
+      if (forward)
+        forward_valid = 0;
+      else
+        reverse_complete = 0;
+    end
+    if (!lock) begin
+      window_ok = 0;
+    end else begin
+      if (window_taken < WINDOW_SAMPLES)
+        window_luma[window_taken] = luma(rgb);
+      window_taken++;
+      if (window_taken == WINDOW_SAMPLES && window_ok) begin
+        for (n = 0; n < POINTS; n++) begin
+          point = gradient_point(window_luma, n, window_forward);
+          if (window_forward)
+            forward_points[n] = point;
+          else
+            reverse_points[POINTS - 1 - n] = point;
+        end
+      end
+    end
+
+    if (last) begin
+      if (window_forward)
+        forward_valid = window_ok && window_taken == WINDOW_SAMPLES;
+      else
+        reverse_complete = window_ok && window_taken == WINDOW_SAMPLES;
+    end
+  endfunction
+
   function pair_result_t finish_pair(int grid, bit grid_valid, bit lock_fell, bit loop_en,
                                      int min_peak, int ambiguity, logic [15:0] loop_gains);
     pair_result_t r;
