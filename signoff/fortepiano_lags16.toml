@@ -114,9 +114,9 @@ reason = "the outside reset, asserted at once and released through a reset synch
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_reg_ring.control*"]
+from = ["u_core.u_reg_ring.control[51]", "u_core.u_reg_ring.control[50]"]
 modes = ["func"]
-reason = "the soft resets, bits of the core's control register, enter the reset synchronizers of the video domain and of the FIFO's write side"
+reason = "the soft resets SOFT_RST_CORE and SOFT_RST_VIDEO, bits 51 and 50 of the core's control register, enter the reset synchronizers of the video domain and of the FIFO's write side; no other control bit may cross"
 
 [[crossing]]
 scheme = "other"
