@@ -606,11 +606,15 @@ never rests on a clamp inside the band.
 The lock flag ``locked`` rises at the fourth consecutive edge event with
 ``|err| < 2^22`` while the synchronized ``mir_lock`` (two synchronizer flops)
 is high. The count of good events clears at an event with
-``|err| >= 2^22``, in any cycle with the synchronized mir_lock low, and when
-the flag falls. The flag falls when the synchronized ``mir_lock`` is low, at
-an edge event with ``|err| >= 2^24``, or when phase bit 31 has risen twice
-since the last edge event, which is 1.5 mirror periods after the last
-rising edge of mir_zc (one whole mir_zc period missing). The flags, the
+``|err| >= 2^22``, in any cycle with the synchronized mir_lock low, when the
+flag falls, and on every edge from the second rise of phase bit 31 since the
+last edge event up to the next event. The last holds whether or not the
+flag is set, so a comparator period that goes missing during acquisition
+restarts the count as well. The flag falls when the synchronized
+``mir_lock`` is low, at an edge event with ``|err| >= 2^24``, or on the edge
+on which phase bit 31 rises for the second time since the last edge event,
+which is 1.5 mirror periods after the last rising edge of mir_zc (one whole
+mir_zc period missing). The flags, the
 count, zc1, zc2 and low_cycles reset to 0, and ``half`` to ``1320 * inc`` of
 the reset value. The low run is counted from the first edge after reset, so
 the first edge event is the first rise of zc2 after 1,024 cycles with zc2 = 0
