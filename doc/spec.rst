@@ -827,14 +827,17 @@ Laser output
 ------------
 
 ``las_valid`` is high for every sample of a window while the output is
-enabled: CTRL.OUT_EN is 1 when the sample leaves the resampler (eight
-cycles after its strobe), the sample's lock bit is 1, and the sweep is not
-blanked. Otherwise ``las_valid`` and ``las_data`` are 0. A sample's lock bit
-is 1 when ``locked`` is 1 both at its own strobe and at the first strobe of
-its window. So loss of lock (mir_lock low or a missing mir_zc period)
-blanks the output within 13 clk_core cycles of the lock flag falling, and
-after relock, which happens at an edge event in the middle of a forward
-window, the output resumes at the next window.
+enabled: CTRL.OUT_EN is 1 after the edge on which the sample leaves the
+resampler (eight edges after the edge that registers its strobe), the
+sample's lock bit is 1, and the sweep is not blanked. Otherwise
+``las_valid`` and ``las_data`` are 0. A control load of OUT_EN on that edge
+or earlier acts on the sample, and a later one does not. A sample's lock
+bit is 1 when ``locked`` is 1 both before the edge that registers its
+strobe and before the edge that registers the first strobe of its window.
+So loss of lock (mir_lock low or a missing mir_zc period) blanks the output
+within 13 clk_core cycles of the lock flag falling, and after relock, which
+happens at an edge event in the middle of a forward window, the output
+resumes at the next window.
 
 ``las_clk`` toggles on every clk_core edge outside reset. The pad flops of
 las_data and las_valid load only on edges where las_clk falls. In test mode
