@@ -1157,8 +1157,11 @@ after mbist or after relock). An ambiguous third is not accepted, so it
 makes its residuals invalid too. The accepted-thirds and ambiguous-thirds
 status update on every pair whose two windows were complete while locked,
 whatever LOOP_EN. RESIDUAL updates with each valid phase residual, a
-carried one too. Each
-filter updates once per pair on its valid residual r and holds otherwise:
+carried one too. ACCEPTED, AMBIGUOUS and RESIDUAL load on the edge
+35 + LAGS edges after the edge that registers the last strobe of the pair's
+reverse window (43 at 8 lags, 51 at 16), and the pair's update takes
+CTRL.LOOP_EN as it stands before that edge. Each filter updates once per
+pair on its valid residual r and holds otherwise:
 
 .. code-block:: text
 
