@@ -538,7 +538,9 @@ that edge:
 The writer never writes a displayed slot and the reader never reads a slot
 that is not displayed, so a write and a read never meet on one bank. DROPS,
 REPEATS and DISCARDS are 8-bit saturating counters, cleared by the core
-reset.
+reset. DROPS and DISCARDS count on the edge on which the store takes the
+line-start word and REPEATS on the hand-over edge, so a status capture on
+that same edge still holds the old count.
 
 Position generator
 ------------------
@@ -1510,7 +1512,9 @@ a hold register and flips the status toggle back. The ring side copies the
 hold register into its status copy when it sees that toggle flip. So a frame
 returns the status captured at the previous ring_load. ring_load pulses
 must be at least 8 ring_clk cycles apart. The control registers, the shadow
-and the status path are reset only by rst_n.
+and the status path are reset only by rst_n. rst_n also clears the 160 ring
+bits and the status copy, so until the second ring_load after rst_n words
+4 to 9 shift out as 0.
 
 The register map and the load points of the control values are in
 :doc:`interface`.
@@ -1529,8 +1533,11 @@ all zeros and all ones:
    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 over addresses 0 to 511 (the profile banks take part for addresses 0 to
-255). MBIST_BUSY is 1 while it runs, then MBIST_DONE rises with
-MBIST_FAIL[9:0] (banks 0 to 7, profiles 0 and 1) and MBIST_PASS (no fail).
+255). An accepted start sets MBIST_BUSY on the edge after its control load.
+MBIST_BUSY falls and MBIST_DONE rises 5,124 edges later (5,120 March
+operations and the four cycles with A_MEN low around the two changes of
+A_BIST_EN), with MBIST_PASS (no fail) and the final MBIST_FAIL[9:0] (banks
+0 to 7, profiles 0 and 1).
 An accepted start clears MBIST_DONE, MBIST_PASS, MBIST_FAIL and
 MBIST_REFUSED. A start while a test runs is ignored, or refused if a soft
 reset is 0. Because all control bits of one frame reach the core in the
