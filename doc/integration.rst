@@ -233,7 +233,8 @@ Reset and start-up
      - the core datapath and both sides of the pixel FIFO
 
 rst_n is asserted at once and released in each domain through its own
-synchronizer, two edges of that domain's clock after the pin rises. The
+synchronizer, after the second rising edge of that domain's clock after
+the pin rises. The
 laser pins are the exception on assertion. The laser group's reset is
 sampled on clk_core, so they keep running for a few edges after the pin
 falls (the edges are given in the interface's Chip reset section). The 400

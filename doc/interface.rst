@@ -398,8 +398,7 @@ group's reset synchronizer takes the fall on R1 and asserts its output on
 R2, so las_clk, las_valid and las_data keep running up to R2 and take their
 reset values (all 0) on R3. A high phase of las_clk that began on R2 thus
 ends on R3, one full clk_core period later. Every other output and all
-other logic reset at once. After rst_n rises, las_clk first rises on the
-third clk_core edge.
+other logic reset at once.
 
 In test mode rst_n reaches the laser group through the synchronizer's
 bypass, so the laser pins reset on R1 and las_clk first rises on the first
@@ -451,6 +450,10 @@ sampled on C6 but gives no edge event, and the first pixel that reaches the
 FIFO is the one whose first half is launched on V2 after SOFT_RST_VIDEO (a
 line start launched on V2 is kept, one on V1 is lost) or on V1 after
 SOFT_RST_CORE alone. The ring and mbist are not reset by either bit.
+
+rst_n releases every domain after the second rising edge of its own clock
+after the pin rises (C2 and V2, with the edges counted from that rise), so
+las_clk first rises on C3 and a line start launched on V2 is kept.
 
 These are the RTL's counts. In silicon, where L falls inside the setup and
 hold window of a clk_core edge, or C3 inside that of a vid_clk edge, the

@@ -1552,10 +1552,10 @@ Resets
 ------
 
 ``rst_n`` is asynchronous and active low. Each domain has a reset
-synchronizer that asserts at once and releases after two edges of its own
-clock. The laser group is the exception: its synchronizer asserts on the
-second clk_core edge after its source falls (see `Laser output`_). The
-ring's control bits add two soft resets.
+synchronizer that asserts at once and releases after two rising edges of
+its own clock. The laser group is the exception: its synchronizer asserts
+on the second clk_core edge after its source falls (see `Laser output`_).
+The ring's control bits add two soft resets.
 
 .. list-table::
    :header-rows: 1
