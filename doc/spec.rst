@@ -538,7 +538,9 @@ that edge:
 The writer never writes a displayed slot and the reader never reads a slot
 that is not displayed, so a write and a read never meet on one bank. DROPS,
 REPEATS and DISCARDS are 8-bit saturating counters, cleared by the core
-reset.
+reset. DROPS and DISCARDS count on the edge on which the store takes the
+line-start word and REPEATS on the hand-over edge, so a status capture on
+that same edge still holds the old count.
 
 Position generator
 ------------------
@@ -606,11 +608,15 @@ never rests on a clamp inside the band.
 The lock flag ``locked`` rises at the fourth consecutive edge event with
 ``|err| < 2^22`` while the synchronized ``mir_lock`` (two synchronizer flops)
 is high. The count of good events clears at an event with
-``|err| >= 2^22``, in any cycle with the synchronized mir_lock low, and when
-the flag falls. The flag falls when the synchronized ``mir_lock`` is low, at
-an edge event with ``|err| >= 2^24``, or when phase bit 31 has risen twice
-since the last edge event, which is 1.5 mirror periods after the last
-rising edge of mir_zc (one whole mir_zc period missing). The flags, the
+``|err| >= 2^22``, in any cycle with the synchronized mir_lock low, when the
+flag falls, and on every edge from the second rise of phase bit 31 since the
+last edge event up to the next event. The last holds whether or not the
+flag is set, so a comparator period that goes missing during acquisition
+restarts the count as well. The flag falls when the synchronized
+``mir_lock`` is low, at an edge event with ``|err| >= 2^24``, or on the edge
+on which phase bit 31 rises for the second time since the last edge event,
+which is 1.5 mirror periods after the last rising edge of mir_zc (one whole
+mir_zc period missing). The flags, the
 count, zc1, zc2 and low_cycles reset to 0, and ``half`` to ``1320 * inc`` of
 the reset value. The low run is counted from the first edge after reset, so
 the first edge event is the first rise of zc2 after 1,024 cycles with zc2 = 0
@@ -823,14 +829,17 @@ Laser output
 ------------
 
 ``las_valid`` is high for every sample of a window while the output is
-enabled: CTRL.OUT_EN is 1 when the sample leaves the resampler (eight
-cycles after its strobe), the sample's lock bit is 1, and the sweep is not
-blanked. Otherwise ``las_valid`` and ``las_data`` are 0. A sample's lock bit
-is 1 when ``locked`` is 1 both at its own strobe and at the first strobe of
-its window. So loss of lock (mir_lock low or a missing mir_zc period)
-blanks the output within 13 clk_core cycles of the lock flag falling, and
-after relock, which happens at an edge event in the middle of a forward
-window, the output resumes at the next window.
+enabled: CTRL.OUT_EN is 1 after the edge on which the sample leaves the
+resampler (eight edges after the edge that registers its strobe), the
+sample's lock bit is 1, and the sweep is not blanked. Otherwise
+``las_valid`` and ``las_data`` are 0. A control load of OUT_EN on that edge
+or earlier acts on the sample, and a later one does not. A sample's lock
+bit is 1 when ``locked`` is 1 both before the edge that registers its
+strobe and before the edge that registers the first strobe of its window.
+So loss of lock (mir_lock low or a missing mir_zc period) blanks the output
+within 13 clk_core cycles of the lock flag falling, and after relock, which
+happens at an edge event in the middle of a forward window, the output
+resumes at the next window.
 
 ``las_clk`` toggles on every clk_core edge outside reset. The pad flops of
 las_data and las_valid load only on edges where las_clk falls. In test mode
@@ -1150,8 +1159,11 @@ after mbist or after relock). An ambiguous third is not accepted, so it
 makes its residuals invalid too. The accepted-thirds and ambiguous-thirds
 status update on every pair whose two windows were complete while locked,
 whatever LOOP_EN. RESIDUAL updates with each valid phase residual, a
-carried one too. Each
-filter updates once per pair on its valid residual r and holds otherwise:
+carried one too. ACCEPTED, AMBIGUOUS and RESIDUAL load on the edge
+35 + LAGS edges after the edge that registers the last strobe of the pair's
+reverse window (43 at 8 lags, 51 at 16), and the pair's update takes
+CTRL.LOOP_EN as it stands before that edge. Each filter updates once per
+pair on its valid residual r and holds otherwise:
 
 .. code-block:: text
 
@@ -1500,7 +1512,9 @@ a hold register and flips the status toggle back. The ring side copies the
 hold register into its status copy when it sees that toggle flip. So a frame
 returns the status captured at the previous ring_load. ring_load pulses
 must be at least 8 ring_clk cycles apart. The control registers, the shadow
-and the status path are reset only by rst_n.
+and the status path are reset only by rst_n. rst_n also clears the 160 ring
+bits and the status copy, so until the second ring_load after rst_n words
+4 to 9 shift out as 0.
 
 The register map and the load points of the control values are in
 :doc:`interface`.
@@ -1519,8 +1533,11 @@ all zeros and all ones:
    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 over addresses 0 to 511 (the profile banks take part for addresses 0 to
-255). MBIST_BUSY is 1 while it runs, then MBIST_DONE rises with
-MBIST_FAIL[9:0] (banks 0 to 7, profiles 0 and 1) and MBIST_PASS (no fail).
+255). An accepted start sets MBIST_BUSY on the edge after its control load.
+MBIST_BUSY falls and MBIST_DONE rises 5,124 edges later (5,120 March
+operations and the four cycles with A_MEN low around the two changes of
+A_BIST_EN), with MBIST_PASS (no fail) and the final MBIST_FAIL[9:0] (banks
+0 to 7, profiles 0 and 1).
 An accepted start clears MBIST_DONE, MBIST_PASS, MBIST_FAIL and
 MBIST_REFUSED. A start while a test runs is ignored, or refused if a soft
 reset is 0. Because all control bits of one frame reach the core in the
@@ -1535,10 +1552,10 @@ Resets
 ------
 
 ``rst_n`` is asynchronous and active low. Each domain has a reset
-synchronizer that asserts at once and releases after two edges of its own
-clock. The laser group is the exception: its synchronizer asserts on the
-second clk_core edge after its source falls (see `Laser output`_). The
-ring's control bits add two soft resets.
+synchronizer that asserts at once and releases after two rising edges of
+its own clock. The laser group is the exception: its synchronizer asserts
+on the second clk_core edge after its source falls (see `Laser output`_).
+The ring's control bits add two soft resets.
 
 .. list-table::
    :header-rows: 1
