@@ -3958,8 +3958,7 @@ module fortepiano_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Ordinary content, gratings and the band ends, each from a loop settled at PHASE_OFFSET 0
-  // with back-to-back frames, as a host that polls every frame runs it
+  // Stroke content, gratings and the ends of the mirror band
 
   localparam logic [15:0] CTRL_RULE_OFF = 16'h0103;
   localparam logic [15:0] CTRL_RECOMMENDED = 16'h0143;
@@ -4198,8 +4197,9 @@ module fortepiano_tb;
     return -real'(step) * 1024.0 / real'(INC_RESET);
   endfunction
 
-  // rst_n, then frames with the case's CTRL, GAIN 0xE000, LOOP_GAINS_FAST and PHASE_OFFSET 0.
-  // After LOCKED and SETTLED_PAIRS more pairs third 1 must be accepted with RESIDUAL small.
+  // rst_n, then back-to-back frames with the case's CTRL, GAIN 0xE000, LOOP_GAINS_FAST and
+  // PHASE_OFFSET 0, as a host that polls every frame sends them. After LOCKED and
+  // SETTLED_PAIRS more pairs third 1 must be accepted with RESIDUAL small.
   task automatic start_case(string what, logic [15:0] ctrl);
     status_entry_t entry;
     int            residual;
