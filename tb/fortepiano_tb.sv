@@ -4385,9 +4385,21 @@ module fortepiano_tb;
 
   // A grating of 2 points at 8 lags or 8 at 16, which the ambiguity rule must see wherever
   // the lines stand. It replaces the content of a loop settled with the rule off, with the
-  // loop opened and the recommended code set, then PHASE_OFFSET moves it by a fraction of a
-  // point and the loop is closed. In every pair whose two lines carry it, third 1 must read
-  // ambiguous and not accepted, and CORR_PHASE must not move.
+  // loop opened and the recommended code set, then PHASE_OFFSET moves it and the loop is
+  // closed. In every pair whose two lines carry it, third 1 must not be accepted, and
+  // CORR_PHASE must not move. Third 1 must read ambiguous, except where its largest sum lies
+  // at an end lag (which fails the peak rules, as doc/spec.rst allows for a paired grating)
+  // and after a step that takes the true lag more than a quarter point beyond the window,
+  // where the pair's expected residual is outside and both status fields must read 000. The
+  // step is 0.47 point at 8 lags and 8.46 points, one period and 0.46 point, at 16.
+  // The model's l* of third 1 in the pair that finished as the count-th, at an end lag
+  function automatic bit end_lag_peak(int count);
+    foreach (pair_log[n])
+      if (pair_log[n].finish_count == count)
+        return pair_log[n].result.lstar[1] == 0 || pair_log[n].result.lstar[1] == LAGS - 1;
+    return 0;
+  endfunction
+
   task automatic run_grating_hold();
     string         what;
     status_entry_t entry;
@@ -4404,6 +4416,10 @@ module fortepiano_tb;
     int            first_corr_move;
     string         corr_seen;
     int            checked;
+    real           step_points;
+    bit            step_outside;
+    step_points = -real'(STEP_GRATING) / real'(POINT_UNITS);
+    step_outside = step_points < -(LAGS / 2 - 0.25) || step_points > LAGS / 2 - 1.25;
     what = $sformatf("grating of %0d points at CTRL %04h, step %04h, then CTRL %04h", (LAGS == 16) ? 8 : 2,
                      CTRL_GRATING_OPEN, 16'(STEP_GRATING), CTRL_RECOMMENDED);
     for (int turn = 0; turn < case_turn_count(); turn++) begin
@@ -4446,7 +4462,10 @@ module fortepiano_tb;
         checked++;
         if (entry.fields[F_ACCEPTED][1] != 0)
           third_accepted++;
-        if (entry.fields[F_ACCEPTED][1] != 0 || entry.fields[F_AMBIGUOUS][1] != 1) begin
+        if (entry.fields[F_ACCEPTED][1] != 0 ||
+            (stepped_at >= 0 && count > step_pair_base && step_outside ?
+               (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0) :
+               (entry.fields[F_AMBIGUOUS][1] != 1 && !end_lag_peak(count)))) begin
           third_wrong++;
           if (first_third_wrong == 0) begin
             first_third_wrong = count - first + 1;
@@ -4479,14 +4498,14 @@ module fortepiano_tb;
         count++;
       end
       if (third_wrong > 0)
-        case_fault($sformatf("third 1 not ambiguous in %0d of %0d grating pairs (accepted in %0d, neither in %0d), first in pair %0d (%s)",
+        case_fault($sformatf("third 1 wrong in %0d of %0d grating pairs (accepted in %0d; not ambiguous, or not 000 in both fields outside the window, in %0d), first in pair %0d (%s)",
                              third_wrong, checked, third_accepted, third_wrong - third_accepted, first_third_wrong,
                              third_seen));
       if (corr_moves > 0)
         case_fault($sformatf("CORR_PHASE moved from %0d in %0d grating pairs, first in pair %0d (%s)",
                              signed_word(corr_held), corr_moves, first_corr_move, corr_seen));
     end
-    case_verdict(what, $sformatf("a period of 2 to LAGS/2 points reads third 1 ambiguous and not accepted wherever the lines stand, and the loop holds the pairing (%0d pairs closed)",
+    case_verdict(what, $sformatf("a period of 2 to LAGS/2 points never has third 1 accepted, reads it ambiguous inside the window and 000 in both fields beyond it, and the loop holds the pairing (%0d pairs closed)",
                                  GRATING_CLOSED_PAIRS));
   endtask
 
