@@ -23,7 +23,8 @@ class fortepiano_correlator_model;
   bit [2:0] ambiguous_status;
   logic [15:0] residual_status;
 
-  // Expected residual of the pair, carried from the last accepted third 1
+  // Expected residual of the pair, carried from the last accepted third 1, with
+  // phases in units of 2^7
   bit          anchor_known;
   bit          anchor_measured;
   longint      anchor_phase;
@@ -70,13 +71,13 @@ class fortepiano_correlator_model;
     longint size;
     longint dividend;
     longint quotient;
-    phase_now = longint'($signed(corr_applied)) + longint'($signed(offset)) * 4096;
+    phase_now = (longint'($signed(corr_applied)) >>> 7) + longint'($signed(offset)) * 32;
     if (offset != offset_last)
       anchor_measured = 0;
     offset_last = offset;
     moved = phase_now - anchor_phase;
-    size = (moved < 0) ? -moved : moved;
-    dividend = (size >= (64'sd1 <<< 28)) ? (64'sd1 <<< 21) - 1 : size >>> 7;
+    size = (moved < 0) ? -moved - 1 : moved;
+    dividend = (size >= (64'sd1 <<< 21)) ? (64'sd1 <<< 21) - 1 : size;
     quotient = (dividend <<< 13) / longint'(inc[19:0]);
     if (quotient > 8191)
       quotient = 8191;

@@ -290,32 +290,33 @@ module loop_filter #(
 
   // Expected residual
   // The residual of the last accepted third 1 is kept with the phase applied to
-  // its pair, corrections and PHASE_OFFSET alike. A phase p moves the lag by
-  // -64 * p / inc in Q8, so at each pair start the divider finds
-  //   q = min(floor(2^13 * min(|d| >> 7, 2^21 - 1) / inc), 8191),  d = phase - anchor_phase
-  // and the pair's expected residual is anchor_residual - sign(d) * q. The
-  // restoring division gives all ones when the dividend reaches inc, and the
-  // 21-bit dividend keeps the remainder within 35 bits for 13 steps.
-  logic signed [28:0] phase_now;
-  logic signed [28:0] anchor_phase;
+  // its pair, corrections and PHASE_OFFSET alike, in units of 2^7. A phase p
+  // moves the lag by -64 * p / inc in Q8, so at each pair start the divider finds
+  //   n = min(|d|', 2^21 - 1),  d = phase / 2^7 - anchor_phase,  |d|' = d or -d - 1
+  //   q = min(floor(2^13 * n / inc), 8191)
+  // and the pair's expected residual is anchor_residual - q, or + q for a
+  // negative d. The restoring division gives all ones when n reaches inc, and
+  // the 21-bit dividend keeps the remainder within 35 bits for 13 steps.
+  logic signed [21:0] phase_now;
+  logic signed [21:0] anchor_phase;
   logic signed [15:0] anchor_residual;
   logic               anchor_known;
   logic               anchor_measured;
   logic [1:0]         miss_count;
-  logic signed [29:0] phase_moved;
-  logic [29:0]        moved_size;
+  logic signed [22:0] phase_moved;
+  logic [22:0]        moved_size;
   logic [20:0]        predict_size;
-  logic signed [14:0] expected;
+  logic signed [15:0] expected;
 
-  assign phase_now = 29'($signed(applied_corr)) + $signed({applied_offset[15], applied_offset, 12'd0});
-  assign phase_moved = 30'(phase_now) - 30'(anchor_phase);
-  assign moved_size = phase_moved[29] ? 30'(-phase_moved) : phase_moved;
-  assign predict_size = (moved_size[29:28] != 2'd0) ? 21'h1fffff : moved_size[27:7];
+  assign phase_now = 22'($signed(applied_corr[27:7])) + 22'($signed({applied_offset, 5'd0}));
+  assign phase_moved = 23'(phase_now) - 23'(anchor_phase);
+  assign moved_size = phase_moved[22] ? ~phase_moved : phase_moved;
+  assign predict_size = (moved_size[22:21] != 2'd0) ? 21'h1fffff : moved_size[20:0];
 
   // A pair whose expected lag lies more than a quarter point beyond the window
   // has its true peak outside it, so no third of it is accepted or ambiguous
-  localparam logic signed [14:0] EXPECT_LOW = -15'(LAGS * 128 - 64);
-  localparam logic signed [14:0] EXPECT_HIGH = 15'(LAGS * 128 - 320);
+  localparam logic signed [15:0] EXPECT_LOW = -16'(LAGS * 128 - 64);
+  localparam logic signed [15:0] EXPECT_HIGH = 16'(LAGS * 128 - 320);
 
   logic expect_outside;
 
@@ -422,15 +423,6 @@ module loop_filter #(
     end
   end
 
-  // Expected residual of the pair, once the quotient is complete
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      expected <= '0;
-    end else if (predict_done) begin
-      expected <= 15'(phase_moved[29] ? anchor_residual + 16'(quotient) : anchor_residual - 16'(quotient));
-    end
-  end
-
   // Third results
   logic signed [15:0] lag_value;
   logic signed [7:0]  fraction;
@@ -486,16 +478,20 @@ module loop_filter #(
   // change and the expected residual lies beyond +-64, the phase filter takes the
   // expected residual in place of the held one. A hold then costs the loop no
   // more than that pair's measurement.
-  localparam logic signed [14:0] CARRY_HIGH = 15'sd64;
-  localparam logic signed [14:0] CARRY_LOW = -15'sd64;
+  localparam logic signed [15:0] CARRY_HIGH = 16'sd64;
+  localparam logic signed [15:0] CARRY_LOW = -16'sd64;
 
   assign carried = measured && anchor_measured && !expect_outside && third_ambiguous[1]
                    && (expected > CARRY_HIGH || expected < CARRY_LOW);
   assign phase_taken = measured && loop_en && (third_accept[1] || carried);
 
-  // |L| < 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, and a
-  // carried residual inside the window stays within 3,072, so RESIDUAL needs no
+  // The expected residual waits in phase_residual from PREDICT to FILTER, which
+  // then takes the measured one in its place when third 1 is accepted. |L| <
+  // 3,200 and |grid_lag| <= 64 keep both residuals within 14 bits, and a carried
+  // residual inside the window stays within 3,072, so RESIDUAL needs no
   // saturation of its own.
+  assign expected = phase_residual;
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_valid <= 1'b0;
@@ -505,17 +501,21 @@ module loop_filter #(
       accepted <= '0;
       ambiguous <= '0;
       residual <= '0;
+    end else if (predict_done) begin
+      phase_residual <= phase_moved[22] ? anchor_residual + 16'(quotient) : anchor_residual - 16'(quotient);
     end else if (state == FILTER && step == 5'd0) begin
       phase_valid <= phase_taken;
       nl_valid <= measured & loop_en & (&third_accept);
-      phase_residual <= third_accept[1] ? phase_error : 16'(expected);
+      if (third_accept[1]) begin
+        phase_residual <= phase_error;
+      end
       nl_residual <= outer_mean - third_lag[1];
       if (measured) begin
         accepted <= third_accept;
         ambiguous <= third_ambiguous;
       end
       if (phase_taken) begin
-        residual <= third_accept[1] ? phase_error : 16'(expected);
+        residual <= third_accept[1] ? phase_error : expected;
       end
     end
   end

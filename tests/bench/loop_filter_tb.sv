@@ -92,8 +92,8 @@ module loop_filter_tb;
     longint dividend;
     longint quotient;
     moved = phase_now - a.phase;
-    size = (moved < 0) ? -moved : moved;
-    dividend = (size >= (64'sd1 <<< 28)) ? (64'sd1 <<< 21) - 1 : size >>> 7;
+    size = (moved < 0) ? -moved - 1 : moved;
+    dividend = (size >= (64'sd1 <<< 21)) ? (64'sd1 <<< 21) - 1 : size;
     quotient = (dividend <<< 13) / inc_value;
     if (quotient > 8191)
       quotient = 8191;
@@ -221,7 +221,7 @@ module loop_filter_tb;
       // in full before the expected residual starts to move
       if (pair >= STILL_PAIRS)
         next_phase();
-      phase_now = longint'($signed(applied_corr)) + longint'($signed(applied_offset)) * 4096;
+      phase_now = (longint'($signed(applied_corr)) >>> 7) + longint'($signed(applied_offset)) * 32;
       offset_stepped = applied_offset != offset_last;
       foreach (anchors[lane]) begin
         if (offset_stepped)
