@@ -109,10 +109,13 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# 52% at the floorplan, counted as report_design_area counts it. Placement
-# adds scan flops and repair buffers on top, so 5 points are allowed either way.
+# 52% at the floorplan, counted as report_design_area counts it. The starting
+# utilization of a later netlist on the frozen outline may lie up to one point
+# above that (make check-utilization), and placement adds scan flops and repair
+# buffers on top, so 6 points are allowed above and 5 below.
 set utilization_target 52.0
-set utilization_tolerance 5.0
+set utilization_below 5.0
+set utilization_above 6.0
 set core [$block getCoreArea]
 set core_area [box_area $core]
 set cell_area 0.0
@@ -124,10 +127,11 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + [box_area [$inst getBBox]]}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2), target %.0f%% within %.0f points" \
+report [expr {$utilization >= $utilization_target - $utilization_below && \
+              $utilization <= $utilization_target + $utilization_above}] utilization \
+  [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2), target %.0f%%, %.0f points below to %.0f above" \
     $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] \
-    $utilization_target $utilization_tolerance]
+    $utilization_target $utilization_below $utilization_above]
 
 # Macros by name
 set banks {}
