@@ -1201,15 +1201,17 @@ new pair:
 
 .. code-block:: text
 
-   d        = phase - anchor_phase
-   n        = min(|d| >>> 7, 2^21 - 1)                 # 2^21 - 1 also when |d| >= 2^28
+   d        = (phase >>> 7) - (anchor_phase >>> 7)
+   n        = min(d >= 0 ? d : -d - 1, 2^21 - 1)
    q        = min(floor(2^13 * n / inc), 8191)
-   expected = anchor_rp - sign(d) * q
+   expected = anchor_rp - q    (d >= 0)
+              anchor_rp + q    (d < 0)
 
 with inc as it stands in the pair start's cycle. The loop filter's divider
 finds q one bit a cycle in a PREDICT step of 15 cycles right after the
-pair start (`Update sequence`_). The shift by 7 loses at most 0.013 in Q8,
-and q saturates far beyond the window. Three measured pairs running in
+pair start (`Update sequence`_), and the expected residual waits in the
+phase residual's register until FILTER. Phases in units of 2^7 lose at
+most 0.03 in Q8, and q saturates far beyond the window. Three measured pairs running in
 which third 1 fails the peak rules while the anchor stands and the pair is
 not outside drop the anchor, and reset clears it. Until a third 1 is
 accepted again, no pair has an expected residual.
