@@ -1890,6 +1890,12 @@ Release 2.1 keeps both outlines. The 6,164 um2 and 6,678 um2 that its
 first netlists add raise the starting utilization by about 0.25 points on
 the 8-lag core and 0.23 points on the 16-lag core.
 
+Release 2.3 keeps them too. Its netlists count 590,037 um2 and 770,507 um2
+of standard cells at the floorplan, 12,098 um2 and 8,323 um2 more than
+release 2.2's, so the cores start at 52.9% and 52.1%, within the point
+that ``make check-utilization`` allows. Placement adds about 4.5 points
+on top, so the routed layouts are held to 58% (``make checks``, floorplan).
+
 The 650 um channel between the SRAM columns is the same in both products,
 because the macro placement fixes it and centres the columns. The
 derivative's 192 um of added core width therefore goes to the strips
@@ -2004,6 +2010,28 @@ Flat timing
 Each product is one level with no hardened partition, so the sign-off's
 flat timing of the whole layout is the level's own timing, and no separate
 flat run across a hierarchy is needed.
+
+Changes from release 2.2
+------------------------
+
+Release 2.3 mends the pairing loop, the lock at the low end of the mirror
+band and the laser group's reset, on the outlines, pins, SRAMs, clocks,
+modes and limits of release 2.2.
+
+* Gradient points span eight samples (`Points`_), so content of thin
+  strokes peaks where the lines pair at any fraction of a point.
+* The loop filter carries the last accepted third 1's residual to every
+  pair (`Expected residual`_). A pair whose expected lag lies beyond the
+  window accepts and holds no third, and a false ambiguous third 1
+  part-way through a measured step no longer holds the loop.
+* INC_MIN is 0x91C00, below 16.7 kHz, and INC_MAX stays 0.14% above
+  19.2 kHz (`Phase lock`_).
+* The laser group's reset asserts on clk_core edges as well as releasing
+  on them, so no fall of rst_n reaches las_clk_q or a pad flop inside its
+  window (`Laser output`_).
+* Size. The loop and the laser reset add 12,098 um2 of cells at 8 lags and
+  8,323 um2 at 16, which raise the starting utilization on the frozen
+  outlines to 52.9% and 52.1% (`Die outline`_).
 
 Changes from release 2.0
 ------------------------
