@@ -27,6 +27,8 @@ class fortepiano_correlator_model;
   // phases in units of 2^7
   bit          anchor_known;
   bit          anchor_measured;
+  bit          anchor_trusted;
+  int          accept_run;
   longint      anchor_phase;
   int          anchor_residual;
   int          miss_count;
@@ -56,6 +58,8 @@ class fortepiano_correlator_model;
     residual_status = 0;
     anchor_known = 0;
     anchor_measured = 0;
+    anchor_trusted = 0;
+    accept_run = 0;
     anchor_phase = 0;
     anchor_residual = 0;
     miss_count = 0;
@@ -85,7 +89,7 @@ class fortepiano_correlator_model;
   endfunction
 
   function bit expect_outside();
-    return anchor_known && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
+    return anchor_known && anchor_trusted && (expected < -(LAGS * 128 - 64) || expected > LAGS * 128 - 320);
   endfunction
 
   // Samples taken while not locked are lost, so their window cannot be used
@@ -192,15 +196,25 @@ class fortepiano_correlator_model;
         anchor_residual = r.lag[1] - grid;
         anchor_known = 1;
         anchor_measured = 1;
-        miss_count = 0;
-      end else if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
-        miss_count = 0;
-      end else if (miss_count == 2) begin
-        anchor_known = 0;
-        anchor_measured = 0;
+        if (accept_run >= 6)
+          anchor_trusted = 1;
+        else if (accept_run == 0)
+          anchor_trusted = 0;
+        if (accept_run != 7)
+          accept_run++;
         miss_count = 0;
       end else begin
-        miss_count++;
+        accept_run = 0;
+        if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
+          miss_count = 0;
+        end else if (miss_count == 2) begin
+          anchor_known = 0;
+          anchor_measured = 0;
+          anchor_trusted = 0;
+          miss_count = 0;
+        end else begin
+          miss_count++;
+        end
       end
     end
     if (r.rn_valid)

@@ -303,19 +303,22 @@ package fortepiano_model_pkg;
     return 77 * int'(rgb[23:16]) + 150 * int'(rgb[15:8]) + 29 * int'(rgb[7:0]);
   endfunction
 
-  // Four lumas after the point's centre minus the four before it, with no samples
-  // outside the window
+  // Four lumas after the point's centre minus the four before it. The two samples
+  // beyond each end of the window repeat the window's first two and last two.
   function automatic int gradient_point(int y[WINDOW_SAMPLES], int n, bit forward);
     int right;
     int left;
+    int k;
     right = 0;
     left = 0;
-    for (int j = 2; j <= 5; j++)
-      if (4 * n + j < WINDOW_SAMPLES)
-        right += y[4 * n + j];
-    for (int j = -2; j <= 1; j++)
-      if (4 * n + j >= 0)
-        left += y[4 * n + j];
+    for (int j = 2; j <= 5; j++) begin
+      k = 4 * n + j;
+      right += y[(k < WINDOW_SAMPLES) ? k : k - 2];
+    end
+    for (int j = -2; j <= 1; j++) begin
+      k = 4 * n + j;
+      left += y[(k >= 0) ? k : k + 2];
+    end
     return forward ? (right - left) >>> 3 : (left - right) >>> 3;
   endfunction
 

@@ -164,15 +164,17 @@ module correlator #(
   // narrow feature then moves its weight to the next point as the line shifts,
   // instead of changing the sign of one point. With group sums taken over
   // samples 4m-2 to 4m+1, point n is group n+1 minus group n, complete with
-  // sample 4n+5. The first group and the last one are cut short by the window,
-  // so point 329 comes with the last sample. A group sum lies within 261,120,
-  // and the floor shift by three leaves a point within +-32,640.
+  // sample 4n+5. The first group and the last one are cut short by the window
+  // to two samples each, which count twice, so that a flat line gives points of
+  // 0 at its ends too. Point 329 comes with the last sample. A group sum lies
+  // within 261,120, and the floor shift by three leaves a point within +-32,640.
   logic [17:0]        group_sum;
   logic [17:0]        group_next;
   logic [17:0]        group_last;
   logic               last_sample;
   logic               group_end;
   logic               point_due;
+  logic [17:0]        right_group;
   logic signed [18:0] rising;
   logic signed [18:0] oriented;
   logic               point_valid;
@@ -185,7 +187,8 @@ module correlator #(
   assign group_next = (y_index[1:0] == 2'd2 || y_index == 11'd0) ? 18'(y_luma) : group_sum + 18'(y_luma);
   assign group_end = y_index[1:0] == 2'd1 || last_sample;
   assign point_due = group_end && y_index != 11'd1;
-  assign rising = $signed({1'b0, group_next}) - $signed({1'b0, group_last});
+  assign right_group = last_sample ? {group_next[16:0], 1'b0} : group_next;
+  assign rising = $signed({1'b0, right_group}) - $signed({1'b0, group_last});
   assign oriented = y_dir ? rising : -rising;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,7 +216,7 @@ module correlator #(
     end else if (y_take) begin
       group_sum <= group_next;
       if (group_end) begin
-        group_last <= group_next;
+        group_last <= (y_index == 11'd1) ? {group_next[16:0], 1'b0} : group_next;
       end
       if (point_due) begin
         point_value <= 16'(oriented >>> 3);

@@ -302,6 +302,8 @@ module loop_filter #(
   logic signed [15:0] anchor_residual;
   logic               anchor_known;
   logic               anchor_measured;
+  logic               anchor_trusted;
+  logic [2:0]         accept_run;
   logic [1:0]         miss_count;
   logic signed [22:0] phase_moved;
   logic [22:0]        moved_size;
@@ -314,13 +316,15 @@ module loop_filter #(
   assign predict_size = (moved_size[22:21] != 2'd0) ? 21'h1fffff : moved_size[20:0];
 
   // A pair whose expected lag lies more than a quarter point beyond the window
-  // has its true peak outside it, so no third of it is accepted or ambiguous
+  // has its true peak outside it, so no third of it is accepted or ambiguous.
+  // Only an anchor on a track of seven accepted thirds 1 running decides this,
+  // so that a side lobe taken once during a loss cannot shut the window.
   localparam logic signed [15:0] EXPECT_LOW = -16'(LAGS * 128 - 64);
   localparam logic signed [15:0] EXPECT_HIGH = 16'(LAGS * 128 - 320);
 
   logic expect_outside;
 
-  assign expect_outside = anchor_known && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
+  assign expect_outside = anchor_known && anchor_trusted && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
 
   // Acceptance, ambiguity and divider
   // The ratio division gives floor(128 * second / peak), saturated at 127, for
@@ -521,12 +525,16 @@ module loop_filter #(
   end
 
   // Anchor of the expected residual
-  // Every measured pair with third 1 accepted moves the anchor. A PHASE_OFFSET
-  // change keeps it but marks it as no longer measured. Three measured pairs
-  // running in which third 1 fails the peak rules where its peak was expected
-  // drop it, so that after a jump the chip did not make (in the mirror's drive
-  // delay, say) the peak is searched for across the whole window again.
+  // Every measured pair with third 1 accepted moves the anchor. An accept after
+  // a measured pair without one starts a new track, which is trusted from its
+  // seventh accept on, and stays trusted while no accept moves it. A
+  // PHASE_OFFSET change keeps the anchor but marks it as no longer measured.
+  // Three measured pairs running in which third 1 fails the peak rules where
+  // its peak was expected drop it, so that after a jump the chip did not make
+  // (in the mirror's drive delay, say) the peak is searched for across the
+  // whole window again.
   localparam logic [1:0] MISS_LIMIT = 2'd3;
+  localparam logic [2:0] TRUST_RUN = 3'd7;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -534,6 +542,8 @@ module loop_filter #(
       anchor_residual <= '0;
       anchor_known <= 1'b0;
       anchor_measured <= 1'b0;
+      anchor_trusted <= 1'b0;
+      accept_run <= '0;
       miss_count <= '0;
     end else if (state == IDLE && pair_start) begin
       if (offset_stepped) begin
@@ -545,15 +555,27 @@ module loop_filter #(
         anchor_residual <= phase_error;
         anchor_known <= 1'b1;
         anchor_measured <= 1'b1;
-        miss_count <= '0;
-      end else if (third_ambiguous[1] || !anchor_known || expect_outside) begin
-        miss_count <= '0;
-      end else if (miss_count == MISS_LIMIT - 2'd1) begin
-        anchor_known <= 1'b0;
-        anchor_measured <= 1'b0;
+        if (accept_run >= TRUST_RUN - 3'd1) begin
+          anchor_trusted <= 1'b1;
+        end else if (accept_run == 3'd0) begin
+          anchor_trusted <= 1'b0;
+        end
+        if (accept_run != TRUST_RUN) begin
+          accept_run <= accept_run + 3'd1;
+        end
         miss_count <= '0;
       end else begin
-        miss_count <= miss_count + 2'd1;
+        accept_run <= '0;
+        if (third_ambiguous[1] || !anchor_known || expect_outside) begin
+          miss_count <= '0;
+        end else if (miss_count == MISS_LIMIT - 2'd1) begin
+          anchor_known <= 1'b0;
+          anchor_measured <= 1'b0;
+          anchor_trusted <= 1'b0;
+          miss_count <= '0;
+        end else begin
+          miss_count <= miss_count + 2'd1;
+        end
       end
     end
   end

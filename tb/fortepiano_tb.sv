@@ -3521,10 +3521,10 @@ module fortepiano_tb;
     check_second_peak();
 
     // The loop is opened for the step, because at these gains the nonlinearity filter follows the
-    // outer thirds' aliases by hundreds a pair, and an anchor from which CORR_NL has moved by more
-    // than 256 decides nothing
+    // outer thirds' aliases by hundreds a pair, which the expected residual does not carry. The
+    // anchor decides the pair outside only after seven accepted thirds 1 running.
     configure(1, 0);
-    wait_pairs(2);
+    wait_pairs(8);
     phase_offset_step(2 * period_units);
     wait_step_pairs(2);
     read_status();

@@ -77,6 +77,8 @@ module loop_filter_tb;
   typedef struct {
     bit     known;
     bit     measured;
+    bit     trusted;
+    int     run;
     longint phase;
     int     residual;
     int     misses;
@@ -101,7 +103,7 @@ module loop_filter_tb;
   endfunction
 
   function automatic bit outside(anchor_t a, int lags);
-    return a.known && (a.expected < -(lags * 128 - 64) || a.expected > lags * 128 - 320);
+    return a.known && a.trusted && (a.expected < -(lags * 128 - 64) || a.expected > lags * 128 - 320);
   endfunction
 
   // Applied phase of the next pair: mostly small moves, at times a PHASE_OFFSET step or a
@@ -199,6 +201,7 @@ module loop_filter_tb;
     int outside_pairs;
     int carried_pairs;
     int dropped_anchors;
+    int trusted_pairs;
     int code;
     int level;
 
@@ -206,8 +209,9 @@ module loop_filter_tb;
     outside_pairs = 0;
     carried_pairs = 0;
     dropped_anchors = 0;
+    trusted_pairs = 0;
     foreach (anchors[lane])
-      anchors[lane] = '{known: 0, measured: 0, phase: 0, residual: 0, misses: 0, expected: 0};
+      anchors[lane] = '{known: 0, measured: 0, trusted: 0, run: 0, phase: 0, residual: 0, misses: 0, expected: 0};
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
@@ -270,6 +274,14 @@ module loop_filter_tb;
           for (int l = 0; l < MAX_LAGS; l++)
             sums[l] = ((l % period) == 0 ? 1000000000 : 100000000) - longint'($urandom_range(0, 300)) * 1000000;
         end
+        if (third == 1 && pair >= STILL_PAIRS && (pair / 12) % 3 != 2) begin
+          // A clean single peak in most pairs of the moving part, so that runs of accepted
+          // thirds 1 long enough to trust the anchor come up
+          int centre;
+          centre = $urandom_range(2, 5);
+          for (int l = 0; l < MAX_LAGS; l++)
+            sums[l] = 1000000000 - longint'((l > centre) ? l - centre : centre - l) * 100000000;
+        end
         if (third == 1 && (pair / 4) % 10 == 9) begin
           // A featureless third 1 in four pairs running, which drops the anchor
           for (int l = 0; l < MAX_LAGS; l++)
@@ -308,6 +320,7 @@ module loop_filter_tb;
 
         // Residual of the pair, measured or carried, and the anchor after it
         out = outside(anchors[lane], lane_lags[lane]);
+        trusted_pairs += int'(anchors[lane].trusted);
         outside_pairs += int'(out);
         carried = anchors[lane].measured && !out && want_ambiguous[lane][1] &&
                   (anchors[lane].expected > 64 || anchors[lane].expected < -64);
@@ -327,16 +340,26 @@ module loop_filter_tb;
           anchors[lane].residual = want_lag[lane][1];
           anchors[lane].known = 1;
           anchors[lane].measured = 1;
+          if (anchors[lane].run >= 6)
+            anchors[lane].trusted = 1;
+          else if (anchors[lane].run == 0)
+            anchors[lane].trusted = 0;
+          if (anchors[lane].run != 7)
+            anchors[lane].run++;
           anchors[lane].misses = 0;
-        end else if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
-          anchors[lane].misses = 0;
-        end else if (anchors[lane].misses == 2) begin
-          anchors[lane].known = 0;
-          anchors[lane].measured = 0;
-          anchors[lane].misses = 0;
-          dropped_anchors++;
         end else begin
-          anchors[lane].misses++;
+          anchors[lane].run = 0;
+          if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
+            anchors[lane].misses = 0;
+          end else if (anchors[lane].misses == 2) begin
+            anchors[lane].known = 0;
+            anchors[lane].measured = 0;
+            anchors[lane].trusted = 0;
+            anchors[lane].misses = 0;
+            dropped_anchors++;
+          end else begin
+            anchors[lane].misses++;
+          end
         end
         for (int t = 0; t < 3; t++) begin
           want_a[t] = want_accept[lane][t];
@@ -355,9 +378,9 @@ module loop_filter_tb;
     end
 
     $display("%0d thirds expected accepted and %0d ambiguous", accepted_thirds, ambiguous_thirds);
-    $display("%0d lane pairs outside the window, %0d with a carried residual, %0d anchors dropped",
-             outside_pairs, carried_pairs, dropped_anchors);
-    if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || dropped_anchors < 10) begin
+    $display("%0d lane pairs outside the window, %0d with a carried residual, %0d anchors dropped, %0d with a trusted anchor",
+             outside_pairs, carried_pairs, dropped_anchors, trusted_pairs);
+    if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || dropped_anchors < 10 || trusted_pairs < PAIRS / 4) begin
       failed++;
       $display("FAIL  too few pairs outside the window, carried or dropped to judge the expected residual");
     end
