@@ -435,8 +435,11 @@ The loop then settles, with RESIDUAL within +-64, from the 90th pair at
 the reset gains or the 20th with LOOP_GAINS = 0x01BB in the main product.
 In the derivative, whose steps inside the range reach 7.25 points, the same
 holds from the 105th and the 23rd pair. The host can set 0x01BB for the
-recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout,
-since no filter moves while no third is accepted.
+recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout:
+no filter moves while no third is accepted, except that a pair whose third
+1 reads ambiguous part-way through a measured step carries its expected
+residual, and a PHASE_OFFSET write stops that until a third 1 is accepted
+again.
 
 Periodic content
 ~~~~~~~~~~~~~~~~
@@ -458,9 +461,9 @@ instead:
 * When the content stops being periodic, its thirds are accepted again and
   the loop resumes from the held correction.
 * A PHASE_OFFSET step that takes such content beyond the window reads 000
-  in both words, as any content does there, once the chip has accepted a
-  third 1 before the step (the specification's expected residual). The
-  host then sees a loss and restores the pairing as above.
+  in both words, as any content does there, once the chip has accepted
+  seven thirds 1 running before the step (the specification's expected
+  residual). The host then sees a loss and restores the pairing as above.
 
 A host of release 2.1 or later therefore works as follows, in both products:
 

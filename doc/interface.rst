@@ -565,9 +565,8 @@ The specification derives these figures in its section on the capture
 range. Outside the range, from the first pair at the new value, both
 products read 000 in the accepted and the ambiguous thirds and hold
 CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET,
-provided a third 1 was accepted before the step and CORR_NL has not moved
-by more than 256 since (the loop filter's anchor, :doc:`spec`, section on
-the expected residual).
+provided seven thirds 1 were accepted running before the step (the loop
+filter's trusted anchor, :doc:`spec`, section on the expected residual).
 
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.
@@ -576,7 +575,7 @@ code's ratio, as third 1 of every grating of 2 to LAGS/2 points (4 and 8)
 does in the testbench, reads ambiguous and not accepted, and the loop
 holds the pairing. A PHASE_OFFSET step that carries such content beyond
 the window reads 000 in both fields instead, as any content does outside
-the range, and the pairing holds as well. Without an anchor that serves, a
+the range, and the pairing holds as well. Without a trusted anchor, a
 period above LAGS/2 misaligned by one period shows one peak in the window
 and is accepted on that alias in both products, and at AMBIGUITY = 0 any
 periodic content can be accepted on an alias. The host then sees RESIDUAL

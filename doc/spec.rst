@@ -14,14 +14,16 @@ that the two directions pair up on the screen.
 
 The pad ring is in ``fortepiano_chip`` and the logic in
 ``fortepiano_core``. Ports, ring registers and the outcome of colliding
-requests are listed in :doc:`interface`. This is release 2.1. It keeps the
-pairing of content that repeats within the correlator's window, which
-release 2.0 could lose to an alias, by calling such a third ambiguous
-(`Ambiguous thirds`_), and it adds one control field and one status field
-for this. Everything else is as in release 2.0, the low-power respin with
-the function and pins of release 1.1, which put more of the registers
-behind clock gates (`Clock gates`_, `Power`_). The changes are listed in
-`Changes from release 2.0`_ and `Changes from release 1.1`_.
+requests are listed in :doc:`interface`. This is release 2.3. Its pairing
+loop takes gradient points of eight samples and carries an expected
+residual from pair to pair (`Expected residual`_), its phase lock reaches
+the low end of the mirror band, and its laser group's reset asserts on
+clk_core edges. Release 2.1 added the ambiguity rule for content that
+repeats within the correlator's window (`Ambiguous thirds`_), release 2.2
+restored the layout's margins, and release 2.0 was the low-power respin of
+release 1.1 (`Clock gates`_, `Power`_). The changes are listed in `Changes
+from release 2.2`_, `Changes from release 2.0`_ and `Changes from release
+1.1`_.
 
 Products
 --------
@@ -32,7 +34,7 @@ product. The derivative ``fortepiano_lags16`` runs the planned 16 lags,
 for mirrors with more phase drift and hosts that step PHASE_OFFSET further
 than the main product can follow. Each product is one flat sign-off level
 with its own design description, sign-off configuration and build folder.
-Release 2.1 is a release of both levels, each rebuilt on the outline that
+Release 2.3 is a release of both levels, each rebuilt on the outline that
 was frozen for it in release 2.0 and the derivative:
 
 .. list-table::
@@ -278,13 +280,14 @@ are new in 2.0 come first, with their instance names below ``u_core``:
        event. inc_loaded is set on the edge after each edge event and in
        reset.
    * - ``u_loop_filter.u_gate_datapath``
-     - ``state`` not IDLE, or ``third_done``
+     - ``state`` not IDLE, ``third_done`` or ``pair_start``
      - state, step, third, hold_addr, the peak search with its rising
        flag, the divider with the ratio's sign and verdict, third_lag, the
        residuals, the PI terms and integrators, CORR_PHASE, CORR_NL,
        ACCEPTED, AMBIGUOUS and RESIDUAL (487)
-     - Nothing loads in IDLE until a third is done. step and hold_addr are
-       zeroed on the way into IDLE, not in it.
+     - In IDLE only a pair start, which starts PREDICT, or a done third
+       loads anything. step and hold_addr are zeroed on the way into IDLE,
+       not in it.
    * - ``u_mbist.u_gate_march``
      - ``state`` not IDLE, or ``mbist_start`` differs from
        ``start_previous``
@@ -880,7 +883,8 @@ point n (n = 0 to 329), centred between samples 4n+1 and 4n+2:
 .. code-block:: text
 
    right = Y[4n+2] + Y[4n+3] + Y[4n+4] + Y[4n+5]
-   left  = Y[4n-2] + Y[4n-1] + Y[4n] + Y[4n+1]      # Y = 0 outside the window
+   left  = Y[4n-2] + Y[4n-1] + Y[4n] + Y[4n+1]
+   Y[-2] = Y[0], Y[-1] = Y[1], Y[1320] = Y[1318], Y[1321] = Y[1319]
    forward:  point = (right - left) >>> 3
    reverse:  point = (left - right) >>> 3
 
@@ -888,8 +892,11 @@ Each point spans eight samples and overlaps each neighbour by four. A
 feature narrower than a point, such as a stroke of one to four pixels,
 then moves its weight from one point to the next as the line shifts by a
 fraction of a point, rather than changing the sign of one point, and the
-lag sums keep one peak where the lines pair. Point n is complete with
-sample 4n+5, and point 329 with the window's last sample (1319).
+lag sums keep one peak where the lines pair. The two samples beyond each
+end of the window repeat the window's first two and last two, so that a
+flat line gives points of 0 at its ends too, and a bright featureless line
+has no sum at all. Point n is complete with sample 4n+5, and point 329 with
+the window's last sample (1319).
 
 The reverse point is negated because the reverse sweep runs right to left.
 Points are 16-bit signed (at most +-32,640) and use all their bits, so the
@@ -1211,21 +1218,29 @@ with inc as it stands in the pair start's cycle. The loop filter's divider
 finds q one bit a cycle in a PREDICT step of 15 cycles right after the
 pair start (`Update sequence`_), and the expected residual waits in the
 phase residual's register until FILTER. Phases in units of 2^7 lose at
-most 0.03 in Q8, and q saturates far beyond the window. Three measured pairs running in
-which third 1 fails the peak rules while the anchor stands and the pair is
-not outside drop the anchor, and reset clears it. Until a third 1 is
-accepted again, no pair has an expected residual.
+most 0.03 in Q8, and q saturates far beyond the window.
+
+Each accepted third 1 moves the anchor. An accept that follows a measured
+pair without one starts a new track, and the anchor is trusted from the
+seventh accept of its track on, until an accept after a gap starts another.
+Three measured pairs running in which third 1 fails the peak rules while
+the anchor stands and the pair is not outside drop the anchor, and reset
+clears it. Until a third 1 is accepted again, no pair has an expected
+residual.
 
 The expected residual decides two things:
 
-* Outside. A pair with ``expected < -(LAGS*128 - 64)`` or ``expected >
-  LAGS*128 - 320`` (-960 and +704 at 8 lags, -1,984 and +1,728 at 16) has
-  its true peak more than a quarter point beyond the window, which
-  grid_lag cannot make up. No third of that pair is accepted or
+* Outside. With a trusted anchor, a pair with ``expected < -(LAGS*128 -
+  64)`` or ``expected > LAGS*128 - 320`` (-960 and +704 at 8 lags, -1,984
+  and +1,728 at 16) has its true peak more than a quarter point beyond the
+  window, which grid_lag cannot make up. No third of that pair is accepted or
   ambiguous, whatever its sums, so the pair writes 000 into both status
   fields, no residual is valid, and CORR_PHASE, CORR_NL and RESIDUAL hold.
   Detailed content has side lobes in the window that pass the peak rules
-  when its main peak lies outside, so the sums alone cannot tell.
+  when its main peak lies outside, so the sums alone cannot tell. A track
+  of seven keeps a side lobe that is accepted once or twice during a loss,
+  or during the host's search, from shutting the window on the values that
+  follow.
 * Carried residual. When third 1 of a measured pair is ambiguous, the
   anchor was measured after the last change of PHASE_OFFSET, and
   ``|expected| > 64``, the phase filter takes the expected residual as the
@@ -1236,10 +1251,15 @@ The expected residual decides two things:
   PHASE_OFFSET step is still held.
 
 The expected residual does not carry CORR_NL, which shifts the middle third
-as well (the lines part by ``CORR_NL / 256`` pixels at the line centre).
+as well (the lines part by ``CORR_NL / 256`` pixels at the line centre,
+about 0.3 in Q8 of the middle third's lag for each unit at GAIN 0xE000).
 CORR_NL changes only on pairs whose three thirds are accepted, and those
 move the anchor, but an update reaches the lines two pairs later, so the
-expected residual can be off by the effect of the last two updates.
+expected residual can be off by the effect of the last two updates. On a
+settled loop these are a few units. Two updates of 200 units each, which a
+large step can bring, take up the quarter point between the window and the
+outside bound, so near an end of the capture range a pair can then read
+outside while its true peak still lies in the window.
 
 The loop filter knows only the phase that the chip applies. A jump that it
 does not make, in the mirror's drive delay say, leaves the expected
@@ -1432,8 +1452,8 @@ expected residual is outside (`Expected residual`_). From the first pair at
 the new value on, each measured pair writes 000 into both the
 accepted-thirds and the ambiguous-thirds fields, no residual is valid, and
 CORR_PHASE, CORR_NL and RESIDUAL hold their values, whatever the content
-shows in the window. This needs an anchor that serves, that is a third 1
-accepted before the step with CORR_NL still within 256 of its value then.
+shows in the window. This needs a trusted anchor, that is seven thirds 1
+accepted running before the step (`Expected residual`_).
 The lock is not affected. Because the correction does not move, the loop
 never recovers by itself, and the host must re-seed PHASE_OFFSET
 (:doc:`integration`).
