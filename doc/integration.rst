@@ -489,7 +489,7 @@ Longer periods, 5 to 7 points in the main product and 9 to 15 in the
 derivative, lie outside what the rule sees. A grating of such a period that is
 misaligned by one period shows a single clean peak in the window. After a
 PHASE_OFFSET step the chip knows that the true peak lies outside and reads
-000, but without an accepted third 1 before the step (after a reset, say),
+000, but without a trusted anchor (seven accepted thirds 1 running before the step, none after a reset, say),
 or after a jump that the chip did not make, it accepts the alias. In the
 main product a 5-point grating one period off (a PHASE_OFFSET step of about
 +3,145 at 18 kHz) is then accepted 5 points from the pairing. For these
@@ -499,7 +499,7 @@ comes from the testbench's grating case and is not a guarantee:
 * While the lines are paired, the true peak wins. The alias one period
   away comes close, at 88% of the peak in the main product and 99% in the
   derivative, where the two are hard to tell apart.
-* Where the chip has no expected residual, a step that takes the true peak
+* Where the chip has no trusted anchor, a step that takes the true peak
   out of the window can have third 1 accepted on an alias instead of
   reading 000, with RESIDUAL about a period off.
 * With the loop closed on an alias, the outcome depends on the content.
