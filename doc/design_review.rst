@@ -852,3 +852,142 @@ are in ``runs/2026-12-26-layout-2.2.rst``.
        with a counterexample in frames 6, 16 and 1,700 from reset and in
        frame 1 from a common state, and the 16 gates are proved on their
        seven units.
+
+Release 2.3
+-----------
+
+These rows come from the review of release 2.3's changes: eight-sample
+gradient points, the loop filter's expected residual, INC_MIN, the laser
+group's clocked reset, the laser flops' own clock subtree and the laser
+skew measured late against early, at both levels. Rows N1 to N8 are the
+faults that led to the release, rows N9 to N13 the faults that the review
+of the changes found in them. The bench runs named below are in both
+design descriptions, and run ``release-2.3`` is the release run
+(``runs/2026-12-27-release-2.3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Stroke content (list A) at AMBIGUITY 2 after a PHASE_OFFSET step of
+       -2.13 points: third 1 reads ambiguous or fails in every later pair
+       on unchanging content, and RESIDUAL freezes at about -230.
+     - serious
+     - Points of eight samples, with which the content's ratios stay low
+       part-way through the step, and a carried residual for an ambiguous
+       third 1 part-way through a measured step (:doc:`spec`, sections on
+       points and on the expected residual).
+     - ``+test=settle_strokes`` at both LAGS from two mirror phases.
+   * - N2
+     - Text-like content at AMBIGUITY 0 (lists B and C) hunts: third 1 is
+       accepted at different lags, RESIDUAL reaches 546 and 1,557.
+     - serious
+     - Points of eight samples. In a sweep of the bench's stroke, text and
+       random-texture content the first maximum lay where the lines pair at
+       every misalignment inside the range, against 70 to 85% of them with
+       four-sample points (runs/2026-12-27-loop-2.3.rst).
+     - ``+test=settle_text +then=settle_strokes_rule_off``.
+   * - N3
+     - Beyond the capture range (list D, -5.44 and -9.65 points) side lobes
+       are accepted or read ambiguous, and CORR_PHASE moves.
+     - serious
+     - The expected residual: a trusted anchor carried by the applied phase
+       decides the pair outside, and no third is accepted or ambiguous.
+     - ``+test=loss_rule_off +then=loss_rule_on``, and the periodic run's
+       step at AMBIGUITY 0.
+   * - N4
+     - A grating of 2 points at 8 lags, 0.47 point from the pairing, has
+       third 1 accepted on an alias in one pair of three; 8 points at 16
+       lags, stepped one period off, settles there with third 1 accepted.
+     - serious
+     - Points of eight samples keep third 1 of the 2-point grating
+       ambiguous at every misalignment swept. The 16-lag step lies beyond
+       the window, where the trusted anchor reads the pair outside, 000 in
+       both fields, and the pairing holds, so the host sees a loss and
+       restores the pairing.
+     - ``+test=grating_hold``.
+   * - N5
+     - A mirror at 16,700.0 Hz never locks: inc clamps at 16,708.4 Hz and
+       the edge error stays around the good-event limit.
+     - serious
+     - INC_MIN 0x91C00 (16,679.8 Hz), 0.12% below the band.
+     - ``+test=lock_band`` and the position generator's unit bench, with
+       the bad case inc_min_above_band.
+   * - N6
+     - The laser group's synchronous reset fell with rst_n at once, so a
+       fall of rst_n inside a clk_core edge's window reached the D pins of
+       las_clk_q and the pad flops there.
+     - serious
+     - The laser group's reset passes two clk_core flops without a clear
+       (reset_sync_clocked), and the pins reset on the third edge.
+     - ``make check-laser-reset`` on each netlist, with its bad case built
+       from the old RTL, and the bench's reset runs.
+   * - N7
+     - The laser skew check took late data against late las_clk, which
+       cancels the OCV of the unshared paths. Measured late against early,
+       release 2.2's derivative has 1.024 ns at the slow corner.
+     - serious
+     - The check measures late against early with the common-path credit
+       only, and the flow hangs the laser flops under a subtree of their
+       own (flow/laser_leaves.tcl).
+     - ``make check-laser-skew`` and its bad case derate_10pct.
+   * - N8
+     - The soft-reset crossing entry took every control bit as a reset.
+     - minor
+     - It names bits 51 and 50 alone.
+     - The crossing check failed bit 50 as unlisted with bit 51 alone
+       listed (runs/2026-12-27-loop-2.3.rst).
+   * - N9
+     - With samples beyond the window taken as 0, a flat bright line gives
+       points 0 and 329 of c/4 and -c/4, whose products peak at lag 0 in
+       thirds 0 and 2, so a white screen reads ACCEPTED 101 and an edge
+       term drives CORR_NL.
+     - serious
+     - The two-sample groups at the window's ends count twice, which the
+       specification writes as the edge samples repeated.
+     - The reference model's points follow the same rule, so the bench
+       compares the chip with it at every pair; no bench run shows a flat
+       bright line (listed in the README).
+   * - N10
+     - An anchor taken on one side lobe during a loss makes every search
+       value two steps away read outside, and outside pairs never drop it,
+       so the host's search cannot find the pairing.
+     - serious
+     - Only an anchor on a track of seven accepted thirds 1 decides a pair
+       outside.
+     - The loop filter's unit bench checks the track and the trust against
+       its reference at 8, 16 and 24 lags. No bench run plays the host's
+       search (listed in the README).
+   * - N11
+     - The expected residual does not carry CORR_NL. Two pending updates
+       of about 200 units near an end of the capture range can read a
+       pair outside while its true peak is in the window.
+     - minor
+     - Stated in :doc:`spec` (expected residual); on a settled loop the
+       updates are a few units.
+     - None.
+   * - N12
+     - The documents gave the datapath gate's enable and the release
+       without the pair start, and said that no filter moves while no
+       third is accepted.
+     - minor
+     - Mended in :doc:`spec` and :doc:`integration`.
+     - Reading.
+   * - N13
+     - The new logic raises the 8-lag netlist's starting utilization on the
+       frozen outline to 52.9%, and the routed layout to about 57.4%, above
+       the 57% that the floorplan check allowed.
+     - minor
+     - The expected residual shares the loop filter's divider and its
+       phase register, and the points use one adder and one subtractor,
+       which took the first netlist's 30,800 um2 down to 12,098 um2. The
+       starting utilization stays within the point of 52% that
+       ``make check-utilization`` allows, and the routed check allows 6
+       points above 52% for placement on top of it.
+     - ``make checks`` (utilization, floorplan) of run ``release-2.3``.
