@@ -3501,6 +3501,7 @@ module fortepiano_tb;
     int corr_held;
     int residual_held;
     int pairing_held;
+    bit resumed;
     period_units = grating_points * POINT_UNITS;
     period_q8 = grating_points * 256;
 
@@ -3589,15 +3590,19 @@ module fortepiano_tb;
     residual_held = last_status[F_RESIDUAL];
     video_pattern = PATTERN_SMOOTH;
     wait_pairs(RESUME_PAIRS);
+    resumed = 0;
     for (int n = 0; n < 3; n++) begin
       read_status();
+      resumed |= last_status[F_RESIDUAL] != residual_held;
       if (last_status[F_ACCEPTED][1] != 1 || last_status[F_AMBIGUOUS] != 0 ||
           signed_word(last_status[F_RESIDUAL]) > CAPTURE_BOUND_Q8 || signed_word(last_status[F_RESIDUAL]) < -CAPTURE_BOUND_Q8)
         fail($sformatf("smooth content after the held grating: accepted %03b ambiguous %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
                        last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
     end
-    if (last_status[F_RESIDUAL] == residual_held)
-      fail($sformatf("smooth content after the held grating: RESIDUAL still %0d, so the loop did not resume",
+    // A measured residual can equal the held one, so the loop counts as resumed when any of the
+    // three reads differs
+    if (!resumed)
+      fail($sformatf("smooth content after the held grating: RESIDUAL still %0d in 3 reads, so the loop did not resume",
                      signed_word(residual_held)));
     note($sformatf("smooth content: loop resumed, RESIDUAL %0d within +-%0d in 3 reads from pair %0d",
                    signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8, RESUME_PAIRS));
