@@ -35,7 +35,7 @@ open over the window and beyond, and logged every third's sums against the
 true lag that the bench computes from the applied phase. A third counts
 below as right when its first maximum, interpolated, lies within half a
 point of the true lag, over the misalignments inside the capture range
-(third 1, 18 kHz, two pairs at each of 201 and 284 offsets):
+(third 1, 18 kHz, two pairs at each of 226 offsets at 8 lags and 284 at 16):
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ smooth content's figures are the same with either point. The largest ratio
 S2 / S[l*] of ordinary content away from the pairing stays up to 0.84,
 above the recommended 0.375, so a false ambiguous third 1 can still hold
 the loop part-way through a step. Beyond the window the sums of detailed
-content still pass the peak rules on side lobes (47 to 73 of 82 to 95
+content still pass the peak rules on side lobes (47 to 72 of 82 to 86
 outside offsets), so no rule on the sums alone can read those pairs as a
 loss.
 
