@@ -44,7 +44,7 @@
     "plusargs": ["+test=workload", "+test=resets", "+test=soft_resets", "+test=host_fast", "+test=host_slow",
                  "+test=thirds +then=periodic", "+test=lock", "+test=paired +then=pair_load", "+test=mbist",
                  "+test=mbist +fault_bank=5 +fault_profile=0 +fault_profile_address=82 +fault_profile_bit=15", "+test=loop +then=loop_gains_load", "+test=lags",
-                 "+test=settle_strokes", "+test=settle_text +then=settle_strokes_rule_off", "+test=loss_rule_off +then=loss_rule_on",
+                 "+test=settle_strokes +then=flat_lines", "+test=settle_text +then=settle_strokes_rule_off", "+test=loss_rule_off +then=loss_rule_on",
                  "+test=grating_hold", "+test=lock_band"],
     "timescale": "1ns/1ps"
   },

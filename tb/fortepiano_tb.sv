@@ -4383,6 +4383,126 @@ module fortepiano_tb;
                                  LOSS_CHECKED_PAIRS));
   endtask
 
+  // Flat lines, first white and then mid grey, after the loop has settled on stroke list A at
+  // the recommended CTRL. Their points are all 0, the window's ends included, so every pair
+  // from the first whose two lines are flat reads 000 in both thirds fields and holds
+  // CORR_PHASE, CORR_NL and RESIDUAL. RESIDUAL holds the value before that pair, and CORR_PHASE
+  // and CORR_NL the values that its status shows, which are the outputs of the pair before it.
+  localparam int FLAT_PAIRS = 6;
+  localparam int FLAT_ARRIVAL_PAIRS = 8;
+
+  function automatic void show_flat(logic [23:0] rgb);
+    foreach (image_line[x])
+      image_line[x] = rgb;
+    image_name = $sformatf("flat:%06h", rgb);
+    video_pattern = PATTERN_IMAGE;
+    note($sformatf("flat lines of %06h", rgb));
+  endfunction
+
+  function automatic bit pair_shows(int count, string name);
+    foreach (pair_log[n])
+      if (pair_log[n].finish_count == count)
+        return pair_log[n].forward_content == name && pair_log[n].reverse_content == name;
+    return 0;
+  endfunction
+
+  task automatic run_flat_lines();
+    logic [23:0]   colours [2] = '{24'hFFFFFF, 24'h808080};
+    string         what;
+    status_entry_t entry;
+    int            first [2];
+    int            colour;
+    int            count;
+    int            residual_held;
+    int            corr_held;
+    int            nl_held;
+    int            checked;
+    int            thirds_wrong;
+    int            first_thirds_wrong;
+    string         thirds_seen;
+    int            values_wrong;
+    int            first_values_wrong;
+    string         values_seen;
+    what = $sformatf("flat lines of %06h then %06h after strokes %s at CTRL %04h", colours[0], colours[1],
+                     STROKES_SETTLE, CTRL_RECOMMENDED);
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_SETTLE);
+      start_case(what, CTRL_RECOMMENDED);
+      show_flat(colours[0]);
+
+      // First pair whose two lines are white
+      first = '{-1, -1};
+      for (int n = 0; n < FLAT_ARRIVAL_PAIRS && first[0] < 0; n++) begin
+        wait_pairs(1);
+        if (pair_shows(pairs_finished, image_name))
+          first[0] = pairs_finished;
+      end
+      if (first[0] < 0) begin
+        case_fault($sformatf("no pair showed %s on both lines within %0d pairs", image_name, FLAT_ARRIVAL_PAIRS));
+        continue;
+      end
+      pair_status(first[0] - 1, entry);
+      residual_held = entry.fields[F_RESIDUAL];
+
+      // Every pair from there on, through the change to grey
+      colour = 0;
+      checked = 0;
+      thirds_wrong = 0;
+      values_wrong = 0;
+      first_thirds_wrong = 0;
+      first_values_wrong = 0;
+      thirds_seen = "";
+      values_seen = "";
+      count = first[0];
+      while (first[1] < 0 || count < first[1] + FLAT_PAIRS) begin
+        pair_status(count, entry);
+        if (colour == 1 && first[1] < 0 && pair_shows(count, image_name))
+          first[1] = count;
+        note($sformatf("flat pair %0d: %s LOCKED %0d", count - first[0] + 1, status_text(entry),
+                       entry.fields[F_LOCKED]));
+        checked++;
+        if (count == first[0]) begin
+          corr_held = entry.fields[F_CORR_PHASE];
+          nl_held = entry.fields[F_CORR_NL];
+        end
+        if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0) begin
+          thirds_wrong++;
+          if (first_thirds_wrong == 0) begin
+            first_thirds_wrong = count - first[0] + 1;
+            thirds_seen = status_text(entry);
+          end
+        end
+        if (entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held ||
+            entry.fields[F_CORR_NL] != nl_held || entry.fields[F_LOCKED] != 1) begin
+          values_wrong++;
+          if (first_values_wrong == 0) begin
+            first_values_wrong = count - first[0] + 1;
+            values_seen = $sformatf("%s LOCKED %0d", status_text(entry), entry.fields[F_LOCKED]);
+          end
+        end
+        if (colour == 0 && count == first[0] + FLAT_PAIRS - 1) begin
+          show_flat(colours[1]);
+          colour = 1;
+        end
+        if (colour == 1 && first[1] < 0 && count > first[0] + FLAT_PAIRS - 1 + FLAT_ARRIVAL_PAIRS) begin
+          case_fault($sformatf("no pair showed %s on both lines within %0d pairs", image_name, FLAT_ARRIVAL_PAIRS));
+          break;
+        end
+        count++;
+      end
+      if (thirds_wrong > 0)
+        case_fault($sformatf("accepted or ambiguous thirds not 000 in %0d of %0d flat pairs, first at pair %0d (%s)",
+                             thirds_wrong, checked, first_thirds_wrong, thirds_seen));
+      if (values_wrong > 0)
+        case_fault($sformatf("CORR_PHASE %0d, CORR_NL %0d or RESIDUAL %0d not held with LOCKED 1 in %0d of %0d flat pairs, first at pair %0d (%s)",
+                             signed_word(corr_held), signed_word(nl_held), signed_word(residual_held), values_wrong,
+                             checked, first_values_wrong, values_seen));
+    end
+    case_verdict(what, $sformatf("featureless lines give 000 in the accepted and ambiguous thirds and hold CORR_PHASE, CORR_NL and RESIDUAL (%0d pairs of each colour checked)",
+                                 FLAT_PAIRS));
+  endtask
+
   // A grating of 2 points at 8 lags or 8 at 16, which the ambiguity rule must see wherever
   // the lines stand. It replaces the content of a loop settled with the rule off, with the
   // loop opened and the recommended code set, then PHASE_OFFSET moves it and the loop is
@@ -4595,6 +4715,8 @@ module fortepiano_tb;
       "loss_rule_off", "loss_rule_on":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + LOSS_CHECKED_PAIRS + 2));
       "grating_hold": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 32));
+      "flat_lines":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
       default: return 1500;
     endcase
@@ -4625,6 +4747,7 @@ module fortepiano_tb;
       "loss_rule_off": run_loss(CTRL_RULE_OFF);
       "loss_rule_on": run_loss(CTRL_RECOMMENDED);
       "grating_hold": run_grating_hold();
+      "flat_lines": run_flat_lines();
       "lock_band": run_lock_band();
       default: fail({"unknown test ", name});
     endcase
