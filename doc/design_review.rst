@@ -952,8 +952,11 @@ design descriptions, and run ``release-2.3`` is the release run
      - The two-sample groups at the window's ends count twice, which the
        specification writes as the edge samples repeated.
      - The reference model's points follow the same rule, so the bench
-       compares the chip with it at every pair; no bench run shows a flat
-       bright line (listed in the README).
+       compares the chip with it at every pair. ``+test=settle_strokes
+       +then=flat_lines`` shows white and then mid grey lines after a
+       settled loop at both LAGS, and every flat pair must read 000 with
+       CORR_PHASE, CORR_NL and RESIDUAL held. A correlator copy that reads
+       0 beyond the window fails it (``make bench-sim-case``).
    * - N10
      - An anchor taken on one side lobe during a loss makes every search
        value two steps away read outside, and outside pairs never drop it,
