@@ -115,12 +115,19 @@ BENCH_SIM_RUN ?=
 .PHONY: bench-sim bench-sim-case
 bench-sim: ; DESIGN_JSON=$(DESIGN_JSON) tools/bench_sim $(BENCH_SIM_DIR) $(BENCH_SIM_RUN)
 
-# The workload run on an RTL copy with one output bit stuck, which must fail
+# The workload run on an RTL copy with one output bit stuck, and the flat-line run on a
+# correlator copy whose window ends read 0, which must both fail
 bench-sim-case:
 	@if tools/bench_sim --edit rtl/laser_out.sv tests/cases/bench_sim/laser_blue_bit0_low.sed \
 	    $(BENCH_SIM_DIR)_case test=workload; then \
 	  echo "bench-sim passed an RTL copy with a stuck output bit"; exit 1; fi
 	@echo "bench-sim failed the RTL copy with a stuck output bit, as it must"
+	@if tools/bench_sim --edit rtl/correlator.sv tests/cases/bench_sim/correlator_edges_zero.sed \
+	    $(BENCH_SIM_DIR)_edges flat_lines; then \
+	  echo "bench-sim passed a correlator copy that reads 0 beyond the window"; exit 1; fi
+	@grep -q '^BENCH ERROR.*accepted thirds read' $(BENCH_SIM_DIR)_edges/run.*flat_lines.log || \
+	  { echo "bench-sim failed the correlator copy without an accepted-thirds mismatch"; exit 1; }
+	@echo "bench-sim failed the correlator copy that reads 0 beyond the window, as it must"
 
 # Gates of the correlator, the line store and the ring's control register
 GATING_PATTERNS += u_core.u_correlator.u_gate_input.* u_core.u_correlator.u_gate_luma.* \
