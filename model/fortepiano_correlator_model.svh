@@ -143,6 +143,7 @@ class fortepiano_correlator_model;
     r.passed = 0;
     r.accepted = 0;
     r.ambiguous = 0;
+    r.outside = 0;
     r.second_found = 0;
     r.rp = 0;
     r.rn = 0;
@@ -167,7 +168,8 @@ class fortepiano_correlator_model;
         r.lstar[t] = peak.lstar;
         r.lag[t] = peak.lag;
       end
-      if (expect_outside()) begin
+      r.outside = expect_outside();
+      if (r.outside) begin
         r.accepted = 0;
         r.ambiguous = 0;
       end

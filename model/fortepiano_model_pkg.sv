@@ -165,6 +165,7 @@ package fortepiano_model_pkg;
     bit [2:0] passed;
     bit [2:0] accepted;
     bit [2:0] ambiguous;
+    bit outside;
     bit [2:0] second_found;
     longint second[3];
     int lstar[3];

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-PERIODIC = ("grating", "bars")
+PERIODIC = ("grating", "bars", "bw_grating")
 
 
 def read_logs(folder, partial):
@@ -31,8 +31,9 @@ def read_logs(folder, partial):
             fields = dict(item.split("=", 1) for item in line.split()[1:])
             fields["run"] = run
             fields["sums"] = [int(value) for value in fields["sums"].split(",")]
-            for key in ("lags", "pair", "offset", "third", "lstar", "lag", "true_lag", "since_write", "corr_nl",
-                        "peak"):
+            fields.setdefault("outside", "0")
+            for key in ("lags", "pair", "offset", "third", "lstar", "lag", "true_lag", "outside", "since_write",
+                        "corr_nl", "peak"):
                 fields[key] = int(fields[key])
             fields["ratio"] = 0.0 if fields["ratio"] == "none" else float(fields["ratio"])
             fields["period"] = None if fields["period"] == "none" else float(fields["period"])
@@ -69,9 +70,14 @@ def aliases_in_window(third):
 
 
 def category(third, medians):
-    """Why an ordinary third reads a high ratio: a write of GAIN or PHASE_OFFSET in use from its
-    pair or one of the two before, CORR_NL at its limit, a peak below a quarter of the median of
-    its run and content, or none of these."""
+    """Why an ordinary third reads a high ratio: a pair that the chip's expected residual puts
+    outside the window, a true lag more than half a point from the pairing, a write of GAIN or
+    PHASE_OFFSET in use from its pair or one of the two before, CORR_NL at its limit, a peak below
+    a quarter of the median of its run and content, or none of these."""
+    if third["outside"]:
+        return "pair outside the window"
+    if abs(third["true_lag"]) > 128:
+        return "away from the pairing, true lag beyond half a point"
     since = third["since_write"]
     if since == 0:
         return "transient, first pair at a new GAIN or PHASE_OFFSET"
@@ -128,8 +134,6 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
     out.append(f"Ordinary thirds: {len(ratios)}, ratio at the 95th percentile {percentile(ratios, 95):.4f}, "
                f"at the 99th {percentile(ratios, 99):.4f}.")
     out.append("")
-    ordinary_top = max(ordinary, key=lambda third: third["ratio"])
-    ordinary_middle = max((third for third in ordinary if third["third"] == 1), key=lambda third: third["ratio"])
 
     # Every ordinary third above the recommended ratio
     medians = {}
@@ -151,12 +155,17 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
         out.append("None.")
     out.append("")
     settled = [third for third in ordinary if category(third, medians) in ("weak peak", "other")]
+    if not settled:
+        sys.exit(f"ratio_table: no ordinary third at the pairing at LAGS = {lags}")
+    ordinary_top = max(settled, key=lambda third: third["ratio"])
+    ordinary_middle = max((third for third in settled if third["third"] == 1), key=lambda third: third["ratio"])
     if settled:
         top = max(settled, key=lambda third: third["ratio"])
-        out.append(f"Largest ratio of an ordinary third that is neither transient nor with CORR_NL saturated: "
-                   f"{top['ratio']:.4f} ({top['content']}, {where(top)}), {threshold - top['ratio']:.4f} below "
-                   f"the recommended ratio. The lags run steps PHASE_OFFSET every two pairs, so its thirds "
-                   f"count as transient; its largest ratio is in the table of runs above.")
+        out.append(f"Largest ratio of an ordinary third at the pairing that is neither transient nor with "
+                   f"CORR_NL saturated: {top['ratio']:.4f} ({top['content']}, {where(top)}), "
+                   f"{threshold - top['ratio']:.4f} below the recommended ratio. The lags run steps "
+                   f"PHASE_OFFSET every two pairs, so its thirds count as transient or away from the "
+                   f"pairing; its largest ratio is in the table of runs above.")
         out.append("")
     strong = [third for third in ordinary if third["peak"] >= 20e6]
     if strong:
@@ -221,6 +230,16 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
         out += table(["Bars", "Spacing", "Thirds", "Ratio, third 1", "Ratio, every third"], rows)
         out.append("")
 
+    image = [third for third in thirds if kind(third["content"]) == "bw_grating"]
+    if image:
+        middle = [third for third in image if third["third"] == 1 and not third["outside"]]
+        low = min(middle, key=lambda third: third["ratio"]) if middle else None
+        text = (f"Black-and-white gratings of the grating_hold run are left out of both groups ({len(image)} "
+                f"thirds")
+        if low is not None:
+            text += f", smallest ratio of third 1 in a pair not outside {low['ratio']:.4f} in {where(low)}"
+        out += [text + ").", ""]
+
     transition = [third for third in thirds if kind(third["content"]) == "transition"]
     if transition:
         top = max(transition, key=lambda third: third["ratio"])
@@ -238,8 +257,8 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
     figures = {}
     for name, high, low in (("every third", ordinary_top, grating_low),
                             ("third 1", ordinary_middle, grating_middle)):
-        out.append(f"{name.capitalize()}: largest ordinary ratio {high['ratio']:.4f} ({high['content']}, "
-                   f"{where(high)}).")
+        out.append(f"{name.capitalize()}: largest ratio of ordinary content at the pairing {high['ratio']:.4f} "
+                   f"({high['content']}, {where(high)}).")
         if low is None:
             out.append(f"No grating of period 2 to {lags // 2} showed two aliases in the window.")
             out.append("")

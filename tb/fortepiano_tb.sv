@@ -1817,7 +1817,7 @@ module fortepiano_tb;
       line = $sformatf("RATIO test=%s lags=%0d content=%s pair=%0d offset=%0d third=%0d lstar=%0d lag=%0d peak=%0d",
                        current_test, LAGS, content, pair_number, int'($signed(position.phase_offset)), t, lstar,
                        (lstar - LAGS / 2) * 256 + int'((128 * (c - a)) / (2 * b - a - c)), b);
-      line = {line, $sformatf(" true_lag=%0d since_write=%0d corr_nl=%0d", true_lag,
+      line = {line, $sformatf(" true_lag=%0d outside=%0d since_write=%0d corr_nl=%0d", true_lag, result.outside,
                               (scan_change_pair < 0) ? -1 : pair_number - scan_change_pair,
                               int'($signed(s.smp.corr_nl)))};
       if (!result.second_found[t])
