@@ -40,11 +40,12 @@ proc subtree_loads {net} {
   return [expr {$loads + [llength [$net getBTerms]]}]
 }
 
-# Buffer at a place, on a clock net of its own name
+# Buffer at a place, driving a clock net named after it. The net takes a suffix,
+# since a netlist reader may refuse a cell and a wire of one name.
 proc clock_buffer {name input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::laser_buffer $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
