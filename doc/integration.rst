@@ -498,7 +498,7 @@ periods, and for every period at AMBIGUITY = 0, this guidance stays. It
 comes from the testbench's grating case and is not a guarantee:
 
 * While the lines are paired, the true peak wins. The alias one period
-  away comes close, at 88% of the peak in the main product and 99% in the
+  away comes close, at 87% of the peak in the main product and 99% in the
   derivative, where the two are hard to tell apart.
 * Where the chip has no trusted anchor, a step that takes the true peak
   out of the window can have third 1 accepted on an alias instead of

@@ -1077,15 +1077,16 @@ window. For l* from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2
 points, 4 at 8 lags and 8 at 16, because another peak then lies one period
 below l* or one period above it inside the window. A grating of a longer
 period that is misaligned by one period shows a single clean peak in the
-window and is accepted on that alias, as in release 2.0. At 8 lags a
-grating of 5 points one period off (a PHASE_OFFSET step of about +3,145 at
-18 kHz) has its true peak at d = -5, outside the window, and its alias at
-l* = 4, so the loop holds the lines 5 points apart. In the testbench, six
-reads of such a grating at 8 lags gave 3 thirds 1 accepted on the alias, 2
-ambiguous and 1 neither, and at 16 lags 0, 5 and 1. No read was accepted
-elsewhere, and the pairing stayed one period off in every case. The
-integration notes keep release 2.0's guidance to the host for such content
-(:doc:`integration`).
+window. After a PHASE_OFFSET step with a trusted anchor the pair is outside
+(`Expected residual`_); without one the peak is accepted on that alias. At
+8 lags a grating of 5 points one period off (a PHASE_OFFSET step of about
++3,145 at 18 kHz) has its true peak at d = -5, outside the window, and its
+alias at l* = 4, so the loop then holds the lines 5 points apart. In the
+testbench, with no trusted anchor, six reads of such a grating at 8 lags
+gave 2 thirds 1 accepted on the alias, 3 ambiguous and 1 neither, and at 16
+lags 0, 5 and 1. No read was accepted elsewhere, and the pairing stayed one
+period off in every case. The integration notes give the host's guidance
+for such content (:doc:`integration`).
 
 A paired grating can also fail the peak rules. At 8 lags a 3-point grating
 has its aliases at 97% to 99% of the peak, and in 2 of 4 reads the alias at
@@ -1105,9 +1106,11 @@ from 2 to LAGS/2 points, paired and misaligned by one and two periods, at
 both LAGS.
 
 The choice rests on third 1, because it alone decides the phase residual,
-and an ambiguous third 1 also makes the nonlinearity residual invalid. The
-recommended ratio lies above every ratio of ordinary content in a settled
-loop and below every ratio of third 1 on a grating:
+and an ambiguous third 1 also makes the nonlinearity residual invalid. With
+the eight-sample points and the stroke content of the bench, the two sets
+of third 1 touch at 8 lags, so the recommended ratio separates them in all
+but five thirds of about 2,200 (runs/ratio_table.rst, from the bench of
+release 2.3):
 
 .. list-table::
    :header-rows: 1
@@ -1116,38 +1119,39 @@ loop and below every ratio of third 1 on a grating:
    * - Figure
      - LAGS = 8
      - LAGS = 16
-   * - Ordinary content in a settled loop, largest S2 / S[l*]
-     - 0.3014 (lags run, smooth content)
-     - 0.3120 (lags run)
-   * - Third 1 of gratings of 2 to LAGS/2 points, smallest S2 / S[l*]
-     - 0.4258 (period 2)
-     - 0.7380 (period 3)
+   * - Ordinary content at the pairing, third 1, largest S2 / S[l*]
+     - 0.3924 (strokes B, the only one of 694 above 0.375)
+     - 0.4168 (strokes C, 3 of 675 above 0.375)
+   * - Third 1 of gratings of 2 to LAGS/2 points with two aliases in the
+       window, smallest S2 / S[l*]
+     - 0.3683 (period 2, the only one of 196 below 0.375)
+     - 0.5558 (period 2, none of 644 below 0.375)
    * - Recommended ratio, code 2
      - 0.375
      - 0.375
-   * - Margin below, to ordinary content
-     - 0.074
-     - 0.063
-   * - Margin above, to third 1 of the gratings
-     - 0.051
-     - 0.363
+
+Ordinary content counts here when its true lag lies within half a point of
+the pairing, its pair is not outside the window by its expected residual,
+and no write of GAIN or PHASE_OFFSET came in the three pairs before. Away
+from the pairing ordinary content reads up to 0.85, which is why an
+ambiguous third 1 part-way through a measured step carries its expected
+residual instead of holding the loop (`Expected residual`_). At the pairing
+an ordinary third 1 above 0.375 is held for its pair, and the pairing
+stays. The grating's 0.3683 came in the first pair after a PHASE_OFFSET
+write that put the grating about three periods off, with no trusted anchor
+to read the pair outside, so that third 1 was accepted on an alias.
 
 Over every third the two sets overlap. An outer third of a grating can read
 below 0.375 and be accepted, but with third 1 ambiguous no residual of that
 pair is valid, so the pairing still holds. Ordinary thirds read above 0.375
-in the pairs right after a write of GAIN or PHASE_OFFSET (the testbench's
-pair_load case, after paired: 7 thirds at 8 lags, 26 at 16) and, at 16
-lags, in two full-scale thirds after the nonlinearity filter had saturated
-(0.7639 and 0.4185). At the recommended code such a third is held for its
-pair instead of accepted. The largest ratio of an ordinary third with
-``S[l*] >= 2 * 10^7`` was 0.4041, at both LAGS, in third 0 of the first pair
-at GAIN 0xE600 and PHASE_OFFSET 0xFF00 in pair_load, a transient of the
-same kind. A false ambiguous third costs the loop one pair, while a false
-accept on a grating walks the pairing, which the viewer sees, so the code
-is set low enough to hold third 1 of every grating at the cost of those few
-ordinary thirds. The generated table, runs/ratio_table.rst (``make
-ratio-table``, scripts/ratio_table.py over the testbench's ratio log), gives
-every period at both LAGS and every ordinary third above 0.375.
+in the pairs right after a write of GAIN or PHASE_OFFSET and, at 16 lags,
+after the nonlinearity filter has saturated. A false ambiguous third costs
+the loop its pair, while a false accept on a grating walks the pairing,
+which the viewer sees, so the code is set low enough to hold third 1 of
+nearly every grating at the cost of those few ordinary thirds. The
+generated table, runs/ratio_table.rst (``make ratio-table``,
+scripts/ratio_table.py over the testbench's ratio log), gives every period
+at both LAGS and every ordinary third above 0.375.
 
 Residuals and PI filters
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1502,20 +1506,21 @@ Content that repeats within the window can pair on an alias, which the
 ambiguity rule holds off (`Ambiguous thirds`_). The testbench's periodic
 case (``+test=thirds +then=periodic``) shows it with a grating whose period
 at the line centre is LAGS/2 - 1 points (3 at 8 lags, 7 at 16). Paired, the
-true peak wins in third 1, and the alias one period away reads 88% of the
+true peak wins in third 1, and the alias one period away reads 87% of the
 peak at 8 lags and 99% at 16. Two periods below the paired position the
-true peak lies outside the window, where content without a period would
-have no third accepted. With AMBIGUITY = 0, as in release 2.0, third 1 is
-then accepted on the alias one period above instead (RESIDUAL -674 at 8
-lags, -1751 at 16). With the loop closed from there the loop can carry the
-lag beyond the window, where it reads accepted 000, or keep hunting between
-aliases, and in the outer thirds, where the mirror moves slower and a
-period spans more points, other aliases are picked and CORR_NL swings. At
-the recommended AMBIGUITY (code 2) third 1 reads ambiguous in both
-positions, CORR_PHASE holds with the loop closed, and the loop resumes and
-settles from the paired position once the content is no longer periodic.
-The testbench checks these outcomes at both LAGS, and the 2.0 readings at
-AMBIGUITY = 0. What a host does with the status is in :doc:`integration`.
+true peak lies outside the window. At AMBIGUITY = 0, with the paired
+grating's third 1 accepted seven times running before the step, those pairs
+are outside by their expected residual and read 000 in both fields, with
+CORR_PHASE and RESIDUAL held. Without a trusted anchor third 1 can be
+accepted on the alias one period above instead, and with the loop closed
+from there the loop can carry the lag beyond the window or hunt between
+aliases, while the outer thirds, where a period spans more points, pick
+other aliases and CORR_NL swings. At the recommended AMBIGUITY (code 2),
+from a reset with no anchor, third 1 reads ambiguous in both positions,
+CORR_PHASE holds with the loop closed, and the loop resumes and settles
+from the paired position once the content is no longer periodic. The
+testbench checks these outcomes at both LAGS. What a host does with the
+status is in :doc:`integration`.
 
 Register ring
 -------------
