@@ -296,8 +296,8 @@ exactly.
    * - 1
      - 32
      - 0.25
-     - below the ratios of ordinary content in a settled loop (up to 0.30
-       at 8 lags and 0.31 at 16), so it holds some of it
+     - below the ratios of ordinary content at the pairing (up to 0.39 at
+       8 lags and 0.42 at 16), so it holds some of it
    * - 2
      - 48
      - 0.375
@@ -305,7 +305,7 @@ exactly.
    * - 3
      - 64
      - 0.5
-     - above the smallest ratio of third 1 on a grating at 8 lags (0.43)
+     - above the smallest ratio of third 1 on a grating at 8 lags (0.37)
    * - 4
      - 80
      - 0.625
@@ -313,8 +313,8 @@ exactly.
    * - 5
      - 96
      - 0.75
-     - above the smallest ratio of third 1 on a grating at both LAGS (0.43
-       at 8 lags, 0.74 at 16)
+     - above the smallest ratio of third 1 on a grating at both LAGS (0.37
+       at 8 lags, 0.56 at 16)
    * - 6
      - 112
      - 0.875
@@ -324,10 +324,11 @@ exactly.
      - 0.992
      - near ties only
 
-A host of release 2.1 writes the recommended code 2, whose ratio lies above
-the ratios of ordinary content in a settled loop and below those of third 1
-on every grating of 2 to LAGS/2 points, at both LAGS (:doc:`spec`, section
-on ratio codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes CTRL =
+A host of release 2.1 or later writes the recommended code 2, whose ratio
+lies above the ratios of ordinary content at the pairing and below those of
+third 1 on the gratings of 2 to LAGS/2 points in all but five of about
+2,200 thirds of the testbench at both LAGS (:doc:`spec`, section on ratio
+codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes CTRL =
 0x0143.
 
 Load points
