@@ -1,21 +1,21 @@
 name,figure,value
 fortepiano,bench_latency_cycles,11
 fortepiano,bench_sample_rate_msps,60.002
-fortepiano,cell_area_um2,689075
+fortepiano,cell_area_um2,704729
 fortepiano,core_area_um2,2.50785e+06
-fortepiano,core_power_mw,19.8019
+fortepiano,core_power_mw,19.9377
 fortepiano,die_area_um2,5.3312e+06
-fortepiano,excepted_endpoints,6871
+fortepiano,excepted_endpoints,7011
 fortepiano,exceptions,16
-fortepiano,hold_slack_ns,0.084037
+fortepiano,hold_slack_ns,0.100239
 fortepiano,max_delays_ns,64.999
 fortepiano,multicycles,1
 fortepiano,period_ns,8.333
-fortepiano,power_mw,39.4679
-fortepiano,setup_slack_ns,0.180051
-fortepiano,synth_cells,40535
-fortepiano,timed_endpoints,26963
-fortepiano,wire_length_um,1.9774e+06
+fortepiano,power_mw,39.613
+fortepiano,setup_slack_ns,0.170144
+fortepiano,synth_cells,41643
+fortepiano,timed_endpoints,27393
+fortepiano,wire_length_um,2.05406e+06
 fortepiano_eco1,bench_latency_cycles,11
 fortepiano_eco1,bench_sample_rate_msps,60.002
 fortepiano_eco1,cell_area_um2,669958
@@ -34,17 +34,17 @@ fortepiano_eco1,timed_endpoints,26719
 fortepiano_eco1,wire_length_um,1.88241e+06
 fortepiano_lags16,bench_latency_cycles,11
 fortepiano_lags16,bench_sample_rate_msps,60.002
-fortepiano_lags16,cell_area_um2,900541
+fortepiano_lags16,cell_area_um2,911377
 fortepiano_lags16,core_area_um2,2.89323e+06
 fortepiano_lags16,die_area_um2,5.85344e+06
-fortepiano_lags16,excepted_endpoints,8151
+fortepiano_lags16,excepted_endpoints,8287
 fortepiano_lags16,exceptions,16
-fortepiano_lags16,hold_slack_ns,0.093466
+fortepiano_lags16,hold_slack_ns,0.082753
 fortepiano_lags16,max_delays_ns,64.999
 fortepiano_lags16,multicycles,1
 fortepiano_lags16,period_ns,8.333
-fortepiano_lags16,power_mw,40.5329
-fortepiano_lags16,setup_slack_ns,0.152869
-fortepiano_lags16,synth_cells,54792
-fortepiano_lags16,timed_endpoints,32579
-fortepiano_lags16,wire_length_um,2.71417e+06
+fortepiano_lags16,power_mw,40.6708
+fortepiano_lags16,setup_slack_ns,0.15828
+fortepiano_lags16,synth_cells,55548
+fortepiano_lags16,timed_endpoints,33007
+fortepiano_lags16,wire_length_um,2.82185e+06
