@@ -67,3 +67,7 @@ release-2.2,f7870b5,make signoff from a clean checkout: both levels to GDS with 
 lsk2-base,03c83e5,"final GDS of both levels; sign-off slack electrical; laser skew late against early",0.180,0,0.084,,,689075,"release 2.2's flow rebuilt (8-lag DEF equal to another build of the commit): laser skew with the common-path credit only 0.959 ns slow at 8 lags (las_data[14], credit 0.166 ns) and 1.024 ns at 16 (las_data[21], four pins over 1.0 ns), where the same-edge check read 0.329 and 0.393 ns; 16 lags setup +0.153 ns, hold +0.093 ns"
 lsk2-a,e95141f,"final GDS at 8 lags; sign-off slack electrical clocks; laser skew; clock slew",0.192,0,0.088,,,,"draft of flow/laser_leaves.tcl, not committed: one sg13g2_buf_16 root driving four leaves over a 1.5 mm run; laser skew 0.783 ns slow, 0.476 ns fast; the clock-path slew step put two sg13g2_buf_16 in series behind the root on the placement's estimate and stopped at its round limit"
 lsk2,1d2cbc3,"final GDS of both levels; sign-off slack electrical clocks; equivalence; every own check (make layout-checks); laser skew bad cases",0.162,0,0.089,,,690352,"laser flops under their own root, two branches and four leaves: laser skew 0.802 ns slow, 0.470 ns fast at 8 lags (credit 0.294 ns) and 0.754, 0.505 ns at 16 (credit 0.280 ns); laser setup margin 0.287 and 0.216 ns; 16 lags setup +0.136 ns, hold +0.088 ns, 901107 um2; 56.9% and 56.6% routed; fill timing +0.143 and +0.092 ns with fill"
+t23-a,4512662,synthesis and floorplan of both levels,,,,,,608621,"first expected residual (own divider, CORR_NL anchor tolerance) and half-sum points: 608,621 um2 of cells at 8 lags (2.2: 577,785), the floorplan stopped on a 114 um pitch against the frozen 110 um; 16 lags 788,837 um2 passed"
+t23-b,7182013,final GDS at 8 lags; floorplan check,0.16,0,,,,,"expected residual on the loop filter's divider, group-sum points: 593,501 um2 synthesized, start 52.9%, routed 57.6% against the floorplan check's 57%"
+t23-c,f88d285,"final GDS of both levels; sign-off slack electrical clocks; equivalence; every own check (make layout-checks)",0.170,0,0.100,,,704729,"expected residual in phase_residual, phase in units of 2^7, trusted anchor, edge samples repeated, laser subtree nets renamed: 8 lags start 52.99%, routed 57.5%, laser skew 0.751 ns slow and 0.495 ns fast, fill timing +0.153 ns with fill; 16 lags start 52.15%, routed 57.0%, setup +0.158 ns, hold +0.083 ns, laser skew 0.748 and 0.499 ns, fill timing +0.090 ns with fill"
+rec23,f88d285,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, both levels",0.170,0,0.100,,,704729,"figures recorded in runs/signoff.csv: 8 lags core 19.938 mW (39.613 mW with pads), 41,643 synthesized cells, wire 2.054 m; 16 lags 40.671 mW with pads, 55,548 cells, 911,377 um2, setup +0.158 ns, hold +0.083 ns"
