@@ -819,7 +819,8 @@ are in ``runs/2026-12-26-layout-2.2.rst``.
        the laser data-to-clock skew from the late and early arcs of
        las_data and las_clk counts the OCV on about 1.9 ns of shared clock
        path twice, about 1.08 ns against the 1.0 ns requirement, which the
-       layout meets at 0.42 ns.
+       layout's own check then met at 0.42 ns, measured same-edge (row N7
+       gives the measurement late against early).
      - serious
      - :doc:`integration` gives the laser window and skew at each corner
        from the layout's own check, states that the views must not bound
