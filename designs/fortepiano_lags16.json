@@ -42,10 +42,10 @@
     "defines": {"FORTEPIANO_LAGS": "16"},
     "data": [],
     "plusargs": ["+test=workload", "+test=resets", "+test=soft_resets", "+test=host_fast", "+test=host_slow",
-                 "+test=thirds +then=periodic", "+test=lock", "+test=paired +then=pair_load", "+test=mbist",
-                 "+test=mbist +fault_bank=5 +fault_profile=0 +fault_profile_address=82 +fault_profile_bit=15", "+test=loop +then=loop_gains_load", "+test=lags",
-                 "+test=settle_strokes +then=flat_lines", "+test=settle_text +then=settle_strokes_rule_off", "+test=loss_rule_off +then=loss_rule_on",
-                 "+test=grating_hold", "+test=lock_band"],
+                 "+test=thirds +then=periodic,grating_hold", "+test=lock +then=lock_band",
+                 "+test=paired +then=pair_load,settle_strokes,flat_lines", "+test=mbist +then=loss_rule_off,loss_rule_on",
+                 "+test=mbist +fault_bank=5 +fault_profile=0 +fault_profile_address=82 +fault_profile_bit=15",
+                 "+test=loop +then=loop_gains_load,settle_text,settle_strokes_rule_off", "+test=lags"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

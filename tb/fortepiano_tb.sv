@@ -190,6 +190,20 @@ module fortepiano_tb;
 
   string test_name;
   string then_name;
+  string then_tests [$];
+
+  // +then= names one test or a comma-separated list, each run after the one before
+  function automatic void split_then();
+    int start;
+    then_tests.delete();
+    start = 0;
+    for (int i = 0; i <= then_name.len(); i++)
+      if (i == then_name.len() || then_name[i] == ",") begin
+        if (i > start)
+          then_tests.push_back(then_name.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
   int    seed;
   int    fault_bank;
   int    fault_profile;
@@ -4905,8 +4919,12 @@ module fortepiano_tb;
     case_fault_count = 0;
     if (!$value$plusargs("pair_load_case=%d", pair_load_case))
       pair_load_case = -1;
-    if (!$value$plusargs("timeout_us=%d", timeout_us))
-      timeout_us = test_timeout_us(test_name) + ((then_name != "") ? test_timeout_us(then_name) : 0);
+    split_then();
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) begin
+      timeout_us = test_timeout_us(test_name);
+      foreach (then_tests[n])
+        timeout_us += test_timeout_us(then_tests[n]);
+    end
     verbose = $test$plusargs("verbose");
     mbist_fail_expected = 0;
     if (fault_bank >= 0)
@@ -4931,12 +4949,12 @@ module fortepiano_tb;
       watchdog();
     join_none
 
-    // A second test starts again from rst_n, so that two tests can share one run. Both go
+    // Each later test starts again from rst_n, so that several tests can share one run. All go
     // through one call, which the bench's compilers expand once.
-    for (int n = 0; n < ((then_name != "") ? 2 : 1); n++) begin
-      if (n == 1)
-        note($sformatf("%s done, %s follows", test_name, then_name));
-      run_test((n == 0) ? test_name : then_name);
+    for (int n = 0; n <= then_tests.size(); n++) begin
+      if (n > 0)
+        note($sformatf("%s done, %s follows", (n == 1) ? test_name : then_tests[n - 2], then_tests[n - 1]));
+      run_test((n == 0) ? test_name : then_tests[n - 1]);
     end
     finish_run();
   end
