@@ -884,7 +884,7 @@ design descriptions, and run ``release-2.3`` is the release run
        part-way through the step, and a carried residual for an ambiguous
        third 1 part-way through a measured step (:doc:`spec`, sections on
        points and on the expected residual).
-     - ``+test=settle_strokes`` at both LAGS from two mirror phases.
+     - The bench's settle_strokes test at both LAGS from two mirror phases.
    * - N2
      - Text-like content at AMBIGUITY 0 (lists B and C) hunts: third 1 is
        accepted at different lags, RESIDUAL reaches 546 and 1,557.
@@ -893,14 +893,14 @@ design descriptions, and run ``release-2.3`` is the release run
        random-texture content the first maximum lay where the lines pair at
        every misalignment inside the range, against 70 to 85% of them with
        four-sample points (runs/2026-12-27-loop-2.3.rst).
-     - ``+test=settle_text +then=settle_strokes_rule_off``.
+     - The bench's settle_text and settle_strokes_rule_off tests.
    * - N3
      - Beyond the capture range (list D, -5.44 and -9.65 points) side lobes
        are accepted or read ambiguous, and CORR_PHASE moves.
      - serious
      - The expected residual: a trusted anchor carried by the applied phase
        decides the pair outside, and no third is accepted or ambiguous.
-     - ``+test=loss_rule_off +then=loss_rule_on``, and the periodic run's
+     - The bench's loss_rule_off and loss_rule_on tests, and the periodic run's
        step at AMBIGUITY 0.
    * - N4
      - A grating of 2 points at 8 lags, 0.47 point from the pairing, has
@@ -912,13 +912,13 @@ design descriptions, and run ``release-2.3`` is the release run
        the window, where the trusted anchor reads the pair outside, 000 in
        both fields, and the pairing holds, so the host sees a loss and
        restores the pairing.
-     - ``+test=grating_hold``.
+     - The bench's grating_hold test.
    * - N5
      - A mirror at 16,700.0 Hz never locks: inc clamps at 16,708.4 Hz and
        the edge error stays around the good-event limit.
      - serious
      - INC_MIN 0x91C00 (16,679.8 Hz), 0.12% below the band.
-     - ``+test=lock_band`` and the position generator's unit bench, with
+     - The bench's lock_band test and the position generator's unit bench, with
        the bad case inc_min_above_band.
    * - N6
      - The laser group's synchronous reset fell with rst_n at once, so a
@@ -953,8 +953,8 @@ design descriptions, and run ``release-2.3`` is the release run
      - The two-sample groups at the window's ends count twice, which the
        specification writes as the edge samples repeated.
      - The reference model's points follow the same rule, so the bench
-       compares the chip with it at every pair. ``+test=settle_strokes
-       +then=flat_lines`` shows white and then mid grey lines after a
+       compares the chip with it at every pair. The bench's flat_lines
+       test shows white and then mid grey lines after a
        settled loop at both LAGS, and every flat pair must read 000 with
        CORR_PHASE, CORR_NL and RESIDUAL held. A correlator copy that reads
        0 beyond the window fails it (``make bench-sim-case``).

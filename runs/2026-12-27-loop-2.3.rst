@@ -183,12 +183,15 @@ since the model follows the same rules:
 Bench
 -----
 
-Five runs check the outcomes at both LAGS, each from two mirror phases:
-``settle_strokes``, ``settle_text +then=settle_strokes_rule_off``,
-``loss_rule_off +then=loss_rule_on``, ``grating_hold`` and ``lock_band``.
-All five failed on release 2.2's RTL at both levels with the figures above.
-On release 2.3's RTL every run of both design descriptions passes in the
-sign-off's bench check (17 runs at each LAGS).
+Eight new tests check the outcomes at both LAGS, each from two mirror
+phases: settle_strokes, settle_text and settle_strokes_rule_off, loss_rule_off
+and loss_rule_on, grating_hold, lock_band and flat_lines. Each failed on
+release 2.2's RTL at both levels with the figures above (flat_lines on a
+copy of the correlator that reads 0 beyond the window). The sign-off's
+design check allows at most 12 bench runs, so they follow older tests in
+the same runs, each from rst_n (+then= takes a list). On release 2.3's RTL
+every run of both design descriptions passes in the sign-off's bench
+check (12 runs at each LAGS).
 
 Two readings of older runs change with the mend. The periodic run's step of
 two periods at AMBIGUITY 0 now reads 000 in both fields with CORR_PHASE and

@@ -68,10 +68,11 @@ RELEASE_SOURCE
   ([runs/2026-12-27-laser-skew.rst](runs/2026-12-27-laser-skew.rst)).
 * The crossing entry of the soft resets names control bits 51 and 50
   alone, where it took every control bit as a reset.
-* The bench has five runs more at each LAGS, from the specification's
+* The bench has eight tests more at each LAGS, from the specification's
   promises on stroke content, the loss outside the range, gratings at a
-  fraction of a point and the lock at both band ends, and a flat-line
-  check; all failed on release 2.2's RTL. The loop filter's unit bench
+  fraction of a point, the lock at both band ends and flat lines; all
+  failed on release 2.2's RTL. They follow older tests in the same twelve
+  runs, since the sign-off's design check allows no more. The loop filter's unit bench
   checks the expected residual against its own reference at 8, 16 and 24
   lags.
 * The documents give the edges and values that a reader needs at the pins
@@ -369,7 +370,7 @@ passes them unchanged.
 Closed: the specification, interface, design review and integration notes
 (doc/), the reference model, the RTL with the ambiguity rule of 2.1 and the
 eight-sample points and expected residual of 2.3, the testbench with
-seventeen runs at each LAGS and the unit benches, the ratio table from which
+twelve runs of 28 tests at each LAGS and the unit benches, the ratio table from which
 the AMBIGUITY codes were chosen, the coverage and mutant bars, constraints
 for both modes, the floorplan on the frozen pinout and outline, scan with
 twelve chains, the clock gates of the power groups with their proof on the
