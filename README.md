@@ -370,7 +370,7 @@ passes them unchanged.
 Closed: the specification, interface, design review and integration notes
 (doc/), the reference model, the RTL with the ambiguity rule of 2.1 and the
 eight-sample points and expected residual of 2.3, the testbench with
-twelve runs of 28 tests at each LAGS and the unit benches, the ratio table from which
+twelve runs of 23 tests at each LAGS and the unit benches, the ratio table from which
 the AMBIGUITY codes were chosen, the coverage and mutant bars, constraints
 for both modes, the floorplan on the frozen pinout and outline, scan with
 twelve chains, the clock gates of the power groups with their proof on the
