@@ -861,7 +861,9 @@ metastable and put a runt pulse on las_clk. The laser group's reset
 synchronizer therefore samples its source through two flops without an
 asynchronous clear, and its output asserts two clk_core edges after the
 source falls and releases two edges after it rises, on the same edge as
-the datapath's reset.
+the datapath's reset. At power-up with rst_n low, las_clk and the laser
+data may therefore change on the first two clk_core edges, and the third
+edge holds them.
 
 Correlator
 ----------

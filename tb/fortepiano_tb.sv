@@ -2199,7 +2199,9 @@ module fortepiano_tb;
         tick > 3 && !las_now)
       fail($sformatf("las_valid %0b las_data %06h while the core is in reset", las_valid, las_data));
 
-    if (reset_acted && !core_running && !las_before && las_now) begin
+    // The core leaves reset only with rst_n high: from a random start, las_clk may still
+    // toggle on the two edges before the laser group's clocked reset takes hold
+    if (reset_acted && !core_running && !las_before && las_now && rst_n === 1'b1) begin
       if (expected_core_first > 0 && (last_posedge < expected_core_first - 1.0 || last_posedge > expected_core_first + 1.0))
         fail($sformatf("las_clk first rose %0.1f cycles after the soft reset's clearing ring_load, not %0.1f",
                        (last_posedge - expected_load) / period_ns, (expected_core_first - expected_load) / period_ns));
@@ -2298,10 +2300,10 @@ module fortepiano_tb;
     loads.push_back(record);
   end
 
-  // rst_n at the laser pins. Its synchronizer asserts at once, so the first clk_core edge
-  // after rst_n falls already holds las_clk low and clears the data. On release las_clk
-  // first rises on the third edge (two in the synchronizer), or on the first in test mode,
-  // where rst_n reaches every flop directly.
+  // rst_n at the laser pins. The laser group's synchronizer asserts on clk_core edges, so
+  // the third edge after rst_n falls holds las_clk low and clears the data. On release
+  // las_clk first rises on the third edge (two in the synchronizer), or on the first in
+  // test mode, where rst_n reaches every flop directly.
   realtime rst_fall_time;
   realtime rst_rise_time;
   bit      rst_fall_check;
