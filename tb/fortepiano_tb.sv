@@ -4650,6 +4650,261 @@ module fortepiano_tb;
                                  GRATING_CLOSED_PAIRS));
   endtask
 
+  // ------------------------------------------------------------------
+  // Anchor of the expected residual
+
+  // The model's record of the pair that finished as the count-th
+  function automatic bit pair_record(int count, output pair_record_t record);
+    foreach (pair_log[n])
+      if (pair_log[n].finish_count == count) begin
+        record = pair_log[n];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic bit pair_touches(int count, string name);
+    pair_record_t record;
+    if (!pair_record(count, record))
+      return 0;
+    return record.forward_content == name || record.reverse_content == name;
+  endfunction
+
+  // Exactly one video line of white, sent before the content that the caller shows next. The
+  // pairs that it reaches fail the peak rules, since one of their lines has points of 0, and
+  // no pair mixes the contents on either side of it.
+  task automatic send_flat_line();
+    int line_id;
+    show_flat(24'hFFFFFF);
+    line_id = next_line_id;
+    wait (next_line_id > line_id);
+  endtask
+
+  // A step inside the capture range on strokes A at the recommended CTRL, whose pair 1 accepts
+  // third 1 with the whole step as its residual, then the grating of grating_hold, whose third
+  // 1 reads ambiguous. Part-way through that measured step an ambiguous third 1 carries the
+  // pair's expected residual, so RESIDUAL moves on a pair that is not accepted. With
+  // after_miss, one white line comes first, and the pairs that it reaches fail the peak rules.
+  // One or two such pairs keep the anchor measured, and only the third drops it.
+  localparam int CARRY_CHECKED_PAIRS = 8;
+
+  task automatic run_carried(bit after_miss);
+    string         what;
+    string         grating_name;
+    status_entry_t entry;
+    int            residual_before;
+    bit            anchor;
+    int            misses;
+    int            failing;
+    int            candidates;
+    int            carried;
+    int            held;
+    string         held_seen;
+    what = $sformatf("strokes %s at CTRL %04h, step %04h (%0.2f points, inside the capture range), then %sa grating of %0.4f pixels",
+                     STROKES_SETTLE, CTRL_RECOMMENDED, 16'(STEP_SETTLE_STROKES), step_points(STEP_SETTLE_STROKES),
+                     after_miss ? "one white line and " : "", GRATING_PIXELS);
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_SETTLE);
+      start_case(what, CTRL_RECOMMENDED);
+      step_phase_offset(STEP_SETTLE_STROKES);
+      wait_step_pairs(1);
+      if (after_miss)
+        send_flat_line();
+      show_grating(GRATING_PIXELS, GRATING_WHITE);
+      grating_name = image_name;
+
+      pair_status(step_pair_base, entry);
+      residual_before = entry.fields[F_RESIDUAL];
+      anchor = 0;
+      misses = 0;
+      failing = 0;
+      candidates = 0;
+      carried = 0;
+      held = 0;
+      held_seen = "";
+      for (int k = 1; k <= CARRY_CHECKED_PAIRS; k++) begin
+        bit accepted;
+        bit ambiguous;
+        pair_status(step_pair_base + k, entry);
+        note($sformatf("pair %0d: %s", k, status_text(entry)));
+        accepted = entry.fields[F_ACCEPTED][1];
+        ambiguous = entry.fields[F_AMBIGUOUS][1];
+        if (k == 1 && !accepted)
+          case_fault($sformatf("third 1 of pair 1 was not accepted, so no anchor was measured after the step (%s)",
+                               status_text(entry)));
+
+        // Ambiguous grating pairs while the anchor stands, after one or two failing pairs where asked
+        if (ambiguous && anchor && pair_shows(step_pair_base + k, grating_name) && (!after_miss || misses > 0)) begin
+          candidates++;
+          if (entry.fields[F_RESIDUAL] != residual_before) begin
+            carried++;
+          end else begin
+            held++;
+            if (held_seen == "")
+              held_seen = $sformatf("pair %0d after %0d failing pairs, %s", k, misses, status_text(entry));
+          end
+        end
+
+        // Three failing pairs running drop the anchor, and an ambiguous third 1 ends the run
+        if (accepted) begin
+          anchor = 1;
+          misses = 0;
+        end else if (ambiguous) begin
+          misses = 0;
+        end else begin
+          failing++;
+          misses++;
+          if (misses == 3)
+            anchor = 0;
+        end
+        residual_before = entry.fields[F_RESIDUAL];
+      end
+      if (candidates == 0)
+        case_fault($sformatf("no grating pair read third 1 ambiguous%s in %0d pairs (%0d failing the peak rules)",
+                             after_miss ? " after one or two failing pairs" : " after an accept", CARRY_CHECKED_PAIRS,
+                             failing));
+      else if (after_miss ? held > 0 : carried == 0)
+        case_fault($sformatf("RESIDUAL held on %0d of %0d ambiguous grating pairs, first %s", held, candidates,
+                             held_seen));
+      else
+        note($sformatf("%0d of %0d ambiguous grating pairs carried the expected residual, %0d pairs failed the peak rules",
+                       carried, candidates, failing));
+    end
+    case_verdict(what, after_miss ?
+                 "after one or two pairs that fail the peak rules the anchor stays measured, and an ambiguous third 1 part-way through the step carries the expected residual" :
+                 "an ambiguous third 1 part-way through a step that pair 1 measured carries the expected residual into RESIDUAL and the phase filter");
+  endtask
+
+  // Strokes D at CTRL 0103, settled, then one white line, whose pair fails the peak rules and
+  // so ends the track of accepted thirds 1. PHASE_OFFSET steps beyond the capture range once
+  // the new track has seven accepts, and every pair from the first at the new value reads
+  // outside. Restoring PHASE_OFFSET 0 starts another track after those pairs, and the same
+  // step written at its fourth accept lands after four to six. That anchor is not trusted, so
+  // the peak rules decide the pair and the content's side lobes show in the thirds fields.
+  localparam int TRACK_TRUSTED = 7;
+  localparam int TRACK_SHORT = 4;
+  localparam int TRACK_CHECKED_PAIRS = 3;
+
+  // Follow the model's pairs from first on until wanted thirds 1 running have been accepted
+  task automatic wait_track(int first, int wanted, output bit reached);
+    pair_record_t record;
+    int           run;
+    int           count;
+    run = 0;
+    count = first;
+    reached = 0;
+    while (!reached && count < first + 12) begin
+      if (pairs_finished < count)
+        wait_pairs(count - pairs_finished);
+      if (pair_record(count, record) && record.result.measured)
+        run = record.result.accepted[1] ? run + 1 : 0;
+      reached = run >= wanted;
+      count++;
+    end
+  endtask
+
+  // Thirds 1 accepted running in the status of pairs first to last
+  task automatic status_track(int first, int last, output int run);
+    status_entry_t entry;
+    run = 0;
+    for (int count = first; count <= last; count++) begin
+      pair_status(count, entry);
+      run = entry.fields[F_ACCEPTED][1] ? run + 1 : 0;
+    end
+  endtask
+
+  task automatic run_track_trust();
+    string         what;
+    string         flat_name;
+    status_entry_t entry;
+    int            break_pair;
+    int            restore_base;
+    int            run;
+    int            residual_held;
+    int            corr_held;
+    int            showing;
+    bit            reached;
+    what = $sformatf("strokes %s at CTRL %04h, one white line, step %04h (%0.2f points, outside the capture range) after a new track",
+                     STROKES_LOSS, CTRL_RULE_OFF, 16'(STEP_LOSS), step_points(STEP_LOSS));
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_LOSS);
+      start_case(what, CTRL_RULE_OFF);
+      send_flat_line();
+      flat_name = image_name;
+      show_strokes(STROKES_LOSS);
+
+      // A track of seven, then the step
+      break_pair = -1;
+      for (int n = 0; n < 8 && break_pair < 0; n++) begin
+        wait_pairs(1);
+        if (pair_touches(pairs_finished, flat_name))
+          break_pair = pairs_finished;
+      end
+      if (break_pair < 0) begin
+        case_fault("the white line reached no pair within 8 pairs");
+        continue;
+      end
+      wait_track(break_pair + 1, TRACK_TRUSTED, reached);
+      if (!reached) begin
+        case_fault($sformatf("%0d thirds 1 were not accepted running within 12 pairs of the white line", TRACK_TRUSTED));
+        continue;
+      end
+      step_phase_offset(STEP_LOSS);
+      pair_status(break_pair, entry);
+      if (entry.fields[F_ACCEPTED][1])
+        case_fault($sformatf("third 1 of the white line's pair was accepted (%s)", status_text(entry)));
+      status_track(break_pair + 1, step_pair_base, run);
+      if (run < TRACK_TRUSTED)
+        case_fault($sformatf("the first step came after %0d accepts of the new track, not %0d or more", run,
+                             TRACK_TRUSTED));
+      pair_status(step_pair_base, entry);
+      residual_held = entry.fields[F_RESIDUAL];
+      for (int k = 1; k <= TRACK_CHECKED_PAIRS; k++) begin
+        pair_status(step_pair_base + k, entry);
+        note($sformatf("trusted, pair %0d: %s", k, status_text(entry)));
+        if (k == 1)
+          corr_held = entry.fields[F_CORR_PHASE];
+        if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0 ||
+            entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held)
+          case_fault($sformatf("after a track of %0d the step did not read outside at pair %0d (%s), RESIDUAL held at %0d",
+                               run, k, status_text(entry), signed_word(residual_held)));
+      end
+
+      // Back to the pairing, a track of four to six, then the same step
+      step_phase_offset(0);
+      restore_base = step_pair_base;
+      wait_track(restore_base + 1, TRACK_SHORT, reached);
+      if (!reached) begin
+        case_fault($sformatf("%0d thirds 1 were not accepted running within 12 pairs of PHASE_OFFSET 0", TRACK_SHORT));
+        continue;
+      end
+      step_phase_offset(STEP_LOSS);
+      pair_status(restore_base, entry);
+      if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0)
+        case_fault($sformatf("the last pair before PHASE_OFFSET 0 was not outside (%s)", status_text(entry)));
+      status_track(restore_base + 1, step_pair_base, run);
+      if (run < TRACK_SHORT || run >= TRACK_TRUSTED)
+        case_fault($sformatf("the second step came after %0d accepts of the new track, not %0d to %0d", run,
+                             TRACK_SHORT, TRACK_TRUSTED - 1));
+
+      // Until seven accepts run, the peak rules decide, and the side lobes show
+      showing = 0;
+      for (int k = 1; k <= TRACK_CHECKED_PAIRS; k++) begin
+        pair_status(step_pair_base + k, entry);
+        note($sformatf("track of %0d, pair %0d: %s", run, k, status_text(entry)));
+        if (run < TRACK_TRUSTED && (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0))
+          showing++;
+        run = entry.fields[F_ACCEPTED][1] ? run + 1 : 0;
+      end
+      if (showing == 0)
+        case_fault($sformatf("after a track of four to six no pair of %0d showed a third accepted or ambiguous, as if outside",
+                             TRACK_CHECKED_PAIRS));
+    end
+    case_verdict(what, "a step beyond the window reads outside after a track of seven accepted thirds 1, and after four to six the peak rules decide");
+  endtask
+
   // locked within LOCK_BOUND_PERIODS of the core's first edge with a mirror at either end of
   // the band, from rst_n and then from SOFT_RST_CORE, at several starting phases
   task automatic run_lock_band();
@@ -4736,6 +4991,9 @@ module fortepiano_tb;
       "loss_rule_off", "loss_rule_on":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + LOSS_CHECKED_PAIRS + 2));
       "grating_hold": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 32));
+      "carried_residual", "carried_after_miss":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + CARRY_CHECKED_PAIRS + 4));
+      "track_trust": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 48));
       "flat_lines":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
@@ -4769,6 +5027,9 @@ module fortepiano_tb;
       "loss_rule_on": run_loss(CTRL_RECOMMENDED);
       "grating_hold": run_grating_hold();
       "flat_lines": run_flat_lines();
+      "carried_residual": run_carried(0);
+      "carried_after_miss": run_carried(1);
+      "track_trust": run_track_trust();
       "lock_band": run_lock_band();
       default: fail({"unknown test ", name});
     endcase
