@@ -884,7 +884,10 @@ design descriptions, and run ``release-2.3`` is the release run
        part-way through the step, and a carried residual for an ambiguous
        third 1 part-way through a measured step (:doc:`spec`, sections on
        points and on the expected residual).
-     - The bench's settle_strokes test at both LAGS from two mirror phases.
+     - The bench's settle_strokes test at both LAGS from two mirror phases,
+       and its carried_residual and carried_after_miss tests, in which a
+       grating after the step reads third 1 ambiguous, directly and after
+       one white line whose pair fails the peak rules.
    * - N2
      - Text-like content at AMBIGUITY 0 (lists B and C) hunts: third 1 is
        accepted at different lags, RESIDUAL reaches 546 and 1,557.
@@ -966,7 +969,10 @@ design descriptions, and run ``release-2.3`` is the release run
      - Only an anchor on a track of seven accepted thirds 1 decides a pair
        outside.
      - The loop filter's unit bench checks the track and the trust against
-       its reference at 8, 16 and 24 lags. No bench run plays the host's
+       its reference at 8, 16 and 24 lags. The bench's track_trust test
+       steps beyond the window after a new track of seven accepts, which
+       reads outside, and after one of four to six, which the peak rules
+       decide. No bench run plays the host's
        search (listed in the README).
    * - N11
      - The expected residual does not carry CORR_NL. Two pending updates

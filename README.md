@@ -370,7 +370,7 @@ passes them unchanged.
 Closed: the specification, interface, design review and integration notes
 (doc/), the reference model, the RTL with the ambiguity rule of 2.1 and the
 eight-sample points and expected residual of 2.3, the testbench with
-twelve runs of 23 tests at each LAGS and the unit benches, the ratio table from which
+twelve runs of 26 tests at each LAGS and the unit benches, the ratio table from which
 the AMBIGUITY codes were chosen, the coverage and mutant bars, constraints
 for both modes, the floorplan on the frozen pinout and outline, scan with
 twelve chains, the clock gates of the power groups with their proof on the
@@ -447,8 +447,9 @@ not fixed:
   pairing moves the anchor onto it; only a track of seven accepted thirds
   1 lets it read later pairs outside. No bench run plays the host's loss
   rule and search after such a jump; the loop filter's unit bench checks
-  the track and trust rules against its reference, and the review's case
-  was worked through by hand.
+  the track and trust rules against its reference, the bench's
+  track_trust test steps beyond the window after tracks of seven and of
+  four to six accepts, and the review's case was worked through by hand.
 * With eight-sample points the ratio sets touch at 8 lags: one ordinary
   third 1 at the pairing of 694 reads 0.3924, and one third 1 of a period-2
   grating of 196 reads 0.3683, in the first pair after a step about three
