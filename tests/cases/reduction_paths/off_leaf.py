@@ -56,16 +56,17 @@ for index, line in enumerate(lines):
     if "+ USE CLOCK" in line:
         current["clock"] = True
 
-# Leaves of the core clock's free tree, the clock with the most leaves,
-# so that no clock gate stands above the new leaf
+# Leaves of the tree that holds the reduction flops' own leaves, so that no
+# clock gate stands above the new leaf. A gated tree can have more leaves
+# than the free one (the correlator's product gate at 16 lags).
 suffix = re.compile(r"^clknet_leaf_\d+_(.*)$")
 counts = {}
 for net in nets:
     match = suffix.match(net["name"])
-    if match:
+    if match and any(flop.fullmatch(instance) for instance, _ in net["clock_pins"]):
         counts[match.group(1)] = counts.get(match.group(1), 0) + 1
 if not counts:
-    sys.exit("off_leaf.py: no clock leaf nets in the DEF")
+    sys.exit("off_leaf.py: no clock leaf net carries a reduction flop")
 core_clock = max(counts, key=counts.get)
 
 leaf_of = {}
