@@ -187,6 +187,9 @@ product and 1.097 ns in the derivative.
 The laser driver samples las_data and las_valid on the rising edge of
 las_clk, and the chip launches them on the falling edge. las_clk stops low
 while the core is in reset and rises on the first clk_core edge after it.
+At power-up with rst_n low, las_clk and the data may still change on the
+first two clk_core edges, before the laser group's clocked reset holds
+them.
 
 Operation
 ---------
@@ -525,17 +528,16 @@ Scan
 Every flop is on one of twelve chains. Chain i enters on vid_data[i] and
 leaves on las_data[i] while test_mode is 1. The stitch report
 (``scan_chains.rpt`` among the flow's reports) gives each chain's length.
-Release 2.0 has two flops more than release 1.1, both in clk_core, and the
-stitcher shares the clk_core flops out over chains 2 to 11 in ten groups of
-equal count. The derivative's 1,152 added flops are all lag registers in
-clk_core, so only chains 2 to 11 grow (run lags16-1):
+The stitcher shares the clk_core flops out over chains 2 to 11 in ten
+groups of equal count, and the derivative's added flops are all in
+clk_core. The stitch reports of run ``release-2.3`` gave these lengths:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Shift clock
-     - Flops, release 2.0
+     - Flops, main product
      - Flops, fortepiano_lags16
    * - 0
      - vid_clk
@@ -543,31 +545,21 @@ clk_core, so only chains 2 to 11 grow (run lags16-1):
      - 467
    * - 1
      - ring_clk
-     - 317
-     - 317
+     - 323
+     - 323
    * - 2 to 11
      - clk_core
-     - 410 or 411 each, 4,107 in all
-     - 525 or 526 each, 5,259 in all
-
-Release 2.1 adds 32 flops to the RTL at either LAGS, 6 on ring_clk (the
-ring's control shadow and status copy) and 26 on clk_core (the loop filter
-and the ring's control and hold registers). By the RTL, chain 1 then has
-323 flops, and chains 2 to 11 share 4,133 at 8 lags (413 or 414 each) and
-5,285 in the derivative (528 or 529 each). Chain 0 stays the longest at 8
-lags, and the derivative's longest chain grows to 529. The stitch reports
-of run ``release-2.1`` gave these lengths: at 8 lags 413 or 414 flops in
-each clk_core chain, 4,133 in all, and at 16 lags 528 or 529, 5,285 in
-all.
+     - 420 or 421 each, 4,205 in all
+     - 535 or 536 each, 5,357 in all
 
 Shift procedure:
 
 #. Set test_mode = 1 and scan_en = 1, and hold rst_n high. In test mode
    rst_n reaches every flop directly and the soft resets are off, so no
    domain resets itself during a shift.
-#. Shift as many cycles as the longest chain has flops (467 at 8 lags, 526
-   in the derivative of release 2.0, 529 in that of 2.1) at 25 MHz, each
-   chain on its own clock pin. The tester drives vid_data[i] 2 to 10 ns
+#. Shift as many cycles as the longest chain has flops (467 in the main
+   product, 536 in the derivative) at 25 MHz, each chain on its own clock
+   pin. The tester drives vid_data[i] 2 to 10 ns
    after the shift clock's rising edge, and las_data[i] is valid from 10 ns
    before the next rising edge until that edge, as ``constraints/shift.sdc``
    sets.
@@ -580,7 +572,8 @@ functional paths, which are timed at 120 MHz in the functional mode, but
 with test_mode high the reset bypass and the scan-out multiplexers are in
 their test state and no mode of the sign-off covers that combination.
 ``make scan-sim`` shifts random patterns through all twelve chains on the
-final netlist, 4,891 flops in release 2.0 and 6,043 in the derivative.
+final netlist, 4,995 flops in the main product and 6,147 in the
+derivative.
 
 Memory test
 ~~~~~~~~~~~
