@@ -50,11 +50,9 @@ with the run's name in the first line of each file, and with
 ``LEVEL=fortepiano_lags16`` into ``doc/tables/fortepiano_lags16/`` for the
 derivative (`Rebuilding the views`_). ``NOTES_TABLES`` names some of them
 (bond_list, board_timing, laser_skew, power). They are never edited by
-hand, because the next run of the command overwrites them. The bond list
-and power tables come from the release run release-2.2. The board timing
-and laser tables come from run lsk2, which rebuilt both levels with the
-laser flops under their own root buffer and changed nothing else that the
-board sees. The README gives the sign-off's verdict for each release.
+hand, because the next run of the command overwrites them. All of them
+come from the release run release-2.3, and the README gives the
+sign-off's verdict for each release.
 
 Package and bond list
 ---------------------
@@ -160,7 +158,7 @@ The derivative gives:
 .. include:: tables/fortepiano_lags16/laser_skew.inc
 
 For example, at the slow corner of the main product the data change from
-0.802 ns before las_clk falls to 0.508 ns after it, against a driver that
+0.783 ns before las_clk falls to 0.581 ns after it, against a driver that
 samples on the rising edge half a laser period (8.333 ns) later. The credit
 column is the smallest over the 25 pins.
 

@@ -2,7 +2,9 @@ Mutants of the loop filter's anchor, release 2.3
 ================================================
 
 The sign-off's mutant check on release 2.3's RTL left three survivors in
-the anchor of the expected residual, at 8 lags (run ``release-2.3``):
+the anchor of the expected residual, the same three at 8 and at 16 lags
+(run ``rel23-a``, the first release run of 2.3, ``make signoff`` from a
+clean clone of commit 5878e86):
 
 .. code-block:: text
 
