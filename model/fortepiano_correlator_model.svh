@@ -26,14 +26,14 @@ class fortepiano_correlator_model;
   // Expected residual of the pair, carried from the last accepted third 1, with
   // phases in units of 2^7
   bit          anchor_known;
-  bit          anchor_measured;
+  bit          anchor_confirmed;
+  bit          carry_run;
   bit          anchor_trusted;
   int          accept_run;
   longint      anchor_phase;
   int          anchor_residual;
   int          miss_count;
   longint      phase_now;
-  logic [15:0] offset_last;
   int          expected;
 
   function new();
@@ -57,14 +57,14 @@ class fortepiano_correlator_model;
     ambiguous_status = 0;
     residual_status = 0;
     anchor_known = 0;
-    anchor_measured = 0;
+    anchor_confirmed = 0;
+    carry_run = 0;
     anchor_trusted = 0;
     accept_run = 0;
     anchor_phase = 0;
     anchor_residual = 0;
     miss_count = 0;
     phase_now = 0;
-    offset_last = 0;
     expected = 0;
   endfunction
 
@@ -76,9 +76,6 @@ class fortepiano_correlator_model;
     longint dividend;
     longint quotient;
     phase_now = (longint'($signed(corr_applied)) >>> 7) + longint'($signed(offset)) * 32;
-    if (offset != offset_last)
-      anchor_measured = 0;
-    offset_last = offset;
     moved = phase_now - anchor_phase;
     size = (moved < 0) ? -moved - 1 : moved;
     dividend = (size >= (64'sd1 <<< 21)) ? (64'sd1 <<< 21) - 1 : size;
@@ -180,8 +177,10 @@ class fortepiano_correlator_model;
     end
 
     // Residuals and filters. An ambiguous third 1 lets the phase filter take the
-    // expected residual while that comes from a measurement and lies beyond +-64.
-    carried = r.measured && anchor_measured && !expect_outside() && r.ambiguous[1] && (expected > 64 || expected < -64);
+    // expected residual of a trusted, confirmed anchor from when it first lies beyond +-64
+    // while third 1 stays ambiguous.
+    carried = r.measured && anchor_trusted && anchor_confirmed && !expect_outside() && r.ambiguous[1] &&
+              (carry_run || expected > 64 || expected < -64);
     if (!r.accepted[1])
       r.rp = expected;
     r.rp_valid = r.measured && loop_en && (r.accepted[1] || carried);
@@ -193,11 +192,12 @@ class fortepiano_correlator_model;
 
     // Anchor of the expected residual
     if (r.measured) begin
+      carry_run = carried;
       if (r.accepted[1]) begin
+        anchor_confirmed = anchor_known && r.lag[1] - grid - expected <= 128 && r.lag[1] - grid - expected >= -128;
         anchor_phase = phase_now;
         anchor_residual = r.lag[1] - grid;
         anchor_known = 1;
-        anchor_measured = 1;
         if (accept_run >= 6)
           anchor_trusted = 1;
         else if (accept_run == 0)
@@ -206,12 +206,13 @@ class fortepiano_correlator_model;
           accept_run++;
         miss_count = 0;
       end else begin
-        accept_run = 0;
+        if (!carried)
+          accept_run = 0;
         if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
           miss_count = 0;
         end else if (miss_count == 2) begin
           anchor_known = 0;
-          anchor_measured = 0;
+          anchor_confirmed = 0;
           anchor_trusted = 0;
           miss_count = 0;
         end else begin
@@ -220,7 +221,7 @@ class fortepiano_correlator_model;
       end
     end
     if (r.rn_valid)
-      nl_filter = pi_update(nl_filter, r.rn, int'(loop_gains[11:8]), int'(loop_gains[15:12]), 16);
+      nl_filter = nl_update(nl_filter, r.rn, int'(loop_gains[11:8]), int'(loop_gains[15:12]));
     corr_phase = 28'(phase_filter.out);
     corr_nl = 16'(nl_filter.out);
     r.corr_phase = corr_phase;

@@ -17,6 +17,7 @@
 //                                              second_found and second (S2)
 //     grid_lag(inc, f_fwd, f_rev)              grid offset in Q8 points
 //     saturate(x, bits), pi_update(state, r, kp, ki, bits)
+//     nl_update(state, r, kp, ki)               the nonlinearity filter, with quarter terms
 //
 //   fortepiano_position_model, cycle-exact per clk_core rising edge:
 //     reset()                                  core reset state; the next edge is a sample slot
@@ -400,6 +401,12 @@ package fortepiano_model_pkg;
       return r;
     end
 
+    // Sums that alternate from lag to lag, with both neighbours below -19/32 of the peak
+    if (ambiguity != 0 && 32 * s[r.lstar - 1] + 19 * s[r.lstar] <= 0 && 32 * s[r.lstar + 1] + 19 * s[r.lstar] <= 0) begin
+      r.ambiguous = 1;
+      return r;
+    end
+
     a = s[r.lstar - 1];
     b = s[r.lstar];
     c = s[r.lstar + 1];
@@ -424,6 +431,13 @@ package fortepiano_model_pkg;
     pi_t next;
     next.integ = saturate(state.integ + longint'(r) * (64'sd1 <<< ki), bits);
     next.out = saturate(next.integ + longint'(r) * (64'sd1 <<< kp), bits);
+    return next;
+  endfunction
+
+  function automatic pi_t nl_update(pi_t state, int r, int kp, int ki);
+    pi_t next;
+    next.integ = saturate(state.integ + ((longint'(r) * (64'sd1 <<< ki)) >>> 2), 16);
+    next.out = saturate(next.integ + ((longint'(r) * (64'sd1 <<< kp)) >>> 2), 16);
     return next;
   endfunction
 

@@ -92,7 +92,6 @@ module fortepiano_core #(
   logic        grid_valid;
   logic [27:0] corr_phase_applied;
   logic [15:0] offset_applied;
-  logic        offset_stepped;
   logic [19:0] inc_now;
   logic [15:0] corr_nl_applied;
   logic        las_phase;
@@ -249,7 +248,6 @@ module fortepiano_core #(
     .corr_phase_applied(corr_phase_applied),
     .corr_nl_applied(corr_nl_applied),
     .offset_applied(offset_applied),
-    .offset_stepped(offset_stepped),
     .inc_now(inc_now)
   );
 
@@ -336,7 +334,6 @@ module fortepiano_core #(
     .locked(locked),
     .applied_corr(corr_phase_applied),
     .applied_offset(offset_applied),
-    .offset_stepped(offset_stepped),
     .inc(inc_now),
     .loop_en(loop_en),
     .min_peak(min_peak),

@@ -38,7 +38,6 @@ module loop_filter #(
   input  logic        locked,
   input  logic [27:0] applied_corr,
   input  logic [15:0] applied_offset,
-  input  logic        offset_stepped,
   input  logic [19:0] inc,
 
   input  logic        loop_en,
@@ -301,7 +300,7 @@ module loop_filter #(
   logic signed [21:0] anchor_phase;
   logic signed [15:0] anchor_residual;
   logic               anchor_known;
-  logic               anchor_measured;
+  logic               anchor_confirmed;
   logic               anchor_trusted;
   logic [2:0]         accept_run;
   logic [1:0]         miss_count;
@@ -325,6 +324,21 @@ module loop_filter #(
   logic expect_outside;
 
   assign expect_outside = anchor_known && anchor_trusted && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
+
+  // Alternating sums
+  // Sums that change sign from lag to lag come from a period near two points. Far
+  // from the pairing its peaks can all read below the ratio floor, so a third with
+  // both neighbours of l* below -19/32 of the peak is ambiguous as well. Ordinary
+  // content at the pairing keeps its neighbours above -0.56 of the peak.
+  logic signed [37:0] peak_weighted;
+  logic signed [37:0] left_weighted;
+  logic signed [37:0] right_weighted;
+  logic               alternating;
+
+  assign peak_weighted = (38'(peak) <<< 4) + (38'(peak) <<< 1) + 38'(peak);
+  assign left_weighted = (38'(left) <<< 5) + peak_weighted;
+  assign right_weighted = (38'(right) <<< 5) + peak_weighted;
+  assign alternating = left_weighted <= 38'sd0 && right_weighted <= 38'sd0;
 
   // Acceptance, ambiguity and divider
   // The ratio division gives floor(128 * second / peak), saturated at 127, for
@@ -369,7 +383,7 @@ module loop_filter #(
   assign min_level = $signed({6'd0, peak_floor, 20'd0});
   assign accept_now = peak_lag >= 5'd1 && peak_lag <= 5'(LAGS - 2) && peak > right
                       && 34'(peak) >= min_level;
-  assign ambiguous_now = ratio_code != 3'd0 && !second_negative && quotient[6:0] >= ratio_floor;
+  assign ambiguous_now = ratio_code != 3'd0 && ((!second_negative && quotient[6:0] >= ratio_floor) || alternating);
   assign dividing = state == DIVIDE ? (step > RATIO_LOAD && step < FRACTION_LOAD) || (step > FRACTION_LOAD && step < DIVIDE_END)
                   : state == PREDICT && step < PREDICT_END;
   assign trial = {remainder, 1'b0} - {1'b0, divisor};
@@ -478,15 +492,17 @@ module loop_filter #(
   assign measured = pair_valid & lock_at_last & grid_seen;
 
   // An ambiguous third 1 on content that does not change reads ambiguous in every
-  // later pair, so while the anchor was measured after the last PHASE_OFFSET
-  // change and the expected residual lies beyond +-64, the phase filter takes the
-  // expected residual in place of the held one. A hold then costs the loop no
-  // more than that pair's measurement.
+  // later pair, so with a trusted and confirmed anchor and the expected residual
+  // beyond +-64 the phase filter takes the expected residual in place of the held
+  // one, and goes on taking it while third 1 stays ambiguous. A step is then
+  // carried to its end, and a hold at the pairing still holds.
   localparam logic signed [15:0] CARRY_HIGH = 16'sd64;
   localparam logic signed [15:0] CARRY_LOW = -16'sd64;
 
-  assign carried = measured && anchor_measured && !expect_outside && third_ambiguous[1]
-                   && (expected > CARRY_HIGH || expected < CARRY_LOW);
+  logic carry_run;
+
+  assign carried = measured && anchor_trusted && anchor_confirmed && !expect_outside && third_ambiguous[1]
+                   && (carry_run || expected > CARRY_HIGH || expected < CARRY_LOW);
   assign phase_taken = measured && loop_en && (third_accept[1] || carried);
 
   // The expected residual waits in phase_residual from PREDICT to FILTER, which
@@ -527,34 +543,41 @@ module loop_filter #(
   // Anchor of the expected residual
   // Every measured pair with third 1 accepted moves the anchor. An accept after
   // a measured pair without one starts a new track, which is trusted from its
-  // seventh accept on, and stays trusted while no accept moves it. A
-  // PHASE_OFFSET change keeps the anchor but marks it as no longer measured.
-  // Three measured pairs running in which third 1 fails the peak rules where
-  // its peak was expected drop it, so that after a jump the chip did not make
-  // (in the mirror's drive delay, say) the peak is searched for across the
-  // whole window again.
+  // seventh accept on, and stays trusted while no accept moves it. A carried
+  // pair keeps the track going, since it follows the anchor. The anchor
+  // is confirmed when its accept lies within half a point of the residual that
+  // the anchor before it expected, so a single pair whose two lines differ is
+  // never carried on. Three measured pairs running in which third 1 fails the
+  // peak rules where its peak was expected drop it, so that after a jump the
+  // chip did not make (in the mirror's drive delay, say) the peak is searched
+  // for across the whole window again.
   localparam logic [1:0] MISS_LIMIT = 2'd3;
   localparam logic [2:0] TRUST_RUN = 3'd7;
+  localparam logic signed [16:0] CONFIRM_LIMIT = 17'sd128;
+
+  logic signed [16:0] expect_miss;
+  logic               anchor_agrees;
+
+  assign expect_miss = 17'(phase_error) - 17'(expected);
+  assign anchor_agrees = anchor_known && expect_miss <= CONFIRM_LIMIT && expect_miss >= -CONFIRM_LIMIT;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       anchor_phase <= '0;
       anchor_residual <= '0;
       anchor_known <= 1'b0;
-      anchor_measured <= 1'b0;
+      anchor_confirmed <= 1'b0;
       anchor_trusted <= 1'b0;
       accept_run <= '0;
       miss_count <= '0;
-    end else if (state == IDLE && pair_start) begin
-      if (offset_stepped) begin
-        anchor_measured <= 1'b0;
-      end
+      carry_run <= 1'b0;
     end else if (state == FILTER && step == 5'd0 && measured) begin
+      carry_run <= carried;
       if (third_accept[1]) begin
         anchor_phase <= phase_now;
         anchor_residual <= phase_error;
         anchor_known <= 1'b1;
-        anchor_measured <= 1'b1;
+        anchor_confirmed <= anchor_agrees;
         if (accept_run >= TRUST_RUN - 3'd1) begin
           anchor_trusted <= 1'b1;
         end else if (accept_run == 3'd0) begin
@@ -565,12 +588,14 @@ module loop_filter #(
         end
         miss_count <= '0;
       end else begin
-        accept_run <= '0;
+        if (!carried) begin
+          accept_run <= '0;
+        end
         if (third_ambiguous[1] || !anchor_known || expect_outside) begin
           miss_count <= '0;
         end else if (miss_count == MISS_LIMIT - 2'd1) begin
           anchor_known <= 1'b0;
-          anchor_measured <= 1'b0;
+          anchor_confirmed <= 1'b0;
           anchor_trusted <= 1'b0;
           miss_count <= '0;
         end else begin
@@ -585,7 +610,10 @@ module loop_filter #(
   // residual, then integ + (r <<< K), then the saturated result. The groups
   // update the phase integrator, the phase output, the nonlinearity integrator
   // and the nonlinearity output in turn, so each output uses the integrator
-  // just updated.
+  // just updated. The nonlinearity terms are a quarter of the shifted residual,
+  // since a unit of CORR_NL moves the middle third by about 0.3 in Q8 two pairs
+  // later, and at KP 1 a whole term would give that loop a gain near one.
+  localparam int NL_SCALE = 2;
   logic [1:0]         update;
   logic               phase_update;
   logic               update_write;
@@ -629,7 +657,7 @@ module loop_filter #(
       pi_total <= '0;
     end else if (state == FILTER) begin
       if (step[1:0] == 2'd0) begin
-        pi_term <= 32'(phase_update ? phase_residual : nl_residual) <<< pi_shift;
+        pi_term <= phase_update ? 32'(phase_residual) <<< pi_shift : (32'(nl_residual) <<< pi_shift) >>> NL_SCALE;
       end
       if (step[1:0] == 2'd1) begin
         pi_total <= 33'(pi_base) + 33'(pi_term);

@@ -36,7 +36,6 @@ module position_gen (
   output logic [27:0] corr_phase_applied,
   output logic [15:0] corr_nl_applied,
   output logic [15:0] offset_applied,
-  output logic        offset_stepped,
   output logic [19:0] inc_now
 );
 
@@ -204,17 +203,13 @@ module position_gen (
   logic [27:0] corr_phase_held;
   logic [15:0] corr_nl_held;
 
-  // offset_stepped tells the loop filter, through the pair, that its copy of
-  // PHASE_OFFSET differs from the last pair's
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_copy <= GAIN_RESET;
       offset_copy <= 16'd0;
-      offset_stepped <= 1'b0;
     end else if (pair_turnaround) begin
       gain_copy <= gain;
       offset_copy <= phase_offset;
-      offset_stepped <= phase_offset != offset_copy;
     end
   end
 

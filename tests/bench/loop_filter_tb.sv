@@ -5,6 +5,13 @@ module loop_filter_tb;
 
   localparam int PAIRS = 800;
   localparam int STILL_PAIRS = 400;
+
+  // In the moving part, the first 28 pairs of every 36 follow a script for third 1: clean
+  // peaks at the block's lag (3 is ambiguous, with a confirmed anchor not yet trusted), a
+  // carried pair at 24, a carried pair at 25 whose expected residual the phase brings near 0,
+  // an accept three lags off at 26 and an ambiguous third 1 at 27 with that unconfirmed anchor
+  localparam int SCRIPT_PAIRS = 36;
+  localparam int SCRIPTED_STEPS = 28;
   localparam int MAX_LAGS = 24;
 
   logic clk = 1'b0;
@@ -18,7 +25,7 @@ module loop_filter_tb;
   logic [2:0] ambiguity = '0;
   logic [27:0] applied_corr = '0;
   logic [15:0] applied_offset = '0;
-  logic offset_stepped = 1'b0;
+  logic [15:0] loop_gains = '0;
   logic [19:0] inc = 20'h9D495;
 
   always #4.1665 clk = ~clk;
@@ -29,6 +36,7 @@ module loop_filter_tb;
   int passed = 0;
   int failed = 0;
   int accepted_thirds = 0;
+  int alternating_thirds = 0;
   int ambiguous_thirds = 0;
 
   // Ratio floors of the AMBIGUITY codes, as doc/interface.rst gives them
@@ -66,6 +74,11 @@ module loop_filter_tb;
       found = 1;
     end
     ambiguous = accept && floor_code != 0 && found && 128 * s2 >= longint'(ratio_floor(floor_code)) * sums[lstar];
+    if (accept && floor_code != 0 && !ambiguous && 32 * sums[lstar - 1] + 19 * sums[lstar] <= 0 &&
+        32 * sums[lstar + 1] + 19 * sums[lstar] <= 0) begin
+      ambiguous = 1;
+      alternating_thirds++;
+    end
     if (ambiguous) accept = 0;
     lag = 0;
     if (accept)
@@ -76,7 +89,8 @@ module loop_filter_tb;
   // Expected residual of each lane, kept as doc/spec.rst (Expected residual) gives it
   typedef struct {
     bit     known;
-    bit     measured;
+    bit     confirmed;
+    bit     carrying;
     bit     trusted;
     int     run;
     longint phase;
@@ -86,7 +100,19 @@ module loop_filter_tb;
   } anchor_t;
 
   anchor_t anchors [3];
-  logic [15:0] offset_last = '0;
+
+  // Nonlinearity filter of each lane, with quarter terms saturated to 16 bits
+  int nl_integ [3];
+  int nl_out [3];
+  int residual_held [3];
+
+  function automatic int saturate16(longint x);
+    if (x > 32767)
+      return 32767;
+    if (x < -32768)
+      return -32768;
+    return int'(x);
+  endfunction
 
   function automatic int carried_residual(anchor_t a, longint phase_now, int inc_value);
     longint moved;
@@ -107,10 +133,10 @@ module loop_filter_tb;
   endfunction
 
   // Applied phase of the next pair: mostly small moves, at times a PHASE_OFFSET step or a
-  // phase anywhere
-  function automatic void next_phase();
+  // phase anywhere, and small moves alone while calm
+  function automatic void next_phase(bit calm);
     int kind;
-    kind = $urandom_range(0, 19);
+    kind = calm ? $urandom_range(0, 11) : $urandom_range(0, 19);
     inc = 20'($urandom_range(32'h92000, 32'hA8000));
     if (kind < 12) begin
       applied_corr = applied_corr + 28'($signed($urandom_range(0, 2000000)) - 1000000);
@@ -170,12 +196,11 @@ module loop_filter_tb;
       .locked(1'b1),
       .applied_corr(applied_corr),
       .applied_offset(applied_offset),
-      .offset_stepped(offset_stepped),
       .inc(inc),
       .loop_en(1'b1),
       .min_peak(min_peak),
       .ambiguity(ambiguity),
-      .loop_gains(16'h0000),
+      .loop_gains(loop_gains),
       .corr_phase(corr_phase),
       .corr_nl(corr_nl),
       .accepted(accepted),
@@ -200,7 +225,11 @@ module loop_filter_tb;
     longint phase_now;
     int outside_pairs;
     int carried_pairs;
+    int unconfirmed_pairs;
     int dropped_anchors;
+    int nl_updates;
+    int nl_saturated;
+    logic [15:0] pair_gains;
     int trusted_pairs;
     int code;
     int level;
@@ -208,34 +237,56 @@ module loop_filter_tb;
     lane_lags = '{8, 16, 24};
     outside_pairs = 0;
     carried_pairs = 0;
+    unconfirmed_pairs = 0;
     dropped_anchors = 0;
+    nl_updates = 0;
+    nl_saturated = 0;
+    nl_integ = '{0, 0, 0};
+    residual_held = '{0, 0, 0};
+    nl_out = '{0, 0, 0};
     trusted_pairs = 0;
     foreach (anchors[lane])
-      anchors[lane] = '{known: 0, measured: 0, trusted: 0, run: 0, phase: 0, residual: 0, misses: 0, expected: 0};
+      anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, phase: 0, residual: 0, misses: 0,
+                        expected: 0};
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
     for (int pair = 0; pair < PAIRS; pair++) begin
-      code = (pair % 8 == 0) ? 0 : $urandom_range(1, 7);
+      int  step;
+      bit  scripted;
+      int  centre;
+      step = pair % SCRIPT_PAIRS;
+      scripted = pair >= STILL_PAIRS && step < SCRIPTED_STEPS;
+      centre = 2 + (pair / SCRIPT_PAIRS) % 4;
+      code = (pair % 8 == 0 && !scripted) ? 0 : $urandom_range(1, 7);
       level = (pair % 5 == 0) ? 0 : $urandom_range(0, 2);
       min_peak = 8'(level);
       ambiguity = 3'(code);
       // The applied phase stands still for the first pairs, so that the peak pick is judged
       // in full before the expected residual starts to move
       if (pair >= STILL_PAIRS)
-        next_phase();
-      phase_now = (longint'($signed(applied_corr)) >>> 7) + longint'($signed(applied_offset)) * 32;
-      offset_stepped = applied_offset != offset_last;
-      foreach (anchors[lane]) begin
-        if (offset_stepped)
-          anchors[lane].measured = 0;
-        anchors[lane].expected = carried_residual(anchors[lane], phase_now, int'(inc));
+        next_phase(scripted);
+      if (scripted && step == 25) begin
+        // The phase that brings the 8-lag lane's expected residual to about 0, as a loop would
+        longint size;
+        size = (longint'(anchors[0].residual) * longint'(inc)) >>> 13;
+        applied_corr = applied_corr + 28'(size <<< 7);
       end
-      offset_last = applied_offset;
+      phase_now = (longint'($signed(applied_corr)) >>> 7) + longint'($signed(applied_offset)) * 32;
+      foreach (anchors[lane])
+        anchors[lane].expected = carried_residual(anchors[lane], phase_now, int'(inc));
       pulse(pair_start);
       repeat (4) @(negedge clk);
+      case ($urandom_range(0, 3))
+        0: loop_gains = 16'h01BB;
+        1: loop_gains = 16'hFFFF;
+        2: loop_gains = 16'h0000;
+        default: loop_gains = 16'($urandom());
+      endcase
       pulse(sweep_start);
+      pair_gains = loop_gains;
+      loop_gains = 16'($urandom());
 
       // The expected residual takes 15 cycles after the pair start, long before a chip's
       // first third is done
@@ -274,18 +325,43 @@ module loop_filter_tb;
           for (int l = 0; l < MAX_LAGS; l++)
             sums[l] = ((l % period) == 0 ? 1000000000 : 100000000) - longint'($urandom_range(0, 300)) * 1000000;
         end
-        if (third == 1 && pair >= STILL_PAIRS && (pair / 12) % 3 != 2) begin
-          // A clean single peak in most pairs of the moving part, so that runs of accepted
-          // thirds 1 long enough to trust the anchor come up
-          int centre;
-          centre = $urandom_range(2, 5);
+        if (pair % 7 == 3 && !(scripted && third == 1)) begin
+          // Sums that alternate in sign, with the neighbours of the peak from 0.3 to 1.2 of it
+          // and the other peaks low, so that only the neighbour rule can make them ambiguous
+          int     centre;
+          longint top;
+          longint depth;
+          centre = 2 * $urandom_range(1, 3);
+          top = longint'($urandom_range(200, 1500)) * 1000000;
+          depth = top * longint'($urandom_range(30, 120)) / 100;
           for (int l = 0; l < MAX_LAGS; l++)
-            sums[l] = 1000000000 - longint'((l > centre) ? l - centre : centre - l) * 100000000;
+            sums[l] = (l % 2 == 1) ? -depth - longint'($urandom_range(0, 9)) * 1000000 :
+                      top * longint'($urandom_range(5, 24)) / 100;
+          sums[centre] = top;
+          sums[centre - 1] = -depth;
+          sums[centre + 1] = -top * longint'($urandom_range(30, 120)) / 100;
         end
-        if (third == 1 && (pair / 4) % 10 == 9) begin
+        if (third == 1 && (pair / 4) % 10 == 9 && !scripted) begin
           // A featureless third 1 in four pairs running, which drops the anchor
           for (int l = 0; l < MAX_LAGS; l++)
             sums[l] = 5000000;
+        end
+        if (third == 1 && scripted) begin
+          // Third 1 of the script: a clean single peak at the block's lag, two equal peaks three
+          // lags apart (ambiguous at every code) or a clean peak three lags off
+          int shape_lag;
+          shape_lag = centre;
+          if (step == 26)
+            shape_lag = (centre <= 3) ? centre + 3 : centre - 3;
+          if (step == 3 || step == 24 || step == 25 || step == 27) begin
+            for (int l = 0; l < MAX_LAGS; l++)
+              sums[l] = 100000000 + longint'($urandom_range(0, 50)) * 1000000;
+            sums[shape_lag] = 900000000;
+            sums[shape_lag + 3] = 900000000;
+          end else begin
+            for (int l = 0; l < MAX_LAGS; l++)
+              sums[l] = 1000000000 - longint'((l > shape_lag) ? l - shape_lag : shape_lag - l) * 100000000;
+          end
         end
         for (int lane = 0; lane < 3; lane++) begin
           expected(lane_lags[lane], code, level, want_accept[lane][third], want_ambiguous[lane][third],
@@ -308,23 +384,41 @@ module loop_filter_tb;
         logic [2:0]  got_accept;
         logic [2:0]  got_ambiguous;
         logic [15:0] got_residual;
+        logic [15:0] got_nl;
+        int          rn;
         logic [2:0]  want_a;
         logic [2:0]  want_b;
         bit          carried;
         bit          out;
         case (lane)
-          0: begin got_accept = lanes[0].accepted; got_ambiguous = lanes[0].ambiguous; got_residual = lanes[0].residual; end
-          1: begin got_accept = lanes[1].accepted; got_ambiguous = lanes[1].ambiguous; got_residual = lanes[1].residual; end
-          default: begin got_accept = lanes[2].accepted; got_ambiguous = lanes[2].ambiguous; got_residual = lanes[2].residual; end
+          0: begin got_accept = lanes[0].accepted; got_ambiguous = lanes[0].ambiguous; got_residual = lanes[0].residual; got_nl = lanes[0].corr_nl; end
+          1: begin got_accept = lanes[1].accepted; got_ambiguous = lanes[1].ambiguous; got_residual = lanes[1].residual; got_nl = lanes[1].corr_nl; end
+          default: begin got_accept = lanes[2].accepted; got_ambiguous = lanes[2].ambiguous; got_residual = lanes[2].residual; got_nl = lanes[2].corr_nl; end
         endcase
+
+        // Nonlinearity filter, on pairs with all three thirds accepted
+        if (want_accept[lane][0] && want_accept[lane][1] && want_accept[lane][2]) begin
+          rn = ((want_lag[lane][0] + want_lag[lane][2]) >>> 1) - want_lag[lane][1];
+          nl_integ[lane] = saturate16(longint'(nl_integ[lane]) + ((longint'(rn) <<< pair_gains[15:12]) >>> 2));
+          nl_out[lane] = saturate16(longint'(nl_integ[lane]) + ((longint'(rn) <<< pair_gains[11:8]) >>> 2));
+          nl_updates++;
+          nl_saturated += int'(nl_out[lane] == 32767 || nl_out[lane] == -32768);
+        end
+        if (got_nl !== 16'(nl_out[lane])) begin
+          failed++;
+          $display("FAIL  pair %0d, %0d lags, LOOP_GAINS %04h: CORR_NL %0d, expected %0d", pair, lane_lags[lane],
+                   pair_gains, $signed(got_nl), nl_out[lane]);
+          nl_out[lane] = int'($signed(got_nl));
+        end
 
         // Residual of the pair, measured or carried, and the anchor after it
         out = outside(anchors[lane], lane_lags[lane]);
         trusted_pairs += int'(anchors[lane].trusted);
         outside_pairs += int'(out);
-        carried = anchors[lane].measured && !out && want_ambiguous[lane][1] &&
-                  (anchors[lane].expected > 64 || anchors[lane].expected < -64);
+        carried = anchors[lane].trusted && anchors[lane].confirmed && !out && want_ambiguous[lane][1] &&
+                  (anchors[lane].carrying || anchors[lane].expected > 64 || anchors[lane].expected < -64);
         carried_pairs += int'(carried);
+        anchors[lane].carrying = carried;
         if (want_accept[lane][1] && got_residual !== 16'(want_lag[lane][1])) begin
           failed++;
           $display("FAIL  pair %0d, %0d lags: RESIDUAL %0d, expected the measured %0d", pair, lane_lags[lane],
@@ -335,11 +429,23 @@ module loop_filter_tb;
           $display("FAIL  pair %0d, %0d lags: RESIDUAL %0d, expected the carried %0d", pair, lane_lags[lane],
                    $signed(got_residual), anchors[lane].expected);
         end
+        if (want_accept[lane][1])
+          residual_held[lane] = want_lag[lane][1];
+        else if (carried)
+          residual_held[lane] = anchors[lane].expected;
+        else if (got_residual !== 16'(residual_held[lane])) begin
+          failed++;
+          $display("FAIL  pair %0d, %0d lags: RESIDUAL %0d, expected it held at %0d", pair, lane_lags[lane],
+                   $signed(got_residual), residual_held[lane]);
+        end
+        residual_held[lane] = int'($signed(got_residual));
         if (want_accept[lane][1]) begin
+          anchors[lane].confirmed = anchors[lane].known && want_lag[lane][1] - anchors[lane].expected <= 128 &&
+                                    want_lag[lane][1] - anchors[lane].expected >= -128;
+          unconfirmed_pairs += int'(!anchors[lane].confirmed);
           anchors[lane].phase = phase_now;
           anchors[lane].residual = want_lag[lane][1];
           anchors[lane].known = 1;
-          anchors[lane].measured = 1;
           if (anchors[lane].run >= 6)
             anchors[lane].trusted = 1;
           else if (anchors[lane].run == 0)
@@ -348,12 +454,13 @@ module loop_filter_tb;
             anchors[lane].run++;
           anchors[lane].misses = 0;
         end else begin
-          anchors[lane].run = 0;
+          if (!carried)
+            anchors[lane].run = 0;
           if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
             anchors[lane].misses = 0;
           end else if (anchors[lane].misses == 2) begin
             anchors[lane].known = 0;
-            anchors[lane].measured = 0;
+            anchors[lane].confirmed = 0;
             anchors[lane].trusted = 0;
             anchors[lane].misses = 0;
             dropped_anchors++;
@@ -378,9 +485,16 @@ module loop_filter_tb;
     end
 
     $display("%0d thirds expected accepted and %0d ambiguous", accepted_thirds, ambiguous_thirds);
-    $display("%0d lane pairs outside the window, %0d with a carried residual, %0d anchors dropped, %0d with a trusted anchor",
-             outside_pairs, carried_pairs, dropped_anchors, trusted_pairs);
-    if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || dropped_anchors < 10 || trusted_pairs < PAIRS / 4) begin
+    $display("%0d lane pairs outside the window, %0d with a carried residual, %0d accepts unconfirmed, %0d anchors dropped, %0d with a trusted anchor",
+             outside_pairs, carried_pairs, unconfirmed_pairs, dropped_anchors, trusted_pairs);
+    $display("%0d thirds ambiguous by the neighbour rule alone", alternating_thirds);
+    $display("%0d nonlinearity updates, %0d of them saturated", nl_updates, nl_saturated);
+    if (nl_updates < 100 || nl_saturated < 10) begin
+      failed++;
+      $display("FAIL  too few nonlinearity updates, or saturated ones, to judge the filter");
+    end
+    if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || unconfirmed_pairs < 10 || dropped_anchors < 10 ||
+        trusted_pairs < PAIRS / 4 || alternating_thirds < 20) begin
       failed++;
       $display("FAIL  too few pairs outside the window, carried or dropped to judge the expected residual");
     end
