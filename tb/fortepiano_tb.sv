@@ -2942,15 +2942,15 @@ module fortepiano_tb;
     wait_pairs(1);
     poll_status();
 
-    // The largest gains saturate the nonlinearity filter on its first residual. Its
-    // correction then pulls the directions apart, so no third is accepted after that
-    // and the filters hold at their limits.
+    // The largest gains move the nonlinearity filter by 2^13 on a residual of 1 in Q8. Its
+    // correction then pulls the directions apart, so no third is accepted after that and the
+    // filters hold. The unit bench of the loop filter drives it into saturation.
     control_word[2] = 16'hFFFF;
     configure(1, 1);
     wait_pairs(3);
     poll_status(2);
-    if (correlator.nl_filter.out != 32767 && correlator.nl_filter.out != -32768)
-      fail($sformatf("the nonlinearity filter did not saturate (%0d)", correlator.nl_filter.out));
+    if (correlator.nl_filter.integ < 8190 && correlator.nl_filter.integ > -8190)
+      fail($sformatf("the largest gains moved the nonlinearity filter's integrator to %0d only", correlator.nl_filter.integ));
 
     control_word[0][15:8] = 8'hFF;
     configure(1, 1);
@@ -3615,8 +3615,10 @@ module fortepiano_tb;
         fail($sformatf("smooth content after the held grating: accepted %03b ambiguous %03b RESIDUAL %0d, expected third 1 accepted and RESIDUAL within +-%0d",
                        last_status[F_ACCEPTED], last_status[F_AMBIGUOUS], signed_word(last_status[F_RESIDUAL]), CAPTURE_BOUND_Q8));
     end
-    // A measured residual can equal the held one, so the loop counts as resumed when any of the
-    // three reads differs
+    // A measured residual can equal the held one, so the loop also counts as resumed when the
+    // model took a phase residual in the last pair, which the status reads then match
+    if (pair_log.size() > 0 && pair_log[pair_log.size() - 1].result.rp_valid)
+      resumed = 1;
     if (!resumed)
       fail($sformatf("smooth content after the held grating: RESIDUAL still %0d in 3 reads, so the loop did not resume",
                      signed_word(residual_held)));
@@ -3969,7 +3971,7 @@ module fortepiano_tb;
       return state;
     if (phase)
       return pi_update(state, r, int'(gains[3:0]), int'(gains[7:4]), 28);
-    return pi_update(state, r, int'(gains[11:8]), int'(gains[15:12]), 16);
+    return nl_update(state, r, int'(gains[11:8]), int'(gains[15:12]));
   endfunction
 
   function automatic void check_gains_case(int first_pair, logic [15:0] old_gains, logic [15:0] new_gains);
@@ -4527,8 +4529,10 @@ module fortepiano_tb;
   // A grating of 2 points at 8 lags or 8 at 16, which the ambiguity rule must see wherever
   // the lines stand. It replaces the content of a loop settled with the rule off, with the
   // loop opened and the recommended code set, then PHASE_OFFSET moves it and the loop is
-  // closed. In every pair whose two lines carry it, third 1 must not be accepted, and
-  // CORR_PHASE must not move. Third 1 must read ambiguous, except where its largest sum lies
+  // closed. In every pair whose two lines carry it, third 1 must not be accepted. With the
+  // loop open CORR_PHASE must not move. A step inside the window is carried by the expected
+  // residual once the loop closes, so RESIDUAL must end within the capture bound, and beyond
+  // the window CORR_PHASE must hold. Third 1 must read ambiguous, except where its largest sum lies
   // at an end lag (which fails the peak rules, as doc/spec.rst allows for a paired grating)
   // and after a step that takes the true lag more than a quarter point beyond the window,
   // where the pair's expected residual is outside and both status fields must read 000. The
@@ -4617,7 +4621,8 @@ module fortepiano_tb;
         // The outputs of the pair before the first grating pair can still be the loop's
         if (count == first + 1)
           corr_held = entry.fields[F_CORR_PHASE];
-        if (count > first + 1 && entry.fields[F_CORR_PHASE] != corr_held) begin
+        if (count > first + 1 && entry.fields[F_CORR_PHASE] != corr_held &&
+            (step_outside || closed_from < 0 || count <= closed_from)) begin
           corr_moves++;
           if (first_corr_move == 0) begin
             first_corr_move = count - first + 1;
@@ -4645,8 +4650,12 @@ module fortepiano_tb;
       if (corr_moves > 0)
         case_fault($sformatf("CORR_PHASE moved from %0d in %0d grating pairs, first in pair %0d (%s)",
                              signed_word(corr_held), corr_moves, first_corr_move, corr_seen));
+      if (!step_outside && (signed_word(entry.fields[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
+                            signed_word(entry.fields[F_RESIDUAL]) < -CAPTURE_BOUND_Q8))
+        case_fault($sformatf("the step inside the window was not carried off by the last pair (%s)",
+                             status_text(entry)));
     end
-    case_verdict(what, $sformatf("a period of 2 to LAGS/2 points never has third 1 accepted, reads it ambiguous inside the window and 000 in both fields beyond it, and the loop holds the pairing (%0d pairs closed)",
+    case_verdict(what, $sformatf("a period of 2 to LAGS/2 points never has third 1 accepted and reads it ambiguous inside the window, where the loop carries the step off by the expected residual once closed, and beyond the window it reads 000 in both fields and the loop holds the pairing (%0d pairs closed)",
                                  GRATING_CLOSED_PAIRS));
   endtask
 
