@@ -887,7 +887,9 @@ design descriptions, and run ``release-2.3`` is the release run
      - The bench's settle_strokes test at both LAGS from two mirror phases,
        and its carried_residual and carried_after_miss tests, in which a
        grating after the step reads third 1 ambiguous, directly and after
-       one white line whose pair fails the peak rules.
+       one white line whose pair fails the peak rules. Its step_held_first
+       test (16 lags) steps strokes E so that third 1 reads ambiguous from
+       the first pair at the new value.
    * - N2
      - Text-like content at AMBIGUITY 0 (lists B and C) hunts: third 1 is
        accepted at different lags, RESIDUAL reaches 546 and 1,557.
@@ -896,7 +898,9 @@ design descriptions, and run ``release-2.3`` is the release run
        random-texture content the first maximum lay where the lines pair at
        every misalignment inside the range, against 70 to 85% of them with
        four-sample points (runs/2026-12-27-loop-2.3.rst).
-     - The bench's settle_text and settle_strokes_rule_off tests.
+     - The bench's settle_text and settle_strokes_rule_off tests, and its
+       settle_text_recommended test, in which strokes F (8 lags) and G (16
+       lags) at AMBIGUITY 2 set the nonlinearity filter ringing.
    * - N3
      - Beyond the capture range (list D, -5.44 and -9.65 points) side lobes
        are accepted or read ambiguous, and CORR_PHASE moves.

@@ -4022,6 +4022,18 @@ module fortepiano_tb;
   localparam string STROKES_TEXT = (LAGS == 16) ? "C" : "B";
   localparam string STROKES_LOSS = "D";
 
+  // Text-like strokes at the recommended CTRL. At 16 lags strokes E stepped by +5.58 points
+  // read third 1 ambiguous from the first pair at the new value, at every phase of the sample
+  // grid, so the loop never sees the step. At 8 lags every step inside the range leaves third 1
+  // of strokes E and F below a ratio of 0.31 at one phase of the grid or more, so that case
+  // runs at 16 lags only. Strokes F stepped by -2.38 points at 8 lags and G by -6.36 at 16 set
+  // the nonlinearity filter ringing, with the middle third's lag swinging by about a point from
+  // pair to pair.
+  localparam int STEP_HELD_FIRST = -3509;
+  localparam string STROKES_HELD_FIRST = "E";
+  localparam int STEP_TEXT_RECOMMENDED = (LAGS == 16) ? 4000 : 1500;
+  localparam string STROKES_TEXT_RECOMMENDED = (LAGS == 16) ? "G" : "F";
+
   // Black-and-white grating of 2 points at the line centre at 8 lags and 8 points at 16:
   // pixel x is white while frac(x / GRATING_PIXELS) < GRATING_WHITE
   localparam real GRATING_PIXELS = (LAGS == 16) ? 27.0229 : 6.7557;
@@ -4111,6 +4123,29 @@ module fortepiano_tb;
                    "574+1:FFFFFF, 597+2:40FF40, 626+1:FFC020, 641+1:FFC020, 664+2:40FF40, 682+2:40FF40, ",
                    "714+2:FFC020, 741+2:FFFFFF, 764+1:FFC020, 779+2:FFC020, 795+4:FFC020, 809+2:40FF40, ",
                    "814+3:40FF40, 845+2:FFC020"};
+      "E": return {"4+4:FFFFFF, 37+1:40FF40, 68+4:40FF40, 102+4:40FF40, 125+3:FFFFFF, 137+2:FFFFFF, ",
+                   "153+2:FFFFFF, 179+2:40FF40, 192+4:FFC020, 213+2:FFC020, 244+2:40FF40, 258+1:40FF40, ",
+                   "278+4:FFC020, 308+4:FFC020, 328+1:40FF40, 347+4:FFFFFF, 354+2:40FF40, 376+2:40FF40, ",
+                   "385+4:FFC020, 411+2:FFFFFF, 434+4:FFC020, 451+4:40FF40, 481+2:40FF40, 504+3:FFC020, ",
+                   "511+2:FFFFFF, 519+4:FFFFFF, 540+3:FFC020, 558+3:FFC020, 589+4:40FF40, 597+3:40FF40, ",
+                   "615+2:FFFFFF, 634+1:FFC020, 646+1:FFFFFF, 673+1:40FF40, 681+1:40FF40, 702+2:40FF40, ",
+                   "733+3:40FF40, 763+4:FFFFFF, 776+2:FFC020, 796+2:FFC020, 820+3:40FF40, 840+2:40FF40"};
+      "F": return {"8+2:FFFFFF, 14+1:40FF40, 20+2:40FF40, 42+2:FFC020, 49+2:FFC020, 77+2:40FF40, ",
+                   "89+3:40FF40, 100+2:FFC020, 125+3:FFC020, 158+3:FFFFFF, 169+2:40FF40, 176+1:40FF40, ",
+                   "191+1:FFFFFF, 219+1:40FF40, 249+2:FFC020, 256+3:FFC020, 281+4:FFFFFF, 301+3:FFC020, ",
+                   "325+2:40FF40, 354+4:FFFFFF, 369+2:FFC020, 394+3:40FF40, 420+3:40FF40, 436+1:40FF40, ",
+                   "454+3:FFFFFF, 465+1:FFC020, 471+3:FFC020, 489+2:40FF40, 504+2:FFFFFF, 529+1:FFFFFF, ",
+                   "552+1:FFC020, 574+1:40FF40, 593+4:FFC020, 615+1:FFC020, 630+4:40FF40, 642+2:FFC020, ",
+                   "674+1:FFFFFF, 678+3:40FF40, 686+2:FFC020, 702+3:40FF40, 716+1:FFC020, 720+4:FFC020, ",
+                   "749+1:FFC020, 767+2:FFC020, 785+3:FFFFFF, 794+1:40FF40, 812+4:FFFFFF, 845+1:FFFFFF"};
+      "G": return {"5+3:FFC020, 25+3:40FF40, 31+2:40FF40, 61+3:FFC020, 70+2:FFFFFF, 88+1:40FF40, ",
+                   "109+2:40FF40, 133+2:40FF40, 138+4:40FF40, 159+1:FFC020, 183+2:FFC020, 198+1:FFFFFF, ",
+                   "214+2:40FF40, 219+3:40FF40, 240+3:FFC020, 259+1:FFFFFF, 285+2:FFC020, 292+2:FFC020, ",
+                   "317+4:40FF40, 347+2:40FF40, 352+1:FFFFFF, 381+2:FFC020, 402+2:FFFFFF, 424+2:FFC020, ",
+                   "445+1:FFFFFF, 459+1:FFFFFF, 482+3:FFFFFF, 511+4:40FF40, 524+4:FFC020, 547+3:40FF40, ",
+                   "580+2:FFC020, 609+2:40FF40, 619+4:40FF40, 652+3:FFC020, 663+3:40FF40, 680+2:40FF40, ",
+                   "702+2:FFFFFF, 720+2:FFC020, 725+2:FFC020, 755+1:FFFFFF, 781+3:40FF40, 793+1:FFC020, ",
+                   "797+2:40FF40, 818+4:FFC020, 844+4:40FF40"};
       default: return "";
     endcase
   endfunction
@@ -4985,7 +5020,7 @@ module fortepiano_tb;
       "periodic": return 6000 + 240 * settling_pairs(LOOP_GAINS_FAST);
       "grating": return 1680 + 120 * (2 * grating_sweep_limit() / 512 + 1);
       "settle_reset": return 1500 + 70 * (settle_reset_pairs() + SETTLE_RESET_CHECKED);
-      "settle_strokes", "settle_text", "settle_strokes_rule_off":
+      "settle_strokes", "settle_text", "settle_strokes_rule_off", "step_held_first", "settle_text_recommended":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
                                                        STEP_CHECKED_PAIRS + 2));
       "loss_rule_off", "loss_rule_on":
@@ -5023,6 +5058,12 @@ module fortepiano_tb;
       "settle_strokes": run_content_step(STROKES_SETTLE, CTRL_RECOMMENDED, STEP_SETTLE_STROKES);
       "settle_text": run_content_step(STROKES_TEXT, CTRL_RULE_OFF, STEP_SETTLE_TEXT);
       "settle_strokes_rule_off": run_content_step(STROKES_SETTLE, CTRL_RULE_OFF, STEP_SETTLE_STROKES);
+      "step_held_first":
+        if (LAGS == 16)
+          run_content_step(STROKES_HELD_FIRST, CTRL_RECOMMENDED, STEP_HELD_FIRST);
+        else
+          fail($sformatf("step_held_first has a case at 16 lags only, not at %0d", LAGS));
+      "settle_text_recommended": run_content_step(STROKES_TEXT_RECOMMENDED, CTRL_RECOMMENDED, STEP_TEXT_RECOMMENDED);
       "loss_rule_off": run_loss(CTRL_RULE_OFF);
       "loss_rule_on": run_loss(CTRL_RECOMMENDED);
       "grating_hold": run_grating_hold();
