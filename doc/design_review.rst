@@ -919,7 +919,9 @@ design descriptions, and run ``release-2.3`` is the release run
        the window, where the trusted anchor reads the pair outside, 000 in
        both fields, and the pairing holds, so the host sees a loss and
        restores the pairing.
-     - The bench's grating_hold test.
+     - The bench's grating_hold test, and its grating_reset_alias test, in
+       which the 2-point grating, white for a third of its period, is
+       stepped about three periods off after a core reset.
    * - N5
      - A mirror at 16,700.0 Hz never locks: inc clamps at 16,708.4 Hz and
        the edge error stays around the good-event limit.

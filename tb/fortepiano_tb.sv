@@ -4279,11 +4279,8 @@ module fortepiano_tb;
   endfunction
 
   // rst_n, then back-to-back frames with the case's CTRL, GAIN 0xE000, LOOP_GAINS_FAST and
-  // PHASE_OFFSET 0, as a host that polls every frame sends them. After LOCKED and
-  // SETTLED_PAIRS more pairs third 1 must be accepted with RESIDUAL small.
-  task automatic start_case(string what, logic [15:0] ctrl);
-    status_entry_t entry;
-    int            residual;
+  // PHASE_OFFSET 0, as a host that polls every frame sends them, and lines from LOCKED on
+  task automatic reset_case(string what, logic [15:0] ctrl);
     stop_frames();
     if (LAGS != 8 && LAGS != 16)
       fail($sformatf("%s: the case has figures for 8 and 16 lags only, not %0d", what, LAGS));
@@ -4302,6 +4299,13 @@ module fortepiano_tb;
     // Lines only once the sweep starts can be predicted, so that none completes on one
     wait_locked(LOCK_BOUND_PERIODS + 1);
     video_enabled = 1;
+  endtask
+
+  // After LOCKED and SETTLED_PAIRS more pairs third 1 must be accepted with RESIDUAL small
+  task automatic start_case(string what, logic [15:0] ctrl);
+    status_entry_t entry;
+    int            residual;
+    reset_case(what, ctrl);
     wait_pairs(SETTLED_PAIRS);
     pair_status(pairs_finished, entry);
     residual = signed_word(entry.fields[F_RESIDUAL]);
@@ -4940,6 +4944,83 @@ module fortepiano_tb;
     case_verdict(what, "a step beyond the window reads outside after a track of seven accepted thirds 1, and after four to six the peak rules decide");
   endtask
 
+  // The 2-point grating at 8 lags again, now white for a third of its period, after a core reset
+  // so that the loop filter has no anchor. PHASE_OFFSET then puts it 5.70 points off, about
+  // three periods, which lies beyond the window at 8 lags and inside it at 16. Third 1 must
+  // never be accepted on an alias, and CORR_PHASE must hold.
+  localparam real ALIAS_GRATING_PIXELS = 6.7557;
+  localparam real ALIAS_GRATING_WHITE = 0.3364;
+  localparam int STEP_ALIAS = -3585;
+  localparam int ALIAS_LOCKED_PAIRS = 3;
+  localparam int ALIAS_CHECKED_PAIRS = 16;
+
+  task automatic run_grating_alias();
+    string         what;
+    status_entry_t entry;
+    int            corr_held;
+    int            accepted;
+    int            first_accepted;
+    string         accepted_seen;
+    int            corr_moves;
+    int            first_corr_move;
+    string         corr_seen;
+    what = $sformatf("grating of %0.4f pixels white for %0.4f at CTRL %04h after SOFT_RST_CORE, step %04h (%0.2f points)",
+                     ALIAS_GRATING_PIXELS, ALIAS_GRATING_WHITE, CTRL_RECOMMENDED, 16'(STEP_ALIAS),
+                     step_points(STEP_ALIAS));
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_grating(ALIAS_GRATING_PIXELS, ALIAS_GRATING_WHITE);
+      reset_case(what, CTRL_RECOMMENDED);
+
+      // SOFT_RST_CORE set in one frame and cleared in the next
+      stop_frames();
+      mirror_restart_turn = case_start_turn;
+      soft_reset(0, 1);
+      soft_reset(0, 0);
+      wait_core_running();
+      mirror_restart_turn = 0.0;
+      stream_frames();
+      wait_locked(LOCK_BOUND_PERIODS + 1);
+      wait_pairs(ALIAS_LOCKED_PAIRS);
+      step_phase_offset(STEP_ALIAS);
+
+      accepted = 0;
+      first_accepted = 0;
+      accepted_seen = "";
+      corr_moves = 0;
+      first_corr_move = 0;
+      corr_seen = "";
+      for (int k = 1; k <= ALIAS_CHECKED_PAIRS; k++) begin
+        pair_status(step_pair_base + k, entry);
+        note($sformatf("pair %0d: %s", k, status_text(entry)));
+        if (k == 1)
+          corr_held = entry.fields[F_CORR_PHASE];
+        if (entry.fields[F_ACCEPTED][1]) begin
+          accepted++;
+          if (first_accepted == 0) begin
+            first_accepted = k;
+            accepted_seen = status_text(entry);
+          end
+        end
+        if (entry.fields[F_CORR_PHASE] != corr_held) begin
+          corr_moves++;
+          if (first_corr_move == 0) begin
+            first_corr_move = k;
+            corr_seen = status_text(entry);
+          end
+        end
+      end
+      if (accepted > 0)
+        case_fault($sformatf("third 1 accepted in %0d of %0d pairs, first at pair %0d (%s)", accepted,
+                             ALIAS_CHECKED_PAIRS, first_accepted, accepted_seen));
+      if (corr_moves > 0)
+        case_fault($sformatf("CORR_PHASE moved from %0d in %0d of %0d pairs, first at pair %0d (%s)",
+                             signed_word(corr_held), corr_moves, ALIAS_CHECKED_PAIRS, first_corr_move, corr_seen));
+    end
+    case_verdict(what, $sformatf("a period of 2 points never has third 1 accepted, with no anchor as well, and the loop holds the pairing (%0d pairs checked)",
+                                 ALIAS_CHECKED_PAIRS));
+  endtask
+
   // locked within LOCK_BOUND_PERIODS of the core's first edge with a mirror at either end of
   // the band, from rst_n and then from SOFT_RST_CORE, at several starting phases
   task automatic run_lock_band();
@@ -5029,6 +5110,7 @@ module fortepiano_tb;
       "carried_residual", "carried_after_miss":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + CARRY_CHECKED_PAIRS + 4));
       "track_trust": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 48));
+      "grating_reset_alias": return 500 + case_turn_count() * (3000 + 60 * (ALIAS_LOCKED_PAIRS + ALIAS_CHECKED_PAIRS + 4));
       "flat_lines":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
@@ -5071,6 +5153,7 @@ module fortepiano_tb;
       "carried_residual": run_carried(0);
       "carried_after_miss": run_carried(1);
       "track_trust": run_track_trust();
+      "grating_reset_alias": run_grating_alias();
       "lock_band": run_lock_band();
       default: fail({"unknown test ", name});
     endcase
