@@ -43,7 +43,7 @@
     "data": [],
     "plusargs": ["+test=workload", "+test=resets",
                  "+test=soft_resets +then=carried_after_miss,settle_text_recommended",
-                 "+test=host_fast +then=carried_residual", "+test=host_slow +then=grating_reset_alias",
+                 "+test=host_fast +then=carried_residual,false_pair_grating_open", "+test=host_slow +then=false_pair_grating,grating_reset_alias",
                  "+test=thirds +then=periodic,grating_hold", "+test=lock +then=lock_band",
                  "+test=paired +then=pair_load,settle_strokes,flat_lines", "+test=mbist +then=loss_rule_off,loss_rule_on",
                  "+test=mbist +fault_bank=5 +fault_profile=0 +fault_profile_address=82 +fault_profile_bit=15",

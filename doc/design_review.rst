@@ -889,7 +889,10 @@ design descriptions, and run ``release-2.3`` is the release run
        grating after the step reads third 1 ambiguous, directly and after
        one white line whose pair fails the peak rules. Its step_held_first
        test (16 lags) steps strokes E so that third 1 reads ambiguous from
-       the first pair at the new value.
+       the first pair at the new value. Its false_pair_grating and
+       false_pair_grating_open tests show one pair of differing lines
+       before a grating, with the loop closed and open, and CORR_PHASE must
+       then hold on the grating.
    * - N2
      - Text-like content at AMBIGUITY 0 (lists B and C) hunts: third 1 is
        accepted at different lags, RESIDUAL reaches 546 and 1,557.

@@ -344,6 +344,10 @@ module fortepiano_tb;
   logic [15:0] scan_phase_offset = PHASE_OFFSET_RESET;
   int          scan_change_pair = -1;
 
+  // Last line that a sweep showed, and that sweep's direction
+  int          shown_line_id = -1;
+  bit          shown_forward;
+
   int          next_line_id;
   int          video_pattern;
   int          edge_positions [$];
@@ -1710,6 +1714,10 @@ module fortepiano_tb;
         forward_points = blank ? 0 : sent_points[sweep_now.line_id % HISTORY];
       end else begin
         reverse_content = blank ? "black" : sent_contents[sweep_now.line_id % HISTORY];
+      end
+      if (!blank) begin
+        shown_line_id = sweep_now.line_id;
+        shown_forward = s.smp.forward;
       end
     end
     rgb = blank ? 24'h0 : expected_sample(sweep_now.line_id, s.smp.idx, s.smp.frac);
@@ -5021,6 +5029,162 @@ module fortepiano_tb;
                                  ALIAS_CHECKED_PAIRS));
   endtask
 
+  // Strokes A settled at the recommended CTRL, one line of them moved right, and from the next
+  // line on a grey sine grating of LAGS/2 - 1 points. The moved line is drawn by the reverse
+  // sweep of a pair whose forward sweep draws strokes A, so that one pair alone measures a false
+  // lag. Its own update may move CORR_PHASE, and from then on CORR_PHASE must hold while the
+  // grating is shown. With open, the loop is opened before the moved line and closed a few
+  // grating pairs after it, and CORR_PHASE must hold from the closing on.
+  //
+  // The moved line stands in for the pair of strokes A and the grating that a plain content
+  // change draws, because that pair accepts a false third 1 at some mirror phases only.
+  localparam int FALSE_LINE_SHIFT = 10;
+  localparam real SINE_GRATING_PIXELS = (LAGS == 16) ? 23.64 : 10.13;
+  localparam int FALSE_PAIR_ARRIVAL_PAIRS = 8;
+  localparam int FALSE_PAIR_OPEN_PAIRS = 3;
+  localparam int FALSE_PAIR_CHECKED_PAIRS = 16;
+
+  function automatic void show_sine_grating(real period);
+    foreach (image_line[x]) begin
+      logic [7:0] grey;
+      grey = 8'(int'(30.0 + 200.0 * (0.5 + 0.5 * $sin(6.2831853 * x / period))));
+      image_line[x] = {grey, grey, grey};
+    end
+    image_name = $sformatf("sine_grating:%0.2f", period);
+    video_pattern = PATTERN_IMAGE;
+    note($sformatf("lines of a grey sine grating of %0.2f pixels", period));
+  endfunction
+
+  // Pixel x takes pixel x - pixels, and the first pixels are black
+  function automatic void shift_image(int pixels);
+    for (int x = LINE_PIXELS - 1; x >= 0; x--)
+      image_line[x] = (x >= pixels) ? image_line[x - pixels] : 24'h000000;
+    image_name = $sformatf("%s+%0d", image_name, pixels);
+  endfunction
+
+  // Returns as a line starts, once the line after it will be drawn by a reverse sweep. The store
+  // hands each sweep the oldest complete line, one line a sweep, so the direction alternates
+  // with the line number from the last line shown.
+  task automatic wait_reverse_slot();
+    int line_id;
+    do begin
+      line_id = next_line_id;
+      wait (next_line_id > line_id);
+    end while (shown_line_id < 0 || (((next_line_id - shown_line_id) % 2 == 0) == shown_forward));
+  endtask
+
+  task automatic run_false_pair(bit open);
+    string         what;
+    string         settled_name;
+    string         moved_name;
+    string         grating_name;
+    string         stage;
+    status_entry_t entry;
+    pair_record_t  record;
+    int            false_pair;
+    int            held_from;
+    int            count;
+    int            corr_held;
+    int            corr_moves;
+    int            first_corr_move;
+    string         corr_seen;
+    int            other_content;
+    what = open ?
+           $sformatf("strokes %s at CTRL %04h, at CTRL %04h one line of them %0d pixels right in a reverse sweep and a sine grating of %0.2f pixels, then CTRL %04h",
+                     STROKES_SETTLE, CTRL_RECOMMENDED, CTRL_GRATING_OPEN, FALSE_LINE_SHIFT, SINE_GRATING_PIXELS,
+                     CTRL_RECOMMENDED) :
+           $sformatf("strokes %s at CTRL %04h, one line of them %0d pixels right in a reverse sweep, then a sine grating of %0.2f pixels",
+                     STROKES_SETTLE, CTRL_RECOMMENDED, FALSE_LINE_SHIFT, SINE_GRATING_PIXELS);
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_SETTLE);
+      settled_name = image_name;
+      start_case(what, CTRL_RECOMMENDED);
+
+      if (open) begin
+        control_word[0] = CTRL_GRATING_OPEN;
+        while (core_control[0] != CTRL_GRATING_OPEN)
+          @(negedge clk_core);
+        wait_pairs(1);
+      end
+
+      // The moved line in a reverse sweep, then the grating
+      wait_reverse_slot();
+      shift_image(FALSE_LINE_SHIFT);
+      moved_name = image_name;
+      note($sformatf("one line of %s", moved_name));
+      count = next_line_id;
+      wait (next_line_id > count);
+      show_sine_grating(SINE_GRATING_PIXELS);
+      grating_name = image_name;
+
+      // The pair that draws both contents
+      false_pair = -1;
+      for (int n = 0; n < FALSE_PAIR_ARRIVAL_PAIRS && false_pair < 0; n++) begin
+        wait_pairs(1);
+        if (pair_record(pairs_finished, record) && record.reverse_content != settled_name)
+          false_pair = pairs_finished;
+      end
+      if (false_pair < 0) begin
+        case_fault($sformatf("no pair drew other lines than strokes %s within %0d pairs", STROKES_SETTLE,
+                             FALSE_PAIR_ARRIVAL_PAIRS));
+        continue;
+      end
+      if (record.forward_content != settled_name || record.reverse_content != moved_name) begin
+        case_fault($sformatf("the first pair after strokes %s drew %s forward and %s reverse", STROKES_SETTLE,
+                             record.forward_content, record.reverse_content));
+        continue;
+      end
+      pair_status(false_pair, entry);
+      note($sformatf("pair of %s and %s: %s", record.forward_content, record.reverse_content, status_text(entry)));
+
+      // The grating, until FALSE_PAIR_CHECKED_PAIRS pairs after the hold begins
+      held_from = open ? -1 : false_pair + 1;
+      corr_moves = 0;
+      first_corr_move = 0;
+      corr_seen = "";
+      other_content = 0;
+      count = false_pair + 1;
+      while (held_from < 0 || count <= held_from + FALSE_PAIR_CHECKED_PAIRS) begin
+        pair_status(count, entry);
+        stage = (held_from >= 0 && count >= held_from) ? "held" : "loop open";
+        note($sformatf("grating pair %0d (%s): %s", count - false_pair, stage, status_text(entry)));
+        if (!pair_shows(count, grating_name))
+          other_content++;
+        if (count == held_from)
+          corr_held = entry.fields[F_CORR_PHASE];
+        if (held_from >= 0 && count > held_from && entry.fields[F_CORR_PHASE] != corr_held) begin
+          corr_moves++;
+          if (first_corr_move == 0) begin
+            first_corr_move = count - false_pair;
+            corr_seen = status_text(entry);
+          end
+        end
+        if (open && held_from < 0 && count == false_pair + FALSE_PAIR_OPEN_PAIRS) begin
+          control_word[0] = CTRL_RECOMMENDED;
+          while (core_control[0] != CTRL_RECOMMENDED)
+            @(negedge clk_core);
+          held_from = pairs_finished + 1;
+          note($sformatf("CTRL %04h: the loop is closed from grating pair %0d", CTRL_RECOMMENDED,
+                         held_from - false_pair));
+        end
+        count++;
+      end
+      if (other_content > 0)
+        case_fault($sformatf("%0d pairs after the moved line's pair did not draw the grating on both lines",
+                             other_content));
+      if (corr_moves > 0)
+        case_fault($sformatf("CORR_PHASE moved from %0d in %0d of %0d grating pairs, first in grating pair %0d (%s)",
+                             signed_word(corr_held), corr_moves, FALSE_PAIR_CHECKED_PAIRS, first_corr_move,
+                             corr_seen));
+    end
+    case_verdict(what, open ?
+                 $sformatf("a pair whose lines differ, drawn with the loop open, does not walk the loop once it is closed on the grating (%0d pairs checked)",
+                           FALSE_PAIR_CHECKED_PAIRS) :
+                 $sformatf("one pair whose lines differ moves the loop by its own update at most, and the loop then holds on the grating (%0d pairs checked)",
+                           FALSE_PAIR_CHECKED_PAIRS));
+  endtask
+
   // locked within LOCK_BOUND_PERIODS of the core's first edge with a mirror at either end of
   // the band, from rst_n and then from SOFT_RST_CORE, at several starting phases
   task automatic run_lock_band();
@@ -5111,6 +5275,9 @@ module fortepiano_tb;
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + CARRY_CHECKED_PAIRS + 4));
       "track_trust": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 48));
       "grating_reset_alias": return 500 + case_turn_count() * (3000 + 60 * (ALIAS_LOCKED_PAIRS + ALIAS_CHECKED_PAIRS + 4));
+      "false_pair_grating", "false_pair_grating_open":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + FALSE_PAIR_ARRIVAL_PAIRS + FALSE_PAIR_OPEN_PAIRS +
+                                                       FALSE_PAIR_CHECKED_PAIRS + 4));
       "flat_lines":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
@@ -5154,6 +5321,8 @@ module fortepiano_tb;
       "carried_after_miss": run_carried(1);
       "track_trust": run_track_trust();
       "grating_reset_alias": run_grating_alias();
+      "false_pair_grating": run_false_pair(0);
+      "false_pair_grating_open": run_false_pair(1);
       "lock_band": run_lock_band();
       default: fail({"unknown test ", name});
     endcase
