@@ -344,6 +344,10 @@ module fortepiano_tb;
   logic [15:0] scan_phase_offset = PHASE_OFFSET_RESET;
   int          scan_change_pair = -1;
 
+  // Last line that a sweep showed, and that sweep's direction
+  int          shown_line_id = -1;
+  bit          shown_forward;
+
   int          next_line_id;
   int          video_pattern;
   int          edge_positions [$];
@@ -1710,6 +1714,10 @@ module fortepiano_tb;
         forward_points = blank ? 0 : sent_points[sweep_now.line_id % HISTORY];
       end else begin
         reverse_content = blank ? "black" : sent_contents[sweep_now.line_id % HISTORY];
+      end
+      if (!blank) begin
+        shown_line_id = sweep_now.line_id;
+        shown_forward = s.smp.forward;
       end
     end
     rgb = blank ? 24'h0 : expected_sample(sweep_now.line_id, s.smp.idx, s.smp.frac);
@@ -4024,6 +4032,18 @@ module fortepiano_tb;
   localparam string STROKES_TEXT = (LAGS == 16) ? "C" : "B";
   localparam string STROKES_LOSS = "D";
 
+  // Text-like strokes at the recommended CTRL. At 16 lags strokes E stepped by +5.58 points
+  // read third 1 ambiguous from the first pair at the new value, at every phase of the sample
+  // grid, so the loop never sees the step. At 8 lags every step inside the range leaves third 1
+  // of strokes E and F below a ratio of 0.31 at one phase of the grid or more, so that case
+  // runs at 16 lags only. Strokes F stepped by -2.38 points at 8 lags and G by -6.36 at 16 set
+  // the nonlinearity filter ringing, with the middle third's lag swinging by about a point from
+  // pair to pair.
+  localparam int STEP_HELD_FIRST = -3509;
+  localparam string STROKES_HELD_FIRST = "E";
+  localparam int STEP_TEXT_RECOMMENDED = (LAGS == 16) ? 4000 : 1500;
+  localparam string STROKES_TEXT_RECOMMENDED = (LAGS == 16) ? "G" : "F";
+
   // Black-and-white grating of 2 points at the line centre at 8 lags and 8 points at 16:
   // pixel x is white while frac(x / GRATING_PIXELS) < GRATING_WHITE
   localparam real GRATING_PIXELS = (LAGS == 16) ? 27.0229 : 6.7557;
@@ -4113,6 +4133,29 @@ module fortepiano_tb;
                    "574+1:FFFFFF, 597+2:40FF40, 626+1:FFC020, 641+1:FFC020, 664+2:40FF40, 682+2:40FF40, ",
                    "714+2:FFC020, 741+2:FFFFFF, 764+1:FFC020, 779+2:FFC020, 795+4:FFC020, 809+2:40FF40, ",
                    "814+3:40FF40, 845+2:FFC020"};
+      "E": return {"4+4:FFFFFF, 37+1:40FF40, 68+4:40FF40, 102+4:40FF40, 125+3:FFFFFF, 137+2:FFFFFF, ",
+                   "153+2:FFFFFF, 179+2:40FF40, 192+4:FFC020, 213+2:FFC020, 244+2:40FF40, 258+1:40FF40, ",
+                   "278+4:FFC020, 308+4:FFC020, 328+1:40FF40, 347+4:FFFFFF, 354+2:40FF40, 376+2:40FF40, ",
+                   "385+4:FFC020, 411+2:FFFFFF, 434+4:FFC020, 451+4:40FF40, 481+2:40FF40, 504+3:FFC020, ",
+                   "511+2:FFFFFF, 519+4:FFFFFF, 540+3:FFC020, 558+3:FFC020, 589+4:40FF40, 597+3:40FF40, ",
+                   "615+2:FFFFFF, 634+1:FFC020, 646+1:FFFFFF, 673+1:40FF40, 681+1:40FF40, 702+2:40FF40, ",
+                   "733+3:40FF40, 763+4:FFFFFF, 776+2:FFC020, 796+2:FFC020, 820+3:40FF40, 840+2:40FF40"};
+      "F": return {"8+2:FFFFFF, 14+1:40FF40, 20+2:40FF40, 42+2:FFC020, 49+2:FFC020, 77+2:40FF40, ",
+                   "89+3:40FF40, 100+2:FFC020, 125+3:FFC020, 158+3:FFFFFF, 169+2:40FF40, 176+1:40FF40, ",
+                   "191+1:FFFFFF, 219+1:40FF40, 249+2:FFC020, 256+3:FFC020, 281+4:FFFFFF, 301+3:FFC020, ",
+                   "325+2:40FF40, 354+4:FFFFFF, 369+2:FFC020, 394+3:40FF40, 420+3:40FF40, 436+1:40FF40, ",
+                   "454+3:FFFFFF, 465+1:FFC020, 471+3:FFC020, 489+2:40FF40, 504+2:FFFFFF, 529+1:FFFFFF, ",
+                   "552+1:FFC020, 574+1:40FF40, 593+4:FFC020, 615+1:FFC020, 630+4:40FF40, 642+2:FFC020, ",
+                   "674+1:FFFFFF, 678+3:40FF40, 686+2:FFC020, 702+3:40FF40, 716+1:FFC020, 720+4:FFC020, ",
+                   "749+1:FFC020, 767+2:FFC020, 785+3:FFFFFF, 794+1:40FF40, 812+4:FFFFFF, 845+1:FFFFFF"};
+      "G": return {"5+3:FFC020, 25+3:40FF40, 31+2:40FF40, 61+3:FFC020, 70+2:FFFFFF, 88+1:40FF40, ",
+                   "109+2:40FF40, 133+2:40FF40, 138+4:40FF40, 159+1:FFC020, 183+2:FFC020, 198+1:FFFFFF, ",
+                   "214+2:40FF40, 219+3:40FF40, 240+3:FFC020, 259+1:FFFFFF, 285+2:FFC020, 292+2:FFC020, ",
+                   "317+4:40FF40, 347+2:40FF40, 352+1:FFFFFF, 381+2:FFC020, 402+2:FFFFFF, 424+2:FFC020, ",
+                   "445+1:FFFFFF, 459+1:FFFFFF, 482+3:FFFFFF, 511+4:40FF40, 524+4:FFC020, 547+3:40FF40, ",
+                   "580+2:FFC020, 609+2:40FF40, 619+4:40FF40, 652+3:FFC020, 663+3:40FF40, 680+2:40FF40, ",
+                   "702+2:FFFFFF, 720+2:FFC020, 725+2:FFC020, 755+1:FFFFFF, 781+3:40FF40, 793+1:FFC020, ",
+                   "797+2:40FF40, 818+4:FFC020, 844+4:40FF40"};
       default: return "";
     endcase
   endfunction
@@ -4246,11 +4289,8 @@ module fortepiano_tb;
   endfunction
 
   // rst_n, then back-to-back frames with the case's CTRL, GAIN 0xE000, LOOP_GAINS_FAST and
-  // PHASE_OFFSET 0, as a host that polls every frame sends them. After LOCKED and
-  // SETTLED_PAIRS more pairs third 1 must be accepted with RESIDUAL small.
-  task automatic start_case(string what, logic [15:0] ctrl);
-    status_entry_t entry;
-    int            residual;
+  // PHASE_OFFSET 0, as a host that polls every frame sends them, and lines from LOCKED on
+  task automatic reset_case(string what, logic [15:0] ctrl);
     stop_frames();
     if (LAGS != 8 && LAGS != 16)
       fail($sformatf("%s: the case has figures for 8 and 16 lags only, not %0d", what, LAGS));
@@ -4269,6 +4309,13 @@ module fortepiano_tb;
     // Lines only once the sweep starts can be predicted, so that none completes on one
     wait_locked(LOCK_BOUND_PERIODS + 1);
     video_enabled = 1;
+  endtask
+
+  // After LOCKED and SETTLED_PAIRS more pairs third 1 must be accepted with RESIDUAL small
+  task automatic start_case(string what, logic [15:0] ctrl);
+    status_entry_t entry;
+    int            residual;
+    reset_case(what, ctrl);
     wait_pairs(SETTLED_PAIRS);
     pair_status(pairs_finished, entry);
     residual = signed_word(entry.fields[F_RESIDUAL]);
@@ -4914,6 +4961,239 @@ module fortepiano_tb;
     case_verdict(what, "a step beyond the window reads outside after a track of seven accepted thirds 1, and after four to six the peak rules decide");
   endtask
 
+  // The 2-point grating at 8 lags again, now white for a third of its period, after a core reset
+  // so that the loop filter has no anchor. PHASE_OFFSET then puts it 5.70 points off, about
+  // three periods, which lies beyond the window at 8 lags and inside it at 16. Third 1 must
+  // never be accepted on an alias, and CORR_PHASE must hold.
+  localparam real ALIAS_GRATING_PIXELS = 6.7557;
+  localparam real ALIAS_GRATING_WHITE = 0.3364;
+  localparam int STEP_ALIAS = -3585;
+  localparam int ALIAS_LOCKED_PAIRS = 3;
+  localparam int ALIAS_CHECKED_PAIRS = 16;
+
+  task automatic run_grating_alias();
+    string         what;
+    status_entry_t entry;
+    int            corr_held;
+    int            accepted;
+    int            first_accepted;
+    string         accepted_seen;
+    int            corr_moves;
+    int            first_corr_move;
+    string         corr_seen;
+    what = $sformatf("grating of %0.4f pixels white for %0.4f at CTRL %04h after SOFT_RST_CORE, step %04h (%0.2f points)",
+                     ALIAS_GRATING_PIXELS, ALIAS_GRATING_WHITE, CTRL_RECOMMENDED, 16'(STEP_ALIAS),
+                     step_points(STEP_ALIAS));
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_grating(ALIAS_GRATING_PIXELS, ALIAS_GRATING_WHITE);
+      reset_case(what, CTRL_RECOMMENDED);
+
+      // SOFT_RST_CORE set in one frame and cleared in the next
+      stop_frames();
+      mirror_restart_turn = case_start_turn;
+      soft_reset(0, 1);
+      soft_reset(0, 0);
+      wait_core_running();
+      mirror_restart_turn = 0.0;
+      stream_frames();
+      wait_locked(LOCK_BOUND_PERIODS + 1);
+      wait_pairs(ALIAS_LOCKED_PAIRS);
+      step_phase_offset(STEP_ALIAS);
+
+      accepted = 0;
+      first_accepted = 0;
+      accepted_seen = "";
+      corr_moves = 0;
+      first_corr_move = 0;
+      corr_seen = "";
+      for (int k = 1; k <= ALIAS_CHECKED_PAIRS; k++) begin
+        pair_status(step_pair_base + k, entry);
+        note($sformatf("pair %0d: %s", k, status_text(entry)));
+        if (k == 1)
+          corr_held = entry.fields[F_CORR_PHASE];
+        if (entry.fields[F_ACCEPTED][1]) begin
+          accepted++;
+          if (first_accepted == 0) begin
+            first_accepted = k;
+            accepted_seen = status_text(entry);
+          end
+        end
+        if (entry.fields[F_CORR_PHASE] != corr_held) begin
+          corr_moves++;
+          if (first_corr_move == 0) begin
+            first_corr_move = k;
+            corr_seen = status_text(entry);
+          end
+        end
+      end
+      if (accepted > 0)
+        case_fault($sformatf("third 1 accepted in %0d of %0d pairs, first at pair %0d (%s)", accepted,
+                             ALIAS_CHECKED_PAIRS, first_accepted, accepted_seen));
+      if (corr_moves > 0)
+        case_fault($sformatf("CORR_PHASE moved from %0d in %0d of %0d pairs, first at pair %0d (%s)",
+                             signed_word(corr_held), corr_moves, ALIAS_CHECKED_PAIRS, first_corr_move, corr_seen));
+    end
+    case_verdict(what, $sformatf("a period of 2 points never has third 1 accepted, with no anchor as well, and the loop holds the pairing (%0d pairs checked)",
+                                 ALIAS_CHECKED_PAIRS));
+  endtask
+
+  // Strokes A settled at the recommended CTRL, one line of them moved right, and from the next
+  // line on a grey sine grating of LAGS/2 - 1 points. The moved line is drawn by the reverse
+  // sweep of a pair whose forward sweep draws strokes A, so that one pair alone measures a false
+  // lag. Its own update may move CORR_PHASE, and from then on CORR_PHASE must hold while the
+  // grating is shown. With open, the loop is opened before the moved line and closed a few
+  // grating pairs after it, and CORR_PHASE must hold from the closing on.
+  //
+  // The moved line stands in for the pair of strokes A and the grating that a plain content
+  // change draws, because that pair accepts a false third 1 at some mirror phases only.
+  localparam int FALSE_LINE_SHIFT = 10;
+  localparam real SINE_GRATING_PIXELS = (LAGS == 16) ? 23.64 : 10.13;
+  localparam int FALSE_PAIR_ARRIVAL_PAIRS = 8;
+  localparam int FALSE_PAIR_OPEN_PAIRS = 3;
+  localparam int FALSE_PAIR_CHECKED_PAIRS = 16;
+
+  function automatic void show_sine_grating(real period);
+    foreach (image_line[x]) begin
+      logic [7:0] grey;
+      grey = 8'(int'(30.0 + 200.0 * (0.5 + 0.5 * $sin(6.2831853 * x / period))));
+      image_line[x] = {grey, grey, grey};
+    end
+    image_name = $sformatf("sine_grating:%0.2f", period);
+    video_pattern = PATTERN_IMAGE;
+    note($sformatf("lines of a grey sine grating of %0.2f pixels", period));
+  endfunction
+
+  // Pixel x takes pixel x - pixels, and the first pixels are black
+  function automatic void shift_image(int pixels);
+    for (int x = LINE_PIXELS - 1; x >= 0; x--)
+      image_line[x] = (x >= pixels) ? image_line[x - pixels] : 24'h000000;
+    image_name = $sformatf("%s+%0d", image_name, pixels);
+  endfunction
+
+  // Returns as a line starts, once the line after it will be drawn by a reverse sweep. The store
+  // hands each sweep the oldest complete line, one line a sweep, so the direction alternates
+  // with the line number from the last line shown.
+  task automatic wait_reverse_slot();
+    int line_id;
+    do begin
+      line_id = next_line_id;
+      wait (next_line_id > line_id);
+    end while (shown_line_id < 0 || (((next_line_id - shown_line_id) % 2 == 0) == shown_forward));
+  endtask
+
+  task automatic run_false_pair(bit open);
+    string         what;
+    string         settled_name;
+    string         moved_name;
+    string         grating_name;
+    string         stage;
+    status_entry_t entry;
+    pair_record_t  record;
+    int            false_pair;
+    int            held_from;
+    int            count;
+    int            corr_held;
+    int            corr_moves;
+    int            first_corr_move;
+    string         corr_seen;
+    int            other_content;
+    what = open ?
+           $sformatf("strokes %s at CTRL %04h, at CTRL %04h one line of them %0d pixels right in a reverse sweep and a sine grating of %0.2f pixels, then CTRL %04h",
+                     STROKES_SETTLE, CTRL_RECOMMENDED, CTRL_GRATING_OPEN, FALSE_LINE_SHIFT, SINE_GRATING_PIXELS,
+                     CTRL_RECOMMENDED) :
+           $sformatf("strokes %s at CTRL %04h, one line of them %0d pixels right in a reverse sweep, then a sine grating of %0.2f pixels",
+                     STROKES_SETTLE, CTRL_RECOMMENDED, FALSE_LINE_SHIFT, SINE_GRATING_PIXELS);
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_SETTLE);
+      settled_name = image_name;
+      start_case(what, CTRL_RECOMMENDED);
+
+      if (open) begin
+        control_word[0] = CTRL_GRATING_OPEN;
+        while (core_control[0] != CTRL_GRATING_OPEN)
+          @(negedge clk_core);
+        wait_pairs(1);
+      end
+
+      // The moved line in a reverse sweep, then the grating
+      wait_reverse_slot();
+      shift_image(FALSE_LINE_SHIFT);
+      moved_name = image_name;
+      note($sformatf("one line of %s", moved_name));
+      count = next_line_id;
+      wait (next_line_id > count);
+      show_sine_grating(SINE_GRATING_PIXELS);
+      grating_name = image_name;
+
+      // The pair that draws both contents
+      false_pair = -1;
+      for (int n = 0; n < FALSE_PAIR_ARRIVAL_PAIRS && false_pair < 0; n++) begin
+        wait_pairs(1);
+        if (pair_record(pairs_finished, record) && record.reverse_content != settled_name)
+          false_pair = pairs_finished;
+      end
+      if (false_pair < 0) begin
+        case_fault($sformatf("no pair drew other lines than strokes %s within %0d pairs", STROKES_SETTLE,
+                             FALSE_PAIR_ARRIVAL_PAIRS));
+        continue;
+      end
+      if (record.forward_content != settled_name || record.reverse_content != moved_name) begin
+        case_fault($sformatf("the first pair after strokes %s drew %s forward and %s reverse", STROKES_SETTLE,
+                             record.forward_content, record.reverse_content));
+        continue;
+      end
+      pair_status(false_pair, entry);
+      note($sformatf("pair of %s and %s: %s", record.forward_content, record.reverse_content, status_text(entry)));
+
+      // The grating, until FALSE_PAIR_CHECKED_PAIRS pairs after the hold begins
+      held_from = open ? -1 : false_pair + 1;
+      corr_moves = 0;
+      first_corr_move = 0;
+      corr_seen = "";
+      other_content = 0;
+      count = false_pair + 1;
+      while (held_from < 0 || count <= held_from + FALSE_PAIR_CHECKED_PAIRS) begin
+        pair_status(count, entry);
+        stage = (held_from >= 0 && count >= held_from) ? "held" : "loop open";
+        note($sformatf("grating pair %0d (%s): %s", count - false_pair, stage, status_text(entry)));
+        if (!pair_shows(count, grating_name))
+          other_content++;
+        if (count == held_from)
+          corr_held = entry.fields[F_CORR_PHASE];
+        if (held_from >= 0 && count > held_from && entry.fields[F_CORR_PHASE] != corr_held) begin
+          corr_moves++;
+          if (first_corr_move == 0) begin
+            first_corr_move = count - false_pair;
+            corr_seen = status_text(entry);
+          end
+        end
+        if (open && held_from < 0 && count == false_pair + FALSE_PAIR_OPEN_PAIRS) begin
+          control_word[0] = CTRL_RECOMMENDED;
+          while (core_control[0] != CTRL_RECOMMENDED)
+            @(negedge clk_core);
+          held_from = pairs_finished + 1;
+          note($sformatf("CTRL %04h: the loop is closed from grating pair %0d", CTRL_RECOMMENDED,
+                         held_from - false_pair));
+        end
+        count++;
+      end
+      if (other_content > 0)
+        case_fault($sformatf("%0d pairs after the moved line's pair did not draw the grating on both lines",
+                             other_content));
+      if (corr_moves > 0)
+        case_fault($sformatf("CORR_PHASE moved from %0d in %0d of %0d grating pairs, first in grating pair %0d (%s)",
+                             signed_word(corr_held), corr_moves, FALSE_PAIR_CHECKED_PAIRS, first_corr_move,
+                             corr_seen));
+    end
+    case_verdict(what, open ?
+                 $sformatf("a pair whose lines differ, drawn with the loop open, does not walk the loop once it is closed on the grating (%0d pairs checked)",
+                           FALSE_PAIR_CHECKED_PAIRS) :
+                 $sformatf("one pair whose lines differ moves the loop by its own update at most, and the loop then holds on the grating (%0d pairs checked)",
+                           FALSE_PAIR_CHECKED_PAIRS));
+  endtask
+
   // locked within LOCK_BOUND_PERIODS of the core's first edge with a mirror at either end of
   // the band, from rst_n and then from SOFT_RST_CORE, at several starting phases
   task automatic run_lock_band();
@@ -4994,7 +5274,7 @@ module fortepiano_tb;
       "periodic": return 6000 + 240 * settling_pairs(LOOP_GAINS_FAST);
       "grating": return 1680 + 120 * (2 * grating_sweep_limit() / 512 + 1);
       "settle_reset": return 1500 + 70 * (settle_reset_pairs() + SETTLE_RESET_CHECKED);
-      "settle_strokes", "settle_text", "settle_strokes_rule_off":
+      "settle_strokes", "settle_text", "settle_strokes_rule_off", "step_held_first", "settle_text_recommended":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
                                                        STEP_CHECKED_PAIRS + 2));
       "loss_rule_off", "loss_rule_on":
@@ -5003,6 +5283,10 @@ module fortepiano_tb;
       "carried_residual", "carried_after_miss":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + CARRY_CHECKED_PAIRS + 4));
       "track_trust": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 48));
+      "grating_reset_alias": return 500 + case_turn_count() * (3000 + 60 * (ALIAS_LOCKED_PAIRS + ALIAS_CHECKED_PAIRS + 4));
+      "false_pair_grating", "false_pair_grating_open":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + FALSE_PAIR_ARRIVAL_PAIRS + FALSE_PAIR_OPEN_PAIRS +
+                                                       FALSE_PAIR_CHECKED_PAIRS + 4));
       "flat_lines":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
@@ -5032,6 +5316,12 @@ module fortepiano_tb;
       "settle_strokes": run_content_step(STROKES_SETTLE, CTRL_RECOMMENDED, STEP_SETTLE_STROKES);
       "settle_text": run_content_step(STROKES_TEXT, CTRL_RULE_OFF, STEP_SETTLE_TEXT);
       "settle_strokes_rule_off": run_content_step(STROKES_SETTLE, CTRL_RULE_OFF, STEP_SETTLE_STROKES);
+      "step_held_first":
+        if (LAGS == 16)
+          run_content_step(STROKES_HELD_FIRST, CTRL_RECOMMENDED, STEP_HELD_FIRST);
+        else
+          fail($sformatf("step_held_first has a case at 16 lags only, not at %0d", LAGS));
+      "settle_text_recommended": run_content_step(STROKES_TEXT_RECOMMENDED, CTRL_RECOMMENDED, STEP_TEXT_RECOMMENDED);
       "loss_rule_off": run_loss(CTRL_RULE_OFF);
       "loss_rule_on": run_loss(CTRL_RECOMMENDED);
       "grating_hold": run_grating_hold();
@@ -5039,6 +5329,9 @@ module fortepiano_tb;
       "carried_residual": run_carried(0);
       "carried_after_miss": run_carried(1);
       "track_trust": run_track_trust();
+      "grating_reset_alias": run_grating_alias();
+      "false_pair_grating": run_false_pair(0);
+      "false_pair_grating_open": run_false_pair(1);
       "lock_band": run_lock_band();
       default: fail({"unknown test ", name});
     endcase
