@@ -862,8 +862,10 @@ gradient points, the loop filter's expected residual, INC_MIN, the laser
 group's clocked reset, the laser flops' own clock subtree and the laser
 skew measured late against early, at both levels. Rows N1 to N8 are the
 faults that led to the release, rows N9 to N13 the faults that the review
-of the changes found in them. The bench runs named below are in both
-design descriptions, and run ``release-2.3`` is the release run
+of the changes found in them, and rows N14 to N17 the faults of the loop
+found after the first release run of 2.3. The bench runs
+named below are in both design descriptions unless a level is given, and
+run ``release-2.3b`` is the release run
 (``runs/2026-12-27-release-2.3.rst``).
 
 .. list-table::
@@ -887,12 +889,7 @@ design descriptions, and run ``release-2.3`` is the release run
      - The bench's settle_strokes test at both LAGS from two mirror phases,
        and its carried_residual and carried_after_miss tests, in which a
        grating after the step reads third 1 ambiguous, directly and after
-       one white line whose pair fails the peak rules. Its step_held_first
-       test (16 lags) steps strokes E so that third 1 reads ambiguous from
-       the first pair at the new value. Its false_pair_grating and
-       false_pair_grating_open tests show one pair of differing lines
-       before a grating, with the loop closed and open, and CORR_PHASE must
-       then hold on the grating.
+       one white line whose pair fails the peak rules.
    * - N2
      - Text-like content at AMBIGUITY 0 (lists B and C) hunts: third 1 is
        accepted at different lags, RESIDUAL reaches 546 and 1,557.
@@ -901,9 +898,7 @@ design descriptions, and run ``release-2.3`` is the release run
        random-texture content the first maximum lay where the lines pair at
        every misalignment inside the range, against 70 to 85% of them with
        four-sample points (runs/2026-12-27-loop-2.3.rst).
-     - The bench's settle_text and settle_strokes_rule_off tests, and its
-       settle_text_recommended test, in which strokes F (8 lags) and G (16
-       lags) at AMBIGUITY 2 set the nonlinearity filter ringing.
+     - The bench's settle_text and settle_strokes_rule_off tests.
    * - N3
      - Beyond the capture range (list D, -5.44 and -9.65 points) side lobes
        are accepted or read ambiguous, and CORR_PHASE moves.
@@ -922,9 +917,7 @@ design descriptions, and run ``release-2.3`` is the release run
        the window, where the trusted anchor reads the pair outside, 000 in
        both fields, and the pairing holds, so the host sees a loss and
        restores the pairing.
-     - The bench's grating_hold test, and its grating_reset_alias test, in
-       which the 2-point grating, white for a third of its period, is
-       stepped about three periods off after a core reset.
+     - The bench's grating_hold test.
    * - N5
      - A mirror at 16,700.0 Hz never locks: inc clamps at 16,708.4 Hz and
        the edge error stays around the good-event limit.
@@ -1010,3 +1003,47 @@ design descriptions, and run ``release-2.3`` is the release run
        ``make check-utilization`` allows, and the routed check allows 6
        points above 52% for placement on top of it.
      - ``make checks`` (utilization, floorplan) of run ``release-2.3``.
+   * - N14
+     - Strokes E at 16 lags and AMBIGUITY 2, stepped +5.58 points: third 1
+       reads ambiguous from the first pair at the new value, nothing is
+       carried, and CORR_PHASE never moves.
+     - serious
+     - A PHASE_OFFSET change no longer marks the anchor as unmeasured,
+       since the anchor's phase includes PHASE_OFFSET. A carry that has
+       started goes on while third 1 stays ambiguous (:doc:`spec`, section
+       on the expected residual).
+     - The bench's step_held_first test (16 lags). At 8 lags no step of
+       strokes E or F kept third 1 ambiguous at every sample-grid phase.
+   * - N15
+     - Text-like strokes at AMBIGUITY 2 (F at 8 lags, G at 16) set the
+       nonlinearity loop ringing, and RESIDUAL passes 64 after pair 20 or
+       23.
+     - serious
+     - The nonlinearity filter's terms are a quarter of the shifted
+       residual, which takes that loop's roots at KP 1 and KI 0 from 0.81
+       and 0.86 to 0.93 and 0.40 (:doc:`spec`, section on residuals and
+       PI filters).
+     - The bench's settle_text_recommended test, and the loop filter's
+       unit bench, which checks CORR_NL against quarter terms at random
+       gains.
+   * - N16
+     - A 2-point grating stepped about three periods off after a core
+       reset has third 1 accepted on an alias, with S2 / S[l*] from 0.32
+       to 0.35, and CORR_PHASE walks.
+     - serious
+     - A third with both neighbours of its peak below -19/32 of it is
+       ambiguous too (:doc:`spec`, section on ambiguous thirds).
+     - The bench's grating_reset_alias test, and the loop filter's unit
+       bench, whose alternating sums put the neighbours from 0.3 to 1.2
+       of the peak.
+   * - N17
+     - One pair whose reverse line is moved 10 pixels accepts third 1
+       about 3 points off, and the grating after it, read ambiguous,
+       carries that residual on as a whole step.
+     - serious
+     - An accept confirms the anchor only within half a point of the
+       residual expected from the anchor before it, and only a trusted,
+       confirmed anchor carries (:doc:`spec`, section on the expected
+       residual).
+     - The bench's false_pair_grating and false_pair_grating_open tests,
+       and the unit bench's scripted pairs.

@@ -12,8 +12,11 @@ Release 2.3 changes the pairing loop and two edges of the chip, with the
 pins, die, pad ring and registers of release 2.2. Gradient points span
 eight samples, so content of thin strokes pairs, and the loop filter
 carries an expected residual from pair to pair, so a step beyond the
-window reads as a loss and a false ambiguous third 1 no longer holds the
-loop part-way through a step (`Periodic content`_). The phase lock reaches
+window reads as a loss and a false ambiguous third 1 no longer holds a
+step, from its first pair at a new PHASE_OFFSET on (`Periodic content`_).
+A third whose sums alternate reads ambiguous, which holds a 2-point
+grating wherever it stands, and the nonlinearity filter takes a quarter of
+its former terms. The phase lock reaches
 down to 16.7 kHz, the laser pins reach their reset values on the third
 clk_core edge after rst_n falls, and the laser window is measured late
 against early (`Laser window and skew`_).
@@ -438,9 +441,11 @@ In the derivative, whose steps inside the range reach 7.25 points, the same
 holds from the 105th and the 23rd pair. The host can set 0x01BB for the
 recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout:
 no filter moves while no third is accepted, except that a pair whose third
-1 reads ambiguous part-way through a measured step carries its expected
-residual, and a PHASE_OFFSET write stops that until a third 1 is accepted
-again.
+1 reads ambiguous away from the pairing carries its expected residual from
+a trusted anchor that the last accept confirmed. In a search neither holds,
+because three pairs that fail the peak rules drop the anchor and a pair
+outside the window reads 000, and a new anchor is trusted only from its
+seventh accept.
 
 Periodic content
 ~~~~~~~~~~~~~~~~
@@ -454,11 +459,15 @@ recommended code 2 (a ratio of 0.375), the chip holds such content
 instead:
 
 * A third whose largest secondary peak reaches the code's ratio of its
-  peak reads ambiguous in word 6 and is not accepted. An ambiguous
-  third 1 holds CORR_PHASE, so the lines keep the pairing that they had.
+  peak, or whose sums alternate about the peak, reads ambiguous in word 6
+  and is not accepted. An ambiguous third 1 holds CORR_PHASE, so the lines
+  keep the pairing that they had. A PHASE_OFFSET step made while the
+  content is held is carried off by the expected residual where the chip
+  has a trusted anchor, as on any other content.
 * The rule sees every period from 2 to LAGS/2 points, 2 to 4 points in the
   main product and 2 to 8 in the derivative, because two of its peaks
-  then lie in the window wherever the lines stand.
+  then lie in the window wherever the lines stand, and the sums of a
+  2-point grating alternate in sign from lag to lag.
 * When the content stops being periodic, its thirds are accepted again and
   the loop resumes from the held correction.
 * A PHASE_OFFSET step that takes such content beyond the window reads 000
@@ -482,9 +491,11 @@ A host of release 2.1 or later therefore works as follows, in both products:
 
 Ordinary content can also read a third ambiguous, in the pair right after a
 write of GAIN or PHASE_OFFSET or part-way through a step, where its ratio
-can pass 0.375. Part-way through a step that the chip measured, the phase
-filter goes on with the expected residual, so the loop settles as after any
-other step. This is no loss and needs nothing from the host.
+can pass 0.375. Away from the pairing the phase filter then goes on with
+the expected residual, so the loop settles as after any other step. This
+is no loss and needs nothing from the host. One pair in which the two
+lines differ, as when the content changes, is not carried on, so it moves
+the pairing by no more than its own update.
 
 Longer periods, 5 to 7 points in the main product and 9 to 15 in the
 derivative, lie outside what the rule sees. A grating of such a period that is

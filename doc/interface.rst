@@ -176,12 +176,12 @@ through copies that load later, as given in `Load points`_.
      -
      - 11:8
      - 1
-     - KP of the nonlinearity filter
+     - KP of the nonlinearity filter (shift left, then a quarter)
    * -
      -
      - 15:12
      - 0
-     - KI of the nonlinearity filter
+     - KI of the nonlinearity filter (shift left, then a quarter)
    * - 3
      - PHASE_OFFSET
      - 15:0
@@ -276,10 +276,11 @@ Ambiguity codes
 
 With AMBIGUITY = c from 1 to 7, a third that passes the peak rules is
 ambiguous, and not accepted, when its largest secondary peak S2 reaches
-N[c]/128 of its peak sum S[l*], that is when ``128 * S2 >= N[c] * S[l*]``
-(:doc:`spec`, section on ambiguous thirds). A host of release 2.0 writes
-zeros in bits 7:5, and AMBIGUITY = 0 gives it the acceptance of release 2.0
-exactly.
+N[c]/128 of its peak sum S[l*], that is when ``128 * S2 >= N[c] * S[l*]``,
+or when both neighbours of its peak lie below -19/32 of it, as the
+alternating sums of a 2-point grating do (:doc:`spec`, section on
+ambiguous thirds). A host of release 2.0 writes zeros in bits 7:5, and
+AMBIGUITY = 0 gives it the acceptance of release 2.0 exactly.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +306,8 @@ exactly.
    * - 3
      - 64
      - 0.5
-     - above the smallest ratio of third 1 on a grating at 8 lags (0.37)
+     - above the smallest ratio of third 1 on a grating at 8 lags (0.37,
+       period 2, which the neighbour test holds as well)
    * - 4
      - 80
      - 0.625
@@ -327,9 +329,10 @@ exactly.
 A host of release 2.1 or later writes the recommended code 2, whose ratio
 lies above the ratios of ordinary content at the pairing and below those of
 third 1 on the gratings of 2 to LAGS/2 points in all but five of about
-2,200 thirds of the testbench at both LAGS (:doc:`spec`, section on ratio
-codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes CTRL =
-0x0143.
+2,200 thirds of the testbench at both LAGS. The one grating third of the
+five has alternating sums, which the neighbour test holds (:doc:`spec`,
+section on ratio codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes
+CTRL = 0x0143.
 
 Load points
 ~~~~~~~~~~~
@@ -572,9 +575,11 @@ filter's trusted anchor, :doc:`spec`, section on the expected residual).
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.
 With the recommended AMBIGUITY, a third whose second peak reaches the
-code's ratio, as third 1 of every grating of 2 to LAGS/2 points (4 and 8)
-does in the testbench, reads ambiguous and not accepted, and the loop
-holds the pairing. A PHASE_OFFSET step that carries such content beyond
+code's ratio, or whose sums alternate about the peak, reads ambiguous and
+not accepted, as third 1 of every grating of 2 to LAGS/2 points (4 and 8)
+does in the testbench, and the loop holds the pairing. A PHASE_OFFSET
+step on such content is carried off by the expected residual where the
+loop has a trusted and confirmed anchor. A PHASE_OFFSET step that carries such content beyond
 the window reads 000 in both fields instead, as any content does outside
 the range, and the pairing holds as well. Without a trusted anchor, a
 period above LAGS/2 misaligned by one period shows one peak in the window
@@ -596,7 +601,15 @@ points of release 2.1 and changes these outcomes:
   RESIDUAL. In release 2.1 such a pair could accept a side lobe or an
   alias, or read it ambiguous.
 * RESIDUAL can show a carried residual, taken by the phase filter in a pair
-  whose third 1 reads ambiguous part-way through a measured step.
+  whose third 1 reads ambiguous away from the pairing, from a trusted
+  anchor that its last accept confirmed. This covers the first pairs after
+  a PHASE_OFFSET step as well, and one pair of differing lines is never
+  carried on.
+* A third whose sums alternate about the peak (both neighbours below
+  -19/32 of it) reads ambiguous at AMBIGUITY 1 to 7.
+* The nonlinearity filter's terms are a quarter of the shifted residual,
+  so CORR_NL moves a quarter as far for each residual at the same KP and
+  KI.
 * The lags, and so RESIDUAL and the status fields, come from gradient
   points of eight samples, so content of thin strokes is accepted where the
   lines pair.

@@ -1019,8 +1019,26 @@ CTRL.AMBIGUITY = c, from 1 to 7, the third is ambiguous when
 
 that is ``S2 >= (N[c] / 128) * S[l*]``, evaluated exactly for either sign
 of S2. The values N[c] are given with the field in :doc:`interface`. A
-negative S2, or a third without a secondary peak, is never ambiguous, and
-with AMBIGUITY = 0 no third is.
+negative S2, or a third without a secondary peak, is never ambiguous by
+this ratio.
+
+With AMBIGUITY from 1 to 7 a third is also ambiguous when its sums
+alternate about the peak, that is when both neighbours lie below -19/32 of
+it:
+
+.. code-block:: text
+
+   32 * S[l*-1] + 19 * S[l*] <= 0   and   32 * S[l*+1] + 19 * S[l*] <= 0
+
+A period of two points makes the sums change sign from lag to lag. Far
+from the pairing such a grating has all its peaks in the window, but the
+sine scan's chirp weakens them unevenly, so the largest secondary peak can
+read as little as a third of the peak while the neighbours stay deep. The
+bound -19/32 lies between the two sets of the bench's ratio logs
+(`Ratio codes`_): ordinary content at the pairing keeps the shallower
+neighbour of its third 1 at or above -0.552 of the peak, and third 1 of a
+2-point grating has even its shallower neighbour at or below -0.640. With
+AMBIGUITY = 0 no third is ambiguous.
 
 The thirds of every measured pair fall into three kinds, which the status
 words report:
@@ -1066,18 +1084,22 @@ An ambiguous third 1 leaves the pair without a measured phase residual,
 and an ambiguous outer third the nonlinearity residual invalid
 (`Residuals and PI filters`_). The PI filters and CORR_PHASE then hold, and
 the image keeps the pairing that it had until the content changes, except
-that the phase filter goes on with the expected residual while the loop is
-part-way through a step that it measured (`Expected residual`_). When the
-content stops being periodic, its thirds are accepted again and the loop
-resumes from the held correction, settling as after any other step. A
-misalignment that arose while the pairing was held, from a PHASE_OFFSET
-step for example, is then seen like any other step, and one beyond the
-capture range is a loss (`Capture range`_).
+that the phase filter goes on with the expected residual where the loop
+has a trusted and confirmed anchor and the pair's expected lag lies away
+from the pairing (`Expected residual`_). A PHASE_OFFSET step on held
+content is therefore carried off like a step on any other content. When
+the content stops being periodic, its thirds are accepted again and the
+loop resumes from the held correction, settling as after any other step.
+A misalignment that arose while the pairing was held without such an
+anchor is then seen like any other step, and one beyond the capture range
+is a loss (`Capture range`_).
 
-The rule sees an alias only while two peaks of the pattern lie in the
+The ratio sees an alias only while two peaks of the pattern lie in the
 window. For l* from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2
 points, 4 at 8 lags and 8 at 16, because another peak then lies one period
-below l* or one period above it inside the window. A grating of a longer
+below l* or one period above it inside the window. For a period of 2
+points the neighbour test holds the third even where those peaks read
+below the ratio. A grating of a longer
 period that is misaligned by one period shows a single clean peak in the
 window. After a PHASE_OFFSET step with a trusted anchor the pair is outside
 (`Expected residual`_); without one the peak is accepted on that alias. At
@@ -1110,9 +1132,10 @@ both LAGS.
 The choice rests on third 1, because it alone decides the phase residual,
 and an ambiguous third 1 also makes the nonlinearity residual invalid. With
 the eight-sample points and the stroke content of the bench, the two sets
-of third 1 touch at 8 lags, so the recommended ratio separates them in all
-but five thirds of about 2,200 (runs/ratio_table.rst, from the bench of
-release 2.3):
+of third 1 touch at 8 lags. The recommended ratio separates them in all but
+five thirds of about 2,200, and the neighbour test of `Ambiguous thirds`_
+holds the one grating third among the five (runs/ratio_table.rst, from the
+bench of release 2.3):
 
 .. list-table::
    :header-rows: 1
@@ -1136,12 +1159,13 @@ Ordinary content counts here when its true lag lies within half a point of
 the pairing, its pair is not outside the window by its expected residual,
 and no write of GAIN or PHASE_OFFSET came in the three pairs before. Away
 from the pairing ordinary content reads up to 0.85, which is why an
-ambiguous third 1 part-way through a measured step carries its expected
-residual instead of holding the loop (`Expected residual`_). At the pairing
-an ordinary third 1 above 0.375 is held for its pair, and the pairing
-stays. The grating's 0.3683 came in the first pair after a PHASE_OFFSET
-write that put the grating about three periods off, with no trusted anchor
-to read the pair outside, so that third 1 was accepted on an alias.
+ambiguous third 1 away from the pairing carries its expected residual
+instead of holding the loop (`Expected residual`_). At the pairing an
+ordinary third 1 above 0.375 is held for its pair, and the pairing stays.
+The grating's 0.3683 came in the first pair after a PHASE_OFFSET write that
+put the grating about three periods off, with no trusted anchor to read the
+pair outside. Its sums alternated, with both neighbours of l* below -0.64
+of the peak, so the neighbour test holds it.
 
 Over every third the two sets overlap. An outer third of a grating can read
 below 0.375 and be accepted, but with third 1 ambiguous no residual of that
@@ -1150,7 +1174,8 @@ in the pairs right after a write of GAIN or PHASE_OFFSET and, at 16 lags,
 after the nonlinearity filter has saturated. A false ambiguous third costs
 the loop its pair, while a false accept on a grating walks the pairing,
 which the viewer sees, so the code is set low enough to hold third 1 of
-nearly every grating at the cost of those few ordinary thirds. The
+nearly every grating at the cost of those few ordinary thirds, and the
+neighbour test holds the rest. The
 generated table, runs/ratio_table.rst (``make ratio-table``,
 scripts/ratio_table.py over the testbench's ratio log), gives every period
 at both LAGS and every ordinary third above 0.375.
@@ -1180,8 +1205,10 @@ pair on its valid residual r and holds otherwise:
 
 .. code-block:: text
 
-   integ = sat(integ + (r <<< KI))
-   out   = sat(integ + (r <<< KP))
+   phase filter:          integ = sat(integ + (r <<< KI))
+                          out   = sat(integ + (r <<< KP))
+   nonlinearity filter:   integ = sat(integ + ((r <<< KI) >>> 2))
+                          out   = sat(integ + ((r <<< KP) >>> 2))
 
 with KP and KI from the filter's copy of LOOP_GAINS and ``sat`` saturating
 to 28-bit signed for the phase filter (output CORR_PHASE) and 16-bit signed
@@ -1195,6 +1222,17 @@ A positive phase correction moves forward content right and reverse content
 left, which lowers the measured lag, so the positive gains above close a
 negative feedback loop. A PHASE_OFFSET written through the ring shifts both
 directions' content the same way and is cancelled by the loop.
+
+The nonlinearity filter's terms are a quarter of the shifted residual. At
+GAIN 0xE000 a unit of CORR_NL moves the middle third by about 0.3 in Q8,
+and it applies two pairs after its update, as CORR_PHASE does. In the
+recurrence of `Capture range`_ the nonlinearity loop then has ``a = 0.3 *
+2^KP / 4`` and ``b = 0.3 * 2^KI / 4``. At KP 1 and KI 0, the reset value and
+that of LOOP_GAINS = 0x01BB, its roots are 0.93 and a complex pair of
+magnitude 0.40. With whole terms they were 0.81 and a pair of magnitude
+0.86, which rings with a period of about four pairs, and on text-like
+content the middle third's peak then jumped by a point from pair to pair
+and pulled the phase residual with it.
 
 Expected residual
 ~~~~~~~~~~~~~~~~~
@@ -1227,12 +1265,17 @@ phase residual's register until FILTER. Phases in units of 2^7 lose at
 most 0.03 in Q8, and q saturates far beyond the window.
 
 Each accepted third 1 moves the anchor. An accept that follows a measured
-pair without one starts a new track, and the anchor is trusted from the
-seventh accept of its track on, until an accept after a gap starts another.
-Three measured pairs running in which third 1 fails the peak rules while
-the anchor stands and the pair is not outside drop the anchor, and reset
-clears it. Until a third 1 is accepted again, no pair has an expected
-residual.
+pair with neither an accept nor a carried residual starts a new track, and
+the anchor is trusted from the seventh accept of its track on, until an
+accept after a gap starts another. An accept also confirms the anchor when
+its residual lies within 128 (half a point) of the pair's expected residual
+from the anchor before it, and leaves it unconfirmed otherwise, so the
+first accept after a reset or a drop is never confirmed. Three measured
+pairs running in which third 1 fails the peak rules while the anchor stands
+and the pair is not outside drop the anchor, and reset clears it. Until a
+third 1 is accepted again, no pair has an expected residual. A PHASE_OFFSET
+step keeps the anchor as it is, since the anchor's phase includes
+PHASE_OFFSET.
 
 The expected residual decides two things:
 
@@ -1248,13 +1291,24 @@ The expected residual decides two things:
   or during the host's search, from shutting the window on the values that
   follow.
 * Carried residual. When third 1 of a measured pair is ambiguous, the
-  anchor was measured after the last change of PHASE_OFFSET, and
-  ``|expected| > 64``, the phase filter takes the expected residual as the
-  pair's phase residual and RESIDUAL shows it. Content that does not change
-  reads the same ratio in every pair, so a false ambiguous third 1
-  part-way through a step would otherwise hold the loop for good. A third 1
-  that reads ambiguous at the pairing (``|expected| <= 64``) or after a
-  PHASE_OFFSET step is still held.
+  anchor is trusted and confirmed, the pair is not outside, and
+  ``|expected| > 64`` or the measured pair before it carried, the phase
+  filter takes the expected residual as the pair's phase residual and
+  RESIDUAL shows it. Content that does not change reads the same ratio in
+  every pair, so a false ambiguous third 1 part-way through a step, or from
+  the first pair after a PHASE_OFFSET step, would otherwise hold the loop
+  for good. Once a carry has started it goes on below 64, so the step is
+  carried to its end and RESIDUAL ends near 0. A third 1 that reads
+  ambiguous at the pairing (``|expected| <= 64`` with no carry running) is
+  still held. A carried pair keeps the track of accepts going, since it
+  follows the anchor.
+
+One pair whose two lines differ, such as the pair in which the content
+changes, can have third 1 accepted at a lag where neither content pairs.
+Its own residual updates the filter like any other, and it moves the
+anchor, but it does not confirm it, so content that reads ambiguous after
+it is held and the false residual is not carried on. The next accept that
+agrees with it confirms it.
 
 The expected residual does not carry CORR_NL, which shifts the middle third
 as well (the lines part by ``CORR_NL / 256`` pixels at the line centre,
@@ -1263,9 +1317,10 @@ CORR_NL changes only on pairs whose three thirds are accepted, and those
 move the anchor, but an update reaches the lines two pairs later, so the
 expected residual can be off by the effect of the last two updates. On a
 settled loop these are a few units. Two updates of 200 units each, which a
-large step can bring, take up the quarter point between the window and the
-outside bound, so near an end of the capture range a pair can then read
-outside while its true peak still lies in the window.
+large nonlinearity residual can bring (with the quarter terms, rn of about
+270 at LOOP_GAINS = 0x01BB), take up the quarter point between the window
+and the outside bound, so near an end of the capture range a pair can then
+read outside while its true peak still lies in the window.
 
 The loop filter knows only the phase that the chip applies. A jump that it
 does not make, in the mirror's drive delay say, leaves the expected
@@ -1481,7 +1536,9 @@ the range:
      - -2.85 points
      - +4308 (0x10D4)
      - -6.85 points
-     - just inside: accepted 111, the loop settles as above
+     - just inside: accepted 111 at AMBIGUITY 0. At a nonzero code third 1
+       can read ambiguous part-way through, and those pairs carry the
+       expected residual. The loop settles as above
    * - +0x0A00
      - -4.07 points
      - +5076 (0x13D4)
@@ -1491,7 +1548,9 @@ the range:
      - +2.03 points
      - -3796 (-0x0ED4)
      - +6.03 points
-     - just inside on the high side: accepted 111, the loop settles
+     - just inside on the high side: accepted 111 at AMBIGUITY 0. At a
+       nonzero code third 1 can read ambiguous part-way through, and those
+       pairs carry the expected residual. The loop settles
    * - -0x0800
      - +3.26 points
      - -4564 (-0x11D4)
@@ -2049,8 +2108,17 @@ modes and limits of release 2.2.
   strokes peaks where the lines pair at any fraction of a point.
 * The loop filter carries the last accepted third 1's residual to every
   pair (`Expected residual`_). A pair whose expected lag lies beyond the
-  window accepts and holds no third, and a false ambiguous third 1
-  part-way through a measured step no longer holds the loop.
+  window accepts and holds no third. From a trusted anchor that the last
+  accept confirmed, an ambiguous third 1 away from the pairing takes the
+  expected residual, also in the first pair after a PHASE_OFFSET step, so
+  a false ambiguous third 1 no longer holds a step. One pair of differing
+  lines does not confirm the anchor, so it is not carried on.
+* A third whose sums alternate about the peak is ambiguous too
+  (`Ambiguous thirds`_), which holds a 2-point grating far from the
+  pairing.
+* The nonlinearity filter's terms are a quarter of the shifted residual
+  (`Residuals and PI filters`_), so that loop no longer rings at the
+  reset gains and at LOOP_GAINS = 0x01BB.
 * INC_MIN is 0x91C00, below 16.7 kHz, and INC_MAX stays 0.14% above
   19.2 kHz (`Phase lock`_).
 * The laser group's reset asserts on clk_core edges as well as releasing
