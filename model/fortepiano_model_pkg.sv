@@ -401,8 +401,8 @@ package fortepiano_model_pkg;
       return r;
     end
 
-    // Sums that alternate from lag to lag, with both neighbours below -19/32 of the peak
-    if (ambiguity != 0 && 32 * s[r.lstar - 1] + 19 * s[r.lstar] <= 0 && 32 * s[r.lstar + 1] + 19 * s[r.lstar] <= 0) begin
+    // Sums that alternate about the peak: its curvature more than 128/37 of it
+    if (ambiguity != 0 && 128 * s[r.lstar] < 37 * (2 * s[r.lstar] - s[r.lstar - 1] - s[r.lstar + 1])) begin
       r.ambiguous = 1;
       return r;
     end

@@ -3,10 +3,11 @@
 // At each third's end we read its LAGS sums from the correlator's holding bank,
 // find the first maximum with its neighbours and test it for acceptance, and in
 // the same pass keep the largest other local maximum for the ambiguity rule. The
-// seven-step divider then runs twice, once for the ratio of the second local
-// maximum to the peak and once to interpolate the lag. After third 0, the last of a
-// pair, the residuals update the phase and nonlinearity PI filters in turn
-// through one shared shifter, adder and saturator. The sequence never depends
+// seven-step divider then runs three times: for the ratio of the second local
+// maximum to the peak, for the peak against its curvature, which tells sums
+// that alternate about the peak, and to interpolate the lag. After third 0, the
+// last of a pair, the residuals update the phase and nonlinearity PI filters in
+// turn through one shared shifter, adder and saturator. The sequence never depends
 // on the data, so the lag sums of a pair that is not measured steer nothing.
 // At each pair start the same divider first carries the residual of the last
 // accepted third 1 to the new pair by the phase applied since, which tells us
@@ -54,10 +55,13 @@ module loop_filter #(
 
   localparam int DIVIDE_STEPS = 7;
 
-  // DIVIDE runs the ratio division from step 1 and the lag fraction from step 9
+  // DIVIDE runs the ratio division from step 1, the alternation division from
+  // step 9 and the lag fraction from step 17
   localparam int RATIO_STEP = 1;
-  localparam int FRACTION_STEP = RATIO_STEP + DIVIDE_STEPS + 1;
+  localparam int ALTERNATION_STEP = RATIO_STEP + DIVIDE_STEPS + 1;
+  localparam int FRACTION_STEP = ALTERNATION_STEP + DIVIDE_STEPS + 1;
   localparam logic [4:0] RATIO_LOAD = 5'(RATIO_STEP);
+  localparam logic [4:0] ALTERNATION_LOAD = 5'(ALTERNATION_STEP);
   localparam logic [4:0] FRACTION_LOAD = 5'(FRACTION_STEP);
   localparam logic [4:0] DIVIDE_END = 5'(FRACTION_STEP + DIVIDE_STEPS + 1);
 
@@ -325,36 +329,27 @@ module loop_filter #(
 
   assign expect_outside = anchor_known && anchor_trusted && (expected < EXPECT_LOW || expected > EXPECT_HIGH);
 
-  // Alternating sums
-  // Sums that change sign from lag to lag come from a period near two points. Far
-  // from the pairing its peaks can all read below the ratio floor, so a third with
-  // both neighbours of l* below -19/32 of the peak is ambiguous as well. Ordinary
-  // content at the pairing keeps its neighbours above -0.56 of the peak.
-  logic signed [37:0] peak_weighted;
-  logic signed [37:0] left_weighted;
-  logic signed [37:0] right_weighted;
-  logic               alternating;
-
-  assign peak_weighted = (38'(peak) <<< 4) + (38'(peak) <<< 1) + 38'(peak);
-  assign left_weighted = (38'(left) <<< 5) + peak_weighted;
-  assign right_weighted = (38'(right) <<< 5) + peak_weighted;
-  assign alternating = left_weighted <= 38'sd0 && right_weighted <= 38'sd0;
-
   // Acceptance, ambiguity and divider
   // The ratio division gives floor(128 * second / peak), saturated at 127, for
   // 0 <= second <= peak, so a third is ambiguous exactly when
-  // 128 * second >= floor * peak. A negative second never is. The fraction is
-  // trunc(128 * (c - a) / (2b - a - c)) with |c - a| < 2b - a - c for an
-  // accepted peak, so seven quotient bits cover it.
+  // 128 * second >= floor * peak. A negative second never is. The alternation
+  // division gives floor(128 * b / (2b - a - c)), and a quotient of 36 or less,
+  // that is 128 * b < 37 * (2b - a - c), marks sums that alternate about the
+  // peak, as those of a 2-point grating do, whose peaks far from the pairing
+  // can all read below the ratio floor. Where b reaches 2b - a - c the first
+  // quotient bit is already set, so a remainder that overflows later never
+  // matters. The fraction is trunc(128 * (c - a) / (2b - a - c)) with
+  // |c - a| < 2b - a - c for an accepted peak, so seven quotient bits cover it.
+  localparam logic [6:0] ALTERNATING_LIMIT = 7'd36;
+
   logic signed [32:0] spread;
-  logic signed [32:0] spread_back;
   logic signed [34:0] curvature;
   logic signed [33:0] min_level;
   logic [6:0]         ratio_floor;
   logic               accept_now;
   logic               accept;
   logic               second_negative;
-  logic               ambiguous_now;
+  logic               ratio_ambiguous;
   logic               ambiguous_flag;
   logic               negative;
   logic               dividing;
@@ -378,13 +373,12 @@ module loop_filter #(
 
   assign second = $signed(remainder[31:0]);
   assign spread = 33'(right) - 33'(left);
-  assign spread_back = 33'(left) - 33'(right);
   assign curvature = 35'(peak) + 35'(peak) - 35'(left) - 35'(right);
   assign min_level = $signed({6'd0, peak_floor, 20'd0});
   assign accept_now = peak_lag >= 5'd1 && peak_lag <= 5'(LAGS - 2) && peak > right
                       && 34'(peak) >= min_level;
-  assign ambiguous_now = ratio_code != 3'd0 && ((!second_negative && quotient[6:0] >= ratio_floor) || alternating);
-  assign dividing = state == DIVIDE ? (step > RATIO_LOAD && step < FRACTION_LOAD) || (step > FRACTION_LOAD && step < DIVIDE_END)
+  assign dividing = state == DIVIDE ? (step > RATIO_LOAD && step < ALTERNATION_LOAD) || (step > ALTERNATION_LOAD && step < FRACTION_LOAD)
+                                      || (step > FRACTION_LOAD && step < DIVIDE_END)
                   : state == PREDICT && step < PREDICT_END;
   assign trial = {remainder, 1'b0} - {1'b0, divisor};
 
@@ -392,6 +386,7 @@ module loop_filter #(
     if (!rst_n) begin
       accept <= 1'b0;
       second_negative <= 1'b0;
+      ratio_ambiguous <= 1'b0;
       ambiguous_flag <= 1'b0;
       negative <= 1'b0;
       remainder <= '0;
@@ -424,10 +419,15 @@ module loop_filter #(
         second_negative <= second[31];
         divisor <= {3'd0, peak};
         quotient <= '0;
+      end else if (step == ALTERNATION_LOAD) begin
+        ratio_ambiguous <= ratio_code != 3'd0 && !second_negative && quotient[6:0] >= ratio_floor;
+        remainder <= 35'(peak);
+        divisor <= curvature;
+        quotient <= '0;
       end else if (step == FRACTION_LOAD) begin
-        ambiguous_flag <= ambiguous_now;
+        ambiguous_flag <= ratio_ambiguous || (ratio_code != 3'd0 && quotient[6:0] <= ALTERNATING_LIMIT);
         negative <= spread < 0;
-        remainder <= 35'(spread < 0 ? spread_back : spread);
+        remainder <= 35'(spread < 0 ? -spread : spread);
         divisor <= curvature;
         quotient <= '0;
       end else if (dividing) begin
@@ -607,7 +607,7 @@ module loop_filter #(
 
   // PI filters
   // From step 4 on, each group of four steps makes one update: the shifted
-  // residual, then integ + (r <<< K), then the saturated result. The groups
+  // residual, then the saturated integ + (r <<< K) two steps later. The groups
   // update the phase integrator, the phase output, the nonlinearity integrator
   // and the nonlinearity output in turn, so each output uses the integrator
   // just updated. The nonlinearity terms are a quarter of the shifted residual,
@@ -622,6 +622,7 @@ module loop_filter #(
   logic [3:0]         pi_shift;
   logic signed [31:0] pi_term;
   logic signed [27:0] pi_base;
+  logic signed [31:0] pi_addend;
   logic signed [32:0] pi_total;
   logic signed [27:0] pi_limit;
   logic signed [27:0] pi_result;
@@ -631,6 +632,8 @@ module loop_filter #(
   assign update_write = state == FILTER && step >= 5'd4 && step[1:0] == 2'd2;
   assign pi_base = phase_update ? phase_integ : 28'(nl_integ);
   assign pi_limit = phase_update ? 28'sh7ffffff : 28'sh0007fff;
+  assign pi_addend = phase_update ? pi_term : pi_term >>> NL_SCALE;
+  assign pi_total = 33'(pi_base) + 33'(pi_addend);
 
   always_comb begin
     case (update)
@@ -654,14 +657,8 @@ module loop_filter #(
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       pi_term <= '0;
-      pi_total <= '0;
-    end else if (state == FILTER) begin
-      if (step[1:0] == 2'd0) begin
-        pi_term <= phase_update ? 32'(phase_residual) <<< pi_shift : (32'(nl_residual) <<< pi_shift) >>> NL_SCALE;
-      end
-      if (step[1:0] == 2'd1) begin
-        pi_total <= 33'(pi_base) + 33'(pi_term);
-      end
+    end else if (state == FILTER && step[1:0] == 2'd0) begin
+      pi_term <= 32'(phase_update ? phase_residual : nl_residual) <<< pi_shift;
     end
   end
 
@@ -697,7 +694,7 @@ module loop_filter #(
   a_second_below_peak: assert property (@(posedge clk) disable iff (in_reset)
     state == DIVIDE && step == RATIO_LOAD |-> second <= peak);
   a_ratio_remainder: assert property (@(posedge clk) disable iff (in_reset)
-    state == DIVIDE && step > RATIO_LOAD && step <= FRACTION_LOAD && !second_negative |-> remainder <= divisor);
+    state == DIVIDE && step > RATIO_LOAD && step <= ALTERNATION_LOAD && !second_negative |-> remainder <= divisor);
   a_pair_start_idle: assert property (@(posedge clk) disable iff (in_reset) pair_start |-> state == IDLE);
   a_third_not_predicting: assert property (@(posedge clk) disable iff (in_reset) third_done |-> state != PREDICT);
   a_ambiguous_not_accepted: assert property (@(posedge clk) disable iff (in_reset) (third_accept & third_ambiguous) == 3'd0);

@@ -74,8 +74,8 @@ module loop_filter_tb;
       found = 1;
     end
     ambiguous = accept && floor_code != 0 && found && 128 * s2 >= longint'(ratio_floor(floor_code)) * sums[lstar];
-    if (accept && floor_code != 0 && !ambiguous && 32 * sums[lstar - 1] + 19 * sums[lstar] <= 0 &&
-        32 * sums[lstar + 1] + 19 * sums[lstar] <= 0) begin
+    if (accept && floor_code != 0 && !ambiguous &&
+        128 * sums[lstar] < 37 * (2 * sums[lstar] - sums[lstar - 1] - sums[lstar + 1])) begin
       ambiguous = 1;
       alternating_thirds++;
     end
@@ -327,7 +327,8 @@ module loop_filter_tb;
         end
         if (pair % 7 == 3 && !(scripted && third == 1)) begin
           // Sums that alternate in sign, with the neighbours of the peak from 0.3 to 1.2 of it
-          // and the other peaks low, so that only the neighbour rule can make them ambiguous
+          // and the other peaks low, so that only the alternation rule can make them ambiguous,
+          // on either side of its bound
           int     centre;
           longint top;
           longint depth;
@@ -340,6 +341,11 @@ module loop_filter_tb;
           sums[centre] = top;
           sums[centre - 1] = -depth;
           sums[centre + 1] = -top * longint'($urandom_range(30, 120)) / 100;
+        end
+        if (pair % 11 == 5 && !(scripted && third == 1)) begin
+          // Every sum negative, so that a secondary peak taken from zero would pass the peak
+          for (int l = 0; l < MAX_LAGS; l++)
+            sums[l] = -longint'($urandom_range(1, 1000)) * 1000000;
         end
         if (third == 1 && (pair / 4) % 10 == 9 && !scripted) begin
           // A featureless third 1 in four pairs running, which drops the anchor
@@ -487,7 +493,7 @@ module loop_filter_tb;
     $display("%0d thirds expected accepted and %0d ambiguous", accepted_thirds, ambiguous_thirds);
     $display("%0d lane pairs outside the window, %0d with a carried residual, %0d accepts unconfirmed, %0d anchors dropped, %0d with a trusted anchor",
              outside_pairs, carried_pairs, unconfirmed_pairs, dropped_anchors, trusted_pairs);
-    $display("%0d thirds ambiguous by the neighbour rule alone", alternating_thirds);
+    $display("%0d thirds ambiguous by the alternation rule alone", alternating_thirds);
     $display("%0d nonlinearity updates, %0d of them saturated", nl_updates, nl_saturated);
     if (nl_updates < 100 || nl_saturated < 10) begin
       failed++;
