@@ -122,7 +122,10 @@ module fortepiano_tb;
   localparam logic [15:0] LOOP_GAINS_FAST = 16'h01BB;
   localparam int      CONTROL_DELAY_CYCLES = 8;
   localparam int      SNAPSHOT_DELAY_CYCLES = 16;
-  localparam int      STATUS_SETTLE_CYCLES = 64;
+  // The loop filter's status loads 43 + LAGS edges after the model's change at the end of the
+  // pair's reverse window, and the snapshot comes SNAPSHOT_DELAY_CYCLES after the ring_load, so
+  // a snapshot within this many cycles of a change may match the value before it
+  localparam int      STATUS_SETTLE_CYCLES = 64 + LAGS;
   localparam int      BLANK_BOUND_CYCLES = 13;
   localparam realtime VIDEO_LATENCY_NS = 600.0;
   localparam realtime VIDEO_NOMINAL_NS = 300.0;
