@@ -1031,8 +1031,9 @@ run ``release-2.3b`` is the release run
        reset has third 1 accepted on an alias, with S2 / S[l*] from 0.32
        to 0.35, and CORR_PHASE walks.
      - serious
-     - A third with both neighbours of its peak below -19/32 of it is
-       ambiguous too (:doc:`spec`, section on ambiguous thirds).
+     - A third whose neighbours sum to less than -1.46 of its peak is
+       ambiguous too, found by a third division in the loop filter's
+       divider (:doc:`spec`, section on ambiguous thirds).
      - The bench's grating_reset_alias test, and the loop filter's unit
        bench, whose alternating sums put the neighbours from 0.3 to 1.2
        of the peak.

@@ -277,9 +277,9 @@ Ambiguity codes
 With AMBIGUITY = c from 1 to 7, a third that passes the peak rules is
 ambiguous, and not accepted, when its largest secondary peak S2 reaches
 N[c]/128 of its peak sum S[l*], that is when ``128 * S2 >= N[c] * S[l*]``,
-or when both neighbours of its peak lie below -19/32 of it, as the
-alternating sums of a 2-point grating do (:doc:`spec`, section on
-ambiguous thirds). A host of release 2.0 writes zeros in bits 7:5, and
+or when the neighbours a and c of its peak b sum to less than -1.46 b
+(``128 * b < 37 * (2*b - a - c)``), as the alternating sums of a 2-point
+grating do (:doc:`spec`, section on ambiguous thirds). A host of release 2.0 writes zeros in bits 7:5, and
 AMBIGUITY = 0 gives it the acceptance of release 2.0 exactly.
 
 .. list-table::
@@ -307,7 +307,7 @@ AMBIGUITY = 0 gives it the acceptance of release 2.0 exactly.
      - 64
      - 0.5
      - above the smallest ratio of third 1 on a grating at 8 lags (0.37,
-       period 2, which the neighbour test holds as well)
+       period 2, which the alternation test holds as well)
    * - 4
      - 80
      - 0.625
@@ -330,7 +330,7 @@ A host of release 2.1 or later writes the recommended code 2, whose ratio
 lies above the ratios of ordinary content at the pairing and below those of
 third 1 on the gratings of 2 to LAGS/2 points in all but five of about
 2,200 thirds of the testbench at both LAGS. The one grating third of the
-five has alternating sums, which the neighbour test holds (:doc:`spec`,
+five has alternating sums, which the alternation test holds (:doc:`spec`,
 section on ratio codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes
 CTRL = 0x0143.
 
@@ -605,8 +605,8 @@ points of release 2.1 and changes these outcomes:
   anchor that its last accept confirmed. This covers the first pairs after
   a PHASE_OFFSET step as well, and one pair of differing lines is never
   carried on.
-* A third whose sums alternate about the peak (both neighbours below
-  -19/32 of it) reads ambiguous at AMBIGUITY 1 to 7.
+* A third whose sums alternate about the peak (its neighbours summing to
+  less than -1.46 of it) reads ambiguous at AMBIGUITY 1 to 7.
 * The nonlinearity filter's terms are a quarter of the shifted residual,
   so CORR_NL moves a quarter as far for each residual at the same KP and
   KI.

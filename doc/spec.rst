@@ -1023,22 +1023,23 @@ negative S2, or a third without a secondary peak, is never ambiguous by
 this ratio.
 
 With AMBIGUITY from 1 to 7 a third is also ambiguous when its sums
-alternate about the peak, that is when both neighbours lie below -19/32 of
-it:
+alternate about the peak, that is when the peak's curvature exceeds 128/37
+of the peak:
 
 .. code-block:: text
 
-   32 * S[l*-1] + 19 * S[l*] <= 0   and   32 * S[l*+1] + 19 * S[l*] <= 0
+   a = S[l*-1], b = S[l*], c = S[l*+1]
+   128 * b < 37 * (2*b - a - c)         # a + c below -1.46 b
 
-A period of two points makes the sums change sign from lag to lag. Far
-from the pairing such a grating has all its peaks in the window, but the
-sine scan's chirp weakens them unevenly, so the largest secondary peak can
-read as little as a third of the peak while the neighbours stay deep. The
-bound -19/32 lies between the two sets of the bench's ratio logs
-(`Ratio codes`_): ordinary content at the pairing keeps the shallower
-neighbour of its third 1 at or above -0.552 of the peak, and third 1 of a
-2-point grating has even its shallower neighbour at or below -0.640. With
-AMBIGUITY = 0 no third is ambiguous.
+A period of two points makes the sums change sign from lag to lag, so both
+neighbours of the peak lie deep below zero. Far from the pairing such a
+grating has all its peaks in the window, but the sine scan's chirp weakens
+them unevenly, so the largest secondary peak can read as little as a third
+of the peak while the neighbours stay deep. The bound lies between the two
+sets of the bench's ratio logs (`Ratio codes`_): in third 1 of ordinary
+content at the pairing ``a + c`` stays at or above -1.16 b, and in third 1
+of a 2-point grating at or below -1.90 b. With AMBIGUITY = 0 no third is
+ambiguous.
 
 The thirds of every measured pair fall into three kinds, which the status
 words report:
@@ -1098,7 +1099,7 @@ The ratio sees an alias only while two peaks of the pattern lie in the
 window. For l* from 1 to LAGS-2 that is sure for periods of 2 to LAGS/2
 points, 4 at 8 lags and 8 at 16, because another peak then lies one period
 below l* or one period above it inside the window. For a period of 2
-points the neighbour test holds the third even where those peaks read
+points the alternation test holds the third even where those peaks read
 below the ratio. A grating of a longer
 period that is misaligned by one period shows a single clean peak in the
 window. After a PHASE_OFFSET step with a trusted anchor the pair is outside
@@ -1133,7 +1134,7 @@ The choice rests on third 1, because it alone decides the phase residual,
 and an ambiguous third 1 also makes the nonlinearity residual invalid. With
 the eight-sample points and the stroke content of the bench, the two sets
 of third 1 touch at 8 lags. The recommended ratio separates them in all but
-five thirds of about 2,200, and the neighbour test of `Ambiguous thirds`_
+five thirds of about 2,200, and the alternation test of `Ambiguous thirds`_
 holds the one grating third among the five (runs/ratio_table.rst, from the
 bench of release 2.3):
 
@@ -1164,8 +1165,8 @@ instead of holding the loop (`Expected residual`_). At the pairing an
 ordinary third 1 above 0.375 is held for its pair, and the pairing stays.
 The grating's 0.3683 came in the first pair after a PHASE_OFFSET write that
 put the grating about three periods off, with no trusted anchor to read the
-pair outside. Its sums alternated, with both neighbours of l* below -0.64
-of the peak, so the neighbour test holds it.
+pair outside. Its sums alternated, with a + c at -2.01 b, so the neighbour
+test holds it.
 
 Over every third the two sets overlap. An outer third of a grating can read
 below 0.375 and be accepted, but with third 1 ambiguous no residual of that
@@ -1175,7 +1176,7 @@ after the nonlinearity filter has saturated. A false ambiguous third costs
 the loop its pair, while a false accept on a grating walks the pairing,
 which the viewer sees, so the code is set low enough to hold third 1 of
 nearly every grating at the cost of those few ordinary thirds, and the
-neighbour test holds the rest. The
+alternation test holds the rest. The
 generated table, runs/ratio_table.rst (``make ratio-table``,
 scripts/ratio_table.py over the testbench's ratio log), gives every period
 at both LAGS and every ordinary third above 0.375.
@@ -1198,8 +1199,8 @@ makes its residuals invalid too. The accepted-thirds and ambiguous-thirds
 status update on every pair whose two windows were complete while locked,
 whatever LOOP_EN. RESIDUAL updates with each valid phase residual, a
 carried one too. ACCEPTED, AMBIGUOUS and RESIDUAL load on the edge
-35 + LAGS edges after the edge that registers the last strobe of the pair's
-reverse window (43 at 8 lags, 51 at 16), and the pair's update takes
+43 + LAGS edges after the edge that registers the last strobe of the pair's
+reverse window (51 at 8 lags, 59 at 16), and the pair's update takes
 CTRL.LOOP_EN as it stands before that edge. Each filter updates once per
 pair on its valid residual r and holds otherwise:
 
@@ -1340,9 +1341,13 @@ the running peak in the divider's remainder. A running peak that is
 overtaken from two or more lags away was itself a local maximum, so it
 moves into the remainder at that point. Neither neighbour of an accepted
 peak can be a local maximum, so the remainder ends as S2. DIVIDE then runs
-the divider twice. The ratio division gives ``floor(128 * S2 / S[l*])``,
-saturating at 127, which is compared with N[c], and the second division
-gives the lag fraction as in release 2.0. The sign of S2 is handled
+the divider three times. The ratio division gives ``floor(128 * S2 /
+S[l*])``, saturating at 127, which is compared with N[c]. The neighbour
+division gives ``floor(128 * b / (2*b - a - c))``, and a quotient of 36 or
+less is the alternation test of `Ambiguous thirds`_. Where b reaches the
+curvature the first quotient bit is set, so the quotient is at least 64
+whatever the later bits. The third division gives the lag fraction as in
+release 2.0. The sign of S2 is handled
 separately and the magnitudes go through the divider's 36-bit trial
 subtractor, so the compare is exact over the whole signed range of the
 sums. After third 0 FILTER updates the two PI filters. At every pair start
@@ -1360,7 +1365,7 @@ third is done.
      - LAGS + 1
      - LAGS + 1
    * - DIVIDE, every third
-     - 18
+     - 26
      - 9
    * - FILTER, after third 0
      - 20
@@ -1369,10 +1374,10 @@ third is done.
      - 15
      - none
 
-At 24 lags a third takes 43 cycles and the last third with its filter
-update 63, far less than the 880 cycles of a third, so the update still
+At 24 lags a third takes 51 cycles and the last third with its filter
+update 71, far less than the 880 cycles of a third, so the update still
 ends long before the next pair starts. The step counter keeps its five
-bits, since it counts to at most 24 in SCAN (at 24 lags), 17 in DIVIDE
+bits, since it counts to at most 24 in SCAN (at 24 lags), 25 in DIVIDE
 and 14 in PREDICT, and the sequence holds at any even LAGS from 8 to 24.
 
 Capture range
