@@ -4341,53 +4341,195 @@ module fortepiano_tb;
 
   // A step inside the capture range on content without a period: from the pair that the
   // recurrence gives, RESIDUAL within CAPTURE_BOUND_Q8 on every pair, whatever AMBIGUITY, and
-  // third 1 accepted at the last pair checked
-  task automatic run_content_step(string strokes, logic [15:0] ctrl, int step);
-    string         what;
+  // third 1 accepted at the last pair checked. worst is the largest |RESIDUAL| from that pair on,
+  // and held counts the pairs with third 1 ambiguous.
+  task automatic content_step_turn(input string what, input logic [15:0] ctrl, input int step, output int worst,
+                                   output int held);
     status_entry_t entry;
     int            settle_from;
     int            last_pair;
     int            residual;
     int            outside;
-    int            worst;
     int            worst_pair;
-    int            held;
     settle_from = settling_pairs(LOOP_GAINS_FAST);
     last_pair = settle_from + STEP_CHECKED_PAIRS - 1;
+    start_case(what, ctrl);
+    step_phase_offset(step);
+    outside = 0;
+    worst = 0;
+    worst_pair = 0;
+    held = 0;
+    for (int k = 1; k <= last_pair; k++) begin
+      pair_status(step_pair_base + k, entry);
+      residual = signed_word(entry.fields[F_RESIDUAL]);
+      note($sformatf("pair %0d: %s", k, status_text(entry)));
+      if (entry.fields[F_AMBIGUOUS][1])
+        held++;
+      if (k >= settle_from && (residual > worst || -residual > worst)) begin
+        worst = (residual < 0) ? -residual : residual;
+        worst_pair = k;
+      end
+      if (k >= settle_from && (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8))
+        outside++;
+    end
+    if (outside > 0)
+      case_fault($sformatf("RESIDUAL beyond +-%0d in %0d of %0d pairs from pair %0d, up to %0d at pair %0d, third 1 ambiguous in %0d of %0d pairs",
+                           CAPTURE_BOUND_Q8, outside, STEP_CHECKED_PAIRS, settle_from, worst, worst_pair, held,
+                           last_pair));
+    if (entry.fields[F_ACCEPTED][1] != 1)
+      case_fault($sformatf("third 1 not accepted at pair %0d (%s)", last_pair, status_text(entry)));
+  endtask
+
+  function automatic string content_step_rule();
+    int settle_from;
+    settle_from = settling_pairs(LOOP_GAINS_FAST);
+    return $sformatf("the capture range rule holds RESIDUAL within +-%0d from pair %0d, and the loop has settled with third 1 accepted by pair %0d",
+                     CAPTURE_BOUND_Q8, settle_from, settle_from + STEP_CHECKED_PAIRS - 1);
+  endfunction
+
+  task automatic run_content_step(string strokes, logic [15:0] ctrl, int step);
+    string what;
+    int    worst;
+    int    held;
     what = $sformatf("strokes %s at CTRL %04h, step %04h (%0.2f points, inside the capture range)", strokes, ctrl,
                      16'(step), step_points(step));
     show_strokes(strokes);
     for (int turn = 0; turn < case_turn_count(); turn++) begin
       case_start_turn = case_turn(turn);
-      start_case(what, ctrl);
-      step_phase_offset(step);
-      outside = 0;
-      worst = 0;
-      worst_pair = 0;
-      held = 0;
-      for (int k = 1; k <= last_pair; k++) begin
-        pair_status(step_pair_base + k, entry);
-        residual = signed_word(entry.fields[F_RESIDUAL]);
-        note($sformatf("pair %0d: %s", k, status_text(entry)));
-        if (entry.fields[F_AMBIGUOUS][1])
-          held++;
-        if (k >= settle_from && (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)) begin
-          outside++;
-          if (residual > worst || -residual > worst) begin
-            worst = (residual < 0) ? -residual : residual;
-            worst_pair = k;
-          end
-        end
-      end
-      if (outside > 0)
-        case_fault($sformatf("RESIDUAL beyond +-%0d in %0d of %0d pairs from pair %0d, up to %0d at pair %0d, third 1 ambiguous in %0d of %0d pairs",
-                             CAPTURE_BOUND_Q8, outside, STEP_CHECKED_PAIRS, settle_from, worst, worst_pair, held,
-                             last_pair));
-      if (entry.fields[F_ACCEPTED][1] != 1)
-        case_fault($sformatf("third 1 not accepted at pair %0d (%s)", last_pair, status_text(entry)));
+      content_step_turn(what, ctrl, step, worst, held);
     end
-    case_verdict(what, $sformatf("the capture range rule holds RESIDUAL within +-%0d from pair %0d, and the loop has settled with third 1 accepted by pair %0d",
-                                 CAPTURE_BOUND_Q8, settle_from, last_pair));
+    case_verdict(what, content_step_rule());
+  endtask
+
+  // Random content and step from +content_seed. The draws come from the bench's own xorshift
+  // rather than $urandom, so that a seed gives the same line and step in any simulator.
+  int unsigned content_state;
+
+  function automatic int content_draw(int low, int high);
+    content_state ^= content_state << 13;
+    content_state ^= content_state >> 17;
+    content_state ^= content_state << 5;
+    return low + int'(content_state % 32'(high - low + 1));
+  endfunction
+
+  // Strokes of 1 to 4 pixels in white, amber or green, 3 to 30 pixels apart, on black
+  function automatic int show_random_strokes();
+    logic [23:0] colours [3] = '{24'hFFFFFF, 24'hFFC020, 24'h40FF40};
+    int          x;
+    int          width;
+    int          count;
+    foreach (image_line[i])
+      image_line[i] = 24'h000000;
+    count = 0;
+    x = content_draw(0, 8);
+    width = content_draw(1, 4);
+    while (x + width <= LINE_PIXELS) begin
+      logic [23:0] rgb;
+      rgb = colours[content_draw(0, 2)];
+      for (int i = x; i < x + width; i++)
+        image_line[i] = rgb;
+      count++;
+      x += width + content_draw(3, 30);
+      width = content_draw(1, 4);
+    end
+    return count;
+  endfunction
+
+  // Grey levels 16 to 240 on knots 3 to 8 pixels apart, joined by half cosines
+  function automatic int show_random_texture();
+    int  knot;
+    int  next_knot;
+    int  level;
+    int  next_level;
+    int  count;
+    real t;
+    knot = -content_draw(0, 7);
+    level = content_draw(16, 240);
+    next_knot = knot + content_draw(3, 8);
+    next_level = content_draw(16, 240);
+    count = 1;
+    for (int x = 0; x < LINE_PIXELS; x++) begin
+      logic [7:0] grey;
+      while (x >= next_knot) begin
+        knot = next_knot;
+        level = next_level;
+        next_knot = knot + content_draw(3, 8);
+        next_level = content_draw(16, 240);
+        count++;
+      end
+      t = real'(x - knot) / real'(next_knot - knot);
+      grey = 8'($rtoi(level + (next_level - level) * (1.0 - $cos(3.1415927 * t)) / 2.0 + 0.5));
+      image_line[x] = {grey, grey, grey};
+    end
+    return count;
+  endfunction
+
+  // Stroke or texture lines from +content_seed, stepped by +step or by a step drawn uniformly
+  // inside the capture range, then the check of run_content_step with one summary line a turn
+  task automatic run_random_content();
+    int          content_seed;
+    string       kind;
+    int          step_word;
+    int          step;
+    int          ctrl_word;
+    logic [15:0] ctrl;
+    real         low_points;
+    real         high_points;
+    real         points;
+    int          features;
+    string       what;
+    int          faults_before;
+    int          worst;
+    int          held;
+    if (!$value$plusargs("content_seed=%d", content_seed))
+      content_seed = 1;
+    if (!$value$plusargs("content_kind=%s", kind))
+      kind = "strokes";
+    if (!$value$plusargs("ctrl=%h", ctrl_word))
+      ctrl_word = CTRL_RECOMMENDED;
+    ctrl = 16'(ctrl_word);
+    content_state = 32'(content_seed) * 32'h9E3779B1 ^ 32'h6A09E667;
+    if (content_state == 0)
+      content_state = 1;
+    for (int i = 0; i < 8; i++)
+      void'(content_draw(0, 1));
+
+    // Step
+    low_points = -(LAGS / 2 - 0.75);
+    high_points = LAGS / 2 - 1.75;
+    if ($value$plusargs("step=%h", step_word))
+      step = signed_word(step_word);
+    else begin
+      points = low_points + (high_points - low_points) * content_draw(0, (1 << 24) - 1) / real'(1 << 24);
+      step = $rtoi($floor(-points * real'(INC_RESET) / 1024.0 + 0.5));
+    end
+
+    // Line
+    case (kind)
+      "strokes": features = show_random_strokes();
+      "texture": features = show_random_texture();
+      default: begin
+        fail($sformatf("random_strokes: content_kind %s is neither strokes nor texture", kind));
+        return;
+      end
+    endcase
+    image_name = $sformatf("random_%s:%0d", kind, content_seed);
+    video_pattern = PATTERN_IMAGE;
+    note($sformatf("lines of random %s from seed %0d, %0d %s", kind, content_seed, features,
+                   (kind == "strokes") ? "strokes" : "knots"));
+
+    what = $sformatf("random %s of seed %0d at CTRL %04h, step %04h (%0.2f points)", kind, content_seed, ctrl,
+                     16'(step), step_points(step));
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      faults_before = case_fault_count;
+      content_step_turn(what, ctrl, step, worst, held);
+      $display("random_strokes: seed=%0d kind=%s lags=%0d step=%04h points=%0.2f ctrl=%04h turn=%0.2f verdict=%s worst=%0d ambiguous=%0d/%0d",
+               content_seed, kind, LAGS, 16'(step), step_points(step), ctrl, case_start_turn,
+               (case_fault_count == faults_before) ? "pass" : "fail", worst, held,
+               settling_pairs(LOOP_GAINS_FAST) + STEP_CHECKED_PAIRS - 1);
+    end
+    case_verdict(what, content_step_rule());
   endtask
 
   // A step beyond the capture range: from the first pair at the new value, 000 in both thirds
@@ -5277,7 +5419,8 @@ module fortepiano_tb;
       "periodic": return 6000 + 240 * settling_pairs(LOOP_GAINS_FAST);
       "grating": return 1680 + 120 * (2 * grating_sweep_limit() / 512 + 1);
       "settle_reset": return 1500 + 70 * (settle_reset_pairs() + SETTLE_RESET_CHECKED);
-      "settle_strokes", "settle_text", "settle_strokes_rule_off", "step_held_first", "settle_text_recommended":
+      "settle_strokes", "settle_text", "settle_strokes_rule_off", "step_held_first", "settle_text_recommended",
+      "random_strokes":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
                                                        STEP_CHECKED_PAIRS + 2));
       "loss_rule_off", "loss_rule_on":
@@ -5325,6 +5468,7 @@ module fortepiano_tb;
         else
           fail($sformatf("step_held_first has a case at 16 lags only, not at %0d", LAGS));
       "settle_text_recommended": run_content_step(STROKES_TEXT_RECOMMENDED, CTRL_RECOMMENDED, STEP_TEXT_RECOMMENDED);
+      "random_strokes": run_random_content();
       "loss_rule_off": run_loss(CTRL_RULE_OFF);
       "loss_rule_on": run_loss(CTRL_RECOMMENDED);
       "grating_hold": run_grating_hold();
