@@ -145,6 +145,83 @@ if {[dict size $misses] > 0} {
   puts "Hold ECO: [dict size $misses] ends still under $hold_margin ns after the last round"
 }
 
+# Antenna diodes at the SRAM inputs
+# The SRAM views give a few inputs (A_ADDR[2], [3] and [8] and their BIST
+# twins) their gate area on Metal3 alone. The router's antenna check then
+# leaves their Metal2 out, and the sign-off's check counts it, so a long
+# Metal2 run into such a pin passed here and failed there (A_ADDR[8] of line
+# store bank 0 at 16 lags, 343 against the kit's cumulative ratio of 200).
+# Each such input whose net carries more Metal2 and Metal3 in all than half
+# that ratio of its gate area gets a diode beside the pin. The other inputs
+# have their gate on Metal2, where both checks agree.
+set antenna_ratio 100.0
+set diode_cell sg13g2_antennanp
+set gate_areas [dict create]
+set lower_gates {}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  set file [open $lef]
+  set macro ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} continue
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+      set key $macro/$pin
+      if {$layer eq "Metal2"} { lappend lower_gates $key }
+      if {![dict exists $gate_areas $key] || $area < [dict get $gate_areas $key]} {
+        dict set gate_areas $key $area
+      }
+    }
+  }
+  close $file
+}
+foreach key $lower_gates { dict unset gate_areas $key }
+
+proc lower_metal_area {net} {
+  set area 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getName] in {Metal2 Metal3}} {
+        incr area [expr {[$shape getDX] * [$shape getDY]}]
+      }
+    }
+  }
+  return $area
+}
+
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set dbu [$block getDbUnitsPerMicron]
+set diodes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $gate_areas $key]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set ratio [expr {[lower_metal_area $net] / double($dbu * $dbu) / [dict get $gate_areas $key]}]
+    if {$ratio <= $antenna_ratio} continue
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_[incr diodes]]
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend inserted [$diode getName]
+    lappend touched_nets [$net getName]
+    puts [format "  %-60s ratio %6.1f  %s" [$inst getName]/[[$iterm getMTerm] getName] $ratio [$diode getName]]
+  }
+}
+puts "Antenna ECO: $diodes diodes at SRAM inputs"
+
 if {[llength $inserted] > 0} {
   # Only the new cells are legalised; every other cell stays where it is
   set status [dict create]
