@@ -4886,7 +4886,7 @@ module fortepiano_tb;
   // 1 reads ambiguous. Part-way through that measured step an ambiguous third 1 carries the
   // pair's expected residual, so RESIDUAL moves on a pair that is not accepted. With
   // after_miss, one white line comes first, and the pairs that it reaches fail the peak rules.
-  // One or two such pairs keep the anchor measured, and only the third drops it.
+  // One or two such pairs keep the anchor, and only the third drops it.
   localparam int CARRY_CHECKED_PAIRS = 8;
 
   task automatic run_carried(bit after_miss);
@@ -4932,7 +4932,7 @@ module fortepiano_tb;
         accepted = entry.fields[F_ACCEPTED][1];
         ambiguous = entry.fields[F_AMBIGUOUS][1];
         if (k == 1 && !accepted)
-          case_fault($sformatf("third 1 of pair 1 was not accepted, so no anchor was measured after the step (%s)",
+          case_fault($sformatf("third 1 of pair 1 was not accepted, so no anchor was taken after the step (%s)",
                                status_text(entry)));
 
         // Ambiguous grating pairs while the anchor stands, after one or two failing pairs where asked
@@ -4973,7 +4973,7 @@ module fortepiano_tb;
                        carried, candidates, failing));
     end
     case_verdict(what, after_miss ?
-                 "after one or two pairs that fail the peak rules the anchor stays measured, and an ambiguous third 1 part-way through the step carries the expected residual" :
+                 "after one or two pairs that fail the peak rules the anchor stays, and an ambiguous third 1 part-way through the step carries the expected residual" :
                  "an ambiguous third 1 part-way through a step that pair 1 measured carries the expected residual into RESIDUAL and the phase filter");
   endtask
 
