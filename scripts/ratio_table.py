@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-PERIODIC = ("grating", "bars", "bw_grating")
+PERIODIC = ("grating", "bars", "bw_grating", "sine_grating")
 
 
 def read_logs(folder, partial):
@@ -43,12 +43,10 @@ def read_logs(folder, partial):
 
 def kind(content):
     parts = content.split("/")
-    periodic = [part for part in parts if part.split(":")[0] in PERIODIC]
-    if not periodic:
-        return "ordinary"
-    if len(parts) > 1:
+    if len(parts) > 1 and parts[0] != parts[1]:
         return "transition"
-    return parts[0].split(":")[0]
+    name = parts[0].split(":")[0]
+    return name if name in PERIODIC else "ordinary"
 
 
 def peaks_in_window(third):
@@ -88,6 +86,25 @@ def category(third, medians):
     if third["peak"] < medians[(third["run"], third["content"])] / 4:
         return "weak peak"
     return "other"
+
+
+def neighbour_sum(third):
+    """(a + c) / b of the third's peak b and its neighbours a and c"""
+    sums = third["sums"]
+    lstar = third["lstar"]
+    return (sums[lstar - 1] + sums[lstar + 1]) / sums[lstar]
+
+
+def alternates(third):
+    """The alternation test of the ambiguity rule: 128 * b < 37 * (2b - a - c)"""
+    sums = third["sums"]
+    lstar = third["lstar"]
+    a, b, c = sums[lstar - 1], sums[lstar], sums[lstar + 1]
+    return b > 0 and 128 * b < 37 * (2 * b - a - c)
+
+
+def held(third, threshold):
+    return third["ratio"] >= threshold or alternates(third)
 
 
 def where(third):
@@ -157,6 +174,23 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
     settled = [third for third in ordinary if category(third, medians) in ("weak peak", "other")]
     if not settled:
         sys.exit(f"ratio_table: no ordinary third at the pairing at LAGS = {lags}")
+    marked = [third for third in ordinary if alternates(third)]
+    rows = [[name, sum(1 for third in marked if category(third, medians) == name),
+             sum(1 for third in marked if category(third, medians) == name and third["third"] == 1)]
+            for name in sorted({category(third, medians) for third in marked})]
+    out += ["Ordinary thirds that the alternation test marks (128 * b < 37 * (2b - a - c), with a and c "
+            "the neighbours of the peak b), by category:", ""]
+    if rows:
+        out += table(["Category", "Thirds", "Of them third 1"], rows)
+    else:
+        out.append("None.")
+    out.append("")
+    settled_middle = [third for third in settled if third["third"] == 1]
+    if settled_middle:
+        low = min(settled_middle, key=neighbour_sum)
+        out.append(f"Smallest (a + c) / b of an ordinary third 1 at the pairing: {neighbour_sum(low):.3f} "
+                   f"({low['content']}, {where(low)}); the test marks below -128/37 + 2 = -1.459.")
+        out.append("")
     ordinary_top = max(settled, key=lambda third: third["ratio"])
     ordinary_middle = max((third for third in settled if third["third"] == 1), key=lambda third: third["ratio"])
     if settled:
@@ -179,6 +213,7 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
     rows = []
     grating_low = None
     grating_middle = None
+    grating_unheld = []
     for points in sorted({int(third["content"].split(":")[1]) for third in gratings}):
         own = [third for third in gratings if int(third["content"].split(":")[1]) == points]
         row = [points, len(own)]
@@ -196,6 +231,13 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
                 row += [0, "none", ""]
         single = [third for third in own if peaks_in_window(third) == 1]
         row += [len(single), f"{max(third['ratio'] for third in single):.4f}" if single else "none"]
+        middle = [third for third in own if aliases_in_window(third) and third["third"] == 1]
+        by_ratio = sum(1 for third in middle if third["ratio"] >= threshold)
+        by_alternation = sum(1 for third in middle if third["ratio"] < threshold and alternates(third))
+        row += [by_ratio, by_alternation, len(middle) - by_ratio - by_alternation,
+                f"{max(neighbour_sum(third) for third in middle):.3f}" if middle else "none"]
+        if points <= lags // 2:
+            grating_unheld += [third for third in middle if not held(third, threshold)]
         rows.append(row)
     out += ["Gratings, by period at the line centre in points. The peaks of a third lie at its true lag "
             "and whole periods of that third from it, and two aliases lie in the window when two of "
@@ -204,7 +246,13 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
             "its aliases are smeared.", ""]
     out += table(["Period", "Thirds", "Third 1, two aliases", "Smallest ratio", "Where",
                   "Outer, two aliases", "Smallest ratio", "Where", "One peak only",
-                  "Largest ratio, one peak"], rows)
+                  "Largest ratio, one peak", "Third 1 held by ratio", "By alternation alone",
+                  "By neither", "Largest (a + c) / b, third 1"], rows)
+    out.append("")
+    out.append(f"Third 1 of gratings of period 2 to {lags // 2} with two aliases in the window that neither "
+               f"the recommended ratio nor the alternation test holds: {len(grating_unheld)}"
+               + (" (" + "; ".join(f"{third['content']}, {where(third)}, ratio {third['ratio']:.4f}"
+                                   for third in grating_unheld) + ")." if grating_unheld else "."))
     out.append("")
 
     # Bar groups
@@ -230,12 +278,14 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
         out += table(["Bars", "Spacing", "Thirds", "Ratio, third 1", "Ratio, every third"], rows)
         out.append("")
 
-    image = [third for third in thirds if kind(third["content"]) == "bw_grating"]
+    image = [third for third in thirds if kind(third["content"]) in ("bw_grating", "sine_grating")]
     if image:
         middle = [third for third in image if third["third"] == 1 and not third["outside"]]
         low = min(middle, key=lambda third: third["ratio"]) if middle else None
-        text = (f"Black-and-white gratings of the grating_hold run are left out of both groups ({len(image)} "
-                f"thirds")
+        held_middle = sum(1 for third in middle if held(third, threshold))
+        text = (f"The black-and-white and sine gratings of the grating_hold, grating_reset_alias and "
+                f"false_pair_grating runs are left out of both groups ({len(image)} thirds; third 1 held by "
+                f"the ratio or the alternation test in {held_middle} of {len(middle)} pairs not outside")
         if low is not None:
             text += f", smallest ratio of third 1 in a pair not outside {low['ratio']:.4f} in {where(low)}"
         out += [text + ").", ""]
@@ -243,7 +293,7 @@ def level_section(lags, folder, logs, thirds, failed, threshold):
     transition = [third for third in thirds if kind(third["content"]) == "transition"]
     if transition:
         top = max(transition, key=lambda third: third["ratio"])
-        out.append(f"Pairs whose forward and reverse lines differ in content, one of them periodic, are left "
+        out.append(f"Pairs whose forward and reverse lines differ in content are left "
                    f"out of both groups ({len(transition)} thirds, largest ratio {top['ratio']:.4f} in "
                    f"{where(top)}).")
         out.append("")
