@@ -297,8 +297,8 @@ AMBIGUITY = 0 gives it the acceptance of release 2.0 exactly.
    * - 1
      - 32
      - 0.25
-     - below the ratios of ordinary content at the pairing (up to 0.39 at
-       8 lags and 0.42 at 16), so it holds some of it
+     - below the ratios of ordinary content at the pairing (up to 0.38 at
+       8 lags and 0.44 at 16), so it holds some of it
    * - 2
      - 48
      - 0.375
@@ -306,17 +306,17 @@ AMBIGUITY = 0 gives it the acceptance of release 2.0 exactly.
    * - 3
      - 64
      - 0.5
-     - above the smallest ratio of third 1 on a grating at 8 lags (0.37,
-       period 2, which the alternation test holds as well)
+     - above the ratio of third 1 on a 2-point grating far from the
+       pairing (0.34 at 8 lags), which the alternation test holds
    * - 4
      - 80
      - 0.625
-     - as code 3
+     - above the smallest ratio of third 1 on a grating at 16 lags (0.56)
    * - 5
      - 96
      - 0.75
-     - above the smallest ratio of third 1 on a grating at both LAGS (0.37
-       at 8 lags, 0.56 at 16)
+     - above the smallest ratio of third 1 on a grating in the bench's
+       sweeps at both LAGS (0.68 at 8 lags, 0.56 at 16)
    * - 6
      - 112
      - 0.875
@@ -328,10 +328,10 @@ AMBIGUITY = 0 gives it the acceptance of release 2.0 exactly.
 
 A host of release 2.1 or later writes the recommended code 2, whose ratio
 lies above the ratios of ordinary content at the pairing and below those of
-third 1 on the gratings of 2 to LAGS/2 points in all but five of about
-2,200 thirds of the testbench at both LAGS. The one grating third of the
-five has alternating sums, which the alternation test holds (:doc:`spec`,
-section on ratio codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes
+third 1 on the gratings of 2 to LAGS/2 points in all but four of about
+3,000 thirds of the testbench at both LAGS, all four ordinary. A 2-point
+grating far from the pairing can read below it, and its alternating sums
+are held by the alternation test (:doc:`spec`, section on ratio codes). With MIN_PEAK 1, LOOP_EN and OUT_EN this makes
 CTRL = 0x0143.
 
 Load points

@@ -1133,10 +1133,10 @@ both LAGS.
 The choice rests on third 1, because it alone decides the phase residual,
 and an ambiguous third 1 also makes the nonlinearity residual invalid. With
 the eight-sample points and the stroke content of the bench, the two sets
-of third 1 touch at 8 lags. The recommended ratio separates them in all but
-five thirds of about 2,200, and the alternation test of `Ambiguous thirds`_
-holds the one grating third among the five (runs/ratio_table.rst, from the
-bench of release 2.3):
+of third 1 come close at 8 lags. The recommended ratio separates them in
+all but four thirds of about 3,000, the four ordinary ones above it
+(runs/ratio_table.rst, from the bench of release 2.3 with the mends of
+run release-2.3b):
 
 .. list-table::
    :header-rows: 1
@@ -1146,12 +1146,12 @@ bench of release 2.3):
      - LAGS = 8
      - LAGS = 16
    * - Ordinary content at the pairing, third 1, largest S2 / S[l*]
-     - 0.3924 (strokes B, the only one of 694 above 0.375)
-     - 0.4168 (strokes C, 3 of 675 above 0.375)
+     - 0.3824 (strokes B, the only one of 1,058 above 0.375)
+     - 0.4417 (strokes G, 3 of 1,129 above 0.375)
    * - Third 1 of gratings of 2 to LAGS/2 points with two aliases in the
        window, smallest S2 / S[l*]
-     - 0.3683 (period 2, the only one of 196 below 0.375)
-     - 0.5558 (period 2, none of 644 below 0.375)
+     - 0.6791 (period 2, none of 184 below 0.375)
+     - 0.5617 (period 2, none of 626 below 0.375)
    * - Recommended ratio, code 2
      - 0.375
      - 0.375
@@ -1163,10 +1163,13 @@ from the pairing ordinary content reads up to 0.85, which is why an
 ambiguous third 1 away from the pairing carries its expected residual
 instead of holding the loop (`Expected residual`_). At the pairing an
 ordinary third 1 above 0.375 is held for its pair, and the pairing stays.
-The grating's 0.3683 came in the first pair after a PHASE_OFFSET write that
-put the grating about three periods off, with no trusted anchor to read the
-pair outside. Its sums alternated, with a + c at -2.01 b, so the neighbour
-test holds it.
+Third 1 of a 2-point grating can still read below 0.375 far from the
+pairing: 0.3411 in the bench's grating_reset_alias case, about three
+periods off after a core reset with no anchor, and 0.3683 once in the
+sweeps of release 2.3. Its sums alternate, with a + c at or below -1.95 b
+in every 2-point grating of both sweeps, so the alternation test holds it
+(3 of the 165 thirds 1 of the grating cases at 8 lags were held by it
+alone, and no ordinary third 1 at the pairing was marked by it).
 
 Over every third the two sets overlap. An outer third of a grating can read
 below 0.375 and be accepted, but with third 1 ambiguous no residual of that
@@ -1179,7 +1182,8 @@ nearly every grating at the cost of those few ordinary thirds, and the
 alternation test holds the rest. The
 generated table, runs/ratio_table.rst (``make ratio-table``,
 scripts/ratio_table.py over the testbench's ratio log), gives every period
-at both LAGS and every ordinary third above 0.375.
+at both LAGS, every ordinary third above 0.375 and what the alternation
+test marks.
 
 Residuals and PI filters
 ~~~~~~~~~~~~~~~~~~~~~~~~
