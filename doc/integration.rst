@@ -54,7 +54,7 @@ with the run's name in the first line of each file, and with
 derivative (`Rebuilding the views`_). ``NOTES_TABLES`` names some of them
 (bond_list, board_timing, laser_skew, power). They are never edited by
 hand, because the next run of the command overwrites them. All of them
-come from the release run release-2.3, and the README gives the
+come from the release run release-2.3b, and the README gives the
 sign-off's verdict for each release.
 
 Package and bond list
@@ -161,7 +161,7 @@ The derivative gives:
 .. include:: tables/fortepiano_lags16/laser_skew.inc
 
 For example, at the slow corner of the main product the data change from
-0.783 ns before las_clk falls to 0.581 ns after it, against a driver that
+0.829 ns before las_clk falls to 0.571 ns after it, against a driver that
 samples on the rising edge half a laser period (8.333 ns) later. The credit
 column is the smallest over the 25 pins.
 
@@ -182,8 +182,8 @@ root is common to las_clk and the data and its credit counts for every pin.
 A bound on the laser skew must not be taken from the Liberty views.
 A view has no common clock path, so it leaves out the credit in the
 tables above and overstates the skew by that much. The views built on the
-layouts of run release-2.2 gave 1.045 ns at the slow corner of the main
-product and 1.097 ns in the derivative.
+layouts of run release-2.3b gave 1.045 ns at the slow corner of the main
+product and 1.004 ns in the derivative.
 
 The laser driver samples las_data and las_valid on the rising edge of
 las_clk, and the chip launches them on the falling edge. las_clk stops low
@@ -539,7 +539,7 @@ leaves on las_data[i] while test_mode is 1. The stitch report
 (``scan_chains.rpt`` among the flow's reports) gives each chain's length.
 The stitcher shares the clk_core flops out over chains 2 to 11 in ten
 groups of equal count, and the derivative's added flops are all in
-clk_core. The stitch reports of run ``release-2.3`` gave these lengths:
+clk_core. The stitch reports of run ``release-2.3b`` gave these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +558,8 @@ clk_core. The stitch reports of run ``release-2.3`` gave these lengths:
      - 323
    * - 2 to 11
      - clk_core
-     - 420 or 421 each, 4,205 in all
-     - 535 or 536 each, 5,357 in all
+     - 417 or 418 each, 4,173 in all
+     - 532 or 533 each, 5,325 in all
 
 Shift procedure:
 
@@ -567,7 +567,7 @@ Shift procedure:
    rst_n reaches every flop directly and the soft resets are off, so no
    domain resets itself during a shift.
 #. Shift as many cycles as the longest chain has flops (467 in the main
-   product, 536 in the derivative) at 25 MHz, each chain on its own clock
+   product, 533 in the derivative) at 25 MHz, each chain on its own clock
    pin. The tester drives vid_data[i] 2 to 10 ns
    after the shift clock's rising edge, and las_data[i] is valid from 10 ns
    before the next rising edge until that edge, as ``constraints/shift.sdc``
@@ -581,7 +581,7 @@ functional paths, which are timed at 120 MHz in the functional mode, but
 with test_mode high the reset bypass and the scan-out multiplexers are in
 their test state and no mode of the sign-off covers that combination.
 ``make scan-sim`` shifts random patterns through all twelve chains on the
-final netlist, 4,995 flops in the main product and 6,147 in the
+final netlist, 4,963 flops in the main product and 6,115 in the
 derivative.
 
 Memory test
