@@ -71,3 +71,11 @@ t23-a,4512662,synthesis and floorplan of both levels,,,,,,608621,"first expected
 t23-b,7182013,final GDS at 8 lags; floorplan check,0.16,0,,,,,"expected residual on the loop filter's divider, group-sum points: 593,501 um2 synthesized, start 52.9%, routed 57.6% against the floorplan check's 57%"
 t23-c,f88d285,"final GDS of both levels; sign-off slack electrical clocks; equivalence; every own check (make layout-checks)",0.170,0,0.100,,,704729,"expected residual in phase_residual, phase in units of 2^7, trusted anchor, edge samples repeated, laser subtree nets renamed: 8 lags start 52.99%, routed 57.5%, laser skew 0.751 ns slow and 0.495 ns fast, fill timing +0.153 ns with fill; 16 lags start 52.15%, routed 57.0%, setup +0.158 ns, hold +0.083 ns, laser skew 0.748 and 0.499 ns, fill timing +0.090 ns with fill"
 rec23,f88d285,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, both levels",0.170,0,0.100,,,704729,"figures recorded in runs/signoff.csv: 8 lags core 19.938 mW (39.613 mW with pads), 41,643 synthesized cells, wire 2.054 m; 16 lags 40.671 mW with pads, 55,548 cells, 911,377 um2, setup +0.158 ns, hold +0.083 ns"
+rel23-a,5878e86,"sign-off of both levels, own checks, proofs",0.170,0,0.100,,0,,"first release run of 2.3, 8,744 s: gatesim failed on the bench's power-up (seeds 2 and 3) and the gating bad case failed; mutants 24, 91 and 99 of the anchor survived at both levels (runs/2026-12-27-anchor-mutants.rst); 16 lags setup +0.158 ns, hold +0.083 ns"
+release-2.3,3d8adb6,"sign-off, own checks and proofs of the 8-lag level; the 16-lag sign-off cut by a machine restart",0.170,0,0.100,,0,,"8 lags SIGNOFF OPEN (top_layer alone), own checks and proofs passed in 1 h 39 min: 41,643 cells, core 19.938 mW, routed 57.48%, laser skew 0.783 and 0.500 ns, fill timing +0.153 ns with fill; final DEFs byte-identical to rel23-a's; superseded by release-2.3b"
+rel23b-a,3bac9c1,synthesis and floorplan at 8 lags,,,,,,600178,"first mends of the loop with a shift-add alternation test: 600,178 um2 of cells (release 2.3: 591,989), the floorplan stopped on a 114 um pitch against the frozen 110 um; the 16-lag run was stopped for the RTL change"
+rel23b-b,71fe967,"final GDS of both levels; sign-off of both, stopped",,,,,,589508,"alternation test on the divider: 589,508 um2 of cells at 8 lags, start 52.9%; 16-lag sign-off failed antenna on SRAM input A_ADDR[8] of line store bank 0 (Metal2 ratio 343 against 200, passed by the router's check), so both were stopped; the 8-lag groups had passed up to drc (bench 17 of 17, 147 s)"
+rec23b-8,1d25e9b,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 8 lags",0.122,0,0.090,,0,700030,"renewed the 8-lag rows of runs/signoff.csv from release-2.3b's layout after its record item failed on excepted_endpoints (6,943 against 7,011)"
+rec23b-16,1d25e9b,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 16 lags",0.143,0,0.092,,0,911487,"renewed the 16-lag rows of runs/signoff.csv (excepted_endpoints 8,227 against 8,287)"
+rtl16b,1d25e9b,sign-off --only rtl at 16 lags,,,,,,,"passed alone (456 of 19,946 points on random cycles) on the layout whose full sign-off had failed rtl with 1,560 registers paired under flattened array names"
+release-2.3b,558987f,"final GDS of both levels (layouts of 1d25e9b); sign-off, own checks, proofs; hand-off views",0.122,0,0.090,,0,700030,"first full sign-off at 1d25e9b: SIGNOFF FAIL on record at both levels and rtl at 16 lags, every other item but top_layer passed, own checks and proofs passed; 8 lags 41,567 cells, core 20.143 mW, routed 57.29%, laser skew 0.829/0.491 ns; 16 lags setup +0.143 ns, hold +0.092 ns, core 21.132 mW"

@@ -20,15 +20,16 @@ the bench and the model; pins, package, SRAMs, clocks, modes, board
 budgets and registers are the same ([doc/spec.rst](doc/spec.rst),
 "Products").
 
-![Routed chip, release 2.3 at 8 lags, run release-2.3](runs/fortepiano_routed.png)
+![Routed chip, release 2.3 at 8 lags, run release-2.3b](runs/fortepiano_routed.png)
 
-Release 2.3 mends the pairing loop on ordinary content, the lock at the low
-end of the mirror band and the laser group's reset, and measures the laser
-data-to-clock skew with the sign-off's on-chip variation (next section).
-Both levels were rebuilt on their frozen outlines and signed off together.
-Neither is **signed off**: RELEASE_VERDICT
+Release 2.3 mends the pairing loop on ordinary and periodic content, the
+lock at the low end of the mirror band and the laser group's reset, and
+measures the laser data-to-clock skew with the sign-off's on-chip
+variation (next section). Both levels were rebuilt on their frozen
+outlines and signed off together.
+Neither is **signed off**. The first full sign-off of run `release-2.3b` failed its record item at both levels (excepted_endpoints, which the RTL moved by 1%) and, at 16 lags, its RTL check, which then passed on its own (run `rtl16b`); every other item but the top-layer row passed, with every own check. Commit 558987f renews runs/signoff.csv from the same layouts (runs `rec23b-8` and `rec23b-16`).
 
-RELEASE_SOURCE
+The figures below come from run `release-2.3b`: `make signoff-level` for each level, at NUM_CORES=7 and SIGNOFF_JOBS=7, from clean clones of commit 1d25e9b ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
 
 ## What changed from release 2.2
 
@@ -49,9 +50,23 @@ RELEASE_SOURCE
   beyond the window accepts and holds no third (000 in both status
   fields), once seven thirds 1 running have trusted the anchor, so a step
   beyond the capture range reads as a loss whatever side lobes the content
-  has. A third 1 that reads ambiguous part-way through a measured step
-  hands the phase filter the expected residual, so a false hold no longer
-  freezes the loop on unchanging content.
+  has. A third 1 that reads ambiguous away from the pairing hands the
+  phase filter the expected residual, from a trusted anchor that its last
+  accept confirmed (within half a point of what the anchor before it
+  expected), and a carry once started goes on while third 1 stays
+  ambiguous. A false hold therefore no longer freezes a step on unchanging
+  content, also from the first pair after a PHASE_OFFSET step, and one
+  pair whose two lines differ is never carried on as a step.
+* A third whose sums alternate about the peak (its neighbours summing to
+  less than -1.46 of it) reads ambiguous at AMBIGUITY 1 to 7. The loop
+  filter's divider finds it in a third division of seven steps. A 2-point
+  grating far from the pairing, whose peaks can all read below the ratio
+  of code 2, is held this way.
+* The nonlinearity filter's terms are a quarter of the shifted residual.
+  At KP 1 and KI 0 (the reset value and LOOP_GAINS = 0x01BB) that loop's
+  roots go from 0.81 and a pair of 0.86, which rang on text-like content,
+  to 0.93 and a pair of 0.40 ([doc/spec.rst](doc/spec.rst), "Residuals and
+  PI filters").
 * The phase lock's INC_MIN is 0x91C00 (16,679.8 Hz), below the band's
   16.7 kHz, where a mirror at 16,700.0 Hz never locked
   ([runs/2026-12-27-band-ends-laser-reset.rst](runs/2026-12-27-band-ends-laser-reset.rst)).
@@ -64,25 +79,51 @@ RELEASE_SOURCE
   the common clock path's credit; the same-edge figures of 2.2 and before
   are withdrawn. On 2.2's layouts it read 0.959 ns at 8 lags and 1.024 ns
   at 16 at the slow corner. The toggle flop and the 25 pad flops now hang
-  under a subtree of their own (flow/laser_leaves.tcl)
+  under a subtree of their own (flow/laser_leaves.tcl), and 2.3 reads
+  0.829 ns at 8 lags and 0.763 ns at 16 in run `release-2.3b`
   ([runs/2026-12-27-laser-skew.rst](runs/2026-12-27-laser-skew.rst)).
 * The crossing entry of the soft resets names control bits 51 and 50
   alone, where it took every control bit as a reset.
-* The bench has eight tests more at each LAGS, from the specification's
-  promises on stroke content, the loss outside the range, gratings at a
-  fraction of a point, the lock at both band ends and flat lines; all
-  failed on release 2.2's RTL. They follow older tests in the same twelve
-  runs, since the sign-off's design check allows no more. The loop filter's unit bench
-  checks the expected residual against its own reference at 8, 16 and 24
-  lags.
+* The bench has fifteen tests more at 8 lags and sixteen at 16. Eight
+  play the specification's promises on stroke content, the loss outside
+  the range, gratings at a fraction of a point, the lock at both band ends
+  and flat lines, and all failed on release 2.2's RTL. Three play the
+  anchor's miss count and track of seven, which three mutants of the first
+  release run showed untested
+  ([runs/2026-12-27-anchor-mutants.rst](runs/2026-12-27-anchor-mutants.rst)).
+  Four (five at 16 lags) play a step held from its first pair, text-like
+  strokes at the recommended code, a 2-point grating after a core reset and
+  one false pair before a grating, with the loop closed and open, and all
+  failed on the RTL of run `release-2.3`
+  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)). They
+  follow older tests in the same twelve runs, since the sign-off's design
+  check allows no more. The bench's random_strokes test, outside those
+  runs, steps seeded random stroke and texture lines inside the range. The
+  loop filter's unit bench checks the expected residual, the carry, the
+  confirmation, the alternation test and the quarter terms against its own
+  reference at 8, 16 and 24 lags.
 * The documents give the edges and values that a reader needs at the pins
   (the lock flag and count, the laser output's OUT_EN and lock bit, the
   status load edge, the line store's counters, the BIST's busy and done,
   the reset release edges and the ring after rst_n).
-* Size: the loop and the reset add 12,098 um2 of cells at 8 lags and 8,323
-  at 16 at the floorplan, so the cores start at 52.9% and 52.1% on their
-  frozen outlines. The floorplan check now allows the routed layout 6
-  points above 52% (5 before); see the weaknesses.
+* Size: the floorplan counts 589,658 um2 of cells at 8 lags (592,140 in
+  run `release-2.3`), so the cores start at 52.9% and 52.2% on their
+  frozen outlines. The first mends of the
+  loop would have needed the next pad pitch at 8 lags, and the PI filters'
+  sum register and one subtractor of the loop filter pay for the rest
+  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst),
+  "Area"). The floorplan check allows the routed layout 6 points above
+  52% (5 before 2.3); see the weaknesses.
+* The hold ECO puts an antenna diode beside each SRAM input whose gate the
+  SRAM views give on Metal3 alone, where the net's Metal2 and Metal3 pass
+  half the kit's ratio: the sign-off's antenna check counts such a gate
+  from Metal2 on and failed one at 16 lags, which the router's own check
+  passed (3 diodes at 8 lags, 4 at 16).
+* CI has 18 steps, with the laser reset's structural check and its bad
+  case new. From a clean clone of commit 3d8adb6 with an empty HOME and
+  only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, beside the first
+  release run of 2.3: 18 passed, 0 failed, in 52 min 15 s. CI was not run
+  here on the commits of release 2.3b; the landing runs it.
 
 ## Release 2.2: what changed from release 2.1
 
@@ -264,45 +305,45 @@ the routed one before the ECO's delay cells.
 ## Targets
 
 Release 2.3 at 8 lags (level `fortepiano`). The sign-off's figures are its
-own, from run `release-2.3` (commit RELEASE_COMMIT); the own checks' figures
+own, from run `release-2.3b` (commit 1d25e9b); the own checks' figures
 come from `make layout-checks` and the reduction ends' from `make
-reduction-paths` in the same run. 2.2's figures (run `release-2.2`) are
-given where they moved.
+reduction-paths` in the same run. The figures of run `release-2.3` (commit
+3d8adb6, before the loop's last mends) are given where they moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core power on the workload | at most 21.4 mW | R_POWER8 | sign-off power, goal core_power_mw |
+| Core power on the workload | at most 21.4 mW | 20.143 mW in the core, 39.808 mW with the pads (`release-2.3`: 19.938) | sign-off power, goal core_power_mw |
 | Sample rate | at least 60 Msample/s | 60.002 | sign-off bench |
 | Strobe to pad flop | at most 11 cycles | 11 | sign-off bench |
-| Bench on RTL, synthesized and final netlists | every run passes | R_BENCH8 | sign-off bench, gatesim |
-| Pairing loop on stroke, text and texture content, loss beyond the range, gratings at a fraction of a point, lock at both band ends | as specified | every case passes at both LAGS from two mirror phases; all failed on 2.2's RTL | sign-off bench (five runs) |
-| Loop filter's peak pick and expected residual at 8, 16 and 24 lags | as specified | 2,400 of 2,400 random pairs against the rules | own unit bench (`make unit-benches`) |
-| Coverage | 90% lines and branches | R_COVER8 | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | R_MUTANT8 | sign-off mutants |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | R_SETUP8 | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | R_HOLD8 | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0, every corner and mode | R_FILL8 | own check (`make fill-timing`) |
-| Router violations, antennas | none | R_ROUTE8 | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | R_EQUIV8 | sign-off equiv, rtl, lvs |
-| Clock gates of the power groups | each group loads only with its gate open | R_GATING8 | `make gating-proof`, `make gating-units`, `make gating-proof-bad-case` |
-| DRC, kit deck with density | no marker | R_DRC8 | sign-off drc |
-| Static IR drop | at most 3% per rail | R_IR8 | sign-off ir |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs (30 tests) on the RTL, 24 of 24 on the two netlists, each from four starts | sign-off bench, gatesim |
+| Pairing loop on stroke, text and texture content, loss beyond the range, gratings at a fraction of a point and after a core reset, a step held from its first pair, one false pair before a grating, lock at both band ends | as specified | every case passes at both LAGS from two mirror phases; the first group failed on 2.2's RTL, the second on `release-2.3`'s | sign-off bench (seven runs) |
+| Loop filter's peak pick, expected residual, carry and PI filters at 8, 16 and 24 lags | as specified | 2,400 of 2,400 random and scripted pairs against the rules | own unit bench (`make unit-benches`) |
+| Coverage | 90% lines and branches | 99.36% lines, 98.92% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 (survivors 26, 93 and 115; 93 and 115 proved equal, 26 not caught, see the weaknesses) | sign-off mutants |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.122 ns, func at the slow corner (`release-2.3`: +0.170) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.090 ns, fast corner (`release-2.3`: +0.100) | sign-off slack |
+| Timing with the metal fill extracted | slack >= 0, every corner and mode | +0.100 ns with the fill, +0.108 without (func, slow) | own check (`make fill-timing`) |
+| Router violations, antennas | none | 0 and 0 | sign-off routing, antenna |
+| Equivalence, RTL check, LVS | pass | pass, pass (437 of 16,490 points on random cycles), pass | sign-off equiv, rtl, lvs |
+| Clock gates of the power groups | each group loads only with its gate open | 16 gates proved on the chip and on 7 units; 3 bad cases end at their recorded frames | `make gating-proof`, `make gating-units`, `make gating-proof-bad-case` |
+| DRC, kit deck with density | no marker | 0 | sign-off drc |
+| Static IR drop | at most 3% per rail | 0.24% (2.9 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
-| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | R_SLEW8 | own check |
-| Laser data-to-clock skew at the pads, late against early | at most 1.0 ns, both corners | R_SKEW8 | own check |
+| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.135 ns at the slow corner, 7,565 pins | own check |
+| Laser data-to-clock skew at the pads, late against early | at most 1.0 ns, both corners | 0.829 ns slow, 0.491 ns fast (common clock credit 0.294 and 0.128 ns) | own check |
 | Laser group's reset | asserts and releases on clk_core edges | rst_n reaches the 26 laser flops only through clk_core flops | own check (`make check-laser-reset`) |
-| Board timing with pads and loads | every budget met, both corners | R_BOARD8 | own check |
-| mbist reduction ends (design review P5) | on their SRAM's clock leaf, off every clock gate, setup met | R_REDUCE8 | own record (`make reduction-paths`) |
-| Scan shift through every chain | every chain | R_SCAN8 | own check |
+| Board timing with pads and loads | every budget met, both corners | 125 of 125 at each corner; laser setup margin 0.226 ns | own check |
+| mbist reduction ends (design review P5) | on their SRAM's clock leaf, off every clock gate, setup met | 20 of 20 | own record (`make reduction-paths`) |
+| Scan shift through every chain | every chain | 4,963 flops in 12 chains | own check |
 | Four-state reset | no control output unknown | 27 outputs known | own check |
 | TopMetal2 spacing, bond list, floorplan | rule kept, pinout matched, settings held | pass, 68 leads matched, pass | own checks |
 | Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
-| Utilization | 52% at the start, within a point; routed within 6 points above | R_UTIL8 | own checks |
-| Cells (estimate) | about 32,000 | 41,643 synthesized at LAGS = 8 (2.2: 40,535) | sign-off size |
+| Utilization | 52% at the start, within a point; routed within 6 points above | 52.89% at the start, 57.29% routed (`release-2.3`: 57.48%) | own checks |
+| Cells (estimate) | about 32,000 | 41,567 synthesized at LAGS = 8 (`release-2.3`: 41,643) | sign-off size |
 
 ## The derivative fortepiano_lags16
 
-![Routed derivative fortepiano_lags16, release 2.3, run release-2.3](runs/fortepiano_lags16_routed.png)
+![Routed derivative fortepiano_lags16, release 2.3, run release-2.3b](runs/fortepiano_lags16_routed.png)
 
 The derivative is signed off as a level of its own
 (`signoff/fortepiano_lags16.toml`, with its locked limits and a cell ceiling
@@ -313,34 +354,35 @@ placement keeps the lag array in the north band and the top of the
 channel ([runs/2026-12-26-lags16-layout.rst](runs/2026-12-26-lags16-layout.rst)).
 There is no power target for the derivative, and its power is recorded.
 
-The figures below come from the release run `release-2.3` (commit
-RELEASE_COMMIT), which built and signed off both levels
-([runs/2026-12-27-release-2.3.rst](runs/2026-12-27-release-2.3.rst)); 2.2
-(run `release-2.2`) is given where it moved.
+The figures below come from the release run `release-2.3b` (commit
+1d25e9b), which built and signed off both levels
+([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
+Run `rel23-a` (commit 5878e86), the last run of 2.3 before the loop's last
+mends whose 16-lag sign-off finished, is given where it moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Capture range | -7.25 to +6.25 points (LAGS = 16) | both ends stepped to inside and outside, every lag 1 to 14 an accepted peak, settling from pair 23 at LOOP_GAINS = 0x01BB, on smooth and stroke content | sign-off bench, gatesim |
-| Bench on RTL, synthesized and final netlists | every run passes | R_BENCH16 | sign-off bench, gatesim |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | R_COVMUT16 | sign-off coverage, mutants |
-| Cells | at most 108,400 (locked) | 55,548 synthesized (2.2: 54,792) | sign-off size |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs (31 tests) on the RTL, 24 of 24 on the two netlists, each from four starts | sign-off bench, gatesim |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.36% lines, 98.92% branches; 29 of 30, 18 of 20 (survivors 27, 93 and 115, as at 8 lags) | sign-off coverage, mutants |
+| Cells | at most 108,400 (locked) | 55,623 synthesized (`rel23-a`: 55,548) | sign-off size |
 | Die | 5,853,440 um2 (goal) | 2,152 x 2,720 um | sign-off goals |
-| Utilization | 52% at the start, within a point; routed within 6 points above | R_UTIL16 | own checks |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | R_SETUP16 | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | R_HOLD16 | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0 | R_FILL16 | own check |
-| Core power on the workload | recorded, no target | R_POWER16 | sign-off power |
-| Static IR drop | at most 3% per rail | R_IR16 | sign-off ir |
-| DRC, LVS, equivalence, RTL check | pass | R_DRC16 | sign-off drc, lvs, equiv, rtl |
-| Own checks: scan (12 chains), four-state reset, laser skew, laser reset, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | R_OWN16 | `make layout-checks LEVEL=fortepiano_lags16` |
-| Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | R_PROOF16 | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
+| Utilization | 52% at the start, within a point; routed within 6 points above | 52.16% at the start, 56.97% routed (`rel23-a`: 56.96%) | own checks |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.143 ns (`rel23-a`: +0.158) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.092 ns (`rel23-a`: +0.083) | sign-off slack |
+| Timing with the metal fill extracted | slack >= 0 | +0.124 ns with the fill, +0.129 without (func, slow) | own check |
+| Core power on the workload | recorded, no target | 21.132 mW in the core, 40.794 mW with the pads (`rel23-a`: 21.003) | sign-off power |
+| Static IR drop | at most 3% per rail | 0.27% (3.2 mV) | sign-off ir |
+| DRC, LVS, equivalence, RTL check | pass | pass, pass, pass, failed in the full sign-off (1,560 registers under flattened array names), passed alone (456 of 19,946 points on random cycles) | sign-off drc, lvs, equiv, rtl |
+| Own checks: scan (12 chains), four-state reset, laser skew, laser reset, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass: 6,115 flops in 12 chains; laser skew 0.763 ns slow and 0.506 ns fast; 125 of 125 at each corner, laser setup margin 0.201 ns; clock-path slew 0.146 ns, 9,385 pins | `make layout-checks LEVEL=fortepiano_lags16` |
+| Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | 16 gates proved on the chip and on 7 units, 3 bad cases at their frames; 20 of 20; 2,400, 9 and 64 passed | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.3, main product (LAGS = 8) | RELEASE_COMMIT | `signoff/fortepiano.toml` | R_VERDICT8 | `release-2.3` | `git checkout RELEASE_COMMIT && make signoff` (both levels) |
-| 2.3, derivative fortepiano_lags16 (LAGS = 16) | RELEASE_COMMIT | `signoff/fortepiano_lags16.toml` | R_VERDICT16 | `release-2.3` | the same `make signoff` |
+| 2.3, main product (LAGS = 8) | 1d25e9b | `signoff/fortepiano.toml` | SIGNOFF FAIL on the record item alone (renewed at 558987f), top-layer row open, every own check passes | `release-2.3b` | `git checkout 1d25e9b && make signoff` (both levels) |
+| 2.3, derivative fortepiano_lags16 (LAGS = 16) | 1d25e9b | `signoff/fortepiano_lags16.toml` | SIGNOFF FAIL on the record item and the RTL check; the RTL check passed alone (run `rtl16b`) and the record was renewed at 558987f; top-layer row open, every own check passes | `release-2.3b` | the same `make signoff` |
 | 2.2, main product (LAGS = 8) | f7870b5 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | `git checkout f7870b5 && make signoff` (both levels) |
 | 2.2, derivative fortepiano_lags16 (LAGS = 16) | f7870b5 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | the same `make signoff` |
 | 2.1, main product (LAGS = 8) | d7c5422 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | `git checkout d7c5422 && make signoff` (both levels) |
@@ -369,8 +411,9 @@ passes them unchanged.
 
 Closed: the specification, interface, design review and integration notes
 (doc/), the reference model, the RTL with the ambiguity rule of 2.1 and the
-eight-sample points and expected residual of 2.3, the testbench with
-twelve runs of 26 tests at each LAGS and the unit benches, the ratio table from which
+eight-sample points, expected residual, carry from a confirmed anchor and
+alternation test of 2.3, the testbench with twelve runs of 30 tests at 8
+lags and 31 at 16 and the unit benches, the ratio table from which
 the AMBIGUITY codes were chosen, the coverage and mutant bars, constraints
 for both modes, the floorplan on the frozen pinout and outline, scan with
 twelve chains, the clock gates of the power groups with their proof on the
@@ -384,7 +427,7 @@ equivalence, the RTL check, LVS, DRC, power under its target and IR drop,
 the board timing, laser skew measured late against early, bond list and
 TopMetal2 checks, and the hand-off views (`make handoff`). For the
 derivative fortepiano_lags16 the same holds on its own outline, with its
-bench figures taken from LAGS; it has no power target. R_CLOSED_NOTE
+bench figures taken from LAGS; it has no power target. In run `release-2.3b` every sign-off item but the top-layer row, the record and (at 16 lags) the RTL check passed at both levels, with every own check, the gating proofs and their bad cases, the reduction paths and the unit benches. The RTL check passed on its own and the record was renewed ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -397,17 +440,19 @@ Open, in [signoff/pending](signoff/pending):
   (scripts/check_top_layer.py) stands in for the item: no wire or via of a
   signal or clock net lies above Metal5 in the routed layout. It passes in
   runs `release-2.0b`, `release-lags16`, `int21`, `release-2.1`,
-  `l22-final`, `release-2.2` and `release-2.3` (both levels) and is seen to
+  `l22-final`, `release-2.2`, `release-2.3` and `release-2.3b` (both
+  levels) and is seen to
   fail on its case in tests/cases/top_layer. The
   item was tried again with signoff 1.6d on every layout since 2.0 (runs
   `release-2.0`, `fill-fix-10`, `release-2.0b`, `lags16-2` and
   `release-lags16`, 2.1's in runs `int21` and `release-2.1`, and 2.2's in
-  runs `l22-final` and `release-2.2`, and 2.3's in run `release-2.3`), and
+  runs `l22-final` and `release-2.2`, and 2.3's in runs `rel23-a`,
+  `release-2.3` and `release-2.3b`), and
   it still counts the 52 bond-pad nets.
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
 
-R_OWN_OPEN
+The first full sign-off of run `release-2.3b` also failed the record item at both levels and the RTL check at 16 lags, as the Releases table says.
 
 Also open, and not limits of the specification:
 
@@ -419,8 +464,10 @@ Also open, and not limits of the specification:
   sees a loss and restores the pairing, where an ambiguous reading would
   have held the lines a period apart.
 * The clock tree is not balanced again around the SRAM leaves that carry
-  the reduction flops, so clk_core's sinks spread over 0.71 ns at 8 lags
-  and 0.74 ns at 16 in release 2.2. Trial
+  the reduction flops, so the sign-off's clock_skew_ns of clk_core is
+  0.958 ns at 8 lags and 0.894 ns at 16 in run `release-2.3b` (0.735 and
+  0.867 ns in runs `release-2.3` and `rel23-a`, 0.708 and 0.742 ns in
+  release 2.2). Trial
   `l22-d` balanced it (0.25 ns) at a cost of 151 and 187 hold cells, up to
   7,500 um2 and 0.065 ns of the 8-lag setup margin, and was not taken into
   the release ([runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst),
@@ -450,32 +497,43 @@ not fixed:
   the track and trust rules against its reference, the bench's
   track_trust test steps beyond the window after tracks of seven and of
   four to six accepts, and the review's case was worked through by hand.
-* With eight-sample points the ratio sets touch at 8 lags: one ordinary
-  third 1 at the pairing of 694 reads 0.3924, and one third 1 of a period-2
-  grating of 196 reads 0.3683, in the first pair after a step about three
-  periods off with no trusted anchor, where it was accepted on an alias
-  ([runs/ratio_table.rst](runs/ratio_table.rst)).
 * The starting utilization of the 8-lag netlist on its frozen outline is
-  52.99%, 0.01 point inside `make check-utilization`'s bar, and its routed
-  layout 57.5%. The floorplan check's bar on the routed layout was raised
-  from 57% to 58% of the core for release 2.3, since the start may lie a
-  point above 52% and placement adds about 4.5 points; the 16-lag layout
-  routes at 57.0%. More logic on the 8-lag outline needs an area cut.
-* The bench's runs take about 108 s at each LAGS, against 48 s in 2.2,
-  which lengthens the sign-off's netlist simulation and mutants and CI's
-  bench step (R_CI_TIME).
-* At 16 lags the setup slack with the metal fill extracted is +0.090 ns
-  (+0.140 without fill), under the flow's 0.10 ns margin though above 0.
+  52.89%, and its routed layout 57.3% (run `release-2.3b`). The floorplan
+  stops a netlist whose 52% core would need a pad pitch two steps over the
+  frozen 110 um; the 8-lag netlist of release 2.3 stood 423 um2 short of
+  that, and the last mends of the loop had to pay for themselves
+  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)). The
+  floorplan check's bar on the routed layout was raised from 57% to 58% of
+  the core for release 2.3; the 16-lag layout routes at 57.0%. More logic
+  on the 8-lag outline needs an area cut.
+* The bench's twelve runs take about 150 s at 8 lags and 161 s at 16 in
+  the sign-off's simulator (run `release-2.3b`), against 48 s in 2.2 and
+  the sign-off's advice of 40 s, which lengthens the sign-off's netlist
+  simulation and mutants and CI's bench step (CI's sign-off step took
+  1,949 s and the derivative's bench 987 s at commit 3d8adb6).
+* At 8 lags the setup slack with the metal fill extracted is +0.100 ns
+  (+0.108 without fill, func at the slow corner, run `release-2.3b`), at
+  the flow's 0.10 ns margin and above 0; at 16 lags it is +0.124 ns.
 * The two samples beyond each end of a window repeat the first two and
   last two, so points 0 and 329 weigh those samples twice.
 * INC_MIN and INC_MAX leave 0.12% and 0.14% beyond the band, which covers a
   clk_core up to 0.1% off 120 MHz; the specification gives no clock
   tolerance.
-* Mutants that survive in runs `release-2.1` and `release-2.2` (the same RTL and draw): at 8 lags only mutant 92,
-  which holds coming_slot at 1 as the load condition of the scan law's
-  negative_4, whose clock is the slot gate's, enabled by coming_slot; `make
+* Mutants that survive in run `release-2.3b`, the same three at both
+  levels. Mutant 26 (27 at 16 lags) holds bit 4 of the expected residual
+  at 0 in the confirmation's difference, which moves the half-point window
+  by 16 for some values. The project's simulator catches it in
+  carried_after_miss (5 errors at 8 lags), the sign-off's draw does not,
+  and no test puts an accept within 16 of the window's edge; it stays a
+  miss. Mutant 115 leaves miss_count at 2 instead of 0 when the anchor is
+  dropped; every later measured pair clears it, and `make
   mutant-equivalence` proves it equal to the unchanged netlist
-  (tests/cases/mutants). At 16 lags mutant 92 and mutant 6, which sticks
+  (tests/cases/mutants/survivor_115_miss_count_after_drop.sed, at 8 lags).
+  Mutant 93 holds coming_slot at 1 as the load condition of the scan law's
+  negative_4, whose clock is the slot gate's, enabled by coming_slot; it
+  is mutant 92 of runs `release-2.1` and `release-2.2`, which `make
+  mutant-equivalence` proves equal (tests/cases/mutants). In those runs
+  the survivors were mutant 92 at 8 lags, and at 16 mutant 92 and mutant 6, which sticks
   the lock condition `edge_event && good_events == 2'd3` at 0 in the logic
   of good_events alone, so that good_events counts on past 3 once locked
   is set. Only a lock fall clears locked, and it clears good_events too, so
@@ -560,8 +618,8 @@ not fixed:
 * mbist's 20 reduction flops sit on the clock leaf of their own SRAM
   (flow/reduction_leaves.tcl), and they arrive with it. The tree builder
   clocks the SRAMs' leaves ahead of the registers, most of all the profile
-  SRAMs', so clk_core's registers spread over 0.71 ns at 8 lags and 0.74 ns
-  at 16 (0.35 and 0.16 ns at 2.1), and the tree was not balanced again
+  SRAMs', so clk_core's sinks spread over 0.958 ns at 8 lags and 0.894 ns
+  at 16 in run `release-2.3b` (0.35 and 0.16 ns at 2.1), and the tree was not balanced again
   around the moved flops (trial `l22-d` and its cost above,
   [runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst)). The
   flops' hold is safe (+1.92 ns into D at the fast corner), and the scan
@@ -572,22 +630,40 @@ not fixed:
   mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
   corner in run `release`, 0.016 ns in run lsk).
 
+* A third 1 that reads ambiguous at the pairing with no carry running is
+  held, and RESIDUAL keeps the last measured or carried value. In the
+  random sweep strokes seed 44 at 8 lags read ambiguous in pairs 7 to 11
+  with the expected residual inside +-64, and RESIDUAL showed -100 until
+  pair 12 measured -70. A hold that began after the settling pair on
+  content that stays ambiguous would show a RESIDUAL above 64 while the
+  lines pair within a quarter point; none of the 386 runs of the sweep did
+  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)).
+* The random sweep runs every case at mirror turn 0, so it varies content
+  and step but not the sample grid's phase, and its runs on the final RTL
+  (146) cover 8 lags only; the 16-lag runs (70) are on the RTL of commit
+  3bac9c1, whose loop differs in the form of the alternation test.
+* The antenna diodes of the hold ECO sum a net's Metal2 and Metal3 over
+  the whole net, not the part that reaches the gate, so they err high (3
+  diodes at 8 lags where the sign-off flagged none). Only the SRAM inputs
+  whose gate the views give on Metal3 are taken; for the others the
+  router's check and the sign-off's agree.
 * The ambiguity rule sees an alias only for periods of 2 to LAGS/2 points.
   A grating of a longer period misaligned by one period shows one clean
   peak and can be accepted on its alias, as in 2.0: at LAGS/2 + 1 points
-  one period off, six reads gave 3 accepted, 2 ambiguous and 1 neither at
-  8 lags and 0, 5 and 1 at 16, and the pairing stayed one period off. The
+  one period off, six reads gave 2 accepted, 3 ambiguous and 1 neither at
+  8 lags and 0, 5 and 1 at 16 (the bench of run `release-2.3b`), and the pairing stayed one period off. The
   integration notes keep 2.0's guidance to the host for such content.
 * A paired 3-point grating at 8 lags has its aliases at 97% to 99% of the
   peak, and in 2 of 4 reads the alias at an end lag was the largest sum,
   so third 1 failed the peak rules and read neither accepted nor ambiguous.
   A 2.1 host takes three such pairs for a loss.
 * The AMBIGUITY codes rest on third 1 of settled content, and the sets
-  overlap when every third counts. At code 2 the margin to third 1 of a
-  period-2 grating at 8 lags is 0.051 (0.4258 against 0.375). Thirds of the
-  pairs right after a GAIN or PHASE_OFFSET write (up to 0.99) and two
-  full-scale thirds at 16 lags with CORR_NL saturated read ambiguous and
-  hold the loop for their pair. The outer thirds of a grating, which the
+  overlap when every third counts. Ordinary third 1 at the pairing reads up
+  to 0.3824 at 8 lags and 0.4417 at 16, above the ratio of code 2, and is
+  held for its pair.
+  Thirds of the pairs right after a GAIN or PHASE_OFFSET write (up to 0.99)
+  and two full-scale thirds at 16 lags with CORR_NL saturated read
+  ambiguous and hold the loop for their pair. The outer thirds of a grating, which the
   sine scan chirps, read 0.14 to 0.34 and are accepted; with third 1
   ambiguous no residual of their pair is valid.
 * The chip bench runs the rule at codes 0 and 2 only; the other codes'
