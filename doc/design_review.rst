@@ -866,7 +866,7 @@ of the changes found in them, and rows N14 to N17 the faults of the loop
 found after the first release run of 2.3. The bench runs
 named below are in both design descriptions unless a level is given, and
 run ``release-2.3b`` is the release run
-(``runs/2026-12-27-release-2.3.rst``).
+(``runs/2026-12-27-release-2.3b.rst``).
 
 .. list-table::
    :header-rows: 1
