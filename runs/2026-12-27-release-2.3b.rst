@@ -64,7 +64,25 @@ Verdicts
    SIGNOFF FAIL fortepiano (not signed off): 27 passed; failed: record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF FAIL fortepiano_lags16 (not signed off): 26 passed; failed: rtl, record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
 
-These are the verdicts of the first full sign-off at commit 1d25e9b. The open item at each level is its top-layer row of signoff/pending, which counts the 52 bond-pad port nets on TopMetal2; the own top-layer check passes at both.
+These are the verdicts of the first full sign-off at commit 1d25e9b. The
+sign-off run again at commit 558987f, on the same layouts with the renewed
+runs/signoff.csv (``make signoff-level`` in the same checkouts, which built
+nothing anew), gave:
+
+.. code-block:: text
+
+   signoff/fortepiano.toml: SIGNOFF OPEN, own checks passed, gating proofs with their bad cases, reduction paths and unit benches passed
+   signoff/fortepiano_lags16.toml: SIGNOFF OPEN, own checks passed, gating proofs with their bad cases, reduction paths and unit benches passed
+
+.. code-block:: text
+
+   SIGNOFF OPEN fortepiano (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN fortepiano_lags16 (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+The open item at each level is its top-layer row of signoff/pending, which
+counts the 52 bond-pad port nets on TopMetal2; the own top-layer check
+passes at both. The second run took 5350s at 8 lags and 5967s at 16, side
+by side, own checks and proofs included.
 
 Sign-off groups of the 8-lag level in the first full sign-off of this run
 (times from its start):
@@ -123,7 +141,7 @@ constrained, goals and record renewed runs/signoff.csv from each level's
 layout (runs ``rec23b-8`` and ``rec23b-16``), as the sign-off's help asks
 after a change that moves them.
 
-Commit 558987f holds the renewed runs/signoff.csv.
+Commit 558987f holds the renewed runs/signoff.csv. In the second full sign-off the RTL check passed at both levels (513 of 16,583 and 456 of 19,946 compare points on random cycles), and the record item passed, 19 of 19 and 18 of 18.
 
 Main figures
 ------------
@@ -224,6 +242,12 @@ Not run here
 ------------
 
 ``signoff run --release`` was not run on 2.3b's layouts. ``make
-checks-fail-cases`` (the own checks' bad cases) was not run on them; it ran
-on release 2.3's first layouts, and the checks are unchanged since. CI was
-not run here on commit 1d25e9b or later; the landing runs it.
+checks-fail-cases`` (the own checks' bad cases) ran on the 8-lag layout in
+the release checkout while the second sign-off ran. Every check failed on
+its bad cases except the power record's, whose cases could not read the
+sign-off folder that the sign-off was then rewriting (``sed: can't read
+build/signoff/fortepiano/power/instances.tsv``); ``make fail-case-power``
+after the sign-off failed all three of its cases as it must. At 16 lags the
+bad cases were not run on 2.3b's layout; they ran on release 2.3's first
+layouts. CI was not run here on commit 1d25e9b or later; the landing runs
+it.

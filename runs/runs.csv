@@ -78,4 +78,4 @@ rel23b-b,71fe967,"final GDS of both levels; sign-off of both, stopped",,,,,,5895
 rec23b-8,1d25e9b,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 8 lags",0.122,0,0.090,,0,700030,"renewed the 8-lag rows of runs/signoff.csv from release-2.3b's layout after its record item failed on excepted_endpoints (6,943 against 7,011)"
 rec23b-16,1d25e9b,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 16 lags",0.143,0,0.092,,0,911487,"renewed the 16-lag rows of runs/signoff.csv (excepted_endpoints 8,227 against 8,287)"
 rtl16b,1d25e9b,sign-off --only rtl at 16 lags,,,,,,,"passed alone (456 of 19,946 points on random cycles) on the layout whose full sign-off had failed rtl with 1,560 registers paired under flattened array names"
-release-2.3b,558987f,"final GDS of both levels (layouts of 1d25e9b); sign-off, own checks, proofs; hand-off views",0.122,0,0.090,,0,700030,"first full sign-off at 1d25e9b: SIGNOFF FAIL on record at both levels and rtl at 16 lags, every other item but top_layer passed, own checks and proofs passed; 8 lags 41,567 cells, core 20.143 mW, routed 57.29%, laser skew 0.829/0.491 ns; 16 lags setup +0.143 ns, hold +0.092 ns, core 21.132 mW"
+release-2.3b,558987f,"final GDS of both levels (layouts of 1d25e9b); sign-off, own checks, proofs; hand-off views",0.122,0,0.090,,0,700030,"SIGNOFF OPEN at both levels (top_layer alone) in the sign-off at 558987f, own checks and proofs passed; the first full sign-off at 1d25e9b had failed record at both levels and rtl at 16 lags; 8 lags 41,567 cells, core 20.143 mW, routed 57.29%, laser skew 0.829/0.491 ns; 16 lags setup +0.143 ns, hold +0.092 ns, core 21.132 mW"

@@ -27,9 +27,9 @@ lock at the low end of the mirror band and the laser group's reset, and
 measures the laser data-to-clock skew with the sign-off's on-chip
 variation (next section). Both levels were rebuilt on their frozen
 outlines and signed off together.
-Neither is **signed off**. The first full sign-off of run `release-2.3b` failed its record item at both levels (excepted_endpoints, which the RTL moved by 1%) and, at 16 lags, its RTL check, which then passed on its own (run `rtl16b`); every other item but the top-layer row passed, with every own check. Commit 558987f renews runs/signoff.csv from the same layouts (runs `rec23b-8` and `rec23b-16`).
+Neither is **signed off**: both levels end at SIGNOFF OPEN, with only the top-layer row of signoff/pending open, which the own check stands in for (see "What is closed and what is open"). That is the sign-off run again at commit 558987f on the layouts of commit 1d25e9b, after its first full sign-off had failed the record item at both levels (excepted_endpoints, which the RTL moved by 1%) and the RTL check at 16 lags, and runs/signoff.csv had been renewed from the same layouts.
 
-The figures below come from run `release-2.3b`: `make signoff-level` for each level, at NUM_CORES=7 and SIGNOFF_JOBS=7, from clean clones of commit 1d25e9b ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
+The figures below come from run `release-2.3b`: `make signoff-level` for each level, at NUM_CORES=7, from clean clones of commit 1d25e9b, and again at commit 558987f on the same layouts ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
 
 ## What changed from release 2.2
 
@@ -324,7 +324,7 @@ reduction-paths` in the same run. The figures of run `release-2.3` (commit
 | Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.090 ns, fast corner (`release-2.3`: +0.100) | sign-off slack |
 | Timing with the metal fill extracted | slack >= 0, every corner and mode | +0.100 ns with the fill, +0.108 without (func, slow) | own check (`make fill-timing`) |
 | Router violations, antennas | none | 0 and 0 | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | pass, pass (437 of 16,490 points on random cycles), pass | sign-off equiv, rtl, lvs |
+| Equivalence, RTL check, LVS | pass | pass, pass (513 of 16,583 points on random cycles), pass | sign-off equiv, rtl, lvs |
 | Clock gates of the power groups | each group loads only with its gate open | 16 gates proved on the chip and on 7 units; 3 bad cases end at their recorded frames | `make gating-proof`, `make gating-units`, `make gating-proof-bad-case` |
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
 | Static IR drop | at most 3% per rail | 0.24% (2.9 mV) | sign-off ir |
@@ -373,7 +373,7 @@ mends whose 16-lag sign-off finished, is given where it moved.
 | Timing with the metal fill extracted | slack >= 0 | +0.124 ns with the fill, +0.129 without (func, slow) | own check |
 | Core power on the workload | recorded, no target | 21.132 mW in the core, 40.794 mW with the pads (`rel23-a`: 21.003) | sign-off power |
 | Static IR drop | at most 3% per rail | 0.27% (3.2 mV) | sign-off ir |
-| DRC, LVS, equivalence, RTL check | pass | pass, pass, pass, failed in the full sign-off (1,560 registers under flattened array names), passed alone (456 of 19,946 points on random cycles) | sign-off drc, lvs, equiv, rtl |
+| DRC, LVS, equivalence, RTL check | pass | pass, pass, pass, pass (456 of 19,946 points on random cycles; it failed once under flattened array names, see the weaknesses) | sign-off drc, lvs, equiv, rtl |
 | Own checks: scan (12 chains), four-state reset, laser skew, laser reset, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass: 6,115 flops in 12 chains; laser skew 0.763 ns slow and 0.506 ns fast; 125 of 125 at each corner, laser setup margin 0.201 ns; clock-path slew 0.146 ns, 9,385 pins | `make layout-checks LEVEL=fortepiano_lags16` |
 | Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | 16 gates proved on the chip and on 7 units, 3 bad cases at their frames; 20 of 20; 2,400, 9 and 64 passed | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
@@ -381,8 +381,8 @@ mends whose 16-lag sign-off finished, is given where it moved.
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.3, main product (LAGS = 8) | 1d25e9b | `signoff/fortepiano.toml` | SIGNOFF FAIL on the record item alone (renewed at 558987f), top-layer row open, every own check passes | `release-2.3b` | `git checkout 1d25e9b && make signoff` (both levels) |
-| 2.3, derivative fortepiano_lags16 (LAGS = 16) | 1d25e9b | `signoff/fortepiano_lags16.toml` | SIGNOFF FAIL on the record item and the RTL check; the RTL check passed alone (run `rtl16b`) and the record was renewed at 558987f; top-layer row open, every own check passes | `release-2.3b` | the same `make signoff` |
+| 2.3, main product (LAGS = 8) | 558987f (layout of 1d25e9b) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | `git checkout 558987f && make signoff` (both levels) |
+| 2.3, derivative fortepiano_lags16 (LAGS = 16) | 558987f (layout of 1d25e9b) | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | the same `make signoff` |
 | 2.2, main product (LAGS = 8) | f7870b5 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | `git checkout f7870b5 && make signoff` (both levels) |
 | 2.2, derivative fortepiano_lags16 (LAGS = 16) | f7870b5 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | the same `make signoff` |
 | 2.1, main product (LAGS = 8) | d7c5422 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | `git checkout d7c5422 && make signoff` (both levels) |
@@ -427,7 +427,7 @@ equivalence, the RTL check, LVS, DRC, power under its target and IR drop,
 the board timing, laser skew measured late against early, bond list and
 TopMetal2 checks, and the hand-off views (`make handoff`). For the
 derivative fortepiano_lags16 the same holds on its own outline, with its
-bench figures taken from LAGS; it has no power target. In run `release-2.3b` every sign-off item but the top-layer row, the record and (at 16 lags) the RTL check passed at both levels, with every own check, the gating proofs and their bad cases, the reduction paths and the unit benches. The RTL check passed on its own and the record was renewed ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
+bench figures taken from LAGS; it has no power target. In run `release-2.3b` every sign-off item but the top-layer row passed at both levels, with every own check, the gating proofs and their bad cases, the reduction paths and the unit benches ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -452,7 +452,7 @@ Open, in [signoff/pending](signoff/pending):
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
 
-The first full sign-off of run `release-2.3b` also failed the record item at both levels and the RTL check at 16 lags, as the Releases table says.
+No other item of either level is open, and no own check failed in run `release-2.3b`.
 
 Also open, and not limits of the specification:
 
@@ -647,6 +647,14 @@ not fixed:
   diodes at 8 lags where the sign-off flagged none). Only the SRAM inputs
   whose gate the views give on Metal3 are taken; for the others the
   router's check and the sign-off's agree.
+* In the first full sign-off of run `release-2.3b` the 16-lag RTL check
+  read the RTL's unpacked arrays under one index (lag_sum[N]) where the
+  netlist has two (lag_sum[N][N]), left 1,560 registers on each side
+  unpaired and failed 908 next states through them. On the same layout it
+  passed alone (run `rtl16b`) and in the second full sign-off. The check
+  does not read the design the same way every time; the project's own
+  equivalence proof of the final netlist (tools/equivalence.tcl) passed in
+  both runs.
 * The ambiguity rule sees an alias only for periods of 2 to LAGS/2 points.
   A grating of a longer period misaligned by one period shows one clean
   peak and can be accepted on its alias, as in 2.0: at LAGS/2 + 1 points
