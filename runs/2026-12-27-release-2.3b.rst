@@ -66,7 +66,7 @@ Verdicts
 
 These are the verdicts of the first full sign-off at commit 1d25e9b. The
 sign-off run again at commit 558987f, on the same layouts with the renewed
-runs/signoff.csv (``make signoff-level`` in the same checkouts, which built
+runs/signoff.csv (``make signoff-level`` at SIGNOFF_JOBS=6 in the same checkouts, which built
 nothing anew), gave:
 
 .. code-block:: text
