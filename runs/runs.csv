@@ -79,3 +79,6 @@ rec23b-8,1d25e9b,"sign-off --only bench size placement routing power slack excep
 rec23b-16,1d25e9b,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 16 lags",0.143,0,0.092,,0,911487,"renewed the 16-lag rows of runs/signoff.csv (excepted_endpoints 8,227 against 8,287)"
 rtl16b,1d25e9b,sign-off --only rtl at 16 lags,,,,,,,"passed alone (456 of 19,946 points on random cycles) on the layout whose full sign-off had failed rtl with 1,560 registers paired under flattened array names"
 release-2.3b,558987f,"final GDS of both levels (layouts of 1d25e9b); sign-off, own checks, proofs; hand-off views",0.122,0,0.090,,0,700030,"SIGNOFF OPEN at both levels (top_layer alone) in the sign-off at 558987f, own checks and proofs passed; the first full sign-off at 1d25e9b had failed record at both levels and rtl at 16 lags; 8 lags 41,567 cells, core 20.143 mW, routed 57.29%, laser skew 0.829/0.491 ns; 16 lags setup +0.143 ns, hold +0.092 ns, core 21.132 mW"
+sweep34a,3bac9c1,"bench random_strokes, 240 runs at turn 0",,,,,,,"first mends of the loop: 100 stroke and 30 texture seeds at CTRL 0x0143 and 40 stroke seeds at 0x0103 at 8 lags, 50 stroke and 20 texture seeds at 16 lags, all within +-64 from the settling pair (worst 46 and 48); seed 44 showed RESIDUAL held at -100 through an ambiguous hold at the pairing (runs/2026-12-27-loop-2.3b.rst)"
+sweep34b,71fe967,"bench random_strokes, 146 runs at turn 0, 8 lags, stopped",,,,,,,"final loop RTL: 100 stroke and 30 texture seeds at 0x0143 and 16 at 0x0103, all passed; stopped to free the machine for the release run"
+ant23b,1d25e9b,"sign-off --only antenna, both levels",,,,,0,,"the hold ECO's diodes at the SRAM inputs with their gate on Metal3 (3 at 8 lags, 4 at 16) clear the antenna item that failed in rel23b-b; a first form over every SRAM input placed 190 and 178 diodes and was not kept"
