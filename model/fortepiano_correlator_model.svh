@@ -206,7 +206,10 @@ class fortepiano_correlator_model;
           accept_run++;
         miss_count = 0;
       end else begin
-        if (!carried)
+        // a carried pair, or an ambiguous third 1 that peaks within half a point of
+        // the expected residual, follows the anchor and keeps the track
+        if (!carried && !(r.ambiguous[1] && anchor_known && r.lag[1] - grid - expected <= 128 &&
+                          r.lag[1] - grid - expected >= -128))
           accept_run = 0;
         if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
           miss_count = 0;

@@ -544,7 +544,9 @@ module loop_filter #(
   // Every measured pair with third 1 accepted moves the anchor. An accept after
   // a measured pair without one starts a new track, which is trusted from its
   // seventh accept on, and stays trusted while no accept moves it. A carried
-  // pair keeps the track going, since it follows the anchor. The anchor
+  // pair keeps the track going, and so does a pair whose ambiguous third 1
+  // peaks within half a point of the expected residual (a hold at the pairing,
+  // say), since both follow the anchor. The anchor
   // is confirmed when its accept lies within half a point of the residual that
   // the anchor before it expected, so a single pair whose two lines differ is
   // never carried on. Three measured pairs running in which third 1 fails the
@@ -588,7 +590,7 @@ module loop_filter #(
         end
         miss_count <= '0;
       end else begin
-        if (!carried) begin
+        if (!carried && !(third_ambiguous[1] && anchor_agrees)) begin
           accept_run <= '0;
         end
         if (third_ambiguous[1] || !anchor_known || expect_outside) begin

@@ -6,12 +6,17 @@ module loop_filter_tb;
   localparam int PAIRS = 800;
   localparam int STILL_PAIRS = 400;
 
-  // In the moving part, the first 28 pairs of every 36 follow a script for third 1: clean
+  // In the moving part, the first 37 pairs of every 40 follow a script for third 1: clean
   // peaks at the block's lag (3 is ambiguous, with a confirmed anchor not yet trusted), a
   // carried pair at 24, a carried pair at 25 whose expected residual the phase brings near 0,
-  // an accept three lags off at 26 and an ambiguous third 1 at 27 with that unconfirmed anchor
-  localparam int SCRIPT_PAIRS = 36;
-  localparam int SCRIPTED_STEPS = 28;
+  // an accept three lags off at 26 and an ambiguous third 1 at 27 with that unconfirmed anchor.
+  // From 28 to 35 the applied phase stands still: a new track starts at 28, the ambiguous third
+  // 1 at 29 peaks where the anchor expects it and keeps the track, so the accepts at 28 and 30
+  // to 35 trust the anchor, and the ambiguous third 1 at 36, after a phase move, is carried
+  // where its expected residual lies beyond +-64
+  localparam int SCRIPT_PAIRS = 40;
+  localparam int SCRIPTED_STEPS = 37;
+  localparam int STILL_STEP = 28;
   localparam int MAX_LAGS = 24;
 
   logic clk = 1'b0;
@@ -79,11 +84,12 @@ module loop_filter_tb;
       ambiguous = 1;
       alternating_thirds++;
     end
-    if (ambiguous) accept = 0;
+    // An ambiguous third has its lag as well, which the anchor's track reads
     lag = 0;
     if (accept)
       lag = (lstar - lags / 2) * 256 + int'((128 * (sums[lstar + 1] - sums[lstar - 1])) /
                                             (2 * sums[lstar] - sums[lstar - 1] - sums[lstar + 1]));
+    if (ambiguous) accept = 0;
   endfunction
 
   // Expected residual of each lane, kept as doc/spec.rst (Expected residual) gives it
@@ -231,6 +237,8 @@ module loop_filter_tb;
     int nl_saturated;
     logic [15:0] pair_gains;
     int trusted_pairs;
+    int kept_pairs;
+    bit kept;
     int code;
     int level;
 
@@ -245,6 +253,7 @@ module loop_filter_tb;
     residual_held = '{0, 0, 0};
     nl_out = '{0, 0, 0};
     trusted_pairs = 0;
+    kept_pairs = 0;
     foreach (anchors[lane])
       anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, phase: 0, residual: 0, misses: 0,
                         expected: 0};
@@ -265,7 +274,7 @@ module loop_filter_tb;
       ambiguity = 3'(code);
       // The applied phase stands still for the first pairs, so that the peak pick is judged
       // in full before the expected residual starts to move
-      if (pair >= STILL_PAIRS)
+      if (pair >= STILL_PAIRS && !(scripted && step >= STILL_STEP && step < SCRIPTED_STEPS - 1))
         next_phase(scripted);
       if (scripted && step == 25) begin
         // The phase that brings the 8-lag lane's expected residual to about 0, as a loop would
@@ -359,7 +368,7 @@ module loop_filter_tb;
           shape_lag = centre;
           if (step == 26)
             shape_lag = (centre <= 3) ? centre + 3 : centre - 3;
-          if (step == 3 || step == 24 || step == 25 || step == 27) begin
+          if (step == 3 || step == 24 || step == 25 || step == 27 || step == 29 || step == 36) begin
             for (int l = 0; l < MAX_LAGS; l++)
               sums[l] = 100000000 + longint'($urandom_range(0, 50)) * 1000000;
             sums[shape_lag] = 900000000;
@@ -460,7 +469,12 @@ module loop_filter_tb;
             anchors[lane].run++;
           anchors[lane].misses = 0;
         end else begin
-          if (!carried)
+          // a carried pair, or an ambiguous third 1 that peaks within half a point of the
+          // expected residual, follows the anchor and keeps the track
+          kept = !carried && want_ambiguous[lane][1] && anchors[lane].known &&
+                 want_lag[lane][1] - anchors[lane].expected <= 128 && want_lag[lane][1] - anchors[lane].expected >= -128;
+          kept_pairs += int'(kept && anchors[lane].run != 0);
+          if (!carried && !kept)
             anchors[lane].run = 0;
           if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
             anchors[lane].misses = 0;
@@ -493,6 +507,7 @@ module loop_filter_tb;
     $display("%0d thirds expected accepted and %0d ambiguous", accepted_thirds, ambiguous_thirds);
     $display("%0d lane pairs outside the window, %0d with a carried residual, %0d accepts unconfirmed, %0d anchors dropped, %0d with a trusted anchor",
              outside_pairs, carried_pairs, unconfirmed_pairs, dropped_anchors, trusted_pairs);
+    $display("%0d lane pairs held where the anchor expected them, on a track", kept_pairs);
     $display("%0d thirds ambiguous by the alternation rule alone", alternating_thirds);
     $display("%0d nonlinearity updates, %0d of them saturated", nl_updates, nl_saturated);
     if (nl_updates < 100 || nl_saturated < 10) begin
@@ -500,9 +515,9 @@ module loop_filter_tb;
       $display("FAIL  too few nonlinearity updates, or saturated ones, to judge the filter");
     end
     if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || unconfirmed_pairs < 10 || dropped_anchors < 10 ||
-        trusted_pairs < PAIRS / 4 || alternating_thirds < 20) begin
+        trusted_pairs < PAIRS / 4 || alternating_thirds < 20 || kept_pairs < 10) begin
       failed++;
-      $display("FAIL  too few pairs outside the window, carried or dropped to judge the expected residual");
+      $display("FAIL  too few pairs outside the window, carried, kept on a track or dropped to judge the expected residual");
     end
     if (accepted_thirds < STILL_PAIRS || ambiguous_thirds < STILL_PAIRS) begin
       failed++;
