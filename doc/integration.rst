@@ -365,8 +365,8 @@ The host sees the loss in the status words of the ring:
      - holds its last value
 
 The accepted-thirds and ambiguous-thirds fields are written once per pair,
-43 clk_core cycles after the last sample strobe of the pair's reverse window
-(51 in the derivative), for every pair whose two windows were complete while
+51 clk_core cycles after the last sample strobe of the pair's reverse window
+(59 in the derivative), for every pair whose two windows were complete while
 locked. That is once per mirror period (55.6
 us at 18 kHz) for as long as LOCKED reads 1. A status frame returns the
 values captured at the previous ring_load, so a reading is one to two
