@@ -501,8 +501,8 @@ Longer periods, 5 to 7 points in the main product and 9 to 15 in the
 derivative, lie outside what the rule sees. A grating of such a period that is
 misaligned by one period shows a single clean peak in the window. After a
 PHASE_OFFSET step the chip knows that the true peak lies outside and reads
-000. Without a trusted anchor (seven thirds 1 accepted running before the
-step, as after a reset), or after a jump that the chip did not make, it
+000. Without a trusted anchor (as after a reset, until seven thirds 1
+are accepted on one track), or after a jump that the chip did not make, it
 accepts the alias. In the
 main product a 5-point grating one period off (a PHASE_OFFSET step of about
 +3,145 at 18 kHz) is then accepted 5 points from the pairing. For these

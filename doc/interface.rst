@@ -569,8 +569,9 @@ The specification derives these figures in its section on the capture
 range. Outside the range, from the first pair at the new value, both
 products read 000 in the accepted and the ambiguous thirds and hold
 CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET,
-provided seven thirds 1 were accepted running before the step (the loop
-filter's trusted anchor, :doc:`spec`, section on the expected residual).
+provided seven thirds 1 were accepted on one track before the step (the
+loop filter's trusted anchor, :doc:`spec`, section on the expected
+residual). A pair held at the pairing does not end a track.
 
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.

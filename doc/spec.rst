@@ -1269,10 +1269,15 @@ pair start (`Update sequence`_), and the expected residual waits in the
 phase residual's register until FILTER. Phases in units of 2^7 lose at
 most 0.03 in Q8, and q saturates far beyond the window.
 
-Each accepted third 1 moves the anchor. An accept that follows a measured
-pair with neither an accept nor a carried residual starts a new track, and
-the anchor is trusted from the seventh accept of its track on, until an
-accept after a gap starts another. An accept also confirms the anchor when
+Each accepted third 1 moves the anchor. A measured pair without an accept
+keeps the track of accepts going when its residual was carried, or when
+its third 1 is ambiguous and peaks within 128 of the pair's expected
+residual (a hold at the pairing, say), since both follow the anchor. Any
+other measured pair without an accept ends the track, and the next accept
+starts a new one. The anchor is trusted from the seventh accept of its
+track on, until an accept starts another track. Content that is held at the
+pairing at some sample-grid phases therefore keeps its anchor trusted, and
+a later step on it is carried like any other. An accept also confirms the anchor when
 its residual lies within 128 (half a point) of the pair's expected residual
 from the anchor before it, and leaves it unconfirmed otherwise, so the
 first accept after a reset or a drop is never confirmed. Three measured
@@ -1305,8 +1310,7 @@ The expected residual decides two things:
   for good. Once a carry has started it goes on below 64, so the step is
   carried to its end and RESIDUAL ends near 0. A third 1 that reads
   ambiguous at the pairing (``|expected| <= 64`` with no carry running) is
-  still held. A carried pair keeps the track of accepts going, since it
-  follows the anchor.
+  still held.
 
 One pair whose two lines differ, such as the pair in which the content
 changes, can have third 1 accepted at a lag where neither content pairs.
