@@ -441,8 +441,9 @@ In the derivative, whose steps inside the range reach 7.25 points, the same
 holds from the 105th and the 23rd pair. The host can set 0x01BB for the
 recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout:
 no filter moves while no third is accepted, except that a pair whose third
-1 reads ambiguous away from the pairing carries its expected residual from
-a trusted anchor that the last accept confirmed. In a search neither holds,
+1 reads ambiguous away from the pairing, or at it while RESIDUAL still
+reads beyond +-64, carries its expected residual from a trusted anchor that
+the last accept confirmed. In a search neither holds,
 because three pairs that fail the peak rules drop the anchor and a pair
 outside the window reads 000, and a new anchor is trusted only from its
 seventh accept.

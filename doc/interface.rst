@@ -602,10 +602,10 @@ points of release 2.1 and changes these outcomes:
   RESIDUAL. In release 2.1 such a pair could accept a side lobe or an
   alias, or read it ambiguous.
 * RESIDUAL can show a carried residual, taken by the phase filter in a pair
-  whose third 1 reads ambiguous away from the pairing, from a trusted
-  anchor that its last accept confirmed. This covers the first pairs after
-  a PHASE_OFFSET step as well, and one pair of differing lines is never
-  carried on.
+  whose third 1 reads ambiguous away from the pairing, or at the pairing
+  while RESIDUAL still reads beyond +-64, from a trusted anchor that its
+  last accept confirmed. This covers the first pairs after a PHASE_OFFSET
+  step as well, and one pair of differing lines is never carried on.
 * A third whose sums alternate about the peak (its neighbours summing to
   less than -1.46 of it) reads ambiguous at AMBIGUITY 1 to 7.
 * The nonlinearity filter's terms are a quarter of the shifted residual,

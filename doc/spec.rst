@@ -1302,15 +1302,18 @@ The expected residual decides two things:
   follow.
 * Carried residual. When third 1 of a measured pair is ambiguous, the
   anchor is trusted and confirmed, the pair is not outside, and
-  ``|expected| > 64`` or the measured pair before it carried, the phase
-  filter takes the expected residual as the pair's phase residual and
-  RESIDUAL shows it. Content that does not change reads the same ratio in
-  every pair, so a false ambiguous third 1 part-way through a step, or from
-  the first pair after a PHASE_OFFSET step, would otherwise hold the loop
-  for good. Once a carry has started it goes on below 64, so the step is
-  carried to its end and RESIDUAL ends near 0. A third 1 that reads
-  ambiguous at the pairing (``|expected| <= 64`` with no carry running) is
-  still held.
+  ``|expected| > 64``, RESIDUAL reads beyond +-64 or the measured pair
+  before it carried, the phase filter takes the expected residual as the
+  pair's phase residual and RESIDUAL shows it. Content that does not change
+  reads the same ratio in every pair, so a false ambiguous third 1
+  part-way through a step, or from the first pair after a PHASE_OFFSET
+  step, would otherwise hold the loop for good. Once a carry has started
+  it goes on below 64, so the step is carried to its end and RESIDUAL ends
+  near 0. A hold that comes while RESIDUAL still shows an accept beyond 64
+  is carried too, so RESIDUAL never keeps a residual that the loop has
+  since taken up. A third 1 that reads ambiguous at the pairing of a
+  settled loop (``|expected| <= 64`` and RESIDUAL within +-64, with no
+  carry running) is still held.
 
 One pair whose two lines differ, such as the pair in which the content
 changes, can have third 1 accepted at a lag where neither content pairs.

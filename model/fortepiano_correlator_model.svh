@@ -177,10 +177,11 @@ class fortepiano_correlator_model;
     end
 
     // Residuals and filters. An ambiguous third 1 lets the phase filter take the
-    // expected residual of a trusted, confirmed anchor from when it first lies beyond +-64
-    // while third 1 stays ambiguous.
+    // expected residual of a trusted, confirmed anchor from when it or RESIDUAL first lies
+    // beyond +-64 while third 1 stays ambiguous.
     carried = r.measured && anchor_trusted && anchor_confirmed && !expect_outside() && r.ambiguous[1] &&
-              (carry_run || expected > 64 || expected < -64);
+              (carry_run || expected > 64 || expected < -64 ||
+               $signed(residual_status) > 64 || $signed(residual_status) < -64);
     if (!r.accepted[1])
       r.rp = expected;
     r.rp_valid = r.measured && loop_en && (r.accepted[1] || carried);

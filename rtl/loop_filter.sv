@@ -493,16 +493,18 @@ module loop_filter #(
 
   // An ambiguous third 1 on content that does not change reads ambiguous in every
   // later pair, so with a trusted and confirmed anchor and the expected residual
-  // beyond +-64 the phase filter takes the expected residual in place of the held
-  // one, and goes on taking it while third 1 stays ambiguous. A step is then
-  // carried to its end, and a hold at the pairing still holds.
+  // or RESIDUAL beyond +-64 the phase filter takes the expected residual in place
+  // of the held one, and goes on taking it while third 1 stays ambiguous. A step
+  // is then carried to its end, and a hold at the pairing of a settled loop still
+  // holds.
   localparam logic signed [15:0] CARRY_HIGH = 16'sd64;
   localparam logic signed [15:0] CARRY_LOW = -16'sd64;
 
   logic carry_run;
 
   assign carried = measured && anchor_trusted && anchor_confirmed && !expect_outside && third_ambiguous[1]
-                   && (carry_run || expected > CARRY_HIGH || expected < CARRY_LOW);
+                   && (carry_run || expected > CARRY_HIGH || expected < CARRY_LOW
+                       || $signed(residual) > CARRY_HIGH || $signed(residual) < CARRY_LOW);
   assign phase_taken = measured && loop_en && (third_accept[1] || carried);
 
   // The expected residual waits in phase_residual from PREDICT to FILTER, which

@@ -12,8 +12,8 @@ module loop_filter_tb;
   // an accept three lags off at 26 and an ambiguous third 1 at 27 with that unconfirmed anchor.
   // From 28 to 35 the applied phase stands still: a new track starts at 28, the ambiguous third
   // 1 at 29 peaks where the anchor expects it and keeps the track, so the accepts at 28 and 30
-  // to 35 trust the anchor, and the ambiguous third 1 at 36, after a phase move, is carried
-  // where its expected residual lies beyond +-64
+  // to 35 trust the anchor. Before 36 the phase brings the 8-lag lane's expected residual near
+  // 0, and its ambiguous third 1 is carried where RESIDUAL still reads beyond +-64
   localparam int SCRIPT_PAIRS = 40;
   localparam int SCRIPTED_STEPS = 37;
   localparam int STILL_STEP = 28;
@@ -238,6 +238,7 @@ module loop_filter_tb;
     logic [15:0] pair_gains;
     int trusted_pairs;
     int kept_pairs;
+    int settling_carries;
     bit kept;
     int code;
     int level;
@@ -254,6 +255,7 @@ module loop_filter_tb;
     nl_out = '{0, 0, 0};
     trusted_pairs = 0;
     kept_pairs = 0;
+    settling_carries = 0;
     foreach (anchors[lane])
       anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, phase: 0, residual: 0, misses: 0,
                         expected: 0};
@@ -276,7 +278,7 @@ module loop_filter_tb;
       // in full before the expected residual starts to move
       if (pair >= STILL_PAIRS && !(scripted && step >= STILL_STEP && step < SCRIPTED_STEPS - 1))
         next_phase(scripted);
-      if (scripted && step == 25) begin
+      if (scripted && (step == 25 || step == SCRIPTED_STEPS - 1)) begin
         // The phase that brings the 8-lag lane's expected residual to about 0, as a loop would
         longint size;
         size = (longint'(anchors[0].residual) * longint'(inc)) >>> 13;
@@ -431,8 +433,11 @@ module loop_filter_tb;
         trusted_pairs += int'(anchors[lane].trusted);
         outside_pairs += int'(out);
         carried = anchors[lane].trusted && anchors[lane].confirmed && !out && want_ambiguous[lane][1] &&
-                  (anchors[lane].carrying || anchors[lane].expected > 64 || anchors[lane].expected < -64);
+                  (anchors[lane].carrying || anchors[lane].expected > 64 || anchors[lane].expected < -64 ||
+                   residual_held[lane] > 64 || residual_held[lane] < -64);
         carried_pairs += int'(carried);
+        settling_carries += int'(carried && !anchors[lane].carrying && anchors[lane].expected <= 64 &&
+                                 anchors[lane].expected >= -64);
         anchors[lane].carrying = carried;
         if (want_accept[lane][1] && got_residual !== 16'(want_lag[lane][1])) begin
           failed++;
@@ -508,6 +513,7 @@ module loop_filter_tb;
     $display("%0d lane pairs outside the window, %0d with a carried residual, %0d accepts unconfirmed, %0d anchors dropped, %0d with a trusted anchor",
              outside_pairs, carried_pairs, unconfirmed_pairs, dropped_anchors, trusted_pairs);
     $display("%0d lane pairs held where the anchor expected them, on a track", kept_pairs);
+    $display("%0d carries started by RESIDUAL beyond +-64 alone", settling_carries);
     $display("%0d thirds ambiguous by the alternation rule alone", alternating_thirds);
     $display("%0d nonlinearity updates, %0d of them saturated", nl_updates, nl_saturated);
     if (nl_updates < 100 || nl_saturated < 10) begin
@@ -515,7 +521,8 @@ module loop_filter_tb;
       $display("FAIL  too few nonlinearity updates, or saturated ones, to judge the filter");
     end
     if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || unconfirmed_pairs < 10 || dropped_anchors < 10 ||
-        trusted_pairs < PAIRS / 4 || alternating_thirds < 20 || kept_pairs < 10) begin
+        trusted_pairs < PAIRS / 4 || alternating_thirds < 20 || kept_pairs < 10 ||
+        settling_carries < 2) begin
       failed++;
       $display("FAIL  too few pairs outside the window, carried, kept on a track or dropped to judge the expected residual");
     end
