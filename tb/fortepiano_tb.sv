@@ -4159,6 +4159,21 @@ module fortepiano_tb;
                    "580+2:FFC020, 609+2:40FF40, 619+4:40FF40, 652+3:FFC020, 663+3:40FF40, 680+2:40FF40, ",
                    "702+2:FFFFFF, 720+2:FFC020, 725+2:FFC020, 755+1:FFFFFF, 781+3:40FF40, 793+1:FFC020, ",
                    "797+2:40FF40, 818+4:FFC020, 844+4:40FF40"};
+      "H": return {"7+2:FFFFFF, 15+4:40FF40, 31+3:FFFFFF, 51+4:FFFFFF, 67+1:FFC020, 80+1:40FF40, ",
+                   "97+2:40FF40, 124+4:FFFFFF, 158+2:FFC020, 166+1:FFC020, 175+3:40FF40, 190+4:FFC020, ",
+                   "215+1:FFFFFF, 246+2:40FF40, 261+4:40FF40, 272+2:40FF40, 299+2:FFFFFF, 319+2:40FF40, ",
+                   "339+4:FFC020, 371+4:40FF40, 387+2:40FF40, 392+4:FFFFFF, 411+4:FFC020, 438+1:40FF40, ",
+                   "465+1:FFFFFF, 495+3:FFC020, 527+2:FFC020, 553+1:40FF40, 572+4:40FF40, 603+1:FFC020, ",
+                   "627+4:FFC020, 660+4:40FF40, 683+1:40FF40, 692+2:FFC020, 713+2:FFFFFF, 735+2:40FF40, ",
+                   "740+2:40FF40, 754+4:FFFFFF, 771+3:FFFFFF, 797+3:FFFFFF, 804+4:FFFFFF, 828+3:40FF40"};
+      "I": return {"4+4:40FF40, 33+3:40FF40, 46+1:FFFFFF, 69+4:FFC020, 80+2:FFFFFF, 112+2:FFFFFF, ",
+                   "141+3:FFFFFF, 174+1:FFFFFF, 197+4:FFFFFF, 206+2:FFFFFF, 222+1:FFC020, 251+3:FFFFFF, ",
+                   "261+2:40FF40, 285+3:40FF40, 304+3:FFFFFF, 331+4:FFC020, 357+1:40FF40, 369+2:FFFFFF, ",
+                   "394+4:40FF40, 427+3:FFC020, 449+3:40FF40, 455+4:FFC020, 489+4:FFC020, 500+4:FFFFFF, ",
+                   "511+2:FFFFFF, 519+4:FFC020, 531+2:FFFFFF, 561+3:40FF40, 572+4:FFC020, 595+3:FFFFFF, ",
+                   "607+1:FFFFFF, 619+3:FFFFFF, 630+1:FFFFFF, 645+1:FFFFFF, 654+1:40FF40, 676+2:40FF40, ",
+                   "690+4:FFFFFF, 716+4:FFFFFF, 734+2:FFFFFF, 762+2:40FF40, 792+2:FFFFFF, 818+1:FFC020, ",
+                   "831+1:40FF40, 835+4:FFFFFF"};
       default: return "";
     endcase
   endfunction
@@ -5106,6 +5121,142 @@ module fortepiano_tb;
     case_verdict(what, "a step beyond the window reads outside after a track of seven accepted thirds 1, and after four to six the peak rules decide");
   endtask
 
+  // Strokes H at 16 lags and I at 8 lags, at the recommended CTRL, read third 1 ambiguous at
+  // the pairing at some phases of the sample grid, so that a settled loop holds about one pair
+  // in three. PHASE_OFFSET then steps inside the capture range at 18 kHz, once at 16 lags to
+  // 2196 (-3.49 points) and four times at 8 lags to -573, -1762, 182 and 1000 (+0.91, +1.89,
+  // -3.09 and -1.30 points), each written HELD_STEP_PAIRS pairs after the one before. A pair
+  // counts as held at the pairing when it reads accepted 101 and ambiguous 010 with RESIDUAL
+  // unchanged and within CAPTURE_BOUND_Q8. Holds count from the first accepted third 1 after
+  // LOCKED, and from the settling pair after a step.
+  localparam string STROKES_HELD_PAIRING = (LAGS == 16) ? "H" : "I";
+  localparam int HELD_STEPS = (LAGS == 16) ? 1 : 4;
+  localparam int HELD_STEP_PAIRS = 41;
+  localparam int HELD_TAIL_PAIRS = 8;
+
+  function automatic int held_offset(int n);
+    if (LAGS == 16)
+      return 2196;
+    case (n)
+      0: return -573;
+      1: return -1762;
+      2: return 182;
+      default: return 1000;
+    endcase
+  endfunction
+
+  task automatic run_held_pairing_step();
+    string         what;
+    status_entry_t entry;
+    int            settle_from;
+    int            base;
+    int            count;
+    int            last;
+    int            value;
+    bit            stepped;
+    bit            anchored;
+    int            residual;
+    int            residual_before;
+    int            holds;
+    int            ambiguous;
+    int            checked;
+    int            outside;
+    int            first_outside;
+    int            worst;
+    int            worst_pair;
+    settle_from = settling_pairs(LOOP_GAINS_FAST);
+    what = $sformatf("strokes %s at CTRL %04h, %0d PHASE_OFFSET step%s inside the capture range",
+                     STROKES_HELD_PAIRING, CTRL_RECOMMENDED, HELD_STEPS, (HELD_STEPS > 1) ? "s" : "");
+    show_strokes(STROKES_HELD_PAIRING);
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      reset_case(what, CTRL_RECOMMENDED);
+      base = pairs_finished;
+      count = base + 1;
+      value = 0;
+      residual_before = 0;
+      anchored = 0;
+
+      // Pairs at each value in turn, from LOCKED at PHASE_OFFSET 0 to the tail of the last step
+      for (int n = 0; n <= HELD_STEPS; n++) begin
+        if (n == 0)
+          last = base + SETTLED_PAIRS;
+        else if (n < HELD_STEPS)
+          last = base + HELD_STEP_PAIRS;
+        else
+          last = base + settle_from + HELD_TAIL_PAIRS - 1;
+        stepped = (n == HELD_STEPS);
+        holds = 0;
+        ambiguous = 0;
+        checked = 0;
+        outside = 0;
+        first_outside = 0;
+        worst = 0;
+        worst_pair = 0;
+        while (count <= last) begin
+          int k;
+          bit held;
+          k = count - base;
+          pair_status(count, entry);
+          residual = signed_word(entry.fields[F_RESIDUAL]);
+          held = entry.fields[F_ACCEPTED] == 3'b101 && entry.fields[F_AMBIGUOUS] == 3'b010 &&
+                 entry.fields[F_RESIDUAL] == residual_before && residual <= CAPTURE_BOUND_Q8 &&
+                 residual >= -CAPTURE_BOUND_Q8;
+          note($sformatf("PHASE_OFFSET %0d, pair %0d: %s%s", value, k, status_text(entry),
+                         held ? ", held at the pairing" : ""));
+          if (held && (n == 0 ? anchored : k >= settle_from))
+            holds++;
+          if (entry.fields[F_ACCEPTED][1])
+            anchored = 1;
+          if (n > 0 && k >= settle_from) begin
+            checked++;
+            if (entry.fields[F_AMBIGUOUS][1])
+              ambiguous++;
+            if (residual > worst || -residual > worst) begin
+              worst = (residual < 0) ? -residual : residual;
+              worst_pair = k;
+            end
+            if (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8) begin
+              if (outside == 0)
+                first_outside = k;
+              outside++;
+            end
+          end
+          residual_before = entry.fields[F_RESIDUAL];
+          count++;
+
+          // The pairs that finish while the next value is on its way still count for this one
+          if (count > last && !stepped) begin
+            if (holds == 0)
+              case_fault($sformatf("no settled pair at PHASE_OFFSET %0d was held at the pairing before the step to %0d",
+                                   value, held_offset(n)));
+            else
+              note($sformatf("%0d settled pairs at PHASE_OFFSET %0d were held at the pairing", holds, value));
+            note($sformatf("PHASE_OFFSET %0d to %0d, a step of %0.2f points", value, held_offset(n),
+                           step_points(held_offset(n) - value)));
+            step_phase_offset(held_offset(n));
+            stepped = 1;
+            last = step_pair_base;
+          end
+        end
+
+        if (n > 0 && outside > 0)
+          case_fault($sformatf("at PHASE_OFFSET %0d RESIDUAL was beyond +-%0d in %0d of %0d pairs from pair %0d, first at pair %0d, up to %0d at pair %0d, with third 1 ambiguous in %0d of them",
+                               value, CAPTURE_BOUND_Q8, outside, checked, settle_from, first_outside, worst,
+                               worst_pair, ambiguous));
+        else if (n > 0)
+          note($sformatf("at PHASE_OFFSET %0d RESIDUAL stayed within +-%0d over %0d pairs from pair %0d, up to %0d at pair %0d, with third 1 ambiguous in %0d of them",
+                         value, CAPTURE_BOUND_Q8, checked, settle_from, worst, worst_pair, ambiguous));
+        if (n < HELD_STEPS) begin
+          base = step_pair_base;
+          value = held_offset(n);
+        end
+      end
+    end
+    case_verdict(what, $sformatf("RESIDUAL stays within +-%0d from pair %0d after every step, with pairs held at the pairing before each",
+                                 CAPTURE_BOUND_Q8, settle_from));
+  endtask
+
   // The 2-point grating at 8 lags again, now white for a third of its period, after a core reset
   // so that the loop filter has no anchor. PHASE_OFFSET then puts it 5.70 points off, about
   // three periods, which lies beyond the window at 8 lags and inside it at 16. Third 1 must
@@ -5429,6 +5580,9 @@ module fortepiano_tb;
       "carried_residual", "carried_after_miss":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + CARRY_CHECKED_PAIRS + 4));
       "track_trust": return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 48));
+      "held_pairing_step":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + (HELD_STEPS - 1) * (HELD_STEP_PAIRS + 2) +
+                                                       settling_pairs(LOOP_GAINS_FAST) + HELD_TAIL_PAIRS + 4));
       "grating_reset_alias": return 500 + case_turn_count() * (3000 + 60 * (ALIAS_LOCKED_PAIRS + ALIAS_CHECKED_PAIRS + 4));
       "false_pair_grating", "false_pair_grating_open":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + FALSE_PAIR_ARRIVAL_PAIRS + FALSE_PAIR_OPEN_PAIRS +
@@ -5476,6 +5630,7 @@ module fortepiano_tb;
       "carried_residual": run_carried(0);
       "carried_after_miss": run_carried(1);
       "track_trust": run_track_trust();
+      "held_pairing_step": run_held_pairing_step();
       "grating_reset_alias": run_grating_alias();
       "false_pair_grating": run_false_pair(0);
       "false_pair_grating_open": run_false_pair(1);
