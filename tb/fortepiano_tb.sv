@@ -5128,11 +5128,17 @@ module fortepiano_tb;
   // -3.09 and -1.30 points), each written HELD_STEP_PAIRS pairs after the one before. A pair
   // counts as held at the pairing when it reads accepted 101 and ambiguous 010 with RESIDUAL
   // unchanged and within CAPTURE_BOUND_Q8. Holds count from the first accepted third 1 after
-  // LOCKED, and from the settling pair after a step.
+  // LOCKED, and from the settling pair after a step. By the last pair at each value CORR_PHASE
+  // must have moved by minus the step, within HELD_CANCEL_UNITS, from its last value before the
+  // step. Without that, pairs that all hold after a step would pass on the RESIDUAL left from
+  // before it.
   localparam string STROKES_HELD_PAIRING = (LAGS == 16) ? "H" : "I";
   localparam int HELD_STEPS = (LAGS == 16) ? 1 : 4;
   localparam int HELD_STEP_PAIRS = 41;
   localparam int HELD_TAIL_PAIRS = 8;
+
+  // At either end the lag can sit 16 of decay and 48 of content scatter off the pairing, so the move may miss by 128 in Q8.
+  localparam int HELD_CANCEL_UNITS = 128 * INC_RESET / 64 / 4096;
 
   function automatic int held_offset(int n);
     if (LAGS == 16)
@@ -5164,6 +5170,11 @@ module fortepiano_tb;
     int            first_outside;
     int            worst;
     int            worst_pair;
+    int            value_before;
+    int            corr_phase;
+    int            corr_before;
+    int            expected_move;
+    int            move;
     settle_from = settling_pairs(LOOP_GAINS_FAST);
     what = $sformatf("strokes %s at CTRL %04h, %0d PHASE_OFFSET step%s inside the capture range",
                      STROKES_HELD_PAIRING, CTRL_RECOMMENDED, HELD_STEPS, (HELD_STEPS > 1) ? "s" : "");
@@ -5174,7 +5185,10 @@ module fortepiano_tb;
       base = pairs_finished;
       count = base + 1;
       value = 0;
+      value_before = 0;
       residual_before = 0;
+      corr_phase = 0;
+      corr_before = 0;
       anchored = 0;
 
       // Pairs at each value in turn, from LOCKED at PHASE_OFFSET 0 to the tail of the last step
@@ -5223,6 +5237,7 @@ module fortepiano_tb;
             end
           end
           residual_before = entry.fields[F_RESIDUAL];
+          corr_phase = entry.fields[F_CORR_PHASE];
           count++;
 
           // The pairs that finish while the next value is on its way still count for this one
@@ -5247,14 +5262,29 @@ module fortepiano_tb;
         else if (n > 0)
           note($sformatf("at PHASE_OFFSET %0d RESIDUAL stayed within +-%0d over %0d pairs from pair %0d, up to %0d at pair %0d, with third 1 ambiguous in %0d of them",
                          value, CAPTURE_BOUND_Q8, checked, settle_from, worst, worst_pair, ambiguous));
+
+        // Step taken up by CORR_PHASE
+        if (n > 0) begin
+          expected_move = value_before - value;
+          move = signed_word(corr_phase - corr_before);
+          note($sformatf("PHASE_OFFSET %0d to %0d: CORR_PHASE moved by %0d (from %0d to %0d) by pair %0d, expected %0d, off by %0d of +-%0d",
+                         value_before, value, move, signed_word(corr_before), signed_word(corr_phase), count - 1 - base,
+                         expected_move, move - expected_move, HELD_CANCEL_UNITS));
+          if (move - expected_move > HELD_CANCEL_UNITS || expected_move - move > HELD_CANCEL_UNITS)
+            case_fault($sformatf("at PHASE_OFFSET %0d CORR_PHASE moved by %0d by pair %0d, not %0d within +-%0d, so the step from %0d was not taken up",
+                                 value, move, count - 1 - base, expected_move, HELD_CANCEL_UNITS, value_before));
+        end
+        corr_before = corr_phase;
+
         if (n < HELD_STEPS) begin
           base = step_pair_base;
+          value_before = value;
           value = held_offset(n);
         end
       end
     end
-    case_verdict(what, $sformatf("RESIDUAL stays within +-%0d from pair %0d after every step, with pairs held at the pairing before each",
-                                 CAPTURE_BOUND_Q8, settle_from));
+    case_verdict(what, $sformatf("RESIDUAL stays within +-%0d from pair %0d after every step and CORR_PHASE takes up the step within +-%0d, with pairs held at the pairing before each",
+                                 CAPTURE_BOUND_Q8, settle_from, HELD_CANCEL_UNITS));
   endtask
 
   // The 2-point grating at 8 lags again, now white for a third of its period, after a core reset
