@@ -862,11 +862,12 @@ gradient points, the loop filter's expected residual, INC_MIN, the laser
 group's clocked reset, the laser flops' own clock subtree and the laser
 skew measured late against early, at both levels. Rows N1 to N8 are the
 faults that led to the release, rows N9 to N13 the faults that the review
-of the changes found in them, and rows N14 to N17 the faults of the loop
-found after the first release run of 2.3. The bench runs
-named below are in both design descriptions unless a level is given, and
-run ``release-2.3b`` is the release run
-(``runs/2026-12-27-release-2.3b.rst``).
+of the changes found in them, rows N14 to N17 the faults of the loop
+found after the first release run of 2.3, and rows N18 and N19 those found
+in the layouts of run ``release-2.3b``. The bench runs named below are in
+both design descriptions unless a level is given, and run
+``release-2.3c`` is the release run
+(``runs/2026-12-27-release-2.3c.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1048,3 +1049,30 @@ run ``release-2.3b`` is the release run
        residual).
      - The bench's false_pair_grating and false_pair_grating_open tests,
        and the unit bench's scripted pairs.
+   * - N18
+     - Static strokes whose third 1 is held at the pairing at some
+       sample-grid phases (strokes H at 16 lags, I at 8) end the track of
+       accepts at every hold, so the anchor is never trusted. A
+       PHASE_OFFSET step inside the range on which third 1 then reads
+       ambiguous is never carried, and the lines stay apart (11.5 pixels
+       at 16 lags).
+     - serious
+     - A pair whose ambiguous third 1 peaks within half a point of the
+       expected residual keeps the track, as a carried pair does
+       (:doc:`spec`, section on the expected residual).
+     - The bench's held_pairing_step test at both levels, and the loop
+       filter's unit bench (steps 28 to 36 of its script).
+   * - N19
+     - A hold at the pairing that comes right after an accept beyond 64
+       keeps RESIDUAL at that accept and leaves the rest of the expected
+       residual uncorrected. Lasting past the settling pair, it reads
+       RESIDUAL above 64 while the lines pair within a quarter point
+       (strokes seed 44 of the random sweep at 8 lags held -100 in pairs 7
+       to 11).
+     - serious
+     - While RESIDUAL reads beyond +-64, an ambiguous third 1 carries the
+       expected residual from a trusted, confirmed anchor at the pairing
+       too (:doc:`spec`, section on the expected residual).
+     - The loop filter's unit bench (step 36 of its script) and the
+       random_strokes case of seed 44. No chip bench test in the sign-off's
+       runs plays a hold that begins after the settling pair.
