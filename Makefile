@@ -114,14 +114,14 @@ ECO_LOG     := $(ORFS_WORK)/logs/ihp-sg13g2/fortepiano/eco/7_1_eco_hold.log
 
 .PHONY: eco
 eco: $(KEYS)/eco_hold.done
-	@grep -E '^(Hold ECO|Slack by corner|Parasitics of)|^  (slow|typ|fast) ' $(ECO_LOG)
+	@grep -E '^(Hold ECO|Scan enable ECO|Slack by corner|Parasitics of)|^  (slow|typ|fast) ' $(ECO_LOG)
 
 $(eval $(call key,eco_hold,6_report,flow/eco_hold.tcl flow/corner_rc.tcl flow/reset_nets.tcl))
 $(KEYS)/eco_hold.done: $(KEYS)/eco_hold.key $(KEYS)/6_report.done
 	rm -f $(ECO_RESULTS)/6_final.*
 	+$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_1_eco_hold \
 	  ROUTED_RESULTS=$(RESULTS) > /dev/null
-	@grep -E '^(Hold ECO|Parasitics of)' $(ECO_LOG)
+	@grep -E '^(Hold ECO|Scan enable ECO|Parasitics of)' $(ECO_LOG)
 	@touch $@
 
 $(eval $(call key,eco_gds,eco_hold,flow/config.mk))

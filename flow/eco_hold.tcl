@@ -145,6 +145,57 @@ if {[dict size $misses] > 0} {
   puts "Hold ECO: [dict size $misses] ends still under $hold_margin ns after the last round"
 }
 
+# Scan enable slew
+# The reduction flops move beside their SRAMs after the tree
+# (flow/reduction_leaves.tcl), away from the scan enable leaf that was placed
+# at the middle of its loads, and that sg13g2_buf_1 then drives a long wire.
+# At 16 lags nine enable pins ended up to 0.10 ns over the cells' limit of
+# 2.507 ns at the slow corner. Each scan enable buffer whose net reaches
+# enable_slew is swapped for the next size up, and its new footprint is
+# legalised with the other new cells. The slews are read with scan_en's
+# case analysis lifted, since the timer here does not carry a slew along a
+# constant net and the sign-off does. It also read these pins about 4%
+# above the timer here, hence the margin.
+set enable_slew 2.0
+set enable_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [$iterm getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+unset_case_analysis [get_ports scan_en]
+for {set round 1} {$round <= 2} {incr round} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_buffer_* [$inst getName]]} continue
+    set slew [net_slew [[$inst findITerm X] getNet]]
+    if {$slew < $enable_slew} continue
+    set size [lsearch $enable_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $enable_sizes] - 1} {
+      puts "Scan enable ECO: [$inst getName] reaches $slew ns at its largest size"
+      continue
+    }
+    set cell [lindex $enable_sizes [expr {$size + 1}]]
+    puts [format "  %-60s %7.3f ns  %s to %s" [$inst getName] $slew [[$inst getMaster] getName] $cell]
+    unset_dont_touch [get_cells [$inst getName]]
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */$cell]
+    set_dont_touch [get_cells [$inst getName]]
+    if {[$inst getName] ni $inserted} { lappend inserted [$inst getName] }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched_nets [$net getName] }
+    }
+    incr resized
+  }
+  puts "Scan enable ECO round $round: $resized buffers at $enable_slew ns or more resized"
+  if {$resized == 0} break
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # Antenna diodes at the SRAM inputs
 # The SRAM views give a few inputs (A_ADDR[2], [3] and [8] and their BIST
 # twins) their gate area on Metal3 alone. The router's antenna check then
@@ -326,7 +377,7 @@ if {[llength $inserted] > 0} {
 }
 global_connect
 
-puts "Hold ECO: [llength $inserted] cells of $eco_cell inserted"
+puts "Hold ECO: [llength $padded_pins] cells of $eco_cell inserted"
 
 # Extraction of the changed layout, and its timing at each corner
 define_process_corner -ext_model_index 0 X
@@ -334,6 +385,15 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
 read_corner_parasitics final
 report_slack "after the ECO" $corners
+unset_case_analysis [get_ports scan_en]
+set worst 0.0
+foreach inst [$block getInsts] {
+  if {![string match scan_enable_buffer_* [$inst getName]]} continue
+  set slew [net_slew [[$inst findITerm X] getNet]]
+  if {$slew > $worst} { set worst $slew }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "Scan enable ECO: worst slew on the tree's nets after the ECO %.3f ns" $worst]
 report_reset_networks "after the ECO" $corners
 foreach name [lsort -unique $padded_pins] {
   puts [format "  %-60s hold %7.3f  setup %7.3f" $name \
