@@ -34,17 +34,17 @@ fortepiano_eco1,timed_endpoints,26719
 fortepiano_eco1,wire_length_um,1.88241e+06
 fortepiano_lags16,bench_latency_cycles,11
 fortepiano_lags16,bench_sample_rate_msps,60.002
-fortepiano_lags16,cell_area_um2,911487
+fortepiano_lags16,cell_area_um2,910384
 fortepiano_lags16,core_area_um2,2.89323e+06
 fortepiano_lags16,die_area_um2,5.85344e+06
-fortepiano_lags16,excepted_endpoints,8227
+fortepiano_lags16,excepted_endpoints,8223
 fortepiano_lags16,exceptions,16
-fortepiano_lags16,hold_slack_ns,0.091949
+fortepiano_lags16,hold_slack_ns,0.098014
 fortepiano_lags16,max_delays_ns,64.999
 fortepiano_lags16,multicycles,1
 fortepiano_lags16,period_ns,8.333
-fortepiano_lags16,power_mw,40.7937
-fortepiano_lags16,setup_slack_ns,0.143029
-fortepiano_lags16,synth_cells,55623
-fortepiano_lags16,timed_endpoints,32817
-fortepiano_lags16,wire_length_um,2.79947e+06
+fortepiano_lags16,power_mw,40.7047
+fortepiano_lags16,setup_slack_ns,0.155765
+fortepiano_lags16,synth_cells,55544
+fortepiano_lags16,timed_endpoints,32815
+fortepiano_lags16,wire_length_um,2.73608e+06
