@@ -54,7 +54,7 @@ with the run's name in the first line of each file, and with
 derivative (`Rebuilding the views`_). ``NOTES_TABLES`` names some of them
 (bond_list, board_timing, laser_skew, power). They are never edited by
 hand, because the next run of the command overwrites them. All of them
-come from the release run release-2.3b, and the README gives the
+come from the release run release-2.3c, and the README gives the
 sign-off's verdict for each release.
 
 Package and bond list
@@ -182,8 +182,8 @@ root is common to las_clk and the data and its credit counts for every pin.
 A bound on the laser skew must not be taken from the Liberty views.
 A view has no common clock path, so it leaves out the credit in the
 tables above and overstates the skew by that much. The views built on the
-layouts of run release-2.3b gave 1.045 ns at the slow corner of the main
-product and 1.004 ns in the derivative.
+layouts of run release-2.3c gave 1.044 ns at the slow corner of the main
+product and 0.973 ns in the derivative.
 
 The laser driver samples las_data and las_valid on the rising edge of
 las_clk, and the chip launches them on the falling edge. las_clk stops low
@@ -540,7 +540,7 @@ leaves on las_data[i] while test_mode is 1. The stitch report
 (``scan_chains.rpt`` among the flow's reports) gives each chain's length.
 The stitcher shares the clk_core flops out over chains 2 to 11 in ten
 groups of equal count, and the derivative's added flops are all in
-clk_core. The stitch reports of run ``release-2.3b`` gave these lengths:
+clk_core. The stitch reports of run ``release-2.3c`` gave these lengths:
 
 .. list-table::
    :header-rows: 1

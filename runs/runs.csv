@@ -82,3 +82,8 @@ release-2.3b,558987f,"final GDS of both levels (layouts of 1d25e9b); sign-off, o
 sweep34a,3bac9c1,"bench random_strokes, 240 runs at turn 0",,,,,,,"first mends of the loop: 100 stroke and 30 texture seeds at CTRL 0x0143 and 40 stroke seeds at 0x0103 at 8 lags, 50 stroke and 20 texture seeds at 16 lags, all within +-64 from the settling pair (worst 46 and 48); seed 44 showed RESIDUAL held at -100 through an ambiguous hold at the pairing (runs/2026-12-27-loop-2.3b.rst)"
 sweep34b,71fe967,"bench random_strokes, 146 runs at turn 0, 8 lags, stopped",,,,,,,"final loop RTL: 100 stroke and 30 texture seeds at 0x0143 and 16 at 0x0103, all passed; stopped to free the machine for the release run"
 ant23b,1d25e9b,"sign-off --only antenna, both levels",,,,,0,,"the hold ECO's diodes at the SRAM inputs with their gate on Metal3 (3 at 8 lags, 4 at 16) clear the antenna item that failed in rel23b-b; a first form over every SRAM input placed 190 and 178 diodes and was not kept"
+l38-0,67e81cb,"final GDS of both levels; sign-off started, stopped",,,,,,590832,"first track rule (a hold where the anchor expects it keeps the track): 590,832 um2 of cells at 8 lags, start 52.9%; stopped for the second rule (a hold at the pairing carried while RESIDUAL reads beyond +-64)"
+sweep38,5adb8e3,"bench random_strokes, 120 runs at turn 0",,,,,,,"both track rules: 60 stroke and 20 texture seeds at 8 lags, 30 and 10 at 16, CTRL 0x0143, all within +-64 from the settling pair (worst 46 and 48); seed 44 now carries -64, -64 and -58 where it held -100 (runs/2026-12-27-loop-2.3c.rst)"
+l38-a,5adb8e3,"final GDS of both levels; sign-off at b88bac5, stopped",,,,,,590832,"8 lags passed every group it reached; 16 lags failed electrical on nine scan enable pins (any_one[9] SCE 2.607 ns against 2.507) behind one sg13g2_buf_1 leaf; both stopped for the hold ECO's scan enable sizing"
+release-2.3c,ef37fa9,"final GDS of both levels (layouts of 722ad8a); sign-off, own checks, proofs; hand-off views",0.187,0,0.096,,0,701077,"SIGNOFF OPEN at both levels (top_layer alone) in the sign-off at ef37fa9, own checks and proofs passed; the first full sign-off at 722ad8a had failed record at 16 lags (excepted_endpoints 8,223 against 8,227, wire length 2.736 against 2.800 m); 8 lags 41,650 cells, core 19.993 mW, routed 57.33%, clock_skew 0.537 ns; 16 lags setup +0.156 ns, hold +0.098 ns, core 21.038 mW"
+rec23c-16,722ad8a,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 16 lags",0.156,0,0.098,,0,910384,"renewed the 16-lag rows of runs/signoff.csv from release-2.3c's layout after its record item failed on excepted_endpoints (8,223 against 8,227) and wire length (2.736 against 2.800 m)"

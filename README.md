@@ -20,16 +20,16 @@ the bench and the model; pins, package, SRAMs, clocks, modes, board
 budgets and registers are the same ([doc/spec.rst](doc/spec.rst),
 "Products").
 
-![Routed chip, release 2.3 at 8 lags, run release-2.3b](runs/fortepiano_routed.png)
+![Routed chip, release 2.3 at 8 lags, run release-2.3c](runs/fortepiano_routed.png)
 
 Release 2.3 mends the pairing loop on ordinary and periodic content, the
 lock at the low end of the mirror band and the laser group's reset, and
 measures the laser data-to-clock skew with the sign-off's on-chip
 variation (next section). Both levels were rebuilt on their frozen
 outlines and signed off together.
-Neither is **signed off**: both levels end at SIGNOFF OPEN, with only the top-layer row of signoff/pending open, which the own check stands in for (see "What is closed and what is open"). That is the sign-off run again at commit 558987f on the layouts of commit 1d25e9b, after its first full sign-off had failed the record item at both levels (excepted_endpoints, which the RTL moved by 1%) and the RTL check at 16 lags, and runs/signoff.csv had been renewed from the same layouts.
+Neither is **signed off**: both levels end at SIGNOFF OPEN, with only the top-layer row of signoff/pending open, which the own check stands in for (see "What is closed and what is open"). That is the sign-off at commit ef37fa9 on the layouts of commit 722ad8a, after the derivative's first full sign-off at 722ad8a had failed its record item (excepted_endpoints and wire length, which the RTL and the ECO moved) and its rows of runs/signoff.csv had been renewed from the same layout.
 
-The figures below come from run `release-2.3b`: `make signoff-level` for each level, at NUM_CORES=7, from clean clones of commit 1d25e9b, and again at commit 558987f on the same layouts ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
+The figures below come from run `release-2.3c`: `make signoff-level` for each level, at NUM_CORES=7, from clean clones, whose layouts were built at commit 722ad8a, and again at commit ef37fa9 on the same layouts ([runs/2026-12-27-release-2.3c.rst](runs/2026-12-27-release-2.3c.rst)).
 
 ## What changed from release 2.2
 
@@ -48,15 +48,20 @@ The figures below come from run `release-2.3b`: `make signoff-level` for each le
   after each pair start ([doc/spec.rst](doc/spec.rst), "Expected
   residual"). A pair whose expected lag lies more than a quarter point
   beyond the window accepts and holds no third (000 in both status
-  fields), once seven thirds 1 running have trusted the anchor, so a step
-  beyond the capture range reads as a loss whatever side lobes the content
-  has. A third 1 that reads ambiguous away from the pairing hands the
-  phase filter the expected residual, from a trusted anchor that its last
-  accept confirmed (within half a point of what the anchor before it
-  expected), and a carry once started goes on while third 1 stays
-  ambiguous. A false hold therefore no longer freezes a step on unchanging
-  content, also from the first pair after a PHASE_OFFSET step, and one
-  pair whose two lines differ is never carried on as a step.
+  fields), once seven thirds 1 on one track have trusted the anchor, so a
+  step beyond the capture range reads as a loss whatever side lobes the
+  content has. A pair whose ambiguous third 1 peaks within half a point of
+  the expected residual (a hold at the pairing, say) keeps the track, as a
+  carried pair does, so content that is held at the pairing at some
+  sample-grid phases keeps its anchor trusted. A third 1 that reads
+  ambiguous away from the pairing, or at it while RESIDUAL still reads
+  beyond +-64, hands the phase filter the expected residual, from a
+  trusted anchor that its last accept confirmed (within half a point of
+  what the anchor before it expected), and a carry once started goes on
+  while third 1 stays ambiguous. A false hold therefore no longer freezes
+  a step on unchanging content, also from the first pair after a
+  PHASE_OFFSET step or on content held at the pairing now and then, and
+  one pair whose two lines differ is never carried on as a step.
 * A third whose sums alternate about the peak (its neighbours summing to
   less than -1.46 of it) reads ambiguous at AMBIGUITY 1 to 7. The loop
   filter's divider finds it in a third division of seven steps. A 2-point
@@ -80,11 +85,11 @@ The figures below come from run `release-2.3b`: `make signoff-level` for each le
   are withdrawn. On 2.2's layouts it read 0.959 ns at 8 lags and 1.024 ns
   at 16 at the slow corner. The toggle flop and the 25 pad flops now hang
   under a subtree of their own (flow/laser_leaves.tcl), and 2.3 reads
-  0.829 ns at 8 lags and 0.763 ns at 16 in run `release-2.3b`
+  0.862 ns at 8 lags and 0.761 ns at 16 in run `release-2.3c`
   ([runs/2026-12-27-laser-skew.rst](runs/2026-12-27-laser-skew.rst)).
 * The crossing entry of the soft resets names control bits 51 and 50
   alone, where it took every control bit as a reset.
-* The bench has fifteen tests more at 8 lags and sixteen at 16. Eight
+* The bench has sixteen tests more at 8 lags and seventeen at 16. Eight
   play the specification's promises on stroke content, the loss outside
   the range, gratings at a fraction of a point, the lock at both band ends
   and flat lines, and all failed on release 2.2's RTL. Three play the
@@ -95,7 +100,10 @@ The figures below come from run `release-2.3b`: `make signoff-level` for each le
   strokes at the recommended code, a 2-point grating after a core reset and
   one false pair before a grating, with the loop closed and open, and all
   failed on the RTL of run `release-2.3`
-  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)). They
+  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)). One,
+  held_pairing_step, steps strokes that are held at the pairing now and
+  then, and failed on the RTL of run `release-2.3b`
+  ([runs/2026-12-27-loop-2.3c.rst](runs/2026-12-27-loop-2.3c.rst)). They
   follow older tests in the same twelve runs, since the sign-off's design
   check allows no more. The bench's random_strokes test, outside those
   runs, steps seeded random stroke and texture lines inside the range. The
@@ -119,11 +127,20 @@ The figures below come from run `release-2.3b`: `make signoff-level` for each le
   half the kit's ratio: the sign-off's antenna check counts such a gate
   from Metal2 on and failed one at 16 lags, which the router's own check
   passed (3 diodes at 8 lags, 4 at 16).
+* The hold ECO also sizes up each scan enable buffer whose net reaches
+  2.0 ns of slew at the slow corner, read with scan_en's case analysis
+  lifted. At 16 lags one sg13g2_buf_1 leaf drove the reduction flops
+  beside SRAMs 8 and 9, which move there after the tree, and loop filter
+  flops far from them, and the sign-off's slew item failed nine enable
+  pins at up to 2.607 ns against 2.507 on the first layout of run
+  `release-2.3c`; it is now sg13g2_buf_2
+  ([runs/2026-12-27-release-2.3c.rst](runs/2026-12-27-release-2.3c.rst)).
 * CI has 18 steps, with the laser reset's structural check and its bad
   case new. From a clean clone of commit 3d8adb6 with an empty HOME and
   only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, beside the first
-  release run of 2.3: 18 passed, 0 failed, in 52 min 15 s. CI was not run
-  here on the commits of release 2.3b; the landing runs it.
+  release run of 2.3: 18 passed, 0 failed, in 52 min 15 s. At the
+  landing of commit 5b14a7e (release 2.3b) CI passed in 2,579 s. CI was
+  not run here on the commits of run `release-2.3c`; the landing runs it.
 
 ## Release 2.2: what changed from release 2.1
 
@@ -305,45 +322,46 @@ the routed one before the ECO's delay cells.
 ## Targets
 
 Release 2.3 at 8 lags (level `fortepiano`). The sign-off's figures are its
-own, from run `release-2.3b` (commit 1d25e9b); the own checks' figures
+own, from run `release-2.3c` (commit 722ad8a); the own checks' figures
 come from `make layout-checks` and the reduction ends' from `make
-reduction-paths` in the same run. The figures of run `release-2.3` (commit
-3d8adb6, before the loop's last mends) are given where they moved.
+reduction-paths` in the same run. The figures of run `release-2.3b` (commit
+1d25e9b, before the last mends of the anchor's track) are given where
+they moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core power on the workload | at most 21.4 mW | 20.143 mW in the core, 39.808 mW with the pads (`release-2.3`: 19.938) | sign-off power, goal core_power_mw |
+| Core power on the workload | at most 21.4 mW | 19.993 mW in the core, 39.659 mW with the pads (`release-2.3b`: 20.143) | sign-off power, goal core_power_mw |
 | Sample rate | at least 60 Msample/s | 60.002 | sign-off bench |
 | Strobe to pad flop | at most 11 cycles | 11 | sign-off bench |
-| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs (30 tests) on the RTL, 24 of 24 on the two netlists, each from four starts | sign-off bench, gatesim |
-| Pairing loop on stroke, text and texture content, loss beyond the range, gratings at a fraction of a point and after a core reset, a step held from its first pair, one false pair before a grating, lock at both band ends | as specified | every case passes at both LAGS from two mirror phases; the first group failed on 2.2's RTL, the second on `release-2.3`'s | sign-off bench (seven runs) |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs (31 tests) on the RTL, 24 of 24 on the two netlists, each from four starts | sign-off bench, gatesim |
+| Pairing loop on stroke, text and texture content, loss beyond the range, gratings at a fraction of a point and after a core reset, a step held from its first pair, one false pair before a grating, steps on content held at the pairing now and then, lock at both band ends | as specified | every case passes at both LAGS from two mirror phases; the first group failed on 2.2's RTL, the second on `release-2.3`'s, the last on `release-2.3b`'s | sign-off bench (seven runs) |
 | Loop filter's peak pick, expected residual, carry and PI filters at 8, 16 and 24 lags | as specified | 2,400 of 2,400 random and scripted pairs against the rules | own unit bench (`make unit-benches`) |
 | Coverage | 90% lines and branches | 99.36% lines, 98.92% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 (survivors 26, 93 and 115; 93 and 115 proved equal, 26 not caught, see the weaknesses) | sign-off mutants |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.122 ns, func at the slow corner (`release-2.3`: +0.170) | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.090 ns, fast corner (`release-2.3`: +0.100) | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0, every corner and mode | +0.100 ns with the fill, +0.108 without (func, slow) | own check (`make fill-timing`) |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.187 ns, func at the slow corner (`release-2.3b`: +0.122) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.096 ns, fast corner (`release-2.3b`: +0.090) | sign-off slack |
+| Timing with the metal fill extracted | slack >= 0, every corner and mode | +0.167 ns with the fill, +0.175 without (func, slow) | own check (`make fill-timing`) |
 | Router violations, antennas | none | 0 and 0 | sign-off routing, antenna |
-| Equivalence, RTL check, LVS | pass | pass, pass (513 of 16,583 points on random cycles), pass | sign-off equiv, rtl, lvs |
+| Equivalence, RTL check, LVS | pass | pass, pass (434 of 16,490 points on random cycles), pass | sign-off equiv, rtl, lvs |
 | Clock gates of the power groups | each group loads only with its gate open | 16 gates proved on the chip and on 7 units; 3 bad cases end at their recorded frames | `make gating-proof`, `make gating-units`, `make gating-proof-bad-case` |
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
-| Static IR drop | at most 3% per rail | 0.24% (2.9 mV) | sign-off ir |
+| Static IR drop | at most 3% per rail | 0.25% (3.0 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
-| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.135 ns at the slow corner, 7,565 pins | own check |
-| Laser data-to-clock skew at the pads, late against early | at most 1.0 ns, both corners | 0.829 ns slow, 0.491 ns fast (common clock credit 0.294 and 0.128 ns) | own check |
+| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.143 ns at the slow corner, 7,571 pins | own check |
+| Laser data-to-clock skew at the pads, late against early | at most 1.0 ns, both corners | 0.862 ns slow, 0.461 ns fast (common clock credit 0.261 and 0.120 ns) | own check |
 | Laser group's reset | asserts and releases on clk_core edges | rst_n reaches the 26 laser flops only through clk_core flops | own check (`make check-laser-reset`) |
-| Board timing with pads and loads | every budget met, both corners | 125 of 125 at each corner; laser setup margin 0.226 ns | own check |
+| Board timing with pads and loads | every budget met, both corners | 125 of 125 at each corner; laser setup margin 0.311 ns | own check |
 | mbist reduction ends (design review P5) | on their SRAM's clock leaf, off every clock gate, setup met | 20 of 20 | own record (`make reduction-paths`) |
 | Scan shift through every chain | every chain | 4,963 flops in 12 chains | own check |
 | Four-state reset | no control output unknown | 27 outputs known | own check |
 | TopMetal2 spacing, bond list, floorplan | rule kept, pinout matched, settings held | pass, 68 leads matched, pass | own checks |
 | Die | 5,331,200 um2 (locked) | 1,960 x 2,720 um, 5,331,200 um2 | sign-off goals |
-| Utilization | 52% at the start, within a point; routed within 6 points above | 52.89% at the start, 57.29% routed (`release-2.3`: 57.48%) | own checks |
-| Cells (estimate) | about 32,000 | 41,567 synthesized at LAGS = 8 (`release-2.3`: 41,643) | sign-off size |
+| Utilization | 52% at the start, within a point; routed within 6 points above | 52.94% at the start, 57.33% routed (`release-2.3b`: 57.29%) | own checks |
+| Cells (estimate) | about 32,000 | 41,650 synthesized at LAGS = 8 (`release-2.3b`: 41,567) | sign-off size |
 
 ## The derivative fortepiano_lags16
 
-![Routed derivative fortepiano_lags16, release 2.3, run release-2.3b](runs/fortepiano_lags16_routed.png)
+![Routed derivative fortepiano_lags16, release 2.3, run release-2.3c](runs/fortepiano_lags16_routed.png)
 
 The derivative is signed off as a level of its own
 (`signoff/fortepiano_lags16.toml`, with its locked limits and a cell ceiling
@@ -354,35 +372,36 @@ placement keeps the lag array in the north band and the top of the
 channel ([runs/2026-12-26-lags16-layout.rst](runs/2026-12-26-lags16-layout.rst)).
 There is no power target for the derivative, and its power is recorded.
 
-The figures below come from the release run `release-2.3b` (commit
-1d25e9b), which built and signed off both levels
-([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
-Run `rel23-a` (commit 5878e86), the last run of 2.3 before the loop's last
-mends whose 16-lag sign-off finished, is given where it moved.
+The figures below come from the release run `release-2.3c` (layouts of
+commit 722ad8a), which built and signed off both levels
+([runs/2026-12-27-release-2.3c.rst](runs/2026-12-27-release-2.3c.rst)).
+Run `release-2.3b` (commit 1d25e9b) is given where it moved.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Capture range | -7.25 to +6.25 points (LAGS = 16) | both ends stepped to inside and outside, every lag 1 to 14 an accepted peak, settling from pair 23 at LOOP_GAINS = 0x01BB, on smooth and stroke content | sign-off bench, gatesim |
-| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs (31 tests) on the RTL, 24 of 24 on the two netlists, each from four starts | sign-off bench, gatesim |
+| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 runs (32 tests) on the RTL, 24 of 24 on the two netlists, each from four starts | sign-off bench, gatesim |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.36% lines, 98.92% branches; 29 of 30, 18 of 20 (survivors 27, 93 and 115, as at 8 lags) | sign-off coverage, mutants |
-| Cells | at most 108,400 (locked) | 55,623 synthesized (`rel23-a`: 55,548) | sign-off size |
+| Cells | at most 108,400 (locked) | 55,544 synthesized (`release-2.3b`: 55,623) | sign-off size |
 | Die | 5,853,440 um2 (goal) | 2,152 x 2,720 um | sign-off goals |
-| Utilization | 52% at the start, within a point; routed within 6 points above | 52.16% at the start, 56.97% routed (`rel23-a`: 56.96%) | own checks |
-| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.143 ns (`rel23-a`: +0.158) | sign-off slack |
-| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.092 ns (`rel23-a`: +0.083) | sign-off slack |
-| Timing with the metal fill extracted | slack >= 0 | +0.124 ns with the fill, +0.129 without (func, slow) | own check |
-| Core power on the workload | recorded, no target | 21.132 mW in the core, 40.794 mW with the pads (`rel23-a`: 21.003) | sign-off power |
-| Static IR drop | at most 3% per rail | 0.27% (3.2 mV) | sign-off ir |
-| DRC, LVS, equivalence, RTL check | pass | pass, pass, pass, pass (456 of 19,946 points on random cycles; it failed once under flattened array names, see the weaknesses) | sign-off drc, lvs, equiv, rtl |
-| Own checks: scan (12 chains), four-state reset, laser skew, laser reset, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass: 6,115 flops in 12 chains; laser skew 0.763 ns slow and 0.506 ns fast; 125 of 125 at each corner, laser setup margin 0.201 ns; clock-path slew 0.146 ns, 9,385 pins | `make layout-checks LEVEL=fortepiano_lags16` |
+| Utilization | 52% at the start, within a point; routed within 6 points above | 52.11% at the start, 56.93% routed (`release-2.3b`: 56.97%) | own checks |
+| Setup, func and shift, three corners, 5% OCV | slack >= 0 | +0.156 ns (`release-2.3b`: +0.143) | sign-off slack |
+| Hold, func and shift, three corners, 5% OCV | slack >= 0 | +0.098 ns (`release-2.3b`: +0.092) | sign-off slack |
+| Timing with the metal fill extracted | slack >= 0 | +0.133 ns with the fill, +0.139 without (func, slow) | own check |
+| Core power on the workload | recorded, no target | 21.038 mW in the core, 40.705 mW with the pads (`release-2.3b`: 21.132) | sign-off power |
+| Static IR drop | at most 3% per rail | 0.26% (3.1 mV) | sign-off ir |
+| DRC, LVS, equivalence, RTL check | pass | pass, pass, pass, pass (597 of 20,118 points on random cycles) | sign-off drc, lvs, equiv, rtl |
+| Own checks: scan (12 chains), four-state reset, laser skew, laser reset, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass: 6,115 flops in 12 chains; laser skew 0.761 ns slow and 0.479 ns fast; 125 of 125 at each corner, laser setup margin 0.268 ns; clock-path slew 0.157 ns, 9,531 pins | `make layout-checks LEVEL=fortepiano_lags16` |
 | Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | 16 gates proved on the chip and on 7 units, 3 bad cases at their frames; 20 of 20; 2,400, 9 and 64 passed | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.3, main product (LAGS = 8) | 558987f (layout of 1d25e9b) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | `git checkout 558987f && make signoff` (both levels) |
-| 2.3, derivative fortepiano_lags16 (LAGS = 16) | 558987f (layout of 1d25e9b) | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | the same `make signoff` |
+| 2.3, main product (LAGS = 8) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | `git checkout ef37fa9 && make signoff` (both levels) |
+| 2.3, derivative fortepiano_lags16 (LAGS = 16) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | the same `make signoff` |
+| 2.3b, main product (LAGS = 8) | 558987f (layout of 1d25e9b) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | `git checkout 558987f && make signoff` (both levels) |
+| 2.3b, derivative fortepiano_lags16 (LAGS = 16) | 558987f (layout of 1d25e9b) | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | the same `make signoff` |
 | 2.2, main product (LAGS = 8) | f7870b5 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | `git checkout f7870b5 && make signoff` (both levels) |
 | 2.2, derivative fortepiano_lags16 (LAGS = 16) | f7870b5 | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.2` | the same `make signoff` |
 | 2.1, main product (LAGS = 8) | d7c5422 | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.1` | `git checkout d7c5422 && make signoff` (both levels) |
@@ -412,8 +431,8 @@ passes them unchanged.
 Closed: the specification, interface, design review and integration notes
 (doc/), the reference model, the RTL with the ambiguity rule of 2.1 and the
 eight-sample points, expected residual, carry from a confirmed anchor and
-alternation test of 2.3, the testbench with twelve runs of 30 tests at 8
-lags and 31 at 16 and the unit benches, the ratio table from which
+alternation test of 2.3, the testbench with twelve runs of 31 tests at 8
+lags and 32 at 16 and the unit benches, the ratio table from which
 the AMBIGUITY codes were chosen, the coverage and mutant bars, constraints
 for both modes, the floorplan on the frozen pinout and outline, scan with
 twelve chains, the clock gates of the power groups with their proof on the
@@ -427,7 +446,7 @@ equivalence, the RTL check, LVS, DRC, power under its target and IR drop,
 the board timing, laser skew measured late against early, bond list and
 TopMetal2 checks, and the hand-off views (`make handoff`). For the
 derivative fortepiano_lags16 the same holds on its own outline, with its
-bench figures taken from LAGS; it has no power target. In run `release-2.3b` every sign-off item but the top-layer row passed at both levels, with every own check, the gating proofs and their bad cases, the reduction paths and the unit benches ([runs/2026-12-27-release-2.3b.rst](runs/2026-12-27-release-2.3b.rst)).
+bench figures taken from LAGS; it has no power target. In run `release-2.3c` every sign-off item but the top-layer row passed at both levels in the sign-off at commit ef37fa9, with every own check, the gating proofs and their bad cases, the reduction paths and the unit benches ([runs/2026-12-27-release-2.3c.rst](runs/2026-12-27-release-2.3c.rst)).
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -440,19 +459,19 @@ Open, in [signoff/pending](signoff/pending):
   (scripts/check_top_layer.py) stands in for the item: no wire or via of a
   signal or clock net lies above Metal5 in the routed layout. It passes in
   runs `release-2.0b`, `release-lags16`, `int21`, `release-2.1`,
-  `l22-final`, `release-2.2`, `release-2.3` and `release-2.3b` (both
-  levels) and is seen to
+  `l22-final`, `release-2.2`, `release-2.3`, `release-2.3b` and
+  `release-2.3c` (both levels) and is seen to
   fail on its case in tests/cases/top_layer. The
   item was tried again with signoff 1.6d on every layout since 2.0 (runs
   `release-2.0`, `fill-fix-10`, `release-2.0b`, `lags16-2` and
   `release-lags16`, 2.1's in runs `int21` and `release-2.1`, and 2.2's in
   runs `l22-final` and `release-2.2`, and 2.3's in runs `rel23-a`,
-  `release-2.3` and `release-2.3b`), and
+  `release-2.3`, `release-2.3b` and `release-2.3c`), and
   it still counts the 52 bond-pad nets.
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
 
-No other item of either level is open, and no own check failed in run `release-2.3b`.
+No other item of either level is open, and no own check failed in run `release-2.3c`.
 
 Also open, and not limits of the specification:
 
@@ -465,9 +484,8 @@ Also open, and not limits of the specification:
   have held the lines a period apart.
 * The clock tree is not balanced again around the SRAM leaves that carry
   the reduction flops, so the sign-off's clock_skew_ns of clk_core is
-  0.958 ns at 8 lags and 0.894 ns at 16 in run `release-2.3b` (0.735 and
-  0.867 ns in runs `release-2.3` and `rel23-a`, 0.708 and 0.742 ns in
-  release 2.2). Trial
+  0.537 ns at 8 lags and 0.925 ns at 16 in run `release-2.3c` (0.958 and
+  0.894 ns in run `release-2.3b`, 0.708 and 0.742 ns in release 2.2). Trial
   `l22-d` balanced it (0.25 ns) at a cost of 151 and 187 hold cells, up to
   7,500 um2 and 0.065 ns of the 8-lag setup margin, and was not taken into
   the release ([runs/2026-12-26-layout-2.2.rst](runs/2026-12-26-layout-2.2.rst),
@@ -498,28 +516,29 @@ not fixed:
   track_trust test steps beyond the window after tracks of seven and of
   four to six accepts, and the review's case was worked through by hand.
 * The starting utilization of the 8-lag netlist on its frozen outline is
-  52.89%, and its routed layout 57.3% (run `release-2.3b`). The floorplan
+  52.94%, and its routed layout 57.3% (run `release-2.3c`). The floorplan
   stops a netlist whose 52% core would need a pad pitch two steps over the
   frozen 110 um; the 8-lag netlist of release 2.3 stood 423 um2 short of
-  that, and the last mends of the loop had to pay for themselves
-  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)). The
+  that, the mends of run `release-2.3b` had to pay for themselves
+  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)), and
+  the track rules of `release-2.3c` take 1,324 um2 of the rest. The
   floorplan check's bar on the routed layout was raised from 57% to 58% of
   the core for release 2.3; the 16-lag layout routes at 57.0%. More logic
   on the 8-lag outline needs an area cut.
-* The bench's twelve runs take about 150 s at 8 lags and 161 s at 16 in
-  the sign-off's simulator (run `release-2.3b`), against 48 s in 2.2 and
+* The bench's twelve runs take about 173 s at 8 lags and 166 s at 16 in
+  the sign-off's simulator (run `release-2.3c`), against 48 s in 2.2 and
   the sign-off's advice of 40 s, which lengthens the sign-off's netlist
   simulation and mutants and CI's bench step (CI's sign-off step took
   1,949 s and the derivative's bench 987 s at commit 3d8adb6).
-* At 8 lags the setup slack with the metal fill extracted is +0.100 ns
-  (+0.108 without fill, func at the slow corner, run `release-2.3b`), at
-  the flow's 0.10 ns margin and above 0; at 16 lags it is +0.124 ns.
+* The setup slack with the metal fill extracted is +0.167 ns at 8 lags
+  and +0.133 ns at 16 (func at the slow corner, run `release-2.3c`); in
+  run `release-2.3b` the 8-lag figure was +0.100 ns, at the flow's margin.
 * The two samples beyond each end of a window repeat the first two and
   last two, so points 0 and 329 weigh those samples twice.
 * INC_MIN and INC_MAX leave 0.12% and 0.14% beyond the band, which covers a
   clk_core up to 0.1% off 120 MHz; the specification gives no clock
   tolerance.
-* Mutants that survive in run `release-2.3b`, the same three at both
+* Mutants that survive in run `release-2.3c`, the same three at both
   levels. Mutant 26 (27 at 16 lags) holds bit 4 of the expected residual
   at 0 in the confirmation's difference, which moves the half-point window
   by 16 for some values. The project's simulator catches it in
@@ -630,18 +649,25 @@ not fixed:
   mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
   corner in run `release`, 0.016 ns in run lsk).
 
-* A third 1 that reads ambiguous at the pairing with no carry running is
-  held, and RESIDUAL keeps the last measured or carried value. In the
-  random sweep strokes seed 44 at 8 lags read ambiguous in pairs 7 to 11
-  with the expected residual inside +-64, and RESIDUAL showed -100 until
-  pair 12 measured -70. A hold that began after the settling pair on
-  content that stays ambiguous would show a RESIDUAL above 64 while the
-  lines pair within a quarter point; none of the 386 runs of the sweep did
-  ([runs/2026-12-27-loop-2.3b.rst](runs/2026-12-27-loop-2.3b.rst)).
+* A pair whose third 1 fails the peak rules ends the anchor's track, as a
+  pair outside the window does; the track_trust test's white line relies
+  on it to start a new track. Static content whose third 1 falls below
+  MIN_PEAK at some sample-grid phases, or a pair read outside near an end
+  of the range through pending CORR_NL updates, would therefore keep the
+  anchor untrusted as the holds at the pairing did before release-2.3c, and
+  a step on it that then reads ambiguous would be held. This comes from
+  reasoning; no bench content does so
+  ([runs/2026-12-27-loop-2.3c.rst](runs/2026-12-27-loop-2.3c.rst)).
+* The held_pairing_step test measures CORR_PHASE's move for each step from
+  its value just before that step, within half a point, so a leftover of
+  0.3 to 0.4 point passes that check (the RESIDUAL check catches it) and
+  leftovers of several steps can add up. At 8 lags only turn 0 of the test
+  fails on the RTL before the mend. Its count of holds at the pairing
+  reads the status alone, so a carried pair equal to the RESIDUAL before it
+  would count as a hold.
 * The random sweep runs every case at mirror turn 0, so it varies content
-  and step but not the sample grid's phase, and its runs on the final RTL
-  (146) cover 8 lags only; the 16-lag runs (70) are on the RTL of commit
-  3bac9c1, whose loop differs in the form of the alternation test.
+  and step but not the sample grid's phase. On the RTL of release-2.3c it
+  ran 120 cases at CTRL 0x0143 (80 at 8 lags, 40 at 16), none at 0x0103.
 * The antenna diodes of the hold ECO sum a net's Metal2 and Metal3 over
   the whole net, not the part that reaches the gate, so they err high (3
   diodes at 8 lags where the sign-off flagged none). Only the SRAM inputs
@@ -654,7 +680,7 @@ not fixed:
   passed alone (run `rtl16b`) and in the second full sign-off. The check
   does not read the design the same way every time; the project's own
   equivalence proof of the final netlist (tools/equivalence.tcl) passed in
-  both runs.
+  both runs. In run `release-2.3c` it passed at both levels.
 * The ambiguity rule sees an alias only for periods of 2 to LAGS/2 points.
   A grating of a longer period misaligned by one period shows one clean
   peak and can be accepted on its alias, as in 2.0: at LAGS/2 + 1 points
