@@ -163,5 +163,14 @@ Not run here
 ``signoff run --release`` was not run. The ratio table
 (runs/ratio_table.rst) and its figures in the specification and interface
 stay those of run ``release-2.3b``'s bench; the ambiguity rule did not
-change, but the loop's path through the bench runs did. CI was not run on
-these commits here; the landing runs it.
+change, but the loop's path through the bench runs did.
+
+CI (.ci/run) ran from a clean clone of commit 01be18e with an empty HOME
+and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set: 18 passed, 0
+failed, the sign-off step in 1,904 s and the derivative's in 783 s.
+
+The hold ECO's scan enable step repeats the loop over the tree's buffers for
+its final report and takes its 2.0 ns bound as a number rather than from
+the cells' Liberty limit. Neither was tidied, since any edit of
+flow/eco_hold.tcl changes the ECO stage's key and would rebuild both
+signed-off layouts.

@@ -139,8 +139,10 @@ The figures below come from run `release-2.3c`: `make signoff-level` for each le
   case new. From a clean clone of commit 3d8adb6 with an empty HOME and
   only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, beside the first
   release run of 2.3: 18 passed, 0 failed, in 52 min 15 s. At the
-  landing of commit 5b14a7e (release 2.3b) CI passed in 2,579 s. CI was
-  not run here on the commits of run `release-2.3c`; the landing runs it.
+  landing of commit 5b14a7e (release 2.3b) CI passed in 2,579 s. From a
+  clean clone of commit 01be18e (release 2.3c's documents) with an empty
+  HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set: 18 passed, 0
+  failed, in 2,963 s of steps.
 
 ## Release 2.2: what changed from release 2.1
 
