@@ -410,6 +410,37 @@ module fortepiano_tb;
   logic [23:0] image_line [LINE_PIXELS];
   string       image_name;
 
+  // Rows of the image. Lines are counted from 1 at the first line sent after show_rows, and a
+  // line whose count modulo row_period is in row_black goes out black. The rows end when
+  // another image is shown, since that renames it.
+  int          row_period;
+  int          row_black [$];
+  int          row_first_line;
+  string       row_image;
+
+  function automatic void show_rows(int period, int black [$]);
+    string list;
+    row_period = period;
+    row_black = black;
+    row_first_line = next_line_id;
+    list = "";
+    foreach (black[n])
+      list = {list, (n == 0) ? "" : ",", $sformatf("%0d", black[n])};
+    image_name = $sformatf("%s:rows:%0d:%s", image_name, period, list);
+    row_image = image_name;
+    note($sformatf("rows of %0d lines from line %0d, black where the line count modulo %0d is %s", period,
+                   next_line_id, period, list));
+  endfunction
+
+  function automatic int line_pattern(int line_id);
+    if (video_pattern != PATTERN_IMAGE || row_period == 0 || image_name != row_image)
+      return video_pattern;
+    foreach (row_black[n])
+      if ((line_id - row_first_line + 1) % row_period == row_black[n])
+        return PATTERN_BLACK;
+    return video_pattern;
+  endfunction
+
   function automatic logic [23:0] pixel_value(int pattern, int line_id, int x);
     logic [7:0] red;
     logic [7:0] green;
@@ -671,6 +702,7 @@ module fortepiano_tb;
 
   task automatic send_timed_line();
     int          line_id;
+    int          pattern;
     realtime     video_period;
     video_event_t start_event;
     video_event_t end_event;
@@ -678,11 +710,12 @@ module fortepiano_tb;
     line_id = next_line_id;
     next_line_id++;
     timed_line_id = line_id;
-    sent_patterns[line_id % HISTORY] = video_pattern;
-    sent_contents[line_id % HISTORY] = pattern_name(video_pattern);
+    pattern = line_pattern(line_id);
+    sent_patterns[line_id % HISTORY] = pattern;
+    sent_contents[line_id % HISTORY] = pattern_name(pattern);
     sent_points[line_id % HISTORY] = grating_points;
     for (int x = 0; x < LINE_PIXELS; x++)
-      sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
+      sent_lines[line_id % HISTORY][x] = pixel_value(pattern, line_id, x);
     // An exact line may start off the vid_clk grid, which one stretched low phase reaches
     if (timed_line_exact) begin
       while ($realtime + 3.5 * video_period < timed_line_time)
@@ -727,6 +760,7 @@ module fortepiano_tb;
     forever begin
       int      extra;
       int      line_id;
+      int      pattern;
       realtime now;
       realtime video_period;
       realtime hsync_launch;
@@ -833,11 +867,12 @@ module fortepiano_tb;
 
       line_id = next_line_id;
       next_line_id++;
-      sent_patterns[line_id % HISTORY] = video_pattern;
-      sent_contents[line_id % HISTORY] = pattern_name(video_pattern);
+      pattern = line_pattern(line_id);
+      sent_patterns[line_id % HISTORY] = pattern;
+      sent_contents[line_id % HISTORY] = pattern_name(pattern);
       sent_points[line_id % HISTORY] = grating_points;
       for (int x = 0; x < LINE_PIXELS; x++)
-        sent_lines[line_id % HISTORY][x] = pixel_value(video_pattern, line_id, x);
+        sent_lines[line_id % HISTORY][x] = pixel_value(pattern, line_id, x);
       if (plan.kind != LINE_FULL)
         note($sformatf("line %0d: %s of %0d pixels", line_id, plan.kind.name(), plan.count));
       if (pushed > 0) begin
