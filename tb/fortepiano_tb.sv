@@ -5322,6 +5322,160 @@ module fortepiano_tb;
                                  CAPTURE_BOUND_Q8, settle_from, HELD_CANCEL_UNITS));
   endtask
 
+  // Strokes H at 16 lags and I at 8 lags in rows of text, with lines 0 and 1 modulo 12 black,
+  // counted from the first line sent after LOCKED. Each black line takes one pair, which fails
+  // the peak rules in all three thirds, so two pairs in six have no residual and the other four
+  // accept. After 24 pairs PHASE_OFFSET steps inside the capture range at 18 kHz, to -573 at 8
+  // lags (+0.91 points) and 2196 at 16 (-3.49 points). Every pair before the step that takes
+  // a black line must read 000 in both fields, and there must be at least one. From the
+  // settling pair to ROWS_TAIL_PAIRS after it RESIDUAL must stay within CAPTURE_BOUND_Q8, a
+  // quarter point, under a pixel at the line centre, with third 1 accepted in some pair. By
+  // the last pair CORR_PHASE must have moved by minus the step within HELD_CANCEL_UNITS.
+  localparam string STROKES_ROWS = STROKES_HELD_PAIRING;
+  localparam int ROWS_PERIOD = 12;
+  localparam int ROWS_BLACK_PAIRS = 2;
+  localparam int ROWS_STEP = (LAGS == 16) ? 2196 : -573;
+  localparam int ROWS_TAIL_PAIRS = 12;
+
+  // The filter updates on four pairs in six, so the settling pairs of the capture range
+  // (doc/spec.rst, Capture range) stretch by 6/4, to pair 30 at 8 lags and 35 at 16. From the
+  // low end of the range the recurrence with two held pairs in six then leaves at most 19 of
+  // decay at those pairs, whichever pairs are black.
+  function automatic int rows_settling_pairs();
+    int counted;
+    counted = ROWS_PERIOD / 2 - ROWS_BLACK_PAIRS;
+    return (settling_pairs(LOOP_GAINS_FAST) * (ROWS_PERIOD / 2) + counted - 1) / counted;
+  endfunction
+
+  task automatic run_text_rows_step();
+    string         what;
+    status_entry_t entry;
+    int            settle_from;
+    int            last_pair;
+    int            base;
+    int            count;
+    int            last;
+    bit            stepped;
+    bit            black;
+    int            black_pairs;
+    int            black_failing;
+    string         black_seen;
+    int            residual;
+    int            checked;
+    int            outside;
+    int            first_outside;
+    int            worst;
+    int            worst_pair;
+    int            ambiguous;
+    int            accepted;
+    int            corr_before;
+    int            corr_phase;
+    int            move;
+    settle_from = rows_settling_pairs();
+    last_pair = settle_from + ROWS_TAIL_PAIRS;
+    what = $sformatf("strokes %s in rows of %0d lines with %0d black, at CTRL %04h, step %04h (%0.2f points, inside the capture range)",
+                     STROKES_ROWS, ROWS_PERIOD, ROWS_BLACK_PAIRS, CTRL_RECOMMENDED, 16'(ROWS_STEP),
+                     step_points(ROWS_STEP));
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_ROWS);
+      reset_case(what, CTRL_RECOMMENDED);
+      show_rows(ROWS_PERIOD, '{0, 1});
+
+      // Settled rows at PHASE_OFFSET 0, and the pairs that finish while the step is on its way
+      base = pairs_finished;
+      count = base + 1;
+      last = base + SETTLED_PAIRS;
+      stepped = 0;
+      black_pairs = 0;
+      black_failing = 0;
+      black_seen = "";
+      corr_before = 0;
+      while (count <= last) begin
+        pair_status(count, entry);
+        black = pair_touches(count, "black");
+        note($sformatf("PHASE_OFFSET 0, pair %0d: %s%s", count - base, status_text(entry),
+                       black ? ", black line" : ""));
+        if (black) begin
+          black_pairs++;
+          if (entry.fields[F_ACCEPTED] == 0 && entry.fields[F_AMBIGUOUS] == 0)
+            black_failing++;
+          else if (black_seen == "")
+            black_seen = $sformatf("pair %0d, %s", count - base, status_text(entry));
+        end
+        corr_before = entry.fields[F_CORR_PHASE];
+        count++;
+        if (count > last && !stepped) begin
+          step_phase_offset(ROWS_STEP);
+          stepped = 1;
+          last = step_pair_base;
+        end
+      end
+      if (black_failing == 0)
+        case_fault($sformatf("no pair before the step read accepted 000 ambiguous 000 on a black line (%0d black pairs of %0d)",
+                             black_pairs, step_pair_base - base));
+      else
+        note($sformatf("%0d of %0d pairs before the step took a black line, %0d of them read 000 in both fields",
+                       black_pairs, step_pair_base - base, black_failing));
+      if (black_seen != "")
+        case_fault($sformatf("a pair with a black line passed the peak rules in a third (%s)", black_seen));
+
+      // RESIDUAL settles and stays, with third 1 accepted again
+      checked = 0;
+      outside = 0;
+      first_outside = 0;
+      worst = 0;
+      worst_pair = 0;
+      ambiguous = 0;
+      accepted = 0;
+      corr_phase = corr_before;
+      for (int k = 1; k <= last_pair; k++) begin
+        pair_status(step_pair_base + k, entry);
+        residual = signed_word(entry.fields[F_RESIDUAL]);
+        black = pair_touches(step_pair_base + k, "black");
+        note($sformatf("PHASE_OFFSET %0d, pair %0d: %s%s", ROWS_STEP, k, status_text(entry),
+                       black ? ", black line" : ""));
+        corr_phase = entry.fields[F_CORR_PHASE];
+        if (k < settle_from)
+          continue;
+        checked++;
+        if (entry.fields[F_AMBIGUOUS][1])
+          ambiguous++;
+        if (entry.fields[F_ACCEPTED][1])
+          accepted++;
+        if (residual > worst || -residual > worst) begin
+          worst = (residual < 0) ? -residual : residual;
+          worst_pair = k;
+        end
+        if (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8) begin
+          if (outside == 0)
+            first_outside = k;
+          outside++;
+        end
+      end
+      if (outside > 0)
+        case_fault($sformatf("RESIDUAL beyond +-%0d in %0d of %0d pairs from pair %0d, first at pair %0d, up to %0d at pair %0d, with third 1 accepted in %0d and ambiguous in %0d of them",
+                             CAPTURE_BOUND_Q8, outside, checked, settle_from, first_outside, worst, worst_pair,
+                             accepted, ambiguous));
+      else
+        note($sformatf("RESIDUAL within +-%0d over %0d pairs from pair %0d, up to %0d at pair %0d, with third 1 accepted in %0d and ambiguous in %0d of them",
+                       CAPTURE_BOUND_Q8, checked, settle_from, worst, worst_pair, accepted, ambiguous));
+      if (accepted == 0)
+        case_fault($sformatf("third 1 was not accepted in any pair from pair %0d to %0d", settle_from, last_pair));
+
+      // Step taken up by CORR_PHASE
+      move = signed_word(corr_phase - corr_before);
+      note($sformatf("CORR_PHASE moved by %0d (from %0d to %0d) by pair %0d, expected %0d, off by %0d of +-%0d", move,
+                     signed_word(corr_before), signed_word(corr_phase), last_pair, -ROWS_STEP, move + ROWS_STEP,
+                     HELD_CANCEL_UNITS));
+      if (move + ROWS_STEP > HELD_CANCEL_UNITS || -ROWS_STEP - move > HELD_CANCEL_UNITS)
+        case_fault($sformatf("CORR_PHASE moved by %0d by pair %0d, not %0d within +-%0d, so the step was not taken up",
+                             move, last_pair, -ROWS_STEP, HELD_CANCEL_UNITS));
+    end
+    case_verdict(what, $sformatf("pairs with a black line fail the peak rules, and after the step RESIDUAL stays within +-%0d from pair %0d to %0d, third 1 is accepted and CORR_PHASE takes up the step within +-%0d",
+                                 CAPTURE_BOUND_Q8, settle_from, last_pair, HELD_CANCEL_UNITS));
+  endtask
+
   // The 2-point grating at 8 lags again, now white for a third of its period, after a core reset
   // so that the loop filter has no anchor. PHASE_OFFSET then puts it 5.70 points off, about
   // three periods, which lies beyond the window at 8 lags and inside it at 16. Third 1 must
@@ -5648,6 +5802,8 @@ module fortepiano_tb;
       "held_pairing_step":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + (HELD_STEPS - 1) * (HELD_STEP_PAIRS + 2) +
                                                        settling_pairs(LOOP_GAINS_FAST) + HELD_TAIL_PAIRS + 4));
+      "text_rows_step":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + rows_settling_pairs() + ROWS_TAIL_PAIRS + 4));
       "grating_reset_alias": return 500 + case_turn_count() * (3000 + 60 * (ALIAS_LOCKED_PAIRS + ALIAS_CHECKED_PAIRS + 4));
       "false_pair_grating", "false_pair_grating_open":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + FALSE_PAIR_ARRIVAL_PAIRS + FALSE_PAIR_OPEN_PAIRS +
@@ -5696,6 +5852,7 @@ module fortepiano_tb;
       "carried_after_miss": run_carried(1);
       "track_trust": run_track_trust();
       "held_pairing_step": run_held_pairing_step();
+      "text_rows_step": run_text_rows_step();
       "grating_reset_alias": run_grating_alias();
       "false_pair_grating": run_false_pair(0);
       "false_pair_grating_open": run_false_pair(1);
