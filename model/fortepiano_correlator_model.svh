@@ -30,6 +30,8 @@ class fortepiano_correlator_model;
   bit          carry_run;
   bit          anchor_trusted;
   int          accept_run;
+  bit          track_gap;
+  int          gap_count;
   longint      anchor_phase;
   int          anchor_residual;
   int          miss_count;
@@ -61,6 +63,8 @@ class fortepiano_correlator_model;
     carry_run = 0;
     anchor_trusted = 0;
     accept_run = 0;
+    track_gap = 0;
+    gap_count = 0;
     anchor_phase = 0;
     anchor_residual = 0;
     miss_count = 0;
@@ -135,6 +139,7 @@ class fortepiano_correlator_model;
     longint third[LAGS];
     peak_t peak;
     bit carried;
+    bit agrees;
 
     r.measured = forward_valid && reverse_complete && grid_valid && !lock_fell;
     r.passed = 0;
@@ -194,24 +199,40 @@ class fortepiano_correlator_model;
     // Anchor of the expected residual
     if (r.measured) begin
       carry_run = carried;
+      agrees = anchor_known && r.lag[1] - grid - expected <= 128 && r.lag[1] - grid - expected >= -128;
       if (r.accepted[1]) begin
-        anchor_confirmed = anchor_known && r.lag[1] - grid - expected <= 128 && r.lag[1] - grid - expected >= -128;
+        anchor_confirmed = agrees;
         anchor_phase = phase_now;
         anchor_residual = r.lag[1] - grid;
         anchor_known = 1;
-        if (accept_run >= 6)
-          anchor_trusted = 1;
-        else if (accept_run == 0)
+
+        // the accept after a gap goes on with the track only where it agrees
+        if (accept_run == 0 || (track_gap && !agrees)) begin
           anchor_trusted = 0;
-        if (accept_run != 7)
-          accept_run++;
+          accept_run = 1;
+        end else begin
+          if (accept_run >= 6)
+            anchor_trusted = 1;
+          if (accept_run != 7)
+            accept_run++;
+        end
+        track_gap = 0;
+        gap_count = 0;
         miss_count = 0;
       end else begin
         // a carried pair, or an ambiguous third 1 that peaks within half a point of
-        // the expected residual, follows the anchor and keeps the track
-        if (!carried && !(r.ambiguous[1] && anchor_known && r.lag[1] - grid - expected <= 128 &&
-                          r.lag[1] - grid - expected >= -128))
+        // the expected residual, follows the anchor; any other pair leaves a gap,
+        // and three gaps running end the track
+        if (carried || (r.ambiguous[1] && agrees)) begin
+          gap_count = 0;
+        end else if (gap_count == 2) begin
           accept_run = 0;
+          track_gap = 0;
+          gap_count = 0;
+        end else begin
+          track_gap = 1;
+          gap_count++;
+        end
         if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
           miss_count = 0;
         end else if (miss_count == 2) begin

@@ -307,6 +307,8 @@ module loop_filter #(
   logic               anchor_confirmed;
   logic               anchor_trusted;
   logic [2:0]         accept_run;
+  logic               track_gap;
+  logic [1:0]         gap_count;
   logic [1:0]         miss_count;
   logic signed [22:0] phase_moved;
   logic [22:0]        moved_size;
@@ -320,8 +322,8 @@ module loop_filter #(
 
   // A pair whose expected lag lies more than a quarter point beyond the window
   // has its true peak outside it, so no third of it is accepted or ambiguous.
-  // Only an anchor on a track of seven accepted thirds 1 running decides this,
-  // so that a side lobe taken once during a loss cannot shut the window.
+  // Only a trusted anchor decides this, so that a side lobe taken once during
+  // a loss cannot shut the window.
   localparam logic signed [15:0] EXPECT_LOW = -16'(LAGS * 128 - 64);
   localparam logic signed [15:0] EXPECT_HIGH = 16'(LAGS * 128 - 320);
 
@@ -543,19 +545,17 @@ module loop_filter #(
   end
 
   // Anchor of the expected residual
-  // Every measured pair with third 1 accepted moves the anchor. An accept after
-  // a measured pair without one starts a new track, which is trusted from its
-  // seventh accept on, and stays trusted while no accept moves it. A carried
-  // pair keeps the track going, and so does a pair whose ambiguous third 1
-  // peaks within half a point of the expected residual (a hold at the pairing,
-  // say), since both follow the anchor. The anchor
-  // is confirmed when its accept lies within half a point of the residual that
-  // the anchor before it expected, so a single pair whose two lines differ is
-  // never carried on. Three measured pairs running in which third 1 fails the
-  // peak rules where its peak was expected drop it, so that after a jump the
-  // chip did not make (in the mirror's drive delay, say) the peak is searched
-  // for across the whole window again.
+  // Every measured pair with third 1 accepted moves the anchor, and a track of
+  // accepts is trusted from its seventh on. A carried pair or a hold at the
+  // pairing follows the anchor. Any other measured pair without an accept (a
+  // black line, say) leaves a gap, and the accept after a gap goes on with the
+  // track only where it agrees with the expected residual, so a side lobe taken
+  // during a loss starts a new, untrusted track. Three such pairs running end
+  // the track. Three running in which third 1 fails the peak rules where its
+  // peak was expected also drop the anchor, so that after a jump the chip did
+  // not make (in the mirror's drive delay, say) the whole window is searched.
   localparam logic [1:0] MISS_LIMIT = 2'd3;
+  localparam logic [1:0] GAP_LIMIT = 2'd3;
   localparam logic [2:0] TRUST_RUN = 3'd7;
   localparam logic signed [16:0] CONFIRM_LIMIT = 17'sd128;
 
@@ -573,6 +573,8 @@ module loop_filter #(
       anchor_confirmed <= 1'b0;
       anchor_trusted <= 1'b0;
       accept_run <= '0;
+      track_gap <= 1'b0;
+      gap_count <= '0;
       miss_count <= '0;
       carry_run <= 1'b0;
     end else if (state == FILTER && step == 5'd0 && measured) begin
@@ -582,18 +584,30 @@ module loop_filter #(
         anchor_residual <= phase_error;
         anchor_known <= 1'b1;
         anchor_confirmed <= anchor_agrees;
-        if (accept_run >= TRUST_RUN - 3'd1) begin
-          anchor_trusted <= 1'b1;
-        end else if (accept_run == 3'd0) begin
+        if (accept_run == 3'd0 || (track_gap && !anchor_agrees)) begin
           anchor_trusted <= 1'b0;
+          accept_run <= 3'd1;
+        end else begin
+          if (accept_run >= TRUST_RUN - 3'd1) begin
+            anchor_trusted <= 1'b1;
+          end
+          if (accept_run != TRUST_RUN) begin
+            accept_run <= accept_run + 3'd1;
+          end
         end
-        if (accept_run != TRUST_RUN) begin
-          accept_run <= accept_run + 3'd1;
-        end
+        track_gap <= 1'b0;
+        gap_count <= '0;
         miss_count <= '0;
       end else begin
-        if (!carried && !(third_ambiguous[1] && anchor_agrees)) begin
+        if (carried || (third_ambiguous[1] && anchor_agrees)) begin
+          gap_count <= '0;
+        end else if (gap_count == GAP_LIMIT - 2'd1) begin
           accept_run <= '0;
+          track_gap <= 1'b0;
+          gap_count <= '0;
+        end else begin
+          track_gap <= 1'b1;
+          gap_count <= gap_count + 2'd1;
         end
         if (third_ambiguous[1] || !anchor_known || expect_outside) begin
           miss_count <= '0;

@@ -6,16 +6,17 @@ module loop_filter_tb;
   localparam int PAIRS = 800;
   localparam int STILL_PAIRS = 400;
 
-  // In the moving part, the first 37 pairs of every 40 follow a script for third 1: clean
+  // In the moving part, the first 39 pairs of every 44 follow a script for third 1: clean
   // peaks at the block's lag (3 is ambiguous, with a confirmed anchor not yet trusted), a
   // carried pair at 24, a carried pair at 25 whose expected residual the phase brings near 0,
   // an accept three lags off at 26 and an ambiguous third 1 at 27 with that unconfirmed anchor.
-  // From 28 to 35 the applied phase stands still: a new track starts at 28, the ambiguous third
-  // 1 at 29 peaks where the anchor expects it and keeps the track, so the accepts at 28 and 30
-  // to 35 trust the anchor. Before 36 the phase brings the 8-lag lane's expected residual near
-  // 0, and its ambiguous third 1 is carried where RESIDUAL still reads beyond +-64
-  localparam int SCRIPT_PAIRS = 40;
-  localparam int SCRIPTED_STEPS = 37;
+  // From 28 to 37 the applied phase stands still: a new track starts at 28, the ambiguous third
+  // 1 at 29 peaks where the anchor expects it and keeps the track, a featureless third 1 at 31
+  // and 32 leaves two gaps that the agreeing accept at 33 bridges, so the accepts at 28, 30 and
+  // 33 to 37 trust the anchor. Before 38 the phase brings the 8-lag lane's expected residual
+  // near 0, and its ambiguous third 1 is carried where RESIDUAL still reads beyond +-64
+  localparam int SCRIPT_PAIRS = 44;
+  localparam int SCRIPTED_STEPS = 39;
   localparam int STILL_STEP = 28;
   localparam int MAX_LAGS = 24;
 
@@ -99,6 +100,8 @@ module loop_filter_tb;
     bit     carrying;
     bit     trusted;
     int     run;
+    bit     gap;
+    int     gaps;
     longint phase;
     int     residual;
     int     misses;
@@ -239,6 +242,9 @@ module loop_filter_tb;
     int trusted_pairs;
     int kept_pairs;
     int settling_carries;
+    int bridged_gaps;
+    int restarted_tracks;
+    int ended_tracks;
     bit kept;
     int code;
     int level;
@@ -256,9 +262,12 @@ module loop_filter_tb;
     trusted_pairs = 0;
     kept_pairs = 0;
     settling_carries = 0;
+    bridged_gaps = 0;
+    restarted_tracks = 0;
+    ended_tracks = 0;
     foreach (anchors[lane])
-      anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, phase: 0, residual: 0, misses: 0,
-                        expected: 0};
+      anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, gap: 0, gaps: 0, phase: 0,
+                        residual: 0, misses: 0, expected: 0};
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
@@ -370,7 +379,11 @@ module loop_filter_tb;
           shape_lag = centre;
           if (step == 26)
             shape_lag = (centre <= 3) ? centre + 3 : centre - 3;
-          if (step == 3 || step == 24 || step == 25 || step == 27 || step == 29 || step == 36) begin
+          if (step == 31 || step == 32) begin
+            for (int l = 0; l < MAX_LAGS; l++)
+              sums[l] = 5000000;
+          end else if (step == 3 || step == 24 || step == 25 || step == 27 || step == 29 ||
+                       step == SCRIPTED_STEPS - 1) begin
             for (int l = 0; l < MAX_LAGS; l++)
               sums[l] = 100000000 + longint'($urandom_range(0, 50)) * 1000000;
             sums[shape_lag] = 900000000;
@@ -466,21 +479,40 @@ module loop_filter_tb;
           anchors[lane].phase = phase_now;
           anchors[lane].residual = want_lag[lane][1];
           anchors[lane].known = 1;
-          if (anchors[lane].run >= 6)
-            anchors[lane].trusted = 1;
-          else if (anchors[lane].run == 0)
+
+          // the accept after a gap goes on with the track only where it agrees with the anchor
+          bridged_gaps += int'(anchors[lane].run != 0 && anchors[lane].gap && anchors[lane].confirmed);
+          restarted_tracks += int'(anchors[lane].run != 0 && anchors[lane].gap && !anchors[lane].confirmed);
+          if (anchors[lane].run == 0 || (anchors[lane].gap && !anchors[lane].confirmed)) begin
             anchors[lane].trusted = 0;
-          if (anchors[lane].run != 7)
-            anchors[lane].run++;
+            anchors[lane].run = 1;
+          end else begin
+            if (anchors[lane].run >= 6)
+              anchors[lane].trusted = 1;
+            if (anchors[lane].run != 7)
+              anchors[lane].run++;
+          end
+          anchors[lane].gap = 0;
+          anchors[lane].gaps = 0;
           anchors[lane].misses = 0;
         end else begin
           // a carried pair, or an ambiguous third 1 that peaks within half a point of the
-          // expected residual, follows the anchor and keeps the track
+          // expected residual, follows the anchor; any other pair leaves a gap, and three gaps
+          // running end the track
           kept = !carried && want_ambiguous[lane][1] && anchors[lane].known &&
                  want_lag[lane][1] - anchors[lane].expected <= 128 && want_lag[lane][1] - anchors[lane].expected >= -128;
           kept_pairs += int'(kept && anchors[lane].run != 0);
-          if (!carried && !kept)
+          if (carried || kept) begin
+            anchors[lane].gaps = 0;
+          end else if (anchors[lane].gaps == 2) begin
+            ended_tracks += int'(anchors[lane].run != 0);
             anchors[lane].run = 0;
+            anchors[lane].gap = 0;
+            anchors[lane].gaps = 0;
+          end else begin
+            anchors[lane].gap = 1;
+            anchors[lane].gaps++;
+          end
           if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
             anchors[lane].misses = 0;
           end else if (anchors[lane].misses == 2) begin
@@ -514,6 +546,8 @@ module loop_filter_tb;
              outside_pairs, carried_pairs, unconfirmed_pairs, dropped_anchors, trusted_pairs);
     $display("%0d lane pairs held where the anchor expected them, on a track", kept_pairs);
     $display("%0d carries started by RESIDUAL beyond +-64 alone", settling_carries);
+    $display("%0d gaps bridged by an agreeing accept, %0d tracks restarted by one that disagreed, %0d ended by three gaps",
+             bridged_gaps, restarted_tracks, ended_tracks);
     $display("%0d thirds ambiguous by the alternation rule alone", alternating_thirds);
     $display("%0d nonlinearity updates, %0d of them saturated", nl_updates, nl_saturated);
     if (nl_updates < 100 || nl_saturated < 10) begin
@@ -522,9 +556,9 @@ module loop_filter_tb;
     end
     if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || unconfirmed_pairs < 10 || dropped_anchors < 10 ||
         trusted_pairs < PAIRS / 4 || alternating_thirds < 20 || kept_pairs < 10 ||
-        settling_carries < 2) begin
+        settling_carries < 2 || bridged_gaps < 20 || restarted_tracks < 20 || ended_tracks < 10) begin
       failed++;
-      $display("FAIL  too few pairs outside the window, carried, kept on a track or dropped to judge the expected residual");
+      $display("FAIL  too few pairs outside the window, carried, kept on a track, dropped, bridged, restarted or ended to judge the expected residual");
     end
     if (accepted_thirds < STILL_PAIRS || ambiguous_thirds < STILL_PAIRS) begin
       failed++;
