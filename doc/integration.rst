@@ -444,9 +444,9 @@ no filter moves while no third is accepted, except that a pair whose third
 1 reads ambiguous away from the pairing, or at it while RESIDUAL still
 reads beyond +-64, carries its expected residual from a trusted anchor that
 the last accept confirmed. In a search neither holds,
-because three pairs that fail the peak rules drop the anchor and a pair
-outside the window reads 000, and a new anchor is trusted only from its
-seventh accept.
+because three pairs that fail the peak rules drop the anchor, three pairs
+outside the window end its track, and a new anchor is trusted only from
+its seventh accept.
 
 Periodic content
 ~~~~~~~~~~~~~~~~

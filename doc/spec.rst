@@ -1269,23 +1269,27 @@ pair start (`Update sequence`_), and the expected residual waits in the
 phase residual's register until FILTER. Phases in units of 2^7 lose at
 most 0.03 in Q8, and q saturates far beyond the window.
 
-Each accepted third 1 moves the anchor. A measured pair without an accept
-keeps the track of accepts going when its residual was carried, or when
-its third 1 is ambiguous and peaks within 128 of the pair's expected
-residual (a hold at the pairing, say), since both follow the anchor. Any
-other measured pair without an accept ends the track, and the next accept
-starts a new one. The anchor is trusted from the seventh accept of its
-track on, until an accept starts another track. Content that is held at the
-pairing at some sample-grid phases therefore keeps its anchor trusted, and
-a later step on it is carried like any other. An accept also confirms the anchor when
-its residual lies within 128 (half a point) of the pair's expected residual
-from the anchor before it, and leaves it unconfirmed otherwise, so the
-first accept after a reset or a drop is never confirmed. Three measured
-pairs running in which third 1 fails the peak rules while the anchor stands
-and the pair is not outside drop the anchor, and reset clears it. Until a
-third 1 is accepted again, no pair has an expected residual. A PHASE_OFFSET
-step keeps the anchor as it is, since the anchor's phase includes
-PHASE_OFFSET.
+Each accepted third 1 moves the anchor, and the accepts form a track. An
+accept confirms the anchor when its residual lies within 128 (half a point)
+of the pair's expected residual from the anchor before it, and leaves it
+unconfirmed otherwise, so the first accept after a reset or a drop is never
+confirmed. A measured pair without an accept follows the anchor when its
+residual was carried, or when its third 1 is ambiguous and peaks within 128
+of the pair's expected residual (a hold at the pairing, say). Any other
+measured pair without an accept leaves a gap in the track: a black or
+featureless line, a third 1 that fails the peak rules, a pair outside, or
+an ambiguous third 1 away from the expected residual. The first accept
+after a gap goes on with the track when it confirms the anchor, and starts
+a new track otherwise. Three gap pairs running end the track, and the next
+accept starts a new one. The anchor is trusted from the seventh accept of
+its track on, until an accept starts another track. Still content with
+black lines between its rows, or held at the pairing at some sample-grid
+phases, therefore keeps its anchor trusted as long as no three gap pairs
+run, and a later step on it is carried like any other. Three measured pairs running in which third 1 fails the
+peak rules while the anchor stands and the pair is not outside drop the
+anchor, and reset clears it. Until a third 1 is accepted again, no pair has
+an expected residual. A PHASE_OFFSET step keeps the anchor as it is, since
+the anchor's phase includes PHASE_OFFSET.
 
 The expected residual decides two things:
 
@@ -1296,10 +1300,10 @@ The expected residual decides two things:
   ambiguous, whatever its sums, so the pair writes 000 into both status
   fields, no residual is valid, and CORR_PHASE, CORR_NL and RESIDUAL hold.
   Detailed content has side lobes in the window that pass the peak rules
-  when its main peak lies outside, so the sums alone cannot tell. A track
-  of seven keeps a side lobe that is accepted once or twice during a loss,
-  or during the host's search, from shutting the window on the values that
-  follow.
+  when its main peak lies outside, so the sums alone cannot tell. A side
+  lobe that is accepted once or twice during a loss, or during the host's
+  search, lies away from the expected residual, so it starts a new track,
+  and its anchor cannot shut the window on the values that follow.
 * Carried residual. When third 1 of a measured pair is ambiguous, the
   anchor is trusted and confirmed, the pair is not outside, and
   ``|expected| > 64``, RESIDUAL reads beyond +-64 or the measured pair
@@ -2128,7 +2132,9 @@ modes and limits of release 2.2.
   accept confirmed, an ambiguous third 1 away from the pairing takes the
   expected residual, also in the first pair after a PHASE_OFFSET step, so
   a false ambiguous third 1 no longer holds a step. One pair of differing
-  lines does not confirm the anchor, so it is not carried on.
+  lines does not confirm the anchor, so it is not carried on. Black lines
+  and holds at the pairing between accepts that confirm the anchor keep
+  its track, so still text with black lines between its rows trusts it.
 * A third whose sums alternate about the peak is ambiguous too
   (`Ambiguous thirds`_), which holds a 2-point grating far from the
   pairing.
