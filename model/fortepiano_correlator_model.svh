@@ -140,6 +140,8 @@ class fortepiano_correlator_model;
     peak_t peak;
     bit carried;
     bit agrees;
+    bit forward_detail;
+    bit reverse_detail;
 
     r.measured = forward_valid && reverse_complete && grid_valid && !lock_fell;
     r.passed = 0;
@@ -200,6 +202,14 @@ class fortepiano_correlator_model;
     if (r.measured) begin
       carry_run = carried;
       agrees = anchor_known && r.lag[1] - grid - expected <= 128 && r.lag[1] - grid - expected >= -128;
+
+      // a black or flat line in the middle third says nothing of the pairing
+      forward_detail = 0;
+      reverse_detail = 0;
+      for (int k = THIRD_POINTS; k < 2 * THIRD_POINTS; k++) begin
+        forward_detail |= forward_points[k] != 0;
+        reverse_detail |= reverse_points[k] != 0;
+      end
       if (r.accepted[1]) begin
         anchor_confirmed = agrees;
         anchor_phase = phase_now;
@@ -219,7 +229,7 @@ class fortepiano_correlator_model;
         track_gap = 0;
         gap_count = 0;
         miss_count = 0;
-      end else begin
+      end else if (forward_detail && reverse_detail) begin
         // a carried pair, or an ambiguous third 1 that peaks within half a point of
         // the expected residual, follows the anchor; any other pair leaves a gap,
         // and three gaps running end the track

@@ -39,7 +39,8 @@ module correlator #(
   output logic [31:0] hold_data,
   output logic        third_done,
   output logic [1:0]  third_index,
-  output logic        pair_valid
+  output logic        pair_valid,
+  output logic        middle_detail
 );
 
   localparam int WINDOW_SAMPLES = 1320;
@@ -423,6 +424,30 @@ module correlator #(
       point_third = 2'd0;
     end
   end
+
+  // Detail in the middle third
+  // A black or flat line gives middle points of 0 alone, so a pair with such a
+  // line tells the loop filter nothing of the pairing through its third 1.
+  logic forward_detail;
+  logic reverse_detail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_detail <= 1'b0;
+      reverse_detail <= 1'b0;
+    end else if (pair_start) begin
+      forward_detail <= 1'b0;
+      reverse_detail <= 1'b0;
+    end else if (point_valid && point_third == 2'd1 && point_value != '0) begin
+      if (point_forward) begin
+        forward_detail <= 1'b1;
+      end else begin
+        reverse_detail <= 1'b1;
+      end
+    end
+  end
+
+  assign middle_detail = forward_detail & reverse_detail;
 
   // Accumulate and copy control
   // The sums clear as they are copied, and after each pair start in case a window

@@ -120,6 +120,7 @@ module fortepiano_core #(
   logic        third_done;
   logic [1:0]  third_index;
   logic        pair_valid;
+  logic        middle_detail;
   logic [31:0] hold_data;
   logic [4:0]  hold_addr;
   logic [27:0] corr_phase;
@@ -313,6 +314,7 @@ module fortepiano_core #(
     .third_done(third_done),
     .third_index(third_index),
     .pair_valid(pair_valid),
+    .middle_detail(middle_detail),
     .hold_data(hold_data),
     .prof_dout(prof_dout)
   );
@@ -326,6 +328,7 @@ module fortepiano_core #(
     .third_done(third_done),
     .third_index(third_index),
     .pair_valid(pair_valid),
+    .middle_detail(middle_detail),
     .hold_data(hold_data),
     .grid_lag(grid_lag),
     .grid_valid(grid_valid),

@@ -29,6 +29,7 @@ module loop_filter #(
   input  logic        third_done,
   input  logic [1:0]  third_index,
   input  logic        pair_valid,
+  input  logic        middle_detail,
   input  logic [31:0] hold_data,
   output logic [4:0]  hold_addr,
 
@@ -547,13 +548,15 @@ module loop_filter #(
   // Anchor of the expected residual
   // Every measured pair with third 1 accepted moves the anchor, and a track of
   // accepts is trusted from its seventh on. A carried pair or a hold at the
-  // pairing follows the anchor. Any other measured pair without an accept (a
-  // black line, say) leaves a gap, and the accept after a gap goes on with the
-  // track only where it agrees with the expected residual, so a side lobe taken
-  // during a loss starts a new, untrusted track. Three such pairs running end
-  // the track. Three running in which third 1 fails the peak rules where its
-  // peak was expected also drop the anchor, so that after a jump the chip did
-  // not make (in the mirror's drive delay, say) the whole window is searched.
+  // pairing follows the anchor, and a pair with a black or flat line in its
+  // middle third says nothing and leaves everything as it stands. Any other
+  // measured pair without an accept leaves a gap, and the accept after a gap
+  // goes on with the track only where it agrees with the expected residual, so
+  // a side lobe taken during a loss starts a new, untrusted track. Three gap
+  // pairs running end the track. Three running in which third 1 fails the peak
+  // rules where its peak was expected also drop the anchor, so that after a
+  // jump the chip did not make (in the mirror's drive delay, say) the whole
+  // window is searched.
   localparam logic [1:0] MISS_LIMIT = 2'd3;
   localparam logic [1:0] GAP_LIMIT = 2'd3;
   localparam logic [2:0] TRUST_RUN = 3'd7;
@@ -598,7 +601,7 @@ module loop_filter #(
         track_gap <= 1'b0;
         gap_count <= '0;
         miss_count <= '0;
-      end else begin
+      end else if (middle_detail) begin
         if (carried || (third_ambiguous[1] && anchor_agrees)) begin
           gap_count <= '0;
         end else if (gap_count == GAP_LIMIT - 2'd1) begin

@@ -10,13 +10,14 @@ module loop_filter_tb;
   // peaks at the block's lag (3 is ambiguous, with a confirmed anchor not yet trusted), a
   // carried pair at 24, a carried pair at 25 whose expected residual the phase brings near 0,
   // an accept three lags off at 26 and an ambiguous third 1 at 27 with that unconfirmed anchor.
-  // From 28 to 37 the applied phase stands still: a new track starts at 28, the ambiguous third
+  // From 28 to 38 the applied phase stands still: a new track starts at 28, the ambiguous third
   // 1 at 29 peaks where the anchor expects it and keeps the track, a featureless third 1 at 31
-  // and 32 leaves two gaps that the agreeing accept at 33 bridges, so the accepts at 28, 30 and
-  // 33 to 37 trust the anchor. Before 38 the phase brings the 8-lag lane's expected residual
-  // near 0, and its ambiguous third 1 is carried where RESIDUAL still reads beyond +-64
-  localparam int SCRIPT_PAIRS = 44;
-  localparam int SCRIPTED_STEPS = 39;
+  // and 33 leaves two gaps around a blank middle third at 32, which says nothing, and the
+  // agreeing accept at 34 bridges them, so the accepts at 28, 30 and 34 to 38 trust the anchor.
+  // Before 39 the phase brings the 8-lag lane's expected residual near 0, and its ambiguous
+  // third 1 is carried where RESIDUAL still reads beyond +-64
+  localparam int SCRIPT_PAIRS = 45;
+  localparam int SCRIPTED_STEPS = 40;
   localparam int STILL_STEP = 28;
   localparam int MAX_LAGS = 24;
 
@@ -33,6 +34,7 @@ module loop_filter_tb;
   logic [15:0] applied_offset = '0;
   logic [15:0] loop_gains = '0;
   logic [19:0] inc = 20'h9D495;
+  logic middle_detail = 1'b1;
 
   always #4.1665 clk = ~clk;
 
@@ -196,6 +198,7 @@ module loop_filter_tb;
       .third_done(third_done),
       .third_index(third_index),
       .pair_valid(1'b1),
+      .middle_detail(middle_detail),
       .hold_data(hold_data),
       .hold_addr(hold_addr),
       .grid_lag(16'd0),
@@ -245,6 +248,7 @@ module loop_filter_tb;
     int bridged_gaps;
     int restarted_tracks;
     int ended_tracks;
+    int blank_pairs;
     bit kept;
     int code;
     int level;
@@ -265,6 +269,7 @@ module loop_filter_tb;
     bridged_gaps = 0;
     restarted_tracks = 0;
     ended_tracks = 0;
+    blank_pairs = 0;
     foreach (anchors[lane])
       anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, gap: 0, gaps: 0, phase: 0,
                         residual: 0, misses: 0, expected: 0};
@@ -315,6 +320,11 @@ module loop_filter_tb;
       // A value written after the sweep start must wait for the next pair
       min_peak = 8'($urandom_range(0, 255));
       ambiguity = 3'($urandom_range(0, 7));
+
+      // A blank middle third (a black line in either sweep) has sums of 0 and no detail; the
+      // flag alone is dropped on other pairs too, which a line with detail only beside the
+      // middle third can give
+      middle_detail = !((scripted && step == 32) || (!scripted && (pair % 13 == 6 || pair % 17 == 9)));
       for (int third = 2; third >= 0; third--) begin
         int style;
         style = $urandom_range(0, 3);
@@ -372,6 +382,10 @@ module loop_filter_tb;
           for (int l = 0; l < MAX_LAGS; l++)
             sums[l] = 5000000;
         end
+        if (third == 1 && !scripted && pair % 13 == 6) begin
+          for (int l = 0; l < MAX_LAGS; l++)
+            sums[l] = 0;
+        end
         if (third == 1 && scripted) begin
           // Third 1 of the script: a clean single peak at the block's lag, two equal peaks three
           // lags apart (ambiguous at every code) or a clean peak three lags off
@@ -379,9 +393,9 @@ module loop_filter_tb;
           shape_lag = centre;
           if (step == 26)
             shape_lag = (centre <= 3) ? centre + 3 : centre - 3;
-          if (step == 31 || step == 32) begin
+          if (step == 31 || step == 32 || step == 33) begin
             for (int l = 0; l < MAX_LAGS; l++)
-              sums[l] = 5000000;
+              sums[l] = (step == 32) ? 0 : 5000000;
           end else if (step == 3 || step == 24 || step == 25 || step == 27 || step == 29 ||
                        step == SCRIPTED_STEPS - 1) begin
             for (int l = 0; l < MAX_LAGS; l++)
@@ -495,6 +509,8 @@ module loop_filter_tb;
           anchors[lane].gap = 0;
           anchors[lane].gaps = 0;
           anchors[lane].misses = 0;
+        end else if (!middle_detail) begin
+          blank_pairs++;
         end else begin
           // a carried pair, or an ambiguous third 1 that peaks within half a point of the
           // expected residual, follows the anchor; any other pair leaves a gap, and three gaps
@@ -548,6 +564,7 @@ module loop_filter_tb;
     $display("%0d carries started by RESIDUAL beyond +-64 alone", settling_carries);
     $display("%0d gaps bridged by an agreeing accept, %0d tracks restarted by one that disagreed, %0d ended by three gaps",
              bridged_gaps, restarted_tracks, ended_tracks);
+    $display("%0d lane pairs without an accept whose middle third had no detail", blank_pairs);
     $display("%0d thirds ambiguous by the alternation rule alone", alternating_thirds);
     $display("%0d nonlinearity updates, %0d of them saturated", nl_updates, nl_saturated);
     if (nl_updates < 100 || nl_saturated < 10) begin
@@ -556,9 +573,10 @@ module loop_filter_tb;
     end
     if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || unconfirmed_pairs < 10 || dropped_anchors < 10 ||
         trusted_pairs < PAIRS / 4 || alternating_thirds < 20 || kept_pairs < 10 ||
-        settling_carries < 2 || bridged_gaps < 20 || restarted_tracks < 20 || ended_tracks < 10) begin
+        settling_carries < 2 || bridged_gaps < 10 || restarted_tracks < 20 || ended_tracks < 10 ||
+        blank_pairs < 40) begin
       failed++;
-      $display("FAIL  too few pairs outside the window, carried, kept on a track, dropped, bridged, restarted or ended to judge the expected residual");
+      $display("FAIL  too few pairs outside the window, carried, kept on a track, dropped, bridged, restarted, ended or blank to judge the expected residual");
     end
     if (accepted_thirds < STILL_PAIRS || ambiguous_thirds < STILL_PAIRS) begin
       failed++;
