@@ -571,8 +571,8 @@ products read 000 in the accepted and the ambiguous thirds and hold
 CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET,
 provided seven thirds 1 were accepted on one track before the step (the
 loop filter's trusted anchor, :doc:`spec`, section on the expected
-residual). A pair held at the pairing does not end a track, and neither
-do one or two black pairs running between accepts that agree.
+residual). Neither a pair held at the pairing nor black lines between
+accepts that agree end a track.
 
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.

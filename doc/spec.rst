@@ -951,7 +951,11 @@ j, and F(j) = 0 for j outside 0 to 329. Reverse points arrive with k falling,
 so third 2 completes first, then third 1, then third 0. Each reverse point is
 multiplied by all LAGS forward points at once. At the end of each third the
 LAGS sums are copied into a holding bank and the accumulators clear, so the
-loop filter reads all three thirds of the pair.
+loop filter reads all three thirds of the pair. The correlator also keeps
+two flags from each pair start, set by a point other than 0 at k = 110 to
+219 in the forward and in the reverse sweep, which tell the loop filter
+whether the pair's middle third had detail in both lines (`Expected
+residual`_).
 
 The offsets run from -4 to +3 points at LAGS = 8 and from -8 to +7 points at
 LAGS = 16. The loop filter reads a third's sums from the holding bank while
@@ -1275,19 +1279,23 @@ of the pair's expected residual from the anchor before it, and leaves it
 unconfirmed otherwise, so the first accept after a reset or a drop is never
 confirmed. A measured pair without an accept follows the anchor when its
 residual was carried, or when its third 1 is ambiguous and peaks within 128
-of the pair's expected residual (a hold at the pairing, say). Any other
-measured pair without an accept leaves a gap in the track: a black or
-featureless line, a third 1 that fails the peak rules, a pair outside, or
-an ambiguous third 1 away from the expected residual. The first accept
-after a gap goes on with the track when it confirms the anchor, and starts
-a new track otherwise. Three gap pairs running end the track, and the next
-accept starts a new one. The anchor is trusted from the seventh accept of
-its track on, until an accept starts another track. Still content with
-black lines between its rows, or held at the pairing at some sample-grid
-phases, therefore keeps its anchor trusted as long as no three gap pairs
-run, and a later step on it is carried like any other. Three measured pairs running in which third 1 fails the
-peak rules while the anchor stands and the pair is not outside drop the
-anchor, and reset clears it. Until a third 1 is accepted again, no pair has
+of the pair's expected residual (a hold at the pairing, say). A pair
+without an accept in which the forward or the reverse sweep has no point
+other than 0 in the middle third (k = 110 to 219), as a black or flat line
+gives, says nothing of the pairing and leaves the track, its gaps and the
+anchor's misses as they stand. Any other measured pair without an accept
+leaves a gap in the track: a third 1 with detail that fails the peak rules
+(below MIN_PEAK, say), a pair outside, or an ambiguous third 1 away from
+the expected residual. The first accept after a gap goes on with the track
+when it confirms the anchor, and starts a new track otherwise. Three gap
+pairs running end the track, and the next accept starts a new one. The
+anchor is trusted from the seventh accept of its track on, until an accept
+starts another track. Still content with black lines or bands between its
+rows, or held at the pairing at some sample-grid phases, therefore keeps
+its anchor trusted, and a later step on it is carried like any other.
+Three measured gap pairs running in which third 1 fails the peak rules
+while the anchor stands and the pair is not outside drop the anchor, and
+reset clears it. Until a third 1 is accepted again, no pair has
 an expected residual. A PHASE_OFFSET step keeps the anchor as it is, since
 the anchor's phase includes PHASE_OFFSET.
 
@@ -2132,9 +2140,10 @@ modes and limits of release 2.2.
   accept confirmed, an ambiguous third 1 away from the pairing takes the
   expected residual, also in the first pair after a PHASE_OFFSET step, so
   a false ambiguous third 1 no longer holds a step. One pair of differing
-  lines does not confirm the anchor, so it is not carried on. Black lines
-  and holds at the pairing between accepts that confirm the anchor keep
-  its track, so still text with black lines between its rows trusts it.
+  lines does not confirm the anchor, so it is not carried on. Black lines,
+  pairs with detail that fail the peak rules and holds at the pairing
+  between accepts that confirm the anchor keep its track, so still text
+  with black lines or bands between its rows trusts it.
 * A third whose sums alternate about the peak is ambiguous too
   (`Ambiguous thirds`_), which holds a 2-point grating far from the
   pairing.
