@@ -5341,13 +5341,31 @@ module fortepiano_tb;
   // (doc/spec.rst, Capture range) stretch by 6/4, to pair 30 at 8 lags and 35 at 16. From the
   // low end of the range the recurrence with two held pairs in six then leaves at most 19 of
   // decay at those pairs, whichever pairs are black.
-  function automatic int rows_settling_pairs();
+  function automatic int rows_settling_pairs(int period = ROWS_PERIOD, int black_pairs = ROWS_BLACK_PAIRS);
     int counted;
-    counted = ROWS_PERIOD / 2 - ROWS_BLACK_PAIRS;
-    return (settling_pairs(LOOP_GAINS_FAST) * (ROWS_PERIOD / 2) + counted - 1) / counted;
+    counted = period / 2 - black_pairs;
+    return (settling_pairs(LOOP_GAINS_FAST) * (period / 2) + counted - 1) / counted;
   endfunction
 
   task automatic run_text_rows_step();
+    run_rows_step(ROWS_PERIOD, '{0, 1}, ROWS_BLACK_PAIRS, 0);
+  endtask
+
+  // The same case on thick bands, lines 1 to 6 modulo 18 black. Six black lines take three
+  // pairs here (four if the pairs fell one line later), so every band is three black pairs
+  // running with six detail pairs between, one short of the seven accepts that trust an
+  // anchor. The filter updates on six pairs in nine, so the settling pairs stretch by 9/6 to
+  // 30 and 35 as above, where the recurrence leaves at most 14 of decay at 8 lags and 20 at 16.
+  // Both the fault and the settling pair rest on bands of three, so every band seen whole
+  // before the step must be exactly that.
+  localparam int BANDS_PERIOD = 18;
+  localparam int BANDS_BLACK_PAIRS = 3;
+
+  task automatic run_text_bands_step();
+    run_rows_step(BANDS_PERIOD, '{1, 2, 3, 4, 5, 6}, BANDS_BLACK_PAIRS, 1);
+  endtask
+
+  task automatic run_rows_step(int period, int black_lines [$], int black_pairs_per_period, bit bands_checked);
     string         what;
     status_entry_t entry;
     int            settle_from;
@@ -5371,16 +5389,24 @@ module fortepiano_tb;
     int            corr_before;
     int            corr_phase;
     int            move;
-    settle_from = rows_settling_pairs();
+    int            run;
+    int            run_start;
+    int            bands;
+    int            odd_bands;
+    int            shortest;
+    int            longest;
+    int            detail_run;
+    int            detail_most;
+    settle_from = rows_settling_pairs(period, black_pairs_per_period);
     last_pair = settle_from + ROWS_TAIL_PAIRS;
     what = $sformatf("strokes %s in rows of %0d lines with %0d black, at CTRL %04h, step %04h (%0.2f points, inside the capture range)",
-                     STROKES_ROWS, ROWS_PERIOD, ROWS_BLACK_PAIRS, CTRL_RECOMMENDED, 16'(ROWS_STEP),
+                     STROKES_ROWS, period, black_lines.size(), CTRL_RECOMMENDED, 16'(ROWS_STEP),
                      step_points(ROWS_STEP));
     for (int turn = 0; turn < case_turn_count(); turn++) begin
       case_start_turn = case_turn(turn);
       show_strokes(STROKES_ROWS);
       reset_case(what, CTRL_RECOMMENDED);
-      show_rows(ROWS_PERIOD, '{0, 1});
+      show_rows(period, black_lines);
 
       // Settled rows at PHASE_OFFSET 0, and the pairs that finish while the step is on its way
       base = pairs_finished;
@@ -5391,6 +5417,14 @@ module fortepiano_tb;
       black_failing = 0;
       black_seen = "";
       corr_before = 0;
+      run = 0;
+      run_start = 0;
+      bands = 0;
+      odd_bands = 0;
+      shortest = 0;
+      longest = 0;
+      detail_run = 0;
+      detail_most = 0;
       while (count <= last) begin
         pair_status(count, entry);
         black = pair_touches(count, "black");
@@ -5402,6 +5436,28 @@ module fortepiano_tb;
             black_failing++;
           else if (black_seen == "")
             black_seen = $sformatf("pair %0d, %s", count - base, status_text(entry));
+        end
+
+        // Bands seen whole, from a detail pair to a detail pair
+        if (black) begin
+          if (run == 0 && run_start > 0 && detail_run > detail_most)
+            detail_most = detail_run;
+          if (run == 0)
+            run_start = count - base;
+          run++;
+          detail_run = 0;
+        end else begin
+          if (run > 0 && run_start > 1) begin
+            bands++;
+            if (run != black_pairs_per_period)
+              odd_bands++;
+            if (shortest == 0 || run < shortest)
+              shortest = run;
+            if (run > longest)
+              longest = run;
+          end
+          run = 0;
+          detail_run++;
         end
         corr_before = entry.fields[F_CORR_PHASE];
         count++;
@@ -5419,6 +5475,14 @@ module fortepiano_tb;
                        black_pairs, step_pair_base - base, black_failing));
       if (black_seen != "")
         case_fault($sformatf("a pair with a black line passed the peak rules in a third (%s)", black_seen));
+      if (bands_checked && bands == 0)
+        case_fault($sformatf("no band of black pairs was seen whole in the %0d pairs before the step", step_pair_base - base));
+      else if (bands_checked && odd_bands > 0)
+        case_fault($sformatf("%0d of %0d bands before the step were not %0d black pairs running (%0d to %0d)",
+                             odd_bands, bands, black_pairs_per_period, shortest, longest));
+      else if (bands_checked)
+        note($sformatf("%0d bands before the step, each of %0d black pairs running, with at most %0d detail pairs between two",
+                       bands, black_pairs_per_period, detail_most));
 
       // RESIDUAL settles and stays, with third 1 accepted again
       checked = 0;
@@ -5804,6 +5868,9 @@ module fortepiano_tb;
                                                        settling_pairs(LOOP_GAINS_FAST) + HELD_TAIL_PAIRS + 4));
       "text_rows_step":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + rows_settling_pairs() + ROWS_TAIL_PAIRS + 4));
+      "text_bands_step":
+        return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + rows_settling_pairs(BANDS_PERIOD, BANDS_BLACK_PAIRS) +
+                                                       ROWS_TAIL_PAIRS + 4));
       "grating_reset_alias": return 500 + case_turn_count() * (3000 + 60 * (ALIAS_LOCKED_PAIRS + ALIAS_CHECKED_PAIRS + 4));
       "false_pair_grating", "false_pair_grating_open":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + FALSE_PAIR_ARRIVAL_PAIRS + FALSE_PAIR_OPEN_PAIRS +
@@ -5853,6 +5920,7 @@ module fortepiano_tb;
       "track_trust": run_track_trust();
       "held_pairing_step": run_held_pairing_step();
       "text_rows_step": run_text_rows_step();
+      "text_bands_step": run_text_bands_step();
       "grating_reset_alias": run_grating_alias();
       "false_pair_grating": run_false_pair(0);
       "false_pair_grating_open": run_false_pair(1);
