@@ -87,3 +87,7 @@ sweep38,5adb8e3,"bench random_strokes, 120 runs at turn 0",,,,,,,"both track rul
 l38-a,5adb8e3,"final GDS of both levels; sign-off at b88bac5, stopped",,,,,,590832,"8 lags passed every group it reached; 16 lags failed electrical on nine scan enable pins (any_one[9] SCE 2.607 ns against 2.507) behind one sg13g2_buf_1 leaf; both stopped for the hold ECO's scan enable sizing"
 release-2.3c,ef37fa9,"final GDS of both levels (layouts of 722ad8a); sign-off, own checks, proofs; hand-off views",0.187,0,0.096,,0,701077,"SIGNOFF OPEN at both levels (top_layer alone) in the sign-off at ef37fa9, own checks and proofs passed; the first full sign-off at 722ad8a had failed record at 16 lags (excepted_endpoints 8,223 against 8,227, wire length 2.736 against 2.800 m); 8 lags 41,650 cells, core 19.993 mW, routed 57.33%, clock_skew 0.537 ns; 16 lags setup +0.156 ns, hold +0.098 ns, core 21.038 mW"
 rec23c-16,722ad8a,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 16 lags",0.156,0,0.098,,0,910384,"renewed the 16-lag rows of runs/signoff.csv from release-2.3c's layout after its record item failed on excepted_endpoints (8,223 against 8,227) and wire length (2.736 against 2.800 m)"
+l43-0,f63b915,"synthesis and layout of both levels started, stopped at the clock tree",,,,,,590834,"gap rule alone (a pair without an accept leaves a gap that an agreeing accept bridges): 590,834 um2 of cells at 8 lags; stopped for the middle-detail rule, since a black band of three pairs still dropped the anchor"
+sweep43,bc746ba,"bench random_strokes, 99 seeds at turns 0 and 0.1",,,,,,,"both track rules of 2.3d: 30 stroke and 30 texture seeds at 8 lags, 20 and 19 at 16, CTRL 0x0143, 198 runs all within +-64 from the settling pair (worst 46 and 48); stopped before 16-lag texture seed 20 (runs/2026-12-28-loop-2.3d.rst)"
+rec23d-8,bc746ba,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 8 lags",0.166,0,0.095,,0,704203,"renewed the 8-lag rows of runs/signoff.csv from release-2.3d's layout (bench of a29a978); 41,825 cells, 592,033 um2 in the floorplan, start 53.0%; routing open on top_layer alone"
+rec23d-16,bc746ba,"sign-off --only bench size placement routing power slack exceptions constrained goals record --record, 16 lags",0.143,0,0.086,,0,908202,"renewed the 16-lag rows of runs/signoff.csv from release-2.3d's layout (bench of a29a978); 55,519 cells; routing open on top_layer alone"
