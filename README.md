@@ -27,9 +27,7 @@ lock at the low end of the mirror band and the laser group's reset, and
 measures the laser data-to-clock skew with the sign-off's on-chip
 variation (next section). Both levels were rebuilt on their frozen
 outlines and signed off together.
-Neither is **signed off**: both levels end at SIGNOFF OPEN, with only the top-layer row of signoff/pending open, which the own check stands in for (see "What is closed and what is open"). That is the sign-off at commit ef37fa9 on the layouts of commit 722ad8a, after the derivative's first full sign-off at 722ad8a had failed its record item (excepted_endpoints and wire length, which the RTL and the ECO moved) and its rows of runs/signoff.csv had been renewed from the same layout.
-
-The figures below come from run `release-2.3c`: `make signoff-level` for each level, at NUM_CORES=7, from clean clones, whose layouts were built at commit 722ad8a, and again at commit ef37fa9 on the same layouts ([runs/2026-12-27-release-2.3c.rst](runs/2026-12-27-release-2.3c.rst)).
+Neither is **signed off**. Release 2.3d (RTL of commit bc746ba, run `release-2.3d`, layouts built from clean clones at bc746ba, full sign-off at commit 9d5a261 on those layouts): the 8-lag level ends at SIGNOFF OPEN with only the top-layer row of signoff/pending open, and every own check, gating proof, reduction path and unit bench passed; the derivative ends at SIGNOFF FAIL on the rtl item (915 of 4,560 registers' next states differ, with 1,560 correlator registers unpaired on each side, hold and lag-product registers of the RTL against capture registers of the netlist), while its own equivalence of the final netlist with the RTL passed, every other item but top_layer passed and every own check passed. The cause of the rtl failure was not found; a rerun of that item alone was started and had not finished. The figures in the tables below are still those of run `release-2.3c` (layouts of 722ad8a, signed off at ef37fa9), the last release whose both levels ended at SIGNOFF OPEN; the figures of release-2.3d are in runs/signoff.csv (runs rec23d-8, rec23d-16) and in [runs/2026-12-28-loop-2.3d.rst](runs/2026-12-28-loop-2.3d.rst). Not done for 2.3d: power records, integration tables, pictures, hand-off views and their bad cases, checks-fail-cases, mutant-equivalence, CI.
 
 ## What changed from release 2.2
 
@@ -52,16 +50,21 @@ The figures below come from run `release-2.3c`: `make signoff-level` for each le
   step beyond the capture range reads as a loss whatever side lobes the
   content has. A pair whose ambiguous third 1 peaks within half a point of
   the expected residual (a hold at the pairing, say) keeps the track, as a
-  carried pair does, so content that is held at the pairing at some
-  sample-grid phases keeps its anchor trusted. A third 1 that reads
+  carried pair does. A pair with a black or flat line in its middle third
+  leaves the track alone, and any other pair without an accept leaves a
+  gap that an accept within half a point of the expected residual bridges,
+  so content that is held at the pairing at some sample-grid phases, or
+  still text with black lines or bands between its rows, keeps its anchor
+  trusted. A third 1 that reads
   ambiguous away from the pairing, or at it while RESIDUAL still reads
   beyond +-64, hands the phase filter the expected residual, from a
   trusted anchor that its last accept confirmed (within half a point of
   what the anchor before it expected), and a carry once started goes on
   while third 1 stays ambiguous. A false hold therefore no longer freezes
   a step on unchanging content, also from the first pair after a
-  PHASE_OFFSET step or on content held at the pairing now and then, and
-  one pair whose two lines differ is never carried on as a step.
+  PHASE_OFFSET step, on content held at the pairing now and then or on
+  rows with black lines between them, and one pair whose two lines differ
+  is never carried on as a step.
 * A third whose sums alternate about the peak (its neighbours summing to
   less than -1.46 of it) reads ambiguous at AMBIGUITY 1 to 7. The loop
   filter's divider finds it in a third division of seven steps. A 2-point
@@ -508,15 +511,21 @@ not fixed:
 * The expected residual does not carry CORR_NL, which moves the middle
   third too (about 0.3 in Q8 for each unit). Near an end of the capture
   range, two large pending updates (about 200 units each) can read a pair
-  outside while its true peak still lies in the window.
+  outside while its true peak still lies in the window. Such a pair leaves
+  a gap in the anchor's track. Where the next accept lies more than half a
+  point from the expected residual, which those two updates can reach, it
+  starts a new track, trusted again from its seventh accept.
 * A jump that the chip does not make (in the mirror's drive delay) leaves
   the expected residual where it was. A side lobe accepted near the old
-  pairing moves the anchor onto it; only a track of seven accepted thirds
-  1 lets it read later pairs outside. No bench run plays the host's loss
-  rule and search after such a jump; the loop filter's unit bench checks
-  the track and trust rules against its reference, the bench's
-  track_trust test steps beyond the window after tracks of seven and of
-  four to six accepts, and the review's case was worked through by hand.
+  pairing moves the anchor onto it. After one or two pairs without an
+  accept, a side lobe within half a point of the expected residual goes on
+  with a trusted track, where before release 2.3d every such pair started
+  a new one; one further away starts a new, untrusted track. No bench run
+  plays the host's loss rule and search after such a jump; the loop
+  filter's unit bench checks the track and trust rules against its
+  reference, the bench's track_trust test steps beyond the window after
+  tracks of seven and of four to six accepts, and the review's case was
+  worked through by hand.
 * The starting utilization of the 8-lag netlist on its frozen outline is
   52.94%, and its routed layout 57.3% (run `release-2.3c`). The floorplan
   stops a netlist whose 52% core would need a pad pitch two steps over the
@@ -651,15 +660,12 @@ not fixed:
   mode thus rests on the scan-in delay cells alone (0.276 ns at the slow
   corner in run `release`, 0.016 ns in run lsk).
 
-* A pair whose third 1 fails the peak rules ends the anchor's track, as a
-  pair outside the window does; the track_trust test's white line relies
-  on it to start a new track. Static content whose third 1 falls below
-  MIN_PEAK at some sample-grid phases, or a pair read outside near an end
-  of the range through pending CORR_NL updates, would therefore keep the
-  anchor untrusted as the holds at the pairing did before release-2.3c, and
-  a step on it that then reads ambiguous would be held. This comes from
-  reasoning; no bench content does so
-  ([runs/2026-12-27-loop-2.3c.rst](runs/2026-12-27-loop-2.3c.rst)).
+* The middle-detail flags look at points k = 110 to 219 alone, while the
+  sums of third 1 reach LAGS/2 points beyond. A line with detail only just
+  beside the middle third can therefore give sums flagged as without
+  detail, and such a pair, unless accepted, leaves the track and the
+  misses alone. During a black band the misses wait for pairs with detail,
+  so a jump that comes with one is found later. Both come from reasoning.
 * The held_pairing_step test measures CORR_PHASE's move for each step from
   its value just before that step, within half a point, so a leftover of
   0.3 to 0.4 point passes that check (the RESIDUAL check catches it) and
