@@ -27,7 +27,7 @@ lock at the low end of the mirror band and the laser group's reset, and
 measures the laser data-to-clock skew with the sign-off's on-chip
 variation (next section). Both levels were rebuilt on their frozen
 outlines and signed off together.
-Neither is **signed off**. Release 2.3d (RTL of commit bc746ba, run `release-2.3d`, layouts built from clean clones at bc746ba, full sign-off at commit 9d5a261 on those layouts): the 8-lag level ends at SIGNOFF OPEN with only the top-layer row of signoff/pending open, and every own check, gating proof, reduction path and unit bench passed; the derivative ends at SIGNOFF FAIL on the rtl item (915 of 4,560 registers' next states differ, with 1,560 correlator registers unpaired on each side, hold and lag-product registers of the RTL against capture registers of the netlist), while its own equivalence of the final netlist with the RTL passed, every other item but top_layer passed and every own check passed. The cause of the rtl failure was not found; a rerun of that item alone was started and had not finished. The figures in the tables below are still those of run `release-2.3c` (layouts of 722ad8a, signed off at ef37fa9), the last release whose both levels ended at SIGNOFF OPEN; the figures of release-2.3d are in runs/signoff.csv (runs rec23d-8, rec23d-16) and in [runs/2026-12-28-loop-2.3d.rst](runs/2026-12-28-loop-2.3d.rst). Not done for 2.3d: power records, integration tables, pictures, hand-off views and their bad cases, checks-fail-cases, mutant-equivalence, CI.
+Neither is **signed off**. Release 2.3d (RTL of commit bc746ba, run `release-2.3d`, layouts built from clean clones at bc746ba, full sign-off at commit 9d5a261 on those layouts): the 8-lag level ends at SIGNOFF OPEN with only the top-layer row of signoff/pending open, and every own check, gating proof, reduction path and unit bench passed; the derivative ends at SIGNOFF FAIL on the rtl item (915 of 4,560 registers' next states differ, with 1,560 correlator registers unpaired on each side, hold and lag-product registers of the RTL against capture registers of the netlist), while its own equivalence of the final netlist with the RTL passed, every other item but top_layer passed and every own check passed. The cause of the rtl failure was not found; a rerun of that item alone on the same layout (`signoff run --only rtl`, out rtl43-16) passed 7 of 7 items in 328 s, so the first result varied between runs of the same inputs. The full run's FAIL stands as the level's verdict. CI from a clean clone of 4fa98ea was run and failed; its cause was not read. The figures in the tables below are still those of run `release-2.3c` (layouts of 722ad8a, signed off at ef37fa9), the last release whose both levels ended at SIGNOFF OPEN; the figures of release-2.3d are in runs/signoff.csv (runs rec23d-8, rec23d-16) and in [runs/2026-12-28-loop-2.3d.rst](runs/2026-12-28-loop-2.3d.rst). Not done for 2.3d: power records, integration tables, pictures, hand-off views and their bad cases, checks-fail-cases, mutant-equivalence.
 
 ## What changed from release 2.2
 
