@@ -65,14 +65,14 @@ foreach arguments $limits {
 }
 
 # Pins of the clock networks
-# Every pin that a clock reaches through buffers, inverters, gates and muxes,
-# up to the clock pins of registers and SRAMs. The input pads' pins are
-# reported but not judged: the outer one carries the board driver's edge, and
-# the inner one the pad's own, at least 0.208 ns at the slow corner by the
-# kit's Liberty at any load.
+# Every pin that a clock reaches, from the clock pads' core-side outputs
+# through buffers, inverters, gates and muxes, up to the clock pins of
+# registers and SRAMs. A pad's pin on a port's net faces the board and
+# carries the edge of the board's driver, which the constraints model with
+# set_driving_cell: it is reported but not judged.
 set judged {}
-set pads {}
-set counts [dict create "buffer and inverter" 0 "gate and mux" 0 register 0 SRAM 0]
+set board_side {}
+set counts [dict create pad 0 "buffer and inverter" 0 "gate and mux" 0 register 0 SRAM 0]
 set carried {}
 foreach pin [get_pins *] {
   if {[$pin liberty_port] eq "NULL"} {
@@ -89,11 +89,13 @@ foreach pin [get_pins *] {
   set rise [get_property $pin slew_max_rise]
   set fall [get_property $pin slew_max_fall]
   if {[string match PAD* [$master getType]]} {
-    lappend pads [list $name [expr {max($rise, $fall)}]]
-    continue
-  }
-
-  if {[$master isBlock]} {
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$db_net ne "NULL" && [llength [$db_net getBTerms]] > 0} {
+      lappend board_side [list $name [expr {max($rise, $fall)}]]
+      continue
+    }
+    set kind pad
+  } elseif {[$master isBlock]} {
     set kind SRAM
   } elseif {[get_property $pin is_register_clock]} {
     set kind register
@@ -211,15 +213,15 @@ for {set next 0} {$next < [llength $waiting]} {incr next} {
     foreach load [fanout_pins [get_nets -quiet -of_objects $output]] { lappend waiting [list $load [expr {$behind || $gate}]] }
   }
 }
-set pad_names [dict create]
-foreach entry $pads {
-  dict set pad_names [lindex $entry 0] 1
+set board_names [dict create]
+foreach entry $board_side {
+  dict set board_names [lindex $entry 0] 1
 }
 set unjudged {}
 set behind_gates 0
 set network_pins 0
 dict for {name behind} $traced {
-  if {[dict exists $pad_names $name]} continue
+  if {[dict exists $board_names $name]} continue
   incr network_pins
   if {![dict exists $judged_names $name]} {
     lappend unjudged $name
@@ -273,12 +275,12 @@ if {[llength $over] == 0} {
     $worst_text$next; nets driven by $driven"
 }
 
-set pads [lsort -real -decreasing -index 1 $pads]
-if {[llength $pads] > 0} {
+set board_side [lsort -real -decreasing -index 1 $board_side]
+if {[llength $board_side] > 0} {
   set listed {}
-  foreach entry [lrange $pads 0 3] {
+  foreach entry [lrange $board_side 0 3] {
     lappend listed [format "%s %.3f ns" {*}$entry]
   }
-  note "$item: [llength $pads] pad pins on clock paths, not judged: [join $listed {, }]"
+  note "$item: [llength $board_side] pad pins on the board's side of clock paths, not judged: [join $listed {, }]"
 }
 finish
