@@ -211,11 +211,22 @@ much of it comes from the wire, and 150 ps x 1.12 = 168 ps. Both modes set
 margin is larger, because the cells dominate: on run rel6 the worst register
 clock pin had 81 ps at the slow corner and 53 ps at the typical one.
 
-The limit holds at every corner, for every pin of the tree from the first
-cell behind each clock pad to the clock pins of the registers and SRAMs.
-The input pads' own pins are left out, because a pad's core-side output is
-at least 208 ps (10% to 90%) at the slow corner into the smallest load of
-its table, and its outer pin carries the board's edge.
+The limit holds at every corner, for every pin of the tree from the
+core-side output (p2c) of each clock pad to the clock pins of the registers
+and SRAMs. A pad's pin on the bond pad carries the edge of the board's
+driver, which the constraints model with ``set_driving_cell``, and is not
+held to it.
+
+The three clock pads (clk_core, vid_clk, ring_clk) miss the limit at the
+slow corner at p2c, and no load can mend it. The kit's Liberty gives
+sg13g2_IOPadIn's p2c a falling edge of 208 ps (10% to 90%) into 0.024 pF,
+the smallest load of its table, rising by 1.68 ps for each fF; the timer
+extrapolates below the table, to 167.5 ps with no load at all. The
+derivation above does not hold for this cell, whose falling edge is about
+1.6 times slower at the slow corner than at the typical one. At the
+typical corner these pins meet both the limit and the 150 ps of the
+registers' clock pins. The figures of the layouts are in the README's
+known issues.
 
 Clock gates
 ~~~~~~~~~~~

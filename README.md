@@ -28,6 +28,7 @@ measures the laser data-to-clock skew with the sign-off's on-chip
 variation (next section). Both levels were rebuilt on their frozen
 outlines and signed off together.
 Neither is **signed off**. Release 2.3d (RTL of commit bc746ba, run `release-2.3d`, layouts built from clean clones at bc746ba, full sign-off at commit 9d5a261 on those layouts): the 8-lag level ends at SIGNOFF OPEN with only the top-layer row of signoff/pending open, and every own check, gating proof, reduction path and unit bench passed; the derivative ends at SIGNOFF FAIL on the rtl item (915 of 4,560 registers' next states differ, with 1,560 correlator registers unpaired on each side, hold and lag-product registers of the RTL against capture registers of the netlist), while its own equivalence of the final netlist with the RTL passed, every other item but top_layer passed and every own check passed. The cause of the rtl failure was not found; a rerun of that item alone on the same layout (`signoff run --only rtl`, out rtl43-16) passed 7 of 7 items in 328 s, so the first result varied between runs of the same inputs. The full run's FAIL stands as the level's verdict. CI from a clean clone of 4fa98ea was run and failed; its cause was not read. The figures in the tables below are still those of run `release-2.3c` (layouts of 722ad8a, signed off at ef37fa9), the last release whose both levels ended at SIGNOFF OPEN; the figures of release-2.3d are in runs/signoff.csv (runs rec23d-8, rec23d-16) and in [runs/2026-12-28-loop-2.3d.rst](runs/2026-12-28-loop-2.3d.rst). Not done for 2.3d: power records, integration tables, pictures, hand-off views and their bad cases, checks-fail-cases, mutant-equivalence.
+Those verdicts read the own clock-slew check as it stood before commit 4a5a6d4, which left the clock pads' pins out. Since that commit it judges the pads' core-side outputs too, and it fails at both levels on the three clock pads at the slow corner (0.1788 to 0.1809 ns against 0.165 ns), on the same layouts rebuilt from clean clones of 470a047 (run `pad-slew`, [runs/2026-12-29-pad-clock-slew.rst](runs/2026-12-29-pad-clock-slew.rst)). No layout can meet that limit at those pins; they stand as known issues (below).
 
 ## What changed from release 2.2
 
@@ -352,7 +353,7 @@ they moved.
 | DRC, kit deck with density | no marker | 0 | sign-off drc |
 | Static IR drop | at most 3% per rail | 0.25% (3.0 mV) | sign-off ir |
 | Top layer of signal and clock wiring | Metal5 | Metal2 to Metal5, nothing above | own check (the sign-off item is open, see below) |
-| Clock-path slew, every tree pin, gated ones included, both modes | at most 0.165 ns (SDC) | 0.143 ns at the slow corner, 7,571 pins | own check |
+| Clock-path slew, every tree pin from the clock pads' core-side outputs, gated ones included, both modes | at most 0.165 ns (SDC) | **missed** at the slow corner on 3 of 7,609 pins, the clock pads' p2c: 0.1788 to 0.1803 ns (run `pad-slew`, layout of release-2.3d); every other pin at most 0.135 ns (0.143 ns in `release-2.3c`, with the pads left out) | own check (`make check-clock-slew`), see the known issues |
 | Laser data-to-clock skew at the pads, late against early | at most 1.0 ns, both corners | 0.862 ns slow, 0.461 ns fast (common clock credit 0.261 and 0.120 ns) | own check |
 | Laser group's reset | asserts and releases on clk_core edges | rst_n reaches the 26 laser flops only through clk_core flops | own check (`make check-laser-reset`) |
 | Board timing with pads and loads | every budget met, both corners | 125 of 125 at each corner; laser setup margin 0.311 ns | own check |
@@ -396,7 +397,7 @@ Run `release-2.3b` (commit 1d25e9b) is given where it moved.
 | Core power on the workload | recorded, no target | 21.038 mW in the core, 40.705 mW with the pads (`release-2.3b`: 21.132) | sign-off power |
 | Static IR drop | at most 3% per rail | 0.26% (3.1 mV) | sign-off ir |
 | DRC, LVS, equivalence, RTL check | pass | pass, pass, pass, pass (597 of 20,118 points on random cycles) | sign-off drc, lvs, equiv, rtl |
-| Own checks: scan (12 chains), four-state reset, laser skew, laser reset, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass: 6,115 flops in 12 chains; laser skew 0.761 ns slow and 0.479 ns fast; 125 of 125 at each corner, laser setup margin 0.268 ns; clock-path slew 0.157 ns, 9,531 pins | `make layout-checks LEVEL=fortepiano_lags16` |
+| Own checks: scan (12 chains), four-state reset, laser skew, laser reset, board timing, clock-path slew, TopMetal2 spacing, bond list, floorplan, top layer, fill timing | pass | pass but the clock-path slew: 6,115 flops in 12 chains; laser skew 0.761 ns slow and 0.479 ns fast; 125 of 125 at each corner, laser setup margin 0.268 ns. Clock-path slew **missed** at the slow corner on 3 of 9,461 pins, the clock pads' p2c: 0.1793 to 0.1809 ns (run `pad-slew`, layout of release-2.3d); every other pin at most 0.136 ns (0.157 ns in `release-2.3c`, with the pads left out) | `make layout-checks LEVEL=fortepiano_lags16` |
 | Gating proofs, mbist reduction ends, unit benches | proved, bad cases refuted; 20 of 20 on their SRAM's leaf; pass | 16 gates proved on the chip and on 7 units, 3 bad cases at their frames; 20 of 20; 2,400, 9 and 64 passed | `make gating-proof gating-units gating-proof-bad-case reduction-paths unit-benches LEVEL=fortepiano_lags16` |
 
 ## Releases
@@ -442,8 +443,9 @@ the AMBIGUITY codes were chosen, the coverage and mutant bars, constraints
 for both modes, the floorplan on the frozen pinout and outline, scan with
 twelve chains, the clock gates of the power groups with their proof on the
 chip and on each unit, assertions and bad cases with counterexamples, the
-clock tree within its clock-path limit with mbist's reduction flops on
-their SRAMs' leaves and the laser flops under a subtree of their own, the
+clock tree within its clock-path limit behind the clock pads (the pads'
+own core-side pins miss it, see the known issues) with mbist's reduction
+flops on their SRAMs' leaves and the laser flops under a subtree of their own, the
 reset trees and the laser group's clocked reset, routing with no violation,
 the hold ECO on each corner's parasitics, seal ring and density fill,
 timing in both modes at every corner (with the fill extracted too),
@@ -476,7 +478,10 @@ Open, in [signoff/pending](signoff/pending):
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
 
-No other item of either level is open, and no own check failed in run `release-2.3c`.
+No other item of either level is open. No own check failed in run
+`release-2.3c` as the checks then stood; the clock-slew check now judges
+the clock pads' core-side pins as well and fails at both levels (known
+issues below).
 
 Also open, and not limits of the specification:
 
@@ -502,6 +507,43 @@ plan's estimate was about 54,200 before the rule. The cell count at 8 lags
 is about 27% above the plan's estimate, because the correlator's 16 x 16
 products cost about 1,775 cells a lag against the plan's 650, and 2.0's
 explicit load conditions add about 2,100 cells of enable logic.
+
+## Known issues
+
+Misses of the project's own limits that the sign-off command does not
+show. They are not rows of signoff/pending, which holds the sign-off's
+own items. Figures from run `pad-slew`: the layouts of release-2.3d,
+rebuilt from clean clones of commit 470a047 (the RTL and flow of bc746ba;
+the sign-off's setup and hold slacks equal release-2.3d's), with the
+sign-off's parasitics and the own check `make check-clock-slew` of commit
+4a5a6d4 ([runs/2026-12-29-pad-clock-slew.rst](runs/2026-12-29-pad-clock-slew.rst)).
+
+* `fortepiano:electrical:slew/func/slow_1p08V_125C` and
+  `fortepiano:electrical:slew/shift/slow_1p08V_125C`: 3 pins over the
+  constraints' clock-path limit of 0.165 ns (`set_max_transition
+  -clock_path`), the core-side outputs of the three clock pads, on their
+  falling edge: u_pad_vid_clk/p2c 0.1803 ns, u_pad_ring_clk/p2c 0.1798 ns,
+  u_pad_clk_core/p2c 0.1788 ns, the same in both modes.
+* `fortepiano_lags16:electrical:slew/func/slow_1p08V_125C` and
+  `fortepiano_lags16:electrical:slew/shift/slow_1p08V_125C`: the same 3
+  pins, u_pad_vid_clk/p2c 0.1809 ns, u_pad_ring_clk/p2c 0.1795 ns,
+  u_pad_clk_core/p2c 0.1793 ns.
+
+Cause: the kit's Liberty for sg13g2_IOPadIn (and for every pad with an
+input receiver) gives p2c a falling edge of 0.208 ns into 0.024 pF, the
+smallest load of its table, at the slow corner, and 1.68 ps more for each
+fF. The timer extrapolates below the table, to 0.1675 ns with no load, so
+no layout meets 0.165 ns at these pins. Each pad drives one sg13g2_buf_4
+in the core's first rows, across the 35 um of the core ring (on vid_clk
+at 8 lags, 3.3 to 3.6 fF of pin and 4.25 fF of wire). By the same table a
+sg13g2_buf_1 there would give about 0.177 ns, still over, so no such
+layout was built. The pad's Liberty
+measures slew from 10% to 90%, the standard cells' from 20% to 80%: the
+same edge read at the buffer's input is 0.135 ns at 8 lags and 0.136 ns
+at 16, within the limit. At the typical corner p2c reads 0.114 and 0.115
+ns. `make check-clock-slew` fails at the slow corner of both modes at both
+levels on these pins. `make signoff-level` takes the own checks into its
+verdict, so it fails on them too; it was not run with this check.
 
 ## Known weaknesses
 
@@ -602,8 +644,10 @@ not fixed:
   Front-end fill (Activ, GatPoly) is not extracted.
 * The sign-off's timing does not apply `set_max_transition -clock_path` to
   propagated clocks, so only the own clock-slew check holds that limit. It
-  leaves out the clock pads' pins (their own Liberty puts their core side
-  at 0.18 ns or more at the slow corner) and the las_clk path behind the
+  judges the clock pads' core-side pins (missed, see the known issues) but
+  not their pins on the bond pads, which carry the board driver's edge as
+  the constraints model it (0.531 ns at the slow corner with the
+  sg13g2_buf_4 of `set_driving_cell`), nor the las_clk path behind the
   toggle flop, which is a generated clock's source path.
 * The hand-off Liberty views have no common clock path, so a bound of the
   laser data-to-clock skew taken from them (1.045 ns at the slow corner,
