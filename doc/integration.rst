@@ -674,8 +674,8 @@ Points to note when using them:
   early timing in the min view. They count from the edge at the clock pin,
   so the board adds its own clock driver and trace in front of them. They
   hold for the edge that the constraints' board driver (sg13g2_buf_4) gives
-  the clock pad, about 0.4 ns of slew at the slow corner, and have no slew
-  axis. Each is a table over the load, with the board load of its pin among
+  the clock pad, 0.53 ns rising and 0.41 ns falling at the slow corner
+  (run pad-slew), and have no slew axis. Each is a table over the load, with the board load of its pin among
   the points. The clock tree delays from each clock pin to the registers
   (min_clock_tree_path and max_clock_tree_path) are measured the same way.
 * ``make handoff`` holds every output of each corner's views to the
