@@ -27,7 +27,7 @@ lock at the low end of the mirror band and the laser group's reset, and
 measures the laser data-to-clock skew with the sign-off's on-chip
 variation (next section). Both levels were rebuilt on their frozen
 outlines and signed off together.
-Neither is **signed off**. Release 2.3d (RTL of commit bc746ba, run `release-2.3d`, layouts built from clean clones at bc746ba, full sign-off at commit 9d5a261 on those layouts): the 8-lag level ends at SIGNOFF OPEN with only the top-layer row of signoff/pending open, and every own check, gating proof, reduction path and unit bench passed; the derivative ends at SIGNOFF FAIL on the rtl item (915 of 4,560 registers' next states differ, with 1,560 correlator registers unpaired on each side, hold and lag-product registers of the RTL against capture registers of the netlist), while its own equivalence of the final netlist with the RTL passed, every other item but top_layer passed and every own check passed. The cause of the rtl failure was not found; a rerun of that item alone on the same layout (`signoff run --only rtl`, out rtl43-16) passed 7 of 7 items in 328 s, so the first result varied between runs of the same inputs. The full run's FAIL stands as the level's verdict. CI from a clean clone of 4fa98ea was run and failed; its cause was not read. The figures in the tables below are still those of run `release-2.3c` (layouts of 722ad8a, signed off at ef37fa9), the last release whose both levels ended at SIGNOFF OPEN; the figures of release-2.3d are in runs/signoff.csv (runs rec23d-8, rec23d-16) and in [runs/2026-12-28-loop-2.3d.rst](runs/2026-12-28-loop-2.3d.rst). Not done for 2.3d: power records, integration tables, pictures, hand-off views and their bad cases, checks-fail-cases, mutant-equivalence.
+Neither is **signed off**. Release 2.3d (RTL of commit bc746ba, run `release-2.3d`, layouts built from clean clones at bc746ba, full sign-off at commit 9d5a261 on those layouts): the 8-lag level ends at SIGNOFF OPEN with only the top-layer row of signoff/pending open, and every own check, gating proof, reduction path and unit bench passed; the derivative ends at SIGNOFF FAIL on the rtl item (915 of 4,560 registers' next states differ, with 1,560 correlator registers unpaired on each side, hold and lag-product registers of the RTL against capture registers of the netlist), while its own equivalence of the final netlist with the RTL passed, every other item but top_layer passed and every own check passed. The cause of the rtl failure was not found; a rerun of that item alone on the same layout (`signoff run --only rtl`, out rtl43-16) passed 7 of 7 items in 328 s, so the first result varied between runs of the same inputs. The full run's FAIL stands as the level's verdict. CI from a clean clone of 4fa98ea was run and failed; its cause was not read. CI from a clean clone of 3304668 with an empty HOME passed every step (its sign-off step, lock, design, bench, coverage and mutants, took 2,721 s). The figures in the tables below are still those of run `release-2.3c` (layouts of 722ad8a, signed off at ef37fa9), the last release whose both levels ended at SIGNOFF OPEN; the figures of release-2.3d are in runs/signoff.csv (runs rec23d-8, rec23d-16) and in [runs/2026-12-28-loop-2.3d.rst](runs/2026-12-28-loop-2.3d.rst). Not done for 2.3d: power records, integration tables, pictures, hand-off views and their bad cases, checks-fail-cases, mutant-equivalence.
 Those verdicts read the own clock-slew check as it stood before commit 4a5a6d4, which left the clock pads' pins out. Since that commit it judges the pads' core-side outputs too, and it fails at both levels on the three clock pads at the slow corner (0.1788 to 0.1809 ns against 0.165 ns), on the same layouts rebuilt from clean clones of 470a047 (run `pad-slew`, [runs/2026-12-29-pad-clock-slew.rst](runs/2026-12-29-pad-clock-slew.rst)). No layout can meet that limit at those pins; they stand as known issues (below).
 
 ## What changed from release 2.2
