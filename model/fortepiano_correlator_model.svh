@@ -26,12 +26,9 @@ class fortepiano_correlator_model;
   // Expected residual of the pair, carried from the last accepted third 1, with
   // phases in units of 2^7
   bit          anchor_known;
-  bit          anchor_confirmed;
   bit          carry_run;
   bit          anchor_trusted;
   int          accept_run;
-  bit          track_gap;
-  int          gap_count;
   longint      anchor_phase;
   int          anchor_residual;
   int          miss_count;
@@ -59,12 +56,9 @@ class fortepiano_correlator_model;
     ambiguous_status = 0;
     residual_status = 0;
     anchor_known = 0;
-    anchor_confirmed = 0;
     carry_run = 0;
     anchor_trusted = 0;
     accept_run = 0;
-    track_gap = 0;
-    gap_count = 0;
     anchor_phase = 0;
     anchor_residual = 0;
     miss_count = 0;
@@ -184,9 +178,9 @@ class fortepiano_correlator_model;
     end
 
     // Residuals and filters. An ambiguous third 1 lets the phase filter take the
-    // expected residual of a trusted, confirmed anchor from when it or RESIDUAL first lies
+    // expected residual of a trusted anchor from when it or RESIDUAL first lies
     // beyond +-64 while third 1 stays ambiguous.
-    carried = r.measured && anchor_trusted && anchor_confirmed && !expect_outside() && r.ambiguous[1] &&
+    carried = r.measured && anchor_trusted && !expect_outside() && r.ambiguous[1] &&
               (carry_run || expected > 64 || expected < -64 ||
                $signed(residual_status) > 64 || $signed(residual_status) < -64);
     if (!r.accepted[1])
@@ -211,13 +205,12 @@ class fortepiano_correlator_model;
         reverse_detail |= reverse_points[k] != 0;
       end
       if (r.accepted[1]) begin
-        anchor_confirmed = agrees;
         anchor_phase = phase_now;
         anchor_residual = r.lag[1] - grid;
         anchor_known = 1;
 
-        // the accept after a gap goes on with the track only where it agrees
-        if (accept_run == 0 || (track_gap && !agrees)) begin
+        // an accept that agrees goes on with the track, and any other starts a new one
+        if (!agrees) begin
           anchor_trusted = 0;
           accept_run = 1;
         end else begin
@@ -226,29 +219,17 @@ class fortepiano_correlator_model;
           if (accept_run != 7)
             accept_run++;
         end
-        track_gap = 0;
-        gap_count = 0;
         miss_count = 0;
       end else if (forward_detail && reverse_detail) begin
-        // a carried pair, or an ambiguous third 1 that peaks within half a point of
-        // the expected residual, follows the anchor; any other pair leaves a gap,
-        // and three gaps running end the track
-        if (carried || (r.ambiguous[1] && agrees)) begin
-          gap_count = 0;
-        end else if (gap_count == 2) begin
-          accept_run = 0;
-          track_gap = 0;
-          gap_count = 0;
-        end else begin
-          track_gap = 1;
-          gap_count++;
-        end
-        if (r.ambiguous[1] || !anchor_known || expect_outside()) begin
+        // third 1 failing the peak rules where its peak was expected, away from the
+        // window's ends, three pairs running, drops the anchor
+        if (r.ambiguous[1] || !anchor_known || expect_outside() ||
+            expected < -(LAGS * 128 - 256) || expected > LAGS * 128 - 512) begin
           miss_count = 0;
         end else if (miss_count == 2) begin
           anchor_known = 0;
-          anchor_confirmed = 0;
           anchor_trusted = 0;
+          accept_run = 0;
           miss_count = 0;
         end else begin
           miss_count++;

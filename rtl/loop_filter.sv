@@ -305,11 +305,8 @@ module loop_filter #(
   logic signed [21:0] anchor_phase;
   logic signed [15:0] anchor_residual;
   logic               anchor_known;
-  logic               anchor_confirmed;
   logic               anchor_trusted;
   logic [2:0]         accept_run;
-  logic               track_gap;
-  logic [1:0]         gap_count;
   logic [1:0]         miss_count;
   logic signed [22:0] phase_moved;
   logic [22:0]        moved_size;
@@ -495,7 +492,7 @@ module loop_filter #(
   assign measured = pair_valid & lock_at_last & grid_seen;
 
   // An ambiguous third 1 on content that does not change reads ambiguous in every
-  // later pair, so with a trusted and confirmed anchor and the expected residual
+  // later pair, so with a trusted anchor and the expected residual
   // or RESIDUAL beyond +-64 the phase filter takes the expected residual in place
   // of the held one, and goes on taking it while third 1 stays ambiguous. A step
   // is then carried to its end, and a hold at the pairing of a settled loop still
@@ -505,7 +502,7 @@ module loop_filter #(
 
   logic carry_run;
 
-  assign carried = measured && anchor_trusted && anchor_confirmed && !expect_outside && third_ambiguous[1]
+  assign carried = measured && anchor_trusted && !expect_outside && third_ambiguous[1]
                    && (carry_run || expected > CARRY_HIGH || expected < CARRY_LOW
                        || $signed(residual) > CARRY_HIGH || $signed(residual) < CARRY_LOW);
   assign phase_taken = measured && loop_en && (third_accept[1] || carried);
@@ -546,38 +543,37 @@ module loop_filter #(
   end
 
   // Anchor of the expected residual
-  // Every measured pair with third 1 accepted moves the anchor, and a track of
-  // accepts is trusted from its seventh on. A carried pair or a hold at the
-  // pairing follows the anchor, and a pair with a black or flat line in its
-  // middle third says nothing and leaves everything as it stands. Any other
-  // measured pair without an accept leaves a gap, and the accept after a gap
-  // goes on with the track only where it agrees with the expected residual, so
-  // a side lobe taken during a loss starts a new, untrusted track. Three gap
-  // pairs running end the track. Three running in which third 1 fails the peak
-  // rules where its peak was expected also drop the anchor, so that after a
-  // jump the chip did not make (in the mirror's drive delay, say) the whole
-  // window is searched.
+  // Every measured pair with third 1 accepted moves the anchor. An accept that
+  // agrees with the expected residual goes on with the anchor's track, whatever
+  // came between, and any other accept starts a new track, so a side lobe or an
+  // alias never moves a trusted anchor. A track is trusted from its seventh
+  // accept on. Three measured pairs running in which third 1 fails the peak
+  // rules where its peak was expected drop the anchor, so that after a jump the
+  // chip did not make (in the mirror's drive delay, say) the whole window is
+  // searched. Where the expected lag lies within a lag of the window's ends, or
+  // the middle third of either line is black or flat, a failing third 1 is what
+  // the anchor predicts or says nothing, so it counts no miss.
   localparam logic [1:0] MISS_LIMIT = 2'd3;
-  localparam logic [1:0] GAP_LIMIT = 2'd3;
   localparam logic [2:0] TRUST_RUN = 3'd7;
   localparam logic signed [16:0] CONFIRM_LIMIT = 17'sd128;
+  localparam logic signed [15:0] EDGE_LOW = -16'(LAGS * 128 - 256);
+  localparam logic signed [15:0] EDGE_HIGH = 16'(LAGS * 128 - 512);
 
   logic signed [16:0] expect_miss;
   logic               anchor_agrees;
+  logic               expect_edge;
 
   assign expect_miss = 17'(phase_error) - 17'(expected);
   assign anchor_agrees = anchor_known && expect_miss <= CONFIRM_LIMIT && expect_miss >= -CONFIRM_LIMIT;
+  assign expect_edge = expected < EDGE_LOW || expected > EDGE_HIGH;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       anchor_phase <= '0;
       anchor_residual <= '0;
       anchor_known <= 1'b0;
-      anchor_confirmed <= 1'b0;
       anchor_trusted <= 1'b0;
       accept_run <= '0;
-      track_gap <= 1'b0;
-      gap_count <= '0;
       miss_count <= '0;
       carry_run <= 1'b0;
     end else if (state == FILTER && step == 5'd0 && measured) begin
@@ -586,8 +582,7 @@ module loop_filter #(
         anchor_phase <= phase_now;
         anchor_residual <= phase_error;
         anchor_known <= 1'b1;
-        anchor_confirmed <= anchor_agrees;
-        if (accept_run == 3'd0 || (track_gap && !anchor_agrees)) begin
+        if (!anchor_agrees) begin
           anchor_trusted <= 1'b0;
           accept_run <= 3'd1;
         end else begin
@@ -598,26 +593,14 @@ module loop_filter #(
             accept_run <= accept_run + 3'd1;
           end
         end
-        track_gap <= 1'b0;
-        gap_count <= '0;
         miss_count <= '0;
       end else if (middle_detail) begin
-        if (carried || (third_ambiguous[1] && anchor_agrees)) begin
-          gap_count <= '0;
-        end else if (gap_count == GAP_LIMIT - 2'd1) begin
-          accept_run <= '0;
-          track_gap <= 1'b0;
-          gap_count <= '0;
-        end else begin
-          track_gap <= 1'b1;
-          gap_count <= gap_count + 2'd1;
-        end
-        if (third_ambiguous[1] || !anchor_known || expect_outside) begin
+        if (third_ambiguous[1] || !anchor_known || expect_outside || expect_edge) begin
           miss_count <= '0;
         end else if (miss_count == MISS_LIMIT - 2'd1) begin
           anchor_known <= 1'b0;
-          anchor_confirmed <= 1'b0;
-          anchor_trusted <= 1'b0;
+              anchor_trusted <= 1'b0;
+          accept_run <= '0;
           miss_count <= '0;
         end else begin
           miss_count <= miss_count + 2'd1;
