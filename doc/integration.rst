@@ -442,11 +442,20 @@ holds from the 105th and the 23rd pair. The host can set 0x01BB for the
 recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout:
 no filter moves while no third is accepted, except that a pair whose third
 1 reads ambiguous away from the pairing, or at it while RESIDUAL still
-reads beyond +-64, carries its expected residual from a trusted anchor that
-the last accept confirmed. In a search neither holds,
-because three pairs that fail the peak rules drop the anchor, three pairs
-outside the window end its track, and a new anchor is trusted only from
-its seventh accept.
+reads beyond +-64, carries its expected residual from a trusted anchor.
+After a restore that reads accepted, the anchor stays trusted through the
+search, because pairs outside the window and pairs whose expected lag lies
+near its ends count against it neither as gaps nor as misses, and the
+accept at a value inside the range confirms it. A false ambiguous third 1
+while the loop settles there is then carried as after any other step. A
+side lobe or an alias accepted away from the expected residual starts a
+new, untrusted track and carries nothing.
+
+Where the chip has no anchor, as at the first start after rst_n or after
+three failing pairs have dropped it, nothing tells a side lobe from the
+true peak. On detailed content a search value outside the range can then
+read third 1 accepted on a side lobe, or ambiguous, and the search stops
+or holds there with the lines apart. This is an open fault of release 2.3.
 
 Periodic content
 ~~~~~~~~~~~~~~~~
@@ -473,8 +482,9 @@ instead:
   the loop resumes from the held correction.
 * A PHASE_OFFSET step that takes such content beyond the window reads 000
   in both words, as any content does there, once the chip has accepted
-  seven thirds 1 running before the step (the specification's expected
-  residual). The host then sees a loss and restores the pairing as above.
+  seven thirds 1 on one track before the step (the specification's expected
+  residual). Content whose third 1 hops between a peak and its alias never
+  builds such a track. The host then sees a loss and restores the pairing as above.
 
 A host of release 2.1 or later therefore works as follows, in both products:
 

@@ -571,8 +571,9 @@ products read 000 in the accepted and the ambiguous thirds and hold
 CORR_PHASE, CORR_NL and RESIDUAL until the host re-seeds PHASE_OFFSET,
 provided seven thirds 1 were accepted on one track before the step (the
 loop filter's trusted anchor, :doc:`spec`, section on the expected
-residual). Neither a pair held at the pairing nor black lines between
-accepts that agree end a track.
+residual). An accept within half a point of the expected residual goes on
+with the track whatever came before it, and any other accept starts a new
+one.
 
 Content that repeats with a period shorter than the search window (8
 points at LAGS = 8, 16 in the derivative) gives peaks one period apart.
@@ -581,7 +582,7 @@ code's ratio, or whose sums alternate about the peak, reads ambiguous and
 not accepted, as third 1 of every grating of 2 to LAGS/2 points (4 and 8)
 does in the testbench, and the loop holds the pairing. A PHASE_OFFSET
 step on such content is carried off by the expected residual where the
-loop has a trusted and confirmed anchor. A PHASE_OFFSET step that carries such content beyond
+loop has a trusted anchor. A PHASE_OFFSET step that carries such content beyond
 the window reads 000 in both fields instead, as any content does outside
 the range, and the pairing holds as well. Without a trusted anchor, a
 period above LAGS/2 misaligned by one period shows one peak in the window
@@ -604,8 +605,7 @@ points of release 2.1 and changes these outcomes:
   alias, or read it ambiguous.
 * RESIDUAL can show a carried residual, taken by the phase filter in a pair
   whose third 1 reads ambiguous away from the pairing, or at the pairing
-  while RESIDUAL still reads beyond +-64, from a trusted anchor that its
-  last accept confirmed. This covers the first pairs after a PHASE_OFFSET
+  while RESIDUAL still reads beyond +-64, from a trusted anchor. This covers the first pairs after a PHASE_OFFSET
   step as well, and one pair of differing lines is never carried on.
 * A third whose sums alternate about the peak (its neighbours summing to
   less than -1.46 of it) reads ambiguous at AMBIGUITY 1 to 7.

@@ -1101,7 +1101,7 @@ and an ambiguous outer third the nonlinearity residual invalid
 (`Residuals and PI filters`_). The PI filters and CORR_PHASE then hold, and
 the image keeps the pairing that it had until the content changes, except
 that the phase filter goes on with the expected residual where the loop
-has a trusted and confirmed anchor and the pair's expected lag lies away
+has a trusted anchor and the pair's expected lag lies away
 from the pairing (`Expected residual`_). A PHASE_OFFSET step on held
 content is therefore carried off like a step on any other content. When
 the content stops being periodic, its thirds are accepted again and the
@@ -1286,29 +1286,33 @@ most 0.03 in Q8, and q saturates far beyond the window.
 
 Each accepted third 1 moves the anchor, and the accepts form a track. An
 accept confirms the anchor when its residual lies within 128 (half a point)
-of the pair's expected residual from the anchor before it, and leaves it
-unconfirmed otherwise, so the first accept after a reset or a drop is never
-confirmed. A measured pair without an accept follows the anchor when its
-residual was carried, or when its third 1 is ambiguous and peaks within 128
-of the pair's expected residual (a hold at the pairing, say). A pair
-without an accept in which the forward or the reverse sweep has no point
-other than 0 in the middle third (k = 110 to 219), as a black or flat line
-gives, says nothing of the pairing and leaves the track, its gaps and the
-anchor's misses as they stand. Any other measured pair without an accept
-leaves a gap in the track: a third 1 with detail that fails the peak rules
-(below MIN_PEAK, say), a pair outside, or an ambiguous third 1 away from
-the expected residual. The first accept after a gap goes on with the track
-when it confirms the anchor, and starts a new track otherwise. Three gap
-pairs running end the track, and the next accept starts a new one. The
-anchor is trusted from the seventh accept of its track on, until an accept
-starts another track. Still content with black lines or bands between its
-rows, or held at the pairing at some sample-grid phases, therefore keeps
-its anchor trusted, and a later step on it is carried like any other.
-Three measured gap pairs running in which third 1 fails the peak rules
-while the anchor stands and the pair is not outside drop the anchor, and
-reset clears it. Until a third 1 is accepted again, no pair has
-an expected residual. A PHASE_OFFSET step keeps the anchor as it is, since
-the anchor's phase includes PHASE_OFFSET.
+of the pair's expected residual from the anchor before it. A confirming
+accept goes on with the anchor's track, however many pairs without an
+accept came before it, and any other accept starts a new track, so the
+first accept after a reset or a drop always starts one. The anchor is
+trusted from the seventh accept of its track on, until an accept starts
+another track. A measured pair without an accept leaves the track as it
+stands. Still content with black lines or bands between its rows, content
+held at the pairing at some sample-grid phases, and content that the host
+takes beyond the window and back by its restore or its search therefore
+keep their anchor trusted, and a later step on them is carried like any
+other. A side lobe or an alias accepted away from the expected residual
+starts a new, untrusted track, so it neither moves a trusted anchor nor
+shuts the window.
+
+Three measured pairs running in which third 1 has detail but fails the peak
+rules while the anchor stands drop the anchor, and reset clears it, so that
+after a jump the chip did not make the whole window is searched. A pair
+counts no such miss, and the count starts again, where its third 1 is
+ambiguous or the anchor itself predicts the failure: the pair is outside,
+or its expected residual lies within a lag of the window's ends, below
+``-(LAGS*128 - 256)`` or above ``LAGS*128 - 512`` (-768 and +512 at 8 lags,
+-1,792 and +1,536 at 16). A pair in which the forward or the reverse sweep
+has no point other than 0 in the middle third (k = 110 to 219), as a black
+or flat line gives, says nothing of the pairing and leaves the count as it
+stands. Until a third 1 is accepted again, no pair has an expected
+residual. A PHASE_OFFSET step keeps the anchor as it is, since the anchor's
+phase includes PHASE_OFFSET.
 
 The expected residual decides two things:
 
@@ -1324,7 +1328,7 @@ The expected residual decides two things:
   search, lies away from the expected residual, so it starts a new track,
   and its anchor cannot shut the window on the values that follow.
 * Carried residual. When third 1 of a measured pair is ambiguous, the
-  anchor is trusted and confirmed, the pair is not outside, and
+  anchor is trusted, the pair is not outside, and
   ``|expected| > 64``, RESIDUAL reads beyond +-64 or the measured pair
   before it carried, the phase filter takes the expected residual as the
   pair's phase residual and RESIDUAL shows it. Content that does not change
@@ -1341,9 +1345,9 @@ The expected residual decides two things:
 One pair whose two lines differ, such as the pair in which the content
 changes, can have third 1 accepted at a lag where neither content pairs.
 Its own residual updates the filter like any other, and it moves the
-anchor, but it does not confirm it, so content that reads ambiguous after
-it is held and the false residual is not carried on. The next accept that
-agrees with it confirms it.
+anchor, but it does not confirm it, so it starts a new track. Content that
+reads ambiguous after it is then held, and the false residual is not
+carried on, until the new track is trusted from its seventh accept.
 
 The expected residual does not carry CORR_NL, which shifts the middle third
 as well (the lines part by ``CORR_NL / 256`` pixels at the line centre,
@@ -1361,8 +1365,9 @@ The loop filter knows only the phase that the chip applies. A jump that it
 does not make, in the mirror's drive delay say, leaves the expected
 residual where it was. A jump beyond the window then shows as third 1
 failing the peak rules, which drops the anchor after three pairs, or as a
-side lobe accepted near the old pairing, which moves the anchor onto it,
-and the peak rules alone decide until the pairing is restored.
+side lobe accepted near the old pairing, which moves the anchor onto it
+(on a new track unless it lies within half a point of the expected
+residual), and the peak rules alone decide until the pairing is restored.
 
 Update sequence
 ~~~~~~~~~~~~~~~
@@ -1553,7 +1558,7 @@ the new value on, each measured pair writes 000 into both the
 accepted-thirds and the ambiguous-thirds fields, no residual is valid, and
 CORR_PHASE, CORR_NL and RESIDUAL hold their values, whatever the content
 shows in the window. This needs a trusted anchor, that is seven thirds 1
-accepted running before the step (`Expected residual`_).
+accepted on one track before the step (`Expected residual`_).
 The lock is not affected. Because the correction does not move, the loop
 never recovers by itself, and the host must re-seed PHASE_OFFSET
 (:doc:`integration`).
@@ -1607,11 +1612,15 @@ ambiguity rule holds off (`Ambiguous thirds`_). The testbench's periodic
 case (``+test=thirds +then=periodic``) shows it with a grating whose period
 at the line centre is LAGS/2 - 1 points (3 at 8 lags, 7 at 16). Paired, the
 true peak wins in third 1, and the alias one period away reads 87% of the
-peak at 8 lags and 99% at 16. Two periods below the paired position the
-true peak lies outside the window. At AMBIGUITY = 0, with the paired
-grating's third 1 accepted seven times running before the step, those pairs
-are outside by their expected residual and read 000 in both fields, with
-CORR_PHASE and RESIDUAL held. Without a trusted anchor third 1 can be
+peak at 8 lags and 99% at 16. At AMBIGUITY = 0 and with the loop open, its
+third 1 is accepted now on the true peak and now on the alias one period
+below, and each such hop starts a new track, so the anchor of this grating
+is never trusted. A grating of LAGS/2 + 1 points (5 and 9), whose aliases
+lie beyond the window while it is paired, trusts the anchor from its
+seventh accept. Two of its periods below the paired position the true peak
+lies outside the window and an alias at the window's centre, and those
+pairs are outside by their expected residual and read 000 in both fields,
+with CORR_PHASE and RESIDUAL held. Without a trusted anchor third 1 can be
 accepted on the alias one period above instead, and with the loop closed
 from there the loop can carry the lag beyond the window or hunt between
 aliases, while the outer thirds, where a period spans more points, pick
@@ -2147,14 +2156,14 @@ modes and limits of release 2.2.
   strokes peaks where the lines pair at any fraction of a point.
 * The loop filter carries the last accepted third 1's residual to every
   pair (`Expected residual`_). A pair whose expected lag lies beyond the
-  window accepts and holds no third. From a trusted anchor that the last
-  accept confirmed, an ambiguous third 1 away from the pairing takes the
-  expected residual, also in the first pair after a PHASE_OFFSET step, so
-  a false ambiguous third 1 no longer holds a step. One pair of differing
-  lines does not confirm the anchor, so it is not carried on. Black lines,
-  pairs with detail that fail the peak rules and holds at the pairing
-  between accepts that confirm the anchor keep its track, so still text
-  with black lines or bands between its rows trusts it.
+  window accepts and holds no third. From a trusted anchor, an ambiguous
+  third 1 away from the pairing takes the expected residual, also in the
+  first pair after a PHASE_OFFSET step, so a false ambiguous third 1 no
+  longer holds a step. An accept that confirms the anchor goes on with its
+  track whatever pairs came between, so still text with black lines or
+  bands between its rows, and a search after a restore, keep it trusted.
+  Any other accept starts a new track, so one pair of differing lines, a
+  side lobe or an alias neither is carried on nor moves a trusted anchor.
 * A third whose sums alternate about the peak is ambiguous too
   (`Ambiguous thirds`_), which holds a 2-point grating far from the
   pairing.

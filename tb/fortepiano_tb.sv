@@ -3554,8 +3554,10 @@ module fortepiano_tb;
   localparam int  LIMIT_PAIRS = 6;
   localparam int  PAIRED_READS = 4;
   localparam int  RESUME_PAIRS = 4;
+  localparam int  TRUST_PAIRS = 14;
 
   task automatic run_periodic();
+    int paired_points;
     int period_units;
     int period_q8;
     int residual;
@@ -3584,11 +3586,20 @@ module fortepiano_tb;
     check_second_peak();
 
     // The loop is opened for the step, because at these gains the nonlinearity filter follows the
-    // outer thirds' aliases by hundreds a pair, which the expected residual does not carry. The
-    // anchor decides the pair outside only after seven accepted thirds 1 running.
+    // outer thirds' aliases by hundreds a pair, which the expected residual does not carry. Third
+    // 1 of this grating is accepted now on the true peak and now on the alias a period below,
+    // and an accept a period from the expected residual starts a new track, so its anchor is
+    // never trusted. The step is therefore taken on a grating of LAGS/2 + 1 points, whose
+    // aliases lie beyond the window while it is paired and whose accepts trust the anchor. Two
+    // of its periods below, an alias lies at the window's centre.
     configure(1, 0);
-    wait_pairs(8);
-    phase_offset_step(2 * period_units);
+    paired_points = grating_points;
+    grating_points = LAGS / 2 + 1;
+    wait_pairs(TRUST_PAIRS);
+    if (!correlator.anchor_trusted)
+      fail($sformatf("grating of %0d points paired with the loop open: the model's anchor is not trusted after %0d pairs",
+                     grating_points, TRUST_PAIRS));
+    phase_offset_step(2 * grating_points * POINT_UNITS);
     wait_step_pairs(2);
     read_status();
     residual_held = last_status[F_RESIDUAL];
@@ -3602,6 +3613,7 @@ module fortepiano_tb;
                      last_status[F_CORR_PHASE], signed_word(residual_held), corr_held));
     else
       note("grating two periods below the paired position: accepted 000 and ambiguous 000, RESIDUAL and CORR_PHASE held");
+    grating_points = paired_points;
 
     // The aliases of the outer thirds moved CORR_NL, so the chip is reset before the readings at
     // the recommended code. Paired, third 1 is ambiguous.
@@ -5027,15 +5039,18 @@ module fortepiano_tb;
                  "an ambiguous third 1 part-way through a step that pair 1 measured carries the expected residual into RESIDUAL and the phase filter");
   endtask
 
-  // Strokes D at CTRL 0103, settled, then one white line, whose pair fails the peak rules and
-  // so ends the track of accepted thirds 1. PHASE_OFFSET steps beyond the capture range once
-  // the new track has seven accepts, and every pair from the first at the new value reads
-  // outside. Restoring PHASE_OFFSET 0 starts another track after those pairs, and the same
-  // step written at its fourth accept lands after four to six. That anchor is not trusted, so
-  // the peak rules decide the pair and the content's side lobes show in the thirds fields.
+  // Strokes D at CTRL 0103, settled, then one white line, whose pair says nothing of the
+  // pairing. PHASE_OFFSET steps beyond the capture range once seven thirds 1 have been accepted
+  // after it, and every pair from the first at the new value reads outside. Restoring
+  // PHASE_OFFSET 0 gives an accept that confirms the anchor, so the track goes on trusted and
+  // the same step at once reads outside again. Back at 0, one line of the strokes moved right
+  // in a reverse sweep gives a false accept, which starts a new track, and the same step written
+  // at its fourth accept lands after four to six. That anchor is not trusted, so the peak rules
+  // decide the pair and the content's side lobes show in the thirds fields.
   localparam int TRACK_TRUSTED = 7;
   localparam int TRACK_SHORT = 4;
   localparam int TRACK_CHECKED_PAIRS = 3;
+  localparam int TRACK_MOVE_PIXELS = 10;
 
   // Follow the model's pairs from first on until wanted thirds 1 running have been accepted
   task automatic wait_track(int first, int wanted, output bit reached);
@@ -5068,7 +5083,10 @@ module fortepiano_tb;
   task automatic run_track_trust();
     string         what;
     string         flat_name;
+    string         moved_name;
     status_entry_t entry;
+    pair_record_t  record;
+    int            count;
     int            break_pair;
     int            restore_base;
     int            run;
@@ -5123,19 +5141,69 @@ module fortepiano_tb;
                                run, k, status_text(entry), signed_word(residual_held)));
       end
 
-      // Back to the pairing, a track of four to six, then the same step
+      // Back to the pairing, one confirming accept, then the same step
       step_phase_offset(0);
       restore_base = step_pair_base;
-      wait_track(restore_base + 1, TRACK_SHORT, reached);
+      wait_track(restore_base + 1, 1, reached);
       if (!reached) begin
-        case_fault($sformatf("%0d thirds 1 were not accepted running within 12 pairs of PHASE_OFFSET 0", TRACK_SHORT));
+        case_fault("no third 1 was accepted within 12 pairs of PHASE_OFFSET 0");
         continue;
       end
       step_phase_offset(STEP_LOSS);
       pair_status(restore_base, entry);
       if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0)
         case_fault($sformatf("the last pair before PHASE_OFFSET 0 was not outside (%s)", status_text(entry)));
-      status_track(restore_base + 1, step_pair_base, run);
+      pair_status(step_pair_base, entry);
+      residual_held = entry.fields[F_RESIDUAL];
+      for (int k = 1; k <= TRACK_CHECKED_PAIRS; k++) begin
+        pair_status(step_pair_base + k, entry);
+        note($sformatf("restored track, pair %0d: %s", k, status_text(entry)));
+        if (k == 1)
+          corr_held = entry.fields[F_CORR_PHASE];
+        if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0 ||
+            entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held)
+          case_fault($sformatf("after the restore the step did not read outside at pair %0d (%s), RESIDUAL held at %0d",
+                               k, status_text(entry), signed_word(residual_held)));
+      end
+
+      // Back again, one moved line whose false accept starts a track of four to six, then the
+      // same step
+      step_phase_offset(0);
+      restore_base = step_pair_base;
+      wait_track(restore_base + 1, 1, reached);
+      if (!reached) begin
+        case_fault("no third 1 was accepted within 12 pairs of the second PHASE_OFFSET 0");
+        continue;
+      end
+      wait_reverse_slot();
+      shift_image(TRACK_MOVE_PIXELS);
+      moved_name = image_name;
+      count = next_line_id;
+      wait (next_line_id > count);
+      show_strokes(STROKES_LOSS);
+      break_pair = -1;
+      for (int n = 0; n < 8 && break_pair < 0; n++) begin
+        wait_pairs(1);
+        if (pair_record(pairs_finished, record) && record.reverse_content == moved_name)
+          break_pair = pairs_finished;
+      end
+      if (break_pair < 0) begin
+        case_fault($sformatf("the moved line %s reached no pair within 8 pairs", moved_name));
+        continue;
+      end
+      if (!record.result.accepted[1]) begin
+        case_fault($sformatf("third 1 of the moved line's pair was not accepted, so no new track began (pair %0d)",
+                             break_pair));
+        continue;
+      end
+      wait_track(break_pair + 1, TRACK_SHORT - 1, reached);
+      if (!reached) begin
+        case_fault($sformatf("%0d thirds 1 were not accepted running within 12 pairs of the moved line",
+                             TRACK_SHORT - 1));
+        continue;
+      end
+      step_phase_offset(STEP_LOSS);
+      status_track(break_pair, step_pair_base, run);
       if (run < TRACK_SHORT || run >= TRACK_TRUSTED)
         case_fault($sformatf("the second step came after %0d accepts of the new track, not %0d to %0d", run,
                              TRACK_SHORT, TRACK_TRUSTED - 1));
@@ -5153,7 +5221,7 @@ module fortepiano_tb;
         case_fault($sformatf("after a track of four to six no pair of %0d showed a third accepted or ambiguous, as if outside",
                              TRACK_CHECKED_PAIRS));
     end
-    case_verdict(what, "a step beyond the window reads outside after a track of seven accepted thirds 1, and after four to six the peak rules decide");
+    case_verdict(what, "a step beyond the window reads outside after a track of seven accepted thirds 1 and after a restore that confirms it, and after four to six accepts of a new track the peak rules decide");
   endtask
 
   // Strokes H at 16 lags and I at 8 lags, at the recommended CTRL, read third 1 ambiguous at

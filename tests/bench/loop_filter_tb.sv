@@ -9,9 +9,9 @@ module loop_filter_tb;
   // In the moving part, the first 39 pairs of every 44 follow a script for third 1: clean
   // peaks at the block's lag (3 is ambiguous, with a confirmed anchor not yet trusted), a
   // carried pair at 24, a carried pair at 25 whose expected residual the phase brings near 0,
-  // an accept three lags off at 26 and an ambiguous third 1 at 27 with that unconfirmed anchor.
+  // an accept three lags off at 26, which starts a track, and an ambiguous third 1 at 27.
   // From 28 to 38 the applied phase stands still: a new track starts at 28, the ambiguous third
-  // 1 at 29 peaks where the anchor expects it and keeps the track, a featureless third 1 at 31
+  // 1 at 29 peaks where the anchor expects it, a featureless third 1 at 31
   // and 33 leaves two gaps around a blank middle third at 32, which says nothing, and the
   // agreeing accept at 34 bridges them, so the accepts at 28, 30 and 34 to 38 trust the anchor.
   // Before 39 the phase brings the 8-lag lane's expected residual near 0, and its ambiguous
@@ -103,7 +103,6 @@ module loop_filter_tb;
     bit     trusted;
     int     run;
     bit     gap;
-    int     gaps;
     longint phase;
     int     residual;
     int     misses;
@@ -243,13 +242,12 @@ module loop_filter_tb;
     int nl_saturated;
     logic [15:0] pair_gains;
     int trusted_pairs;
-    int kept_pairs;
+    int edge_pairs;
     int settling_carries;
     int bridged_gaps;
     int restarted_tracks;
-    int ended_tracks;
     int blank_pairs;
-    bit kept;
+    bit near_end;
     int code;
     int level;
 
@@ -264,14 +262,13 @@ module loop_filter_tb;
     residual_held = '{0, 0, 0};
     nl_out = '{0, 0, 0};
     trusted_pairs = 0;
-    kept_pairs = 0;
+    edge_pairs = 0;
     settling_carries = 0;
     bridged_gaps = 0;
     restarted_tracks = 0;
-    ended_tracks = 0;
     blank_pairs = 0;
     foreach (anchors[lane])
-      anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, gap: 0, gaps: 0, phase: 0,
+      anchors[lane] = '{known: 0, confirmed: 0, carrying: 0, trusted: 0, run: 0, gap: 0, phase: 0,
                         residual: 0, misses: 0, expected: 0};
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -459,7 +456,7 @@ module loop_filter_tb;
         out = outside(anchors[lane], lane_lags[lane]);
         trusted_pairs += int'(anchors[lane].trusted);
         outside_pairs += int'(out);
-        carried = anchors[lane].trusted && anchors[lane].confirmed && !out && want_ambiguous[lane][1] &&
+        carried = anchors[lane].trusted && !out && want_ambiguous[lane][1] &&
                   (anchors[lane].carrying || anchors[lane].expected > 64 || anchors[lane].expected < -64 ||
                    residual_held[lane] > 64 || residual_held[lane] < -64);
         carried_pairs += int'(carried);
@@ -494,10 +491,10 @@ module loop_filter_tb;
           anchors[lane].residual = want_lag[lane][1];
           anchors[lane].known = 1;
 
-          // the accept after a gap goes on with the track only where it agrees with the anchor
+          // an agreeing accept goes on with the track whatever came before, any other starts one
           bridged_gaps += int'(anchors[lane].run != 0 && anchors[lane].gap && anchors[lane].confirmed);
-          restarted_tracks += int'(anchors[lane].run != 0 && anchors[lane].gap && !anchors[lane].confirmed);
-          if (anchors[lane].run == 0 || (anchors[lane].gap && !anchors[lane].confirmed)) begin
+          restarted_tracks += int'(anchors[lane].run != 0 && !anchors[lane].confirmed);
+          if (!anchors[lane].confirmed) begin
             anchors[lane].trusted = 0;
             anchors[lane].run = 1;
           end else begin
@@ -507,34 +504,23 @@ module loop_filter_tb;
               anchors[lane].run++;
           end
           anchors[lane].gap = 0;
-          anchors[lane].gaps = 0;
           anchors[lane].misses = 0;
         end else if (!middle_detail) begin
           blank_pairs++;
         end else begin
-          // a carried pair, or an ambiguous third 1 that peaks within half a point of the
-          // expected residual, follows the anchor; any other pair leaves a gap, and three gaps
-          // running end the track
-          kept = !carried && want_ambiguous[lane][1] && anchors[lane].known &&
-                 want_lag[lane][1] - anchors[lane].expected <= 128 && want_lag[lane][1] - anchors[lane].expected >= -128;
-          kept_pairs += int'(kept && anchors[lane].run != 0);
-          if (carried || kept) begin
-            anchors[lane].gaps = 0;
-          end else if (anchors[lane].gaps == 2) begin
-            ended_tracks += int'(anchors[lane].run != 0);
-            anchors[lane].run = 0;
-            anchors[lane].gap = 0;
-            anchors[lane].gaps = 0;
-          end else begin
-            anchors[lane].gap = 1;
-            anchors[lane].gaps++;
-          end
-          if (want_ambiguous[lane][1] || !anchors[lane].known || out) begin
+          // third 1 failing the peak rules where the anchor expects its peak inside the window,
+          // away from its ends, counts a miss, and three running drop the anchor
+          anchors[lane].gap = 1;
+          near_end = anchors[lane].known && (anchors[lane].expected < -(lane_lags[lane] * 128 - 256) ||
+                                         anchors[lane].expected > lane_lags[lane] * 128 - 512);
+          edge_pairs += int'(near_end && !out && !want_ambiguous[lane][1]);
+          if (want_ambiguous[lane][1] || !anchors[lane].known || out || near_end) begin
             anchors[lane].misses = 0;
           end else if (anchors[lane].misses == 2) begin
             anchors[lane].known = 0;
             anchors[lane].confirmed = 0;
             anchors[lane].trusted = 0;
+            anchors[lane].run = 0;
             anchors[lane].misses = 0;
             dropped_anchors++;
           end else begin
@@ -560,10 +546,10 @@ module loop_filter_tb;
     $display("%0d thirds expected accepted and %0d ambiguous", accepted_thirds, ambiguous_thirds);
     $display("%0d lane pairs outside the window, %0d with a carried residual, %0d accepts unconfirmed, %0d anchors dropped, %0d with a trusted anchor",
              outside_pairs, carried_pairs, unconfirmed_pairs, dropped_anchors, trusted_pairs);
-    $display("%0d lane pairs held where the anchor expected them, on a track", kept_pairs);
+    $display("%0d lane pairs failing third 1 near the window's ends, which count no miss", edge_pairs);
     $display("%0d carries started by RESIDUAL beyond +-64 alone", settling_carries);
-    $display("%0d gaps bridged by an agreeing accept, %0d tracks restarted by one that disagreed, %0d ended by three gaps",
-             bridged_gaps, restarted_tracks, ended_tracks);
+    $display("%0d gaps bridged by an agreeing accept, %0d tracks restarted by one that disagreed",
+             bridged_gaps, restarted_tracks);
     $display("%0d lane pairs without an accept whose middle third had no detail", blank_pairs);
     $display("%0d thirds ambiguous by the alternation rule alone", alternating_thirds);
     $display("%0d nonlinearity updates, %0d of them saturated", nl_updates, nl_saturated);
@@ -572,11 +558,11 @@ module loop_filter_tb;
       $display("FAIL  too few nonlinearity updates, or saturated ones, to judge the filter");
     end
     if (outside_pairs < PAIRS / 10 || carried_pairs < 10 || unconfirmed_pairs < 10 || dropped_anchors < 10 ||
-        trusted_pairs < PAIRS / 4 || alternating_thirds < 20 || kept_pairs < 10 ||
-        settling_carries < 2 || bridged_gaps < 10 || restarted_tracks < 20 || ended_tracks < 10 ||
+        trusted_pairs < PAIRS / 4 || alternating_thirds < 20 || edge_pairs < 10 ||
+        settling_carries < 2 || bridged_gaps < 10 || restarted_tracks < 20 ||
         blank_pairs < 40) begin
       failed++;
-      $display("FAIL  too few pairs outside the window, carried, kept on a track, dropped, bridged, restarted, ended or blank to judge the expected residual");
+      $display("FAIL  too few pairs outside the window, carried, near the window's ends, dropped, bridged, restarted or blank to judge the expected residual");
     end
     if (accepted_thirds < STILL_PAIRS || ambiguous_thirds < STILL_PAIRS) begin
       failed++;
