@@ -1851,13 +1851,17 @@ module fortepiano_tb;
   // The true lag, in Q8 points, follows from the grid offset, PHASE_OFFSET and the applied
   // phase correction as in doc/spec.rst (Capture range), since every line carries the same
   // content. The nonlinearity correction is left out.
+  function automatic longint true_lag_q8(position_step_t s);
+    return longint'(s.smp.grid_lag) -
+           (64 * (longint'($signed(position.phase_offset)) * 4096 + longint'($signed(s.corr_phase_applied)))) /
+           longint'(s.inc);
+  endfunction
+
   function automatic void log_ratios(pair_result_t result, position_step_t s);
     longint true_lag;
     if (!result.measured)
       return;
-    true_lag = longint'(s.smp.grid_lag) -
-               (64 * (longint'($signed(position.phase_offset)) * 4096 + longint'($signed(s.corr_phase_applied)))) /
-               longint'(s.inc);
+    true_lag = true_lag_q8(s);
     for (int t = 0; t < 3; t++) begin
       string  line;
       string  content;
@@ -1914,7 +1918,7 @@ module fortepiano_tb;
       accepted_thirds_seen += int'(result.accepted[0]) + int'(result.accepted[1]) + int'(result.accepted[2]);
       if (ratio_log)
         log_ratios(result, s);
-      pair_finished(result, s.smp.grid_lag);
+      pair_finished(result, s.smp.grid_lag, int'(true_lag_q8(s)));
     end
   endfunction
 
@@ -2405,12 +2409,13 @@ module fortepiano_tb;
     realtime      finish_time;
     string        forward_content;
     string        reverse_content;
+    int           true_lag;
   } pair_record_t;
 
   pair_record_t pair_log [$];
   event         pair_done;
 
-  function automatic void pair_finished(pair_result_t result, int grid);
+  function automatic void pair_finished(pair_result_t result, int grid, int true_lag);
     pair_record_t record;
     record.result = result;
     record.grid_lag = grid;
@@ -2423,6 +2428,7 @@ module fortepiano_tb;
     record.finish_time = last_posedge;
     record.forward_content = forward_content;
     record.reverse_content = reverse_content;
+    record.true_lag = true_lag;
     pair_log.push_back(record);
     if (pair_log.size() > 64)
       void'(pair_log.pop_front());
@@ -4209,6 +4215,39 @@ module fortepiano_tb;
                    "607+1:FFFFFF, 619+3:FFFFFF, 630+1:FFFFFF, 645+1:FFFFFF, 654+1:40FF40, 676+2:40FF40, ",
                    "690+4:FFFFFF, 716+4:FFFFFF, 734+2:FFFFFF, 762+2:40FF40, 792+2:FFFFFF, 818+1:FFC020, ",
                    "831+1:40FF40, 835+4:FFFFFF"};
+      "J": return {"0+1:40FF40, 19+4:FFFFFF, 48+2:FFC020, 80+1:40FF40, 109+1:FFFFFF, 123+1:40FF40, ",
+                   "147+4:FFFFFF, 179+3:40FF40, 210+4:FFC020, 238+4:FFFFFF, 262+4:40FF40, 289+4:40FF40, ",
+                   "305+2:FFFFFF, 330+3:40FF40, 355+3:FFFFFF, 385+3:FFFFFF, 401+1:FFC020, 431+2:FFFFFF, ",
+                   "448+3:40FF40, 460+4:40FF40, 469+4:40FF40, 476+1:40FF40, 488+4:40FF40, 519+3:FFC020, ",
+                   "531+2:FFFFFF, 560+2:40FF40, 578+2:FFC020, 584+1:40FF40, 593+1:40FF40, 597+1:FFC020, ",
+                   "611+2:FFC020, 625+3:40FF40, 637+1:40FF40, 665+3:FFC020, 678+4:FFFFFF, 711+2:FFFFFF, ",
+                   "721+4:FFC020, 730+1:FFFFFF, 756+4:FFFFFF, 774+3:40FF40, 794+2:FFC020, 799+1:FFC020, ",
+                   "822+1:40FF40"};
+      "K": return {"3+1:FFFFFF, 12+2:40FF40, 23+2:FFC020, 38+3:40FF40, 56+2:FFFFFF, 68+1:FFFFFF, ",
+                   "76+3:FFFFFF, 90+1:FFC020, 99+3:40FF40, 105+1:40FF40, 136+1:FFC020, 141+2:FFFFFF, ",
+                   "169+1:FFFFFF, 179+3:FFC020, 185+2:40FF40, 191+3:FFC020, 209+4:FFC020, 235+2:40FF40, ",
+                   "261+4:40FF40, 289+3:FFFFFF, 318+2:FFC020, 331+2:FFFFFF, 356+4:FFFFFF, 370+1:FFC020, ",
+                   "376+2:40FF40, 386+2:40FF40, 394+1:FFFFFF, 399+4:40FF40, 409+3:FFFFFF, 436+4:FFC020, ",
+                   "457+1:40FF40, 476+4:FFC020, 505+3:FFC020, 521+1:40FF40, 527+4:FFFFFF, 560+2:40FF40, ",
+                   "580+3:FFC020, 593+3:FFFFFF, 603+3:40FF40, 621+3:40FF40, 627+2:40FF40, 652+4:FFFFFF, ",
+                   "664+1:FFFFFF, 690+4:40FF40, 705+2:FFC020, 735+1:40FF40, 766+1:FFC020, 782+3:40FF40, ",
+                   "803+1:FFFFFF, 814+4:FFFFFF, 827+2:FFFFFF, 843+3:FFFFFF"};
+      "L": return {"9+4:FFC020, 34+2:40FF40, 44+4:40FF40, 54+4:FFFFFF, 87+4:FFFFFF, 118+2:40FF40, ",
+                   "147+3:FFFFFF, 153+4:FFFFFF, 184+2:40FF40, 198+2:FFC020, 210+4:FFFFFF, 225+1:FFC020, ",
+                   "250+1:FFFFFF, 255+1:FFFFFF, 260+3:FFC020, 267+1:40FF40, 283+3:40FF40, 307+4:FFFFFF, ",
+                   "317+1:40FF40, 331+2:40FF40, 355+2:FFC020, 384+4:40FF40, 396+4:40FF40, 403+3:FFC020, ",
+                   "436+1:40FF40, 448+2:FFC020, 456+2:FFFFFF, 485+4:FFFFFF, 502+3:40FF40, 528+4:40FF40, ",
+                   "543+2:FFFFFF, 554+2:40FF40, 559+4:FFC020, 569+2:40FF40, 578+2:FFC020, 602+3:FFC020, ",
+                   "630+3:FFC020, 654+4:FFC020, 682+2:40FF40, 711+1:40FF40, 728+2:40FF40, 742+2:FFC020, ",
+                   "767+4:FFC020, 778+1:40FF40, 791+1:FFC020, 805+2:40FF40, 810+1:FFFFFF, 829+2:FFFFFF"};
+      "M": return {"5+1:40FF40, 22+3:FFC020, 33+1:40FF40, 60+3:FFFFFF, 75+1:FFFFFF, 80+2:40FF40, ",
+                   "107+3:40FF40, 126+4:40FF40, 141+1:FFFFFF, 154+2:FFC020, 168+1:FFFFFF, 181+1:40FF40, ",
+                   "190+1:FFC020, 199+2:FFFFFF, 209+4:40FF40, 220+2:FFC020, 252+1:40FF40, 276+3:FFFFFF, ",
+                   "293+4:FFFFFF, 311+2:FFC020, 328+1:FFFFFF, 353+4:40FF40, 387+1:40FF40, 403+1:40FF40, ",
+                   "429+2:40FF40, 453+4:FFC020, 467+1:FFC020, 478+2:FFFFFF, 510+4:FFFFFF, 528+3:40FF40, ",
+                   "556+2:FFFFFF, 585+1:FFC020, 592+1:FFC020, 600+3:40FF40, 614+3:FFC020, 643+3:FFC020, ",
+                   "666+2:FFC020, 677+3:40FF40, 699+2:FFFFFF, 727+2:FFC020, 746+1:FFC020, 754+1:FFC020, ",
+                   "762+4:FFC020, 774+4:FFFFFF, 788+2:40FF40, 805+1:FFC020, 829+4:FFFFFF"};
       default: return "";
     endcase
   endfunction
@@ -4343,7 +4382,7 @@ module fortepiano_tb;
 
   // rst_n, then back-to-back frames with the case's CTRL, GAIN 0xE000, LOOP_GAINS_FAST and
   // PHASE_OFFSET 0, as a host that polls every frame sends them, and lines from LOCKED on
-  task automatic reset_case(string what, logic [15:0] ctrl);
+  task automatic reset_case(string what, logic [15:0] ctrl, int phase_offset = 0);
     stop_frames();
     if (LAGS != 8 && LAGS != 16)
       fail($sformatf("%s: the case has figures for 8 and 16 lags only, not %0d", what, LAGS));
@@ -4354,7 +4393,7 @@ module fortepiano_tb;
     mirror_restart_turn = case_start_turn;
     video_enabled = 0;
     chip_reset(400.0);
-    control_word = '{ctrl, GAIN_RESET, LOOP_GAINS_FAST, 16'h0000};
+    control_word = '{ctrl, GAIN_RESET, LOOP_GAINS_FAST, 16'(phase_offset)};
     wait_core_running();
     mirror_restart_turn = 0.0;
     stream_frames();
@@ -5632,15 +5671,18 @@ module fortepiano_tb;
   localparam int FALSE_PAIR_OPEN_PAIRS = 3;
   localparam int FALSE_PAIR_CHECKED_PAIRS = 16;
 
-  function automatic void show_sine_grating(real period);
+  function automatic void show_sine_grating(real period, real low = 30.0, real swing = 200.0, real phase = 0.0);
     foreach (image_line[x]) begin
       logic [7:0] grey;
-      grey = 8'(int'(30.0 + 200.0 * (0.5 + 0.5 * $sin(6.2831853 * x / period))));
+      grey = 8'(int'(low + swing * (0.5 + 0.5 * $sin(6.2831853 * x / period + phase))));
       image_line[x] = {grey, grey, grey};
     end
-    image_name = $sformatf("sine_grating:%0.2f", period);
+    if (low == 30.0 && swing == 200.0 && phase == 0.0)
+      image_name = $sformatf("sine_grating:%0.2f", period);
+    else
+      image_name = $sformatf("sine_grating:%0.4f:%0.0f:%0.0f:%0.4f", period, low, swing, phase);
     video_pattern = PATTERN_IMAGE;
-    note($sformatf("lines of a grey sine grating of %0.2f pixels", period));
+    note($sformatf("lines of a grey sine grating of %0.4f pixels, grey %0.0f to %0.0f", period, low, low + swing));
   endfunction
 
   // Pixel x takes pixel x - pixels, and the first pixels are black
@@ -5819,6 +5861,447 @@ module fortepiano_tb;
     mirror_restart_turn = 0.0;
   endtask
 
+  // The integration notes' host: loss, restore and search. It keeps the pairing value from
+  // readings with third 1 accepted and RESIDUAL within CAPTURE_BOUND_Q8, and judges each search
+  // value by the status captured at the first ring_load SEARCH_HOLD_PERIODS after its write.
+  localparam int SEARCH_STEP = 32'h0800;
+  localparam int SEARCH_VALUES = 11;
+  localparam int SEARCH_HOLD_PERIODS = 4;
+  localparam int SEARCH_HELD_PAIRS = 24;
+  localparam int SEARCH_FIRST_PAIRS = 12;
+  localparam int LOSS_PAIRS = 3;
+  localparam int LOSS_LIMIT_PAIRS = 8;
+  localparam int RESTORE_SETTLED_PAIRS = 32;
+  localparam int PAIRED_BOUND_TRUE_Q8 = 128;
+  localparam int HOST_CHECKED_PAIRS = 3;
+  localparam int HOST_WRITE_LIMIT_NS = 200000;
+
+  // Search cases: strokes, PHASE_OFFSET jump and the search's first value. A first start has
+  // no jump and writes the first value in the control frame before the lock.
+  localparam string STROKES_FIRST_START = "J";
+  localparam int    FIRST_START_OFFSET = (LAGS == 16) ? 8949 : 5337;
+
+  // Control words in a load of their own. A written PHASE_OFFSET also sets step_pair_base at
+  // its first pair.
+  task automatic host_write(output realtime load_time);
+    logic [63:0] wanted;
+    realtime     asked;
+    wanted = control_image();
+    asked = $realtime;
+    load_time = -1.0;
+    while (load_time < 0.0 && $realtime < asked + HOST_WRITE_LIMIT_NS) begin
+      @(negedge ring_clk);
+      if (loads.size() > 0 && loads[loads.size() - 1].load_time > asked &&
+          loads[loads.size() - 1].control == wanted)
+        load_time = loads[loads.size() - 1].load_time;
+    end
+    if (load_time < 0.0) begin
+      fail($sformatf("control words %016h were not loaded within %0d us", wanted, HOST_WRITE_LIMIT_NS / 1000));
+      finish_run();
+    end
+    do
+      @(negedge clk_core);
+    while (!(core_running && step_now.pair_start && position.phase_offset == control_word[3]));
+    step_pair_base = pairs_finished;
+  endtask
+
+  // First status captured from the given time on
+  task automatic host_reading(input realtime from, output status_entry_t entry);
+    bit found;
+    found = 0;
+    entry.capture_time = -1.0;
+    entry.fields = last_status;
+    while (!found) begin
+      foreach (status_log[n])
+        if (!found && status_log[n].capture_time >= from) begin
+          entry = status_log[n];
+          found = 1;
+        end
+      if (!found && $realtime > from + HOST_WRITE_LIMIT_NS) begin
+        fail($sformatf("no status was captured in the %0d us after %0.1f us", HOST_WRITE_LIMIT_NS / 1000,
+                       from / 1000.0));
+        finish_run();
+      end
+      if (!found)
+        @(status_read_done);
+    end
+  endtask
+
+  function automatic string reading_text(status_entry_t entry);
+    return $sformatf("%s LOCKED %0d", status_text(entry), entry.fields[F_LOCKED]);
+  endfunction
+
+  // Values first + j * SEARCH_STEP for j = 0, +1, -1, +2, ... A value whose third 1 reads
+  // ambiguous is held, read once a pair, until third 1 reads accepted or clear in both words.
+  // With first_hold at 0 or later the first value is already in use, and its hold counts from
+  // first_hold.
+  task automatic host_search(input int first, input realtime first_hold, output bit found);
+    status_entry_t entry;
+    realtime       hold_start;
+    int            value;
+    int            j;
+    int            held;
+    found = 0;
+    for (int n = 0; n < SEARCH_VALUES && !found; n++) begin
+      j = (n % 2 == 1) ? (n + 1) / 2 : -(n / 2);
+      value = first + j * SEARCH_STEP;
+      if (n == 0 && first_hold >= 0.0) begin
+        hold_start = first_hold;
+      end else begin
+        control_word[3] = 16'(value);
+        host_write(hold_start);
+      end
+      host_reading(hold_start + SEARCH_HOLD_PERIODS * mirror_period_ns(), entry);
+      note($sformatf("search j %0d, PHASE_OFFSET %0d (%0.2f points): %s", j, value, step_points(value),
+                     reading_text(entry)));
+
+      held = 0;
+      while (!entry.fields[F_ACCEPTED][1] && entry.fields[F_AMBIGUOUS][1] && held < SEARCH_HELD_PAIRS) begin
+        host_reading(entry.capture_time + mirror_period_ns(), entry);
+        held++;
+        note($sformatf("search j %0d held, reading %0d: %s", j, held, reading_text(entry)));
+      end
+      if (entry.fields[F_ACCEPTED][1]) begin
+        found = 1;
+        note($sformatf("search stops at j %0d, PHASE_OFFSET %0d", j, value));
+      end else if (entry.fields[F_AMBIGUOUS][1]) begin
+        case_fault($sformatf("the search held j %0d (PHASE_OFFSET %0d, %0.2f points) with third 1 ambiguous for %0d pairs (%s)",
+                             j, value, step_points(value), SEARCH_HELD_PAIRS, reading_text(entry)));
+        return;
+      end
+    end
+    if (!found)
+      case_fault($sformatf("no value of the search from %0d read third 1 accepted in %0d values", first,
+                           SEARCH_VALUES));
+  endtask
+
+  // From the settling pair on, RESIDUAL within CAPTURE_BOUND_Q8 and the lines paired by the true
+  // lag of the model's pair. Third 1 may read ambiguous at the pairing of a settled loop, which
+  // holds it, so only one of the pairs checked must have it accepted. That keeps a RESIDUAL left
+  // over from pairs that were no longer accepted from passing.
+  task automatic host_settled(input int first_pair);
+    status_entry_t entry;
+    pair_record_t  record;
+    int            settle;
+    int            residual;
+    int            accepted;
+    settle = settling_pairs(LOOP_GAINS_FAST);
+    accepted = 0;
+    for (int k = settle; k < settle + HOST_CHECKED_PAIRS; k++) begin
+      pair_status(first_pair + k, entry);
+      residual = signed_word(entry.fields[F_RESIDUAL]);
+      if (!pair_record(first_pair + k, record)) begin
+        case_fault($sformatf("pair %0d after the search is not in the pair log", k));
+        continue;
+      end
+      note($sformatf("settling pair %0d: %s, true lag %0d (%0.1f pixels apart)", k, status_text(entry),
+                     record.true_lag, real'(record.true_lag) / 256.0 * CENTRE_PIXELS_PER_POINT));
+      if (entry.fields[F_ACCEPTED][1])
+        accepted++;
+      if (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)
+        case_fault($sformatf("pair %0d at the value found: %s, expected RESIDUAL within +-%0d", k,
+                             status_text(entry), CAPTURE_BOUND_Q8));
+      if (record.true_lag > PAIRED_BOUND_TRUE_Q8 || record.true_lag < -PAIRED_BOUND_TRUE_Q8)
+        case_fault($sformatf("pair %0d at the value found: true lag %0d, so the lines are %0.1f pixels apart, not paired within +-%0d",
+                             k, record.true_lag, real'(record.true_lag) / 256.0 * CENTRE_PIXELS_PER_POINT,
+                             PAIRED_BOUND_TRUE_Q8));
+    end
+    if (accepted == 0)
+      case_fault($sformatf("third 1 was accepted in none of pairs %0d to %0d at the value found", settle,
+                           settle + HOST_CHECKED_PAIRS - 1));
+  endtask
+
+  // First start: PHASE_OFFSET in the first control frame, well outside the capture range. That
+  // value was written before the lock, so its hold counts from the start of the first measured pair.
+  task automatic run_search_first_start();
+    string        what;
+    pair_record_t record;
+    bit           found;
+    bit           measured;
+    int           first_pair;
+    what = $sformatf("strokes %s at CTRL %04h, first start at PHASE_OFFSET %0d (%0.2f points), the host's search",
+                     STROKES_FIRST_START, CTRL_RECOMMENDED, FIRST_START_OFFSET, step_points(FIRST_START_OFFSET));
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_strokes(STROKES_FIRST_START);
+      reset_case(what, CTRL_RECOMMENDED, FIRST_START_OFFSET);
+
+      measured = 0;
+      for (int n = 0; n < SEARCH_FIRST_PAIRS && !measured; n++) begin
+        wait_pairs(1);
+        measured = pair_record(pairs_finished, record) && record.result.measured;
+      end
+      if (!measured) begin
+        case_fault($sformatf("no pair was measured within %0d pairs of LOCKED", SEARCH_FIRST_PAIRS));
+        continue;
+      end
+      first_pair = pairs_finished;
+      step_pair_base = first_pair - 1;
+      host_search(FIRST_START_OFFSET, record.finish_time - mirror_period_ns(), found);
+      if (found)
+        host_settled(step_pair_base);
+    end
+    case_verdict(what, $sformatf("the search ends inside the capture range, and from pair %0d at the value found RESIDUAL is within +-%0d and the lines are paired within +-%0d",
+                                 settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8, PAIRED_BOUND_TRUE_Q8));
+  endtask
+
+  // Settled at PHASE_OFFSET 0, a jump beyond the capture range, the loss, the restore, then a
+  // search from the given value as after a restore that does not bring bit 14 back
+  task automatic search_restore_turn(input string strokes, input int jump, input int first);
+    status_entry_t entry;
+    realtime       load_time;
+    int            pairing;
+    int            run;
+    bit            found;
+    show_strokes(strokes);
+    reset_case("search after a restore", CTRL_RECOMMENDED);
+    wait_pairs(RESTORE_SETTLED_PAIRS);
+    pair_status(pairs_finished, entry);
+    if (entry.fields[F_ACCEPTED][1] != 1 || signed_word(entry.fields[F_RESIDUAL]) > CAPTURE_BOUND_Q8 ||
+        signed_word(entry.fields[F_RESIDUAL]) < -CAPTURE_BOUND_Q8) begin
+      case_fault($sformatf("strokes %s not settled at PHASE_OFFSET 0 after %0d pairs (%s)", strokes,
+                           RESTORE_SETTLED_PAIRS, status_text(entry)));
+      return;
+    end
+    pairing = signed_word(entry.fields[F_CORR_PHASE]) + int'($signed(control_word[3]));
+    note($sformatf("strokes %s settled, pairing value %0d (%s)", strokes, pairing, status_text(entry)));
+
+    // Jump and loss
+    control_word[3] = 16'(jump);
+    host_write(load_time);
+    note($sformatf("PHASE_OFFSET %0d (%0.2f points) in use from this pair", jump, step_points(jump)));
+    run = 0;
+    for (int k = 1; k <= LOSS_LIMIT_PAIRS && run < LOSS_PAIRS; k++) begin
+      pair_status(step_pair_base + k, entry);
+      note($sformatf("jump, pair %0d: %s", k, reading_text(entry)));
+      run = (!entry.fields[F_ACCEPTED][1] && !entry.fields[F_AMBIGUOUS][1] && entry.fields[F_LOCKED]) ? run + 1 : 0;
+    end
+    if (run < LOSS_PAIRS) begin
+      case_fault($sformatf("strokes %s: the jump to %0d gave no loss within %0d pairs", strokes, jump,
+                           LOSS_LIMIT_PAIRS));
+      return;
+    end
+
+    // Restore, then the search
+    control_word[3] = 16'(pairing - signed_word(entry.fields[F_CORR_PHASE]));
+    host_write(load_time);
+    host_reading(load_time + SEARCH_HOLD_PERIODS * mirror_period_ns(), entry);
+    note($sformatf("restore to PHASE_OFFSET %0d: %s", int'($signed(control_word[3])), reading_text(entry)));
+    host_search(first, -1.0, found);
+    if (found)
+      host_settled(step_pair_base);
+  endtask
+
+  task automatic run_search_restore();
+    string what;
+    what = (LAGS == 16) ? "strokes M, jump to 6690, search from -5969" :
+           "strokes K, jump to 3696, search from -3679, and strokes L, jump to 2694, search from 4334";
+    what = {what, $sformatf(" at CTRL %04h", CTRL_RECOMMENDED)};
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      if (LAGS == 16) begin
+        search_restore_turn("M", 6690, -5969);
+      end else if (LAGS == 8) begin
+        search_restore_turn("K", 3696, -3679);
+        search_restore_turn("L", 2694, 4334);
+      end else begin
+        case_fault($sformatf("the case has figures for 8 and 16 lags only, not %0d", LAGS));
+      end
+    end
+    case_verdict(what, $sformatf("after the loss and restore the search ends inside the capture range, and from pair %0d at the value found RESIDUAL is within +-%0d and the lines are paired within +-%0d",
+                                 settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8, PAIRED_BOUND_TRUE_Q8));
+  endtask
+
+  // Alias accepted on a trusted track. With the loop open, gratings paired at PHASE_OFFSET 0
+  // give seven or more accepted thirds 1, then one frame writes the alias code and
+  // PHASE_OFFSET with a grating whose third 1 takes an alias, and PHASE_OFFSET moves on over
+  // the values given. Strokes at PHASE_OFFSET 0 and the recommended CTRL must then be accepted
+  // and settle.
+  localparam logic [15:0] CTRL_OPEN_RULE_OFF = 16'h0101;
+  localparam logic [15:0] CTRL_OPEN_CODE_3 = 16'h0161;
+  localparam logic [15:0] CTRL_ALIAS_CODE_7 = 16'h00E1;
+  localparam logic [15:0] CTRL_ALIAS_RULE_OFF = 16'h0001;
+  localparam int TRUST_FIRST_PAIRS = 4;
+  localparam int TRUST_PAIRS = 10;
+  localparam int ALIAS_PAIRS = 4;
+  localparam int ALIAS_OPEN_PAIRS = 6;
+  localparam int ALIAS_ATTEMPTS = 3;
+  localparam int OUTSIDE_LOW_Q8 = LAGS * 128 - 64 + 32;
+  localparam int OUTSIDE_HIGH_Q8 = LAGS * 128 - 320 + 32;
+  localparam real TRUST_GRATING_SHORT = (LAGS == 16) ? 30.40 : 14.02;
+  localparam real TRUST_GRATING_LONG = (LAGS == 16) ? 37.16 : 17.19;
+
+  // Grating of each round: 0 is the 4-point sine grating of 12.7564 pixels, 1 the 7-point sine
+  // grating and 2 the 2-point grating of ALIAS_GRATING_PIXELS
+  function automatic void show_alias_grating(int kind);
+    case (kind)
+      0: show_sine_grating(12.7564, 21.0, 163.0, 1.1058);
+      1: show_sine_grating(7.0 * CENTRE_PIXELS_PER_POINT);
+      default: show_grating(ALIAS_GRATING_PIXELS, 0.5);
+    endcase
+  endfunction
+
+  task automatic alias_round(input int kind, input logic [15:0] ctrl, input int offsets [$], input bit until_far,
+                             output bit arose);
+    status_entry_t entry;
+    bit            far;
+    int            offset;
+    pair_record_t  record;
+    realtime       load_time;
+    string         strokes_name;
+    int            run;
+    int            aliases;
+    int            opened;
+    int            first_pair;
+
+    // Trust at the pairing, loop open
+    show_sine_grating(TRUST_GRATING_SHORT);
+    control_word[0] = CTRL_OPEN_RULE_OFF;
+    control_word[3] = 16'h0000;
+    host_write(load_time);
+    wait_pairs(TRUST_FIRST_PAIRS);
+    show_sine_grating(TRUST_GRATING_LONG);
+    if (LAGS == 8)
+      control_word[0] = CTRL_OPEN_CODE_3;
+    host_write(load_time);
+    wait_pairs(TRUST_PAIRS);
+    run = 0;
+    for (int count = pairs_finished - TRUST_PAIRS + 1; count <= pairs_finished; count++)
+      if (pair_record(count, record) && record.result.measured) begin
+        if (record.result.accepted[1] && record.true_lag <= PAIRED_BOUND_TRUE_Q8 &&
+            record.true_lag >= -PAIRED_BOUND_TRUE_Q8 && record.result.lag[1] - record.true_lag <= 128 &&
+            record.result.lag[1] - record.true_lag >= -128)
+          run++;
+        else
+          run = 0;
+      end
+    pair_status(pairs_finished, entry);
+    note($sformatf("trust: %0d thirds 1 accepted running at the pairing, %s", run, status_text(entry)));
+    if (run < TRACK_TRUSTED) begin
+      case_fault($sformatf("grating round %0d: %0d thirds 1 accepted running at the pairing before the alias, not %0d",
+                           kind, run, TRACK_TRUSTED));
+      return;
+    end
+
+    // Alias grating, first written with its code in one frame. With until_far the strokes follow
+    // as soon as the model accepts an alias that lies beyond the outside bound from the pairing,
+    // read from the pair's end rather than its status to lose no pair.
+    arose = 0;
+    aliases = 0;
+    far = 0;
+    foreach (offsets[n]) begin
+      if (far)
+        break;
+      if (n == 0) begin
+        show_alias_grating(kind);
+        control_word[0] = ctrl;
+      end
+      control_word[3] = 16'(offsets[n]);
+      host_write(load_time);
+      for (int k = 1; k <= ALIAS_PAIRS && !far; k++) begin
+        if (until_far)
+          wait_pairs(step_pair_base + k - pairs_finished);
+        else
+          pair_status(step_pair_base + k, entry);
+        if (!pair_record(step_pair_base + k, record))
+          continue;
+        offset = record.result.lag[1] - record.true_lag;
+        if (record.result.accepted[1] && (offset > 256 || offset < -256))
+          aliases++;
+        far = until_far && record.result.accepted[1] && (offset < -OUTSIDE_LOW_Q8 || offset > OUTSIDE_HIGH_Q8);
+        note($sformatf("grating at PHASE_OFFSET %0d, pair %0d: accepted %03b, lag %0d, true lag %0d", offsets[n], k,
+                       record.result.accepted, record.result.lag[1], record.true_lag));
+      end
+    end
+    if (until_far && !far) begin
+      note($sformatf("grating round %0d: no third 1 was accepted on an alias beyond the outside bound, so the round is repeated",
+                     kind));
+      return;
+    end
+    if (aliases == 0) begin
+      case_fault($sformatf("grating round %0d: no third 1 was accepted on an alias, so the round tested nothing",
+                           kind));
+      return;
+    end
+
+    // Strokes at the pairing
+    strokes_name = STROKES_SETTLE;
+    show_strokes(strokes_name);
+    control_word[0] = CTRL_RECOMMENDED;
+    control_word[3] = 16'h0000;
+    host_write(load_time);
+    first_pair = step_pair_base;
+
+    // The grating pairs between the far alias and the strokes may accept again and move the
+    // anchor, so the round is repeated unless the last accept was still beyond the bound
+    if (until_far) begin
+      far = 0;
+      for (int count = first_pair - 4; count <= first_pair; count++)
+        if (pair_record(count, record) && record.result.measured && record.result.accepted[1]) begin
+          offset = record.result.lag[1] - record.true_lag;
+          far = offset < -OUTSIDE_LOW_Q8 || offset > OUTSIDE_HIGH_Q8;
+        end
+      if (!far) begin
+        note($sformatf("grating round %0d: the last accept before the strokes lay within the outside bound, so the round is repeated",
+                       kind));
+        return;
+      end
+    end
+    arose = 1;
+    opened = 0;
+    for (int k = 1; k <= ALIAS_OPEN_PAIRS; k++) begin
+      pair_status(first_pair + k, entry);
+      note($sformatf("strokes at PHASE_OFFSET 0, pair %0d: %s", k, reading_text(entry)));
+      if (entry.fields[F_ACCEPTED][1] && pair_shows(first_pair + k, image_name))
+        opened++;
+    end
+    if (opened == 0) begin
+      case_fault($sformatf("grating round %0d, %0d alias accepts: strokes at the pairing had third 1 accepted in none of %0d pairs",
+                           kind, aliases, ALIAS_OPEN_PAIRS));
+      return;
+    end
+    host_settled(first_pair);
+  endtask
+
+  task automatic run_alias_trusted();
+    string what;
+    int    offsets_near [$];
+    int    offsets_wide [$];
+    int    offsets_high [$];
+    bit    arose;
+    int    turn_faults;
+    offsets_near = {-432, -48, 105, 257};
+    offsets_high = {629, 755, 880, 1006, 1132};
+    offsets_wide = {-2000, -2800, -3600, -2800, -2000};
+    what = (LAGS == 16) ? "7-point grating at code 7 and 2-point grating at code 0" :
+           "sine grating of 12.7564 pixels at code 7";
+    what = {what, " accepted on an alias on a trusted track, then strokes at the pairing"};
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      show_sine_grating(TRUST_GRATING_SHORT);
+      reset_case(what, CTRL_OPEN_RULE_OFF);
+      turn_faults = case_fault_count;
+      if (LAGS == 16) begin
+        arose = 0;
+        for (int n = 0; n < ALIAS_ATTEMPTS && !arose && case_fault_count == turn_faults; n++)
+          alias_round(1, CTRL_ALIAS_CODE_7, offsets_high, 1, arose);
+        if (!arose && case_fault_count == turn_faults)
+          case_fault($sformatf("the 7-point grating gave no far alias as the last accept in %0d rounds", ALIAS_ATTEMPTS));
+        arose = 0;
+        for (int n = 0; n < ALIAS_ATTEMPTS && !arose && case_fault_count == turn_faults; n++)
+          alias_round(2, CTRL_ALIAS_RULE_OFF, offsets_wide, 1, arose);
+        if (!arose && case_fault_count == turn_faults)
+          case_fault($sformatf("the 2-point grating gave no far alias as the last accept in %0d rounds", ALIAS_ATTEMPTS));
+      end else if (LAGS == 8) begin
+        alias_round(0, CTRL_ALIAS_CODE_7, offsets_near, 0, arose);
+      end else begin
+        case_fault($sformatf("the case has figures for 8 and 16 lags only, not %0d", LAGS));
+      end
+    end
+    case_verdict(what, $sformatf("strokes at the pairing have third 1 accepted, and from pair %0d RESIDUAL is within +-%0d and the lines are paired",
+                                 settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8));
+  endtask
+
   // ------------------------------------------------------------------
   // Run selection
 
@@ -5878,6 +6361,18 @@ module fortepiano_tb;
       "flat_lines":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
+      "search_first_start":
+        return 500 + case_turn_count() * (1500 + 60 * (SEARCH_FIRST_PAIRS + SEARCH_VALUES * (SEARCH_HOLD_PERIODS + 2) +
+                                                       SEARCH_HELD_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
+                                                       HOST_CHECKED_PAIRS + 4));
+      "search_restore":
+        return 500 + 2 * case_turn_count() * (1500 + 60 * (RESTORE_SETTLED_PAIRS + LOSS_LIMIT_PAIRS + 2 * SEARCH_HOLD_PERIODS +
+                                                           SEARCH_VALUES * (SEARCH_HOLD_PERIODS + 2) + SEARCH_HELD_PAIRS +
+                                                           settling_pairs(LOOP_GAINS_FAST) + HOST_CHECKED_PAIRS + 4));
+      "alias_trusted":
+        return 500 + case_turn_count() * (1500 + 2 * ALIAS_ATTEMPTS * 60 * (TRUST_FIRST_PAIRS + TRUST_PAIRS + 5 * (ALIAS_PAIRS + 2) +
+                                                           ALIAS_OPEN_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
+                                                           HOST_CHECKED_PAIRS + 8));
       default: return 1500;
     endcase
   endfunction
@@ -5925,6 +6420,9 @@ module fortepiano_tb;
       "false_pair_grating": run_false_pair(0);
       "false_pair_grating_open": run_false_pair(1);
       "lock_band": run_lock_band();
+      "search_first_start": run_search_first_start();
+      "search_restore": run_search_restore();
+      "alias_trusted": run_alias_trusted();
       default: fail({"unknown test ", name});
     endcase
   endtask
