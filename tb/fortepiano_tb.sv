@@ -3560,7 +3560,7 @@ module fortepiano_tb;
   localparam int  LIMIT_PAIRS = 6;
   localparam int  PAIRED_READS = 4;
   localparam int  RESUME_PAIRS = 4;
-  localparam int  TRUST_PAIRS = 14;
+  localparam int  GRATING_TRUST_PAIRS = 14;
 
   task automatic run_periodic();
     int paired_points;
@@ -3601,10 +3601,10 @@ module fortepiano_tb;
     configure(1, 0);
     paired_points = grating_points;
     grating_points = LAGS / 2 + 1;
-    wait_pairs(TRUST_PAIRS);
+    wait_pairs(GRATING_TRUST_PAIRS);
     if (!correlator.anchor_trusted)
       fail($sformatf("grating of %0d points paired with the loop open: the model's anchor is not trusted after %0d pairs",
-                     grating_points, TRUST_PAIRS));
+                     grating_points, GRATING_TRUST_PAIRS));
     phase_offset_step(2 * grating_points * POINT_UNITS);
     wait_step_pairs(2);
     read_status();
