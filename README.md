@@ -128,6 +128,12 @@ views and their bad cases, checks-fail-cases, mutant-equivalence.
   loop filter's unit bench checks the expected residual, the carry, the
   confirmation, the alternation test and the quarter terms against its own
   reference at 8, 16 and 24 lags.
+* Three tests play the integration notes' host (release 2.3e). The
+  search_restore test searches after a restore and alias_trusted accepts a
+  grating's alias at AMBIGUITY 7 on a trusted track before strokes at the
+  pairing; both failed on the RTL of 523ca4a at both levels and pass on
+  61ce35c. search_first_start searches at a first start and fails on both
+  (known issues), so it is not among the sign-off's runs.
 * The documents give the edges and values that a reader needs at the pins
   (the lock flag and count, the laser output's OUT_EN and lock bit, the
   status load edge, the line store's counters, the BIST's busy and done,
