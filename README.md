@@ -32,8 +32,23 @@ Neither is **signed off**. Release 2.3e (RTL of commit 61ce35c, run
 mends the anchor's track for the host's search after a restore and for an
 alias accepted on a trusted track. Both levels were built from clean clones
 of 61ce35c and meet timing in the sign-off (`--only slack,electrical`: setup
-+0.100 ns and hold +0.094 ns at 8 lags, +0.175 and +0.086 ns at 16). STATUS
-OF THE FULL SIGN-OFF. The search at a first start, with no anchor, still
++0.100 ns and hold +0.094 ns at 8 lags, +0.175 and +0.086 ns at 16). The
+full `make signoff-level` of each level ran on those layouts with the bench
+of commit a2f4791, which holds the track_trust and periodic changes but not
+the three new tests. When this was written its mutants item had not
+finished at either level, so neither has a verdict yet. Every other item
+passed at both levels except the top-layer row (open, as before) and, at 8
+lags, the rtl item: 535 of 4,044 registers' next states differ, through
+920 correlator hold registers of the RTL and 920 capture registers of the
+netlist left unpaired, the same pattern as release-2.3d's 16-lag failure.
+The rtl item rerun alone on the same 8-lag layout passed 7 of 7 items in
+274 s (out rtl8), and at 16 lags it passed in the full run, so the item's
+result varies between runs of the same inputs; the full run's FAIL stands.
+The bench item passed 17 of 17 and gatesim 24 of 24 at both levels. CI
+from a clean clone of e061bcb failed: its 8-lag sign-off step hit its
+50-minute limit, with bench and mutants unfinished, while both full
+sign-offs ran beside it (every other step passed); commit a0b24f0 allows
+75 minutes, and CI was not run again. The search at a first start, with no anchor, still
 ends with the lines apart on detailed content (known issues below). The
 clock pads' core-side pins miss the clock-path slew limit at the slow
 corner (known issues). The tables below are still those of run
@@ -580,7 +595,7 @@ same edge read at the buffer's input was 0.135 ns at 8 lags and 0.136 ns
 at 16 in run `pad-slew`, within the limit. At the typical corner p2c reads 0.114 and 0.115
 ns. `make check-clock-slew` fails at the slow corner of both modes at both
 levels on these pins. `make signoff-level` takes the own checks into its
-verdict, so it fails on them too; it was not run with this check.
+verdict, so it fails on them too.
 
 ## Known weaknesses
 
