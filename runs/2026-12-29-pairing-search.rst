@@ -43,7 +43,21 @@ ran on each:
    fortepiano_lags16  setup_slack_ns=0.1749   hold_slack_ns=0.085694   slack 39 of 39, electrical 19 of 19
 
 The full ``make signoff-level`` of each level then ran on those layouts
-with the bench of commit a2f4791 (results below). The own clock-slew check
+with the bench of commit a2f4791. When this record was written the
+mutants item had not finished at either level. Every other item passed
+except the top-layer row at both levels and, at 8 lags, the rtl item:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 9028 s
+         fail registers: 535 of 4044 registers' next states differ from the RTL: u_core.u_correlator.hold_data[0], ...
+         note: 920 registers of the RTL have no partner: u_core.u_correlator.hold[17], ...
+         note: 920 registers of the final netlist have no partner: u_core.u_correlator.capture[0][0], ...
+
+The same item rerun alone on the same layout passed (``--only rtl``, out
+rtl8, 7 of 7 items in 274 s), as release-2.3d's 16-lag item did; the cause
+was not found and the full run's FAIL stands. The bench passed 17 of 17
+items and gatesim 24 of 24 at both levels. The own clock-slew check
 on the sign-off's slow parasitics:
 
 .. code-block:: text
@@ -142,3 +156,9 @@ Not run or unchecked
   apart.
 * The bench was not built in Verilator outside the sign-off.
 * No search after a jump that the chip did not make was played.
+* CI from a clean clone of e061bcb stopped its 8-lag sign-off step at the
+  50-minute limit, with bench and mutants unfinished, while both full
+  sign-offs ran beside it. The limit is 75 minutes from a0b24f0, and CI was
+  not run again.
+* The three new tests ran in the simulator, not in the sign-off's bench,
+  since the full sign-off took the bench of a2f4791.

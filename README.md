@@ -439,6 +439,8 @@ Run `release-2.3b` (commit 1d25e9b) is given where it moved.
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
+| 2.3e, main product (LAGS = 8) | 61ce35c (layout), a2f4791 (bench of the full sign-off) | `signoff/fortepiano.toml` | no verdict yet: mutants unfinished, rtl item FAIL in the full run (passed rerun alone), top-layer row open | `release-2.3e` | clean clone of 583670a, `make signoff` |
+| 2.3e, derivative fortepiano_lags16 (LAGS = 16) | 61ce35c (layout), a2f4791 | `signoff/fortepiano_lags16.toml` | no verdict yet: mutants unfinished, top-layer row open, every other item passed | `release-2.3e` | the same `make signoff` |
 | 2.3, main product (LAGS = 8) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | `git checkout ef37fa9 && make signoff` (both levels) |
 | 2.3, derivative fortepiano_lags16 (LAGS = 16) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | the same `make signoff` |
 | 2.3b, main product (LAGS = 8) | 558987f (layout of 1d25e9b) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | `git checkout 558987f && make signoff` (both levels) |
@@ -471,7 +473,7 @@ passes them unchanged.
 
 Closed: the specification, interface, design review and integration notes
 (doc/), the reference model, the RTL with the ambiguity rule of 2.1 and the
-eight-sample points, expected residual, carry from a confirmed anchor and
+eight-sample points, expected residual, carry from a trusted anchor and
 alternation test of 2.3, the testbench with twelve runs of 31 tests at 8
 lags and 32 at 16 and the unit benches, the ratio table from which
 the AMBIGUITY codes were chosen, the coverage and mutant bars, constraints
