@@ -20,7 +20,7 @@ the bench and the model; pins, package, SRAMs, clocks, modes, board
 budgets and registers are the same ([doc/spec.rst](doc/spec.rst),
 "Products").
 
-![Routed chip, release 2.3 at 8 lags, run release-2.3c](runs/fortepiano_routed.png)
+![Routed chip, release 2.3e at 8 lags, run release-2.3e (layout of 61ce35c)](runs/fortepiano_routed.png)
 
 Release 2.3 mends the pairing loop on ordinary and periodic content, the
 lock at the low end of the mirror band and the laser group's reset, and
@@ -402,7 +402,7 @@ they moved.
 
 ## The derivative fortepiano_lags16
 
-![Routed derivative fortepiano_lags16, release 2.3, run release-2.3c](runs/fortepiano_lags16_routed.png)
+![Routed derivative fortepiano_lags16, release 2.3e, run release-2.3e (layout of 61ce35c)](runs/fortepiano_lags16_routed.png)
 
 The derivative is signed off as a level of its own
 (`signoff/fortepiano_lags16.toml`, with its locked limits and a cell ceiling
