@@ -43,9 +43,19 @@ ran on each:
    fortepiano_lags16  setup_slack_ns=0.1749   hold_slack_ns=0.085694   slack 39 of 39, electrical 19 of 19
 
 The full ``make signoff-level`` of each level then ran on those layouts
-with the bench of commit a2f4791. When this record was written the
-mutants item had not finished at either level. Every other item passed
-except the top-layer row at both levels and, at 8 lags, the rtl item:
+with the bench of commit a2f4791. Both ended at SIGNOFF FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fortepiano (not signed off): 26 passed; failed: rtl, record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL fortepiano_lags16 (not signed off): 27 passed; failed: record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+   fail excepted_endpoints: 6941, recorded as 6957 (within 0.02)      (8 lags)
+   fail excepted_endpoints: 8225, recorded as 8233 (within 0.02)      (16 lags)
+
+The record was not renewed for these layouts. Routing is open on the
+top-layer row alone, and the own clock-slew check fails on the clock pads.
+Mutants passed, with survivors 6 and 26 at 8 lags and 7 and 27 at 16. At
+8 lags the rtl item failed:
 
 .. code-block:: text
 

@@ -35,15 +35,24 @@ of 61ce35c and meet timing in the sign-off (`--only slack,electrical`: setup
 +0.100 ns and hold +0.094 ns at 8 lags, +0.175 and +0.086 ns at 16). The
 full `make signoff-level` of each level ran on those layouts with the bench
 of commit a2f4791, which holds the track_trust and periodic changes but not
-the three new tests. When this was written its mutants item had not
-finished at either level, so neither has a verdict yet. Every other item
-passed at both levels except the top-layer row (open, as before) and, at 8
-lags, the rtl item: 535 of 4,044 registers' next states differ, through
-920 correlator hold registers of the RTL and 920 capture registers of the
-netlist left unpaired, the same pattern as release-2.3d's 16-lag failure.
-The rtl item rerun alone on the same 8-lag layout passed 7 of 7 items in
-274 s (out rtl8), and at 16 lags it passed in the full run, so the item's
-result varies between runs of the same inputs; the full run's FAIL stands.
+the three new tests. Both ended at **SIGNOFF FAIL**:
+
+* Both levels fail the record item on one figure, excepted_endpoints,
+  6,941 against the 6,957 recorded in runs/signoff.csv at 8 lags and 8,225
+  against 8,233 at 16. The record was not renewed for these layouts.
+* At 8 lags the rtl item failed: 535 of 4,044 registers' next states
+  differ, through 920 correlator hold registers of the RTL and 920 capture
+  registers of the netlist left unpaired, the same pattern as
+  release-2.3d's 16-lag failure. Rerun alone on the same layout it passed
+  7 of 7 items in 274 s (out rtl8), and at 16 lags it passed in the full
+  run, so its result varies between runs of the same inputs. The full
+  run's FAIL stands.
+* The top-layer row is open at both levels, as before, and the own
+  clock-slew check fails on the clock pads (known issues).
+* Every other item passed at both levels. Mutants passed, with survivors 6
+  and 26 at 8 lags and 7 and 27 at 16 (the lock condition of
+  position_gen.sv line 164, and bit 4 of the expected residual in the
+  confirmation's difference).
 The bench item passed 17 of 17 and gatesim 24 of 24 at both levels. CI
 from a clean clone of e061bcb failed: its 8-lag sign-off step hit its
 50-minute limit, with bench and mutants unfinished, while both full
@@ -439,8 +448,8 @@ Run `release-2.3b` (commit 1d25e9b) is given where it moved.
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.3e, main product (LAGS = 8) | 61ce35c (layout), a2f4791 (bench of the full sign-off) | `signoff/fortepiano.toml` | no verdict yet: mutants unfinished, rtl item FAIL in the full run (passed rerun alone), top-layer row open | `release-2.3e` | clean clone of 583670a, `make signoff` |
-| 2.3e, derivative fortepiano_lags16 (LAGS = 16) | 61ce35c (layout), a2f4791 | `signoff/fortepiano_lags16.toml` | no verdict yet: mutants unfinished, top-layer row open, every other item passed | `release-2.3e` | the same `make signoff` |
+| 2.3e, main product (LAGS = 8) | 61ce35c (layout), a2f4791 (bench of the full sign-off) | `signoff/fortepiano.toml` | SIGNOFF FAIL: record (one figure, not renewed) and rtl (passed rerun alone); top-layer row open; own clock-slew check fails | `release-2.3e` | clean clone of 583670a, `make signoff` |
+| 2.3e, derivative fortepiano_lags16 (LAGS = 16) | 61ce35c (layout), a2f4791 | `signoff/fortepiano_lags16.toml` | SIGNOFF FAIL: record (one figure, not renewed); top-layer row open; own clock-slew check fails | `release-2.3e` | the same `make signoff` |
 | 2.3, main product (LAGS = 8) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | `git checkout ef37fa9 && make signoff` (both levels) |
 | 2.3, derivative fortepiano_lags16 (LAGS = 16) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | the same `make signoff` |
 | 2.3b, main product (LAGS = 8) | 558987f (layout of 1d25e9b) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | `git checkout 558987f && make signoff` (both levels) |
