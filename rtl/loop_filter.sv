@@ -599,7 +599,7 @@ module loop_filter #(
           miss_count <= '0;
         end else if (miss_count == MISS_LIMIT - 2'd1) begin
           anchor_known <= 1'b0;
-              anchor_trusted <= 1'b0;
+          anchor_trusted <= 1'b0;
           accept_run <= '0;
           miss_count <= '0;
         end else begin

@@ -5119,6 +5119,27 @@ module fortepiano_tb;
     end
   endtask
 
+  // From the first pair at the step on, 000 in both fields with RESIDUAL held from the pair
+  // before and CORR_PHASE from pair 1
+  task automatic track_reads_outside(string label, string after);
+    status_entry_t entry;
+    int            residual_held;
+    int            corr_held;
+    pair_status(step_pair_base, entry);
+    residual_held = entry.fields[F_RESIDUAL];
+    corr_held = 0;
+    for (int k = 1; k <= TRACK_CHECKED_PAIRS; k++) begin
+      pair_status(step_pair_base + k, entry);
+      note($sformatf("%s, pair %0d: %s", label, k, status_text(entry)));
+      if (k == 1)
+        corr_held = entry.fields[F_CORR_PHASE];
+      if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0 ||
+          entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held)
+        case_fault($sformatf("after %s the step did not read outside at pair %0d (%s), RESIDUAL held at %0d",
+                             after, k, status_text(entry), signed_word(residual_held)));
+    end
+  endtask
+
   task automatic run_track_trust();
     string         what;
     string         flat_name;
@@ -5129,8 +5150,6 @@ module fortepiano_tb;
     int            break_pair;
     int            restore_base;
     int            run;
-    int            residual_held;
-    int            corr_held;
     int            showing;
     bit            reached;
     what = $sformatf("strokes %s at CTRL %04h, one white line, step %04h (%0.2f points, outside the capture range) after a new track",
@@ -5167,18 +5186,7 @@ module fortepiano_tb;
       if (run < TRACK_TRUSTED)
         case_fault($sformatf("the first step came after %0d accepts of the new track, not %0d or more", run,
                              TRACK_TRUSTED));
-      pair_status(step_pair_base, entry);
-      residual_held = entry.fields[F_RESIDUAL];
-      for (int k = 1; k <= TRACK_CHECKED_PAIRS; k++) begin
-        pair_status(step_pair_base + k, entry);
-        note($sformatf("trusted, pair %0d: %s", k, status_text(entry)));
-        if (k == 1)
-          corr_held = entry.fields[F_CORR_PHASE];
-        if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0 ||
-            entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held)
-          case_fault($sformatf("after a track of %0d the step did not read outside at pair %0d (%s), RESIDUAL held at %0d",
-                               run, k, status_text(entry), signed_word(residual_held)));
-      end
+      track_reads_outside("trusted", $sformatf("a track of %0d", run));
 
       // Back to the pairing, one confirming accept, then the same step
       step_phase_offset(0);
@@ -5192,18 +5200,7 @@ module fortepiano_tb;
       pair_status(restore_base, entry);
       if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0)
         case_fault($sformatf("the last pair before PHASE_OFFSET 0 was not outside (%s)", status_text(entry)));
-      pair_status(step_pair_base, entry);
-      residual_held = entry.fields[F_RESIDUAL];
-      for (int k = 1; k <= TRACK_CHECKED_PAIRS; k++) begin
-        pair_status(step_pair_base + k, entry);
-        note($sformatf("restored track, pair %0d: %s", k, status_text(entry)));
-        if (k == 1)
-          corr_held = entry.fields[F_CORR_PHASE];
-        if (entry.fields[F_ACCEPTED] != 0 || entry.fields[F_AMBIGUOUS] != 0 ||
-            entry.fields[F_RESIDUAL] != residual_held || entry.fields[F_CORR_PHASE] != corr_held)
-          case_fault($sformatf("after the restore the step did not read outside at pair %0d (%s), RESIDUAL held at %0d",
-                               k, status_text(entry), signed_word(residual_held)));
-      end
+      track_reads_outside("restored track", "the restore");
 
       // Back again, one moved line whose false accept starts a track of four to six, then the
       // same step
