@@ -5,7 +5,7 @@ fortepiano,cell_area_um2,704203
 fortepiano,core_area_um2,2.50785e+06
 fortepiano,core_power_mw,20.1063
 fortepiano,die_area_um2,5.3312e+06
-fortepiano,excepted_endpoints,6957
+fortepiano,excepted_endpoints,6941
 fortepiano,exceptions,16
 fortepiano,hold_slack_ns,0.094667
 fortepiano,max_delays_ns,64.999
@@ -37,7 +37,7 @@ fortepiano_lags16,bench_sample_rate_msps,60.002
 fortepiano_lags16,cell_area_um2,908202
 fortepiano_lags16,core_area_um2,2.89323e+06
 fortepiano_lags16,die_area_um2,5.85344e+06
-fortepiano_lags16,excepted_endpoints,8233
+fortepiano_lags16,excepted_endpoints,8225
 fortepiano_lags16,exceptions,16
 fortepiano_lags16,hold_slack_ns,0.086268
 fortepiano_lags16,max_delays_ns,64.999
