@@ -52,7 +52,10 @@ with the bench of commit a2f4791. Both ended at SIGNOFF FAIL:
    fail excepted_endpoints: 6941, recorded as 6957 (within 0.02)      (8 lags)
    fail excepted_endpoints: 8225, recorded as 8233 (within 0.02)      (16 lags)
 
-The record was not renewed for these layouts. Routing is open on the
+Commit cb656ae renews excepted_endpoints from these layouts (``--only
+exceptions,record --record``, run rec23e); the full sign-off was not run
+again after it. The 8-lag rtl failure below is listed in signoff/pending.
+Routing is open on the
 top-layer row alone, and the own clock-slew check fails on the clock pads.
 Mutants passed, with survivors 6 and 26 at 8 lags and 7 and 27 at 16. At
 8 lags the rtl item failed:

@@ -37,16 +37,18 @@ full `make signoff-level` of each level ran on those layouts with the bench
 of commit a2f4791, which holds the track_trust and periodic changes but not
 the three new tests. Both ended at **SIGNOFF FAIL**:
 
-* Both levels fail the record item on one figure, excepted_endpoints,
+* Both levels failed the record item on one figure, excepted_endpoints,
   6,941 against the 6,957 recorded in runs/signoff.csv at 8 lags and 8,225
-  against 8,233 at 16. The record was not renewed for these layouts.
+  against 8,233 at 16. Commit cb656ae renews that figure from these
+  layouts (`--only exceptions,record --record`, run `rec23e`); the full
+  sign-off was not run again after it.
 * At 8 lags the rtl item failed: 535 of 4,044 registers' next states
   differ, through 920 correlator hold registers of the RTL and 920 capture
   registers of the netlist left unpaired, the same pattern as
   release-2.3d's 16-lag failure. Rerun alone on the same layout it passed
   7 of 7 items in 274 s (out rtl8), and at 16 lags it passed in the full
   run, so its result varies between runs of the same inputs. The full
-  run's FAIL stands.
+  run's FAIL stands, and signoff/pending lists it with its figure.
 * The top-layer row is open at both levels, as before, and the own
   clock-slew check fails on the clock pads (known issues).
 * Every other item passed at both levels. Mutants passed, with survivors 6
@@ -57,7 +59,7 @@ The bench item passed 17 of 17 and gatesim 24 of 24 at both levels. CI
 from a clean clone of e061bcb failed: its 8-lag sign-off step hit its
 50-minute limit, with bench and mutants unfinished, while both full
 sign-offs ran beside it (every other step passed); commit a0b24f0 allows
-75 minutes, and CI was not run again. The search at a first start, with no anchor, still
+75 minutes. CI from a clean clone of cb656ae: RESULT. The search at a first start, with no anchor, still
 ends with the lines apart on detailed content (known issues below). The
 clock pads' core-side pins miss the clock-path slew limit at the slow
 corner (known issues). The tables below are still those of run
@@ -448,8 +450,8 @@ Run `release-2.3b` (commit 1d25e9b) is given where it moved.
 
 | Release | Commit | Configuration | Verdict | Run | Rebuild |
 |---|---|---|---|---|---|
-| 2.3e, main product (LAGS = 8) | 61ce35c (layout), a2f4791 (bench of the full sign-off) | `signoff/fortepiano.toml` | SIGNOFF FAIL: record (one figure, not renewed) and rtl (passed rerun alone); top-layer row open; own clock-slew check fails | `release-2.3e` | clean clone of 583670a, `make signoff` |
-| 2.3e, derivative fortepiano_lags16 (LAGS = 16) | 61ce35c (layout), a2f4791 | `signoff/fortepiano_lags16.toml` | SIGNOFF FAIL: record (one figure, not renewed); top-layer row open; own clock-slew check fails | `release-2.3e` | the same `make signoff` |
+| 2.3e, main product (LAGS = 8) | 61ce35c (layout), a2f4791 (bench of the full sign-off) | `signoff/fortepiano.toml` | SIGNOFF FAIL: record (one figure, renewed after in cb656ae) and rtl (passed rerun alone, in signoff/pending); top-layer row open; own clock-slew check fails | `release-2.3e` | clean clone of 583670a, `make signoff` |
+| 2.3e, derivative fortepiano_lags16 (LAGS = 16) | 61ce35c (layout), a2f4791 | `signoff/fortepiano_lags16.toml` | SIGNOFF FAIL: record (one figure, renewed after in cb656ae); top-layer row open; own clock-slew check fails | `release-2.3e` | the same `make signoff` |
 | 2.3, main product (LAGS = 8) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | `git checkout ef37fa9 && make signoff` (both levels) |
 | 2.3, derivative fortepiano_lags16 (LAGS = 16) | ef37fa9 (layout of 722ad8a) | `signoff/fortepiano_lags16.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3c` | the same `make signoff` |
 | 2.3b, main product (LAGS = 8) | 558987f (layout of 1d25e9b) | `signoff/fortepiano.toml` | SIGNOFF OPEN (only the top-layer row), every own check passes | `release-2.3b` | `git checkout 558987f && make signoff` (both levels) |
@@ -519,10 +521,16 @@ Open, in [signoff/pending](signoff/pending):
   `release-2.0`, `fill-fix-10`, `release-2.0b`, `lags16-2` and
   `release-lags16`, 2.1's in runs `int21` and `release-2.1`, and 2.2's in
   runs `l22-final` and `release-2.2`, and 2.3's in runs `rel23-a`,
-  `release-2.3`, `release-2.3b` and `release-2.3c`), and
-  it still counts the 52 bond-pad nets.
+  `release-2.3`, `release-2.3b` and `release-2.3c`, and 2.3e's in run
+  `release-2.3e`), and it still counts the 52 bond-pad nets.
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
+
+* The 8-lag rtl item of run `release-2.3e` (row `fortepiano:rtl:registers`):
+  535 of 4,044 registers' next states differ in the full sign-off, all
+  through 920 correlator hold registers of the RTL and 920 capture
+  registers of the netlist left unpaired. Rerun alone on the same layout
+  it passed, so its result varies between runs; the cause was not found.
 
 No other item of either level is open. No own check failed in run
 `release-2.3c` as the checks then stood; the clock-slew check now judges
