@@ -59,7 +59,7 @@ The bench item passed 17 of 17 and gatesim 24 of 24 at both levels. CI
 from a clean clone of e061bcb failed: its 8-lag sign-off step hit its
 50-minute limit, with bench and mutants unfinished, while both full
 sign-offs ran beside it (every other step passed); commit a0b24f0 allows
-75 minutes. CI from a clean clone of cb656ae: RESULT. The search at a first start, with no anchor, still
+75 minutes. CI from a clean clone of cb656ae was started and had not finished when this was written. The search at a first start, with no anchor, still
 ends with the lines apart on detailed content (known issues below). The
 clock pads' core-side pins miss the clock-path slew limit at the slow
 corner (known issues). The tables below are still those of run
