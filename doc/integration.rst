@@ -445,7 +445,7 @@ no filter moves while no third is accepted, except that a pair whose third
 reads beyond +-64, carries its expected residual from a trusted anchor.
 After a restore that reads accepted, the anchor stays trusted through the
 search, because pairs outside the window and pairs whose expected lag lies
-near its ends count against it neither as gaps nor as misses, and the
+near its ends count no miss against it, and the
 accept at a value inside the range confirms it. A false ambiguous third 1
 while the loop settles there is then carried as after any other step. A
 side lobe or an alias accepted away from the expected residual starts a
