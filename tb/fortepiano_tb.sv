@@ -4260,6 +4260,20 @@ module fortepiano_tb;
                    "556+2:FFFFFF, 585+1:FFC020, 592+1:FFC020, 600+3:40FF40, 614+3:FFC020, 643+3:FFC020, ",
                    "666+2:FFC020, 677+3:40FF40, 699+2:FFFFFF, 727+2:FFC020, 746+1:FFC020, 754+1:FFC020, ",
                    "762+4:FFC020, 774+4:FFFFFF, 788+2:40FF40, 805+1:FFC020, 829+4:FFFFFF"};
+      "N": return {"9+4:FFFFFF, 38+2:FFFFFF, 46+4:FFC020, 63+1:FFC020, 88+2:FFFFFF, 100+3:FFFFFF, ",
+                   "132+2:FFC020, 144+4:FFFFFF, 156+3:FFC020, 170+4:FFFFFF, 187+4:FFFFFF, 203+4:FFFFFF, ",
+                   "231+2:FFFFFF, 263+2:FFFFFF, 270+3:40FF40, 277+1:FFC020, 285+3:40FF40, 306+4:40FF40, ",
+                   "331+3:FFFFFF, 349+4:40FF40, 375+1:40FF40, 381+2:40FF40, 404+1:FFFFFF, 429+1:FFFFFF, ",
+                   "451+3:FFFFFF, 462+4:40FF40, 495+1:40FF40, 509+3:40FF40, 541+4:40FF40, 565+4:40FF40, ",
+                   "579+2:40FF40, 597+1:FFFFFF, 624+1:FFFFFF, 647+4:40FF40, 666+3:FFFFFF, 676+1:40FF40, ",
+                   "697+3:FFFFFF, 722+1:40FF40, 747+1:FFFFFF, 778+4:FFC020, 812+4:40FF40, 831+3:FFFFFF"};
+      "O": return {"5+1:FFFFFF, 26+3:FFC020, 55+3:40FF40, 72+3:40FF40, 92+3:40FF40, 111+1:40FF40, ",
+                   "115+2:40FF40, 138+3:FFFFFF, 151+2:FFFFFF, 169+3:FFFFFF, 202+2:40FF40, 219+2:40FF40, ",
+                   "240+3:40FF40, 250+4:FFC020, 272+1:40FF40, 294+1:FFFFFF, 321+1:FFC020, 348+4:FFFFFF, ",
+                   "359+4:FFFFFF, 388+2:40FF40, 401+3:FFFFFF, 418+3:FFC020, 428+4:FFC020, 461+3:FFFFFF, ",
+                   "494+4:FFC020, 520+3:FFFFFF, 531+3:FFFFFF, 542+3:FFFFFF, 564+1:FFFFFF, 595+4:40FF40, ",
+                   "622+1:FFC020, 648+4:FFFFFF, 657+4:FFC020, 687+4:FFC020, 715+4:FFC020, 737+1:FFFFFF, ",
+                   "758+1:FFC020, 775+4:FFFFFF, 797+4:FFC020, 814+4:FFC020, 834+1:40FF40"};
       default: return "";
     endcase
   endfunction
@@ -6076,38 +6090,66 @@ module fortepiano_tb;
                            settle + HOST_CHECKED_PAIRS - 1));
   endtask
 
-  // First start: PHASE_OFFSET in the first control frame, well outside the capture range. That
+  // First start: PHASE_OFFSET in the first control frame, from which the host searches. That
   // value was written before the lock, so its hold counts from the start of the first measured pair.
-  task automatic run_search_first_start();
-    string        what;
+  task automatic first_start_turn(input string strokes, input int first);
     pair_record_t record;
     bit           found;
     bit           measured;
     int           first_pair;
+    show_strokes(strokes);
+    reset_case($sformatf("strokes %s, first start at PHASE_OFFSET %0d", strokes, first), CTRL_RECOMMENDED, first);
+    measured = 0;
+    for (int n = 0; n < SEARCH_FIRST_PAIRS && !measured; n++) begin
+      wait_pairs(1);
+      measured = pair_record(pairs_finished, record) && record.result.measured;
+    end
+    if (!measured) begin
+      case_fault($sformatf("no pair was measured within %0d pairs of LOCKED", SEARCH_FIRST_PAIRS));
+      return;
+    end
+    first_pair = pairs_finished;
+    step_pair_base = first_pair - 1;
+    host_search(first, record.finish_time - mirror_period_ns(), found);
+    if (found)
+      host_settled(step_pair_base);
+  endtask
+
+  function automatic string first_start_rule();
+    return $sformatf("the search ends inside the capture range, and from pair %0d at the value found RESIDUAL is within +-%0d and the lines are paired within +-%0d",
+                     settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8, PAIRED_BOUND_TRUE_Q8);
+  endfunction
+
+  // The value in use lies outside the capture range: strokes J
+  task automatic run_search_first_start();
+    string what;
     what = $sformatf("strokes %s at CTRL %04h, first start at PHASE_OFFSET %0d (%0.2f points), the host's search",
                      STROKES_FIRST_START, CTRL_RECOMMENDED, FIRST_START_OFFSET, step_points(FIRST_START_OFFSET));
     for (int turn = 0; turn < case_turn_count(); turn++) begin
       case_start_turn = case_turn(turn);
-      show_strokes(STROKES_FIRST_START);
-      reset_case(what, CTRL_RECOMMENDED, FIRST_START_OFFSET);
-
-      measured = 0;
-      for (int n = 0; n < SEARCH_FIRST_PAIRS && !measured; n++) begin
-        wait_pairs(1);
-        measured = pair_record(pairs_finished, record) && record.result.measured;
-      end
-      if (!measured) begin
-        case_fault($sformatf("no pair was measured within %0d pairs of LOCKED", SEARCH_FIRST_PAIRS));
-        continue;
-      end
-      first_pair = pairs_finished;
-      step_pair_base = first_pair - 1;
-      host_search(FIRST_START_OFFSET, record.finish_time - mirror_period_ns(), found);
-      if (found)
-        host_settled(step_pair_base);
+      first_start_turn(STROKES_FIRST_START, FIRST_START_OFFSET);
     end
-    case_verdict(what, $sformatf("the search ends inside the capture range, and from pair %0d at the value found RESIDUAL is within +-%0d and the lines are paired within +-%0d",
-                                 settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8, PAIRED_BOUND_TRUE_Q8));
+    case_verdict(what, first_start_rule());
+  endtask
+
+  // The value in use already lies inside the capture range: strokes N at 16 lags, 5.51 points
+  // from the pairing, and strokes O at 8 lags, 1.67 points from it
+  localparam string STROKES_FIRST_INSIDE = (LAGS == 16) ? "N" : "O";
+  localparam int    FIRST_INSIDE_OFFSET = (LAGS == 16) ? 3469 : 1054;
+
+  task automatic run_search_first_inside();
+    string what;
+    what = $sformatf("strokes %s at CTRL %04h, first start at PHASE_OFFSET %0d (%0.2f points), the host's search",
+                     STROKES_FIRST_INSIDE, CTRL_RECOMMENDED, FIRST_INSIDE_OFFSET, step_points(FIRST_INSIDE_OFFSET));
+    if (LAGS != 8 && LAGS != 16) begin
+      fail($sformatf("search_first_inside has cases at 8 and 16 lags only, not at %0d", LAGS));
+      return;
+    end
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      first_start_turn(STROKES_FIRST_INSIDE, FIRST_INSIDE_OFFSET);
+    end
+    case_verdict(what, first_start_rule());
   endtask
 
   // Settled at PHASE_OFFSET 0, a jump beyond the capture range, the loss, the restore, then a
@@ -6426,7 +6468,7 @@ module fortepiano_tb;
       "flat_lines":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
-      "search_first_start":
+      "search_first_start", "search_first_inside":
         return 500 + case_turn_count() * (1500 + 60 * (SEARCH_FIRST_PAIRS + SEARCH_VALUES * (SEARCH_HOLD_PERIODS + 2) +
                                                        SEARCH_HELD_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
                                                        HOST_CHECKED_PAIRS + 4));
@@ -6486,6 +6528,7 @@ module fortepiano_tb;
       "false_pair_grating_open": run_false_pair(1);
       "lock_band": run_lock_band();
       "search_first_start": run_search_first_start();
+      "search_first_inside": run_search_first_inside();
       "search_restore": run_search_restore();
       "alias_trusted": run_alias_trusted();
       default: fail({"unknown test ", name});
