@@ -41,7 +41,7 @@
     "inc": ["model"],
     "defines": {"FORTEPIANO_LAGS": "8"},
     "data": [],
-    "plusargs": ["+test=workload", "+test=resets",
+    "plusargs": ["+test=workload +then=search_first_start,search_first_inside", "+test=resets",
                  "+test=soft_resets +then=carried_after_miss,settle_text_recommended",
                  "+test=host_fast +then=carried_residual,false_pair_grating_open", "+test=host_slow +then=false_pair_grating,grating_reset_alias",
                  "+test=thirds +then=periodic,grating_hold", "+test=lock +then=lock_band",

@@ -4647,6 +4647,64 @@ module fortepiano_tb;
     case_verdict(what, content_step_rule());
   endtask
 
+  // First start on stroke or texture lines from +content_seed, with the search's first value
+  // +first, or drawn inside the capture range at least 0.3 point from its ends with
+  // +first_inside, or else drawn 5 to 9 points (8 lags) or 9 to 15 points (16 lags) from the
+  // pairing on either side, then the check of search_first_start with one summary line a turn
+  task automatic run_random_first_start();
+    int    content_seed;
+    string kind;
+    int    first;
+    int    chosen;
+    real   near;
+    real   far;
+    real   points;
+    int    features;
+    string what;
+    int    faults_before;
+    if (!$value$plusargs("content_seed=%d", content_seed))
+      content_seed = 1;
+    if (!$value$plusargs("content_kind=%s", kind))
+      kind = "strokes";
+    content_state = 32'(content_seed) * 32'h9E3779B1 ^ 32'h6A09E667;
+    if (content_state == 0)
+      content_state = 1;
+    for (int i = 0; i < 8; i++)
+      void'(content_draw(0, 1));
+    near = (LAGS >= 16) ? 9.0 : 5.0;
+    far = (LAGS >= 16) ? 15.0 : 9.0;
+    if ($test$plusargs("first_inside")) begin
+      points = -(LAGS / 2 - 0.75) + 0.3 + (LAGS - 2.5 - 0.6) * content_draw(0, (1 << 24) - 1) / real'(1 << 24);
+      first = $rtoi($floor(-points * real'(INC_RESET) / 1024.0 + 0.5));
+    end else if (!$value$plusargs("first=%d", first)) begin
+      points = near + (far - near) * content_draw(0, (1 << 24) - 1) / real'(1 << 24);
+      if (content_draw(0, 1) == 1)
+        points = -points;
+      first = $rtoi($floor(-points * real'(INC_RESET) / 1024.0 + 0.5));
+    end
+    case (kind)
+      "strokes": features = show_random_strokes();
+      "texture": features = show_random_texture();
+      default: begin
+        fail($sformatf("random_first_start: content_kind %s is neither strokes nor texture", kind));
+        return;
+      end
+    endcase
+    image_name = $sformatf("random_%s:%0d", kind, content_seed);
+    what = $sformatf("random %s of seed %0d, first start at PHASE_OFFSET %0d (%0.2f points), the host's search", kind,
+                     content_seed, first, step_points(first));
+    for (int turn = 0; turn < case_turn_count(); turn++) begin
+      case_start_turn = case_turn(turn);
+      faults_before = case_fault_count;
+      reset_case(what, CTRL_RECOMMENDED, first);
+      host_search_taken(first, chosen);
+      $display("random_first_start: seed=%0d kind=%s lags=%0d first=%0d points=%0.2f taken=%0d taken_points=%0.2f turn=%0.2f verdict=%s",
+               content_seed, kind, LAGS, first, step_points(first), chosen, step_points(chosen), case_start_turn,
+               (case_fault_count == faults_before) ? "pass" : "fail");
+    end
+    case_verdict(what, search_rule());
+  endtask
+
   // A step beyond the capture range: from the first pair at the new value, 000 in both thirds
   // fields, and CORR_PHASE, CORR_NL and RESIDUAL held with LOCKED at 1. RESIDUAL holds the last
   // pair's before the step, and CORR_PHASE and CORR_NL the outputs of that pair, which the
@@ -5941,13 +5999,23 @@ module fortepiano_tb;
   endtask
 
   // The integration notes' host: loss, restore and search. It keeps the pairing value from
-  // readings with third 1 accepted and RESIDUAL within CAPTURE_BOUND_Q8, and judges each search
-  // value by the status captured at the first ring_load SEARCH_HOLD_PERIODS after its write.
+  // readings with third 1 accepted and RESIDUAL within CAPTURE_BOUND_Q8, and judges a restore by
+  // the status captured at the first ring_load RESTORE_HOLD_PERIODS after its write. The search
+  // measures each value P0 + j * SEARCH_STEP, j = 0, +1, -1, ... out to +-SEARCH_SPAN, after a
+  // core reset of its own with the loop open and the ambiguity rule off, by the largest MIN_PEAK
+  // at which third 1 reads accepted (each bisection step judged by the status captured
+  // SEARCH_STEP_PERIODS after its write). It takes the value with the largest, the first in
+  // search order among equals, settles there after a core reset with the rule off for
+  // SEARCH_SETTLE_PAIRS, then writes the recommended CTRL.
   localparam int SEARCH_STEP = 32'h0800;
-  localparam int SEARCH_VALUES = 11;
-  localparam int SEARCH_HOLD_PERIODS = 4;
-  localparam int SEARCH_HELD_PAIRS = 24;
+  localparam int SEARCH_SPAN = (LAGS == 16) ? 5 : 3;
+  localparam int SEARCH_STEP_PERIODS = 2;
+  localparam int SEARCH_SETTLE_PAIRS = 30;
+  localparam int SEARCH_RULE_PAIRS = 8;
   localparam int SEARCH_FIRST_PAIRS = 12;
+  localparam int RESTORE_HOLD_PERIODS = 4;
+  localparam logic [15:0] CTRL_SEARCH_MEASURE = 16'h0101;
+  localparam logic [15:0] CTRL_SEARCH_SETTLE = 16'h0103;
   localparam int LOSS_PAIRS = 3;
   localparam int LOSS_LIMIT_PAIRS = 8;
   localparam int RESTORE_SETTLED_PAIRS = 32;
@@ -5960,9 +6028,8 @@ module fortepiano_tb;
   localparam string STROKES_FIRST_START = "J";
   localparam int    FIRST_START_OFFSET = (LAGS == 16) ? 8949 : 5337;
 
-  // Control words in a load of their own. A written PHASE_OFFSET also sets step_pair_base at
-  // its first pair.
-  task automatic host_write(output realtime load_time);
+  // Control words in a load of their own
+  task automatic host_frame(output realtime load_time);
     logic [63:0] wanted;
     realtime     asked;
     wanted = control_image();
@@ -5978,6 +6045,11 @@ module fortepiano_tb;
       fail($sformatf("control words %016h were not loaded within %0d us", wanted, HOST_WRITE_LIMIT_NS / 1000));
       finish_run();
     end
+  endtask
+
+  // The same, and a written PHASE_OFFSET also sets step_pair_base at its first pair
+  task automatic host_write(output realtime load_time);
+    host_frame(load_time);
     do
       @(negedge clk_core);
     while (!(core_running && step_now.pair_start && position.phase_offset == control_word[3]));
@@ -6010,48 +6082,159 @@ module fortepiano_tb;
     return $sformatf("%s LOCKED %0d", status_text(entry), entry.fields[F_LOCKED]);
   endfunction
 
-  // Values first + j * SEARCH_STEP for j = 0, +1, -1, +2, ... A value whose third 1 reads
-  // ambiguous is held, read once a pair, until third 1 reads accepted or clear in both words.
-  // With first_hold at 0 or later the first value is already in use, and its hold counts from
-  // first_hold.
-  task automatic host_search(input int first, input realtime first_hold, output bit found);
+  // Core reset with PHASE_OFFSET at the given value: one frame with SOFT_RST_CORE set, the next
+  // with the given CTRL, then readings until one shows LOCKED, whose capture time is locked_at
+  // (negative where none did within the lock bound)
+  task automatic host_core_reset(input logic [15:0] ctrl, input int value, output realtime locked_at);
     status_entry_t entry;
-    realtime       hold_start;
-    int            value;
-    int            j;
-    int            held;
+    realtime       load_time;
+    realtime       limit;
+    control_word[0] = ctrl | 16'h0008;
+    control_word[3] = 16'(value);
+    host_frame(load_time);
+    control_word[0] = ctrl;
+    host_frame(load_time);
+    limit = load_time + (LOCK_BOUND_PERIODS + 1) * mirror_period_ns();
+    host_reading(load_time, entry);
+    while (!entry.fields[F_LOCKED] && entry.capture_time < limit)
+      host_reading(entry.capture_time + 1.0, entry);
+    locked_at = entry.fields[F_LOCKED] ? entry.capture_time : -1.0;
+    if (locked_at < 0.0)
+      case_fault($sformatf("no reading showed LOCKED within %0d mirror periods of the core reset at PHASE_OFFSET %0d",
+                           LOCK_BOUND_PERIODS + 1, value));
+  endtask
+
+  // The largest MIN_PEAK, 0 to 255, at which third 1 reads accepted at the value, with the loop
+  // open and the ambiguity rule off, by bisection. The first write follows the reading with
+  // LOCKED by a mirror period, so that every pair judged was measured whole.
+  task automatic host_peak_score(input int value, output int score, output bit ok);
+    status_entry_t entry;
+    realtime       locked_at;
+    realtime       load_time;
+    int            low;
+    int            high;
+    int            level;
+    string         steps;
+    host_core_reset(CTRL_SEARCH_MEASURE, value, locked_at);
+    ok = locked_at >= 0.0;
+    score = 0;
+    if (!ok)
+      return;
+    host_reading(locked_at + mirror_period_ns(), entry);
+    low = 0;
+    high = 256;
+    steps = "";
+    while (high - low > 1) begin
+      level = (low + high) / 2;
+      control_word[0][15:8] = 8'(level);
+      host_frame(load_time);
+      host_reading(load_time + SEARCH_STEP_PERIODS * mirror_period_ns(), entry);
+      steps = {steps, $sformatf(" %0d:%0b", level, entry.fields[F_ACCEPTED][1])};
+      if (entry.fields[F_ACCEPTED][1])
+        low = level;
+      else
+        high = level;
+    end
+    score = low;
+    control_word[0][15:8] = 8'd1;
+    note($sformatf("MIN_PEAK steps at PHASE_OFFSET %0d:%s", value, steps));
+  endtask
+
+  // The search from first. found is 0 where no value read third 1 accepted at MIN_PEAK 1.
+  task automatic host_compare_search(input int first, output bit found, output int chosen);
+    int value;
+    int j;
+    int score;
+    int best;
+    bit ok;
     found = 0;
-    for (int n = 0; n < SEARCH_VALUES && !found; n++) begin
+    chosen = first;
+    best = 0;
+    control_word[2] = LOOP_GAINS_FAST;
+    for (int n = 0; n < 2 * SEARCH_SPAN + 1; n++) begin
       j = (n % 2 == 1) ? (n + 1) / 2 : -(n / 2);
       value = first + j * SEARCH_STEP;
-      if (n == 0 && first_hold >= 0.0) begin
-        hold_start = first_hold;
-      end else begin
-        control_word[3] = 16'(value);
-        host_write(hold_start);
-      end
-      host_reading(hold_start + SEARCH_HOLD_PERIODS * mirror_period_ns(), entry);
-      note($sformatf("search j %0d, PHASE_OFFSET %0d (%0.2f points): %s", j, value, step_points(value),
-                     reading_text(entry)));
-
-      held = 0;
-      while (!entry.fields[F_ACCEPTED][1] && entry.fields[F_AMBIGUOUS][1] && held < SEARCH_HELD_PAIRS) begin
-        host_reading(entry.capture_time + mirror_period_ns(), entry);
-        held++;
-        note($sformatf("search j %0d held, reading %0d: %s", j, held, reading_text(entry)));
-      end
-      if (entry.fields[F_ACCEPTED][1]) begin
-        found = 1;
-        note($sformatf("search stops at j %0d, PHASE_OFFSET %0d", j, value));
-      end else if (entry.fields[F_AMBIGUOUS][1]) begin
-        case_fault($sformatf("the search held j %0d (PHASE_OFFSET %0d, %0.2f points) with third 1 ambiguous for %0d pairs (%s)",
-                             j, value, step_points(value), SEARCH_HELD_PAIRS, reading_text(entry)));
+      host_peak_score(value, score, ok);
+      if (!ok)
         return;
+      note($sformatf("search j %0d, PHASE_OFFSET %0d (%0.2f points): score %0d", j, value, step_points(value), score));
+      if (score > best) begin
+        best = score;
+        chosen = value;
       end
     end
+    if (best == 0) begin
+      case_fault($sformatf("no value of the search from %0d read third 1 accepted at MIN_PEAK 1", first));
+      return;
+    end
+    found = 1;
+    note($sformatf("search takes PHASE_OFFSET %0d (%0.2f points), score %0d", chosen, step_points(chosen), best));
+  endtask
+
+  // RESIDUAL within CAPTURE_BOUND_Q8 and the lines paired by the true lag of the model's pair on
+  // pairs first_pair + from to first_pair + to
+  task automatic host_paired(input int first_pair, input int from, input int to, input string stage);
+    status_entry_t entry;
+    pair_record_t  record;
+    int            residual;
+    for (int k = from; k <= to; k++) begin
+      pair_status(first_pair + k, entry);
+      residual = signed_word(entry.fields[F_RESIDUAL]);
+      if (!pair_record(first_pair + k, record)) begin
+        case_fault($sformatf("pair %0d %s is not in the pair log", k, stage));
+        continue;
+      end
+      note($sformatf("pair %0d %s: %s, true lag %0d (%0.1f pixels apart)", k, stage, status_text(entry),
+                     record.true_lag, real'(record.true_lag) / 256.0 * CENTRE_PIXELS_PER_POINT));
+      if (residual > CAPTURE_BOUND_Q8 || residual < -CAPTURE_BOUND_Q8)
+        case_fault($sformatf("pair %0d %s: %s, expected RESIDUAL within +-%0d", k, stage, status_text(entry),
+                             CAPTURE_BOUND_Q8));
+      if (record.true_lag > PAIRED_BOUND_TRUE_Q8 || record.true_lag < -PAIRED_BOUND_TRUE_Q8)
+        case_fault($sformatf("pair %0d %s: true lag %0d, so the lines are %0.1f pixels apart, not paired within +-%0d",
+                             k, stage, record.true_lag, real'(record.true_lag) / 256.0 * CENTRE_PIXELS_PER_POINT,
+                             PAIRED_BOUND_TRUE_Q8));
+    end
+  endtask
+
+  // The search from first, then the value taken: a core reset with the rule off, the settling
+  // check counted from its first measured pair, the recommended CTRL after SEARCH_SETTLE_PAIRS,
+  // and the lines still paired over the SEARCH_RULE_PAIRS after that write
+  task automatic host_search(input int first);
+    int chosen;
+    host_search_taken(first, chosen);
+  endtask
+
+  task automatic host_search_taken(input int first, output int chosen);
+    pair_record_t record;
+    realtime      locked_at;
+    realtime      load_time;
+    bit           found;
+    bit           measured;
+    int           rule_pair;
+    host_compare_search(first, found, chosen);
     if (!found)
-      case_fault($sformatf("no value of the search from %0d read third 1 accepted in %0d values", first,
-                           SEARCH_VALUES));
+      return;
+    host_core_reset(CTRL_SEARCH_SETTLE, chosen, locked_at);
+    if (locked_at < 0.0)
+      return;
+    measured = 0;
+    for (int n = 0; n < SEARCH_FIRST_PAIRS && !measured; n++) begin
+      wait_pairs(1);
+      measured = pair_record(pairs_finished, record) && record.result.measured;
+    end
+    if (!measured) begin
+      case_fault($sformatf("no pair was measured within %0d pairs of LOCKED at PHASE_OFFSET %0d", SEARCH_FIRST_PAIRS,
+                           chosen));
+      return;
+    end
+    step_pair_base = pairs_finished - 1;
+    host_settled(step_pair_base);
+    wait_pairs(step_pair_base + SEARCH_SETTLE_PAIRS - pairs_finished);
+    control_word[0] = CTRL_RECOMMENDED;
+    host_frame(load_time);
+    rule_pair = pairs_finished + 1;
+    note($sformatf("CTRL %04h from pair %0d at the value taken", CTRL_RECOMMENDED, rule_pair - step_pair_base));
+    host_paired(rule_pair, 1, SEARCH_RULE_PAIRS, $sformatf("after CTRL %04h", CTRL_RECOMMENDED));
   endtask
 
   // From the settling pair on, RESIDUAL within CAPTURE_BOUND_Q8 and the lines paired by the true
@@ -6090,34 +6273,28 @@ module fortepiano_tb;
                            settle + HOST_CHECKED_PAIRS - 1));
   endtask
 
-  // First start: PHASE_OFFSET in the first control frame, from which the host searches. That
-  // value was written before the lock, so its hold counts from the start of the first measured pair.
+  // First start: PHASE_OFFSET in the first control frame, from which the host searches
   task automatic first_start_turn(input string strokes, input int first);
-    pair_record_t record;
-    bit           found;
-    bit           measured;
-    int           first_pair;
     show_strokes(strokes);
     reset_case($sformatf("strokes %s, first start at PHASE_OFFSET %0d", strokes, first), CTRL_RECOMMENDED, first);
-    measured = 0;
-    for (int n = 0; n < SEARCH_FIRST_PAIRS && !measured; n++) begin
-      wait_pairs(1);
-      measured = pair_record(pairs_finished, record) && record.result.measured;
-    end
-    if (!measured) begin
-      case_fault($sformatf("no pair was measured within %0d pairs of LOCKED", SEARCH_FIRST_PAIRS));
-      return;
-    end
-    first_pair = pairs_finished;
-    step_pair_base = first_pair - 1;
-    host_search(first, record.finish_time - mirror_period_ns(), found);
-    if (found)
-      host_settled(step_pair_base);
+    host_search(first);
   endtask
 
+  // Upper bound of a search and its settling in us, at 70 us a mirror period: per value two
+  // frames, the lock, a period, and the bisection's eight steps of a frame and SEARCH_STEP_PERIODS
+  function automatic int search_time_us();
+    return 70 * ((2 * SEARCH_SPAN + 2) * (LOCK_BOUND_PERIODS + 4 + 8 * (SEARCH_STEP_PERIODS + 1)) +
+                 SEARCH_FIRST_PAIRS + SEARCH_SETTLE_PAIRS + SEARCH_RULE_PAIRS + 4);
+  endfunction
+
+  function automatic string search_rule();
+    return $sformatf("the search takes a value inside the capture range: from pair %0d at it RESIDUAL is within +-%0d and the lines are paired within +-%0d, and so they stay over %0d pairs at CTRL %04h",
+                     settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8, PAIRED_BOUND_TRUE_Q8, SEARCH_RULE_PAIRS,
+                     CTRL_RECOMMENDED);
+  endfunction
+
   function automatic string first_start_rule();
-    return $sformatf("the search ends inside the capture range, and from pair %0d at the value found RESIDUAL is within +-%0d and the lines are paired within +-%0d",
-                     settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8, PAIRED_BOUND_TRUE_Q8);
+    return search_rule();
   endfunction
 
   // The value in use lies outside the capture range: strokes J
@@ -6159,7 +6336,6 @@ module fortepiano_tb;
     realtime       load_time;
     int            pairing;
     int            run;
-    bit            found;
     show_strokes(strokes);
     reset_case("search after a restore", CTRL_RECOMMENDED);
     wait_pairs(RESTORE_SETTLED_PAIRS);
@@ -6192,11 +6368,9 @@ module fortepiano_tb;
     // Restore, then the search
     control_word[3] = 16'(pairing - signed_word(entry.fields[F_CORR_PHASE]));
     host_write(load_time);
-    host_reading(load_time + SEARCH_HOLD_PERIODS * mirror_period_ns(), entry);
+    host_reading(load_time + RESTORE_HOLD_PERIODS * mirror_period_ns(), entry);
     note($sformatf("restore to PHASE_OFFSET %0d: %s", int'($signed(control_word[3])), reading_text(entry)));
-    host_search(first, -1.0, found);
-    if (found)
-      host_settled(step_pair_base);
+    host_search(first);
   endtask
 
   task automatic run_search_restore();
@@ -6215,8 +6389,7 @@ module fortepiano_tb;
         case_fault($sformatf("the case has figures for 8 and 16 lags only, not %0d", LAGS));
       end
     end
-    case_verdict(what, $sformatf("after the loss and restore the search ends inside the capture range, and from pair %0d at the value found RESIDUAL is within +-%0d and the lines are paired within +-%0d",
-                                 settling_pairs(LOOP_GAINS_FAST), CAPTURE_BOUND_Q8, PAIRED_BOUND_TRUE_Q8));
+    case_verdict(what, {"after the loss and restore, ", search_rule()});
   endtask
 
   // Alias accepted on a trusted track. With the loop open, gratings paired at PHASE_OFFSET 0
@@ -6468,14 +6641,11 @@ module fortepiano_tb;
       "flat_lines":
         return 500 + case_turn_count() * (1500 + 60 * (SETTLED_PAIRS + 2 * FLAT_ARRIVAL_PAIRS + 2 * FLAT_PAIRS + 2));
       "lock_band": return 500 + 2 * BAND_START_TURNS * (LOCK_BOUND_PERIODS * 60 + 200);
-      "search_first_start", "search_first_inside":
-        return 500 + case_turn_count() * (1500 + 60 * (SEARCH_FIRST_PAIRS + SEARCH_VALUES * (SEARCH_HOLD_PERIODS + 2) +
-                                                       SEARCH_HELD_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
-                                                       HOST_CHECKED_PAIRS + 4));
+      "search_first_start", "search_first_inside", "random_first_start":
+        return 500 + case_turn_count() * (1500 + search_time_us());
       "search_restore":
-        return 500 + 2 * case_turn_count() * (1500 + 60 * (RESTORE_SETTLED_PAIRS + LOSS_LIMIT_PAIRS + 2 * SEARCH_HOLD_PERIODS +
-                                                           SEARCH_VALUES * (SEARCH_HOLD_PERIODS + 2) + SEARCH_HELD_PAIRS +
-                                                           settling_pairs(LOOP_GAINS_FAST) + HOST_CHECKED_PAIRS + 4));
+        return 500 + 2 * case_turn_count() * (1500 + 60 * (RESTORE_SETTLED_PAIRS + LOSS_LIMIT_PAIRS + 2 * RESTORE_HOLD_PERIODS) +
+                                              search_time_us());
       "alias_trusted":
         return 500 + case_turn_count() * (1500 + 2 * ALIAS_ATTEMPTS * 60 * (TRUST_FIRST_PAIRS + TRUST_PAIRS + 5 * (ALIAS_PAIRS + 2) +
                                                            ALIAS_OPEN_PAIRS + settling_pairs(LOOP_GAINS_FAST) +
@@ -6513,6 +6683,7 @@ module fortepiano_tb;
           fail($sformatf("step_held_first has a case at 16 lags only, not at %0d", LAGS));
       "settle_text_recommended": run_content_step(STROKES_TEXT_RECOMMENDED, CTRL_RECOMMENDED, STEP_TEXT_RECOMMENDED);
       "random_strokes": run_random_content();
+      "random_first_start": run_random_first_start();
       "loss_rule_off": run_loss(CTRL_RULE_OFF);
       "loss_rule_on": run_loss(CTRL_RECOMMENDED);
       "grating_hold": run_grating_hold();
