@@ -4691,6 +4691,7 @@ module fortepiano_tb;
       end
     endcase
     image_name = $sformatf("random_%s:%0d", kind, content_seed);
+    video_pattern = PATTERN_IMAGE;
     what = $sformatf("random %s of seed %0d, first start at PHASE_OFFSET %0d (%0.2f points), the host's search", kind,
                      content_seed, first, step_points(first));
     for (int turn = 0; turn < case_turn_count(); turn++) begin
