@@ -6655,57 +6655,329 @@ module fortepiano_tb;
     endcase
   endfunction
 
+  // Each test runs in an initial block of its own, which waits for run_test to name it. The
+  // bench's compilers then make a routine of each test, where one call site for all tests made a
+  // single routine of the whole bench, which the C++ compiler took over half an hour to build.
+  typedef enum int {
+    TEST_NONE, TEST_WORKLOAD, TEST_RESETS, TEST_SOFT_RESETS, TEST_HOST_FAST, TEST_HOST_SLOW,
+    TEST_THIRDS, TEST_LOCK, TEST_PAIRED, TEST_MBIST, TEST_LOOP, TEST_LAGS, TEST_PAIR_LOAD,
+    TEST_LOOP_GAINS_LOAD, TEST_PERIODIC, TEST_GRATING, TEST_SETTLE_RESET, TEST_SETTLE_STROKES,
+    TEST_SETTLE_TEXT, TEST_SETTLE_STROKES_RULE_OFF, TEST_STEP_HELD_FIRST,
+    TEST_SETTLE_TEXT_RECOMMENDED, TEST_RANDOM_STROKES, TEST_RANDOM_FIRST_START, TEST_LOSS_RULE_OFF,
+    TEST_LOSS_RULE_ON, TEST_GRATING_HOLD, TEST_FLAT_LINES, TEST_CARRIED_RESIDUAL,
+    TEST_CARRIED_AFTER_MISS, TEST_TRACK_TRUST, TEST_HELD_PAIRING_STEP, TEST_TEXT_ROWS_STEP,
+    TEST_TEXT_BANDS_STEP, TEST_GRATING_RESET_ALIAS, TEST_FALSE_PAIR_GRATING,
+    TEST_FALSE_PAIR_GRATING_OPEN, TEST_LOCK_BAND, TEST_SEARCH_FIRST_START, TEST_SEARCH_FIRST_INSIDE,
+    TEST_SEARCH_RESTORE, TEST_ALIAS_TRUSTED
+  } test_id_t;
+  test_id_t dispatch_test = TEST_NONE;
+
+  function automatic test_id_t test_id(string name);
+    case (name)
+      "workload": return TEST_WORKLOAD;
+      "resets": return TEST_RESETS;
+      "soft_resets": return TEST_SOFT_RESETS;
+      "host_fast": return TEST_HOST_FAST;
+      "host_slow": return TEST_HOST_SLOW;
+      "thirds": return TEST_THIRDS;
+      "lock": return TEST_LOCK;
+      "paired": return TEST_PAIRED;
+      "mbist": return TEST_MBIST;
+      "loop": return TEST_LOOP;
+      "lags": return TEST_LAGS;
+      "pair_load": return TEST_PAIR_LOAD;
+      "loop_gains_load": return TEST_LOOP_GAINS_LOAD;
+      "periodic": return TEST_PERIODIC;
+      "grating": return TEST_GRATING;
+      "settle_reset": return TEST_SETTLE_RESET;
+      "settle_strokes": return TEST_SETTLE_STROKES;
+      "settle_text": return TEST_SETTLE_TEXT;
+      "settle_strokes_rule_off": return TEST_SETTLE_STROKES_RULE_OFF;
+      "step_held_first": return TEST_STEP_HELD_FIRST;
+      "settle_text_recommended": return TEST_SETTLE_TEXT_RECOMMENDED;
+      "random_strokes": return TEST_RANDOM_STROKES;
+      "random_first_start": return TEST_RANDOM_FIRST_START;
+      "loss_rule_off": return TEST_LOSS_RULE_OFF;
+      "loss_rule_on": return TEST_LOSS_RULE_ON;
+      "grating_hold": return TEST_GRATING_HOLD;
+      "flat_lines": return TEST_FLAT_LINES;
+      "carried_residual": return TEST_CARRIED_RESIDUAL;
+      "carried_after_miss": return TEST_CARRIED_AFTER_MISS;
+      "track_trust": return TEST_TRACK_TRUST;
+      "held_pairing_step": return TEST_HELD_PAIRING_STEP;
+      "text_rows_step": return TEST_TEXT_ROWS_STEP;
+      "text_bands_step": return TEST_TEXT_BANDS_STEP;
+      "grating_reset_alias": return TEST_GRATING_RESET_ALIAS;
+      "false_pair_grating": return TEST_FALSE_PAIR_GRATING;
+      "false_pair_grating_open": return TEST_FALSE_PAIR_GRATING_OPEN;
+      "lock_band": return TEST_LOCK_BAND;
+      "search_first_start": return TEST_SEARCH_FIRST_START;
+      "search_first_inside": return TEST_SEARCH_FIRST_INSIDE;
+      "search_restore": return TEST_SEARCH_RESTORE;
+      "alias_trusted": return TEST_ALIAS_TRUSTED;
+      default: return TEST_NONE;
+    endcase
+  endfunction
+
   task automatic run_test(string name);
     current_test = name;
-    case (name)
-      "workload": run_workload();
-      "resets": run_resets();
-      "soft_resets": run_soft_resets();
-      "host_fast": run_host_rate(1);
-      "host_slow": run_host_rate(0);
-      "thirds": run_thirds();
-      "lock": run_lock();
-      "paired": run_paired();
-      "mbist": run_mbist();
-      "loop": run_loop();
-      "lags": run_lags();
-      "pair_load": run_pair_load();
-      "loop_gains_load": run_loop_gains_load();
-      "periodic": run_periodic();
-      "grating": run_grating();
-      "settle_reset": run_settle_reset();
-      "settle_strokes": run_content_step(STROKES_SETTLE, CTRL_RECOMMENDED, STEP_SETTLE_STROKES);
-      "settle_text": run_content_step(STROKES_TEXT, CTRL_RULE_OFF, STEP_SETTLE_TEXT);
-      "settle_strokes_rule_off": run_content_step(STROKES_SETTLE, CTRL_RULE_OFF, STEP_SETTLE_STROKES);
-      "step_held_first":
-        if (LAGS == 16)
-          run_content_step(STROKES_HELD_FIRST, CTRL_RECOMMENDED, STEP_HELD_FIRST);
-        else
-          fail($sformatf("step_held_first has a case at 16 lags only, not at %0d", LAGS));
-      "settle_text_recommended": run_content_step(STROKES_TEXT_RECOMMENDED, CTRL_RECOMMENDED, STEP_TEXT_RECOMMENDED);
-      "random_strokes": run_random_content();
-      "random_first_start": run_random_first_start();
-      "loss_rule_off": run_loss(CTRL_RULE_OFF);
-      "loss_rule_on": run_loss(CTRL_RECOMMENDED);
-      "grating_hold": run_grating_hold();
-      "flat_lines": run_flat_lines();
-      "carried_residual": run_carried(0);
-      "carried_after_miss": run_carried(1);
-      "track_trust": run_track_trust();
-      "held_pairing_step": run_held_pairing_step();
-      "text_rows_step": run_text_rows_step();
-      "text_bands_step": run_text_bands_step();
-      "grating_reset_alias": run_grating_alias();
-      "false_pair_grating": run_false_pair(0);
-      "false_pair_grating_open": run_false_pair(1);
-      "lock_band": run_lock_band();
-      "search_first_start": run_search_first_start();
-      "search_first_inside": run_search_first_inside();
-      "search_restore": run_search_restore();
-      "alias_trusted": run_alias_trusted();
-      default: fail({"unknown test ", name});
-    endcase
+    if (test_id(name) == TEST_NONE) begin
+      fail({"unknown test ", name});
+      return;
+    end
+    dispatch_test = test_id(name);
+    wait (dispatch_test == TEST_NONE);
   endtask
+
+  initial forever begin
+    wait (dispatch_test == TEST_WORKLOAD);
+    run_workload();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_RESETS);
+    run_resets();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SOFT_RESETS);
+    run_soft_resets();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_HOST_FAST);
+    run_host_rate(1);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_HOST_SLOW);
+    run_host_rate(0);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_THIRDS);
+    run_thirds();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_LOCK);
+    run_lock();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_PAIRED);
+    run_paired();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_MBIST);
+    run_mbist();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_LOOP);
+    run_loop();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_LAGS);
+    run_lags();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_PAIR_LOAD);
+    run_pair_load();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_LOOP_GAINS_LOAD);
+    run_loop_gains_load();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_PERIODIC);
+    run_periodic();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_GRATING);
+    run_grating();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SETTLE_RESET);
+    run_settle_reset();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SETTLE_STROKES);
+    run_content_step(STROKES_SETTLE, CTRL_RECOMMENDED, STEP_SETTLE_STROKES);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SETTLE_TEXT);
+    run_content_step(STROKES_TEXT, CTRL_RULE_OFF, STEP_SETTLE_TEXT);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SETTLE_STROKES_RULE_OFF);
+    run_content_step(STROKES_SETTLE, CTRL_RULE_OFF, STEP_SETTLE_STROKES);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_STEP_HELD_FIRST);
+    if (LAGS == 16)
+      run_content_step(STROKES_HELD_FIRST, CTRL_RECOMMENDED, STEP_HELD_FIRST);
+    else
+      fail($sformatf("step_held_first has a case at 16 lags only, not at %0d", LAGS));
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SETTLE_TEXT_RECOMMENDED);
+    run_content_step(STROKES_TEXT_RECOMMENDED, CTRL_RECOMMENDED, STEP_TEXT_RECOMMENDED);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_RANDOM_STROKES);
+    run_random_content();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_RANDOM_FIRST_START);
+    run_random_first_start();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_LOSS_RULE_OFF);
+    run_loss(CTRL_RULE_OFF);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_LOSS_RULE_ON);
+    run_loss(CTRL_RECOMMENDED);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_GRATING_HOLD);
+    run_grating_hold();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_FLAT_LINES);
+    run_flat_lines();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_CARRIED_RESIDUAL);
+    run_carried(0);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_CARRIED_AFTER_MISS);
+    run_carried(1);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_TRACK_TRUST);
+    run_track_trust();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_HELD_PAIRING_STEP);
+    run_held_pairing_step();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_TEXT_ROWS_STEP);
+    run_text_rows_step();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_TEXT_BANDS_STEP);
+    run_text_bands_step();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_GRATING_RESET_ALIAS);
+    run_grating_alias();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_FALSE_PAIR_GRATING);
+    run_false_pair(0);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_FALSE_PAIR_GRATING_OPEN);
+    run_false_pair(1);
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_LOCK_BAND);
+    run_lock_band();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SEARCH_FIRST_START);
+    run_search_first_start();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SEARCH_FIRST_INSIDE);
+    run_search_first_inside();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_SEARCH_RESTORE);
+    run_search_restore();
+    dispatch_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (dispatch_test == TEST_ALIAS_TRUSTED);
+    run_alias_trusted();
+    dispatch_test = TEST_NONE;
+  end
+
 
   initial begin
     // Inputs and bench state before any edge
@@ -6884,8 +7156,8 @@ module fortepiano_tb;
       watchdog();
     join_none
 
-    // Each later test starts again from rst_n, so that several tests can share one run. All go
-    // through one call, which the bench's compilers expand once.
+    // Each later test starts again from rst_n, so that several tests can share one run. run_test
+    // hands each to its own initial block.
     for (int n = 0; n <= then_tests.size(); n++) begin
       if (n > 0)
         note($sformatf("%s done, %s follows", (n == 1) ? test_name : then_tests[n - 2], then_tests[n - 1]));
