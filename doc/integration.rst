@@ -258,6 +258,9 @@ A typical start-up from power-on:
    The first status frame returns the values
    captured at the ring_load before it, so two frames are needed to see a
    change.
+#. After rst_n the chip holds no anchor, so the host searches from its
+   PHASE_OFFSET as given in `Pairing loop capture range and recovery`_,
+   which ends paired and with CTRL = 0x0143.
 
 las_valid rises at the first window after lock. The loop then corrects the
 scan. An estimate measured on line pair n applies from pair n+2, so the
@@ -390,72 +393,81 @@ value - CORR_PHASE`` puts the lines back where they paired. The next pairs
 are accepted and the loop trims the rest.
 
 Where no pairing value is known (the first start after rst_n) or the
-restore does not bring bit 14 back, the host searches. It writes
-PHASE_OFFSET = P0 + j * 0x0800 for j = 0, +1, -1, +2, -2 and so on, from
-the value P0 in use. A step of 0x0800 is 3.3 points at 18 kHz and 3.5
-points at 16.7 kHz, less than the 5.5 points that the range of the main
-product spans, so one value of the search always falls inside it. The same
-search serves the derivative, whose range spans 13.5 points and holds three
-or four of its values. Each value is held for four mirror periods T,
-counted from the ring_load that writes it:
+restore does not bring bit 14 back, the host searches. The chip then need
+not hold a trusted anchor (the specification's expected residual), and
+without one nothing in a single pair tells a side lobe of detailed content
+from the true peak: a value outside the range can read third 1 accepted on
+a side lobe, or ambiguous, and a value inside it can read a false ambiguous
+third 1 that holds the loop. The search therefore compares the peaks that
+one content gives at several values. The lines of a still image are alike
+where they pair, so there third 1 peaks highest, and a side lobe peaks
+lower.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 56
+The host measures each value PHASE_OFFSET = P0 + j * 0x0800, for j = 0,
++1, -1, +2, -2 and so on out to +-J, from the value P0 in use:
 
-   * - Interval
-     - Length
-     - Reason
-   * - Write to the next pair start
-     - up to T
-     - the copy of PHASE_OFFSET loads at the first pair start after the
-       control load
-   * - First pair at the new value
-     - T
-     - its accepted thirds are written after its reverse window, before the
-       next pair starts
-   * - Loop latency
-     - 2T
-     - a correction applies two pairs after the pair it was measured on
-   * - Hold per value
-     - 4T
-     - 222 us at 18 kHz, 240 us at 16.7 kHz
+#. One frame writes the value with SOFT_RST_CORE set, and the next writes
+   CTRL = 0x0101 (OUT_EN and MIN_PEAK 1, with the loop open and the
+   ambiguity rule off). The core reset clears the anchor, so that a side
+   lobe taken at one value cannot shut the window at the next.
+#. It waits for a reading with LOCKED, which comes within the 23 mirror
+   periods of the specification's lock time, and one mirror period T more,
+   so that every pair it judges was measured whole.
+#. It finds by bisection the largest MIN_PEAK, from 1 to 255, at which
+   third 1 reads accepted: 128 first, then 64 or 192, eight steps in all.
+   Each step writes MIN_PEAK in a frame of its own and reads bit 14 of word
+   5 in the status captured at the first ring_load at least 2T after that
+   frame's, since MIN_PEAK acts on whole pairs from the next reverse sweep
+   start. That MIN_PEAK is the value's score, and a value at which third 1
+   is not accepted at MIN_PEAK 1 scores 0.
 
-The first two periods are enough for a value well inside or well outside
-the range. The last two serve a value near an end of the range, where
-acceptance depends on grid_lag and the content. If the first pair at such a
-value is accepted, its correction moves the lag inward by about a quarter of
-the residual at the reset gains (0.4 of it at LOOP_GAINS = 0x01BB), so the
-pairs from the second after it are accepted as well.
+A step of 0x0800 is 3.3 points at 18 kHz and 3.5 points at 16.7 kHz, less
+than the 5.5 points that the range of the main product spans, so one value
+of the search lies inside the range wherever the pairing lies within J
+steps of P0. The derivative's range spans 13.5 points and holds three or
+four of the values. The host sets J by how far its P0 can lie from the
+pairing: J = 3 reaches 9.8 points either way at 18 kHz, and J = 5 reaches
+16.3. With frames polled back to back a value takes at most about 43T (2.4
+ms at 18 kHz), so a search out to J = 3 takes at most about 17 ms and one
+out to J = 5 about 26 ms.
 
-The host judges each value by the status captured at the first ring_load
-that comes at least 4T after the one that wrote it, and reads it in the
-frame after that (16.1 us at 10 MHz). It stops at the first value whose
-reading has bit 14 set. Readings taken earlier in the hold can come from
-pairs at the previous value. Polling every frame, a value takes about
-0.25 ms at 18 kHz, and a search out to j = +-2 about 1.3 ms.
+The host takes the value with the largest score, the first in search order
+among equal scores. Where every value scores 0, the middle third of the
+lines has no detail, and the host searches again when it has. It then
+settles at the value taken:
 
-The loop then settles, with RESIDUAL within +-64, from the 90th pair at
-the reset gains or the 20th with LOOP_GAINS = 0x01BB in the main product.
-In the derivative, whose steps inside the range reach 7.25 points, the same
-holds from the 105th and the 23rd pair. The host can set 0x01BB for the
-recovery and restore its gains afterwards. LOOP_EN may stay 1 throughout:
-no filter moves while no third is accepted, except that a pair whose third
-1 reads ambiguous away from the pairing, or at it while RESIDUAL still
-reads beyond +-64, carries its expected residual from a trusted anchor.
-After a restore that reads accepted, the anchor stays trusted through the
-search, because pairs outside the window and pairs whose expected lag lies
-near its ends count no miss against it, and the
-accept at a value inside the range confirms it. A false ambiguous third 1
-while the loop settles there is then carried as after any other step. A
-side lobe or an alias accepted away from the expected residual starts a
-new, untrusted track and carries nothing.
+#. One frame writes the value with SOFT_RST_CORE set and LOOP_GAINS =
+   0x01BB, and the next writes CTRL = 0x0103 (the loop closed, the
+   ambiguity rule off).
+#. From the first measured pair after LOCKED, the loop settles with
+   RESIDUAL within +-64 from the 20th pair in the main product and from
+   the 23rd in the derivative, whose steps inside the range reach 7.25
+   points. From its seventh accept on the chip holds a trusted anchor.
+#. After 30 measured pairs the host writes CTRL = 0x0143 and its own
+   LOOP_GAINS. From then on the ambiguity rule holds periodic content, and
+   a false ambiguous third 1 after a later step is carried from the
+   trusted anchor.
 
-Where the chip has no anchor, as at the first start after rst_n or after
-three failing pairs have dropped it, nothing tells a side lobe from the
-true peak. On detailed content a search value outside the range can then
-read third 1 accepted on a side lobe, or ambiguous, and the search stops
-or holds there with the lines apart. This is an open fault of release 2.3.
+The search rests on one property of the content: at the pairing the lines
+of a still image are alike, so there third 1 peaks higher than on any side
+lobe. Three limits remain:
+
+* On the lag grid a value inside the range can read its peak lower than
+  the true one, by up to half a point's fall of the main lobe, so two
+  values inside the range can score alike; either of them settles paired.
+  In 200 seeded first starts of the bench on random strokes and textures
+  (random_first_start, run record of release 2.3f,
+  runs/2026-12-30-first-start-search.rst) every search settled paired; the
+  values beyond the range scored at most 0.74 of the value taken at 8 lags
+  and 0.53 at 16, and 12 of the 200 searches held two equal best scores.
+* MIN_PEAK ends at 255, so two values whose third 1 peaks at 255 * 2^20 or
+  more score alike, and the first in search order is taken. The bench's
+  stroke lines scored up to 240 at 16 lags, close to that end, so content
+  brighter and denser than those strokes can tie there.
+* Content with a short period peaks almost alike one period away, so the
+  host searches, where it can, while the lines show content without a
+  short period (`Periodic content`_). The bench plays no search on
+  periodic content, nor on content that changes while the host searches.
 
 Periodic content
 ~~~~~~~~~~~~~~~~
@@ -496,9 +508,8 @@ A host of release 2.1 or later therefore works as follows, in both products:
 #. While third 1 reads ambiguous it does nothing. The pairing is held, and
    the host neither restores PHASE_OFFSET nor searches. Such readings never
    have bit 14 of word 5 set, so they never give a pairing value.
-#. A search value at which third 1 reads ambiguous gives no verdict, so the
-   host holds that value until third 1 reads accepted, which ends the
-   search, or clear in both words, which moves it on.
+#. Its search (`Pairing loop capture range and recovery`_) measures and
+   settles with the rule off and writes CTRL = 0x0143 at its end.
 
 Ordinary content can also read a third ambiguous, in the pair right after a
 write of GAIN or PHASE_OFFSET or part-way through a step, where its ratio

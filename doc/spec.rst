@@ -1294,7 +1294,7 @@ trusted from the seventh accept of its track on, until an accept starts
 another track. A measured pair without an accept leaves the track as it
 stands. Still content with black lines or bands between its rows, content
 held at the pairing at some sample-grid phases, and content that the host
-takes beyond the window and back by its restore or its search therefore
+takes beyond the window and back by its restore therefore
 keep their anchor trusted, and a later step on them is carried like any
 other. A side lobe or an alias accepted away from the expected residual
 starts a new, untrusted track, so it neither moves a trusted anchor nor
@@ -1324,9 +1324,12 @@ The expected residual decides two things:
   fields, no residual is valid, and CORR_PHASE, CORR_NL and RESIDUAL hold.
   Detailed content has side lobes in the window that pass the peak rules
   when its main peak lies outside, so the sums alone cannot tell. A side
-  lobe that is accepted once or twice during a loss, or during the host's
-  search, lies away from the expected residual, so it starts a new track,
-  and its anchor cannot shut the window on the values that follow.
+  lobe that is accepted once or twice during a loss lies away from the
+  expected residual, so it starts a new track, and its anchor cannot shut
+  the window on the values that follow. Without a trusted anchor, as after
+  a reset, nothing in one pair tells a side lobe from the true peak, so the
+  integration notes' search compares the peaks that one content gives at
+  several values of PHASE_OFFSET.
 * Carried residual. When third 1 of a measured pair is ambiguous, the
   anchor is trusted, the pair is not outside, and
   ``|expected| > 64``, RESIDUAL reads beyond +-64 or the measured pair
@@ -2161,7 +2164,7 @@ modes and limits of release 2.2.
   first pair after a PHASE_OFFSET step, so a false ambiguous third 1 no
   longer holds a step. An accept that confirms the anchor goes on with its
   track whatever pairs came between, so still text with black lines or
-  bands between its rows, and a search after a restore, keep it trusted.
+  bands between its rows, and a restore, keep it trusted.
   Any other accept starts a new track, so one pair of differing lines, a
   side lobe or an alias neither is carried on nor moves a trusted anchor.
 * A third whose sums alternate about the peak is ambiguous too
