@@ -94,3 +94,4 @@ rec23d-16,bc746ba,"sign-off --only bench size placement routing power slack exce
 pad-slew,470a047,"layouts of both levels rebuilt, sign-off --only slack,electrical, own clock-slew check of 4a5a6d4",0.166,0,0.095,,,,"release-2.3d layouts again (16 lags: setup 0.143, hold 0.086); the check now judges the clock pads' core-side pins: 3 pins over 0.165 ns at the slow corner in both modes, p2c of vid_clk 0.1803 / ring_clk 0.1798 / clk_core 0.1788 ns at 8 lags, 0.1809 / 0.1795 / 0.1793 ns at 16; the pad's Liberty extrapolates to 0.1675 ns at no load (runs/2026-12-29-pad-clock-slew.rst)"
 release-2.3e,61ce35c,"layouts of both levels from clean clones, sign-off --only slack,electrical, full make signoff-level with the bench of a2f4791",0.100,0,0.094,,,,"track mend of the loop filter; 16 lags: setup 0.175, hold 0.086; clock pads p2c at the slow corner 0.1803 / 0.1798 / 0.1793 ns at 8 lags, 0.1811 / 0.1797 / 0.1796 ns at 16 (runs/2026-12-29-pairing-search.rst)"
 rec23e,61ce35c,"sign-off --only exceptions,record --record on the layouts of release-2.3e, both levels",0.100,0,0.094,,,,"renewed excepted_endpoints in runs/signoff.csv: 6,941 at 8 lags (was 6,957), 8,225 at 16 (was 8,233); release-2.3es full sign-off had failed the record item on that figure alone"
+release-2.3f,09cbf74,"layouts of both levels from clean clones of 04941db, sign-off --only slack,electrical, full make signoff-level at 8 lags with the bench of 09cbf74 (unfinished)",0.100,0,0.094,,,,"host search compares peaks (bench and notes only); 16 lags: setup 0.175, hold 0.086; 8-lag full sign-off: gatesim 18 of 24 (two search runs time out on the final netlist), rtl passes, mutants unfinished (runs/2026-12-30-first-start-search.rst)"
