@@ -543,6 +543,12 @@ Open, in [signoff/pending](signoff/pending):
   It is the one limit that misstates the requirements, in both levels'
   locked limits.
 
+* The 8-lag gatesim item of run `release-2.3f` (six rows
+  `fortepiano:gatesim:final/...`): on the final netlist the runs that hold
+  the host's search cases (the two first-start tests, and search_restore)
+  give no verdict within 20 minutes, and the four runs after them were not
+  run. The synthesized netlist's twelve runs passed.
+
 No other item of either level is open. No own check failed in run
 `release-2.3c` as the checks then stood; the clock-slew check now judges
 the clock pads' core-side pins as well and fails at both levels (known
