@@ -129,6 +129,39 @@ bench-sim-case:
 	  { echo "bench-sim failed the correlator copy without an accepted-thirds mismatch"; exit 1; }
 	@echo "bench-sim failed the correlator copy that reads 0 beyond the window, as it must"
 
+# The host's search cases of the bench (integration notes, "Pairing loop
+# capture range and recovery"), each run alone on the RTL in Poppy. Each takes
+# about 40 ms of mirror time (search_restore about 70), which the sign-off's
+# runs can't hold: they repeat on two netlists from four starts each and under
+# every mutant. A case passes when its log's last BENCH line is BENCH PASS and
+# no BENCH ERROR or BENCH FAIL line comes before it; a missing log fails.
+SEARCH_DIR   ?= $(FLOW_BUILD)/bench_search
+SEARCH_TESTS := search_first_start search_first_inside search_restore
+
+.PHONY: bench-search bench-search-case $(addprefix bench-search-,$(SEARCH_TESTS))
+bench-search: $(addprefix bench-search-,$(SEARCH_TESTS))
+$(addprefix bench-search-,$(SEARCH_TESTS)): bench-search-%:
+	@mkdir -p $(SEARCH_DIR)
+	@rm -f $(SEARCH_DIR)/$*.log
+	@DESIGN_JSON=$(DESIGN_JSON) tools/sim_rtl $(SEARCH_DIR)/$* fortepiano_tb +test=$* $(SEARCH_EDIT) \
+	  > $(SEARCH_DIR)/$*.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL|ERROR)' $(SEARCH_DIR)/$*.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && \
+	   ! grep -qE '^BENCH (FAIL|ERROR)' $(SEARCH_DIR)/$*.log; then \
+	  echo "PASS  $*: $$(grep -E '^checked: ' $(SEARCH_DIR)/$*.log)"; \
+	else \
+	  grep -E '^BENCH (FAIL|ERROR)|^sim_rtl|^poppy: error' $(SEARCH_DIR)/$*.log | cut -c1-300 | head -n 5; \
+	  echo "FAIL  $*: exit $$status, last verdict '$${verdict:-none}'"; exit 1; \
+	fi
+
+# The first-start case on an RTL copy whose lowest blue bit is held at 0
+# must fail
+bench-search-case:
+	@if $(MAKE) --no-print-directory bench-search-search_first_inside SEARCH_DIR=$(SEARCH_DIR)_case \
+	    SEARCH_EDIT="--edit tests/cases/bench_sim/laser_blue_bit0_low.sed"; then \
+	  echo "bench-search passed an RTL copy with a stuck output bit"; exit 1; fi
+	@echo "bench-search failed the RTL copy with a stuck output bit, as it must"
+
 # Gates of the correlator, the line store and the ring's control register
 GATING_PATTERNS += u_core.u_correlator.u_gate_input.* u_core.u_correlator.u_gate_luma.* \
   u_core.u_correlator.u_gate_point.* u_core.u_correlator.u_gate_even.* \
