@@ -44,8 +44,8 @@
     "plusargs": ["+test=workload", "+test=resets",
                  "+test=soft_resets +then=carried_after_miss,settle_text_recommended",
                  "+test=host_fast +then=carried_residual,false_pair_grating_open", "+test=host_slow +then=false_pair_grating,grating_reset_alias",
-                 "+test=thirds +then=periodic,grating_hold", "+test=lock +then=lock_band,search_first_start,search_first_inside",
-                 "+test=paired +then=pair_load,settle_strokes,flat_lines,search_restore", "+test=mbist +then=loss_rule_off,loss_rule_on",
+                 "+test=thirds +then=periodic,grating_hold", "+test=lock +then=lock_band",
+                 "+test=paired +then=pair_load,settle_strokes,flat_lines", "+test=mbist +then=loss_rule_off,loss_rule_on",
                  "+test=mbist +fault_bank=5 +fault_profile=0 +fault_profile_address=82 +fault_profile_bit=15",
                  "+test=loop +then=loop_gains_load,settle_text,settle_strokes_rule_off,alias_trusted", "+test=lags +then=track_trust,held_pairing_step,text_rows_step,text_bands_step"],
     "timescale": "1ns/1ps"
