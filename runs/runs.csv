@@ -95,3 +95,4 @@ pad-slew,470a047,"layouts of both levels rebuilt, sign-off --only slack,electric
 release-2.3e,61ce35c,"layouts of both levels from clean clones, sign-off --only slack,electrical, full make signoff-level with the bench of a2f4791",0.100,0,0.094,,,,"track mend of the loop filter; 16 lags: setup 0.175, hold 0.086; clock pads p2c at the slow corner 0.1803 / 0.1798 / 0.1793 ns at 8 lags, 0.1811 / 0.1797 / 0.1796 ns at 16 (runs/2026-12-29-pairing-search.rst)"
 rec23e,61ce35c,"sign-off --only exceptions,record --record on the layouts of release-2.3e, both levels",0.100,0,0.094,,,,"renewed excepted_endpoints in runs/signoff.csv: 6,941 at 8 lags (was 6,957), 8,225 at 16 (was 8,233); release-2.3es full sign-off had failed the record item on that figure alone"
 release-2.3f,09cbf74,"layouts of both levels from clean clones of 04941db, sign-off --only slack,electrical, full make signoff-level at 8 lags with the bench of 09cbf74 (unfinished)",0.100,0,0.094,,,,"host search compares peaks (bench and notes only); 16 lags: setup 0.175, hold 0.086; 8-lag full sign-off: gatesim 18 of 24 (two search runs time out on the final netlist), rtl passes, mutants unfinished (runs/2026-12-30-first-start-search.rst)"
+release-2.3g,fd462da,"layouts of both levels rebuilt from clean clones at 15fcc20, full make signoff-level of both (stopped), then sign-off --only gatesim,mutants with patience 2 at 553400c (mutants stopped)",0.100,0,0.094,,,,"search cases out of the sign-off's runs (make bench-search); 16 lags: setup 0.175, hold 0.086; every item passes but routing (top-layer row) and mutants (unfinished); gatesim 24 of 24 at both levels with patience 2; own clock-slew check fails on the clock pads (runs/2026-12-31-bench-runs.rst)"
