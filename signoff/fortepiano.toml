@@ -3,10 +3,9 @@ include = "signoff/fortepiano.limits.toml"
 design = "design.json"
 
 # Time-outs doubled. The bench plays the mirror for 0.5 to 49 ms of simulated
-# time a run, since the pairing loop settles over tens of mirror periods,
-# and on the final netlist from a random start a run of 49 ms took 911 s
-# of the 20 minutes at 8 lags and one of 37 ms took 1,043 s at 16 lags
-# (run release-2.3g)
+# time a run, since the pairing loop settles over tens of mirror periods.
+# On the final netlist the lags run took 1,228 to 1,288 s a start at both
+# levels, over gatesim's 20 minutes (run release-2.3g)
 patience = 2
 
 # The flow's build folder; another one by -D build=FOLDER
